@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers with no part in
+it, who worked concrete cases through it. Each finding below has a failing
+case, its severity, the fix taken into the plan, and the test or run that
+covers it. Later changes of the architecture go through the same review.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The chroma filter at strength 2 reads ``p2`` of the row above, which
+       UR could not hold for 1920 samples. With ``p1`` 110, ``p0`` 120,
+       ``q0`` 124, ``q1`` 126 and ``beta`` 11, ``p2`` of 118 gives ``P0``
+       119 and ``p2`` of 100 gives 116.
+     - serious
+     - UR keeps \|``p2`` - ``p0``\| saturated to 5 bits, which decides every
+       comparison with ``beta`` (at most 27).
+     - Bench run ``mixed``: intra top edges at 1920 samples with ``p2`` on
+       both sides of the ``beta`` test; model self-test case.
+   * - R2
+     - Intra macroblocks after inter ones need unfiltered samples that only
+       this block has, and direct and skip macroblocks need co-located
+       vectors. No port carried either.
+     - serious
+     - The request link has a type field: tile read, vector store, boundary
+       store, co-located read. Intra macroblocks arrive reconstructed.
+     - Bench run ``mixed``: B-field direct and skip, intra after inter, every
+       store request compared with the model.
+   * - R3
+     - The right columns of a row's last macroblock and the bottom rows of a
+       field's last row waited for neighbors that never come.
+     - serious
+     - Last-of-row and last-row flags release them in slot 2.
+     - Bench run ``field_end``: counts every sample of the field.
+   * - R4
+     - The top edge's strength needs the upper macroblock's vectors, QP and
+       intra flag, which NV overwrites in slot 0.
+     - minor
+     - Strengths of all edges are computed in slot 0 and queued. QP and intra
+       flag sit in spare NV bits.
+     - Bench run ``mixed``: equal and different vectors across the top edge.
+   * - R5
+     - The parser and the interpolator shared the RES port, which stalled
+       the interpolator about 19 times a macroblock.
+     - minor
+     - The interpolator owns RES and takes the parser's words through a
+       four-word buffer that yields to its reads.
+     - Bench run ``workload``: ``cycles_per_mb`` includes any stall.
+   * - R6
+     - The locked goal on the vector loop read a figure that no bench run
+       printed.
+     - serious
+     - The vector predictor keeps its largest loop count in ``MV_LATENCY``
+       and every run prints ``FIGURE mv_latency_cycles``.
+     - Sign-off goals check.
+   * - R7
+     - At power-up the software reset was released before the clamps, so a
+       held header beat was taken again on every edge while ``hdr_ready``
+       was clamped.
+     - serious
+     - Clamps are released while the software reset still holds the core.
+       Power-down is the reverse.
+     - Bench run ``power``; the four-state isolation simulation of the final
+       netlists.
+   * - R8
+     - ``hresetn`` released through a synchronizer lost a write in the first
+       cycle after reset, and ``ahb_hreadyout`` was low in reset.
+     - serious
+     - ``hresetn`` reaches the AHB-Lite logic directly and is timed for
+       recovery and removal. ``ahb_hreadyout`` is high in reset.
+     - Bench run ``hresetn``: a write in the first cycle, read back.
+   * - R9
+     - In shift a scan flop of the strip could clamp or clear the core's
+       chains, and BIST could not start after ``hresetn`` alone.
+     - serious
+     - ``test_mode`` and ``mbist_en`` force the clamps open and gate the
+       software reset out of the core reset.
+     - Scan shift simulation through every chain; bench run ``mbist``.
+   * - R10
+     - A software reset in mid-tile or mid-macroblock offset every later tile
+       or macroblock.
+     - serious
+     - The strip counts outstanding tile reads and tracks an open header
+       message, and drops the owed beats after the reset.
+     - Bench runs ``swreset_tile`` and ``swreset_mb``.
+   * - R11
+     - 248 west ports do not fit a 117 um strip at two Metal3 tracks a pin.
+     - serious
+     - Pins on Metal3 and Metal5 at 0.42 um tracks, and a strip of 34 rows
+       where the core allows it.
+     - Floorplan check of pin sides and layers.
+   * - R12
+     - March C- on all 14 macros at once draws about 100 mW, twice the
+       workload's peak.
+     - serious
+     - BIST runs in three groups of at most five macros.
+     - Power of the BIST run against the workload's.
+   * - R13
+     - About 300 nets crossed rows 4 and 5 at the west through channels of
+       60 and 40 um.
+     - serious
+     - A 100 um west channel, units moved to the bands of their memories, and
+       rows 4 and 5 end near the middle.
+     - Global route of the partition with no overflow, and its congestion
+       map.
+
+The SRAM datasheet also forbids an access in the cycle before and after
+``A_BIST_EN`` changes, which no Liberty arc checks. The BIST controller keeps
+each macro idle around the change, and the BIST simulation shows it.
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R14
+     - The luma filter at strength 1 uses the value of ``p2``, not only
+       \|``p2`` - ``p0``\|. With ``p1`` = ``p0`` = 100, ``q0`` = ``q1`` =
+       104 and ``c`` 1, ``p2`` 110 gives ``P1`` 101 and ``p2`` 90 gives 99.
+       UR could not hold the sign as well.
+     - serious
+     - The sign of luma ``p2`` - ``p0`` is kept in spare UF words, one
+       16-bit word a column, written into both UF macros.
+     - Model self-test case; bench run ``mixed`` with ``p2`` above and below
+       ``p0`` at strength 1.
+   * - R15
+     - The clamp-enable synchronizer cleared to "open" while ``rst_n`` was
+       asserted, so an unpowered core drove the outputs.
+     - serious
+     - The isolation and software-reset synchronizers store the open and
+       run states active high, so their reset state is clamped and held.
+     - Bench run ``power`` with an ``rst_n`` pulse while isolated; isolation
+       simulation with ``rst_n`` low at power-up.
+   * - R16
+     - The software reset cleared link outputs asynchronously in mid-cycle,
+       so the strip could miscount a request that the partner took.
+     - serious
+     - The strip forces the link outputs low from a register two cycles
+       before the core reset asserts, and counts transfers at the ports.
+     - Bench runs ``swreset_tile`` and ``swreset_mb``.
+   * - R17
+     - A reset in mid-message on the request or sample link left the
+       receiver joining the rest of the message to the next one.
+     - serious
+     - Request beats are self-contained, with a beat index in boundary
+       stores. The strip completes an open sample-link message with zero
+       beats to its length.
+     - Bench run ``swreset_mb``.
+   * - R18
+     - In scan shift, a 0 reaching the last stage of the ``rst_n``
+       synchronizer cleared all core chains.
+     - serious
+     - In ``test_mode`` every ``clk`` reset comes from the ``rst_n`` port.
+     - Scan shift simulation with mixed data in all ten chains at once.
