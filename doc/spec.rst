@@ -451,3 +451,50 @@ The run starts when ``mbist_en`` rises while the core is out of reset, and
 ends with ``mbist_done`` high and ``mbist_fail`` high if any read differed.
 Every macro is kept idle for one cycle before and after its ``A_BIST_EN``
 changes.
+
+Clocks and modes
+----------------
+
+=============  ======  ===========  ===================  =================
+Clock          Port    Period       Setup uncertainty    Hold uncertainty
+=============  ======  ===========  ===================  =================
+decoder        clk     7.142 ns     0.20 ns              0.05 ns
+fabric         hclk    10.0 ns      0.30 ns              0.05 ns
+scan shift     both    40.0 ns      as above             0.05 ns
+=============  ======  ===========  ===================  =================
+
+``clk`` and ``hclk`` are asynchronous. Every constraint file sets 5% early
+and late derates on cells and nets. The SRAMs have views at all three
+corners.
+
+==========  ===================================  ====================================
+Mode        Name                                 Case analysis
+==========  ===================================  ====================================
+func        functional, domain on                ``test_mode``, ``scan_en``,
+                                                 ``mbist_en`` at 0
+func_off    functional, domain off (top only)    as func, and the clamp enable at 1
+shift       scan shift                           none on test inputs
+bist        memory BIST                          ``mbist_en`` 1, ``test_mode`` and
+                                                 ``scan_en`` 0
+==========  ===================================  ====================================
+
+The partition has the modes func, shift and bist, since it is unpowered in
+func_off. The port budgets are 2.9 ns for the header and sample links, 3.9 ns
+for the tile link, 3.6 ns for the request link (ready signals included), 5.0
+ns for AHB-Lite on ``hclk``, and 25% of the period for the test ports. Every
+input is driven by ``sg13g2_buf_2`` and every output drives 20 fF.
+
+Resets and power sequence
+-------------------------
+
+The interface specification gives what each reset does alone. In short,
+``rst_n`` resets the decoder pipeline and the strip's ``clk`` logic and keeps
+the registers, ``hresetn`` returns the registers to their reset values,
+which clamp and reset the core, and ``CORE_RESET`` resets the core alone
+behind a link gate. The synchronized isolation and software-reset bits
+store the open and run states, so their reset state is clamped and held.
+
+Power-up is: VDD_DEC on, ``ISOLATE`` cleared while ``CORE_RESET`` holds the
+core, then ``CORE_RESET`` cleared. Power-down is the reverse: ``CORE_RESET``
+set, ``ISOLATE`` set, then VDD_DEC off. Every core output is 0 in reset,
+which is also its clamp value, so releasing the clamps first changes no port.

@@ -1,0 +1,37 @@
+# Blaine-VDEC: RTL, bench, flow and sign-off
+
+NUM_CORES ?= 8
+SIGNOFF ?= signoff
+
+include tb/bench.mk
+include flow/flow.mk
+
+.PHONY: ci test lint function mutants early early-core early-top design-files
+
+test: ci
+
+# the landing check: function on RTL, the partition through global placement,
+# its checks and their bad cases, and the early sign-off of each level
+ci: lint bench function core-place core-check core-check-floorplan core-check-cases core-timing early
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP +define+FUNCTIONAL --timescale 1ns/1ps \
+		--top-module vdec $(BENCH_KIT_FILES) $(filter rtl/%,$(BENCH_FILES)) 2>&1 \
+		| grep -v -e '$(PDK_ROOT)' -e '^\s*:' -e '^\s*|' | grep '^%' && exit 1 || echo "lint: clean"
+
+function:
+	$(SIGNOFF) run signoff/vdec.toml --only lock,design,bench --out build/signoff/ci-function
+
+mutants:
+	$(SIGNOFF) run signoff/vdec.toml --only mutants --out build/signoff/ci-mutants
+
+early: early-core early-top
+
+early-core: core-place
+	$(SIGNOFF) run signoff/vdec_core.toml --early $(CORE_RESULTS)/3_place.odb --out build/signoff/ci-early-core
+
+early-top:
+	$(SIGNOFF) run signoff/vdec.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/ci-early-top
+
+design-files:
+	python3 scripts/design_files.py

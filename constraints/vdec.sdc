@@ -1,0 +1,174 @@
+# modes: func, func_off, shift, bist; flow (the default) leaves every test input free
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func func_off shift bist}} {
+    error "vdec.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+    set clk_period 40.0
+    set hclk_period 40.0
+} else {
+    set clk_period 7.142
+    set hclk_period 10.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.20 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 0.30 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# mode setup
+if {$mode in {func func_off}} {
+    # scan and bist stay idle in mission mode
+    set_case_analysis 0 [get_ports test_mode]
+    # shift enable low outside scan test
+    set_case_analysis 0 [get_ports scan_en]
+    # bist stays idle in mission mode
+    set_case_analysis 0 [get_ports mbist_en]
+}
+if {$mode eq "func_off"} {
+    set clamp_net {}
+    foreach net [get_nets -hierarchical *clamp_open] {
+        lappend clamp_net $net
+    }
+    if {[llength $clamp_net] != 1} {
+        error "vdec.sdc: func_off needs exactly one clamp_open net, found [llength $clamp_net]"
+    }
+    set clamp_driver [get_pins -of_objects [lindex $clamp_net 0] -filter "direction == output"]
+    # VDD_DEC is off: the synchronized isolation bit holds every clamp shut,
+    # so no path leaves u_core
+    set_case_analysis 0 $clamp_driver
+}
+if {$mode eq "bist"} {
+    # the memory test runs with scan off
+    set_case_analysis 0 [get_ports test_mode]
+    # shift enable low outside scan test
+    set_case_analysis 0 [get_ports scan_en]
+    # bist owns the memories in this mode
+    set_case_analysis 1 [get_ports mbist_en]
+}
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set hclk_outside [at_mean_arrival hclk]
+
+proc port_budget {reference inputs outputs budget} {
+    if {[llength $inputs]} {
+        set_input_delay {*}$reference -max $budget $inputs
+        set_input_delay {*}$reference -min 0.0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max $budget $outputs
+        set_output_delay {*}$reference -min 0.0 $outputs
+    }
+}
+
+proc port_bits {pattern first last} {
+    set bits {}
+    for {set index $first} {$index <= $last} {incr index} {
+        lappend bits [get_ports "${pattern}\[$index\]"]
+    }
+    return $bits
+}
+
+set clk_test_inputs [concat [get_ports {test_mode scan_en mbist_en}] [port_bits scan_in 0 8]]
+set clk_test_outputs [concat [get_ports {mbist_done mbist_fail}] [port_bits scan_out 0 8]]
+set hclk_test_inputs [port_bits scan_in 9 9]
+set hclk_test_outputs [port_bits scan_out 9 9]
+
+if {$mode eq "shift"} {
+    # every port at a quarter of the shift period
+    port_budget $clk_outside [get_ports {rst_n hdr_* tile_* req_ready pix_ready}] [get_ports {hdr_ready tile_ready req_valid req_data* pix_*}] [expr {0.25 * $clk_period}]
+    port_budget $clk_outside $clk_test_inputs $clk_test_outputs [expr {0.25 * $clk_period}]
+    port_budget $hclk_outside [get_ports {hresetn ahb_*}] [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}] [expr {0.25 * $hclk_period}]
+    port_budget $hclk_outside $hclk_test_inputs $hclk_test_outputs [expr {0.25 * $hclk_period}]
+    # shift enable and test mode reach the registers of both clocks
+    set_input_delay {*}$hclk_outside -max [expr {0.25 * $hclk_period}] -add_delay [get_ports {test_mode scan_en}]
+    set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+} else {
+    # links on clk
+    port_budget $clk_outside [get_ports {hdr_valid hdr_last hdr_data*}] [get_ports hdr_ready] 2.9
+    port_budget $clk_outside [get_ports {tile_valid tile_last tile_data*}] [get_ports tile_ready] 3.9
+    port_budget $clk_outside [get_ports req_ready] [get_ports {req_valid req_data*}] 3.6
+    port_budget $clk_outside [get_ports pix_ready] [get_ports {pix_valid pix_last pix_data*}] 2.9
+
+    # ahb-lite and interrupt on hclk; hresetn is released on an hclk edge
+    # by the fabric and keeps its recovery and removal checks
+    port_budget $hclk_outside [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}] [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}] 5.0
+
+    # test
+    port_budget $clk_outside $clk_test_inputs $clk_test_outputs [expr {0.25 * $clk_period}]
+    port_budget $hclk_outside $hclk_test_inputs $hclk_test_outputs [expr {0.25 * $hclk_period}]
+    if {$mode eq "flow"} {
+        # shift enable and test mode reach the registers of both clocks
+        set_input_delay {*}$hclk_outside -max [expr {0.25 * $hclk_period}] -add_delay [get_ports {test_mode scan_en}]
+        set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+    }
+
+    # decoder reset, asserted at any time and released through a synchronizer
+    port_budget $clk_outside [get_ports rst_n] {} 0.0
+    # rst_n is asynchronous to clk: its assertion is bounded to one clk
+    # period and its release is retimed by the reset synchronizer
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+    # no hold check on an asynchronous reset input
+    set_false_path -hold -from [get_ports rst_n]
+
+    # clock crossings: every path from one clock's registers (and u_core's
+    # outputs on clk) to the other clock's registers enters a vdec_sync
+    # first stage or a register loaded after a synchronized toggle
+    set partition_outputs {}
+    foreach pin [get_pins -of_objects [get_cells u_core] -filter "direction == output"] {
+        lappend partition_outputs $pin
+    }
+    set from_clk [concat [all_registers -clock clk -output_pins] $partition_outputs]
+    set from_hclk [all_registers -clock hclk -output_pins]
+    set into_hclk [get_pins -quiet [all_fanout -from $from_clk -endpoints_only -flat] -filter "direction == input"]
+    set into_clk [get_pins -quiet [all_fanout -from $from_hclk -endpoints_only -flat] -filter "direction == input"]
+    set hclk_data [all_registers -clock hclk -data_pins]
+    set clk_data [all_registers -clock clk -data_pins]
+    set clk_to_hclk {}
+    foreach pin $into_hclk {
+        if {[lsearch -exact $hclk_data $pin] >= 0} {
+            lappend clk_to_hclk $pin
+        }
+    }
+    set hclk_to_clk {}
+    foreach pin $into_clk {
+        if {[lsearch -exact $clk_data $pin] >= 0} {
+            lappend hclk_to_clk $pin
+        }
+    }
+    if {![llength $clk_to_hclk] || ![llength $hclk_to_clk]} {
+        error "vdec.sdc: no crossing found between clk and hclk"
+    }
+
+    # a crossing word settles within one clk period before its qualifier
+    # is seen; the clocks are asynchronous, so latency does not count
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $clk_to_hclk
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to $hclk_to_clk
+    # hold between asynchronous clocks is met by the synchronizers
+    set_false_path -hold -from [get_clocks clk] -to $clk_to_hclk
+    set_false_path -hold -from [get_clocks hclk] -to $hclk_to_clk
+
+    # cfg_* leave hclk registers that software writes only while the core is
+    # idle; the strip gets three of the seven nanoseconds that the crossing
+    # is given, the partition the rest
+    set_max_delay 3.0 -ignore_clock_latency -to [get_pins u_core/cfg_*]
+    # hold is meaningless on the static configuration crossing
+    set_false_path -hold -to [get_pins u_core/cfg_*]
+}

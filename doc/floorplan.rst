@@ -1,0 +1,136 @@
+Floorplan, power and clocking
+=============================
+
+The block is a 2:1 rectangle, long east-west, with an always-on strip along
+its north edge and the partition ``u_core`` below it. The figures here are
+the first plan, taken from the architecture's estimate of the cell area. The
+outline is fixed at RTL freeze from the synthesized area at 52% utilization,
+and every figure that depends on it is derived again then.
+
+Outline
+-------
+
+================================  ==============  ==================================
+Quantity                          Value           Derivation
+================================  ==============  ==================================
+SRAM area                         1.195 mm2       11 x 93,181 + 70,850 +
+                                                  2 x 49,488 um2 (LEF sizes)
+Cell area, both levels            0.55 mm2        estimate, about 32,000 cells
+Core area                         3.36 mm2        (1.195 + 0.55) / 0.52
+Core                              2,612 x 1,286   2:1 die less a 20 um margin
+Die                               2,652 x 1,326   2:1
+Strip height                      128.5 um        34 rows of 3.78 um, under a tenth
+                                                  of the core height (128.6 um)
+Gap between strip and partition   10 um
+Partition                         2,612 x 1,147.5
+================================  ==============  ==================================
+
+Utilization counts the cells and macros of both levels over the top's core.
+
+Strip
+-----
+
+The strip holds the AHB-Lite slave and the registers at its middle, under
+their pins on the north edge, the request and ready clamps at the west end,
+the sample clamps at the east end, and the crossing between them. Every top
+port lies in the strip and is buffered by an always-on cell. The west edge
+carries 248 link ports and the east edge 131. At two Metal3 tracks a pin a
+strip of 128.5 um holds about 150 pins on one layer, so pins alternate between
+Metal3 and Metal5 on horizontal tracks of 0.42 um, which gives 306 places on
+each edge.
+
+Partition
+---------
+
+The SRAMs stand in five rows, since a row holds at most three 256x64 macros
+(784.48 um each). Rows 2 and 3, and rows 4 and 5, stand back to back. Each row
+faces its pins, which lie on the macro's bottom edge, to a logic band, so that
+every wrapper sits at its macro's pins.
+
+=====================  ===========  ==========================  ========
+Row                    Orientation  Macros, west to east        Faces
+=====================  ===========  ==========================  ========
+1, at the south edge   MX           TB0, TB1, TB2               band 1
+2                      R0           TB3, RES, UF0, UF1          band 1
+3                      MX           UR0, UR1, UR2               band 2
+4                      R0           UR3, UR4                    band 2
+5                      MX           NV0, NV1                    band 3
+=====================  ===========  ==========================  ========
+
+===========  ======  =====================================================
+Band         Height  Contents
+===========  ======  =====================================================
+1            220 um  tile writer, interpolator, near the south supply taps
+2            160 um  deblocking filter
+3            180 um  parser, vector predictor and request side of the tile
+                     manager at the west, output formatter at the east, the
+                     partition's pins along the north edge
+===========  ======  =====================================================
+
+Macros keep a 40 um channel between neighbors in a row and a 100 um channel at
+the west edge. Row 1 takes 100 + 3 x 784.48 + 2 x 40 = 2,533 um of the 2,612 um
+width, and row 2 takes 2,434 um. Rows 4 and 5 end near the middle, so bands 2
+and 3 join in the east half.
+
+Signals cross a macro row only through the channels, on Metal2 and Metal4,
+since Metal5 runs east-west. The west channel gives 208 tracks on each of
+Metal2 and Metal4 (pitch 0.48 um), 416 in all, for the tile link, the
+residual words and the vectors of each macroblock, about 250 nets. The east
+crossings carry the 32-bit unfiltered read from UF to the filter, the
+strengths queue and the 64-bit filtered stream to the output formatter. The
+BIST bus, the configuration and the scan nets use the remaining tracks.
+
+Power grid
+----------
+
+The chip feeds VDD_DEC at six points along the south edge, VDD at four
+points in the strip, and VSS at three points in each. Static IR drop must stay
+within 2% at 1.25 times the peak power, that is 1.6% at the peak power of the
+workload run, since the drop scales with the current. The top is given 1.1%
+(13.2 mV) and the partition 0.5% (6.0 mV).
+
+The partition's grid is Metal1 rails, Metal4 straps and Metal5 straps, which
+also cross the SRAMs' Metal4 supply pins. Its Metal5 straps are its supply
+pins. Metal4 straps leave the crossing channels free. The top owns TopMetal1
+(vertical) and TopMetal2 (horizontal): VDD_DEC and VSS over the partition,
+VDD and VSS over the strip, joined to the partition's Metal5 pins.
+
+The north side of the partition is the far end of VDD_DEC. The straps are
+sized from the estimated peak of 55 mW (46 mA at 1.2 V), almost all of it on
+VDD_DEC. With TopMetal1 straps of 10 um at a pitch of 100 um, 26 straps each
+carry about 1.8 mA over 1,150 um (2.4 ohm at 0.021 ohm a square), and a
+uniformly loaded strap fed from one end drops I R / 2, about 2.2 mV or 0.18%
+at its far end. This leaves most of the top's 13.2 mV for the TopMetal2
+distribution from the six taps and the vias down to Metal5. These figures are
+estimates from the estimated power; the sign-off IR check measures the grid
+at the workload's power.
+
+Clocking
+--------
+
+The SRAM read is the binding path: 5.15 to 5.30 ns from clock to data at the
+slow corner. The period of 7.142 ns less the 0.20 ns uncertainty, a 5% late
+derate on the access (0.27 ns) and the capture flop's setup leaves about 1.1
+ns for the clock skew and the wire to the wrapper's capture register, which
+therefore sits at the macro's pins. The SRAM clocks lead the logic by a
+planned skew taken from the address side, which has over 4 ns to spare.
+
+The vector loop has at most eight registered stages, with one multiplier per
+candidate and component, each in two stages. Each interpolator lane is
+pipelined to about 25 gate levels a stage. Signals between bands are
+registered at both ends, a full cycle for up to 600 um of wire.
+
+The top feeds the partition's clock pin ahead of the strip's ``clk``
+registers by the partition's own insertion delay, so that both levels see one
+mean arrival. Port budgets hold against that mean arrival. Flat timing across
+both levels is checked by the project's own script.
+
+Test
+----
+
+Scan replaces every flip-flop with its scan twin ``sg13g2_sdfrbpq_1`` and
+stitches by location: eight chains in ``u_core``, one ``clk`` chain and one
+``hclk`` chain in the strip. No chain ends on a synchronizer's first stage.
+Clock gates are ``vdec_clkgate`` around ``sg13g2_slgcp_1``, enabled for test
+by ``scan_en``. The SRAMs are not scanned, and their enables are held off
+while ``test_mode`` is 1.

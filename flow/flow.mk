@@ -1,0 +1,125 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PDK_ROOT ?= /opt/pdk
+OPENROAD ?= openroad
+VDEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# partition
+CORE_WORK ?= $(VDEC_ROOT)/build/vdec_core
+CORE_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/base
+CORE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec_core/config.mk WORK_HOME=$(CORE_WORK) \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+
+# top
+TOP_WORK ?= $(VDEC_ROOT)/build/vdec
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CORE_RESULTS=$(CORE_RESULTS)
+
+STAGES = synth floorplan place cts route finish
+
+.PHONY: $(addprefix core-,$(STAGES)) $(addprefix top-,$(STAGES)) core-abstract
+
+$(addprefix core-,$(STAGES)): core-%:
+	$(CORE_ORFS) $*
+
+# one corner a session, so the fast view keeps its own clock-to-output
+core-abstract:
+	$(CORE_ORFS) do-generate_abstract CORNERS=slow
+	$(CORE_ORFS) do-generate_abstract CORNERS=fast
+
+$(addprefix top-,$(STAGES)): top-%:
+	$(TOP_ORFS) $*
+
+# checks of the placed partition
+CHECK_DIR = $(CORE_WORK)/checks
+CHECK_ODB ?= $(CORE_RESULTS)/3_place.odb
+
+CHECK_SDC ?= $(VDEC_ROOT)/constraints/vdec_core.sdc
+CHECK_MODES = func shift bist flow
+CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach size,256x64 256x48 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+CHECK_FAILURES = '^Warning:|\[WARNING STA-[0-9]+\] .* not found'
+FLOORPLAN_CHECK = $(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/check_floorplan.py \
+	--netlist $(CORE_RESULTS)/1_2_yosys.v --config $(VDEC_ROOT)/flow/vdec_core/config.mk
+
+.PHONY: core-ci core-check core-check-floorplan core-check-cases core-timing core-images
+
+# what CI runs: the partition through placement, then its checks
+core-ci: core-place
+	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check core-check-cases
+
+# placement and congestion pictures of the placed partition
+IMAGE_DIR ?= $(VDEC_ROOT)/runs/img
+core-images:
+	@mkdir -p $(CHECK_DIR) $(IMAGE_DIR)
+	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(CHECK_ODB) --out $(IMAGE_DIR)/vdec_core_place.png
+	CONGESTION_ODB=$(CHECK_ODB) CONGESTION_FASTROUTE=$(VDEC_ROOT)/flow/scripts/fastroute.tcl \
+	CONGESTION_REPORT=$(CHECK_DIR)/congestion.rpt CONGESTION_CSV=$(CHECK_DIR)/congestion.csv \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_init -threads $(NUM_CORES) -exit $(VDEC_ROOT)/flow/scripts/congestion.tcl > $(CHECK_DIR)/congestion.log 2>&1
+	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(CHECK_ODB) \
+		--heatmap $(CHECK_DIR)/congestion.csv --out $(IMAGE_DIR)/vdec_core_congestion.png
+	@grep -E 'Total|overflow' $(CHECK_DIR)/congestion.log | tail -8
+
+# slow-corner timing after placement, in every mode
+TIMING_ODB ?= $(CHECK_ODB)
+core-timing:
+	@mkdir -p $(CHECK_DIR)
+	@for mode in func shift bist; do \
+		TIMING_ODB=$(TIMING_ODB) TIMING_SDC=$(CHECK_SDC) TIMING_MODE=$$mode TIMING_LIBS="$(CHECK_LIBS)" \
+		TIMING_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+			$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/core_timing.tcl > $(CHECK_DIR)/timing_$$mode.log 2>&1 \
+			|| { echo "core-timing: $$mode: openroad failed"; exit 1; }; \
+		echo "core-timing: $$mode: $$(grep -m1 '^worst slack' $(CHECK_DIR)/timing_$$mode.log), $$(grep -m1 '^tns' $(CHECK_DIR)/timing_$$mode.log)"; \
+	done
+
+# unconstrained endpoints, constraints that match nothing, illegal macros
+# and open supply pins, in every mode
+core-check:
+	@mkdir -p $(CHECK_DIR)
+	@for mode in $(CHECK_MODES); do \
+		CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) CHECK_MODE=$$mode CHECK_LIBS="$(CHECK_LIBS)" \
+			$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/core_checks.tcl > $(CHECK_DIR)/$$mode.log 2>&1 \
+			|| { echo "core-check: $$mode: openroad failed, see $(CHECK_DIR)/$$mode.log"; exit 1; }; \
+		if grep -E $(CHECK_FAILURES) $(CHECK_DIR)/$$mode.log; then \
+			echo "core-check: $$mode: FAILED"; exit 1; \
+		fi; \
+		echo "core-check: $$mode: clean"; \
+	done
+
+core-check-floorplan:
+	$(FLOORPLAN_CHECK) --odb $(CHECK_ODB)
+
+# every check above must reject each bad case
+core-check-cases:
+	@mkdir -p $(CHECK_DIR)
+	@CASE_INPUT=$(CHECK_ODB) CASE_OUTPUT=$(CHECK_DIR)/overlapping_macro.odb \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/tests/cases/overlapping_macro.tcl > $(CHECK_DIR)/overlapping_macro_make.log 2>&1 \
+		|| { echo "core-check-cases: could not write the bad database"; exit 1; }
+	@if $(FLOORPLAN_CHECK) --odb $(CHECK_DIR)/overlapping_macro.odb > $(CHECK_DIR)/overlapping_macro_floorplan.log 2>&1; then \
+		echo "core-check-cases: check_floorplan.py passed an overlapping macro"; exit 1; fi
+	@grep -A3 '^FAIL macros: fixed' $(CHECK_DIR)/overlapping_macro_floorplan.log \
+		|| { echo "core-check-cases: check_floorplan.py did not name the overlap"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check CHECK_MODES=func \
+		CHECK_ODB=$(CHECK_DIR)/overlapping_macro.odb CORE_WORK=$(CORE_WORK) > $(CHECK_DIR)/overlapping_macro_check.log 2>&1; then \
+		echo "core-check-cases: core-check passed an overlapping macro"; exit 1; fi
+	@grep 'overlaps' $(CHECK_DIR)/overlapping_macro_check.log \
+		|| { echo "core-check-cases: core-check did not name the overlap"; exit 1; }
+	@if $(FLOORPLAN_CHECK) --config $(VDEC_ROOT)/tests/cases/signal_layers.mk --odb $(CHECK_ODB) \
+		> $(CHECK_DIR)/signal_layers.log 2>&1; then \
+		echo "core-check-cases: check_floorplan.py passed signals on TopMetal1"; exit 1; fi
+	@grep -A2 '^FAIL routing' $(CHECK_DIR)/signal_layers.log \
+		|| { echo "core-check-cases: check_floorplan.py did not name the layer"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check CHECK_MODES=func \
+		CHECK_SDC=$(VDEC_ROOT)/tests/cases/unmatched.sdc CORE_WORK=$(CORE_WORK) > $(CHECK_DIR)/unmatched.log 2>&1; then \
+		echo "core-check-cases: core-check passed an unmatched constraint"; exit 1; fi
+	@grep 'not found' $(CHECK_DIR)/unmatched.log \
+		|| { echo "core-check-cases: core-check did not name the unmatched port"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check CHECK_MODES=func \
+		CHECK_SDC=$(VDEC_ROOT)/tests/cases/unconstrained.sdc CORE_WORK=$(CORE_WORK) > $(CHECK_DIR)/unconstrained.log 2>&1; then \
+		echo "core-check-cases: core-check passed an unconstrained output"; exit 1; fi
+	@grep -E 'There (is|are) .* (unconstrained|missing)' $(CHECK_DIR)/unconstrained.log \
+		|| { echo "core-check-cases: core-check did not name the unconstrained endpoints"; exit 1; }
+	@echo "core-check-cases: every bad case was rejected"

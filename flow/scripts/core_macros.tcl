@@ -1,0 +1,77 @@
+# sram rows of vdec_core, south to north: orientation and macros west to east
+# (R0 puts the pins on the south edge, MX on the north edge)
+set macro_rows {
+    {MX {tb0 tb1 tb2}}
+    {R0 {tb3 res uf0 uf1}}
+    {MX {ur0 ur1 ur2}}
+    {R0 {ur3 ur4}}
+    {MX {nv0 nv1}}
+}
+
+# band 1 lies between rows 1 and 2 and band 2 between rows 3 and 4; band 3
+# takes what is left under the north edge
+set band_heights {1 205.0 3 160.0}
+set west_channel 100.0
+set row_channel 40.0
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [lindex [[lindex [$block getRows] 0] getSite] 0]
+set site_width [expr {[$site getWidth] / 1000.0}]
+set row_height [expr {[$site getHeight] / 1000.0}]
+set core_x [expr {[$core xMin] / 1000.0}]
+set core_y [expr {[$core yMin] / 1000.0}]
+
+proc snap_up {value origin step} {
+    return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
+# a macro is known by its wrapper instance name and its master
+proc find_macro {key} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[regexp "(^|\[/.\])u_${key}(\[/.\]|\$)" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 701 "macro u_$key matches [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+
+set placed {}
+set y $core_y
+set row_index 0
+foreach row $macro_rows {
+    lassign $row orientation keys
+    incr row_index
+    if {[dict exists $band_heights [expr {$row_index - 1}]]} {
+        set y [snap_up [expr {$y + [dict get $band_heights [expr {$row_index - 1}]]}] $core_y $row_height]
+    }
+    set x [snap_up [expr {$core_x + $west_channel}] $core_x $site_width]
+    set height 0.0
+    foreach key $keys {
+        set inst [find_macro $key]
+        set master [$inst getMaster]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        lappend placed $inst
+        set x [snap_up [expr {$x + [$master getWidth] / 1000.0 + $row_channel}] $core_x $site_width]
+        set height [expr {max($height, [$master getHeight] / 1000.0)}]
+    }
+    set y [expr {$y + $height}]
+}
+
+# every macro of the netlist belongs to a row
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [lsearch $placed $inst] < 0} {
+        utl::error FLW 702 "macro [$inst getName] has no place in the rows"
+    }
+}
+if {$y > [$core yMax] / 1000.0} {
+    utl::error FLW 703 "macro rows end at $y, above the core"
+}

@@ -1,0 +1,69 @@
+export DESIGN_NAME = vdec
+export DESIGN_NICKNAME = vdec
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+CORE_RESULTS ?= $(PROJECT_ROOT)/build/vdec_core/results/ihp-sg13g2/vdec_core/base
+
+# sources and constraints: the strip's rtl, with u_core from its abstract
+VDEC_TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/,vdec.sv vdec_ahb.sv vdec_regs.sv vdec_cdc.sv vdec_linkctl.sv vdec_clamp.sv vdec_sync.sv)
+export VERILOG_FILES = $(VDEC_TOP_RTL)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vdec.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SIGNOFF_MODE ?= flow
+
+# libraries: the partition's views, written one corner a session
+export ADDITIONAL_LEFS = $(CORE_RESULTS)/vdec_core.lef
+export ADDITIONAL_SLOW_LIBS = $(CORE_RESULTS)/vdec_core_slow.lib
+export ADDITIONAL_FAST_LIBS = $(CORE_RESULTS)/vdec_core_fast.lib
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export OPENROAD_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# floorplan: 2:1, with u_core below a strip of 34 rows
+export DIE_AREA = 0 0 2652.48 1325.52
+export CORE_AREA = 20.16 20.16 2632.32 1305.36
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_keepouts.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.2
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3 Metal5
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 2
+export SCAN_FIRST_CHAIN = 8
+export SCAN_CLOCKS = clk hclk
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/supplies.tcl

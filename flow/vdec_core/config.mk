@@ -1,0 +1,74 @@
+export DESIGN_NAME = vdec_core
+export DESIGN_NICKNAME = vdec_core
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# sources and constraints
+VDEC_RTL ?= $(filter-out $(addprefix $(PROJECT_ROOT)/rtl/,vdec.sv vdec_ahb.sv vdec_regs.sv vdec_cdc.sv vdec_linkctl.sv vdec_clamp.sv),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(VDEC_RTL)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vdec_core.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SIGNOFF_MODE ?= flow
+
+# libraries: the slow corner maps the logic, both corners repair it
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# a single flop and no spare clock gate, so scan replacement has one twin
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export OPENROAD_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# floorplan
+export DIE_AREA = 0 0 2612.16 1145.34
+export CORE_AREA = 9.60 7.56 2602.56 1137.78
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/core_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/core_macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/core_keepouts.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/core_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/core_pdn_cleanup.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.2
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/supplies.tcl

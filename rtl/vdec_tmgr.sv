@@ -1,0 +1,421 @@
+module vdec_tmgr (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_mode,
+
+    input  logic         tq_valid,
+    output logic         tq_ready,
+    input  logic [1:0]   tq_use,
+    input  logic [1:0]   tq_ref_idx,
+    input  logic [24:0]  tq_pos0,
+    input  logic [24:0]  tq_pos1,
+
+    input  logic         cq_valid,
+    output logic         cq_ready,
+    input  logic [6:0]   cq_x,
+    input  logic [5:0]   cq_y,
+
+    output logic         col_valid,
+    output logic [30:0]  col_data,
+
+    input  logic         vs_valid,
+    output logic         vs_ready,
+    input  logic [47:0]  vs_data,
+
+    input  logic         bst_valid,
+    output logic         bst_ready,
+    input  logic [47:0]  bst_data,
+
+    output logic         tb_full,
+    input  logic         tb_release,
+    input  logic         tb_rd_en,
+    input  logic [7:0]   tb_rd_addr,
+    output logic [127:0] tb_rd_data,
+
+    input  logic         tile_valid,
+    input  logic         tile_last,
+    input  logic [127:0] tile_data,
+    output logic         tile_ready,
+
+    output logic         req_valid,
+    output logic [47:0]  req_data,
+    input  logic         req_ready,
+
+    input  logic [2:0]   bist_group,
+    input  logic         bist_en,
+    input  logic         bist_men,
+    input  logic         bist_wen,
+    input  logic         bist_ren,
+    input  logic [7:0]   bist_addr,
+    input  logic         bist_invert,
+    input  logic         bist_checker,
+    input  logic         bist_compare,
+    input  logic         bist_clear,
+    output logic [3:0]   bist_fail,
+
+    output logic         idle
+);
+
+    // bank states
+    logic [1:0] bank_busy;
+    logic [1:0] bank_full;
+    logic       fill_bank;
+    logic       read_bank;
+
+    // tile read sequencer
+    localparam logic [1:0] TILE_IDLE = 2'd0;
+    localparam logic [1:0] TILE_LIST0 = 2'd1;
+    localparam logic [1:0] TILE_LIST1 = 2'd2;
+    localparam logic [1:0] TILE_ACK = 2'd3;
+
+    logic [1:0] tile_state;
+    logic       tile_bank;
+    logic       tile_claim;
+
+    // kinds of the outstanding replies, oldest first
+    localparam int REPLIES = 4;
+
+    logic       kind_colocated [REPLIES];
+    logic       kind_list [REPLIES];
+    logic       kind_bank [REPLIES];
+    logic       kind_final [REPLIES];
+    logic [1:0] kind_read;
+    logic [1:0] kind_write;
+    logic [2:0] kind_count;
+    logic       kind_push;
+    logic       kind_pop;
+    logic       kind_room;
+
+    // request register and its sources
+    logic        request_load;
+    logic        pick_colocated;
+    logic        pick_tile;
+    logic        pick_vector;
+    logic        pick_boundary;
+    logic        tile_list;
+    logic [24:0] tile_position;
+    logic        tile_final;
+
+    // reply path
+    logic         beat_accept;
+    logic [5:0]   beat_index;
+    logic         reply_colocated;
+    logic         write_pending;
+    logic [7:0]   write_addr;
+    logic         write_bank;
+    logic         write_final;
+    logic [127:0] tile_word;
+
+    // macro ports
+    logic         bank_men [2];
+    logic         bank_wen [2];
+    logic         bank_ren [2];
+    logic [7:0]   bank_addr [2];
+    logic [63:0]  macro_dout [4];
+    logic         read_bank_issued;
+    logic         read_bank_due;
+
+    // the tq beat stays on its channel until its reads have been issued from its fields, then the
+    // acknowledge state takes it.
+    assign tile_claim = (tile_state == TILE_IDLE) & tq_valid & ~bank_busy[fill_bank];
+    assign tq_ready = (tile_state == TILE_ACK);
+
+    assign tile_list = (tile_state == TILE_LIST1);
+    assign tile_position = tile_list ? tq_pos1 : tq_pos0;
+    assign tile_final = tile_list | ~tq_use[1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tile_state <= TILE_IDLE;
+            tile_bank <= 1'b0;
+        end else begin
+            case (tile_state)
+                TILE_IDLE: begin
+                    if (tile_claim) begin
+                        tile_bank <= fill_bank;
+                        if (tq_use[0]) begin
+                            tile_state <= TILE_LIST0;
+                        end else if (tq_use[1]) begin
+                            tile_state <= TILE_LIST1;
+                        end else begin
+                            tile_state <= TILE_ACK;
+                        end
+                    end
+                end
+                TILE_LIST0: begin
+                    if (pick_tile) begin
+                        tile_state <= tq_use[1] ? TILE_LIST1 : TILE_ACK;
+                    end
+                end
+                TILE_LIST1: begin
+                    if (pick_tile) begin
+                        tile_state <= TILE_ACK;
+                    end
+                end
+                default: begin
+                    tile_state <= TILE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // request arbiter
+    assign kind_room = (kind_count != 3'(REPLIES));
+    assign request_load = ~req_valid | req_ready;
+
+    always_comb begin
+        pick_colocated = 1'b0;
+        pick_tile = 1'b0;
+        pick_vector = 1'b0;
+        pick_boundary = 1'b0;
+        if (request_load) begin
+            if (cq_valid && !cq_ready && kind_room) begin
+                pick_colocated = 1'b1;
+            end else if (((tile_state == TILE_LIST0) || (tile_state == TILE_LIST1)) && kind_room) begin
+                pick_tile = 1'b1;
+            end else if (vs_valid && !vs_ready) begin
+                pick_vector = 1'b1;
+            end else if (bst_valid && !bst_ready) begin
+                pick_boundary = 1'b1;
+            end
+        end
+    end
+
+    // a source is acknowledged in the cycle after its beat is taken
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_valid <= 1'b0;
+            req_data <= '0;
+            cq_ready <= 1'b0;
+            vs_ready <= 1'b0;
+            bst_ready <= 1'b0;
+        end else begin
+            cq_ready <= pick_colocated;
+            vs_ready <= pick_vector;
+            bst_ready <= pick_boundary;
+            if (request_load) begin
+                req_valid <= pick_colocated | pick_tile | pick_vector | pick_boundary;
+                if (pick_colocated) begin
+                    req_data <= {2'd3, 1'b0, cq_x, cq_y, 32'd0};
+                end else if (pick_tile) begin
+                    req_data <= {2'd0, tile_list, tq_ref_idx[tile_list], tile_position, 19'd0};
+                end else if (pick_vector) begin
+                    req_data <= vs_data;
+                end else if (pick_boundary) begin
+                    req_data <= bst_data;
+                end
+            end
+        end
+    end
+
+    // reply kind queue
+    assign kind_push = pick_colocated | pick_tile;
+    assign kind_pop = beat_accept & tile_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < REPLIES; i++) begin
+                kind_colocated[i] <= 1'b0;
+                kind_list[i] <= 1'b0;
+                kind_bank[i] <= 1'b0;
+                kind_final[i] <= 1'b0;
+            end
+            kind_read <= '0;
+            kind_write <= '0;
+            kind_count <= '0;
+        end else begin
+            if (kind_push) begin
+                kind_colocated[kind_write] <= pick_colocated;
+                kind_list[kind_write] <= tile_list;
+                kind_bank[kind_write] <= tile_bank;
+                kind_final[kind_write] <= tile_final;
+                kind_write <= kind_write + 2'd1;
+            end
+            if (kind_pop) begin
+                kind_read <= kind_read + 2'd1;
+            end
+            kind_count <= kind_count + {2'b00, kind_push} - {2'b00, kind_pop};
+        end
+    end
+
+    // tile link, always able to take a beat
+    assign beat_accept = tile_valid & tile_ready;
+    assign reply_colocated = kind_colocated[kind_read];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tile_ready <= 1'b0;
+            beat_index <= '0;
+            write_pending <= 1'b0;
+            write_addr <= '0;
+            write_bank <= 1'b0;
+            write_final <= 1'b0;
+            col_valid <= 1'b0;
+            tile_word <= '0;
+        end else begin
+            tile_ready <= 1'b1;
+            tile_word <= tile_data;
+            if (beat_accept) begin
+                beat_index <= tile_last ? 6'd0 : beat_index + 6'd1;
+            end
+            col_valid <= beat_accept & reply_colocated;
+            write_pending <= beat_accept & ~reply_colocated;
+            write_addr <= {1'b0, kind_list[kind_read], beat_index};
+            write_bank <= kind_bank[kind_read];
+            write_final <= tile_last & kind_final[kind_read];
+        end
+    end
+
+    assign col_data = tile_word[30:0];
+
+    // bank ownership
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_busy <= '0;
+            bank_full <= '0;
+            fill_bank <= 1'b0;
+            read_bank <= 1'b0;
+        end else begin
+            if (tile_claim) begin
+                bank_busy[fill_bank] <= 1'b1;
+                fill_bank <= ~fill_bank;
+                if (tq_use == 2'b00) begin
+                    bank_full[fill_bank] <= 1'b1;
+                end
+            end
+            if (write_pending && write_final) begin
+                bank_full[write_bank] <= 1'b1;
+            end
+            if (tb_release) begin
+                bank_busy[read_bank] <= 1'b0;
+                bank_full[read_bank] <= 1'b0;
+                read_bank <= ~read_bank;
+            end
+        end
+    end
+
+    assign tb_full = bank_full[read_bank];
+
+    // bank ports, a bank is written by the tile link or read by the interpolator
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            bank_wen[b] = write_pending & (write_bank == b[0]);
+            bank_ren[b] = tb_rd_en & (read_bank == b[0]) & bank_full[b];
+            bank_men[b] = bank_wen[b] | bank_ren[b];
+            bank_addr[b] = bank_wen[b] ? write_addr : tb_rd_addr;
+        end
+    end
+
+    vdec_sram #(.BITS(64), .GROUP(0)) u_tb0 (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_mode    (test_mode),
+        .men          (bank_men[0]),
+        .wen          (bank_wen[0]),
+        .ren          (bank_ren[0]),
+        .addr         (bank_addr[0]),
+        .din          (tile_word[63:0]),
+        .bm           ({64{1'b1}}),
+        .dout         (macro_dout[0]),
+        .bist_group   (bist_group),
+        .bist_en      (bist_en),
+        .bist_men     (bist_men),
+        .bist_wen     (bist_wen),
+        .bist_ren     (bist_ren),
+        .bist_addr    (bist_addr),
+        .bist_invert  (bist_invert),
+        .bist_checker (bist_checker),
+        .bist_compare (bist_compare),
+        .bist_clear   (bist_clear),
+        .bist_fail    (bist_fail[0])
+    );
+
+    vdec_sram #(.BITS(64), .GROUP(0)) u_tb1 (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_mode    (test_mode),
+        .men          (bank_men[0]),
+        .wen          (bank_wen[0]),
+        .ren          (bank_ren[0]),
+        .addr         (bank_addr[0]),
+        .din          (tile_word[127:64]),
+        .bm           ({64{1'b1}}),
+        .dout         (macro_dout[1]),
+        .bist_group   (bist_group),
+        .bist_en      (bist_en),
+        .bist_men     (bist_men),
+        .bist_wen     (bist_wen),
+        .bist_ren     (bist_ren),
+        .bist_addr    (bist_addr),
+        .bist_invert  (bist_invert),
+        .bist_checker (bist_checker),
+        .bist_compare (bist_compare),
+        .bist_clear   (bist_clear),
+        .bist_fail    (bist_fail[1])
+    );
+
+    vdec_sram #(.BITS(64), .GROUP(0)) u_tb2 (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_mode    (test_mode),
+        .men          (bank_men[1]),
+        .wen          (bank_wen[1]),
+        .ren          (bank_ren[1]),
+        .addr         (bank_addr[1]),
+        .din          (tile_word[63:0]),
+        .bm           ({64{1'b1}}),
+        .dout         (macro_dout[2]),
+        .bist_group   (bist_group),
+        .bist_en      (bist_en),
+        .bist_men     (bist_men),
+        .bist_wen     (bist_wen),
+        .bist_ren     (bist_ren),
+        .bist_addr    (bist_addr),
+        .bist_invert  (bist_invert),
+        .bist_checker (bist_checker),
+        .bist_compare (bist_compare),
+        .bist_clear   (bist_clear),
+        .bist_fail    (bist_fail[2])
+    );
+
+    vdec_sram #(.BITS(64), .GROUP(0)) u_tb3 (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_mode    (test_mode),
+        .men          (bank_men[1]),
+        .wen          (bank_wen[1]),
+        .ren          (bank_ren[1]),
+        .addr         (bank_addr[1]),
+        .din          (tile_word[127:64]),
+        .bm           ({64{1'b1}}),
+        .dout         (macro_dout[3]),
+        .bist_group   (bist_group),
+        .bist_en      (bist_en),
+        .bist_men     (bist_men),
+        .bist_wen     (bist_wen),
+        .bist_ren     (bist_ren),
+        .bist_addr    (bist_addr),
+        .bist_invert  (bist_invert),
+        .bist_checker (bist_checker),
+        .bist_compare (bist_compare),
+        .bist_clear   (bist_clear),
+        .bist_fail    (bist_fail[3])
+    );
+
+    // read data from the bank that took the read
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_bank_issued <= 1'b0;
+            read_bank_due <= 1'b0;
+        end else begin
+            read_bank_issued <= read_bank;
+            read_bank_due <= read_bank_issued;
+        end
+    end
+
+    assign tb_rd_data = read_bank_due ? {macro_dout[3], macro_dout[2]} : {macro_dout[1], macro_dout[0]};
+
+    assign idle = (tile_state == TILE_IDLE) & (kind_count == 3'd0) & ~req_valid & ~write_pending
+                  & ~cq_ready & ~vs_ready & ~bst_ready & (bank_busy == 2'b00);
+
+endmodule

@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+"""Writes the file lists of design.json and designs/vdec_core.json from rtl/.
+
+The lists follow the module hierarchy: leaf wrappers first, then the units,
+the partition, the strip and the top. Run after adding or removing an RTL file.
+"""
+import json
+import pathlib
+import sys
+
+root = pathlib.Path(__file__).resolve().parent.parent
+rtl = sorted(p.name for p in (root / "rtl").glob("*.sv"))
+strip = {"vdec.sv", "vdec_ahb.sv", "vdec_regs.sv", "vdec_cdc.sv", "vdec_clamp.sv", "vdec_linkctl.sv"}
+leaves = ["vdec_sync.sv", "vdec_clkgate.sv", "vdec_sram.sv"]
+core = [name for name in rtl if name not in strip and name not in leaves and name != "vdec_core.sv"]
+core_files = [f"rtl/{name}" for name in leaves + core + ["vdec_core.sv"]]
+strip_files = [f"rtl/{name}" for name in sorted(strip - {"vdec.sv"})] + ["rtl/vdec.sv"]
+missing = [name for name in leaves + ["vdec_core.sv", "vdec.sv"] if name not in rtl]
+if missing:
+    sys.exit(f"design_files.py: missing {missing}")
+
+bench_files = ["model/vdec_model_pkg.sv", "tb/vdec_tb.sv"]
+layouts = (
+    (root / "design.json", core_files + strip_files, bench_files),
+    (root / "designs/vdec_core.json", core_files, strip_files + bench_files),
+)
+for path, files, bench in layouts:
+    design = json.loads(path.read_text())
+    design["files"] = files
+    design["bench"]["files"] = bench
+    path.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"{path.relative_to(root)}: {len(files)} design files, {len(bench)} bench files")

@@ -1,0 +1,55 @@
+PDK_ROOT ?= /opt/pdk
+BENCH_DIR ?= build/bench
+BENCH_PERIOD_NS ?= 7.142
+
+BENCH_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+BENCH_KIT_FILES = \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(BENCH_CELL_MODELS)/sg13g2_udp.v \
+	$(BENCH_CELL_MODELS)/sg13g2_stdcell.v
+
+BENCH_FILES = model/vdec_model_pkg.sv $(wildcard rtl/*.sv) tb/vdec_tb.sv
+
+BENCH_RUNS = workload backpressure mixed_fields field_end decoder_reset fabric_reset \
+	soft_reset_tile soft_reset_links registers mbist power_sequence
+
+BENCH_BINARY = $(BENCH_DIR)/obj_dir/Vvdec_tb
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
+		--top-module vdec_tb --Mdir $(BENCH_DIR)/obj_dir -o Vvdec_tb \
+		$(BENCH_KIT_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes when its last line of its own is BENCH PASS and no error was printed. A failing
+# run that tb/pending lists is reported but does not fail the target.
+bench: $(BENCH_BINARY)
+	@failed=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/$$run.log; \
+		start=$$(date +%s%N); \
+		$(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		total=$$(( total + ms )); \
+		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
+			result=pass; \
+		elif grep -q "^vdec:bench:test=$$run[[:space:]]" tb/pending 2>/dev/null; then \
+			result="fail (pending)"; \
+		else \
+			result=FAIL; failed=$$(( failed + 1 )); \
+		fi; \
+		printf '%-18s %6d ms  %s\n' $$run $$ms "$$result"; \
+		grep '^FIGURE' $$log | sed 's/^/    /'; \
+	done; \
+	echo "all runs: $$total ms"; \
+	[ $$failed -eq 0 ]
