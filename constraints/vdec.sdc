@@ -1,4 +1,5 @@
-# modes: func, func_off, shift, bist; flow (the default) leaves every test input free
+# mode: func, func_off, shift or bist for sign-off; flow, the default,
+# leaves every test input free for the flow's own repair
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
@@ -42,14 +43,11 @@ if {$mode in {func func_off}} {
     set_case_analysis 0 [get_ports mbist_en]
 }
 if {$mode eq "func_off"} {
-    set clamp_net {}
-    foreach net [get_nets -hierarchical *clamp_open] {
-        lappend clamp_net $net
+    set clamp_nets [get_nets -hierarchical *clamp_open]
+    if {[llength $clamp_nets] != 1} {
+        error "vdec.sdc: func_off needs exactly one clamp_open net, found [llength $clamp_nets]"
     }
-    if {[llength $clamp_net] != 1} {
-        error "vdec.sdc: func_off needs exactly one clamp_open net, found [llength $clamp_net]"
-    }
-    set clamp_driver [get_pins -of_objects [lindex $clamp_net 0] -filter "direction == output"]
+    set clamp_driver [get_pins -of_objects $clamp_nets -filter "direction == output"]
     # VDD_DEC is off: the synchronized isolation bit holds every clamp shut,
     # so no path leaves u_core
     set_case_analysis 0 $clamp_driver
@@ -78,6 +76,10 @@ proc port_budget {reference inputs outputs budget} {
     }
 }
 
+proc ports_in {direction patterns} {
+    return [get_ports -filter "direction == $direction" $patterns]
+}
+
 proc port_bits {pattern first last} {
     set bits {}
     for {set index $first} {$index <= $last} {incr index} {
@@ -93,9 +95,11 @@ set hclk_test_outputs [port_bits scan_out 9 9]
 
 if {$mode eq "shift"} {
     # every port at a quarter of the shift period
-    port_budget $clk_outside [get_ports {rst_n hdr_* tile_* req_ready pix_ready}] [get_ports {hdr_ready tile_ready req_valid req_data* pix_*}] [expr {0.25 * $clk_period}]
+    set clk_ports {rst_n hdr_* tile_* req_* pix_*}
+    set hclk_ports {hresetn ahb_* irq}
+    port_budget $clk_outside [ports_in input $clk_ports] [ports_in output $clk_ports] [expr {0.25 * $clk_period}]
     port_budget $clk_outside $clk_test_inputs $clk_test_outputs [expr {0.25 * $clk_period}]
-    port_budget $hclk_outside [get_ports {hresetn ahb_*}] [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}] [expr {0.25 * $hclk_period}]
+    port_budget $hclk_outside [ports_in input $hclk_ports] [ports_in output $hclk_ports] [expr {0.25 * $hclk_period}]
     port_budget $hclk_outside $hclk_test_inputs $hclk_test_outputs [expr {0.25 * $hclk_period}]
     # shift enable and test mode reach the registers of both clocks
     set_input_delay {*}$hclk_outside -max [expr {0.25 * $hclk_period}] -add_delay [get_ports {test_mode scan_en}]
@@ -115,9 +119,10 @@ if {$mode eq "shift"} {
     port_budget $clk_outside $clk_test_inputs $clk_test_outputs [expr {0.25 * $clk_period}]
     port_budget $hclk_outside $hclk_test_inputs $hclk_test_outputs [expr {0.25 * $hclk_period}]
     if {$mode eq "flow"} {
-        # shift enable and test mode reach the registers of both clocks
-        set_input_delay {*}$hclk_outside -max [expr {0.25 * $hclk_period}] -add_delay [get_ports {test_mode scan_en}]
-        set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+        # test_mode is held by case analysis in every sign-off mode but
+        # shift, whose period is 40 ns; the flow repairs the logic behind both
+        # of its values and leaves the pin itself untimed
+        set_false_path -from [get_ports test_mode]
     }
 
     # decoder reset, asserted at any time and released through a synchronizer
@@ -128,47 +133,40 @@ if {$mode eq "shift"} {
     # no hold check on an asynchronous reset input
     set_false_path -hold -from [get_ports rst_n]
 
-    # clock crossings: every path from one clock's registers (and u_core's
-    # outputs on clk) to the other clock's registers enters a vdec_sync
-    # first stage or a register loaded after a synchronized toggle
-    set partition_outputs {}
-    foreach pin [get_pins -of_objects [get_cells u_core] -filter "direction == output"] {
-        lappend partition_outputs $pin
-    }
-    set from_clk [concat [all_registers -clock clk -output_pins] $partition_outputs]
-    set from_hclk [all_registers -clock hclk -output_pins]
-    set into_hclk [get_pins -quiet [all_fanout -from $from_clk -endpoints_only -flat] -filter "direction == input"]
-    set into_clk [get_pins -quiet [all_fanout -from $from_hclk -endpoints_only -flat] -filter "direction == input"]
-    set hclk_data [all_registers -clock hclk -data_pins]
-    set clk_data [all_registers -clock clk -data_pins]
-    set clk_to_hclk {}
-    foreach pin $into_hclk {
-        if {[lsearch -exact $hclk_data $pin] >= 0} {
-            lappend clk_to_hclk $pin
-        }
-    }
-    set hclk_to_clk {}
-    foreach pin $into_clk {
-        if {[lsearch -exact $clk_data $pin] >= 0} {
-            lappend hclk_to_clk $pin
-        }
-    }
-    if {![llength $clk_to_hclk] || ![llength $hclk_to_clk]} {
-        error "vdec.sdc: no crossing found between clk and hclk"
-    }
-
-    # a crossing word settles within one clk period before its qualifier
-    # is seen; the clocks are asynchronous, so latency does not count
-    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $clk_to_hclk
-    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to $hclk_to_clk
-    # hold between asynchronous clocks is met by the synchronizers
-    set_false_path -hold -from [get_clocks clk] -to $clk_to_hclk
-    set_false_path -hold -from [get_clocks hclk] -to $hclk_to_clk
-
     # cfg_* leave hclk registers that software writes only while the core is
-    # idle; the strip gets three of the seven nanoseconds that the crossing
-    # is given, the partition the rest
-    set_max_delay 3.0 -ignore_clock_latency -to [get_pins u_core/cfg_*]
+    # idle, so the crossing is bounded to one clk period; the partition's
+    # Liberty adds its own four nanoseconds inside as setup at these pins
+    set_max_delay $clk_period -ignore_clock_latency -to [get_pins u_core/cfg_*]
     # hold is meaningless on the static configuration crossing
     set_false_path -hold -to [get_pins u_core/cfg_*]
 }
+
+# clock crossings: the endpoints that the other clock reaches, each a
+# vdec_sync first stage or a register loaded after a synchronized toggle;
+# the partition's cfg_* pins have a bound of their own
+proc crossing_endpoints {from to} {
+    set pins {}
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path endpoint]
+        if {![string match u_core/* [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set clk_to_hclk [crossing_endpoints clk hclk]
+set hclk_to_clk [crossing_endpoints hclk clk]
+if {![llength $clk_to_hclk] || ![llength $hclk_to_clk]} {
+    error "vdec.sdc: no crossing found between clk and hclk"
+}
+
+# a crossing word settles within one mission clk period before its
+# qualifier is seen, in shift too; the clocks are asynchronous, so latency
+# does not count
+set crossing_bound 7.142
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $clk_to_hclk
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $hclk_to_clk
+# hold between asynchronous clocks is met by the synchronizers
+set_false_path -hold -from [get_clocks clk] -to $clk_to_hclk
+set_false_path -hold -from [get_clocks hclk] -to $hclk_to_clk

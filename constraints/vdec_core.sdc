@@ -1,4 +1,5 @@
-# modes: func, shift, bist; flow (the default) leaves every test input free
+# mode: func, shift or bist for sign-off; flow, the default, leaves every
+# test input free for the flow's own repair
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
@@ -93,6 +94,13 @@ if {$mode eq "shift"} {
     # half the period
     set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports sts_*]
     set_output_delay {*}$outside -min 0.0 [get_ports sts_*]
+
+    if {$mode eq "flow"} {
+        # test_mode is held by case analysis in every sign-off mode but
+        # shift, whose period is 40 ns; the flow repairs the logic behind both
+        # of its values and leaves the pin itself untimed
+        set_false_path -from [get_ports test_mode]
+    }
 
     # configuration
     link_budget [get_ports cfg_*] {} 0.0

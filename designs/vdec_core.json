@@ -52,7 +52,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=mixed_fields",
+      "+test=field_end",
+      "+test=decoder_reset",
+      "+test=fabric_reset",
+      "+test=soft_reset_tile",
+      "+test=soft_reset_links",
+      "+test=registers",
+      "+test=mbist",
+      "+test=power_sequence"
     ],
     "instance": "dut.u_core"
   },

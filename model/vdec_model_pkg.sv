@@ -4,6 +4,7 @@ package vdec_model_pkg;
     int width;
     int height;
     bit parity;
+    // dist is a keyword, so the field is an escaped name and is written cfg.\dist [l][i]
     int \dist [2][2];
     bit par [2][2];
     int alpha_offset;
@@ -321,7 +322,7 @@ package vdec_model_pkg;
     column = x < 0 ? 0 : x >= plane_width ? plane_width - 1 : x;
     row = y < 0 ? 0 : y >= plane_height ? plane_height - 1 : y;
 
-    // negative slopes wrap, which the fold ignores
+    // negative slopes wrap around, which the fold ignores because it keeps only the low bits
     slope_x = (plane & 15) - 8;
     slope_y = ((plane >> 4) & 15) - 8;
     offset_x = (plane >> 16) & 31;
@@ -331,7 +332,9 @@ package vdec_model_pkg;
     region = (plane ^ (region_x * 32'h9e3779b1) ^ (region_y * 32'h85ebca6b)) * 32'h7feb352d;
     region = region ^ (region >> 15);
 
-    if (region >> 29 == 0) return fold_level(((plane >> 7) & 510) + ((region_x * 32 * slope_x + region_y * 16 * slope_y) >> 3));
+    if (region >> 29 == 0) begin
+      return fold_level(((plane >> 7) & 510) + ((region_x * 32 * slope_x + region_y * 16 * slope_y) >> 3));
+    end
 
     level = fold_level(((plane >> 7) & 510) + ((column * slope_x + row * slope_y) >> 3));
     noise = ((column * 32'h27d4eb2f) ^ (row * 32'h165667b1) ^ plane) * 32'h846ca68b;
@@ -354,8 +357,8 @@ package vdec_model_pkg;
     return byte'(plane_sample(plane_key(seed, list, ref_idx, comp), cfg.width << shift, cfg.height << shift, x, y));
   endfunction
 
-  // Most vectors are small. One in eight sits at the 12-bit limits and one in eight spans the
-  // whole range, so that scaling saturates now and then.
+  // One vector in eight is not valid. Most are small, one in eight sits at the 12-bit limits and
+  // one in eight spans the whole range, so that scaling saturates now and then.
   function automatic logic [30:0] colocated(int seed, int x, int y);
     int unsigned h;
     int unsigned g;

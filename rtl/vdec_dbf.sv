@@ -191,6 +191,7 @@ module vdec_dbf (
 
     logic        pend_valid;
     logic [6:0]  pend_x;
+    logic        n_load;
 
     logic [6:0]  alpha_set [3];
     logic [4:0]  beta_set [3];
@@ -262,7 +263,6 @@ module vdec_dbf (
     logic        ur_read;
     logic        ur_write_step;
     logic [11:0] ur_half_step;
-    logic [2:0]  ur_word_step;
     ur_tag_t     ur_tag;
     logic [4:0]  step_length;
     logic [1:0]  step_words;
@@ -321,6 +321,26 @@ module vdec_dbf (
     assign chroma_message_row = !rows_to_ur || (row < 5'd6);
     assign chroma_last_row = comp && (row == (rows_to_ur ? 5'd5 : 5'd7));
 
+    logic       luma_step;
+    edge_t      step_edge;
+    logic [2:0] step_segment;
+
+    assign luma_step = (step == ST_LUMA_UPPER) || (step == ST_LUMA_ROW) || (step == ST_INNER_ROW) ||
+                       ((step == ST_JOB) && !job_chroma);
+
+    always_comb begin
+        if (step == ST_JOB) begin
+            step_edge = job_top ? EDGE_TOP : EDGE_INNER;
+            step_segment = {1'b1, !job_top, job_chroma ? job_strip[0] : job_strip[1]};
+        end else if (step == ST_INNER_ROW) begin
+            step_edge = EDGE_INNER;
+            step_segment = {2'b01, row[3]};
+        end else begin
+            step_edge = EDGE_LEFT;
+            step_segment = {2'b00, luma_step ? row[3] : row[2]};
+        end
+    end
+
     // queue entries are allocated when a step starts
     assign entry = (cycle == 5'd0) ? alloc : entry_base;
 
@@ -335,7 +355,6 @@ module vdec_dbf (
         ur_read = 1'b0;
         ur_write_step = 1'b0;
         ur_half_step = '0;
-        ur_word_step = '0;
         ur_tag = '0;
         step_length = 5'd1;
         step_words = 2'd0;
@@ -351,16 +370,10 @@ module vdec_dbf (
                 uf_address = 8'd216 + {5'd0, row[0], cycle[1:0]};
                 uf_tag.dest = DEST_EVENT;
                 uf_tag.word = cycle[1:0];
-                uf_tag.kind = EV_MESSAGE;
-                uf_tag.luma = 1'b1;
-                uf_tag.entry = entry;
             end
 
             ST_LUMA_ROW: begin
                 step_words = luma_message_row ? 2'd2 : 2'd0;
-                uf_tag.kind = luma_kind(row, rows_to_ur);
-                uf_tag.luma = 1'b1;
-                uf_tag.entry = entry;
                 uf_use_n = 1'b1;
                 if (with_left) begin
                     step_length = 5'd6;
@@ -378,10 +391,6 @@ module vdec_dbf (
                             uf_tag.dest = DEST_WINDOW;
                             uf_tag.window = 3'd0;
                             uf_tag.trigger = TRIG_LINE;
-                            uf_tag.edge_type = EDGE_LEFT;
-                            uf_tag.segment = {2'b00, row[3]};
-                            uf_tag.slot = row[0];
-                            uf_tag.post = 1'b1;
                             uf_tag.word = 2'd3;
                         end
                         5'd2, 5'd3, 5'd4: begin
@@ -427,16 +436,10 @@ module vdec_dbf (
                 uf_address = 8'd224 + {5'd0, comp, row[0], cycle[0]};
                 uf_tag.dest = DEST_EVENT;
                 uf_tag.word = {1'b0, cycle[0]};
-                uf_tag.kind = EV_MESSAGE;
-                uf_tag.comp = comp;
-                uf_tag.entry = entry;
             end
 
             ST_CHROMA_ROW: begin
                 step_words = chroma_message_row ? 2'd1 : 2'd0;
-                uf_tag.kind = chroma_kind(row, rows_to_ur);
-                uf_tag.comp = comp;
-                uf_tag.entry = entry;
                 uf_use_n = 1'b1;
                 if (with_left) begin
                     step_length = 5'd4;
@@ -454,12 +457,8 @@ module vdec_dbf (
                             uf_tag.dest = DEST_WINDOW;
                             uf_tag.window = 3'd0;
                             uf_tag.trigger = TRIG_LINE;
-                            uf_tag.edge_type = EDGE_LEFT;
-                            uf_tag.segment = {2'b00, row[2]};
-                            uf_tag.slot = row[0];
-                            uf_tag.post = 1'b1;
                             uf_tag.word = 2'd1;
-                            uf_tag.last = chroma_last_row;
+                            uf_tag.last = 1'b1;
                         end
                         5'd2: begin
                             uf_read = 1'b1;
@@ -483,7 +482,7 @@ module vdec_dbf (
                     uf_address = chroma_word(comp, 3'(row), cycle[0]);
                     uf_tag.dest = DEST_EVENT;
                     uf_tag.word = {1'b0, cycle[0]};
-                    uf_tag.last = chroma_last_row && cycle[0];
+                    uf_tag.last = cycle[0];
                 end
             end
 
@@ -509,7 +508,6 @@ module vdec_dbf (
                     if (cycle >= end_offset) begin
                         ur_write_step = 1'b1;
                         ur_half_step = n_base + 12'd16 + 12'(cycle - end_offset);
-                        ur_word_step = 3'(cycle - end_offset);
                     end
                     if (cycle == end_offset) begin
                         uf_write = 1'b1;
@@ -554,7 +552,6 @@ module vdec_dbf (
                             ur_read = 1'b1;
                             ur_half_step = m_base + 12'd16 + 12'(row);
                             ur_tag.dest = UR_DIFF;
-                            ur_tag.field = row[2:0];
                         end
                     end
                     5'd1: begin
@@ -564,10 +561,6 @@ module vdec_dbf (
                             uf_tag.dest = DEST_WINDOW;
                             uf_tag.window = 3'd1;
                             uf_tag.trigger = TRIG_LINE;
-                            uf_tag.edge_type = EDGE_INNER;
-                            uf_tag.segment = {2'b01, row[3]};
-                            uf_tag.luma = 1'b1;
-                            uf_tag.slot = row[0];
                         end
                     end
                     5'd2: begin
@@ -605,9 +598,6 @@ module vdec_dbf (
                         uf_address = job_chroma ? chroma_word(job_comp, 3'(cycle), job_strip[0]) : luma_word(4'(cycle), job_strip);
                         if (cycle == 5'd2) begin
                             uf_tag.trigger = TRIG_JOB;
-                            uf_tag.edge_type = EDGE_TOP;
-                            uf_tag.segment = job_chroma ? {2'b10, job_strip[0]} : {2'b10, job_strip[1]};
-                            uf_tag.luma = !job_chroma;
                         end
                         if (cycle < 5'd2) begin
                             ur_read = 1'b1;
@@ -626,9 +616,6 @@ module vdec_dbf (
                         uf_address = luma_word(4'(cycle + 5'd5), job_strip);
                         if (cycle == 5'd5) begin
                             uf_tag.trigger = TRIG_JOB;
-                            uf_tag.edge_type = EDGE_INNER;
-                            uf_tag.segment = {2'b11, job_strip[1]};
-                            uf_tag.luma = 1'b1;
                         end
                     end
                 end
@@ -694,9 +681,17 @@ module vdec_dbf (
             end
         endcase
 
-        if (uf_read) begin
-            uf_tag.valid = 1'b1;
-        end
+        // fields that hold for a whole step
+        uf_tag.valid = uf_read;
+        uf_tag.luma = luma_step;
+        uf_tag.comp = comp;
+        uf_tag.entry = entry;
+        uf_tag.kind = luma_step ? luma_kind(row, rows_to_ur) : chroma_kind(row, rows_to_ur);
+        uf_tag.last = uf_tag.last && chroma_last_row;
+        uf_tag.slot = row[0];
+        uf_tag.post = with_left;
+        uf_tag.edge_type = step_edge;
+        uf_tag.segment = step_segment;
     end
 
     // the first cycle of a step waits for room in the output queue
@@ -892,36 +887,12 @@ module vdec_dbf (
             init_count <= '0;
             init_busy <= 1'b0;
             bs_ready <= 1'b1;
-            m_strength <= '0;
-            m_qp <= '0;
-            m_qp_left <= '0;
-            m_qp_top <= '0;
-            m_x <= '0;
-            m_y <= '0;
-            m_last_col <= 1'b0;
-            m_last_row <= 1'b0;
-            m_sel <= 1'b0;
-            m_base <= '0;
             last_sel <= 1'b1;
             n_valid <= 1'b0;
-            n_x <= '0;
-            n_y <= '0;
-            n_last_col <= 1'b0;
-            n_last_row <= 1'b0;
-            n_sel <= 1'b0;
-            n_base <= '0;
             pend_valid <= 1'b0;
             pend_x <= '0;
-            for (int index = 0; index < 3; index++) begin
-                alpha_set[index] <= '0;
-                beta_set[index] <= '0;
-                clip_set[index] <= '0;
-            end
         end else begin
             if (init_busy) begin
-                alpha_set[init_count] <= table_alpha;
-                beta_set[init_count] <= table_beta;
-                clip_set[init_count] <= table_clip;
                 init_count <= init_count + 2'd1;
                 if (init_count == 2'd2) begin
                     init_busy <= 1'b0;
@@ -935,16 +906,6 @@ module vdec_dbf (
                     end
                     if (bs_take) begin
                         bs_ready <= 1'b0;
-                        m_strength <= bs_strength;
-                        m_qp <= bs_qp;
-                        m_qp_left <= bs_qp_left;
-                        m_qp_top <= bs_qp_top;
-                        m_x <= bs_x;
-                        m_y <= bs_y;
-                        m_last_col <= bs_last_col;
-                        m_last_row <= bs_last_row;
-                        m_sel <= ((bs_x == 7'd0) && (bs_y == 6'd0)) ? 1'b0 : !last_sel;
-                        m_base <= 12'({bs_x, 4'd0}) + 12'({bs_x, 2'd0}) + 12'(bs_x);
                         section <= SEC_WAIT;
                     end
                 end
@@ -982,24 +943,8 @@ module vdec_dbf (
                             bs_ready <= 1'b1;
                         end
 
-                        if (next_section != section) begin
-                            if (next_section == SEC_FLUSH_OWN) begin
-                                n_valid <= 1'b1;
-                                n_x <= m_x;
-                                n_y <= m_y;
-                                n_last_col <= m_last_col;
-                                n_last_row <= m_last_row;
-                                n_sel <= m_sel;
-                                n_base <= m_base;
-                            end else if (next_section == SEC_GAP && section == SEC_HORIZONTAL) begin
-                                n_valid <= 1'b1;
-                                n_x <= m_x;
-                                n_y <= m_y;
-                                n_last_col <= m_last_col;
-                                n_last_row <= m_last_row;
-                                n_sel <= m_sel;
-                                n_base <= m_base;
-                            end
+                        if (n_load) begin
+                            n_valid <= 1'b1;
                         end
                     end else if (!stall) begin
                         cycle <= cycle + 5'd1;
@@ -1018,6 +963,104 @@ module vdec_dbf (
     end
 
     assign active = (section != SEC_ACCEPT) && (section != SEC_WAIT);
+
+    // the macroblock becomes the left neighbor, or the message source of its own flush
+    assign n_load = step_done && (next_section != section) && (section != SEC_ACCEPT) && (section != SEC_WAIT) &&
+                    (section != SEC_GAP) && ((next_section == SEC_FLUSH_OWN) ||
+                    ((next_section == SEC_GAP) && (section == SEC_HORIZONTAL)));
+
+    // descriptor banks load through clock gates
+    logic m_clk;
+    logic n_clk;
+
+    vdec_clkgate u_m_gate (
+        .clk         (clk),
+        .enable      (bs_take),
+        .test_enable (scan_en),
+        .gated_clk   (m_clk)
+    );
+
+    always_ff @(posedge m_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_strength <= '0;
+            m_qp <= '0;
+            m_qp_left <= '0;
+            m_qp_top <= '0;
+            m_x <= '0;
+            m_y <= '0;
+            m_last_col <= 1'b0;
+            m_last_row <= 1'b0;
+            m_sel <= 1'b0;
+            m_base <= '0;
+        end else begin
+            m_strength <= bs_strength;
+            m_qp <= bs_qp;
+            m_qp_left <= bs_qp_left;
+            m_qp_top <= bs_qp_top;
+            m_x <= bs_x;
+            m_y <= bs_y;
+            m_last_col <= bs_last_col;
+            m_last_row <= bs_last_row;
+            m_sel <= ((bs_x == 7'd0) && (bs_y == 6'd0)) ? 1'b0 : !last_sel;
+            m_base <= 12'({bs_x, 4'd0}) + 12'({bs_x, 2'd0}) + 12'(bs_x);
+        end
+    end
+
+    vdec_clkgate u_n_gate (
+        .clk         (clk),
+        .enable      (n_load),
+        .test_enable (scan_en),
+        .gated_clk   (n_clk)
+    );
+
+    always_ff @(posedge n_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            n_x <= '0;
+            n_y <= '0;
+            n_last_col <= 1'b0;
+            n_last_row <= 1'b0;
+            n_sel <= 1'b0;
+            n_base <= '0;
+        end else begin
+            n_x <= m_x;
+            n_y <= m_y;
+            n_last_col <= m_last_col;
+            n_last_row <= m_last_row;
+            n_sel <= m_sel;
+            n_base <= m_base;
+        end
+    end
+
+    for (genvar index = 0; index < 3; index++) begin : g_edge_set
+        logic set_clk;
+
+        vdec_clkgate u_gate (
+            .clk         (clk),
+            .enable      (init_busy && (init_count == 2'(index))),
+            .test_enable (scan_en),
+            .gated_clk   (set_clk)
+        );
+
+        logic [6:0] alpha;
+        logic [4:0] beta;
+        logic [2:0] clip;
+
+        always_ff @(posedge set_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                alpha <= '0;
+                beta <= '0;
+                clip <= '0;
+            end else begin
+                alpha <= table_alpha;
+                beta <= table_beta;
+                clip <= table_clip;
+            end
+        end
+
+        assign alpha_set[index] = alpha;
+        assign beta_set[index] = beta;
+        assign clip_set[index] = clip;
+    end
 
     // output queue bookkeeping
     logic queue_pop;
@@ -1059,6 +1102,8 @@ module vdec_dbf (
     logic [31:0] ur_wdata;
     logic [31:0] ur_rdata;
 
+
+
     logic        in_step;
     logic [31:0] uf_write_data;
     logic        mask_high;
@@ -1082,19 +1127,12 @@ module vdec_dbf (
         if (!rst_n) begin
             ufr_en <= 1'b0;
             ufr_we <= 1'b0;
-            ufr_sel <= 1'b0;
-            ufr_addr <= '0;
-            ufr_wdata <= '0;
-            mask_high <= 1'b0;
-            mask_low <= 1'b0;
             ufr_done <= 1'b0;
             uf_tag_issued <= '0;
             uf_tag_flight <= '0;
             uf_tag_due <= '0;
             ur_access <= 1'b0;
             ur_write <= 1'b0;
-            ur_half <= '0;
-            ur_wdata <= '0;
             ur_tag_issued <= '0;
             ur_tag_flight <= '0;
             ur_tag_due <= '0;
@@ -1102,16 +1140,6 @@ module vdec_dbf (
             ufr_en <= in_step && (uf_read || uf_write);
             ufr_we <= in_step && uf_write;
             ufr_done <= in_step && release_now;
-            if (in_step && (uf_read || uf_write || release_now)) begin
-                ufr_sel <= uf_use_n ? n_sel : m_sel;
-                if (release_now) begin
-                    ufr_sel <= n_sel;
-                end
-                ufr_addr <= uf_address;
-                ufr_wdata <= uf_write_data;
-                mask_high <= uf_mask[1];
-                mask_low <= uf_mask[0];
-            end
             uf_tag_issued <= (in_step && uf_read) ? uf_tag : '0;
             uf_tag_flight <= uf_tag_issued;
             uf_tag_due <= uf_tag_flight;
@@ -1119,24 +1147,66 @@ module vdec_dbf (
             // message rows written by word events take the port ahead of the step
             ur_access <= event_ur_write || (in_step && (ur_read || ur_write_step));
             ur_write <= event_ur_write || (in_step && ur_write_step);
-            if (event_ur_write) begin
-                ur_half <= event_ur_half;
-                ur_wdata <= event_data;
-            end else if (in_step && (ur_read || ur_write_step)) begin
-                ur_half <= ur_half_step;
-                ur_wdata <= diff_word;
-            end
             ur_tag_issued <= (in_step && ur_read) ? ur_tag : '0;
             ur_tag_flight <= ur_tag_issued;
             ur_tag_due <= ur_tag_flight;
         end
     end
 
+    // address and data of both ports load only with an access
+    logic uf_port_load;
+    logic uf_port_clk;
+    logic ur_port_load;
+    logic ur_port_clk;
+
+    assign uf_port_load = in_step && (uf_read || uf_write || release_now);
+    assign ur_port_load = event_ur_write || (in_step && (ur_read || ur_write_step));
+
+    vdec_clkgate u_uf_port_gate (
+        .clk         (clk),
+        .enable      (uf_port_load),
+        .test_enable (scan_en),
+        .gated_clk   (uf_port_clk)
+    );
+
+    always_ff @(posedge uf_port_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ufr_sel <= 1'b0;
+            ufr_addr <= '0;
+            ufr_wdata <= '0;
+            mask_high <= 1'b0;
+            mask_low <= 1'b0;
+        end else begin
+            ufr_sel <= (uf_use_n || release_now) ? n_sel : m_sel;
+            ufr_addr <= uf_address;
+            ufr_wdata <= uf_write_data;
+            mask_high <= uf_mask[1];
+            mask_low <= uf_mask[0];
+        end
+    end
+
+    vdec_clkgate u_ur_port_gate (
+        .clk         (clk),
+        .enable      (ur_port_load),
+        .test_enable (scan_en),
+        .gated_clk   (ur_port_clk)
+    );
+
+    always_ff @(posedge ur_port_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ur_half <= '0;
+            ur_wdata <= '0;
+        end else begin
+            ur_half <= event_ur_write ? event_ur_half : ur_half_step;
+            ur_wdata <= event_ur_write ? event_data : diff_bits[31:0];
+        end
+    end
+
     // upper rows
     logic [63:0] ur_dout [5];
     logic [2:0]  ur_macro;
-    logic [2:0]  ur_macro_issued;
-    logic [2:0]  ur_macro_due;
+    logic [4:0]  ur_macro_issued;
+    logic [4:0]  ur_macro_due;
     logic        ur_upper_issued;
     logic        ur_upper_due;
     logic [63:0] ur_mask;
@@ -1202,21 +1272,19 @@ module vdec_dbf (
             ur_upper_issued <= 1'b0;
             ur_upper_due <= 1'b0;
         end else begin
-            ur_macro_issued <= ur_macro;
+            ur_macro_issued <= 5'b00001 << ur_macro;
             ur_macro_due <= ur_macro_issued;
             ur_upper_issued <= ur_half[0];
             ur_upper_due <= ur_upper_issued;
         end
     end
 
+    // one-hot select of the macro read two cycles before
     always_comb begin
-        case (ur_macro_due)
-            3'd0: ur_word = ur_dout[0];
-            3'd1: ur_word = ur_dout[1];
-            3'd2: ur_word = ur_dout[2];
-            3'd3: ur_word = ur_dout[3];
-            default: ur_word = ur_dout[4];
-        endcase
+        ur_word = '0;
+        for (int index = 0; index < 5; index++) begin
+            ur_word = ur_word | (ur_dout[index] & {64{ur_macro_due[index]}});
+        end
     end
 
     assign ur_rdata = ur_upper_due ? ur_word[63:32] : ur_word[31:0];
@@ -1224,16 +1292,7 @@ module vdec_dbf (
     // p2 of the upper neighbor from p0, the saturated difference and its sign
     logic [19:0] recon_field;
     logic [3:0]  recon_sign;
-    logic [31:0] diff_word;
 
-    always_comb begin
-        diff_word = diff_bits[31:0];
-        for (int j = 1; j < 5; j++) begin
-            if (ur_word_step == 3'(j)) begin
-                diff_word = diff_bits[32 * j +: 32];
-            end
-        end
-    end
     logic [31:0] recon_p2;
 
     // fixed slices, so that no shifter is built
@@ -1264,41 +1323,40 @@ module vdec_dbf (
         end
     end
 
-    // filter capture control
+    // filter line selection: a line is taken in the cycle its last word lands, straight from the read data,
+    // and the other three columns of a horizontal job follow from the window
+    logic       trigger_now;
     logic       capture;
-    logic       capture_line;
+    logic       take;
+    logic       take_line;
     logic [1:0] capture_column;
     logic [1:0] capture_count;
-    logic       capture_slot;
     edge_t      capture_edge;
     logic [2:0] capture_segment;
     logic       capture_luma;
-    logic       capture_post;
     event_t     post_event;
+
+    assign trigger_now = uf_tag_due.valid && (uf_tag_due.trigger != TRIG_NONE);
+    assign take = trigger_now || capture;
+    assign take_line = trigger_now && (uf_tag_due.trigger == TRIG_LINE);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capture <= 1'b0;
-            capture_line <= 1'b0;
             capture_column <= '0;
             capture_count <= '0;
-            capture_slot <= 1'b0;
             capture_edge <= EDGE_LEFT;
             capture_segment <= '0;
             capture_luma <= 1'b0;
-            capture_post <= 1'b0;
             post_event <= '0;
         end else begin
-            if (uf_tag_due.valid && uf_tag_due.trigger != TRIG_NONE) begin
-                capture <= 1'b1;
-                capture_line <= (uf_tag_due.trigger == TRIG_LINE);
-                capture_column <= '0;
-                capture_count <= (uf_tag_due.trigger == TRIG_LINE) ? 2'd0 : 2'd3;
-                capture_slot <= uf_tag_due.slot;
+            if (trigger_now) begin
+                capture <= (uf_tag_due.trigger == TRIG_JOB);
+                capture_column <= 2'd1;
+                capture_count <= 2'd2;
                 capture_edge <= uf_tag_due.edge_type;
                 capture_segment <= uf_tag_due.segment;
                 capture_luma <= uf_tag_due.luma;
-                capture_post <= uf_tag_due.post;
                 if (uf_tag_due.post) begin
                     post_event.word <= uf_tag_due.word;
                     post_event.kind <= uf_tag_due.kind;
@@ -1318,35 +1376,49 @@ module vdec_dbf (
         end
     end
 
-    // edge filter
-    logic [7:0] line_p2;
-    logic [7:0] line_p1;
-    logic [7:0] line_p0;
-    logic [7:0] line_q0;
-    logic [7:0] line_q1;
-    logic [7:0] line_q2;
-    logic [7:0] out_p1;
-    logic [7:0] out_p0;
-    logic [7:0] out_q0;
-    logic [7:0] out_q1;
-    logic [1:0] line_strength;
+    logic [23:0] p_word;
+    logic [23:0] q_word;
+    logic [7:0]  line_p2;
+    logic [7:0]  line_p1;
+    logic [7:0]  line_p0;
+    logic [7:0]  line_q0;
+    logic [7:0]  line_q1;
+    logic [7:0]  line_q2;
+    logic [7:0]  out_p1;
+    logic [7:0]  out_p0;
+    logic [7:0]  out_q0;
+    logic [7:0]  out_q1;
+    edge_t       line_edge;
+    logic [2:0]  line_segment;
+    logic        line_luma;
+
+    // p2 p1 p0 of the left word and q0 q1 q2 of the right word
+    assign p_word = (uf_tag_due.window == 3'd0) ? ufr_rdata[31:8] : window[0][31:8];
+    assign q_word = (uf_tag_due.window == 3'd1) ? ufr_rdata[23:0] : window[1][23:0];
 
     always_comb begin
-        if (capture_line) begin
-            line_p2 = window[0][15:8];
-            line_p1 = window[0][23:16];
-            line_p0 = window[0][31:24];
-            line_q0 = window[1][7:0];
-            line_q1 = window[1][15:8];
-            line_q2 = window[1][23:16];
-        end else begin
+        if (take_line) begin
+            line_p2 = p_word[7:0];
+            line_p1 = p_word[15:8];
+            line_p0 = p_word[23:16];
+            line_q0 = q_word[7:0];
+            line_q1 = q_word[15:8];
+            line_q2 = q_word[23:16];
+        end else if (trigger_now) begin
             line_p2 = window[0][7:0];
             line_p1 = window[1][7:0];
             line_p0 = window[2][7:0];
             line_q0 = window[3][7:0];
             line_q1 = window[4][7:0];
-            line_q2 = window[5][7:0];
-            for (int k = 1; k < 4; k++) begin
+            line_q2 = ufr_rdata[7:0];
+        end else begin
+            line_p2 = window[0][15:8];
+            line_p1 = window[1][15:8];
+            line_p0 = window[2][15:8];
+            line_q0 = window[3][15:8];
+            line_q1 = window[4][15:8];
+            line_q2 = window[5][15:8];
+            for (int k = 2; k < 4; k++) begin
                 if (capture_column == 2'(k)) begin
                     line_p2 = window[0][8 * k +: 8];
                     line_p1 = window[1][8 * k +: 8];
@@ -1357,31 +1429,36 @@ module vdec_dbf (
                 end
             end
         end
+        line_edge = trigger_now ? uf_tag_due.edge_type : capture_edge;
+        line_segment = trigger_now ? uf_tag_due.segment : capture_segment;
+        line_luma = trigger_now ? uf_tag_due.luma : capture_luma;
     end
 
-    assign line_strength = m_strength[2 * capture_segment +: 2];
-
     vdec_dbf_edge u_edge (
-        .clk      (data_clk),
-        .rst_n    (rst_n),
-        .p2       (line_p2),
-        .p1       (line_p1),
-        .p0       (line_p0),
-        .q0       (line_q0),
-        .q1       (line_q1),
-        .q2       (line_q2),
-        .strength (line_strength),
-        .luma     (capture_luma),
-        .alpha    (alpha_set[capture_edge]),
-        .beta     (beta_set[capture_edge]),
-        .clip     (clip_set[capture_edge]),
-        .out_p1   (out_p1),
-        .out_p0   (out_p0),
-        .out_q0   (out_q0),
-        .out_q1   (out_q1)
+        .clk         (data_clk),
+        .rst_n       (rst_n),
+        .in_p2       (line_p2),
+        .in_p1       (line_p1),
+        .in_p0       (line_p0),
+        .in_q0       (line_q0),
+        .in_q1       (line_q1),
+        .in_q2       (line_q2),
+        .in_strength (m_strength[2 * line_segment +: 2]),
+        .in_luma     (line_luma),
+        .in_alpha    (alpha_set[line_edge]),
+        .in_beta     (beta_set[line_edge]),
+        .in_clip     (clip_set[line_edge]),
+        .out_p1      (out_p1),
+        .out_p0      (out_p0),
+        .out_q0      (out_q0),
+        .out_q1      (out_q1)
     );
 
-    // result tags follow the two filter stages
+    // result tags follow the filter stages
+    logic       stage0_valid;
+    logic       stage0_line;
+    logic [1:0] stage0_index;
+    logic       stage0_post;
     logic       stage1_valid;
     logic       stage1_line;
     logic [1:0] stage1_index;
@@ -1395,6 +1472,10 @@ module vdec_dbf (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            stage0_valid <= 1'b0;
+            stage0_line <= 1'b0;
+            stage0_index <= '0;
+            stage0_post <= 1'b0;
             stage1_valid <= 1'b0;
             stage1_line <= 1'b0;
             stage1_index <= '0;
@@ -1406,10 +1487,14 @@ module vdec_dbf (
             post_valid <= 1'b0;
             post_slot <= 1'b0;
         end else begin
-            stage1_valid <= capture;
-            stage1_line <= capture_line;
-            stage1_index <= capture_line ? {1'b0, capture_slot} : capture_column;
-            stage1_post <= capture && capture_post;
+            stage0_valid <= take;
+            stage0_line <= take_line;
+            stage0_index <= take_line ? {1'b0, uf_tag_due.slot} : (trigger_now ? 2'd0 : capture_column);
+            stage0_post <= take_line && uf_tag_due.post;
+            stage1_valid <= stage0_valid;
+            stage1_line <= stage0_line;
+            stage1_index <= stage0_index;
+            stage1_post <= stage0_post;
             stage2_valid <= stage1_valid;
             stage2_line <= stage1_line;
             stage2_index <= stage1_index;
@@ -1484,8 +1569,8 @@ module vdec_dbf (
 
     vdec_dbf_out u_out (
         .clk      (clk),
-        .data_clk (data_clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .write    (queue_write),
         .entry    (word_event.entry + {1'b0, word_event.word[1]}),
         .upper    (word_event.word[0]),
@@ -1502,73 +1587,154 @@ module vdec_dbf (
     assign fs_beats = 5'd20 + (upper_rows ? 5'd4 : 5'd0) + (n_last_row ? 5'd4 : 5'd0);
     assign fs_field_end = n_last_col && n_last_row;
 
-    // datapath registers
-    always_ff @(posedge data_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int index = 0; index < 6; index++) begin
-                window[index] <= '0;
-            end
-            for (int index = 0; index < 4; index++) begin
-                result[index] <= '0;
-            end
-            sign_bits <= '0;
-            diff_bits <= '0;
-        end else begin
-            // window loads from UF, UR and held message rows
-            if (uf_tag_due.valid && uf_tag_due.dest == DEST_WINDOW) begin
-                window[uf_tag_due.window] <= ufr_rdata;
-            end
-            if (ur_tag_due.dest == UR_P0) begin
-                window[2] <= ur_rdata;
-                window[0] <= recon_p2;
-            end
-            if (ur_tag_due.dest == UR_P1) begin
-                window[1] <= ur_rdata;
-            end
-            if (event_valid && word_event.kind == EV_HOLD) begin
-                window[2 + 3'(word_event.word)] <= event_data;
-            end
+    // window words and result bytes load through their own clock gates, which replace the load multiplexers
+    for (genvar index = 0; index < 6; index++) begin : g_window
+        logic        from_uf;
+        logic        from_ur;
+        logic        from_event;
+        logic        load_clk;
+        logic [31:0] load_data;
 
-            // filter results
-            if (stage2_valid) begin
-                if (stage2_line) begin
-                    result[stage2_index] <= {out_p0, out_p1, out_q1, out_q0};
-                end else begin
-                    for (int k = 0; k < 4; k++) begin
-                        if (stage2_index == 2'(k)) begin
-                            result[0][8 * k +: 8] <= out_p1;
-                            result[1][8 * k +: 8] <= out_p0;
-                            result[2][8 * k +: 8] <= out_q0;
-                            result[3][8 * k +: 8] <= out_q1;
-                        end
-                    end
-                end
-            end
+        assign from_uf = uf_tag_due.valid && (uf_tag_due.dest == DEST_WINDOW) && (uf_tag_due.window == 3'(index));
+        assign from_event = (index >= 2) && event_valid && (word_event.kind == EV_HOLD) && (3'(word_event.word) + 3'd2 == 3'(index));
+        if (index == 0) begin : g_p2
+            assign from_ur = (ur_tag_due.dest == UR_P0);
+            assign load_data = from_uf ? ufr_rdata : recon_p2;
+        end else if (index == 1) begin : g_p1
+            assign from_ur = (ur_tag_due.dest == UR_P1);
+            assign load_data = from_uf ? ufr_rdata : ur_rdata;
+        end else if (index == 2) begin : g_p0
+            assign from_ur = (ur_tag_due.dest == UR_P0);
+            assign load_data = from_uf ? ufr_rdata : (from_ur ? ur_rdata : event_data);
+        end else begin : g_held
+            assign from_ur = 1'b0;
+            assign load_data = from_uf ? ufr_rdata : event_data;
+        end
 
-            // signs and differences of the rows going to UR, or of the upper neighbor
-            if (uf_tag_due.valid && uf_tag_due.dest == DEST_SIGN) begin
-                sign_bits <= ufr_rdata[15:0];
-            end
-            if (ur_tag_due.dest == UR_DIFF) begin
-                for (int j = 0; j < 5; j++) begin
-                    if (ur_tag_due.field == 3'(j)) begin
-                        diff_bits[32 * j +: 32] <= ur_rdata;
-                    end
-                end
-            end
-            if (event_valid && word_event.kind == EV_ROW_P0) begin
-                for (int f = 0; f < 8; f++) begin
-                    if (diff_field == 3'(f)) begin
-                        diff_bits[20 * f +: 20] <= diff_value;
-                    end
-                end
-                for (int s = 0; s < 4; s++) begin
-                    if (word_event.luma && word_event.word == 2'(s)) begin
-                        sign_bits[4 * s +: 4] <= diff_sign;
-                    end
-                end
+        vdec_clkgate u_gate (
+            .clk         (clk),
+            .enable      (from_uf || from_ur || from_event),
+            .test_enable (scan_en),
+            .gated_clk   (load_clk)
+        );
+
+        logic [31:0] value;
+
+        always_ff @(posedge load_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= '0;
+            end else begin
+                value <= load_data;
             end
         end
+
+        assign window[index] = value;
+    end
+
+    logic [7:0] line_bytes [4];
+    logic [7:0] column_bytes [4];
+
+    assign line_bytes[0] = out_q0;
+    assign line_bytes[1] = out_q1;
+    assign line_bytes[2] = out_p1;
+    assign line_bytes[3] = out_p0;
+    assign column_bytes[0] = out_p1;
+    assign column_bytes[1] = out_p0;
+    assign column_bytes[2] = out_q0;
+    assign column_bytes[3] = out_q1;
+
+    // a line result fills one word, a column result one byte of every word
+    for (genvar word = 0; word < 4; word++) begin : g_result
+        for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_byte
+            logic load;
+            logic load_clk;
+
+            assign load = stage2_valid && (stage2_index == (stage2_line ? 2'(word) : 2'(byte_index)));
+
+            vdec_clkgate u_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (scan_en),
+                .gated_clk   (load_clk)
+            );
+
+            logic [7:0] value;
+
+            always_ff @(posedge load_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    value <= '0;
+                end else begin
+                    value <= stage2_line ? line_bytes[byte_index] : column_bytes[word];
+                end
+            end
+
+            assign result[word][8 * byte_index +: 8] = value;
+        end
+    end
+
+    // differences of the rows going to UR, or of the upper neighbor: UR words shift in from the top and
+    // leave from the bottom, fields are written in place
+    logic diff_shift;
+    logic diff_from_event;
+
+    assign diff_shift = (ur_tag_due.dest == UR_DIFF) || (in_step && ur_write_step);
+    assign diff_from_event = event_valid && (word_event.kind == EV_ROW_P0);
+
+    for (genvar field = 0; field < 8; field++) begin : g_diff
+        logic        load_clk;
+        logic [19:0] shifted;
+        logic [19:0] value;
+
+        if (field < 6) begin : g_inside
+            assign shifted = diff_bits[20 * field + 32 +: 20];
+        end else if (field == 6) begin : g_across
+            assign shifted = {ur_rdata[11:0], diff_bits[159:152]};
+        end else begin : g_top
+            assign shifted = ur_rdata[31:12];
+        end
+
+        vdec_clkgate u_gate (
+            .clk         (clk),
+            .enable      (diff_shift || (diff_from_event && diff_field == 3'(field))),
+            .test_enable (scan_en),
+            .gated_clk   (load_clk)
+        );
+
+        always_ff @(posedge load_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= '0;
+            end else begin
+                value <= diff_shift ? shifted : diff_value;
+            end
+        end
+
+        assign diff_bits[20 * field +: 20] = value;
+    end
+
+    for (genvar nibble = 0; nibble < 4; nibble++) begin : g_sign
+        logic load;
+        logic load_clk;
+        logic [3:0] value;
+
+        assign load = (uf_tag_due.valid && uf_tag_due.dest == DEST_SIGN) ||
+                      (diff_from_event && word_event.luma && word_event.word == 2'(nibble));
+
+        vdec_clkgate u_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (load_clk)
+        );
+
+        always_ff @(posedge load_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= '0;
+            end else begin
+                value <= diff_from_event ? diff_sign : ufr_rdata[4 * nibble +: 4];
+            end
+        end
+
+        assign sign_bits[4 * nibble +: 4] = value;
     end
 
 endmodule

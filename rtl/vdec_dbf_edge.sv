@@ -2,17 +2,17 @@ module vdec_dbf_edge (
     input  logic       clk,
     input  logic       rst_n,
 
-    input  logic [7:0] p2,
-    input  logic [7:0] p1,
-    input  logic [7:0] p0,
-    input  logic [7:0] q0,
-    input  logic [7:0] q1,
-    input  logic [7:0] q2,
-    input  logic [1:0] strength,
-    input  logic       luma,
-    input  logic [6:0] alpha,
-    input  logic [4:0] beta,
-    input  logic [2:0] clip,
+    input  logic [7:0] in_p2,
+    input  logic [7:0] in_p1,
+    input  logic [7:0] in_p0,
+    input  logic [7:0] in_q0,
+    input  logic [7:0] in_q1,
+    input  logic [7:0] in_q2,
+    input  logic [1:0] in_strength,
+    input  logic       in_luma,
+    input  logic [6:0] in_alpha,
+    input  logic [4:0] in_beta,
+    input  logic [2:0] in_clip,
 
     output logic [7:0] out_p1,
     output logic [7:0] out_p0,
@@ -47,6 +47,47 @@ module vdec_dbf_edge (
             clip_delta = shifted[3:0];
         end
     endfunction
+
+    // line register
+    logic [7:0] p2;
+    logic [7:0] p1;
+    logic [7:0] p0;
+    logic [7:0] q0;
+    logic [7:0] q1;
+    logic [7:0] q2;
+    logic [1:0] strength;
+    logic       luma;
+    logic [6:0] alpha;
+    logic [4:0] beta;
+    logic [2:0] clip;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p2 <= '0;
+            p1 <= '0;
+            p0 <= '0;
+            q0 <= '0;
+            q1 <= '0;
+            q2 <= '0;
+            strength <= '0;
+            luma <= 1'b0;
+            alpha <= '0;
+            beta <= '0;
+            clip <= '0;
+        end else begin
+            p2 <= in_p2;
+            p1 <= in_p1;
+            p0 <= in_p0;
+            q0 <= in_q0;
+            q1 <= in_q1;
+            q2 <= in_q2;
+            strength <= in_strength;
+            luma <= in_luma;
+            alpha <= in_alpha;
+            beta <= in_beta;
+            clip <= in_clip;
+        end
+    end
 
     // stage 1: decisions, strength-2 values and the first strength-1 delta
     logic [7:0]         diff_pq;
@@ -180,9 +221,24 @@ module vdec_dbf_edge (
     assign p0_new = clip_pixel(p0_moved);
     assign q0_new = clip_pixel(q0_moved);
 
-    // effective moves after the clip, at most 6 in size
-    assign p0_step = 5'($signed({1'b0, p0_new}) - $signed({1'b0, s1_p0}));
-    assign q0_step = 5'($signed({1'b0, s1_q0}) - $signed({1'b0, q0_new}));
+    // effective moves after the clip, at most 6 in size: a clip only happens within 5 of either rail, so the
+    // move is then read from the low bits of the sample instead of a subtraction
+    always_comb begin
+        if (p0_moved < 0) begin
+            p0_step = 5'd0 - {2'b00, s1_p0[2:0]};
+        end else if (p0_moved > 11'sd255) begin
+            p0_step = {2'b00, ~s1_p0[2:0]};
+        end else begin
+            p0_step = 5'(s1_delta);
+        end
+        if (q0_moved < 0) begin
+            q0_step = {2'b00, s1_q0[2:0]};
+        end else if (q0_moved > 11'sd255) begin
+            q0_step = 5'd0 - {2'b00, ~s1_q0[2:0]};
+        end else begin
+            q0_step = 5'(s1_delta);
+        end
+    end
 
     assign p1_sum = s1_p_base + 12'(p0_step) * 12'sd3 + 12'(q0_step);
     assign q1_sum = s1_q_base - 12'(q0_step) * 12'sd3 - 12'(p0_step);

@@ -1,7 +1,7 @@
 module vdec_dbf_out (
     input  logic        clk,
-    input  logic        data_clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        write,
     input  logic [1:0]  entry,
@@ -17,28 +17,41 @@ module vdec_dbf_out (
     output logic        pop
 );
 
-    logic [63:0] words [4];
+    logic [31:0] halves [8];
     logic [3:0]  full;
     logic [3:0]  ends;
     logic [1:0]  head;
 
     assign fs_valid = full[head];
-    assign fs_data = words[head];
+    assign fs_data = {halves[{head, 1'b1}], halves[{head, 1'b0}]};
     assign fs_last = ends[head];
     assign pop = fs_valid && fs_ready;
 
-    always_ff @(posedge data_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int index = 0; index < 4; index++) begin
-                words[index] <= '0;
-            end
-        end else if (write) begin
-            if (upper) begin
-                words[entry][63:32] <= wdata;
+    // each half word has its own clock gate in place of a load multiplexer
+    for (genvar index = 0; index < 8; index++) begin : g_half
+        logic load;
+        logic half_clk;
+
+        assign load = write && ({entry, upper} == 3'(index));
+
+        vdec_clkgate u_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (half_clk)
+        );
+
+        logic [31:0] value;
+
+        always_ff @(posedge half_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= '0;
             end else begin
-                words[entry][31:0] <= wdata;
+                value <= wdata;
             end
         end
+
+        assign halves[index] = value;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -422,17 +422,18 @@ module vdec_interp #(
     end
 
     // strip window, filled from two reads where the strip straddles the row's words
-    logic [255:0] doubled;
+    logic [255:0]      doubled;
     logic [8*TAPS-1:0] rotated;
-    logic [7:0]   window [TAPS];
-    logic [TAPS-1:0] window_enable;
+    logic [7:0]        window [TAPS];
+    logic [TAPS-1:0]   window_enable;
 
     assign doubled = {tb_rd_data, tb_rd_data};
     assign rotated = doubled[{1'b0, tk2_base, 3'b000} +: 8 * TAPS];
 
     for (genvar t = 0; t < TAPS; t++) begin : g_window
-        logic upper;
-        logic sample_clk;
+        logic       upper;
+        logic       sample_clk;
+        logic [7:0] sample;
 
         assign upper = ({1'b0, tk2_base} + 5'(t)) >= 5'd16;
         assign window_enable[t] = tk2_read & (~tk2_straddle | (tk2_part == upper));
@@ -443,8 +444,6 @@ module vdec_interp #(
             .test_enable (scan_en),
             .gated_clk   (sample_clk)
         );
-
-        logic [7:0] sample;
 
         always_ff @(posedge sample_clk or negedge rst_n) begin
             if (!rst_n) begin

@@ -31,9 +31,16 @@ module vdec_mbrx #(
     localparam logic [1:0] BEAT1 = 2'd1;
     localparam logic [1:0] RESIDUAL = 2'd2;
 
+    logic        link_accept;
+    logic        beat_valid;
+    logic        beat_last;
+    logic [63:0] beat_data;
+    logic        beat_take;
+    logic        beat_hold;
+    logic        stage_next;
+
     logic [1:0]  phase;
     logic [1:0]  phase_next;
-    logic        accept;
     logic        header_beat0;
     logic        header_beat1;
     logic        residual_push;
@@ -46,29 +53,61 @@ module vdec_mbrx #(
     logic [47:0] skid_data;
     logic        head_load;
     logic        rsw_valid_next;
-    logic        ready_next;
     logic [2:0]  blocks;
     logic [2:0]  blocks_next;
+    logic        take_now;
+    logic        take_next;
 
-    assign accept = hdr_valid & hdr_ready;
-    assign header_beat0 = accept & (phase == BEAT0);
-    assign header_beat1 = accept & (phase == BEAT1);
-    assign residual_push = accept & (phase == RESIDUAL);
+    // header link, registered at the port. A beat that the parser cannot take yet stays in the
+    // port register, and hdr_ready is low exactly while it stays.
+    assign link_accept = hdr_valid & hdr_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+            beat_last <= 1'b0;
+            beat_data <= '0;
+        end else begin
+            beat_valid <= stage_next;
+            if (!beat_hold) begin
+                beat_last <= hdr_last;
+                beat_data <= hdr_data;
+            end
+        end
+    end
+
+    // a beat 0 waits for a free header register and fewer than BLOCKS open macroblocks, a residual
+    // word for the skid entry
+    always_comb begin
+        case (phase)
+            BEAT0: take_now = ~mbh_valid & (blocks < 3'(BLOCKS));
+            BEAT1: take_now = 1'b1;
+            default: take_now = ~skid_valid;
+        endcase
+    end
+
+    assign beat_take = beat_valid & take_now;
+    assign beat_hold = beat_valid & ~take_now;
+    assign stage_next = link_accept | beat_hold;
+
+    assign header_beat0 = beat_take & (phase == BEAT0);
+    assign header_beat1 = beat_take & (phase == BEAT1);
+    assign residual_push = beat_take & (phase == RESIDUAL);
 
     // reserved kinds decode as intra
-    assign kind_in = (hdr_data[2:1] == 2'b11) ? 3'd5 : hdr_data[2:0];
+    assign kind_in = (beat_data[2:1] == 2'b11) ? 3'd5 : beat_data[2:0];
 
     // twelve bits of each sample field
-    assign word_in = {hdr_data[59:48], hdr_data[43:32], hdr_data[27:16], hdr_data[11:0]};
+    assign word_in = {beat_data[59:48], beat_data[43:32], beat_data[27:16], beat_data[11:0]};
 
     // message phase
     always_comb begin
         phase_next = phase;
-        if (accept) begin
+        if (beat_take) begin
             if (phase == BEAT0) begin
                 phase_next = BEAT1;
             end else begin
-                phase_next = hdr_last ? BEAT0 : RESIDUAL;
+                phase_next = beat_last ? BEAT0 : RESIDUAL;
             end
         end
     end
@@ -90,14 +129,14 @@ module vdec_mbrx #(
             mbh_valid <= mbh_valid_next;
             if (header_beat0) begin
                 mbh_kind <= kind_in;
-                mbh_qp <= hdr_data[8:3];
-                mbh_cbp <= hdr_data[12:9];
-                mbh_ref_idx <= hdr_data[14:13];
-                mbh_field_start <= hdr_data[15];
+                mbh_qp <= beat_data[8:3];
+                mbh_cbp <= beat_data[12:9];
+                mbh_ref_idx <= beat_data[14:13];
+                mbh_field_start <= beat_data[15];
             end
             if (header_beat1) begin
-                mbh_mvd0 <= hdr_data[31:0];
-                mbh_mvd1 <= hdr_data[63:32];
+                mbh_mvd0 <= beat_data[31:0];
+                mbh_mvd1 <= beat_data[63:32];
             end
         end
     end
@@ -136,12 +175,12 @@ module vdec_mbrx #(
     // the interpolator and stretch the latency past four slots.
     assign blocks_next = blocks + {2'b00, header_beat0} - {2'b00, block_done};
 
-    // ready for the beat expected next
+    // whether the parser can take, in the next cycle, the beat that the port register will hold
     always_comb begin
         case (phase_next)
-            BEAT0: ready_next = ~mbh_valid_next & (blocks_next < 3'(BLOCKS));
-            BEAT1: ready_next = 1'b1;
-            default: ready_next = ~skid_valid_next;
+            BEAT0: take_next = ~mbh_valid_next & (blocks_next < 3'(BLOCKS));
+            BEAT1: take_next = 1'b1;
+            default: take_next = ~skid_valid_next;
         endcase
     end
 
@@ -154,8 +193,8 @@ module vdec_mbrx #(
         end else begin
             phase <= phase_next;
             blocks <= blocks_next;
-            hdr_ready <= ready_next;
-            idle <= (phase_next == BEAT0) & (blocks_next == 3'd0) & ~mbh_valid_next & ~rsw_valid_next;
+            hdr_ready <= ~stage_next | take_next;
+            idle <= (phase_next == BEAT0) & (blocks_next == 3'd0) & ~mbh_valid_next & ~rsw_valid_next & ~stage_next;
         end
     end
 

@@ -42,8 +42,11 @@ module vdec_ofmt (
     assign beat_done = push & high_half;
     assign fs_ready = (count != 2'(RING));
 
+    // The output register loads only while it is empty, so pix_ready reaches pix_valid alone and not
+    // the load of pix_data. This sends at most one beat in two cycles, which costs no throughput
+    // because each beat is packed from two fs words that arrive at most one a cycle.
     assign pop = pix_valid & pix_ready;
-    assign load = (count != 2'd0) & (~pix_valid | pix_ready);
+    assign load = (count != 2'd0) & ~pix_valid;
     assign count_next = count + {1'b0, beat_done} - {1'b0, load};
 
     // packing, low word first
@@ -102,14 +105,12 @@ module vdec_ofmt (
             sts_field_toggle <= 1'b0;
             idle <= 1'b0;
         end else begin
+            pix_valid <= load | (pix_valid & ~pix_ready);
             if (load) begin
-                pix_valid <= 1'b1;
                 pix_data <= ring_data[read_index];
                 pix_last <= ring_last[read_index];
                 sts_pix_beats <= ring_length[read_index];
                 pix_field_end <= ring_field_end[read_index];
-            end else if (pop) begin
-                pix_valid <= 1'b0;
             end
             if (pop && pix_last && pix_field_end) begin
                 sts_field_toggle <= ~sts_field_toggle;

@@ -86,20 +86,29 @@ module vdec_tmgr (
     logic       kind_pop;
     logic       kind_room;
 
-    // request register and its sources
-    logic        request_load;
+    // request arbiter, output register and skid entry
+    logic        request_open;
+    logic        request_move;
     logic        pick_colocated;
     logic        pick_tile;
     logic        pick_vector;
     logic        pick_boundary;
+    logic        picked;
+    logic [47:0] picked_data;
+    logic        skid_valid;
+    logic [47:0] skid_data;
     logic        tile_list;
     logic [24:0] tile_position;
     logic        tile_final;
 
     // reply path
     logic         beat_accept;
+    logic         beat_taken;
+    logic         beat_last;
+    logic         reply_done;
+    logic [1:0]   kind_head;
     logic [5:0]   beat_index;
-    logic         reply_colocated;
+    logic [5:0]   index_head;
     logic         write_pending;
     logic [7:0]   write_addr;
     logic         write_bank;
@@ -159,16 +168,18 @@ module vdec_tmgr (
         end
     end
 
-    // request arbiter
+    // request arbiter, which fills the output register or, while req_ready holds it, the skid
+    // entry, so that req_ready only steers the load of the output register
     assign kind_room = (kind_count != 3'(REPLIES));
-    assign request_load = ~req_valid | req_ready;
+    assign request_open = ~skid_valid;
+    assign request_move = ~req_valid | req_ready;
 
     always_comb begin
         pick_colocated = 1'b0;
         pick_tile = 1'b0;
         pick_vector = 1'b0;
         pick_boundary = 1'b0;
-        if (request_load) begin
+        if (request_open) begin
             if (cq_valid && !cq_ready && kind_room) begin
                 pick_colocated = 1'b1;
             end else if (((tile_state == TILE_LIST0) || (tile_state == TILE_LIST1)) && kind_room) begin
@@ -181,11 +192,23 @@ module vdec_tmgr (
         end
     end
 
+    assign picked = pick_colocated | pick_tile | pick_vector | pick_boundary;
+
+    always_comb begin
+        if (pick_colocated) begin
+            picked_data = {2'd3, 1'b0, cq_x, cq_y, 32'd0};
+        end else if (pick_tile) begin
+            picked_data = {2'd0, tile_list, tq_ref_idx[tile_list], tile_position, 19'd0};
+        end else if (pick_vector) begin
+            picked_data = vs_data;
+        end else begin
+            picked_data = bst_data;
+        end
+    end
+
     // a source is acknowledged in the cycle after its beat is taken
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req_valid <= 1'b0;
-            req_data <= '0;
             cq_ready <= 1'b0;
             vs_ready <= 1'b0;
             bst_ready <= 1'b0;
@@ -193,24 +216,38 @@ module vdec_tmgr (
             cq_ready <= pick_colocated;
             vs_ready <= pick_vector;
             bst_ready <= pick_boundary;
-            if (request_load) begin
-                req_valid <= pick_colocated | pick_tile | pick_vector | pick_boundary;
-                if (pick_colocated) begin
-                    req_data <= {2'd3, 1'b0, cq_x, cq_y, 32'd0};
-                end else if (pick_tile) begin
-                    req_data <= {2'd0, tile_list, tq_ref_idx[tile_list], tile_position, 19'd0};
-                end else if (pick_vector) begin
-                    req_data <= vs_data;
-                end else if (pick_boundary) begin
-                    req_data <= bst_data;
-                end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+            skid_data <= '0;
+        end else begin
+            skid_valid <= (skid_valid | picked) & ~request_move;
+            if (picked) begin
+                skid_data <= picked_data;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_valid <= 1'b0;
+            req_data <= '0;
+        end else if (request_move) begin
+            req_valid <= skid_valid | picked;
+            if (skid_valid) begin
+                req_data <= skid_data;
+            end else if (picked) begin
+                req_data <= picked_data;
             end
         end
     end
 
     // reply kind queue
     assign kind_push = pick_colocated | pick_tile;
-    assign kind_pop = beat_accept & tile_last;
+    assign kind_pop = reply_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -238,31 +275,35 @@ module vdec_tmgr (
         end
     end
 
-    // tile link, always able to take a beat
+    // tile link, always able to take a beat and registered at the port. The kind queue and the beat
+    // index advance on the registered beat, so the beat on the link is looked up one beat ahead.
     assign beat_accept = tile_valid & tile_ready;
-    assign reply_colocated = kind_colocated[kind_read];
+    assign beat_taken = col_valid | write_pending;
+    assign reply_done = beat_taken & beat_last;
+    assign kind_head = kind_read + {1'b0, reply_done};
+    assign index_head = reply_done ? 6'd0 : beat_index + {5'd0, beat_taken};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tile_ready <= 1'b0;
+            tile_word <= '0;
+            beat_last <= 1'b0;
             beat_index <= '0;
+            col_valid <= 1'b0;
             write_pending <= 1'b0;
             write_addr <= '0;
             write_bank <= 1'b0;
             write_final <= 1'b0;
-            col_valid <= 1'b0;
-            tile_word <= '0;
         end else begin
             tile_ready <= 1'b1;
             tile_word <= tile_data;
-            if (beat_accept) begin
-                beat_index <= tile_last ? 6'd0 : beat_index + 6'd1;
-            end
-            col_valid <= beat_accept & reply_colocated;
-            write_pending <= beat_accept & ~reply_colocated;
-            write_addr <= {1'b0, kind_list[kind_read], beat_index};
-            write_bank <= kind_bank[kind_read];
-            write_final <= tile_last & kind_final[kind_read];
+            beat_last <= tile_last;
+            beat_index <= index_head;
+            col_valid <= beat_accept & kind_colocated[kind_head];
+            write_pending <= beat_accept & ~kind_colocated[kind_head];
+            write_addr <= {1'b0, kind_list[kind_head], index_head};
+            write_bank <= kind_bank[kind_head];
+            write_final <= tile_last & kind_final[kind_head];
         end
     end
 
@@ -415,7 +456,7 @@ module vdec_tmgr (
 
     assign tb_rd_data = read_bank_due ? {macro_dout[3], macro_dout[2]} : {macro_dout[1], macro_dout[0]};
 
-    assign idle = (tile_state == TILE_IDLE) & (kind_count == 3'd0) & ~req_valid & ~write_pending
+    assign idle = (tile_state == TILE_IDLE) & (kind_count == 3'd0) & ~req_valid & ~skid_valid & ~write_pending
                   & ~cq_ready & ~vs_ready & ~bst_ready & (bank_busy == 2'b00);
 
 endmodule

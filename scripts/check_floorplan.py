@@ -24,6 +24,9 @@ ROW_CHANNEL = 40.0
 HALO = 10.0
 BANDS = {1: (200.0, 240.0), 2: (150.0, 180.0), 3: (150.0, 200.0)}
 MIDDLE_LIMIT = 0.70
+
+# the top's core at 52% leaves the partition about 57% of its own core once
+# the strip has its share; the limit allows for the strip's share to vary
 UTILIZATION_LIMIT = 0.60
 
 PIN_LAYERS = {"Metal2", "Metal4"}
@@ -285,7 +288,10 @@ def check_utilization(block, report):
             continue
         used += master.getWidth() * master.getHeight()
     utilization = used / core_area
-    print(f"    utilization {utilization:.1%} (cells and macros over the core)")
+    repeaters = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                    for inst in block.getInsts() if is_repeater(inst))
+    print(f"    utilization {utilization:.1%} (cells and macros over the core), "
+          f"{(used - repeaters) / core_area:.1%} without buffers and inverters")
     problems = []
     if utilization > UTILIZATION_LIMIT:
         problems.append(f"utilization {utilization:.1%} exceeds {UTILIZATION_LIMIT:.0%}")

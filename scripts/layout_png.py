@@ -13,7 +13,7 @@ GLYPHS = {
     "8": "111101111101111", "9": "111101111001111", "A": "010101111101101", "B": "110101110101110",
     "C": "111100100100111", "D": "110101101101110", "E": "111100110100111", "F": "111100110100100",
     "N": "101111111111101", "R": "110101110101101", "S": "111100111001111", "T": "111010010010010",
-    "M": "101111111101101", "X": "101101010101101", "U": "101101101101111", "V": "101101101101010", "%": "101001010100101", " ": "000000000000000",
+    "M": "101111111101101", "O": "111101101101111", "X": "101101010101101", "U": "101101101101111", "V": "101101101101010", "%": "101001010100101", " ": "000000000000000",
 }
 
 
@@ -56,14 +56,13 @@ class Canvas:
             handle.write(chunk(b"IEND", b""))
 
 
+# routing usage in percent: upper bound of each band and its colour
+HEAT_BANDS = [(50, (225, 240, 225)), (70, (170, 215, 120)), (85, (250, 220, 80)),
+              (100, (245, 140, 40)), (float("inf"), (180, 0, 0))]
+
+
 def heat_color(value):
-    """Green through yellow to red for 0 to 100 percent, dark red beyond."""
-    if value > 100:
-        return (140, 0, 0)
-    share = max(0.0, value) / 100
-    if share < 0.5:
-        return (int(510 * share), 200, 0)
-    return (255, int(200 * (2 - 2 * share)), 0)
+    return next(color for bound, color in HEAT_BANDS if value <= bound)
 
 
 def main():
@@ -118,8 +117,7 @@ def main():
         if not inst.getMaster().isBlock():
             continue
         bounds = inst.getBBox()
-        if not arguments.heatmap:
-            box(bounds, (200, 200, 200))
+        box(bounds, (200, 200, 200))
         box(bounds, (60, 60, 60), fill=False)
         parts = [part for part in inst.getName().split("/") if re.fullmatch(r"u_[a-z]+\d*", part)]
         words = parts[-1][2:] if parts else ""
@@ -132,6 +130,14 @@ def main():
                 centre_x = x_of((shape.xMin() + shape.xMax()) / 2)
                 centre_y = y_of((shape.yMin() + shape.yMax()) / 2)
                 canvas.rect(centre_x - 1, centre_y - 1, centre_x + 1, centre_y + 1, (200, 0, 0))
+    if arguments.heatmap:
+        x = 8
+        for bound, color in HEAT_BANDS:
+            canvas.rect(x, height - 16, x + 12, height - 6, color)
+            canvas.rect(x, height - 16, x + 12, height - 6, (0, 0, 0), fill=False)
+            label = "OVER 100%" if bound == float("inf") else f"{bound}%"
+            canvas.text(x + 16, height - 16, label, (0, 0, 0))
+            x += 16 + 8 * len(label) + 14
     canvas.save(arguments.out)
 
 

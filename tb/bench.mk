@@ -31,8 +31,8 @@ $(BENCH_BINARY): $(BENCH_FILES)
 		$(BENCH_KIT_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
-# A run passes when its last line of its own is BENCH PASS and no error was printed. A failing
-# run that tb/pending lists is reported but does not fail the target.
+# a run passes when the last line of its own output is BENCH PASS and no error was printed,
+# and a failing run that tb/pending lists is reported without failing the target
 bench: $(BENCH_BINARY)
 	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
@@ -41,9 +41,12 @@ bench: $(BENCH_BINARY)
 		$(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		total=$$(( total + ms )); \
+		pending=no; \
+		grep -q "^vdec:bench:test=$$run[[:space:]]" tb/pending 2>/dev/null && pending=yes; \
 		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
 			result=pass; \
-		elif grep -q "^vdec:bench:test=$$run[[:space:]]" tb/pending 2>/dev/null; then \
+			[ $$pending = yes ] && result="pass (listed in tb/pending)"; \
+		elif [ $$pending = yes ]; then \
 			result="fail (pending)"; \
 		else \
 			result=FAIL; failed=$$(( failed + 1 )); \

@@ -203,26 +203,14 @@ module vdec_tb;
     c.parity = parity;
     for (int l = 0; l < 2; l++) begin
       for (int i = 0; i < 2; i++) begin
-        c.\dist [l][i] = 1 + 2 * l + 5 * i;
-        c.par[l][i] = 1'(l ^ i);
+        c.\dist [l][i] = stim.range(STIMULUS, 1, 31);
+        c.par[l][i] = 1'(stim.word(STIMULUS));
       end
     end
     c.alpha_offset = 0;
     c.beta_offset = 0;
     c.filter_off = 1'b0;
     return c;
-  endfunction
-
-  function automatic void set_refs(ref field_cfg_t c, input int d00, input int d01, input int d10,
-                                   input int d11, input bit [3:0] parities);
-    c.\dist [0][0] = d00;
-    c.\dist [0][1] = d01;
-    c.\dist [1][0] = d10;
-    c.\dist [1][1] = d11;
-    c.par[0][0] = parities[0];
-    c.par[0][1] = parities[1];
-    c.par[1][0] = parities[2];
-    c.par[1][1] = parities[3];
   endfunction
 
   function automatic logic [31:0] field_word(field_cfg_t c);
@@ -333,7 +321,7 @@ module vdec_tb;
     function mb_t random_mb(int kind);
       mb_t mb;
       mb = blank_mb(kind);
-      mb.qp = range(STIMULUS, 0, 15) == 0 ? range(STIMULUS, 0, 63) : range(STIMULUS, 20, 50);
+      mb.qp = range(STIMULUS, 0, 3) == 0 ? range(STIMULUS, 0, 63) : range(STIMULUS, 20, 50);
       mb.cbp = 4'(word(STIMULUS));
       mb.ref_idx = 2'(word(STIMULUS));
       for (int l = 0; l < 2; l++) begin
@@ -381,8 +369,8 @@ module vdec_tb;
   bit          source_paused = 1'b0;
   longint      header_start_cycle [$];
 
-  // A link is frozen for a reset case only while no first header beat is offered, and the source
-  // then holds, so that no stale macroblock can start once the core reset ends.
+  // a link is frozen for a reset case only while no first header beat is offered, and the source
+  // then holds, so that no stale macroblock can start once the core reset ends
   function automatic bit freeze_links();
     if (source_active && source_index == 0) return 1'b0;
     source_hold = 1'b1;
@@ -431,6 +419,7 @@ module vdec_tb;
   int          fetch_jitter = 0;
   bit          fetch_reset_request = 1'b0;
   int          fetch_pause_beat = -1;
+  int          fetch_pause_owed = 2;
   bit          fetch_paused = 1'b0;
   bit          fetch_offer_dummy = 1'b0;
   bit          fetch_dummy_shown = 1'b0;
@@ -537,7 +526,7 @@ module vdec_tb;
       fetch_dummy_shown = 1'b0;
     end else if (!tile_valid || tile_ready) begin
       if (fetch_queue.size() != 0 && fetch_queue[0].request[47:46] == 2'd0 && fetch_beat == fetch_pause_beat
-          && fetch_queue.size() >= 2 && !fetch_paused) begin
+          && fetch_queue.size() >= fetch_pause_owed && !fetch_paused) begin
         fetch_paused = freeze_links();
       end
       if (fetch_queue.size() != 0 && cycle >= fetch_queue[0].due && !fetch_paused && !link_stalled(TILE_LINK)) begin
@@ -705,9 +694,9 @@ module vdec_tb;
   end
 
   // AHB-Lite master
-  // The master drives 1 ns after the rising edge and samples read data in mid-phase, because a
+  // the master drives 1 ns after the rising edge and samples read data in mid-phase, because a
   // process resumed by a clock edge in Verilator commits its non-blocking writes before the
-  // design samples them.
+  // design samples them
   task automatic ahb_step();
     @(posedge hclk);
     #1;
@@ -884,9 +873,10 @@ module vdec_tb;
       waited++;
     end
     if (!field_done()) begin
-      fail($sformatf("%s not finished after %0d cycles: %0d macroblocks unsent, source %s, %0d replies owed, sink at message %0d beat %0d, left to see: %0d tile reads, %0d co-located reads, %0d vector stores, %0d boundary beats, %0d sample beats",
-                     what, limit, source_queue.size(), source_active ? "mid-message" : "idle", fetch_queue.size(),
-                     sink_message, sink_beat, model.tile_reads.size(), model.col_reads.size(),
+      fail($sformatf("%s not finished after %0d cycles: %0d macroblocks unsent, source active %0d, %0d replies owed",
+                     what, limit, source_queue.size(), source_active, fetch_queue.size()));
+      fail($sformatf("%s: sink at message %0d beat %0d, still due %0d tile reads, %0d co-located reads, %0d vector stores, %0d boundary beats, %0d sample beats",
+                     what, sink_message, sink_beat, model.tile_reads.size(), model.col_reads.size(),
                      model.vector_stores.size(), model.boundary_stores.size(), model.pix_data.size()));
     end
   endtask
@@ -945,6 +935,10 @@ module vdec_tb;
     forget_expectations();
     source_queue.delete();
     if (source_active && source_index == 0 && !hdr_valid) source_active = 1'b0;
+    release_pauses();
+  endfunction
+
+  function automatic void release_pauses();
     source_pause_beat = -1;
     source_paused = 1'b0;
     fetch_pause_beat = -1;
@@ -963,8 +957,8 @@ module vdec_tb;
       waited++;
     end
     if (waited >= 20000) begin
-      fail($sformatf("%s: links not recovered (%0d padding beats due, %0d replies owed, header source %s)", what,
-                     pad_remaining, fetch_queue.size(), source_active ? "mid-message" : "idle"));
+      fail($sformatf("%s: links not recovered (%0d padding beats due, %0d replies owed, header source active %0d)",
+                     what, pad_remaining, fetch_queue.size(), source_active));
     end
   endtask
 
@@ -995,6 +989,8 @@ module vdec_tb;
     fetch_reset_request = 1'b1;
     sink_reset_request = 1'b1;
     forget_expectations();
+    release_pauses();
+    source_hold = 1'b0;
     repeat (2) @(posedge clk);
   endtask
 
@@ -1006,6 +1002,25 @@ module vdec_tb;
       waited++;
     end
     if (sink_message < count) fail($sformatf("%s: only %0d messages after %0d cycles", what, sink_message, limit));
+  endtask
+
+  // a tile reply stopped in mid-reply with further reads owed, then a sample message opened
+  task automatic freeze_in_traffic(string what, int owed);
+    int waited;
+    fetch_pause_owed = owed;
+    fetch_pause_beat = 12;
+    waited = 0;
+    while (!fetch_paused && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!fetch_paused) fail($sformatf("%s: no tile reply with %0d reads owed", what, owed));
+    sink_pause_beat = 3;
+    waited = 0;
+    while (!sink_paused && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
   endtask
 
   // runs
@@ -1020,7 +1035,6 @@ module vdec_tb;
     longint     worst;
     int         cycles_per_mb;
     c = make_cfg(16, 4, 1'b0);
-    set_refs(c, 2, 4, 1, 3, 4'b0110);
     bring_up(c, '0);
     fetch_latency = 4;
 
@@ -1080,7 +1094,6 @@ module vdec_tb;
     field_cfg_t c;
     field_cfg_t p;
     c = make_cfg(6, 3, 1'b1);
-    set_refs(c, 3, 9, 2, 17, 4'b1001);
     c.alpha_offset = 3;
     c.beta_offset = -2;
     bring_up(c, '0);
@@ -1093,7 +1106,6 @@ module vdec_tb;
     run_field(c, stim.random_field(c, B_WEIGHTS), 200000, "B field under back-pressure");
 
     p = make_cfg(4, 2, 1'b0);
-    set_refs(p, 1, 6, 4, 4, 4'b0011);
     p.filter_off = 1'b1;
     wait_idle("back-pressure");
     configure(p);
@@ -1166,8 +1178,9 @@ module vdec_tb;
       if (model.vector_stores[n][45] == 1'b0 && int'(model.vector_stores[n][44:38]) == x
           && int'(model.vector_stores[n][37:32]) == y) begin
         found = 1'b1;
-        if ($signed(model.vector_stores[n][11:0]) != vx || $signed(model.vector_stores[n][23:12]) != vy) begin
-          fail($sformatf("stimulus: macroblock (%0d, %0d) gets vector (%0d, %0d) from the model, (%0d, %0d) intended", x, y,
+        if (int'($signed(model.vector_stores[n][11:0])) != vx
+            || int'($signed(model.vector_stores[n][23:12])) != vy) begin
+          fail($sformatf("stimulus: macroblock (%0d, %0d) gets vector (%0d, %0d), (%0d, %0d) intended", x, y,
                          $signed(model.vector_stores[n][11:0]), $signed(model.vector_stores[n][23:12]), vx, vy));
         end
       end
@@ -1186,7 +1199,6 @@ module vdec_tb;
 
     // P field: alpha 20, beta 20 and clip 1 at quantiser 40
     p = make_cfg(120, 2, 1'b0);
-    set_refs(p, 2, 5, 3, 7, 4'b0110);
     p.alpha_offset = -9;
     p.beta_offset = 13;
     bring_up(p, '0);
@@ -1261,7 +1273,6 @@ module vdec_tb;
 
     // B field: alpha 37, beta 11 at quantiser 43
     b = make_cfg(120, 2, 1'b1);
-    set_refs(b, 4, 1, 2, 31, 4'b1010);
     wait_idle("P field");
     configure(b);
     mbs = stim.random_field(b, B_WEIGHTS);
@@ -1302,27 +1313,25 @@ module vdec_tb;
     // strength 2, alpha 37, beta 11: p1 110, p0 120, q0 124, q1 = q2 = 126
     for (int x = 0; x < 120; x++) begin
       int p2 [2];
+      bit below_beta [2];
       if (x == 2 || x == 3 || x == 60 || x == 61 || x == 118 || x == 119) begin
         p2[0] = x < 50 ? 118 : x < 100 ? 125 : 118;
         p2[1] = x < 50 ? 100 : x < 100 ? 60 : 125;
+        for (int side = 0; side < 2; side++) below_beta[side] = p2[side] > 109 && p2[side] < 131;
         for (int side = 0; side < 2; side++) begin
-          int below_beta;
-          below_beta = p2[side] > 109 && p2[side] < 131;
-          add_spots(120 + x, 0, 2 + 8 * side, 5 + 8 * side, below_beta ? (p2[side] + 110 + 120 + 124 + 2) >> 2 : 110);
+          add_spots(120 + x, 0, 2 + 8 * side, 5 + 8 * side,
+                    below_beta[side] ? (p2[side] + 110 + 120 + 124 + 2) >> 2 : 110);
         end
         for (int side = 0; side < 2; side++) begin
-          int below_beta;
-          below_beta = p2[side] > 109 && p2[side] < 131;
           add_spots(120 + x, 1, 2 + 8 * side, 5 + 8 * side,
-                    below_beta ? (p2[side] + 2 * 110 + 2 * 120 + 2 * 124 + 126 + 4) >> 3 : (2 * 110 + 120 + 126 + 2) >> 2);
+                    below_beta[side] ? (p2[side] + 2 * 110 + 2 * 120 + 2 * 124 + 126 + 4) >> 3
+                                     : (2 * 110 + 120 + 126 + 2) >> 2);
         end
         add_spots(120 + x, 2, 2, 13, 122);
         add_spots(120 + x, 3, 2, 13, 124);
         for (int beat = 18; beat < 24; beat += 5) begin
           for (int side = 0; side < 2; side++) begin
-            int below_beta;
-            below_beta = p2[side] > 109 && p2[side] < 131;
-            add_spots(120 + x, beat, 9 + 3 * side, 11 + 3 * side, below_beta ? 119 : 116);
+            add_spots(120 + x, beat, 9 + 3 * side, 11 + 3 * side, below_beta[side] ? 119 : 116);
           end
           add_spots(120 + x, beat + 1, 1, 6, 124);
         end
@@ -1357,7 +1366,8 @@ module vdec_tb;
   task automatic run_field_end();
     field_cfg_t c;
     c = make_cfg(3, 2, 1'b1);
-    set_refs(c, 5, 2, 7, 1, 4'b1100);
+    c.alpha_offset = -16;
+    c.beta_offset = 15;
     bring_up(c, IRQ_ENABLE);
     fetch_latency = 10;
     fetch_jitter = 10;
@@ -1365,7 +1375,8 @@ module vdec_tb;
     check_field_end(c, "field of three by two");
 
     c = make_cfg(2, 1, 1'b0);
-    set_refs(c, 1, 3, 2, 2, 4'b0101);
+    c.alpha_offset = 15;
+    c.beta_offset = -16;
     configure(c);
     run_field(c, stim.random_field(c, P_WEIGHTS), 100000, "field of one row");
     check_field_end(c, "field of one row");
@@ -1377,19 +1388,28 @@ module vdec_tb;
     logic [31:0] value;
     int          waited;
     c = make_cfg(4, 2, 1'b1);
-    set_refs(c, 6, 3, 1, 12, 4'b0011);
     c.beta_offset = 4;
     bring_up(c, IRQ_ENABLE);
     fetch_latency = 10;
     fetch_jitter = 20;
+
+    // a finished field leaves the field-done toggle set, cleared here in IRQ
+    run_field(c, stim.random_field(c, B_WEIGHTS), 100000, "field before rst_n");
+    check_field_end(c, "field before rst_n");
+
     set_stalls(PIX_LINK, 5, 20);
-    start_field(c, stim.random_field(c, B_WEIGHTS));
-    wait_messages(2, 50000, "first field");
+    fetch_latency = 40;
+    start_field(c, stim.random_field(c, '{10, 2, 10, 4, 2, 2, 0, 0}));
+    wait_messages(1, 50000, "second field");
+
+    // the link partners are reset with rst_n, so the header may stop in mid-message too
+    source_pause_beat = 30;
     waited = 0;
-    while ((fetch_queue.size() == 0 || sink_beat == 0 || !source_active) && waited < 20000) begin
+    while (!source_paused && waited < 20000) begin
       @(negedge clk);
       waited++;
     end
+    freeze_in_traffic("rst_n", 1);
 
     set_stalls(PIX_LINK, 0, 1);
     set_stalls(REQ_LINK, 0, 1);
@@ -1410,8 +1430,12 @@ module vdec_tb;
 
     ahb_step();
     ahb_read_now(FIELD_ADDR, value);
-    if (value !== field_word(c)) fail($sformatf("FIELD reads %h in the first cycle after rst_n, expected %h", value, field_word(c)));
+    if (value !== field_word(c)) begin
+      fail($sformatf("FIELD reads %h in the first cycle after rst_n, expected %h", value, field_word(c)));
+    end
     expect_register(CTRL_ADDR, IRQ_ENABLE, "after rst_n");
+    expect_register(IRQ_ADDR, 32'h0, "IRQ after rst_n");
+    if (irq !== 1'b0) fail("irq raised by rst_n");
     expect_register(REFS_ADDR, refs_word(c), "after rst_n");
     expect_register(FILTER_ADDR, filter_word(c), "after rst_n");
     fetch_offer_dummy = 1'b0;
@@ -1423,27 +1447,20 @@ module vdec_tb;
   task automatic run_fabric_reset();
     field_cfg_t  c;
     logic [31:0] value;
-    int          waited;
     c = make_cfg(4, 2, 1'b0);
-    set_refs(c, 2, 2, 9, 1, 4'b1110);
     c.alpha_offset = -3;
     bring_up(c, IRQ_ENABLE);
     fetch_latency = 40;
     fetch_jitter = 12;
+
+    // field done left pending, so that hresetn has a set IRQ bit to clear
+    run_field(c, stim.random_field(c, B_WEIGHTS), 100000, "field before hresetn");
+    repeat (8) @(posedge hclk);
+    expect_register(IRQ_ADDR, 32'h1, "field before hresetn");
+    wait_idle("field before hresetn");
     start_field(c, stim.random_field(c, '{10, 2, 10, 4, 2, 2, 0, 0}));
-    wait_messages(1, 50000, "first field");
-    fetch_pause_beat = 12;
-    waited = 0;
-    while (!fetch_paused && waited < 20000) begin
-      @(negedge clk);
-      waited++;
-    end
-    sink_pause_beat = 3;
-    waited = 0;
-    while (!sink_paused && waited < 2000) begin
-      @(negedge clk);
-      waited++;
-    end
+    wait_messages(1, 50000, "second field");
+    freeze_in_traffic("hresetn", 2);
     wait_source_uncommitted();
     relax_links = 1'b1;
     @(posedge hclk);
@@ -1488,7 +1505,6 @@ module vdec_tb;
     mb_queue_t  mbs;
     int         waited;
     c = make_cfg(4, 2, 1'b1);
-    set_refs(c, 3, 3, 5, 2, 4'b0100);
     bring_up(c, '0);
     fetch_latency = 60;
     fetch_jitter = 20;
@@ -1515,7 +1531,6 @@ module vdec_tb;
     field_cfg_t c;
     int         waited;
     c = make_cfg(3, 2, 1'b0);
-    set_refs(c, 7, 1, 3, 2, 4'b1000);
     bring_up(c, '0);
     fetch_latency = 8;
     fetch_jitter = 8;
@@ -1654,7 +1669,6 @@ module vdec_tb;
 
     // field done with the interrupt masked, then enabled
     c = make_cfg(2, 1, 1'b1);
-    set_refs(c, 1, 2, 3, 4, 4'b0001);
     configure(c);
     power_up('0);
     fetch_latency = 4;
@@ -1677,13 +1691,15 @@ module vdec_tb;
 
     // clears in every cycle around the end of the next field, so one meets the field-done event
     start_field(c, stim.random_field(c, P_WEIGHTS));
-    wait (sink_message == c.width * c.height - 1 && sink_beat > 0);
+    while (sink_message != c.width * c.height - 1 || sink_beat == 0) @(negedge clk);
     irq_seen = 1'b0;
     ahb_write_stream(IRQ_ADDR, 32'h1, 400);
     seen = irq_seen;
     wait_field_done(50000, "field with clears at its end");
-    if (!seen) fail("field-done event lost to a clear in the same cycle");
-    expect_register(IRQ_ADDR, 32'h0, "after the clears");
+    repeat (8) @(posedge hclk);
+    ahb_read(IRQ_ADDR, value);
+    if (value !== 32'h0) fail($sformatf("IRQ reads %h: the field-done event came after the clears", value));
+    else if (!seen) fail("field-done event lost to a clear in the same cycle");
     report_mv_latency();
   endtask
 
@@ -1718,7 +1734,6 @@ module vdec_tb;
     repeat (20) @(posedge clk);
 
     c = make_cfg(3, 2, 1'b1);
-    set_refs(c, 2, 8, 3, 1, 4'b0111);
     release_hresetn();
     configure(c);
     power_up('0);
@@ -1746,7 +1761,6 @@ module vdec_tb;
     field_cfg_t  c;
     logic [31:0] value;
     c = make_cfg(3, 2, 1'b0);
-    set_refs(c, 4, 4, 1, 2, 4'b1011);
     c.alpha_offset = 5;
     c.beta_offset = 5;
     start_resets();
@@ -1758,13 +1772,13 @@ module vdec_tb;
     // rst_n pulse while isolated
     assert_rst_n();
     read_status(value);
-    if (!value[STATUS_CLAMPS] || !value[STATUS_CORE_RESET]) fail($sformatf("STATUS %h during rst_n while isolated", value));
+    if (!value[STATUS_CLAMPS] || !value[STATUS_CORE_RESET]) fail($sformatf("STATUS %h in rst_n while isolated", value));
     repeat (10) @(posedge clk);
     #(clk_period * 0.53);
     rst_n = 1'b1;
     repeat (10) @(posedge clk);
     read_status(value);
-    if (!value[STATUS_CLAMPS] || !value[STATUS_CORE_RESET]) fail($sformatf("STATUS %h after rst_n while isolated", value));
+    if (!value[STATUS_CLAMPS] || !value[STATUS_CORE_RESET]) fail($sformatf("STATUS %h after rst_n, isolated", value));
 
     // header held valid across power-up
     start_field(c, stim.random_field(c, '{10, 5, 10, 5, 5, 5, 0, 0}));
@@ -1842,7 +1856,7 @@ module vdec_tb;
 
     $display("[%0t] %s: %0d cycles, %0d tile reads, %0d co-located reads, %0d vector stores, %0d boundary beats",
              $realtime, test_name, cycle, request_count[0], request_count[3], request_count[1], request_count[2]);
-    $display("[%0t] %s: beats waiting for ready on the header, tile, request and sample links: %0d, %0d, %0d, %0d cycles",
+    $display("[%0t] %s: cycles waiting for ready on the header, tile, request and sample links: %0d, %0d, %0d, %0d",
              $realtime, test_name, wait_cycles[HDR_LINK], wait_cycles[TILE_LINK], wait_cycles[REQ_LINK],
              wait_cycles[PIX_LINK]);
     run_complete = 1'b1;

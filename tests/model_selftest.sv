@@ -157,6 +157,18 @@ module vdec_model_selftest;
     end
   endfunction
 
+  function automatic void check_word(string name, logic [47:0] got, logic [47:0] expected);
+    checks++;
+    if (got !== expected) begin
+      failures++;
+      $display("FAIL %s: got %h, expected %h", name, got, expected);
+    end
+  endfunction
+
+  function automatic int reference(int seed, int list, int ref_idx, int comp, int x, int y, field_cfg_t cfg);
+    return int'(ref_sample(seed, list, ref_idx, comp, x, y, cfg));
+  endfunction
+
   function automatic field_cfg_t default_cfg(int width, int height);
     field_cfg_t cfg;
     cfg.width = width;
@@ -346,22 +358,22 @@ module vdec_model_selftest;
     check("flat co-located reads", model.col_reads.size(), 0);
     check("flat vector stores", model.vector_stores.size(), 12);
     check("flat boundary stores", model.boundary_stores.size(), 96);
-    foreach (model.pix_data[b]) check($sformatf("flat beat %0d", b), model.pix_data[b] == {16{8'd77}}, 1);
+    foreach (model.pix_data[b]) check_bits($sformatf("flat beat %0d", b), model.pix_data[b], {16{8'd77}});
 
     index = 0;
     for (int n = 0; n < 6; n++) begin
       expected_beats = n < 2 ? 20 : n < 4 ? 24 : 28;
       for (int b = 0; b < expected_beats; b++) begin
-        check($sformatf("flat last %0d.%0d", n, b), model.pix_last[index], b == expected_beats - 1);
+        check($sformatf("flat last %0d.%0d", n, b), int'(model.pix_last[index]), int'(b == expected_beats - 1));
         index++;
       end
     end
     foreach (model.vector_stores[w]) begin
-      check_bits($sformatf("flat vector store %0d", w), model.vector_stores[w],
+      check_word($sformatf("flat vector store %0d", w), model.vector_stores[w],
             {2'd1, 1'(w & 1), 7'((w >> 1) % 2), 6'((w >> 1) / 2), 32'd0});
     end
     foreach (model.boundary_stores[w]) begin
-      check_bits($sformatf("flat boundary store %0d", w), model.boundary_stores[w],
+      check_word($sformatf("flat boundary store %0d", w), model.boundary_stores[w],
             {2'd2, 4'(w & 15), 3'd0, 7'((w >> 4) % 2), {4{8'd77}}});
     end
   endtask
@@ -386,7 +398,7 @@ module vdec_model_selftest;
         check($sformatf("left edge q %0d.%0d", r, s), beat_sample(model.pix_data[24 + r], s), expected);
       end
     end
-    check("left edge chroma", model.pix_data[16] == {16{8'd50}}, 1);
+    check_bits("left edge chroma", model.pix_data[16], {16{8'd50}});
 
     model = new(3);
     model.start_field(default_cfg(2, 2));
@@ -396,19 +408,38 @@ module vdec_model_selftest;
       model.push_mb(mb);
     end
     check("top edge beats", model.pix_data.size(), 96);
-    check("top edge upper row 13", model.pix_data[13] == {16{8'd100}}, 1);
-    check("top edge upper row 14", model.pix_data[40] == {16{8'd101}}, 1);
-    check("top edge upper row 15", model.pix_data[41] == {16{8'd102}}, 1);
-    check("top edge row 0", model.pix_data[42] == {16{8'd103}}, 1);
-    check("top edge row 1", model.pix_data[43] == {16{8'd103}}, 1);
-    check("top edge row 2", model.pix_data[44] == {16{8'd104}}, 1);
-    check("top edge row 15", model.pix_data[57] == {16{8'd104}}, 1);
-    check("top edge cb upper", model.pix_data[58] == {{8{8'd63}}, {8{8'd60}}}, 1);
-    check("top edge cb rows 0 1", model.pix_data[59] == {{8{8'd70}}, 8'd69, {7{8'd68}}}, 1);
-    check("top edge cb rows 2 3", model.pix_data[60] == {16{8'd70}}, 1);
-    check("top edge cr", model.pix_data[63] == {16{8'd50}}, 1);
-    check("top edge cr last", model.pix_data[67] == {16{8'd50}}, 1);
-    check("top edge last flag", model.pix_last[67], 1);
+    check_bits("top edge upper row 13", model.pix_data[13], {16{8'd100}});
+    check_bits("top edge upper row 14", model.pix_data[40], {16{8'd101}});
+    check_bits("top edge upper row 15", model.pix_data[41], {16{8'd102}});
+    check_bits("top edge row 0", model.pix_data[42], {16{8'd103}});
+    check_bits("top edge row 1", model.pix_data[43], {16{8'd103}});
+    check_bits("top edge row 2", model.pix_data[44], {16{8'd104}});
+    check_bits("top edge row 15", model.pix_data[57], {16{8'd104}});
+    check_bits("top edge cb upper", model.pix_data[58], {{8{8'd63}}, {8{8'd60}}});
+    check_bits("top edge cb rows 0 1", model.pix_data[59], {{8{8'd70}}, 8'd69, {7{8'd68}}});
+    check_bits("top edge cb rows 2 3", model.pix_data[60], {16{8'd70}});
+    check_bits("top edge cr", model.pix_data[63], {16{8'd50}});
+    check_bits("top edge cr last", model.pix_data[67], {16{8'd50}});
+    check("top edge last flag", int'(model.pix_last[67]), 1);
+  endtask
+
+  task automatic corner_order();
+    vdec_model model;
+    mb_t mb;
+    model = new(4);
+    model.start_field(default_cfg(2, 2));
+    for (int n = 0; n < 4; n++) begin
+      mb = flat_intra(n == 3 ? 104 : 100, 50, 50);
+      mb.field_start = n == 0;
+      model.push_mb(mb);
+    end
+    check("corner beats", model.pix_data.size(), 96);
+    check_bits("corner left row 0", model.pix_data[42], {8'd102, 8'd101, {14{8'd100}}});
+    check_bits("corner upper row 14", model.pix_data[68], {16{8'd101}});
+    check_bits("corner upper row 15", model.pix_data[69], {{14{8'd102}}, {2{8'd101}}});
+    check_bits("corner row 0", model.pix_data[70], {{14{8'd103}}, {2{8'd102}}});
+    check_bits("corner row 1", model.pix_data[71], {{14{8'd103}}, {2{8'd102}}});
+    check_bits("corner row 2", model.pix_data[72], {{14{8'd104}}, {2{8'd103}}});
   endtask
 
   task automatic skip_prediction();
@@ -430,21 +461,21 @@ module vdec_model_selftest;
     mb.mvd_y[0] = 5;
     model.push_mb(mb);
     check("skip tile reads", model.tile_reads.size(), 1);
-    check_bits("skip tile read", model.tile_reads[0], {2'd0, 1'b0, 1'b1, 13'd15, 12'hfff, 19'd0});
-    check_bits("skip vector store 0", model.vector_stores[2], {2'd1, 1'b0, 7'd1, 6'd0, 1'b1, 1'b1, 5'd4, 1'b0, 24'd0});
-    check_bits("skip vector store 1", model.vector_stores[3], {2'd1, 1'b1, 7'd1, 6'd0, 32'd0});
+    check_word("skip tile read", model.tile_reads[0], {2'd0, 1'b0, 1'b1, 13'd15, 12'hfff, 19'd0});
+    check_word("skip vector store 0", model.vector_stores[2], {2'd1, 1'b0, 7'd1, 6'd0, 1'b1, 1'b1, 5'd4, 1'b0, 24'd0});
+    check_word("skip vector store 1", model.vector_stores[3], {2'd1, 1'b1, 7'd1, 6'd0, 32'd0});
     for (int b = 0; b < 16; b++) begin
       word = model.boundary_stores[16 + b];
       check($sformatf("skip boundary %0d head", b), int'(word[47:32]), int'({2'd2, 4'(b), 3'd0, 7'd1}));
       for (int s = 0; s < 4; s++) begin
         if (b < 4) check($sformatf("skip luma row %0d.%0d", b, s), int'(word[8 * s +: 8]),
-                         ref_sample(seed, 0, 1, 0, 16 + 4 * b + s, 15, cfg));
+                         reference(seed, 0, 1, 0, 16 + 4 * b + s, 15, cfg));
         else if (b < 8) check($sformatf("skip chroma row %0d.%0d", b, s), int'(word[8 * s +: 8]),
-                              ref_sample(seed, 0, 1, 1 + (b - 4) / 2, 8 + 4 * (b & 1) + s, 7, cfg));
+                              reference(seed, 0, 1, 1 + (b - 4) / 2, 8 + 4 * (b & 1) + s, 7, cfg));
         else if (b < 12) check($sformatf("skip luma column %0d.%0d", b, s), int'(word[8 * s +: 8]),
-                               ref_sample(seed, 0, 1, 0, 31, 4 * (b - 8) + s, cfg));
+                               reference(seed, 0, 1, 0, 31, 4 * (b - 8) + s, cfg));
         else check($sformatf("skip chroma column %0d.%0d", b, s), int'(word[8 * s +: 8]),
-                   ref_sample(seed, 0, 1, 1 + (b - 12) / 2, 15, 4 * (b & 1) + s, cfg));
+                   reference(seed, 0, 1, 1 + (b - 12) / 2, 15, 4 * (b & 1) + s, cfg));
       end
     end
   endtask
@@ -455,15 +486,15 @@ module vdec_model_selftest;
     int p1;
     if (comp == 0) begin
       for (int r = 0; r < 4; r++) begin
-        for (int k = 0; k < 4; k++) window[r][k] = ref_sample(seed, 0, 0, 0, j + k - 1, i + r - 1, cfg);
+        for (int k = 0; k < 4; k++) window[r][k] = reference(seed, 0, 0, 0, j + k - 1, i + r - 1, cfg);
       end
       p0 = luma_interp(window, 2, 0);
     end else begin
-      p0 = chroma_interp(ref_sample(seed, 0, 0, comp, j, i, cfg), ref_sample(seed, 0, 0, comp, j + 1, i, cfg),
-                         ref_sample(seed, 0, 0, comp, j, i + 1, cfg), ref_sample(seed, 0, 0, comp, j + 1, i + 1, cfg),
+      p0 = chroma_interp(reference(seed, 0, 0, comp, j, i, cfg), reference(seed, 0, 0, comp, j + 1, i, cfg),
+                         reference(seed, 0, 0, comp, j, i + 1, cfg), reference(seed, 0, 0, comp, j + 1, i + 1, cfg),
                          2, 0);
     end
-    p1 = ref_sample(seed, 1, 0, comp, j, i, cfg);
+    p1 = reference(seed, 1, 0, comp, j, i, cfg);
     return clip3(0, 255, ((p0 + p1 + 1) >> 1) + sign_extend(residual, 12));
   endfunction
 
@@ -490,10 +521,10 @@ module vdec_model_selftest;
     mb.res[16 * 15 + 3] = 32'h1005;
     mb.res[16 * 9 + 15] = -300;
     model.push_mb(mb);
-    check_bits("bi vector store 0", model.vector_stores[0], {2'd1, 1'b0, 7'd0, 6'd0, 1'b1, 1'b0, 5'd2, 1'b0, 24'd2});
-    check_bits("bi vector store 1", model.vector_stores[1], {2'd1, 1'b1, 7'd0, 6'd0, 1'b1, 1'b0, 5'd3, 1'b0, 24'd0});
-    check_bits("bi tile read 0", model.tile_reads[0], {2'd0, 1'b0, 1'b0, 13'h1fff, 12'hfff, 19'd0});
-    check_bits("bi tile read 1", model.tile_reads[1], {2'd0, 1'b1, 1'b0, 13'h1fff, 12'hfff, 19'd0});
+    check_word("bi vector store 0", model.vector_stores[0], {2'd1, 1'b0, 7'd0, 6'd0, 1'b1, 1'b0, 5'd2, 1'b0, 24'd2});
+    check_word("bi vector store 1", model.vector_stores[1], {2'd1, 1'b1, 7'd0, 6'd0, 1'b1, 1'b0, 5'd3, 1'b0, 24'd0});
+    check_word("bi tile read 0", model.tile_reads[0], {2'd0, 1'b0, 1'b0, 13'h1fff, 12'hfff, 19'd0});
+    check_word("bi tile read 1", model.tile_reads[1], {2'd0, 1'b1, 1'b0, 13'h1fff, 12'hfff, 19'd0});
     for (int b = 0; b < 16; b++) begin
       word = model.boundary_stores[b];
       for (int s = 0; s < 4; s++) begin
@@ -540,12 +571,12 @@ module vdec_model_selftest;
       mb.cbp = n == 0 ? 4'b0010 : 4'b0000;
       target = n == 0 ? 100 : 104;
       for (int i = 0; i < 16; i++) begin
-        for (int j = 0; j < 16; j++) mb.res[16 * i + j] = target - ref_sample(seed, 0, 0, 0, 16 * n + j, i, cfg);
+        for (int j = 0; j < 16; j++) mb.res[16 * i + j] = target - reference(seed, 0, 0, 0, 16 * n + j, i, cfg);
       end
       for (int comp = 1; comp < 3; comp++) begin
         for (int i = 0; i < 8; i++) begin
           for (int j = 0; j < 8; j++) begin
-            mb.res[192 + 64 * comp + 8 * i + j] = target - ref_sample(seed, 0, 0, comp, 8 * n + j, i, cfg);
+            mb.res[192 + 64 * comp + 8 * i + j] = target - reference(seed, 0, 0, comp, 8 * n + j, i, cfg);
           end
         end
       end
@@ -655,8 +686,8 @@ module vdec_model_selftest;
       for (int i = 0; i < 384; i++) mb.res[i] = is_intra(mb.kind) ? 100 + i % 7 : i % 11 - 5;
       count = header_beats(mb, beats);
       check($sformatf("header %0d count", n), count, has_residual(mb.kind) ? 98 : 2);
-      check($sformatf("header %0d beat 0", n), beats[0] == {48'd0, mb.field_start, mb.ref_idx, mb.cbp, 6'(mb.qp),
-                                                            3'(mb.kind)}, 1);
+      check_bits($sformatf("header %0d beat 0", n), {64'd0, beats[0]},
+                 {112'd0, mb.field_start, mb.ref_idx, mb.cbp, 6'(mb.qp), 3'(mb.kind)});
       if (count == 98) check($sformatf("header %0d residual", n), int'(signed'(beats[97][59:48])), mb.res[383]);
       lists += mb.kind == 0 || mb.kind == 1 ? 1 : mb.kind < 5 ? 2 : 0;
       directs += mb.kind == 3 || mb.kind == 4;
@@ -671,34 +702,35 @@ module vdec_model_selftest;
     for (int n = 0; n < 12; n++) begin
       expected_beats = n < 4 ? 20 : n < 8 ? 24 : 28;
       for (int b = 0; b < expected_beats; b++) begin
-        check($sformatf("mixed last %0d.%0d", n, b), model.pix_last[index], b == expected_beats - 1);
+        check($sformatf("mixed last %0d.%0d", n, b), int'(model.pix_last[index]), int'(b == expected_beats - 1));
         index++;
       end
     end
     foreach (model.col_reads[c]) begin
       reply = tile_reply_beat(5, model.col_reads[c], 0, cfg);
-      check($sformatf("co-located reply %0d", c), reply[127:31] == '0 && reply[28:24] != 0, 1);
+      check($sformatf("co-located reply %0d", c), int'(reply[127:31] == '0 && reply[28:24] != 0), 1);
     end
     reply = tile_reply_beat(5, {2'd0, 1'b1, 1'b0, 13'h1ff5, 12'hfff, 19'd0}, 47, cfg);
-    check("tile corner outside", beat_sample(reply, 3), ref_sample(5, 1, 0, 2, 0, 0, cfg));
-    check("tile corner replicated", beat_sample(reply, 3), ref_sample(5, 1, 0, 2, -40, -9, cfg));
-    check("tile corner inside", beat_sample(reply, 9), ref_sample(5, 1, 0, 2, 4, 0, cfg));
+    check("tile corner outside", beat_sample(reply, 3), reference(5, 1, 0, 2, 0, 0, cfg));
+    check("tile corner replicated", beat_sample(reply, 3), reference(5, 1, 0, 2, -40, -9, cfg));
+    check("tile corner inside", beat_sample(reply, 9), reference(5, 1, 0, 2, 4, 0, cfg));
     reply = tile_reply_beat(5, {2'd0, 1'b0, 1'b1, 13'd20, 12'd7, 19'd0}, 3, cfg);
-    check("tile right half", beat_sample(reply, 0), ref_sample(5, 0, 1, 0, 36, 8, cfg));
+    check("tile right half", beat_sample(reply, 0), reference(5, 0, 1, 0, 36, 8, cfg));
     reply = tile_reply_beat(5, {2'd0, 1'b0, 1'b1, 13'd20, 12'd7, 19'd0}, 40, cfg);
-    check("tile chroma row", beat_sample(reply, 15), ref_sample(5, 0, 1, 1, 25, 6, cfg));
+    check("tile chroma row", beat_sample(reply, 15), reference(5, 0, 1, 1, 25, 6, cfg));
   endtask
 
   initial begin
     arithmetic_cases();
     flat_field();
     intra_edges();
+    corner_order();
     skip_prediction();
     bi_prediction();
     segment_edges();
     vector_field();
     mixed_field();
-    $display("%0d checks, %0d failed", checks, failures);
+    $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

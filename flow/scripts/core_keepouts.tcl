@@ -6,6 +6,7 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10
 # so the crossing nets find their tracks free at the channel mouths
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
 set rows {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -15,19 +16,27 @@ foreach inst [$block getInsts] {
     dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
 }
 
-set widest_east 200000
+proc block_channel {x_low y_low x_high y_high} {
+    upvar dbu dbu
+    create_blockage -region [list [expr {double($x_low) / $dbu}] [expr {double($y_low) / $dbu}] \
+                                 [expr {double($x_high) / $dbu}] [expr {double($y_high) / $dbu}]]
+}
+
+# a gap of less than 200 um between a row's last macro and the east edge
+# counts as a channel too
+set east_limit [expr {200 * $dbu}]
 dict for {span extents} $rows {
     lassign $span y_low y_high
     set x [$core xMin]
     foreach extent [lsort -integer -index 0 $extents] {
         lassign $extent x_low x_high
         if {$x_low > $x} {
-            create_blockage -region [list [expr {$x / 1000.0}] [expr {$y_low / 1000.0}] [expr {$x_low / 1000.0}] [expr {$y_high / 1000.0}]]
+            block_channel $x $y_low $x_low $y_high
         }
         set x $x_high
     }
-    if {[$core xMax] - $x < $widest_east} {
-        create_blockage -region [list [expr {$x / 1000.0}] [expr {$y_low / 1000.0}] [expr {[$core xMax] / 1000.0}] [expr {$y_high / 1000.0}]]
+    if {[$core xMax] - $x < $east_limit} {
+        block_channel $x $y_low [$core xMax] $y_high
     }
 }
 
@@ -60,6 +69,6 @@ proc cut_rows_in {x_low y_low x_high y_high} {
 
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    set margin [expr {round($halo_y * 1000)}]
+    set margin [expr {round($halo_y * $dbu)}]
     cut_rows_in [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [expr {[$box yMax] + $margin}]
 }

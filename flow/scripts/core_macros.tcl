@@ -17,10 +17,10 @@ set row_channel 40.0
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site [lindex [[lindex [$block getRows] 0] getSite] 0]
-set site_width [expr {[$site getWidth] / 1000.0}]
-set row_height [expr {[$site getHeight] / 1000.0}]
-set core_x [expr {[$core xMin] / 1000.0}]
-set core_y [expr {[$core yMin] / 1000.0}]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
 
 proc snap_up {value origin step} {
     return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
@@ -60,8 +60,8 @@ foreach row $macro_rows {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         lappend placed $inst
-        set x [snap_up [expr {$x + [$master getWidth] / 1000.0 + $row_channel}] $core_x $site_width]
-        set height [expr {max($height, [$master getHeight] / 1000.0)}]
+        set x [snap_up [expr {$x + [ord::dbu_to_microns [$master getWidth]] + $row_channel}] $core_x $site_width]
+        set height [expr {max($height, [ord::dbu_to_microns [$master getHeight]])}]
     }
     set y [expr {$y + $height}]
 }
@@ -72,6 +72,6 @@ foreach inst [$block getInsts] {
         utl::error FLW 702 "macro [$inst getName] has no place in the rows"
     }
 }
-if {$y > [$core yMax] / 1000.0} {
+if {$y > [ord::dbu_to_microns [$core yMax]]} {
     utl::error FLW 703 "macro rows end at $y, above the core"
 }

@@ -18,7 +18,7 @@ proc ports_matching {patterns} {
 }
 
 set die [[ord::get_db_block] getDieArea]
-set width [expr {[$die dx] / 1000.0}]
+set width [ord::dbu_to_microns [$die dx]]
 set west_end [expr {0.18 * $width}]
 set east_start [expr {0.85 * $width}]
 

@@ -1,8 +1,9 @@
-# scan chains stitched by location after the first placement: SCAN_CHAINS
-# chains from port SCAN_FIRST_CHAIN on, in columns of equal length, or one
-# chain for each clock port in SCAN_CLOCKS
+# scan chains, stitched by location after the first placement
 set chain_count $::env(SCAN_CHAINS)
 set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+
+# with SCAN_CLOCKS each clock port gets a chain of its own, else the chains
+# take columns of equal length
 set chain_clocks [expr {[info exists ::env(SCAN_CLOCKS)] ? $::env(SCAN_CLOCKS) : {}}]
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 

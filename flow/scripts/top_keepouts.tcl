@@ -1,5 +1,5 @@
 # only the strip keeps rows: everything below its lowest row goes
-set strip_rows 34
+set strip_rows $::env(STRIP_ROWS)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

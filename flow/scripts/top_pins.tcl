@@ -1,9 +1,9 @@
 # links on the west and east edges within the strip, the rest on the north edge
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set strip_rows 34
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 1000.0}]
-set strip_top [expr {[$core yMax] / 1000.0}]
+set strip_rows $::env(STRIP_ROWS)
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set strip_top [ord::dbu_to_microns [$core yMax]]
 set strip_bottom [expr {$strip_top - $strip_rows * $row_height}]
 
 proc ports_matching {patterns} {
@@ -32,5 +32,5 @@ foreach bterm [$block getBTerms] {
     }
 }
 set die [$block getDieArea]
-set width [expr {[$die dx] / 1000.0}]
+set width [ord::dbu_to_microns [$die dx]]
 set_io_pin_constraint -pin_names $north -region top:[expr {0.3 * $width}]-[expr {0.7 * $width}]

@@ -17,27 +17,35 @@ export SIGNOFF_MODE ?= flow
 export ADDITIONAL_LEFS = $(CORE_RESULTS)/vdec_core.lef
 export ADDITIONAL_SLOW_LIBS = $(CORE_RESULTS)/vdec_core_slow.lib
 export ADDITIONAL_FAST_LIBS = $(CORE_RESULTS)/vdec_core_fast.lib
+export ADDITIONAL_GDS = $(CORE_RESULTS)/6_final.gds
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
+
+# one kind of flop, whose scan twin is sg13g2_sdfrbpq_1
 export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
+# every module keeps its name in the cells; OpenROAD reads the netlist flat,
+# since the scan scripts rewire flat nets
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export OPENROAD_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 
-# floorplan: 2:1, with u_core below a strip of 34 rows
-export DIE_AREA = 0 0 2652.48 1325.52
-export CORE_AREA = 20.16 20.16 2632.32 1305.36
+# floorplan: 2:1, with u_core below the strip; place_macro snaps u_core to
+# the row grid, so the core starts on it
+export DIE_AREA = 0 0 2652.48 1323.00
+export CORE_AREA = 20.16 18.90 2632.32 1304.10
+export STRIP_ROWS = 34
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_keepouts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
@@ -67,3 +75,7 @@ export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# final
+export PWR_NETS_VOLTAGES = VDD 1.2 VDD_DEC 1.2
+export GND_NETS_VOLTAGES = VSS 0.0

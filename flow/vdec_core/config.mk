@@ -20,14 +20,17 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# a single flop and no spare clock gate, so scan replacement has one twin
+# one kind of flop, whose scan twin is sg13g2_sdfrbpq_1
 export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
+# every module keeps its name in the cells; OpenROAD reads the netlist flat,
+# since the scan scripts rewire flat nets
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export OPENROAD_HIERARCHICAL = 0
@@ -72,3 +75,7 @@ export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# final
+export PWR_NETS_VOLTAGES = VDD_DEC 1.2
+export GND_NETS_VOLTAGES = VSS 0.0
