@@ -6,18 +6,27 @@ SIGNOFF ?= signoff
 include tb/bench.mk
 include flow/flow.mk
 
-.PHONY: ci test lint function mutants early early-core early-top design-files
+.PHONY: ci test lint model-selftest function mutants early early-core early-top design-files
 
 test: ci
 
 # the landing check: function on RTL, the partition through global placement,
 # its checks and their bad cases, and the early sign-off of each level
-ci: lint bench function core-place core-check core-check-floorplan core-check-cases core-timing early
+ci: lint model-selftest bench function mutants core-place core-check core-check-floorplan core-check-cases core-timing early
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP +define+FUNCTIONAL --timescale 1ns/1ps \
 		--top-module vdec $(BENCH_KIT_FILES) $(filter rtl/%,$(BENCH_FILES)) 2>&1 \
 		| grep -v -e '$(PDK_ROOT)' -e '^\s*:' -e '^\s*|' | grep '^%' && exit 1 || echo "lint: clean"
+
+# the reference model against the hand-worked cases of the specification
+model-selftest:
+	mkdir -p build/model
+	verilator --binary --timing -Wno-fatal -j 4 --Mdir build/model/obj_dir --top-module vdec_model_selftest \
+		model/vdec_model_pkg.sv tests/model_selftest.sv > build/model/build.log 2>&1 \
+		|| { tail -20 build/model/build.log; exit 1; }
+	build/model/obj_dir/Vvdec_model_selftest > build/model/run.log 2>&1; grep -v "^- " build/model/run.log | tail -2
+	test "$$(grep -v "^- " build/model/run.log | tail -n 1)" = "BENCH PASS"
 
 function:
 	$(SIGNOFF) run signoff/vdec.toml --only lock,design,bench --out build/signoff/ci-function

@@ -141,16 +141,18 @@ if {$mode eq "shift"} {
     set_false_path -hold -to [get_pins u_core/cfg_*]
 }
 
-# clock crossings: the endpoints that the other clock reaches, each a
-# vdec_sync first stage or a register loaded after a synchronized toggle;
-# the partition's cfg_* pins have a bound of their own
+# clock crossings: the registers that the other clock's registers reach,
+# each a vdec_sync first stage or a register loaded after a synchronized
+# toggle; ports are budgets, not crossings, and the partition's cfg_* pins
+# have a bound of their own
 proc crossing_endpoints {from to} {
     set pins {}
     foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set pin [get_property $path endpoint]
-        if {![string match u_core/* [get_full_name $pin]]} {
-            lappend pins $pin
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        if {[string first / $start] >= 0 && [string first / $end] >= 0 && ![string match u_core/* $end]} {
+            lappend pins [get_property $path endpoint]
         }
     }
     return $pins

@@ -11,7 +11,7 @@ CORE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec_core/config.mk WORK_HOME=$(CORE_WORK) \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
-# top
+# top, with u_core from the views that core-abstract writes
 TOP_WORK ?= $(VDEC_ROOT)/build/vdec
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec/config.mk WORK_HOME=$(TOP_WORK) \
@@ -24,10 +24,12 @@ STAGES = synth floorplan place cts route finish
 $(addprefix core-,$(STAGES)): core-%:
 	$(CORE_ORFS) $*
 
-# one corner a session, so the fast view keeps its own clock-to-output
+# one corner a session, so the fast view keeps its own clock-to-output;
+# ABSTRACT_SOURCE=3_place or 4_cts gives the top early views
 core-abstract:
-	$(CORE_ORFS) do-generate_abstract CORNERS=slow
 	$(CORE_ORFS) do-generate_abstract CORNERS=fast
+	$(CORE_ORFS) do-generate_abstract CORNERS=typ
+	$(CORE_ORFS) do-generate_abstract CORNERS=slow
 
 $(addprefix top-,$(STAGES)): top-%:
 	$(TOP_ORFS) $*
@@ -35,7 +37,6 @@ $(addprefix top-,$(STAGES)): top-%:
 # checks of the placed partition
 CHECK_DIR = $(CORE_WORK)/checks
 CHECK_ODB ?= $(CORE_RESULTS)/3_place.odb
-
 CHECK_SDC ?= $(VDEC_ROOT)/constraints/vdec_core.sdc
 CHECK_MODES = func shift bist flow
 CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -344,6 +344,10 @@ module vdec_dbf (
     // queue entries are allocated when a step starts
     assign entry = (cycle == 5'd0) ? alloc : entry_base;
 
+    // Every step issues a fixed pattern of accesses. Read data lands three cycles after the decode, and a line
+    // reaches the result registers three cycles after its last word lands. The step patterns only write back
+    // results of earlier steps and are long enough for one window and one set of result registers, so a stall
+    // between steps needs no interlock. A change to a pattern must keep that property.
     always_comb begin
         uf_read = 1'b0;
         uf_write = 1'b0;
@@ -620,7 +624,7 @@ module vdec_dbf (
                     end
                 end
 
-                // writes of the job before
+                // writes of the job before, after its last column has left the filter
                 if (cycle >= step_length - 5'(prev_writes) && job != 4'd0) begin
                     logic [1:0] index;
                     index = 2'(cycle - (step_length - 5'(prev_writes)));

@@ -561,8 +561,7 @@ module vdec_interp #(
     logic [1:0] o7_words;
     logic [6:0] o7_word;
     logic [1:0] o7_held;
-    logic       o8_valid;
-    logic [1:0] o8_words;
+    logic       o8_second;
     logic [6:0] o8_word;
     logic [1:0] o8_held;
 
@@ -576,8 +575,7 @@ module vdec_interp #(
             o7_words <= '0;
             o7_word <= '0;
             o7_held <= '0;
-            o8_valid <= 1'b0;
-            o8_words <= '0;
+            o8_second <= 1'b0;
             o8_word <= '0;
             o8_held <= '0;
         end else begin
@@ -589,8 +587,7 @@ module vdec_interp #(
             o7_words <= o6_words;
             o7_word <= o6_word;
             o7_held <= o6_held;
-            o8_valid <= o7_valid;
-            o8_words <= o7_words;
+            o8_second <= o7_valid & (o7_words == 2'd2);
             o8_word <= o7_word;
             o8_held <= o7_held;
         end
@@ -668,7 +665,7 @@ module vdec_interp #(
     logic [47:0] residual;
     logic [31:0] recon;
 
-    assign second = o8_valid & (o8_words == 2'd2);
+    assign second = o8_second;
     assign write = second | (o7_valid & (o7_words != 2'd0));
     assign word_held = second ? o8_held : o7_held;
     assign residual = cur_res ? res_dout : 48'd0;

@@ -31,13 +31,13 @@ module vdec_mbrx #(
     localparam logic [1:0] BEAT1 = 2'd1;
     localparam logic [1:0] RESIDUAL = 2'd2;
 
+    // residual words held behind the output register
+    localparam int SPARES = 2;
+
     logic        link_accept;
     logic        beat_valid;
     logic        beat_last;
     logic [63:0] beat_data;
-    logic        beat_take;
-    logic        beat_hold;
-    logic        stage_next;
 
     logic [1:0]  phase;
     logic [1:0]  phase_next;
@@ -48,18 +48,24 @@ module vdec_mbrx #(
     logic [47:0] word_in;
 
     logic        mbh_valid_next;
-    logic        skid_valid;
-    logic        skid_valid_next;
-    logic [47:0] skid_data;
+    logic [47:0] spare_data [SPARES];
+    logic [1:0]  spare_count;
+    logic [1:0]  spare_count_next;
     logic        head_load;
+    logic        spare_shift;
+    logic        spare_push;
+    logic        spare_slot;
     logic        rsw_valid_next;
+    logic [2:0]  words_next;
     logic [2:0]  blocks;
     logic [2:0]  blocks_next;
-    logic        take_now;
-    logic        take_next;
+    logic        header_open;
+    logic        ready_quiet;
+    logic        ready_more;
+    logic        ready_last;
 
-    // header link, registered at the port. A beat that the parser cannot take yet stays in the
-    // port register, and hdr_ready is low exactly while it stays.
+    // header link, registered at the port without a load enable; the parser takes every beat in the
+    // cycle after it moved
     assign link_accept = hdr_valid & hdr_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -68,31 +74,15 @@ module vdec_mbrx #(
             beat_last <= 1'b0;
             beat_data <= '0;
         end else begin
-            beat_valid <= stage_next;
-            if (!beat_hold) begin
-                beat_last <= hdr_last;
-                beat_data <= hdr_data;
-            end
+            beat_valid <= link_accept;
+            beat_last <= hdr_last;
+            beat_data <= hdr_data;
         end
     end
 
-    // a beat 0 waits for a free header register and fewer than BLOCKS open macroblocks, a residual
-    // word for the skid entry
-    always_comb begin
-        case (phase)
-            BEAT0: take_now = ~mbh_valid & (blocks < 3'(BLOCKS));
-            BEAT1: take_now = 1'b1;
-            default: take_now = ~skid_valid;
-        endcase
-    end
-
-    assign beat_take = beat_valid & take_now;
-    assign beat_hold = beat_valid & ~take_now;
-    assign stage_next = link_accept | beat_hold;
-
-    assign header_beat0 = beat_take & (phase == BEAT0);
-    assign header_beat1 = beat_take & (phase == BEAT1);
-    assign residual_push = beat_take & (phase == RESIDUAL);
+    assign header_beat0 = beat_valid & (phase == BEAT0);
+    assign header_beat1 = beat_valid & (phase == BEAT1);
+    assign residual_push = beat_valid & (phase == RESIDUAL);
 
     // reserved kinds decode as intra
     assign kind_in = (beat_data[2:1] == 2'b11) ? 3'd5 : beat_data[2:0];
@@ -103,7 +93,7 @@ module vdec_mbrx #(
     // message phase
     always_comb begin
         phase_next = phase;
-        if (beat_take) begin
+        if (beat_valid) begin
             if (phase == BEAT0) begin
                 phase_next = BEAT1;
             end else begin
@@ -141,31 +131,40 @@ module vdec_mbrx #(
         end
     end
 
-    // residual words, output register plus one skid entry
+    // residual words, output register plus spare entries in arrival order
     assign head_load = ~rsw_valid | rsw_ready;
-    assign rsw_valid_next = head_load ? (skid_valid | residual_push) : 1'b1;
-    assign skid_valid_next = head_load ? (skid_valid & residual_push) : (skid_valid | residual_push);
+    assign spare_shift = head_load & (spare_count != 2'd0);
+    assign spare_push = residual_push & ~(head_load & (spare_count == 2'd0));
+    assign spare_slot = 1'(spare_count - {1'b0, spare_shift});
+    assign spare_count_next = spare_count - {1'b0, spare_shift} + {1'b0, spare_push};
+    assign rsw_valid_next = head_load ? ((spare_count != 2'd0) | residual_push) : 1'b1;
+    assign words_next = {2'b00, rsw_valid_next} + {1'b0, spare_count_next};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rsw_valid <= 1'b0;
             rsw_data <= '0;
-            skid_valid <= 1'b0;
-            skid_data <= '0;
+            spare_count <= '0;
+            for (int i = 0; i < SPARES; i++) begin
+                spare_data[i] <= '0;
+            end
         end else begin
             rsw_valid <= rsw_valid_next;
-            skid_valid <= skid_valid_next;
+            spare_count <= spare_count_next;
             if (head_load) begin
-                if (skid_valid) begin
-                    rsw_data <= skid_data;
+                if (spare_count != 2'd0) begin
+                    rsw_data <= spare_data[0];
                 end else if (residual_push) begin
                     rsw_data <= word_in;
                 end
-                if (skid_valid & residual_push) begin
-                    skid_data <= word_in;
+            end
+            if (spare_shift) begin
+                for (int i = 0; i < SPARES - 1; i++) begin
+                    spare_data[i] <= spare_data[i + 1];
                 end
-            end else if (residual_push) begin
-                skid_data <= word_in;
+            end
+            if (spare_push) begin
+                spare_data[spare_slot] <= word_in;
             end
         end
     end
@@ -175,12 +174,28 @@ module vdec_mbrx #(
     // the interpolator and stretch the latency past four slots.
     assign blocks_next = blocks + {2'b00, header_beat0} - {2'b00, block_done};
 
-    // whether the parser can take, in the next cycle, the beat that the port register will hold
+    // hdr_ready for the next cycle covers the beat on the link now, which the parser takes in the
+    // next cycle, and the beat after it. Only the final select depends on the link, on whether a
+    // beat moves now and whether it is the last of its message.
+    assign header_open = ~mbh_valid_next & (blocks_next < 3'(BLOCKS));
+
     always_comb begin
         case (phase_next)
-            BEAT0: take_next = ~mbh_valid_next & (blocks_next < 3'(BLOCKS));
-            BEAT1: take_next = 1'b1;
-            default: take_next = ~skid_valid_next;
+            BEAT0: begin
+                ready_quiet = header_open;
+                ready_more = 1'b1;
+                ready_last = 1'b1;
+            end
+            BEAT1: begin
+                ready_quiet = 1'b1;
+                ready_more = (words_next <= 3'(SPARES));
+                ready_last = 1'b0;
+            end
+            default: begin
+                ready_quiet = (words_next <= 3'(SPARES));
+                ready_more = (words_next < 3'(SPARES));
+                ready_last = header_open;
+            end
         endcase
     end
 
@@ -193,8 +208,8 @@ module vdec_mbrx #(
         end else begin
             phase <= phase_next;
             blocks <= blocks_next;
-            hdr_ready <= ~stage_next | take_next;
-            idle <= (phase_next == BEAT0) & (blocks_next == 3'd0) & ~mbh_valid_next & ~rsw_valid_next & ~stage_next;
+            hdr_ready <= link_accept ? (hdr_last ? ready_last : ready_more) : ready_quiet;
+            idle <= (phase_next == BEAT0) & (blocks_next == 3'd0) & ~mbh_valid_next & ~rsw_valid_next & ~link_accept;
         end
     end
 

@@ -86,17 +86,19 @@ module vdec_tmgr (
     logic       kind_pop;
     logic       kind_room;
 
-    // request arbiter, output register and skid entry
+    // request arbiter, grant register and output register
     logic        request_open;
-    logic        request_move;
+    logic        request_load;
     logic        pick_colocated;
     logic        pick_tile;
     logic        pick_vector;
     logic        pick_boundary;
-    logic        picked;
-    logic [47:0] picked_data;
-    logic        skid_valid;
-    logic [47:0] skid_data;
+    logic        grant_colocated;
+    logic        grant_tile;
+    logic        grant_vector;
+    logic        grant_boundary;
+    logic        grant_valid;
+    logic        tile_issued;
     logic        tile_list;
     logic [24:0] tile_position;
     logic        tile_final;
@@ -124,8 +126,8 @@ module vdec_tmgr (
     logic         read_bank_issued;
     logic         read_bank_due;
 
-    // the tq beat stays on its channel until its reads have been issued from its fields, then the
-    // acknowledge state takes it.
+    // the tq beat stays on its channel until its reads have been loaded into the request register
+    // from its fields, then the acknowledge state takes it.
     assign tile_claim = (tile_state == TILE_IDLE) & tq_valid & ~bank_busy[fill_bank];
     assign tq_ready = (tile_state == TILE_ACK);
 
@@ -152,12 +154,12 @@ module vdec_tmgr (
                     end
                 end
                 TILE_LIST0: begin
-                    if (pick_tile) begin
+                    if (tile_issued) begin
                         tile_state <= tq_use[1] ? TILE_LIST1 : TILE_ACK;
                     end
                 end
                 TILE_LIST1: begin
-                    if (pick_tile) begin
+                    if (tile_issued) begin
                         tile_state <= TILE_ACK;
                     end
                 end
@@ -168,11 +170,14 @@ module vdec_tmgr (
         end
     end
 
-    // request arbiter, which fills the output register or, while req_ready holds it, the skid
-    // entry, so that req_ready only steers the load of the output register
+    // request arbiter. The chosen source is held in the grant register, and the request register
+    // loads from it only while empty, so req_ready reaches req_valid alone. Requests leave at most
+    // every other cycle, far more than the 20 or so of a macroblock need.
     assign kind_room = (kind_count != 3'(REPLIES));
-    assign request_open = ~skid_valid;
-    assign request_move = ~req_valid | req_ready;
+    assign grant_valid = grant_colocated | grant_tile | grant_vector | grant_boundary;
+    assign request_open = ~grant_valid;
+    assign request_load = grant_valid & ~req_valid;
+    assign tile_issued = request_load & grant_tile;
 
     always_comb begin
         pick_colocated = 1'b0;
@@ -192,42 +197,32 @@ module vdec_tmgr (
         end
     end
 
-    assign picked = pick_colocated | pick_tile | pick_vector | pick_boundary;
-
-    always_comb begin
-        if (pick_colocated) begin
-            picked_data = {2'd3, 1'b0, cq_x, cq_y, 32'd0};
-        end else if (pick_tile) begin
-            picked_data = {2'd0, tile_list, tq_ref_idx[tile_list], tile_position, 19'd0};
-        end else if (pick_vector) begin
-            picked_data = vs_data;
-        end else begin
-            picked_data = bst_data;
-        end
-    end
-
-    // a source is acknowledged in the cycle after its beat is taken
+    // every source holds its beat until its acknowledge, which follows the load of the request
+    // register by one cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            grant_colocated <= 1'b0;
+            grant_tile <= 1'b0;
+            grant_vector <= 1'b0;
+            grant_boundary <= 1'b0;
             cq_ready <= 1'b0;
             vs_ready <= 1'b0;
             bst_ready <= 1'b0;
         end else begin
-            cq_ready <= pick_colocated;
-            vs_ready <= pick_vector;
-            bst_ready <= pick_boundary;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skid_valid <= 1'b0;
-            skid_data <= '0;
-        end else begin
-            skid_valid <= (skid_valid | picked) & ~request_move;
-            if (picked) begin
-                skid_data <= picked_data;
+            if (request_open) begin
+                grant_colocated <= pick_colocated;
+                grant_tile <= pick_tile;
+                grant_vector <= pick_vector;
+                grant_boundary <= pick_boundary;
+            end else if (request_load) begin
+                grant_colocated <= 1'b0;
+                grant_tile <= 1'b0;
+                grant_vector <= 1'b0;
+                grant_boundary <= 1'b0;
             end
+            cq_ready <= request_load & grant_colocated;
+            vs_ready <= request_load & grant_vector;
+            bst_ready <= request_load & grant_boundary;
         end
     end
 
@@ -235,12 +230,18 @@ module vdec_tmgr (
         if (!rst_n) begin
             req_valid <= 1'b0;
             req_data <= '0;
-        end else if (request_move) begin
-            req_valid <= skid_valid | picked;
-            if (skid_valid) begin
-                req_data <= skid_data;
-            end else if (picked) begin
-                req_data <= picked_data;
+        end else begin
+            req_valid <= request_load | (req_valid & ~req_ready);
+            if (request_load) begin
+                if (grant_colocated) begin
+                    req_data <= {2'd3, 1'b0, cq_x, cq_y, 32'd0};
+                end else if (grant_tile) begin
+                    req_data <= {2'd0, tile_list, tq_ref_idx[tile_list], tile_position, 19'd0};
+                end else if (grant_vector) begin
+                    req_data <= vs_data;
+                end else begin
+                    req_data <= bst_data;
+                end
             end
         end
     end
@@ -456,7 +457,7 @@ module vdec_tmgr (
 
     assign tb_rd_data = read_bank_due ? {macro_dout[3], macro_dout[2]} : {macro_dout[1], macro_dout[0]};
 
-    assign idle = (tile_state == TILE_IDLE) & (kind_count == 3'd0) & ~req_valid & ~skid_valid & ~write_pending
+    assign idle = (tile_state == TILE_IDLE) & (kind_count == 3'd0) & ~grant_valid & ~req_valid & ~write_pending
                   & ~cq_ready & ~vs_ready & ~bst_ready & (bank_busy == 2'b00);
 
 endmodule

@@ -641,6 +641,7 @@ module vdec_tb;
   // protocol checks on the outputs
   bit           checks_on = 1'b0;
   bit           relax_links = 1'b0;
+  bit           gate_closed = 1'b0;
   bit           link_low_check = 1'b0;
   bit           isolate_check = 1'b0;
   bit           req_held = 1'b0;
@@ -660,6 +661,18 @@ module vdec_tb;
         if (pix_held && (!pix_valid || pix_data !== pix_held_data || pix_last !== pix_held_last)) begin
           fail($sformatf("cycle %0d: sample beat %h withdrawn or changed before it moved", cycle, pix_held_data));
         end
+      end
+
+      // a beat withdrawn during a core reset shows that the link gate has closed, and the link outputs
+      // then stay low through the two forced cycles and the core reset that follows
+      if (relax_links && rst_n) begin
+        if (gate_closed && (hdr_ready || tile_ready || req_valid || pix_valid)) begin
+          fail($sformatf("cycle %0d: link output high again after the link gate closed (hdr_ready %0d tile_ready %0d req_valid %0d pix_valid %0d)",
+                         cycle, hdr_ready, tile_ready, req_valid, pix_valid));
+        end
+        if ((req_held && !req_valid) || (pix_held && !pix_valid)) gate_closed = 1'b1;
+      end else begin
+        gate_closed = 1'b0;
       end
       if ((!rst_n || link_low_check) && (hdr_ready || tile_ready || req_valid || pix_valid)) begin
         fail($sformatf("cycle %0d: link active during reset (hdr_ready %0d tile_ready %0d req_valid %0d pix_valid %0d)",
@@ -1828,6 +1841,19 @@ module vdec_tb;
     repeat (20) @(posedge clk);
   endtask
 
+  task automatic run_probe();
+    field_cfg_t c;
+    int weights [8];
+    int kind_a;
+    void'($value$plusargs("kind=%d", kind_a));
+    c = make_cfg(6, 3, 1'b0);
+    bring_up(c, '0);
+    fetch_latency = 4;
+    weights = '{0, 0, 0, 0, 0, 0, 0, 0};
+    weights[kind_a] = 1;
+    run_field(c, stim.random_field(c, weights), 200000, "probe field");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1851,6 +1877,7 @@ module vdec_tb;
       "registers": run_registers();
       "mbist": run_mbist();
       "power_sequence": run_power_sequence();
+      "probe": run_probe();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -10,13 +10,13 @@ set macro_rows {
 
 # band 1 lies between rows 1 and 2 and band 2 between rows 3 and 4; band 3
 # takes what is left under the north edge
-set band_heights {1 205.0 3 160.0}
+set band_heights [list 1 $::env(BAND1_HEIGHT) 3 $::env(BAND2_HEIGHT)]
 set west_channel 100.0
 set row_channel 40.0
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set site [lindex [[lindex [$block getRows] 0] getSite] 0]
+set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_x [ord::dbu_to_microns [$core xMin]]

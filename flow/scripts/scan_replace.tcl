@@ -1,5 +1,6 @@
-# scan twins of the flops that synthesis can leave; the platform's scan_replace
-# crashes once a power grid exists, and this runs before the grid
+# every flop becomes its scan twin here, before the grid: OpenROAD's own
+# scan_replace crashes on IHP once a grid exists, and execute_dft_plan
+# stitches wrongly
 set twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

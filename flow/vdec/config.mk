@@ -17,6 +17,7 @@ export SIGNOFF_MODE ?= flow
 export ADDITIONAL_LEFS = $(CORE_RESULTS)/vdec_core.lef
 export ADDITIONAL_SLOW_LIBS = $(CORE_RESULTS)/vdec_core_slow.lib
 export ADDITIONAL_FAST_LIBS = $(CORE_RESULTS)/vdec_core_fast.lib
+export ADDITIONAL_TYP_LIBS = $(CORE_RESULTS)/vdec_core_typ.lib
 export ADDITIONAL_GDS = $(CORE_RESULTS)/6_final.gds
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
