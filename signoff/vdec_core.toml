@@ -2,9 +2,13 @@ include = "signoff/vdec_core.limits.toml"
 design = "designs/vdec_core.json"
 
 [files]
-synth = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/1_synth.v"
+synth = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/1_2_yosys.v"
 odb = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/6_final.odb"
 gds = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/6_final.gds"
+
+[timing]
+# the static configuration crossing is bounded in the partition
+max_delay_ns = 4.0
 
 [[mode]]
 name = "func"
