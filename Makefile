@@ -39,7 +39,8 @@ early: early-core early-top
 early-core: core-place
 	$(SIGNOFF) run signoff/vdec_core.toml --early $(CORE_RESULTS)/3_place.odb --out build/signoff/ci-early-core
 
-early-top:
+# the strip's netlist, with u_core from the views of the placed partition
+early-top: top-netlist
 	$(SIGNOFF) run signoff/vdec.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/ci-early-top
 
 design-files:

@@ -26,7 +26,7 @@ Findings of the first review
      - serious
      - UR keeps \|``p2`` - ``p0``\| saturated to 5 bits, which decides every
        comparison with ``beta`` (at most 27).
-     - Bench run ``mixed``: intra top edges at 1920 samples with ``p2`` on
+     - Bench run ``mixed_fields``: intra top edges at 1920 samples with ``p2`` on
        both sides of the ``beta`` test; model self-test case.
    * - R2
      - Intra macroblocks after inter ones need unfiltered samples that only
@@ -35,7 +35,7 @@ Findings of the first review
      - serious
      - The request link has a type field: tile read, vector store, boundary
        store, co-located read. Intra macroblocks arrive reconstructed.
-     - Bench run ``mixed``: B-field direct and skip, intra after inter, every
+     - Bench run ``mixed_fields``: B-field direct and skip, intra after inter, every
        store request compared with the model.
    * - R3
      - The right columns of a row's last macroblock and the bottom rows of a
@@ -49,7 +49,7 @@ Findings of the first review
      - minor
      - Strengths of all edges are computed in slot 0 and queued. QP and intra
        flag sit in spare NV bits.
-     - Bench run ``mixed``: equal and different vectors across the top edge.
+     - Bench run ``mixed_fields``: equal and different vectors across the top edge.
    * - R5
      - The parser and the interpolator shared the RES port, which stalled
        the interpolator about 19 times a macroblock.
@@ -71,41 +71,43 @@ Findings of the first review
      - serious
      - Clamps are released while the software reset still holds the core.
        Power-down is the reverse.
-     - Bench run ``power``; the four-state isolation simulation of the final
-       netlists.
+     - Bench run ``power_sequence``; the four-state isolation simulation of the final
+       netlists, not built yet.
    * - R8
      - ``hresetn`` released through a synchronizer lost a write in the first
        cycle after reset, and ``ahb_hreadyout`` was low in reset.
      - serious
      - ``hresetn`` reaches the AHB-Lite logic directly and is timed for
        recovery and removal. ``ahb_hreadyout`` is high in reset.
-     - Bench run ``hresetn``: a write in the first cycle, read back.
+     - Bench run ``fabric_reset``: a write in the first cycle, read back.
    * - R9
      - In shift a scan flop of the strip could clamp or clear the core's
        chains, and BIST could not start after ``hresetn`` alone.
      - serious
      - ``test_mode`` and ``mbist_en`` force the clamps open and gate the
        software reset out of the core reset.
-     - Scan shift simulation through every chain; bench run ``mbist``.
+     - Bench run ``mbist``; the scan shift simulation through every chain,
+       not built yet.
    * - R10
      - A software reset in mid-tile or mid-macroblock offset every later tile
        or macroblock.
      - serious
      - The strip counts outstanding tile reads and tracks an open header
        message, and drops the owed beats after the reset.
-     - Bench runs ``swreset_tile`` and ``swreset_mb``.
+     - Bench runs ``soft_reset_tile`` and ``soft_reset_links``.
    * - R11
      - 248 west ports do not fit a 117 um strip at two Metal3 tracks a pin.
      - serious
      - Pins on Metal3 and Metal5 at 0.42 um tracks, and a strip of 34 rows
        where the core allows it.
-     - Floorplan check of pin sides and layers.
+     - Floorplan check of pin sides and layers (``scripts/check_floorplan.py``,
+       run in CI on the placed partition).
    * - R12
      - March C- on all 14 macros at once draws about 100 mW, twice the
        workload's peak.
      - serious
      - BIST runs in three groups of at most five macros.
-     - Power of the BIST run against the workload's.
+     - Power of the BIST run against the workload's, not run yet.
    * - R13
      - About 300 nets crossed rows 4 and 5 at the west through channels of
        60 and 40 um.
@@ -113,7 +115,7 @@ Findings of the first review
      - A 100 um west channel, units moved to the bands of their memories, and
        rows 4 and 5 end near the middle.
      - Global route of the partition with no overflow, and its congestion
-       map.
+       map; the trial global route at placement is recorded in runs/.
 
 The SRAM datasheet also forbids an access in the cycle before and after
 ``A_BIST_EN`` changes, which no Liberty arc checks. The BIST controller keeps
@@ -139,7 +141,7 @@ Findings of the second review
      - serious
      - The sign of luma ``p2`` - ``p0`` is kept in spare UF words, one
        16-bit word a column, written into both UF macros.
-     - Model self-test case; bench run ``mixed`` with ``p2`` above and below
+     - Model self-test case; bench run ``mixed_fields`` with ``p2`` above and below
        ``p0`` at strength 1.
    * - R15
      - The clamp-enable synchronizer cleared to "open" while ``rst_n`` was
@@ -147,15 +149,15 @@ Findings of the second review
      - serious
      - The isolation and software-reset synchronizers store the open and
        run states active high, so their reset state is clamped and held.
-     - Bench run ``power`` with an ``rst_n`` pulse while isolated; isolation
-       simulation with ``rst_n`` low at power-up.
+     - Bench run ``power_sequence`` with an ``rst_n`` pulse while isolated; the
+       isolation simulation with ``rst_n`` low at power-up, not built yet.
    * - R16
      - The software reset cleared link outputs asynchronously in mid-cycle,
        so the strip could miscount a request that the partner took.
      - serious
      - The strip forces the link outputs low from a register two cycles
        before the core reset asserts, and counts transfers at the ports.
-     - Bench runs ``swreset_tile`` and ``swreset_mb``.
+     - Bench runs ``soft_reset_tile`` and ``soft_reset_links``.
    * - R17
      - A reset in mid-message on the request or sample link left the
        receiver joining the rest of the message to the next one.
@@ -163,10 +165,11 @@ Findings of the second review
      - Request beats are self-contained, with a beat index in boundary
        stores. The strip completes an open sample-link message with zero
        beats to its length.
-     - Bench run ``swreset_mb``.
+     - Bench run ``soft_reset_links``.
    * - R18
      - In scan shift, a 0 reaching the last stage of the ``rst_n``
        synchronizer cleared all core chains.
      - serious
      - In ``test_mode`` every ``clk`` reset comes from the ``rst_n`` port.
-     - Scan shift simulation with mixed data in all ten chains at once.
+     - Scan shift simulation with mixed data in all ten chains at once, not
+       built yet.

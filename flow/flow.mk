@@ -34,6 +34,19 @@ core-abstract:
 $(addprefix top-,$(STAGES)): top-%:
 	$(TOP_ORFS) $*
 
+# the top's netlist for its early sign-off, with u_core from views of the
+# placed partition
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vdec/base
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+
+.PHONY: core-views top-netlist
+
+core-views: core-place
+	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-abstract ABSTRACT_SOURCE=3_place
+
+top-netlist: core-views
+	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk top-synth
+
 # checks of the placed partition
 CHECK_DIR = $(CORE_WORK)/checks
 CHECK_ODB ?= $(CORE_RESULTS)/3_place.odb
@@ -47,9 +60,9 @@ FLOORPLAN_CHECK = $(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/check_floorplan
 
 .PHONY: core-ci core-check core-check-floorplan core-check-cases core-timing core-images
 
-# what CI runs: the partition through placement, then its checks
+# the partition through placement, then its checks
 core-ci: core-place
-	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check core-check-cases
+	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check core-check-floorplan core-check-cases core-timing
 
 # placement and congestion pictures of the placed partition
 IMAGE_DIR ?= $(VDEC_ROOT)/runs/img
@@ -64,8 +77,11 @@ core-images:
 		--heatmap $(CHECK_DIR)/congestion.csv --out $(IMAGE_DIR)/vdec_core_congestion.png
 	@grep -E 'Total|overflow' $(CHECK_DIR)/congestion.log | tail -8
 
-# slow-corner timing after placement, in every mode
+# slow-corner timing after placement, in every mode. The target on clk is
+# printed beside the slack and not enforced, because timing is repaired only
+# with the clock tree.
 TIMING_ODB ?= $(CHECK_ODB)
+TIMING_TARGET = -0.36
 core-timing:
 	@mkdir -p $(CHECK_DIR)
 	@for mode in func shift bist; do \
@@ -75,6 +91,8 @@ core-timing:
 			|| { echo "core-timing: $$mode: openroad failed"; exit 1; }; \
 		echo "core-timing: $$mode: $$(grep -m1 '^worst slack' $(CHECK_DIR)/timing_$$mode.log), $$(grep -m1 '^tns' $(CHECK_DIR)/timing_$$mode.log)"; \
 	done
+	@awk '/^worst slack max/ { verdict = ($$4 >= $(TIMING_TARGET)) ? "met" : "missed"; \
+		print "core-timing: func: target $(TIMING_TARGET) ns " verdict " (reported only)" }' $(CHECK_DIR)/timing_func.log
 
 # unconstrained endpoints, constraints that match nothing, illegal macros
 # and open supply pins, in every mode
@@ -93,34 +111,58 @@ core-check:
 core-check-floorplan:
 	$(FLOORPLAN_CHECK) --odb $(CHECK_ODB)
 
-# every check above must reject each bad case
+# every check above must reject each bad case; the bad runs keep their logs
+# apart, so the mode logs of the good database stay as they are
+CASE_DIR = $(CHECK_DIR)/cases
+CASE_CHECK = $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check CHECK_MODES=func CORE_WORK=$(CORE_WORK)
+
 core-check-cases:
-	@mkdir -p $(CHECK_DIR)
-	@CASE_INPUT=$(CHECK_ODB) CASE_OUTPUT=$(CHECK_DIR)/overlapping_macro.odb \
-		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/tests/cases/overlapping_macro.tcl > $(CHECK_DIR)/overlapping_macro_make.log 2>&1 \
-		|| { echo "core-check-cases: could not write the bad database"; exit 1; }
-	@if $(FLOORPLAN_CHECK) --odb $(CHECK_DIR)/overlapping_macro.odb > $(CHECK_DIR)/overlapping_macro_floorplan.log 2>&1; then \
+	@rm -rf $(CASE_DIR)
+	@mkdir -p $(CASE_DIR)
+	@for case in overlapping_macro open_supply broken_chain; do \
+		CASE_INPUT=$(CHECK_ODB) CASE_OUTPUT=$(CASE_DIR)/$$case.odb \
+			$(OPENROAD) -no_init -exit $(VDEC_ROOT)/tests/cases/$$case.tcl > $(CASE_DIR)/$${case}_make.log 2>&1 \
+			|| { echo "core-check-cases: could not write $$case.odb"; exit 1; }; \
+	done
+
+	@if $(FLOORPLAN_CHECK) --odb $(CASE_DIR)/overlapping_macro.odb > $(CASE_DIR)/overlapping_macro_floorplan.log 2>&1; then \
 		echo "core-check-cases: check_floorplan.py passed an overlapping macro"; exit 1; fi
-	@grep -A3 '^FAIL macros: fixed' $(CHECK_DIR)/overlapping_macro_floorplan.log \
+	@grep -A3 '^FAIL macros: fixed' $(CASE_DIR)/overlapping_macro_floorplan.log \
 		|| { echo "core-check-cases: check_floorplan.py did not name the overlap"; exit 1; }
-	@if $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check CHECK_MODES=func \
-		CHECK_ODB=$(CHECK_DIR)/overlapping_macro.odb CORE_WORK=$(CORE_WORK) > $(CHECK_DIR)/overlapping_macro_check.log 2>&1; then \
+	@if $(CASE_CHECK) CHECK_ODB=$(CASE_DIR)/overlapping_macro.odb CHECK_DIR=$(CASE_DIR)/overlapping_macro \
+		> $(CASE_DIR)/overlapping_macro_check.log 2>&1; then \
 		echo "core-check-cases: core-check passed an overlapping macro"; exit 1; fi
-	@grep 'overlaps' $(CHECK_DIR)/overlapping_macro_check.log \
+	@grep 'overlaps' $(CASE_DIR)/overlapping_macro_check.log \
 		|| { echo "core-check-cases: core-check did not name the overlap"; exit 1; }
+
+	@if $(CASE_CHECK) CHECK_ODB=$(CASE_DIR)/open_supply.odb CHECK_DIR=$(CASE_DIR)/open_supply \
+		> $(CASE_DIR)/open_supply_check.log 2>&1; then \
+		echo "core-check-cases: core-check passed an open supply pin"; exit 1; fi
+	@grep 'supply pin .* is unconnected' $(CASE_DIR)/open_supply_check.log \
+		|| { echo "core-check-cases: core-check did not name the open supply pin"; exit 1; }
+
+	@if $(FLOORPLAN_CHECK) --odb $(CASE_DIR)/broken_chain.odb > $(CASE_DIR)/broken_chain_floorplan.log 2>&1; then \
+		echo "core-check-cases: check_floorplan.py passed a broken scan chain"; exit 1; fi
+	@grep -A3 '^FAIL scan' $(CASE_DIR)/broken_chain_floorplan.log \
+		|| { echo "core-check-cases: check_floorplan.py did not name the broken chain"; exit 1; }
+
 	@if $(FLOORPLAN_CHECK) --config $(VDEC_ROOT)/tests/cases/signal_layers.mk --odb $(CHECK_ODB) \
-		> $(CHECK_DIR)/signal_layers.log 2>&1; then \
+		> $(CASE_DIR)/signal_layers_floorplan.log 2>&1; then \
 		echo "core-check-cases: check_floorplan.py passed signals on TopMetal1"; exit 1; fi
-	@grep -A2 '^FAIL routing' $(CHECK_DIR)/signal_layers.log \
+	@grep -A2 '^FAIL routing' $(CASE_DIR)/signal_layers_floorplan.log \
 		|| { echo "core-check-cases: check_floorplan.py did not name the layer"; exit 1; }
-	@if $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check CHECK_MODES=func \
-		CHECK_SDC=$(VDEC_ROOT)/tests/cases/unmatched.sdc CORE_WORK=$(CORE_WORK) > $(CHECK_DIR)/unmatched.log 2>&1; then \
+
+	@if $(CASE_CHECK) CHECK_SDC=$(VDEC_ROOT)/tests/cases/unmatched.sdc CHECK_DIR=$(CASE_DIR)/unmatched \
+		> $(CASE_DIR)/unmatched_check.log 2>&1; then \
 		echo "core-check-cases: core-check passed an unmatched constraint"; exit 1; fi
-	@grep 'not found' $(CHECK_DIR)/unmatched.log \
+	@grep 'not found' $(CASE_DIR)/unmatched_check.log \
 		|| { echo "core-check-cases: core-check did not name the unmatched port"; exit 1; }
-	@if $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-check CHECK_MODES=func \
-		CHECK_SDC=$(VDEC_ROOT)/tests/cases/unconstrained.sdc CORE_WORK=$(CORE_WORK) > $(CHECK_DIR)/unconstrained.log 2>&1; then \
+
+	@if $(CASE_CHECK) CHECK_SDC=$(VDEC_ROOT)/tests/cases/unconstrained.sdc CHECK_DIR=$(CASE_DIR)/unconstrained \
+		> $(CASE_DIR)/unconstrained_check.log 2>&1; then \
 		echo "core-check-cases: core-check passed an unconstrained output"; exit 1; fi
-	@grep -E 'There (is|are) .* (unconstrained|missing)' $(CHECK_DIR)/unconstrained.log \
+	@grep -E 'There (is|are) .* (unconstrained|missing)' $(CASE_DIR)/unconstrained_check.log \
 		|| { echo "core-check-cases: core-check did not name the unconstrained endpoints"; exit 1; }
+
+	@rm -f $(CASE_DIR)/*.odb
 	@echo "core-check-cases: every bad case was rejected"

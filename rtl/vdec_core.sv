@@ -437,6 +437,7 @@ module vdec_core #(
 
     // UF owner flags, set for the filter by ufw_done and returned by ufr_done
     logic [1:0]  uf_filter;
+    logic [1:0]  uf_interp;
     logic        uf_men [2];
     logic        uf_wen [2];
     logic        uf_ren [2];
@@ -460,7 +461,22 @@ module vdec_core #(
         end
     end
 
-    assign ufw_free = ~uf_filter;
+    // The interpolator's flags are the same state in a register of their own, so that its tile reads
+    // do not wait on the fanout of uf_filter into the macro selects below.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            uf_interp <= 2'b11;
+        end else begin
+            if (ufw_done) begin
+                uf_interp[ufw_sel] <= 1'b0;
+            end
+            if (ufr_done) begin
+                uf_interp[ufr_sel] <= 1'b1;
+            end
+        end
+    end
+
+    assign ufw_free = uf_interp;
     assign ufr_full = uf_filter;
 
     // each macro listens to its owner only

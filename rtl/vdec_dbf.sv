@@ -175,6 +175,7 @@ module vdec_dbf (
     logic [5:0]  m_qp_top;
     logic [6:0]  m_x;
     logic [5:0]  m_y;
+    logic        m_has_top;
     logic        m_last_col;
     logic        m_last_row;
     logic        m_sel;
@@ -213,12 +214,12 @@ module vdec_dbf (
     assign with_left = (section == SEC_LEFT);
     assign upper_rows = (n_y != 6'd0);
     assign rows_to_ur = !n_last_row;
-    assign has_top = (m_y != 6'd0);
+    assign has_top = m_has_top;
     assign n_is_left = (m_x == n_x + 7'd1) && (m_y == n_y);
 
     logic [4:0] end_offset;
 
-    assign end_offset = with_left ? 5'd0 : 5'd3;
+    assign end_offset = with_left ? 5'd1 : 5'd4;
 
     // job table of the horizontal section
     logic [3:0] job_count;
@@ -233,6 +234,7 @@ module vdec_dbf (
     logic [2:0] job_reads;
     logic [2:0] job_idle;
     logic [2:0] prev_writes;
+    logic [4:0] write_start;
 
     function automatic logic [4:0] job_kind(input logic [3:0] index, input logic top_edge);
         // top, chroma, strip, comp
@@ -247,10 +249,33 @@ module vdec_dbf (
 
     assign job_count = has_top ? 4'd12 : 4'd4;
     assign {job_top, job_chroma, job_strip, job_comp} = job_kind(job, has_top);
-    assign {prev_top, prev_chroma, prev_strip, prev_comp} = job_kind(job - 4'd1, has_top);
     assign job_reads = job_top ? 3'd3 : 3'd6;
     assign job_idle = (job == 4'd0) ? 3'd3 : (job_top ? 3'd2 : 3'd0);
-    assign prev_writes = (job == 4'd0) ? 3'd0 : (prev_chroma ? 3'd3 : 3'd4);
+
+    // The writes of the job before start in the fourth cycle of a step at the earliest, so its kind and the
+    // first cycle of its writes are registered from the job number. They are a cycle late only in the first
+    // cycle of a step, where no write is decoded.
+    logic [4:0] last_kind;
+    logic [2:0] last_writes;
+
+    assign last_kind = job_kind(job - 4'd1, has_top);
+    assign last_writes = (job == 4'd0) ? 3'd0 : (last_kind[3] ? 3'd3 : 3'd4);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            {prev_top, prev_chroma, prev_strip, prev_comp} <= '0;
+            prev_writes <= '0;
+            write_start <= '0;
+        end else begin
+            {prev_top, prev_chroma, prev_strip, prev_comp} <= last_kind;
+            prev_writes <= last_writes;
+            if (step == ST_JOB) begin
+                write_start <= 5'(job_reads) + 5'(job_idle);
+            end else begin
+                write_start <= (has_top ? 5'd7 : 5'd9) - 5'(last_writes);
+            end
+        end
+    end
 
     // step decode
     logic        uf_read;
@@ -506,7 +531,8 @@ module vdec_dbf (
             end
 
             ST_MESSAGE_END: begin
-                // a flush has no chroma tail, so its last word events are still landing in the first cycles
+                // The differences of a row are stored a cycle after its events. A flush has no chroma tail,
+                // so its last word events are still landing in the first cycles.
                 if (rows_to_ur) begin
                     step_length = 5'd5 + end_offset;
                     if (cycle >= end_offset) begin
@@ -520,7 +546,7 @@ module vdec_dbf (
                         uf_source = SRC_SIGN;
                         uf_mask = MASK_LOW;
                         sign_pending_set = !with_left;
-                    end else if (cycle == 5'd1 && with_left) begin
+                    end else if (cycle == end_offset + 5'd1 && with_left) begin
                         uf_write = 1'b1;
                         uf_address = 8'd96 + {1'b0, n_x};
                         uf_source = SRC_SIGN;
@@ -625,9 +651,9 @@ module vdec_dbf (
                 end
 
                 // writes of the job before, after its last column has left the filter
-                if (cycle >= step_length - 5'(prev_writes) && job != 4'd0) begin
+                if (cycle >= write_start && job != 4'd0) begin
                     logic [1:0] index;
-                    index = 2'(cycle - (step_length - 5'(prev_writes)));
+                    index = 2'(cycle - write_start);
                     uf_write = 1'b1;
                     if (!prev_top) begin
                         uf_source = {1'b0, index};
@@ -849,7 +875,7 @@ module vdec_dbf (
             end
             default: begin
                 next_section = after;
-                next_step = first_step(after, (after == SEC_FLUSH_OWN) ? (m_y != 6'd0) : upper_rows);
+                next_step = first_step(after, (after == SEC_FLUSH_OWN) ? has_top : upper_rows);
                 next_row = 5'd0;
                 next_comp = 1'b0;
                 next_job = 4'd0;
@@ -865,11 +891,25 @@ module vdec_dbf (
 
     assign table_qp = (init_count == 2'd0) ? m_qp_left : (init_count == 2'd1) ? m_qp_top : m_qp;
 
+    // the offsets change only while the block is idle, so a registered copy is one cycle late at no cost
+    logic [4:0] alpha_offset;
+    logic [4:0] beta_offset;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alpha_offset <= '0;
+            beta_offset <= '0;
+        end else begin
+            alpha_offset <= cfg_alpha_offset;
+            beta_offset <= cfg_beta_offset;
+        end
+    end
+
     vdec_dbf_table u_table (
         .qp_p         (table_qp),
         .qp_q         (m_qp),
-        .alpha_offset (cfg_alpha_offset),
-        .beta_offset  (cfg_beta_offset),
+        .alpha_offset (alpha_offset),
+        .beta_offset  (beta_offset),
         .alpha        (table_alpha),
         .beta         (table_beta),
         .clip         (table_clip)
@@ -992,6 +1032,7 @@ module vdec_dbf (
             m_qp_top <= '0;
             m_x <= '0;
             m_y <= '0;
+            m_has_top <= 1'b0;
             m_last_col <= 1'b0;
             m_last_row <= 1'b0;
             m_sel <= 1'b0;
@@ -1003,6 +1044,7 @@ module vdec_dbf (
             m_qp_top <= bs_qp_top;
             m_x <= bs_x;
             m_y <= bs_y;
+            m_has_top <= (bs_y != 6'd0);
             m_last_col <= bs_last_col;
             m_last_row <= bs_last_row;
             m_sel <= ((bs_x == 7'd0) && (bs_y == 6'd0)) ? 1'b0 : !last_sel;
@@ -1086,7 +1128,10 @@ module vdec_dbf (
     // memory port registers
     uf_tag_t uf_tag_issued;
     uf_tag_t uf_tag_flight;
+    // the edge and segment of a line are read from the tag in flight
+    /* verilator lint_off UNUSEDSIGNAL */
     uf_tag_t uf_tag_due;
+    /* verilator lint_on UNUSEDSIGNAL */
     ur_tag_t ur_tag_issued;
     ur_tag_t ur_tag_flight;
     ur_tag_t ur_tag_due;
@@ -1209,12 +1254,9 @@ module vdec_dbf (
     // upper rows
     logic [63:0] ur_dout [5];
     logic [2:0]  ur_macro;
-    logic [4:0]  ur_macro_issued;
-    logic [4:0]  ur_macro_due;
-    logic        ur_upper_issued;
-    logic        ur_upper_due;
+    logic [9:0]  ur_pick_issued;
+    logic [9:0]  ur_pick_due;
     logic [63:0] ur_mask;
-    logic [63:0] ur_word;
 
     assign ur_macro = ur_half[11:9];
     assign ur_mask = ur_half[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
@@ -1271,46 +1313,64 @@ module vdec_dbf (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ur_macro_issued <= '0;
-            ur_macro_due <= '0;
-            ur_upper_issued <= 1'b0;
-            ur_upper_due <= 1'b0;
+            ur_pick_issued <= '0;
+            ur_pick_due <= '0;
         end else begin
-            ur_macro_issued <= 5'b00001 << ur_macro;
-            ur_macro_due <= ur_macro_issued;
-            ur_upper_issued <= ur_half[0];
-            ur_upper_due <= ur_upper_issued;
+            ur_pick_issued <= 10'b1 << {ur_macro, ur_half[0]};
+            ur_pick_due <= ur_pick_issued;
         end
     end
 
-    // one-hot select of the macro read two cycles before
+    // one-hot select of the half word read two cycles before
     always_comb begin
-        ur_word = '0;
-        for (int index = 0; index < 5; index++) begin
-            ur_word = ur_word | (ur_dout[index] & {64{ur_macro_due[index]}});
+        ur_rdata = '0;
+        for (int index = 0; index < 10; index++) begin
+            ur_rdata = ur_rdata | (ur_dout[index / 2][32 * (index % 2) +: 32] & {32{ur_pick_due[index]}});
         end
     end
 
-    assign ur_rdata = ur_upper_due ? ur_word[63:32] : ur_word[31:0];
+    // Only the p1 row is needed in the cycle it lands. The p0 row and the differences are taken a cycle later
+    // from a register, which keeps the wide select off the reconstruction of p2.
+    logic [31:0] ur_held;
+    ur_dest_t    ur_dest_held;
+    logic        ur_luma_held;
 
-    // p2 of the upper neighbor from p0, the saturated difference and its sign
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ur_held <= '0;
+            ur_dest_held <= UR_NONE;
+            ur_luma_held <= 1'b0;
+        end else begin
+            ur_held <= ur_rdata;
+            ur_dest_held <= ur_tag_due.dest;
+            ur_luma_held <= ur_tag_due.luma;
+        end
+    end
+
+    // p2 of the upper neighbor from p0, the saturated difference and its sign, which are picked while the
+    // read is still landing
     logic [19:0] recon_field;
     logic [3:0]  recon_sign;
 
     logic [31:0] recon_p2;
 
     // fixed slices, so that no shifter is built
-    always_comb begin
-        recon_field = diff_bits[19:0];
-        for (int f = 1; f < 8; f++) begin
-            if (ur_tag_due.field == 3'(f)) begin
-                recon_field = diff_bits[20 * f +: 20];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recon_field <= '0;
+            recon_sign <= '0;
+        end else begin
+            recon_field <= diff_bits[19:0];
+            for (int f = 1; f < 8; f++) begin
+                if (ur_tag_due.field == 3'(f)) begin
+                    recon_field <= diff_bits[20 * f +: 20];
+                end
             end
-        end
-        recon_sign = sign_bits[3:0];
-        for (int s = 1; s < 4; s++) begin
-            if (ur_tag_due.field[1:0] == 2'(s)) begin
-                recon_sign = sign_bits[4 * s +: 4];
+            recon_sign <= sign_bits[3:0];
+            for (int s = 1; s < 4; s++) begin
+                if (ur_tag_due.field[1:0] == 2'(s)) begin
+                    recon_sign <= sign_bits[4 * s +: 4];
+                end
             end
         end
     end
@@ -1320,9 +1380,9 @@ module vdec_dbf (
             logic [7:0] base;
             logic [7:0] distance;
             logic       negative;
-            base = ur_rdata[8 * k +: 8];
+            base = ur_held[8 * k +: 8];
             distance = {3'd0, recon_field[5 * k +: 5]};
-            negative = ur_tag_due.luma ? recon_sign[k] : base[7];
+            negative = ur_luma_held ? recon_sign[k] : base[7];
             recon_p2[8 * k +: 8] = negative ? (base - distance) : (base + distance);
         end
     end
@@ -1335,9 +1395,6 @@ module vdec_dbf (
     logic       take_line;
     logic [1:0] capture_column;
     logic [1:0] capture_count;
-    edge_t      capture_edge;
-    logic [2:0] capture_segment;
-    logic       capture_luma;
     event_t     post_event;
 
     assign trigger_now = uf_tag_due.valid && (uf_tag_due.trigger != TRIG_NONE);
@@ -1349,18 +1406,12 @@ module vdec_dbf (
             capture <= 1'b0;
             capture_column <= '0;
             capture_count <= '0;
-            capture_edge <= EDGE_LEFT;
-            capture_segment <= '0;
-            capture_luma <= 1'b0;
             post_event <= '0;
         end else begin
             if (trigger_now) begin
                 capture <= (uf_tag_due.trigger == TRIG_JOB);
                 capture_column <= 2'd1;
                 capture_count <= 2'd2;
-                capture_edge <= uf_tag_due.edge_type;
-                capture_segment <= uf_tag_due.segment;
-                capture_luma <= uf_tag_due.luma;
                 if (uf_tag_due.post) begin
                     post_event.word <= uf_tag_due.word;
                     post_event.kind <= uf_tag_due.kind;
@@ -1392,23 +1443,61 @@ module vdec_dbf (
     logic [7:0]  out_p0;
     logic [7:0]  out_q0;
     logic [7:0]  out_q1;
-    edge_t       line_edge;
-    logic [2:0]  line_segment;
-    logic        line_luma;
+
+    // The selects and the edge parameters of a line are registered from the tag a cycle before it lands, so
+    // that only registers drive the wide line multiplexer. The tags land one a cycle behind each other.
+    logic       trigger_next;
+    logic       line_pick;
+    logic       job_pick;
+    logic       p_from_read;
+    logic       q_from_read;
+    logic [1:0] line_strength;
+    logic       line_luma;
+    logic [6:0] line_alpha;
+    logic [4:0] line_beta;
+    logic [2:0] line_clip;
+
+    assign trigger_next = uf_tag_flight.valid && (uf_tag_flight.trigger != TRIG_NONE);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_pick <= 1'b0;
+            job_pick <= 1'b0;
+            p_from_read <= 1'b0;
+            q_from_read <= 1'b0;
+            line_strength <= '0;
+            line_luma <= 1'b0;
+            line_alpha <= '0;
+            line_beta <= '0;
+            line_clip <= '0;
+        end else begin
+            line_pick <= trigger_next && (uf_tag_flight.trigger == TRIG_LINE);
+            job_pick <= trigger_next && (uf_tag_flight.trigger == TRIG_JOB);
+            p_from_read <= (uf_tag_flight.window == 3'd0);
+            q_from_read <= (uf_tag_flight.window == 3'd1);
+            if (trigger_next) begin
+                line_strength <= m_strength[2 * uf_tag_flight.segment +: 2];
+                line_luma <= uf_tag_flight.luma;
+                line_alpha <= alpha_set[uf_tag_flight.edge_type];
+                line_beta <= beta_set[uf_tag_flight.edge_type];
+                line_clip <= clip_set[uf_tag_flight.edge_type];
+            end
+        end
+    end
 
     // p2 p1 p0 of the left word and q0 q1 q2 of the right word
-    assign p_word = (uf_tag_due.window == 3'd0) ? ufr_rdata[31:8] : window[0][31:8];
-    assign q_word = (uf_tag_due.window == 3'd1) ? ufr_rdata[23:0] : window[1][23:0];
+    assign p_word = p_from_read ? ufr_rdata[31:8] : window[0][31:8];
+    assign q_word = q_from_read ? ufr_rdata[23:0] : window[1][23:0];
 
     always_comb begin
-        if (take_line) begin
+        if (line_pick) begin
             line_p2 = p_word[7:0];
             line_p1 = p_word[15:8];
             line_p0 = p_word[23:16];
             line_q0 = q_word[7:0];
             line_q1 = q_word[15:8];
             line_q2 = q_word[23:16];
-        end else if (trigger_now) begin
+        end else if (job_pick) begin
             line_p2 = window[0][7:0];
             line_p1 = window[1][7:0];
             line_p0 = window[2][7:0];
@@ -1433,9 +1522,6 @@ module vdec_dbf (
                 end
             end
         end
-        line_edge = trigger_now ? uf_tag_due.edge_type : capture_edge;
-        line_segment = trigger_now ? uf_tag_due.segment : capture_segment;
-        line_luma = trigger_now ? uf_tag_due.luma : capture_luma;
     end
 
     vdec_dbf_edge u_edge (
@@ -1447,11 +1533,11 @@ module vdec_dbf (
         .in_q0       (line_q0),
         .in_q1       (line_q1),
         .in_q2       (line_q2),
-        .in_strength (m_strength[2 * line_segment +: 2]),
+        .in_strength (line_strength),
         .in_luma     (line_luma),
-        .in_alpha    (alpha_set[line_edge]),
-        .in_beta     (beta_set[line_edge]),
-        .in_clip     (clip_set[line_edge]),
+        .in_alpha    (line_alpha),
+        .in_beta     (line_beta),
+        .in_clip     (line_clip),
         .out_p1      (out_p1),
         .out_p0      (out_p0),
         .out_q0      (out_q0),
@@ -1472,6 +1558,9 @@ module vdec_dbf (
     logic [1:0] stage2_index;
     logic       stage2_post;
     logic       post_valid;
+    logic [3:0] post_hold;
+    logic       post_row;
+    logic       post_ur;
     logic       post_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1489,6 +1578,9 @@ module vdec_dbf (
             stage2_index <= '0;
             stage2_post <= 1'b0;
             post_valid <= 1'b0;
+            post_hold <= '0;
+            post_row <= 1'b0;
+            post_ur <= 1'b0;
             post_slot <= 1'b0;
         end else begin
             stage0_valid <= take;
@@ -1504,6 +1596,11 @@ module vdec_dbf (
             stage2_index <= stage1_index;
             stage2_post <= stage1_post;
             post_valid <= stage2_post;
+            for (int word = 0; word < 4; word++) begin
+                post_hold[word] <= stage2_post && (post_event.kind == EV_HOLD) && (post_event.word == 2'(word));
+            end
+            post_row <= stage2_post && (post_event.kind == EV_ROW_P0);
+            post_ur <= stage2_post && ((post_event.kind == EV_ROW_P1) || (post_event.kind == EV_ROW_P0));
             post_slot <= stage2_index[0];
         end
     end
@@ -1513,13 +1610,16 @@ module vdec_dbf (
     event_t word_event;
     logic   event_valid;
 
+    logic [31:0] post_data;
+
     assign landing_event = uf_tag_due.valid && (uf_tag_due.dest == DEST_EVENT);
     assign event_valid = landing_event || post_valid;
+    assign post_data = {(post_slot ? result[1][31:16] : result[0][31:16]), window[0][15:0]};
 
     always_comb begin
         if (post_valid) begin
             word_event = post_event;
-            event_data = {(post_slot ? result[1][31:16] : result[0][31:16]), window[0][15:0]};
+            event_data = post_data;
         end else begin
             word_event.word = uf_tag_due.word;
             word_event.kind = uf_tag_due.kind;
@@ -1532,44 +1632,86 @@ module vdec_dbf (
     end
 
     logic        queue_write;
-    logic [11:0] row_offset;
     logic [2:0]  diff_field;
-    logic [31:0] held_row;
+
+    assign queue_write = event_valid && ((word_event.kind == EV_MESSAGE) || (word_event.kind == EV_HOLD));
+    assign event_ur_write = post_ur || (!post_valid && landing_event &&
+                            ((uf_tag_due.kind == EV_ROW_P1) || (uf_tag_due.kind == EV_ROW_P0)));
+
+    // UR half word of a row event, formed for both sources ahead of the post select
+    function automatic logic [11:0] row_half(input logic luma, input event_kind_t kind, input logic component,
+                                             input logic [1:0] word);
+        logic [11:0] offset;
+        if (luma) begin
+            offset = (kind == EV_ROW_P1) ? 12'd4 : 12'd0;
+        end else begin
+            offset = ((kind == EV_ROW_P1) ? 12'd12 : 12'd8) + {10'd0, component, 1'b0};
+        end
+        row_half = n_base + offset + {10'd0, word};
+    endfunction
+
+    assign event_ur_half = post_ur ? row_half(post_event.luma, post_event.kind, post_event.comp, post_event.word) :
+                           row_half(uf_tag_due.luma, uf_tag_due.kind, uf_tag_due.comp, uf_tag_due.word);
+    assign diff_field = word_event.luma ? {1'b0, word_event.word} : {1'b1, word_event.comp, word_event.word[0]};
+
+    // saturated differences and signs of a held row against the row below it
+    function automatic logic [23:0] row_difference(input logic [31:0] held_row, input logic [31:0] edge_row);
+        for (int k = 0; k < 4; k++) begin
+            logic [7:0] above;
+            logic [7:0] below;
+            logic [7:0] distance;
+            above = held_row[8 * k +: 8];
+            below = edge_row[8 * k +: 8];
+            distance = (above > below) ? (above - below) : (below - above);
+            row_difference[5 * k +: 5] = (distance > 8'd31) ? 5'd31 : distance[4:0];
+            row_difference[20 + k] = (above < below);
+        end
+    endfunction
+
+    function automatic logic [31:0] held_word(input logic [1:0] word);
+        case (word)
+            2'd0: held_word = window[2];
+            2'd1: held_word = window[3];
+            2'd2: held_word = window[4];
+            default: held_word = window[5];
+        endcase
+    endfunction
+
+    // The differences of a row event are formed a cycle later from copies of its word and of the held row
+    // above it, away from the late event selects. The post select has a copy of its own here.
+    logic        diff_capture;
+    logic        diff_event;
+    logic [2:0]  diff_event_field;
+    logic [1:0]  diff_event_word;
+    logic        diff_event_luma;
+    logic [31:0] diff_above;
+    logic [31:0] diff_below;
     logic [19:0] diff_value;
     logic [3:0]  diff_sign;
 
-    assign queue_write = event_valid && ((word_event.kind == EV_MESSAGE) || (word_event.kind == EV_HOLD));
-    assign event_ur_write = event_valid && ((word_event.kind == EV_ROW_P1) || (word_event.kind == EV_ROW_P0));
+    assign diff_capture = post_row || (!post_valid && landing_event && (uf_tag_due.kind == EV_ROW_P0));
 
-    always_comb begin
-        if (word_event.luma) begin
-            row_offset = (word_event.kind == EV_ROW_P1) ? 12'd4 : 12'd0;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            diff_event <= 1'b0;
+            diff_event_field <= '0;
+            diff_event_word <= '0;
+            diff_event_luma <= 1'b0;
+            diff_above <= '0;
+            diff_below <= '0;
         end else begin
-            row_offset = ((word_event.kind == EV_ROW_P1) ? 12'd12 : 12'd8) + {10'd0, word_event.comp, 1'b0};
+            diff_event <= diff_capture;
+            diff_event_field <= diff_field;
+            diff_event_word <= word_event.word;
+            diff_event_luma <= word_event.luma;
+            if (diff_capture) begin
+                diff_above <= held_word(post_row ? post_event.word : uf_tag_due.word);
+                diff_below <= post_row ? post_data : ufr_rdata;
+            end
         end
     end
 
-    assign event_ur_half = n_base + row_offset + {10'd0, word_event.word};
-    assign diff_field = word_event.luma ? {1'b0, word_event.word} : {1'b1, word_event.comp, word_event.word[0]};
-
-    always_comb begin
-        case (word_event.word)
-            2'd0: held_row = window[2];
-            2'd1: held_row = window[3];
-            2'd2: held_row = window[4];
-            default: held_row = window[5];
-        endcase
-        for (int k = 0; k < 4; k++) begin
-            logic [7:0] above;
-            logic [7:0] edge_row;
-            logic [7:0] distance;
-            above = held_row[8 * k +: 8];
-            edge_row = event_data[8 * k +: 8];
-            distance = (above > edge_row) ? (above - edge_row) : (edge_row - above);
-            diff_value[5 * k +: 5] = (distance > 8'd31) ? 5'd31 : distance[4:0];
-            diff_sign[k] = (above < edge_row);
-        end
-    end
+    assign {diff_sign, diff_value} = row_difference(diff_above, diff_below);
 
     vdec_dbf_out u_out (
         .clk      (clk),
@@ -1600,19 +1742,31 @@ module vdec_dbf (
         logic [31:0] load_data;
 
         assign from_uf = uf_tag_due.valid && (uf_tag_due.dest == DEST_WINDOW) && (uf_tag_due.window == 3'(index));
-        assign from_event = (index >= 2) && event_valid && (word_event.kind == EV_HOLD) && (3'(word_event.word) + 3'd2 == 3'(index));
         if (index == 0) begin : g_p2
-            assign from_ur = (ur_tag_due.dest == UR_P0);
+            assign from_ur = (ur_dest_held == UR_P0);
+            assign from_event = 1'b0;
             assign load_data = from_uf ? ufr_rdata : recon_p2;
         end else if (index == 1) begin : g_p1
             assign from_ur = (ur_tag_due.dest == UR_P1);
+            assign from_event = 1'b0;
             assign load_data = from_uf ? ufr_rdata : ur_rdata;
-        end else if (index == 2) begin : g_p0
-            assign from_ur = (ur_tag_due.dest == UR_P0);
-            assign load_data = from_uf ? ufr_rdata : (from_ur ? ur_rdata : event_data);
         end else begin : g_held
-            assign from_ur = 1'b0;
-            assign load_data = from_uf ? ufr_rdata : event_data;
+            // Held rows come from landing or filtered words. The read data passes a single select, and each
+            // window has its own copy of the post select.
+            logic post_here;
+            logic landing_here;
+
+            assign post_here = post_hold[index - 2];
+            assign landing_here = !post_valid && landing_event && (uf_tag_due.kind == EV_HOLD) &&
+                                  (uf_tag_due.word == 2'(index - 2));
+            assign from_event = post_here || landing_here;
+            if (index == 2) begin : g_p0
+                assign from_ur = (ur_dest_held == UR_P0);
+                assign load_data = (!from_uf && from_ur) ? ur_held : ((!from_uf && post_here) ? post_data : ufr_rdata);
+            end else begin : g_rows
+                assign from_ur = 1'b0;
+                assign load_data = (!from_uf && post_here) ? post_data : ufr_rdata;
+            end
         end
 
         vdec_clkgate u_gate (
@@ -1679,10 +1833,18 @@ module vdec_dbf (
     // differences of the rows going to UR, or of the upper neighbor: UR words shift in from the top and
     // leave from the bottom, fields are written in place
     logic diff_shift;
-    logic diff_from_event;
 
-    assign diff_shift = (ur_tag_due.dest == UR_DIFF) || (in_step && ur_write_step);
-    assign diff_from_event = event_valid && (word_event.kind == EV_ROW_P0);
+    // The shift is registered from the cycle before, since it loads every field. A message end reserves no
+    // queue words and so never stalls, and its writes start in its second cycle at the earliest.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            diff_shift <= 1'b0;
+        end else begin
+            diff_shift <= (ur_tag_due.dest == UR_DIFF) ||
+                          ((step == ST_MESSAGE_END) && rows_to_ur && (cycle + 5'd1 >= end_offset) &&
+                           (cycle != step_length - 5'd1));
+        end
+    end
 
     for (genvar field = 0; field < 8; field++) begin : g_diff
         logic        load_clk;
@@ -1692,14 +1854,14 @@ module vdec_dbf (
         if (field < 6) begin : g_inside
             assign shifted = diff_bits[20 * field + 32 +: 20];
         end else if (field == 6) begin : g_across
-            assign shifted = {ur_rdata[11:0], diff_bits[159:152]};
+            assign shifted = {ur_held[11:0], diff_bits[159:152]};
         end else begin : g_top
-            assign shifted = ur_rdata[31:12];
+            assign shifted = ur_held[31:12];
         end
 
         vdec_clkgate u_gate (
             .clk         (clk),
-            .enable      (diff_shift || (diff_from_event && diff_field == 3'(field))),
+            .enable      (diff_shift || (diff_event && diff_event_field == 3'(field))),
             .test_enable (scan_en),
             .gated_clk   (load_clk)
         );
@@ -1721,7 +1883,7 @@ module vdec_dbf (
         logic [3:0] value;
 
         assign load = (uf_tag_due.valid && uf_tag_due.dest == DEST_SIGN) ||
-                      (diff_from_event && word_event.luma && word_event.word == 2'(nibble));
+                      (diff_event && diff_event_luma && diff_event_word == 2'(nibble));
 
         vdec_clkgate u_gate (
             .clk         (clk),
@@ -1734,7 +1896,7 @@ module vdec_dbf (
             if (!rst_n) begin
                 value <= '0;
             end else begin
-                value <= diff_from_event ? diff_sign : ufr_rdata[4 * nibble +: 4];
+                value <= diff_event ? diff_sign : ufr_rdata[4 * nibble +: 4];
             end
         end
 

@@ -20,31 +20,34 @@ module vdec_dbf_edge (
     output logic [7:0] out_q1
 );
 
-    function automatic logic [7:0] abs_diff(input logic [7:0] a, input logic [7:0] b);
-        abs_diff = (a > b) ? (a - b) : (b - a);
-    endfunction
-
-    function automatic logic [7:0] clip_pixel(input logic signed [10:0] value);
-        if (value < 0) begin
-            clip_pixel = 8'd0;
-        end else if (value > 11'sd255) begin
-            clip_pixel = 8'd255;
+    // clip(0, 255, sample + delta) for a delta of at most 8 in size, which can only clip a sample whose upper
+    // five bits are all 0 or all 1, so the clip is found from the low three bits
+    function automatic logic [7:0] moved(input logic [7:0] sample, input logic signed [3:0] delta);
+        logic signed [4:0] low;
+        low = $signed({2'b00, sample[2:0]}) + 5'(delta);
+        if ((sample[7:3] == 5'd0) && (low < 0)) begin
+            moved = 8'd0;
+        end else if ((sample[7:3] == 5'h1f) && (low > 5'sd7)) begin
+            moved = 8'd255;
         end else begin
-            clip_pixel = value[7:0];
+            moved = sample + 8'(delta);
         end
     endfunction
 
-    function automatic logic signed [3:0] clip_delta(input logic signed [11:0] value, input logic [2:0] limit);
-        logic signed [11:0] shifted;
-        logic signed [11:0] bound;
-        shifted = value >>> 3;
-        bound = {9'd0, limit};
-        if (shifted > bound) begin
-            clip_delta = bound[3:0];
-        end else if (shifted < -bound) begin
-            clip_delta = 4'(-bound);
+    // sample moved by (sum >> 3) clipped to +-limit: the clip compares the unshifted sum against 8 limit, and
+    // the three possible moves are formed beside it
+    function automatic logic [7:0] limited_move(input logic [7:0] sample, input logic signed [11:0] sum,
+                                                input logic [2:0] limit);
+        logic signed [11:0] above;
+        logic signed [11:0] below;
+        above = sum - 12'($signed({6'd0, limit, 3'd0})) - 12'sd8;
+        below = sum + 12'($signed({6'd0, limit, 3'd0}));
+        if (above >= 0) begin
+            limited_move = moved(sample, 4'($signed({1'b0, limit})));
+        end else if (below < 0) begin
+            limited_move = moved(sample, 4'(-$signed({1'b0, limit})));
         end else begin
-            clip_delta = shifted[3:0];
+            limited_move = moved(sample, 4'(sum >>> 3));
         end
     endfunction
 
@@ -89,90 +92,77 @@ module vdec_dbf_edge (
         end
     end
 
-    // stage 1: decisions, strength-2 values and the first strength-1 delta
-    logic [7:0]         diff_pq;
-    logic [7:0]         diff_p;
-    logic [7:0]         diff_q;
-    logic [7:0]         diff_p2;
-    logic [7:0]         diff_q2;
+    // stage 1: decisions, the first strength-1 delta and the bases of the second
+    // The comparisons take |a - b| < t as two signed differences against t, so no absolute value is formed first.
+    function automatic logic below(input logic [7:0] a, input logic [7:0] b, input logic [7:0] limit);
+        logic signed [9:0] ahead;
+        logic signed [9:0] behind;
+        ahead = 10'(a) - 10'(b) - 10'(limit);
+        behind = 10'(b) - 10'(a) - 10'(limit);
+        below = (ahead < 0) && (behind < 0);
+    endfunction
+
     logic               enable;
     logic               near_edge;
     logic               p_smooth;
     logic               q_smooth;
-    logic [7:0]         p0_strong;
-    logic [7:0]         p0_q0_sum;
-    logic [7:0]         p0_weak;
-    logic [7:0]         q0_strong;
-    logic [7:0]         q0_p0_sum;
-    logic [7:0]         q0_weak;
+    logic               strength_two;
     logic signed [11:0] delta_sum;
+    logic signed [11:0] delta_high;
+    logic signed [11:0] delta_low;
+    logic signed [3:0]  delta;
+    logic signed [3:0]  delta_negated;
     logic signed [11:0] p_base;
     logic signed [11:0] q_base;
-    logic [7:0]         next_p1;
-    logic [7:0]         next_p0;
-    logic [7:0]         next_q0;
-    logic [7:0]         next_q1;
 
-    assign diff_pq = abs_diff(p0, q0);
-    assign diff_p = abs_diff(p1, p0);
-    assign diff_q = abs_diff(q1, q0);
-    assign diff_p2 = abs_diff(p2, p0);
-    assign diff_q2 = abs_diff(q2, q0);
+    assign enable = (strength != 2'd0) && below(p0, q0, {1'b0, alpha}) && below(p1, p0, {3'd0, beta}) &&
+                    below(q1, q0, {3'd0, beta});
+    assign near_edge = below(p0, q0, {3'd0, alpha[6:2]} + 8'd2);
+    assign p_smooth = below(p2, p0, {3'd0, beta});
+    assign q_smooth = below(q2, q0, {3'd0, beta});
+    assign strength_two = enable && strength[1];
 
-    assign enable = (strength != 2'd0) && (diff_pq < {1'b0, alpha}) && (diff_p < {3'd0, beta}) && (diff_q < {3'd0, beta});
-    assign near_edge = diff_pq < ({3'd0, alpha[6:2]} + 8'd2);
-    assign p_smooth = diff_p2 < {3'd0, beta};
-    assign q_smooth = diff_q2 < {3'd0, beta};
-
-    assign p0_strong = 8'((11'(p2) + 11'({p1, 1'b0}) + 11'({p0, 1'b0}) + 11'({q0, 1'b0}) + 11'(q1) + 11'd4) >> 3);
-    assign q0_strong = 8'((11'(q2) + 11'({q1, 1'b0}) + 11'({q0, 1'b0}) + 11'({p0, 1'b0}) + 11'(p1) + 11'd4) >> 3);
-
-    // chroma shares these trees: p1 + 2 p0 + q0 and 2 p1 + p0 + q0
-    assign p0_q0_sum = 8'((10'(luma ? p2 : p0) + 10'(p1) + 10'(p0) + 10'(q0) + 10'd2) >> 2);
-    assign q0_p0_sum = 8'((10'(luma ? q2 : q0) + 10'(q1) + 10'(q0) + 10'(p0) + 10'd2) >> 2);
-    assign p0_weak = 8'((10'({p1, 1'b0}) + 10'(p0) + 10'(luma ? q1 : q0) + 10'd2) >> 2);
-    assign q0_weak = 8'((10'({q1, 1'b0}) + 10'(q0) + 10'(luma ? p1 : p0) + 10'd2) >> 2);
-
+    // the clip of the delta compares the unshifted sum against 8 c, beside the sum itself
     assign delta_sum = 12'sd3 * (12'($signed({1'b0, q0})) - 12'($signed({1'b0, p0}))) + 12'($signed({1'b0, p1})) - 12'($signed({1'b0, q1})) + 12'sd4;
-    assign p_base = 12'sd3 * (12'($signed({1'b0, p0})) - 12'($signed({1'b0, p1}))) + 12'($signed({1'b0, p2})) - 12'($signed({1'b0, q0})) + 12'sd4;
-    assign q_base = 12'sd3 * (12'($signed({1'b0, q0})) - 12'($signed({1'b0, q1}))) + 12'($signed({1'b0, q2})) - 12'($signed({1'b0, p0})) + 12'sd4;
+    assign delta_high = 12'sd3 * (12'($signed({1'b0, q0})) - 12'($signed({1'b0, p0}))) + 12'($signed({1'b0, p1})) - 12'($signed({1'b0, q1})) - 12'($signed({6'd0, clip, 3'd0})) - 12'sd4;
+    assign delta_low = 12'sd3 * (12'($signed({1'b0, q0})) - 12'($signed({1'b0, p0}))) + 12'($signed({1'b0, p1})) - 12'($signed({1'b0, q1})) + 12'($signed({6'd0, clip, 3'd0})) + 12'sd4;
 
+    // the q side takes its own register of the negated delta, which halves the load on each
     always_comb begin
-        next_p1 = p1;
-        next_p0 = p0;
-        next_q0 = q0;
-        next_q1 = q1;
-        if (enable && strength[1]) begin
-            if (luma) begin
-                if (p_smooth && near_edge) begin
-                    next_p0 = p0_strong;
-                    next_p1 = p0_q0_sum;
-                end else begin
-                    next_p0 = p0_weak;
-                end
-                if (q_smooth && near_edge) begin
-                    next_q0 = q0_strong;
-                    next_q1 = q0_p0_sum;
-                end else begin
-                    next_q0 = q0_weak;
-                end
-            end else begin
-                next_p0 = p_smooth ? p0_q0_sum : p0_weak;
-                next_q0 = q_smooth ? q0_p0_sum : q0_weak;
-            end
+        if (delta_high >= 0) begin
+            delta = 4'($signed({1'b0, clip}));
+            delta_negated = 4'(-$signed({1'b0, clip}));
+        end else if (delta_low < 0) begin
+            delta = 4'(-$signed({1'b0, clip}));
+            delta_negated = 4'($signed({1'b0, clip}));
+        end else begin
+            delta = 4'(delta_sum >>> 3);
+            delta_negated = 4'(-(delta_sum >>> 3));
         end
     end
 
+    assign p_base = 12'sd3 * (12'($signed({1'b0, p0})) - 12'($signed({1'b0, p1}))) + 12'($signed({1'b0, p2})) - 12'($signed({1'b0, q0})) + 12'sd4;
+    assign q_base = 12'sd3 * (12'($signed({1'b0, q0})) - 12'($signed({1'b0, q1}))) + 12'($signed({1'b0, q2})) - 12'($signed({1'b0, p0})) + 12'sd4;
+
     logic               s1_final;
     logic               s1_luma;
+    logic               s1_p_strong;
+    logic               s1_p_sum;
+    logic               s1_p_weak;
+    logic               s1_q_strong;
+    logic               s1_q_sum;
+    logic               s1_q_weak;
     logic               s1_p_smooth;
     logic               s1_q_smooth;
     logic [2:0]         s1_clip;
+    logic [7:0]         s1_p2;
     logic [7:0]         s1_p1;
     logic [7:0]         s1_p0;
     logic [7:0]         s1_q0;
     logic [7:0]         s1_q1;
+    logic [7:0]         s1_q2;
     logic signed [3:0]  s1_delta;
+    logic signed [3:0]  s1_q_delta;
     logic signed [11:0] s1_p_base;
     logic signed [11:0] s1_q_base;
 
@@ -180,68 +170,125 @@ module vdec_dbf_edge (
         if (!rst_n) begin
             s1_final <= 1'b1;
             s1_luma <= 1'b0;
+            s1_p_strong <= 1'b0;
+            s1_p_sum <= 1'b0;
+            s1_p_weak <= 1'b0;
+            s1_q_strong <= 1'b0;
+            s1_q_sum <= 1'b0;
+            s1_q_weak <= 1'b0;
             s1_p_smooth <= 1'b0;
             s1_q_smooth <= 1'b0;
             s1_clip <= '0;
+            s1_p2 <= '0;
             s1_p1 <= '0;
             s1_p0 <= '0;
             s1_q0 <= '0;
             s1_q1 <= '0;
+            s1_q2 <= '0;
             s1_delta <= '0;
+            s1_q_delta <= '0;
             s1_p_base <= '0;
             s1_q_base <= '0;
         end else begin
             s1_final <= !enable || strength[1];
             s1_luma <= luma;
+            s1_p_strong <= strength_two && luma && p_smooth && near_edge;
+            s1_p_sum <= strength_two && !luma && p_smooth;
+            s1_p_weak <= strength_two && !(p_smooth && (near_edge || !luma));
+            s1_q_strong <= strength_two && luma && q_smooth && near_edge;
+            s1_q_sum <= strength_two && !luma && q_smooth;
+            s1_q_weak <= strength_two && !(q_smooth && (near_edge || !luma));
             s1_p_smooth <= p_smooth;
             s1_q_smooth <= q_smooth;
             s1_clip <= clip;
-            s1_p1 <= next_p1;
-            s1_p0 <= next_p0;
-            s1_q0 <= next_q0;
-            s1_q1 <= next_q1;
-            s1_delta <= clip_delta(delta_sum, clip);
+            s1_p2 <= p2;
+            s1_p1 <= p1;
+            s1_p0 <= p0;
+            s1_q0 <= q0;
+            s1_q1 <= q1;
+            s1_q2 <= q2;
+            s1_delta <= delta;
+            s1_q_delta <= delta_negated;
             s1_p_base <= p_base;
             s1_q_base <= q_base;
         end
     end
 
+    // stage 2: strength-2 values
+    logic [7:0] p0_strong;
+    logic [7:0] p0_q0_sum;
+    logic [7:0] p0_weak;
+    logic [7:0] q0_strong;
+    logic [7:0] q0_p0_sum;
+    logic [7:0] q0_weak;
+    logic [7:0] smooth_p1;
+    logic [7:0] smooth_p0;
+    logic [7:0] smooth_q0;
+    logic [7:0] smooth_q1;
+
+    assign p0_strong = 8'((11'(s1_p2) + 11'({s1_p1, 1'b0}) + 11'({s1_p0, 1'b0}) + 11'({s1_q0, 1'b0}) + 11'(s1_q1) + 11'd4) >> 3);
+    assign q0_strong = 8'((11'(s1_q2) + 11'({s1_q1, 1'b0}) + 11'({s1_q0, 1'b0}) + 11'({s1_p0, 1'b0}) + 11'(s1_p1) + 11'd4) >> 3);
+
+    // chroma shares these trees: p1 + 2 p0 + q0 and 2 p1 + p0 + q0
+    assign p0_q0_sum = 8'((10'(s1_luma ? s1_p2 : s1_p0) + 10'(s1_p1) + 10'(s1_p0) + 10'(s1_q0) + 10'd2) >> 2);
+    assign q0_p0_sum = 8'((10'(s1_luma ? s1_q2 : s1_q0) + 10'(s1_q1) + 10'(s1_q0) + 10'(s1_p0) + 10'd2) >> 2);
+    assign p0_weak = 8'((10'({s1_p1, 1'b0}) + 10'(s1_p0) + 10'(s1_luma ? s1_q1 : s1_q0) + 10'd2) >> 2);
+    assign q0_weak = 8'((10'({s1_q1, 1'b0}) + 10'(s1_q0) + 10'(s1_luma ? s1_p1 : s1_p0) + 10'd2) >> 2);
+
+    assign smooth_p1 = s1_p_strong ? p0_q0_sum : s1_p1;
+    assign smooth_q1 = s1_q_strong ? q0_p0_sum : s1_q1;
+    assign smooth_p0 = ({8{s1_p_strong}} & p0_strong) | ({8{s1_p_sum}} & p0_q0_sum) | ({8{s1_p_weak}} & p0_weak) |
+                       ({8{!s1_p_strong && !s1_p_sum && !s1_p_weak}} & s1_p0);
+    assign smooth_q0 = ({8{s1_q_strong}} & q0_strong) | ({8{s1_q_sum}} & q0_p0_sum) | ({8{s1_q_weak}} & q0_weak) |
+                       ({8{!s1_q_strong && !s1_q_sum && !s1_q_weak}} & s1_q0);
+
     // stage 2: strength-1 p0 and q0, and the sums for p1 and q1
-    logic signed [10:0] p0_moved;
-    logic signed [10:0] q0_moved;
     logic [7:0]         p0_new;
     logic [7:0]         q0_new;
-    logic signed [4:0]  p0_step;
-    logic signed [4:0]  q0_step;
+    logic signed [4:0]  p0_clip_step;
+    logic signed [4:0]  q0_clip_step;
     logic signed [11:0] p1_sum;
     logic signed [11:0] q1_sum;
 
-    assign p0_moved = 11'($signed({1'b0, s1_p0})) + 11'(s1_delta);
-    assign q0_moved = 11'($signed({1'b0, s1_q0})) - 11'(s1_delta);
-    assign p0_new = clip_pixel(p0_moved);
-    assign q0_new = clip_pixel(q0_moved);
+    // Effective moves after the clip, at most 6 in size. A move of at most 8 can only clip a sample whose upper
+    // five bits are all 0 or all 1, so the clip is found from the low three bits, and the move is then read from
+    // them as well instead of from the full sum.
+    logic signed [4:0] p0_low_moved;
+    logic signed [4:0] q0_low_moved;
+    logic              p0_under;
+    logic              p0_over;
+    logic              q0_under;
+    logic              q0_over;
 
-    // effective moves after the clip, at most 6 in size: a clip only happens within 5 of either rail, so the
-    // move is then read from the low bits of the sample instead of a subtraction
+    assign p0_low_moved = $signed({2'b00, s1_p0[2:0]}) + 5'(s1_delta);
+    assign q0_low_moved = $signed({2'b00, s1_q0[2:0]}) + 5'(s1_q_delta);
+    assign p0_under = (s1_p0[7:3] == 5'd0) && (p0_low_moved < 0);
+    assign p0_over = (s1_p0[7:3] == 5'h1f) && (p0_low_moved > 5'sd7);
+    assign q0_under = (s1_q0[7:3] == 5'd0) && (q0_low_moved < 0);
+    assign q0_over = (s1_q0[7:3] == 5'h1f) && (q0_low_moved > 5'sd7);
+
+    assign p0_new = p0_under ? 8'd0 : (p0_over ? 8'd255 : s1_p0 + 8'(s1_delta));
+    assign q0_new = q0_under ? 8'd0 : (q0_over ? 8'd255 : s1_q0 + 8'(s1_q_delta));
+
+    // a negative delta can only clip p0 at 0 and q0 at 255, a positive one p0 at 255 and q0 at 0
+    assign p0_clip_step = s1_delta[3] ? 5'd0 - {2'b00, s1_p0[2:0]} : {2'b00, ~s1_p0[2:0]};
+    assign q0_clip_step = s1_q_delta[3] ? {2'b00, s1_q0[2:0]} : 5'd0 - {2'b00, ~s1_q0[2:0]};
+
+    // The sums for p1 and q1 are formed for an unclipped move and for a clip of either side, and the clip
+    // only selects among them. Both sides never clip on a filtered line, because p0 and q0 would then lie
+    // more than alpha apart.
     always_comb begin
-        if (p0_moved < 0) begin
-            p0_step = 5'd0 - {2'b00, s1_p0[2:0]};
-        end else if (p0_moved > 11'sd255) begin
-            p0_step = {2'b00, ~s1_p0[2:0]};
+        if (p0_under || p0_over) begin
+            p1_sum = s1_p_base + 12'(p0_clip_step) * 12'sd3 + 12'(s1_delta);
+            q1_sum = s1_q_base + 12'(s1_q_delta) * 12'sd3 - 12'(p0_clip_step);
+        end else if (q0_under || q0_over) begin
+            p1_sum = s1_p_base + 12'(s1_delta) * 12'sd3 + 12'(q0_clip_step);
+            q1_sum = s1_q_base - 12'(q0_clip_step) * 12'sd3 + 12'(s1_q_delta);
         end else begin
-            p0_step = 5'(s1_delta);
-        end
-        if (q0_moved < 0) begin
-            q0_step = {2'b00, s1_q0[2:0]};
-        end else if (q0_moved > 11'sd255) begin
-            q0_step = 5'd0 - {2'b00, ~s1_q0[2:0]};
-        end else begin
-            q0_step = 5'(s1_delta);
+            p1_sum = s1_p_base + 12'(s1_delta) * 12'sd4;
+            q1_sum = s1_q_base + 12'(s1_q_delta) * 12'sd4;
         end
     end
-
-    assign p1_sum = s1_p_base + 12'(p0_step) * 12'sd3 + 12'(q0_step);
-    assign q1_sum = s1_q_base - 12'(q0_step) * 12'sd3 - 12'(p0_step);
 
     logic               s2_final;
     logic               s2_luma;
@@ -274,25 +321,19 @@ module vdec_dbf_edge (
             s2_p_smooth <= s1_p_smooth;
             s2_q_smooth <= s1_q_smooth;
             s2_clip <= s1_clip;
-            s2_p1 <= s1_p1;
-            s2_p0 <= s1_final ? s1_p0 : p0_new;
-            s2_q0 <= s1_final ? s1_q0 : q0_new;
-            s2_q1 <= s1_q1;
+            s2_p1 <= smooth_p1;
+            s2_p0 <= s1_final ? smooth_p0 : p0_new;
+            s2_q0 <= s1_final ? smooth_q0 : q0_new;
+            s2_q1 <= smooth_q1;
             s2_p1_sum <= p1_sum;
             s2_q1_sum <= q1_sum;
         end
     end
 
     // stage 3: strength-1 p1 and q1 for luma
-    logic signed [3:0] p1_delta;
-    logic signed [3:0] q1_delta;
-
-    assign p1_delta = clip_delta(s2_p1_sum, s2_clip);
-    assign q1_delta = clip_delta(s2_q1_sum, s2_clip);
-
     assign out_p0 = s2_p0;
     assign out_q0 = s2_q0;
-    assign out_p1 = (!s2_final && s2_luma && s2_p_smooth) ? clip_pixel(11'($signed({1'b0, s2_p1})) + 11'(p1_delta)) : s2_p1;
-    assign out_q1 = (!s2_final && s2_luma && s2_q_smooth) ? clip_pixel(11'($signed({1'b0, s2_q1})) + 11'(q1_delta)) : s2_q1;
+    assign out_p1 = (!s2_final && s2_luma && s2_p_smooth) ? limited_move(s2_p1, s2_p1_sum, s2_clip) : s2_p1;
+    assign out_q1 = (!s2_final && s2_luma && s2_q_smooth) ? limited_move(s2_q1, s2_q1_sum, s2_clip) : s2_q1;
 
 endmodule

@@ -31,8 +31,8 @@ module vdec_mbrx #(
     localparam logic [1:0] BEAT1 = 2'd1;
     localparam logic [1:0] RESIDUAL = 2'd2;
 
-    // residual words held behind the output register
-    localparam int SPARES = 2;
+    // residual words waiting for the output register
+    localparam int WORDS = 2;
 
     logic        link_accept;
     logic        beat_valid;
@@ -48,15 +48,12 @@ module vdec_mbrx #(
     logic [47:0] word_in;
 
     logic        mbh_valid_next;
-    logic [47:0] spare_data [SPARES];
-    logic [1:0]  spare_count;
-    logic [1:0]  spare_count_next;
-    logic        head_load;
-    logic        spare_shift;
-    logic        spare_push;
-    logic        spare_slot;
-    logic        rsw_valid_next;
-    logic [2:0]  words_next;
+    logic [47:0] word_ring [WORDS];
+    logic        word_read;
+    logic        word_write;
+    logic [1:0]  word_count;
+    logic [1:0]  words_next;
+    logic        word_load;
     logic [2:0]  blocks;
     logic [2:0]  blocks_next;
     logic        header_open;
@@ -64,8 +61,8 @@ module vdec_mbrx #(
     logic        ready_more;
     logic        ready_last;
 
-    // header link, registered at the port without a load enable; the parser takes every beat in the
-    // cycle after it moved
+    // header link, registered at the port without a load enable. The parser takes every beat in the
+    // cycle after it moved, and idle falls in that cycle too.
     assign link_accept = hdr_valid & hdr_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -131,40 +128,32 @@ module vdec_mbrx #(
         end
     end
 
-    // residual words, output register plus spare entries in arrival order
-    assign head_load = ~rsw_valid | rsw_ready;
-    assign spare_shift = head_load & (spare_count != 2'd0);
-    assign spare_push = residual_push & ~(head_load & (spare_count == 2'd0));
-    assign spare_slot = 1'(spare_count - {1'b0, spare_shift});
-    assign spare_count_next = spare_count - {1'b0, spare_shift} + {1'b0, spare_push};
-    assign rsw_valid_next = head_load ? ((spare_count != 2'd0) | residual_push) : 1'b1;
-    assign words_next = {2'b00, rsw_valid_next} + {1'b0, spare_count_next};
+    // Residual words wait in a ring for the output register, which loads only while empty, so
+    // rsw_ready reaches rsw_valid alone. Words leave at most every other cycle, while the
+    // interpolator takes 96 a macroblock.
+    assign word_load = ~rsw_valid & (word_count != 2'd0);
+    assign words_next = word_count + {1'b0, residual_push} - {1'b0, word_load};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rsw_valid <= 1'b0;
             rsw_data <= '0;
-            spare_count <= '0;
-            for (int i = 0; i < SPARES; i++) begin
-                spare_data[i] <= '0;
+            word_read <= 1'b0;
+            word_write <= 1'b0;
+            word_count <= '0;
+            for (int i = 0; i < WORDS; i++) begin
+                word_ring[i] <= '0;
             end
         end else begin
-            rsw_valid <= rsw_valid_next;
-            spare_count <= spare_count_next;
-            if (head_load) begin
-                if (spare_count != 2'd0) begin
-                    rsw_data <= spare_data[0];
-                end else if (residual_push) begin
-                    rsw_data <= word_in;
-                end
+            rsw_valid <= word_load | (rsw_valid & ~rsw_ready);
+            word_count <= words_next;
+            if (word_load) begin
+                rsw_data <= word_ring[word_read];
+                word_read <= ~word_read;
             end
-            if (spare_shift) begin
-                for (int i = 0; i < SPARES - 1; i++) begin
-                    spare_data[i] <= spare_data[i + 1];
-                end
-            end
-            if (spare_push) begin
-                spare_data[spare_slot] <= word_in;
+            if (residual_push) begin
+                word_ring[word_write] <= word_in;
+                word_write <= ~word_write;
             end
         end
     end
@@ -188,12 +177,12 @@ module vdec_mbrx #(
             end
             BEAT1: begin
                 ready_quiet = 1'b1;
-                ready_more = (words_next <= 3'(SPARES));
+                ready_more = (words_next < 2'(WORDS));
                 ready_last = 1'b0;
             end
             default: begin
-                ready_quiet = (words_next <= 3'(SPARES));
-                ready_more = (words_next < 3'(SPARES));
+                ready_quiet = (words_next < 2'(WORDS));
+                ready_more = (words_next < 2'(WORDS - 1));
                 ready_last = header_open;
             end
         endcase
@@ -209,7 +198,8 @@ module vdec_mbrx #(
             phase <= phase_next;
             blocks <= blocks_next;
             hdr_ready <= link_accept ? (hdr_last ? ready_last : ready_more) : ready_quiet;
-            idle <= (phase_next == BEAT0) & (blocks_next == 3'd0) & ~mbh_valid_next & ~rsw_valid_next & ~link_accept;
+            idle <= (phase_next == BEAT0) & (blocks_next == 3'd0) & ~mbh_valid_next & (words_next == 2'd0)
+                    & ~(word_load | (rsw_valid & ~rsw_ready));
         end
     end
 

@@ -61,6 +61,11 @@ module vdec_tmgr (
     logic [1:0] bank_full;
     logic       fill_bank;
     logic       read_bank;
+    logic [1:0] bank_busy_next;
+    logic [1:0] bank_full_next;
+    logic       fill_bank_next;
+    logic       read_bank_next;
+    logic [1:0] read_open;
 
     // tile read sequencer
     localparam logic [1:0] TILE_IDLE = 2'd0;
@@ -70,6 +75,7 @@ module vdec_tmgr (
 
     logic [1:0] tile_state;
     logic       tile_bank;
+    logic       tile_none;
     logic       tile_claim;
 
     // kinds of the outstanding replies, oldest first
@@ -98,6 +104,7 @@ module vdec_tmgr (
     logic        grant_vector;
     logic        grant_boundary;
     logic        grant_valid;
+    logic [47:0] request_word;
     logic        tile_issued;
     logic        tile_list;
     logic [24:0] tile_position;
@@ -111,9 +118,8 @@ module vdec_tmgr (
     logic [1:0]   kind_head;
     logic [5:0]   beat_index;
     logic [5:0]   index_head;
-    logic         write_pending;
+    logic [1:0]   write_enable;
     logic [7:0]   write_addr;
-    logic         write_bank;
     logic         write_final;
     logic [127:0] tile_word;
 
@@ -139,11 +145,13 @@ module vdec_tmgr (
         if (!rst_n) begin
             tile_state <= TILE_IDLE;
             tile_bank <= 1'b0;
+            tile_none <= 1'b0;
         end else begin
             case (tile_state)
                 TILE_IDLE: begin
                     if (tile_claim) begin
                         tile_bank <= fill_bank;
+                        tile_none <= (tq_use == 2'b00);
                         if (tq_use[0]) begin
                             tile_state <= TILE_LIST0;
                         end else if (tq_use[1]) begin
@@ -226,6 +234,12 @@ module vdec_tmgr (
         end
     end
 
+    // the grants are one-hot, so the request is an AND-OR of the sources
+    assign request_word = ({48{grant_colocated}} & {2'd3, 1'b0, cq_x, cq_y, 32'd0})
+                          | ({48{grant_tile}} & {2'd0, tile_list, tq_ref_idx[tile_list], tile_position, 19'd0})
+                          | ({48{grant_vector}} & vs_data)
+                          | ({48{grant_boundary}} & bst_data);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req_valid <= 1'b0;
@@ -233,15 +247,7 @@ module vdec_tmgr (
         end else begin
             req_valid <= request_load | (req_valid & ~req_ready);
             if (request_load) begin
-                if (grant_colocated) begin
-                    req_data <= {2'd3, 1'b0, cq_x, cq_y, 32'd0};
-                end else if (grant_tile) begin
-                    req_data <= {2'd0, tile_list, tq_ref_idx[tile_list], tile_position, 19'd0};
-                end else if (grant_vector) begin
-                    req_data <= vs_data;
-                end else begin
-                    req_data <= bst_data;
-                end
+                req_data <= request_word;
             end
         end
     end
@@ -279,7 +285,7 @@ module vdec_tmgr (
     // tile link, always able to take a beat and registered at the port. The kind queue and the beat
     // index advance on the registered beat, so the beat on the link is looked up one beat ahead.
     assign beat_accept = tile_valid & tile_ready;
-    assign beat_taken = col_valid | write_pending;
+    assign beat_taken = col_valid | (write_enable != 2'b00);
     assign reply_done = beat_taken & beat_last;
     assign kind_head = kind_read + {1'b0, reply_done};
     assign index_head = reply_done ? 6'd0 : beat_index + {5'd0, beat_taken};
@@ -291,9 +297,8 @@ module vdec_tmgr (
             beat_last <= 1'b0;
             beat_index <= '0;
             col_valid <= 1'b0;
-            write_pending <= 1'b0;
+            write_enable <= '0;
             write_addr <= '0;
-            write_bank <= 1'b0;
             write_final <= 1'b0;
         end else begin
             tile_ready <= 1'b1;
@@ -301,9 +306,9 @@ module vdec_tmgr (
             beat_last <= tile_last;
             beat_index <= index_head;
             col_valid <= beat_accept & kind_colocated[kind_head];
-            write_pending <= beat_accept & ~kind_colocated[kind_head];
+            write_enable[0] <= beat_accept & ~kind_colocated[kind_head] & ~kind_bank[kind_head];
+            write_enable[1] <= beat_accept & ~kind_colocated[kind_head] & kind_bank[kind_head];
             write_addr <= {1'b0, kind_list[kind_head], index_head};
-            write_bank <= kind_bank[kind_head];
             write_final <= tile_last & kind_final[kind_head];
         end
     end
@@ -311,28 +316,47 @@ module vdec_tmgr (
     assign col_data = tile_word[30:0];
 
     // bank ownership
+    always_comb begin
+        bank_busy_next = bank_busy;
+        bank_full_next = bank_full;
+        fill_bank_next = fill_bank;
+        read_bank_next = read_bank;
+        if (tile_claim) begin
+            bank_busy_next[fill_bank] = 1'b1;
+            fill_bank_next = ~fill_bank;
+        end
+        // a bank without tiles is full once its tq beat is acknowledged
+        if ((tile_state == TILE_ACK) && tile_none) begin
+            bank_full_next[tile_bank] = 1'b1;
+        end
+        for (int b = 0; b < 2; b++) begin
+            if (write_enable[b] && write_final) begin
+                bank_full_next[b] = 1'b1;
+            end
+        end
+        if (tb_release) begin
+            bank_busy_next[read_bank] = 1'b0;
+            bank_full_next[read_bank] = 1'b0;
+            read_bank_next = ~read_bank;
+        end
+    end
+
+    // read_open keeps the bank selection of the interpolator's reads in a register, so that
+    // tb_rd_en passes one gate to the macros
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_busy <= '0;
             bank_full <= '0;
             fill_bank <= 1'b0;
             read_bank <= 1'b0;
+            read_open <= '0;
         end else begin
-            if (tile_claim) begin
-                bank_busy[fill_bank] <= 1'b1;
-                fill_bank <= ~fill_bank;
-                if (tq_use == 2'b00) begin
-                    bank_full[fill_bank] <= 1'b1;
-                end
-            end
-            if (write_pending && write_final) begin
-                bank_full[write_bank] <= 1'b1;
-            end
-            if (tb_release) begin
-                bank_busy[read_bank] <= 1'b0;
-                bank_full[read_bank] <= 1'b0;
-                read_bank <= ~read_bank;
-            end
+            bank_busy <= bank_busy_next;
+            bank_full <= bank_full_next;
+            fill_bank <= fill_bank_next;
+            read_bank <= read_bank_next;
+            read_open[0] <= ~read_bank_next & bank_full_next[0];
+            read_open[1] <= read_bank_next & bank_full_next[1];
         end
     end
 
@@ -341,8 +365,8 @@ module vdec_tmgr (
     // bank ports, a bank is written by the tile link or read by the interpolator
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            bank_wen[b] = write_pending & (write_bank == b[0]);
-            bank_ren[b] = tb_rd_en & (read_bank == b[0]) & bank_full[b];
+            bank_wen[b] = write_enable[b];
+            bank_ren[b] = tb_rd_en & read_open[b];
             bank_men[b] = bank_wen[b] | bank_ren[b];
             bank_addr[b] = bank_wen[b] ? write_addr : tb_rd_addr;
         end
@@ -457,7 +481,7 @@ module vdec_tmgr (
 
     assign tb_rd_data = read_bank_due ? {macro_dout[3], macro_dout[2]} : {macro_dout[1], macro_dout[0]};
 
-    assign idle = (tile_state == TILE_IDLE) & (kind_count == 3'd0) & ~grant_valid & ~req_valid & ~write_pending
+    assign idle = (tile_state == TILE_IDLE) & (kind_count == 3'd0) & ~grant_valid & ~req_valid & (write_enable == 2'b00)
                   & ~cq_ready & ~vs_ready & ~bst_ready & (bank_busy == 2'b00);
 
 endmodule

@@ -80,7 +80,8 @@ overflowing edges, 63% of them vertical on Metal4. They sit at the west end
 of rows 4 and 5, where the tile link and the other nets from the north pins
 go down the west channel, and in band 2 at the east end of rows 4 and 5,
 where bands 2 and 3 join. At 65% the bands are too full for the planned
-core: the outline has to grow with the area at RTL freeze.
+core. On the outline that 52% of the top's core gives for this area, the
+overflow falls to 329 (see the record of the wider outline).
 
 Worst paths
 -----------

@@ -1176,6 +1176,38 @@ module vdec_tb;
     for (int i = 0; i < 128; i++) mb.res[256 + i] = chroma[(i % 64) / 8][i % 8];
   endfunction
 
+  // strength-1 lines at the rails, where the clip to 0 or 255 cuts a move short: p0 or q0 in the
+  // first two patterns, p1 in the third; p2 p1 p0 | q0 q1 q2, then the flat values left and right
+  // of them, for each half of the edge
+  localparam int RAIL [3][2][8] = '{'{'{254, 255, 254, 255, 245, 245, 250, 245},
+                                      '{245, 245, 255, 254, 255, 254, 245, 254}},
+                                    '{'{2, 0, 1, 0, 10, 10, 2, 10},
+                                      '{10, 10, 0, 1, 0, 1, 10, 1}},
+                                    '{'{255, 255, 253, 253, 240, 240, 255, 240},
+                                      '{0, 0, 2, 2, 21, 21, 0, 21}}};
+
+  function automatic int rail_sample(input int pattern, input bit second_half, input bit right, input int column,
+                                     input int size);
+    int line [8];
+    line = RAIL[pattern][second_half];
+    if (!right) return column < size - 3 ? line[6] : line[column - (size - 3)];
+    return column < 3 ? line[3 + column] : line[7];
+  endfunction
+
+  function automatic void rail_pattern(input int x, input int luma_pattern, input int chroma_pattern,
+                                       output int luma [16][16], output int chroma [8][8]);
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) luma[i][j] = rail_sample(luma_pattern, i >= 8, x != 0, j, 16);
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) chroma[i][j] = rail_sample(chroma_pattern, i >= 4, x != 0, j, 8);
+    end
+  endfunction
+
+  // vector differences of a field of four by two, list 0 x and y, then list 1 x and y
+  localparam int NEIGHBOR_MVD [8][4] = '{'{0, 0, 0, 0}, '{3, -2, -1, 1}, '{5, -7, -3, 9}, '{10, -12, -6, 14},
+                                         '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{-5, 7, 3, -9}, '{0, 0, 0, 0}};
+
   function automatic mb_t zero_vector_mb(int qp, bit [3:0] cbp);
     mb_t mb;
     mb = blank_mb(P_INTER);
@@ -1184,26 +1216,28 @@ module vdec_tb;
     return mb;
   endfunction
 
-  function automatic void expect_vector(int x, int y, int vx, int vy);
+  function automatic void expect_vector(int list, int x, int y, int vx, int vy);
     bit found;
     found = 1'b0;
     foreach (model.vector_stores[n]) begin
-      if (model.vector_stores[n][45] == 1'b0 && int'(model.vector_stores[n][44:38]) == x
+      if (int'(model.vector_stores[n][45]) == list && int'(model.vector_stores[n][44:38]) == x
           && int'(model.vector_stores[n][37:32]) == y) begin
         found = 1'b1;
         if (int'($signed(model.vector_stores[n][11:0])) != vx
             || int'($signed(model.vector_stores[n][23:12])) != vy) begin
-          fail($sformatf("stimulus: macroblock (%0d, %0d) gets vector (%0d, %0d), (%0d, %0d) intended", x, y,
-                         $signed(model.vector_stores[n][11:0]), $signed(model.vector_stores[n][23:12]), vx, vy));
+          fail($sformatf("stimulus: macroblock (%0d, %0d) gets list-%0d vector (%0d, %0d), (%0d, %0d) intended", x, y,
+                         list, $signed(model.vector_stores[n][11:0]), $signed(model.vector_stores[n][23:12]), vx, vy));
         end
       end
     end
-    if (!found) fail($sformatf("stimulus: no list-0 vector store for macroblock (%0d, %0d)", x, y));
+    if (!found) fail($sformatf("stimulus: no list-%0d vector store for macroblock (%0d, %0d)", list, x, y));
   endfunction
 
   task automatic run_mixed_fields();
     field_cfg_t p;
     field_cfg_t b;
+    field_cfg_t neighbors;
+    field_cfg_t rail;
     mb_queue_t  mbs;
     int         luma [16][16];
     int         chroma [8][8];
@@ -1252,18 +1286,18 @@ module vdec_tb;
     start_field(p, mbs);
     for (int x = 30; x < 120; x++) begin
       if (x < 34 || x >= 116) begin
-        expect_vector(x, 0, 0, 0);
-        expect_vector(x, 1, 0, 0);
+        expect_vector(0, x, 0, 0, 0);
+        expect_vector(0, x, 1, 0, 0);
       end
     end
-    expect_vector(60, 0, 0, 0);
-    expect_vector(61, 0, 12, 8);
-    expect_vector(62, 0, 0, 0);
-    expect_vector(63, 0, 2, 1);
-    expect_vector(60, 1, 0, 0);
-    expect_vector(61, 1, 12, 8);
-    expect_vector(62, 1, 8, 0);
-    expect_vector(63, 1, 6, 1);
+    expect_vector(0, 60, 0, 0, 0);
+    expect_vector(0, 61, 0, 12, 8);
+    expect_vector(0, 62, 0, 0, 0);
+    expect_vector(0, 63, 0, 2, 1);
+    expect_vector(0, 60, 1, 0, 0);
+    expect_vector(0, 61, 1, 12, 8);
+    expect_vector(0, 62, 1, 8, 0);
+    expect_vector(0, 63, 1, 6, 1);
 
     // strength 1, alpha 20, beta 20, clip 1: p1 = p0 = 100, q0 = q1 = q2 = 104, p2 110 or 90
     for (int x = 30; x < 120; x++) begin
@@ -1352,6 +1386,89 @@ module vdec_tb;
     end
     wait_field_done(400000, "B field of 120 macroblocks a row");
     if (spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", spots.size()));
+
+    // B field in which the top-left neighbor D stands in for C in the last column: distances of
+    // powers of two scale a neighbor's vector to itself, so the medians can be set by hand
+    neighbors = make_cfg(4, 2, 1'b0);
+    neighbors.\dist [0][0] = 4;
+    neighbors.\dist [1][0] = 8;
+    wait_idle("B field of 120 macroblocks a row");
+    configure(neighbors);
+    mbs.delete();
+    for (int k = 0; k < 8; k++) begin
+      mb_t mb;
+      mb = blank_mb(k == 5 ? INTRA : B_BI);
+      mb.qp = stim.range(STIMULUS, 24, 40);
+      mb.cbp = 4'(stim.word(STIMULUS));
+      if (k == 5) stim.fill_intra(mb);
+      else stim.fill_residual(mb, 6, 1'b0);
+      mb.mvd_x = '{NEIGHBOR_MVD[k][0], NEIGHBOR_MVD[k][2]};
+      mb.mvd_y = '{NEIGHBOR_MVD[k][1], NEIGHBOR_MVD[k][3]};
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(neighbors, mbs);
+    expect_vector(0, 2, 1, 0, 0);
+    expect_vector(1, 2, 1, 0, 0);
+    expect_vector(0, 3, 1, 5, -7);
+    expect_vector(1, 3, 1, -3, 9);
+    wait_field_done(100000, "B field with hand-set neighbor vectors");
+
+    // P field at the rails: alpha 56, beta 22 and clip 3 at quantiser 45
+    rail = make_cfg(2, 3, 1'b1);
+    rail.alpha_offset = 10;
+    rail.beta_offset = 10;
+    wait_idle("B field with hand-set neighbor vectors");
+    configure(rail);
+    mbs.delete();
+    for (int k = 0; k < 6; k++) begin
+      mb_t mb;
+      mb = zero_vector_mb(45, 4'b1111);
+      rail_pattern(k % 2, k / 2, k < 2 ? 1 : 0, luma, chroma);
+      set_samples(mb, rail, k % 2, k / 2, luma, chroma);
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(rail, mbs);
+
+    // the left edge of the upper row: p0 clipped at 255 in luma rows 0 to 5, q0 in rows 10 to 13,
+    // and in chroma p0 clipped at 0 in rows 0 to 3, q0 in rows 4 and 5
+    for (int beat = 0; beat < 14; beat++) begin
+      if (beat < 6) begin
+        add_spots(0, beat, 13, 13, 254);
+        add_spots(0, beat, 14, 15, 255);
+      end else if (beat >= 10) begin
+        add_spots(0, beat, 13, 13, 245);
+        add_spots(0, beat, 14, 14, 247);
+        add_spots(0, beat, 15, 15, 253);
+      end
+    end
+    for (int beat = 14; beat < 20; beat++) begin
+      for (int half = 0; half < 2; half++) add_spots(0, beat, 7 + 8 * half, 7 + 8 * half, beat % 3 == 1 ? 2 : 0);
+    end
+    for (int beat = 0; beat < 14; beat++) begin
+      if (beat < 6) begin
+        add_spots(1, beat, 0, 0, 253);
+        add_spots(1, beat, 1, 1, 247);
+        add_spots(1, beat, 2, 2, 245);
+      end else if (beat >= 10) begin
+        add_spots(1, beat, 0, 1, 255);
+        add_spots(1, beat, 2, 2, 254);
+      end
+    end
+    for (int beat = 14; beat < 20; beat++) begin
+      for (int half = 0; half < 2; half++) add_spots(1, beat, 8 * half, 8 * half, beat % 3 == 1 ? 0 : 2);
+    end
+
+    // the left edge of the lowest row: p1 clipped at 255 in luma rows 0 to 7 and at 0 in rows 8 to 15
+    for (int beat = 2; beat < 18; beat++) add_spots(4, beat, 13, 15, beat < 10 ? 255 : 0);
+    for (int beat = 2; beat < 18; beat++) begin
+      add_spots(5, beat, 0, 0, beat < 10 ? 251 : 5);
+      add_spots(5, beat, 1, 1, beat < 10 ? 242 : 18);
+      add_spots(5, beat, 2, 2, beat < 10 ? 240 : 21);
+    end
+    wait_field_done(100000, "P field at the rails");
+    if (spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", spots.size()));
     $display("[%0t] %s: %0d samples checked against values worked out by hand", $realtime, test_name, spots_checked);
     report_mv_latency();
   endtask
@@ -1378,20 +1495,29 @@ module vdec_tb;
 
   task automatic run_field_end();
     field_cfg_t c;
+    mb_queue_t  mbs;
     c = make_cfg(3, 2, 1'b1);
     c.alpha_offset = -16;
     c.beta_offset = 15;
     bring_up(c, IRQ_ENABLE);
     fetch_latency = 10;
     fetch_jitter = 10;
-    run_field(c, stim.random_field(c, B_WEIGHTS), 100000, "field of three by two");
+
+    // quantisers that take the alpha index below 0 here, and to 57 and above 63 in the next field
+    mbs = stim.random_field(c, B_WEIGHTS);
+    mbs[0].qp = 4;
+    mbs[1].qp = 2;
+    run_field(c, mbs, 100000, "field of three by two");
     check_field_end(c, "field of three by two");
 
     c = make_cfg(2, 1, 1'b0);
     c.alpha_offset = 15;
     c.beta_offset = -16;
     configure(c);
-    run_field(c, stim.random_field(c, P_WEIGHTS), 100000, "field of one row");
+    mbs = stim.random_field(c, P_WEIGHTS);
+    mbs[0].qp = 42;
+    mbs[1].qp = 63;
+    run_field(c, mbs, 100000, "field of one row");
     check_field_end(c, "field of one row");
     report_mv_latency();
   endtask
@@ -1537,6 +1663,47 @@ module vdec_tb;
     fetch_latency = 6;
     fetch_jitter = 6;
     run_field(c, stim.random_field(c, '{2, 1, 30, 10, 4, 2, 0, 0}), 100000, "field after the core reset");
+
+    // a second core reset while the strip still drops the replies owed from the first one
+    fetch_latency = 60;
+    fetch_jitter = 20;
+    start_field(c, stim.random_field(c, '{2, 1, 30, 10, 4, 2, 0, 0}));
+    wait_messages(1, 50000, "field before the repeated reset");
+    fetch_pause_beat = 20;
+    waited = 0;
+    while (!fetch_paused && waited < 50000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!fetch_paused) fail("no tile reply with a further read outstanding before the repeated reset");
+    wait_source_uncommitted();
+    relax_links = 1'b1;
+    ahb_write(CTRL_ADDR, CORE_RESET);
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    core_reset_acts();
+    fetch_paused = 1'b1;
+    repeat (40) @(posedge clk);
+    link_low_check = 1'b0;
+    ahb_write(CTRL_ADDR, '0);
+    repeat (20) @(posedge clk);
+    if (fetch_queue.size() == 0) fail("no tile replies owed when the core reset is repeated");
+    relax_links = 1'b1;
+    ahb_write(CTRL_ADDR, CORE_RESET);
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    link_low_check = 1'b1;
+    relax_links = 1'b0;
+    repeat (40) @(posedge clk);
+    link_low_check = 1'b0;
+    fetch_paused = 1'b0;
+    ahb_write(CTRL_ADDR, '0);
+    wait_recovery("repeated core reset");
+    wait_idle("repeated core reset");
+    source_hold = 1'b0;
+    fetch_latency = 6;
+    fetch_jitter = 6;
+    run_field(c, stim.random_field(c, '{2, 1, 30, 10, 4, 2, 0, 0}), 100000, "field after the repeated reset");
     report_mv_latency();
   endtask
 
@@ -1664,9 +1831,14 @@ module vdec_tb;
     field_cfg_t  c;
     logic [31:0] value;
     bit          seen;
+
+    // hresetn acts asynchronously, so a pulse over a single hclk edge at power-up is enough
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
     start_resets();
     release_rst_n();
-    release_hresetn();
+    repeat (2) @(posedge hclk);
 
     expect_register(ID_ADDR, ID_VALUE, "reset value");
     expect_register(CTRL_ADDR, CTRL_RESET_VALUE, "reset value");
@@ -1841,19 +2013,6 @@ module vdec_tb;
     repeat (20) @(posedge clk);
   endtask
 
-  task automatic run_probe();
-    field_cfg_t c;
-    int weights [8];
-    int kind_a;
-    void'($value$plusargs("kind=%d", kind_a));
-    c = make_cfg(6, 3, 1'b0);
-    bring_up(c, '0);
-    fetch_latency = 4;
-    weights = '{0, 0, 0, 0, 0, 0, 0, 0};
-    weights[kind_a] = 1;
-    run_field(c, stim.random_field(c, weights), 200000, "probe field");
-  endtask
-
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1877,7 +2036,6 @@ module vdec_tb;
       "registers": run_registers();
       "mbist": run_mbist();
       "power_sequence": run_power_sequence();
-      "probe": run_probe();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
