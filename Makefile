@@ -15,9 +15,9 @@ test: ci
 ci: lint model-selftest bench function mutants core-place core-check core-check-floorplan core-check-cases core-timing early
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP +define+FUNCTIONAL --timescale 1ns/1ps \
-		--top-module vdec $(BENCH_KIT_FILES) $(filter rtl/%,$(BENCH_FILES)) 2>&1 \
-		| grep -v -e '$(PDK_ROOT)' -e '^\s*:' -e '^\s*|' | grep '^%' && exit 1 || echo "lint: clean"
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN +define+FUNCTIONAL --timescale 1ns/1ps \
+		--top-module vdec tests/lint.vlt $(BENCH_KIT_FILES) $(filter rtl/%,$(BENCH_FILES))
+	@echo "lint: clean"
 
 # the reference model against the hand-worked cases of the specification
 model-selftest:
