@@ -1,5 +1,5 @@
 module vdec_core #(
-    parameter int LANES = 4,
+    parameter int LANES = 3,
     parameter int BLOCKS = 3
 ) (
     input  logic         clk,

@@ -253,10 +253,13 @@ module vdec_dbf (
     assign job_idle = (job == 4'd0) ? 3'd3 : (job_top ? 3'd2 : 3'd0);
 
     // The writes of the job before start in the fourth cycle of a step at the earliest, so its kind and the
-    // first cycle of its writes are registered from the job number. They are a cycle late only in the first
-    // cycle of a step, where no write is decoded.
+    // first cycle of its writes are registered from the job number, and whether the next cycle writes is
+    // decoded a cycle ahead. They are a cycle late only in the first cycle of a step, where no write is
+    // decoded.
     logic [4:0] last_kind;
     logic [2:0] last_writes;
+    logic       job_write;
+    logic [1:0] job_write_index;
 
     assign last_kind = job_kind(job - 4'd1, has_top);
     assign last_writes = (job == 4'd0) ? 3'd0 : (last_kind[3] ? 3'd3 : 3'd4);
@@ -266,6 +269,8 @@ module vdec_dbf (
             {prev_top, prev_chroma, prev_strip, prev_comp} <= '0;
             prev_writes <= '0;
             write_start <= '0;
+            job_write <= 1'b0;
+            job_write_index <= '0;
         end else begin
             {prev_top, prev_chroma, prev_strip, prev_comp} <= last_kind;
             prev_writes <= last_writes;
@@ -274,6 +279,8 @@ module vdec_dbf (
             end else begin
                 write_start <= (has_top ? 5'd7 : 5'd9) - 5'(last_writes);
             end
+            job_write <= ((step == ST_JOB) || (step == ST_JOB_TAIL)) && (job != 4'd0) && (cycle + 5'd1 >= write_start);
+            job_write_index <= 2'(cycle + 5'd1 - write_start);
         end
     end
 
@@ -651,9 +658,9 @@ module vdec_dbf (
                 end
 
                 // writes of the job before, after its last column has left the filter
-                if (cycle >= write_start && job != 4'd0) begin
+                if (job_write && cycle != 5'd0) begin
                     logic [1:0] index;
-                    index = 2'(cycle - write_start);
+                    index = job_write_index;
                     uf_write = 1'b1;
                     if (!prev_top) begin
                         uf_source = {1'b0, index};
@@ -1444,8 +1451,8 @@ module vdec_dbf (
     logic [7:0]  out_q0;
     logic [7:0]  out_q1;
 
-    // The selects and the edge parameters of a line are registered from the tag a cycle before it lands, so
-    // that only registers drive the wide line multiplexer. The tags land one a cycle behind each other.
+    // The selects and the edge parameters of a line are registered from the tag in flight, which is due in the
+    // next cycle, so that only registers drive the wide line multiplexer.
     logic       trigger_next;
     logic       line_pick;
     logic       job_pick;
@@ -1678,7 +1685,7 @@ module vdec_dbf (
     endfunction
 
     // The differences of a row event are formed a cycle later from copies of its word and of the held row
-    // above it, away from the late event selects. The post select has a copy of its own here.
+    // above it, away from the late event selects. A filtered word is picked by its own copy of the post select.
     logic        diff_capture;
     logic        diff_event;
     logic [2:0]  diff_event_field;
@@ -1686,6 +1693,7 @@ module vdec_dbf (
     logic        diff_event_luma;
     logic [31:0] diff_above;
     logic [31:0] diff_below;
+    logic        diff_clk;
     logic [19:0] diff_value;
     logic [3:0]  diff_sign;
 
@@ -1697,17 +1705,28 @@ module vdec_dbf (
             diff_event_field <= '0;
             diff_event_word <= '0;
             diff_event_luma <= 1'b0;
-            diff_above <= '0;
-            diff_below <= '0;
         end else begin
             diff_event <= diff_capture;
             diff_event_field <= diff_field;
             diff_event_word <= word_event.word;
             diff_event_luma <= word_event.luma;
-            if (diff_capture) begin
-                diff_above <= held_word(post_row ? post_event.word : uf_tag_due.word);
-                diff_below <= post_row ? post_data : ufr_rdata;
-            end
+        end
+    end
+
+    vdec_clkgate u_diff_gate (
+        .clk         (clk),
+        .enable      (diff_capture),
+        .test_enable (scan_en),
+        .gated_clk   (diff_clk)
+    );
+
+    always_ff @(posedge diff_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            diff_above <= '0;
+            diff_below <= '0;
+        end else begin
+            diff_above <= held_word(post_row ? post_event.word : uf_tag_due.word);
+            diff_below <= post_row ? post_data : ufr_rdata;
         end
     end
 

@@ -36,12 +36,12 @@ module vdec_dbf_edge (
 
     // sample moved by (sum >> 3) clipped to +-limit: the clip compares the unshifted sum against 8 limit, and
     // the three possible moves are formed beside it
-    function automatic logic [7:0] limited_move(input logic [7:0] sample, input logic signed [11:0] sum,
+    function automatic logic [7:0] limited_move(input logic [7:0] sample, input logic signed [9:0] sum,
                                                 input logic [2:0] limit);
-        logic signed [11:0] above;
-        logic signed [11:0] below;
-        above = sum - 12'($signed({6'd0, limit, 3'd0})) - 12'sd8;
-        below = sum + 12'($signed({6'd0, limit, 3'd0}));
+        logic signed [9:0] above;
+        logic signed [9:0] below;
+        above = sum - 10'($signed({4'd0, limit, 3'd0})) - 10'sd8;
+        below = sum + 10'($signed({4'd0, limit, 3'd0}));
         if (above >= 0) begin
             limited_move = moved(sample, 4'($signed({1'b0, limit})));
         end else if (below < 0) begin
@@ -107,13 +107,13 @@ module vdec_dbf_edge (
     logic               p_smooth;
     logic               q_smooth;
     logic               strength_two;
-    logic signed [11:0] delta_sum;
-    logic signed [11:0] delta_high;
-    logic signed [11:0] delta_low;
+    logic signed [9:0] delta_sum;
+    logic signed [9:0] delta_high;
+    logic signed [9:0] delta_low;
     logic signed [3:0]  delta;
     logic signed [3:0]  delta_negated;
-    logic signed [11:0] p_base;
-    logic signed [11:0] q_base;
+    logic signed [9:0] p_base;
+    logic signed [9:0] q_base;
 
     assign enable = (strength != 2'd0) && below(p0, q0, {1'b0, alpha}) && below(p1, p0, {3'd0, beta}) &&
                     below(q1, q0, {3'd0, beta});
@@ -122,10 +122,12 @@ module vdec_dbf_edge (
     assign q_smooth = below(q2, q0, {3'd0, beta});
     assign strength_two = enable && strength[1];
 
-    // the clip of the delta compares the unshifted sum against 8 c, beside the sum itself
-    assign delta_sum = 12'sd3 * (12'($signed({1'b0, q0})) - 12'($signed({1'b0, p0}))) + 12'($signed({1'b0, p1})) - 12'($signed({1'b0, q1})) + 12'sd4;
-    assign delta_high = 12'sd3 * (12'($signed({1'b0, q0})) - 12'($signed({1'b0, p0}))) + 12'($signed({1'b0, p1})) - 12'($signed({1'b0, q1})) - 12'($signed({6'd0, clip, 3'd0})) - 12'sd4;
-    assign delta_low = 12'sd3 * (12'($signed({1'b0, q0})) - 12'($signed({1'b0, p0}))) + 12'($signed({1'b0, p1})) - 12'($signed({1'b0, q1})) + 12'($signed({6'd0, clip, 3'd0})) + 12'sd4;
+    // The strength-1 sums are used only on filtered lines, where |p0 - q0| < alpha and the other differences
+    // are below beta, so they stay within 200 in size and are formed in 10 bits. The clip of the delta
+    // compares the unshifted sum against 8 c, beside the sum itself.
+    assign delta_sum = 10'sd3 * (10'($signed({1'b0, q0})) - 10'($signed({1'b0, p0}))) + 10'($signed({1'b0, p1})) - 10'($signed({1'b0, q1})) + 10'sd4;
+    assign delta_high = 10'sd3 * (10'($signed({1'b0, q0})) - 10'($signed({1'b0, p0}))) + 10'($signed({1'b0, p1})) - 10'($signed({1'b0, q1})) - 10'($signed({4'd0, clip, 3'd0})) - 10'sd4;
+    assign delta_low = 10'sd3 * (10'($signed({1'b0, q0})) - 10'($signed({1'b0, p0}))) + 10'($signed({1'b0, p1})) - 10'($signed({1'b0, q1})) + 10'($signed({4'd0, clip, 3'd0})) + 10'sd4;
 
     // the q side takes its own register of the negated delta, which halves the load on each
     always_comb begin
@@ -141,11 +143,12 @@ module vdec_dbf_edge (
         end
     end
 
-    assign p_base = 12'sd3 * (12'($signed({1'b0, p0})) - 12'($signed({1'b0, p1}))) + 12'($signed({1'b0, p2})) - 12'($signed({1'b0, q0})) + 12'sd4;
-    assign q_base = 12'sd3 * (12'($signed({1'b0, q0})) - 12'($signed({1'b0, q1}))) + 12'($signed({1'b0, q2})) - 12'($signed({1'b0, p0})) + 12'sd4;
+    assign p_base = 10'sd3 * (10'($signed({1'b0, p0})) - 10'($signed({1'b0, p1}))) + 10'($signed({1'b0, p2})) - 10'($signed({1'b0, q0})) + 10'sd4;
+    assign q_base = 10'sd3 * (10'($signed({1'b0, q0})) - 10'($signed({1'b0, q1}))) + 10'($signed({1'b0, q2})) - 10'($signed({1'b0, p0})) + 10'sd4;
 
     logic               s1_final;
     logic               s1_luma;
+    logic               s1_chroma;
     logic               s1_p_strong;
     logic               s1_p_sum;
     logic               s1_p_weak;
@@ -155,21 +158,22 @@ module vdec_dbf_edge (
     logic               s1_p_smooth;
     logic               s1_q_smooth;
     logic [2:0]         s1_clip;
-    logic [7:0]         s1_p2;
+    logic [7:0]         s1_p_outer;
     logic [7:0]         s1_p1;
     logic [7:0]         s1_p0;
     logic [7:0]         s1_q0;
     logic [7:0]         s1_q1;
-    logic [7:0]         s1_q2;
+    logic [7:0]         s1_q_outer;
     logic signed [3:0]  s1_delta;
     logic signed [3:0]  s1_q_delta;
-    logic signed [11:0] s1_p_base;
-    logic signed [11:0] s1_q_base;
+    logic signed [9:0] s1_p_base;
+    logic signed [9:0] s1_q_base;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_final <= 1'b1;
             s1_luma <= 1'b0;
+            s1_chroma <= 1'b0;
             s1_p_strong <= 1'b0;
             s1_p_sum <= 1'b0;
             s1_p_weak <= 1'b0;
@@ -179,12 +183,12 @@ module vdec_dbf_edge (
             s1_p_smooth <= 1'b0;
             s1_q_smooth <= 1'b0;
             s1_clip <= '0;
-            s1_p2 <= '0;
+            s1_p_outer <= '0;
             s1_p1 <= '0;
             s1_p0 <= '0;
             s1_q0 <= '0;
             s1_q1 <= '0;
-            s1_q2 <= '0;
+            s1_q_outer <= '0;
             s1_delta <= '0;
             s1_q_delta <= '0;
             s1_p_base <= '0;
@@ -192,6 +196,7 @@ module vdec_dbf_edge (
         end else begin
             s1_final <= !enable || strength[1];
             s1_luma <= luma;
+            s1_chroma <= !luma;
             s1_p_strong <= strength_two && luma && p_smooth && near_edge;
             s1_p_sum <= strength_two && !luma && p_smooth;
             s1_p_weak <= strength_two && !(p_smooth && (near_edge || !luma));
@@ -201,12 +206,12 @@ module vdec_dbf_edge (
             s1_p_smooth <= p_smooth;
             s1_q_smooth <= q_smooth;
             s1_clip <= clip;
-            s1_p2 <= p2;
+            s1_p_outer <= luma ? p2 : p0;
             s1_p1 <= p1;
             s1_p0 <= p0;
             s1_q0 <= q0;
             s1_q1 <= q1;
-            s1_q2 <= q2;
+            s1_q_outer <= luma ? q2 : q0;
             s1_delta <= delta;
             s1_q_delta <= delta_negated;
             s1_p_base <= p_base;
@@ -226,14 +231,15 @@ module vdec_dbf_edge (
     logic [7:0] smooth_q0;
     logic [7:0] smooth_q1;
 
-    assign p0_strong = 8'((11'(s1_p2) + 11'({s1_p1, 1'b0}) + 11'({s1_p0, 1'b0}) + 11'({s1_q0, 1'b0}) + 11'(s1_q1) + 11'd4) >> 3);
-    assign q0_strong = 8'((11'(s1_q2) + 11'({s1_q1, 1'b0}) + 11'({s1_q0, 1'b0}) + 11'({s1_p0, 1'b0}) + 11'(s1_p1) + 11'd4) >> 3);
-
-    // chroma shares these trees: p1 + 2 p0 + q0 and 2 p1 + p0 + q0
-    assign p0_q0_sum = 8'((10'(s1_luma ? s1_p2 : s1_p0) + 10'(s1_p1) + 10'(s1_p0) + 10'(s1_q0) + 10'd2) >> 2);
-    assign q0_p0_sum = 8'((10'(s1_luma ? s1_q2 : s1_q0) + 10'(s1_q1) + 10'(s1_q0) + 10'(s1_p0) + 10'd2) >> 2);
-    assign p0_weak = 8'((10'({s1_p1, 1'b0}) + 10'(s1_p0) + 10'(s1_luma ? s1_q1 : s1_q0) + 10'd2) >> 2);
-    assign q0_weak = 8'((10'({s1_q1, 1'b0}) + 10'(s1_q0) + 10'(s1_luma ? s1_p1 : s1_p0) + 10'd2) >> 2);
+    // The outer samples are p2 and q2 for luma and p0 and q0 for chroma, which were chosen in stage 1, so
+    // chroma shares the trees of p1 + 2 p0 + q0 and 2 p1 + p0 + q0. The luma choice of the weak values takes
+    // its own register, which splits the load.
+    assign p0_strong = 8'((11'(s1_p_outer) + 11'({s1_p1, 1'b0}) + 11'({s1_p0, 1'b0}) + 11'({s1_q0, 1'b0}) + 11'(s1_q1) + 11'd4) >> 3);
+    assign q0_strong = 8'((11'(s1_q_outer) + 11'({s1_q1, 1'b0}) + 11'({s1_q0, 1'b0}) + 11'({s1_p0, 1'b0}) + 11'(s1_p1) + 11'd4) >> 3);
+    assign p0_q0_sum = 8'((10'(s1_p_outer) + 10'(s1_p1) + 10'(s1_p0) + 10'(s1_q0) + 10'd2) >> 2);
+    assign q0_p0_sum = 8'((10'(s1_q_outer) + 10'(s1_q1) + 10'(s1_q0) + 10'(s1_p0) + 10'd2) >> 2);
+    assign p0_weak = 8'((10'({s1_p1, 1'b0}) + 10'(s1_p0) + 10'(s1_chroma ? s1_q0 : s1_q1) + 10'd2) >> 2);
+    assign q0_weak = 8'((10'({s1_q1, 1'b0}) + 10'(s1_q0) + 10'(s1_chroma ? s1_p0 : s1_p1) + 10'd2) >> 2);
 
     assign smooth_p1 = s1_p_strong ? p0_q0_sum : s1_p1;
     assign smooth_q1 = s1_q_strong ? q0_p0_sum : s1_q1;
@@ -247,8 +253,8 @@ module vdec_dbf_edge (
     logic [7:0]         q0_new;
     logic signed [4:0]  p0_clip_step;
     logic signed [4:0]  q0_clip_step;
-    logic signed [11:0] p1_sum;
-    logic signed [11:0] q1_sum;
+    logic signed [9:0] p1_sum;
+    logic signed [9:0] q1_sum;
 
     // Effective moves after the clip, at most 6 in size. A move of at most 8 can only clip a sample whose upper
     // five bits are all 0 or all 1, so the clip is found from the low three bits, and the move is then read from
@@ -279,14 +285,14 @@ module vdec_dbf_edge (
     // more than alpha apart.
     always_comb begin
         if (p0_under || p0_over) begin
-            p1_sum = s1_p_base + 12'(p0_clip_step) * 12'sd3 + 12'(s1_delta);
-            q1_sum = s1_q_base + 12'(s1_q_delta) * 12'sd3 - 12'(p0_clip_step);
+            p1_sum = s1_p_base + 10'(p0_clip_step) * 10'sd3 + 10'(s1_delta);
+            q1_sum = s1_q_base + 10'(s1_q_delta) * 10'sd3 - 10'(p0_clip_step);
         end else if (q0_under || q0_over) begin
-            p1_sum = s1_p_base + 12'(s1_delta) * 12'sd3 + 12'(q0_clip_step);
-            q1_sum = s1_q_base - 12'(q0_clip_step) * 12'sd3 + 12'(s1_q_delta);
+            p1_sum = s1_p_base + 10'(s1_delta) * 10'sd3 + 10'(q0_clip_step);
+            q1_sum = s1_q_base - 10'(q0_clip_step) * 10'sd3 + 10'(s1_q_delta);
         end else begin
-            p1_sum = s1_p_base + 12'(s1_delta) * 12'sd4;
-            q1_sum = s1_q_base + 12'(s1_q_delta) * 12'sd4;
+            p1_sum = s1_p_base + 10'(s1_delta) * 10'sd4;
+            q1_sum = s1_q_base + 10'(s1_q_delta) * 10'sd4;
         end
     end
 
@@ -299,8 +305,8 @@ module vdec_dbf_edge (
     logic [7:0]         s2_p0;
     logic [7:0]         s2_q0;
     logic [7:0]         s2_q1;
-    logic signed [11:0] s2_p1_sum;
-    logic signed [11:0] s2_q1_sum;
+    logic signed [9:0] s2_p1_sum;
+    logic signed [9:0] s2_q1_sum;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

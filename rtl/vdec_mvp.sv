@@ -74,29 +74,34 @@ module vdec_mvp (
     output logic [1:0]  bist_fail
 );
 
-    localparam logic [2:0] KIND_P_SKIP = 3'd1;
+    localparam logic [2:0] KIND_P_INTER = 3'd0;
     localparam logic [2:0] KIND_B_BI = 3'd2;
     localparam logic [2:0] KIND_B_DIRECT = 3'd3;
     localparam logic [2:0] KIND_B_SKIP = 3'd4;
 
     // macroblock steps, one a cycle:
-    //   0-3    factor slots loaded (a direct macroblock waits at 2 for its co-located beat)
-    //   3, 4   NV0 and NV1 read of the top-right word
-    //   5, 6   first scaling stage, list 0 then list 1
-    //   7, 8   median and difference add, final vectors registered
-    //   8, 9   NV0 and NV1 written, vector compares for the strengths
-    //   9      strengths and outputs, header accepted
-    //   10, 11 word 0 read ahead after the last macroblock of a row
-    // The header is accepted only at step 9 and read from mbh until then, which
-    // the channel rules allow, so it is not copied.
-    localparam logic [3:0] STEP_WAIT = 4'd2;
-    localparam logic [3:0] STEP_READ0 = 4'd3;
-    localparam logic [3:0] STEP_READ1 = 4'd4;
-    localparam logic [3:0] STEP_SCALE1 = 4'd6;
-    localparam logic [3:0] STEP_FINAL1 = 4'd8;
-    localparam logic [3:0] STEP_DONE = 4'd9;
-    localparam logic [3:0] STEP_AHEAD0 = 4'd10;
-    localparam logic [3:0] STEP_AHEAD1 = 4'd11;
+    //   0      NV0 read of the top-right word in its first cycle (a direct
+    //          macroblock then waits here for its co-located beat), factor
+    //          distances of list 0
+    //   1      NV1 read, factor distances of list 1
+    //   2, 3   candidates registered, list 0 then list 1
+    //   3, 4   scaling products
+    //   4, 5   saturated candidates moved next to the median
+    //   5, 6   median and difference add, final vectors registered
+    //   6, 7   NV0 and NV1 written, vector compares for the strengths
+    //   8      strengths and outputs, header accepted
+    //   9, 10  word 0 read ahead after the last macroblock of a row
+    // The header stays on mbh until step 8. Its fields reach the datapath only
+    // through the registers below, because the parser sits far from this unit.
+    localparam logic [3:0] STEP_READ0 = 4'd0;
+    localparam logic [3:0] STEP_READ1 = 4'd1;
+    localparam logic [3:0] STEP_LOAD0 = 4'd2;
+    localparam logic [3:0] STEP_MOVE0 = 4'd4;
+    localparam logic [3:0] STEP_FINAL1 = 4'd6;
+    localparam logic [3:0] STEP_COMPARE1 = 4'd7;
+    localparam logic [3:0] STEP_DONE = 4'd8;
+    localparam logic [3:0] STEP_AHEAD0 = 4'd9;
+    localparam logic [3:0] STEP_AHEAD1 = 4'd10;
 
     function automatic logic [4:0] distance(input logic list, input logic index);
         return cfg_dist[5 * {list, index} +: 5];
@@ -116,31 +121,51 @@ module vdec_mvp (
         return (of_kind < KIND_B_BI) ? 2'b01 : 2'b11;
     endfunction
 
-    // control state
+    // control state; idle and finish are registered a cycle ahead because they
+    // steer most of the unit
     logic       busy;
     logic [3:0] step;
     logic       started;
     logic       waiting_col;
     logic [1:0] queue_count;
+    logic       idle;
     logic       start;
     logic       finish;
     logic       col_capture;
+    logic       loop_start;
+    logic       first_step;
 
-    assign start = mbh_valid && !busy && !md_valid && !tq_valid && !vs_valid && (queue_count != 2'd2);
-    assign finish = busy && (step == STEP_DONE);
+    assign start = mbh_valid && idle;
     assign mbh_ready = finish;
     assign col_capture = col_valid && waiting_col;
+    assign loop_start = busy && (step == STEP_READ0) && (!waiting_col || col_valid);
+
+    // outputs and the queue fill only through finish, which needs busy, so a
+    // cycle without busy or start leaves them free for the next one
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle <= 1'b0;
+            finish <= 1'b0;
+            first_step <= 1'b0;
+        end else begin
+            idle <= !busy && !start && !md_valid && !tq_valid && !vs_valid && (queue_count != 2'd2);
+            finish <= busy && (step == STEP_DONE - 4'd1);
+            first_step <= start;
+        end
+    end
 
     // macroblock in work, decoded from the header into free-running registers;
-    // the header is stable from start to step 9, so they are valid from step 0
+    // the header is stable from start to step 8, so they are valid from step 0
+    // (target_code from step 1)
     logic        direct;
     logic        intra;
-    logic        skip;
     logic [1:0]  use_lists;
+    logic [1:0]  adds_difference;
     logic [1:0]  ref_idx;
     logic [1:0]  target_code [2];
     logic [1:0]  parity_code [4];
-    logic [31:0] mvd [2];
+    logic [5:0]  qp;
+    logic [3:0]  cbp;
     logic [6:0]  x;
     logic [5:0]  y;
     logic        last_col;
@@ -154,35 +179,34 @@ module vdec_mvp (
         if (!rst_n) begin
             direct <= 1'b0;
             intra <= 1'b0;
-            skip <= 1'b0;
             use_lists <= '0;
+            adds_difference <= '0;
             ref_idx <= '0;
             target_code <= '{default: '0};
             parity_code <= '{default: '0};
+            qp <= '0;
+            cbp <= '0;
         end else begin
             direct <= (mbh_kind == KIND_B_DIRECT) || (mbh_kind == KIND_B_SKIP);
             intra <= (mbh_kind > KIND_B_SKIP);
-            skip <= (mbh_kind == KIND_P_SKIP);
             use_lists <= lists_of(mbh_kind);
+            adds_difference <= (mbh_kind == KIND_P_INTER) ? 2'b01 : (mbh_kind == KIND_B_BI) ? 2'b11 : 2'b00;
             if (mbh_kind == KIND_B_DIRECT || mbh_kind == KIND_B_SKIP) begin
                 ref_idx <= 2'b00;
-                target_code[0] <= offset_code(cfg_ref_parity[0]);
-                target_code[1] <= offset_code(cfg_ref_parity[2]);
             end else begin
                 ref_idx <= mbh_ref_idx & lists_of(mbh_kind);
-                target_code[0] <= offset_code(cfg_ref_parity[{1'b0, mbh_ref_idx[0]}]);
-                target_code[1] <= offset_code(cfg_ref_parity[{1'b1, mbh_ref_idx[1]}]);
             end
+            target_code[0] <= parity_code[{1'b0, ref_idx[0]}];
+            target_code[1] <= parity_code[{1'b1, ref_idx[1]}];
             for (int index = 0; index < 4; index++) begin
                 parity_code[index] <= offset_code(cfg_ref_parity[index]);
             end
+            qp <= mbh_qp;
+            cbp <= mbh_cbp;
         end
     end
 
-    assign mvd[0] = skip ? 32'd0 : mbh_mvd0;
-    assign mvd[1] = mbh_mvd1;
-
-    // position flags follow x and y one cycle later, well before the first use at step 5
+    // position flags follow x and y one cycle later, before the first use at step 2
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_col <= 1'b0;
@@ -221,21 +245,28 @@ module vdec_mvp (
         end
     end
 
-    // list in flight at the scaling, median and compare steps, decoded a cycle
-    // ahead because they steer wide multiplexers
-    logic phase;
-    logic final_phase;
-    logic compare_list;
+    // list at the factor, move and compare steps, decoded a cycle ahead because
+    // they steer wide multiplexers; the list follows the data from the move to
+    // the top compare, and the left compare has a copy of its own
+    logic factor_list;
+    logic move_list;
+    logic sum_list;
+    logic left_list;
+    logic top_list;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= 1'b0;
-            final_phase <= 1'b0;
-            compare_list <= 1'b0;
+            factor_list <= 1'b0;
+            move_list <= 1'b0;
+            sum_list <= 1'b0;
+            left_list <= 1'b0;
+            top_list <= 1'b0;
         end else begin
-            phase <= busy && (step == STEP_SCALE1 - 4'd1);
-            final_phase <= busy && (step == STEP_FINAL1 - 4'd1);
-            compare_list <= busy && (step == STEP_DONE - 4'd1);
+            factor_list <= loop_start;
+            move_list <= busy && (step == STEP_MOVE0);
+            sum_list <= move_list;
+            left_list <= busy && (step == STEP_FINAL1);
+            top_list <= sum_list;
         end
     end
 
@@ -247,40 +278,26 @@ module vdec_mvp (
             waiting_col <= 1'b0;
         end else if (start) begin
             busy <= 1'b1;
-            if (mbh_kind == KIND_B_DIRECT || mbh_kind == KIND_B_SKIP) begin
-                step <= STEP_WAIT;
-                waiting_col <= 1'b1;
-            end else begin
-                step <= '0;
-            end
+            step <= STEP_READ0;
+            waiting_col <= (mbh_kind == KIND_B_DIRECT) || (mbh_kind == KIND_B_SKIP);
         end else if (busy) begin
-            if (step == STEP_WAIT && direct) begin
-                if (col_capture) begin
-                    step <= STEP_READ0;
-                    waiting_col <= 1'b0;
-                end
-            end else if ((step == STEP_DONE && !last_col) || step == STEP_AHEAD1) begin
+            if (col_capture) begin
+                waiting_col <= 1'b0;
+            end
+            if ((step == STEP_DONE && !last_col) || step == STEP_AHEAD1) begin
                 busy <= 1'b0;
-            end else begin
+            end else if (step != STEP_READ0 || loop_start) begin
                 step <= step + 4'd1;
             end
         end
     end
 
     // co-located read and reply
-    logic [11:0] col_x;
-    logic [11:0] col_y;
-    logic        col_parity;
-    logic        col_vector_valid;
-    logic [4:0]  col_distance;
+    logic [4:0] col_distance;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cq_valid <= 1'b0;
-            col_x <= '0;
-            col_y <= '0;
-            col_parity <= 1'b0;
-            col_vector_valid <= 1'b0;
             col_distance <= '0;
         end else begin
             if (start && (mbh_kind == KIND_B_DIRECT || mbh_kind == KIND_B_SKIP)) begin
@@ -289,10 +306,6 @@ module vdec_mvp (
                 cq_valid <= 1'b0;
             end
             if (col_capture) begin
-                col_x <= col_data[11:0];
-                col_y <= col_data[23:12];
-                col_parity <= col_data[29];
-                col_vector_valid <= col_data[30];
                 col_distance <= col_data[28:24];
             end
         end
@@ -301,42 +314,29 @@ module vdec_mvp (
     assign cq_x = x;
     assign cq_y = y;
 
-    // factor slots
-    logic        factor_load;
-    logic [1:0]  factor_index;
-    logic [4:0]  factor_target;
-    logic [4:0]  factor_source;
+    // factors of the list in flight for neighbor index 0 and 1, list 0 from the
+    // distances at step 0 and list 1 at step 1; a direct macroblock uses index 0
+    // with the co-located distance, taken from the reply while it waits for it
+    logic [4:0]  factor_source [2];
     logic [13:0] factor [2];
     logic [15:0] factor3 [2];
 
     always_comb begin
-        factor_load = 1'b0;
-        factor_index = step[1:0];
-        factor_target = distance(step[1], ref_idx[step[1]]);
-        factor_source = distance(step[1], step[0]);
-        if (col_capture) begin
-            factor_load = 1'b1;
-            factor_index = 2'd0;
-            factor_target = distance(1'b0, 1'b0);
-            factor_source = col_data[28:24];
-        end else if (busy && direct && step == STEP_READ0) begin
-            factor_load = 1'b1;
-            factor_index = 2'd2;
-            factor_target = distance(1'b1, 1'b0);
-            factor_source = col_distance;
-        end else if (busy && !direct && step <= STEP_READ0) begin
-            factor_load = 1'b1;
+        if (waiting_col) begin
+            factor_source[0] = col_data[28:24];
+        end else if (direct) begin
+            factor_source[0] = col_distance;
+        end else begin
+            factor_source[0] = distance(factor_list, 1'b0);
         end
+        factor_source[1] = distance(factor_list, 1'b1);
     end
 
     vdec_mvp_factor u_factor (
         .clk             (clk),
         .rst_n           (rst_n),
-        .load            (factor_load),
-        .load_index      (factor_index),
-        .target_distance (factor_target),
+        .target_distance (distance(factor_list, ref_idx[factor_list])),
         .source_distance (factor_source),
-        .phase           (phase),
         .factor          (factor),
         .factor3         (factor3)
     );
@@ -349,13 +349,13 @@ module vdec_mvp (
     logic [63:0] nv_dout [2];
     logic [23:0] result;
 
-    assign nv_read[0] = busy && (step == STEP_READ0 || step == STEP_AHEAD0);
+    assign nv_read[0] = first_step || (busy && step == STEP_AHEAD0);
     assign nv_read[1] = busy && (step == STEP_READ1 || step == STEP_AHEAD1);
     assign nv_write[0] = busy && (step == STEP_FINAL1);
-    assign nv_write[1] = busy && (step == STEP_DONE);
+    assign nv_write[1] = busy && (step == STEP_COMPARE1);
     assign nv_addr[0] = (step == STEP_READ0) ? {1'b0, x} + 8'd1 : (step == STEP_AHEAD0) ? 8'd0 : {1'b0, x};
     assign nv_addr[1] = (step == STEP_READ1) ? {1'b0, x} + 8'd1 : (step == STEP_AHEAD1) ? 8'd0 : {1'b0, x};
-    assign nv_din[0] = {27'd0, mbh_cbp, intra, mbh_qp, ref_idx[0], use_lists[0], result};
+    assign nv_din[0] = {27'd0, cbp, intra, qp, ref_idx[0], use_lists[0], result};
     assign nv_din[1] = {38'd0, ref_idx[1], use_lists[1], result};
 
     vdec_sram #(.BITS(64), .GROUP(2)) u_nv0 (
@@ -462,118 +462,151 @@ module vdec_mvp (
     // the finished macroblock: outputs, and the next one's left neighbor
     logic [23:0] final_mv [2];
     logic [2:0]  done_kind;
+    logic [1:0]  done_use;
     logic [1:0]  done_ref_idx;
     logic [5:0]  done_qp;
     logic [1:0]  done_cbp;
-    logic [1:0]  done_use;
 
-    assign done_use = lists_of(done_kind);
-
-    // candidates of the list in flight
-    logic [23:0] candidate_mv [4];
-    logic        candidate_valid [4];
-    logic        candidate_ref [4];
-    logic [1:0]  candidate_code [4];
-    logic        candidate_negate [4];
-
-    always_comb begin
-        if (direct) begin
-            candidate_mv[0] = {col_y, col_x};
-            candidate_valid[0] = col_vector_valid;
-            candidate_ref[0] = 1'b0;
-            candidate_code[0] = offset_code(col_parity);
-            candidate_negate[0] = phase;
-        end else begin
-            candidate_mv[0] = final_mv[phase];
-            candidate_valid[0] = left_available && done_use[phase];
-            candidate_ref[0] = done_ref_idx[phase];
-            candidate_code[0] = parity_code[{phase, done_ref_idx[phase]}];
-            candidate_negate[0] = 1'b0;
-        end
-
-        candidate_mv[1] = top_mv[phase];
-        candidate_valid[1] = top_available && top_use[phase];
-        candidate_ref[1] = top_ref_idx[phase];
-
-        candidate_mv[2] = nv_dout[phase][23:0];
-        candidate_valid[2] = right_available && nv_dout[phase][24];
-        candidate_ref[2] = nv_dout[phase][25];
-
-        candidate_mv[3] = corner_mv[phase];
-        candidate_valid[3] = corner_available && corner_use[phase];
-        candidate_ref[3] = corner_ref_idx[phase];
-
-        for (int candidate = 1; candidate < 4; candidate++) begin
-            candidate_code[candidate] = parity_code[{phase, candidate_ref[candidate]}];
-            candidate_negate[candidate] = 1'b0;
-        end
-    end
-
-    // scaling, one unit per candidate and component
-    logic [11:0] scaled_x [4];
-    logic [11:0] scaled_y [4];
-
-    for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
-        logic [13:0] candidate_factor;
-        logic [15:0] candidate_factor3;
-
-        assign candidate_factor = factor[candidate_ref[candidate]];
-        assign candidate_factor3 = factor3[candidate_ref[candidate]];
-
-        vdec_mvp_scale #(.OFFSET(1'b0)) u_scale_x (
-            .clk           (clk),
-            .rst_n         (rst_n),
-            .vector        (candidate_mv[candidate][11:0]),
-            .valid         (candidate_valid[candidate]),
-            .negate        (candidate_negate[candidate]),
-            .source_offset (2'b00),
-            .target_offset (2'b00),
-            .factor        (candidate_factor),
-            .factor3       (candidate_factor3),
-            .scaled        (scaled_x[candidate])
-        );
-
-        vdec_mvp_scale #(.OFFSET(1'b1)) u_scale_y (
-            .clk           (clk),
-            .rst_n         (rst_n),
-            .vector        (candidate_mv[candidate][23:12]),
-            .valid         (candidate_valid[candidate]),
-            .negate        (candidate_negate[candidate]),
-            .source_offset (candidate_code[candidate]),
-            .target_offset (target_code[phase]),
-            .factor        (candidate_factor),
-            .factor3       (candidate_factor3),
-            .scaled        (scaled_y[candidate])
-        );
-    end
-
-    // scaled candidates, C replaced by D when C is outside the field
-    logic [11:0] median_in_x [3];
-    logic [11:0] median_in_y [3];
+    // candidate A, registered a step ahead of the others: the left neighbor's
+    // vector of list 0 at step 1 and of list 1 at step 2, or the co-located
+    // vector of a direct macroblock, taken from the reply while it waits for it
+    logic        first_list;
+    logic [23:0] first_mv;
+    logic        first_valid;
+    logic        first_ref;
+    logic [1:0]  first_code;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            median_in_x <= '{default: '0};
-            median_in_y <= '{default: '0};
+            first_list <= 1'b0;
+            first_mv <= '0;
+            first_valid <= 1'b0;
+            first_ref <= 1'b0;
+            first_code <= '0;
         end else begin
-            median_in_x[0] <= scaled_x[0];
-            median_in_y[0] <= scaled_y[0];
-            median_in_x[1] <= scaled_x[1];
-            median_in_y[1] <= scaled_y[1];
-            median_in_x[2] <= right_available ? scaled_x[2] : scaled_x[3];
-            median_in_y[2] <= right_available ? scaled_y[2] : scaled_y[3];
+            first_list <= busy && (step == STEP_READ1);
+            if (waiting_col) begin
+                first_mv <= col_data[23:0];
+                first_valid <= col_data[30];
+                first_ref <= 1'b0;
+                first_code <= offset_code(col_data[29]);
+            end else if (!direct) begin
+                first_mv <= final_mv[first_list];
+                first_valid <= left_available && done_use[first_list];
+                first_ref <= done_ref_idx[first_list];
+                first_code <= parity_code[{first_list, done_ref_idx[first_list]}];
+            end
         end
     end
 
-    // median, then difference add; a difference beyond 13 bits saturates the
-    // sum whatever the median, so it is clamped first to shorten the adder
+    // candidates of both lists: A as registered above, B (top), C (top right)
+    // and D (top left)
+    logic [23:0] source_mv [4][2];
+    logic        source_valid [4][2];
+    logic        source_ref [4][2];
+    logic [1:0]  source_code [4][2];
+
+    always_comb begin
+        for (int list = 0; list < 2; list++) begin
+            source_mv[0][list] = first_mv;
+            source_valid[0][list] = first_valid;
+            source_ref[0][list] = first_ref;
+            source_code[0][list] = first_code;
+
+            source_mv[1][list] = top_mv[list];
+            source_valid[1][list] = top_available && top_use[list];
+            source_ref[1][list] = top_ref_idx[list];
+
+            source_mv[2][list] = nv_dout[list][23:0];
+            source_valid[2][list] = right_available && nv_dout[list][24];
+            source_ref[2][list] = nv_dout[list][25];
+
+            source_mv[3][list] = corner_mv[list];
+            source_valid[3][list] = corner_available && corner_use[list];
+            source_ref[3][list] = corner_ref_idx[list];
+
+            for (int candidate = 1; candidate < 4; candidate++) begin
+                source_code[candidate][list] = parity_code[{list[0], source_ref[candidate][list]}];
+            end
+        end
+    end
+
+    // scaling, one unit per candidate
+    logic        next_list;
+    logic [11:0] scaled_x [4];
+    logic [11:0] scaled_y [4];
+
+    assign next_list = busy && (step == STEP_LOAD0);
+
+    for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
+        vdec_mvp_scale #(.FIRST(candidate == 0)) u_scale (
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .next_list     ({2{next_list}}),
+            .vector        (source_mv[candidate]),
+            .valid         (source_valid[candidate]),
+            .ref_index     (source_ref[candidate]),
+            .source_offset (source_code[candidate]),
+            .target_offset (target_code),
+            .factor        (factor),
+            .factor3       (factor3),
+            .direct        ({2{direct}}),
+            .scaled_x      (scaled_x[candidate]),
+            .scaled_y      (scaled_y[candidate])
+        );
+    end
+
+    // saturated candidates A, B and C, with C replaced by D when C is outside
+    // the field, registered next to the median with the list's difference
     function automatic logic [12:0] clamp_difference(input logic [15:0] difference);
+        // a difference beyond 13 bits saturates the sum whatever the median
         if (difference[15:12] == 4'b0000 || difference[15:12] == 4'b1111) begin
             return difference[12:0];
         end
         return difference[15] ? 13'h1000 : 13'h0fff;
     endfunction
 
+    logic [11:0] median_x [3];
+    logic [11:0] median_y [3];
+    logic [12:0] difference_x;
+    logic [12:0] difference_y;
+    logic        sum_use;
+    logic        sum_direct;
+    logic [31:0] move_mvd;
+
+    assign move_mvd = move_list ? mbh_mvd1 : mbh_mvd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            median_x <= '{default: '0};
+            median_y <= '{default: '0};
+            difference_x <= '0;
+            difference_y <= '0;
+            sum_use <= 1'b0;
+            sum_direct <= 1'b0;
+        end else begin
+            median_x[0] <= scaled_x[0];
+            median_y[0] <= scaled_y[0];
+            median_x[1] <= scaled_x[1];
+            median_y[1] <= scaled_y[1];
+            median_x[2] <= right_available ? scaled_x[2] : scaled_x[3];
+            median_y[2] <= right_available ? scaled_y[2] : scaled_y[3];
+            if (adds_difference[move_list]) begin
+                difference_x <= clamp_difference(move_mvd[15:0]);
+                difference_y <= clamp_difference(move_mvd[31:16]);
+            end else begin
+                difference_x <= '0;
+                difference_y <= '0;
+            end
+            sum_use <= use_lists[move_list];
+            sum_direct <= direct;
+        end
+    end
+
+    // median and difference add in one step: the three sums are formed beside
+    // the compares and the median's one is kept, which gives the same vector
+    // because the saturating add preserves the order; a direct macroblock
+    // takes A alone and a list not used gives zero
     function automatic logic [11:0] saturate_sum(input logic [11:0] value, input logic [12:0] difference);
         logic [13:0] sum;
         sum = {{2{value[11]}}, value} + {difference[12], difference};
@@ -587,54 +620,38 @@ module vdec_mvp (
         input logic [11:0] a,
         input logic [11:0] b,
         input logic [11:0] c,
-        input logic [15:0] difference
+        input logic [12:0] difference
     );
-        logic        a_above_b;
-        logic        b_above_c;
-        logic        a_above_c;
-        logic [11:0] middle;
+        logic a_above_b;
+        logic b_above_c;
+        logic a_above_c;
         a_above_b = $signed(a) > $signed(b);
         b_above_c = $signed(b) > $signed(c);
         a_above_c = $signed(a) > $signed(c);
         if (a_above_b == b_above_c) begin
-            middle = b;
+            return saturate_sum(b, difference);
         end else if (a_above_b == a_above_c) begin
-            middle = c;
-        end else begin
-            middle = a;
+            return saturate_sum(c, difference);
         end
-        return saturate_sum(middle, clamp_difference(difference));
+        return saturate_sum(a, difference);
     endfunction
 
-    logic [31:0] final_mvd;
-    logic [23:0] final_value;
-
-    assign final_mvd = mvd[final_phase];
-
-    always_comb begin
-        if (direct) begin
-            final_value = {median_in_y[0], median_in_x[0]};
-        end else if (use_lists[final_phase]) begin
-            final_value[11:0] = median_sum(median_in_x[0], median_in_x[1], median_in_x[2], final_mvd[15:0]);
-            final_value[23:12] = median_sum(median_in_y[0], median_in_y[1], median_in_y[2], final_mvd[31:16]);
-        end else begin
-            final_value = '0;
-        end
-    end
-
-    // final vector: list 0 at step 7, list 1 at step 8, then moved to final_mv
-    // one step later so that the previous vectors stay for the compares below
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result <= '0;
+        end else if (!sum_use) begin
+            result <= '0;
+        end else if (sum_direct) begin
+            result <= {median_y[0], median_x[0]};
         end else begin
-            result <= final_value;
+            result <= {median_sum(median_y[0], median_y[1], median_y[2], difference_y),
+                       median_sum(median_x[0], median_x[1], median_x[2], difference_x)};
         end
     end
 
-    // loop latency: cycles from the top-right NV0 read at step 3 (for a direct
-    // macroblock, from the co-located beat) through the cycle that registers the
-    // list-1 final vector, both counted; the largest since reset is kept
+    // loop latency: cycles from the top-right NV0 read at step 0 (for a direct
+    // macroblock, the cycle of the co-located beat) through the cycle that
+    // registers the list-1 final vector, both counted; the largest since reset is kept
     logic [3:0] latency_count;
     logic [3:0] latency_total;
 
@@ -645,7 +662,7 @@ module vdec_mvp (
             latency_count <= '0;
             sts_mv_latency <= '0;
         end else begin
-            if (col_capture || (busy && !direct && step == STEP_READ0)) begin
+            if (loop_start) begin
                 latency_count <= 4'd1;
             end else begin
                 latency_count <= latency_total;
@@ -656,8 +673,8 @@ module vdec_mvp (
         end
     end
 
-    // vector compares against the left and top neighbors, list 0 at step 8
-    // and list 1 at step 9
+    // vector compares against the left and top neighbors, list 0 at step 6 and
+    // list 1 at step 7; the final vector then replaces the left one
     function automatic logic far_apart(input logic [11:0] a, input logic [11:0] b);
         logic [12:0] difference;
         difference = {a[11], a} - {b[11], b};
@@ -669,29 +686,31 @@ module vdec_mvp (
     logic [1:0] top_far;
     logic       left_far_now;
     logic       top_far_now;
+    logic       compare;
 
-    assign left_far_now = far_apart(result[11:0], final_mv[compare_list][11:0]) ||
-                          far_apart(result[23:12], final_mv[compare_list][23:12]);
-    assign top_far_now = far_apart(result[11:0], corner_mv[compare_list][11:0]) ||
-                         far_apart(result[23:12], corner_mv[compare_list][23:12]);
-    assign left_far[1] = left_far_now;
-    assign top_far[1] = top_far_now;
+    assign left_far_now = far_apart(result[11:0], final_mv[left_list][11:0]) ||
+                          far_apart(result[23:12], final_mv[left_list][23:12]);
+    assign top_far_now = far_apart(result[11:0], corner_mv[top_list][11:0]) ||
+                         far_apart(result[23:12], corner_mv[top_list][23:12]);
+    assign compare = busy && (step == STEP_FINAL1 || step == STEP_COMPARE1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            left_far[0] <= 1'b0;
-            top_far[0] <= 1'b0;
-        end else if (busy && step == STEP_FINAL1) begin
-            left_far[0] <= left_far_now;
-            top_far[0] <= top_far_now;
+            left_far <= '0;
+            top_far <= '0;
+        end else if (compare) begin
+            left_far[left_list] <= left_far_now;
+            top_far[top_list] <= top_far_now;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             final_mv <= '{default: '0};
-        end else if (busy && (step == STEP_FINAL1 || step == STEP_DONE)) begin
-            final_mv[compare_list] <= result;
+        end else if (busy && step == STEP_FINAL1) begin
+            final_mv[0] <= result;
+        end else if (busy && step == STEP_COMPARE1) begin
+            final_mv[1] <= result;
         end
     end
 
@@ -703,7 +722,7 @@ module vdec_mvp (
         .left_edge    (!left_available),
         .top_edge     (!top_available),
         .intra        (intra),
-        .cbp          (mbh_cbp),
+        .cbp          (cbp),
         .use_lists    (use_lists),
         .ref_idx      (ref_idx),
         .left_intra   (done_kind > KIND_B_SKIP),
@@ -722,14 +741,16 @@ module vdec_mvp (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done_kind <= '0;
+            done_use <= '0;
             done_ref_idx <= '0;
             done_qp <= '0;
             done_cbp <= '0;
         end else if (finish) begin
             done_kind <= mbh_kind;
+            done_use <= use_lists;
             done_ref_idx <= ref_idx;
-            done_qp <= mbh_qp;
-            done_cbp <= {mbh_cbp[3], mbh_cbp[1]};
+            done_qp <= qp;
+            done_cbp <= {cbp[3], cbp[1]};
         end
     end
 
@@ -740,7 +761,7 @@ module vdec_mvp (
     logic [ENTRY_BITS-1:0] new_entry;
     logic                  queue_pop;
 
-    assign new_entry = {strength, mbh_qp, left_available ? done_qp : 6'd0, top_available ? corner_qp : 6'd0,
+    assign new_entry = {strength, qp, left_available ? done_qp : 6'd0, top_available ? corner_qp : 6'd0,
                         x, y, last_col, last_row};
     assign queue_pop = bs_valid && bs_ready;
 
@@ -817,15 +838,23 @@ module vdec_mvp (
     assign tq_pos0 = tile_corner(final_mv[0][11:2], final_mv[0][23:14]);
     assign tq_pos1 = tile_corner(final_mv[1][11:2], final_mv[1][23:14]);
 
-    // vector store beat
-    logic store_used;
-    logic store_ref;
+    // vector store beats, their reference fields registered with the outputs
+    logic       store_parity [2];
+    logic [4:0] store_distance [2];
 
-    assign store_used = done_use[vs_list];
-    assign store_ref = done_ref_idx[vs_list];
-    assign vs_data = {2'b01, vs_list, x, y, store_used,
-                      store_used && cfg_ref_parity[{vs_list, store_ref}],
-                      store_used ? distance(vs_list, store_ref) : 5'd0,
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store_parity <= '{default: 1'b0};
+            store_distance <= '{default: '0};
+        end else if (finish) begin
+            for (int list = 0; list < 2; list++) begin
+                store_parity[list] <= use_lists[list] && cfg_ref_parity[{list[0], ref_idx[list]}];
+                store_distance[list] <= use_lists[list] ? distance(list[0], ref_idx[list]) : 5'd0;
+            end
+        end
+    end
+
+    assign vs_data = {2'b01, vs_list, x, y, done_use[vs_list], store_parity[vs_list], store_distance[vs_list],
                       1'b0, final_mv[vs_list]};
 
 endmodule

@@ -2,18 +2,16 @@ module vdec_mvp_factor (
     input  logic        clk,
     input  logic        rst_n,
 
-    input  logic        load,
-    input  logic [1:0]  load_index,
     input  logic [4:0]  target_distance,
-    input  logic [4:0]  source_distance,
+    input  logic [4:0]  source_distance [2],
 
-    input  logic        phase,
     output logic [13:0] factor [2],
     output logic [15:0] factor3 [2]
 );
 
-    // a slot {list, neighbor index} holds DIST[list][target] * INV[DIST[list][neighbor]]
-    // and three times that, for the radix-8 recoding in the scale units
+    // factor[i] = target * INV[source[i]] and factor3[i] three times that, for
+    // the radix-8 recoding in the scale units, registered one cycle after the
+    // distances
 
     function automatic logic [9:0] inverse(input logic [4:0] distance);
         case (distance)
@@ -53,61 +51,42 @@ module vdec_mvp_factor (
         endcase
     endfunction
 
-    // operands
-    logic [4:0] distance;
-    logic [9:0] inverse_distance;
-    logic [1:0] product_index;
-    logic       product_pending;
+    // distances
+    logic [4:0] target;
+    logic [4:0] source [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            distance <= '0;
-            inverse_distance <= '0;
-            product_index <= '0;
-            product_pending <= 1'b0;
+            target <= '0;
+            source <= '{default: '0};
         end else begin
-            product_pending <= load;
-            if (load) begin
-                distance <= target_distance;
-                inverse_distance <= inverse(source_distance);
-                product_index <= load_index;
-            end
+            target <= target_distance;
+            source <= source_distance;
         end
     end
 
-    // product, then its triple one cycle later
-    logic [13:0] slot_factor [4];
-    logic [15:0] slot_factor3 [4];
-    logic [1:0]  triple_index;
-    logic        triple_pending;
-    logic [13:0] product;
-    logic [13:0] tripled_source;
+    // products; the triple comes from a table of 3 * INV, so that it takes no
+    // adder after the product
+    logic [9:0]  source_inverse [2];
+    logic [10:0] source_inverse3 [2];
 
-    assign product = 14'(distance * inverse_distance);
-    assign tripled_source = slot_factor[triple_index];
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            source_inverse[index] = inverse(source[index]);
+            source_inverse3[index] = 11'(3 * source_inverse[index]);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_factor <= '{default: '0};
-            slot_factor3 <= '{default: '0};
-            triple_index <= '0;
-            triple_pending <= 1'b0;
+            factor <= '{default: '0};
+            factor3 <= '{default: '0};
         end else begin
-            triple_pending <= product_pending;
-            if (product_pending) begin
-                slot_factor[product_index] <= product;
-                triple_index <= product_index;
-            end
-            if (triple_pending) begin
-                slot_factor3[triple_index] <= {2'b00, tripled_source} + {1'b0, tripled_source, 1'b0};
+            for (int index = 0; index < 2; index++) begin
+                factor[index] <= 14'(target * source_inverse[index]);
+                factor3[index] <= 16'(target * source_inverse3[index]);
             end
         end
     end
-
-    // slots of the list in flight
-    assign factor[0] = slot_factor[{phase, 1'b0}];
-    assign factor[1] = slot_factor[{phase, 1'b1}];
-    assign factor3[0] = slot_factor3[{phase, 1'b0}];
-    assign factor3[1] = slot_factor3[{phase, 1'b1}];
 
 endmodule

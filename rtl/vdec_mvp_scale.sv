@@ -1,140 +1,164 @@
 module vdec_mvp_scale #(
-    parameter bit OFFSET = 1'b1
+    parameter bit FIRST = 1'b0
 ) (
     input  logic        clk,
     input  logic        rst_n,
 
-    input  logic [11:0] vector,
-    input  logic        valid,
-    input  logic        negate,
-    input  logic [1:0]  source_offset,
-    input  logic [1:0]  target_offset,
-    input  logic [13:0] factor,
-    input  logic [15:0] factor3,
+    input  logic [1:0]  next_list,
+    input  logic [23:0] vector [2],
+    input  logic        valid [2],
+    input  logic        ref_index [2],
+    input  logic [1:0]  source_offset [2],
+    input  logic [1:0]  target_offset [2],
+    input  logic [13:0] factor [2],
+    input  logic [15:0] factor3 [2],
 
-    output logic [11:0] scaled
+    input  logic [1:0]  direct,
+
+    output logic [11:0] scaled_x,
+    output logic [11:0] scaled_y
 );
 
-    // the whole scaling is one product plus a constant:
-    //   t = n * factor + 256 - (n < 0) - 512 * off(pt),  n = +-(vector + off(pn))
+    // each component is one product plus a constant:
+    //   t = n * factor + 256 - (n < 0) - 512 * off(pt),  n = +-(v + off(pn))
     //   scaled = sat12(t >>> 9)
-    // offsets are coded 00 for 0, 01 for +2 and 11 for -2
+    // with factor = DIST[list][target] * INV[DIST[list][neighbor]]; offsets are
+    // coded 00 for 0, 01 for +2 and 11 for -2 and apply to y only, and a zero
+    // vector takes no target offset
 
     localparam int WIDTH = 26;
 
-    logic [11:0] operand;
-    logic [1:0]  source_code;
-    logic [1:0]  target_code;
-    logic        round_down;
+    typedef struct packed {
+        logic [3:0][2:0] magnitude;
+        logic [3:0]      negative;
+        logic            offset_digit;
+        logic            offset_negative;
+        logic            rounding;
+    } digits_t;
 
-    assign operand = valid ? vector : 12'd0;
-    assign source_code = (OFFSET && valid) ? source_offset : 2'b00;
-    assign target_code = (OFFSET && valid) ? target_offset : 2'b00;
+    // list of the operands registered at the end of this cycle; next_list and
+    // direct arrive twice, so that the x and y halves each keep a copy of their
+    // own and no select spreads across the whole candidate
+    logic [1:0] list;
+    logic [1:0] negated;
 
-    // sign of +-(operand + off(pn)), for the rounding of negative products
-    logic high_zero;
-    logic high_ones;
-    logic below_zero;
-    logic above_zero;
-
-    assign high_zero = (operand[11:2] == 10'h000);
-    assign high_ones = (operand[11:2] == 10'h3ff);
-
-    always_comb begin
-        case (source_code)
-            2'b01: begin
-                below_zero = operand[11] && !(high_ones && operand[1]);
-                above_zero = !operand[11] || (high_ones && operand[1:0] == 2'b11);
-            end
-            2'b11: begin
-                below_zero = operand[11] || (high_zero && !operand[1]);
-                above_zero = !operand[11] && !(high_zero && operand[1:0] != 2'b11);
-            end
-            default: begin
-                below_zero = operand[11];
-                above_zero = !operand[11] && !(high_zero && operand[1:0] == 2'b00);
-            end
-        endcase
-        round_down = negate ? above_zero : below_zero;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            list <= '0;
+            negated <= '0;
+        end else begin
+            list <= next_list;
+            negated <= {2{FIRST}} & direct & next_list;
+        end
     end
 
-    // radix-8 recoding of the operand, four digits
-    logic [3:0]  digit_bits [4];
-    logic [2:0]  magnitude [4];
-    logic        digit_negative [4];
-    logic [15:0] multiple [4];
-    logic [16:0] row_bits [4];
+    // candidate of the list in flight; the top registers candidate A one step
+    // ahead, so that the first unit takes a single source, which is the
+    // co-located vector of a direct macroblock for both lists, negated for list 1
+    logic [11:0] vector_x;
+    logic        valid_x;
+    logic        source_ref;
+    logic [11:0] vector_y;
+    logic        valid_y;
+    logic [1:0]  offset_y;
+    logic [1:0]  target_y;
 
     always_comb begin
+        if (FIRST) begin
+            vector_x = vector[0][11:0];
+            valid_x = valid[0];
+            source_ref = ref_index[0];
+            vector_y = vector[0][23:12];
+            valid_y = valid[0];
+            offset_y = source_offset[0];
+        end else begin
+            vector_x = vector[list[0]][11:0];
+            valid_x = valid[list[0]];
+            source_ref = ref_index[list[0]];
+            vector_y = vector[list[1]][23:12];
+            valid_y = valid[list[1]];
+            offset_y = source_offset[list[1]];
+        end
+        target_y = target_offset[list[1]];
+    end
+
+    // radix-8 recoding of v into four digits, negated with the operand; the
+    // source offset +-2 becomes a fifth row of +-2 * factor, and the rounding
+    // needs the sign of n itself
+    function automatic digits_t recode(
+        input logic [11:0] vector_value,
+        input logic [1:0]  offset,
+        input logic        negate
+    );
+        digits_t    digits;
+        logic [3:0] bits;
+        logic       high_zero;
+        logic       high_ones;
+        logic       below_zero;
+        logic       is_zero;
         for (int k = 0; k < 4; k++) begin
             if (k == 0) begin
-                digit_bits[k] = {operand[2:0], 1'b0};
+                bits = {vector_value[2:0], 1'b0};
             end else begin
-                digit_bits[k] = operand[3*k+2 -: 4];
+                bits = vector_value[3*k+2 -: 4];
             end
-            case (digit_bits[k])
-                4'b0000, 4'b1111: magnitude[k] = 3'd0;
-                4'b0001, 4'b0010, 4'b1101, 4'b1110: magnitude[k] = 3'd1;
-                4'b0011, 4'b0100, 4'b1011, 4'b1100: magnitude[k] = 3'd2;
-                4'b0101, 4'b0110, 4'b1001, 4'b1010: magnitude[k] = 3'd3;
-                default: magnitude[k] = 3'd4;
+            case (bits)
+                4'b0000, 4'b1111: digits.magnitude[k] = 3'd0;
+                4'b0001, 4'b0010, 4'b1101, 4'b1110: digits.magnitude[k] = 3'd1;
+                4'b0011, 4'b0100, 4'b1011, 4'b1100: digits.magnitude[k] = 3'd2;
+                4'b0101, 4'b0110, 4'b1001, 4'b1010: digits.magnitude[k] = 3'd3;
+                default: digits.magnitude[k] = 3'd4;
             endcase
-            digit_negative[k] = digit_bits[k][3] ^ negate;
-            case (magnitude[k])
-                3'd1: multiple[k] = {2'b00, factor};
-                3'd2: multiple[k] = {1'b0, factor, 1'b0};
-                3'd3: multiple[k] = factor3;
-                3'd4: multiple[k] = {factor, 2'b00};
-                default: multiple[k] = 16'd0;
-            endcase
-            row_bits[k] = {~digit_negative[k], multiple[k] ^ {16{digit_negative[k]}}};
+            digits.negative[k] = bits[3] ^ negate;
+        end
+        digits.offset_digit = offset[0];
+        digits.offset_negative = offset[0] & (offset[1] ^ negate);
+
+        // sign and zero of v + off(pn)
+        high_zero = (vector_value[11:1] == 11'h000);
+        high_ones = (vector_value[11:1] == 11'h7ff);
+        case (offset)
+            2'b01: begin
+                below_zero = vector_value[11] && !high_ones;
+                is_zero = high_ones && !vector_value[0];
+            end
+            2'b11: begin
+                below_zero = vector_value[11] || high_zero;
+                is_zero = (vector_value[11:0] == 12'd2);
+            end
+            default: begin
+                below_zero = vector_value[11];
+                is_zero = high_zero && !vector_value[0];
+            end
+        endcase
+        digits.rounding = negate ? (!below_zero && !is_zero) : below_zero;
+        return digits;
+    endfunction
+
+    // operand registers: recoded digits, zero for a candidate that is not
+    // valid, target offset and factor
+    digits_t     digits_x;
+    digits_t     digits_y;
+    logic [1:0]  target;
+    logic [13:0] candidate_factor;
+    logic [15:0] candidate_factor3;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            digits_x <= '0;
+            digits_y <= '0;
+            target <= '0;
+            candidate_factor <= '0;
+            candidate_factor3 <= '0;
+        end else begin
+            digits_x <= valid_x ? recode(vector_x, 2'b00, negated[0]) : '0;
+            digits_y <= valid_y ? recode(vector_y, offset_y, negated[1]) : '0;
+            target <= valid_y ? target_y : 2'b00;
+            candidate_factor <= factor[source_ref];
+            candidate_factor3 <= factor3[source_ref];
         end
     end
 
-    // source parity row, +-2 factor
-    logic        offset_negative;
-    logic [14:1] offset_bits;
-
-    // bit 0 of the inverted row equals its sign, and with the +1 it becomes the
-    // sign one column up, placed in row 3
-    assign offset_negative = source_code[1] ^ (negate & source_code[0]);
-    assign offset_bits = (source_code[0] ? factor : 14'd0) ^ {14{offset_negative}};
-
-    // constant row: rounding and target parity, and the sign-extension constant
-    // -(585 * 2^16 + 2^15) of the inverted rows, in units of 512 modulo 2^17
-    // (-2^15 only with the parity row)
-    logic [16:0] constant_high;
-    logic [WIDTH-1:0] constant_row;
-
-    always_comb begin
-        constant_high = OFFSET ? 17'd56128 : 17'd56192;
-        if (target_code == 2'b01) begin
-            constant_high = constant_high - 17'd2;
-        end else if (target_code == 2'b11) begin
-            constant_high = constant_high + 17'd2;
-        end
-        constant_row = {constant_high, round_down ? 9'h0ff : 9'h100};
-    end
-
-    // partial product rows; the +1 of each inverted row goes into a column that
-    // is empty in another row (bits 0 to 8 of row 3, bit 9 of the constant, whose
-    // high part is always even)
-    logic [WIDTH-1:0] rows [6];
-
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            rows[k] = WIDTH'({row_bits[k]}) << (3 * k);
-        end
-        rows[3][0] = digit_negative[0];
-        rows[3][1] = OFFSET ? offset_negative : 1'b0;
-        rows[3][3] = digit_negative[1];
-        rows[3][6] = digit_negative[2];
-        rows[4] = OFFSET ? {10'd0, ~offset_negative, offset_bits[14:1], 1'b0} : '0;
-        rows[5] = constant_row;
-        rows[5][9] = digit_negative[3];
-    end
-
-    // carry-save reduction, 6 rows to 2
     function automatic logic [2*WIDTH-1:0] compress(
         input logic [WIDTH-1:0] a,
         input logic [WIDTH-1:0] b,
@@ -147,50 +171,91 @@ module vdec_mvp_scale #(
         return {carry, sum};
     endfunction
 
-    logic [WIDTH-1:0] level1 [4];
-    logic [WIDTH-1:0] level2 [2];
-    logic [WIDTH-1:0] sum_row;
-    logic [WIDTH-1:0] carry_row;
-    logic             low_carry_next;
+    // partial product rows: an inverted row reads {~s, m ^ s} and is worth
+    // 2^16 too much, which the constant row takes back together with the
+    // rounding and the target offset (the constant -585 * 2^16 is 439 * 64 in
+    // units of 1024 modulo 2^16); the +1 of each inverted row, and of a
+    // negative offset row, goes into an empty low column of a later row
+    function automatic logic [34:0] multiply(
+        input digits_t     digits,
+        input logic [1:0]  offset,
+        input logic [13:0] factor_value,
+        input logic [15:0] factor3_value
+    );
+        logic [15:0]      multiple;
+        logic [13:0]      offset_bits;
+        logic [15:0]      constant_high;
+        logic [WIDTH-1:0] rows [6];
+        logic [WIDTH-1:0] level1 [4];
+        logic [WIDTH-1:0] level2 [2];
+        logic [WIDTH-1:0] sum_row;
+        logic [WIDTH-1:0] carry_row;
+        logic             low_carry;
+        for (int k = 0; k < 4; k++) begin
+            case (digits.magnitude[k])
+                3'd1: multiple = {2'b00, factor_value};
+                3'd2: multiple = {1'b0, factor_value, 1'b0};
+                3'd3: multiple = factor3_value;
+                3'd4: multiple = {factor_value, 2'b00};
+                default: multiple = 16'd0;
+            endcase
+            rows[k] = WIDTH'({~digits.negative[k], multiple ^ {16{digits.negative[k]}}}) << (3 * k);
+        end
+        rows[1][0] = digits.negative[0];
+        rows[1][1] = digits.offset_negative;
+        rows[2][3] = digits.negative[1];
+        rows[3][6] = digits.negative[2];
+        offset_bits = (digits.offset_digit ? factor_value : 14'd0) ^ {14{digits.offset_negative}};
+        rows[4] = {{11{digits.offset_negative}}, offset_bits, 1'b0};
+        case (offset)
+            2'b01: constant_high = 16'd28095;
+            2'b11: constant_high = 16'd28097;
+            default: constant_high = 16'd28096;
+        endcase
+        rows[5] = {constant_high, digits.negative[3], digits.rounding ? 9'h0ff : 9'h100};
 
-    always_comb begin
+        // carry-save reduction, 6 rows to 2, and the carry out of the nine
+        // bits below t >>> 9
         {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
         {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5]);
         {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
         {carry_row, sum_row} = compress(level2[0], level2[1], level1[3]);
-        low_carry_next = ({1'b0, sum_row[8:0]} + {1'b0, carry_row[8:0]}) > 10'd511;
-    end
+        low_carry = ({1'b0, sum_row[8:0]} + {1'b0, carry_row[8:0]}) > 10'd511;
+        return {carry_row[25:9], sum_row[25:9], low_carry};
+    endfunction
 
-    // first stage register: upper halves and the carry out of the low nine bits
-    logic [16:0] sum_high;
-    logic [16:0] carry_high;
-    logic        low_carry;
+    // final add and saturation, in the step that moves the candidate to the
+    // median; the upper nine bits are added for both carries from the lower
+    // eight, because that step also carries the candidate across the unit
+    function automatic logic [11:0] saturate(input logic [34:0] halves);
+        logic [8:0]  lower;
+        logic [8:0]  upper [2];
+        logic [16:0] quotient;
+        lower = {1'b0, halves[25:18]} + {1'b0, halves[8:1]} + {8'd0, halves[0]};
+        upper[0] = halves[34:26] + halves[17:9];
+        upper[1] = halves[34:26] + halves[17:9] + 9'd1;
+        quotient = {upper[lower[8]], lower[7:0]};
+        if (quotient[16:11] == 6'b000000 || quotient[16:11] == 6'b111111) begin
+            return quotient[11:0];
+        end
+        return quotient[16] ? 12'h800 : 12'h7ff;
+    endfunction
+
+    // product registers: upper halves of the two rows and the carry from below
+    logic [34:0] product_x;
+    logic [34:0] product_y;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_high <= '0;
-            carry_high <= '0;
-            low_carry <= 1'b0;
+            product_x <= '0;
+            product_y <= '0;
         end else begin
-            sum_high <= sum_row[25:9];
-            carry_high <= carry_row[25:9];
-            low_carry <= low_carry_next;
+            product_x <= multiply(digits_x, 2'b00, candidate_factor, candidate_factor3);
+            product_y <= multiply(digits_y, target, candidate_factor, candidate_factor3);
         end
     end
 
-    // second stage: final add and saturation
-    logic [16:0] quotient;
-
-    assign quotient = sum_high + carry_high + {16'd0, low_carry};
-
-    always_comb begin
-        if (quotient[16:11] == 6'b000000 || quotient[16:11] == 6'b111111) begin
-            scaled = quotient[11:0];
-        end else if (quotient[16]) begin
-            scaled = 12'h800;
-        end else begin
-            scaled = 12'h7ff;
-        end
-    end
+    assign scaled_x = saturate(product_x);
+    assign scaled_y = saturate(product_y);
 
 endmodule
