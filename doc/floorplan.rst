@@ -6,7 +6,7 @@ its north edge and the partition ``u_core`` below it. The outline is fixed at
 RTL freeze, from the synthesized area of both levels at 52% utilization of the
 top's core, and every figure that depends on it is derived again then. The
 figures here are interim: they come from a synthesis (ORFS stage 1, both
-levels) of the RTL in the working tree as it stood at 08:26 UTC on 20 December
+levels) of the RTL in the working tree as it stood at 09:18 UTC on 20 December
 2026, which was not a commit.
 
 Outline
@@ -22,29 +22,29 @@ Quantity                          Value                 Derivation
 ================================  ====================  ==================================
 SRAM area                         1,194,813 um2         11 x 93,181 + 70,850 +
                                                         2 x 49,488 um2 (LEF sizes)
-Partition cells                   698,123 um2           40,422 cells of 610,466 um2, and
-                                                        6,039 flops at the scan twin's
-                                                        area (+87,657 um2)
+Partition cells                   723,525 um2           40,897 cells of 630,047 um2, and
+                                                        6,440 flops at the scan twin's
+                                                        area (+93,478 um2)
 Strip cells                       20,122 um2            1,310 cells of 17,712 um2, and
                                                         166 flops (+2,410 um2)
-Area of both levels               1,913,058 um2         sum of the three
-Core area                         3.679 mm2             1,913,058 / 0.52
-Die height                        1,387.26 um           h = 1,386.31 um, rounded up to
-                                                        367 rows of 3.78 um
-Die                               2,774.88 x 1,387.26   width 2h on the 0.48 um site grid
-Core                              2,734.56 x 1,349.46   inset 20.16 um (42 sites) and
-                                                        18.90 um (5 rows), 3.690 mm2,
-                                                        51.8% utilization
+Area of both levels               1,938,459 um2         sum of the three
+Core area                         3.728 mm2             1,938,459 / 0.52
+Die height                        1,398.60 um           h = 1,395.29 um, rounded up to
+                                                        370 rows of 3.78 um
+Die                               2,797.44 x 1,398.60   width 2h on the 0.48 um site grid
+Core                              2,757.12 x 1,360.80   inset 20.16 um (42 sites) and
+                                                        18.90 um (5 rows), 3.752 mm2,
+                                                        51.7% utilization
 Strip height                      128.52 um             34 rows, under a tenth of the
-                                                        core height (134.95 um)
+                                                        core height (136.08 um)
 Gap between strip and partition   11.34 um              at least 10 um, rounded to rows
-Partition die                     2,734.56 x 1,209.60   core width, 320 rows
-Partition core                    2,715.36 x 1,194.48   inset 9.60 um and 7.56 um for
-                                                        the supply ring, 3.243 mm2
+Partition die                     2,757.12 x 1,220.94   core width, 323 rows
+Partition core                    2,737.92 x 1,205.82   inset 9.60 um and 7.56 um for
+                                                        the supply ring, 3.301 mm2
 ================================  ====================  ==================================
 
-The partition holds 1,892,936 um2 after synthesis, 58.4% of its core.
-Placement removes the synthesis buffers (2,259 cells, 24,424 um2) and adds
+The partition holds 1,918,338 um2 after synthesis, 58.1% of its core.
+Placement removes the synthesis buffers (2,621 cells, 26,438 um2) and adds
 repair buffers and ties, about 2% of the area in the earlier runs. The
 floorplan check holds the placed partition to 60% of its core.
 
@@ -81,14 +81,14 @@ Row                    Orientation  Macros, west to east        Faces
 ===========  =========  =====================================================
 Band         Height     Contents
 ===========  =========  =====================================================
-1            232.76 um  tile writer, interpolator, near the south supply taps
+1            236.54 um  tile writer, interpolator, near the south supply taps
 2            178.24 um  deblocking filter
-3            189.58 um  parser, vector predictor and request side of the tile
+3            197.14 um  parser, vector predictor and request side of the tile
                         manager at the west, output formatter at the east, the
                         partition's pins along the north edge
 ===========  =========  =====================================================
 
-The five rows take 593.90 um of the partition core's 1,194.48 um, and the
+The five rows take 593.90 um of the partition core's 1,205.82 um, and the
 bands the rest. The floorplan check allows 200 to 240 um for band 1, 150 to
 180 um for band 2 and 150 to 200 um for band 3. Row 1 stands on the south edge
 of the core and rows 2 and 4 start on the row grid, so bands 1 and 2 come in
@@ -97,9 +97,10 @@ trial routes overflowed in the deblocking filter and where bands 2 and 3 join.
 Bands 1 and 3 share the rest about as 220 to 180.
 
 Macros keep a 40 um channel between neighbors in a row and a 100 um channel at
-the west edge. Row 1 takes 100 + 3 x 784.48 + 2 x 40 = 2,533 um of the 2,715 um
-width, and row 2 takes 2,434 um. The 181 um east of rows 1 and 3 is kept free
-of cells like a channel. Rows 4 and 5 end at 1,709 um, 63% of the width, so
+the west edge. Row 1 takes 100 + 3 x 784.48 + 2 x 40 = 2,533 um of the 2,738 um
+width, and row 2 takes 2,434 um. A gap of less than 200 um at the east end of
+a row is kept free of cells like a channel. The 204 um east of rows 1 and 3 is
+wider, so it takes cells. Rows 4 and 5 end at 1,709 um, 62% of the width, so
 bands 2 and 3 join in the east half.
 
 Signals cross a macro row only through the channels, on Metal2 and Metal4,
@@ -128,7 +129,7 @@ VDD and VSS over the strip, joined to the partition's Metal5 pins.
 The north side of the partition is the far end of VDD_DEC. The straps are
 sized from the estimated peak of 55 mW (46 mA at 1.2 V), almost all of it on
 VDD_DEC. With TopMetal1 straps of 10 um at a pitch of 100 um, 27 straps each
-carry about 1.7 mA over 1,210 um (2.5 ohm at 0.021 ohm a square), and a
+carry about 1.7 mA over 1,221 um (2.6 ohm at 0.021 ohm a square), and a
 uniformly loaded strap fed from one end drops I R / 2, about 2.2 mV or 0.18%
 at its far end. This leaves most of the top's 13.2 mV for the TopMetal2
 distribution from the six taps and the vias down to Metal5. These figures are

@@ -37,8 +37,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 7142
 
 # floorplan: 2:1, with u_core below the strip; place_macro snaps u_core to
 # the row grid, so the core starts on it
-export DIE_AREA = 0 0 2774.88 1387.26
-export CORE_AREA = 20.16 18.90 2754.72 1368.36
+export DIE_AREA = 0 0 2797.44 1398.60
+export CORE_AREA = 20.16 18.90 2777.28 1379.70
 export STRIP_ROWS = 34
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl

@@ -38,15 +38,15 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 
 # floorplan
-export DIE_AREA = 0 0 2734.56 1209.60
-export CORE_AREA = 9.60 7.56 2724.96 1202.04
+export DIE_AREA = 0 0 2757.12 1220.94
+export CORE_AREA = 9.60 7.56 2747.52 1213.38
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/core_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/core_macros.tcl
-export BAND1_HEIGHT = 232
+export BAND1_HEIGHT = 236
 export BAND2_HEIGHT = 176
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/core_keepouts.tcl

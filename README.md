@@ -10,21 +10,25 @@ partition `vdec_core` on the switched supply VDD_DEC.
 
 ![vdec_core after global placement](runs/img/vdec_core_place.png)
 
-The design is **not signed off**. It has passed its bench on RTL and has been
-placed; routing, GDS and the sign-off run of both levels are still to come.
+The design is **not signed off**. It passes its bench on RTL and has been
+placed, short of the placement timing target; routing, GDS and the sign-off
+run of both levels are still to come.
 
 ## Targets and results
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Throughput, bi-predicted, every edge filtered | at most 686 cycles a macroblock (480 planned) | 461 cycles | bench `workload` | see runs/runs.rst |
-| Header to filtered samples | at most 4 slots | 1,460 cycles, 3.17 slots | bench `workload` | see runs/runs.rst |
-| Vector loop | at most 8 cycles | 6 (7 for direct) | bench, every run | see runs/runs.rst |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | open | runs/vdec_core_place_1.rst | |
+| Throughput, bi-predicted, every edge filtered | at most 686 cycles a macroblock | 577 cycles (three lanes) | bench `workload` | 8ddc1fb |
+| Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | bench `workload` | 8ddc1fb |
+| Vector loop | at most 8 cycles | 7 | bench, every run | 8ddc1fb |
+| Bench runs on RTL | all pass | 11 of 11 | `make bench` | 8ddc1fb |
+| Mutants caught | 85% of 30, 70% of 20 | 83% of 30 (open, tb/pending) | `signoff run --only mutants` | 8ddc1fb |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -2.42 ns on register paths, -2.27 ns on reset recovery, on the widened outline (open) | runs/vdec_core_place_4.rst | 8ddc1fb |
+| Cells, both levels | about 32,000 | 38,250 + 1,205 logic cells after synthesis | runs/lanes.rst, runs/vdec_core_place_4.rst | 8ddc1fb |
 | Setup and hold, every mode, slow and fast | clean | not run | | |
 | Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | not run | | |
-| Four-state isolation simulation | outputs at clamp value | not run | | |
-| Memory BIST on the final netlist | passes on 14 macros | RTL only | bench `mbist` | |
+| Four-state isolation simulation | outputs at clamp value | not built | | |
+| Memory BIST on the final netlist | passes on 14 macros | RTL only | bench `mbist` | 8ddc1fb |
 
 ## Running
 
