@@ -1208,6 +1208,62 @@ module vdec_tb;
   localparam int NEIGHBOR_MVD [8][4] = '{'{0, 0, 0, 0}, '{3, -2, -1, 1}, '{5, -7, -3, 9}, '{10, -12, -6, 14},
                                          '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{-5, 7, 3, -9}, '{0, 0, 0, 0}};
 
+  // a vector component v for which |n| f + 256, with n = v + offset, lies within 16 of a multiple
+  // of 512, so that the scaling is tried just below and just above a rounding step
+  function automatic int rounding_edge(int factor, int offset);
+    int n;
+    for (int tries = 0; tries < 400; tries++) begin
+      n = stim.range(STIMULUS, 1, 2000);
+      if ((n * factor + 256 + 16) % 512 < 32) break;
+    end
+    if (stim.range(STIMULUS, 0, 1) == 0) n = -n;
+    return n - offset;
+  endfunction
+
+  // B field of two rows in which the odd macroblocks of the lower row predict the vector of B or C alone:
+  // the other candidates sit at the two ends of the 12-bit range, so the median is the scaled candidate
+  function automatic mb_queue_t median_sweep(field_cfg_t c);
+    mb_queue_t mbs;
+    int        factor [2];
+    int        offset [2];
+    for (int l = 0; l < 2; l++) begin
+      factor[l] = c.\dist [l][0] * (512 / c.\dist [l][1]);
+      offset[l] = 2 * (int'(c.par[l][1]) - int'(c.parity));
+    end
+    for (int k = 0; k < 2 * c.width; k++) begin
+      mb_t mb;
+      int  x;
+      bit  exposer;
+      x = k % c.width;
+      exposer = k >= c.width && x % 2 == 1;
+      mb = blank_mb(B_BI);
+      mb.qp = stim.range(STIMULUS, 24, 40);
+      mb.cbp = 4'(stim.word(STIMULUS));
+      mb.ref_idx = exposer ? 2'b00 : 2'b11;
+      stim.fill_residual(mb, 4, 1'b0);
+      for (int l = 0; l < 2; l++) begin
+        if (k < c.width) begin
+          // an odd column shows its own vector when the next column is at the top of the range, and the
+          // next column's when it is there itself
+          if ((x % 2 == 1 && stim.range(STIMULUS, 0, 1) == 0)
+              || (x % 2 == 0 && x != 0 && mbs[k - 1].mvd_x[l] != 2047)) begin
+            mb.mvd_x[l] = 2047;
+            mb.mvd_y[l] = 2047;
+          end else begin
+            mb.mvd_x[l] = rounding_edge(factor[l], 0);
+            mb.mvd_y[l] = rounding_edge(factor[l], offset[l]);
+          end
+        end else if (!exposer) begin
+          mb.mvd_x[l] = -32768;
+          mb.mvd_y[l] = -32768;
+        end
+      end
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+    return mbs;
+  endfunction
+
   function automatic mb_t zero_vector_mb(int qp, bit [3:0] cbp);
     mb_t mb;
     mb = blank_mb(P_INTER);
@@ -1414,11 +1470,19 @@ module vdec_tb;
     expect_vector(1, 3, 1, -3, 9);
     wait_field_done(100000, "B field with hand-set neighbor vectors");
 
+    // B and C candidates alone through the scaling, near its rounding steps, with new distances each time
+    for (int f = 0; f < 4; f++) begin
+      neighbors = make_cfg(16, 2, 1'(f));
+      wait_idle("median sweep");
+      configure(neighbors);
+      run_field(neighbors, median_sweep(neighbors), 100000, $sformatf("median sweep %0d", f));
+    end
+
     // P field at the rails: alpha 56, beta 22 and clip 3 at quantiser 45
     rail = make_cfg(2, 3, 1'b1);
     rail.alpha_offset = 10;
     rail.beta_offset = 10;
-    wait_idle("B field with hand-set neighbor vectors");
+    wait_idle("median sweep");
     configure(rail);
     mbs.delete();
     for (int k = 0; k < 6; k++) begin
