@@ -22,7 +22,7 @@ run of both levels are still to come.
 | Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | bench `workload` | 8ddc1fb |
 | Vector loop | at most 8 cycles | 7 | bench, every run | 8ddc1fb |
 | Bench runs on RTL | all pass | 11 of 11 | `make bench` | 8ddc1fb |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only bench,goals,mutants` | this commit |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only bench,goals,mutants` | 4f00afd |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -2.42 ns on register paths, -2.27 ns on reset recovery, on the widened outline (open) | runs/vdec_core_place_4.rst | 8ddc1fb |
 | Cells, both levels | about 32,000 | 38,250 + 1,205 logic cells after synthesis | runs/lanes.rst, runs/vdec_core_place_4.rst | 8ddc1fb |
 | Setup and hold, every mode, slow and fast | clean | not run | | |
