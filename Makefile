@@ -11,8 +11,10 @@ include flow/flow.mk
 test: ci
 
 # the landing check: function on RTL, the partition through global placement,
-# its checks and their bad cases, and the early sign-off of each level
-ci: lint model-selftest bench function mutants core-place core-check core-check-floorplan core-check-cases core-timing early
+# then its checks, their bad cases and the early sign-off of each level, which
+# run four at a time since each takes a thread
+ci: lint model-selftest bench function mutants core-place
+	$(MAKE) --no-print-directory -j 4 --output-sync=target core-check core-check-floorplan core-check-cases core-timing early
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN +define+FUNCTIONAL --timescale 1ns/1ps \

@@ -7,7 +7,7 @@ RTL freeze, from the synthesized area of both levels at 52% utilization of the
 top's core, and every figure that depends on it is derived again then. The
 figures here are interim: they come from a synthesis (ORFS stage 1, both
 levels) of the RTL in the working tree as it stood at 09:18 UTC on 20 December
-2026, which was not a commit.
+2026, before it was committed. Commit 8ddc1fb holds the same RTL.
 
 Outline
 -------
