@@ -24,7 +24,7 @@ run of both levels are still to come.
 | Bench runs on RTL | all pass | 11 of 11 | `make bench` | 8ddc1fb |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only bench,goals,mutants` | 4f00afd |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -2.42 ns on register paths, -2.27 ns on reset recovery, on the widened outline (open) | runs/vdec_core_place_4.rst | 8ddc1fb |
-| Cells, both levels | about 32,000 | 38,250 + 1,205 logic cells after synthesis | runs/lanes.rst, runs/vdec_core_place_4.rst | 8ddc1fb |
+| Cells, both levels | about 32,000 | 38,250 (partition) + 1,205 (strip) logic cells after synthesis | runs/vdec_core_place_4.rst, runs/lanes.rst | 8ddc1fb, strip 7fb287a |
 | Setup and hold, every mode, slow and fast | clean | not run | | |
 | Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | not run | | |
 | Four-state isolation simulation | outputs at clamp value | not built | | |
