@@ -18,6 +18,7 @@
     "rtl/vdec_mvp_scale.sv",
     "rtl/vdec_mvp_strength.sv",
     "rtl/vdec_ofmt.sv",
+    "rtl/vdec_reset_stage.sv",
     "rtl/vdec_tmgr.sv",
     "rtl/vdec_core.sv",
     "rtl/vdec_ahb.sv",

@@ -2,7 +2,13 @@ Unit interfaces of vdec_core
 ============================
 
 The units of ``vdec_core`` talk over valid/ready channels with the rules of
-the external links. Every unit runs on ``clk`` with the core reset ``rst_n``.
+the external links. Every unit runs on ``clk``. Each unit, and the
+partition's own registers, take the core reset ``rst_n`` through a register
+of their own (``vdec_reset_stage``), which asserts with ``rst_n`` and
+releases one cycle after it, so that each unit's reset net starts at a
+register near the unit and its buffer tree has the whole period for
+recovery. All units leave reset on the same edge. In ``test_mode`` the
+register is bypassed and ``rst_n`` reaches every flop directly.
 Widths are in bits. A channel is named by its prefix, and its signals are
 ``PREFIX_valid``, ``PREFIX_ready`` and the fields listed.
 

@@ -170,9 +170,75 @@ module vdec_core #(
 
     assign scan_out = '0;
 
+    // unit resets
+    logic        mbrx_rst_n;
+    logic        mvp_rst_n;
+    logic        tmgr_rst_n;
+    logic        interp_rst_n;
+    logic        dbf_rst_n;
+    logic        ofmt_rst_n;
+    logic        mbist_rst_n;
+    logic        local_rst_n;
+
+    vdec_reset_stage u_mbrx_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .unit_rst_n (mbrx_rst_n)
+    );
+
+    vdec_reset_stage u_mvp_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .unit_rst_n (mvp_rst_n)
+    );
+
+    vdec_reset_stage u_tmgr_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .unit_rst_n (tmgr_rst_n)
+    );
+
+    vdec_reset_stage u_interp_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .unit_rst_n (interp_rst_n)
+    );
+
+    vdec_reset_stage u_dbf_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .unit_rst_n (dbf_rst_n)
+    );
+
+    vdec_reset_stage u_ofmt_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .unit_rst_n (ofmt_rst_n)
+    );
+
+    vdec_reset_stage u_mbist_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .unit_rst_n (mbist_rst_n)
+    );
+
+    vdec_reset_stage u_local_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .unit_rst_n (local_rst_n)
+    );
+
     vdec_mbrx #(.BLOCKS(BLOCKS)) u_mbrx (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (mbrx_rst_n),
         .hdr_valid       (hdr_valid),
         .hdr_last        (hdr_last),
         .hdr_data        (hdr_data),
@@ -195,7 +261,7 @@ module vdec_core #(
 
     vdec_mvp u_mvp (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (mvp_rst_n),
         .test_mode       (macro_hold),
         .cfg_width       (cfg_width),
         .cfg_height      (cfg_height),
@@ -261,7 +327,7 @@ module vdec_core #(
 
     vdec_tmgr u_tmgr (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (tmgr_rst_n),
         .test_mode    (macro_hold),
         .tq_valid     (tq_valid),
         .tq_ready     (tq_ready),
@@ -309,7 +375,7 @@ module vdec_core #(
 
     vdec_interp #(.LANES(LANES)) u_interp (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (interp_rst_n),
         .test_mode    (macro_hold),
         .scan_en      (scan_en),
         .md_valid     (md_valid),
@@ -352,7 +418,7 @@ module vdec_core #(
 
     vdec_dbf u_dbf (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (dbf_rst_n),
         .test_mode        (macro_hold),
         .scan_en          (scan_en),
         .cfg_width        (cfg_width),
@@ -399,7 +465,7 @@ module vdec_core #(
 
     vdec_ofmt u_ofmt (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (ofmt_rst_n),
         .fs_valid         (fs_valid),
         .fs_ready         (fs_ready),
         .fs_data          (fs_data),
@@ -417,7 +483,7 @@ module vdec_core #(
 
     vdec_mbist #(.MACROS(14)) u_mbist (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (mbist_rst_n),
         .mbist_en     (mbist_en),
         .mbist_done   (mbist_done),
         .mbist_fail   (mbist_fail),
@@ -448,8 +514,8 @@ module vdec_core #(
     logic        uf_read_issued;
     logic        uf_read_due;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge local_rst_n) begin
+        if (!local_rst_n) begin
             uf_filter <= 2'b00;
         end else begin
             if (ufw_done) begin
@@ -463,8 +529,8 @@ module vdec_core #(
 
     // The interpolator's flags are the same state in a register of their own, so that its tile reads
     // do not wait on the fanout of uf_filter into the macro selects below.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge local_rst_n) begin
+        if (!local_rst_n) begin
             uf_interp <= 2'b11;
         end else begin
             if (ufw_done) begin
@@ -502,7 +568,7 @@ module vdec_core #(
 
     vdec_sram #(.BITS(32), .GROUP(2)) u_uf0 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (local_rst_n),
         .test_mode    (macro_hold),
         .men          (uf_men[0]),
         .wen          (uf_wen[0]),
@@ -526,7 +592,7 @@ module vdec_core #(
 
     vdec_sram #(.BITS(32), .GROUP(2)) u_uf1 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (local_rst_n),
         .test_mode    (macro_hold),
         .men          (uf_men[1]),
         .wen          (uf_wen[1]),
@@ -549,8 +615,8 @@ module vdec_core #(
     );
 
     // filter read data from the macro it addressed two cycles earlier
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge local_rst_n) begin
+        if (!local_rst_n) begin
             uf_read_issued <= 1'b0;
             uf_read_due <= 1'b0;
         end else begin
@@ -565,8 +631,8 @@ module vdec_core #(
     assign channels_busy = mbh_valid | rsw_valid | tq_valid | cq_valid | col_valid | vs_valid
                            | md_valid | bs_valid | bst_valid | fs_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge local_rst_n) begin
+        if (!local_rst_n) begin
             block_done <= 1'b0;
             sts_idle <= 1'b0;
         end else begin

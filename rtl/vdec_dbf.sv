@@ -289,7 +289,6 @@ module vdec_dbf (
     logic        uf_write;
     logic        uf_use_n;
     logic [7:0]  uf_address;
-    logic [2:0]  uf_source;
     logic [1:0]  uf_mask;
     uf_tag_t     uf_tag;
     logic        ur_read;
@@ -312,6 +311,27 @@ module vdec_dbf (
     localparam logic [2:0] SRC_A2 = 3'd2;
     localparam logic [2:0] SRC_A3 = 3'd3;
     localparam logic [2:0] SRC_SIGN = 3'd4;
+
+    // source of a write of the job before, registered a cycle ahead like the write itself
+    function automatic logic [2:0] job_source(input logic top_edge, input logic chroma, input logic [1:0] index);
+        if (!top_edge) begin
+            job_source = {1'b0, index};
+        end else if (!chroma) begin
+            job_source = (index == 2'd0) ? SRC_A2 : ((index == 2'd1) ? SRC_A3 : ((index == 2'd2) ? SRC_A0 : SRC_A1));
+        end else begin
+            job_source = (index == 2'd0) ? SRC_A2 : ((index == 2'd1) ? SRC_A0 : SRC_A1);
+        end
+    endfunction
+
+    logic [2:0] job_write_source;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_write_source <= SRC_A0;
+        end else begin
+            job_write_source <= job_source(last_kind[4], last_kind[3], 2'(cycle + 5'd1 - write_start));
+        end
+    end
 
     function automatic logic [7:0] luma_word(input logic [3:0] luma_row, input logic [1:0] index);
         luma_word = {2'b00, luma_row, index};
@@ -385,7 +405,6 @@ module vdec_dbf (
         uf_write = 1'b0;
         uf_use_n = 1'b0;
         uf_address = '0;
-        uf_source = SRC_A0;
         uf_mask = MASK_ALL;
         uf_tag = '0;
         ur_read = 1'b0;
@@ -440,7 +459,6 @@ module vdec_dbf (
                                 uf_write = 1'b1;
                                 uf_use_n = 1'b0;
                                 uf_address = luma_word(4'(row - 5'd1), 2'd0);
-                                uf_source = row[0] ? SRC_A0 : SRC_A1;
                                 uf_mask = MASK_LOW;
                             end
                         end
@@ -459,7 +477,6 @@ module vdec_dbf (
                 if (cycle == 5'd2) begin
                     uf_write = 1'b1;
                     uf_address = luma_word(4'd15, 2'd0);
-                    uf_source = SRC_A1;
                     uf_mask = MASK_LOW;
                 end
             end
@@ -507,7 +524,6 @@ module vdec_dbf (
                                 uf_write = 1'b1;
                                 uf_use_n = 1'b0;
                                 uf_address = chroma_word(comp, 3'(row - 5'd2), 1'b0);
-                                uf_source = row[0] ? SRC_A1 : SRC_A0;
                                 uf_mask = MASK_LOW;
                             end
                         end
@@ -527,12 +543,10 @@ module vdec_dbf (
                 if (cycle == 5'd0) begin
                     uf_write = 1'b1;
                     uf_address = chroma_word(comp, 3'd6, 1'b0);
-                    uf_source = SRC_A0;
                     uf_mask = MASK_LOW;
                 end else if (cycle == 5'd4) begin
                     uf_write = 1'b1;
                     uf_address = chroma_word(comp, 3'd7, 1'b0);
-                    uf_source = SRC_A1;
                     uf_mask = MASK_LOW;
                 end
             end
@@ -550,13 +564,11 @@ module vdec_dbf (
                         uf_write = 1'b1;
                         uf_use_n = 1'b1;
                         uf_address = 8'd96 + {1'b0, n_x};
-                        uf_source = SRC_SIGN;
                         uf_mask = MASK_LOW;
                         sign_pending_set = !with_left;
                     end else if (cycle == end_offset + 5'd1 && with_left) begin
                         uf_write = 1'b1;
                         uf_address = 8'd96 + {1'b0, n_x};
-                        uf_source = SRC_SIGN;
                         uf_mask = MASK_LOW;
                     end
                 end
@@ -604,7 +616,6 @@ module vdec_dbf (
                         if (row >= 5'd2) begin
                             uf_write = 1'b1;
                             uf_address = luma_word(4'(row - 5'd2), 2'd1);
-                            uf_source = row[0] ? SRC_A1 : SRC_A0;
                             uf_mask = MASK_HIGH;
                         end
                     end
@@ -612,7 +623,6 @@ module vdec_dbf (
                         if (row >= 5'd2) begin
                             uf_write = 1'b1;
                             uf_address = luma_word(4'(row - 5'd2), 2'd2);
-                            uf_source = row[0] ? SRC_A1 : SRC_A0;
                             uf_mask = MASK_LOW;
                         end
                     end
@@ -663,41 +673,19 @@ module vdec_dbf (
                     index = job_write_index;
                     uf_write = 1'b1;
                     if (!prev_top) begin
-                        uf_source = {1'b0, index};
                         uf_address = luma_word(4'd6 + 4'(index), prev_strip);
                     end else if (!prev_chroma) begin
                         case (index)
-                            2'd0: begin
-                                uf_source = SRC_A2;
-                                uf_address = luma_word(4'd0, prev_strip);
-                            end
-                            2'd1: begin
-                                uf_source = SRC_A3;
-                                uf_address = luma_word(4'd1, prev_strip);
-                            end
-                            2'd2: begin
-                                uf_source = SRC_A0;
-                                uf_address = 8'd216 + {6'd0, prev_strip};
-                            end
-                            default: begin
-                                uf_source = SRC_A1;
-                                uf_address = 8'd220 + {6'd0, prev_strip};
-                            end
+                            2'd0: uf_address = luma_word(4'd0, prev_strip);
+                            2'd1: uf_address = luma_word(4'd1, prev_strip);
+                            2'd2: uf_address = 8'd216 + {6'd0, prev_strip};
+                            default: uf_address = 8'd220 + {6'd0, prev_strip};
                         endcase
                     end else begin
                         case (index)
-                            2'd0: begin
-                                uf_source = SRC_A2;
-                                uf_address = chroma_word(prev_comp, 3'd0, prev_strip[0]);
-                            end
-                            2'd1: begin
-                                uf_source = SRC_A0;
-                                uf_address = 8'd224 + {5'd0, prev_comp, 1'b0, prev_strip[0]};
-                            end
-                            default: begin
-                                uf_source = SRC_A1;
-                                uf_address = 8'd226 + {5'd0, prev_comp, 1'b0, prev_strip[0]};
-                            end
+                            2'd0: uf_address = chroma_word(prev_comp, 3'd0, prev_strip[0]);
+                            2'd1: uf_address = 8'd224 + {5'd0, prev_comp, 1'b0, prev_strip[0]};
+                            default: uf_address = 8'd226 + {5'd0, prev_comp, 1'b0, prev_strip[0]};
                         endcase
                     end
                 end
@@ -708,7 +696,6 @@ module vdec_dbf (
                 if (section == SEC_SIGN) begin
                     uf_write = 1'b1;
                     uf_address = 8'd96 + {1'b0, pend_x};
-                    uf_source = SRC_SIGN;
                     uf_mask = MASK_LOW;
                 end
             end
@@ -1169,8 +1156,23 @@ module vdec_dbf (
 
     assign in_step = !stall && (section != SEC_ACCEPT) && (section != SEC_WAIT) && (section != SEC_GAP);
 
+    // The source of the write data is decoded from the step alone, since the data only matters in the cycles
+    // that write. This keeps the cycle count off the wide data select.
+    logic [2:0] write_source;
+
     always_comb begin
-        case (uf_source)
+        case (step)
+            ST_LUMA_ROW: write_source = row[0] ? SRC_A0 : SRC_A1;
+            ST_LUMA_TAIL: write_source = SRC_A1;
+            ST_CHROMA_ROW, ST_INNER_ROW: write_source = row[0] ? SRC_A1 : SRC_A0;
+            ST_CHROMA_TAIL: write_source = (cycle == 5'd0) ? SRC_A0 : SRC_A1;
+            ST_JOB, ST_JOB_TAIL: write_source = job_write_source;
+            default: write_source = SRC_SIGN;
+        endcase
+    end
+
+    always_comb begin
+        case (write_source)
             SRC_A0: uf_write_data = result[0];
             SRC_A1: uf_write_data = result[1];
             SRC_A2: uf_write_data = result[2];

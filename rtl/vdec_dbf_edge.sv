@@ -58,6 +58,8 @@ module vdec_dbf_edge (
     logic [7:0] q0;
     logic [7:0] q1;
     logic [7:0] q2;
+    logic [7:0] p0_n;
+    logic [7:0] q0_n;
     logic [1:0] strength;
     logic       luma;
     logic [6:0] alpha;
@@ -72,6 +74,8 @@ module vdec_dbf_edge (
             q0 <= '0;
             q1 <= '0;
             q2 <= '0;
+            p0_n <= '1;
+            q0_n <= '1;
             strength <= '0;
             luma <= 1'b0;
             alpha <= '0;
@@ -84,6 +88,8 @@ module vdec_dbf_edge (
             q0 <= in_q0;
             q1 <= in_q1;
             q2 <= in_q2;
+            p0_n <= ~in_p0;
+            q0_n <= ~in_q0;
             strength <= in_strength;
             luma <= in_luma;
             alpha <= in_alpha;
@@ -107,13 +113,15 @@ module vdec_dbf_edge (
     logic               p_smooth;
     logic               q_smooth;
     logic               strength_two;
-    logic signed [9:0] delta_sum;
-    logic signed [9:0] delta_high;
-    logic signed [9:0] delta_low;
+    logic signed [9:0]  delta_sum;
+    logic signed [9:0]  delta_high;
+    logic signed [9:0]  delta_low;
     logic signed [3:0]  delta;
     logic signed [3:0]  delta_negated;
-    logic signed [9:0] p_base;
-    logic signed [9:0] q_base;
+    logic signed [9:0]  p_base;
+    logic signed [9:0]  q_base;
+    logic [7:0]         p0_sum;
+    logic [7:0]         q0_sum;
 
     assign enable = (strength != 2'd0) && below(p0, q0, {1'b0, alpha}) && below(p1, p0, {3'd0, beta}) &&
                     below(q1, q0, {3'd0, beta});
@@ -122,12 +130,17 @@ module vdec_dbf_edge (
     assign q_smooth = below(q2, q0, {3'd0, beta});
     assign strength_two = enable && strength[1];
 
+    // p0 and q0 have inverted copies in the line register for the sums below, which splits the load of each
+    // sample. The inversion keeps synthesis from merging a copy with its sample.
+    assign p0_sum = ~p0_n;
+    assign q0_sum = ~q0_n;
+
     // The strength-1 sums are used only on filtered lines, where |p0 - q0| < alpha and the other differences
     // are below beta, so they stay within 200 in size and are formed in 10 bits. The clip of the delta
     // compares the unshifted sum against 8 c, beside the sum itself.
-    assign delta_sum = 10'sd3 * (10'($signed({1'b0, q0})) - 10'($signed({1'b0, p0}))) + 10'($signed({1'b0, p1})) - 10'($signed({1'b0, q1})) + 10'sd4;
-    assign delta_high = 10'sd3 * (10'($signed({1'b0, q0})) - 10'($signed({1'b0, p0}))) + 10'($signed({1'b0, p1})) - 10'($signed({1'b0, q1})) - 10'($signed({4'd0, clip, 3'd0})) - 10'sd4;
-    assign delta_low = 10'sd3 * (10'($signed({1'b0, q0})) - 10'($signed({1'b0, p0}))) + 10'($signed({1'b0, p1})) - 10'($signed({1'b0, q1})) + 10'($signed({4'd0, clip, 3'd0})) + 10'sd4;
+    assign delta_sum = 10'sd3 * (10'($signed({1'b0, q0_sum})) - 10'($signed({1'b0, p0_sum}))) + 10'($signed({1'b0, p1})) - 10'($signed({1'b0, q1})) + 10'sd4;
+    assign delta_high = 10'sd3 * (10'($signed({1'b0, q0_sum})) - 10'($signed({1'b0, p0_sum}))) + 10'($signed({1'b0, p1})) - 10'($signed({1'b0, q1})) - 10'($signed({4'd0, clip, 3'd0})) - 10'sd4;
+    assign delta_low = 10'sd3 * (10'($signed({1'b0, q0_sum})) - 10'($signed({1'b0, p0_sum}))) + 10'($signed({1'b0, p1})) - 10'($signed({1'b0, q1})) + 10'($signed({4'd0, clip, 3'd0})) + 10'sd4;
 
     // the q side takes its own register of the negated delta, which halves the load on each
     always_comb begin
@@ -143,8 +156,8 @@ module vdec_dbf_edge (
         end
     end
 
-    assign p_base = 10'sd3 * (10'($signed({1'b0, p0})) - 10'($signed({1'b0, p1}))) + 10'($signed({1'b0, p2})) - 10'($signed({1'b0, q0})) + 10'sd4;
-    assign q_base = 10'sd3 * (10'($signed({1'b0, q0})) - 10'($signed({1'b0, q1}))) + 10'($signed({1'b0, q2})) - 10'($signed({1'b0, p0})) + 10'sd4;
+    assign p_base = 10'sd3 * (10'($signed({1'b0, p0_sum})) - 10'($signed({1'b0, p1}))) + 10'($signed({1'b0, p2})) - 10'($signed({1'b0, q0_sum})) + 10'sd4;
+    assign q_base = 10'sd3 * (10'($signed({1'b0, q0_sum})) - 10'($signed({1'b0, q1}))) + 10'($signed({1'b0, q2})) - 10'($signed({1'b0, p0_sum})) + 10'sd4;
 
     logic               s1_final;
     logic               s1_luma;
@@ -166,8 +179,10 @@ module vdec_dbf_edge (
     logic [7:0]         s1_q_outer;
     logic signed [3:0]  s1_delta;
     logic signed [3:0]  s1_q_delta;
-    logic signed [9:0] s1_p_base;
-    logic signed [9:0] s1_q_base;
+    logic               s1_p_sign_n;
+    logic               s1_q_sign_n;
+    logic signed [9:0]  s1_p_base;
+    logic signed [9:0]  s1_q_base;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -191,6 +206,8 @@ module vdec_dbf_edge (
             s1_q_outer <= '0;
             s1_delta <= '0;
             s1_q_delta <= '0;
+            s1_p_sign_n <= 1'b1;
+            s1_q_sign_n <= 1'b1;
             s1_p_base <= '0;
             s1_q_base <= '0;
         end else begin
@@ -214,6 +231,8 @@ module vdec_dbf_edge (
             s1_q_outer <= luma ? q2 : q0;
             s1_delta <= delta;
             s1_q_delta <= delta_negated;
+            s1_p_sign_n <= !delta[3];
+            s1_q_sign_n <= !delta_negated[3];
             s1_p_base <= p_base;
             s1_q_base <= q_base;
         end
@@ -253,8 +272,10 @@ module vdec_dbf_edge (
     logic [7:0]         q0_new;
     logic signed [4:0]  p0_clip_step;
     logic signed [4:0]  q0_clip_step;
-    logic signed [9:0] p1_sum;
-    logic signed [9:0] q1_sum;
+    logic signed [9:0]  p_delta_wide;
+    logic signed [9:0]  q_delta_wide;
+    logic signed [9:0]  p1_sum;
+    logic signed [9:0]  q1_sum;
 
     // Effective moves after the clip, at most 6 in size. A move of at most 8 can only clip a sample whose upper
     // five bits are all 0 or all 1, so the clip is found from the low three bits, and the move is then read from
@@ -280,19 +301,24 @@ module vdec_dbf_edge (
     assign p0_clip_step = s1_delta[3] ? 5'd0 - {2'b00, s1_p0[2:0]} : {2'b00, ~s1_p0[2:0]};
     assign q0_clip_step = s1_q_delta[3] ? {2'b00, s1_q0[2:0]} : 5'd0 - {2'b00, ~s1_q0[2:0]};
 
+    // An inverted copy of each delta sign drives the sign extension in the sums, which splits its load. The
+    // inversion keeps synthesis from merging the copy with the delta register.
+    assign p_delta_wide = $signed({{6{!s1_p_sign_n}}, s1_delta});
+    assign q_delta_wide = $signed({{6{!s1_q_sign_n}}, s1_q_delta});
+
     // The sums for p1 and q1 are formed for an unclipped move and for a clip of either side, and the clip
     // only selects among them. Both sides never clip on a filtered line, because p0 and q0 would then lie
     // more than alpha apart.
     always_comb begin
         if (p0_under || p0_over) begin
-            p1_sum = s1_p_base + 10'(p0_clip_step) * 10'sd3 + 10'(s1_delta);
-            q1_sum = s1_q_base + 10'(s1_q_delta) * 10'sd3 - 10'(p0_clip_step);
+            p1_sum = s1_p_base + 10'(p0_clip_step) * 10'sd3 + p_delta_wide;
+            q1_sum = s1_q_base + q_delta_wide * 10'sd3 - 10'(p0_clip_step);
         end else if (q0_under || q0_over) begin
-            p1_sum = s1_p_base + 10'(s1_delta) * 10'sd3 + 10'(q0_clip_step);
-            q1_sum = s1_q_base - 10'(q0_clip_step) * 10'sd3 + 10'(s1_q_delta);
+            p1_sum = s1_p_base + p_delta_wide * 10'sd3 + 10'(q0_clip_step);
+            q1_sum = s1_q_base - 10'(q0_clip_step) * 10'sd3 + q_delta_wide;
         end else begin
-            p1_sum = s1_p_base + 10'(s1_delta) * 10'sd4;
-            q1_sum = s1_q_base + 10'(s1_q_delta) * 10'sd4;
+            p1_sum = s1_p_base + p_delta_wide * 10'sd4;
+            q1_sum = s1_q_base + q_delta_wide * 10'sd4;
         end
     end
 
@@ -305,8 +331,8 @@ module vdec_dbf_edge (
     logic [7:0]         s2_p0;
     logic [7:0]         s2_q0;
     logic [7:0]         s2_q1;
-    logic signed [9:0] s2_p1_sum;
-    logic signed [9:0] s2_q1_sum;
+    logic signed [9:0]  s2_p1_sum;
+    logic signed [9:0]  s2_q1_sum;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

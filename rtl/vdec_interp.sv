@@ -563,7 +563,10 @@ module vdec_interp #(
     logic [1:0] o7_held;
     logic       o8_second;
     logic [6:0] o8_word;
-    logic [1:0] o8_held;
+    logic       o7_second;
+    logic [1:0] o7_word_held;
+    logic       o8_take_held [4];
+    logic [3:0] o8_lane_index [4];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -577,7 +580,10 @@ module vdec_interp #(
             o7_held <= '0;
             o8_second <= 1'b0;
             o8_word <= '0;
-            o8_held <= '0;
+            for (int q = 0; q < 4; q++) begin
+                o8_take_held[q] <= 1'b0;
+                o8_lane_index[q] <= 4'(q);
+            end
         end else begin
             o6_valid <= tk5_out;
             o6_words <= out_words;
@@ -587,11 +593,19 @@ module vdec_interp #(
             o7_words <= o6_words;
             o7_word <= o6_word;
             o7_held <= o6_held;
-            o8_second <= o7_valid & (o7_words == 2'd2);
+            o8_second <= o7_second;
             o8_word <= o7_word;
-            o8_held <= o7_held;
+            for (int q = 0; q < 4; q++) begin
+                o8_take_held[q] <= {1'b0, o7_second, 2'(q)} < {2'b00, o7_word_held};
+                o8_lane_index[q] <= {1'b0, o7_second, 2'(q)} - {2'b00, o7_word_held};
+            end
         end
     end
+
+    // the source of each sample of the next write is chosen a cycle ahead, which keeps the
+    // held-sample count off the residual add
+    assign o7_second = o7_valid & (o7_words == 2'd2);
+    assign o7_word_held = o7_second ? o7_held : o6_held;
 
     // residual reads
     logic       res_read_first;
@@ -660,21 +674,20 @@ module vdec_interp #(
     // residual add and clip
     logic        second;
     logic        write;
-    logic [1:0]  word_held;
     logic [47:0] res_dout;
     logic [47:0] residual;
     logic [31:0] recon;
 
     assign second = o8_second;
     assign write = second | (o7_valid & (o7_words != 2'd0));
-    assign word_held = second ? o8_held : o7_held;
     assign residual = cur_res ? res_dout : 48'd0;
 
     always_comb begin
         for (int q = 0; q < 4; q++) begin
+            logic [7:0]  sample;
             logic [12:0] total;
-            total = {5'd0, row_sample(word_held, {1'b0, second, q[1:0]})}
-                    + {residual[12 * q + 11], residual[12 * q +: 12]};
+            sample = o8_take_held[q] ? held[q[0]] : lane_row[o8_lane_index[q]];
+            total = {5'd0, sample} + {residual[12 * q + 11], residual[12 * q +: 12]};
             if (total[12]) begin
                 recon[8 * q +: 8] = 8'd0;
             end else if (total[11:8] != 4'd0) begin

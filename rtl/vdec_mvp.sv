@@ -332,14 +332,18 @@ module vdec_mvp (
         factor_source[1] = distance(factor_list, 1'b1);
     end
 
-    vdec_mvp_factor u_factor (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .target_distance (distance(factor_list, ref_idx[factor_list])),
-        .source_distance (factor_source),
-        .factor          (factor),
-        .factor3         (factor3)
-    );
+    // one unit for each neighbor index, so that each target register feeds
+    // only its own two products
+    for (genvar index = 0; index < 2; index++) begin : g_factor
+        vdec_mvp_factor u_factor (
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .target_distance (distance(factor_list, ref_idx[factor_list])),
+            .source_distance (factor_source[index]),
+            .factor          (factor[index]),
+            .factor3         (factor3[index])
+        );
+    end
 
     // neighbor memories
     logic        nv_read [2];
@@ -349,10 +353,31 @@ module vdec_mvp (
     logic [63:0] nv_dout [2];
     logic [23:0] result;
 
-    assign nv_read[0] = first_step || (busy && step == STEP_AHEAD0);
-    assign nv_read[1] = busy && (step == STEP_READ1 || step == STEP_AHEAD1);
-    assign nv_write[0] = busy && (step == STEP_FINAL1);
-    assign nv_write[1] = busy && (step == STEP_COMPARE1);
+    // enables decoded a cycle ahead, so that flops drive the macro pins; the
+    // list-1 write follows the list-0 write rather than decoding step 6 again,
+    // which would merge it with left_list
+    logic read_ahead [2];
+    logic read1;
+    logic write [2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_ahead <= '{default: 1'b0};
+            read1 <= 1'b0;
+            write <= '{default: 1'b0};
+        end else begin
+            read_ahead[0] <= busy && step == STEP_DONE && last_col;
+            read_ahead[1] <= busy && step == STEP_AHEAD0;
+            read1 <= loop_start;
+            write[0] <= busy && step == STEP_FINAL1 - 4'd1;
+            write[1] <= write[0];
+        end
+    end
+
+    assign nv_read[0] = first_step || read_ahead[0];
+    assign nv_read[1] = read1 || read_ahead[1];
+    assign nv_write[0] = write[0];
+    assign nv_write[1] = write[1];
     assign nv_addr[0] = (step == STEP_READ0) ? {1'b0, x} + 8'd1 : (step == STEP_AHEAD0) ? 8'd0 : {1'b0, x};
     assign nv_addr[1] = (step == STEP_READ1) ? {1'b0, x} + 8'd1 : (step == STEP_AHEAD1) ? 8'd0 : {1'b0, x};
     assign nv_din[0] = {27'd0, cbp, intra, qp, ref_idx[0], use_lists[0], result};
@@ -558,18 +583,10 @@ module vdec_mvp (
 
     // saturated candidates A, B and C, with C replaced by D when C is outside
     // the field, registered next to the median with the list's difference
-    function automatic logic [12:0] clamp_difference(input logic [15:0] difference);
-        // a difference beyond 13 bits saturates the sum whatever the median
-        if (difference[15:12] == 4'b0000 || difference[15:12] == 4'b1111) begin
-            return difference[12:0];
-        end
-        return difference[15] ? 13'h1000 : 13'h0fff;
-    endfunction
-
     logic [11:0] median_x [3];
     logic [11:0] median_y [3];
-    logic [12:0] difference_x;
-    logic [12:0] difference_y;
+    logic [15:0] difference_x;
+    logic [15:0] difference_y;
     logic        sum_use;
     logic        sum_direct;
     logic [31:0] move_mvd;
@@ -592,8 +609,8 @@ module vdec_mvp (
             median_x[2] <= right_available ? scaled_x[2] : scaled_x[3];
             median_y[2] <= right_available ? scaled_y[2] : scaled_y[3];
             if (adds_difference[move_list]) begin
-                difference_x <= clamp_difference(move_mvd[15:0]);
-                difference_y <= clamp_difference(move_mvd[31:16]);
+                difference_x <= move_mvd[15:0];
+                difference_y <= move_mvd[31:16];
             end else begin
                 difference_x <= '0;
                 difference_y <= '0;
@@ -606,11 +623,15 @@ module vdec_mvp (
     // median and difference add in one step: the three sums are formed beside
     // the compares and the median's one is kept, which gives the same vector
     // because the saturating add preserves the order; a direct macroblock
-    // takes A alone and a list not used gives zero
-    function automatic logic [11:0] saturate_sum(input logic [11:0] value, input logic [12:0] difference);
+    // takes A alone and a list not used gives zero. A difference beyond 13
+    // bits saturates the sum whatever the value, so the adder takes its low 13
+    // bits and the check of the high ones runs beside it.
+    function automatic logic [11:0] saturate_sum(input logic [11:0] value, input logic [15:0] difference);
         logic [13:0] sum;
-        sum = {{2{value[11]}}, value} + {difference[12], difference};
-        if (sum[13:11] == 3'b000 || sum[13:11] == 3'b111) begin
+        sum = {{2{value[11]}}, value} + {difference[12], difference[12:0]};
+        if (difference[15:12] != 4'b0000 && difference[15:12] != 4'b1111) begin
+            return difference[15] ? 12'h800 : 12'h7ff;
+        end else if (sum[13:11] == 3'b000 || sum[13:11] == 3'b111) begin
             return sum[11:0];
         end
         return sum[13] ? 12'h800 : 12'h7ff;
@@ -620,7 +641,7 @@ module vdec_mvp (
         input logic [11:0] a,
         input logic [11:0] b,
         input logic [11:0] c,
-        input logic [12:0] difference
+        input logic [15:0] difference
     );
         logic a_above_b;
         logic b_above_c;
