@@ -5,8 +5,11 @@ SIGNOFF ?= signoff
 
 include tb/bench.mk
 include flow/flow.mk
+include tb/netlist.mk
+include tb/isolation.mk
+include flow/reports.mk
 
-.PHONY: ci test lint model-selftest function mutants early early-core early-top design-files
+.PHONY: ci test lint model-selftest function mutants mutant-equivalence mutant-equivalence-cases early early-core early-top design-files
 
 test: ci
 
@@ -33,8 +36,18 @@ model-selftest:
 function:
 	$(SIGNOFF) run signoff/vdec.toml --only lock,design,bench --out build/signoff/ci-function
 
-mutants:
+mutants: mutant-equivalence mutant-equivalence-cases
 	$(SIGNOFF) run signoff/vdec.toml --only mutants --out build/signoff/ci-mutants
+
+# the filter mutant that the sign-off proof leaves undecided, compared over
+# every operand set; the bad case is a constant that does change the delta
+mutant-equivalence:
+	python3 scripts/mutant_equivalence.py
+
+mutant-equivalence-cases:
+	@if python3 scripts/mutant_equivalence.py --constant 12; then \
+		echo "mutant-equivalence-cases: a changed rounding constant passed"; exit 1; fi
+	@echo "mutant-equivalence-cases: the changed constant was caught"
 
 early: early-core early-top
 

@@ -1289,11 +1289,186 @@ module vdec_tb;
     if (!found) fail($sformatf("stimulus: no list-%0d vector store for macroblock (%0d, %0d)", list, x, y));
   endfunction
 
+  // field of strength-1 lines around the clip limit of the delta
+  localparam int PLANE_WIDTH = 8;
+  localparam int PLANE_HEIGHT = 2;
+  localparam int LUMA_LINES [4] = '{3, 4, 11, 12};
+
+  // quantiser, alpha offset and beta for clip values 1, 2, 3, 4 and 6
+  localparam int LIMIT_QP [5][3] = '{'{30, 0, 6}, '{40, 0, 9}, '{50, 0, 17}, '{48, 12, 15}, '{51, 12, 18}};
+  localparam int LIMIT_CLIP [5] = '{1, 2, 3, 4, 6};
+
+  int plane_luma [PLANE_HEIGHT * 16][PLANE_WIDTH * 16];
+  int plane_chroma [2][PLANE_HEIGHT * 8][PLANE_WIDTH * 8];
+  int worked_luma [PLANE_HEIGHT * 16][PLANE_WIDTH * 16];
+  int worked_chroma [2][PLANE_HEIGHT * 8][PLANE_WIDTH * 8];
+  int limit_lines [4];
+
+  // s = 3 (q0 - p0) + p1 - q1 + 4 from 8c - 8 to 8c + 16 and its negatives: p0 moves by c - 1 below 8c and
+  // by c from 8c on, by 1 - c at -8c + 8 and by -c from -8c + 7 on, and q0 the opposite way
+  function automatic void limit_line(input int kind, input int c, input int beta, output int line [6],
+                                     output int moved_p0, output int moved_q0);
+    int spread [7];
+    int target;
+    int offset;
+    int sum;
+    int step;
+    int odd;
+    int base;
+    int delta;
+    target = limit_lines[kind] % 50;
+    limit_lines[kind]++;
+    offset = target % 25 - 8;
+    sum = target < 25 ? 8 * c + offset : -(8 * c + offset);
+    step = (sum - 4) >>> 1;
+    odd = sum - 4 - 2 * step;
+    base = 128 - (step >>> 1);
+    // p2 - p0 and q2 - q0 on both sides of beta and past the saturation at 31, which moves only p1 and q1
+    spread = '{0, beta - 1, beta, 1 - beta, -beta, 33, -33};
+    line = '{base + spread[limit_lines[kind] % 7], base + odd, base, base + step, base + step,
+             base + step + spread[(limit_lines[kind] + 3) % 7]};
+    if (target < 25) delta = offset < 0 ? c - 1 : c;
+    else delta = offset == -8 ? 1 - c : -c;
+    moved_p0 = base + delta;
+    moved_q0 = base + step - delta;
+  endfunction
+
+  function automatic mb_queue_t limit_field(field_cfg_t c, int qp, int clip, int beta);
+    mb_queue_t mbs;
+    int        line [6];
+    int        moved [2];
+    int        boundary;
+    int        across;
+    int        comp;
+    int        i;
+    int        j;
+    // loops bounded by the field size, since Verilator unrolls those with small constant bounds
+    for (int r = 0; r < 16 * c.height; r++) begin
+      for (int k = 0; k < 16 * c.width; k++) begin
+        plane_luma[r][k] = 128;
+        worked_luma[r][k] = -1;
+      end
+    end
+    for (int r = 0; r < 8 * c.height; r++) begin
+      for (int k = 0; k < 8 * c.width; k++) begin
+        for (int m = 0; m < 2; m++) begin
+          plane_chroma[m][r][k] = 128;
+          worked_chroma[m][r][k] = -1;
+        end
+      end
+    end
+    limit_lines = '{0, 0, 0, 0};
+
+    // lines only on luma rows and columns 3, 4, 11, 12 and chroma rows 1 to 6 and columns 2 to 5, which
+    // no edge filtered earlier touches, so that each line keeps the sum it was built with
+    for (int y = 0; y < c.height; y++) begin
+      for (int x = 0; x < c.width; x++) begin
+        for (int e = x == 0 ? 1 : 0; e < 2; e++) begin
+          boundary = 16 * x + 8 * e;
+          foreach (LUMA_LINES[n]) begin
+            across = 16 * y + LUMA_LINES[n];
+            limit_line(0, clip, beta, line, moved[0], moved[1]);
+            for (int k = 0; k < 6; k++) plane_luma[across][boundary - 3 + k] = line[k];
+            worked_luma[across][boundary - 1] = moved[0];
+            worked_luma[across][boundary] = moved[1];
+          end
+        end
+        for (int e = y == 0 ? 1 : 0; e < 2; e++) begin
+          boundary = 16 * y + 8 * e;
+          foreach (LUMA_LINES[n]) begin
+            across = 16 * x + LUMA_LINES[n];
+            limit_line(1, clip, beta, line, moved[0], moved[1]);
+            for (int k = 0; k < 6; k++) plane_luma[boundary - 3 + k][across] = line[k];
+            worked_luma[boundary - 1][across] = moved[0];
+            worked_luma[boundary][across] = moved[1];
+          end
+        end
+        for (int m = 0; m < 2; m++) begin
+          if (x != 0) begin
+            for (int r = 1; r < 7; r++) begin
+              limit_line(2, clip, beta, line, moved[0], moved[1]);
+              for (int k = 1; k < 5; k++) plane_chroma[m][8 * y + r][8 * x - 3 + k] = line[k];
+              worked_chroma[m][8 * y + r][8 * x - 1] = moved[0];
+              worked_chroma[m][8 * y + r][8 * x] = moved[1];
+            end
+          end
+          if (y != 0) begin
+            for (int column = 2; column < 6; column++) begin
+              limit_line(3, clip, beta, line, moved[0], moved[1]);
+              for (int k = 1; k < 5; k++) plane_chroma[m][8 * y - 3 + k][8 * x + column] = line[k];
+              worked_chroma[m][8 * y - 1][8 * x + column] = moved[0];
+              worked_chroma[m][8 * y][8 * x + column] = moved[1];
+            end
+          end
+        end
+      end
+    end
+
+    for (int y = 0; y < c.height; y++) begin
+      for (int x = 0; x < c.width; x++) begin
+        mb_t mb;
+        mb = zero_vector_mb(qp, 4'b1111);
+        for (int n = 0; n < 384; n++) begin
+          comp = n < 256 ? 0 : n < 320 ? 1 : 2;
+          i = comp == 0 ? n / 16 : (n % 64) / 8;
+          j = comp == 0 ? n % 16 : n % 8;
+          if (comp == 0) begin
+            mb.res[n] = plane_luma[16 * y + i][16 * x + j]
+                        - int'(ref_sample(seed, 0, 0, 0, 16 * x + j, 16 * y + i, c));
+          end else begin
+            mb.res[n] = plane_chroma[comp - 1][8 * y + i][8 * x + j]
+                        - int'(ref_sample(seed, 0, 0, comp, 8 * x + j, 8 * y + i, c));
+          end
+        end
+        mbs.push_back(mb);
+      end
+    end
+    mbs[0].field_start = 1'b1;
+    return mbs;
+  endfunction
+
+  // p0 and q0 of every built line, in the order of the messages
+  function automatic void limit_spots(field_cfg_t c);
+    int beat;
+    int rows [$];
+    for (int n = 0; n < c.width * c.height; n++) begin
+      int x;
+      int y;
+      x = n % c.width;
+      y = n / c.width;
+      beat = 0;
+      rows.delete();
+      for (int r = y > 0 ? -2 : 0; r < 14; r++) rows.push_back(16 * y + r);
+      if (y == c.height - 1) for (int r = 14; r < 16; r++) rows.push_back(16 * y + r);
+      foreach (rows[r]) begin
+        for (int k = 0; k < 16; k++) begin
+          if (worked_luma[rows[r]][16 * x + k] >= 0) add_spots(n, beat, k, k, worked_luma[rows[r]][16 * x + k]);
+        end
+        beat++;
+      end
+      for (int m = 0; m < 2; m++) begin
+        rows.delete();
+        if (y > 0) rows.push_back(8 * y - 2);
+        for (int r = 0; r < 6; r += 2) rows.push_back(8 * y + r);
+        if (y == c.height - 1) rows.push_back(8 * y + 6);
+        foreach (rows[r]) begin
+          for (int k = 0; k < 16; k++) begin
+            if (worked_chroma[m][rows[r] + k / 8][8 * x + k % 8] >= 0) begin
+              add_spots(n, beat, k, k, worked_chroma[m][rows[r] + k / 8][8 * x + k % 8]);
+            end
+          end
+          beat++;
+        end
+      end
+    end
+  endfunction
+
   task automatic run_mixed_fields();
     field_cfg_t p;
     field_cfg_t b;
     field_cfg_t neighbors;
     field_cfg_t rail;
+    field_cfg_t limit;
     mb_queue_t  mbs;
     int         luma [16][16];
     int         chroma [8][8];
@@ -1533,6 +1708,18 @@ module vdec_tb;
     end
     wait_field_done(100000, "P field at the rails");
     if (spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", spots.size()));
+
+    // strength-1 lines at the clip limit, P fields of eight by two
+    foreach (LIMIT_CLIP[f]) begin
+      limit = make_cfg(PLANE_WIDTH, PLANE_HEIGHT, 1'(f));
+      limit.alpha_offset = LIMIT_QP[f][1];
+      wait_idle("P field before the clip limit");
+      configure(limit);
+      start_field(limit, limit_field(limit, LIMIT_QP[f][0], LIMIT_CLIP[f], LIMIT_QP[f][2]));
+      limit_spots(limit);
+      wait_field_done(100000, $sformatf("clip limit field with clip %0d", LIMIT_CLIP[f]));
+      if (spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", spots.size()));
+    end
     $display("[%0t] %s: %0d samples checked against values worked out by hand", $realtime, test_name, spots_checked);
     report_mv_latency();
   endtask
