@@ -86,8 +86,8 @@ if {$mode eq "shift"} {
     set quarter [expr {0.25 * $period}]
     link_budget $test_inputs $test_outputs $quarter
 
-    # core reset, from a register of the strip, leaves most of the period to
-    # the reset tree
+    # core reset, from a register of the strip; inside, it reaches only the
+    # units' reset stages and, in test_mode, their bypass
     link_budget [get_ports rst_n] {} 1.5
 
     # status, captured by registers at the strip's crossing, which gets
@@ -106,9 +106,11 @@ if {$mode eq "shift"} {
     link_budget [get_ports cfg_*] {} 0.0
 
     # cfg_* come from hclk registers that software writes only while the core
-    # is idle, so the crossing has no hold requirement and gets a fixed bound
-    # of four nanoseconds inside the partition, out of one clk period
-    set_max_delay 4.0 -ignore_clock_latency -from [get_ports cfg_*]
+    # is idle, so the crossing has no hold requirement and is bounded to one
+    # clk period. The bound counts from the input delay, which stands at the
+    # mean clock arrival like every port budget, so the tree's insertion
+    # delay comes out of it.
+    set_max_delay $period -ignore_clock_latency -from [get_ports cfg_*]
 
     # hold is meaningless on the static configuration crossing
     set_false_path -hold -from [get_ports cfg_*]

@@ -7,8 +7,8 @@ odb = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/6_final.odb"
 gds = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/6_final.gds"
 
 [timing]
-# the static configuration crossing is bounded in the partition
-max_delay_ns = 4.0
+# the static configuration crossing is bounded to one clk period
+max_delay_ns = 7.142
 
 [[mode]]
 name = "func"

@@ -1,0 +1,9 @@
+# Global routing keeps 70% of Metal2 and Metal3, where placement planned
+# with 35% and 50%. The macro channels carry their crossings on Metal2 and
+# Metal4, and with the placement's adjustments the west channel's planned
+# crossings overflowed into the macro rows, which global routing could not
+# clear.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
