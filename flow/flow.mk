@@ -166,3 +166,19 @@ core-check-cases:
 
 	@rm -f $(CASE_DIR)/*.odb
 	@echo "core-check-cases: every bad case was rejected"
+
+# structural netlists of both levels for the netlist simulations, from the
+# stage that NETLIST_STAGE names (6_final after routing, 3_place before)
+NETLIST_STAGE ?= 6_final
+NETLIST_DIR ?= $(VDEC_ROOT)/build/netlist/$(NETLIST_STAGE)
+
+.PHONY: netlists
+netlists:
+	@mkdir -p $(NETLIST_DIR)
+	NETLIST_ODB=$(CORE_RESULTS)/$(NETLIST_STAGE).odb NETLIST_OUT=$(NETLIST_DIR)/vdec_core.v \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/write_netlist.tcl > $(NETLIST_DIR)/vdec_core.log 2>&1 \
+		|| { tail -5 $(NETLIST_DIR)/vdec_core.log; exit 1; }
+	NETLIST_ODB=$(TOP_RESULTS)/$(NETLIST_STAGE).odb NETLIST_OUT=$(NETLIST_DIR)/vdec.v \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/write_netlist.tcl > $(NETLIST_DIR)/vdec.log 2>&1 \
+		|| { tail -5 $(NETLIST_DIR)/vdec.log; exit 1; }
+	@echo "netlists: $(NETLIST_DIR)/vdec_core.v $(NETLIST_DIR)/vdec.v"
