@@ -1,0 +1,147 @@
+# reports of both levels at the stage that REPORT_STAGE names (6_final after
+# routing, 4_cts after the clock tree, 3_place before it)
+REPORT_STAGE ?= 6_final
+CORE_STAGE ?= $(REPORT_STAGE)
+TOP_STAGE ?= $(REPORT_STAGE)
+REPORT_DIR ?= $(VDEC_ROOT)/build/reports/$(REPORT_STAGE)
+REPORT_JOBS ?= 3
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+REPORT_SRAMS = $(foreach size,256x64 256x48 256x32,RM_IHPSG13_1P_$(size)_c2_bm_bist)
+REPORT_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(REPORT_SRAMS),$(SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
+REPORT_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(REPORT_SRAMS),$(SRAM_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
+
+# flat timing: the flow's SPEF of each level after routing, a placement
+# estimate before; an empty CORE_SPEF or TOP_SPEF asks for the estimate
+CORE_SPEF ?= $(if $(filter 6_final,$(CORE_STAGE)),$(CORE_RESULTS)/6_final.spef)
+TOP_SPEF ?= $(if $(filter 6_final,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.spef)
+FLAT_SDC ?= $(VDEC_ROOT)/constraints/vdec.sdc
+FLAT_MODES ?= func func_off shift bist
+FLAT_DIR ?= $(REPORT_DIR)/flat
+FLAT_PROPAGATED = $(if $(filter 1_% 2_% 3_%,$(CORE_STAGE) $(TOP_STAGE)),0,1)
+FLAT_TIMING = python3 $(VDEC_ROOT)/scripts/flat_timing.py --openroad $(OPENROAD) --jobs $(REPORT_JOBS) \
+	--rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --propagated $(FLAT_PROPAGATED) --modes $(FLAT_MODES) \
+	--corner slow $(REPORT_SLOW_LIBS) --corner fast $(REPORT_FAST_LIBS)
+
+.PHONY: flat-timing flat-timing-cases
+
+FLAT_INPUTS = --core-odb $(CORE_RESULTS)/$(CORE_STAGE).odb --top-odb $(TOP_RESULTS)/$(TOP_STAGE).odb \
+	--core-spef "$(CORE_SPEF)" --top-spef "$(TOP_SPEF)"
+
+flat-timing:
+	$(FLAT_TIMING) $(FLAT_INPUTS) --sdc $(FLAT_SDC) --out $(FLAT_DIR)
+
+# flat-timing must reject each bad case and name its cause; one mode keeps
+# the cases short, and tests/cases/absent.spef is missing on purpose
+CASE_REPORT_DIR = $(REPORT_DIR)/cases
+FLAT_CASE = $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk -f $(VDEC_ROOT)/flow/reports.mk flat-timing \
+	CORE_WORK=$(CORE_WORK) TOP_WORK=$(TOP_WORK) CORE_STAGE=$(CORE_STAGE) TOP_STAGE=$(TOP_STAGE) \
+	CORE_SPEF="$(CORE_SPEF)" TOP_SPEF="$(TOP_SPEF)" FLAT_MODES=func
+
+flat-timing-cases:
+	@rm -rf $(CASE_REPORT_DIR)/flat
+	@mkdir -p $(CASE_REPORT_DIR)/flat
+
+	@if $(FLAT_CASE) CORE_SPEF=$(VDEC_ROOT)/tests/cases/absent.spef FLAT_DIR=$(CASE_REPORT_DIR)/flat/absent_spef \
+		> $(CASE_REPORT_DIR)/flat/absent_spef.log 2>&1; then \
+		echo "flat-timing-cases: flat-timing passed without the partition's SPEF"; exit 1; fi
+	@grep '^flat-timing: missing partition SPEF: .*absent.spef' $(CASE_REPORT_DIR)/flat/absent_spef.log \
+		|| { echo "flat-timing-cases: flat-timing did not name the missing SPEF"; exit 1; }
+
+	@if $(FLAT_CASE) FLAT_SDC=$(VDEC_ROOT)/tests/cases/unmatched_top.sdc FLAT_DIR=$(CASE_REPORT_DIR)/flat/unmatched \
+		> $(CASE_REPORT_DIR)/flat/unmatched.log 2>&1; then \
+		echo "flat-timing-cases: flat-timing passed a warning it does not know"; exit 1; fi
+	@grep -m1 '^flat-timing: unparsed line .*cfg_stale' $(CASE_REPORT_DIR)/flat/unmatched.log \
+		|| { echo "flat-timing-cases: flat-timing did not name the unparsed line"; exit 1; }
+
+	@if $(FLAT_CASE) FLAT_SDC=$(VDEC_ROOT)/tests/cases/tight_clock.sdc FLAT_DIR=$(CASE_REPORT_DIR)/flat/tight_clock \
+		> $(CASE_REPORT_DIR)/flat/tight_clock.log 2>&1; then \
+		echo "flat-timing-cases: flat-timing passed negative slack"; exit 1; fi
+	@grep '^flat-timing: FAIL: worst setup -[0-9.]* ns (func [a-z]*), worst hold -[0-9.]* ns' $(CASE_REPORT_DIR)/flat/tight_clock.log \
+		|| { echo "flat-timing-cases: flat-timing did not give the negative slack"; exit 1; }
+
+	@echo "flat-timing-cases: every bad case was rejected"
+
+# clock trees and utilization at the slow corner; IHP's fanout limit on clock
+# nets is enforced, the utilization only reported beside the 52% at which the
+# outline was drawn
+CLOCK_DIR ?= $(REPORT_DIR)/clock
+CLOCK_REPORT = python3 $(VDEC_ROOT)/scripts/clock_report.py --openroad $(OPENROAD) \
+	--rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --fanout-limit 8 --utilization-start 52 \
+	--top-sdc $(VDEC_ROOT)/constraints/vdec.sdc \
+	--core-libs $(REPORT_SLOW_LIBS) \
+	--top-libs $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CORE_RESULTS)/vdec_core_slow.lib
+
+.PHONY: clock-report clock-report-cases
+
+CLOCK_CORE_ODB ?= $(CORE_RESULTS)/$(CORE_STAGE).odb
+CLOCK_CORE_SDC ?= $(VDEC_ROOT)/constraints/vdec_core.sdc
+
+clock-report:
+	$(CLOCK_REPORT) --core-odb $(CLOCK_CORE_ODB) --top-odb $(TOP_RESULTS)/$(TOP_STAGE).odb --core-sdc $(CLOCK_CORE_SDC) \
+		--core-spef "$(CORE_SPEF)" --top-spef "$(TOP_SPEF)" --out $(CLOCK_DIR)
+
+# clock-report must reject each bad case and name its cause; the fanout case
+# moves one clock sink onto a full leaf of a copy of the partition
+CLOCK_CASE = $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk -f $(VDEC_ROOT)/flow/reports.mk clock-report \
+	CORE_WORK=$(CORE_WORK) TOP_WORK=$(TOP_WORK) CORE_STAGE=$(CORE_STAGE) TOP_STAGE=$(TOP_STAGE) \
+	CORE_SPEF="$(CORE_SPEF)" TOP_SPEF="$(TOP_SPEF)"
+
+clock-report-cases:
+	@rm -rf $(CASE_REPORT_DIR)/clock
+	@mkdir -p $(CASE_REPORT_DIR)/clock
+	@CASE_INPUT=$(CLOCK_CORE_ODB) CASE_OUTPUT=$(CASE_REPORT_DIR)/clock/clock_fanout.odb \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/tests/cases/clock_fanout.tcl > $(CASE_REPORT_DIR)/clock/clock_fanout_make.log 2>&1 \
+		|| { echo "clock-report-cases: could not write clock_fanout.odb"; exit 1; }
+
+	@net=$$(sed -n 's/^fanout 9 on //p' $(CASE_REPORT_DIR)/clock/clock_fanout_make.log); \
+	if $(CLOCK_CASE) CLOCK_CORE_ODB=$(CASE_REPORT_DIR)/clock/clock_fanout.odb CLOCK_DIR=$(CASE_REPORT_DIR)/clock/clock_fanout \
+		> $(CASE_REPORT_DIR)/clock/clock_fanout.log 2>&1; then \
+		echo "clock-report-cases: clock-report passed a clock net of fanout 9"; exit 1; fi; \
+	grep -F "over 8: $$net (vdec_core) 9" $(CASE_REPORT_DIR)/clock/clock_fanout.log \
+		|| { echo "clock-report-cases: clock-report did not name $$net"; exit 1; }
+
+	@if $(CLOCK_CASE) TOP_SPEF=$(VDEC_ROOT)/tests/cases/absent.spef CLOCK_DIR=$(CASE_REPORT_DIR)/clock/absent_spef \
+		> $(CASE_REPORT_DIR)/clock/absent_spef.log 2>&1; then \
+		echo "clock-report-cases: clock-report passed without the top's SPEF"; exit 1; fi
+	@grep '^clock-report: missing top SPEF: .*absent.spef' $(CASE_REPORT_DIR)/clock/absent_spef.log \
+		|| { echo "clock-report-cases: clock-report did not name the missing SPEF"; exit 1; }
+
+	@if $(CLOCK_CASE) CLOCK_CORE_SDC=$(VDEC_ROOT)/tests/cases/unmatched.sdc CLOCK_DIR=$(CASE_REPORT_DIR)/clock/unmatched \
+		> $(CASE_REPORT_DIR)/clock/unmatched.log 2>&1; then \
+		echo "clock-report-cases: clock-report passed a warning it does not know"; exit 1; fi
+	@grep -m1 '^clock-report: unparsed line .*cfg_stale' $(CASE_REPORT_DIR)/clock/unmatched.log \
+		|| { echo "clock-report-cases: clock-report did not name the unparsed line"; exit 1; }
+
+	@rm -f $(CASE_REPORT_DIR)/clock/*.odb
+	@echo "clock-report-cases: every bad case was rejected"
+
+# power intent of each level, read into openroad on its database
+UPF_DIR ?= $(REPORT_DIR)/upf
+UPF_CHECK = $(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/upf_check.tcl
+
+.PHONY: upf-check upf-check-cases
+
+UPF_LINES = '^(upf-check: |OpenROAD [^ ]+ ?$$|Features included|This program is licensed|Components of this program)'
+
+upf-check:
+	@mkdir -p $(UPF_DIR)
+	@UPF_ODB=$(CORE_RESULTS)/$(CORE_STAGE).odb UPF_FILE=$(VDEC_ROOT)/constraints/vdec_core.upf UPF_OUT=$(UPF_DIR)/vdec_core_openroad.upf \
+		$(UPF_CHECK) > $(UPF_DIR)/vdec_core.log 2>&1 \
+		|| { grep '^upf-check' $(UPF_DIR)/vdec_core.log; echo "upf-check: vdec_core failed, see $(UPF_DIR)/vdec_core.log"; exit 1; }
+	@UPF_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb UPF_FILE=$(VDEC_ROOT)/constraints/vdec.upf UPF_OUT=$(UPF_DIR)/vdec_openroad.upf \
+		$(UPF_CHECK) > $(UPF_DIR)/vdec.log 2>&1 \
+		|| { grep '^upf-check' $(UPF_DIR)/vdec.log; echo "upf-check: vdec failed, see $(UPF_DIR)/vdec.log"; exit 1; }
+	@if grep -v -E $(UPF_LINES) $(UPF_DIR)/vdec_core.log $(UPF_DIR)/vdec.log; then \
+		echo "upf-check: unparsed lines above"; exit 1; fi
+	@grep -h '^upf-check: \(accepted\|read\|vdec\)' $(UPF_DIR)/vdec_core.log $(UPF_DIR)/vdec.log
+
+upf-check-cases:
+	@mkdir -p $(UPF_DIR)
+	@if UPF_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb UPF_FILE=$(VDEC_ROOT)/tests/cases/stale_isolation.upf UPF_OUT=$(UPF_DIR)/stale_isolation.upf \
+		$(UPF_CHECK) > $(UPF_DIR)/stale_isolation.log 2>&1; then \
+		echo "upf-check-cases: upf-check passed an isolation signal that is no net"; exit 1; fi
+	@grep 'FAIL set_isolation iso_stale: isolation signal core_isolate is no net of vdec' $(UPF_DIR)/stale_isolation.log \
+		|| { echo "upf-check-cases: upf-check did not name the isolation signal"; exit 1; }
+	@echo "upf-check-cases: every bad case was rejected"
