@@ -17,6 +17,7 @@ T1     vdec, strip 05:47         place      -3.945      --           not run    
 L1     both levels, 7fb287a      synth      --          --           --         --        --     1.789        lanes.rst
 P4     vdec_core, 8ddc1fb        place      -2.950      -7,185       not run    not run   --     1.902        vdec_core_place_4.rst
 P5     vdec_core, 8ddc1fb, wide  place      -2.420      -5,012       not run    0         --     1.958        vdec_core_place_4.rst
+P6     vdec_core, f4b6357        place      -0.141      -0.825       not run    107       --     1.966        vdec_core_place_5.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
