@@ -32,7 +32,7 @@ $(BENCH_BINARY): $(BENCH_FILES)
 		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # a run passes when the last line of its own output is BENCH PASS and no error was printed,
-# and a failing run that tb/pending lists is reported without failing the target
+# and a failing run that signoff/pending lists is reported without failing the target
 bench: $(BENCH_BINARY)
 	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
@@ -42,10 +42,10 @@ bench: $(BENCH_BINARY)
 		ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		total=$$(( total + ms )); \
 		pending=no; \
-		grep -q "^vdec:bench:test=$$run[[:space:]]" tb/pending 2>/dev/null && pending=yes; \
+		grep -q "^vdec:bench:test=$$run[[:space:]]" signoff/pending 2>/dev/null && pending=yes; \
 		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
 			result=pass; \
-			[ $$pending = yes ] && result="pass (listed in tb/pending)"; \
+			[ $$pending = yes ] && result="pass (listed in signoff/pending)"; \
 		elif [ $$pending = yes ]; then \
 			result="fail (pending)"; \
 		else \
