@@ -71,8 +71,10 @@ Findings of the first review
      - serious
      - Clamps are released while the software reset still holds the core.
        Power-down is the reverse.
-     - Bench run ``power_sequence``; the four-state isolation simulation of the final
-       netlists, not built yet.
+     - Bench run ``power_sequence``; the four-state isolation simulation
+       (``make isolation``) with a header held valid across power-up, which
+       passes on the netlists after the clock tree (runs/netlist_sims_1.rst)
+       and has not yet run on the final netlists.
    * - R8
      - ``hresetn`` released through a synchronizer lost a write in the first
        cycle after reset, and ``ahb_hreadyout`` was low in reset.
@@ -86,8 +88,9 @@ Findings of the first review
      - serious
      - ``test_mode`` and ``mbist_en`` force the clamps open and gate the
        software reset out of the core reset.
-     - Bench run ``mbist``; the scan shift simulation through every chain,
-       not built yet.
+     - Bench run ``mbist``; the scan shift simulation through every chain
+       (``make scan-shift``), which passes on the netlists after the clock
+       tree (runs/netlist_sims_1.rst).
    * - R10
      - A software reset in mid-tile or mid-macroblock offset every later tile
        or macroblock.
@@ -150,7 +153,8 @@ Findings of the second review
      - The isolation and software-reset synchronizers store the open and
        run states active high, so their reset state is clamped and held.
      - Bench run ``power_sequence`` with an ``rst_n`` pulse while isolated; the
-       isolation simulation with ``rst_n`` low at power-up, not built yet.
+       isolation simulation with ``rst_n`` low at power-up
+       (runs/netlist_sims_1.rst).
    * - R16
      - The software reset cleared link outputs asynchronously in mid-cycle,
        so the strip could miscount a request that the partner took.
@@ -171,5 +175,5 @@ Findings of the second review
        synchronizer cleared all core chains.
      - serious
      - In ``test_mode`` every ``clk`` reset comes from the ``rst_n`` port.
-     - Scan shift simulation with mixed data in all ten chains at once, not
-       built yet.
+     - Scan shift simulation with mixed data in all ten chains at once
+       (``make scan-shift``, runs/netlist_sims_1.rst).

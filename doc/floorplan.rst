@@ -5,9 +5,10 @@ The block is a 2:1 rectangle, long east-west, with an always-on strip along
 its north edge and the partition ``u_core`` below it. The outline is fixed at
 RTL freeze, from the synthesized area of both levels at 52% utilization of the
 top's core, and every figure that depends on it is derived again then. The
-figures here are interim: they come from a synthesis (ORFS stage 1, both
-levels) of the RTL in the working tree as it stood at 09:18 UTC on 20 December
-2026, before it was committed. Commit 8ddc1fb holds the same RTL.
+figures here come from the synthesis (ORFS stage 1) of the partition at
+commit 0cd1224 and of the strip at commit 8ddc1fb, whose RTL the strip
+still has. They give the same outline as the synthesis of commit 8ddc1fb
+from which it was first derived.
 
 Outline
 -------
@@ -22,19 +23,19 @@ Quantity                          Value                 Derivation
 ================================  ====================  ==================================
 SRAM area                         1,194,813 um2         11 x 93,181 + 70,850 +
                                                         2 x 49,488 um2 (LEF sizes)
-Partition cells                   723,525 um2           40,897 cells of 630,047 um2, and
-                                                        6,440 flops at the scan twin's
-                                                        area (+93,478 um2)
+Partition cells                   729,238 um2           41,170 cells of 635,010 um2, and
+                                                        6,494 flops at the scan twin's
+                                                        area (+94,228 um2)
 Strip cells                       20,122 um2            1,310 cells of 17,712 um2, and
                                                         166 flops (+2,410 um2)
-Area of both levels               1,938,459 um2         sum of the three
-Core area                         3.728 mm2             1,938,459 / 0.52
-Die height                        1,398.60 um           h = 1,395.29 um, rounded up to
+Area of both levels               1,944,173 um2         sum of the three
+Core area                         3.739 mm2             1,944,173 / 0.52
+Die height                        1,398.60 um           h = 1,397.30 um, rounded up to
                                                         370 rows of 3.78 um
 Die                               2,797.44 x 1,398.60   width 2h on the 0.48 um site grid
 Core                              2,757.12 x 1,360.80   inset 20.16 um (42 sites) and
                                                         18.90 um (5 rows), 3.752 mm2,
-                                                        51.7% utilization
+                                                        51.8% utilization
 Strip height                      128.52 um             34 rows, under a tenth of the
                                                         core height (136.08 um)
 Gap between strip and partition   11.34 um              at least 10 um, rounded to rows
@@ -43,7 +44,7 @@ Partition core                    2,737.92 x 1,205.82   inset 9.60 um and 7.56 u
                                                         the supply ring, 3.301 mm2
 ================================  ====================  ==================================
 
-The partition holds 1,918,338 um2 after synthesis, 58.1% of its core.
+The partition holds 1,924,051 um2 after synthesis, 58.3% of its core.
 Placement removes the synthesis buffers (2,621 cells, 26,438 um2) and adds
 repair buffers and ties, about 2% of the area in the earlier runs. The
 floorplan check holds the placed partition to 60% of its core.

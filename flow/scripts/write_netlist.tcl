@@ -1,3 +1,4 @@
-# structural netlist of one level from its database, for the netlist simulations
+# structural netlist of one level from its database, for the netlist
+# simulations and flat timing; the kit models every cell, fill included
 read_db $::env(NETLIST_ODB)
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp} $::env(NETLIST_OUT)
+write_verilog $::env(NETLIST_OUT)

@@ -61,11 +61,14 @@ export SCAN_CHAINS = 2
 export SCAN_FIRST_CHAIN = 8
 export SCAN_CLOCKS = clk hclk
 export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree: as in the partition; the partition's clock pin is a sink with
+# the insertion delay of its view, which the builder balances against the
+# strip's registers, so the pin is fed ahead of them by that delay
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-distance_between_buffers 200 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
