@@ -7,6 +7,7 @@ include tb/bench.mk
 include flow/flow.mk
 include tb/netlist.mk
 include tb/isolation.mk
+include tb/bist.mk
 include flow/reports.mk
 
 .PHONY: ci test lint model-selftest function mutants mutant-equivalence mutant-equivalence-cases early early-core early-top design-files

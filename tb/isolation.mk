@@ -40,15 +40,8 @@ $(ISOLATION_DATA): $(ISOLATION_GENERATOR)
 		|| { tail -5 $(ISOLATION_DATA_DIR)/generator.log; rm -f $@; exit 1; }
 	grep '^isolation data' $(ISOLATION_DATA_DIR)/generator.log
 
-# The cells are read from a copy, because Icarus stops at the kit's edge-sensitive ifnone paths.
-# The copy also gives every flop 0.1 ns from clock to output and leaves all other paths at 0, so
-# that the data a flop launches cannot race a clock that reaches another flop through more
-# zero-delay buffers (clock tree, clock gates).
-$(ISOLATION_DIR)/sg13g2_stdcell.v: $(ISOLATION_CELLS)/sg13g2_stdcell.v
-	mkdir -p $(ISOLATION_DIR)
-	sed -e '/^\s*ifnone\s*$$/{N;/\n\s*(\(pos\|neg\)edge/d}' \
-		-e 's/\(edge CLK => (Q\(_N\)\? : D)) = \)(0\.0,0\.0)/\1(0.1,0.1)/' $< > $@
-	test "$$(grep -c '(0.1,0.1)' $@)" -gt 0 || { rm -f $@; echo "isolation: FAIL, no flop delays in the cell models"; exit 1; }
+$(ISOLATION_DIR)/sg13g2_stdcell.v: $(ISOLATION_CELLS)/sg13g2_stdcell.v scripts/sim_cells.sh
+	scripts/sim_cells.sh $< $@ || { echo "isolation: FAIL, no cell models for Icarus"; exit 1; }
 
 isolation: $(ISOLATION_NETLISTS) $(ISOLATION_DATA) $(ISOLATION_DIR)/sg13g2_stdcell.v
 	@$(ISOLATION_RUN) NETLIST_DIR=$(abspath $(NETLIST_DIR)) RUN_DIR=$(ISOLATION_DIR)/run

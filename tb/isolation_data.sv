@@ -3,6 +3,7 @@ module vdec_isolation_data;
 
   string       out_dir = "build/isolation/data";
   int          seed = 1;
+  bit          all_coded = 1'b0;
   int unsigned state;
 
   function automatic int unsigned next_word();
@@ -40,7 +41,7 @@ module vdec_isolation_data;
     int  slope;
     mb.kind = kind;
     mb.qp = pick(28, 44);
-    mb.cbp = 4'(next_word());
+    mb.cbp = 4'(next_word()) | {4{all_coded}};
     mb.ref_idx = 2'(next_word());
     for (int l = 0; l < 2; l++) begin
       mb.mvd_x[l] = pick(-24, 24);
@@ -169,7 +170,17 @@ module vdec_isolation_data;
     // what the first left in the partition's memories
     first = make_cfg(3, 1, 1'b0, 2, -1);
     second = make_cfg(2, 2, 1'b1, 3, 2);
-    write_field("before", first, '{B_BI, B_DIRECT, P_INTER});
+    if ($test$plusargs("workload")) begin
+      // the power estimate's traffic: two rows of bi-predicted macroblocks with every block coded
+      int kinds [];
+      kinds = new[12];
+      foreach (kinds[n]) kinds[n] = B_BI;
+      all_coded = 1'b1;
+      write_field("before", make_cfg(6, 2, 1'b0, 2, -1), kinds);
+      all_coded = 1'b0;
+    end else begin
+      write_field("before", first, '{B_BI, B_DIRECT, P_INTER});
+    end
     write_field("after", second, '{B_DIRECT, B_BI, INTRA, P_INTER});
     $finish;
   end
