@@ -110,7 +110,11 @@ Findings of the first review
        workload's peak.
      - serious
      - BIST runs in three groups of at most five macros.
-     - Power of the BIST run against the workload's, not run yet.
+     - Power of the BIST run against the workload's (``make bist-power``):
+       fails, group 2 draws 1.09 times the workload's peak slot in an
+       estimate on placed netlists, so the fix is not enough yet (open in
+       ``signoff/pending``). BIST in its groups on the netlists
+       (``make bist-netlist``) passes.
    * - R13
      - About 300 nets crossed rows 4 and 5 at the west through channels of
        60 and 40 um.

@@ -13,6 +13,8 @@ import subprocess
 import sys
 import time
 
+from report_log import read_log
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 SESSION_TCL = os.path.join(ROOT, "flow", "scripts", "flat_timing.tcl")
 NETLIST_TCL = os.path.join(ROOT, "flow", "scripts", "write_netlist.tcl")
@@ -131,18 +133,7 @@ PATTERNS = {
 
 
 def parse(name, log):
-    found = {key: [] for key in PATTERNS}
-    problems = []
-    for number, line in enumerate(open(log).read().splitlines(), 1):
-        if not line.strip() or any(pattern.match(line) for pattern in EXPECTED):
-            continue
-        for key, pattern in PATTERNS.items():
-            match = pattern.match(line)
-            if match:
-                found[key].append(match.groups())
-                break
-        else:
-            problems.append(f"unparsed line {number} of {log}: {line}")
+    found, problems = read_log(log, PATTERNS, EXPECTED)
     checks = {check for check, _, _ in found["slack"]}
     for check in ("setup", "hold"):
         if check not in checks:
