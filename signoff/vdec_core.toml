@@ -31,6 +31,14 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the configuration comes from registers of the strip on hclk, which software
+# writes only while the partition is idle; each bit is bounded to one clk
+# period by set_max_delay and held by the registers that read it
+[[crossing]]
+scheme = "static"
+from = ["cfg_width", "cfg_height", "cfg_parity", "cfg_dist", "cfg_ref_parity", "cfg_alpha_offset", "cfg_beta_offset", "cfg_filter_off"]
+reason = "quasi-static configuration, written only while the partition is idle, bounded by set_max_delay of one clk period"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
