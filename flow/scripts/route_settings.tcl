@@ -7,3 +7,11 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Hold is not repaired at global route. There the repair went through
+# hundreds of incremental rounds of placement and routing, at about 20 s
+# each, for the scan and SRAM input paths that the routed clock wires had
+# skewed; a margin below the worst miss leaves hold alone and keeps the
+# setup repair. The routed database keeps those hold misses until an ECO
+# repairs them.
+set ::env(HOLD_SLACK_MARGIN) -1.0
