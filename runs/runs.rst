@@ -18,8 +18,20 @@ L1     both levels, 7fb287a      synth      --          --           --         
 P4     vdec_core, 8ddc1fb        place      -2.950      -7,185       not run    not run   --     1.902        vdec_core_place_4.rst
 P5     vdec_core, 8ddc1fb, wide  place      -2.420      -5,012       not run    0         --     1.958        vdec_core_place_4.rst
 P6     vdec_core, f4b6357        place      -0.141      -0.825       not run    107       --     1.966        vdec_core_place_5.rst
+C1     vdec_core, f4b6357        grt        -1.764      -44.9        +0.030     stopped   --     2.051        vdec_core_route_1.rst
+G1     vdec_core, f4b6357        grt        -0.016      -0.022       +0.030     1,053     --     2.045        vdec_core_route_1.rst
+G2     vdec_core, f4b6357        grt        -0.016      -0.022       +0.030     0         --     2.045        vdec_core_route_1.rst
+P7     vdec_core, aligned rows   place      -0.501      -3.149       not run    not run   --     --           vdec_core_route_1.rst
+R1     vdec_core, ace9b30        route      -5.170      -493.6       -0.742     0         0      2.065        vdec_core_route_1.rst
+T2     vdec, 0cd1224             route      -1.870      -86.2        not run    0         0      --           vdec_top_trial_1.rst
+N1     both levels, 0cd1224      cts        --          --           --         --        --     --           netlist_sims_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
-synthesis for L1. T1's strip area excludes ``u_core``. No run has reached
-detailed routing, so no DRC count exists yet.
+synthesis for L1. T1's strip area excludes ``u_core``. From C1 on, the timing
+of the ``cts`` and ``grt`` rows is that after the clock tree with placement
+parasitics, their overflow that of the flow's own global routing, and
+their hold the repair's target; R1's timing is sign-off's, on parasitics
+extracted from the routed partition, and its DRC count is the router's.
+T2's timing is the top alone on placement estimates with the partition's
+clock-tree views.

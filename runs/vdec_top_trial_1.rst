@@ -1,0 +1,68 @@
+Top on the partition's clock-tree views, and flat timing
+========================================================
+
+The top was built through detailed routing on views of the partition
+written from its database after the clock tree (``make core-abstract
+ABSTRACT_SOURCE=4_cts``, one corner a session), to find the top's problems
+before the routed partition exists. The RTL is that of commit 0cd1224, the
+top's flow that of commit 0e88523, four threads. The GDS merge was not run,
+since the partition's GDS did not exist yet.
+
+The top routed with no overflow and no marker of the router::
+
+    [INFO GRT-0018] Total wirelength: 310269 um
+    Total number of vias = 13677.
+    5_route_drc.rpt: empty
+
+Clock lead of the partition
+---------------------------
+
+The view's clock pin carries the partition's insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the tree
+builder balanced the strip's ``clk`` registers against it with 29 delay
+buffers ahead of their tree. The flat timing of both levels
+(``make flat-timing``, partition after its clock tree, top routed,
+placement estimates of parasitics for both) gives these arrivals::
+
+    slow  arrival clk  strip    47 registers  mean 3.526 ns
+          arrival clk  core   6494 registers  mean 2.738 ns
+    fast  arrival clk  strip    47 registers  mean 1.562 ns
+          arrival clk  core   6494 registers  mean 1.395 ns
+
+The partition's registers lead the strip's by 0.79 ns at the slow corner
+and 0.17 ns at the fast one, so the balance is not yet the plan's single
+mean arrival.
+
+Timing
+------
+
+====================  ==========  ==========  ============================================
+Mode, corner          Setup (ns)  Hold (ns)   Worst path
+====================  ==========  ==========  ============================================
+func, slow            -1.733      -0.750      ``u_linkctl/link_open`` to ``u_core/u_ofmt/idle``
+func, fast            +1.098      -0.207
+func_off, slow        -0.403      -0.750
+shift, slow           +6.028      -1.795      scan paths
+shift, fast           +6.691      -0.875
+bist, slow            -1.733      -0.750
+====================  ==========  ==========  ============================================
+
+The top alone, with its own view of the partition, has a worst setup slack
+of -1.870 ns (``tile_valid`` to ``u_linkctl/link_open``, 571 endpoints in
+the flow's mode). Two causes stand out, both in the strip's RTL:
+
+* ``vdec_linkctl`` counts the tile replies and the open messages at the
+  ports and decides the next state from the counts in the same cycle, so
+  ``tile_valid``, which arrives 3.9 ns into the cycle, passes an
+  incrementer, a comparison and the state logic (17 cells) before
+  ``link_open`` and the drop and pad registers.
+* ``link_open`` is one register that gates the core's link inputs and the
+  outputs at both ends of the 2.7 mm strip (``link_pass`` in
+  ``vdec_clamp``), which costs up to 1.7 ns of wire and buffers into the
+  partition.
+
+Neither is fixed yet. The next step is to form the drain decision from
+flags of the registered counts (zero, one, full), so that the port signals
+only select among them, and to give each end of the strip its own copy of
+the link state, then to build the top again on the routed partition's
+views.

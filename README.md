@@ -8,27 +8,43 @@ single-port SRAMs, in two levels: an always-on strip (`vdec`, supply VDD) with t
 AHB-Lite registers, the clock-domain crossing and the clamps, and the hardened
 partition `vdec_core` on the switched supply VDD_DEC.
 
-![vdec_core after global placement](runs/img/vdec_core_place.png)
+![vdec_core routed, with fill](runs/img/vdec_core_route.png)
 
-The design is **not signed off**. It passes its bench on RTL and has been
-placed, short of the placement timing target; routing, GDS and the sign-off
-run of both levels are still to come.
+The design is **not signed off**. The partition is routed to GDS with no
+overflow, no router marker and no antenna violation, and passes its bench on
+the final netlist, equivalence and crossings; its sign-off run fails on slack
+(setup -5.17 ns, hold -0.74 ns), slew and capacitance on the routed wires,
+port skew and one supply short, which an ECO round after routing must repair.
+The top has been built only as a trial on the partition's clock-tree views,
+and its sign-off has not run. The open items are in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Throughput, bi-predicted, every edge filtered | at most 686 cycles a macroblock | 577 cycles (three lanes) | bench `workload` | 8ddc1fb |
-| Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | bench `workload` | 8ddc1fb |
-| Vector loop | at most 8 cycles | 7 | bench, every run | 8ddc1fb |
-| Bench runs on RTL | all pass | 11 of 11 | `make bench` | 8ddc1fb |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only bench,goals,mutants` | 4f00afd |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -2.42 ns on register paths, -2.27 ns on reset recovery, on the widened outline (open) | runs/vdec_core_place_4.rst | 8ddc1fb |
-| Cells, both levels | about 32,000 | 38,250 (partition) + 1,205 (strip) logic cells after synthesis | runs/vdec_core_place_4.rst, runs/lanes.rst | 8ddc1fb, strip 7fb287a |
-| Setup and hold, every mode, slow and fast | clean | not run | | |
-| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | not run | | |
-| Four-state isolation simulation | outputs at clamp value | not built | | |
-| Memory BIST on the final netlist | passes on 14 macros | RTL only | bench `mbist` | 8ddc1fb |
+| Throughput, bi-predicted, every edge filtered | at most 686 cycles a macroblock | 577 cycles (three lanes) | bench `workload` | 0cd1224 |
+| Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | bench `workload` | 0cd1224 |
+| Vector loop | at most 8 cycles | 7 | bench, every run | 0cd1224 |
+| Bench runs on RTL | all pass | 11 of 11 | `make bench` | 5e41a35 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | `make mutants` | 29d290d |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.141 ns | runs/vdec_core_place_5.rst (P6) | f4b6357 |
+| Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
+| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing: one VDD_DEC-VSS short on Metal4 (open) | runs/vdec_core_route_1.rst (R1) | ace9b30 |
+| Setup and hold of the partition, every mode, slow and fast | clean | setup -5.17 ns (func, slow, 739 endpoints), hold -0.74 ns (slow), -0.52 ns (fast) (open) | runs/vdec_core_route_1.rst (R1) | ace9b30 |
+| Timing across both levels | clean | func slow setup -1.73 ns, shift slow hold -1.80 ns, on the partition's clock-tree views and placement estimates (open) | runs/vdec_top_trial_1.rst (T2) | 0e88523 |
+| RTL coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | `signoff run signoff/vdec_core.toml --only coverage` | 0cd1224 |
+| Scan shift through every chain | all ten chains | pass on the netlists after the clock tree (809 to 816, 47 and 119 flops) | runs/netlist_sims_1.rst | 0cd1224 |
+| Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the netlists after the clock tree | runs/netlist_sims_1.rst | 0cd1224 |
+| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | not measured yet | | |
+| Memory BIST on the final netlist | passes on 14 macros | pass: the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`); `make bist-netlist` passes on placed netlists of both levels of an earlier RTL, not yet on the final ones | runs/vdec_core_route_1.rst | ace9b30 |
+| BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL (open) | `make bist-power` | 48405d8 |
+
+One mutant of the filter (number 31, a rounding constant in
+`rtl/vdec_dbf_edge.sv`) survives because it changes no output, which
+`make mutant-equivalence` shows over every operand set, while the sign-off
+command's equivalence proof stops at its fixed CPU limit. It stands in
+`signoff/pending` as a `tool:` row, so `make mutants` reports the check as
+open and passes; without it the draw is 25 of 29 (86.2%).
 
 ## Running
 
@@ -36,13 +52,21 @@ The test command, which CI runs, is
 
     make test
 
-It checks the RTL with Verilator lint and the bench, runs `signoff run --only
-lock,design,bench` on the top, takes the partition through global placement and
-holds it to its constraint, floorplan and scan checks, and runs `signoff run
---early` on each level. `make bench` runs the eleven bench runs alone.
+It checks the RTL with Verilator lint, the model self-test and the bench, runs
+`signoff run --only lock,design,bench` and the mutants on the top, takes the
+partition through global placement and holds it to its constraint, floorplan and
+scan checks, and runs `signoff run --early` on each level. `make bench` runs the
+eleven bench runs alone.
+
+Beyond CI, `make core-route core-finish` takes the partition to GDS,
+`make core-abstract` writes its views one corner a session, and `make
+top-finish` builds the top on them. The project's own checks of the built
+design are `make scan-shift`, `make isolation`, `make flat-timing` and
+`make clock-report` (each with a `-cases` target that feeds it a bad input),
+and `make upf-check` for the UPF in `constraints/`.
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-in `/opt/orfs/flow`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
+in `/opt/orfs/flow`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13,
 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Contents
@@ -52,9 +76,9 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `doc/` | specification, interface specification, unit channels, floorplan and power plan, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | transaction-level reference model |
-| `tb/` | self-checking testbench `vdec_tb` and its open items |
-| `constraints/` | SDC of both levels, by mode |
-| `flow/` | ORFS configurations and Tcl hooks of both levels |
+| `tb/` | self-checking testbench `vdec_tb`, the netlist simulations and their make files |
+| `constraints/` | SDC of both levels by mode, UPF of both domains |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, report targets |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations and the locked limits |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | run table and records |
