@@ -121,12 +121,16 @@ Findings of the first review
      - serious
      - A 100 um west channel, units moved to the bands of their memories, and
        rows 4 and 5 end near the middle.
-     - Global route of the partition with no overflow, and its congestion
-       map; the trial global route at placement is recorded in runs/.
+     - Global route of the partition with no overflow (run R1 in
+       runs/runs.rst), once global routing kept 70% of Metal2 and Metal3:
+       with the placement's tighter adjustments the west channel offered
+       fewer tracks than its planned crossings and 1,053 edges overflowed
+       (run G1).
 
 The SRAM datasheet also forbids an access in the cycle before and after
 ``A_BIST_EN`` changes, which no Liberty arc checks. The BIST controller keeps
-each macro idle around the change, and the BIST simulation shows it.
+each macro idle around the change, which ``make bist-netlist`` checks at every
+macro's pins on the netlists.
 
 Findings of the second review
 -----------------------------
