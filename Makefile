@@ -61,3 +61,28 @@ early-top: top-netlist
 
 design-files:
 	python3 scripts/design_files.py
+
+# The whole hand-off from a clean checkout: both levels to GDS, the
+# partition's views written one corner a session from its routed database,
+# then sign-off of each level and the project's own checks of the final
+# netlists. It takes hours, so it runs outside CI. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_STEPS = core-signoff top-signoff scan-shift isolation bist-netlist bist-power flat-timing clock-report upf-check
+
+.PHONY: signoff core-signoff top-signoff
+signoff:
+	$(MAKE) --no-print-directory core-finish
+	$(MAKE) --no-print-directory core-abstract
+	$(MAKE) --no-print-directory top-finish
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+core-signoff:
+	$(SIGNOFF) run signoff/vdec_core.toml --out build/signoff/vdec_core
+
+top-signoff:
+	$(SIGNOFF) run signoff/vdec.toml --out build/signoff/vdec

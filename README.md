@@ -58,7 +58,10 @@ partition through global placement and holds it to its constraint, floorplan and
 scan checks, and runs `signoff run --early` on each level. `make bench` runs the
 eleven bench runs alone.
 
-Beyond CI, `make core-route core-finish` takes the partition to GDS,
+`make signoff` rebuilds both levels to GDS from a clean checkout and runs
+the sign-off of each level and the project's own checks; it takes hours and
+has not yet been run end to end (the partition's steps have, one by one, in
+run R1). Beyond CI, `make core-route core-finish` takes the partition to GDS,
 `make core-abstract` writes its views one corner a session, and `make
 top-finish` builds the top on them. The project's own checks of the built
 design are `make scan-shift`, `make isolation`, `make flat-timing` and
