@@ -134,6 +134,11 @@ constrained   pass
 sdc           pass
 gatesim       pass      22 of 22: the bench on the synthesized and the final netlist
                         of the partition, BIST run included
+power         pass      79.0 mW on the bench's workload at the typical corner (clock
+                        tree 37.8 mW, flops 26.5, SRAMs 9.4), against the plan's
+                        estimate of 55 mW
+ir            pass      0.33% (3.9 mV) on VDD_DEC fed at the partition's Metal5 pins,
+                        0.41% at 1.25 times that power, within the partition's 0.5%
 routing       fail      one short, VDD_DEC to VSS on Metal4 at (1,236.73, 481.66) um,
                         on the edge between RES and UR1; no router marker, no open
 clocks        fail      port skew 0.88 ns at the slow corner (at most 0.5), 44 of 418

@@ -35,7 +35,7 @@ and its sign-off has not run. The open items are in `signoff/pending`.
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | `signoff run signoff/vdec_core.toml --only coverage` | 0cd1224 |
 | Scan shift through every chain | all ten chains | pass on the netlists after the clock tree (809 to 816, 47 and 119 flops) | runs/netlist_sims_1.rst | 0cd1224 |
 | Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the netlists after the clock tree | runs/netlist_sims_1.rst | 0cd1224 |
-| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | not measured yet | | |
+| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.33% at the workload's 79.0 mW (0.41% at 1.25 times); top not measured | runs/vdec_core_route_1.rst (R1) | ace9b30 |
 | Memory BIST on the final netlist | passes on 14 macros | pass: the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`); `make bist-netlist` passes on placed netlists of both levels of an earlier RTL, not yet on the final ones | runs/vdec_core_route_1.rst | ace9b30 |
 | BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL (open) | `make bist-power` | 48405d8 |
 
