@@ -24,6 +24,7 @@ G2     vdec_core, f4b6357        grt        -0.016      -0.022       +0.030     
 P7     vdec_core, aligned rows   place      -0.501      -3.149       not run    not run   --     --           vdec_core_route_1.rst
 R1     vdec_core, ace9b30        route      -5.170      -493.6       -0.742     0         0      2.065        vdec_core_route_1.rst
 T2     vdec, 0cd1224             route      -1.870      -86.2        not run    0         0      --           vdec_top_trial_1.rst
+T3     vdec, 0cd1224             route      -1.779      -57.5        -0.193     0         0      --           vdec_top_trial_1.rst
 N1     both levels, 0cd1224      cts        --          --           --         --        --     --           netlist_sims_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
@@ -34,4 +35,4 @@ parasitics, their overflow that of the flow's own global routing, and
 their hold the repair's target; R1's timing is sign-off's, on parasitics
 extracted from the routed partition, and its DRC count is the router's.
 T2's timing is the top alone on placement estimates with the partition's
-clock-tree views.
+clock-tree views, T3's sign-off's on the routed partition's views.

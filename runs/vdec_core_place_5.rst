@@ -11,7 +11,7 @@ the same as in P5. The run was ``make core-place`` with six threads in a
 copy of the tree, then ``core-timing``, ``core-check-floorplan`` and
 ``core-images``. Its synthesis read the constraints before the
 configuration bound changed to one period (commit f4b6357), which matters
-to no path before the clock tree.
+to no path before the clock tree::
 
     core-timing: func: worst slack max -0.141, tns max -0.825
     core-timing: shift: worst slack max 23.985, tns max 0.000

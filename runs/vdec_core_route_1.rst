@@ -141,6 +141,8 @@ ir            pass      0.33% (3.9 mV) on VDD_DEC fed at the partition's Metal5 
                         0.41% at 1.25 times that power, within the partition's 0.5%
 routing       fail      one short, VDD_DEC to VSS on Metal4 at (1,236.73, 481.66) um,
                         on the edge between RES and UR1; no router marker, no open
+lvs           fail      11 of 12: the same supply short, VDD_DEC with VSS at a cell
+                        beside it
 clocks        fail      port skew 0.88 ns at the slow corner (at most 0.5), 44 of 418
                         port registers, worst ``u_mbrx/beat_data[1]``
 slack         fail      setup -5.17 ns (func, slow; 739 of 15,306 endpoints), output

@@ -1,5 +1,5 @@
-Top on the partition's clock-tree views, and flat timing
-========================================================
+Top on the partition's views, and flat timing
+=============================================
 
 The top was built through detailed routing on views of the partition
 written from its database after the clock tree (``make core-abstract
@@ -66,3 +66,33 @@ flags of the registered counts (zero, one, full), so that the port signals
 only select among them, and to give each end of the strip its own copy of
 the link state, then to build the top again on the routed partition's
 views.
+
+Top on the routed partition's views
+-----------------------------------
+
+Once the partition was routed (run R1), its views were written from
+``6_final.odb`` one corner a session and the top was built to GDS on them
+(``make core-abstract top-finish``, four threads, flow of commit b85b53f):
+0 router markers, 265 mm of wire, 13,836 vias. Its sign-off run, in groups:
+
+* placement, macros, grid, antenna, routing: pass.
+* power, ir: pass, 3.3 mW and 0.10% on the strip's own cells; the partition's
+  current is not in this figure (its macro power counts 0).
+* size, equiv, rtl: pass.
+* gatesim: pass, 22 of 22, the bench on the synthesized and final netlists.
+* parasitics, corners, electrical, clocks, sdc, constrained, exceptions: pass.
+* slack: fail, setup -1.78 ns (func, slow, ``tile_data[123]`` into ``u_core``;
+  115 of 588 endpoints), output setup -0.45 ns (``link_open`` to
+  ``req_data``), hold -0.19 ns (status crossing into ``u_cdc``), output hold
+  -0.10 ns (``pix_data``).
+* structure: fail, ``ahb_hreadyout`` and ``ahb_hresp`` are constant, and 12
+  AHB-Lite inputs (``ahb_hsize``, ``ahb_htrans[0]``, upper ``ahb_hwdata``
+  bits) are unread, as the register map intends; they are not yet listed under
+  ``[[allow]]``.
+* crossings: fail, no ``[[crossing]]`` entries yet for the top's 63 to 70
+  crossings a mode (reset synchronizers, the clamp and status synchronizers of
+  ``vdec_cdc``).
+
+DRC and LVS of the top, and ``bench``, ``coverage`` and ``mutants`` at the
+top, were not run on this build; bench and mutants run on the top's
+configuration in CI.

@@ -15,8 +15,10 @@ overflow, no router marker and no antenna violation, and passes its bench on
 the final netlist, equivalence and crossings; its sign-off run fails on slack
 (setup -5.17 ns, hold -0.74 ns), slew and capacitance on the routed wires,
 port skew and one supply short, which an ECO round after routing must repair.
-The top has been built only as a trial on the partition's clock-tree views,
-and its sign-off has not run. The open items are in `signoff/pending`.
+The top is built to GDS on the routed partition's views; its sign-off run
+fails on slack (setup -1.78 ns into the partition, from the strip's link
+control), structure and crossings, and its DRC and LVS have not run. The open
+items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,8 +31,9 @@ and its sign-off has not run. The open items are in `signoff/pending`.
 | Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | `make mutants` | 29d290d |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.141 ns | runs/vdec_core_place_5.rst (P6) | f4b6357 |
 | Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
-| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing: one VDD_DEC-VSS short on Metal4 (open) | runs/vdec_core_route_1.rst (R1) | ace9b30 |
+| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing and LVS: one VDD_DEC-VSS short on Metal4 (open) | runs/vdec_core_route_1.rst (R1) | ace9b30 |
 | Setup and hold of the partition, every mode, slow and fast | clean | setup -5.17 ns (func, slow, 739 endpoints), hold -0.74 ns (slow), -0.52 ns (fast) (open) | runs/vdec_core_route_1.rst (R1) | ace9b30 |
+| Setup and hold of the top, every mode, slow and fast | clean | setup -1.78 ns (func, slow), hold -0.19 ns, output hold -0.10 ns (open) | runs/vdec_top_trial_1.rst (T3) | b85b53f |
 | Timing across both levels | clean | func slow setup -1.73 ns, shift slow hold -1.80 ns, on the partition's clock-tree views and placement estimates (open) | runs/vdec_top_trial_1.rst (T2) | 0e88523 |
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | `signoff run signoff/vdec_core.toml --only coverage` | 0cd1224 |
 | Scan shift through every chain | all ten chains | pass on the netlists after the clock tree (809 to 816, 47 and 119 flops) | runs/netlist_sims_1.rst | 0cd1224 |
