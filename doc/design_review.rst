@@ -73,8 +73,7 @@ Findings of the first review
        Power-down is the reverse.
      - Bench run ``power_sequence``; the four-state isolation simulation
        (``make isolation``) with a header held valid across power-up, which
-       passes on the netlists after the clock tree (runs/netlist_sims_1.rst)
-       and has not yet run on the final netlists.
+       passes on the final netlists of both levels (runs/netlist_sims_1.rst).
    * - R8
      - ``hresetn`` released through a synchronizer lost a write in the first
        cycle after reset, and ``ahb_hreadyout`` was low in reset.
@@ -89,8 +88,9 @@ Findings of the first review
      - ``test_mode`` and ``mbist_en`` force the clamps open and gate the
        software reset out of the core reset.
      - Bench run ``mbist``; the scan shift simulation through every chain
-       (``make scan-shift``), which passes on the netlists after the clock
-       tree (runs/netlist_sims_1.rst).
+       (``make scan-shift``), which passes on the final netlists
+       (runs/netlist_sims_1.rst); BIST from the test pins after ``rst_n``
+       alone on the final netlists (``make bist-netlist``).
    * - R10
      - A software reset in mid-tile or mid-macroblock offset every later tile
        or macroblock.

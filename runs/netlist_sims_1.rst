@@ -55,3 +55,26 @@ so those bits can be unknown. ``make isolation-cases`` replaces one clamp
 gate by a buffer and passes only when the simulation names the output.
 
 Not run yet: both simulations on the final (routed) netlists.
+
+Final netlists
+--------------
+
+The same simulations, and the BIST simulation, were run on the final
+netlists of both levels: the partition of run R1 and the top built on its
+views (run T3), written with ``make netlists NETLIST_STAGE=6_final``::
+
+    scan-shift: PASS
+    scan-shift: build 27 s, simulation 95 s
+    isolation: 608 checks, 0 errors, 5036 cycles
+    isolation: PASS
+    bist-netlist: mbist_done at 110043.936 ns, 15378 cycles after mbist_en
+    bist-netlist: at most 5 macros enabled and 5 accessed at once (limit 5), 0 cycles above
+    bist-netlist: 0 errors, done at cycle 15408
+    bist-netlist: PASS
+
+``make bist-netlist`` runs BIST from the test pins after ``rst_n`` alone and
+sees each of the 14 macros take 2,560 BIST writes and 2,560 reads in its
+group (TB0 to TB3 and RES, then UR0 to UR4, then NV0, NV1, UF0 and UF1),
+with no access in the cycle before or after its ``A_BIST_EN`` changes. The
+final netlists have no timing in these simulations (0.1 ns from clock to
+output on every flop), so they check function only.

@@ -36,10 +36,10 @@ items are in `signoff/pending`.
 | Setup and hold of the top, every mode, slow and fast | clean | setup -1.78 ns (func, slow), hold -0.19 ns, output hold -0.10 ns (open) | runs/vdec_top_trial_1.rst (T3) | b85b53f |
 | Timing across both levels | clean | func slow setup -1.73 ns, shift slow hold -1.80 ns, on the partition's clock-tree views and placement estimates (open) | runs/vdec_top_trial_1.rst (T2) | 0e88523 |
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | `signoff run signoff/vdec_core.toml --only coverage` | 0cd1224 |
-| Scan shift through every chain | all ten chains | pass on the netlists after the clock tree (809 to 816, 47 and 119 flops) | runs/netlist_sims_1.rst | 0cd1224 |
-| Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the netlists after the clock tree | runs/netlist_sims_1.rst | 0cd1224 |
+| Scan shift through every chain | all ten chains | pass on the final netlists of both levels (809 to 816, 47 and 119 flops) | runs/netlist_sims_1.rst | a291735 |
+| Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels | runs/netlist_sims_1.rst | a291735 |
 | Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.33% at the workload's 79.0 mW (0.41% at 1.25 times); top not measured | runs/vdec_core_route_1.rst (R1) | ace9b30 |
-| Memory BIST on the final netlist | passes on 14 macros | pass: the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`); `make bist-netlist` passes on placed netlists of both levels of an earlier RTL, not yet on the final ones | runs/vdec_core_route_1.rst | ace9b30 |
+| Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`) | runs/vdec_core_route_1.rst | ace9b30 |
 | BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL (open) | `make bist-power` | 48405d8 |
 
 One mutant of the filter (number 31, a rounding constant in
