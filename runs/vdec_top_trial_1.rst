@@ -96,3 +96,22 @@ Once the partition was routed (run R1), its views were written from
 DRC and LVS of the top, and ``bench``, ``coverage`` and ``mutants`` at the
 top, were not run on this build; bench and mutants run on the top's
 configuration in CI.
+
+``make flat-timing`` on the final netlists and SPEFs of both levels (T3)::
+
+    flat-timing: func slow: setup -4.114 ns (tns -364.815), hold -1.515 ns (tns -39.002)
+    flat-timing: func fast: setup 1.313 ns (tns 0.000), hold -0.627 ns (tns -82.375)
+    flat-timing: shift slow: setup 6.022 ns (tns 0.000), hold -2.789 ns (tns -362.260)
+    flat-timing: FAIL: worst setup -4.114 ns (func slow), worst hold -2.789 ns (shift slow)
+      arrival clk  strip    47 registers  min   4.334  mean   4.339  max   4.346 ns
+      arrival clk  core   6494 registers  min   2.381  mean   2.794  max   3.634 ns
+
+The worst setup paths lie inside the partition (its routed slews, run R1).
+Across the boundary the worst are ``link_open`` into the parser (-1.35 ns),
+tile and header data into the partition (-1.01 and -0.81 ns) and requests
+out of it (-0.67 ns); the worst holds are the status outputs into the
+strip's crossing (-0.85 ns). The partition's registers now lead the strip's
+by 1.55 ns at the slow corner: ``make clock-report`` gives the partition's
+own mean insertion delay as 3.00 ns and the lead of its clock pin as
+3.83 ns, so the top's tree over-compensates by about 0.8 ns.
+

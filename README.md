@@ -34,7 +34,7 @@ items are in `signoff/pending`.
 | Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing and LVS: one VDD_DEC-VSS short on Metal4 (open) | runs/vdec_core_route_1.rst (R1) | ace9b30 |
 | Setup and hold of the partition, every mode, slow and fast | clean | setup -5.17 ns (func, slow, 739 endpoints), hold -0.74 ns (slow), -0.52 ns (fast) (open) | runs/vdec_core_route_1.rst (R1) | ace9b30 |
 | Setup and hold of the top, every mode, slow and fast | clean | setup -1.78 ns (func, slow), hold -0.19 ns, output hold -0.10 ns (open) | runs/vdec_top_trial_1.rst (T3) | b85b53f |
-| Timing across both levels | clean | func slow setup -1.73 ns, shift slow hold -1.80 ns, on the partition's clock-tree views and placement estimates (open) | runs/vdec_top_trial_1.rst (T2) | 0e88523 |
+| Timing across both levels | clean | func slow setup -4.11 ns, hold -1.52 ns; shift slow hold -2.79 ns, on the final netlists and SPEFs (open) | runs/vdec_top_trial_1.rst (T3) | acc9358 |
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | `signoff run signoff/vdec_core.toml --only coverage` | 0cd1224 |
 | Scan shift through every chain | all ten chains | pass on the final netlists of both levels (809 to 816, 47 and 119 flops) | runs/netlist_sims_1.rst | a291735 |
 | Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels | runs/netlist_sims_1.rst | a291735 |
