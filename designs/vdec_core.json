@@ -42,6 +42,7 @@
       "rtl/vdec_ahb.sv",
       "rtl/vdec_cdc.sv",
       "rtl/vdec_clamp.sv",
+      "rtl/vdec_link_state.sv",
       "rtl/vdec_linkctl.sv",
       "rtl/vdec_regs.sv",
       "rtl/vdec.sv",

@@ -49,8 +49,10 @@ module vdec (
   logic         core_run;
   logic         clamp_open;
   logic         clamped;
-  logic         link_open;
-  logic         link_pass;
+  logic         link_open_west;
+  logic         link_open_east;
+  logic         link_pass_west;
+  logic         link_pass_east;
   logic         hdr_drop;
   logic         tile_drop;
   logic         pix_pad;
@@ -184,11 +186,13 @@ module vdec (
     .test_mode       (test_mode),
     .mbist_en        (mbist_en),
     .core_run        (core_run),
-    .link_pass       (link_pass),
+    .link_pass_west  (link_pass_west),
+    .link_pass_east  (link_pass_east),
     .clk_reset_n     (clk_reset_n),
     .core_rst_n      (core_rst_n),
     .core_released   (core_released),
-    .link_open       (link_open),
+    .link_open_west  (link_open_west),
+    .link_open_east  (link_open_east),
     .hdr_drop        (hdr_drop),
     .tile_drop       (tile_drop),
     .pix_pad         (pix_pad),
@@ -216,13 +220,15 @@ module vdec (
     .clamp_open            (clamp_open),
     .test_mode             (test_mode),
     .mbist_en              (mbist_en),
-    .link_open             (link_open),
+    .link_open_west        (link_open_west),
+    .link_open_east        (link_open_east),
     .hdr_drop              (hdr_drop),
     .tile_drop             (tile_drop),
     .pix_pad               (pix_pad),
     .pix_pad_last          (pix_pad_last),
     .clamped               (clamped),
-    .link_pass             (link_pass),
+    .link_pass_west        (link_pass_west),
+    .link_pass_east        (link_pass_east),
     .core_hdr_ready        (core_hdr_ready),
     .core_tile_ready       (core_tile_ready),
     .core_req_valid        (core_req_valid),

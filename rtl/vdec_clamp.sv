@@ -2,13 +2,15 @@ module vdec_clamp (
   input  logic         clamp_open,
   input  logic         test_mode,
   input  logic         mbist_en,
-  input  logic         link_open,
+  input  logic         link_open_west,
+  input  logic         link_open_east,
   input  logic         hdr_drop,
   input  logic         tile_drop,
   input  logic         pix_pad,
   input  logic         pix_pad_last,
   output logic         clamped,
-  output logic         link_pass,
+  output logic         link_pass_west,
+  output logic         link_pass_east,
   input  logic         core_hdr_ready,
   input  logic         core_tile_ready,
   input  logic         core_req_valid,
@@ -42,20 +44,21 @@ module vdec_clamp (
   logic core_open;
 
   // clamp enable
-  assign clamped   = ~clamp_open & ~(test_mode | mbist_en);
-  assign core_open = ~clamped;
-  assign link_pass = link_open & core_open;
+  assign clamped        = ~clamp_open & ~(test_mode | mbist_en);
+  assign core_open      = ~clamped;
+  assign link_pass_west = link_open_west & core_open;
+  assign link_pass_east = link_open_east & core_open;
 
   // link outputs
   // The drop and pad drivers share the gate level with the clamp and are
   // themselves held off by the clamp, so every output is 0 while clamped.
-  assign hdr_ready  = (core_hdr_ready & link_pass) | (hdr_drop & core_open);
-  assign tile_ready = (core_tile_ready & link_pass) | (tile_drop & core_open);
-  assign req_valid  = core_req_valid & link_pass;
-  assign req_data   = core_req_data & {48{link_pass}};
-  assign pix_valid  = (core_pix_valid & link_pass) | (pix_pad & core_open);
-  assign pix_last   = (core_pix_last & link_pass) | (pix_pad_last & core_open);
-  assign pix_data   = core_pix_data & {128{link_pass}};
+  assign hdr_ready  = (core_hdr_ready & link_pass_west) | (hdr_drop & core_open);
+  assign tile_ready = (core_tile_ready & link_pass_west) | (tile_drop & core_open);
+  assign req_valid  = core_req_valid & link_pass_west;
+  assign req_data   = core_req_data & {48{link_pass_west}};
+  assign pix_valid  = (core_pix_valid & link_pass_east) | (pix_pad & core_open);
+  assign pix_last   = (core_pix_last & link_pass_east) | (pix_pad_last & core_open);
+  assign pix_data   = core_pix_data & {128{link_pass_east}};
 
   // status, scan and bist
   assign sts_idle         = core_sts_idle & core_open;

@@ -10,7 +10,7 @@ import sys
 
 root = pathlib.Path(__file__).resolve().parent.parent
 rtl = sorted(p.name for p in (root / "rtl").glob("*.sv"))
-strip = {"vdec.sv", "vdec_ahb.sv", "vdec_regs.sv", "vdec_cdc.sv", "vdec_clamp.sv", "vdec_linkctl.sv"}
+strip = {"vdec.sv", "vdec_ahb.sv", "vdec_regs.sv", "vdec_cdc.sv", "vdec_clamp.sv", "vdec_linkctl.sv", "vdec_link_state.sv"}
 leaves = ["vdec_sync.sv", "vdec_clkgate.sv", "vdec_sram.sv"]
 core = [name for name in rtl if name not in strip and name not in leaves and name != "vdec_core.sv"]
 core_files = [f"rtl/{name}" for name in leaves + core + ["vdec_core.sv"]]
