@@ -65,8 +65,10 @@ Partition
 ---------
 
 The SRAMs stand in five rows, since a row holds at most three 256x64 macros
-(784.48 um each). Rows 2 and 3, and rows 4 and 5, stand back to back. Each row
-faces its pins, which lie on the macro's bottom edge, to a logic band, so that
+(784.48 um each). Rows 2 and 3, and rows 4 and 5, stand back to back, 2 um
+apart, because the Metal4 supply pins of different macros do not line up:
+abutted, the VDD! pin of RES would touch the VSS! pin of UR1 at x = 302 um of
+both macros. Each row faces its pins, which lie on the macro's bottom edge, to a logic band, so that
 every wrapper sits at its macro's pins.
 
 =====================  ===========  ==========================  ========
@@ -129,10 +131,10 @@ VDD and VSS over the strip, joined to the partition's Metal5 pins.
 
 The north side of the partition is the far end of VDD_DEC. The straps are
 sized from the estimated peak of 55 mW (46 mA at 1.2 V), almost all of it on
-VDD_DEC. With TopMetal1 straps of 10 um at a pitch of 100 um, 27 straps each
-carry about 1.7 mA over 1,221 um (2.6 ohm at 0.021 ohm a square), and a
-uniformly loaded strap fed from one end drops I R / 2, about 2.2 mV or 0.18%
-at its far end. This leaves most of the top's 13.2 mV for the TopMetal2
+VDD_DEC. TopMetal1 and TopMetal2 carry straps of 5 um at a pitch of 60.48 um,
+VDD_DEC, VSS and VDD in turn, so 46 VDD_DEC straps each carry about 1.0 mA
+over 1,221 um (5.1 ohm at 0.021 ohm a square), and a uniformly loaded strap
+fed from one end drops I R / 2, about 2.6 mV or 0.21% at its far end. This leaves most of the top's 13.2 mV for the TopMetal2
 distribution from the six taps and the vias down to Metal5. These figures are
 estimates from the estimated power; the sign-off IR check measures the grid
 at the workload's power.
@@ -145,7 +147,12 @@ slow corner. The period of 7.142 ns less the 0.20 ns uncertainty, a 5% late
 derate on the access (0.27 ns) and the capture flop's setup leaves about 1.1
 ns for the clock skew and the wire to the wrapper's capture register, which
 therefore sits at the macro's pins. The SRAM clocks lead the logic by a
-planned skew taken from the address side, which has over 4 ns to spare.
+planned skew of 0.5 ns, taken from the address side, which has over 4 ns to
+spare. The lead also covers the macros' hold time at their data inputs, 0.87 ns
+at the slow corner against about 0.7 ns of clock to output of the flops that
+drive them. After the clock tree is built, each macro's clock pins move to a
+buffer of their own at the macro, fed from the point of the tree that arrives
+0.5 ns ahead of the registers' mean arrival.
 
 The vector loop has at most eight registered stages, with one multiplier per
 candidate and component, each in two stages. Each interpolator lane is

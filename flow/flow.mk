@@ -86,7 +86,7 @@ core-timing:
 	@mkdir -p $(CHECK_DIR)
 	@for mode in func shift bist; do \
 		TIMING_ODB=$(TIMING_ODB) TIMING_SDC=$(CHECK_SDC) TIMING_MODE=$$mode TIMING_LIBS="$(CHECK_LIBS)" \
-		TIMING_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+		TIMING_RC=$(VDEC_ROOT)/flow/scripts/wire_rc.tcl \
 			$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/core_timing.tcl > $(CHECK_DIR)/timing_$$mode.log 2>&1 \
 			|| { echo "core-timing: $$mode: openroad failed"; exit 1; }; \
 		echo "core-timing: $$mode: $$(grep -m1 '^worst slack' $(CHECK_DIR)/timing_$$mode.log), $$(grep -m1 '^tns' $(CHECK_DIR)/timing_$$mode.log)"; \

@@ -21,7 +21,7 @@ FLAT_MODES ?= func func_off shift bist
 FLAT_DIR ?= $(REPORT_DIR)/flat
 FLAT_PROPAGATED = $(if $(filter 1_% 2_% 3_%,$(CORE_STAGE) $(TOP_STAGE)),0,1)
 FLAT_TIMING = python3 $(VDEC_ROOT)/scripts/flat_timing.py --openroad $(OPENROAD) --jobs $(REPORT_JOBS) \
-	--rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --propagated $(FLAT_PROPAGATED) --modes $(FLAT_MODES) \
+	--rc $(VDEC_ROOT)/flow/scripts/wire_rc.tcl --propagated $(FLAT_PROPAGATED) --modes $(FLAT_MODES) \
 	--corner slow $(REPORT_SLOW_LIBS) --corner fast $(REPORT_FAST_LIBS)
 
 .PHONY: flat-timing flat-timing-cases
@@ -68,7 +68,7 @@ flat-timing-cases:
 # outline was drawn
 CLOCK_DIR ?= $(REPORT_DIR)/clock
 CLOCK_REPORT = python3 $(VDEC_ROOT)/scripts/clock_report.py --openroad $(OPENROAD) \
-	--rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --fanout-limit 8 --utilization-start 52 \
+	--rc $(VDEC_ROOT)/flow/scripts/wire_rc.tcl --fanout-limit 8 --utilization-start 52 \
 	--top-sdc $(VDEC_ROOT)/constraints/vdec.sdc \
 	--core-libs $(REPORT_SLOW_LIBS) \
 	--top-libs $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CORE_RESULTS)/vdec_core_slow.lib

@@ -22,6 +22,7 @@ MASTERS = {
 WEST_CHANNEL = 100.0
 ROW_CHANNEL = 40.0
 HALO = 10.0
+STACK_GAP = 2.0
 BANDS = {1: (200.0, 240.0), 2: (150.0, 180.0), 3: (150.0, 200.0)}
 MIDDLE_LIMIT = 0.70
 
@@ -223,10 +224,10 @@ def check_rows_and_channels(block, placed_rows, report):
     if None not in spans:
         if spans[0][0] != core.yMin():
             problems.append("row 1 is not at the south edge of the core")
-        if spans[2][0] != spans[1][1]:
-            problems.append("rows 2 and 3 are not back to back")
-        if spans[4][0] != spans[3][1]:
-            problems.append("rows 4 and 5 are not back to back")
+        for lower, upper in ((1, 2), (3, 4)):
+            gap = microns(block, spans[upper][0] - spans[lower][1])
+            if abs(gap - STACK_GAP) > 0.005:
+                problems.append(f"rows {lower + 1} and {upper + 1} stand {gap:.2f} um apart, not back to back with a {STACK_GAP} um gap")
         bands = {
             1: microns(block, spans[1][0] - spans[0][1]),
             2: microns(block, spans[3][0] - spans[2][1]),

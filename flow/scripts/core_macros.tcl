@@ -14,6 +14,11 @@ set band_heights [list 1 $::env(BAND1_HEIGHT) 3 $::env(BAND2_HEIGHT)]
 set west_channel 100.0
 set row_channel 40.0
 
+# Back-to-back rows keep a small gap, since the supply pins of different
+# macros do not line up: at x = 302 um the 256x48 macro's Metal4 VDD! pin
+# overlaps the 256x64 macro's VSS! pin by 0.1 um, and abutted they short.
+set stack_gap 2.0
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
@@ -51,6 +56,8 @@ foreach row $macro_rows {
     incr row_index
     if {[dict exists $band_heights [expr {$row_index - 1}]]} {
         set y [snap_up [expr {$y + [dict get $band_heights [expr {$row_index - 1}]]}] $core_y $row_height]
+    } elseif {$row_index > 1} {
+        set y [expr {$y + $stack_gap}]
     }
     set x [snap_up [expr {$core_x + $west_channel}] $core_x $site_width]
     set height 0.0

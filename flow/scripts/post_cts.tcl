@@ -1,10 +1,15 @@
 source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # port budgets follow the built tree: the constraints are read again with
-# the tree's mean arrival, then timing is repaired and the cells legalized
+# the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# the SRAM clocks move once setup is repaired, since each macro's lead is
+# held to the slack that its inputs have then; hold is repaired after
+repair_timing_helper -setup
+source [file join [file dirname [info script]] sram_clock_lead.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] wire_rc.tcl]
+
 # Global routing keeps 70% of Metal2 and Metal3, where placement planned
 # with 35% and 50%. The macro channels carry their crossings on Metal2 and
 # Metal4, and with the placement's adjustments the west channel's planned

@@ -7,7 +7,7 @@ FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 CORE_RESULTS ?= $(PROJECT_ROOT)/build/vdec_core/results/ihp-sg13g2/vdec_core/base
 
 # sources and constraints: the strip's rtl, with u_core from its abstract
-VDEC_TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/,vdec.sv vdec_ahb.sv vdec_regs.sv vdec_cdc.sv vdec_linkctl.sv vdec_clamp.sv vdec_sync.sv)
+VDEC_TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/,vdec.sv vdec_ahb.sv vdec_regs.sv vdec_cdc.sv vdec_link_state.sv vdec_linkctl.sv vdec_clamp.sv vdec_sync.sv)
 export VERILOG_FILES = $(VDEC_TOP_RTL)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vdec.sdc
 export FLOW_SDC = $(SDC_FILE)
@@ -61,6 +61,7 @@ export SCAN_CHAINS = 2
 export SCAN_FIRST_CHAIN = 8
 export SCAN_CLOCKS = clk hclk
 export TNS_END_PERCENT = 100
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
@@ -69,6 +70,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 # strip's registers, so the pin is fed ahead of them by that delay
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
 	-distance_between_buffers 200 -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
@@ -77,6 +79,7 @@ export HOLD_SLACK_MARGIN = 0.03
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 

@@ -9,7 +9,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # sources and constraints
-VDEC_RTL ?= $(filter-out $(addprefix $(PROJECT_ROOT)/rtl/,vdec.sv vdec_ahb.sv vdec_regs.sv vdec_cdc.sv vdec_linkctl.sv vdec_clamp.sv),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+VDEC_RTL ?= $(filter-out $(addprefix $(PROJECT_ROOT)/rtl/,vdec.sv vdec_ahb.sv vdec_regs.sv vdec_cdc.sv vdec_link_state.sv vdec_linkctl.sv vdec_clamp.sv),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export VERILOG_FILES = $(VDEC_RTL)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vdec_core.sdc
 export FLOW_SDC = $(SDC_FILE)
@@ -61,6 +61,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100
@@ -71,6 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 # otherwise take the rules off one net at a time in the crowded bands
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
 	-distance_between_buffers 200 -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03

@@ -1,0 +1,256 @@
+# The SRAM clocks lead the registers by a planned skew. The read access
+# (5.15 to 5.30 ns at the slow corner) leaves about 1.1 ns of the period, and
+# the macros' hold time at their data inputs is 0.87 ns at the slow corner,
+# while the address and write data have over 4 ns to spare. The tree builder
+# balances the macros with the registers, so each macro's clock pins are
+# moved here to a new buffer at the macro, fed from the point of the tree
+# that arrives early enough. Arrivals are those of the placement estimate.
+set sram_clock_lead 0.5
+set lead_buffer sg13g2_buf_16
+set lead_buffer_delay 0.15
+
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend srams $inst
+    }
+}
+if {[llength $srams] == 0} {
+    return
+}
+estimate_parasitics -placement
+
+proc pin_arrival {pin_name} {
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        utl::error FLW 721 "no clock arrival at $pin_name"
+    }
+    return $arrival
+}
+
+# mean arrival at the registers' clock pins
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set total [expr {$total + [pin_arrival [$inst getName]/CLK]}]
+    incr count
+}
+if {$count == 0} {
+    utl::error FLW 722 "no clocked register found"
+}
+set register_arrival [expr {$total / $count}]
+set target [expr {$register_arrival - $sram_clock_lead}]
+puts [format "sram clock lead: %d registers at %.3f ns, macros wanted at %.3f ns" $count $register_arrival $target]
+
+# moving a macro's clock earlier takes the same time from its input paths,
+# so no macro is led further than its worst input leaves, less a margin
+set input_margin 0.1
+proc input_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins [$inst getName]/*] {
+        if {[get_property $pin direction] ne "input" || [string match *CLK [get_property $pin name]]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# the net that feeds a net's driver, one level up the tree
+proc parent_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                return [$input getNet]
+            }
+        }
+    }
+    return {}
+}
+
+proc driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return 0.0
+}
+
+# A macro is fed from a net of the ungated tree near its clock pins, so that
+# the new wire is short and the placement estimate holds after routing. The
+# builder's own macro branch is long and was 1.4 ns later at global route
+# than in this estimate.
+proc ungated {net} {
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [parent_net $net]
+        if {$net eq {}} {
+            return 0
+        }
+    }
+}
+
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend tree_nets [list $net $x $y [driver_arrival $net]]
+        }
+    }
+}
+puts "sram clock lead: [llength $tree_nets] nets of the ungated tree"
+
+set reach [ord::microns_to_dbu 300.0]
+proc early_net {pin_x pin_y wanted} {
+    upvar tree_nets tree_nets reach reach
+    set best {}
+    foreach candidate $tree_nets {
+        lassign $candidate net x y arrival
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > $reach || $arrival > $wanted || $arrival < $wanted - 0.3} {
+            continue
+        }
+        if {$best eq {} || $arrival > [lindex $best 1] + 0.02 \
+            || (abs($arrival - [lindex $best 1]) <= 0.02 && $distance < [lindex $best 2])} {
+            set best [list $net $arrival $distance]
+        }
+    }
+    return [lindex $best 0]
+}
+
+set index 0
+foreach inst $srams {
+    set clock_pins {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[string match *CLK $name] && [$iterm getNet] ne "NULL"} {
+            lappend clock_pins $iterm
+        }
+    }
+    if {[llength $clock_pins] == 0} {
+        utl::error FLW 723 "macro [$inst getName] has no connected clock pin"
+    }
+    set before [pin_arrival [$inst getName]/A_CLK]
+    set slack [input_slack $inst]
+    set macro_target [expr {max($target, $before - ($slack - $input_margin))}]
+    if {$macro_target > $before - 0.05} {
+        puts [format "sram clock lead: %s kept at %.3f ns, its inputs have %.3f ns" [$inst getName] $before $slack]
+        continue
+    }
+    lassign [[lindex $clock_pins 0] getAvgXY] found pin_x pin_y
+    set source [early_net $pin_x $pin_y [expr {$macro_target - $lead_buffer_delay}]]
+    if {$source eq {}} {
+        puts [format "sram clock lead: %s kept at %.3f ns, no tree net within reach" [$inst getName] $before]
+        continue
+    }
+    set load_pins {}
+    foreach iterm $clock_pins {
+        lappend load_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+    set buffer_name sram_clock_lead_$index
+    insert_buffer -buffer_cell $lead_buffer -net [$source getName] -load_pins $load_pins -load_pins_on_diff_nets \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name $buffer_name -net_name sram_clock_lead_net_$index
+    incr index
+    estimate_parasitics -placement
+
+    # the wire to the new buffer adds delay, so climb further while it is late
+    set buffer_input {}
+    foreach iterm [[[lindex $clock_pins 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer_input [[$iterm getInst] findITerm A]
+        }
+    }
+    set after [pin_arrival [$inst getName]/A_CLK]
+    while {$after > $macro_target + 0.05} {
+        set parent [parent_net $source]
+        if {$parent eq {}} {
+            break
+        }
+        $buffer_input disconnect
+        $buffer_input connect $parent
+        set source $parent
+        estimate_parasitics -placement
+        set after [pin_arrival [$inst getName]/A_CLK]
+    }
+    puts [format "sram clock lead: %s from %s, %.3f ns -> %.3f ns (wanted %.3f, inputs %.3f)" \
+        [$inst getName] [$source getName] $before $after $macro_target $slack]
+}
+
+# clock buffers and dummy loads left without a sink
+set removed 1
+set removed_total 0
+while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] && ![string match delaybuf_* $name] && ![string match clkload* $name]} {
+            continue
+        }
+        set output_net {}
+        set input_net {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output_net [$iterm getNet]
+            } elseif {[$iterm isInputSignal]} {
+                set input_net [$iterm getNet]
+            }
+        }
+        set loads 0
+        if {$output_net ne {} && $output_net ne "NULL"} {
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+        }
+        if {[string match clkload* $name]} {
+            if {$input_net ne {} && $input_net ne "NULL" && [llength [$input_net getITerms]] == 2} {
+                set loads 0
+            } else {
+                continue
+            }
+        }
+        if {$loads == 0} {
+            odb::dbInst_destroy $inst
+            if {$output_net ne {} && $output_net ne "NULL" && [llength [$output_net getITerms]] == 0} {
+                odb::dbNet_destroy $output_net
+            }
+            incr removed
+            incr removed_total
+        }
+    }
+}
+puts "sram clock lead: $removed_total clock cells left without a sink removed"
+estimate_parasitics -placement
