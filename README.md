@@ -42,7 +42,7 @@ items are in `signoff/pending`.
 | Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`) | runs/vdec_core_route_1.rst | ace9b30 |
 | BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL (open) | `make bist-power` | 48405d8 |
 
-One mutant of the filter (number 31, a rounding constant in
+One mutant of the filter (number 32, a rounding constant in
 `rtl/vdec_dbf_edge.sv`) survives because it changes no output, which
 `make mutant-equivalence` shows over every operand set, while the sign-off
 command's equivalence proof stops at its fixed CPU limit. It stands in
