@@ -34,8 +34,9 @@ model-selftest:
 	build/model/obj_dir/Vvdec_model_selftest > build/model/run.log 2>&1; grep -v "^- " build/model/run.log | tail -2
 	test "$$(grep -v "^- " build/model/run.log | tail -n 1)" = "BENCH PASS"
 
+# coverage joins the function checks from RTL freeze on
 function:
-	$(SIGNOFF) run signoff/vdec.toml --only lock,design,bench --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/vdec.toml --only lock,design,bench,coverage --out build/signoff/ci-function
 
 mutants: mutant-equivalence mutant-equivalence-cases
 	$(SIGNOFF) run signoff/vdec.toml --only mutants --out build/signoff/ci-mutants

@@ -5,10 +5,10 @@ The block is a 2:1 rectangle, long east-west, with an always-on strip along
 its north edge and the partition ``u_core`` below it. The outline is fixed at
 RTL freeze, from the synthesized area of both levels at 52% utilization of the
 top's core, and every figure that depends on it is derived again then. The
-figures here come from the synthesis (ORFS stage 1) of the partition at
-commit 0cd1224 and of the strip at commit 8ddc1fb, whose RTL the strip
-still has. They give the same outline as the synthesis of commit 8ddc1fb
-from which it was first derived.
+figures here come from the synthesis (ORFS stage 1) of the frozen RTL of
+commit 38cc7bb, whose partition is that of commit 0cd1224. They give the
+same outline as the synthesis of commit 8ddc1fb from which it was first
+derived.
 
 Outline
 -------
@@ -26,11 +26,11 @@ SRAM area                         1,194,813 um2         11 x 93,181 + 70,850 +
 Partition cells                   729,238 um2           41,170 cells of 635,010 um2, and
                                                         6,494 flops at the scan twin's
                                                         area (+94,228 um2)
-Strip cells                       20,122 um2            1,310 cells of 17,712 um2, and
-                                                        166 flops (+2,410 um2)
-Area of both levels               1,944,173 um2         sum of the three
-Core area                         3.739 mm2             1,944,173 / 0.52
-Die height                        1,398.60 um           h = 1,397.30 um, rounded up to
+Strip cells                       20,531 um2            1,315 cells of 18,021 um2, and
+                                                        173 flops (+2,510 um2)
+Area of both levels               1,944,582 um2         sum of the three
+Core area                         3.740 mm2             1,944,582 / 0.52
+Die height                        1,398.60 um           h = 1,397.44 um, rounded up to
                                                         370 rows of 3.78 um
 Die                               2,797.44 x 1,398.60   width 2h on the 0.48 um site grid
 Core                              2,757.12 x 1,360.80   inset 20.16 um (42 sites) and

@@ -49,6 +49,21 @@ command's equivalence proof stops at its fixed CPU limit. It stands in
 `signoff/pending` as a `tool:` row, so `make mutants` reports the check as
 open and passes; without it the draw is 25 of 29 (86.2%).
 
+## RTL freeze
+
+The RTL is frozen at commit 38cc7bb, the last change being the strip's link
+control. Later changes to the design are ECOs on the routed databases. The
+outline derived from its synthesis at 52% utilization is the one the flow
+already uses: both levels 1,944,582 um2 (partition cells 729,238 um2 and strip
+cells 20,531 um2 with flip-flops at their scan twin's area, SRAMs 1,194,813
+um2), a core of 3.740 mm2, die 2,797.44 x 1,398.60 um (370 rows), core
+2,757.12 x 1,360.80 um (51.8%), strip 34 rows (128.52 um), partition
+2,757.12 x 1,220.94 um. The supply taps (VDD_DEC at six points on the south
+edge, VDD at four in the strip, VSS at three in each) stand in
+`signoff/vdec.toml` under `[power]`, derived there from the top's grid. The
+derivation is in `doc/floorplan.rst`. From freeze on, CI also runs the
+coverage check.
+
 ## Running
 
 The test command, which CI runs, is
@@ -56,7 +71,7 @@ The test command, which CI runs, is
     make test
 
 It checks the RTL with Verilator lint, the model self-test and the bench, runs
-`signoff run --only lock,design,bench` and the mutants on the top, takes the
+`signoff run --only lock,design,bench,coverage` and the mutants on the top, takes the
 partition through global placement and holds it to its constraint, floorplan and
 scan checks, and runs `signoff run --early` on each level. `make bench` runs the
 eleven bench runs alone.
