@@ -26,6 +26,11 @@ R1     vdec_core, ace9b30        route      -5.170      -493.6       -0.742     
 T2     vdec, 0cd1224             route      -1.870      -86.2        not run    0         0      --           vdec_top_trial_1.rst
 T3     vdec, 0cd1224             route      -1.779      -57.5        -0.193     0         0      --           vdec_top_trial_1.rst
 N1     both levels, 0cd1224      cts        --          --           --         --        --     --           netlist_sims_1.rst
+P8     vdec_core, e1ae59f        place      -0.566      -3.542       not run    not run   --     1.968        vdec_core_route_2.rst
+G3     vdec_core, first lead     grt        -0.959      -34.7        +0.030     0         --     2.082        vdec_core_route_2.rst
+G4     vdec_core, e1ae59f        grt        -0.674      -357.9       +0.030     0         --     --           vdec_core_route_2.rst
+R2     vdec_core, first lead     route      -2.392      -8.575       -0.606     0         0      2.082        vdec_core_route_2.rst
+T4     vdec, 38cc7bb on R2       grt        -4.888      -1,264       not run    0         --     --           vdec_top_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -35,4 +40,7 @@ parasitics, their overflow that of the flow's own global routing, and
 their hold the repair's target; R1's timing is sign-off's, on parasitics
 extracted from the routed partition, and its DRC count is the router's.
 T2's timing is the top alone on placement estimates with the partition's
-clock-tree views, T3's sign-off's on the routed partition's views.
+clock-tree views, T3's sign-off's on the routed partition's views. From P8
+on the flow's estimates use the wire capacitance fitted to the sign-off
+extraction (``flow/scripts/wire_rc.tcl``), and the TNS of the ``grt`` rows is
+the repair's end-point total.

@@ -1,7 +1,8 @@
-# The tree builder leaves the first net under some clock gates with sixteen
-# branches, and the kit's fanout limit of eight binds clock nets too. Each
-# such net drives two new buffers instead, each with the loads of one half,
-# west and east, so that both halves gain the same delay.
+# The tree builder leaves some clock nets with more branches than the kit's
+# fanout limit of eight, which binds clock nets too: the first net under some
+# clock gates (sixteen) and, at the top, the root of the hclk tree (32). Each
+# such net drives new buffers instead, one for each group of at most eight
+# loads taken west to east, so that every group gains the same delay.
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set split 0
@@ -18,13 +19,15 @@ foreach net [$block getNets] {
     if {[llength $loads] <= 8} {
         continue
     }
-    if {[llength $loads] > 16} {
-        utl::error FLW 731 "clock net [$net getName] has [llength $loads] loads, more than two buffers can take"
+    set groups [expr {([llength $loads] + 7) / 8}]
+    if {$groups > 8} {
+        utl::error FLW 731 "clock net [$net getName] has [llength $loads] loads, more than eight buffers can take"
     }
     set loads [lsort -integer -index 0 $loads]
-    set half [expr {([llength $loads] + 1) / 2}]
-    foreach side {west east} part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-        set name "clock_split_${split}_$side"
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name "clock_split_${split}_$group"
         set inst [odb::dbInst_create $block $buffer $name]
         set branch [odb::dbNet_create $block "${name}_net"]
         $branch setSigType CLOCK
@@ -45,4 +48,4 @@ foreach net [$block getNets] {
     }
     incr split
 }
-utl::info FLW 730 "$split clock nets split in two"
+utl::info FLW 730 "$split clock nets split into groups of at most eight loads"

@@ -70,7 +70,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 # strip's registers, so the pin is fed ahead of them by that delay
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
 	-distance_between_buffers 200 -apply_ndr none
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03

@@ -1,0 +1,141 @@
+vdec_core routed again: wire RC, SRAM clock lead and row gap
+============================================================
+
+Run R1 (runs/vdec_core_route_1.rst) met timing at global route and missed
+it by 5.17 ns at sign-off. These runs find the cause and take the partition
+through the flow again on the same placement outline.
+
+Cause of the R1 miss
+--------------------
+
+The worst R1 path (``u_mvp/move_list`` to ``difference_y[1]``) passes four
+nets of 1.2 to 2.1 mm. ``u_mvp/_0914_``, one driver and one load 494 um
+apart, is routed over 1,644 um, through the west channel, because the
+vector predictor's cells lie on both sides of the macro rows 2 and 3, and
+it carries 415 fF in the sign-off extraction. The route guides of R1 show
+the same detour, so global routing saw the length; what it did not see was
+the capacitance. A least-squares fit of the sign-off extraction of R1 over
+10,728 nets against their routed length on each layer gives, at the slow
+corner::
+
+    layer     platform   fitted (fF/um)
+    Metal2    0.169      0.193
+    Metal3    0.183      0.199
+    Metal4    0.166      0.211
+    Metal5    0.086      0.225
+
+The long east-west runs are on Metal5, where the platform's value is 2.6
+times low; over the whole design it is 28% low at the slow corner. The
+repairs before routing therefore left drivers such as ``sg13g2_a21oi_1`` on
+400 fF. ``flow/scripts/wire_rc.tcl`` now sets the fitted values for each
+corner, and the placement repair, the clock tree and global routing of both
+levels read it.
+
+Regions that keep each unit in its band were tried and not kept: the
+placer fences a region by its bounding box and counted fixed area that does
+not lie in the bands (GPL-0301 at 122% to 141%), and cells moved into their
+band after global placement drifted back when it was run again (5,797 moved,
+9,966 outside their band after it).
+
+Placement with the fitted capacitance (P8)
+-------------------------------------------
+
+The partition was placed again from the synthesis of commit 0cd1224 with the
+flow of commit e1ae59f (eight threads): the fitted capacitance, and rows 2-3
+and 4-5 2 um apart. Placement repair now sees the real load of the long nets
+and reads worse, which is the point::
+
+    core-timing: func: worst slack max -0.566, tns max -3.542
+    utilization 59.6% (cells and macros over the core), 8 of 8 floorplan checks
+
+The worst placed path (``u_interp/comp[1]`` to ``A_MEN`` of TB3, 24 levels)
+crosses band 1 to a macro 1.6 mm away. The CI run of the same flow reads
+-0.235 ns, since its placement starts from its own synthesis.
+
+SRAM clock lead
+---------------
+
+``flow/scripts/sram_clock_lead.tcl`` runs in ``post_cts.tcl`` after setup
+repair. The tree builder had balanced the macros with the registers, and
+after routing R1's SRAM clocks came 0.5 ns after the registers (hold at the
+macros' data inputs, whose hold time is 0.87 ns at the slow corner, failed
+by 0.74 ns). Each macro is now led by up to 0.5 ns, no further than its
+worst input leaves less 0.1 ns. In R2 eight of the 14 macros moved (UR0,
+UR2, UR3, NV0, NV1, TB1, UF0, UF1, by 0.10 to 0.77 ns); six kept their
+arrival because their inputs had no slack to give (TB0, TB2, TB3, RES, UR1,
+UR4). The first version, with which R2 was built, moved the clocks before the
+post-tree setup repair and fed each macro from its own branch of the
+builder's macro tree, which at global route arrived 1.4 ns later than the estimate
+(UR4 at 4.37 ns against 2.99 for its capture registers, a 0.58 ns slew on
+long wires); the committed version (commit e1ae59f, run R3) takes a net of the
+ungated register tree within 300 um of the macro instead, and moves the
+clocks after the post-tree setup repair.
+In R3 ten macros moved (UR0 to UR4, RES, NV0, TB2, UF0, UF1, by 0.19 to 0.61
+ns) and four kept their arrival (NV1 and TB1 with no tree net in reach, TB0
+and TB3 for their inputs).
+
+Global routing
+--------------
+
+==============================  ===========  ===========
+                                R2           R3
+==============================  ===========  ===========
+Overflow                        0            0
+Setup before repair (ns)        -2.333       -1.966
+Setup after repair (ns)         -0.959       -0.674
+Endpoints below 0 after repair  78           1,814
+Worst endpoint                  UR4 read     ICG enable
+==============================  ===========  ===========
+
+Both are estimates with the fitted capacitance. R2's worst endpoints are the
+read data of UR4, whose clock had not been led; R3's repair stopped with
+1,814 endpoints a little below zero (TNS -358 ns).
+
+Routed partition R2
+-------------------
+
+Detailed routing of R2 (six threads): 0 router markers after the first
+route, three rounds of antenna repair (46, then 3, then 0 nets), 4.49 m of
+wire, 369,819 vias, 63% utilization. The GDS merge and ``signoff run`` in
+groups followed on ``6_final.odb`` and ``6_final.gds``.
+
+============  ========  ==============================================================
+Check         Verdict   Figures
+============  ========  ==============================================================
+slack         fail      setup -2.39 ns (func, slow, 41 of 15,309 endpoints, TNS -8.6
+                        ns, ``u_mvp/move_list`` to ``difference_y[2]``); hold -0.61 ns
+                        slow (64 endpoints), -0.42 ns fast (372 endpoints), worst at
+                        ``A_DIN`` of UR4
+electrical    fail      41 pins over the slew limit at the slow corner (8.1 ns at
+                        ``A_ADDR[7]`` of TB2 and TB3), 76 over the capacitance limit
+                        (591 fF)
+clocks        fail      clock-pin slew at typical 517 ps on 3 of 6,494 pins
+                        (``u_tmgr/tile_word[63]``); port skew 0.62 ns is within the
+                        limit with macros
+routing       pass      the supply short of R1 is gone (the row gap); the stale
+                        pending row was the only failure
+placement, antenna, grid, macros, power, ir, parasitics, corners, sdc,
+constrained, exceptions, size, structure, equiv, crossings, rtl: pass
+============  ========  ==============================================================
+
+Power is 80.5 mW on the workload at the typical corner (clock 39.1 mW), and
+the static drop 0.45% (5.4 mV), within the partition's 0.5%.
+
+Setup improved from -5.17 ns on 739 endpoints (R1) to -2.39 ns on 41, and
+the sign-off slack now lies within about 1.4 ns of the global-route estimate
+instead of 5 ns. What remains:
+
+* The vector predictor path of R1 is still the worst: its cells still lie in
+  two bands, and the fit leaves the most congested nets above its average.
+* Nets that drive SRAM inputs across a band or a row are not buffered by
+  ``repair_design``: ``u_tmgr/bank_addr[7]`` (one ``sg13g2_nor2_1`` driving
+  TB2 and TB3, 1.9 mm apart, 405 fF) keeps its 7 ns slew after
+  ``repair_design``, also with ``-max_wire_length 500``, although the
+  resizer reports the violation. ``insert_buffer`` with a single load pin
+  crashed OpenROAD (signal 11 in ``dbInsertBuffer``), so the repair must
+  build the buffers with odb, as ``clock_fanout.tcl`` does. This is not yet
+  in the flow.
+* The bank of TB2 and TB3 spans the die, since row 1 holds only three
+  macros; a floorplan with each bank's macros side by side would shorten
+  those nets.
+* No ECO stage after routing is in the flow yet.

@@ -10,15 +10,17 @@ partition `vdec_core` on the switched supply VDD_DEC.
 
 ![vdec_core routed, with fill](runs/img/vdec_core_route.png)
 
-The design is **not signed off**. The partition is routed to GDS with no
-overflow, no router marker and no antenna violation, and passes its bench on
-the final netlist, equivalence and crossings; its sign-off run fails on slack
-(setup -5.17 ns, hold -0.74 ns), slew and capacitance on the routed wires,
-port skew and one supply short, which an ECO round after routing must repair.
-The top is built to GDS on the routed partition's views; its sign-off run
-fails on slack (setup -1.78 ns into the partition, from the strip's link
-control), structure and crossings, and its DRC and LVS have not run. The open
-items are in `signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS (run R2)
+with no overflow, no router marker and no antenna violation, and passes
+equivalence, crossings, routing, power and IR drop; its sign-off run fails on
+slack (setup -2.39 ns on 41 endpoints, hold -0.61 ns), slew and capacitance on
+nets into SRAM pins, and clock-pin slew on three registers, and no repair
+after routing is in the flow yet. The top of record (T3) is built to GDS on
+the views of the earlier routed partition R1 with the strip RTL before the
+freeze; its sign-off run fails on slack (setup -1.78 ns), and its DRC and LVS
+have not run. A top on the frozen strip (T4) stopped at global route at
+-4.89 ns on the partition's outputs into the clamps. The open items are in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -28,17 +30,17 @@ items are in `signoff/pending`.
 | Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | bench `workload` | 0cd1224 |
 | Vector loop | at most 8 cycles | 7 | bench, every run | 0cd1224 |
 | Bench runs on RTL | all pass | 11 of 11 | `make bench` | 5e41a35 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | `make mutants` | 29d290d |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.141 ns | runs/vdec_core_place_5.rst (P6) | f4b6357 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | `make mutants` (CI rehearsal) | aa6b803 |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.566 ns with the wire capacitance fitted to the sign-off extraction (open; -0.141 ns in P6 with the platform's values, which read 28% low) | runs/vdec_core_route_2.rst (P8) | e1ae59f |
 | Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
-| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing and LVS: one VDD_DEC-VSS short on Metal4 (open) | runs/vdec_core_route_1.rst (R1) | ace9b30 |
-| Setup and hold of the partition, every mode, slow and fast | clean | setup -5.17 ns (func, slow, 739 endpoints), hold -0.74 ns (slow), -0.52 ns (fast) (open) | runs/vdec_core_route_1.rst (R1) | ace9b30 |
+| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing passes (the supply short of R1 is gone); sign-off DRC and LVS not finished | runs/vdec_core_route_2.rst (R2) | e1ae59f |
+| Setup and hold of the partition, every mode, slow and fast | clean | setup -2.39 ns (func, slow, 41 endpoints), hold -0.61 ns (slow), -0.42 ns (fast) (open) | runs/vdec_core_route_2.rst (R2) | e1ae59f |
 | Setup and hold of the top, every mode, slow and fast | clean | setup -1.78 ns (func, slow), hold -0.19 ns, output hold -0.10 ns (open) | runs/vdec_top_trial_1.rst (T3) | b85b53f |
 | Timing across both levels | clean | func slow setup -4.11 ns, hold -1.52 ns; shift slow hold -2.79 ns, on the final netlists and SPEFs (open) | runs/vdec_top_trial_1.rst (T3) | acc9358 |
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | `signoff run signoff/vdec_core.toml --only coverage` | 0cd1224 |
 | Scan shift through every chain | all ten chains | pass on the final netlists of both levels (809 to 816, 47 and 119 flops) | runs/netlist_sims_1.rst | a291735 |
 | Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels | runs/netlist_sims_1.rst | a291735 |
-| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.33% at the workload's 79.0 mW (0.41% at 1.25 times); top not measured | runs/vdec_core_route_1.rst (R1) | ace9b30 |
+| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.45% at the workload's 80.5 mW (R2); top 0.63% on VDD_DEC with the partition's power, fed at the chip's taps (T3 build) | runs/vdec_core_route_2.rst (R2) | e1ae59f, b32131e |
 | Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`) | runs/vdec_core_route_1.rst | ace9b30 |
 | BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL (open) | `make bist-power` | 48405d8 |
 
