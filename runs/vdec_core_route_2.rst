@@ -49,8 +49,13 @@ and reads worse, which is the point::
     utilization 59.6% (cells and macros over the core), 8 of 8 floorplan checks
 
 The worst placed path (``u_interp/comp[1]`` to ``A_MEN`` of TB3, 24 levels)
-crosses band 1 to a macro 1.6 mm away. The CI run of the same flow reads
--0.235 ns, since its placement starts from its own synthesis.
+crosses band 1 to a macro 1.6 mm away. P8 started from the synthesis of R1,
+whose copy of the constraints still bounded the ``cfg_*`` inputs by 4.0 ns
+instead of one period, so its placement repair spent itself on those paths
+(its last figure, -0.865 ns, is a ``cfg_*`` path). The CI rehearsal of
+commit aa6b803, which synthesizes afresh, places the same RTL with the same
+flow at -0.235 ns, within the target. The clock tree step reads the current
+constraints again, so R2 and R3 carry the stale bound only through placement.
 
 SRAM clock lead
 ---------------

@@ -31,7 +31,7 @@ have not run. A top on the frozen strip (T4) stopped at global route at
 | Vector loop | at most 8 cycles | 7 | bench, every run | 0cd1224 |
 | Bench runs on RTL | all pass | 11 of 11 | `make bench` | 5e41a35 |
 | Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | `make mutants` (CI rehearsal) | aa6b803 |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.566 ns with the wire capacitance fitted to the sign-off extraction (open; -0.141 ns in P6 with the platform's values, which read 28% low) | runs/vdec_core_route_2.rst (P8) | e1ae59f |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.235 ns with the wire capacitance fitted to the sign-off extraction (-0.141 ns in P6 with the platform's values, which read 28% low) | CI rehearsal, `make core-timing` | aa6b803 |
 | Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
 | Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing passes (the supply short of R1 is gone); sign-off DRC and LVS not finished | runs/vdec_core_route_2.rst (R2) | e1ae59f |
 | Setup and hold of the partition, every mode, slow and fast | clean | setup -2.39 ns (func, slow, 41 endpoints), hold -0.61 ns (slow), -0.42 ns (fast) (open) | runs/vdec_core_route_2.rst (R2) | e1ae59f |
