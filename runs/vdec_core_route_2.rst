@@ -119,8 +119,12 @@ clocks        fail      clock-pin slew at typical 517 ps on 3 of 6,494 pins
                         limit with macros
 routing       pass      the supply short of R1 is gone (the row gap); the stale
                         pending row was the only failure
+lvs           pass      12 of 13, the stale pending row being the 13th; the SRAMs
+                        are black boxes (the kit's)
 placement, antenna, grid, macros, power, ir, parasitics, corners, sdc,
 constrained, exceptions, size, structure, equiv, crossings, rtl: pass
+drc           --        the KLayout decks had not finished when this record was
+                        written
 ============  ========  ==============================================================
 
 Power is 80.5 mW on the workload at the typical corner (clock 39.1 mW), and
