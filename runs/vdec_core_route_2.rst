@@ -121,8 +121,9 @@ routing       pass      the supply short of R1 is gone (the row gap); the stale
                         pending row was the only failure
 lvs           pass      12 of 13, the stale pending row being the 13th; the SRAMs
                         are black boxes (the kit's)
-placement, antenna, grid, macros, power, ir, parasitics, corners, sdc,
-constrained, exceptions, size, structure, equiv, crossings, rtl: pass
+others        pass      placement, antenna, grid, macros, power, ir, parasitics,
+                        corners, sdc, constrained, exceptions, size, structure,
+                        equiv, crossings, rtl
 drc           --        the KLayout decks had not finished when this record was
                         written
 ============  ========  ==============================================================
