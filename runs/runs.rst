@@ -30,6 +30,7 @@ P8     vdec_core, e1ae59f        place      -0.566      -3.542       not run    
 G3     vdec_core, first lead     grt        -0.959      -34.7        +0.030     0         --     2.082        vdec_core_route_2.rst
 G4     vdec_core, e1ae59f        grt        -0.674      -357.9       +0.030     0         --     --           vdec_core_route_2.rst
 R2     vdec_core, first lead     route      -2.392      -8.575       -0.606     0         0      2.082        vdec_core_route_2.rst
+R3     vdec_core, e1ae59f        route      -0.614      -5.898       -0.308     0         0      2.079        vdec_core_route_2.rst
 T4     vdec, 38cc7bb on R2       grt        -4.888      -1,264       not run    0         --     --           vdec_top_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 

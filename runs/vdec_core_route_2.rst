@@ -131,12 +131,50 @@ drc           --        the KLayout decks had not finished when this record was
 Power is 80.5 mW on the workload at the typical corner (clock 39.1 mW), and
 the static drop 0.45% (5.4 mV), within the partition's 0.5%.
 
-Setup improved from -5.17 ns on 739 endpoints (R1) to -2.39 ns on 41, and
-the sign-off slack now lies within about 1.4 ns of the global-route estimate
-instead of 5 ns. What remains:
+Routed partition R3
+-------------------
 
-* The vector predictor path of R1 is still the worst: its cells still lie in
-  two bands, and the fit leaves the most congested nets above its average.
+R3 is R2's placement with the committed lead step (commit e1ae59f), six
+threads through detailed routing: 0 router markers after the first route,
+three rounds of antenna repair (37, then 2, then 0 nets), 4.46 m of wire,
+367,794 vias, 63% utilization, 1 h 41 min of detailed routing on a loaded
+machine. It is the partition of record.
+
+=====================================  ==============  ==============
+Sign-off figure                        R2              R3
+=====================================  ==============  ==============
+Setup, func, slow (ns)                 -2.39           -0.61
+Endpoints below zero, TNS (ns)         41, -8.6        41, -5.9
+Worst setup path                       ``move_list``   ``tile_data[25]``
+                                       to              to
+                                       ``difference``  ``tile_word``
+Hold, slow / typical / fast (ns)       -0.61 / -0.50   -0.28 / -0.31
+                                       / -0.42         / -0.30
+Hold endpoints at the fast corner      372             283
+Worst hold                             UR4 ``A_DIN``   NV1 ``A_DIN``
+Pins over slew / capacitance, slow     41 / 76         27 / 68
+Clock-pin slew at typical (ps)         517 (3 pins)    253 (2 pins)
+Port skew (ns)                         0.62            0.59
+=====================================  ==============  ==============
+
+R3's sign-off run in groups: routing (5 of 5), placement, antenna, grid,
+macros, power, size, structure, equiv, crossings and rtl pass; slack,
+electrical and clocks stay open with the figures above.
+
+R3's worst hold paths end at NV1, the one macro whose clock found no tree net
+within reach and kept its arrival; its worst setup path is the tile link's
+input budget into ``u_tmgr``. The vector predictor path that bound R1 and R2
+is no longer among the worst.
+
+Setup improved from -5.17 ns on 739 endpoints (R1) to -2.39 ns on 41 (R2)
+and -0.61 ns on 41 (R3), and the sign-off slack of R3 lies within 0.1 ns of
+its global-route estimate instead of 5 ns. What remains:
+
+* The vector predictor's cells still lie in two bands; in R2 its path was
+  the worst, and the fit leaves the most congested nets above its average.
+* Hold at the inputs of the macros whose clocks kept their arrival, and
+  hold in general, since hold is repaired only after the clock tree on
+  placement estimates.
 * Nets that drive SRAM inputs across a band or a row are not buffered by
   ``repair_design``: ``u_tmgr/bank_addr[7]`` (one ``sg13g2_nor2_1`` driving
   TB2 and TB3, 1.9 mm apart, 405 fF) keeps its 7 ns slew after
