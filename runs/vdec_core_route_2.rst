@@ -158,8 +158,9 @@ Port skew (ns)                         0.62            0.59
 =====================================  ==============  ==============
 
 R3's sign-off run in groups: routing (5 of 5), placement, antenna, grid,
-macros, power, size, structure, equiv, crossings and rtl pass; slack,
-electrical and clocks stay open with the figures above.
+macros, power (79.9 mW on the workload, clock 38.6 mW), IR drop (0.43%, 5.1
+mV), size, structure, equiv, crossings and rtl pass; slack, electrical and
+clocks stay open with the figures above.
 
 R3's worst hold paths end at NV1, the one macro whose clock found no tree net
 within reach and kept its arrival; its worst setup path is the tile link's

@@ -12,7 +12,7 @@ partition `vdec_core` on the switched supply VDD_DEC.
 
 The design is **not signed off**. The partition is routed to GDS (run R3)
 with no overflow, no router marker and no antenna violation, and passes
-equivalence, crossings, placement, antenna and its grid checks; its sign-off
+equivalence, crossings, routing, antenna, power and IR drop; its sign-off
 run fails on slack (setup -0.61 ns on 41 endpoints, hold -0.30 ns), slew and
 capacitance on nets into SRAM pins, and clock-pin slew on two registers, and
 no repair after routing is in the flow yet. The top of record (T3) is built to GDS on
@@ -40,7 +40,7 @@ have not run. A top on the frozen strip (T4) stopped at global route at
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | `signoff run signoff/vdec_core.toml --only coverage` | 0cd1224 |
 | Scan shift through every chain | all ten chains | pass on the final netlists of both levels (809 to 816, 47 and 119 flops) | runs/netlist_sims_1.rst | a291735 |
 | Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels | runs/netlist_sims_1.rst | a291735 |
-| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.45% at the workload's 80.5 mW (R2); top 0.63% on VDD_DEC with the partition's power, fed at the chip's taps (T3 build) | runs/vdec_core_route_2.rst (R2) | e1ae59f, b32131e |
+| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.43% at the workload's 79.9 mW (R3); top 0.63% on VDD_DEC with the partition's power, fed at the chip's taps (T3 build) | runs/vdec_core_route_2.rst (R3) | e1ae59f, b32131e |
 | Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`) | runs/vdec_core_route_1.rst | ace9b30 |
 | BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL (open) | `make bist-power` | 48405d8 |
 
