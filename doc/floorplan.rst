@@ -173,3 +173,24 @@ stitches by location: eight chains in ``u_core``, one ``clk`` chain and one
 Clock gates are ``vdec_clkgate`` around ``sg13g2_slgcp_1``, enabled for test
 by ``scan_en``. The SRAMs are not scanned, and their enables are held off
 while ``test_mode`` is 1.
+
+Wire estimates
+--------------
+
+Repairs before routing estimate wire capacitance per layer. The values are
+fitted to the sign-off extraction of a routed partition, one fit for each
+corner, since the platform's values read 28% low at the slow corner and 2.6
+times low on Metal5, which carries the long east-west runs:
+
+======  ==================  ==================
+Layer   Slow (fF/um)        Fast (fF/um)
+======  ==================  ==================
+Metal2  0.193               0.152
+Metal3  0.199               0.156
+Metal4  0.211               0.165
+Metal5  0.225               0.177
+======  ==================  ==================
+
+Via resistance is the sign-off extraction's 20 ohm on Via1 to Via4. With
+these values the partition's sign-off setup slack came within 0.1 ns of the
+estimate at global route.
