@@ -159,8 +159,10 @@ Port skew (ns)                         0.62            0.59
 
 R3's sign-off run in groups: routing (5 of 5), placement, antenna, grid,
 macros, power (79.9 mW on the workload, clock 38.6 mW), IR drop (0.43%, 5.1
-mV), size, structure, equiv, crossings and rtl pass; slack, electrical and
-clocks stay open with the figures above.
+mV), size, structure, equiv, crossings, rtl and LVS (12 of 12, the SRAMs as
+the kit's black boxes) pass; slack, electrical and clocks stay open with the
+figures above, and the KLayout DRC decks had not finished when this record
+was written.
 
 R3's worst hold paths end at NV1, the one macro whose clock found no tree net
 within reach and kept its arrival; its worst setup path is the tile link's
