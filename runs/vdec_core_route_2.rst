@@ -164,6 +164,23 @@ the kit's black boxes) pass; slack, electrical and clocks stay open with the
 figures above, and the KLayout DRC decks had not finished when this record
 was written.
 
+``make clock-report`` on R3's final database and SPEF (the partition's part
+of the report; its top part read T3) measures each SRAM clock against the
+mean of its own capture registers, in ns at the slow corner::
+
+    macro  lead     macro  lead     macro  lead     macro  lead
+    UR0    0.190    UR4    0.183    TB0    0.045    UF0    0.608
+    UR1    0.008    RES   -0.059    TB1   -0.258    UF1    0.993
+    UR2    0.623    NV0    0.556    TB2    0.552
+    UR3    0.241    NV1   -0.184    TB3   -0.068
+
+Five macros reach the planned 0.5 ns (UF1 overshoots to 1.0 ns), five lead
+by less, and four still lag. The placement estimate that the lead step reads
+differs from the routed arrivals by up to 0.5 ns, so the step needs either a
+second pass after routing or margin. The clock nets keep the fanout limit of
+eight (largest 8, none over), and the partition's mean insertion delay is
+2.92 ns.
+
 R3's worst hold paths end at NV1, the one macro whose clock found no tree net
 within reach and kept its arrival; its worst setup path is the tile link's
 input budget into ``u_tmgr``. The vector predictor path that bound R1 and R2
