@@ -182,3 +182,85 @@ netlists:
 		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/write_netlist.tcl > $(NETLIST_DIR)/vdec.log 2>&1 \
 		|| { tail -5 $(NETLIST_DIR)/vdec.log; exit 1; }
 	@echo "netlists: $(NETLIST_DIR)/vdec_core.v $(NETLIST_DIR)/vdec.v"
+
+# ECO of the routed partition, written as the stage 6_1_fill of a variant of
+# its own: design, setup and hold repair on sign-off's parasitics in func
+# mode, legalization of the changed cells and incremental routing. Sessions
+# of their own extract and report before and after, in func and shift mode.
+ECO_VARIANT ?= eco
+ECO_INPUT ?= $(CORE_RESULTS)/6_final.odb
+ECO_SDC ?= $(VDEC_ROOT)/constraints/vdec_core.sdc
+ECO_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(ECO_VARIANT)
+ECO_LOGS = $(CORE_WORK)/logs/ihp-sg13g2/vdec_core/$(ECO_VARIANT)
+ECO_DIR = $(CORE_WORK)/objects/ihp-sg13g2/vdec_core/$(ECO_VARIANT)/eco
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 0.05
+ECO_SETUP_ARGS ?=
+ECO_HOLD_ARGS ?=
+ECO_RUN = $(CORE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/core_eco.tcl \
+	ECO_SDC=$(ECO_SDC) ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
+
+# figures of one database in one mode, for the stage name and mode given
+define eco_report
+$(ECO_RUN) ECO_STEP=report ECO_MODE=$(2) ECO_ODB=$(3) ECO_SPEF=$(ECO_DIR)/$(1) \
+	ECO_FIGURES=$(ECO_DIR)/$(1)_$(2).txt RUN_LOG_NAME_STEM=6_0_eco_$(1)_$(2) > /dev/null \
+	|| { echo "core-eco: report $(1), $(2): openroad failed, see $(ECO_LOGS)/6_0_eco_$(1)_$(2).log"; exit 1; }
+endef
+
+# A slack that was met must stay met, and one that was missed may not get
+# worse. The lines compared are those with five fields (mode, corner, check,
+# worst and total slack) of the reports before and after.
+ECO_SLACK_CHECK = awk ' \
+	FNR == 1 { file++ } \
+	file <= 2 && NF == 5 { before[$$1 " " $$2 " " $$3] = $$4 } \
+	file <= 2 && NF == 4 { count[$$1 " " $$2 " " $$3] = $$4 } \
+	file > 2 && NF == 4 { print "core-eco: " $$1 " " $$2 " " $$3 " violations " count[$$1 " " $$2 " " $$3] " -> " $$4 } \
+	file > 2 && NF == 5 { \
+		key = $$1 " " $$2 " " $$3; \
+		if (!(key in before)) { print "core-eco: no figure before for " key; failed = 1; next } \
+		was = before[key] < 0 ? before[key] : 0; now = $$4 < 0 ? $$4 : 0; compared++; \
+		print "core-eco: " key " " before[key] " -> " $$4 " ns" (now < was ? ", worse" : ""); \
+		if (now < was) failed = 1 } \
+	END { if (compared != 8) { print "core-eco: " compared + 0 " of 8 slack figures compared"; failed = 1 } exit failed }'
+
+.PHONY: core-eco core-eco-gds core-eco-cases
+
+core-eco:
+	@rm -rf $(ECO_DIR)
+	@mkdir -p $(ECO_DIR)
+	@$(call eco_report,before,func,$(ECO_INPUT))
+	@$(call eco_report,before,shift,$(ECO_INPUT))
+	@$(ECO_RUN) ECO_STEP=eco ECO_MODE=func ECO_ODB=$(ECO_INPUT) ECO_SPEF=$(ECO_DIR)/before \
+		ECO_FIGURES=$(ECO_DIR)/route.txt RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+		|| { echo "core-eco: openroad failed, see $(ECO_LOGS)/6_0_eco.log"; exit 1; }
+	@grep '^eco: ' $(ECO_LOGS)/6_0_eco.log
+	@cp $(basename $(ECO_INPUT)).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	@$(call eco_report,after,func,$(ECO_RESULTS)/6_1_fill.odb)
+	@$(call eco_report,after,shift,$(ECO_RESULTS)/6_1_fill.odb)
+	@sed 's/^/core-eco: /' $(ECO_DIR)/route.txt
+	@$(ECO_SLACK_CHECK) $(ECO_DIR)/before_func.txt $(ECO_DIR)/before_shift.txt $(ECO_DIR)/after_func.txt $(ECO_DIR)/after_shift.txt \
+		|| { echo "core-eco: FAIL: slack worse than before the ECO"; exit 1; }
+	@grep -qx 'router violations 0' $(ECO_DIR)/route.txt && grep -qx 'antenna violations 0' $(ECO_DIR)/route.txt \
+		&& grep -qx 'design routed 1' $(ECO_DIR)/route.txt \
+		|| { echo "core-eco: FAIL: the ECO did not route clean"; exit 1; }
+	@echo "core-eco: $(ECO_RESULTS)/6_1_fill.odb passed"
+
+# final report and GDS of the ECO's variant, once core-eco has passed
+core-eco-gds:
+	$(CORE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# core-eco must reject an ECO that leaves a slack worse. The header link's
+# budget in tests/cases/tight_link.sdc leaves no setup for the hold that the
+# repairs take from its registers when they speed up its input buffers. The
+# bad run writes a variant of its own.
+core-eco-cases:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-eco ECO_VARIANT=eco_tight_link \
+		ECO_SDC=$(VDEC_ROOT)/tests/cases/tight_link.sdc > $(CHECK_DIR)/eco_tight_link.log 2>&1; then \
+		echo "core-eco-cases: core-eco passed an ECO that made a slack worse"; exit 1; fi
+	@grep -E '^core-eco: (func|shift) (slow|fast) (setup|hold) .*, worse$$' $(CHECK_DIR)/eco_tight_link.log \
+		|| { echo "core-eco-cases: core-eco failed without naming a worse slack"; tail -5 $(CHECK_DIR)/eco_tight_link.log; exit 1; }
+	@echo "core-eco-cases: the bad case was rejected"

@@ -30,6 +30,8 @@ P8     vdec_core, e1ae59f        place      -0.566      -3.542       not run    
 G3     vdec_core, first lead     grt        -0.959      -34.7        +0.030     0         --     2.082        vdec_core_route_2.rst
 G4     vdec_core, e1ae59f        grt        -0.674      -357.9       +0.030     0         --     --           vdec_core_route_2.rst
 R2     vdec_core, first lead     route      -2.392      -8.575       -0.606     0         0      2.082        vdec_core_route_2.rst
+P9     vdec_core, unit regions   place      failed      --           not run    not run   --     --           vdec_core_route_2.rst
+E1     vdec_core, R1 + ECO       eco        -3.479      -390.8       -0.140     --        0      --           vdec_core_eco_1.rst
 R3     vdec_core, e1ae59f        route      -0.614      -5.898       -0.308     0         0      2.079        vdec_core_route_2.rst
 T4     vdec, 38cc7bb on R2       grt        -4.888      -1,264       not run    0         --     --           vdec_top_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
@@ -44,4 +46,6 @@ T2's timing is the top alone on placement estimates with the partition's
 clock-tree views, T3's sign-off's on the routed partition's views. From P8
 on the flow's estimates use the wire capacitance fitted to the sign-off
 extraction (``flow/scripts/wire_rc.tcl``), and the TNS of the ``grt`` rows is
-the repair's end-point total.
+the repair's end-point total. P9 is the trial of unit regions, which the
+placer refused (GPL-0301). E1's timing is the sign-off method's after the
+ECO, its hold the fast corner's.

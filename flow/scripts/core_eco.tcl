@@ -1,0 +1,249 @@
+set start [clock seconds]
+proc step {name} {
+    puts "eco: $name at [expr {[clock seconds] - $::start}] s"
+}
+
+# libraries and the routed partition
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics are extracted only in a session that reports: extraction
+# rewrites every wire as one path with its pins, and the detailed router
+# misreads such wires (DRT-1010, then hundreds of thousands of shorts in its
+# first pass). The repairs read the SPEFs that the report of the same
+# database wrote.
+if {$::env(ECO_STEP) eq "report" && ![file exists $::env(ECO_SPEF)_slow.spef]} {
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    write_spef $::env(ECO_SPEF).spef
+
+    # one extraction, with sign-off's capacitance scaling of 1.12 for the
+    # slow corner and 0.88 for the fast one
+    set file [open $::env(ECO_SPEF).spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "core_eco.tcl: no *C_UNIT 1 PF line in $::env(ECO_SPEF).spef"
+        }
+        set file [open $::env(ECO_SPEF)_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+    }
+    unset text scaled
+    file delete $::env(ECO_SPEF).spef
+    step extracted
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+}
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+step constrained
+
+# worst slack, total negative slack and limit violations of each corner,
+# for the check in flow.mk
+if {$::env(ECO_STEP) eq "report"} {
+    set file [open $::env(ECO_FIGURES) w]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            puts $file [format "%s %s %s %.3f %.3f" $::env(ECO_MODE) $corner $check \
+                [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
+        }
+        foreach check {max_slew max_capacitance max_fanout} {
+            sta::redirect_string_begin
+            report_check_types -$check -violators -scenes $corner -format end
+            puts $file "$::env(ECO_MODE) $corner $check [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]"
+        }
+    }
+    close $file
+    puts [exec cat $::env(ECO_FIGURES)]
+    exit
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# what each cell and net looked like before the repairs
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+step recorded
+
+# Repairs, with global routing told which nets change. New nets have no
+# parasitics until they are routed (EST-0027), so the resizer sees them as
+# bare pins: hold repair keeps half a nanosecond of setup slack, because a
+# delay cell that it puts at a driver then drives the driver's whole wire.
+# Placement or global-route estimates for the changed nets alone stopped the
+# repairs (GRT-0703, RSZ-0074).
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint -verbose
+step repair_design
+
+repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose {*}$::env(ECO_SETUP_ARGS)
+step repair_setup
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.5 -match_cell_footprint -verbose \
+    {*}$::env(ECO_HOLD_ARGS)
+step repair_hold
+
+# The repair leaves some hold misses, mostly at registers behind input ports
+# whose clock arrives late. Each gets a delay cell in front of its pin, for
+# up to three rounds, where setup has room for one.
+for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        lappend pins [get_full_name [get_property $path endpoint]]
+    }
+    set inserted 0
+    foreach pin $pins {
+        if {[get_property [get_pins $pin] slack_max] < 0.5} {
+            continue
+        }
+        insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $pin] \
+            -buffer_name eco_hold_${round}_$inserted -net_name eco_hold_net_${round}_$inserted
+        incr inserted
+    }
+    utl::info FLW 752 "hold round $round: [llength $pins] endpoints below the margin, $inserted delay cells"
+    if {$inserted == 0} {
+        break
+    }
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Only new and resized cells are legalized: every other cell is locked
+# around the placer, so that its wiring stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [cell_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step placed
+
+# nets whose pins changed or moved lose their wires and are routed again
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name]} {
+        continue
+    }
+    set changed [expr {[net_pins $net] ne [dict get $pins_before $name]}]
+    foreach iterm [$net getITerms] {
+        if {$changed} {
+            break
+        }
+        set inst [$iterm getInst]
+        set changed [expr {[cell_state $inst] ne [dict get $cells_before [$inst getName]]}]
+    }
+    if {$changed} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+utl::info FLW 750 "$rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+step global_route
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+step detailed_route
+
+# antennas, as the flow repairs them after detailed routing
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 20
+    detailed_route {*}$route_args
+    step "antenna round $round"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+source [file join [file dirname [info script]] supplies.tcl]
+step filled
+
+# cells and routing for the check
+set added 0
+set resized 0
+set kept 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {![dict exists $cells_before $name]} {
+        incr added
+        continue
+    }
+    incr kept
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set removed [expr {[llength [lsearch -all -not [dict values $cells_before] sg13g2_fill_*]] - $kept}]
+set drc [exec cat $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} $drc]
+if {$violations == 0 && [string trim $drc] ne ""} {
+    error "core_eco.tcl: no violation read in the router's report"
+}
+set file [open $::env(ECO_FIGURES) w]
+puts $file "cells added $added"
+puts $file "cells removed $removed"
+puts $file "cells resized $resized"
+puts $file "nets rerouted $rerouted"
+puts $file "router violations $violations"
+puts $file "antenna violations [check_antennas]"
+puts $file "design routed [design_is_routed -verbose]"
+close $file
+puts [exec cat $::env(ECO_FIGURES)]
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+step written

@@ -24,25 +24,25 @@ have not run. A top on the frozen strip (T4) stopped at global route at
 
 ## Targets and results
 
-| Target | Specification | Result | Run | Commit |
-|---|---|---|---|---|
-| Throughput, bi-predicted, every edge filtered | at most 686 cycles a macroblock | 577 cycles (three lanes) | bench `workload` | 0cd1224 |
-| Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | bench `workload` | 0cd1224 |
-| Vector loop | at most 8 cycles | 7 | bench, every run | 0cd1224 |
-| Bench runs on RTL | all pass | 11 of 11 | `make bench` (CI rehearsal) | aa6b803 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | `make mutants` (CI rehearsal) | aa6b803 |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.235 ns with the wire capacitance fitted to the sign-off extraction (-0.141 ns in P6 with the platform's values, which read 28% low) | CI rehearsal, `make core-timing` | aa6b803 |
-| Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
-| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing and LVS pass (the supply short of R1 is gone); sign-off DRC not finished | runs/vdec_core_route_2.rst (R3) | e1ae59f |
-| Setup and hold of the partition, every mode, slow and fast | clean | setup -0.61 ns (func, slow, 41 endpoints), hold -0.28 ns (slow), -0.30 ns (fast) (open) | runs/vdec_core_route_2.rst (R3) | e1ae59f |
-| Setup and hold of the top, every mode, slow and fast | clean | setup -1.78 ns (func, slow), hold -0.19 ns, output hold -0.10 ns (open) | runs/vdec_top_trial_1.rst (T3) | b85b53f |
-| Timing across both levels | clean | func slow setup -4.11 ns, hold -1.52 ns; shift slow hold -2.79 ns, on the final netlists and SPEFs (open) | runs/vdec_top_trial_1.rst (T3) | acc9358 |
-| RTL coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches, on the frozen RTL | `make function` (CI rehearsal) | aa6b803 |
-| Scan shift through every chain | all ten chains | pass on the final netlists of both levels (809 to 816, 47 and 119 flops) | runs/netlist_sims_1.rst | a291735 |
-| Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels | runs/netlist_sims_1.rst | a291735 |
-| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.43% at the workload's 79.9 mW (R3); top 0.63% on VDD_DEC with the partition's power, fed at the chip's taps (T3 build) | runs/vdec_core_route_2.rst (R3) | e1ae59f, b32131e |
-| Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`) | runs/vdec_core_route_1.rst | ace9b30 |
-| BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL (open) | `make bist-power` | 48405d8 |
+| Target | Specification | Result | Status | Run | Commit |
+|---|---|---|---|---|---|
+| Throughput, bi-predicted, every edge filtered | at most 686 cycles a macroblock | 577 cycles (three lanes) | closed | bench `workload` | 0cd1224 |
+| Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | closed | bench `workload` | 0cd1224 |
+| Vector loop | at most 8 cycles | 7 | closed | bench, every run | 0cd1224 |
+| Bench runs on RTL | all pass | 11 of 11 | closed | `make bench` (CI rehearsal) | aa6b803 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | open | `make mutants` (CI rehearsal) | aa6b803 |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.235 ns with the wire capacitance fitted to the sign-off extraction (-0.141 ns in P6 with the platform's values, which read 28% low) | closed | CI rehearsal, `make core-timing` | aa6b803 |
+| Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | open | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
+| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing and LVS pass (the supply short of R1 is gone); sign-off DRC not finished | open | runs/vdec_core_route_2.rst (R3) | e1ae59f |
+| Setup and hold of the partition, every mode, slow and fast | clean | setup -0.61 ns (func, slow, 41 endpoints), hold -0.28 ns (slow), -0.30 ns (fast) | open | runs/vdec_core_route_2.rst (R3) | e1ae59f |
+| Setup and hold of the top, every mode, slow and fast | clean | setup -1.78 ns (func, slow), hold -0.19 ns, output hold -0.10 ns | open | runs/vdec_top_trial_1.rst (T3) | b85b53f |
+| Timing across both levels | clean | func slow setup -4.11 ns, hold -1.52 ns; shift slow hold -2.79 ns, on the final netlists and SPEFs | open | runs/vdec_top_trial_1.rst (T3) | acc9358 |
+| RTL coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches, on the frozen RTL | closed | `make function` (CI rehearsal) | aa6b803 |
+| Scan shift through every chain | all ten chains | pass on the final netlists of both levels (809 to 816, 47 and 119 flops) | closed on the R1 and T3 netlists, not run again on R3 | runs/netlist_sims_1.rst | a291735 |
+| Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels | closed on the R1 and T3 netlists, not run again on R3 | runs/netlist_sims_1.rst | a291735 |
+| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.43% at the workload's 79.9 mW (R3); top 0.63% on VDD_DEC with the partition's power, fed at the chip's taps (T3 build) | closed | runs/vdec_core_route_2.rst (R3) | e1ae59f, b32131e |
+| Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`) | closed on the R1 and T3 netlists, not run again on R3 | runs/vdec_core_route_1.rst | ace9b30 |
+| BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL | open | `make bist-power` | 48405d8 |
 
 One mutant of the filter (number 32, a rounding constant in
 `rtl/vdec_dbf_edge.sv`) survives because it changes no output, which
@@ -83,7 +83,9 @@ the sign-off of each level and the project's own checks; it takes hours and
 has not yet been run end to end (the partition's steps have, one by one, in
 run R1). Beyond CI, `make core-route core-finish` takes the partition to GDS,
 `make core-abstract` writes its views one corner a session, and `make
-top-finish` builds the top on them. The project's own checks of the built
+top-finish` builds the top on them. `make core-eco` repairs the routed partition as a stage of its own (run E1,
+runs/vdec_core_eco_1.rst; not yet run on R3), and `make core-eco-cases`
+feeds its check a bad input. The project's own checks of the built
 design are `make scan-shift`, `make isolation`, `make flat-timing` and
 `make clock-report` (each with a `-cases` target that feeds it a bad input),
 and `make upf-check` for the UPF in `constraints/`.
