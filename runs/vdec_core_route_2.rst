@@ -164,6 +164,14 @@ the kit's black boxes) pass; slack, electrical and clocks stay open with the
 figures above, and the KLayout DRC decks had not finished when this record
 was written.
 
+The DRC decks were stopped before they ended. Of those that finished, front,
+back and four of six extra decks report nothing, and the wells deck reports
+2,446 NW.b markers (NWell space or notch under 0.62 um). Every marker is a
+polygon 1.66 um wide and 73.3 um tall inside an SRAM of the back-to-back rows,
+in the 73 um next to the 2 um gap (y 408.3 to 481.7, 483.7 to 557.0, 824.1
+to 897.5 and 899.5 to 972.8 um), and none lies in row 1, which stands alone.
+The cause is not yet established; R1 and R2 have no finished DRC to compare.
+
 ``make clock-report`` on R3's final database and SPEF (the partition's part
 of the report; its top part read T3) measures each SRAM clock against the
 mean of its own capture registers, in ns at the slow corner::

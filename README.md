@@ -33,7 +33,7 @@ have not run. A top on the frozen strip (T4) stopped at global route at
 | Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | open | `make mutants` (CI rehearsal) | aa6b803 |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.235 ns with the wire capacitance fitted to the sign-off extraction (-0.141 ns in P6 with the platform's values, which read 28% low) | closed | CI rehearsal, `make core-timing` | aa6b803 |
 | Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | open | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
-| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing and LVS pass (the supply short of R1 is gone); sign-off DRC not finished | open | runs/vdec_core_route_2.rst (R3) | e1ae59f |
+| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing and LVS pass (the supply short of R1 is gone); sign-off DRC not finished, its wells deck reports 2,446 NW.b markers inside the stacked SRAMs | open | runs/vdec_core_route_2.rst (R3) | e1ae59f |
 | Setup and hold of the partition, every mode, slow and fast | clean | setup -0.61 ns (func, slow, 41 endpoints), hold -0.28 ns (slow), -0.30 ns (fast) | open | runs/vdec_core_route_2.rst (R3) | e1ae59f |
 | Setup and hold of the top, every mode, slow and fast | clean | setup -1.78 ns (func, slow), hold -0.19 ns, output hold -0.10 ns | open | runs/vdec_top_trial_1.rst (T3) | b85b53f |
 | Timing across both levels | clean | func slow setup -4.11 ns, hold -1.52 ns; shift slow hold -2.79 ns, on the final netlists and SPEFs | open | runs/vdec_top_trial_1.rst (T3) | acc9358 |
