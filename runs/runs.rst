@@ -49,3 +49,9 @@ extraction (``flow/scripts/wire_rc.tcl``), and the TNS of the ``grt`` rows is
 the repair's end-point total. P9 is the trial of unit regions, which the
 placer refused (GPL-0301). E1's timing is the sign-off method's after the
 ECO, its hold the fast corner's.
+
+A clean-clone rehearsal of ``.ci/run`` on commit dc4d666 failed the early
+sign-off of the partition: its constraints had dropped the driving cell of
+the clock input, which the sdc check requires (``clk: no set_driving_cell``
+in func, shift and bist). Commit aa6b803 restored it, and the rehearsal of
+aa6b803 passed.
