@@ -119,10 +119,15 @@ if {$mode eq "shift"} {
     port_budget $clk_outside $clk_test_inputs $clk_test_outputs [expr {0.25 * $clk_period}]
     port_budget $hclk_outside $hclk_test_inputs $hclk_test_outputs [expr {0.25 * $hclk_period}]
     if {$mode eq "flow"} {
-        # test_mode is held by case analysis in every sign-off mode but
-        # shift, whose period is 40 ns; the flow repairs the logic behind both
-        # of its values and leaves the pin itself untimed
-        set_false_path -from [get_ports test_mode]
+        # the test inputs are held by case analysis in every sign-off mode
+        # but shift, whose period is 40 ns; the flow repairs the logic behind
+        # both of their values and leaves setup from the pins untimed, which
+        # also lets hold repair delay them
+        set_false_path -setup -from [get_ports {test_mode scan_en mbist_en}]
+        # shift launches test_mode and scan_en on hclk too, whose tree is
+        # about 3.4 ns shorter than that of the strip's clk registers, so
+        # hold is repaired from that launch as well
+        set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports {test_mode scan_en}]
     }
 
     # decoder reset, asserted at any time and released through a synchronizer
@@ -130,8 +135,12 @@ if {$mode eq "shift"} {
     # rst_n is asynchronous to clk: its assertion is bounded to one clk
     # period and its release is retimed by the reset synchronizer
     set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-    # no hold check on an asynchronous reset input
-    set_false_path -hold -from [get_ports rst_n]
+    # no hold check on an asynchronous reset input; in shift, rst_n drives
+    # the registers' resets through the test bypass and removal is timed, so
+    # the flow keeps the check for its hold repair
+    if {$mode ne "flow"} {
+        set_false_path -hold -from [get_ports rst_n]
+    }
 
     # cfg_* leave hclk registers that software writes only while the core is
     # idle, so the crossing is bounded to one clk period; the partition's
@@ -157,18 +166,25 @@ proc crossing_endpoints {from to} {
     }
     return $pins
 }
-set clk_to_hclk [crossing_endpoints clk hclk]
-set hclk_to_clk [crossing_endpoints hclk clk]
-if {![llength $clk_to_hclk] || ![llength $hclk_to_clk]} {
-    error "vdec.sdc: no crossing found between clk and hclk"
-}
 
-# a crossing word settles within one mission clk period before its
-# qualifier is seen, in shift too; the clocks are asynchronous, so latency
-# does not count
-set crossing_bound 7.142
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $clk_to_hclk
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $hclk_to_clk
-# hold between asynchronous clocks is met by the synchronizers
-set_false_path -hold -from [get_clocks clk] -to $clk_to_hclk
-set_false_path -hold -from [get_clocks hclk] -to $hclk_to_clk
+# The flow reads this file a second time once the tree is built, over the
+# constraints that it wrote before. OpenSTA takes a repeated crossing bound
+# as an override and keeps the old one without its endpoints, which then
+# bounds every path from both clocks, so the bounds are made only once.
+if {![info exists ::flow_sdc_reread]} {
+    set clk_to_hclk [crossing_endpoints clk hclk]
+    set hclk_to_clk [crossing_endpoints hclk clk]
+    if {![llength $clk_to_hclk] || ![llength $hclk_to_clk]} {
+        error "vdec.sdc: no crossing found between clk and hclk"
+    }
+
+    # a crossing word settles within one mission clk period before its
+    # qualifier is seen, in shift too; the clocks are asynchronous, so latency
+    # does not count
+    set crossing_bound 7.142
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $clk_to_hclk
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $hclk_to_clk
+    # hold between asynchronous clocks is met by the synchronizers
+    set_false_path -hold -from [get_clocks clk] -to $clk_to_hclk
+    set_false_path -hold -from [get_clocks hclk] -to $hclk_to_clk
+}

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 # port budgets follow the built tree: the constraints are read again with
 # the tree's mean arrival
 set ::clock_tree_built 1
+set ::flow_sdc_reread 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 

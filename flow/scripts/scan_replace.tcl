@@ -59,3 +59,11 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 713 "$gates clock gates from the rtl"
+
+# OpenSTA keeps an exception whose pins were destroyed with the flops, as one
+# from its clock to every endpoint, so such exceptions go and the constraints
+# are read again
+foreach clock [all_clocks] {
+    unset_path_exceptions -setup -hold -from $clock
+}
+read_sdc $::env(FLOW_SDC)

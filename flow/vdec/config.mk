@@ -22,8 +22,9 @@ export ADDITIONAL_GDS = $(CORE_RESULTS)/6_final.gds
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# one kind of flop, whose scan twin is sg13g2_sdfrbpq_1
-export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
+# one kind of flop, whose scan twin is sg13g2_sdfrbpq_1; no buf_1, which
+# the repairs put on the strip's millimetre-long link wires
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_buf_1
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -1,0 +1,81 @@
+Top on the frozen strip, constraint fixes (T5 to T9)
+====================================================
+
+The top was built from synthesis to GDS on the frozen strip RTL, with
+``u_core`` from the views of the routed partition R3
+(runs/vdec_core_route_2.rst), four or five threads, about ten minutes a run.
+Timing below is sign-off's (``signoff run signoff/vdec.toml --only timing``)
+on each run's routed top, with the partition timed by its views.
+
+Exceptions lost in the flow
+---------------------------
+
+The flow's reports of T4 and T5 showed a worst path from ``mbist_en`` to
+``req_data`` under a maximum delay of 7.14 ns, which the constraints do not
+set. Two causes were found in the SDC that the flow writes between stages:
+
+* ``scan_replace.tcl`` replaces every flop by its scan twin after the
+  floorplan. The crossing bounds name the D pins of the synchronizers, so
+  OpenSTA was left with ``set_max_delay 7.142 -ignore_clock_latency -from
+  clk`` and ``set_false_path -hold -from clk`` with no endpoint, and the same
+  from ``hclk``. From the floorplan to the clock tree every path from either
+  clock was bounded, and hold was not checked at all. T3 (the top of record
+  until now) was built this way.
+* ``post_cts.tcl`` reads the constraints again once the tree is built. A
+  repeated crossing bound made OpenSTA merge the pair into one from both
+  clocks with no endpoint, which again bounded every path and dropped hold
+  after the tree.
+
+``scan_replace.tcl`` now removes the exceptions from each clock after the
+swap and reads the constraints again, and ``vdec.sdc`` makes the crossing
+bounds only on the first reading in a session (``::flow_sdc_reread``, set by
+``post_cts.tcl``). The written SDC of each stage was checked to hold the nine
+exceptions with their endpoints. The partition's exceptions name ports only
+and were not affected.
+
+Flow-mode constraints
+---------------------
+
+With the exceptions right, sign-off still failed hold in ``shift`` by up to
+2.6 ns, because the flow never saw those paths:
+
+* ``test_mode`` and ``scan_en`` are launched on ``hclk`` as well in
+  ``shift``, and the strip's ``clk`` registers are clocked about 3.4 ns later
+  than its ``hclk`` registers (the top feeds ``u_core/clk`` ahead of them by
+  the partition's insertion delay). The flow mode now adds the ``hclk``
+  launch as a minimum input delay, so hold repair sees it.
+* ``test_mode`` was a false path in the flow mode, so its hold to the reset
+  bypass and to ``scan_out`` went unrepaired. The flow mode now leaves only
+  setup from ``test_mode``, ``scan_en`` and ``mbist_en`` untimed; sign-off
+  holds each by case analysis in every mode but ``shift``, whose period is
+  40 ns. That also stopped the setup repair's work on ``mbist_en`` into
+  ``hclk`` registers, a pair of clocks with no common edge in the flow mode.
+* ``rst_n`` had no hold check in the flow mode; ``shift`` times its removal
+  through the reset bypass, so the flow mode now keeps it.
+* ``sg13g2_buf_1`` is barred in the top (``DONT_USE_CELLS``): the repair had
+  put it on the millimetre-long link wires of the strip.
+
+=====  ========================================  ===============  ===============
+Run    Change                                    Setup (ns)       Hold (ns)
+=====  ========================================  ===============  ===============
+T6     exceptions kept through scan and reread   -0.688 (func)    -2.622 (shift)
+T7     hclk launch of test inputs, no mbist_en   -0.778 (func)    -1.318 (shift)
+T8     setup of test inputs untimed in flow      -0.718 (func)    -0.061 (shift)
+T9     removal of rst_n kept, no buf_1           -0.374 (func)    +0.028
+=====  ========================================  ===============  ===============
+
+Setup is the worst of ``func``, ``func_off`` and ``bist``; hold is the worst
+of every mode and corner. T6's hold misses were ``scan_en`` into ``clk``
+registers' scan enables and ``test_mode`` to ``scan_out`` (output hold
+-1.30 ns) and to the reset pins of the link control (removal -2.02 ns). T7's
+last one was ``scan_en`` into ``u_core/scan_en``, which the repair could not
+delay while the flow mode timed its setup against the functional period. T5
+was stopped at global route: it carried a first attempt at the second fix
+only, and the exceptions were already lost at the floorplan.
+
+T9's remaining setup misses are the tile link into ``u_core`` (16
+endpoints). The strip's share of the path is 0.67 ns, within the 0.7 ns that
+the partition's budget leaves it, and the rest is the view's setup time at
+the pin (0.72 ns for ``tile_data[61]``), which comes from the partition's
+input buffer sitting 1.7 mm from its pin (runs/vdec_core_eco_2.rst).
+Routing had no overflow and no router violation in any of these runs.
