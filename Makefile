@@ -58,21 +58,24 @@ early-core: core-place
 
 # the strip's netlist, with u_core from the views of the placed partition
 early-top: top-netlist
-	$(SIGNOFF) run signoff/vdec.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/ci-early-top
+	$(SIGNOFF) run signoff/vdec.toml --early $(TOP_SYNTH_NETLIST) -D core_variant=base --out build/signoff/ci-early-top
 
 design-files:
 	python3 scripts/design_files.py
 
-# The whole hand-off from a clean checkout: both levels to GDS, the
-# partition's views written one corner a session from its routed database,
+# The whole hand-off from a clean checkout: both levels to GDS, with the
+# partition repaired after routing by its ECO stage and its views written
+# one corner a session from the repaired database,
 # then sign-off of each level and the project's own checks of the final
 # netlists. It takes hours, so it runs outside CI. Every step runs, and the
 # target fails at the end if any of them failed.
-SIGNOFF_STEPS = core-signoff top-signoff scan-shift isolation bist-netlist bist-power flat-timing clock-report upf-check
+SIGNOFF_STEPS = core-signoff top-signoff scan-shift isolation bist-netlist bist-power flat-timing clock-report upf-check wells-check
 
 .PHONY: signoff core-signoff top-signoff
 signoff:
 	$(MAKE) --no-print-directory core-finish
+	$(MAKE) --no-print-directory core-eco
+	$(MAKE) --no-print-directory core-eco-gds
 	$(MAKE) --no-print-directory core-abstract
 	$(MAKE) --no-print-directory top-finish
 	@failed=""; \

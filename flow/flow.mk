@@ -7,15 +7,22 @@ VDEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # partition
 CORE_WORK ?= $(VDEC_ROOT)/build/vdec_core
 CORE_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/base
+
+# the partition of record is the variant that core-eco writes from the
+# routed base; stages before 6_final come from the base
+CORE_VARIANT ?= eco
+CORE_FINAL = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(CORE_VARIANT)
+core_results = $(if $(filter 6_final,$(1)),$(CORE_FINAL),$(CORE_RESULTS))
 CORE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec_core/config.mk WORK_HOME=$(CORE_WORK) \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
 # top, with u_core from the views that core-abstract writes
 TOP_WORK ?= $(VDEC_ROOT)/build/vdec
+TOP_CORE_RESULTS ?= $(CORE_FINAL)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec/config.mk WORK_HOME=$(TOP_WORK) \
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CORE_RESULTS=$(CORE_RESULTS)
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CORE_RESULTS=$(TOP_CORE_RESULTS)
 
 STAGES = synth floorplan place cts route finish
 
@@ -25,11 +32,13 @@ $(addprefix core-,$(STAGES)): core-%:
 	$(CORE_ORFS) $*
 
 # one corner a session, so the fast view keeps its own clock-to-output;
-# ABSTRACT_SOURCE=3_place or 4_cts gives the top early views
+# ABSTRACT_SOURCE=3_place or 4_cts with ABSTRACT_VARIANT=base gives the top
+# early views
+ABSTRACT_VARIANT ?= $(CORE_VARIANT)
 core-abstract:
-	$(CORE_ORFS) do-generate_abstract CORNERS=fast
-	$(CORE_ORFS) do-generate_abstract CORNERS=typ
-	$(CORE_ORFS) do-generate_abstract CORNERS=slow
+	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=fast
+	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=typ
+	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=slow
 
 $(addprefix top-,$(STAGES)): top-%:
 	$(TOP_ORFS) $*
@@ -42,10 +51,10 @@ TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 .PHONY: core-views top-netlist
 
 core-views: core-place
-	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-abstract ABSTRACT_SOURCE=3_place
+	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-abstract ABSTRACT_SOURCE=3_place ABSTRACT_VARIANT=base
 
 top-netlist: core-views
-	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk top-synth
+	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk top-synth TOP_CORE_RESULTS=$(CORE_RESULTS)
 
 # checks of the placed partition
 CHECK_DIR = $(CORE_WORK)/checks
@@ -175,7 +184,7 @@ NETLIST_DIR ?= $(VDEC_ROOT)/build/netlist/$(NETLIST_STAGE)
 .PHONY: netlists
 netlists:
 	@mkdir -p $(NETLIST_DIR)
-	NETLIST_ODB=$(CORE_RESULTS)/$(NETLIST_STAGE).odb NETLIST_OUT=$(NETLIST_DIR)/vdec_core.v \
+	NETLIST_ODB=$(call core_results,$(NETLIST_STAGE))/$(NETLIST_STAGE).odb NETLIST_OUT=$(NETLIST_DIR)/vdec_core.v \
 		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/write_netlist.tcl > $(NETLIST_DIR)/vdec_core.log 2>&1 \
 		|| { tail -5 $(NETLIST_DIR)/vdec_core.log; exit 1; }
 	NETLIST_ODB=$(TOP_RESULTS)/$(NETLIST_STAGE).odb NETLIST_OUT=$(NETLIST_DIR)/vdec.v \
@@ -187,7 +196,7 @@ netlists:
 # its own: design, setup and hold repair on sign-off's parasitics in func
 # mode, legalization of the changed cells and incremental routing. Sessions
 # of their own extract and report before and after, in func and shift mode.
-ECO_VARIANT ?= eco
+ECO_VARIANT ?= $(CORE_VARIANT)
 ECO_INPUT ?= $(CORE_RESULTS)/6_final.odb
 ECO_SDC ?= $(VDEC_ROOT)/constraints/vdec_core.sdc
 ECO_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(ECO_VARIANT)
@@ -198,10 +207,15 @@ ECO_CAP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_ARGS ?=
 ECO_HOLD_ARGS ?=
+ECO_DONT_USE ?= sg13g2_buf_1
+SRAM_INPUT_BUFFER ?= sg13g2_buf_4
+SRAM_INPUT_REACH ?= 300
+PORT_BUFFER_REACH ?= 30
 ECO_RUN = $(CORE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/core_eco.tcl \
 	ECO_SDC=$(ECO_SDC) ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
+	ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_DONT_USE="$(ECO_DONT_USE)" \
+	SRAM_INPUT_BUFFER=$(SRAM_INPUT_BUFFER) SRAM_INPUT_REACH=$(SRAM_INPUT_REACH) PORT_BUFFER_REACH=$(PORT_BUFFER_REACH)
 
 # figures of one database in one mode, for the stage name and mode given
 define eco_report

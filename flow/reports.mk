@@ -14,7 +14,7 @@ REPORT_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p3
 
 # flat timing: the flow's SPEF of each level after routing, a placement
 # estimate before; an empty CORE_SPEF or TOP_SPEF asks for the estimate
-CORE_SPEF ?= $(if $(filter 6_final,$(CORE_STAGE)),$(CORE_RESULTS)/6_final.spef)
+CORE_SPEF ?= $(if $(filter 6_final,$(CORE_STAGE)),$(CORE_FINAL)/6_final.spef)
 TOP_SPEF ?= $(if $(filter 6_final,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.spef)
 FLAT_SDC ?= $(VDEC_ROOT)/constraints/vdec.sdc
 FLAT_MODES ?= func func_off shift bist
@@ -26,7 +26,7 @@ FLAT_TIMING = python3 $(VDEC_ROOT)/scripts/flat_timing.py --openroad $(OPENROAD)
 
 .PHONY: flat-timing flat-timing-cases
 
-FLAT_INPUTS = --core-odb $(CORE_RESULTS)/$(CORE_STAGE).odb --top-odb $(TOP_RESULTS)/$(TOP_STAGE).odb \
+FLAT_INPUTS = --core-odb $(call core_results,$(CORE_STAGE))/$(CORE_STAGE).odb --top-odb $(TOP_RESULTS)/$(TOP_STAGE).odb \
 	--core-spef "$(CORE_SPEF)" --top-spef "$(TOP_SPEF)"
 
 flat-timing:
@@ -71,11 +71,11 @@ CLOCK_REPORT = python3 $(VDEC_ROOT)/scripts/clock_report.py --openroad $(OPENROA
 	--rc $(VDEC_ROOT)/flow/scripts/wire_rc.tcl --fanout-limit 8 --utilization-start 52 \
 	--top-sdc $(VDEC_ROOT)/constraints/vdec.sdc \
 	--core-libs $(REPORT_SLOW_LIBS) \
-	--top-libs $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CORE_RESULTS)/vdec_core_slow.lib
+	--top-libs $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call core_results,$(CORE_STAGE))/vdec_core_slow.lib
 
 .PHONY: clock-report clock-report-cases
 
-CLOCK_CORE_ODB ?= $(CORE_RESULTS)/$(CORE_STAGE).odb
+CLOCK_CORE_ODB ?= $(call core_results,$(CORE_STAGE))/$(CORE_STAGE).odb
 CLOCK_CORE_SDC ?= $(VDEC_ROOT)/constraints/vdec_core.sdc
 
 clock-report:
@@ -127,7 +127,7 @@ UPF_LINES = '^(upf-check: |OpenROAD [^ ]+ ?$$|Features included|This program is 
 
 upf-check:
 	@mkdir -p $(UPF_DIR)
-	@UPF_ODB=$(CORE_RESULTS)/$(CORE_STAGE).odb UPF_FILE=$(VDEC_ROOT)/constraints/vdec_core.upf UPF_OUT=$(UPF_DIR)/vdec_core_openroad.upf \
+	@UPF_ODB=$(call core_results,$(CORE_STAGE))/$(CORE_STAGE).odb UPF_FILE=$(VDEC_ROOT)/constraints/vdec_core.upf UPF_OUT=$(UPF_DIR)/vdec_core_openroad.upf \
 		$(UPF_CHECK) > $(UPF_DIR)/vdec_core.log 2>&1 \
 		|| { grep '^upf-check' $(UPF_DIR)/vdec_core.log; echo "upf-check: vdec_core failed, see $(UPF_DIR)/vdec_core.log"; exit 1; }
 	@UPF_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb UPF_FILE=$(VDEC_ROOT)/constraints/vdec.upf UPF_OUT=$(UPF_DIR)/vdec_openroad.upf \
@@ -145,3 +145,48 @@ upf-check-cases:
 	@grep 'FAIL set_isolation iso_stale: isolation signal core_isolate is no net of vdec' $(UPF_DIR)/stale_isolation.log \
 		|| { echo "upf-check-cases: upf-check did not name the isolation signal"; exit 1; }
 	@echo "upf-check-cases: every bad case was rejected"
+
+# IHP's wells rules on the partition's final layout, in which the SRAM
+# contents and their well taps are present
+WELLS_DIR ?= $(REPORT_DIR)/wells
+WELLS_GDS ?= $(CORE_FINAL)/6_final.gds
+WELLS_TOP ?= vdec_core
+WELLS_THREADS ?= 2
+WELLS_CHECK = python3 $(VDEC_ROOT)/scripts/wells_check.py --threads $(WELLS_THREADS) \
+	--deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+
+.PHONY: wells-check wells-check-cases
+
+wells-check:
+	$(WELLS_CHECK) --gds $(WELLS_GDS) --top $(WELLS_TOP) --out $(WELLS_DIR)
+
+# two NWells with their own taps, written by the klayout module: 1.0 um apart
+# they must fail NW.b1, 2.5 um apart or joined on Metal1 they must pass
+PYTHON_EXE ?= python3
+NWELL_PAIR = $(PYTHON_EXE) $(VDEC_ROOT)/tests/cases/nwell_pair.py
+WELLS_CASE_DIR = $(CASE_REPORT_DIR)/wells
+
+wells-check-cases:
+	@rm -rf $(WELLS_CASE_DIR)
+	@mkdir -p $(WELLS_CASE_DIR)
+	@{ $(NWELL_PAIR) --gap 1.0 --out $(WELLS_CASE_DIR)/close.gds \
+		&& $(NWELL_PAIR) --gap 2.5 --out $(WELLS_CASE_DIR)/apart.gds \
+		&& $(NWELL_PAIR) --gap 1.0 --tied --out $(WELLS_CASE_DIR)/tied.gds; } > $(WELLS_CASE_DIR)/pairs.log 2>&1 \
+		|| { cat $(WELLS_CASE_DIR)/pairs.log; echo "wells-check-cases: could not write the NWell pairs"; exit 1; }
+
+	@if $(WELLS_CHECK) --gds $(WELLS_CASE_DIR)/close.gds --top nwell_pair --out $(WELLS_CASE_DIR)/close \
+		> $(WELLS_CASE_DIR)/close.log 2>&1; then \
+		echo "wells-check-cases: wells-check passed two NWell nets 1.0 um apart"; exit 1; fi
+	@grep '^wells-check: FAIL NW.b1 1 on nwell_pair' $(WELLS_CASE_DIR)/close.log \
+		|| { echo "wells-check-cases: wells-check did not name NW.b1"; exit 1; }
+
+	@for pair in apart tied; do \
+		$(WELLS_CHECK) --gds $(WELLS_CASE_DIR)/$$pair.gds --top nwell_pair --out $(WELLS_CASE_DIR)/$$pair \
+			> $(WELLS_CASE_DIR)/$$pair.log 2>&1 \
+			|| { tail -3 $(WELLS_CASE_DIR)/$$pair.log; echo "wells-check-cases: wells-check rejected the $$pair pair"; exit 1; }; \
+		grep '^wells-check: PASS' $(WELLS_CASE_DIR)/$$pair.log \
+			|| { echo "wells-check-cases: no PASS line for the $$pair pair"; exit 1; }; \
+	done
+
+	@rm -f $(WELLS_CASE_DIR)/*.gds
+	@echo "wells-check-cases: the pair 1.0 um apart was rejected, the pairs 2.5 um apart and tied passed"

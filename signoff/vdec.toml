@@ -1,10 +1,19 @@
 include = "signoff/vdec.limits.toml"
 design = "design.json"
 
+# the partition of record is the variant that its ECO stage writes; the early
+# run before routing reads the base views of the placed partition
+[vars]
+core_variant = "eco"
+
 [files]
 synth = "build/vdec/results/ihp-sg13g2/vdec/base/1_2_yosys.v"
 odb = "build/vdec/results/ihp-sg13g2/vdec/base/6_final.odb"
 gds = "build/vdec/results/ihp-sg13g2/vdec/base/6_final.gds"
+
+# the kit's extra rules stay out over 10,000 cells, as at a release
+[decks]
+extra_rules = false
 
 [timing]
 # clk-hclk crossings are bounded to one decoder clock period
@@ -28,8 +37,12 @@ sdc = ["constraints/vdec.sdc"]
 
 [[macro]]
 name = "vdec_core"
-lef = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/vdec_core.lef"
-lib = { slow = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/vdec_core_slow.lib", typical = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/vdec_core_typ.lib", fast = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/vdec_core_fast.lib" }
+lef = "build/vdec_core/results/ihp-sg13g2/vdec_core/$core_variant/vdec_core.lef"
+lib = { slow = "build/vdec_core/results/ihp-sg13g2/vdec_core/$core_variant/vdec_core_slow.lib", typical = "build/vdec_core/results/ihp-sg13g2/vdec_core/$core_variant/vdec_core_typ.lib", fast = "build/vdec_core/results/ihp-sg13g2/vdec_core/$core_variant/vdec_core_fast.lib" }
+# the partition's layout is taken as clean from its own sign-off run on the
+# same GDS
+gds = "build/vdec_core/results/ihp-sg13g2/vdec_core/$core_variant/6_final.gds"
+report = "build/signoff/vdec_core/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

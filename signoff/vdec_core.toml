@@ -3,8 +3,12 @@ design = "designs/vdec_core.json"
 
 [files]
 synth = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/1_2_yosys.v"
-odb = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/6_final.odb"
-gds = "build/vdec_core/results/ihp-sg13g2/vdec_core/base/6_final.gds"
+odb = "build/vdec_core/results/ihp-sg13g2/vdec_core/eco/6_final.odb"
+gds = "build/vdec_core/results/ihp-sg13g2/vdec_core/eco/6_final.gds"
+
+# the kit's extra rules stay out over 10,000 cells, as at a release
+[decks]
+extra_rules = false
 
 [timing]
 # the static configuration crossing is bounded to one clk period

@@ -123,7 +123,7 @@ BIST_POWER_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(BIST_PO
 BIST_POWER = python3 scripts/bist_power.py --workload-log $(BIST_WORKLOAD_DIR)/workload.log \
 	--workload-vcd $(BIST_WORKLOAD_DIR)/workload.vcd --netlist $(NETLIST_DIR)/vdec_core.v \
 	--models $(BIST_CELLS) $(foreach model,$(filter %_c2_bm_bist.v,$(ISOLATION_KIT_FILES)),--models $(model)) \
-	--odb $(CORE_RESULTS)/$(NETLIST_STAGE).odb --sdc $(VDEC_ROOT)/constraints/vdec_core.sdc \
+	--odb $(call core_results,$(NETLIST_STAGE))/$(NETLIST_STAGE).odb --sdc $(VDEC_ROOT)/constraints/vdec_core.sdc \
 	--rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --libs $(BIST_POWER_LIBS) --corner $(BIST_POWER_CORNER) \
 	--openroad $(OPENROAD) --jobs $(BIST_POWER_JOBS)
 

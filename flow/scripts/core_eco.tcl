@@ -78,6 +78,11 @@ if {$::env(ECO_STEP) eq "report"} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# New nets have no parasitics until they are routed, so the repairs see a
+# weak buffer drive its wire for free. E1 put buf_1 on long wires and its
+# routed slack came out 1.9 ns below the repair's estimate.
+set_dont_use $::env(ECO_DONT_USE)
+
 # what each cell and net looked like before the repairs
 proc cell_state {inst} {
     list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
@@ -114,6 +119,10 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
+source [file join [file dirname [info script]] sram_input_buffers.tcl]
+step sram_input_buffers
+source [file join [file dirname [info script]] port_buffers.tcl]
+step port_buffers
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint -verbose
 step repair_design
