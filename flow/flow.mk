@@ -193,8 +193,8 @@ netlists:
 	@echo "netlists: $(NETLIST_DIR)/vdec_core.v $(NETLIST_DIR)/vdec.v"
 
 # ECO of the routed partition, written as the stage 6_1_fill of a variant of
-# its own: design, setup and hold repair on sign-off's parasitics in func
-# mode, legalization of the changed cells and incremental routing. Sessions
+# its own: design, setup and hold repair on sign-off's parasitics, legalization
+# of the changed cells and incremental routing. Sessions
 # of their own extract and report before and after, in func and shift mode.
 ECO_VARIANT ?= $(CORE_VARIANT)
 ECO_INPUT ?= $(CORE_RESULTS)/6_final.odb
@@ -208,6 +208,9 @@ ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_ARGS ?=
 ECO_HOLD_ARGS ?=
 ECO_DONT_USE ?= sg13g2_buf_1
+# the flow mode leaves the test inputs free, so one repair covers the paths
+# of func, shift and bist
+ECO_REPAIR_MODE ?= flow
 SRAM_INPUT_BUFFER ?= sg13g2_buf_4
 SRAM_INPUT_REACH ?= 300
 PORT_BUFFER_REACH ?= 30
@@ -247,7 +250,7 @@ core-eco:
 	@mkdir -p $(ECO_DIR)
 	@$(call eco_report,before,func,$(ECO_INPUT))
 	@$(call eco_report,before,shift,$(ECO_INPUT))
-	@$(ECO_RUN) ECO_STEP=eco ECO_MODE=func ECO_ODB=$(ECO_INPUT) ECO_SPEF=$(ECO_DIR)/before \
+	@$(ECO_RUN) ECO_STEP=eco ECO_MODE=$(ECO_REPAIR_MODE) ECO_ODB=$(ECO_INPUT) ECO_SPEF=$(ECO_DIR)/before \
 		ECO_FIGURES=$(ECO_DIR)/route.txt RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
 		|| { echo "core-eco: openroad failed, see $(ECO_LOGS)/6_0_eco.log"; exit 1; }
 	@grep '^eco: ' $(ECO_LOGS)/6_0_eco.log
