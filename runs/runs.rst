@@ -34,6 +34,14 @@ P9     vdec_core, unit regions   place      failed      --           not run    
 E1     vdec_core, R1 + ECO       eco        -3.479      -390.8       -0.140     --        0      --           vdec_core_eco_1.rst
 R3     vdec_core, e1ae59f        route      -0.614      -5.898       -0.308     0         0      2.079        vdec_core_route_2.rst
 T4     vdec, 38cc7bb on R2       grt        -4.888      -1,264       not run    0         --     --           vdec_top_2.rst
+E3     vdec_core, R3 + ECO       eco        -1.134      -65.9        +0.014     --        0      --           vdec_core_eco_2.rst
+E4     vdec_core, E3 + ECO       eco        -0.204      --           +0.154     --        0      --           vdec_core_eco_2.rst
+E5     vdec_core, E4 + ECO       eco        -0.020      -0.051       -0.254     --        0      2.097        vdec_core_eco_2.rst
+T6     vdec, ad70878 on R3       route      -0.688      -6.005       -2.622     0         0      --           vdec_top_3.rst
+T7     vdec, ad70878 on R3       route      -0.778      -3.227       -1.318     0         0      --           vdec_top_3.rst
+T8     vdec, ad70878 on R3       route      -0.718      -3.711       -0.061     0         0      --           vdec_top_3.rst
+T9     vdec, ad70878 on R3       route      -0.374      -2.088       +0.028     0         0      --           vdec_top_3.rst
+T10    vdec, d54c995 on E5       route      -0.093      -0.603       +0.051     0         0      --           vdec_top_3.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -48,10 +56,19 @@ on the flow's estimates use the wire capacitance fitted to the sign-off
 extraction (``flow/scripts/wire_rc.tcl``), and the TNS of the ``grt`` rows is
 the repair's end-point total. P9 is the trial of unit regions, which the
 placer refused (GPL-0301). E1's timing is the sign-off method's after the
-ECO, its hold the fast corner's.
+ECO, its hold the fast corner's. E3 to E5 are rounds of the ECO stage, each
+on the database of the one before, with timing by the sign-off method (E5's
+by sign-off itself) and the worst hold of every mode and corner. T6 to T10
+are tops on the frozen strip with sign-off's timing on the partition's
+views: the worst setup of the functional modes, its total, and the worst
+hold of every mode. T5 was stopped at global route.
 
 A clean-clone rehearsal of ``.ci/run`` on commit dc4d666 failed the early
 sign-off of the partition: its constraints had dropped the driving cell of
 the clock input, which the sdc check requires (``clk: no set_driving_cell``
 in func, shift and bist). Commit aa6b803 restored it, and the rehearsal of
 aa6b803 passed.
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
+each level, written by ``signoff run --record`` (E5 and T10); the command's
+``record`` check compares later runs with it.

@@ -79,3 +79,19 @@ the partition's budget leaves it, and the rest is the view's setup time at
 the pin (0.72 ns for ``tile_data[61]``), which comes from the partition's
 input buffer sitting 1.7 mm from its pin (runs/vdec_core_eco_2.rst).
 Routing had no overflow and no router violation in any of these runs.
+
+Top of record (T10)
+-------------------
+
+T10 is the same flow at commit d54c995, on the views of the partition of
+record E5 (runs/vdec_core_eco_2.rst), five threads, 8.7 minutes from
+synthesis to GDS. Its whole sign-off run (``make top-signoff``, with
+``--record``) follows the partition's own whole run, which says OPEN.
+
+Setup misses by 0.093 ns on 9 of 602 endpoints in ``func`` and ``bist``,
+all in the link control behind the tile link: ``tile_valid`` arrives 3.9 ns
+after the clock by its budget and then passes 2.45 ns of strip logic, in
+which a ``nand3_1`` drives 0.11 pF, to ``u_linkctl/tiles_zero``. Hold is
+met in every mode and corner (+0.051 ns). The tile link into ``u_core``,
+T9's worst path, now meets, because E5 moved the partition's input buffers
+to their pins.

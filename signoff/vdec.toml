@@ -78,7 +78,7 @@ sources.VDD = [["TopMetal2", 364.80, 1339.38], ["TopMetal2", 1054.08, 1339.38], 
 sources.VSS = [["TopMetal2", 479.68, 49.14], ["TopMetal2", 1398.72, 49.14], ["TopMetal2", 2317.76, 49.14], ["TopMetal2", 479.68, 1319.22], ["TopMetal2", 1398.72, 1319.22], ["TopMetal2", 2317.76, 1319.22]]
 # the partition's workload power from its own sign-off run, which the top
 # otherwise leaves out of power and drop
-macro_mw.vdec_core = 79.03
+macro_mw.vdec_core = 80.17
 
 # ahb-lite slave
 [[allow]]

@@ -10,17 +10,18 @@ partition `vdec_core` on the switched supply VDD_DEC.
 
 ![vdec_core routed, with fill](runs/img/vdec_core_route.png)
 
-The design is **not signed off**. The partition is routed to GDS (run R3)
-with no overflow, no router marker and no antenna violation, and passes
-equivalence, crossings, routing, LVS, antenna, power and IR drop; its sign-off
-run fails on slack (setup -0.61 ns on 41 endpoints, hold -0.30 ns), slew and
-capacitance on nets into SRAM pins, and clock-pin slew on two registers, and
-no repair after routing is in the flow yet. The top of record (T3) is built to GDS on
-the views of the earlier routed partition R1 with the strip RTL before the
-freeze; its sign-off run fails on slack (setup -1.78 ns), and its DRC and LVS
-have not run. A top on the frozen strip (T4) stopped at global route at
--4.89 ns on the partition's outputs into the clamps. The open items are in
-`signoff/pending`.
+The design is **not signed off**. The partition of record (E5) is the routed
+partition R3 after three rounds of the ECO stage. Its sign-off run passes
+DRC (590 rules of the kit's main decks), LVS, routing, antenna, equivalence,
+crossings, gate-level simulation, power (80.2 mW) and IR drop (0.42%), and
+is open on slack (setup -0.020 ns on 5 endpoints, hold -0.14 ns in func and
+-0.25 ns in shift on 2 to 11 endpoints), on slew and capacitance at 7 and 36
+pins, and on clock-pin slew at two registers. The top of record (T10) is
+built to GDS on the frozen strip and E5's views. Its timing misses setup by
+0.093 ns on 9 endpoints of the link control and meets hold in every mode;
+its whole sign-off run is recorded in runs/vdec_top_3.rst. Flat timing
+across both levels still misses (setup -0.74 ns, hold -1.56 ns in shift).
+The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,15 +34,15 @@ have not run. A top on the frozen strip (T4) stopped at global route at
 | Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | open | `make mutants` (CI rehearsal) | aa6b803 |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.235 ns with the wire capacitance fitted to the sign-off extraction (-0.141 ns in P6 with the platform's values, which read 28% low) | closed | CI rehearsal, `make core-timing` | aa6b803 |
 | Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | open | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
-| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off routing and LVS pass (the supply short of R1 is gone); sign-off DRC not finished, its wells deck reports 2,446 NW.b markers inside the stacked SRAMs | open | runs/vdec_core_route_2.rst (R3) | e1ae59f |
-| Setup and hold of the partition, every mode, slow and fast | clean | setup -0.61 ns (func, slow, 41 endpoints), hold -0.28 ns (slow), -0.30 ns (fast) | open | runs/vdec_core_route_2.rst (R3) | e1ae59f |
-| Setup and hold of the top, every mode, slow and fast | clean | setup -1.78 ns (func, slow), hold -0.19 ns, output hold -0.10 ns | open | runs/vdec_top_trial_1.rst (T3) | b85b53f |
-| Timing across both levels | clean | func slow setup -4.11 ns, hold -1.52 ns; shift slow hold -2.79 ns, on the final netlists and SPEFs | open | runs/vdec_top_trial_1.rst (T3) | acc9358 |
+| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off DRC (main decks, 590 rules; the extra rules left out, as at a release over 10,000 cells), LVS and routing pass | closed | runs/vdec_core_eco_2.rst (E5) | d54c995 |
+| Setup and hold of the partition, every mode, slow and fast | clean | setup -0.020 ns (func, slow, 5 endpoints); hold -0.138 ns (func, slow), -0.157 ns (func, fast), -0.254 ns (shift, slow) | open | runs/vdec_core_eco_2.rst (E5) | d54c995 |
+| Setup and hold of the top, every mode, slow and fast | clean | setup -0.093 ns (func and bist, slow, 9 endpoints); hold +0.051 ns | open | runs/vdec_top_3.rst (T10) | d54c995 |
+| Timing across both levels | clean | func slow setup -0.735 ns, hold -0.586 ns; shift slow hold -1.555 ns, on the final netlists and SPEFs | open | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
 | RTL coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches, on the frozen RTL | closed | `make function` (CI rehearsal) | aa6b803 |
-| Scan shift through every chain | all ten chains | pass on the final netlists of both levels (809 to 816, 47 and 119 flops) | closed on the R1 and T3 netlists, not run again on R3 | runs/netlist_sims_1.rst | a291735 |
-| Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels | closed on the R1 and T3 netlists, not run again on R3 | runs/netlist_sims_1.rst | a291735 |
+| Scan shift through every chain | all ten chains | pass on the final netlists of both levels (805 to 819, 54 and 119 flops) | closed | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
+| Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels, 608 checks | closed | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
 | Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.43% at the workload's 79.9 mW (R3); top 0.63% on VDD_DEC with the partition's power, fed at the chip's taps (T3 build) | closed | runs/vdec_core_route_2.rst (R3) | e1ae59f, b32131e |
-| Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the routed partition's netlist (sign-off `gatesim`) | closed on the R1 and T3 netlists, not run again on R3 | runs/vdec_core_route_1.rst | ace9b30 |
+| Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the partition's final netlist (sign-off `gatesim`) | closed | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
 | BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL | open | `make bist-power` | 48405d8 |
 
 One mutant of the filter (number 32, a rounding constant in
@@ -80,15 +81,20 @@ eleven bench runs alone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout and runs
 the sign-off of each level and the project's own checks; it takes hours and
-has not yet been run end to end (the partition's steps have, one by one, in
-run R1). Beyond CI, `make core-route core-finish` takes the partition to GDS,
-`make core-abstract` writes its views one corner a session, and `make
-top-finish` builds the top on them. `make core-eco` repairs the routed partition as a stage of its own (run E1,
-runs/vdec_core_eco_1.rst; not yet run on R3), and `make core-eco-cases`
-feeds its check a bad input. The project's own checks of the built
-design are `make scan-shift`, `make isolation`, `make flat-timing` and
-`make clock-report` (each with a `-cases` target that feeds it a bad input),
-and `make upf-check` for the UPF in `constraints/`.
+has not been run end to end. Its steps have been run one by one: `make
+core-finish` takes the partition to GDS (R3), `make core-eco` repairs the
+routed partition as a stage of its own and writes the variant `eco`, the
+partition of record, which `make core-eco-gds` streams, `make core-abstract`
+writes the views of that variant one corner a session, and `make
+top-finish` builds the top on them. `make signoff` runs one ECO round, while
+E5 is the third of a series (runs/vdec_core_eco_2.rst), so it does not
+rebuild E5 exactly. `make core-eco-cases` feeds the ECO's check a bad
+input. The project's own checks of the built design are `make scan-shift`,
+`make isolation`, `make bist-netlist`, `make flat-timing`, `make
+clock-report` and `make wells-check` (each with a `-cases` target that feeds
+it a bad input), and `make upf-check` for the UPF in `constraints/`. `make
+wells-check` runs the kit's NWell rules on the partition's full layout,
+whose SRAM contents the sign-off decks read as black boxes.
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `/opt/orfs/flow`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13,
