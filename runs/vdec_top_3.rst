@@ -85,8 +85,25 @@ Top of record (T10)
 
 T10 is the same flow at commit d54c995, on the views of the partition of
 record E5 (runs/vdec_core_eco_2.rst), five threads, 8.7 minutes from
-synthesis to GDS. Its whole sign-off run (``make top-signoff``, with
-``--record``) follows the partition's own whole run, which says OPEN.
+synthesis to GDS. Its whole sign-off run (``signoff run signoff/vdec.toml
+--record``) was started after the partition's own whole run, which says
+OPEN, and had not ended when this pass closed:
+
+* Passed (24 checks): design, bench, coverage, gatesim, size, equiv, rtl,
+  structure, crossings, placement, macros, grid, routing, antenna, power,
+  ir (VDD_DEC 0.64%, VSS 0.49%, VDD 0.10%, with the partition's power),
+  lvs (10 of 10 items, the partition's inside taken from its own run),
+  corners, parasitics, clocks, electrical, sdc, constrained, exceptions.
+* Open: slack (below) and mutants (25 of 30, the tool row of survivor 32).
+* drc: the kit's main decks (front, back, wells) and the extra decks 0, 1,
+  2, 3 and 5 reported no marker. The extra deck 4, the latch-up rules LU.c
+  and LU.c1, runs flat on one thread over the whole die with the partition's
+  layout. It had run for over 40 minutes when the session ended, and T3's
+  run of the same deck was killed after 1.8 hours (klayout exit -9). The
+  extra rules run at the top because the strip has fewer than 10,000 cells of
+  its own.
+* levels and record were not reached, so ``runs/signoff.csv`` holds the
+  partition's figures only.
 
 Setup misses by 0.093 ns on 9 of 602 endpoints in ``func`` and ``bist``,
 all in the link control behind the tile link: ``tile_valid`` arrives 3.9 ns

@@ -18,8 +18,10 @@ is open on slack (setup -0.020 ns on 5 endpoints, hold -0.14 ns in func and
 -0.25 ns in shift on 2 to 11 endpoints), on slew and capacitance at 7 and 36
 pins, and on clock-pin slew at two registers. The top of record (T10) is
 built to GDS on the frozen strip and E5's views. Its timing misses setup by
-0.093 ns on 9 endpoints of the link control and meets hold in every mode;
-its whole sign-off run is recorded in runs/vdec_top_3.rst. Flat timing
+0.093 ns on 9 endpoints of the link control and meets hold in every mode.
+Its whole sign-off run passed LVS, IR drop, power and 21 other checks, but
+its DRC had not finished, held up by the latch-up deck, which runs flat on
+one thread over the whole die (runs/vdec_top_3.rst). Flat timing
 across both levels still misses (setup -0.74 ns, hold -1.56 ns in shift).
 The open items are in `signoff/pending`.
 
@@ -41,7 +43,7 @@ The open items are in `signoff/pending`.
 | RTL coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches, on the frozen RTL | closed | `make function` (CI rehearsal) | aa6b803 |
 | Scan shift through every chain | all ten chains | pass on the final netlists of both levels (805 to 819, 54 and 119 flops) | closed | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
 | Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels, 608 checks | closed | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
-| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.43% at the workload's 79.9 mW (R3); top 0.63% on VDD_DEC with the partition's power, fed at the chip's taps (T3 build) | closed | runs/vdec_core_route_2.rst (R3) | e1ae59f, b32131e |
+| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.42% at the workload's 80.2 mW (E5); top 0.64% on VDD_DEC with the partition's power, 0.49% on VSS, 0.10% on VDD, fed at the chip's taps (T10) | closed | runs/vdec_core_eco_2.rst (E5), runs/vdec_top_3.rst (T10) | d54c995 |
 | Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the partition's final netlist (sign-off `gatesim`) | closed | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
 | BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL | open | `make bist-power` | 48405d8 |
 
