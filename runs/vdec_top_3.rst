@@ -98,7 +98,7 @@ OPEN, and had not ended when this pass closed:
 * drc: the kit's main decks (front, back, wells) and the extra decks 0, 1,
   2, 3 and 5 reported no marker. The extra deck 4, the latch-up rules LU.c
   and LU.c1, runs flat on one thread over the whole die with the partition's
-  layout. It had run for over 40 minutes when the session ended, and T3's
+  layout. It had run for over 70 minutes when the pass closed, and T3's
   run of the same deck was killed after 1.8 hours (klayout exit -9). The
   extra rules run at the top because the strip has fewer than 10,000 cells of
   its own.
