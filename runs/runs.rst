@@ -34,9 +34,11 @@ P9     vdec_core, unit regions   place      failed      --           not run    
 E1     vdec_core, R1 + ECO       eco        -3.479      -390.8       -0.140     --        0      --           vdec_core_eco_1.rst
 R3     vdec_core, e1ae59f        route      -0.614      -5.898       -0.308     0         0      2.079        vdec_core_route_2.rst
 T4     vdec, 38cc7bb on R2       grt        -4.888      -1,264       not run    0         --     --           vdec_top_2.rst
+E2     vdec_core, R3 + ECO       eco        stopped     --           --         --        --     --           vdec_core_eco_2.rst
 E3     vdec_core, R3 + ECO       eco        -1.134      -65.9        +0.014     --        0      --           vdec_core_eco_2.rst
 E4     vdec_core, E3 + ECO       eco        -0.204      --           +0.154     --        0      --           vdec_core_eco_2.rst
 E5     vdec_core, E4 + ECO       eco        -0.020      -0.051       -0.254     --        0      2.097        vdec_core_eco_2.rst
+T5     vdec, first reread fix    grt        stopped     --           --         --        --     --           vdec_top_3.rst
 T6     vdec, ad70878 on R3       route      -0.688      -6.005       -2.622     0         0      --           vdec_top_3.rst
 T7     vdec, ad70878 on R3       route      -0.778      -3.227       -1.318     0         0      --           vdec_top_3.rst
 T8     vdec, ad70878 on R3       route      -0.718      -3.711       -0.061     0         0      --           vdec_top_3.rst
@@ -61,7 +63,7 @@ on the database of the one before, with timing by the sign-off method (E5's
 by sign-off itself) and the worst hold of every mode and corner. T6 to T10
 are tops on the frozen strip with sign-off's timing on the partition's
 views: the worst setup of the functional modes, its total, and the worst
-hold of every mode. T5 was stopped at global route.
+hold of every mode. E2 was stopped in its first report and T5 at global route.
 
 A clean-clone rehearsal of ``.ci/run`` on commit dc4d666 failed the early
 sign-off of the partition: its constraints had dropped the driving cell of
@@ -72,3 +74,8 @@ aa6b803 passed.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by ``signoff run --record`` (E5 and T10); the command's
 ``record`` check compares later runs with it.
+
+A clean-clone rehearsal of ``.ci/run`` on commit e7ff088 (empty HOME)
+exited 0 in 43.5 minutes, with placed timing at -0.235 ns as before. The
+mutants were drawn again with signoff 1.6d: 25 of 30 caught, 3 others
+proved equivalent, survivor 32 still undecided, so its ``tool:`` row stays.

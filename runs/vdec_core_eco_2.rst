@@ -75,3 +75,22 @@ check stays as it is; a round is kept or dropped by reading its figures.
 ``make signoff`` runs one round, so it does not rebuild E5 as it stands; the
 rounds were run as ``make core-eco ECO_INPUT=PREVIOUS/6_1_fill.odb
 ECO_VARIANT=NAME``, with ``ECO_REPAIR_MODE=func`` for E3 and E4.
+
+Sign-off of E5
+--------------
+
+The whole run (``signoff run signoff/vdec_core.toml --record``) ended::
+
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed      (590 KLayout rules, 0 markers)
+    PASS  power        3 of 3 items passed      (80.17 mW on test=workload)
+    PASS  ir           2 of 2 items passed      (0.42 %, 5.06 mV)
+    OPEN  electrical   13 of 28 items passed
+    OPEN  slack        52 of 63 items passed
+    OPEN  clocks       12 of 15 items passed
+    SIGNOFF OPEN vdec_core (not signed off): 24 passed; open: slack, clocks, electrical
+
+The SRAM input buffers and the port buffers are placed by the ECO, after
+routing. Both belong in the main flow after global placement, where the
+repairs would see the wires they create; they were kept in the ECO because
+the partition was not placed again in this pass.

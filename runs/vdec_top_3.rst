@@ -112,3 +112,12 @@ which a ``nand3_1`` drives 0.11 pF, to ``u_linkctl/tiles_zero``. Hold is
 met in every mode and corner (+0.051 ns). The tile link into ``u_core``,
 T9's worst path, now meets, because E5 moved the partition's input buffers
 to their pins.
+
+Excerpt of T10's whole run as it stood::
+
+    OPEN  slack        82 of 84 items passed
+            fail setup/func/slow_1p08V_125C: -0.093129 ns, tile_valid to
+            u_linkctl/tiles_zero$_DFF_PN1_/D; 9 of 602 endpoints miss
+    PASS  ir           3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    OPEN  mutants      1 of 2 items passed

@@ -11,10 +11,6 @@ synth = "build/vdec/results/ihp-sg13g2/vdec/base/1_2_yosys.v"
 odb = "build/vdec/results/ihp-sg13g2/vdec/base/6_final.odb"
 gds = "build/vdec/results/ihp-sg13g2/vdec/base/6_final.gds"
 
-# the kit's extra rules stay out over 10,000 cells, as at a release
-[decks]
-extra_rules = false
-
 [timing]
 # clk-hclk crossings are bounded to one decoder clock period
 max_delay_ns = 7.142

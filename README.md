@@ -90,7 +90,8 @@ partition of record, which `make core-eco-gds` streams, `make core-abstract`
 writes the views of that variant one corner a session, and `make
 top-finish` builds the top on them. `make signoff` runs one ECO round, while
 E5 is the third of a series (runs/vdec_core_eco_2.rst), so it does not
-rebuild E5 exactly. `make core-eco-cases` feeds the ECO's check a bad
+rebuild E5 exactly, and it stops where the ECO's own check fails, as it did
+in each of those rounds. `make core-eco-cases` feeds the ECO's check a bad
 input. The project's own checks of the built design are `make scan-shift`,
 `make isolation`, `make bist-netlist`, `make flat-timing`, `make
 clock-report` and `make wells-check` (each with a `-cases` target that feeds
