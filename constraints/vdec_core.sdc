@@ -25,8 +25,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
+
+# The top feeds the clock pin from a buf_16 of its own tree. A weaker model
+# driver would add its slow edge on the root net to the insertion delay that
+# the timing views carry, and the top would then feed the pin that much early.
+set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk]
 
 # mode setup
 switch $mode {
@@ -112,6 +117,9 @@ if {$mode eq "shift"} {
     # delay comes out of it.
     set_max_delay $period -ignore_clock_latency -from [get_ports cfg_*]
 
-    # hold is meaningless on the static configuration crossing
-    set_false_path -hold -from [get_ports cfg_*]
+    # hold is meaningless on the static configuration crossing; the flow
+    # keeps it, because shift mode times cfg_* as ordinary inputs
+    if {$mode ne "flow"} {
+        set_false_path -hold -from [get_ports cfg_*]
+    }
 }

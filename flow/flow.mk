@@ -214,11 +214,21 @@ ECO_REPAIR_MODE ?= flow
 SRAM_INPUT_BUFFER ?= sg13g2_buf_4
 SRAM_INPUT_REACH ?= 300
 PORT_BUFFER_REACH ?= 30
+LIMIT_BUFFER ?= sg13g2_buf_4
+LIMIT_MARGIN ?= 0.05
+LIMIT_FANOUT ?= 8
+LIMIT_DELAY_LOAD ?= 100
+LIMIT_DELAY_SLACK ?= 0.1
+CLOCK_PIN_BUFFER ?= sg13g2_buf_16
+CLOCK_PIN_SLEW ?= 0.2
 ECO_RUN = $(CORE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/core_eco.tcl \
 	ECO_SDC=$(ECO_SDC) ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_DONT_USE="$(ECO_DONT_USE)" \
-	SRAM_INPUT_BUFFER=$(SRAM_INPUT_BUFFER) SRAM_INPUT_REACH=$(SRAM_INPUT_REACH) PORT_BUFFER_REACH=$(PORT_BUFFER_REACH)
+	SRAM_INPUT_BUFFER=$(SRAM_INPUT_BUFFER) SRAM_INPUT_REACH=$(SRAM_INPUT_REACH) PORT_BUFFER_REACH=$(PORT_BUFFER_REACH) \
+	LIMIT_BUFFER=$(LIMIT_BUFFER) LIMIT_MARGIN=$(LIMIT_MARGIN) LIMIT_FANOUT=$(LIMIT_FANOUT) \
+	LIMIT_DELAY_LOAD=$(LIMIT_DELAY_LOAD) LIMIT_DELAY_SLACK=$(LIMIT_DELAY_SLACK) \
+	CLOCK_PIN_BUFFER=$(CLOCK_PIN_BUFFER) CLOCK_PIN_SLEW=$(CLOCK_PIN_SLEW)
 
 # figures of one database in one mode, for the stage name and mode given
 define eco_report
@@ -254,7 +264,6 @@ core-eco:
 		ECO_FIGURES=$(ECO_DIR)/route.txt RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
 		|| { echo "core-eco: openroad failed, see $(ECO_LOGS)/6_0_eco.log"; exit 1; }
 	@grep '^eco: ' $(ECO_LOGS)/6_0_eco.log
-	@cp $(basename $(ECO_INPUT)).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	@$(call eco_report,after,func,$(ECO_RESULTS)/6_1_fill.odb)
 	@$(call eco_report,after,shift,$(ECO_RESULTS)/6_1_fill.odb)
 	@sed 's/^/core-eco: /' $(ECO_DIR)/route.txt

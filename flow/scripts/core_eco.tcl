@@ -78,6 +78,11 @@ if {$::env(ECO_STEP) eq "report"} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The variant's SDC is written from the constraints of this session, so
+# that its reports and timing views follow the current constraint file and
+# clock arrivals, not the copy that the flow expanded after the clock tree.
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # New nets have no parasitics until they are routed, so the repairs see a
 # weak buffer drive its wire for free. E1 put buf_1 on long wires and its
 # routed slack came out 1.9 ns below the repair's estimate.
@@ -123,6 +128,10 @@ source [file join [file dirname [info script]] sram_input_buffers.tcl]
 step sram_input_buffers
 source [file join [file dirname [info script]] port_buffers.tcl]
 step port_buffers
+source [file join [file dirname [info script]] limit_buffers.tcl]
+step limit_buffers
+source [file join [file dirname [info script]] clock_pin_buffers.tcl]
+step clock_pin_buffers
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint -verbose
 step repair_design

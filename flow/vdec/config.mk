@@ -64,6 +64,10 @@ export SCAN_CLOCKS = clk hclk
 export TNS_END_PERCENT = 100
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# input buffers move to their pins before the setup repair, as in the
+# partition's ECO: tile_valid reached its buffer through 0.13 pF
+export PLACE_PORT_BUFFERS = 1
+export PORT_BUFFER_REACH = 30
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # clock tree: as in the partition; the partition's clock pin is a sink with
