@@ -28,10 +28,15 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
-# The top feeds the clock pin from a buf_16 of its own tree. A weaker model
-# driver would add its slow edge on the root net to the insertion delay that
-# the timing views carry, and the top would then feed the pin that much early.
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk]
+# The timing views are written from the flow's constraints, and
+# write_timing_model counts the clock pin's driving cell into every arc.
+# The buf_2 put about 0.7 ns of its slow edge into the views' insertion
+# delay, and the top then fed the pin that much early, so the flow leaves
+# clk undriven. Port budgets follow the mean register arrival, so the
+# driver moves no port slack.
+if {$mode ne "flow"} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk]
+}
 
 # mode setup
 switch $mode {

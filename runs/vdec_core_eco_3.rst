@@ -1,0 +1,90 @@
+ECO round E6, the partition's clock pin, and the rebuild
+========================================================
+
+E6 is a fourth round of the ECO stage on E5 (runs/vdec_core_eco_2.rst), six
+threads, 47 minutes. E5's own folder no longer held E5's repaired database
+when E6 started: a later ECO run in the same folder had written its
+``6_1_fill.odb`` over it after E5's final report. E6 therefore read a copy of
+E5's ``6_final.odb``, the database that E5's GDS and sign-off run came from.
+Its figures before the round equal E5's (setup -0.020 ns, hold -0.133 and
+-0.164 ns, 36 capacitance misses), which confirms the copy.
+
+Changes to the stage
+--------------------
+
+* ``limit_buffers.tcl``: nets over the slew, capacitance or fanout limit at
+  the slow corner, drivers within 5% of their Liberty capacitance limit, and
+  delay cells that drive more than 100 fF on a path with under 0.1 ns of
+  setup slack. Each driver is first sized up within its footprint to a cell
+  whose limit is at least 1.2 times the load, and otherwise gets ``buf_4``
+  buffers beside it, at most eight loads each.
+* ``clock_pin_buffers.tcl``: a register clock pin slower than 0.2 ns at the
+  slow corner gets a ``buf_16`` beside the register.
+* The stage writes its variant's SDC from the session (``write_sdc``), so
+  that the report and the GDS read the constraints that the repair used.
+
+Figures
+-------
+
+=====================================  ===============  ===============
+Figure                                 E5 (before E6)   E6
+=====================================  ===============  ===============
+func setup, slow (worst, ns)           -0.020           -0.083
+func hold, slow / fast (ns)            -0.133 / -0.164  +0.166 / +0.043
+shift hold, slow / fast (ns)           -0.249 / -0.199  -0.168 / -0.171
+Slew violations, slow                  7                0
+Capacitance violations, slow           36               4
+Fanout violations                      0                2
+Cells added, resized                   --               123, 15
+Nets routed again                      --               100
+Router violations, antennas            --               0, 0
+=====================================  ===============  ===============
+
+The round's own check failed on setup. The new worst path runs from
+``u_mvp/result[3]`` through the hold buffer ``hold10385``, a delay cell that
+drives 271 fF to the output ``top_far[1]``. Two of the new buffers
+(``limit_buffer_3`` and ``_6``) drive eleven loads each and break the
+fanout limit. The cause was not traced before the machine stopped, and
+the stage as committed groups at most eight loads a buffer. Hold in ``shift`` stayed at -0.17 ns on
+``cfg_ref_parity`` because the flow mode of the constraints had declared
+hold from ``cfg_*`` false, so the repair could not see those paths. The
+constraints now keep that hold in the flow mode (commit 2cdb6d4).
+
+The partition's clock pin
+-------------------------
+
+The views of E6 gave the clock-to-output of the partition 0.63 ns shorter at
+the slow corner than E5's views (``clk`` to ``tile_ready`` 4.235 to 3.606 ns,
+fast 1.849 to 1.630 ns). The partition's constraints had driven ``clk`` with
+a ``buf_2``, while the top drives it from a ``buf_16``. The weak driving cell
+added about 0.70 ns to the insertion delay in the views (mean register
+arrival at the slow corner 2.980 against 2.280 ns), and the top fed
+``u_core/clk`` early by that amount. This is the difference between flat
+timing and the clock report that runs/netlist_sims_2.rst left untraced
+(1.18 against 0.47 ns).
+
+Commit 2cdb6d4 drove ``clk`` from a ``buf_16`` in every mode. A clean-clone
+rehearsal of ``.ci/run`` on that commit failed the partition's early
+sign-off, whose sdc check holds every input to the specification's driving
+cell::
+
+    fail driver/func: clk: driven by sg13g2_buf_16, and the specification has sg13g2_buf_2
+
+The sign-off modes now drive ``clk`` from a ``buf_2`` again, and the flow
+mode, from which the views are written, leaves it undriven, since
+``write_timing_model`` counts the driving cell into every arc. The port
+budgets count from a register's clock arrival (``at_mean_arrival``), so the
+driver moves no port slack. The early run on the placed partition then
+passed sdc (32 of 32), constrained and exceptions.
+
+Stopped runs
+------------
+
+E7, a further round on E6 with the stage of commit 2cdb6d4, had sized 18
+drivers, added five buffers for the limits and two ``buf_16`` at the clock
+pins of ``u_tmgr/u_tb2/dout[51]`` (0.305 ns) and ``u_uf1/compare_due``
+(0.291 ns), and was in detailed routing when the machine stopped. T11, the
+top on E6's views, was built to GDS in 3.5 minutes, and its sign-off timing
+and flat timing were running when the machine stopped. Neither result
+exists. The machine was replaced, and every database of E5, E6 and T10 was
+lost with it.
