@@ -2139,10 +2139,40 @@ module vdec_tb;
     report_mv_latency();
   endtask
 
+  // March C- makes ten accesses a word of 256, for each background and group in turn, on single-port
+  // macros, so no whole run can end sooner
+  localparam int BIST_MIN_CYCLES = 3 * 2 * 10 * 256;
+
+  task automatic whole_bist(string what);
+    int waited;
+    @(negedge clk);
+    mbist_en = 1'b1;
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 400000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (mbist_done !== 1'b1) fail($sformatf("%s: mbist_done low %0d cycles after mbist_en", what, waited));
+    else $display("[%0t] %s: %s done after %0d cycles", $realtime, test_name, what, waited);
+    if (waited < BIST_MIN_CYCLES) fail($sformatf("%s: done after %0d cycles, under the %0d of a whole march",
+                                                 what, waited, BIST_MIN_CYCLES));
+    if (mbist_fail !== 1'b0) fail($sformatf("%s: mbist_fail high at the end", what));
+  endtask
+
+  // mbist_en dropped in mid-run: healthy macros must give no fail, early or late
+  task automatic interrupted_bist(int cycles);
+    @(negedge clk);
+    mbist_en = 1'b1;
+    repeat (cycles) @(posedge clk);
+    if (mbist_done !== 1'b0) fail($sformatf("mbist_done high %0d cycles into the run", cycles));
+    @(negedge clk);
+    mbist_en = 1'b0;
+    repeat (20) @(posedge clk);
+  endtask
+
   task automatic run_mbist();
     field_cfg_t  c;
     logic [31:0] value;
-    int          waited;
 
     // hresetn stays low, so the registers hold the core reset and the clamps
     start_resets();
@@ -2151,15 +2181,7 @@ module vdec_tb;
     @(negedge clk);
     isolate_check = 1'b0;
     link_low_check = 1'b0;
-    mbist_en = 1'b1;
-    waited = 0;
-    while (mbist_done !== 1'b1 && waited < 400000) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (mbist_done !== 1'b1) fail($sformatf("mbist_done low %0d cycles after mbist_en", waited));
-    else $display("[%0t] %s: memory BIST done after %0d cycles", $realtime, test_name, waited);
-    if (mbist_fail !== 1'b0) fail("mbist_fail high at the end of BIST");
+    whole_bist("BIST in decoder reset");
     repeat (20) @(posedge clk);
     @(negedge clk);
     mbist_en = 1'b0;
@@ -2178,16 +2200,18 @@ module vdec_tb;
     run_field(c, stim.random_field(c, B_WEIGHTS), 100000, "field after BIST");
     report_mv_latency();
 
-    // again with the registers out of reset, seen in STATUS
+    // with the registers out of reset: runs cut short in each group, then two whole runs with no reset
+    // between them, the last seen in STATUS
+    interrupted_bist(BIST_MIN_CYCLES / 4);
+    interrupted_bist(BIST_MIN_CYCLES / 2);
+    interrupted_bist(BIST_MIN_CYCLES * 3 / 4);
+    whole_bist("BIST after interrupted runs");
     @(negedge clk);
-    mbist_en = 1'b1;
-    waited = 0;
-    while (mbist_done !== 1'b1 && waited < 400000) begin
-      @(posedge clk);
-      waited++;
-    end
+    mbist_en = 1'b0;
+    repeat (20) @(posedge clk);
+    whole_bist("BIST straight after another");
     read_status(value);
-    if (value[2:1] != 2'b01) fail($sformatf("STATUS %h at the end of the second BIST", value));
+    if (value[2:1] != 2'b01) fail($sformatf("STATUS %h at the end of the last BIST", value));
     @(negedge clk);
     mbist_en = 1'b0;
     repeat (20) @(posedge clk);
