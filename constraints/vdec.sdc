@@ -104,6 +104,10 @@ if {$mode eq "shift"} {
     # shift enable and test mode reach the registers of both clocks
     set_input_delay {*}$hclk_outside -max [expr {0.25 * $hclk_period}] -add_delay [get_ports {test_mode scan_en}]
     set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+    # The hclk chain toggles the configuration registers while shifting, and
+    # their cone inside the partition ends only at D pins of scan flops,
+    # which take their scan input in shift, so the pins reach no capture.
+    set_false_path -hold -to [get_pins u_core/cfg_*]
 } else {
     # links on clk
     port_budget $clk_outside [get_ports {hdr_valid hdr_last hdr_data*}] [get_ports hdr_ready] 2.9
