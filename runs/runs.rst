@@ -44,6 +44,12 @@ T7     vdec, ad70878 on R3       route      -0.778      -3.227       -1.318     
 T8     vdec, ad70878 on R3       route      -0.718      -3.711       -0.061     0         0      --           vdec_top_3.rst
 T9     vdec, ad70878 on R3       route      -0.374      -2.088       +0.028     0         0      --           vdec_top_3.rst
 T10    vdec, d54c995 on E5       route      -0.093      -0.603       +0.051     0         0      --           vdec_top_3.rst
+E6     vdec_core, E5 + ECO       eco        -0.083      --           -0.171     --        0      --           vdec_core_eco_3.rst
+E7     vdec_core, E6 + ECO       eco        stopped     --           --         --        --     --           vdec_core_eco_3.rst
+T11    vdec, 2cdb6d4 on E6       route      stopped     --           --         --        --     --           vdec_core_eco_3.rst
+R4     vdec_core, 2cdb6d4        route      -2.189      -4.862       -0.434     0         0      --           vdec_core_eco_3.rst
+E8     vdec_core, R4 + ECO       eco        -0.654      --           -0.119     --        0      2.090        vdec_core_eco_3.rst
+T12    vdec, c115359 on E8       route      +0.180      0            +0.061     0         0      --           vdec_top_4.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after

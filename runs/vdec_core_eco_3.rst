@@ -88,3 +88,53 @@ top on E6's views, was built to GDS in 3.5 minutes, and its sign-off timing
 and flat timing were running when the machine stopped. Neither result
 exists. The machine was replaced, and every database of E5, E6 and T10 was
 lost with it.
+
+Rebuild from a clean checkout
+-----------------------------
+
+The partition was then built again from the committed files, as ``make
+signoff`` does, in a fresh build folder on the new machine, eight threads.
+R4 is ``make core-finish`` on commit 2cdb6d4 (1 h 40 min, 54 min of it in
+detailed routing), and E8 one round of ``make core-eco`` on R4 with the
+stage and constraints of commit d8b0836 (28 minutes to the written
+database, 37 with its reports). The two commits differ only in the clock
+pin's driving cell of the flow mode (``buf_16`` in R4, none in E8), which
+moves no port budget. ``make core-eco-gds`` and ``make core-abstract``
+followed.
+
+R4 came out close to R3 in wire and vias (4.47 m, 367,447 vias; R3 4.46 m,
+367,794) with no overflow at global route, setup repaired there to -0.011
+ns, and 0 router markers after two antenna rounds. Its sign-off timing is
+worse than R3's, and the single ECO round brought it to:
+
+=====================================  ===============  ===============
+Figure                                 R4 (before E8)   E8
+=====================================  ===============  ===============
+func setup, slow (worst / total, ns)   -2.189 / -4.86   -0.654
+func hold, slow / fast (ns)            -0.434 / -0.419  -0.065 / -0.119
+shift hold, slow / fast (ns)           -0.434 / -0.419  -0.065 / -0.119
+Slew violations, slow                  45               3
+Capacitance violations, slow           71               6
+Fanout violations, slow                6                5
+Cells added, resized                   --               960, 179
+Nets routed again                      --               1,224
+Router violations, antennas            --               0, 0
+=====================================  ===============  ===============
+
+The round added 357 SRAM input buffers, moved 85 port buffers to their
+pins, sized 70 drivers and added 38 buffers for the limits, put a
+``buf_16`` at four slow clock pins (up to 0.640 ns at
+``u_interp/ufw_data[30]``), and inserted 386 hold buffers and 22 delay
+cells. Its own check passed. The worst setup path after it runs from
+``u_mvp/result[2]`` through a ``buf_2`` that the round's design repair added
+(``fanout9827``), which drives 0.56 pF at 1.77 ns of slew once routed::
+
+     8    0.560    1.768    1.255    6.519 ^ fanout9827/X (sg13g2_buf_2)
+    ...
+                                    -0.654   slack (VIOLATED)
+
+Its net had no wire when the repair chose the cell, which is the weakness
+that E4 mended in E3. A second round, which would read the extracted wire,
+was not run, because the top's sign-off had to start from this round's
+views within the pass. The fanout misses are at five drivers, the worst
+``u_mvp/wire5907`` with 21 loads.
