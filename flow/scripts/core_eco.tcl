@@ -146,6 +146,7 @@ step repair_hold
 # The repair leaves some hold misses, mostly at registers behind input ports
 # whose clock arrives late. Each gets a delay cell in front of its pin, for
 # up to three rounds, where setup has room for one.
+set index 0
 for {set round 1} {$round <= 3} {incr round} {
     set pins {}
     foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
@@ -157,8 +158,12 @@ for {set round 1} {$round <= 3} {incr round} {
         if {[get_property [get_pins $pin] slack_max] < 0.5} {
             continue
         }
+        # names stay unique over ECO rounds
+        while {[$block findInst eco_hold_$index] ne "NULL" || [$block findNet eco_hold_net_$index] ne "NULL"} {
+            incr index
+        }
         insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $pin] \
-            -buffer_name eco_hold_${round}_$inserted -net_name eco_hold_net_${round}_$inserted
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
         incr inserted
     }
     utl::info FLW 752 "hold round $round: [llength $pins] endpoints below the margin, $inserted delay cells"

@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 set inserted 0
+set index 0
 dict for {name pairs} $loads {
     set net [$block findNet $name]
     if {[net_span $net] <= $reach} {
@@ -70,10 +71,14 @@ dict for {name pairs} $loads {
             set y [expr {[$box yMax] + $offset}]
         }
 
-        set buffer [odb::dbInst_create $block $buffer_master sram_input_buffer_$inserted]
+        # names stay unique over ECO rounds
+        while {[$block findInst sram_input_buffer_$index] ne "NULL" || [$block findNet sram_input_net_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $buffer_master sram_input_buffer_$index]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set buffered [odb::dbNet_create $block sram_input_net_$inserted]
+        set buffered [odb::dbNet_create $block sram_input_net_$index]
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $buffered
