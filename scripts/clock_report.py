@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Clock trees of both levels after clock tree synthesis, and the utilization of the top's core.
 
-Each level is read in openroad by flow/scripts/clock_report.tcl, at the slow corner in mode func.
+Each level is read in openroad by flow/scripts/clock_report.tcl at the slow corner, the top in mode func
+and the partition in the flow mode of its constraints.
 """
 import argparse
 import concurrent.futures
@@ -53,10 +54,10 @@ os.makedirs(args.out, exist_ok=True)
 started = time.time()
 
 
-def session(level, odb, spef, sdc, libs):
+def session(level, odb, spef, sdc, libs, mode):
     log = os.path.join(args.out, f"{level}.log")
     env = {**os.environ, "REPORT_ODB": odb, "REPORT_SPEF": spef, "REPORT_SDC": sdc,
-           "REPORT_LIBS": " ".join(libs), "REPORT_RC": args.rc}
+           "REPORT_LIBS": " ".join(libs), "REPORT_RC": args.rc, "REPORT_MODE": mode}
     with open(log, "w") as handle:
         try:
             result = subprocess.run([args.openroad, "-no_init", "-exit", SESSION_TCL], env=env,
@@ -102,9 +103,13 @@ def parse(level, log):
     return found, problems
 
 
+# The partition's sign-off modes drive its clk port from a buf_2, whose slow
+# edge adds about 0.8 ns at the slow corner. The top already times its own
+# buffer up to u_core/clk, so the partition is read in the flow mode, which
+# leaves clk undriven as its views do.
 with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-    core_job = pool.submit(session, "vdec_core", args.core_odb, args.core_spef, args.core_sdc, args.core_libs)
-    top_job = pool.submit(session, "vdec", args.top_odb, args.top_spef, args.top_sdc, args.top_libs)
+    core_job = pool.submit(session, "vdec_core", args.core_odb, args.core_spef, args.core_sdc, args.core_libs, "flow")
+    top_job = pool.submit(session, "vdec", args.top_odb, args.top_spef, args.top_sdc, args.top_libs, "func")
     sessions = {"vdec_core": core_job.result(), "vdec": top_job.result()}
 
 levels = {}

@@ -6,7 +6,7 @@ foreach lib $::env(REPORT_LIBS) {
 }
 read_db $::env(REPORT_ODB)
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $::env(REPORT_MODE)
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 if {$::env(REPORT_SPEF) ne ""} {
