@@ -83,7 +83,9 @@ clock-report:
 		--core-spef "$(CORE_SPEF)" --top-spef "$(TOP_SPEF)" --out $(CLOCK_DIR)
 
 # clock-report must reject each bad case and name its cause; the fanout case
-# moves one clock sink onto a full leaf of a copy of the partition
+# moves one clock sink onto a full leaf of a copy of the partition, which is
+# read on the placement estimate because the moved pin no longer matches the
+# partition's SPEF and its warnings would stop the report first
 CLOCK_CASE = $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk -f $(VDEC_ROOT)/flow/reports.mk clock-report \
 	CORE_WORK=$(CORE_WORK) TOP_WORK=$(TOP_WORK) CORE_STAGE=$(CORE_STAGE) TOP_STAGE=$(TOP_STAGE) \
 	CORE_SPEF="$(CORE_SPEF)" TOP_SPEF="$(TOP_SPEF)"
@@ -96,7 +98,7 @@ clock-report-cases:
 		|| { echo "clock-report-cases: could not write clock_fanout.odb"; exit 1; }
 
 	@net=$$(sed -n 's/^fanout 9 on //p' $(CASE_REPORT_DIR)/clock/clock_fanout_make.log); \
-	if $(CLOCK_CASE) CLOCK_CORE_ODB=$(CASE_REPORT_DIR)/clock/clock_fanout.odb CLOCK_DIR=$(CASE_REPORT_DIR)/clock/clock_fanout \
+	if $(CLOCK_CASE) CLOCK_CORE_ODB=$(CASE_REPORT_DIR)/clock/clock_fanout.odb CORE_SPEF= CLOCK_DIR=$(CASE_REPORT_DIR)/clock/clock_fanout \
 		> $(CASE_REPORT_DIR)/clock/clock_fanout.log 2>&1; then \
 		echo "clock-report-cases: clock-report passed a clock net of fanout 9"; exit 1; fi; \
 	grep -F "over 8: $$net (vdec_core) 9" $(CASE_REPORT_DIR)/clock/clock_fanout.log \
