@@ -61,10 +61,9 @@ added about 0.70 ns to the insertion delay in the views (mean register
 arrival at the slow corner 2.980 against 2.280 ns), and the top fed
 ``u_core/clk`` early by that amount. This explains part of the difference
 between flat timing and the clock report that runs/netlist_sims_2.rst left
-untraced (a lead of 1.18 against 0.47 ns). On the rebuilt levels, whose
-views have an undriven clock pin, flat timing puts the lead at 0.62 ns and
-the clock report at -0.17 ns, so about 0.8 ns between the two methods is
-still not traced (runs/vdec_top_4.rst).
+untraced (a lead of 1.18 against 0.47 ns). The rest of that difference
+was the clock report's own error, traced on the rebuilt levels
+(runs/vdec_top_4.rst).
 
 Commit 2cdb6d4 drove ``clk`` from a ``buf_16`` in every mode. A clean-clone
 rehearsal of ``.ci/run`` on that commit failed the partition's early

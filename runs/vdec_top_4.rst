@@ -37,3 +37,62 @@ Setup, func and bist (ns)              -0.093           +0.180
 Hold, every mode and corner (ns)       +0.051           +0.061
 Electrical, clocks                     pass             pass
 =====================================  ===============  ===============
+
+Own checks on the final netlists
+--------------------------------
+
+The project's checks were run on the final databases, netlists and SPEFs of
+E8 and T12, with the commits named.
+
+==================  ======  ==================================================================
+Check               Result  Figures
+==================  ======  ==================================================================
+scan-shift          pass    ten chains: 812, 812, 812, 811, 819, 805, 812 and 811 flops in the
+                            partition, 54 (clk) and 119 (hclk) in the strip
+isolation           pass    608 checks, 0 errors, 5,036 cycles
+bist-netlist        pass    14 macros, 2,560 writes and reads each, in three groups
+upf-check           pass    partition 1 command accepted, 8 not machine-checked; top 4 and 28
+wells-check         pass    9 NWell rules, no marker on the partition's full layout
+clock-report        pass    fanout at most 8 on every clock net; utilization 56.6% of the
+                            top's core; partition skew 1.195 ns (slow, 1.576 to 2.771 ns)
+flat-timing         fail    func slow setup -0.323 ns (inside the partition), hold -0.057 ns
+                            (slow) and -0.076 ns (fast) in every mode
+bist-power          fail    BIST group 2 106.8 mW against the workload's peak slot 106.0 mW
+                            (1.01 times), an estimate at the typical corner
+==================  ======  ==================================================================
+
+The first flat-timing run (commit c115359) failed hold in ``shift`` by
+1.20 ns on the configuration pins, since the script mirrored the top's hold
+exception there in every mode but ``shift``. It now follows the top's
+constraints (commit 8b1b677); ``make flat-timing-cases`` still rejected
+every bad case.
+
+Clock of the partition at the top
+---------------------------------
+
+Flat timing clocks the partition's registers 0.62 ns ahead of the strip's at
+the slow corner, while ``make clock-report`` had put them 0.17 ns behind. The
+clock report timed the partition alone in the ``func`` mode of its
+constraints, which drives ``clk`` from a ``buf_2``. That weak driver added
+0.80 ns to the partition's mean insertion delay (2.969 against 2.173 ns),
+on top of the top's own ``buf_16``, which the arrival at ``u_core/clk``
+already holds. In flat timing the clock path of one register agrees with the
+flow mode within 0.05 ns::
+
+    partition alone, func:  0.596 ns at clk (in), leaf 2.970 ns
+    partition alone, flow:  0.000 ns at clk (in), leaf 2.162 ns
+    flat:                   0.529 ns at u_core/delaybuf_95_clk/A, leaf 2.707 ns
+
+The clock report now reads the partition in its flow mode (commit 3af99a6)
+and gives -0.628 ns, against -0.622 ns from flat timing. Its fanout case
+also failed on these databases before the fix, because the moved clock pin
+no longer matched the partition's SPEF; the case now runs on the placement
+estimate (commit 1704537), and ``make clock-report-cases`` rejected every
+bad case.
+
+The view gives the clock pin a tree path of 1.35 to 2.64 ns at the slow
+corner (``min_clock_tree_path`` and ``max_clock_tree_path``), while the
+registers' mean insertion is 2.17 ns. The top leads ``u_core/clk`` by 2.80
+ns, about 0.6 ns more than the mean needs. Paths across the boundary still
+meet setup by 0.160 ns and hold by 0.07 ns in flat timing, so the lead was
+left as it is in this pass.
