@@ -17,9 +17,7 @@ foreach pin [all_registers -clock_pins] {
     set net [$iterm getNet]
     set inst [$iterm getInst]
 
-    while {[$block findInst clock_pin_buffer_$index] ne "NULL" || [$block findNet clock_pin_net_$index] ne "NULL"} {
-        incr index
-    }
+    set index [free_index $block clock_pin_buffer_ clock_pin_net_ $index]
     set buffer [odb::dbInst_create $block $buffer_master clock_pin_buffer_$index]
     lassign [$inst getLocation] x y
     $buffer setLocation $x $y

@@ -3,6 +3,15 @@ proc step {name} {
     puts "eco: $name at [expr {[clock seconds] - $::start}] s"
 }
 
+# the first index from which new cell and net names are free of those that
+# earlier ECO rounds gave
+proc free_index {block inst_prefix net_prefix index} {
+    while {[$block findInst $inst_prefix$index] ne "NULL" || [$block findNet $net_prefix$index] ne "NULL"} {
+        incr index
+    }
+    return $index
+}
+
 # libraries and the routed partition
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -158,10 +167,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {[get_property [get_pins $pin] slack_max] < 0.5} {
             continue
         }
-        # names stay unique over ECO rounds
-        while {[$block findInst eco_hold_$index] ne "NULL" || [$block findNet eco_hold_net_$index] ne "NULL"} {
-            incr index
-        }
+        set index [free_index $block eco_hold_ eco_hold_net_ $index]
         insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $pin] \
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index
         incr inserted

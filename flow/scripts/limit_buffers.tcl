@@ -169,10 +169,7 @@ dict for {name entry} $drivers {
     set groups [expr {max(1, ([llength $sorted] + $::env(LIMIT_FANOUT) - 1) / $::env(LIMIT_FANOUT))}]
     set size [expr {([llength $sorted] + $groups - 1) / $groups}]
     for {set group 0} {$group < $groups} {incr group} {
-        # names stay unique over ECO rounds
-        while {[$block findInst limit_buffer_$index] ne "NULL" || [$block findNet limit_net_$index] ne "NULL"} {
-            incr index
-        }
+        set index [free_index $block limit_buffer_ limit_net_ $index]
         set buffer [odb::dbInst_create $block $buffer_master limit_buffer_$index]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED

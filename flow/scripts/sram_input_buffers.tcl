@@ -71,10 +71,7 @@ dict for {name pairs} $loads {
             set y [expr {[$box yMax] + $offset}]
         }
 
-        # names stay unique over ECO rounds
-        while {[$block findInst sram_input_buffer_$index] ne "NULL" || [$block findNet sram_input_net_$index] ne "NULL"} {
-            incr index
-        }
+        set index [free_index $block sram_input_buffer_ sram_input_net_ $index]
         set buffer [odb::dbInst_create $block $buffer_master sram_input_buffer_$index]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
