@@ -49,6 +49,7 @@ E7     vdec_core, E6 + ECO       eco        stopped     --           --         
 T11    vdec, 2cdb6d4 on E6       route      stopped     --           --         --        --     --           vdec_core_eco_3.rst
 R4     vdec_core, 2cdb6d4        route      -2.189      -4.862       -0.434     0         0      --           vdec_core_eco_3.rst
 E8     vdec_core, R4 + ECO       eco        -0.654      --           -0.119     --        0      2.090        vdec_core_eco_3.rst
+E9     vdec_core, E8 + ECO       eco        -0.369      --           -0.129     --        0      --           vdec_core_eco_3.rst
 T12    vdec, c115359 on E8       route      +0.180      0            +0.061     0         0      --           vdec_top_4.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
@@ -78,10 +79,21 @@ in func, shift and bist). Commit aa6b803 restored it, and the rehearsal of
 aa6b803 passed.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
-each level, written by ``signoff run --record`` (E5 and T10); the command's
+each level, written by ``signoff run --record`` (E8 and T12); the command's
 ``record`` check compares later runs with it.
 
 A clean-clone rehearsal of ``.ci/run`` on commit e7ff088 (empty HOME)
 exited 0 in 43.5 minutes, with placed timing at -0.235 ns as before. The
 mutants were drawn again with signoff 1.6d: 25 of 30 caught, 3 others
 proved equivalent, survivor 32 still undecided, so its ``tool:`` row stays.
+
+R4, E8 and T12 are the levels built again from a clean checkout after the
+machine that held E5 to T11 was replaced. R4's timing is that of the ECO
+stage's report before E8 (the sign-off method), E8's and T12's sign-off's,
+E9's the stage's report after the round. E9 is a second ECO round on E8,
+kept out of the top and the sign-off runs of this pass.
+
+Clean-clone rehearsals of ``.ci/run`` (empty HOME, eight threads): commit
+2cdb6d4 failed the partition's early sign-off on the clock's driving cell
+(runs/vdec_core_eco_3.rst); commits d8b0836, af24113 and 829578a exited 0 in
+35 to 41 minutes, with placed timing at -0.235 ns.

@@ -140,3 +140,40 @@ that E4 mended in E3. A second round, which would read the extracted wire,
 was not run, because the top's sign-off had to start from this round's
 views within the pass. The fanout misses are at five drivers, the worst
 ``u_mvp/wire5907`` with 21 loads.
+
+Second round on E8 (E9)
+-----------------------
+
+E9 is a second round of the stage on E8 (variant ``eco_r2``, six threads,
+commit 6937f1c), run to see what a round that reads the new nets' extracted
+wire gains. Its first start stopped at once on a name clash
+(``invalid command name "NULL"``): the SRAM input buffers and the hold
+delay cells were named from 0 in each round. Each step now takes the first
+free index (commits 6937f1c and e69dcca).
+
+=====================================  ===============  ===============
+Figure                                 E8 (before E9)   E9
+=====================================  ===============  ===============
+func setup, slow (worst, ns)           -0.654           -0.369
+func hold, slow / fast (ns)            -0.065 / -0.119  -0.129 / -0.094
+Slew, capacitance, fanout (slow)       3, 6, 5          1, 0, 1
+Cells added, resized                   --               98, 16
+Nets routed again                      --               129
+Time (minutes, to the written base)    --               34
+=====================================  ===============  ===============
+
+The limits are nearly clean and the ``u_mvp`` path of E8 is mended, but
+the round's own check failed on hold at the slow corner (``A_DIN[8]`` of
+TB0). The worst setup path is now the tile link into
+``u_tmgr/tile_word[124]``, which took a delay cell in each of the three
+rounds of the hold step and came out 0.37 ns late once routed::
+
+     3    0.758    0.177    0.208    7.959 v input1514/X (sg13g2_buf_8)
+     1    0.004    0.043    1.626    9.585 v eco_hold_010301/X (sg13g2_dlygate4sd2_1)
+     1    0.005    0.049    0.341    9.927 v eco_hold_010310/X (sg13g2_dlygate4sd2_1)
+     1    0.005    0.049    0.346   10.273 v eco_hold_010318/X (sg13g2_dlygate4sd2_1)
+
+The hold step checks for 0.5 ns of setup room before each delay cell, on
+the estimate of a net that has no wire yet, so three rounds can stack three
+cells. E9 is not the partition of record: the top and both sign-off runs of
+this pass are on E8.
