@@ -38,6 +38,24 @@ Hold, every mode and corner (ns)       +0.051           +0.061
 Electrical, clocks                     pass             pass
 =====================================  ===============  ===============
 
+Sign-off of T12
+---------------
+
+The whole run (``signoff run signoff/vdec.toml --record``, commit c115359,
+six cores) took 2 h 10 min, 2 h 6 min of it in DRC, whose latch-up deck
+runs flat on one thread over the whole die. It ended::
+
+    PASS  lvs          10 of 10 items passed      (90,769 instances, 2,442 nets, 498 ports)
+    PASS  ir           3 of 3 items passed        (0.639 % on VDD_DEC, 0.495 % on VSS, 0.086 % on VDD)
+    PASS  power        4 of 4 items passed        (83.27 mW on test=workload, the partition's 80.17 mW included)
+    OPEN  mutants      1 of 2 items passed        (25 of 30, the tool: row of survivor 32)
+    PASS  drc          3 of 3 items passed, 7552 s (862 KLayout rules, 0 markers)
+    OPEN  levels       0 of 1 items passed        (the partition's own run is OPEN)
+    SIGNOFF OPEN vdec (not signed off): 28 passed; open: mutants, levels
+
+The command's equivalence proof still left survivor 32 undecided when the
+draw was run again, so its ``tool:`` row stays.
+
 Own checks on the final netlists
 --------------------------------
 

@@ -10,20 +10,25 @@ partition `vdec_core` on the switched supply VDD_DEC.
 
 ![vdec_core routed, with fill](runs/img/vdec_core_route.png)
 
-The design is **not signed off**. The partition of record (E5) is the routed
-partition R3 after three rounds of the ECO stage. Its sign-off run passes
-DRC (590 rules of the kit's main decks), LVS, routing, antenna, equivalence,
-crossings, gate-level simulation, power (80.2 mW) and IR drop (0.42%), and
-is open on slack (setup -0.020 ns on 5 endpoints, hold -0.14 ns in func and
--0.25 ns in shift on 2 to 11 endpoints), on slew and capacitance at 7 and 36
-pins, and on clock-pin slew at two registers. The top of record (T10) is
-built to GDS on the frozen strip and E5's views. Its timing misses setup by
-0.093 ns on 9 endpoints of the link control and meets hold in every mode.
-Its whole sign-off run passed LVS, IR drop, power and 21 other checks, but
-its DRC had not finished, held up by the latch-up deck, which runs flat on
-one thread over the whole die (runs/vdec_top_3.rst). Flat timing
-across both levels still misses (setup -0.74 ns, hold -1.56 ns in shift).
-The open items are in `signoff/pending`.
+The design is **not signed off**. Both levels were built again from a clean
+checkout with the steps of `make signoff`: the routed partition R4, one round
+of its ECO stage (E8), its views one corner a session, and the top T12 on
+them. The partition's whole sign-off run passes DRC (590 rules of the kit's
+main decks), LVS, routing, antenna, equivalence, crossings, gate-level
+simulation, mutants, power (80.2 mW) and IR drop (0.32%), and is open on
+slack (setup -0.654 ns on 21 endpoints, hold -0.065 to -0.108 ns on 2 to 20),
+on slew and capacitance at 3 and 6 pins, and on port skew and one clock
+pin's slew (runs/vdec_core_eco_3.rst). A second ECO round (E9, which `make
+signoff` does not run) took setup to -0.369 ns and nearly cleared the limits
+but worsened hold at the slow corner, so it was not adopted. The top's timing
+is met in every mode and corner (setup +0.180 ns, hold +0.061 ns).
+Its whole sign-off run is open only on the mutant draw's `tool:` row and on
+the partition's own open run (`levels`), and passes the other 28 checks,
+DRC included (862 rules of the main and extra decks, latch-up among them,
+0 markers, 2 h 6 min) with LVS and IR drop (0.64%) (runs/vdec_top_4.rst).
+Flat timing across both levels misses by -0.323 ns of
+setup inside the partition and -0.076 ns of hold. The open items are in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -33,19 +38,19 @@ The open items are in `signoff/pending`.
 | Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | closed | bench `workload` | 0cd1224 |
 | Vector loop | at most 8 cycles | 7 | closed | bench, every run | 0cd1224 |
 | Bench runs on RTL | all pass | 11 of 11 | closed | `make bench` (CI rehearsal) | aa6b803 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%) | open | `make mutants` (CI rehearsal) | aa6b803 |
+| Mutants caught | 85% of 30, 70% of 20 | top draw 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%); partition draw 26 of 30 (86.7%), 18 of 20 (90%) | open | `make mutants` (CI rehearsal), partition run E8 | af24113 |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.235 ns with the wire capacitance fitted to the sign-off extraction (-0.141 ns in P6 with the platform's values, which read 28% low) | closed | CI rehearsal, `make core-timing` | aa6b803 |
 | Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | open | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
-| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off DRC (main decks, 590 rules; the extra rules left out, as at a release over 10,000 cells), LVS and routing pass | closed | runs/vdec_core_eco_2.rst (E5) | d54c995 |
-| Setup and hold of the partition, every mode, slow and fast | clean | setup -0.020 ns (func, slow, 5 endpoints); hold -0.138 ns (func, slow), -0.157 ns (func, fast), -0.254 ns (shift, slow) | open | runs/vdec_core_eco_2.rst (E5) | d54c995 |
-| Setup and hold of the top, every mode, slow and fast | clean | setup -0.093 ns (func and bist, slow, 9 endpoints); hold +0.051 ns | open | runs/vdec_top_3.rst (T10) | d54c995 |
-| Timing across both levels | clean | func slow setup -0.735 ns, hold -0.586 ns; shift slow hold -1.555 ns, on the final netlists and SPEFs | open | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
-| RTL coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches, on the frozen RTL | closed | `make function` (CI rehearsal) | aa6b803 |
-| Scan shift through every chain | all ten chains | pass on the final netlists of both levels (805 to 819, 54 and 119 flops) | closed | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
-| Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels, 608 checks | closed | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
-| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.42% at the workload's 80.2 mW (E5); top 0.64% on VDD_DEC with the partition's power, 0.49% on VSS, 0.10% on VDD, fed at the chip's taps (T10) | closed | runs/vdec_core_eco_2.rst (E5), runs/vdec_top_3.rst (T10) | d54c995 |
-| Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the partition's final netlist (sign-off `gatesim`) | closed | runs/netlist_sims_2.rst (E5, T10) | d54c995 |
-| BIST power against the workload | below the workload's peak (design review R12) | 1.09 times the peak slot, an estimate on placed netlists of an earlier RTL | open | `make bist-power` | 48405d8 |
+| Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off DRC (main decks, 590 rules; the extra rules left out, as at a release over 10,000 cells), LVS and routing pass | closed | runs/vdec_core_eco_3.rst (E8) | af24113 |
+| Setup and hold of the partition, every mode, slow and fast | clean | setup -0.654 ns (func and bist, slow, 21 endpoints); hold -0.065 ns (slow), -0.078 ns (typical), -0.108 ns (fast), in func, shift and bist | open | runs/vdec_core_eco_3.rst (E8) | af24113 |
+| Setup and hold of the top, every mode, slow and fast | clean | setup +0.180 ns, hold +0.061 ns, on E8's views | closed | runs/vdec_top_4.rst (T12) | c115359 |
+| Timing across both levels | clean | func slow setup -0.323 ns, hold -0.057 ns (slow) and -0.076 ns (fast) in every mode, on the final netlists and SPEFs | open | runs/vdec_top_4.rst (E8, T12) | 8b1b677 |
+| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches, on the frozen RTL | closed | partition run E8 | af24113 |
+| Scan shift through every chain | all ten chains | pass on the final netlists of both levels (805 to 819, 54 and 119 flops) | closed | runs/vdec_top_4.rst (E8, T12) | c115359 |
+| Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels, 608 checks | closed | runs/vdec_top_4.rst (E8, T12) | c115359 |
+| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.32% at the workload's 80.2 mW (E8); top 0.64% on VDD_DEC with the partition's power, 0.49% on VSS, 0.09% on VDD, fed at the chip's taps (T12) | closed | runs/vdec_core_eco_3.rst (E8), runs/vdec_top_4.rst (T12) | af24113, c115359 |
+| Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the partition's final netlist (sign-off `gatesim`) | closed | runs/vdec_top_4.rst (E8, T12) | c115359 |
+| BIST power against the workload | below the workload's peak (design review R12) | 1.01 times the peak slot (group 2, 106.8 mW against 106.0 mW), an estimate at the typical corner on the final netlists | open | runs/vdec_top_4.rst (E8) | c115359 |
 
 One mutant of the filter (number 32, a rounding constant in
 `rtl/vdec_dbf_edge.sv`) survives because it changes no output, which
@@ -82,16 +87,18 @@ scan checks, and runs `signoff run --early` on each level. `make bench` runs the
 eleven bench runs alone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout and runs
-the sign-off of each level and the project's own checks; it takes hours and
-has not been run end to end. Its steps have been run one by one: `make
-core-finish` takes the partition to GDS (R3), `make core-eco` repairs the
-routed partition as a stage of its own and writes the variant `eco`, the
-partition of record, which `make core-eco-gds` streams, `make core-abstract`
+the sign-off of each level and the project's own checks; it takes hours.
+Its steps were last run one by one in a fresh build folder (R4, E8 and T12,
+eight threads for the partition and five for the top): `make core-finish`
+takes the partition to GDS (1 h 40 min), `make core-eco` repairs the routed
+partition as a stage of its own and writes the variant `eco`, the partition
+of record (37 min), which `make core-eco-gds` streams, `make core-abstract`
 writes the views of that variant one corner a session, and `make
-top-finish` builds the top on them. `make signoff` runs one ECO round, while
-E5 is the third of a series (runs/vdec_core_eco_2.rst), so it does not
-rebuild E5 exactly, and it stops where the ECO's own check fails, as it did
-in each of those rounds. `make core-eco-cases` feeds the ECO's check a bad
+top-finish` builds the top on them (5 min). The whole sign-off run takes
+about 45 minutes for the partition and 2 h 10 min for the top, most of it in
+the latch-up deck, which runs flat on one thread over the whole die. `make
+signoff` runs one ECO round and stops where the ECO's own check fails.
+`make core-eco-cases` feeds the ECO's check a bad
 input. The project's own checks of the built design are `make scan-shift`,
 `make isolation`, `make bist-netlist`, `make flat-timing`, `make
 clock-report` and `make wells-check` (each with a `-cases` target that feeds
