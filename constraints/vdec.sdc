@@ -104,10 +104,6 @@ if {$mode eq "shift"} {
     # shift enable and test mode reach the registers of both clocks
     set_input_delay {*}$hclk_outside -max [expr {0.25 * $hclk_period}] -add_delay [get_ports {test_mode scan_en}]
     set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports {test_mode scan_en}]
-    # The hclk chain toggles the configuration registers while shifting, and
-    # their cone inside the partition ends only at D pins of scan flops,
-    # which take their scan input in shift, so the pins reach no capture.
-    set_false_path -hold -to [get_pins u_core/cfg_*]
 } else {
     # links on clk
     port_budget $clk_outside [get_ports {hdr_valid hdr_last hdr_data*}] [get_ports hdr_ready] 2.9
@@ -150,9 +146,13 @@ if {$mode eq "shift"} {
     # idle, so the crossing is bounded to one clk period; the partition's
     # Liberty adds its own four nanoseconds inside as setup at these pins
     set_max_delay $clk_period -ignore_clock_latency -to [get_pins u_core/cfg_*]
-    # hold is meaningless on the static configuration crossing
-    set_false_path -hold -to [get_pins u_core/cfg_*]
 }
+
+# Hold is meaningless on the static configuration crossing. In shift the
+# hclk chain toggles the configuration registers, but their cone inside the
+# partition ends only at D pins of scan flops, which then take their scan
+# input, so the pins reach no capture in any mode.
+set_false_path -hold -to [get_pins u_core/cfg_*]
 
 # clock crossings: the registers that the other clock's registers reach,
 # each a vdec_sync first stage or a register loaded after a synchronized

@@ -26,7 +26,10 @@ whose tree is about 3.4 ns shorter than that of the ``clk`` registers. The
 cone of ``cfg_*`` inside the partition ends only at D pins of scan flops (87
 endpoints, all ``sg13g2_sdfrbpq``, listed by OpenSTA in ``shift`` on E8),
 which take their scan input while shifting, so the pins reach no capture.
-The top's ``shift`` mode now sets the same hold exception, with that reason.
+The top's constraints now set that hold exception with both reasons. T12's
+sign-off run read it in the ``shift`` branch (commit c115359); it was then
+merged with the other modes' into one statement, after which sign-off's
+slack, exceptions and sdc checks gave the same figures on T12.
 The partition's own ``shift`` mode still times ``cfg_*`` hold as ordinary
 inputs.
 
