@@ -37,11 +37,12 @@ setup inside the partition and -0.076 ns of hold. The open items are in
 | Throughput, bi-predicted, every edge filtered | at most 686 cycles a macroblock | 577 cycles (three lanes) | closed | bench `workload` | 0cd1224 |
 | Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | closed | bench `workload` | 0cd1224 |
 | Vector loop | at most 8 cycles | 7 | closed | bench, every run | 0cd1224 |
-| Bench runs on RTL | all pass | 11 of 11 | closed | `make bench` (CI rehearsal) | aa6b803 |
+| Bench runs on RTL | all pass | 11 of 11, with the longer `mbist` run | closed | `make bench` (CI rehearsals), partition run E8 | af24113 |
 | Mutants caught | 85% of 30, 70% of 20 | top draw 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%); partition draw 26 of 30 (86.7%), 18 of 20 (90%) | open | `make mutants` (CI rehearsal), partition run E8 | af24113 |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.235 ns with the wire capacitance fitted to the sign-off extraction (-0.141 ns in P6 with the platform's values, which read 28% low) | closed | CI rehearsal, `make core-timing` | aa6b803 |
 | Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | open | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
 | Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off DRC (main decks, 590 rules; the extra rules left out, as at a release over 10,000 cells), LVS and routing pass | closed | runs/vdec_core_eco_3.rst (E8) | af24113 |
+| Top routed | no overflow, clean DRC | global route overflow 0, router markers 0; sign-off DRC (main and extra decks, 862 rules, latch-up included, 0 markers), LVS and routing pass | closed | runs/vdec_top_4.rst (T12) | c115359 |
 | Setup and hold of the partition, every mode, slow and fast | clean | setup -0.654 ns (func and bist, slow, 21 endpoints); hold -0.065 ns (slow), -0.078 ns (typical), -0.108 ns (fast), in func, shift and bist | open | runs/vdec_core_eco_3.rst (E8) | af24113 |
 | Setup and hold of the top, every mode, slow and fast | clean | setup +0.180 ns, hold +0.061 ns, on E8's views | closed | runs/vdec_top_4.rst (T12) | c115359 |
 | Timing across both levels | clean | func slow setup -0.323 ns, hold -0.057 ns (slow) and -0.076 ns (fast) in every mode, on the final netlists and SPEFs | open | runs/vdec_top_4.rst (E8, T12) | 8b1b677 |
