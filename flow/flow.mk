@@ -13,14 +13,18 @@ CORE_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/base
 CORE_VARIANT ?= eco
 CORE_FINAL = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(CORE_VARIANT)
 core_results = $(if $(filter 6_final,$(1)),$(CORE_FINAL),$(CORE_RESULTS))
-CORE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+
+# ORFS runs serially. Its synthesis rule names 1_2_yosys.v and 1_2_yosys.sdc
+# as two targets of one recipe, so a parallel make started yosys twice on the
+# same mem.json, and one run read it half written.
+CORE_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec_core/config.mk WORK_HOME=$(CORE_WORK) \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
 # top, with u_core from the views that core-abstract writes
 TOP_WORK ?= $(VDEC_ROOT)/build/vdec
 TOP_CORE_RESULTS ?= $(CORE_FINAL)
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec/config.mk WORK_HOME=$(TOP_WORK) \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CORE_RESULTS=$(TOP_CORE_RESULTS)
 
