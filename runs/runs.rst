@@ -96,4 +96,14 @@ kept out of the top and the sign-off runs of this pass.
 Clean-clone rehearsals of ``.ci/run`` (empty HOME, eight threads): commit
 2cdb6d4 failed the partition's early sign-off on the clock's driving cell
 (runs/vdec_core_eco_3.rst); commits d8b0836, af24113 and 829578a exited 0 in
-35 to 41 minutes, with placed timing at -0.235 ns.
+35 to 41 minutes, with placed timing at -0.235 ns. Commit e69dcca passed as well.
+The rehearsal of 449bd6e failed in the top's synthesis, started by the
+parallel part of ``make ci``::
+
+    json.decoder.JSONDecodeError: Expecting property name enclosed in double quotes: line 1118 column 1 (char 40979)
+    make[4]: *** [Makefile:268: do-yosys] Error 1
+
+ORFS names ``1_2_yosys.v`` and ``1_2_yosys.sdc`` as two targets of one
+recipe, so under a parallel make it ran yosys twice on one ``mem.json``.
+Earlier rehearsals of the same flow passed, the two runs not colliding. The
+flow's calls of ORFS now run it with ``-j 1`` (commit b7ecfdd).
