@@ -32,6 +32,7 @@ module vdec_sram #(
     logic            macro_bist_men;
     logic            macro_bist_wen;
     logic            macro_bist_ren;
+    logic [7:0]      macro_bist_addr;
     logic [BITS-1:0] background;
     logic [BITS-1:0] macro_dout;
     logic            macro_men;
@@ -42,13 +43,18 @@ module vdec_sram #(
     assign macro_bist_wen = selected & bist_wen;
     assign macro_bist_ren = selected & bist_ren;
 
+    // The broadcast address and background reach only the group under
+    // test, because each toggle of an idle macro's BIST inputs still costs
+    // its internal power (make bist-power).
+    assign macro_bist_addr = bist_addr & {8{selected}};
+
     // the macro stays idle while scan shifts through the logic around it
     assign macro_men = men & ~test_mode;
 
     // data background: solid or checkerboard by address and bit
     always_comb begin
         for (int bit_index = 0; bit_index < BITS; bit_index++) begin
-            background[bit_index] = (bist_checker & (bist_addr[0] ^ bit_index[0])) ^ bist_invert;
+            background[bit_index] = selected & ((bist_checker & (bist_addr[0] ^ bit_index[0])) ^ bist_invert);
         end
     end
 
@@ -69,7 +75,7 @@ module vdec_sram #(
                 .A_BIST_MEN  (macro_bist_men),
                 .A_BIST_WEN  (macro_bist_wen),
                 .A_BIST_REN  (macro_bist_ren),
-                .A_BIST_ADDR (bist_addr),
+                .A_BIST_ADDR (macro_bist_addr),
                 .A_BIST_DIN  (background),
                 .A_BIST_BM   ({BITS{1'b1}})
             );
@@ -89,7 +95,7 @@ module vdec_sram #(
                 .A_BIST_MEN  (macro_bist_men),
                 .A_BIST_WEN  (macro_bist_wen),
                 .A_BIST_REN  (macro_bist_ren),
-                .A_BIST_ADDR (bist_addr),
+                .A_BIST_ADDR (macro_bist_addr),
                 .A_BIST_DIN  (background),
                 .A_BIST_BM   ({BITS{1'b1}})
             );
@@ -109,7 +115,7 @@ module vdec_sram #(
                 .A_BIST_MEN  (macro_bist_men),
                 .A_BIST_WEN  (macro_bist_wen),
                 .A_BIST_REN  (macro_bist_ren),
-                .A_BIST_ADDR (bist_addr),
+                .A_BIST_ADDR (macro_bist_addr),
                 .A_BIST_DIN  (background),
                 .A_BIST_BM   ({BITS{1'b1}})
             );
@@ -141,7 +147,9 @@ module vdec_sram #(
         end else begin
             compare_issued <= selected & bist_compare;
             compare_due <= compare_issued;
-            pattern_issued <= {bist_checker, bist_invert, bist_addr[0]};
+            if (selected) begin
+                pattern_issued <= {bist_checker, bist_invert, bist_addr[0]};
+            end
             pattern_due <= pattern_issued;
         end
     end
