@@ -352,6 +352,7 @@ module vdec_mvp (
     logic [63:0] nv_din [2];
     logic [63:0] nv_dout [2];
     logic [23:0] result;
+    logic [23:0] nv_result;
 
     // enables decoded a cycle ahead, so that flops drive the macro pins; the
     // list-1 write follows the list-0 write rather than decoding step 6 again,
@@ -380,8 +381,8 @@ module vdec_mvp (
     assign nv_write[1] = write[1];
     assign nv_addr[0] = (step == STEP_READ0) ? {1'b0, x} + 8'd1 : (step == STEP_AHEAD0) ? 8'd0 : {1'b0, x};
     assign nv_addr[1] = (step == STEP_READ1) ? {1'b0, x} + 8'd1 : (step == STEP_AHEAD1) ? 8'd0 : {1'b0, x};
-    assign nv_din[0] = {27'd0, cbp, intra, qp, ref_idx[0], use_lists[0], result};
-    assign nv_din[1] = {38'd0, ref_idx[1], use_lists[1], result};
+    assign nv_din[0] = {27'd0, cbp, intra, qp, ref_idx[0], use_lists[0], nv_result};
+    assign nv_din[1] = {38'd0, ref_idx[1], use_lists[1], nv_result};
 
     vdec_sram #(.BITS(64), .GROUP(2)) u_nv0 (
         .clk          (clk),
@@ -657,16 +658,36 @@ module vdec_mvp (
         return saturate_sum(a, difference);
     endfunction
 
+    logic [23:0] result_next;
+
+    always_comb begin
+        if (!sum_use) begin
+            result_next = '0;
+        end else if (sum_direct) begin
+            result_next = {median_y[0], median_x[0]};
+        end else begin
+            result_next = {median_sum(median_y[0], median_y[1], median_y[2], difference_y),
+                           median_sum(median_x[0], median_x[1], median_x[2], difference_x)};
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result <= '0;
-        end else if (!sum_use) begin
-            result <= '0;
-        end else if (sum_direct) begin
-            result <= {median_y[0], median_x[0]};
         end else begin
-            result <= {median_sum(median_y[0], median_y[1], median_y[2], difference_y),
-                       median_sum(median_x[0], median_x[1], median_x[2], difference_x)};
+            result <= result_next;
+        end
+    end
+
+    // The neighbor memories take their write data from a copy of the final
+    // vector, loaded only for the two writes, so that the wire to NV0 and NV1
+    // leaves the compares at result. Routed, one net had carried both and
+    // missed setup on the compares by 0.65 ns.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            nv_result <= '0;
+        end else if (busy && (step == STEP_FINAL1 - 4'd1 || step == STEP_FINAL1)) begin
+            nv_result <= result_next;
         end
     end
 
