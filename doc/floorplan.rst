@@ -119,9 +119,10 @@ Power grid
 
 The chip feeds VDD_DEC at six points along the south edge, VDD at four
 points in the strip, and VSS at three points in each. Static IR drop must stay
-within 2% at 1.25 times the peak power, that is 1.6% at the peak power of the
-workload run, since the drop scales with the current. The top is given 1.1%
-(13.2 mV) and the partition 0.5% (6.0 mV).
+within 2% on each rail at 1.25 times the peak power, that is 1.6% at the peak
+power itself, since the drop scales with the current. The drops of the two
+levels add on VDD_DEC and VSS, so the top is given 1.1% (13.2 mV) and the
+partition 0.5% (6.0 mV), both at the peak power.
 
 The partition's grid is Metal1 rails, Metal4 straps and Metal5 straps, which
 also cross the SRAMs' Metal4 supply pins. Its Metal5 straps are its supply
@@ -136,8 +137,77 @@ VDD_DEC, VSS and VDD in turn, so 46 VDD_DEC straps each carry about 1.0 mA
 over 1,221 um (5.1 ohm at 0.021 ohm a square), and a uniformly loaded strap
 fed from one end drops I R / 2, about 2.6 mV or 0.21% at its far end. This leaves most of the top's 13.2 mV for the TopMetal2
 distribution from the six taps and the vias down to Metal5. These figures are
-estimates from the estimated power; the sign-off IR check measures the grid
-at the workload's power.
+estimates from the estimated power. The drop measured on the routed levels
+follows.
+
+Static IR drop
+--------------
+
+The sign-off ``ir`` check of each level solves the static drop of each
+supply net at the power of the bench's ``workload`` run, averaged over the
+run, at the typical corner. The partition's check feeds each net at its 42
+Metal5 pin shapes, so its figure is the drop from those pins to the cells.
+The top's check feeds each net at the chip's taps and carries the partition
+as its sign-off power, 80.17 mW at the instance ``u_core``, so its figure on
+VDD_DEC and VSS is the drop from the taps to the partition's pins. The two
+figures add to the drop from a tap to a cell of the partition, which is
+pessimistic where the worst points of the two levels lie apart. VDD feeds
+only the strip, so its drop is the top's alone.
+
+The specification's peak is the workload's peak slot, not its average.
+``make bist-power`` on E8's final database puts the slot of message 6 at
+105.95 mW against the sustained 82.73 mW of the workload's window. At the
+fixed 1.2 V the current, and with it the drop, scales with the power, so a
+drop measured at the average grows at the specification's condition by the
+factor::
+
+  1.25 x 105.95 / 82.73 = 1.25 x 1.281 = 1.601
+
+The ratio is taken within the one estimate, since its sustained power rests
+on placement parasitics and the sign-off's on routed ones. Against the
+sign-off's own 80.2 mW the factor would be 1.651, and no conclusion below
+changes. The drops are those of E8's whole sign-off run (commit af24113) at
+80.2 mW and of T12's (commit c115359) at 83.27 mW, the partition's 80.17 mW
+included. Percentages are of 1.2 V.
+
+=======  =========  =====  ================  ==========  ================  =============
+Rail     Level      Run    At the average    Peak slot   1.25 x peak       Limit at the
+                                             (x 1.281)   (x 1.601)         peak
+=======  =========  =====  ================  ==========  ================  =============
+VDD_DEC  partition  E8     0.22% (2.68 mV)   0.29%       0.36%             0.5%
+VDD_DEC  top        T12    0.64% (7.67 mV)   0.82%       1.02%             1.1%
+VDD_DEC  sum               0.86%             1.10%       1.38% (16.6 mV)   1.6%
+VSS      partition  E8     0.32% (3.84 mV)   0.41%       0.51%             0.5%
+VSS      top        T12    0.49% (5.94 mV)   0.63%       0.79%             1.1%
+VSS      sum               0.82%             1.04%       1.30% (15.7 mV)   1.6%
+VDD      top        T12    0.09% (1.03 mV)   0.11%       0.14% (1.7 mV)    1.1%
+=======  =========  =====  ================  ==========  ================  =============
+
+Every rail meets the specification. At 1.25 times the peak slot the two
+levels together drop 1.38% on VDD_DEC, 1.30% on VSS and 0.14% on VDD,
+against 2% (24 mV). At the peak slot each level stays within its share, the
+partition at 0.41% of its 0.5% on VSS and the top at 0.82% of its 1.1% on
+VDD_DEC. The partition's VSS has the least margin. The shares are set at the
+peak power, where they add to 1.6%. Read at 1.25 times the peak, the
+partition's share scales to 0.625%, while its VSS drop of 0.51% exceeds the
+bare 0.5% figure.
+
+The sign-off check holds each level's drop at the average power to its
+share (0.32% against 0.5%, 0.64% against 1.1%). That allows 1.28 times the
+plan's share, so the check's pass alone does not show the requirement. The
+peak slot is nearly twice the 55 mW from which the straps were sized, and
+the grid still meets the limit. Memory BIST draws at most 106.77 mW (group 2) in
+the same estimate, 1.01 times the peak slot, which the factor of 1.25 covers.
+
+The specification limits each rail alone. A cell of the partition sees the
+drop on VDD_DEC and the rise on VSS together, about 2.7% (32 mV) at 1.25
+times the peak if the worst points of every level and rail coincided.
+
+These figures are estimates. The power is at the typical corner, from
+activity without cell delays, so glitch power is left out. The peak slot and
+its ratio rest on placement parasitics. The top carries the partition as one
+fixed power at its instance. The strip's own peak was not measured, so its
+VDD drop takes the partition's factor. Dynamic drop was not analysed.
 
 Clocking
 --------
