@@ -354,23 +354,26 @@ module vdec_mvp (
     logic [23:0] result;
     logic [23:0] nv_result;
 
-    // enables decoded a cycle ahead, so that flops drive the macro pins; the
-    // list-1 write follows the list-0 write rather than decoding step 6 again,
-    // which would merge it with left_list
+    // enables decoded ahead, so that flops drive the macro pins; the writes
+    // follow a decode of step 5 through flops rather than decoding step 6,
+    // which would merge the list-0 write with left_list
     logic read_ahead [2];
     logic read1;
+    logic write_ahead;
     logic write [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_ahead <= '{default: 1'b0};
             read1 <= 1'b0;
+            write_ahead <= 1'b0;
             write <= '{default: 1'b0};
         end else begin
             read_ahead[0] <= busy && step == STEP_DONE && last_col;
             read_ahead[1] <= busy && step == STEP_AHEAD0;
             read1 <= loop_start;
-            write[0] <= busy && step == STEP_FINAL1 - 4'd1;
+            write_ahead <= busy && step == STEP_FINAL1 - 4'd1;
+            write[0] <= write_ahead;
             write[1] <= write[0];
         end
     end
@@ -658,36 +661,29 @@ module vdec_mvp (
         return saturate_sum(a, difference);
     endfunction
 
-    logic [23:0] result_next;
-
-    always_comb begin
-        if (!sum_use) begin
-            result_next = '0;
-        end else if (sum_direct) begin
-            result_next = {median_y[0], median_x[0]};
-        end else begin
-            result_next = {median_sum(median_y[0], median_y[1], median_y[2], difference_y),
-                           median_sum(median_x[0], median_x[1], median_x[2], difference_x)};
-        end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result <= '0;
+        end else if (!sum_use) begin
+            result <= '0;
+        end else if (sum_direct) begin
+            result <= {median_y[0], median_x[0]};
         end else begin
-            result <= result_next;
+            result <= {median_sum(median_y[0], median_y[1], median_y[2], difference_y),
+                       median_sum(median_x[0], median_x[1], median_x[2], difference_x)};
         end
     end
 
     // The neighbor memories take their write data from a copy of the final
-    // vector, loaded only for the two writes, so that the wire to NV0 and NV1
-    // leaves the compares at result. Routed, one net had carried both and
-    // missed setup on the compares by 0.65 ns.
+    // vector one cycle later, and write one cycle later, so that the wire to
+    // NV0 and NV1 leaves the compares at result and the median logic before
+    // it. Routed, one net had carried both and missed setup on the compares
+    // by 0.65 ns.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             nv_result <= '0;
-        end else if (busy && (step == STEP_FINAL1 - 4'd1 || step == STEP_FINAL1)) begin
-            nv_result <= result_next;
+        end else begin
+            nv_result <= result;
         end
     end
 
