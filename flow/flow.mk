@@ -228,7 +228,7 @@ CLOCK_PIN_SLEW ?= 0.2
 ECO_RUN = $(CORE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/core_eco.tcl \
 	ECO_SDC=$(ECO_SDC) ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_DONT_USE="$(ECO_DONT_USE)" \
+	ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_DONT_USE="$(ECO_DONT_USE)" LIMIT_DONT_USE="$(ECO_DONT_USE)" \
 	SRAM_INPUT_BUFFER=$(SRAM_INPUT_BUFFER) SRAM_INPUT_REACH=$(SRAM_INPUT_REACH) PORT_BUFFER_REACH=$(PORT_BUFFER_REACH) \
 	LIMIT_BUFFER=$(LIMIT_BUFFER) LIMIT_MARGIN=$(LIMIT_MARGIN) LIMIT_FANOUT=$(LIMIT_FANOUT) \
 	LIMIT_DELAY_LOAD=$(LIMIT_DELAY_LOAD) LIMIT_DELAY_SLACK=$(LIMIT_DELAY_SLACK) \
@@ -257,13 +257,70 @@ ECO_SLACK_CHECK = awk ' \
 		if (now < was) failed = 1 } \
 	END { if (compared != 8) { print "core-eco: " compared + 0 " of 8 slack figures compared"; failed = 1 } exit failed }'
 
-.PHONY: core-eco core-eco-gds core-eco-cases
+# A round is clean when every slack of the report after it is met and no
+# limit is missed, and gains when a missed slack improves by a picosecond or
+# a count of limit misses falls.
+ECO_CLEAN = awk 'NF == 5 && $$4 < 0 { dirty = 1 } NF == 4 && $$4 > 0 { dirty = 1 } END { exit dirty }'
+ECO_GAIN = awk ' \
+	FNR == 1 { file++ } \
+	file <= 2 && NF >= 4 { before[$$1 " " $$2 " " $$3] = $$4 } \
+	file > 2 && NF == 5 { key = $$1 " " $$2 " " $$3; was = before[key] < 0 ? before[key] : 0; \
+		if (($$4 < 0 ? $$4 : 0) > was + 0.001) gained = 1 } \
+	file > 2 && NF == 4 { if ($$4 < before[$$1 " " $$2 " " $$3]) gained = 1 } \
+	END { exit !gained }'
+
+.PHONY: core-eco core-eco-round core-eco-gds core-eco-cases
+
+# The ECO stage: rounds of core-eco-round, each on the database and the
+# extracted parasitics that the round before left, until a round leaves the
+# partition clean, gains nothing or fails its own check, and at most
+# ECO_ROUNDS. The last round that passed becomes the variant of record. A
+# round that fails its check is kept apart, and the stage fails only when
+# the first round does.
+ECO_ROUNDS ?= 3
+ECO_STAGE_DIR = $(CORE_WORK)/objects/ihp-sg13g2/vdec_core/$(ECO_VARIANT)/rounds
 
 core-eco:
+	@rm -rf $(ECO_STAGE_DIR)
+	@mkdir -p $(ECO_STAGE_DIR)
+	@input=$(ECO_INPUT); spef=""; kept=""; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		variant=$(ECO_VARIANT)_r$$round; \
+		echo "core-eco: round $$round, $$variant, from $$input"; \
+		if ! $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-eco-round ECO_VARIANT=$$variant \
+			ECO_INPUT=$$input ECO_BEFORE=$$spef > $(ECO_STAGE_DIR)/round_$$round.log 2>&1; then \
+			grep '^core-eco' $(ECO_STAGE_DIR)/round_$$round.log; \
+			echo "core-eco: round $$round failed its check and is not kept"; break; \
+		fi; \
+		grep '^core-eco' $(ECO_STAGE_DIR)/round_$$round.log; \
+		kept=$$variant; \
+		objects=$(CORE_WORK)/objects/ihp-sg13g2/vdec_core/$$variant/eco; \
+		input=$(CORE_WORK)/results/ihp-sg13g2/vdec_core/$$variant/6_1_fill.odb; spef=$$objects; \
+		if $(ECO_CLEAN) $$objects/after_func.txt $$objects/after_shift.txt; then \
+			echo "core-eco: round $$round left the partition clean"; break; fi; \
+		if ! $(ECO_GAIN) $$objects/before_func.txt $$objects/before_shift.txt $$objects/after_func.txt $$objects/after_shift.txt; then \
+			echo "core-eco: round $$round gained nothing"; break; fi; \
+	done; \
+	if [ -z "$$kept" ]; then echo "core-eco: FAIL: the first round failed"; exit 1; fi; \
+	mkdir -p $(ECO_RESULTS); \
+	cp $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$$kept/6_1_fill.odb $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$$kept/6_1_fill.sdc $(ECO_RESULTS)/; \
+	echo "$$kept" > $(ECO_STAGE_DIR)/kept.txt; \
+	echo "core-eco: $$kept is the variant $(ECO_VARIANT), in $(ECO_RESULTS)/6_1_fill.odb"
+
+# One round. Its report before reads the SPEFs and figures that the round
+# before wrote after itself (ECO_BEFORE), or extracts the input afresh.
+ECO_BEFORE ?=
+core-eco-round:
 	@rm -rf $(ECO_DIR)
 	@mkdir -p $(ECO_DIR)
-	@$(call eco_report,before,func,$(ECO_INPUT))
-	@$(call eco_report,before,shift,$(ECO_INPUT))
+	@if [ -n "$(ECO_BEFORE)" ]; then \
+		for name in slow.spef fast.spef func.txt shift.txt; do \
+			cp $(ECO_BEFORE)/after_$$name $(ECO_DIR)/before_$$name || exit 1; \
+		done; \
+	else \
+		$(call eco_report,before,func,$(ECO_INPUT)); \
+		$(call eco_report,before,shift,$(ECO_INPUT)); \
+	fi
 	@$(ECO_RUN) ECO_STEP=eco ECO_MODE=$(ECO_REPAIR_MODE) ECO_ODB=$(ECO_INPUT) ECO_SPEF=$(ECO_DIR)/before \
 		ECO_FIGURES=$(ECO_DIR)/route.txt RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
 		|| { echo "core-eco: openroad failed, see $(ECO_LOGS)/6_0_eco.log"; exit 1; }
@@ -288,7 +345,7 @@ core-eco-gds:
 # bad run writes a variant of its own.
 core-eco-cases:
 	@mkdir -p $(CHECK_DIR)
-	@if $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-eco ECO_VARIANT=eco_tight_link \
+	@if $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-eco-round ECO_VARIANT=eco_tight_link \
 		ECO_SDC=$(VDEC_ROOT)/tests/cases/tight_link.sdc > $(CHECK_DIR)/eco_tight_link.log 2>&1; then \
 		echo "core-eco-cases: core-eco passed an ECO that made a slack worse"; exit 1; fi
 	@grep -E '^core-eco: (func|shift) (slow|fast) (setup|hold) .*, worse$$' $(CHECK_DIR)/eco_tight_link.log \

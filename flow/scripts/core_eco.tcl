@@ -3,14 +3,7 @@ proc step {name} {
     puts "eco: $name at [expr {[clock seconds] - $::start}] s"
 }
 
-# the first index from which new cell and net names are free of those that
-# earlier ECO rounds gave
-proc free_index {block inst_prefix net_prefix index} {
-    while {[$block findInst $inst_prefix$index] ne "NULL" || [$block findNet $net_prefix$index] ne "NULL"} {
-        incr index
-    }
-    return $index
-}
+source [file join [file dirname [info script]] names.tcl]
 
 # libraries and the routed partition
 define_corners slow fast
@@ -153,30 +146,27 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.5 -matc
 step repair_hold
 
 # The repair leaves some hold misses, mostly at registers behind input ports
-# whose clock arrives late. Each gets a delay cell in front of its pin, for
-# up to three rounds, where setup has room for one.
+# whose clock arrives late. Each gets one delay cell at its pin where setup
+# has room for it. E9 stacked three in one session on the estimate of wires
+# not yet routed and lost setup once they were, so a further cell waits for
+# the next round, which reads the routed wire.
 set index 0
-for {set round 1} {$round <= 3} {incr round} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-        lappend pins [get_full_name [get_property $path endpoint]]
-    }
-    set inserted 0
-    foreach pin $pins {
-        if {[get_property [get_pins $pin] slack_max] < 0.5} {
-            continue
-        }
-        set index [free_index $block eco_hold_ eco_hold_net_ $index]
-        insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $pin] \
-            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-        incr inserted
-    }
-    utl::info FLW 752 "hold round $round: [llength $pins] endpoints below the margin, $inserted delay cells"
-    if {$inserted == 0} {
-        break
-    }
+set pins {}
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path endpoint]]
 }
+set inserted 0
+foreach pin $pins {
+    if {[get_property [get_pins $pin] slack_max] < 0.5} {
+        continue
+    }
+    set index [free_index $block eco_hold_ eco_hold_net_ $index]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr inserted
+}
+utl::info FLW 752 "hold: [llength $pins] endpoints below the margin, $inserted delay cells"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -6,7 +6,7 @@
 # load, or else hands its loads to buffers placed beside it, built in odb.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(LIMIT_BUFFER)]
-set scene [sta::find_scene slow]
+set ::scene [sta::find_scene slow]
 
 # footprint, area and output limits (fF) of the standard cells
 set limits [dict create]
@@ -138,7 +138,7 @@ dict for {name entry} $drivers {
             }
             foreach candidate $cells {
                 set key $candidate/[[$driver getMTerm] getName]
-                if {![dict exists $limits $key] || $candidate in $::env(ECO_DONT_USE)
+                if {![dict exists $limits $key] || $candidate in $::env(LIMIT_DONT_USE)
                     || [[ord::get_db] findMaster $candidate] eq "NULL"
                     || [dict get $limits $key] < 1.2 * $load
                     || [dict get $areas $candidate] <= [dict get $areas $current]} {

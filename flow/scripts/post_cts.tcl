@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_fanout.tcl]
+source [file join [file dirname [info script]] clock_tree_sinks.tcl]
 
 # port budgets follow the built tree: the constraints are read again with
 # the tree's mean arrival

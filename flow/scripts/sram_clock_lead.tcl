@@ -1,13 +1,18 @@
 # The SRAM clocks lead the registers by a planned skew. The read access
 # (5.15 to 5.30 ns at the slow corner) leaves about 1.1 ns of the period, and
 # the macros' hold time at their data inputs is 0.87 ns at the slow corner,
-# while the address and write data have over 4 ns to spare. The tree builder
+# while the address and write data have over 4 ns to spare. A lead of 0.8 ns
+# covers that hold time less a register's clock-to-output, so that the data
+# inputs need no hold repair; at 0.5 ns they held the worst hold miss left
+# after the ECO of run E8 (A_DIN[5] of TB1). The tree builder
 # balances the macros with the registers, so each macro's clock pins are
 # moved here to a new buffer at the macro, fed from the point of the tree
 # that arrives early enough. Arrivals are those of the placement estimate.
-set sram_clock_lead 0.5
+set sram_clock_lead 0.8
 set lead_buffer sg13g2_buf_16
 set lead_buffer_delay 0.15
+set far_reach [ord::microns_to_dbu 1200.0]
+set far_wire_delay 0.15
 
 set block [ord::get_db_block]
 set srams {}
@@ -132,8 +137,8 @@ foreach net [$block getNets] {
 puts "sram clock lead: [llength $tree_nets] nets of the ungated tree"
 
 set reach [ord::microns_to_dbu 300.0]
-proc early_net {pin_x pin_y wanted} {
-    upvar tree_nets tree_nets reach reach
+proc early_net {pin_x pin_y wanted reach} {
+    upvar tree_nets tree_nets
     set best {}
     foreach candidate $tree_nets {
         lassign $candidate net x y arrival
@@ -169,7 +174,16 @@ foreach inst $srams {
         continue
     }
     lassign [[lindex $clock_pins 0] getAvgXY] found pin_x pin_y
-    set source [early_net $pin_x $pin_y [expr {$macro_target - $lead_buffer_delay}]]
+    set source [early_net $pin_x $pin_y [expr {$macro_target - $lead_buffer_delay}] $reach]
+
+    # The tree's early nets run far from the macros at the south edge: in
+    # R5, TB0 had none within 600 um. Such a macro is fed from further away
+    # through a second buffer at the source, which drives the long wire.
+    set far 0
+    if {$source eq {}} {
+        set source [early_net $pin_x $pin_y [expr {$macro_target - 2 * $lead_buffer_delay - $far_wire_delay}] $far_reach]
+        set far 1
+    }
     if {$source eq {}} {
         puts [format "sram clock lead: %s kept at %.3f ns, no tree net within reach" [$inst getName] $before]
         continue
@@ -192,6 +206,24 @@ foreach inst $srams {
             set buffer_input [[$iterm getInst] findITerm A]
         }
     }
+    if {$far} {
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $lead_buffer] sram_clock_source_$index]
+        set driven [odb::dbNet_create $block sram_clock_source_net_$index]
+        $driven setSigType CLOCK
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found source_x source_y
+            }
+        }
+        $driver setLocation $source_x $source_y
+        $driver setPlacementStatus PLACED
+        $buffer_input disconnect
+        $buffer_input connect $driven
+        [$driver findITerm X] connect $driven
+        [$driver findITerm A] connect $source
+        set buffer_input [$driver findITerm A]
+        estimate_parasitics -placement
+    }
     set after [pin_arrival [$inst getName]/A_CLK]
     while {$after > $macro_target + 0.05} {
         set parent [parent_net $source]
@@ -204,8 +236,9 @@ foreach inst $srams {
         estimate_parasitics -placement
         set after [pin_arrival [$inst getName]/A_CLK]
     }
-    puts [format "sram clock lead: %s from %s, %.3f ns -> %.3f ns (wanted %.3f, inputs %.3f)" \
-        [$inst getName] [$source getName] $before $after $macro_target $slack]
+    puts [format "sram clock lead: %s from %s%s, %.3f ns -> %.3f ns (wanted %.3f, inputs %.3f)" \
+        [$inst getName] [$source getName] [expr {$far ? " through a second buffer" : ""}] \
+        $before $after $macro_target $slack]
 }
 
 # clock buffers and dummy loads left without a sink

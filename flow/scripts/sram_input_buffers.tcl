@@ -39,6 +39,10 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
+        # before the clock tree the clock is still a signal net
+        if {[string match *CLK [[$iterm getMTerm] getName]]} {
+            continue
+        }
         dict lappend loads [$net getName] $inst $iterm
     }
 }

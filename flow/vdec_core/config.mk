@@ -34,6 +34,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export OPENROAD_HIERARCHICAL = 0
+# The platform's area script is the one that maps for delay here: it maps
+# against the clock period (map -B) and then buffers and sizes the mapped
+# cells, while the speed script maps to six-input cuts without the period.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 
@@ -56,16 +59,32 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/core_pdn_cleanup.tcl
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
-export GPL_TIMING_DRIVEN = 0
+# timing-driven placement weights the nets of the worst paths, with the
+# wire capacitance of the sign-off extraction
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# input buffers at their pins and a buffer at each SRAM on a net that
+# crosses a band, as the ECO had added them to R4
+export PLACE_PORT_BUFFERS = 1
+export PORT_BUFFER_REACH = 30
+export PLACE_SRAM_INPUT_BUFFERS = 1
+export SRAM_INPUT_BUFFER = sg13g2_buf_4
+export SRAM_INPUT_REACH = 300
 export SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# Slew and capacitance are repaired to 80% of their limits at placement and
+# at global route, because routed wires came out longer than either
+# estimate: R4 left 45 slew and 71 capacitance misses after routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree: leaves of eight for the kit's fanout limit, repeaters every
 # 200 um on the trunk; no non-default rule, since global routing would
@@ -74,14 +93,26 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	-distance_between_buffers 200 -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_SINK_REACH = 100
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Repairs after the tree aim 0.1 ns past setup and 0.05 ns past hold, and
+# the hold repair keeps setup at that margin: routed wire took 0.05 to 2 ns
+# from R4's slack, and hold repaired to 0.03 ns left nothing at sign-off.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+# limit misses after the design repair at global route, as in the ECO
+export LIMIT_BUFFER = sg13g2_buf_4
+export LIMIT_MARGIN = 0.05
+export LIMIT_FANOUT = 8
+export LIMIT_DELAY_LOAD = 100
+export LIMIT_DELAY_SLACK = 0.1
+export LIMIT_DONT_USE = sg13g2_buf_1
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # final
