@@ -9,15 +9,23 @@ include tb/netlist.mk
 include tb/isolation.mk
 include tb/bist.mk
 include flow/reports.mk
+include flow/handoff.mk
 
-.PHONY: ci test lint model-selftest function mutants mutant-equivalence mutant-equivalence-cases early early-core early-top design-files
+.PHONY: ci ci-rtl ci-layout test lint model-selftest function mutants mutant-equivalence mutant-equivalence-cases early early-core early-top design-files
 
 test: ci
 
-# the landing check: function on RTL, the partition through global placement,
-# then its checks, their bad cases and the early sign-off of each level, which
-# run four at a time since each takes a thread
-ci: lint model-selftest bench function mutants core-place
+# the landing check: the RTL checks beside the partition's synthesis and
+# placement, then the checks of the placed partition, their bad cases and the
+# early sign-off of each level. Placement is the longest path, so it starts
+# first.
+ci:
+	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-layout ci-rtl
+
+ci-rtl: lint model-selftest bench function mutants
+
+# the checks after placement run four at a time, since each takes a thread
+ci-layout: core-place
 	$(MAKE) --no-print-directory -j 4 --output-sync=target core-check core-check-floorplan core-check-cases core-timing early
 
 lint:
