@@ -37,12 +37,24 @@ $(addprefix core-,$(STAGES)): core-%:
 
 # one corner a session, so the fast view keeps its own clock-to-output;
 # ABSTRACT_SOURCE=3_place or 4_cts with ABSTRACT_VARIANT=base gives the top
-# early views
+# early views, without the clock insertion that only a routed partition has
 ABSTRACT_VARIANT ?= $(CORE_VARIANT)
 core-abstract:
 	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=fast
 	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=typ
 	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=slow
+	$(if $(ABSTRACT_SOURCE),,$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-clock-insertion)
+
+# the partition's mean register clock insertion behind its pin, from which
+# the top feeds u_core/clk
+INSERTION_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(ABSTRACT_VARIANT)
+.PHONY: core-clock-insertion
+core-clock-insertion:
+	INSERTION_LIBS="$(CHECK_LIBS)" INSERTION_ODB=$(INSERTION_RESULTS)/6_final.odb INSERTION_SPEF=$(INSERTION_RESULTS)/6_final.spef \
+	INSERTION_SDC=$(VDEC_ROOT)/constraints/vdec_core.sdc INSERTION_OUT=$(INSERTION_RESULTS)/vdec_core_clock.txt \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/core_clock_insertion.tcl > $(INSERTION_RESULTS)/vdec_core_clock.log 2>&1 \
+		|| { tail -5 $(INSERTION_RESULTS)/vdec_core_clock.log; exit 1; }
+	@grep '^core clock insertion' $(INSERTION_RESULTS)/vdec_core_clock.log
 
 $(addprefix top-,$(STAGES)): top-%:
 	$(TOP_ORFS) $*
@@ -89,6 +101,15 @@ core-images:
 	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(CHECK_ODB) \
 		--heatmap $(CHECK_DIR)/congestion.csv --out $(IMAGE_DIR)/vdec_core_congestion.png
 	@grep -E 'Total|overflow' $(CHECK_DIR)/congestion.log | tail -8
+
+# the routed partition, and the whole block with the partition drawn inside
+# the strip's top level
+.PHONY: images
+images:
+	@mkdir -p $(IMAGE_DIR)
+	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(CORE_FINAL)/6_final.odb --out $(IMAGE_DIR)/vdec_core_route.png
+	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(TOP_RESULTS)/6_final.odb \
+		--partition $(CORE_FINAL)/6_final.odb --out $(IMAGE_DIR)/vdec_route.png
 
 # slow-corner timing after placement, in every mode. The target on clk is
 # printed beside the slack and not enforced, because timing is repaired only

@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--heatmap")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--partition", help="database of a hardened block, drawn inside its instance")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -88,8 +89,43 @@ def main():
     def y_of(value):
         return height - 1 - (value - die.yMin()) * scale
 
-    def box(shape, color, fill=True):
-        canvas.rect(x_of(shape.xMin()), y_of(shape.yMax()), x_of(shape.xMax()), y_of(shape.yMin()), color, fill)
+    def box(shape, color, fill=True, dx=0, dy=0):
+        canvas.rect(x_of(shape.xMin() + dx), y_of(shape.yMax() + dy), x_of(shape.xMax() + dx), y_of(shape.yMin() + dy),
+                    color, fill)
+
+    def cells(cell_block, dx=0, dy=0):
+        for inst in cell_block.getInsts():
+            master = inst.getMaster()
+            if master.isBlock() or not inst.isPlaced():
+                continue
+            color = (30, 90, 200) if master.isSequential() else (120, 170, 230)
+            if re.match(r"sg13g2_(buf|inv|dlygate)", master.getName()):
+                color = (60, 160, 60)
+            box(inst.getBBox(), color, dx=dx, dy=dy)
+
+    def macros(macro_block, dx=0, dy=0):
+        for inst in macro_block.getInsts():
+            if not inst.getMaster().isBlock():
+                continue
+            bounds = inst.getBBox()
+            box(bounds, (200, 200, 200), dx=dx, dy=dy)
+            box(bounds, (60, 60, 60), fill=False, dx=dx, dy=dy)
+            parts = [part for part in inst.getName().split("/") if re.fullmatch(r"u_[a-z]+\d*", part)]
+            words = parts[-1][2:] if parts else ""
+            canvas.text(x_of(bounds.xMin() + dx) + 6, y_of(bounds.yMax() + dy) + 6, f"{words} {inst.getOrient()}", (0, 0, 0))
+
+    # the partition's own cells and macros in place of its outline, for an
+    # instance placed without rotation
+    inner = None
+    if arguments.partition:
+        inner_database = odb.dbDatabase.create()
+        odb.read_db(inner_database, arguments.partition)
+        inner = inner_database.getChip().getBlock()
+        holders = [inst for inst in block.getInsts() if inst.getMaster().getName() == inner.getName()]
+        if len(holders) != 1 or holders[0].getOrient() != "R0":
+            raise SystemExit(f"layout_png: no single unrotated instance of {inner.getName()}")
+        holder = holders[0]
+        inner_x, inner_y = holder.getLocation()
 
     if arguments.heatmap:
         with open(arguments.heatmap) as handle:
@@ -102,26 +138,17 @@ def main():
     else:
         for blockage in block.getBlockages():
             box(blockage.getBBox(), (255, 220, 220))
-        for inst in block.getInsts():
-            master = inst.getMaster()
-            if master.isBlock() or not inst.isPlaced():
-                continue
-            color = (30, 90, 200) if master.isSequential() else (120, 170, 230)
-            if re.match(r"sg13g2_(buf|inv|dlygate)", master.getName()):
-                color = (60, 160, 60)
-            box(inst.getBBox(), color)
+        cells(block)
+        if inner:
+            cells(inner, inner_x, inner_y)
 
     core = block.getCoreArea()
     box(core, (0, 0, 0), fill=False)
-    for inst in block.getInsts():
-        if not inst.getMaster().isBlock():
-            continue
-        bounds = inst.getBBox()
-        box(bounds, (200, 200, 200))
-        box(bounds, (60, 60, 60), fill=False)
-        parts = [part for part in inst.getName().split("/") if re.fullmatch(r"u_[a-z]+\d*", part)]
-        words = parts[-1][2:] if parts else ""
-        canvas.text(x_of(bounds.xMin()) + 6, y_of(bounds.yMax()) + 6, f"{words} {inst.getOrient()}", (0, 0, 0))
+    if inner:
+        macros(inner, inner_x, inner_y)
+        box(holder.getBBox(), (0, 0, 0), fill=False)
+    else:
+        macros(block)
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue

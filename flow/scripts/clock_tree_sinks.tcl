@@ -7,6 +7,7 @@
 # or else gets a leaf buffer of its own beside it, of the kind that the
 # branch net drives, so that it sees the delay of its neighbors' leaves.
 source [file join [file dirname [info script]] names.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu $::env(CLOCK_SINK_REACH)]
 set leaf_limit 8
@@ -16,26 +17,6 @@ proc is_register {iterm} {
     expr {[$master isSequential] && ![$master isBlock] && [string match sg13g2_*df* [$master getName]]}
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return {}
-}
-
-# the net above the tree's buffers: a port, a clock gate's output or an
-# inverter's
-proc clock_root {net} {
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq {} || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            return [$net getName]
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
 
 # leaves drive registers, clock gates and dummy loads; branches also drive
 # buffers

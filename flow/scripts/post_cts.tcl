@@ -7,6 +7,9 @@ set ::clock_tree_built 1
 set ::flow_sdc_reread 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+if {[env_var_equals PARTITION_CLOCK_LEAD 1]} {
+    source [file join [file dirname [info script]] partition_clock_lead.tcl]
+}
 
 # the SRAM clocks move once setup is repaired, since each macro's lead is
 # held to the slack that its inputs have then; hold is repaired after

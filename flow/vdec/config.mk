@@ -76,6 +76,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
 	-distance_between_buffers 200 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+# the partition's mean clock insertion, which core-abstract measures
+export PARTITION_CLOCK_LEAD = 1
+export CORE_CLOCK_INSERTION = $(shell cat $(CORE_RESULTS)/vdec_core_clock.txt 2>/dev/null)
 export CLOCK_SINK_REACH = 100
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
