@@ -10,6 +10,9 @@ estimate_parasitics -placement
 if {[env_var_equals PARTITION_CLOCK_LEAD 1]} {
     source [file join [file dirname [info script]] partition_clock_lead.tcl]
 }
+if {[env_var_equals CLOCK_BANDS 1]} {
+    source [file join [file dirname [info script]] clock_band_balance.tcl]
+}
 
 # the SRAM clocks move once setup is repaired, since each macro's lead is
 # held to the slack that its inputs have then; hold is repaired after

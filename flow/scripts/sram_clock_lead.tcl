@@ -122,6 +122,11 @@ proc ungated {net} {
     }
 }
 
+# A source must lie in the band that the macro's pins face: a wire from
+# another band is routed around the rows, as R8's TB2, fed from the clock
+# pin's net, would have been.
+set dbu [ord::microns_to_dbu 1.0]
+source [file join [file dirname [info script]] clock_rows.tcl]
 set tree_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
@@ -130,7 +135,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             lassign [$iterm getAvgXY] found x y
-            lappend tree_nets [list $net $x $y [driver_arrival $net]]
+            lappend tree_nets [list $net $x $y [driver_arrival $net] [band_of $x $y]]
         }
     }
 }
@@ -140,10 +145,11 @@ set reach [ord::microns_to_dbu 300.0]
 proc early_net {pin_x pin_y wanted reach} {
     upvar tree_nets tree_nets
     set best {}
+    set pin_band [band_of $pin_x $pin_y]
     foreach candidate $tree_nets {
-        lassign $candidate net x y arrival
+        lassign $candidate net x y arrival band
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance > $reach || $arrival > $wanted || $arrival < $wanted - 0.3} {
+        if {$band != $pin_band || $distance > $reach || $arrival > $wanted || $arrival < $wanted - 0.3} {
             continue
         }
         if {$best eq {} || $arrival > [lindex $best 1] + 0.02 \

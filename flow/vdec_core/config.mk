@@ -91,7 +91,9 @@ export CAP_MARGIN = 20
 # otherwise take the rules off one net at a time in the crowded bands
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
 	-distance_between_buffers 200 -apply_ndr none
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+# a tree for each band between the macro rows, fed down the aligned channel
+export CLOCK_BANDS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SINK_REACH = 100
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
