@@ -13,14 +13,26 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist", nargs="+")
 parser.add_argument("--block", action="append", default=[], help="a hardened block, counted as a macro")
+parser.add_argument("--units", action="store_true",
+                    help="also count the logic cells of each unit, by the instance path in Yosys's module names")
 args = parser.parse_args()
 
+module_start = re.compile(r"^\s*module\s+(\\?\S+?)\s*[(;]")
+units = collections.Counter()
 instance = re.compile(r"^\s*(\\?[A-Za-z_][\w$\\.\[\]]*)\s+(?:#\(.*?\)\s*)?(\\?[A-Za-z_][\w$\\.\[\]]*)\s*\(")
 total = collections.Counter()
 for path in args.netlist:
     text = open(path).read()
     modules = set(re.findall(r"^\s*module\s+(\\?\S+?)\s*[(;]", text, re.M))
+    unit = ""
     for line in text.splitlines():
+        start = module_start.match(line)
+        if start:
+            # a module of the hierarchy is named type$top.u_unit.path
+            name = start.group(1).lstrip("\\")
+            path = name.split("$", 1)[1].split(".") if "$" in name else []
+            unit = path[1] if len(path) > 1 else name
+            continue
         match = instance.match(line)
         if not match:
             continue
@@ -35,6 +47,7 @@ for path in args.netlist:
             total["macros"] += 1
         elif cell.startswith("sg13g2_"):
             total["logic"] += 1
+            units[unit] += 1
             if "dfr" in cell or "sdf" in cell or "dll" in cell:
                 total["flops"] += 1
         else:
@@ -43,3 +56,6 @@ if total["logic"] == 0:
     sys.exit("count_cells.py: no logic cell found")
 for key in ("logic", "flops", "buffers", "ties", "macros"):
     print(f"{key} {total[key]}")
+if args.units:
+    for unit, count in sorted(units.items(), key=lambda item: -item[1]):
+        print(f"unit {unit} {count}")
