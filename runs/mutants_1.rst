@@ -166,3 +166,16 @@ Weaknesses
   their valid is low, which the sign-off draw counts as an output change.
   None of the survivors above turns on it, but such a check could catch
   others.
+
+Draws after the closure changes
+-------------------------------
+
+The RTL changes of the closure pass (the write-data copy in ``vdec_mvp``
+and the BIST gating in ``vdec_sram``, runs/vdec_core_closure_1.rst) moved
+some line numbers, and the draws were run again on commit f02cde3 and
+ea0024d with ``signoff run --only bench,mutants,coverage``. The top's draw
+gave the same figures and survivors (25 of 30 and 18 of 20, survivor 32
+undecided). The partition's gave 26 of 30 and 18 of 20 with the survivors
+above, its number 28 now being 29. Both draws were run again on commit 581a7a7,
+after the last change to ``vdec_mvp`` (commit 64ba0a9), with the same
+figures and survivors.

@@ -51,6 +51,11 @@ R4     vdec_core, 2cdb6d4        route      -2.189      -4.862       -0.434     
 E8     vdec_core, R4 + ECO       eco        -0.654      --           -0.119     --        0      2.090        vdec_core_eco_3.rst
 E9     vdec_core, E8 + ECO       eco        -0.369      --           -0.129     --        0      --           vdec_core_eco_3.rst
 T12    vdec, c115359 on E8       route      +0.180      0            +0.061     0         0      --           vdec_top_4.rst
+R5     vdec_core, ea0024d        grt        -0.856      -39.7        +0.050     0         --     --           vdec_core_closure_1.rst
+R5b    vdec_core, speed script   place      +0.187      0            not run    not run   --     --           vdec_core_closure_1.rst
+R6     vdec_core, ea0024d        grt        -0.575      -6.8         +0.050     0         --     --           vdec_core_closure_1.rst
+R7     vdec_core, a2ec176        grt        -3.084      -247.6       +0.050     0         --     --           vdec_core_closure_1.rst
+T13    vdec, 581a7a7 on E8       route      +0.195      0            +0.013     0         --     --           vdec_core_closure_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -107,3 +112,11 @@ ORFS names ``1_2_yosys.v`` and ``1_2_yosys.sdc`` as two targets of one
 recipe, so under a parallel make it ran yosys twice on one ``mem.json``.
 Earlier rehearsals of the same flow passed, the two runs not colliding. The
 flow's calls of ORFS now run it with ``-j 1`` (commit b7ecfdd).
+
+R5 to R7 are the closure pass's partitions, each judged at placement or
+global route: R5b's timing is the placed figure of ``make core-timing``, and
+the other rows give the global route's opening repair figure (R7) or its
+final one (R5, R6), with the hold of the repair after the tree. R6 was
+routed on four threads to try the ECO stage. T13's timing is sign-off's
+``slack`` check alone on E8's views.
+

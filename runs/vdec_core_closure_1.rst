@@ -1,0 +1,256 @@
+Closure of the partition: RTL, placement, clock tree and global route
+=====================================================================
+
+This record covers the first runs of the closure pass on the partition,
+after E8 (runs/vdec_core_eco_3.rst) left it open on setup, hold, slew,
+capacitance and clocks. The two RTL changes that the pass allows and the
+flow changes were judged at placement and global route before routing.
+
+RTL changes
+-----------
+
+Two changes were made, each with the report line that gave its reason.
+Both landed ahead of the rebuild, and the bench passed its eleven runs on
+them (``make bench``).
+
+* ``vdec_mvp``: E8's worst path ran from ``u_mvp/result[2]`` to
+  ``u_mvp/top_far[1]`` through a buffer that drove 0.56 pF once routed::
+
+       8    0.560    1.768    1.255    6.519 ^ fanout9827/X (sg13g2_buf_2)
+                                       -0.654   slack (VIOLATED)
+
+  The net of the final vector register reached both NV0 and NV1 in row 5
+  and the compares beside the register. The memories now take their write
+  data from a copy of the final vector (``nv_result``), loaded only in the
+  two cycles before the writes, so the copy differs in its enable and
+  synthesis keeps it. Equal registers with equal enables were merged by
+  Yosys even with a ``keep`` attribute on the cell or the wire.
+* ``vdec_sram``: ``make bist-power`` on E8 failed with::
+
+       bist-power: FAIL, BIST group 2 draws at least as much as message 6
+
+  The BIST address and background were broadcast to all 14 macros, so the
+  nine idle ones took the internal power of their ``A_BIST_DIN`` and
+  ``A_BIST_ADDR`` toggles (0.23 pJ for each rising data bit at the typical
+  corner). Each wrapper now passes them to its macro only while its group
+  is under test, and holds its compare pattern otherwise.
+
+The mutant draws were run again on the changed RTL (``signoff run --only
+bench,mutants,coverage`` on each level). The top's draw is unchanged: 25
+of 30 and 18 of 20, with the same survivors. The partition's draw gives 26
+of 30 and 18 of 20, with the survivors of runs/mutants_1.rst (its number
+28 is now 29, since the draw's numbering follows the line numbers).
+Coverage passes on both levels.
+
+Placement (R5)
+--------------
+
+R5 is the partition from synthesis to placement on the new RTL, eight
+threads, with these changes:
+
+* timing-driven global placement, weighted with the wire capacitance of
+  the sign-off extraction (``PRE_GLOBAL_PLACE_TCL``);
+* slew and capacitance repaired to 80% of their limits (``SLEW_MARGIN``
+  and ``CAP_MARGIN`` of 20);
+* input buffers moved to their pins, and a buffer at each SRAM on nets
+  that cross a band, at placement instead of in the ECO.
+
+A second placement (R5b, four threads) took the platform's speed script
+for the mapping (``ABC_AREA = 0``) on the same RTL and settings.
+
+==========================================  =========  =========  =========
+Figure (``make core-timing``, slow)         R4         R5         R5b
+==========================================  =========  =========  =========
+ABC script                                  area       area       speed
+Global placement                            plain      timing     timing
+Worst setup slack, func (ns)                -0.235     +0.074     +0.187
+Synthesized logic area (um2)                635,010    639,043    679,461
+==========================================  =========  =========  =========
+
+The speed script gained 0.11 ns at placement for 6.3% more logic area, in
+a core whose outline is fixed. The area script, which maps against the
+clock period and then sizes, met the placed target with room, so it stays.
+R5b was stopped after placement.
+
+Clock tree and global route of R5
+---------------------------------
+
+R5's tree met setup (+0.103 ns) and hold (+0.050 ns) on the placement
+estimate, but global route read -0.856 ns of setup at ``u_mvp/u_nv1/dout[41]``,
+the read data register of NV1, and -1.06 ns of hold at NV1's inputs. The
+SRAM clock lead had left eight of the 14 macros at the registers' arrival
+or later (NV1 at 2.993 ns against a mean of 2.489 ns)::
+
+    sram clock lead: u_mvp/u_nv1/g_256x64.u_macro kept at 2.993 ns, no tree net within reach
+
+The tree's early nets run along the middle of the partition, and none
+with an arrival near the wanted 1.69 ns lay within 300 um of the macros in
+rows 1, 2 and 5 (TB0 had the nearest at 636 um). Such a macro is now fed
+from a tree net up to 1,200 um away through a second buffer at the source,
+which drives the long wire. Every macro then reached its lead within
+0.1 ns, and TB0 and TB2, whose inputs have under 1.1 ns of setup to give,
+are led less.
+
+Global route also kept 5.3 ns of slew on ``u_tmgr/bank_addr[7]``, a
+``nor2_1`` driving two SRAM input buffers 1.6 mm apart. The design repair
+reported no violation left (``Remaining 0``) while the net still broke the
+limit, before and after it. The limit step of the ECO (``limit_buffers.tcl``)
+now runs after the design repair at global route, and on R5's database it
+put a ``buf_4`` after the ``nor2_1`` and left no violation.
+
+Registers hung on a branch net
+------------------------------
+
+The clock pins that the ECO of E8 had patched with ``buf_16`` cells were
+registers that the tree builder had hung on a branch net, hundreds of
+microns from its driver::
+
+    Driver pins
+     clkbuf_7_68__f_clk_regs/X output (sg13g2_buf_16) (1830, 637)
+    Load pins
+     clkbuf_leaf_467_clk_regs/A input (sg13g2_buf_16) (1860, 228)
+     ...
+     u_interp/ufw_data[30]$_DFF_PN0_/CLK input (sg13g2_sdfrbpq_2) (1953, 274)
+
+After the tree, each register further than 100 um from the driver of its
+branch net now moves to the nearest leaf of the same clock with room for
+one more sink, or gets a leaf buffer beside it (``clock_tree_sinks.tcl``).
+A first version moved registers between the leaves of different clock
+gates, which changes the function, and was rewritten before any run: a
+leaf qualifies only if it has the same root, found through buffers only.
+In R5's tree 15 registers were found, 12 moved to a leaf and three got a
+buffer.
+
+The write-data copy
+-------------------
+
+R6 is R5's placement with the tree and global route of the flow above
+(commit a2ec176 without the RTL change that follows). Global route had no
+overflow, and setup repair there ended at -0.473 ns::
+
+    final |  9 | 184 | 74 | 0 | 54 | +0.1% | -0.473 | -6.8 | -1.5 | 14 | u_mvp/nv_result\[5\]$_DFFE_PN0P_/D
+
+The first copy of the final vector had taken the median logic's output as
+its data, so it stood between that logic and the memories and stretched
+the loop's wire instead. The copy is now a plain register of ``result``,
+one cycle later, and the two writes move one cycle later with it. The
+writes are decoded from step 5 and delayed through flops, since a decode of
+step 6 equals ``left_list`` and synthesis would merge the two. The bench
+passed its eleven runs on the change (commit 64ba0a9). R6 was kept running
+on four threads only to try the ECO stage on a routed database.
+
+R7 is the partition on commit a2ec176, from synthesis, eight threads.
+
+=====================================  ==========  ==========
+Figure                                 R5          R7
+=====================================  ==========  ==========
+Placed setup, ``make core-timing``     +0.074      +0.117
+SRAMs led at the tree                  6 of 14     14 of 14
+=====================================  ==========  ==========
+
+The partition's clock pin at the top (T13)
+------------------------------------------
+
+The clock report of T12 found the partition's registers 0.63 ns ahead of the
+strip's at the slow corner. The tree builder had fed ``u_core/clk`` at
+0.540 ns against the strip's 3.341 ns, a lead of 2.80 ns, while the
+partition's registers sit 2.173 ns behind its pin on average. The views give
+the pin a clock tree path of 1.35 to 2.64 ns, and the builder balances to
+neither the mean nor those figures.
+
+``make core-abstract`` now also measures the partition's mean insertion at
+the slow corner on its routed parasitics (``core_clock_insertion.tcl``), and
+the top's step after the tree feeds ``u_core/clk`` from the net of the same
+clock that arrives nearest the strip's mean less that insertion, through a
+``buf_16`` at the pin (``partition_clock_lead.tcl``). A first version picked
+the nearest clock net of any clock and put the pin on ``hclk``; a second
+used ``insert_buffer -net`` with a load pin on another net, which left the
+pin on its own branch one buffer later (0.564 to 0.661 ns). The version
+kept builds the buffer in odb, on nets of the pin's own clock only.
+
+T13 is the top on E8's views with this step (commit 581a7a7, four threads):
+
+==============================================  ==========  ==========
+Figure                                          T12         T13
+==============================================  ==========  ==========
+Arrival at ``u_core/clk``, slow (ns)            0.540       0.998
+Lead of ``u_core/clk`` (``make clock-report``)  2.801       2.199
+Partition less strip, slow (ns)                 -0.628      -0.026
+Top setup / hold, sign-off (ns)                 +0.180 /    +0.195 /
+                                                +0.061      +0.013
+Flat timing across u_core, worst setup (ns)     +0.160      +0.240
+Flat timing across u_core, worst hold (ns)      -0.019      +0.026
+Flat timing, worst setup / hold (ns)            -0.323 /    -0.323 /
+                                                -0.076      -0.076
+==============================================  ==========  ==========
+
+The flat misses that remain lie inside the partition, on E8's own paths.
+The top's hold margin fell from 61 to 13 ps at the fast corner, in every
+mode; its path was not traced in this pass. The top's timing is from ``signoff run --only
+slack,clocks``, which passed both checks, and the flat figures from ``make
+flat-timing`` on E8's and T13's final netlists and SPEFs.
+
+BIST power on the changed RTL
+-----------------------------
+
+``make bist-power`` ran on R7's placed partition with the top of T13
+(``NETLIST_STAGE=3_place``), that is without a clock tree, so both sides of
+the comparison lack the tree's power::
+
+    bist-power: highest BIST group (BIST group 2) 71.34 mW, macros 45.17 mW
+    bist-power: workload peak (message 6) 73.43 mW, macros 34.04 mW, sustained 52.09 mW
+    bist-power: ratio 0.97 to the workload's peak, 1.37 to its sustained power
+    bist-power: PASS
+
+=====================================  ====================  ====================
+Figure (typical corner, estimates)     E8, final netlists    R7, placed
+=====================================  ====================  ====================
+BIST group 2, total (mW)               106.77                71.34
+BIST group 2, macros (mW)              52.48                 45.17
+Workload's peak slot, total (mW)       105.95                73.43
+Ratio to the peak slot                 1.01                  0.97
+=====================================  ====================  ====================
+
+The macros of group 2 draw 7.3 mW less, all of it from the nine idle
+macros. The clock tree adds about the same power to both sides, which
+narrows the ratio toward 0.98 on the final netlists. That run is still to
+come.
+
+Clock branches around the macro rows (R7)
+-----------------------------------------
+
+R7's tree met setup to -0.098 ns and hold to +0.050 ns on the placement
+estimate, but global route opened at -3.084 ns on 734 endpoints, the worst
+in the interpolator's lanes::
+
+    0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -3.084 | -92.2 | -247.6 | 734 | u_interp/g_lane\[0\].u_lane/v_total\[15\]$_DFF_PN0_/D
+
+The data path was the one that met on the estimate. The launching
+register's clock came 1.34 ns later at global route (4.103 against
+2.763 ns), all of it in one branch::
+
+     5    0.666    0.063    0.138    2.660 ^ clkbuf_7_66__f_clk_regs/X (sg13g2_buf_16)
+     8    0.045    0.105    1.442    4.102 ^ clkbuf_leaf_495_clk_regs/X (sg13g2_buf_16)
+
+``clknet_7_66__leaf_clk_regs`` has its driver in band 2 at (1588, 618) and
+its five leaf buffers in band 1 at y 300 to 346. Rows 2 and 3 stand back to
+back between them, and the only channel that runs through both lies at
+x 894 to 935, so the net was routed 1.3 mm around and came to 0.67 pF
+against the 0.19 pF of the estimate. Its leaf buffers saw 3.6 ns of slew.
+
+The tree builder avoids the macros with its buffers but draws its branches
+straight across them. A count of the clock nets whose load lies across a
+row from its driver, with no channel between them, and whose detour to the
+nearest channel exceeds 100 um, gave 59 in R4, 48 in R6 and 45 in R7, with
+detours up to 1.3 mm. The same count explains part of the gap between the
+estimated and routed clock arrivals of earlier runs. R7 was stopped in
+detailed routing.
+
+The partition's clock now enters three trees, one for each band between
+the rows (band 2 with the area east of rows 4 and 5, which opens onto it).
+A trunk of ``buf_16`` cells runs from the clock pin down the channel at
+x 914.5 um to the roots of bands 1 and 2, and band 3's root sits beside the
+pin (``clock_bands.tcl``). The tree builder gets the band nets and the 71
+gated nets as ``-clk_nets``, so it builds no branch across a row. A band
+whose registers arrive early gets ``buf_16`` cells in series at its root
+until the bands agree within half a buffer (``clock_band_balance.tcl``).

@@ -8,27 +8,30 @@ single-port SRAMs, in two levels: an always-on strip (`vdec`, supply VDD) with t
 AHB-Lite registers, the clock-domain crossing and the clamps, and the hardened
 partition `vdec_core` on the switched supply VDD_DEC.
 
-![vdec_core routed, with fill](runs/img/vdec_core_route.png)
+![The block: the strip at the north, the partition below with its 14 SRAMs](runs/img/vdec_route.png)
 
-The design is **not signed off**. Both levels were built again from a clean
-checkout with the steps of `make signoff`: the routed partition R4, one round
-of its ECO stage (E8), its views one corner a session, and the top T12 on
-them. The partition's whole sign-off run passes DRC (590 rules of the kit's
-main decks), LVS, routing, antenna, equivalence, crossings, gate-level
-simulation, mutants, power (80.2 mW) and IR drop (0.32%), and is open on
-slack (setup -0.654 ns on 21 endpoints, hold -0.065 to -0.108 ns on 2 to 20),
-on slew and capacitance at 3 and 6 pins, and on port skew and one clock
-pin's slew (runs/vdec_core_eco_3.rst). A second ECO round (E9, which `make
-signoff` does not run) took setup to -0.369 ns and nearly cleared the limits
-but worsened hold at the slow corner, so it was not adopted. The top's timing
-is met in every mode and corner (setup +0.180 ns, hold +0.061 ns).
-Its whole sign-off run is open only on the mutant draw's `tool:` row and on
-the partition's own open run (`levels`), and passes the other 28 checks,
-DRC included (862 rules of the main and extra decks, latch-up among them,
-0 markers, 2 h 6 min) with LVS and IR drop (0.64%) (runs/vdec_top_4.rst).
-Flat timing across both levels misses by -0.323 ns of
-setup inside the partition and -0.076 ns of hold. The open items are in
-`signoff/pending`.
+The design is **not signed off**. The levels of record are the partition E8
+(routed R4 and one ECO round) and the top T12 on E8's views, whose whole
+sign-off runs were made at commits af24113 and c115359. The partition's run
+passes 25 checks, DRC (590 rules of the kit's main decks), LVS and IR drop
+among them, and is open on slack (setup -0.654 ns, hold -0.065 to -0.108
+ns), on slew and capacitance at 3 and 6 pins, and on port skew and one clock
+pin's slew (runs/vdec_core_eco_3.rst). The top's run is open only on the
+mutant draw's `tool:` row and on the partition's open run, and passes the
+other 28 checks, DRC with the latch-up deck included (runs/vdec_top_4.rst).
+
+A closure pass followed (runs/vdec_core_closure_1.rst). Two RTL changes
+(the vector predictor's write-data copy and the BIST gating of idle macros)
+and a reworked partition flow were judged at placement and global route:
+placed setup went from -0.235 to +0.117 ns (R7, commit a2ec176), every SRAM
+now gets its clock lead, and BIST draws 0.97 times the workload's peak slot
+on the placed partition (estimate). Global route of R7 then showed clock
+branches routed around the macro rows, up to 1.3 mm, which cost 1.9 ns of
+skew, so the partition's clock is now built as one tree for each band
+between the rows (R8). The top feeds the partition's clock pin from its
+measured insertion (T13: the partition 0.026 ns from the strip, against 0.63
+ns early in T12). No partition of this pass has reached sign-off yet, and
+every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,20 +41,20 @@ setup inside the partition and -0.076 ns of hold. The open items are in
 | Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | closed | bench `workload` | 0cd1224 |
 | Vector loop | at most 8 cycles | 7 | closed | bench, every run | 0cd1224 |
 | Bench runs on RTL | all pass | 11 of 11, with the longer `mbist` run | closed | `make bench` (CI rehearsals), partition run E8 | af24113 |
-| Mutants caught | 85% of 30, 70% of 20 | top draw 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%); partition draw 26 of 30 (86.7%), 18 of 20 (90%) | open | `make mutants` (CI rehearsal), partition run E8 | af24113 |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.235 ns with the wire capacitance fitted to the sign-off extraction (-0.141 ns in P6 with the platform's values, which read 28% low) | closed | CI rehearsal, `make core-timing` | aa6b803 |
-| Cells, both levels | about 32,000 | 38,518 (partition) + 1,205 (strip) logic cells after synthesis | open | runs/vdec_core_place_5.rst, runs/lanes.rst | 0cd1224, strip 7fb287a |
+| Mutants caught | 85% of 30, 70% of 20 | top draw 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%); partition draw 26 of 30 (86.7%), 18 of 20 (90%), the same survivors before and after the closure's RTL changes | open | `signoff run --only mutants` on each level (runs/mutants_1.rst) | 581a7a7 |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | +0.117 ns with timing-driven placement and the wire capacitance fitted to the sign-off extraction (R4's flow: -0.235 ns) | closed | R7, `make core-timing` | a2ec176 |
+| Cells, both levels | about 32,000 (an estimate of the plan) | an estimate from synthesis at `LANES` = 3: 39,062 logic cells in the partition (vector predictor 13,962, deblocking filter 11,405, interpolator 7,983, output formatter 2,019, tile manager 1,904, parser 848, BIST 205, the rest 736) and 1,212 in the strip, 40,274 in all. The block is larger than planned because each of the vector predictor's four candidates has its own scaling multipliers, so that no wide multiplexer stands before shared arithmetic, and the filter is larger than estimated (runs/lanes.rst) | estimate | R7, T13, `scripts/count_cells.py --units` | a2ec176, 581a7a7 |
 | Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off DRC (main decks, 590 rules; the extra rules left out, as at a release over 10,000 cells), LVS and routing pass | closed | runs/vdec_core_eco_3.rst (E8) | af24113 |
 | Top routed | no overflow, clean DRC | global route overflow 0, router markers 0; sign-off DRC (main and extra decks, 862 rules, latch-up included, 0 markers), LVS and routing pass | closed | runs/vdec_top_4.rst (T12) | c115359 |
 | Setup and hold of the partition, every mode, slow and fast | clean | setup -0.654 ns (func and bist, slow, 21 endpoints); hold -0.065 ns (slow), -0.078 ns (typical), -0.108 ns (fast), in func, shift and bist | open | runs/vdec_core_eco_3.rst (E8) | af24113 |
 | Setup and hold of the top, every mode, slow and fast | clean | setup +0.180 ns, hold +0.061 ns, on E8's views | closed | runs/vdec_top_4.rst (T12) | c115359 |
-| Timing across both levels | clean | func slow setup -0.323 ns, hold -0.057 ns (slow) and -0.076 ns (fast) in every mode, on the final netlists and SPEFs | open | runs/vdec_top_4.rst (E8, T12) | 8b1b677 |
+| Timing across both levels | clean | func slow setup -0.323 ns, hold -0.057 ns (slow) and -0.076 ns (fast) in every mode, all inside the partition; across it setup +0.240 ns and hold +0.026 ns once the partition's clock pin is fed from its measured insertion | open | T13 on E8 (runs/vdec_core_closure_1.rst) | 581a7a7 |
 | RTL coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches, on the frozen RTL | closed | partition run E8 | af24113 |
 | Scan shift through every chain | all ten chains | pass on the final netlists of both levels (805 to 819, 54 and 119 flops) | closed | runs/vdec_top_4.rst (E8, T12) | c115359 |
 | Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of both levels, 608 checks | closed | runs/vdec_top_4.rst (E8, T12) | c115359 |
-| Static IR drop | 2% at 1.25 x peak (top 1.1%, partition 0.5%) | partition 0.32% at the workload's 80.2 mW (E8); top 0.64% on VDD_DEC with the partition's power, 0.49% on VSS, 0.09% on VDD, fed at the chip's taps (T12) | closed | runs/vdec_core_eco_3.rst (E8), runs/vdec_top_4.rst (T12) | af24113, c115359 |
+| Static IR drop | 2% on each rail at 1.25 x peak | both levels added and scaled to 1.25 times the workload's peak slot: VDD_DEC 1.38%, VSS 1.30%, VDD 0.14% (estimates; derivation in doc/floorplan.rst, section Static IR drop). The sign-off `ir` check, at the workload's average power: partition 0.32% (E8), top 0.64% on VDD_DEC, 0.49% on VSS, 0.09% on VDD (T12) | closed | E8, T12 | af24113, c115359 |
 | Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` on the final netlists of both levels, and the bench's `mbist` run on the partition's final netlist (sign-off `gatesim`) | closed | runs/vdec_top_4.rst (E8, T12) | c115359 |
-| BIST power against the workload | below the workload's peak (design review R12) | 1.01 times the peak slot (group 2, 106.8 mW against 106.0 mW), an estimate at the typical corner on the final netlists | open | runs/vdec_top_4.rst (E8) | c115359 |
+| BIST power against the workload | below the workload's peak (design review R12) | 0.97 times the peak slot on R7's placed partition, with idle macros no longer toggled (71.3 mW against 73.4 mW, no clock tree on either side); E8's final netlists: 1.01. Estimates at the typical corner | open until measured on final netlists | runs/vdec_core_closure_1.rst (R7) | a2ec176 |
 
 One mutant of the filter (number 32, a rounding constant in
 `rtl/vdec_dbf_edge.sv`) survives because it changes no output, which
@@ -84,8 +87,10 @@ The test command, which CI runs, is
 It checks the RTL with Verilator lint, the model self-test and the bench, runs
 `signoff run --only lock,design,bench,coverage` and the mutants on the top, takes the
 partition through global placement and holds it to its constraint, floorplan and
-scan checks, and runs `signoff run --early` on each level. `make bench` runs the
-eleven bench runs alone.
+scan checks, and runs `signoff run --early` on each level. The RTL checks run
+beside the partition's synthesis and placement, and a clean-clone rehearsal
+took 19 minutes with four threads for the flow. `make bench` runs the eleven
+bench runs alone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout and runs
 the sign-off of each level and the project's own checks; it takes hours.
@@ -97,10 +102,15 @@ of record (37 min), which `make core-eco-gds` streams, `make core-abstract`
 writes the views of that variant one corner a session, and `make
 top-finish` builds the top on them (5 min). The whole sign-off run takes
 about 45 minutes for the partition and 2 h 10 min for the top, most of it in
-the latch-up deck, which runs flat on one thread over the whole die. `make
-signoff` runs one ECO round and stops where the ECO's own check fails.
-`make core-eco-cases` feeds the ECO's check a bad
-input. The project's own checks of the built design are `make scan-shift`,
+the latch-up deck, which runs flat on one thread over the whole die. The
+ECO stage runs rounds, each on the routed parasitics that the round before
+left, until the partition is clean, a round gains nothing or fails its own
+check, or after three; the last round that passed becomes the variant
+`eco`. `make core-eco-cases` feeds the ECO's check a bad input. `make
+core-abstract` also measures the partition's mean clock insertion, from
+which the top feeds the partition's clock pin. `make handoff` writes the
+views for chip integration into `build/handoff` with a manifest, and checks
+them (doc/integration.rst); `make images` draws the layout pictures. The project's own checks of the built design are `make scan-shift`,
 `make isolation`, `make bist-netlist`, `make flat-timing`, `make
 clock-report` and `make wells-check` (each with a `-cases` target that feeds
 it a bad input), and `make upf-check` for the UPF in `constraints/`. `make
