@@ -109,10 +109,13 @@ Findings of the first review
      - March C- on all 14 macros at once draws about 100 mW, twice the
        workload's peak.
      - serious
-     - BIST runs in three groups of at most five macros.
+     - BIST runs in three groups of at most five macros, and the macros of
+       the other groups see no toggling on the BIST address and data.
      - Power of the BIST run against the workload's (``make bist-power``):
-       fails, group 2 draws 1.09 times the workload's peak slot in an
-       estimate on placed netlists, so the fix is not enough yet (open in
+       with groups alone, group 2 drew 1.01 times the workload's peak slot
+       on the final netlists of E8; with the idle macros quiet, 0.97 times
+       on the placed partition R7 (estimates at the typical corner). The
+       final netlists of the change are still to be measured (open in
        ``signoff/pending``). BIST in its groups on the netlists
        (``make bist-netlist``) passes.
    * - R13

@@ -46,8 +46,10 @@ Partition core                    2,737.92 x 1,205.82   inset 9.60 um and 7.56 u
 
 The partition holds 1,924,051 um2 after synthesis, 58.3% of its core.
 Placement removes the synthesis buffers (2,621 cells, 26,438 um2) and adds
-repair buffers and ties, about 2% of the area in the earlier runs. The
-floorplan check holds the placed partition to 60% of its core.
+repair buffers and ties. Repaired to 80% of the slew and capacitance limits,
+with buffers at the SRAM inputs and input ports, they bring the placed
+partition to 60.1% (R7). The floorplan check holds the placed partition to
+61% of its core, which leaves one point for the ECO.
 
 Strip
 -----
@@ -217,12 +219,25 @@ slow corner. The period of 7.142 ns less the 0.20 ns uncertainty, a 5% late
 derate on the access (0.27 ns) and the capture flop's setup leaves about 1.1
 ns for the clock skew and the wire to the wrapper's capture register, which
 therefore sits at the macro's pins. The SRAM clocks lead the logic by a
-planned skew of 0.5 ns, taken from the address side, which has over 4 ns to
+planned skew of 0.8 ns, taken from the address side, which has over 4 ns to
 spare. The lead also covers the macros' hold time at their data inputs, 0.87 ns
-at the slow corner against about 0.7 ns of clock to output of the flops that
-drive them. After the clock tree is built, each macro's clock pins move to a
-buffer of their own at the macro, fed from the point of the tree that arrives
-0.5 ns ahead of the registers' mean arrival.
+at the slow corner against about 0.35 ns of clock to output of the flops that
+drive them and their wire. After the clock tree is built, each macro's clock
+pins move to a buffer of their own at the macro, fed from a net of the tree
+in the band that the macro's pins face which arrives 0.8 ns ahead of the
+registers' mean arrival, less where the macro's inputs have less setup to
+give. A macro with no such net within 300 um is fed from up to 1,200 um away
+through a second buffer at the source.
+
+The macro rows block Metal1 to Metal4, and rows 2 and 3 stand back to back,
+so a wire can cross them only in the channel at x 894 to 935 um or at the
+core's ends. The partition's clock therefore enters three trees, one for
+each band between the rows (band 2 with the area east of rows 4 and 5,
+which opens onto it). A trunk of ``buf_16`` cells runs from the clock pin
+down that channel to the roots of bands 1 and 2, and band 3's root sits
+beside the pin. No branch of a band's tree crosses a row. A band whose
+registers arrive early gets buffers in series at its root, so that the
+bands' mean arrivals agree within half a buffer.
 
 The vector loop has at most eight registered stages, with one multiplier per
 candidate and component, each in two stages. Each interpolator lane is
@@ -230,8 +245,9 @@ pipelined to about 25 gate levels a stage. Signals between bands are
 registered at both ends, a full cycle for up to 600 um of wire.
 
 The top feeds the partition's clock pin ahead of the strip's ``clk``
-registers by the partition's own insertion delay, so that both levels see one
-mean arrival. Port budgets hold against that mean arrival. Flat timing across
+registers by the partition's own mean insertion delay, which ``make
+core-abstract`` measures on the routed partition at the slow corner, so that
+both levels see one mean arrival. Port budgets hold against that mean arrival. Flat timing across
 both levels is checked by the project's own script.
 
 Test

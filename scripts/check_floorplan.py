@@ -26,9 +26,10 @@ STACK_GAP = 2.0
 BANDS = {1: (200.0, 240.0), 2: (150.0, 180.0), 3: (150.0, 200.0)}
 MIDDLE_LIMIT = 0.70
 
-# the top's core at 52% leaves the partition about 57% of its own core once
-# the strip has its share; the limit allows for the strip's share to vary
-UTILIZATION_LIMIT = 0.60
+# the top's core at 52% leaves the partition 58.3% of its own core after
+# synthesis; repair to 80% of the slew and capacitance limits adds about two
+# points (R7: 60.1%), and the limit leaves one more for the ECO
+UTILIZATION_LIMIT = 0.61
 
 PIN_LAYERS = {"Metal2", "Metal4"}
 WEST_PINS = ("tile_", "hdr_", "req_")
