@@ -2,6 +2,7 @@
 # after the tree is built. Each band that is early by more than half a
 # buffer gets buffers in series in front of its root, until its mean comes
 # within half a buffer of the latest band's.
+source [file join [file dirname [info script]] clock_nets.tcl]
 set block [ord::get_db_block]
 set step_master [[ord::get_db] findMaster sg13g2_buf_16]
 set step_delay 0.12
@@ -53,26 +54,29 @@ foreach band {1 2 3} {
     dict set bands $band [list $root $pins [band_mean $pins]]
 }
 set latest [tcl::mathfunc::max {*}[lmap {band entry} $bands {lindex $entry 2}]]
+
+# two passes: the second takes the delay that the first pass's buffers gave
 dict for {band entry} $bands {
     lassign $entry root pins mean
-    set steps [expr {int(($latest - $mean) / $step_delay + 0.5)}]
-    for {set step 0} {$step < $steps} {incr step} {
-        set input [$root findITerm A]
-        set net [$input getNet]
-        set buffer [odb::dbInst_create $block $step_master clock_band_${band}_step_$step]
-        lassign [$root getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set stepped [odb::dbNet_create $block clock_band_${band}_step_net_$step]
-        $stepped setSigType CLOCK
-        $input disconnect
-        $input connect $stepped
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $stepped
-    }
-    if {$steps > 0} {
+    set before $mean
+    set added 0
+    set delay $step_delay
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set steps [expr {int(($latest - $mean) / $delay + 0.5)}]
+        for {set step 0} {$step < $steps} {incr step} {
+            set input [$root findITerm A]
+            lassign [$root getLocation] x y
+            clock_buffer $step_master clock_band_${band}_step_$added clock_band_${band}_step_net_$added $x $y \
+                [$input getNet] [list $input]
+            incr added
+        }
+        if {$steps == 0} {
+            break
+        }
         estimate_parasitics -placement
+        set mean [band_mean $pins]
+        set delay [expr {($mean - $before) / $added}]
     }
     utl::info FLW 795 [format "clock_band_balance: band %s, %d registers at %.3f ns, %d buffers, now %.3f ns (latest %.3f)" \
-        $band [llength $pins] $mean $steps [band_mean $pins] $latest]
+        $band [llength $pins] $before $added $mean $latest]
 }

@@ -8,9 +8,10 @@
 # runs down the aligned channel, and the builder is given the band nets and
 # the gated nets (-clk_nets) so that it builds no tree across the rows.
 source [file join [file dirname [info script]] names.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
 set block [ord::get_db_block]
 set dbu [ord::microns_to_dbu 1.0]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 source [file join [file dirname [info script]] clock_rows.tcl]
 
@@ -61,15 +62,7 @@ lassign [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] pin_box
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[$pin_box yMin] - 10 * $dbu}]
 proc trunk_buffer {name x y input} {
-    upvar block block trunk_master trunk_master
-    set buffer [odb::dbInst_create $block $trunk_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $output
-    return $output
+    clock_buffer $::trunk_master $name ${name}_net $x $y $input {}
 }
 set pin_net [trunk_buffer clock_trunk_pin $pin_x $pin_y $clock_net]
 set channel_net [trunk_buffer clock_trunk_channel $channel_x [expr {$::row45_top + 10 * $dbu}] $pin_net]

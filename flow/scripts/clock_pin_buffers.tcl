@@ -4,6 +4,7 @@
 # Each clock pin over CLOCK_PIN_SLEW at the slow corner gets a clock buffer
 # of its own beside the register, built in odb. The pin is then clocked one
 # buffer later, which the repairs that follow take into account.
+source [file join [file dirname [info script]] clock_nets.tcl]
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_PIN_BUFFER)]
 set inserted 0
@@ -18,16 +19,8 @@ foreach pin [all_registers -clock_pins] {
     set inst [$iterm getInst]
 
     set index [free_index $block clock_pin_buffer_ clock_pin_net_ $index]
-    set buffer [odb::dbInst_create $block $buffer_master clock_pin_buffer_$index]
     lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block clock_pin_net_$index]
-    $buffered setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $buffered
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered
+    clock_buffer $buffer_master clock_pin_buffer_$index clock_pin_net_$index $x $y $net [list $iterm]
     utl::info FLW 761 [format "clock_pin_buffers: clock_pin_buffer_%d at %s, %.3f ns" \
         $index [get_full_name $pin] $slew]
     incr inserted

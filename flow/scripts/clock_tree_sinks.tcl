@@ -93,16 +93,8 @@ foreach entry $stranded {
             continue
         }
         set index [free_index $block clock_sink_buffer_ clock_sink_net_ $index]
-        set buffer [odb::dbInst_create $block $master clock_sink_buffer_$index]
         lassign [[$iterm getInst] getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set leaf [odb::dbNet_create $block clock_sink_net_$index]
-        $leaf setSigType CLOCK
-        $iterm disconnect
-        $iterm connect $leaf
-        [$buffer findITerm A] connect $branch
-        [$buffer findITerm X] connect $leaf
+        clock_buffer $master clock_sink_buffer_$index clock_sink_net_$index $x $y $branch [list $iterm]
         utl::info FLW 773 [format "clock_tree_sinks: %s on %s (%.0f um) gets clock_sink_buffer_%d (%s)" $name \
             [$branch getName] [ord::dbu_to_microns $branch_distance] $index [$master getName]]
         incr buffered

@@ -12,6 +12,11 @@ repair_design_helper
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] limit_buffers.tcl]
 estimate_parasitics -global_routing
+
+# the design repair undoes some of the setup repair's sizing (R9: -0.379 ns
+# after the setup repair, -0.702 ns after the design repair), so setup is
+# repaired once more
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt

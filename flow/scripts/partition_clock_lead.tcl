@@ -67,15 +67,8 @@ if {$best eq {}} {
     utl::error FLW 782 "partition_clock_lead: no clock net arrives within 0.3 ns before [format %.3f [expr {$wanted - $buffer_delay}]] ns"
 }
 lassign $best source arrival
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] partition_clock_lead]
-set driven [odb::dbNet_create $block partition_clock_lead_net]
-$driven setSigType CLOCK
-$buffer setLocation $pin_x $pin_y
-$buffer setPlacementStatus PLACED
-$clock_pin disconnect
-$clock_pin connect $driven
-[$buffer findITerm X] connect $driven
-[$buffer findITerm A] connect $source
+clock_buffer [[ord::get_db] findMaster sg13g2_buf_16] partition_clock_lead partition_clock_lead_net \
+    $pin_x $pin_y $source [list $clock_pin]
 estimate_parasitics -placement
 set after [get_property [get_pins $pin_name] arrival_max_rise]
 puts [format "partition clock lead: u_core/clk from %s (%.3f ns), %.3f ns -> %.3f ns" [$source getName] $arrival $before $after]

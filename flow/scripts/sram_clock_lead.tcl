@@ -126,6 +126,7 @@ proc ungated {net} {
 # another band is routed around the rows, as R8's TB2, fed from the clock
 # pin's net, would have been.
 set dbu [ord::microns_to_dbu 1.0]
+source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] clock_rows.tcl]
 set tree_nets {}
 foreach net [$block getNets] {
@@ -213,21 +214,18 @@ foreach inst $srams {
         }
     }
     if {$far} {
-        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $lead_buffer] sram_clock_source_$index]
-        set driven [odb::dbNet_create $block sram_clock_source_net_$index]
-        $driven setSigType CLOCK
         foreach iterm [$source getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [$iterm getAvgXY] found source_x source_y
             }
         }
-        $driver setLocation $source_x $source_y
-        $driver setPlacementStatus PLACED
-        $buffer_input disconnect
-        $buffer_input connect $driven
-        [$driver findITerm X] connect $driven
-        [$driver findITerm A] connect $source
-        set buffer_input [$driver findITerm A]
+        set driven [clock_buffer [[ord::get_db] findMaster $lead_buffer] sram_clock_source_$index \
+                        sram_clock_source_net_$index $source_x $source_y $source [list $buffer_input]]
+        foreach iterm [$driven getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer_input [[$iterm getInst] findITerm A]
+            }
+        }
         estimate_parasitics -placement
     }
     set after [pin_arrival [$inst getName]/A_CLK]
