@@ -27,9 +27,10 @@ HANDOFF_TOP_LIBS = HANDOFF_LIBS_SLOW="$(HANDOFF_CELLS_SLOW) $(CORE_FINAL)/vdec_c
 	HANDOFF_LIBS_FAST="$(HANDOFF_CELLS_FAST) $(CORE_FINAL)/vdec_core_fast.lib"
 
 # Parasitics come from the report step of the ECO script, which extracts
-# with the kit's OpenRCX rules and writes the slow and fast files with the
-# capacitance unit scaled by 1.12 and 0.88. The typical file is the same
-# extraction at the unit scale.
+# with the kit's OpenRCX rules and scales the capacitance unit by 1.12 and
+# 0.88 for the slow and fast corners. The typical file is the extraction at
+# the unit scale, and the slow and fast files given to integration scale its
+# capacitances instead, in the standard unit of 1 PF.
 HANDOFF_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define handoff_extract
 @SLOW_LIB_FILES="$(3)" FAST_LIB_FILES="$(4)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -40,11 +41,12 @@ define handoff_extract
 @test "$$(grep -c '^\*C_UNIT 1.12 PF$$' $(HANDOFF_DIR)/$(1)_slow.spef)" = 1 \
 	|| { echo "handoff: no single *C_UNIT 1.12 PF line in $(1)_slow.spef"; exit 1; }
 @sed 's/^\*C_UNIT 1.12 PF$$/*C_UNIT 1 PF/' $(HANDOFF_DIR)/$(1)_slow.spef > $(HANDOFF_DIR)/$(1)_typ.spef
+@python3 $(VDEC_ROOT)/scripts/spef_scale.py $(HANDOFF_DIR)/$(1)_typ.spef $(HANDOFF_DIR)/$(1)_slow.spef 1.12
+@python3 $(VDEC_ROOT)/scripts/spef_scale.py $(HANDOFF_DIR)/$(1)_typ.spef $(HANDOFF_DIR)/$(1)_fast.spef 0.88
 @grep -E '^func (slow|fast) (setup|hold) ' $(HANDOFF_SCRATCH)/$(1)_func.txt | sed 's/^/handoff: $(1) on this extraction: /' \
 	|| { echo "handoff: no slack of $(1) in $(HANDOFF_SCRATCH)/$(1)_func.txt"; exit 1; }
-@for corner in slow typ fast; do \
-	$(call handoff_source,$(1)_$$corner.spef,$(2) OpenRCX with the kit's rules$(comma) \
-		$$(grep -m1 '^\*C_UNIT' $(HANDOFF_DIR)/$(1)_$$corner.spef)); \
+@for corner in slow:1.12 typ:1 fast:0.88; do \
+	$(call handoff_source,$(1)_$${corner%%:*}.spef,$(2) OpenRCX with the kit's rules$(comma) capacitance x $${corner#*:}); \
 done
 endef
 comma = ,
