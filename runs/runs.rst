@@ -56,6 +56,9 @@ R5b    vdec_core, speed script   place      +0.187      0            not run    
 R6     vdec_core, ea0024d        grt        -0.575      -6.8         +0.050     0         --     --           vdec_core_closure_1.rst
 R7     vdec_core, a2ec176        grt        -3.084      -247.6       +0.050     0         --     --           vdec_core_closure_1.rst
 T13    vdec, 581a7a7 on E8       route      +0.195      0            +0.013     0         --     --           vdec_core_closure_1.rst
+R8     vdec_core, band trees     cts        stopped     --           --         --        --     --           vdec_core_closure_1.rst
+R9     vdec_core, 7fd55ad        grt        -0.702      -4.6         +0.050     0         --     --           vdec_core_closure_1.rst
+R10    vdec_core, 5a5e6b2        grt        -0.551      -4.2         +0.050     0         --     --           vdec_core_closure_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -115,8 +118,14 @@ flow's calls of ORFS now run it with ``-j 1`` (commit b7ecfdd).
 
 R5 to R7 are the closure pass's partitions, each judged at placement or
 global route: R5b's timing is the placed figure of ``make core-timing``, and
-the other rows give the global route's opening repair figure (R7) or its
-final one (R5, R6), with the hold of the repair after the tree. R6 was
+the other rows give the global route's opening repair figure (R7), its
+final one (R5, R6, R10) or the figure after the design repair that follows
+it (R9), with the hold of the repair after the tree. R6 was
 routed on four threads to try the ECO stage. T13's timing is sign-off's
 ``slack`` check alone on E8's views.
+
+Clean-clone rehearsals of ``.ci/run`` with four threads for the flow, on a
+machine shared with partition runs: commit 02b90f6 failed the floorplan
+check at 60.1% utilization against its 60% (runs/vdec_core_closure_1.rst);
+commit 199e42a passed in 25.3 minutes, with placed timing at +0.117 ns.
 

@@ -229,16 +229,27 @@ foreach inst $srams {
         estimate_parasitics -placement
     }
     set after [pin_arrival [$inst getName]/A_CLK]
+    # a step up the tree that leads the macro further than its inputs allow
+    # is taken back: in R10 the climb took UR3 from 2.728 to 1.082 ns, where
+    # 1.900 ns was wanted, and its inputs had 1.637 ns to give
     while {$after > $macro_target + 0.05} {
         set parent [parent_net $source]
         if {$parent eq {}} {
             break
         }
+        set previous [$buffer_input getNet]
         $buffer_input disconnect
         $buffer_input connect $parent
-        set source $parent
         estimate_parasitics -placement
-        set after [pin_arrival [$inst getName]/A_CLK]
+        set climbed [pin_arrival [$inst getName]/A_CLK]
+        if {$climbed < $before - ($slack - $input_margin)} {
+            $buffer_input disconnect
+            $buffer_input connect $previous
+            estimate_parasitics -placement
+            break
+        }
+        set source $parent
+        set after $climbed
     }
     puts [format "sram clock lead: %s from %s%s, %.3f ns -> %.3f ns (wanted %.3f, inputs %.3f)" \
         [$inst getName] [$source getName] [expr {$far ? " through a second buffer" : ""}] \

@@ -28,7 +28,9 @@ now gets its clock lead, and BIST draws 0.97 times the workload's peak slot
 on the placed partition (estimate). Global route of R7 then showed clock
 branches routed around the macro rows, up to 1.3 mm, which cost 1.9 ns of
 skew, so the partition's clock is now built as one tree for each band
-between the rows (R8). The top feeds the partition's clock pin from its
+between the rows (R9: clock nets that cross a row away from a channel went
+from 45 to 3, and global route ended at -0.70 ns instead of opening at
+-3.08 ns). The top feeds the partition's clock pin from its
 measured insertion (T13: the partition 0.026 ns from the strip, against 0.63
 ns early in T12). No partition of this pass has reached sign-off yet, and
 every open item stands in `signoff/pending`.
