@@ -67,9 +67,12 @@ open and passes; without it the draw is 25 of 29 (86.2%).
 
 ## RTL freeze
 
-The RTL is frozen at commit 38cc7bb, the last change being the strip's link
-control. Later changes to the design are ECOs on the routed databases. The
-outline derived from its synthesis at 52% utilization is the one the flow
+The RTL was frozen at commit 38cc7bb, the last change being the strip's link
+control. The closure pass made two changes to the partition's RTL, each with
+the report line that gave its reason: the vector predictor's write-data copy
+(commits ea0024d and 64ba0a9) and the BIST gating of idle macros (f02cde3).
+The partitions of that pass are built from synthesis on them, and the
+outline stands. The outline derived from its synthesis at 52% utilization is the one the flow
 already uses: both levels 1,944,582 um2 (partition cells 729,238 um2 and strip
 cells 20,531 um2 with flip-flops at their scan twin's area, SRAMs 1,194,813
 um2), a core of 3.740 mm2, die 2,797.44 x 1,398.60 um (370 rows), core
