@@ -158,11 +158,22 @@ foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGI
 }
 set inserted 0
 foreach pin $pins {
-    if {[get_property [get_pins $pin] slack_max] < 0.5} {
+    set load [get_pins -quiet $pin]
+    if {$load eq ""} {
+        # an output port: the delay cell goes in front of the buffer that
+        # drives it (R9's round stopped on req_data[44] here)
+        set driver [get_pins -of_objects [get_nets -of_objects [get_ports $pin]] -filter "direction == output"]
+        set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $load] != 1} {
+            utl::warn FLW 751 "hold: $pin is driven by a cell with [llength $load] inputs, left alone"
+            continue
+        }
+    }
+    if {[get_property $load slack_max] < 0.5} {
         continue
     }
     set index [free_index $block eco_hold_ eco_hold_net_ $index]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $pin] \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $load \
         -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     incr inserted
 }
