@@ -59,6 +59,7 @@ T13    vdec, 581a7a7 on E8       route      +0.195      0            +0.013     
 R8     vdec_core, band trees     cts        stopped     --           --         --        --     --           vdec_core_closure_1.rst
 R9     vdec_core, 7fd55ad        grt        -0.702      -4.6         +0.050     0         --     --           vdec_core_closure_1.rst
 R10    vdec_core, 5a5e6b2        grt        -0.551      -4.2         +0.050     0         --     --           vdec_core_closure_1.rst
+R9     vdec_core, 7fd55ad        route      -0.010      -0.010       -0.182     0         0      --           vdec_core_closure_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -120,7 +121,9 @@ R5 to R7 are the closure pass's partitions, each judged at placement or
 global route: R5b's timing is the placed figure of ``make core-timing``, and
 the other rows give the global route's opening repair figure (R7), its
 final one (R5, R6, R10) or the figure after the design repair that follows
-it (R9), with the hold of the repair after the tree. R6 was
+it (R9's grt row), with the hold of the repair after the tree. R9's route
+row is the ECO stage's report before its first round (the sign-off
+method), with the worst hold of every corner. R6 was
 routed on four threads to try the ECO stage. T13's timing is sign-off's
 ``slack`` check alone on E8's views.
 

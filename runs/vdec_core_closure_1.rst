@@ -330,7 +330,38 @@ Global route's hold repair also met hold misses of up to -1.2 ns at TB0's
 data inputs (``u_tmgr/u_tb0/g_256x64.u_macro/A_DIN[16]``), which the tree's
 estimate had met; their cause was not traced in this pass.
 
-R9 was routed on eight threads (no overflow, 0 router markers before the
-antenna rounds) and its ECO stage was started from commit 7fd55ad's
-scripts. Its figures, and a partition of this pass at sign-off, are the
-next work.
+R9 routed (R9)
+--------------
+
+R9 was routed on eight threads: no overflow, 0 router markers, then 3
+antenna violations that the flow's antenna rounds repaired. The ECO stage's
+report before its first round measures it by the sign-off method (OpenRCX
+with the kit's rules, capacitance scaled by 1.12 and 0.88, the committed
+constraints)::
+
+    func slow setup -0.010 -0.010
+    func slow hold 0.045 0.000
+    func slow max_slew 3
+    func slow max_capacitance 0
+    func slow max_fanout 5
+    func fast hold -0.182 -4.831
+
+=====================================  ===============  ===============
+Figure, before any ECO                 R4               R9
+=====================================  ===============  ===============
+func setup, slow (worst / total, ns)   -2.189 / -4.86   -0.010 / -0.010
+func hold, slow / fast (ns)            -0.434 / -0.419  +0.045 / -0.182
+Slew violations, slow                  45               3
+Capacitance violations, slow           71               0
+Fanout violations                      6                5
+=====================================  ===============  ===============
+
+The first round of the ECO stage then stopped in its hold step on an
+output port::
+
+    [WARNING STA-0363] pin 'req_data[44]' not found.
+    [ERROR STA-2200] get_property object is null.
+
+The step took every endpoint for a pin. An output port now gets its delay
+cell in front of the buffer that drives it (commit feee5fb), and the stage
+was started again on R9.

@@ -29,8 +29,10 @@ on the placed partition (estimate). Global route of R7 then showed clock
 branches routed around the macro rows, up to 1.3 mm, which cost 1.9 ns of
 skew, so the partition's clock is now built as one tree for each band
 between the rows (R9: clock nets that cross a row away from a channel went
-from 45 to 3, and global route ended at -0.70 ns instead of opening at
--3.08 ns). The top feeds the partition's clock pin from its
+from 45 to 3). Routed, before any ECO, R9 measures setup -0.010 ns, hold
++0.045 ns at the slow corner and -0.182 ns at the fast one, with 3 slew, 0
+capacitance and 5 fanout misses, by the sign-off method of the ECO stage's
+report (R4 before its ECO: -2.189 ns, -0.434 ns, 45, 71 and 6). The top feeds the partition's clock pin from its
 measured insertion (T13: the partition 0.026 ns from the strip, against 0.63
 ns early in T12). No partition of this pass has reached sign-off yet, and
 every open item stands in `signoff/pending`.
