@@ -162,12 +162,21 @@ foreach pin $pins {
     if {$load eq ""} {
         # an output port: the delay cell goes in front of the buffer that
         # drives it (R9's round stopped on req_data[44] here)
-        set driver [get_pins -of_objects [get_nets -of_objects [get_ports $pin]] -filter "direction == output"]
-        set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-        if {[llength $load] != 1} {
-            utl::warn FLW 751 "hold: $pin is driven by a cell with [llength $load] inputs, left alone"
+        set inputs {}
+        foreach iterm [[[$block findBTerm $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend inputs [[$iterm getInst] getName]/[[$input getMTerm] getName]
+                    }
+                }
+            }
+        }
+        if {[llength $inputs] != 1} {
+            utl::warn FLW 751 "hold: $pin is driven by a cell with [llength $inputs] inputs, left alone"
             continue
         }
+        set load [get_pins [lindex $inputs 0]]
     }
     if {[get_property $load slack_max] < 0.5} {
         continue
