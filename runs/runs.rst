@@ -60,6 +60,7 @@ R8     vdec_core, band trees     cts        stopped     --           --         
 R9     vdec_core, 7fd55ad        grt        -0.702      -4.6         +0.050     0         --     --           vdec_core_closure_1.rst
 R10    vdec_core, 5a5e6b2        grt        -0.551      -4.2         +0.050     0         --     --           vdec_core_closure_1.rst
 R9     vdec_core, 7fd55ad        route      -0.010      -0.010       -0.182     0         0      --           vdec_core_closure_1.rst
+E10    vdec_core, R9 + ECO       eco        -0.026      -0.026       -0.016     --        0      --           vdec_core_closure_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -130,5 +131,6 @@ routed on four threads to try the ECO stage. T13's timing is sign-off's
 Clean-clone rehearsals of ``.ci/run`` with four threads for the flow, on a
 machine shared with partition runs: commit 02b90f6 failed the floorplan
 check at 60.1% utilization against its 60% (runs/vdec_core_closure_1.rst);
-commit 199e42a passed in 25.3 minutes, with placed timing at +0.117 ns.
+commit 199e42a passed in 25.3 minutes, with placed timing at +0.117 ns,
+and commit feee5fb in 19.5 minutes with the same figure.
 

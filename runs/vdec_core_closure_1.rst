@@ -363,5 +363,40 @@ output port::
     [ERROR STA-2200] get_property object is null.
 
 The step took every endpoint for a pin. An output port now gets its delay
-cell in front of the buffer that drives it (commit feee5fb), and the stage
-was started again on R9.
+cell in front of the buffer that drives it (commit feee5fb). The second
+start stopped at the same step on ``get_nets -of_objects`` of a port
+(``STA-0100 unsupported object type Port``), so the port's driver is now
+found in odb (commit a2e8017), and the stage was started a third time.
+
+First ECO round on R9 (E10)
+---------------------------
+
+E10 is the ECO stage's first round on R9, with the stage of commit a2e8017,
+eight threads, 40 minutes to the written database. It added 280 cells
+(5 SRAM input buffers, 9 buffers and one sizing for the limits, 12 hold
+delay cells, and the repairs' own), resized 66, rerouted 366 nets, and no
+clock pin needed a ``buf_16``. The reroute left 41 antenna violations,
+which took all three antenna rounds (64, 1 and 2 diodes, about ten minutes a
+round) to reach 0, with 0 router markers::
+
+    core-eco: func slow setup -0.010 -> -0.026 ns, worse
+    core-eco: func slow hold 0.045 -> 0.123 ns
+    core-eco: func fast hold -0.182 -> -0.016 ns
+    core-eco: FAIL: slack worse than before the ECO
+    core-eco: round 1 failed its check and is not kept
+
+=====================================  ===============  ===============
+Figure (the sign-off method)           R9               E10
+=====================================  ===============  ===============
+func setup, slow (worst, ns)           -0.010           -0.026
+func hold, slow / fast (ns)            +0.045 / -0.182  +0.123 / -0.016
+Slew, capacitance, fanout (slow)       3, 0, 5          0, 1, 0
+=====================================  ===============  ===============
+
+The round mended hold and the limits nearly to the end, but setup, missed by
+10 ps before, came out 16 ps worse, and the stage's own check rejects a
+first round that makes a missed slack worse, so ``make core-eco`` failed on
+R9. The worse path was not traced before the session ended. The next steps
+are to read that path and the one capacitance miss, and to let the setup
+repair hold its margin on the routed parasitics before the hold step takes
+any of it.

@@ -32,7 +32,10 @@ between the rows (R9: clock nets that cross a row away from a channel went
 from 45 to 3). Routed, before any ECO, R9 measures setup -0.010 ns, hold
 +0.045 ns at the slow corner and -0.182 ns at the fast one, with 3 slew, 0
 capacitance and 5 fanout misses, by the sign-off method of the ECO stage's
-report (R4 before its ECO: -2.189 ns, -0.434 ns, 45, 71 and 6). The top feeds the partition's clock pin from its
+report (R4 before its ECO: -2.189 ns, -0.434 ns, 45, 71 and 6). One ECO
+round on it (E10) took hold to +0.123 and -0.016 ns and the limits to one
+capacitance miss, but setup to -0.026 ns, so the stage's own check rejected
+it. The top feeds the partition's clock pin from its
 measured insertion (T13: the partition 0.026 ns from the strip, against 0.63
 ns early in T12). No partition of this pass has reached sign-off yet, and
 every open item stands in `signoff/pending`.
