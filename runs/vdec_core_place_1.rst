@@ -84,16 +84,16 @@ Lines from the second placement::
 Cells
 -----
 
-================  =======  ============
-Kind              Cells    Area (um2)
-================  =======  ============
-logic             30,738   287,352
-flops (scan)      5,617    356,731
-clock gates       21       648
+==================  =======  ============
+Kind                Cells    Area (um2)
+==================  =======  ============
+logic               30,738   287,352
+flops (scan)        5,617    356,731
+clock gates         21       648
 buffers, inverters  11,148   81,592
-ties              1,352    9,812
-macros            14       1,194,813
-================  =======  ============
+ties                1,352    9,812
+macros              14       1,194,813
+==================  =======  ============
 
 Without buffers and ties the partition has 36,376 cells and 0.645 mm2 of logic,
 above the plan's 0.55 mm2 for both levels. The floorplan check holds the

@@ -49,19 +49,19 @@ Lines from the run::
 
 Cells by unit, buffers and ties aside:
 
-=================  =======  ============
-Unit               Cells    Area (um2)
-=================  =======  ============
-``u_mvp``          11,623   167,241
-``u_dbf``          9,660    180,223
-``u_interp``       7,425    154,669
-``u_ofmt``         1,942    47,058
-``u_tmgr``         1,760    44,964
-``u_mbrx``         605      16,039
-``u_mbist``        168      3,803
-``u_uf0``, ``u_uf1``  238    6,536
-``vdec_core``      288      2,947
-=================  =======  ============
+======================  =======  ============
+Unit                    Cells    Area (um2)
+======================  =======  ============
+``u_mvp``               11,623   167,241
+``u_dbf``               9,660    180,223
+``u_interp``            7,425    154,669
+``u_ofmt``              1,942    47,058
+``u_tmgr``              1,760    44,964
+``u_mbrx``              605      16,039
+``u_mbist``             168      3,803
+``u_uf0``, ``u_uf1``    238      6,536
+``vdec_core``           288      2,947
+======================  =======  ============
 
 Of all placed cells, 10,549 are buffers and inverters (78,349 um2), 1,353 are
 ties (9,820 um2) and 14 are macros (1,194,813 um2). The 5,646 scan flops take
