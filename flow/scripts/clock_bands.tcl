@@ -61,28 +61,22 @@ foreach iterm [$clock_net getITerms] {
 lassign [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] pin_box
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[$pin_box yMin] - 10 * $dbu}]
-proc trunk_buffer {name x y input} {
-    clock_buffer $::trunk_master $name ${name}_net $x $y $input {}
+proc trunk_buffer {name x y input {loads {}}} {
+    clock_buffer $::trunk_master $name ${name}_net $x $y $input $loads
 }
 set pin_net [trunk_buffer clock_trunk_pin $pin_x $pin_y $clock_net]
 set channel_net [trunk_buffer clock_trunk_channel $channel_x [expr {$::row45_top + 10 * $dbu}] $pin_net]
-set band_y {1 0 2 0 3 0}
-dict set band_y 1 [expr {$::row23_bottom - 20 * $dbu}]
-dict set band_y 2 [expr {$::row23_top + 20 * $dbu}]
+set roots [dict create \
+    1 [list $channel_x [expr {$::row23_bottom - 20 * $dbu}] $channel_net] \
+    2 [list $channel_x [expr {$::row23_top + 20 * $dbu}] $channel_net] \
+    3 [list [expr {$pin_x + 20 * $dbu}] $pin_y $pin_net]]
 set band_nets {}
-foreach band {1 2 3} {
+dict for {band root} $roots {
     if {[llength [dict get $sinks $band]] == 0} {
         continue
     }
-    if {$band == 3} {
-        set net [trunk_buffer clock_band_$band [expr {$pin_x + 20 * $dbu}] $pin_y $pin_net]
-    } else {
-        set net [trunk_buffer clock_band_$band $channel_x [dict get $band_y $band] $channel_net]
-    }
-    foreach iterm [dict get $sinks $band] {
-        $iterm disconnect
-        $iterm connect $net
-    }
+    lassign $root x y input
+    set net [trunk_buffer clock_band_$band $x $y $input [dict get $sinks $band]]
     lappend band_nets [$net getName]
     utl::info FLW 790 "clock_bands: band $band, [llength [dict get $sinks $band]] sinks on [$net getName]"
 }

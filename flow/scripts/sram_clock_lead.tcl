@@ -75,70 +75,36 @@ proc input_slack {inst} {
 
 # the net that feeds a net's driver, one level up the tree
 proc parent_net {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        foreach input [[$iterm getInst] getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                return [$input getNet]
-            }
-        }
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+        return {}
     }
-    return {}
-}
-
-proc driver_arrival {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return {}
     }
-    return 0.0
+    return [$input getNet]
 }
 
 # A macro is fed from a net of the ungated tree near its clock pins, so that
 # the new wire is short and the placement estimate holds after routing. The
 # builder's own macro branch is long and was 1.4 ns later at global route
-# than in this estimate.
-proc ungated {net} {
-    while {1} {
-        if {[llength [$net getBTerms]] > 0} {
-            return 1
-        }
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [parent_net $net]
-        if {$net eq {}} {
-            return 0
-        }
-    }
-}
-
-# A source must lie in the band that the macro's pins face: a wire from
-# another band is routed around the rows, as R8's TB2, fed from the clock
-# pin's net, would have been.
+# than in this estimate. A source must also lie in the band that the macro's
+# pins face: a wire from another band is routed around the rows, as R8's
+# TB2, fed from the clock pin's net, would have been.
 set dbu [ord::microns_to_dbu 1.0]
 source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] clock_rows.tcl]
+set clock_port_net [[[$block findBTerm clk] getNet] getName]
 set tree_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
+    set driver [net_driver $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq {} || [clock_root $net] ne $clock_port_net} {
         continue
     }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend tree_nets [list $net $x $y [driver_arrival $net] [band_of $x $y]]
-        }
-    }
+    lassign [$driver getAvgXY] found x y
+    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend tree_nets [list $net $x $y $arrival [band_of $x $y]]
 }
 puts "sram clock lead: [llength $tree_nets] nets of the ungated tree"
 
