@@ -53,7 +53,7 @@ every open item stands in `signoff/pending`.
 | Cells, both levels | about 32,000 (an estimate of the plan) | an estimate from synthesis at `LANES` = 3: 39,062 logic cells in the partition (vector predictor 13,962, deblocking filter 11,405, interpolator 7,983, output formatter 2,019, tile manager 1,904, parser 848, BIST 205, the rest 736) and 1,212 in the strip, 40,274 in all. The block is larger than planned because each of the vector predictor's four candidates has its own scaling multipliers, so that no wide multiplexer stands before shared arithmetic, and the filter is larger than estimated (runs/lanes.rst) | estimate | R7, T13, `scripts/count_cells.py --units` | a2ec176, 581a7a7 |
 | Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0; sign-off DRC (main decks, 590 rules; the extra rules left out, as at a release over 10,000 cells), LVS and routing pass | closed | runs/vdec_core_eco_3.rst (E8) | af24113 |
 | Top routed | no overflow, clean DRC | global route overflow 0, router markers 0; sign-off DRC (main and extra decks, 862 rules, latch-up included, 0 markers), LVS and routing pass | closed | runs/vdec_top_4.rst (T12) | c115359 |
-| Setup and hold of the partition, every mode, slow and fast | clean | setup -0.654 ns (func and bist, slow, 21 endpoints); hold -0.065 ns (slow), -0.078 ns (typical), -0.108 ns (fast), in func, shift and bist | open | runs/vdec_core_eco_3.rst (E8) | af24113 |
+| Setup and hold of the partition, every mode, slow and fast | clean | sign-off of E8: setup -0.654 ns (func and bist, slow, 21 endpoints); hold -0.065 ns (slow), -0.078 ns (typical), -0.108 ns (fast), in func, shift and bist. Closure pass, by the ECO stage's report (not sign-off): R9 routed setup -0.010 ns, hold +0.045 / -0.182 ns; after one ECO round (E10, rejected by its check) setup -0.026 ns, hold +0.123 / -0.016 ns | open | E8 (runs/vdec_core_eco_3.rst); R9, E10 (runs/vdec_core_closure_1.rst) | af24113; 7fd55ad, a2e8017 |
 | Setup and hold of the top, every mode, slow and fast | clean | setup +0.180 ns, hold +0.061 ns, on E8's views | closed | runs/vdec_top_4.rst (T12) | c115359 |
 | Timing across both levels | clean | func slow setup -0.323 ns, hold -0.057 ns (slow) and -0.076 ns (fast) in every mode, all inside the partition; across it setup +0.240 ns and hold +0.026 ns once the partition's clock pin is fed from its measured insertion | open | T13 on E8 (runs/vdec_core_closure_1.rst) | 581a7a7 |
 | RTL coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches, on the frozen RTL | closed | partition run E8 | af24113 |
