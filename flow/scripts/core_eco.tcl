@@ -138,7 +138,12 @@ step clock_pin_buffers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint -verbose
 step repair_design
 
-repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose {*}$::env(ECO_SETUP_ARGS)
+# Setup is repaired to a margin, since the routed wires of changed nets come
+# out longer than the repair sees (E10 lost 16 ps at u_tmgr/write_enable[0]).
+# Pin swaps are skipped: the extracted network keeps the old pins until the
+# net is routed again, and E10's one swap turned -0.001 ns into -0.026 ns.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
+    -match_cell_footprint -verbose {*}$::env(ECO_SETUP_ARGS)
 step repair_setup
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.5 -match_cell_footprint -verbose \
