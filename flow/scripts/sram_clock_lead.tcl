@@ -195,12 +195,27 @@ foreach inst $srams {
         estimate_parasitics -placement
     }
     set after [pin_arrival [$inst getName]/A_CLK]
-    # a step up the tree that leads the macro further than its inputs allow
-    # is taken back: in R10 the climb took UR3 from 2.728 to 1.082 ns, where
-    # 1.900 ns was wanted, and its inputs had 1.637 ns to give
+    # A step up the tree must stay in the macro's band and within reach of
+    # the buffer that it feeds: R11's climb fed TB0, UF0 and UF1 from the
+    # clock pin's net, 1.5 to 2.7 mm away across the macro rows. A step that
+    # leads the macro further than its inputs allow, or further past the
+    # target than it stood before, is taken back: in R10 the climb took UR3
+    # from 2.728 to 1.082 ns, where 1.900 ns was wanted, and its inputs had
+    # 1.637 ns to give.
+    set pin_band [band_of $pin_x $pin_y]
+    lassign [[$buffer_input getInst] getLocation] input_x input_y
     while {$after > $macro_target + 0.05} {
         set parent [parent_net $source]
         if {$parent eq {}} {
+            break
+        }
+        set parent_driver [net_driver $parent]
+        if {$parent_driver eq {}} {
+            break
+        }
+        lassign [$parent_driver getAvgXY] found parent_x parent_y
+        if {[band_of $parent_x $parent_y] != $pin_band
+            || abs($parent_x - $input_x) + abs($parent_y - $input_y) > $far_reach} {
             break
         }
         set previous [$buffer_input getNet]
@@ -208,7 +223,8 @@ foreach inst $srams {
         $buffer_input connect $parent
         estimate_parasitics -placement
         set climbed [pin_arrival [$inst getName]/A_CLK]
-        if {$climbed < $before - ($slack - $input_margin)} {
+        if {$climbed < $before - ($slack - $input_margin)
+            || $macro_target - $climbed > $after - $macro_target} {
             $buffer_input disconnect
             $buffer_input connect $previous
             estimate_parasitics -placement
