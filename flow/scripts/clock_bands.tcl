@@ -71,12 +71,14 @@ set roots [dict create \
     2 [list $channel_x [expr {$::row23_top + 20 * $dbu}] $channel_net] \
     3 [list [expr {$pin_x + 20 * $dbu}] $pin_y $pin_net]]
 set band_nets {}
+set ::clock_band_sites {}
 dict for {band root} $roots {
     if {[llength [dict get $sinks $band]] == 0} {
         continue
     }
     lassign $root x y input
     set net [trunk_buffer clock_band_$band $x $y $input [dict get $sinks $band]]
+    dict set ::clock_band_sites clock_band_$band [list $x $y]
     lappend band_nets [$net getName]
     utl::info FLW 790 "clock_bands: band $band, [llength [dict get $sinks $band]] sinks on [$net getName]"
 }

@@ -11,6 +11,10 @@ repair_design_helper
 # apart, kept 5.3 ns of slew. Their drivers are sized up or get buffers.
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] limit_buffers.tcl]
+
+# the new buffers stand on their drivers until legalized, and the router's
+# pin access stops on one that it cannot reach (DRT-0073 in R12)
+detailed_placement
 estimate_parasitics -global_routing
 
 # the design repair undoes some of the setup repair's sizing (R9: -0.379 ns

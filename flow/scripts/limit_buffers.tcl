@@ -104,8 +104,10 @@ foreach check {max_slew max_capacitance max_fanout} {
         if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
             error "limit_buffers.tcl: no pin $name in the database"
         }
+        # clock nets belong to the tree: R10 and R12 put a buf_4 after the
+        # trunk's buffer, and R12's setup repair then read -1.2 ns
         set net [$iterm getNet]
-        if {$net eq "NULL" || [set driver [net_driver $net]] eq "NULL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [set driver [net_driver $net]] eq "NULL"} {
             continue
         }
         dict set drivers [$net getName] [list $driver $check $net]

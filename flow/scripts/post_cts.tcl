@@ -1,3 +1,14 @@
+# The tree builder moves the root of each net in -clk_nets to the middle of
+# its sinks, which took band 1's root 400 um east of the channel and left
+# the trunk 1.2 mm of wire round the macro rows (R12: 0.75 pF and 3.05 ns of
+# slew at clock_band_1/A at global route). The roots go back to their sites
+# at the trunk, and drive their trees' first level along their own band.
+if {[env_var_equals CLOCK_BANDS 1]} {
+    dict for {name site} $::clock_band_sites {
+        [[ord::get_db_block] findInst $name] setLocation {*}$site
+    }
+}
+
 source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] clock_tree_sinks.tcl]
 
