@@ -12,8 +12,13 @@ set ::scene [sta::find_scene slow]
 set limits [dict create]
 set footprints [dict create]
 set areas [dict create]
+# The ECO also holds the SRAMs' outputs to their limit with the margin:
+# E11's sign-off found A_DOUT[42] of UR3 at 64.52 fF against 64 fF, where
+# the ECO's own extraction had it under.
+set macro_limits [expr {[info exists ::env(LIMIT_MACROS)] && $::env(LIMIT_MACROS)}]
 foreach lib $::env(SLOW_LIB_FILES) {
-    if {![string match *stdcell* [file tail $lib]]} {
+    if {![string match *stdcell* [file tail $lib]]
+        && !($macro_limits && [string match RM_IHPSG13_* [file tail $lib]])} {
         continue
     }
     set file [open $lib]
@@ -28,7 +33,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
             dict lappend footprints $value $cell
         } elseif {[regexp {^\s*area\s*:\s*([0-9.]+)} $line -> value] && $cell ne ""} {
             dict set areas $cell $value
-        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")\[]+)} $line -> pin]} {
+            # a macro's bus carries the limit of all its bits
             # a scan flop's test_cell repeats its pins without limits
             if {![dict exists $limits $cell/$pin]} {
                 dict set limits $cell/$pin $default
@@ -68,7 +74,7 @@ foreach net [$block getNets] {
     if {$driver eq "NULL"} {
         continue
     }
-    set key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+    set key [[[$driver getInst] getMaster] getName]/[regsub {\[.*} [[$driver getMTerm] getName] {}]
     if {![dict exists $limits $key]} {
         continue
     }
@@ -168,6 +174,13 @@ dict for {name entry} $drivers {
     }
     set sorted [lsort -integer -index 0 $sorted]
     lassign [$driver getAvgXY] found x y
+
+    # a macro's buffer stands outside the macro, beyond the edge of the pin
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y
+                     ? [$box yMin] - [ord::microns_to_dbu 5.0] : [$box yMax] + [ord::microns_to_dbu 5.0]}]
+    }
     set groups [expr {max(1, ([llength $sorted] + $::env(LIMIT_FANOUT) - 1) / $::env(LIMIT_FANOUT))}]
     set size [expr {([llength $sorted] + $groups - 1) / $groups}]
     for {set group 0} {$group < $groups} {incr group} {
