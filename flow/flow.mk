@@ -37,13 +37,27 @@ $(addprefix core-,$(STAGES)): core-%:
 
 # one corner a session, so the fast view keeps its own clock-to-output;
 # ABSTRACT_SOURCE=3_place or 4_cts with ABSTRACT_VARIANT=base gives the top
-# early views, without the clock insertion that only a routed partition has
+# early views, without the clock insertion that only a routed partition has.
+# The final views read 6_view, the final database under constraints that
+# core-view-sdc writes.
 ABSTRACT_VARIANT ?= $(CORE_VARIANT)
-core-abstract:
-	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=fast
-	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=typ
-	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=slow
+VIEW_SOURCE = $(if $(ABSTRACT_SOURCE),$(ABSTRACT_SOURCE),6_view)
+core-abstract: $(if $(ABSTRACT_SOURCE),,core-view-sdc)
+	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(VIEW_SOURCE)
+	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=$(VIEW_SOURCE)
+	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(VIEW_SOURCE)
 	$(if $(ABSTRACT_SOURCE),,$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-clock-insertion)
+
+VIEW_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(ABSTRACT_VARIANT)
+.PHONY: core-view-sdc
+core-view-sdc:
+	ln -sf 6_final.odb $(VIEW_RESULTS)/6_view.odb
+	ln -sf 6_final.spef $(VIEW_RESULTS)/6_view.spef
+	VIEW_LIBS="$(CHECK_LIBS)" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_RESULTS)/6_1_fill.sdc \
+	VIEW_OUT=$(VIEW_RESULTS)/6_view.sdc \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/view_sdc.tcl > $(VIEW_RESULTS)/6_view_sdc.log 2>&1 \
+		|| { tail -5 $(VIEW_RESULTS)/6_view_sdc.log; exit 1; }
+	@grep '^view constraints' $(VIEW_RESULTS)/6_view_sdc.log
 
 # the partition's mean register clock insertion behind its pin, from which
 # the top feeds u_core/clk
