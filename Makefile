@@ -93,8 +93,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
+# the whole runs write their figures to runs/signoff.csv
 core-signoff:
-	$(SIGNOFF) run signoff/vdec_core.toml --out build/signoff/vdec_core
+	$(SIGNOFF) run signoff/vdec_core.toml --record --out build/signoff/vdec_core
 
 top-signoff:
-	$(SIGNOFF) run signoff/vdec.toml --out build/signoff/vdec
+	$(SIGNOFF) run signoff/vdec.toml --record --out build/signoff/vdec

@@ -19,16 +19,16 @@ vdec,wire_length_um,261902
 vdec_core,bench_cycles_per_mb,577
 vdec_core,bench_mb_latency_cycles,1937
 vdec_core,bench_mv_latency_cycles,7
-vdec_core,cell_area_um2,896989
+vdec_core,cell_area_um2,885019
 vdec_core,core_area_um2,3.30144e+06
 vdec_core,die_area_um2,3.36628e+06
-vdec_core,excepted_endpoints,436
+vdec_core,excepted_endpoints,352
 vdec_core,exceptions,8
-vdec_core,hold_slack_ns,-0.107754
+vdec_core,hold_slack_ns,0.034279
 vdec_core,max_delays_ns,7.142
 vdec_core,period_ns,7.142
-vdec_core,power_mw,80.1998
-vdec_core,setup_slack_ns,-0.653924
-vdec_core,synth_cells,41156
-vdec_core,timed_endpoints,72608
-vdec_core,wire_length_um,4.49514e+06
+vdec_core,power_mw,73.2673
+vdec_core,setup_slack_ns,0.184968
+vdec_core,synth_cells,41731
+vdec_core,timed_endpoints,72816
+vdec_core,wire_length_um,4.7554e+06
