@@ -61,6 +61,17 @@ R9     vdec_core, 7fd55ad        grt        -0.702      -4.6         +0.050     
 R10    vdec_core, 5a5e6b2        grt        -0.551      -4.2         +0.050     0         --     --           vdec_core_closure_1.rst
 R9     vdec_core, 7fd55ad        route      -0.010      -0.010       -0.182     0         0      --           vdec_core_closure_1.rst
 E10    vdec_core, R9 + ECO       eco        -0.026      -0.026       -0.016     --        0      --           vdec_core_closure_1.rst
+R11    vdec_core, 3f5cb02        cts        stopped     --           --         --        --     --           vdec_core_closure_2.rst
+E11    vdec_core, R9 + ECO       eco        +0.001      0            +0.048     --        0      --           vdec_core_closure_2.rst
+E11    vdec_core, R9 + ECO       sign-off   +0.0013     0            +0.036     0         0      --           vdec_core_closure_2.rst
+R12    vdec_core, 19e3c57        grt        -0.264      -0.3         --         0         --     --           vdec_core_closure_2.rst
+R13    vdec_core, dcfb4af        grt        -0.843      -11.4        --         0         --     --           vdec_core_closure_2.rst
+R13    vdec_core, dcfb4af        route      -0.341      -0.406       -0.249     0         0      --           vdec_core_closure_2.rst
+E12    vdec_core, R13 + ECO      eco        +0.185      0            +0.050     --        0      --           vdec_core_closure_2.rst
+R13    vdec_core, d25407a        sign-off   +0.185      0            +0.034     0         0      2.080        vdec_core_closure_2.rst
+T14    vdec, d25407a on E11      route      pass        --           pass       0         --     --           vdec_core_closure_2.rst
+T15    vdec, 67dff6e on E11      route      pass        --           pass       0         --     --           vdec_core_closure_2.rst
+T16    vdec, 67dff6e on R13      route      pass        --           pass       0         --     --           vdec_core_closure_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -134,3 +145,15 @@ check at 60.1% utilization against its 60% (runs/vdec_core_closure_1.rst);
 commit 199e42a passed in 25.3 minutes, with placed timing at +0.117 ns,
 and commit feee5fb in 19.5 minutes with the same figure.
 
+
+R11 to R13 and E11 are the second half of the closure pass
+(runs/vdec_core_closure_2.rst). R11 was started from synthesis in an empty
+build folder and stopped in global route; R12 and R13 take its placement
+and build the tree again with the fixes named in the record. E11 is the
+mended ECO stage on R9 (two rounds), taken through sign-off: its ``eco`` row
+is the stage's report after the last round and its ``sign-off`` row is
+sign-off's own figure. R13's grt row is the figure after global route's
+last repair, its route row the ECO stage's report before the first round,
+E12 that report after the second round (R13's ECO rounds), and its
+sign-off row the whole recorded run of the partition of record. T14 to T16
+give sign-off's slack check alone, which passes.
