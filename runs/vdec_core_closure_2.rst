@@ -277,8 +277,24 @@ electrical checks of the top pass (84, 32 and 37 items), and the project's
 checks of the final netlists of R13 and T16 pass: ``flat-timing`` in every
 mode at both corners (worst setup +0.343 ns, worst hold +0.017 ns, both
 inside the partition's margins), ``clock-report``, ``upf-check``,
-``scan-shift``, ``isolation``, ``bist-netlist`` and ``bist-power``. The
-top's whole sign-off run was not made on T16 in this pass.
+``scan-shift``, ``isolation``, ``bist-netlist``, ``bist-power`` and
+``wells-check`` (9 rules, no marker). BIST group 2 draws 94.00 mW against
+101.21 mW in the workload's peak slot, 0.93 times, on these netlists.
+
+The top's whole sign-off run, most of which is the latch-up deck, was not
+made in this pass. Every other check was run on T16 (``signoff run
+signoff/vdec.toml --only`` with all checks but ``drc`` and ``record``)::
+
+    PASS  slack        84 of 84 items passed, 96 s
+    PASS  lvs          10 of 10 items passed, 453 s
+    PASS  gatesim      22 of 22 items passed, 673 s
+    OPEN  mutants      1 of 2 items passed, 835 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PARTIAL vdec (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, faults; not run: drc, record
+
+The mutant draw stays open on its ``tool:`` row, retried with signoff 1.6d
+at commit d25407a with the same result (survivor 32 undecided).
 
 Classes of the closure
 ----------------------

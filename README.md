@@ -16,9 +16,11 @@ of its whole sign-off run (SIGNOFF PASS, figures recorded in
 `runs/signoff.csv`), with setup +0.185 ns, hold +0.034 ns, port skew
 0.476 ns against 0.5 ns, DRC (590 rules of the kit's main decks), LVS, IR
 drop, clocks and electrical limits (runs/vdec_core_closure_2.rst). The top has been built on R13's views (T16)
-and passes sign-off's slack, clocks and electrical checks, and the project's
-flat timing across both levels passes in every mode, but the top's whole
-sign-off run (about 2 h 10 min) has not been made on it. The top of record
+and passes every check of sign-off that was run on it, which is all but
+DRC (28 checks, the outline goals and LVS among them, with the mutant
+draw's `tool:` row open), and the project's flat timing across both levels
+passes in every mode. The top's whole sign-off run (about 2 h 10 min, most
+of it DRC) has not been made on it. The top of record
 is therefore still T12, on the earlier partition E8 (commit c115359), which
 is open on that partition's run and on the mutant draw's `tool:` row
 (runs/vdec_top_4.rst). The release waits for the top's run on R13.
@@ -52,7 +54,7 @@ the ECO's limit step now covers. Every open item stands in
 | Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0 after one antenna round; after the ECO stage's two rounds, sign-off DRC (main decks, 590 rules; the extra rules left out, as at a release over 10,000 cells), LVS, antenna and routing pass | closed | R13 (runs/vdec_core_closure_2.rst) | dcfb4af, d25407a |
 | Top routed | no overflow, clean DRC | global route overflow 0, router markers 0; sign-off DRC (main and extra decks, 862 rules, latch-up included, 0 markers), LVS and routing pass | closed | runs/vdec_top_4.rst (T12) | c115359 |
 | Setup and hold of the partition, every mode, slow and fast | clean | sign-off of R13: setup +0.185 ns, hold +0.034 ns, slew, capacitance, fanout and clock checks clean (E8 before: setup -0.654 ns, hold -0.108 ns) | closed | R13 (runs/vdec_core_closure_2.rst) | d25407a |
-| Setup and hold of the top, every mode, slow and fast | clean | T12 on E8's views: setup +0.180 ns, hold +0.061 ns (whole sign-off run). T16 on R13's views: sign-off's slack, clocks and electrical checks pass; its whole run is not made yet | closed on T12; T16's whole run open | runs/vdec_top_4.rst (T12); runs/vdec_core_closure_2.rst (T16) | c115359; 67dff6e |
+| Setup and hold of the top, every mode, slow and fast | clean | T12 on E8's views: setup +0.180 ns, hold +0.061 ns (whole sign-off run). T16 on R13's views: sign-off's slack check passes (84 items), with every other check but DRC; its whole run is not made yet | closed on T12; T16's whole run open | runs/vdec_top_4.rst (T12); runs/vdec_core_closure_2.rst (T16) | c115359; 67dff6e |
 | Timing across both levels | clean | `make flat-timing` on R13 and T16 passes in func, func_off, shift and bist at the slow and fast corners: worst setup +0.343 ns, worst hold +0.017 ns; the top leads u_core/clk by 2.536 ns against the partition's mean insertion of 2.506 ns (`make clock-report`) | closed | R13, T16 (runs/vdec_core_closure_2.rst) | 67dff6e |
 | RTL coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches, on the frozen RTL | closed | partition run E8 | af24113 |
 | Scan shift through every chain | all ten chains | pass on the final netlists of R13 and T16 (815, 54 and 119 flops at most in the chains of each kind, 1,015 shift cycles) | closed | R13, T16 (runs/vdec_core_closure_2.rst) | 67dff6e |
