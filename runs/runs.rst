@@ -157,3 +157,7 @@ last repair, its route row the ECO stage's report before the first round,
 E12 that report after the second round (R13's ECO rounds), and its
 sign-off row the whole recorded run of the partition of record. T14 to T16
 give sign-off's slack check alone, which passes.
+
+A clean-clone rehearsal of ``.ci/run`` on commit aabb2f7 (empty HOME, eight
+threads, beside partition runs) passed in 18.2 minutes, with placed timing
+at +0.117 ns.

@@ -99,7 +99,7 @@ It checks the RTL with Verilator lint, the model self-test and the bench, runs
 partition through global placement and holds it to its constraint, floorplan and
 scan checks, and runs `signoff run --early` on each level. The RTL checks run
 beside the partition's synthesis and placement, and a clean-clone rehearsal
-took 19 minutes with four threads for the flow. `make bench` runs the eleven
+took 18 minutes on commit aabb2f7 with eight threads for the flow. `make bench` runs the eleven
 bench runs alone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout and runs
