@@ -15,8 +15,8 @@ closure flow and repaired by two rounds of the ECO stage, passes every check
 of its whole sign-off run (SIGNOFF PASS, figures recorded in
 `runs/signoff.csv`), with setup +0.185 ns, hold +0.034 ns, port skew
 0.476 ns against 0.5 ns, DRC (590 rules of the kit's main decks), LVS, IR
-drop, clocks and electrical limits (runs/vdec_core_closure_2.rst). The top has been built on R13's views (T16)
-and passes every check of sign-off that was run on it, which is all but
+drop, clocks and electrical limits (runs/vdec_core_closure_2.rst). The top
+has been built on R13's views (T16) and passes every check of sign-off that was run on it, which is all but
 DRC (28 checks, the outline goals and LVS among them, with the mutant
 draw's `tool:` row open), and the project's flat timing across both levels
 passes in every mode. The top's whole sign-off run (about 2 h 10 min, most
@@ -27,8 +27,8 @@ is open on that partition's run and on the mutant draw's `tool:` row
 
 R13's stages were run one by one in a fresh build folder: synthesis to
 placement at commit 3f5cb02, the clock tree and routing at dcfb4af, the ECO
-stage and the sign-off run at d25407a and later. The flow files that each
-stage reads are the same at the landing commit, except the limit step's
+stage at d25407a and the recorded sign-off run at aabb2f7. The flow files
+that each stage reads have not changed since, except the limit step's
 handling of macro pins, which reaches global route only through a macro
 pin over its limit, and R13's global route met none. The closure pass
 (runs/vdec_core_closure_1.rst and runs/vdec_core_closure_2.rst) changed two
