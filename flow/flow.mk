@@ -41,6 +41,7 @@ $(addprefix core-,$(STAGES)): core-%:
 # The final views read 6_view, the final database under constraints that
 # core-view-sdc writes.
 ABSTRACT_VARIANT ?= $(CORE_VARIANT)
+ABSTRACT_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(ABSTRACT_VARIANT)
 VIEW_SOURCE = $(if $(ABSTRACT_SOURCE),$(ABSTRACT_SOURCE),6_view)
 core-abstract: $(if $(ABSTRACT_SOURCE),,core-view-sdc)
 	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(VIEW_SOURCE)
@@ -48,27 +49,25 @@ core-abstract: $(if $(ABSTRACT_SOURCE),,core-view-sdc)
 	$(CORE_ORFS) FLOW_VARIANT=$(ABSTRACT_VARIANT) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(VIEW_SOURCE)
 	$(if $(ABSTRACT_SOURCE),,$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-clock-insertion)
 
-VIEW_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(ABSTRACT_VARIANT)
 .PHONY: core-view-sdc
 core-view-sdc:
-	ln -sf 6_final.odb $(VIEW_RESULTS)/6_view.odb
-	ln -sf 6_final.spef $(VIEW_RESULTS)/6_view.spef
-	VIEW_LIBS="$(CHECK_LIBS)" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_RESULTS)/6_1_fill.sdc \
-	VIEW_OUT=$(VIEW_RESULTS)/6_view.sdc \
-		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/view_sdc.tcl > $(VIEW_RESULTS)/6_view_sdc.log 2>&1 \
-		|| { tail -5 $(VIEW_RESULTS)/6_view_sdc.log; exit 1; }
-	@grep '^view constraints' $(VIEW_RESULTS)/6_view_sdc.log
+	ln -sf 6_final.odb $(ABSTRACT_RESULTS)/6_view.odb
+	ln -sf 6_final.spef $(ABSTRACT_RESULTS)/6_view.spef
+	VIEW_LIBS="$(CHECK_LIBS)" VIEW_ODB=$(ABSTRACT_RESULTS)/6_final.odb VIEW_SDC=$(ABSTRACT_RESULTS)/6_1_fill.sdc \
+	VIEW_OUT=$(ABSTRACT_RESULTS)/6_view.sdc \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/view_sdc.tcl > $(ABSTRACT_RESULTS)/6_view_sdc.log 2>&1 \
+		|| { tail -5 $(ABSTRACT_RESULTS)/6_view_sdc.log; exit 1; }
+	@grep '^view constraints' $(ABSTRACT_RESULTS)/6_view_sdc.log
 
 # the partition's mean register clock insertion behind its pin, from which
 # the top feeds u_core/clk
-INSERTION_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(ABSTRACT_VARIANT)
 .PHONY: core-clock-insertion
 core-clock-insertion:
-	INSERTION_LIBS="$(CHECK_LIBS)" INSERTION_ODB=$(INSERTION_RESULTS)/6_final.odb INSERTION_SPEF=$(INSERTION_RESULTS)/6_final.spef \
-	INSERTION_SDC=$(VDEC_ROOT)/constraints/vdec_core.sdc INSERTION_OUT=$(INSERTION_RESULTS)/vdec_core_clock.txt \
-		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/core_clock_insertion.tcl > $(INSERTION_RESULTS)/vdec_core_clock.log 2>&1 \
-		|| { tail -5 $(INSERTION_RESULTS)/vdec_core_clock.log; exit 1; }
-	@grep '^core clock insertion' $(INSERTION_RESULTS)/vdec_core_clock.log
+	INSERTION_LIBS="$(CHECK_LIBS)" INSERTION_ODB=$(ABSTRACT_RESULTS)/6_final.odb INSERTION_SPEF=$(ABSTRACT_RESULTS)/6_final.spef \
+	INSERTION_SDC=$(VDEC_ROOT)/constraints/vdec_core.sdc INSERTION_OUT=$(ABSTRACT_RESULTS)/vdec_core_clock.txt \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/core_clock_insertion.tcl > $(ABSTRACT_RESULTS)/vdec_core_clock.log 2>&1 \
+		|| { tail -5 $(ABSTRACT_RESULTS)/vdec_core_clock.log; exit 1; }
+	@grep '^core clock insertion' $(ABSTRACT_RESULTS)/vdec_core_clock.log
 
 $(addprefix top-,$(STAGES)): top-%:
 	$(TOP_ORFS) $*

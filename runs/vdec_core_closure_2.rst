@@ -149,8 +149,26 @@ fails only where its own rows are out of date and on one pin::
     SIGNOFF FAIL vdec_core (not signed off): 24 passed; failed: slack, clocks, record; open: electrical
 
 The ECO's limit step read only the standard cells' limits, so an SRAM
-output within the margin of its 64 fF was left alone, and the stage's own
-extraction put it just under. The ECO's limit step now also holds the
+output over its 64 fF was left alone. The stage's own extraction put it at
+65 fF, but its report counted no miss: ``report_check_types -violators``
+leaves this pin out, while the same report without ``-violators`` marks it
+as violated::
+
+    --- -format end
+    u_dbf/u_ur3/g_256x64.u_macro/A_DOUT[42]    0.06    0.06   -0.00 (VIOLATED)
+    --- -violators -format end
+    (nothing)
+
+The stage's report now counts from the worst-pin report whenever the list
+of violators is empty. Run again on E11's final database and parasitics it
+gives ``func slow max_capacitance 1`` where the stage had written 0, and on
+R13's it still gives 0 for every limit, so R13's ECO rounds stand as they
+were. The limit step's own list of slew and fanout misses still comes from
+``-violators``, so a pin that only the worst-pin report shows is left to
+sign-off; the capacitance of macro outputs is covered by the margin below.
+Changing that list would change global route, which uses the same step.
+
+The ECO's limit step now also holds the
 SRAMs' outputs with the same 5% margin, with its buffer placed outside the
 macro (commit d25407a). On E11's database the step now finds two such
 outputs (UR3 at 65 fF, UF0 at 62 fF), where it found none before. E11
@@ -330,3 +348,8 @@ Seen and left alone
 * The views count the clock pin's driving cell into their arcs when the
   constraints drive the pin. The flow's constraints leave ``clk`` undriven,
   so the views are written without it.
+* ``limit_buffers.tcl`` keeps a ``net_driver`` of its own, which returns
+  ``NULL`` where the shared one in ``clock_nets.tcl`` returns an empty list.
+  No session uses the limit step's copy after the shared one is sourced, so
+  the two do not collide today; merging them would change a script that
+  global route runs, and was left for a rebuild.

@@ -71,7 +71,17 @@ if {$::env(ECO_STEP) eq "report"} {
         foreach check {max_slew max_capacitance max_fanout} {
             sta::redirect_string_begin
             report_check_types -$check -violators -scenes $corner -format end
-            puts $file "$::env(ECO_MODE) $corner $check [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]"
+            set count [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+
+            # -violators leaves out a pin that the worst-pin report marks as
+            # violated: E11's A_DOUT[42] of UR3 at 64.5 fF against 64 fF,
+            # which the stage counted clean and sign-off failed
+            if {$count == 0} {
+                sta::redirect_string_begin
+                report_check_types -$check -scenes $corner -format end
+                set count [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+            }
+            puts $file "$::env(ECO_MODE) $corner $check $count"
         }
     }
     close $file

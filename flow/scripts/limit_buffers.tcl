@@ -13,8 +13,8 @@ set limits [dict create]
 set footprints [dict create]
 set areas [dict create]
 # The ECO also holds the SRAMs' outputs to their limit with the margin:
-# E11's sign-off found A_DOUT[42] of UR3 at 64.52 fF against 64 fF, where
-# the ECO's own extraction had it under.
+# E11's sign-off found A_DOUT[42] of UR3 at 64.52 fF against 64 fF, which
+# the ECO's extraction put at 65 fF and its report of violators left out.
 set macro_limits [expr {[info exists ::env(LIMIT_MACROS)] && $::env(LIMIT_MACROS)}]
 foreach lib $::env(SLOW_LIB_FILES) {
     if {![string match *stdcell* [file tail $lib]]
