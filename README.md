@@ -30,7 +30,9 @@ placement at commit 3f5cb02, the clock tree and routing at dcfb4af, the ECO
 stage at d25407a and the recorded sign-off run at aabb2f7. The flow files
 that each stage reads have not changed since, except the limit step's
 handling of macro pins, which reaches global route only through a macro
-pin over its limit, and R13's global route met none. The closure pass
+pin over its limit (R13's global route met none), and the ECO report's
+count of limit misses, which gives R13's figures unchanged (commit
+d7f1c75). The closure pass
 (runs/vdec_core_closure_1.rst and runs/vdec_core_closure_2.rst) changed two
 parts of the partition's RTL, built the clock as one tree for each band
 between the macro rows, led the SRAM clocks from their own band, and made
@@ -47,16 +49,16 @@ the ECO's limit step now covers. Every open item stands in
 | Throughput, bi-predicted, every edge filtered | at most 686 cycles a macroblock | 577 cycles (three lanes) | closed | bench `workload` | 0cd1224 |
 | Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | closed | bench `workload` | 0cd1224 |
 | Vector loop | at most 8 cycles | 7 | closed | bench, every run | 0cd1224 |
-| Bench runs on RTL | all pass | 11 of 11, with the longer `mbist` run | closed | `make bench` (CI rehearsals), partition run E8 | af24113 |
-| Mutants caught | 85% of 30, 70% of 20 | top draw 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%); partition draw 26 of 30 (86.7%), 18 of 20 (90%), the same survivors before and after the closure's RTL changes | open | `signoff run --only mutants` on each level (runs/mutants_1.rst) | 581a7a7 |
+| Bench runs on RTL | all pass | 11 of 11, with the longer `mbist` run | closed | `make bench` (CI rehearsals), partition run R13 (sign-off `bench`) | aabb2f7 |
+| Mutants caught | 85% of 30, 70% of 20 | top draw 25 of 30 (83.3%, open: one equivalent mutant that the proof leaves undecided, see below), 18 of 20 (90%); partition draw 26 of 30 (86.7%), 18 of 20 (90%), the same survivors before and after the closure's RTL changes | open | `signoff run --only mutants` on each level (runs/mutants_1.rst); top draw again on d25407a, partition draw in R13's run | 581a7a7, d25407a, aabb2f7 |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | +0.117 ns with timing-driven placement and the wire capacitance fitted to the sign-off extraction (R4's flow: -0.235 ns) | closed | R7, `make core-timing` | a2ec176 |
 | Cells, both levels | about 32,000 (an estimate of the plan) | an estimate from synthesis at `LANES` = 3: 39,062 logic cells in the partition (vector predictor 13,962, deblocking filter 11,405, interpolator 7,983, output formatter 2,019, tile manager 1,904, parser 848, BIST 205, the rest 736) and 1,212 in the strip, 40,274 in all. The block is larger than planned because each of the vector predictor's four candidates has its own scaling multipliers, so that no wide multiplexer stands before shared arithmetic, and the filter is larger than estimated (runs/lanes.rst) | estimate | R7, T13, `scripts/count_cells.py --units` | a2ec176, 581a7a7 |
 | Partition routed | no overflow, clean DRC | global route overflow 0, router markers 0, antennas 0 after one antenna round; after the ECO stage's two rounds, sign-off DRC (main decks, 590 rules; the extra rules left out, as at a release over 10,000 cells), LVS, antenna and routing pass | closed | R13 (runs/vdec_core_closure_2.rst) | dcfb4af, d25407a |
-| Top routed | no overflow, clean DRC | global route overflow 0, router markers 0; sign-off DRC (main and extra decks, 862 rules, latch-up included, 0 markers), LVS and routing pass | closed | runs/vdec_top_4.rst (T12) | c115359 |
-| Setup and hold of the partition, every mode, slow and fast | clean | sign-off of R13: setup +0.185 ns, hold +0.034 ns, slew, capacitance, fanout and clock checks clean (E8 before: setup -0.654 ns, hold -0.108 ns) | closed | R13 (runs/vdec_core_closure_2.rst) | d25407a |
+| Top routed | no overflow, clean DRC | T12: global route overflow 0, router markers 0; sign-off DRC (main and extra decks, 862 rules, latch-up included, 0 markers), LVS and routing pass. T16: routing, antenna and LVS pass, DRC not run yet | closed on T12; T16's DRC not run | runs/vdec_top_4.rst (T12); runs/vdec_core_closure_2.rst (T16) | c115359; aabb2f7 |
+| Setup and hold of the partition, every mode, slow and fast | clean | sign-off of R13: setup +0.185 ns, hold +0.034 ns, slew, capacitance, fanout and clock checks clean (E8 before: setup -0.654 ns, hold -0.108 ns) | closed | R13 (runs/vdec_core_closure_2.rst), ECO at d25407a, recorded run at aabb2f7 | d25407a, aabb2f7 |
 | Setup and hold of the top, every mode, slow and fast | clean | T12 on E8's views: setup +0.180 ns, hold +0.061 ns (whole sign-off run). T16 on R13's views: sign-off's slack check passes (84 items), with every other check but DRC; its whole run is not made yet | closed on T12; T16's whole run open | runs/vdec_top_4.rst (T12); runs/vdec_core_closure_2.rst (T16) | c115359; 67dff6e |
 | Timing across both levels | clean | `make flat-timing` on R13 and T16 passes in func, func_off, shift and bist at the slow and fast corners: worst setup +0.343 ns, worst hold +0.017 ns; the top leads u_core/clk by 2.536 ns against the partition's mean insertion of 2.506 ns (`make clock-report`) | closed | R13, T16 (runs/vdec_core_closure_2.rst) | 67dff6e |
-| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches, on the frozen RTL | closed | partition run E8 | af24113 |
+| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches, on the frozen RTL | closed | partition run R13 | aabb2f7 |
 | Scan shift through every chain | all ten chains | pass on the final netlists of R13 and T16 (815, 54 and 119 flops at most in the chains of each kind, 1,015 shift cycles) | closed | R13, T16 (runs/vdec_core_closure_2.rst) | 67dff6e |
 | Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists of R13 and T16, 608 checks | closed | R13, T16 (runs/vdec_core_closure_2.rst) | 67dff6e |
 | Static IR drop | 2% on each rail at 1.25 x peak | both levels added and scaled to 1.25 times the workload's peak slot: VDD_DEC 1.38%, VSS 1.30%, VDD 0.14% (estimates; derivation in doc/floorplan.rst, section Static IR drop). The sign-off `ir` check, at the workload's average power: partition 0.32% (E8) and 0.18% on VSS and VDD_DEC (R13), top 0.64% on VDD_DEC, 0.49% on VSS, 0.09% on VDD (T12) | closed | E8, T12, R13 | af24113, c115359, d25407a |
