@@ -161,3 +161,4 @@ give sign-off's slack check alone, which passes.
 A clean-clone rehearsal of ``.ci/run`` on commit aabb2f7 (empty HOME, eight
 threads, beside partition runs) passed in 18.2 minutes, with placed timing
 at +0.117 ns.
+Commit d7f1c75 passed the same rehearsal in 17.9 minutes.
