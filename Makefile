@@ -75,23 +75,66 @@ design-files:
 # partition repaired after routing by its ECO stage and its views written
 # one corner a session from the repaired database,
 # then sign-off of each level and the project's own checks of the final
-# netlists. It takes hours, so it runs outside CI. Every step runs, and the
-# target fails at the end if any of them failed.
-SIGNOFF_STEPS = core-signoff top-signoff scan-shift isolation bist-netlist bist-power flat-timing clock-report upf-check wells-check
+# netlists. It takes hours, so it runs outside CI. The partition's sign-off
+# runs beside the top's views, layout and checks, and the checks of the
+# final netlists run beside the top's sign-off, whose DRC is most of the
+# time; the netlists and cell models that several checks read are written
+# once, ahead of them. Every step runs, each with its log in
+# $(SIGNOFF_STEP_DIR), and the target fails at the end if any of them failed.
+SIGNOFF_STEP_DIR = $(VDEC_ROOT)/build/signoff/steps
+SIGNOFF_TOP_STEPS = top-signoff scan-shift isolation bist flat-timing clock-report upf-check wells-check
+SIGNOFF_STEPS = core-signoff top-chain $(SIGNOFF_TOP_STEPS)
+SIGNOFF_SHARED = $(SCAN_NETLISTS) $(BIST_CELLS) $(ISOLATION_DIR)/sg13g2_stdcell.v $(ISOLATION_DATA) $(ISOLATION_GENERATOR)
+signoff_step = { start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(SIGNOFF_STEP_DIR)/$(2).log 2>&1; \
+	status=$$?; echo $$status > $(SIGNOFF_STEP_DIR)/$(2).rc; \
+	echo "signoff: $(2) ended with status $$status after $$(( ($$(date +%s) - start) / 60 )) min"; }
 
-.PHONY: signoff core-signoff top-signoff
+.PHONY: signoff signoff-levels core-signoff top-signoff bist top-chain-layout signoff-core-level signoff-top-level $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS))
 signoff:
 	$(MAKE) --no-print-directory core-finish
 	$(MAKE) --no-print-directory core-eco
 	$(MAKE) --no-print-directory core-eco-gds
-	$(MAKE) --no-print-directory core-abstract
-	$(MAKE) --no-print-directory top-finish
+	$(MAKE) --no-print-directory signoff-levels
+
+# from the repaired partition on: a run restarts here when only the views,
+# the top or the checks changed
+signoff-levels:
+	@rm -rf $(SIGNOFF_STEP_DIR)
+	@mkdir -p $(SIGNOFF_STEP_DIR)
+	@$(MAKE) --no-print-directory -j 2 signoff-core-level signoff-top-level
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		test "$$(cat $(SIGNOFF_STEP_DIR)/$$step.rc 2>/dev/null)" = 0 || failed="$$failed $$step"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+		test -f $(SIGNOFF_STEP_DIR)/$$step.log && { echo "== $$step"; tail -n 3 $(SIGNOFF_STEP_DIR)/$$step.log; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+signoff-core-level:
+	@$(call signoff_step,core-signoff,core-signoff)
+
+# the top's steps start only once its layout and the shared inputs are there;
+# a step that was not started has no status and counts as failed
+signoff-top-level:
+	@$(call signoff_step,top-chain-layout,top-chain-layout)
+	@if [ "$$(cat $(SIGNOFF_STEP_DIR)/top-chain-layout.rc)" = 0 ]; then \
+		$(call signoff_step,$(SIGNOFF_SHARED),top-chain); \
+	else cp $(SIGNOFF_STEP_DIR)/top-chain-layout.log $(SIGNOFF_STEP_DIR)/top-chain.log; echo 1 > $(SIGNOFF_STEP_DIR)/top-chain.rc; fi
+	@if [ "$$(cat $(SIGNOFF_STEP_DIR)/top-chain.rc)" = 0 ]; then \
+		$(MAKE) --no-print-directory -j 8 $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS)); fi
+
+$(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS)): signoff-step-%:
+	@$(call signoff_step,$*,$*)
+
+# the views first, then the top's layout from them
+top-chain-layout:
+	$(MAKE) --no-print-directory -j 1 core-abstract
+	$(MAKE) --no-print-directory -j 1 top-finish
+
+# bist-power reads the run of bist-netlist, so the two run in one make
+bist: bist-netlist bist-power
 
 # the whole runs write their figures to runs/signoff.csv
 core-signoff:

@@ -116,7 +116,15 @@ core-abstract` writes the views of that variant one corner a session, from
 the flow's constraints with `test_mode` timed (`make core-view-sdc`), and
 `make top-finish` builds the top on them (7 min on four threads). The top's
 whole sign-off run took 2 h 10 min for T12, most of it in the latch-up
-deck, which runs flat on one thread over the whole die. The ECO stage runs
+deck, which runs flat on one thread over the whole die. After the ECO
+stage, `make signoff` runs `make signoff-levels`: the partition's sign-off
+beside the views and the top's layout, then the top's sign-off beside the
+project's own checks of the final netlists, each step with its log and
+status in `build/signoff/steps`. The longest path is then the partition to
+GDS, its ECO, the views, the top, and the top's sign-off, about 5 h on the
+times above (an estimate from those runs; no run of the whole target in
+this form has finished yet). `make signoff-levels` alone restarts from the
+repaired partition. The ECO stage runs
 rounds, each on the routed parasitics that the round before left, until
 the partition is clean, a round gains nothing or fails its own check, or
 after three; the last round that passed becomes the variant `eco`. `make
