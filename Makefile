@@ -76,14 +76,15 @@ design-files:
 # one corner a session from the repaired database,
 # then sign-off of each level and the project's own checks of the final
 # netlists. It takes hours, so it runs outside CI. The partition's sign-off
-# runs beside the top's views, layout and checks, and the checks of the
-# final netlists run beside the top's sign-off, whose DRC is most of the
-# time; the netlists and cell models that several checks read are written
-# once, ahead of them. Every step runs, each with its log in
-# $(SIGNOFF_STEP_DIR), and the target fails at the end if any of them failed.
+# runs beside the top's views, layout and the project's checks of the final
+# netlists; the top's sign-off follows, since it reads the partition's
+# report, which the partition's run empties first. The netlists and cell
+# models that several checks read are written once, ahead of them. Every
+# step runs, each with its log in $(SIGNOFF_STEP_DIR), and the target fails
+# at the end if any of them failed.
 SIGNOFF_STEP_DIR = $(VDEC_ROOT)/build/signoff/steps
-SIGNOFF_TOP_STEPS = top-signoff scan-shift isolation bist flat-timing clock-report upf-check wells-check
-SIGNOFF_STEPS = core-signoff top-chain $(SIGNOFF_TOP_STEPS)
+SIGNOFF_TOP_STEPS = scan-shift isolation bist flat-timing clock-report upf-check wells-check
+SIGNOFF_STEPS = core-signoff top-chain $(SIGNOFF_TOP_STEPS) top-signoff
 SIGNOFF_SHARED = $(SCAN_NETLISTS) $(BIST_CELLS) $(ISOLATION_DIR)/sg13g2_stdcell.v $(ISOLATION_DATA) $(ISOLATION_GENERATOR)
 signoff_step = { start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(SIGNOFF_STEP_DIR)/$(2).log 2>&1; \
 	status=$$?; echo $$status > $(SIGNOFF_STEP_DIR)/$(2).rc; \
@@ -102,6 +103,8 @@ signoff-levels:
 	@rm -rf $(SIGNOFF_STEP_DIR)
 	@mkdir -p $(SIGNOFF_STEP_DIR)
 	@$(MAKE) --no-print-directory -j 2 signoff-core-level signoff-top-level
+	@if [ "$$(cat $(SIGNOFF_STEP_DIR)/top-chain.rc)" = 0 ]; then \
+		$(call signoff_step,top-signoff,top-signoff); fi
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		test "$$(cat $(SIGNOFF_STEP_DIR)/$$step.rc 2>/dev/null)" = 0 || failed="$$failed $$step"; \
@@ -123,7 +126,7 @@ signoff-top-level:
 		$(call signoff_step,$(SIGNOFF_SHARED),top-chain); \
 	else cp $(SIGNOFF_STEP_DIR)/top-chain-layout.log $(SIGNOFF_STEP_DIR)/top-chain.log; echo 1 > $(SIGNOFF_STEP_DIR)/top-chain.rc; fi
 	@if [ "$$(cat $(SIGNOFF_STEP_DIR)/top-chain.rc)" = 0 ]; then \
-		$(MAKE) --no-print-directory -j 8 $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS)); fi
+		$(MAKE) --no-print-directory -j 7 $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS)); fi
 
 $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS)): signoff-step-%:
 	@$(call signoff_step,$*,$*)
