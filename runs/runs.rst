@@ -72,6 +72,9 @@ R13    vdec_core, d25407a        sign-off   +0.185      0            +0.034     
 T14    vdec, d25407a on E11      route      pass        --           pass       0         --     --           vdec_core_closure_2.rst
 T15    vdec, 67dff6e on E11      route      pass        --           pass       0         --     --           vdec_core_closure_2.rst
 T16    vdec, 67dff6e on R13      route      pass        --           pass       0         --     --           vdec_core_closure_2.rst
+R14    vdec_core, 724d44a        route      -0.341      --           -0.249     0         0      --           vdec_signoff_1.rst
+R14    vdec_core, cf6a274        sign-off   +0.185      0            +0.034     0         0      2.080        vdec_signoff_1.rst
+T17    vdec, 395086b on R14      sign-off   not ended   --           --         0         --     --           vdec_signoff_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -162,3 +165,9 @@ A clean-clone rehearsal of ``.ci/run`` on commit aabb2f7 (empty HOME, eight
 threads, beside partition runs) passed in 18.2 minutes, with placed timing
 at +0.117 ns.
 Commit d7f1c75 passed the same rehearsal in 17.9 minutes.
+
+R14 and T17 rebuild R13 and T16 on a replaced machine (runs/vdec_signoff_1.rst):
+R14's ECO rounds and its recorded sign-off give R13's figures exactly. Its
+route row is the ECO stage's report before the first round. T17's whole
+sign-off run had no verdict when the session ended. A clean-clone
+rehearsal of ``.ci/run`` on commit 395086b passed in 12 minutes.

@@ -23,7 +23,18 @@ passes in every mode. The top's whole sign-off run (about 2 h 10 min, most
 of it DRC) has not been made on it. The top of record
 is therefore still T12, on the earlier partition E8 (commit c115359), which
 is open on that partition's run and on the mutant draw's `tool:` row
-(runs/vdec_top_4.rst). The release waits for the top's run on R13.
+(runs/vdec_top_4.rst). The release waits for the top's whole run on the rebuilt partition.
+
+On a replaced machine both levels were built again from a clean clone
+(runs/vdec_signoff_1.rst): R14 (partition stages at commit 724d44a, its
+sign-off at cf6a274) passes its whole sign-off run with R13's figures to
+the last digit, and every project check on R14 and the top T17 built on its
+views passes (flat timing, clock report, scan shift, isolation, BIST on the
+netlist and its power, UPF, wells). T17's whole sign-off run, on commit
+395086b, had passed every check but DRC and the mutant draw when the session
+ended; its DRC had not finished, so it has no verdict. The mutant draw's
+`tool:` row stands: the command's proof decided survivor 32 on an unloaded
+machine and left it undecided under load.
 
 R13's stages were run one by one in a fresh build folder: synthesis to
 placement at commit 3f5cb02, the clock tree and routing at dcfb4af, the ECO
