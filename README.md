@@ -129,12 +129,13 @@ the flow's constraints with `test_mode` timed (`make core-view-sdc`), and
 whole sign-off run took 2 h 10 min for T12, most of it in the latch-up
 deck, which runs flat on one thread over the whole die. After the ECO
 stage, `make signoff` runs `make signoff-levels`: the partition's sign-off
-beside the views and the top's layout, then the top's sign-off beside the
-project's own checks of the final netlists, each step with its log and
-status in `build/signoff/steps`. The longest path is then the partition to
-GDS, its ECO, the views, the top, and the top's sign-off, about 5 h on the
-times above (an estimate from those runs; no run of the whole target in
-this form has finished yet). `make signoff-levels` alone restarts from the
+beside the views, the top's layout and the project's checks of the final
+netlists, then the top's sign-off, which reads the partition's report; each
+step has its log and status in `build/signoff/steps`. On the machine of R14
+(runs/vdec_signoff_1.rst) the partition took 68 minutes to its repaired
+GDS, the partition's sign-off 14 minutes, the top 4 minutes and the checks
+8 minutes at most, beside it; no run of the whole target in this form has
+finished yet. `make signoff-levels` alone restarts from the
 repaired partition. The ECO stage runs
 rounds, each on the routed parasitics that the round before left, until
 the partition is clean, a round gains nothing or fails its own check, or
