@@ -90,7 +90,7 @@ signoff_step = { start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(SIGNO
 	status=$$?; echo $$status > $(SIGNOFF_STEP_DIR)/$(2).rc; \
 	echo "signoff: $(2) ended with status $$status after $$(( ($$(date +%s) - start) / 60 )) min"; }
 
-.PHONY: signoff signoff-levels core-signoff top-signoff bist top-chain-layout signoff-core-level signoff-top-level $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS))
+.PHONY: signoff signoff-levels core-signoff top-signoff bist top-chain signoff-core-level signoff-top-level $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS))
 signoff:
 	$(MAKE) --no-print-directory core-finish
 	$(MAKE) --no-print-directory core-eco
@@ -121,20 +121,19 @@ signoff-core-level:
 # the top's steps start only once its layout and the shared inputs are there;
 # a step that was not started has no status and counts as failed
 signoff-top-level:
-	@$(call signoff_step,top-chain-layout,top-chain-layout)
-	@if [ "$$(cat $(SIGNOFF_STEP_DIR)/top-chain-layout.rc)" = 0 ]; then \
-		$(call signoff_step,$(SIGNOFF_SHARED),top-chain); \
-	else cp $(SIGNOFF_STEP_DIR)/top-chain-layout.log $(SIGNOFF_STEP_DIR)/top-chain.log; echo 1 > $(SIGNOFF_STEP_DIR)/top-chain.rc; fi
+	@$(call signoff_step,top-chain,top-chain)
 	@if [ "$$(cat $(SIGNOFF_STEP_DIR)/top-chain.rc)" = 0 ]; then \
 		$(MAKE) --no-print-directory -j 7 $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS)); fi
 
 $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS)): signoff-step-%:
 	@$(call signoff_step,$*,$*)
 
-# the views first, then the top's layout from them
-top-chain-layout:
+# the views first, then the top's layout from them, then the inputs that
+# several checks share
+top-chain:
 	$(MAKE) --no-print-directory -j 1 core-abstract
 	$(MAKE) --no-print-directory -j 1 top-finish
+	$(MAKE) --no-print-directory $(SIGNOFF_SHARED)
 
 # bist-power reads the run of bist-netlist, so the two run in one make
 bist: bist-netlist bist-power

@@ -16,7 +16,8 @@ Runs and commits
   commit cf6a274 took the partition's sign-off, the views, the top and the
   project's checks. Between 724d44a and cf6a274 only the ``signoff`` target's
   order of steps and the README changed, so no stage read a changed file.
-* T17, the top on R14's views (``make top-chain-layout``, 4 minutes).
+* T17, the top on R14's views (``make core-abstract`` and ``make top-finish``,
+  4 minutes).
 
 R14 reproduces R13
 ------------------
