@@ -2,20 +2,21 @@ name,figure,value
 vdec,bench_cycles_per_mb,577
 vdec,bench_mb_latency_cycles,1937
 vdec,bench_mv_latency_cycles,7
-vdec,cell_area_um2,33355.9
+vdec,cell_area_um2,32506.8
 vdec,core_area_um2,3.75189e+06
 vdec,die_area_um2,3.9125e+06
+vdec,die_aspect,2.00017
 vdec,excepted_endpoints,469
-vdec,exceptions,16
-vdec,hold_slack_ns,0.061321
+vdec,exceptions,15
+vdec,hold_slack_ns,0.020323
 vdec,max_delays_ns,7.142
 vdec,mb_latency_slots,3.35702
 vdec,period_ns,7.142
-vdec,power_mw,83.2745
-vdec,setup_slack_ns,0.180047
+vdec,power_mw,83.0421
+vdec,setup_slack_ns,0.471891
 vdec,synth_cells,1315
-vdec,timed_endpoints,3975
-vdec,wire_length_um,261902
+vdec,timed_endpoints,3976
+vdec,wire_length_um,257837
 vdec_core,bench_cycles_per_mb,577
 vdec_core,bench_mb_latency_cycles,1937
 vdec_core,bench_mv_latency_cycles,7
