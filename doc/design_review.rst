@@ -114,10 +114,10 @@ Findings of the first review
      - Power of the BIST run against the workload's (``make bist-power``):
        with groups alone, group 2 drew 1.01 times the workload's peak slot
        on the final netlists of E8; with the idle macros quiet, 0.97 times
-       on the placed partition R7 (estimates at the typical corner). The
-       final netlists of the change are still to be measured (open in
-       ``signoff/pending``). BIST in its groups on the netlists
-       (``make bist-netlist``) passes.
+       on the placed partition R7, and 0.93 times (94.00 against 101.21
+       mW) on the final netlists of R15 and T18 (estimates at the typical
+       corner). BIST in its groups on the netlists (``make bist-netlist``)
+       passes.
    * - R13
      - About 300 nets crossed rows 4 and 5 at the west through channels of
        60 and 40 um.

@@ -157,52 +157,54 @@ pessimistic where the worst points of the two levels lie apart. VDD feeds
 only the strip, so its drop is the top's alone.
 
 The specification's peak is the workload's peak slot, not its average.
-``make bist-power`` on E8's final database puts the slot of message 6 at
-105.95 mW against the sustained 82.73 mW of the workload's window. At the
+``make bist-power`` on R15's final database puts the slot of message 6 at
+101.21 mW against the sustained 78.06 mW of the workload's window. At the
 fixed 1.2 V the current, and with it the drop, scales with the power, so a
 drop measured at the average grows at the specification's condition by the
 factor::
 
-  1.25 x 105.95 / 82.73 = 1.25 x 1.281 = 1.601
+  1.25 x 101.21 / 78.06 = 1.25 x 1.297 = 1.621
 
 The ratio is taken within the one estimate, since its sustained power rests
 on placement parasitics and the sign-off's on routed ones. Against the
-sign-off's own 80.2 mW the factor would be 1.651, and no conclusion below
-changes. The drops are those of E8's whole sign-off run (commit af24113) at
-80.2 mW and of T12's (commit c115359) at 83.27 mW, the partition's 80.17 mW
-included. Percentages are of 1.2 V.
+sign-off's own 73.27 mW the factor would be 1.727, and no conclusion below
+changes. The drops are those of the whole sign-off runs of R15 (73.27 mW)
+and T18 (83.04 mW), both in the ``make signoff`` of commit d42770b.
+Percentages are of 1.2 V.
+
+The top's run carries the partition at 80.17 mW, the figure of an earlier
+partition (E8) that stands in the top's sign-off configuration, 9% above
+R15's 73.27 mW. The top's drops on VDD_DEC and VSS, which are almost all the
+partition's current, are therefore pessimistic by about that share.
 
 =======  =========  =====  ================  ==========  ================  =============
 Rail     Level      Run    At the average    Peak slot   1.25 x peak       Limit at the
-                                             (x 1.281)   (x 1.601)         peak
+                                             (x 1.297)   (x 1.621)         peak
 =======  =========  =====  ================  ==========  ================  =============
-VDD_DEC  partition  E8     0.22% (2.68 mV)   0.29%       0.36%             0.5%
-VDD_DEC  top        T12    0.64% (7.67 mV)   0.82%       1.02%             1.1%
-VDD_DEC  sum               0.86%             1.10%       1.38% (16.6 mV)   1.6%
-VSS      partition  E8     0.32% (3.84 mV)   0.41%       0.51%             0.5%
-VSS      top        T12    0.49% (5.94 mV)   0.63%       0.79%             1.1%
-VSS      sum               0.82%             1.04%       1.30% (15.7 mV)   1.6%
-VDD      top        T12    0.09% (1.03 mV)   0.11%       0.14% (1.7 mV)    1.1%
+VDD_DEC  partition  R15    0.18% (2.16 mV)   0.23%       0.29%             0.5%
+VDD_DEC  top        T18    0.64% (7.67 mV)   0.83%       1.04%             1.1%
+VDD_DEC  sum               0.82%             1.06%       1.33% (15.9 mV)   1.6%
+VSS      partition  R15    0.18% (2.21 mV)   0.24%       0.30%             0.5%
+VSS      top        T18    0.49% (5.93 mV)   0.64%       0.80%             1.1%
+VSS      sum               0.68%             0.88%       1.10% (13.2 mV)   1.6%
+VDD      top        T18    0.09% (1.03 mV)   0.11%       0.14% (1.7 mV)    1.1%
 =======  =========  =====  ================  ==========  ================  =============
 
 Every rail meets the specification. At 1.25 times the peak slot the two
-levels together drop 1.38% on VDD_DEC, 1.30% on VSS and 0.14% on VDD,
+levels together drop 1.33% on VDD_DEC, 1.10% on VSS and 0.14% on VDD,
 against 2% (24 mV). At the peak slot each level stays within its share, the
-partition at 0.41% of its 0.5% on VSS and the top at 0.82% of its 1.1% on
-VDD_DEC. The partition's VSS has the least margin. The shares are set at the
-peak power, where they add to 1.6%. Read at 1.25 times the peak, the
-partition's share scales to 0.625%, while its VSS drop of 0.51% exceeds the
-bare 0.5% figure.
+partition at 0.24% of its 0.5% on VSS and the top at 0.83% of its 1.1% on
+VDD_DEC, which has the least margin.
 
 The sign-off check holds each level's drop at the average power to its
-share (0.32% against 0.5%, 0.64% against 1.1%). That allows 1.28 times the
+share (0.18% against 0.5%, 0.64% against 1.1%). That allows 1.30 times the
 plan's share, so the check's pass alone does not show the requirement. The
 peak slot is nearly twice the 55 mW from which the straps were sized, and
-the grid still meets the limit. Memory BIST draws at most 106.77 mW (group 2) in
-the same estimate, 1.01 times the peak slot, which the factor of 1.25 covers.
+the grid still meets the limit. Memory BIST draws at most 94.00 mW (group 2)
+in the same estimate, 0.93 times the peak slot.
 
 The specification limits each rail alone. A cell of the partition sees the
-drop on VDD_DEC and the rise on VSS together, about 2.7% (32 mV) at 1.25
+drop on VDD_DEC and the rise on VSS together, about 2.4% (29 mV) at 1.25
 times the peak if the worst points of every level and rail coincided.
 
 These figures are estimates. The power is at the typical corner, from

@@ -10,21 +10,23 @@ switches, and holds the decoding logic and the 14 SRAMs. The block has no
 power switch of its own. Every port lies in the strip and is buffered there
 by an always-on cell, so the chip sees the same pins in every power state.
 
-The block is not signed off. Its open items are listed at the end of this
-manual.
+This is release 1.0, and the block is not signed off at it. The sign-off
+command gave SIGNOFF PASS for the partition and for the top in one ``make
+signoff`` of one commit, and the partition's release run passed; the top's
+release run fails on its mutant draw alone, which stands as an open item of
+the command (section Sign-off status at the end of this manual).
 
 Figures name the run that produced them, as in the project's run table
-(Runs). The partition of record is E8 (record "ECO round E6, the partition's
-clock pin, and the rebuild", section "Rebuild from a clean checkout"), whose
-whole sign-off run was made at commit af24113. The top of record is T12,
-built on E8's views (record "Top on the rebuilt partition (T12)"), whose
-whole sign-off run was made at commit c115359, as were the netlist
-simulations of both.
+(Runs). Both levels of record come from one ``make signoff`` of a clean
+clone of commit d42770b (record "One make signoff of one commit (R15,
+T18)"): the partition R15, repaired by the ECO stage, and the top T18, built
+on R15's views. The whole sign-off run of each level, the netlist
+simulations and the project's other checks of both were made in that run.
 
 Outline and pins
 ----------------
 
-The signal pins of T12 lie on three edges of the strip. Ports, directions
+The signal pins of T18 lie on three edges of the strip. Ports, directions
 and timing of every pin are in the interface specification, section Ports of
 ``vdec``.
 
@@ -94,19 +96,23 @@ a simulation without cell delays, so glitch power is left out.
 =================================  ==========  ======================================  ==========
 Figure                             Value       Basis                                   Run
 =================================  ==========  ======================================  ==========
-Partition, workload                80.2 mW     sign-off power, routed parasitics       E8
-Both levels, workload              83.27 mW    sign-off power, the partition taken     T12
-                                               as its 80.17 mW
-Workload, sustained                82.73 mW    ``make bist-power``, placement          E8
-                                               parasitics
-Workload, peak slot (message 6)    105.95 mW   as above                                E8
-Memory BIST, group 2               106.77 mW   as above                                E8
+Partition, workload                73.27 mW    sign-off power, routed parasitics       R15
+Both levels, workload              83.04 mW    sign-off power, the partition taken     T18
+                                               as 80.17 mW (see below)
+Workload, sustained                78.06 mW    ``make bist-power``, the final          R15, T18
+                                               database with placement parasitics
+Workload, peak slot (message 6)    101.21 mW   as above                                R15, T18
+Memory BIST, group 2               94.00 mW    as above                                R15, T18
 =================================  ==========  ======================================  ==========
+
+The top's sign-off configuration carries the partition at 80.17 mW, the
+figure of an earlier partition (E8), 9% above R15's 73.27 mW, so the top's
+power and its drops on VDD_DEC and VSS are pessimistic by about that share.
 
 The static IR drop in the specification's terms is derived in the document
 "Floorplan, power and clocking", section Static IR drop. At 1.25 times the
-peak slot the two levels together drop 1.38% on VDD_DEC, 1.30% on VSS and
-0.14% on VDD, against the specification's 2% on each rail.
+peak slot the two levels together drop 1.33% on VDD_DEC, 1.10% on VSS and
+0.14% on VDD (R15 and T18), against the specification's 2% on each rail.
 
 Power states
 ------------
@@ -260,7 +266,7 @@ and it is timed for recovery and removal within the 5.0 ns AHB-Lite budget.
 In ``test_mode`` every ``clk`` register takes its reset from the ``rst_n``
 port directly.
 
-The sign-off's gate-level simulation of T12 ran all eleven bench runs on the
+The sign-off's gate-level simulation of T18 ran all eleven bench runs on the
 synthesized and the final netlists, each from four initial states, and every
 run passed.
 
@@ -282,11 +288,12 @@ while the core is idle, and they are bounded to one ``clk`` period. The chip
 needs no phase relation between the two clocks. Every constraint file sets
 5% early and late derates on cells and nets.
 
-``clk`` clocks the strip's 54 ``clk`` registers and the partition's 6,494
+``clk`` clocks the strip's 54 ``clk`` registers and the partition's 6,519
 registers and 14 SRAMs, and ``hclk`` the strip's 119 registers. The block
 builds its own clock trees. To balance the partition's own insertion delay,
 the top feeds the partition's clock pin ahead of the strip's ``clk``
-registers, by 2.80 ns at the slow corner in T12.
+registers, by 2.536 ns at the slow corner in T18, against the partition's
+mean register insertion of 2.506 ns (``make clock-report``).
 
 Modes
 -----
@@ -361,27 +368,27 @@ Scan
 
 Scan replaces every flip-flop with ``sg13g2_sdfrbpq_1`` and stitches ten
 chains by location. The chain lengths are those traced on the final
-netlists of E8 and T12 by ``make scan-shift``.
+netlists of R15 and T18 by ``make scan-shift``.
 
 =====  =================================  =========  ======  =====
 Chain  Ports                              Level      Clock   Flops
 =====  =================================  =========  ======  =====
-0      ``scan_in[0]``, ``scan_out[0]``    partition  clk     812
-1      ``scan_in[1]``, ``scan_out[1]``    partition  clk     812
-2      ``scan_in[2]``, ``scan_out[2]``    partition  clk     812
-3      ``scan_in[3]``, ``scan_out[3]``    partition  clk     811
-4      ``scan_in[4]``, ``scan_out[4]``    partition  clk     819
-5      ``scan_in[5]``, ``scan_out[5]``    partition  clk     805
-6      ``scan_in[6]``, ``scan_out[6]``    partition  clk     812
-7      ``scan_in[7]``, ``scan_out[7]``    partition  clk     811
+0      ``scan_in[0]``, ``scan_out[0]``    partition  clk     815
+1      ``scan_in[1]``, ``scan_out[1]``    partition  clk     815
+2      ``scan_in[2]``, ``scan_out[2]``    partition  clk     815
+3      ``scan_in[3]``, ``scan_out[3]``    partition  clk     815
+4      ``scan_in[4]``, ``scan_out[4]``    partition  clk     815
+5      ``scan_in[5]``, ``scan_out[5]``    partition  clk     815
+6      ``scan_in[6]``, ``scan_out[6]``    partition  clk     815
+7      ``scan_in[7]``, ``scan_out[7]``    partition  clk     814
 8      ``scan_in[8]``, ``scan_out[8]``    strip      clk     54
 9      ``scan_in[9]``, ``scan_out[9]``    strip      hclk    119
 =====  =================================  =========  ======  =====
 
-The chains hold all 6,494 registers of the partition and all 173 of the
+The chains hold all 6,519 registers of the partition and all 173 of the
 strip, and none of them inverts its data. Shift runs with ``test_mode`` and
 ``scan_en`` high at 40 ns (25 MHz) on both ``clk`` and ``hclk``, so chain 9
-shifts on ``hclk``. The longest chain needs 819 shift cycles. ``scan_en``
+shifts on ``hclk``. The longest chain needs 815 shift cycles. ``scan_en``
 enables every clock gate, and the SRAMs are not scanned and are held idle
 while ``test_mode`` is high. The partition's chains leave through the clamps,
 which ``test_mode`` holds open.
@@ -415,7 +422,7 @@ ends the run and clears ``mbist_done``. Software can read the result in
 ``STATUS`` bits 1 (BIST done) and 2 (BIST fail) if ``hresetn`` is high,
 before ``mbist_en`` falls.
 
-On the final netlists of E8 and T12, ``make bist-netlist`` saw ``mbist_done``
+On the final netlists of R15 and T18, ``make bist-netlist`` saw ``mbist_done``
 15,378 ``clk`` cycles after ``mbist_en`` (110 us at 140 MHz) with every
 macro written and read 2,560 times. The bench's ``mbist`` run also stops
 runs in each group and starts two whole runs with no reset between them.
@@ -423,22 +430,22 @@ runs in each group and starts two whole runs with no reset between them.
 Netlist simulations at hand-off
 -------------------------------
 
-The project's own checks ran on the final netlists of E8 and T12 at commit
-c115359 (record "Top on the rebuilt partition (T12)", section Own checks on
-the final netlists).
+The project's own checks ran on the final netlists of R15 and T18 in the
+``make signoff`` of commit d42770b (record "One make signoff of one commit
+(R15, T18)").
 
 =========================  ======  ===================================================================
 Simulation                 Result  Figures
 =========================  ======  ===================================================================
 Four-state isolation       pass    608 checks, 0 errors, 5,036 cycles. With VDD_DEC off every one of
-(``make isolation``)               the 6,494 partition registers is unknown, every clamped port reads
+(``make isolation``)               the 6,519 partition registers is unknown, every clamped port reads
                                    0, and 0 of the 173 strip registers change in 100 cycles. 278
                                    cycles are checked off, then clamped, then held. After power-up
                                    the next field matches the model (96 sample beats, 5 tile reads,
                                    8 vector stores, 64 boundary beats, 1 co-located read).
 Memory BIST                pass    14 macros in their three groups, 2,560 writes and 2,560 reads each,
 (``make bist-netlist``)            at most 5 macros enabled at once, 0 errors.
-Scan shift                 pass    ten chains, random data through each.
+Scan shift                 pass    ten chains, random data through each, 1,015 shift cycles.
 (``make scan-shift``)
 =========================  ======  ===================================================================
 
@@ -455,7 +462,28 @@ Views
 ``make handoff`` writes the views of the block into ``build/handoff`` with a
 manifest. ``make handoff-check`` checks the supplies of the LEF and Liberty
 views, the pins across the views and the netlist, and the merged layout.
-The views come from the databases of record, T12 with the partition E8.
+The views come from the databases of record, T18 with the partition R15.
+The manifest of the views of record (``make handoff`` on R15 and T18, commit
+d42770b, tree clean) gives these sizes; ``make handoff-check`` passed on
+them.
+
+=============================================  ===================================
+Files                                          Size
+=============================================  ===================================
+``vdec.gds``                                   87.0 MB
+``vdec.lef``                                   0.08 MB
+``vdec_slow.lib``, ``vdec_typ.lib``,           0.41 MB each
+``vdec_fast.lib``
+``vdec.v``, ``vdec_pwr.v``                     3.2 MB, 5.4 MB
+``vdec_core.v``, ``vdec_core_pwr.v``           18.6 MB, 28.0 MB
+``vdec.upf``, ``vdec_core.upf``                1.9 kB, 0.8 kB
+``vdec_slow.spef``, ``_typ``, ``_fast``        3.65 MB each
+``vdec_core_slow.spef``, ``_typ``, ``_fast``   61.6 MB each
+``vdec_func.sdc``, ``_func_off``, ``_shift``,  0.21 MB each
+``_bist``; ``vdec_core_func.sdc``,
+``_shift``, ``_bist``
+=============================================  ===================================
+
 
 .. list-table::
    :header-rows: 1
@@ -467,10 +495,11 @@ The views come from the databases of record, T12 with the partition E8.
    * - GDS
      - the whole block, with the partition's layout and the kit's SRAM
        layouts merged in by the flow
-     - T12's DRC (862 rules of the kit's main and extra decks, latch-up
-       included, 0 markers) and LVS. E8's DRC (590 rules of the main decks,
+     - T18's DRC (862 rules of the kit's main and extra decks, latch-up
+       included, 0 markers) and LVS (90,982 instances, 2,429 nets and 498
+       ports compared). R15's DRC (590 rules of the main decks,
        the extra rules left out over 10,000 cells) and LVS. The kit's NWell
-       rules on E8's full layout (``make wells-check``). The decks read the
+       rules on R15's full layout (``make wells-check``). The decks read the
        SRAMs as black boxes, and the top's DRC takes the partition as clean
        from its own run.
    * - LEF
@@ -478,17 +507,17 @@ The views come from the databases of record, T12 with the partition E8.
        and layers, and VDD, VDD_DEC and VSS each as a square at every tap, as
        wide as the strap under it. The straps are otherwise obstruction, so
        the chip connects at the taps that the IR drop analysis fed.
-     - T12's database and the taps of the top's sign-off configuration
+     - T18's database and the taps of the top's sign-off configuration
    * - Liberty
      - timing models of ``vdec`` at slow (1.08 V, 125 C), typical (1.2 V,
        25 C) and fast (1.32 V, -40 C), one corner a session, with
        ``pg_pin`` groups for VDD, VDD_DEC and VSS and the related supplies of
        every pin
-     - T12 with its own parasitics and the partition as E8's abstract
+     - T18 with its own parasitics and the partition as R15's abstract
        views, in the func mode of the constraints
    * - Netlists
      - ``vdec`` and ``vdec_core``, plain and with supply connections
-     - the final databases of T12 and E8. The netlist simulations ran on the
+     - the final databases of T18 and R15. The netlist simulations ran on the
        plain ones.
    * - UPF
      - the power intent of both domains and the power state table with the
@@ -520,7 +549,7 @@ These figures and views rest on estimates or on models of limited scope:
 * Power, the IR drop and the BIST power are estimates at the typical corner,
   with glitch power left out. The workload's peak slot and the BIST power
   use placement parasitics. The top's power and drop take the partition as a
-  fixed 80.17 mW at its instance.
+  fixed 80.17 mW at its instance, 9% above R15's own 73.27 mW.
 * The top's timing and its Liberty views rest on the partition's abstract
   views, which do not carry the partition's own misses. Flat timing of both
   netlists with their SPEFs gives worse figures (Open items).
@@ -542,37 +571,49 @@ Not measured
 * The strip's own peak power. Its drop on VDD is scaled like the partition's.
 * Power-up with ``rst_n`` high throughout (see the isolation simulation).
 * Scan capture at speed, test patterns and fault coverage.
-* The sizes of the views, which no run record gives yet. The manifest lists
-  them.
+* The kit's density rules, at either level (the sign-off's DRC leaves them
+  out), and the kit's extra DRC rules on the partition's layout, which the
+  command leaves out over 10,000 cells; the top's DRC ran them on the strip
+  and took the partition as clean from its own run.
 
-Open items
-----------
+Sign-off status
+---------------
 
-The open items stand in ``signoff/pending`` with their figures.
+``make signoff`` of a clean clone of commit d42770b built R15 and T18 and
+ran the sign-off of each level with ``--record``:
+
+=========  ===================  ===========  ==========  ===========  ==========
+Level      Verdict              Setup        Hold        Power        Run
+=========  ===================  ===========  ==========  ===========  ==========
+partition  SIGNOFF PASS, 27     +0.185 ns    +0.034 ns   73.27 mW     R15
+           checks passed
+top        SIGNOFF PASS, 29     +0.472 ns    +0.020 ns   83.04 mW     T18
+           checks passed
+=========  ===================  ===========  ==========  ===========  ==========
+
+The top's worst hold is at ``hdr_data[9]`` into the partition's pin at the
+fast corner, in every mode. Flat timing of both netlists with their own
+parasitics gives +0.343 ns setup and +0.017 ns hold (``make flat-timing``,
+same run).
+
+The release runs (``signoff run --release``) on the same databases: the
+partition's gave SIGNOFF PASS (28 checks passed, the recorded figures
+among them). The top's fails on the mutant draw alone, the one item that
+stands in ``signoff/pending``:
 
 ====================  ==================================================================  ===========
-Item                  Figure                                                              Run
+Item                  Figure and cause                                                    Run
 ====================  ==================================================================  ===========
-Partition setup       -0.654 ns in func and bist at the slow corner, 21 of 15,325         E8
-                      endpoints, the worst inside ``u_mvp``
-Partition hold        -0.065 ns (slow), -0.078 ns (typical), -0.108 ns (fast) in func,    E8
-                      shift and bist, 2 to 20 endpoints at the tile link and the TB
-                      macros' inputs
-Partition limits      3 pins over the slew limit and 6 over the capacitance limit at the  E8
-                      slow corner
-Partition clocks      port skew 0.578 ns at the slow corner (15 of 416 port registers     E8
-                      over 0.5 ns), one clock pin at 161 ps of slew at the typical
-                      corner (limit 150 ps)
-Flat timing           setup -0.323 ns in func at the slow corner, inside the partition,   E8, T12
-                      and hold -0.057 ns (slow) and -0.076 ns (fast) in every mode
-BIST power            group 2 draws 1.01 times the workload's peak slot (estimate)        E8
-Top mutants           25 of 30 caught (83.3%, at least 85%). Survivor 32 changes no       T12
-                      output (``make mutant-equivalence``), and without it the draw is
-                      25 of 29 (86.2%).
+Top mutants           26 of 30 caught (86.7%, at least 85%) where the command's proof     T18
+                      decides survivor 32, 25 of 30 (83.3%) where it does not, as in
+                      both release runs of the top. Survivor 32, a rounding constant
+                      of the deblocking filter, changes no output
+                      (``make mutant-equivalence``). The command's proof runs under a
+                      fixed CPU limit of 21 s and needs about 18.3 s on a quiet
+                      machine, so it leaves the survivor undecided beside other jobs.
 ====================  ==================================================================  ===========
 
-The top's own timing is met in every mode and corner on E8's views (setup
-+0.180 ns, hold +0.061 ns, T12), and its whole sign-off run is open only on
-the mutant draw and on the partition's open run. A second ECO round on E8
-(E9) took the partition's setup to -0.369 ns but worsened its hold at the
-slow corner, and it is not the partition of record.
+The mutant draw judges the testbench, not the netlist, so this item
+changes nothing that integration receives. The points that no check
+measures are listed under Not measured above, and the figures that rest on
+estimates under Views.

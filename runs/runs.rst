@@ -75,6 +75,9 @@ T16    vdec, 67dff6e on R13      route      pass        --           pass       
 R14    vdec_core, 724d44a        route      -0.341      --           -0.249     0         0      --           vdec_signoff_1.rst
 R14    vdec_core, cf6a274        sign-off   +0.185      0            +0.034     0         0      2.080        vdec_signoff_1.rst
 T17    vdec, 395086b on R14      sign-off   not ended   --           --         0         --     --           vdec_signoff_1.rst
+R15    vdec_core, d42770b        route      -0.341      --           -0.249     0         0      --           vdec_signoff_2.rst
+R15    vdec_core, d42770b        sign-off   +0.185      0            +0.034     0         0      2.080        vdec_signoff_2.rst
+T18    vdec, d42770b on R15      sign-off   +0.472      0            +0.020     0         0      --           vdec_signoff_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -171,3 +174,10 @@ R14's ECO rounds and its recorded sign-off give R13's figures exactly. Its
 route row is the ECO stage's report before the first round. T17's whole
 sign-off run had no verdict when the session ended. A clean-clone
 rehearsal of ``.ci/run`` on commit 395086b passed in 12 minutes.
+
+R15 and T18 are one ``make signoff`` of a clean clone of commit d42770b
+(runs/vdec_signoff_2.rst), every step of the target in one run: SIGNOFF PASS
+for both levels, with every project check passing. R15's route row is the
+ECO stage's report before the first round; its figures and R15's sign-off
+equal R13's and R14's. T18's hold is at the fast corner (the slow-corner
+hold is +0.239 ns).
