@@ -218,8 +218,10 @@ top         c50e723    8       ``FAIL mutants 1 of 2 items passed``: 25 of 30,
                                run was stopped after this, its verdict decided
 top         32d113a    4       ``FAIL mutants``: 25 of 30 under the restored
                                ``tool:`` row (at a release an open item fails);
-                               the other checks had passed and DRC
-                               was running when this row was written
+                               ``SIGNOFF FAIL vdec (not signed off): 29
+                               passed; failed: mutants`` (71 minutes); DRC
+                               passed at 4,278 s, and the ``record`` check
+                               found the 20 recorded figures unchanged
 ==========  =========  ======  ===================================================
 
 Between the two top runs only ``signoff/pending`` changed. The ``lock``

@@ -39,9 +39,10 @@ row names another run and commit.
 - The top's release run fails on the mutant draw: in both release runs of
   T18's databases (commit c50e723 at `-j 8`, stopped once the draw had
   failed, and commit 32d113a at `-j 4`) the command's proof left survivor 32
-  undecided, so the draw was 25 of 30 (83.3%) against 85%. Every other check
-  of the second release run that had ended at this commit passed; its DRC
-  was still running.
+  undecided, so the draw was 25 of 30 (83.3%) against 85%. The second run
+  ended `SIGNOFF FAIL vdec (not signed off): 29 passed; failed: mutants`,
+  its DRC (862 rules) and its comparison with the recorded figures among the
+  checks that passed.
 
 **Open at release: `vdec:mutants:all`, a `tool:` row.** Best figure 26 of
 30 (86.7%, T18's sign-off run); 25 of 30 (83.3%) whenever the proof is left
