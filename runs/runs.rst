@@ -78,6 +78,9 @@ T17    vdec, 395086b on R14      sign-off   not ended   --           --         
 R15    vdec_core, d42770b        route      -0.341      --           -0.249     0         0      --           vdec_signoff_2.rst
 R15    vdec_core, d42770b        sign-off   +0.185      0            +0.034     0         0      2.080        vdec_signoff_2.rst
 T18    vdec, d42770b on R15      sign-off   +0.472      0            +0.020     0         0      --           vdec_signoff_2.rst
+R15    vdec_core, d42770b        release    +0.185      0            +0.034     0         0      2.080        vdec_signoff_2.rst
+T18    vdec, c50e723 on R15      release    stopped     --           --         --        --     --           vdec_signoff_2.rst
+T18    vdec, 32d113a on R15      release    +0.472      0            +0.020     0         0      --           vdec_signoff_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -181,3 +184,8 @@ for both levels, with every project check passing. R15's route row is the
 ECO stage's report before the first round; its figures and R15's sign-off
 equal R13's and R14's. T18's hold is at the fast corner (the slow-corner
 hold is +0.239 ns).
+The release rows are ``signoff run --release`` on the same databases: the
+partition's passed; the top's first was stopped once its mutant draw had
+failed (25 of 30, survivor 32 undecided), and its second ended SIGNOFF FAIL
+on the mutant draw alone, every other check passing. A clean-clone
+rehearsal of ``.ci/run`` on commit 32d113a passed in 650 s.

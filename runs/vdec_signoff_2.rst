@@ -150,8 +150,11 @@ draw                   26 of 30 (86.7%)              25 of 30 (83.3%)
 =====================  ============================  ============================
 
 The same proof with the same inputs needs about 18 s of CPU time on a quiet
-machine, close to its limit, and more than the limit beside other heavy
-jobs, which slow each CPU second through shared caches and memory. Whether
+machine, close to its limit, and in both release runs it had not converged
+at that point. The second release run's PDR step ran with only that run's
+own checks beside it (``-j 4``); the cause of the slower progress is
+presumably contention for shared caches and memory, which was not
+measured. Whether
 the survivor is decided therefore depends on the load, and the row is true
 whenever the machine is loaded, as in CI. ``make mutant-equivalence`` shows
 the mutant changes no output over every operand set.
