@@ -22,7 +22,7 @@ test: ci
 ci:
 	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-layout ci-rtl
 
-ci-rtl: lint model-selftest bench function mutants
+ci-rtl: lint model-selftest bench function mutants signoff-summary-cases
 
 # the checks after placement run four at a time, since each takes a thread
 ci-layout: core-place
@@ -105,15 +105,39 @@ signoff-levels:
 	@$(MAKE) --no-print-directory -j 2 signoff-core-level signoff-top-level
 	@if [ "$$(cat $(SIGNOFF_STEP_DIR)/top-chain.rc)" = 0 ]; then \
 		$(call signoff_step,top-signoff,top-signoff); fi
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		test "$$(cat $(SIGNOFF_STEP_DIR)/$$step.rc 2>/dev/null)" = 0 || failed="$$failed $$step"; \
-	done; \
-	for step in $(SIGNOFF_STEPS); do \
+	@for step in $(SIGNOFF_STEPS); do \
 		test -f $(SIGNOFF_STEP_DIR)/$$step.log && { echo "== $$step"; tail -n 3 $(SIGNOFF_STEP_DIR)/$$step.log; }; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	done; true
+	@$(SIGNOFF_SUMMARY) $(SIGNOFF_STEP_DIR)
+
+# each level is judged by the verdict line of its sign-off run, since the
+# command exits 0 on SIGNOFF OPEN; every other step by its exit status
+SIGNOFF_SUMMARY = python3 $(VDEC_ROOT)/scripts/signoff_summary.py \
+	--level core-signoff=vdec_core --level top-signoff=vdec \
+	$(addprefix --step ,top-chain $(SIGNOFF_TOP_STEPS))
+
+# the summary on step folders laid out from tests/cases/signoff_summary: it
+# passes both levels at SIGNOFF PASS and fails an OPEN verdict and a log
+# without a verdict line, each with every exit status 0
+SUMMARY_CASE_DIR = $(VDEC_ROOT)/build/signoff/summary-cases
+.PHONY: signoff-summary-cases
+signoff-summary-cases:
+	@rm -rf $(SUMMARY_CASE_DIR)
+	@for case in pass open none; do \
+		dir=$(SUMMARY_CASE_DIR)/$$case; mkdir -p $$dir; \
+		for step in $(SIGNOFF_STEPS); do echo 0 > $$dir/$$step.rc; echo "$$step ended" > $$dir/$$step.log; done; \
+		cp tests/cases/signoff_summary/core_pass.log $$dir/core-signoff.log; \
+		cp tests/cases/signoff_summary/top_$$case.log $$dir/top-signoff.log; \
+	done
+	$(SIGNOFF_SUMMARY) $(SUMMARY_CASE_DIR)/pass > $(SUMMARY_CASE_DIR)/pass.log \
+		|| { cat $(SUMMARY_CASE_DIR)/pass.log; echo "signoff-summary-cases: two SIGNOFF PASS verdicts failed"; exit 1; }
+	@for case in open none; do \
+		if $(SIGNOFF_SUMMARY) $(SUMMARY_CASE_DIR)/$$case > $(SUMMARY_CASE_DIR)/$$case.log; then \
+			cat $(SUMMARY_CASE_DIR)/$$case.log; echo "signoff-summary-cases: the $$case case passed"; exit 1; fi; \
+		grep -q '^signoff: failed: top-signoff$$' $(SUMMARY_CASE_DIR)/$$case.log \
+			|| { cat $(SUMMARY_CASE_DIR)/$$case.log; echo "signoff-summary-cases: the $$case case did not name top-signoff"; exit 1; }; \
+		echo "signoff-summary-cases: the $$case case failed, naming top-signoff"; \
+	done
 
 signoff-core-level:
 	@$(call signoff_step,core-signoff,core-signoff)
@@ -138,9 +162,16 @@ top-chain:
 # bist-power reads the run of bist-netlist, so the two run in one make
 bist: bist-netlist bist-power
 
-# the whole runs write their figures to runs/signoff.csv
+# the whole runs write their figures to runs/signoff.csv. Each runs at a
+# fixed thread count, since a run repeats exactly only at a fixed count. The
+# top's runs one tool at a time: its mutant draw's equivalence proofs run
+# under a fixed processor-time limit, which one proof has met only with the
+# machine to itself. The partition runs at four, beside the top's views,
+# layout and checks.
+SIGNOFF_CORE_JOBS = 4
+SIGNOFF_TOP_JOBS = 1
 core-signoff:
-	$(SIGNOFF) run signoff/vdec_core.toml --record --out build/signoff/vdec_core
+	$(SIGNOFF) run signoff/vdec_core.toml -j $(SIGNOFF_CORE_JOBS) --record --out build/signoff/vdec_core
 
 top-signoff:
-	$(SIGNOFF) run signoff/vdec.toml --record --out build/signoff/vdec
+	$(SIGNOFF) run signoff/vdec.toml -j $(SIGNOFF_TOP_JOBS) --record --out build/signoff/vdec

@@ -552,7 +552,9 @@ These figures and views rest on estimates or on models of limited scope:
   fixed 80.17 mW at its instance, 9% above R15's own 73.27 mW.
 * The top's timing and its Liberty views rest on the partition's abstract
   views, which do not carry the partition's own misses. Flat timing of both
-  netlists with their SPEFs gives worse figures (Open items).
+  netlists with their SPEFs gives smaller margins, +0.343 ns setup and
+  +0.017 ns hold against the top's +0.472 ns and +0.020 ns (section Sign-off
+  status).
 * The kit's extraction rules are nominal only, so the slow and fast
   parasitics are the nominal capacitance times 1.12 and 0.88.
 * The Liberty views hold the timing of the func mode only. Shift and BIST

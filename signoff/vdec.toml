@@ -72,9 +72,10 @@ input_ns = [0.0, 5.0]
 sources.VDD_DEC = [["TopMetal2", 249.92, 28.98], ["TopMetal2", 709.44, 28.98], ["TopMetal2", 1168.96, 28.98], ["TopMetal2", 1628.48, 28.98], ["TopMetal2", 2088.00, 28.98], ["TopMetal2", 2547.52, 28.98]]
 sources.VDD = [["TopMetal2", 364.80, 1339.38], ["TopMetal2", 1054.08, 1339.38], ["TopMetal2", 1743.36, 1339.38], ["TopMetal2", 2432.64, 1339.38]]
 sources.VSS = [["TopMetal2", 479.68, 49.14], ["TopMetal2", 1398.72, 49.14], ["TopMetal2", 2317.76, 49.14], ["TopMetal2", 479.68, 1319.22], ["TopMetal2", 1398.72, 1319.22], ["TopMetal2", 2317.76, 1319.22]]
-# the partition's workload power from its own sign-off run, which the top
-# otherwise leaves out of power and drop
-macro_mw.vdec_core = 80.17
+# the partition's workload power, which the top otherwise leaves out of power
+# and drop: the figure of record of the partition, power_mw of vdec_core in
+# runs/signoff.csv, from R15 (make signoff of commit d42770b, SIGNOFF PASS)
+macro_mw.vdec_core = 73.267
 
 # ahb-lite slave
 [[allow]]
