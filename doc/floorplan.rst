@@ -150,7 +150,7 @@ supply net at the power of the bench's ``workload`` run, averaged over the
 run, at the typical corner. The partition's check feeds each net at its 42
 Metal5 pin shapes, so its figure is the drop from those pins to the cells.
 The top's check feeds each net at the chip's taps and carries the partition
-as its sign-off power, 80.17 mW at the instance ``u_core``, so its figure on
+as R15's sign-off power, 73.27 mW at the instance ``u_core``, so its figure on
 VDD_DEC and VSS is the drop from the taps to the partition's pins. The two
 figures add to the drop from a tap to a cell of the partition, which is
 pessimistic where the worst points of the two levels lie apart. VDD feeds
@@ -168,43 +168,39 @@ factor::
 The ratio is taken within the one estimate, since its sustained power rests
 on placement parasitics and the sign-off's on routed ones. Against the
 sign-off's own 73.27 mW the factor would be 1.727, and no conclusion below
-changes. The drops are those of the whole sign-off runs of R15 (73.27 mW)
-and T18 (83.04 mW), both in the ``make signoff`` of commit d42770b.
-Percentages are of 1.2 V.
-
-The top's run carries the partition at 80.17 mW, the figure of an earlier
-partition (E8) that stands in the top's sign-off configuration, 9% above
-R15's 73.27 mW. The top's drops on VDD_DEC and VSS, which are almost all the
-partition's current, are therefore pessimistic by about that share.
+changes. The partition's drops are those of its whole sign-off run, R15
+(73.27 mW, ``make signoff`` of commit d42770b). The top's are those of its
+recorded sign-off run on T18's databases at commit bdef0ee (76.14 mW), which
+carries the partition at R15's figure. Percentages are of 1.2 V.
 
 =======  =========  =====  ================  ==========  ================  =============
 Rail     Level      Run    At the average    Peak slot   1.25 x peak       Limit at the
                                              (x 1.297)   (x 1.621)         peak
 =======  =========  =====  ================  ==========  ================  =============
 VDD_DEC  partition  R15    0.18% (2.16 mV)   0.23%       0.29%             0.5%
-VDD_DEC  top        T18    0.64% (7.67 mV)   0.83%       1.04%             1.1%
-VDD_DEC  sum               0.82%             1.06%       1.33% (15.9 mV)   1.6%
+VDD_DEC  top        T18    0.58% (7.01 mV)   0.76%       0.95%             1.1%
+VDD_DEC  sum               0.76%             0.99%       1.24% (14.9 mV)   1.6%
 VSS      partition  R15    0.18% (2.21 mV)   0.24%       0.30%             0.5%
-VSS      top        T18    0.49% (5.93 mV)   0.64%       0.80%             1.1%
-VSS      sum               0.68%             0.88%       1.10% (13.2 mV)   1.6%
+VSS      top        T18    0.45% (5.42 mV)   0.59%       0.73%             1.1%
+VSS      sum               0.64%             0.82%       1.03% (12.4 mV)   1.6%
 VDD      top        T18    0.09% (1.03 mV)   0.11%       0.14% (1.7 mV)    1.1%
 =======  =========  =====  ================  ==========  ================  =============
 
 Every rail meets the specification. At 1.25 times the peak slot the two
-levels together drop 1.33% on VDD_DEC, 1.10% on VSS and 0.14% on VDD,
+levels together drop 1.24% on VDD_DEC, 1.03% on VSS and 0.14% on VDD,
 against 2% (24 mV). At the peak slot each level stays within its share, the
-partition at 0.24% of its 0.5% on VSS and the top at 0.83% of its 1.1% on
+partition at 0.24% of its 0.5% on VSS and the top at 0.76% of its 1.1% on
 VDD_DEC, which has the least margin.
 
 The sign-off check holds each level's drop at the average power to its
-share (0.18% against 0.5%, 0.64% against 1.1%). That allows 1.30 times the
+share (0.18% against 0.5%, 0.58% against 1.1%). That allows 1.30 times the
 plan's share, so the check's pass alone does not show the requirement. The
 peak slot is nearly twice the 55 mW from which the straps were sized, and
 the grid still meets the limit. Memory BIST draws at most 94.00 mW (group 2)
 in the same estimate, 0.93 times the peak slot.
 
 The specification limits each rail alone. A cell of the partition sees the
-drop on VDD_DEC and the rise on VSS together, about 2.4% (29 mV) at 1.25
+drop on VDD_DEC and the rise on VSS together, about 2.3% (27 mV) at 1.25
 times the peak if the worst points of every level and rail coincided.
 
 These figures are estimates. The power is at the typical corner, from

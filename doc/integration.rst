@@ -97,21 +97,20 @@ a simulation without cell delays, so glitch power is left out.
 Figure                             Value       Basis                                   Run
 =================================  ==========  ======================================  ==========
 Partition, workload                73.27 mW    sign-off power, routed parasitics       R15
-Both levels, workload              83.04 mW    sign-off power, the partition taken     T18
-                                               as 80.17 mW (see below)
+Both levels, workload              76.14 mW    sign-off power, the partition taken     T18 [#r]_
+                                               at R15's 73.27 mW
 Workload, sustained                78.06 mW    ``make bist-power``, the final          R15, T18
                                                database with placement parasitics
 Workload, peak slot (message 6)    101.21 mW   as above                                R15, T18
 Memory BIST, group 2               94.00 mW    as above                                R15, T18
 =================================  ==========  ======================================  ==========
 
-The top's sign-off configuration carries the partition at 80.17 mW, the
-figure of an earlier partition (E8), 9% above R15's 73.27 mW, so the top's
-power and its drops on VDD_DEC and VSS are pessimistic by about that share.
+.. [#r] The top's recorded sign-off run on T18's databases at commit
+   bdef0ee, which carries the partition at R15's figure.
 
 The static IR drop in the specification's terms is derived in the document
 "Floorplan, power and clocking", section Static IR drop. At 1.25 times the
-peak slot the two levels together drop 1.33% on VDD_DEC, 1.10% on VSS and
+peak slot the two levels together drop 1.24% on VDD_DEC, 1.03% on VSS and
 0.14% on VDD (R15 and T18), against the specification's 2% on each rail.
 
 Power states
@@ -549,7 +548,7 @@ These figures and views rest on estimates or on models of limited scope:
 * Power, the IR drop and the BIST power are estimates at the typical corner,
   with glitch power left out. The workload's peak slot and the BIST power
   use placement parasitics. The top's power and drop take the partition as a
-  fixed 80.17 mW at its instance, 9% above R15's own 73.27 mW.
+  fixed 73.27 mW at its instance, R15's sign-off figure.
 * The top's timing and its Liberty views rest on the partition's abstract
   views, which do not carry the partition's own misses. Flat timing of both
   netlists with their SPEFs gives smaller margins, +0.343 ns setup and

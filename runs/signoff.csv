@@ -12,7 +12,7 @@ vdec,hold_slack_ns,0.020323
 vdec,max_delays_ns,7.142
 vdec,mb_latency_slots,3.35702
 vdec,period_ns,7.142
-vdec,power_mw,83.0421
+vdec,power_mw,76.1391
 vdec,setup_slack_ns,0.471891
 vdec,synth_cells,1315
 vdec,timed_endpoints,3976

@@ -28,7 +28,9 @@ row names another run and commit.
   signoff/vdec_core.toml --release`, same databases and commit) also gives
   SIGNOFF PASS, 28 checks passed, the recorded figures among them.
 - `vdec` (T18): **SIGNOFF PASS**, 29 checks passed; setup +0.472 ns, hold
-  +0.020 ns, 83.04 mW, DRC (862 rules of the main and extra decks, latch-up
+  +0.020 ns, 83.04 mW with the partition carried at an earlier figure (76.14
+  mW at R15's 73.27 mW in the top's recorded run of commit bdef0ee,
+  runs/vdec_signoff_3.rst), DRC (862 rules of the main and extra decks, latch-up
   included, 0 markers), LVS, both outline goals (3,912,500 um2, aspect
   2.0002), and the mutant draw, 26 of 30 (86.7%), with the command's proof
   deciding survivor 32 equivalent.
@@ -85,7 +87,7 @@ rounds on routed parasitics.
 | RTL coverage | 90% of lines and branches | 99.3% of lines (2,466 of 2,483), 98.1% of branches (1,016 of 1,036) | closed | R15 | d42770b |
 | Scan shift through every chain | all ten chains | pass on the final netlists (815 flops in chains 0 to 6, 814 in chain 7, 54 and 119 in the strip's chains, 1,015 shift cycles) | closed | R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
 | Four-state isolation simulation | outputs at clamp value, registers kept, output as the model after power-up | pass on the final netlists, 608 checks, 0 errors | closed | R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
-| Static IR drop | 2% on each rail at 1.25 x peak | both levels added and scaled to 1.25 times the workload's peak slot: VDD_DEC 1.33%, VSS 1.10%, VDD 0.14% (estimates; derivation in doc/floorplan.rst, section Static IR drop). The sign-off `ir` check, at the workload's average power: partition 0.18% on VDD_DEC and VSS, top 0.64% on VDD_DEC, 0.49% on VSS, 0.09% on VDD; the top carries the partition at 80.17 mW, 9% above R15's 73.27 mW, so its figures are pessimistic | closed | R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
+| Static IR drop | 2% on each rail at 1.25 x peak | both levels added and scaled to 1.25 times the workload's peak slot: VDD_DEC 1.24%, VSS 1.03%, VDD 0.14% (estimates; derivation in doc/floorplan.rst, section Static IR drop). The sign-off `ir` check, at the workload's average power: partition 0.18% on VDD_DEC and VSS (R15), top 0.58% on VDD_DEC, 0.45% on VSS, 0.09% on VDD, with the partition carried at R15's 73.27 mW (the top's recorded run on T18's databases at commit bdef0ee) | closed | R15, T18 (runs/vdec_signoff_3.rst) | d42770b, bdef0ee |
 | Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` (15,378 cycles, 2,560 writes and reads a macro), and the bench's `mbist` run on the final netlist (sign-off `gatesim`) | closed | R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
 | BIST power against the workload | below the workload's peak (design review R12) | 0.93 times the peak slot (BIST group 2 94.00 mW against 101.21 mW in message 6; macros 45.17 mW against 34.04 mW), idle macros not toggled (E8's final netlists before the RTL change: 1.01). Estimates at the typical corner | closed | `make bist-power`, R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
 
