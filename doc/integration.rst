@@ -580,39 +580,33 @@ Not measured
 Sign-off status
 ---------------
 
-``make signoff`` of a clean clone of commit d42770b built R15 and T18 and
-ran the sign-off of each level with ``--record``:
+Release 1.0.1 is signed off at both levels. ``make signoff`` of a clean
+clone of commit d42770b built R15 and T18 and ran the sign-off of each
+level, and the release runs (``signoff run --release``) of commit 1b2166b
+judged the same databases with the top carrying the partition at R15's
+power:
 
-=========  ===================  ===========  ==========  ===========  ==========
+=========  ===================  ===========  ==========  ===========  ==============
 Level      Verdict              Setup        Hold        Power        Run
-=========  ===================  ===========  ==========  ===========  ==========
-partition  SIGNOFF PASS, 27     +0.185 ns    +0.034 ns   73.27 mW     R15
-           checks passed
-top        SIGNOFF PASS, 29     +0.472 ns    +0.020 ns   83.04 mW     T18
-           checks passed
-=========  ===================  ===========  ==========  ===========  ==========
+=========  ===================  ===========  ==========  ===========  ==============
+partition  SIGNOFF PASS, 29     +0.185 ns    +0.034 ns   73.27 mW     R15, release
+           checks passed                                              run, ``-j 4``
+top        SIGNOFF PASS, 31     +0.472 ns    +0.020 ns   76.14 mW     T18, release
+           checks passed                                              run, ``-j 1``
+=========  ===================  ===========  ==========  ===========  ==============
 
 The top's worst hold is at ``hdr_data[9]`` into the partition's pin at the
 fast corner, in every mode. Flat timing of both netlists with their own
 parasitics gives +0.343 ns setup and +0.017 ns hold (``make flat-timing``,
-same run).
+R15 and T18).
 
-The release runs (``signoff run --release``) on the same databases: the
-partition's gave SIGNOFF PASS (28 checks passed, the recorded figures
-among them). The top's fails on the mutant draw alone, the one item that
-stands in ``signoff/pending``:
-
-====================  ==================================================================  ===========
-Item                  Figure and cause                                                    Run
-====================  ==================================================================  ===========
-Top mutants           26 of 30 caught (86.7%, at least 85%) where the command's proof     T18
-                      decides survivor 32, 25 of 30 (83.3%) where it does not, as in
-                      both release runs of the top. Survivor 32, a rounding constant
-                      of the deblocking filter, changes no output
-                      (``make mutant-equivalence``). The command's proof runs under a
-                      fixed CPU limit of 21 s and needs about 18.3 s on a quiet
-                      machine, so it leaves the survivor undecided beside other jobs.
-====================  ==================================================================  ===========
+One ``tool:`` row stands in ``signoff/pending``, the top's mutant draw. The
+command proves survivor 32, a rounding constant of the deblocking filter
+whose change alters no output (``make mutant-equivalence``), only when its
+proof ends within a fixed processor limit of 20 s. It did so in the release
+run of 1.0.1, so the draw was 26 of 30 (86.7%, at least 85%), and it did
+not in the release runs of release 1.0, beside other work, where the draw
+was 25 of 30.
 
 The mutant draw judges the testbench, not the netlist, so this item
 changes nothing that integration receives. The points that no check

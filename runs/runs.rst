@@ -81,6 +81,9 @@ T18    vdec, d42770b on R15      sign-off   +0.472      0            +0.020     
 R15    vdec_core, d42770b        release    +0.185      0            +0.034     0         0      2.080        vdec_signoff_2.rst
 T18    vdec, c50e723 on R15      release    stopped     --           --         --        --     --           vdec_signoff_2.rst
 T18    vdec, 32d113a on R15      release    +0.472      0            +0.020     0         0      --           vdec_signoff_2.rst
+T18    vdec, bdef0ee on R15      sign-off   +0.472      0            +0.020     0         0      --           vdec_signoff_3.rst
+R15    vdec_core, 1b2166b        release    +0.185      0            +0.034     0         0      2.080        vdec_signoff_3.rst
+T18    vdec, 1b2166b on R15      release    +0.472      0            +0.020     0         0      --           vdec_signoff_3.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -189,3 +192,10 @@ partition's passed; the top's first was stopped once its mutant draw had
 failed (25 of 30, survivor 32 undecided), and its second ended SIGNOFF FAIL
 on the mutant draw alone, every other check passing. A clean-clone
 rehearsal of ``.ci/run`` on commit 32d113a passed in 650 s.
+
+The rows of bdef0ee and 1b2166b (runs/vdec_signoff_3.rst) judge R15's and
+T18's databases again, the top carrying the partition at R15's power. The
+``sign-off`` row of bdef0ee is the top's recorded run (SIGNOFF PASS, 30
+passed, 76.14 mW). The release rows are release 1.0.1: the partition's at
+``-j 4`` and the top's at ``-j 1`` with nothing else running, both SIGNOFF
+PASS, the top's mutant draw deciding survivor 32 (26 of 30).

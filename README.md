@@ -10,9 +10,15 @@ partition `vdec_core` on the switched supply VDD_DEC.
 
 ![The block (T18 on R15): the strip at the north, the partition below with its 14 SRAMs](runs/img/vdec_route.png)
 
-**Release 1.0. The block is not signed off at this release**: one `tool:`
-row stands, the top's mutant draw, and the release run of the top fails on
-it. Every other check of both levels passes.
+**Release 1.0.1 is signed off at both levels.** Its release runs
+(`signoff run --release`, commit 1b2166b, on the databases of R15 and T18)
+gave `SIGNOFF PASS vdec_core: 29 passed` at `-j 4` in 34 min and `SIGNOFF
+PASS vdec: 31 passed` at `-j 1`, alone on the machine, in 2 h 4 min, every
+recorded figure unchanged (runs/vdec_signoff_3.rst). Release 1.0
+(d6b3ab9) was not signed off, its top's release runs having failed on the
+mutant draw alone. Release 1.0.1 changed no RTL, constraint, flow script or
+database: the top now carries the partition at R15's sign-off power, and
+`make signoff` judges each level by its verdict line.
 
 Both levels were built and judged by one `make signoff` of a clean clone of
 commit d42770b, eight threads (runs/vdec_signoff_2.rst): the partition R15
@@ -24,9 +30,9 @@ row names another run and commit.
   hold +0.034 ns, 73.27 mW, DRC (590 rules of the kit's main decks; the
   extra rules are left out over 10,000 cells, as the command does at a
   release; the kit's density rules were not run at either level), LVS, IR
-  drop, clocks and electrical limits. Its release run (`signoff run
-  signoff/vdec_core.toml --release`, same databases and commit) also gives
-  SIGNOFF PASS, 28 checks passed, the recorded figures among them.
+  drop, clocks and electrical limits. Its release run for release 1.0
+  (`signoff run signoff/vdec_core.toml --release`, same databases, commit
+  d42770b) also gave SIGNOFF PASS, 28 checks passed.
 - `vdec` (T18): **SIGNOFF PASS**, 29 checks passed; setup +0.472 ns, hold
   +0.020 ns, 83.04 mW with the partition carried at an earlier figure (76.14
   mW at R15's 73.27 mW in the top's recorded run of commit bdef0ee,
@@ -36,28 +42,19 @@ row names another run and commit.
   deciding survivor 32 equivalent.
 - The project's own checks of the same run all pass: `flat-timing`,
   `clock-report`, `scan-shift`, `isolation`, `bist-netlist`, `bist-power`,
-  `upf-check` and `wells-check`. `runs/signoff.csv` holds the figures that
-  `--record` wrote in that run.
-- The top's release run fails on the mutant draw: in both release runs of
-  T18's databases (commit c50e723 at `-j 8`, stopped once the draw had
-  failed, and commit 32d113a at `-j 4`) the command's proof left survivor 32
-  undecided, so the draw was 25 of 30 (83.3%) against 85%. The second run
-  ended `SIGNOFF FAIL vdec (not signed off): 29 passed; failed: mutants`,
-  its DRC (862 rules) and its comparison with the recorded figures among the
-  checks that passed.
+  `upf-check` and `wells-check`. `runs/signoff.csv` holds the partition's
+  figures that `--record` wrote in that run and the top's from its recorded
+  run of bdef0ee.
 
-**Open at release: `vdec:mutants:all`, a `tool:` row.** Best figure 26 of
-30 (86.7%, T18's sign-off run); 25 of 30 (83.3%) whenever the proof is left
-undecided. Cause: survivor 32, a rounding constant in
-`rtl/vdec_dbf_edge.sv` whose change alters no output (`make
-mutant-equivalence` shows it over every operand set), is proved equivalent
-by the command only when the proof's PDR step converges within its fixed
-CPU limit of 21 s. It needs about 18.3 s on a quiet machine and runs out
-beside other heavy jobs. The limit is not scaled by the configuration's
-`patience`: a mutant run with `patience = 2` still started its proofs under the
-same 20 s CPU limit (the PDR step was not reached before the run was stopped).
-No test can catch an equivalent mutant, and the design is not changed to
-remove it.
+**The mutant row.** `vdec:mutants:all` stays in `signoff/pending` as a
+`tool:` row, since the command decides survivor 32 (a rounding constant of
+`rtl/vdec_dbf_edge.sv` whose change alters no output, as `make
+mutant-equivalence` shows over every operand set) only when its proof ends
+within a fixed processor limit of 20 s, which `patience` does not scale. It
+was decided in T18's sign-off run, its recorded run and the release run of
+1.0.1, where the draw is 26 of 30 (86.7%), and left undecided, 25 of 30
+(83.3%) against 85%, in both release runs of release 1.0 and in a clean-clone
+`make signoff` on another machine, all beside other work.
 
 R15 reproduces the earlier partitions R13 and R14 of the same flow to the
 last digit (runs/vdec_core_closure_2.rst, runs/vdec_signoff_1.rst). The
@@ -75,7 +72,7 @@ rounds on routed parasitics.
 | Header to filtered samples | at most 4 slots | 1,937 cycles, 3.36 slots | closed | R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
 | Vector loop | at most 8 cycles | 7 | closed | R15, T18 (runs/vdec_signoff_2.rst), bench, every run | d42770b |
 | Bench runs on RTL and netlists | all pass | 11 of 11 on RTL (with the longer `mbist` run); the sign-off's gate-level simulation of the top passes all eleven runs on the synthesized and final netlists, each from four initial states | closed | R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
-| Mutants caught | 85% of 30, 70% of 20 | top draw 26 of 30 (86.7%) when the command's proof decides survivor 32 as in T18's sign-off run, 25 of 30 (83.3%) when it does not, as in the top's release runs; 18 of 20 (90%); partition draw 26 of 30 (86.7%), 18 of 20 (90%) | open (`tool:` row, see above) | R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
+| Mutants caught | 85% of 30, 70% of 20 | top draw 26 of 30 (86.7%) and 18 of 20 (90%) in the release run of 1.0.1, the command's proof deciding survivor 32; 25 of 30 (83.3%) in runs where the proof is left undecided (the `tool:` row above); partition draw 26 of 30 (86.7%), 18 of 20 (90%) | closed at release 1.0.1 (`tool:` row stands, see above) | R15, T18 release runs (runs/vdec_signoff_3.rst) | 1b2166b |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | +0.117 ns with timing-driven placement and the wire capacitance fitted to the sign-off extraction (R4's flow: -0.235 ns) | closed | R7, `make core-timing` | a2ec176 |
 | Cells, both levels | about 32,000 (an estimate of the plan) | an estimate from synthesis at `LANES` = 3: 39,062 logic cells in the partition (vector predictor 13,962, deblocking filter 11,405, interpolator 7,983, output formatter 2,019, tile manager 1,904, parser 848, BIST 205, the rest 736) and 1,212 in the strip, 40,274 in all. The block is larger than planned because each of the vector predictor's four candidates has its own scaling multipliers, so that no wide multiplexer stands before shared arithmetic, and the filter is larger than estimated (runs/lanes.rst) | estimate | R7, T13, `scripts/count_cells.py --units` | a2ec176, 581a7a7 |
 | Outline | die area 3,912,400 to 3,912,600 um2, aspect 1.99 to 2.01 | 2,797.44 x 1,398.60 um: 3,912,500 um2, aspect 2.0002 | closed | T18 | d42770b |
@@ -139,7 +136,14 @@ project's checks of the final netlists (8 min at most, seven side by side),
 then the top's sign-off (`make top-signoff`, 67 min, most of it in the
 latch-up deck, which runs flat on one thread over the whole die), which
 reads the partition's report. Each step has its log and status in
-`build/signoff/steps`, and the target fails at the end if any step failed.
+`build/signoff/steps`. The summary judges each level by the verdict line of
+its sign-off run, since the command exits 0 on SIGNOFF OPEN, and every other
+step by its status: the target fails unless both levels give SIGNOFF PASS
+and every check passed (`scripts/signoff_summary.py`; `make
+signoff-summary-cases`, run in CI, shows it failing an OPEN verdict and a log
+without a verdict). The sign-off runs have fixed thread counts, `-j 4` for
+the partition and `-j 1` for the top, whose mutant proofs run under a fixed
+processor-time limit (that run of R15 and T18 used the command's default).
 `make signoff-levels` alone restarts from the
 repaired partition. The ECO stage runs
 rounds, each on the routed parasitics that the round before left, until
