@@ -126,8 +126,8 @@ signoff-summary-cases:
 	@for case in pass open none; do \
 		dir=$(SUMMARY_CASE_DIR)/$$case; mkdir -p $$dir; \
 		for step in $(SIGNOFF_STEPS); do echo 0 > $$dir/$$step.rc; echo "$$step ended" > $$dir/$$step.log; done; \
-		cp tests/cases/signoff_summary/core_pass.log $$dir/core-signoff.log; \
-		cp tests/cases/signoff_summary/top_$$case.log $$dir/top-signoff.log; \
+		cp tests/cases/signoff_summary/core_pass.txt $$dir/core-signoff.log || exit 1; \
+		cp tests/cases/signoff_summary/top_$$case.txt $$dir/top-signoff.log || exit 1; \
 	done
 	$(SIGNOFF_SUMMARY) $(SUMMARY_CASE_DIR)/pass > $(SUMMARY_CASE_DIR)/pass.log \
 		|| { cat $(SUMMARY_CASE_DIR)/pass.log; echo "signoff-summary-cases: two SIGNOFF PASS verdicts failed"; exit 1; }
