@@ -10,6 +10,7 @@ include tb/isolation.mk
 include tb/bist.mk
 include flow/reports.mk
 include flow/handoff.mk
+include eco/eco1.mk
 
 .PHONY: ci ci-rtl ci-layout test lint model-selftest function mutants mutant-equivalence mutant-equivalence-cases early early-core early-top design-files
 
@@ -22,7 +23,7 @@ test: ci
 ci:
 	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-layout ci-rtl
 
-ci-rtl: lint model-selftest bench function mutants signoff-summary-cases
+ci-rtl: lint model-selftest bench function mutants signoff-summary-cases eco1-bench eco1-model-selftest eco1-bench-unpatched
 
 # the checks after placement run four at a time, since each takes a thread
 ci-layout: core-place

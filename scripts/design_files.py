@@ -3,6 +3,9 @@
 
 The lists follow the module hierarchy: leaf wrappers first, then the units,
 the partition, the strip and the top. Run after adding or removing an RTL file.
+Each level also gets an ECO 1 design (designs/vdec_eco1.json and
+designs/vdec_core_eco1.json) that reads the same files from the patched copy
+in build/eco1/src.
 """
 import json
 import pathlib
@@ -30,3 +33,16 @@ for path, files, bench in layouts:
     design["bench"]["files"] = bench
     path.write_text(json.dumps(design, indent=2) + "\n")
     print(f"{path.relative_to(root)}: {len(files)} design files, {len(bench)} bench files")
+
+eco_source = "build/eco1/src/"
+eco_layouts = (
+    (root / "design.json", root / "designs/vdec_eco1.json"),
+    (root / "designs/vdec_core.json", root / "designs/vdec_core_eco1.json"),
+)
+for base, path in eco_layouts:
+    design = json.loads(base.read_text())
+    design["files"] = [eco_source + name for name in design["files"]]
+    design["bench"]["files"] = [eco_source + name for name in design["bench"]["files"]]
+    design["model"] = eco_source + design["model"]
+    path.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"{path.relative_to(root)}: {len(design['files'])} design files from {eco_source}")
