@@ -188,3 +188,66 @@ Findings of the second review
      - In ``test_mode`` every ``clk`` reset comes from the ``rst_n`` port.
      - Scan shift simulation with mixed data in all ten chains at once
        (``make scan-shift``, runs/netlist_sims_1.rst).
+
+Findings of the review of ECO 1
+-------------------------------
+
+The plan of ECO 1 (document "ECO 1: vertical vector threshold") was worked
+through from the requirements and the plan alone, with concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A start that is the final layout itself stops the top's ``[frozen]``
+       check, so the top could never pass.
+     - serious
+     - The top's ECO database is a variant of its own: T18 read with the ECO
+       partition's views and written again, and streamed with the new
+       partition.
+     - The top's ECO sign-off run (not yet made).
+   * - E2
+     - Cases that give only sizes let a wrong negative side (a difference of
+       -2 still near) or a 12-bit subtractor (2047 against -2048 wrapping to
+       -1) pass.
+     - serious
+     - The testbench runs vertical differences of 1 to 4 quarter samples in
+       both directions, horizontal differences of 3 and 4 in both
+       directions, and 2047 against -2048 and 2047 against 2045, at left and
+       top edges, for both lists and both reference parities.
+     - ``make eco1-bench``, run ``mixed_fields`` (runs/vdec_core_eco1_1.rst);
+       the planted fault ``positive_only`` fails it.
+   * - E3
+     - A line at strength 1 changes no sample where CLIP is 0, where the
+       samples are flat, or where a ``cbp`` bit already gives strength 1, so
+       a case can pass on a wrong threshold.
+     - serious
+     - Every case has CLIP 2, a step of 4 inside alpha and beta, and ``cbp``
+       0 on both blocks.
+     - ``make eco1-bench-unpatched`` (the frozen RTL fails the case) and
+       ``make eco1-faults`` (each of the four faults fails it),
+       runs/vdec_core_eco1_1.rst.
+   * - E4
+     - Copying the registers' whole fan-in cone from the new synthesis would
+       replace the horizontal compare, the worst path of E8, with unplaced
+       cells and sweep its repair and hold buffers.
+     - serious
+     - Every net of the database whose function matches a net of the new
+       netlist is reused; only logic without a match is added.
+     - The ECO stage's counts against its targets and the slack from each
+       start point (not yet made).
+   * - E5
+     - Keeping placement conflicts with repair by resizing, since an
+       upsized start cell beside a locked neighbor is moved by the
+       legalizer and fails the placement check.
+     - moderate
+     - Repair with new buffers and sizing of new cells only; any resized
+       start cell is listed under ``except``.
+     - The partition's ``[frozen]`` placement item in the ECO's sign-off run
+       (not yet made).
