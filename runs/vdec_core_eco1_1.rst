@@ -70,3 +70,38 @@ Not covered
   as on this machine, GNU patch refuses to follow it, so ``make eco1-faults``
   applies them to a copy of the sources. Their use as ``[[fault]]`` entries
   of the ECO's sign-off configuration is not yet tried.
+
+The ECO stage, first trials
+---------------------------
+
+``make eco1-synth`` synthesized the patched partition with the frozen
+settings, and ``make eco1-compare`` (``scripts/eco_compare.py``) compared it
+with the base synthesis and with the routed database's own netlist, cut at
+registers and inputs, by random words (131,168 patterns) and SAT proofs in
+Yosys. The changed registers are exactly ``u_mvp.left_far[1:0]`` and
+``u_mvp.top_far[1:0]``. Every net of the new cones whose function the
+database already has is reused, so only the unmatched gates are added.
+
+``make eco1-route`` (``flow/scripts/eco1_patch.tcl``) then patched a copy of
+R15's variant ``eco``, placed the new cells with the start cells locked,
+repaired, and routed the changed nets. Two trials on the same inputs, with
+the stage's own reports by the method of the partition's ECO stage (func
+mode, slow corner, worst setup):
+
+=================================  ============  ============  ============
+Figure                             Start (R15)   Trial 1       Trial 2
+=================================  ============  ============  ============
+Setup, func, slow                  +0.185 ns     -1.736 ns     -0.172 ns
+Hold, func, slow                   +0.042 ns     +0.044 ns     +0.045 ns
+Hold, func, fast                   +0.050 ns     +0.050 ns     +0.049 ns
+Worst from ``result``              +1.339 ns     -1.736 ns     -0.172 ns
+Worst from ``top_list``            +1.077 ns     not read      -0.139 ns
+Fanout misses                      0             1             1
+=================================  ============  ============  ============
+
+Trial 2 added 78 cells and removed 65, resized 6 start cells and moved 2,
+and rerouted 174 nets, with no router or antenna violation. Its setup miss
+runs from ``result[12]`` to ``top_far[0]`` through the new vertical compare.
+The stage is not yet closed: setup and the one fanout miss must be mended,
+the resized start cells brought within the ECO's own targets or listed, and
+the ECO's sign-off configurations written and run.

@@ -1,0 +1,188 @@
+# ECO 1 on the routed partition: synthesis of the patched copy, the netlist
+# comparison and the placed and routed stage, all under build/eco1
+ECO1_STAGE = $(ECO1_DIR)/stage
+ECO1_WORK = $(ECO1_STAGE)/work
+ECO1_THREADS = 4
+ECO1_STRIP = vdec.sv vdec_ahb.sv vdec_regs.sv vdec_cdc.sv vdec_link_state.sv vdec_linkctl.sv vdec_clamp.sv
+ECO1_RTL = $(filter-out $(addprefix $(ECO1_SRC)/rtl/,$(ECO1_STRIP)),$(wildcard $(ECO1_SRC)/rtl/*.sv))
+ECO1_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec_core/config.mk WORK_HOME=$(ECO1_WORK) \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(ECO1_THREADS)
+
+# synthesis of the patched partition with the frozen settings
+ECO1_SYNTH = $(ECO1_WORK)/results/ihp-sg13g2/vdec_core/base/1_2_yosys.v
+ECO1_BASE_SYNTH = $(CORE_RESULTS)/1_2_yosys.v
+
+.PHONY: eco1-synth
+eco1-synth: eco1-src
+	$(ECO1_ORFS) synth VDEC_RTL="$(ECO1_RTL)"
+	@echo "eco1-synth: base $$(grep -c '^ *sg13g2_[a-z0-9_]* ' $(ECO1_BASE_SYNTH)) cells, patched $$(grep -c '^ *sg13g2_[a-z0-9_]* ' $(ECO1_SYNTH)) cells"
+
+$(ECO1_SYNTH):
+	@echo "eco1: $@ is missing, run make eco1-synth"; exit 1
+
+# The changed registers come from the two syntheses, and the patch from the
+# routed database's own netlist: cones of the new synthesis are cut at every
+# net whose function the database has, so the horizontal compare, the
+# vertical subtractor and the list multiplexers stay as routed and repaired.
+ECO1_START = $(CORE_FINAL)/6_final.odb
+ECO1_START_NETLIST = $(ECO1_STAGE)/start/vdec_core.v
+ECO1_COMPARE_DIR = $(ECO1_STAGE)/compare
+ECO1_CHANGES = $(ECO1_COMPARE_DIR)/changes.json
+ECO1_PATCH = $(ECO1_COMPARE_DIR)/patch.tcl
+ECO1_COMPARE = python3 $(VDEC_ROOT)/scripts/eco_compare.py --work $(ECO1_COMPARE_DIR)
+
+$(ECO1_START_NETLIST): $(ECO1_START)
+	@mkdir -p $(dir $@)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(OPENROAD) -no_init -threads $(ECO1_THREADS) -exit $(VDEC_ROOT)/flow/scripts/write_netlist.tcl \
+		> $(dir $@)netlist.log 2>&1 || { tail -5 $(dir $@)netlist.log; exit 1; }
+
+.PHONY: eco1-compare eco1-cases
+eco1-compare: $(ECO1_SYNTH) $(ECO1_START_NETLIST)
+	@mkdir -p $(ECO1_COMPARE_DIR)
+	$(ECO1_COMPARE) compare $(ECO1_BASE_SYNTH) $(ECO1_SYNTH) --out $(ECO1_CHANGES)
+	$(ECO1_COMPARE) patch $(ECO1_START_NETLIST) $(ECO1_SYNTH) --changes $(ECO1_CHANGES) \
+		--tcl $(ECO1_PATCH) --out $(ECO1_COMPARE_DIR)/patch.json
+
+# Each check must reject its bad case: the comparison finds no change
+# between a synthesis and itself, the check rejects the start database,
+# which lacks the change, and the slack check rejects a setup miss.
+ECO1_CASES = $(ECO1_STAGE)/cases
+eco1-cases: $(ECO1_START_NETLIST)
+	@test -f $(ECO1_FIGURES)/before_func.txt || { echo "eco1-cases: no figures of the start, run make eco1-before"; exit 1; }
+	@mkdir -p $(ECO1_CASES)
+	@if $(ECO1_COMPARE) compare $(ECO1_BASE_SYNTH) $(ECO1_BASE_SYNTH) --out $(ECO1_CASES)/same.json \
+		> $(ECO1_CASES)/same.log 2>&1; then \
+		echo "eco1-cases: a synthesis compared with itself showed a change"; exit 1; fi
+	@grep -q 'no register changed' $(ECO1_CASES)/same.log \
+		|| { echo "eco1-cases: the comparison failed for another reason"; tail -3 $(ECO1_CASES)/same.log; exit 1; }
+	@if $(ECO1_COMPARE) check $(ECO1_START_NETLIST) $(ECO1_SYNTH) $(ECO1_START_NETLIST) --changes $(ECO1_CHANGES) \
+		> $(ECO1_CASES)/start.log 2>&1; then \
+		echo "eco1-cases: the check passed the start database"; exit 1; fi
+	@grep -q 'check: FAIL u_mvp.left_far' $(ECO1_CASES)/start.log \
+		|| { echo "eco1-cases: the check failed without naming left_far"; tail -3 $(ECO1_CASES)/start.log; exit 1; }
+	@cat $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/before_$(mode).txt) > $(ECO1_CASES)/before_all.txt
+	@sed 's/^func slow setup [0-9.]*/func slow setup -0.010/' $(ECO1_CASES)/before_all.txt > $(ECO1_CASES)/missed_all.txt
+	@if $(ECO1_SLACK_CHECK) $(ECO1_CASES)/before_all.txt $(ECO1_CASES)/missed_all.txt > $(ECO1_CASES)/slack.log; then \
+		echo "eco1-cases: the slack check passed a setup miss"; exit 1; fi
+	@grep -q 'func slow setup .*, worse' $(ECO1_CASES)/slack.log \
+		|| { echo "eco1-cases: the slack check failed without naming the miss"; exit 1; }
+	@echo "eco1-cases: every bad case was rejected"
+
+# The start database and the parasitics that the ECO stage of record
+# extracted from it, copied, since sign-off reads the originals
+ECO1_VARIANT = eco1
+ECO1_RESULTS = $(ECO1_WORK)/results/ihp-sg13g2/vdec_core/$(ECO1_VARIANT)
+ECO1_LOGS = $(ECO1_WORK)/logs/ihp-sg13g2/vdec_core/$(ECO1_VARIANT)
+ECO1_FIGURES = $(ECO1_STAGE)/figures
+ECO1_START_COPY = $(ECO1_STAGE)/start/6_final.odb
+ECO1_START_SPEF = $(ECO1_STAGE)/start/start
+ECO1_KEPT_ROUND = $(CORE_WORK)/objects/ihp-sg13g2/vdec_core/$(CORE_VARIANT)/rounds/kept.txt
+ECO1_SDC = $(VDEC_ROOT)/constraints/vdec_core.sdc
+ECO1_MODES = func shift bist
+
+$(ECO1_START_COPY): $(ECO1_START)
+	@mkdir -p $(dir $@)
+	cp $< $@
+	round=$$(cat $(ECO1_KEPT_ROUND)) || exit 1; \
+	for corner in slow fast; do \
+		cp $(CORE_WORK)/objects/ihp-sg13g2/vdec_core/$$round/eco/after_$$corner.spef $(ECO1_START_SPEF)_$$corner.spef || exit 1; \
+	done
+
+ECO1_RUN = $(ECO1_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run
+ECO1_REPORT = $(ECO1_RUN) RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/core_eco.tcl ECO_STEP=report ECO_SDC=$(ECO1_SDC) \
+	ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ECO1_PATHS = $(ECO1_RUN) RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/eco1_paths.tcl PATHS_SDC=$(ECO1_SDC) PATHS_MODE=func
+
+# figures of one database (stage name, database, parasitics): worst slack
+# and limit misses in every mode, and the paths into left_far and top_far
+define eco1_figures
+	@mkdir -p $(ECO1_FIGURES)
+	@rm -f $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/$(1)_$(mode).txt) $(ECO1_FIGURES)/$(1)_paths.txt
+	@for mode in $(ECO1_MODES); do \
+		$(ECO1_REPORT) ECO_MODE=$$mode ECO_ODB=$(2) ECO_SPEF=$(3) ECO_FIGURES=$(ECO1_FIGURES)/$(1)_$$mode.txt \
+			RUN_LOG_NAME_STEM=eco1_$(1)_$$mode > /dev/null \
+			|| { echo "eco1: report $(1), $$mode: openroad failed, see $(ECO1_LOGS)/eco1_$(1)_$$mode.log"; exit 1; }; \
+		grep -q " hold " $(ECO1_FIGURES)/$(1)_$$mode.txt || { echo "eco1: no figures in $(ECO1_FIGURES)/$(1)_$$mode.txt"; exit 1; }; \
+	done
+	@$(ECO1_PATHS) PATHS_ODB=$(2) PATHS_SPEF=$(3) PATHS_OUT=$(ECO1_FIGURES)/$(1)_paths.txt RUN_LOG_NAME_STEM=eco1_$(1)_paths > /dev/null \
+		|| { echo "eco1: paths $(1): openroad failed, see $(ECO1_LOGS)/eco1_$(1)_paths.log"; exit 1; }
+	@test -s $(ECO1_FIGURES)/$(1)_paths.txt || { echo "eco1: no paths in $(ECO1_FIGURES)/$(1)_paths.txt"; exit 1; }
+	@sed 's/^/eco1: $(1): /' $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/$(1)_$(mode).txt) $(ECO1_FIGURES)/$(1)_paths.txt
+endef
+
+.PHONY: eco1-before
+eco1-before: $(ECO1_START_COPY)
+	$(call eco1_figures,before,$(ECO1_START_COPY),$(ECO1_START_SPEF))
+
+# The stage: the patch on a copy of the start, new cells legalized with
+# every start cell locked, repairs confined to new cells and nets,
+# incremental global and detailed routing, fill. It writes 6_1_fill of the
+# variant eco1, then its figures, the check against the new synthesis and
+# the GDS.
+ECO1_OBJECTS = $(ECO1_WORK)/objects/ihp-sg13g2/vdec_core/$(ECO1_VARIANT)
+ECO1_STAGE_LOG = $(ECO1_LOGS)/eco1_stage.log
+ECO1_STAGE_RUN = $(ECO1_RUN) RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/eco1_patch.tcl RUN_LOG_NAME_STEM=eco1_stage \
+	ECO1_ODB=$(ECO1_START_COPY) ECO1_SPEF=$(ECO1_START_SPEF) ECO1_PATCH=$(ECO1_PATCH) ECO1_SDC=$(ECO1_SDC) \
+	ECO1_WORK_DIR=$(ECO1_OBJECTS) ECO1_FIGURES=$(ECO1_FIGURES)/stage.txt ECO1_DONT_USE=sg13g2_buf_1 \
+	ECO1_SLEW_MARGIN=10 ECO1_CAP_MARGIN=10 ECO1_SETUP_MARGIN=0.2 ECO1_HOLD_MARGIN=0.05
+
+.PHONY: eco1-stage eco1-route eco1-after eco1-check eco1-gds
+eco1-stage: eco1-route
+	@$(MAKE) --no-print-directory -C $(VDEC_ROOT) eco1-after eco1-check eco1-gds
+
+# The ORFS run target pipes the tool through tee, so a failed run is seen
+# by its missing outputs.
+eco1-route: $(ECO1_START_COPY)
+	@test -f $(ECO1_PATCH) || { echo "eco1-route: $(ECO1_PATCH) is missing, run make eco1-compare"; exit 1; }
+	@mkdir -p $(ECO1_FIGURES) $(ECO1_OBJECTS)
+	@rm -f $(ECO1_OBJECTS)/kept_*.spef $(ECO1_FIGURES)/stage.txt $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_1_fill.sdc
+	@$(ECO1_STAGE_RUN) > /dev/null
+	@grep -E '^eco1: |FLW-076' $(ECO1_STAGE_LOG)
+	@test -f $(ECO1_RESULTS)/6_1_fill.odb \
+		|| { echo "eco1-route: FAIL: no database written"; grep -m3 -E '^Error|ERROR' $(ECO1_STAGE_LOG); exit 1; }
+	@sed 's/^/eco1-route: /' $(ECO1_FIGURES)/stage.txt
+	@grep -qx 'router violations 0' $(ECO1_FIGURES)/stage.txt && grep -qx 'antenna violations 0' $(ECO1_FIGURES)/stage.txt \
+		&& grep -qx 'design routed 1' $(ECO1_FIGURES)/stage.txt \
+		|| { echo "eco1-route: FAIL: the ECO did not route clean"; exit 1; }
+
+# A slack that was met must stay met and one that was missed may not get
+# worse; limit misses may not rise. Lines of five fields are slacks, of
+# four limit counts.
+ECO1_SLACK_CHECK = awk ' \
+	FNR == 1 { file++ } \
+	file == 1 { before[$$1 " " $$2 " " $$3] = $$4; next } \
+	{ key = $$1 " " $$2 " " $$3; compared++ } \
+	!(key in before) { print "eco1-after: no figure before for " key; failed = 1; next } \
+	NF == 4 { print "eco1-after: " key " " before[key] " -> " $$4 (($$4 > before[key]) ? ", worse" : ""); if ($$4 > before[key]) failed = 1; next } \
+	{ was = before[key] < 0 ? before[key] : 0; now = $$4 < 0 ? $$4 : 0; \
+		print "eco1-after: " key " " before[key] " -> " $$4 " ns" (now < was ? ", worse" : ""); if (now < was) failed = 1 } \
+	END { if (compared != 30) { print "eco1-after: " compared + 0 " of 30 figures compared"; failed = 1 } exit failed }'
+
+eco1-after:
+	@rm -f $(ECO1_FIGURES)/after_slow.spef $(ECO1_FIGURES)/after_fast.spef
+	$(call eco1_figures,after,$(ECO1_RESULTS)/6_1_fill.odb,$(ECO1_FIGURES)/after)
+	@cat $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/before_$(mode).txt) > $(ECO1_FIGURES)/before_all.txt
+	@cat $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/after_$(mode).txt) > $(ECO1_FIGURES)/after_all.txt
+	@$(ECO1_SLACK_CHECK) $(ECO1_FIGURES)/before_all.txt $(ECO1_FIGURES)/after_all.txt \
+		|| { echo "eco1-after: FAIL: a figure is worse than at the start"; exit 1; }
+	@awk 'FNR == 1 { file++ } file == 1 { before[$$2 " " $$3 " " $$4] = $$5; next } \
+		{ print "eco1-after: from " $$2 " " $$3 " " $$4 " " before[$$2 " " $$3 " " $$4] " -> " $$5 " ns" }' \
+		$(ECO1_FIGURES)/before_paths.txt $(ECO1_FIGURES)/after_paths.txt
+
+# the routed netlist against the new synthesis at the changed registers,
+# and against the start everywhere else
+ECO1_AFTER_NETLIST = $(ECO1_STAGE)/after/vdec_core.v
+eco1-check:
+	@mkdir -p $(dir $(ECO1_AFTER_NETLIST))
+	NETLIST_ODB=$(ECO1_RESULTS)/6_1_fill.odb NETLIST_OUT=$(ECO1_AFTER_NETLIST) \
+		$(OPENROAD) -no_init -threads $(ECO1_THREADS) -exit $(VDEC_ROOT)/flow/scripts/write_netlist.tcl \
+		> $(dir $(ECO1_AFTER_NETLIST))netlist.log 2>&1 || { tail -5 $(dir $(ECO1_AFTER_NETLIST))netlist.log; exit 1; }
+	$(ECO1_COMPARE) check $(ECO1_AFTER_NETLIST) $(ECO1_SYNTH) $(ECO1_START_NETLIST) --changes $(ECO1_CHANGES)
+
+# final report and GDS of the variant, as core-eco-gds makes them
+eco1-gds:
+	@rm -f $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds
+	$(ECO1_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
+	@test -f $(ECO1_RESULTS)/6_final.odb && test -f $(ECO1_RESULTS)/6_final.gds \
+		|| { echo "eco1-gds: FAIL: 6_final.odb or 6_final.gds missing in $(ECO1_RESULTS)"; exit 1; }
