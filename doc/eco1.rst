@@ -101,9 +101,9 @@ Status
 ------
 
 The patched sources and their tests are in place. The ECO stage on the
-routed partition (``make eco1-synth``, ``eco1-compare``, ``eco1-route``,
-``eco1-after``, ``eco1-check`` and ``eco1-gds``, in ``eco/eco1_flow.mk``)
-routes clean but does not yet meet setup: its second trial ends at
--0.172 ns from ``result[12]`` to ``top_far[0]`` (runs/vdec_core_eco1_1.rst).
-The top's ECO variant, the sign-off configurations of both levels and
-release 1.1 are not yet made.
+routed partition (``make eco1-stage``: ``eco1-route``, ``eco1-after``,
+``eco1-check`` and ``eco1-gds``, after ``eco1-synth`` and ``eco1-compare``,
+in ``eco/eco1_flow.mk``) routes clean and meets setup and hold in every mode
+at both corners, the worst setup +0.134 ns (runs/vdec_core_eco1_1.rst). The
+top's ECO variant, the sign-off configurations of both levels and release
+1.1 are not yet made.

@@ -120,12 +120,15 @@ eco1-before: $(ECO1_START_COPY)
 # incremental global and detailed routing, fill. It writes 6_1_fill of the
 # variant eco1, then its figures, the check against the new synthesis and
 # the GDS.
+# Slew and capacitance are repaired to 80% of their limits, as in the flow:
+# at 90%, result[17]'s output came out at 0.31 pF against its limit of 0.30
+# once routed. Setup is repaired 0.2 ns past the requirement.
 ECO1_OBJECTS = $(ECO1_WORK)/objects/ihp-sg13g2/vdec_core/$(ECO1_VARIANT)
 ECO1_STAGE_LOG = $(ECO1_LOGS)/eco1_stage.log
 ECO1_STAGE_RUN = $(ECO1_RUN) RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/eco1_patch.tcl RUN_LOG_NAME_STEM=eco1_stage \
 	ECO1_ODB=$(ECO1_START_COPY) ECO1_SPEF=$(ECO1_START_SPEF) ECO1_PATCH=$(ECO1_PATCH) ECO1_SDC=$(ECO1_SDC) \
 	ECO1_WORK_DIR=$(ECO1_OBJECTS) ECO1_FIGURES=$(ECO1_FIGURES)/stage.txt ECO1_DONT_USE=sg13g2_buf_1 \
-	ECO1_SLEW_MARGIN=10 ECO1_CAP_MARGIN=10 ECO1_SETUP_MARGIN=0.2 ECO1_HOLD_MARGIN=0.05
+	ECO1_SLEW_MARGIN=20 ECO1_CAP_MARGIN=20 ECO1_SETUP_MARGIN=0.2 ECO1_HOLD_MARGIN=0.05
 
 .PHONY: eco1-stage eco1-route eco1-after eco1-check eco1-gds
 eco1-stage: eco1-route

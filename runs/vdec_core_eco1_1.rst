@@ -99,9 +99,69 @@ Worst from ``top_list``            +1.077 ns     not read      -0.139 ns
 Fanout misses                      0             1             1
 =================================  ============  ============  ============
 
-Trial 2 added 78 cells and removed 65, resized 6 start cells and moved 2,
-and rerouted 174 nets, with no router or antenna violation. Its setup miss
-runs from ``result[12]`` to ``top_far[0]`` through the new vertical compare.
-The stage is not yet closed: setup and the one fanout miss must be mended,
-the resized start cells brought within the ECO's own targets or listed, and
-the ECO's sign-off configurations written and run.
+Trial 1 timed the new nets without wire, because ``read_spef`` drops the
+estimated parasitics; the stage now writes one SPEF a corner from the start's
+extraction for untouched nets and the placement or global-route estimate for
+changed ones, and places new cells at the centroid of their pins in
+iterations. Trial 2 missed setup, since the new compare sits 13 to 14 gates
+behind the reused subtractor, and overloaded a reused copy of ``left_list``
+(10 loads against 8). Repair may now size start cells in the changed
+registers' fan-in, a second repair runs at global route, and the choice
+among equal nets weighs fanout and drive. A third run stopped in the
+global-route repair (RSZ-0074), so only the placement repair may buffer a
+touched start net, and a fourth left ``result[17]`` at 0.31 pF against 0.30,
+so slew and capacitance are repaired to 80% of their limits.
+
+The closed stage
+----------------
+
+The last run of ``make eco1-stage`` passed ``eco1-route``, ``eco1-after``
+(every met slack still met, no missed one worse, no new limit miss), ``eco1-check`` and ``eco1-gds``; ``make eco1-cases`` rejected its bad
+inputs. Timing after extraction with OpenRCX, worst slack in ns, start to
+ECO:
+
+=======  ==================  ================  ==================  ================
+Mode     Setup, slow         Hold, slow        Setup, fast         Hold, fast
+=======  ==================  ================  ==================  ================
+func     0.185 -> 0.134      0.042 -> 0.047    1.316 -> 1.317      0.050 -> 0.051
+shift    23.226 -> 23.221    0.042 -> 0.047    26.593 -> 26.589    0.050 -> 0.051
+bist     0.185 -> 0.134      0.042 -> 0.047    1.316 -> 1.317      0.050 -> 0.051
+=======  ==================  ================  ==================  ================
+
+Worst slack into ``left_far`` and ``top_far`` from each start point, func
+mode, in ns:
+
+=============  ===============  ===============  ===============  ===============
+From           Setup, slow      Hold, slow       Setup, fast      Hold, fast
+=============  ===============  ===============  ===============  ===============
+result         1.339 -> 0.353   2.148 -> 2.435   4.502 -> 4.244   0.863 -> 0.895
+final_mv       1.440 -> 0.573   1.449 -> 1.612   4.582 -> 4.394   0.605 -> 0.641
+corner_mv      1.544 -> 0.384   2.012 -> 2.121   4.897 -> 4.540   0.727 -> 0.748
+left_list      1.608 -> 0.550   1.214 -> 1.332   4.605 -> 4.395   0.632 -> 0.670
+top_list       1.077 -> 0.160   1.019 -> 1.090   4.708 -> 4.464   0.367 -> 0.387
+=============  ===============  ===============  ===============  ===============
+
+Slew, capacitance and fanout misses are 0 before and after. The stage added
+79 cells (76 gates of the patch and 3 repair buffers) and removed 65,
+resized 6 start cells on setup paths into ``top_far`` and ``left_far``
+(``place20048``, ``u_mvp/_5491_``, ``_5618_``, ``place16396``,
+``place17310``, ``place20005``), of which 2 moved in legalization, and
+rerouted 176 nets, with no router or antenna violation. A metal-only version
+would have needed 79 spare cells of the kinds added (24 ``nand2_1``, 9
+``xnor2``, 5 ``xor2`` and smaller counts of 13 other kinds, a ``buf_8`` and
+two ``buf_2``), and the six resized start cells at their old sizes.
+
+The comparison found random words blind to the change: 131,072 patterns
+gave the four registers the same signatures as the base, since the
+horizontal compare is almost always true for random vectors; the SAT proofs
+found it. ``eco1-check`` proves the four registers equal to the new
+synthesis and every other of 16,935 points equal to the start (16,874
+structurally, 61 by proof).
+
+Open points: the worst setup of the partition fell from 0.185 to 0.134 ns on
+``median_y[13]`` to ``result[21]``, a path outside the ECO's cone whose nets
+gained about 5% capacitance, presumably from coupling to rerouted
+neighbors (not confirmed). The margin from ``top_list`` is 0.160 ns. The
+resized and moved start cells and the start loads moved behind a new
+buffer on one reused net are not yet within a ``[frozen]`` list. Neither
+sign-off's ``equiv`` nor DRC has run on the ECO's GDS.

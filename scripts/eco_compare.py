@@ -580,7 +580,7 @@ def run_patch(args):
         strength = re.search(r"_(\d+)$", kind)
         loads = len(database.loads[bit])
         return (bit in database.port_bits, loads + need > args.fanout_limit, "dlygate" in kind,
-                -int(strength.group(1)) if strength else 0, loads, bit)
+                -int(strength.group(1)) if strength else 0, not database.library.combinational(kind), loads, bit)
 
     candidates = [bit for bit in database.driver if isinstance(bit, int)]
 

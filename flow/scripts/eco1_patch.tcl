@@ -283,10 +283,12 @@ report_checks -to $ends -path_delay max -group_path_count 4 -fields {capacitance
 report_checks -to $ends -path_delay min -group_path_count 4 -digits 3
 step "timed at placement"
 
-# Repairs buffer new nets and the start nets that the patch gave new loads,
-# size new cells, and may size the start's gates in the fan-in of the
-# changed registers, whose subtractor and list multiplexers now feed a
-# deeper compare. Every other start cell and net is dont_touch meanwhile,
+# Repairs buffer new nets, size new cells, and may size the start's gates in
+# the fan-in of the changed registers, whose subtractor and list
+# multiplexers now feed a deeper compare. At placement they may also buffer
+# the start nets that the patch gave new loads; at global route such a net
+# stopped the repair (RSZ-0074, no tree from its global route), so there it
+# stays as it is. Every other start cell and net is dont_touch meanwhile,
 # and the flags that the start had come back after.
 set sizable [dict create]
 set todo {}
@@ -316,7 +318,7 @@ while {[llength $todo] > 0} {
 }
 utl::info FLW 764 "[dict size $sizable] cells in the fan-in of the changed registers may be sized"
 
-proc repair_new {} {
+proc repair_new {buffer_touched} {
     set held {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -327,7 +329,8 @@ proc repair_new {} {
     }
     foreach net [$::block getNets] {
         set name [$net getName]
-        if {[dict exists $::pins_before $name] && ![dict exists $::touched $name] && ![$net isDoNotTouch]} {
+        if {[dict exists $::pins_before $name] && !($buffer_touched && [dict exists $::touched $name])
+            && ![$net isDoNotTouch]} {
             $net setDoNotTouch 1
             lappend held $net
         }
@@ -372,7 +375,7 @@ proc route_changed {} {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
 }
 
-repair_new
+repair_new 1
 read_mixed_spef placement
 report_checks -to $ends -path_delay max -group_path_count 4 -fields {capacitance slew fanout} -digits 3
 step "repaired at placement"
@@ -383,7 +386,7 @@ step "global route"
 read_mixed_spef global_routing
 report_checks -to $ends -path_delay max -group_path_count 4 -fields {capacitance slew fanout} -digits 3
 global_route -start_incremental
-repair_new
+repair_new 0
 route_changed
 set rerouted [llength [changed_nets]]
 utl::info FLW 761 "$rerouted nets routed again"

@@ -23,8 +23,9 @@ database: the top now carries the partition at R15's sign-off power, and
 ECO 1, the first change to the released block (the vertical vector
 threshold of the boundary strength, as an ECO on the routed partition of
 release 1.0.1), is in progress and not part of any release: its patched
-sources and tests pass, and its stage on the routed database does not yet
-meet setup (doc/eco1.rst, runs/vdec_core_eco1_1.rst).
+sources and tests pass, and its stage on the routed database routes clean
+and meets timing at +0.134 ns worst setup; its sign-off is not yet run
+(doc/eco1.rst, runs/vdec_core_eco1_1.rst).
 
 Both levels were built and judged by one `make signoff` of a clean clone of
 commit d42770b, eight threads (runs/vdec_signoff_2.rst): the partition R15
