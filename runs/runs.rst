@@ -84,6 +84,11 @@ T18    vdec, 32d113a on R15      release    +0.472      0            +0.020     
 T18    vdec, bdef0ee on R15      sign-off   +0.472      0            +0.020     0         0      --           vdec_signoff_3.rst
 R15    vdec_core, 1b2166b        release    +0.185      0            +0.034     0         0      2.080        vdec_signoff_3.rst
 T18    vdec, 1b2166b on R15      release    +0.472      0            +0.020     0         0      --           vdec_signoff_3.rst
+X1     vdec_core, ECO 1 on R15   eco        -1.736      -7.278       +0.044     --        --     --           vdec_core_eco1_1.rst
+X2     vdec_core, ECO 1 on R15   eco        -0.172      -0.294       +0.045     --        0      --           vdec_core_eco1_1.rst
+X3     vdec_core, ECO 1 on R15   grt        stopped     --           --         --        --     --           vdec_core_eco1_1.rst
+X4     vdec_core, ECO 1 on R15   eco        cap miss    --           --         --        --     --           vdec_core_eco1_1.rst
+X5     vdec_core, f66bda0, R15   eco        +0.134      0            +0.047     --        0      --           vdec_core_eco1_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -199,3 +204,12 @@ T18's databases again, the top carrying the partition at R15's power. The
 passed, 76.14 mW). The release rows are release 1.0.1: the partition's at
 ``-j 4`` and the top's at ``-j 1`` with nothing else running, both SIGNOFF
 PASS, the top's mutant draw deciding survivor 32 (26 of 30).
+
+X1 to X5 are the trials of ECO 1's stage on a copy of R15's variant ``eco``
+(runs/vdec_core_eco1_1.rst), timed by the stage's own reports on OpenRCX
+parasitics. X1 to X4 ran on versions of the stage scripts that were not
+committed: X1 timed the new nets without wire at global route, X2 missed
+setup and one fanout limit, X3 stopped in the global-route repair
+(RSZ-0074) and X4 left ``result[17]`` at 0.31 pF against 0.30. X5 is the
+stage of commit f66bda0, closed in every mode at both corners; its DRC
+column is the router's count, and the sign-off of the ECO has not run.
