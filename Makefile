@@ -72,17 +72,18 @@ early-top: top-netlist
 design-files:
 	python3 scripts/design_files.py
 
-# The whole hand-off from a clean checkout: both levels to GDS, with the
-# partition repaired after routing by its ECO stage and its views written
-# one corner a session from the repaired database,
-# then sign-off of each level and the project's own checks of the final
-# netlists. It takes hours, so it runs outside CI. The partition's sign-off
-# runs beside the top's views, layout and the project's checks of the final
-# netlists; the top's sign-off follows, since it reads the partition's
-# report, which the partition's run empties first. The netlists and cell
-# models that several checks read are written once, ahead of them. Every
-# step runs, each with its log in $(SIGNOFF_STEP_DIR), and the target fails
-# at the end if any of them failed.
+# The whole hand-off from a clean checkout: release 1.0.1's databases of both
+# levels, the partition repaired after routing by its ECO stage, then ECO 1
+# on that partition and the top read with its views, the sign-off of both
+# ECO levels and the project's own checks of the ECO's final netlists.
+# signoff-base signs off release 1.0.1 alone. It takes hours, so it runs
+# outside CI. In each set of levels, the partition's sign-off runs beside the
+# top's views, layout and the project's checks of the final netlists; the
+# top's sign-off follows, since it reads the partition's report, which the
+# partition's run empties first. The netlists and cell models that several
+# checks read are written once, ahead of them. Every step runs, each with
+# its log in $(SIGNOFF_STEP_DIR), and the target fails at the end if any of
+# them failed.
 SIGNOFF_STEP_DIR = $(VDEC_ROOT)/build/signoff/steps
 SIGNOFF_TOP_STEPS = scan-shift isolation bist flat-timing clock-report upf-check wells-check
 SIGNOFF_STEPS = core-signoff top-chain $(SIGNOFF_TOP_STEPS) top-signoff
@@ -91,8 +92,23 @@ signoff_step = { start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(SIGNO
 	status=$$?; echo $$status > $(SIGNOFF_STEP_DIR)/$(2).rc; \
 	echo "signoff: $(2) ended with status $$status after $$(( ($$(date +%s) - start) / 60 )) min"; }
 
-.PHONY: signoff signoff-levels core-signoff top-signoff bist top-chain signoff-core-level signoff-top-level $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS))
+# the set of levels that signoff-levels signs off, by default release
+# 1.0.1's; eco1-signoff-levels points these and the checks' inputs at ECO 1
+CORE_SIGNOFF = vdec_core
+TOP_SIGNOFF = vdec
+CORE_SIGNOFF_NAME = vdec_core
+TOP_SIGNOFF_NAME = vdec
+TOP_CHAIN = core-abstract top-finish
+
+.PHONY: signoff signoff-base signoff-levels core-signoff top-signoff bist top-chain signoff-core-level signoff-top-level $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS))
 signoff:
+	$(MAKE) --no-print-directory core-finish
+	$(MAKE) --no-print-directory core-eco
+	$(MAKE) --no-print-directory core-eco-gds
+	$(MAKE) --no-print-directory -j 2 eco1-base-top eco1-partition
+	$(MAKE) --no-print-directory eco1-signoff-levels
+
+signoff-base:
 	$(MAKE) --no-print-directory core-finish
 	$(MAKE) --no-print-directory core-eco
 	$(MAKE) --no-print-directory core-eco-gds
@@ -114,7 +130,7 @@ signoff-levels:
 # each level is judged by the verdict line of its sign-off run, since the
 # command exits 0 on SIGNOFF OPEN; every other step by its exit status
 SIGNOFF_SUMMARY = python3 $(VDEC_ROOT)/scripts/signoff_summary.py \
-	--level core-signoff=vdec_core --level top-signoff=vdec \
+	--level core-signoff=$(CORE_SIGNOFF_NAME) --level top-signoff=$(TOP_SIGNOFF_NAME) \
 	$(addprefix --step ,top-chain $(SIGNOFF_TOP_STEPS))
 
 # the summary on step folders laid out from tests/cases/signoff_summary: it
@@ -156,9 +172,11 @@ $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS)): signoff-step-%:
 # the views first, then the top's layout from them, then the inputs that
 # several checks share
 top-chain:
-	$(MAKE) --no-print-directory -j 1 core-abstract
-	$(MAKE) --no-print-directory -j 1 top-finish
-	$(MAKE) --no-print-directory $(SIGNOFF_SHARED)
+	@for target in $(TOP_CHAIN); do $(MAKE) --no-print-directory -j 1 $$target || exit 1; done
+	$(MAKE) --no-print-directory signoff-shared
+
+.PHONY: signoff-shared
+signoff-shared: $(SIGNOFF_SHARED)
 
 # bist-power reads the run of bist-netlist, so the two run in one make
 bist: bist-netlist bist-power
@@ -172,7 +190,7 @@ bist: bist-netlist bist-power
 SIGNOFF_CORE_JOBS = 4
 SIGNOFF_TOP_JOBS = 1
 core-signoff:
-	$(SIGNOFF) run signoff/vdec_core.toml -j $(SIGNOFF_CORE_JOBS) --record --out build/signoff/vdec_core
+	$(SIGNOFF) run signoff/$(CORE_SIGNOFF).toml -j $(SIGNOFF_CORE_JOBS) --record --out build/signoff/$(CORE_SIGNOFF_NAME)
 
 top-signoff:
-	$(SIGNOFF) run signoff/vdec.toml -j $(SIGNOFF_TOP_JOBS) --record --out build/signoff/vdec
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_TOP_JOBS) --record --out build/signoff/$(TOP_SIGNOFF_NAME)

@@ -116,6 +116,54 @@ crossings carry the 32-bit unfiltered read from UF to the filter, the
 strengths queue and the 64-bit filtered stream to the output formatter. The
 BIST bus, the configuration and the scan nets use the remaining tracks.
 
+Spare cells
+-----------
+
+The partition of release 1.0.1 has no spare cells, so ECO 1 was made on
+every layer (doc/eco1.rst). A metal-only version of the same change would
+have needed, within the 431 by 336 um that the ECO's cells cover around the
+vector predictor's ``left_far`` and ``top_far`` registers, the 79 cells that
+the ECO added, and drive for the six start cells that it upsized:
+
+==========================================  =====
+Cells added by ECO 1                        Count
+==========================================  =====
+``nand2_1``                                 24
+``xnor2_1``                                 9
+``nand2b_1``, ``nand4_1``, ``xor2_1``       5 each
+``inv_1``, ``nand3_1``, ``nor2_1``,         4 each
+``nor2b_1``
+``nor3_1``, ``nor4_1``                      3 each
+``nand3b_1``                                2
+``a21oi_1``, ``and2_1``, ``nand2_2``,       1 each
+``o21ai_1``
+``buf_8``                                   1
+``buf_2``                                   2
+==========================================  =====
+
+A next base places spares in groups of 21 cells (263 um2), each with its
+inputs tied and its outputs open, before placement, and locks them there:
+
+=========================================  ===========
+Cell                                       Per group
+=========================================  ===========
+``nand2_1``                                4
+``nor2_1``, ``inv_1``, ``xnor2_1``         2 each
+``xor2_1``, ``nand3_1``, ``nor3_1``,       1 each
+``a21oi_1``, ``o21ai_1``, ``mux2_1``
+``buf_2``, ``buf_8``                       1 each
+``sdfrbpq_1``                              1
+``tiehi``, ``tielo``                       1 each
+=========================================  ===========
+
+The groups stand on a 100 um grid in band 3, where the parser and the
+vector predictor change most often, and on a 150 um grid in bands 1 and 2,
+about 108 groups and 28,400 um2 (0.9% of the partition's core). ECO 1's gates,
+mapped onto these kinds, come to about 100 spare gates, and the 11 or so
+groups within its region hold about 190 (both estimates from the cell
+counts, not from a run). The spare flops take the clock from the nearest leaf when the
+tree is built, so that a later change of state needs no new clock wire.
+
 Power grid
 ----------
 

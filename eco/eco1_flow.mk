@@ -25,7 +25,9 @@ $(ECO1_SYNTH):
 # routed database's own netlist: cones of the new synthesis are cut at every
 # net whose function the database has, so the horizontal compare, the
 # vertical subtractor and the list multiplexers stay as routed and repaired.
-ECO1_START = $(CORE_FINAL)/6_final.odb
+ECO1_BASE_FINAL = $(CORE_WORK)/results/ihp-sg13g2/vdec_core/$(CORE_VARIANT)
+ECO1_BASE_TOP = $(TOP_WORK)/results/ihp-sg13g2/vdec/base
+ECO1_START = $(ECO1_BASE_FINAL)/6_final.odb
 ECO1_START_NETLIST = $(ECO1_STAGE)/start/vdec_core.v
 ECO1_COMPARE_DIR = $(ECO1_STAGE)/compare
 ECO1_CHANGES = $(ECO1_COMPARE_DIR)/changes.json
@@ -92,22 +94,26 @@ $(ECO1_START_COPY): $(ECO1_START)
 ECO1_RUN = $(ECO1_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run
 ECO1_REPORT = $(ECO1_RUN) RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/core_eco.tcl ECO_STEP=report ECO_SDC=$(ECO1_SDC) \
 	ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-ECO1_PATHS = $(ECO1_RUN) RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/eco1_paths.tcl PATHS_SDC=$(ECO1_SDC) PATHS_MODE=func
+ECO1_PATHS = $(ECO1_RUN) RUN_SCRIPT=$(VDEC_ROOT)/flow/scripts/eco1_paths.tcl PATHS_SDC=$(ECO1_SDC)
 
 # figures of one database (stage name, database, parasitics): worst slack
 # and limit misses in every mode, and the paths into left_far and top_far
 define eco1_figures
 	@mkdir -p $(ECO1_FIGURES)
-	@rm -f $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/$(1)_$(mode).txt) $(ECO1_FIGURES)/$(1)_paths.txt
+	@rm -f $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/$(1)_$(mode).txt $(ECO1_FIGURES)/$(1)_paths_$(mode).txt) $(ECO1_FIGURES)/$(1)_paths.txt
 	@for mode in $(ECO1_MODES); do \
 		$(ECO1_REPORT) ECO_MODE=$$mode ECO_ODB=$(2) ECO_SPEF=$(3) ECO_FIGURES=$(ECO1_FIGURES)/$(1)_$$mode.txt \
 			RUN_LOG_NAME_STEM=eco1_$(1)_$$mode > /dev/null \
 			|| { echo "eco1: report $(1), $$mode: openroad failed, see $(ECO1_LOGS)/eco1_$(1)_$$mode.log"; exit 1; }; \
 		grep -q " hold " $(ECO1_FIGURES)/$(1)_$$mode.txt || { echo "eco1: no figures in $(ECO1_FIGURES)/$(1)_$$mode.txt"; exit 1; }; \
 	done
-	@$(ECO1_PATHS) PATHS_ODB=$(2) PATHS_SPEF=$(3) PATHS_OUT=$(ECO1_FIGURES)/$(1)_paths.txt RUN_LOG_NAME_STEM=eco1_$(1)_paths > /dev/null \
-		|| { echo "eco1: paths $(1): openroad failed, see $(ECO1_LOGS)/eco1_$(1)_paths.log"; exit 1; }
-	@test -s $(ECO1_FIGURES)/$(1)_paths.txt || { echo "eco1: no paths in $(ECO1_FIGURES)/$(1)_paths.txt"; exit 1; }
+	@for mode in $(ECO1_MODES); do \
+		$(ECO1_PATHS) PATHS_MODE=$$mode PATHS_ODB=$(2) PATHS_SPEF=$(3) PATHS_OUT=$(ECO1_FIGURES)/$(1)_paths_$$mode.txt \
+			RUN_LOG_NAME_STEM=eco1_$(1)_paths_$$mode > /dev/null \
+			|| { echo "eco1: paths $(1), $$mode: openroad failed, see $(ECO1_LOGS)/eco1_$(1)_paths_$$mode.log"; exit 1; }; \
+		test -s $(ECO1_FIGURES)/$(1)_paths_$$mode.txt || { echo "eco1: no paths in $(ECO1_FIGURES)/$(1)_paths_$$mode.txt"; exit 1; }; \
+	done
+	@cat $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/$(1)_paths_$(mode).txt) > $(ECO1_FIGURES)/$(1)_paths.txt
 	@sed 's/^/eco1: $(1): /' $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/$(1)_$(mode).txt) $(ECO1_FIGURES)/$(1)_paths.txt
 endef
 
@@ -169,9 +175,11 @@ eco1-after:
 	@cat $(foreach mode,$(ECO1_MODES),$(ECO1_FIGURES)/after_$(mode).txt) > $(ECO1_FIGURES)/after_all.txt
 	@$(ECO1_SLACK_CHECK) $(ECO1_FIGURES)/before_all.txt $(ECO1_FIGURES)/after_all.txt \
 		|| { echo "eco1-after: FAIL: a figure is worse than at the start"; exit 1; }
-	@awk 'FNR == 1 { file++ } file == 1 { before[$$2 " " $$3 " " $$4] = $$5; next } \
-		{ print "eco1-after: from " $$2 " " $$3 " " $$4 " " before[$$2 " " $$3 " " $$4] " -> " $$5 " ns" }' \
-		$(ECO1_FIGURES)/before_paths.txt $(ECO1_FIGURES)/after_paths.txt
+	@awk 'FNR == 1 { file++ } file == 1 { before[$$1 " " $$2 " " $$3 " " $$4] = $$5; next } \
+		{ key = $$1 " " $$2 " " $$3 " " $$4; print "eco1-after: from " key " " before[key] " -> " $$5 ($$5 == "none" ? "" : " ns"); \
+			if ($$5 != "none" && $$5 < 0) failed = 1 } END { exit failed }' \
+		$(ECO1_FIGURES)/before_paths.txt $(ECO1_FIGURES)/after_paths.txt \
+		|| { echo "eco1-after: FAIL: a path from a start point misses"; exit 1; }
 
 # the routed netlist against the new synthesis at the changed registers,
 # and against the start everywhere else
@@ -189,3 +197,118 @@ eco1-gds:
 	$(ECO1_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
 	@test -f $(ECO1_RESULTS)/6_final.odb && test -f $(ECO1_RESULTS)/6_final.gds \
 		|| { echo "eco1-gds: FAIL: 6_final.odb or 6_final.gds missing in $(ECO1_RESULTS)"; exit 1; }
+
+# The partition's views of the ECO, one corner a session, from its final
+# database, with the variant's own view constraints and clock insertion
+.PHONY: eco1-views
+eco1-views:
+	@test -f $(ECO1_RESULTS)/6_final.odb || { echo "eco1-views: no final database, run make eco1-stage"; exit 1; }
+	$(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-abstract CORE_WORK=$(ECO1_WORK) CORE_VARIANT=$(ECO1_VARIANT) \
+		NUM_CORES=$(ECO1_THREADS)
+	@for view in vdec_core.lef vdec_core_slow.lib vdec_core_typ.lib vdec_core_fast.lib; do \
+		test -s $(ECO1_RESULTS)/$$view || { echo "eco1-views: FAIL: $$view was not written"; exit 1; }; \
+	done
+
+# The top's layout stays as it is. Its ECO variant is T18's database with
+# u_core on a master read from the ECO partition's abstract, reported and
+# streamed with the ECO partition's views and GDS. The partition's pins and
+# obstructions are unchanged, so its abstract must equal the base's byte for
+# byte.
+ECO1_TOP_WORK = $(ECO1_DIR)/top/work
+ECO1_TOP_RESULTS = $(ECO1_TOP_WORK)/results/ihp-sg13g2/vdec/$(ECO1_VARIANT)
+ECO1_TOP_LOGS = $(ECO1_TOP_WORK)/logs/ihp-sg13g2/vdec/$(ECO1_VARIANT)
+ECO1_TOP_START = $(ECO1_BASE_TOP)/6_1_fill.odb
+ECO1_TOP_LEF = $(ECO1_TOP_WORK)/objects/ihp-sg13g2/vdec/$(ECO1_VARIANT)/vdec_core_$(ECO1_VARIANT).lef
+ECO1_TOP_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(VDEC_ROOT)/flow/vdec/config.mk WORK_HOME=$(ECO1_TOP_WORK) \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(ECO1_THREADS) CORE_RESULTS=$(ECO1_RESULTS) FLOW_VARIANT=$(ECO1_VARIANT)
+
+.PHONY: eco1-top
+eco1-top:
+	@test -f $(ECO1_TOP_START) || { echo "eco1-top: $(ECO1_TOP_START) is missing, run make top-finish"; exit 1; }
+	@cmp -s $(ECO1_BASE_FINAL)/vdec_core.lef $(ECO1_RESULTS)/vdec_core.lef \
+		|| { echo "eco1-top: FAIL: the ECO partition's abstract differs from the base's"; exit 1; }
+	@rm -rf $(ECO1_TOP_RESULTS) $(ECO1_TOP_LOGS) $(dir $(ECO1_TOP_LEF))
+	@mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP_LOGS) $(dir $(ECO1_TOP_LEF))
+	cp $(ECO1_RESULTS)/vdec_core.lef $(ECO1_TOP_LEF)
+	ECO1_TOP_IN=$(ECO1_TOP_START) ECO1_TOP_LEF=$(ECO1_TOP_LEF) ECO1_TOP_OUT=$(ECO1_TOP_RESULTS)/6_1_fill.odb \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/eco1_top.tcl > $(ECO1_TOP_LOGS)/6_0_eco1_top.log 2>&1 \
+		|| { tail -5 $(ECO1_TOP_LOGS)/6_0_eco1_top.log; exit 1; }
+	@grep '^eco1-top' $(ECO1_TOP_LOGS)/6_0_eco1_top.log
+	@if grep -E '^\[(WARNING|ERROR)' $(ECO1_TOP_LOGS)/6_0_eco1_top.log; then \
+		echo "eco1-top: FAIL: warnings above"; exit 1; fi
+	cp $(ECO1_BASE_TOP)/6_1_fill.sdc $(ECO1_TOP_RESULTS)/6_1_fill.sdc
+	$(ECO1_TOP_ORFS) do-6_report do-gds
+	@test -f $(ECO1_TOP_RESULTS)/6_final.odb && test -f $(ECO1_TOP_RESULTS)/6_final.gds \
+		|| { echo "eco1-top: FAIL: 6_final.odb or 6_final.gds missing in $(ECO1_TOP_RESULTS)"; exit 1; }
+
+# Release 1.0.1's final databases, as sha256 sums of their DEF, netlist and
+# abstract. release-manifest wrote runs/release_1_0_1.sha256 from R15 and
+# T18; release-match compares a rebuild with it.
+RELEASE_MANIFEST = runs/release_1_0_1.sha256
+RELEASE_FILES = $(addprefix build/vdec_core/results/ihp-sg13g2/vdec_core/eco/,6_final.def 6_final.v vdec_core.lef) \
+	$(addprefix build/vdec/results/ihp-sg13g2/vdec/base/,6_final.def 6_final.v)
+
+.PHONY: release-manifest release-match release-match-cases
+release-manifest:
+	@{ echo "# release 1.0.1's final databases, written by make release-manifest"; \
+		cd $(VDEC_ROOT) && sha256sum $(RELEASE_FILES); } > $(VDEC_ROOT)/$(RELEASE_MANIFEST)
+	@cat $(VDEC_ROOT)/$(RELEASE_MANIFEST)
+
+release-match:
+	@cd $(VDEC_ROOT) && test $$(grep -vc '^#' $(RELEASE_MANIFEST)) = $(words $(RELEASE_FILES)) \
+		|| { echo "release-match: FAIL: $(RELEASE_MANIFEST) does not list $(words $(RELEASE_FILES)) files"; exit 1; }
+	@cd $(VDEC_ROOT) && grep -v '^#' $(RELEASE_MANIFEST) | sha256sum --check --strict \
+		|| { echo "release-match: FAIL: the rebuilt databases differ from release 1.0.1's"; exit 1; }
+	@echo "release-match: the $(words $(RELEASE_FILES)) files equal release 1.0.1's"
+
+# a manifest with one sum changed must fail
+release-match-cases:
+	@mkdir -p $(ECO1_DIR)/cases
+	@sed '2{s/^0/1/;t;s/^./0/}' $(VDEC_ROOT)/$(RELEASE_MANIFEST) > $(ECO1_DIR)/cases/release_changed.sha256
+	@if $(MAKE) --no-print-directory release-match RELEASE_MANIFEST=$(ECO1_DIR)/cases/release_changed.sha256 \
+		> $(ECO1_DIR)/cases/release_changed.log 2>&1; then \
+		echo "release-match-cases: a changed sum passed"; exit 1; fi
+	@grep -q 'FAILED' $(ECO1_DIR)/cases/release_changed.log \
+		|| { echo "release-match-cases: the check failed without naming the file"; cat $(ECO1_DIR)/cases/release_changed.log; exit 1; }
+	@echo "release-match-cases: the changed sum was caught"
+
+# make signoff: release 1.0.1's top, rebuilt beside the ECO's partition
+# stage, then the ECO's levels
+.PHONY: eco1-base-top eco1-partition eco1-signoff-levels
+eco1-base-top:
+	$(MAKE) --no-print-directory -j 1 core-abstract
+	$(MAKE) --no-print-directory -j 1 top-finish
+	$(MAKE) --no-print-directory release-match
+
+eco1-partition:
+	$(MAKE) --no-print-directory eco1-synth
+	$(MAKE) --no-print-directory eco1-compare
+	$(MAKE) --no-print-directory eco1-before
+	$(MAKE) --no-print-directory eco1-stage
+	$(MAKE) --no-print-directory eco1-cases
+
+# the project's checks read the ECO's databases and the patched model
+ECO1_CHECK_VARS = CORE_FINAL=$(ECO1_RESULTS) TOP_RESULTS=$(ECO1_TOP_RESULTS) \
+	NETLIST_DIR=$(ECO1_DIR)/netlist REPORT_DIR=$(ECO1_DIR)/reports SCAN_DIR=$(ECO1_DIR)/scan \
+	ISOLATION_DIR=$(ECO1_DIR)/isolation BIST_DIR=$(ECO1_DIR)/bist ISOLATION_MODEL=$(ECO1_SRC)/model/vdec_model_pkg.sv
+
+# the checks alone, on databases already built
+.PHONY: eco1-checks
+eco1-checks:
+	$(MAKE) --no-print-directory signoff-shared $(ECO1_CHECK_VARS)
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_TOP_STEPS) $(ECO1_CHECK_VARS)
+
+eco1-signoff-levels:
+	$(MAKE) --no-print-directory signoff-levels SIGNOFF_STEP_DIR=$(ECO1_DIR)/steps \
+		CORE_SIGNOFF=vdec_core_eco1 TOP_SIGNOFF=vdec_eco1 CORE_SIGNOFF_NAME=vdec_core-eco1 TOP_SIGNOFF_NAME=vdec-eco1 \
+		TOP_CHAIN="eco1-views eco1-top" $(ECO1_CHECK_VARS)
+
+# hand-off views of ECO 1, and of release 1.0.1 in a folder of their own
+.PHONY: handoff handoff-base
+handoff:
+	$(MAKE) --no-print-directory handoff-views CORE_FINAL=$(ECO1_RESULTS) TOP_RESULTS=$(ECO1_TOP_RESULTS)
+
+handoff-base:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(VDEC_ROOT)/build/handoff-1.0.1 \
+		HANDOFF_SCRATCH=$(VDEC_ROOT)/build/handoff-1.0.1_work

@@ -5,7 +5,7 @@ HANDOFF_LOGS = $(HANDOFF_SCRATCH)/logs
 HANDOFF_THREADS ?= 2
 HANDOFF_TOP_ODB = $(TOP_RESULTS)/6_final.odb
 HANDOFF_CORE_ODB = $(CORE_FINAL)/6_final.odb
-HANDOFF_TAPS = $(VDEC_ROOT)/signoff/vdec.toml
+HANDOFF_TAPS = $(VDEC_ROOT)/signoff/vdec.common.toml
 HANDOFF_TOP_MODES = func func_off shift bist
 HANDOFF_CORE_MODES = func shift bist
 HANDOFF_LIBERTY_MODE ?= func
@@ -56,9 +56,11 @@ define handoff_source
 echo "$(1),$(patsubst $(VDEC_ROOT)/%,%,$(2))" >> $(HANDOFF_SCRATCH)/sources.csv
 endef
 
-.PHONY: handoff handoff-check handoff-check-cases
+.PHONY: handoff-views handoff-check handoff-check-cases
 
-handoff:
+# the views of the databases that CORE_FINAL and TOP_RESULTS name; make
+# handoff points them at ECO 1, make handoff-base at release 1.0.1
+handoff-views:
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_SCRATCH)/sources.csv
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 
@@ -69,7 +71,7 @@ handoff:
 		$(HANDOFF_RUN) $(VDEC_ROOT)/flow/scripts/handoff_lef.tcl > $(HANDOFF_LOGS)/vdec_lef.log 2>&1 \
 		|| { tail -5 $(HANDOFF_LOGS)/vdec_lef.log; exit 1; }
 	@grep '^handoff:' $(HANDOFF_LOGS)/vdec_lef.log
-	@$(call handoff_source,vdec.lef,$(HANDOFF_TOP_ODB) write_abstract_lef$(comma) supply pins at the taps of signoff/vdec.toml)
+	@$(call handoff_source,vdec.lef,$(HANDOFF_TOP_ODB) write_abstract_lef$(comma) supply pins at the taps of signoff/vdec.common.toml)
 
 # netlists and power intent
 	HANDOFF_ODB=$(HANDOFF_TOP_ODB) HANDOFF_OUT=$(HANDOFF_DIR)/vdec \

@@ -3,6 +3,7 @@ NETLIST_DIR ?= build/netlist/6_final
 ISOLATION_DIR ?= build/isolation
 ISOLATION_SEED ?= 1
 ISOLATION_TIMEOUT ?= 900
+ISOLATION_MODEL ?= model/vdec_model_pkg.sv
 
 ISOLATION_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 ISOLATION_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -27,10 +28,10 @@ ISOLATION_RUN = $(MAKE) --no-print-directory -f tb/isolation.mk isolation-run \
 
 isolation-data: $(ISOLATION_DATA)
 
-$(ISOLATION_GENERATOR): model/vdec_model_pkg.sv tb/isolation_data.sv
+$(ISOLATION_GENERATOR): $(ISOLATION_MODEL) tb/isolation_data.sv
 	mkdir -p $(ISOLATION_DIR)
 	verilator --binary -Wno-fatal -j 4 --Mdir $(ISOLATION_DIR)/generator --top-module vdec_isolation_data \
-		model/vdec_model_pkg.sv tb/isolation_data.sv > $(ISOLATION_DIR)/generator.log 2>&1 \
+		$(ISOLATION_MODEL) tb/isolation_data.sv > $(ISOLATION_DIR)/generator.log 2>&1 \
 		|| { tail -20 $(ISOLATION_DIR)/generator.log; exit 1; }
 
 $(ISOLATION_DATA): $(ISOLATION_GENERATOR)
