@@ -11,8 +11,8 @@ The rule
 Vectors are held in quarter samples of their own field, and one field row is
 two frame rows. A vertical difference of 4 quarter field samples is therefore
 twice the distance that the horizontal test uses. After the ECO, the rule of
-the document "Blaine-VDEC specification", section Boundary strengths, reads for the
-macroblock edges:
+the document "Blaine-VDEC specification", section Boundary strengths, reads
+for the macroblock edges:
 
 * 1 on a macroblock edge where, for some list, one macroblock uses the list
   and the other does not, or both use it with different reference indices,
@@ -97,13 +97,120 @@ vertical threshold of 3, the change made on the horizontal compare in place
 of the vertical, and the change made for positive differences only. Their
 results are in runs/vdec_core_eco1_1.rst.
 
+The stage
+---------
+
+The ECO is made on R15's routed and repaired partition (variant ``eco``, the
+partition of release 1.0.1), by the targets of ``eco/eco1_flow.mk``:
+
+================================  ==============================================
+Target                            Step
+================================  ==============================================
+``make eco1-synth``               synthesis of the patched copy with the frozen
+                                  settings
+``make eco1-compare``             the changed registers, from the two syntheses,
+                                  and the patch, from the routed database's
+                                  netlist (``scripts/eco_compare.py``)
+``make eco1-before``              figures of the start in every mode and corner
+``make eco1-stage``               the patch placed, repaired and routed
+                                  (``eco1-route``), figures after it
+                                  (``eco1-after``), the proof against the new
+                                  synthesis (``eco1-check``), final report and
+                                  GDS (``eco1-gds``)
+``make eco1-cases``               the bad cases of the comparison and checks
+``make eco1-views``               the partition's views, one corner a session
+``make eco1-top``                 the top's ECO variant
+================================  ==============================================
+
+The comparison finds the registers whose next state changed by structural
+hashing and SAT proofs on every point that is not structurally equal:
+``u_mvp.left_far[1:0]`` and ``u_mvp.top_far[1:0]``, and no other. Random
+words alone miss the change, since the horizontal compare is almost always
+true for random vectors. The patch then cuts the new cones at every net whose
+function the routed database already has (the vertical subtractor's
+difference bits, the horizontal compare and the list multiplexers), so that
+those nets keep their cells, repair buffers and hold buffers. Only the 76
+gates that have no match are added, and the 65 cells that the old compare
+leaves without a load are removed.
+
+The new cells are placed with every start cell locked, at the centroid of
+their pins, and legalized. Repair uses new buffers and the sizing of new
+cells. The stage may also upsize a start cell on a setup path into the
+changed registers, and it did so for six cells after no new buffer met setup.
+Only the changed nets are routed again, and filler is inserted afresh.
+
+The targets of the stage are bounded from the 76 new gates and written in
+``signoff/vdec_core_eco1.toml``, where the sign-off judges them:
+
+====================  ======  =====================================================
+Figure                Target  Reason
+====================  ======  =====================================================
+cells added           84      the new gates and a tenth of them in repair buffers
+cells removed         76      the old compare differs from the new one only in the
+                              threshold
+cells resized         8       start cells on the changed cone, a tenth of the new
+                              gates
+cells moved           2       only the start cells listed under ``except``
+nets rerouted         608     four signal pins a new gate, and as many
+                              neighbouring nets again for the router's repair
+====================  ======  =====================================================
+
+The sign-off counts a net as rerouted when its pins or wires differ from the
+start, so removed and added nets count too.
+
+The top
+-------
+
+The top's own layout does not change. Its ECO variant is T18's routed
+database with ``u_core`` moved onto a master read from the ECO partition's
+abstract, in a library named after the variant; the base's library is then
+dropped. The partition's pins and obstructions are unchanged, and
+``make eco1-top`` fails unless the ECO abstract equals the base's byte for
+byte. The variant is then reported and streamed by the flow with the ECO
+partition's views and GDS. A database that is only read and written again is
+byte for byte the start, which the sign-off's ``[frozen]`` check refuses as a
+start, and a database rebuilt from DEF loses the module hierarchy through
+which the top's constraints and reports name cells.
+
+Sign-off
+--------
+
+Each level has an ECO configuration that includes the same locked limits
+file as its base configuration and the same common settings
+(``signoff/vdec_core.common.toml``, ``signoff/vdec.common.toml``):
+
+================================  ====================================================
+Configuration                     ECO part
+================================  ====================================================
+``signoff/vdec_core_eco1.toml``   design and synthesis of the patched copy, the ECO's
+                                  database and GDS, ``[frozen]`` against R15's
+                                  variant ``eco`` keeping ports, pins, pin order,
+                                  outline, placement and clock tree, the ECO's
+                                  targets, and the four planted faults as
+                                  ``[[fault]]`` entries that must fail the bench
+``signoff/vdec_eco1.toml``        the top's ECO variant, the ECO partition's views and
+                                  report, ``[frozen]`` against T18 keeping every item
+                                  and every layer
+================================  ====================================================
+
+The partition's ``except`` list names the 65 removed cells and the two
+upsized start cells that legalization moved (``u_mvp._5618_`` by two sites
+and ``u_mvp.place20005`` by nine, each in its row). The four start cells that
+were upsized in place (``place20048``, ``u_mvp._5491_``,
+``u_mvp.place16396``, ``u_mvp.place17310``) are named in the configuration's
+comment only, because the check lists only moved and removed cells and
+refuses an ``except`` name that matches no change.
+
+The project's own checks run on the ECO's final netlists with
+``make eco1-checks``: ``scan-shift``, ``isolation`` (its data from the
+patched model), ``bist-netlist``, ``bist-power``, ``flat-timing``,
+``clock-report``, ``upf-check`` and ``wells-check``. ``make signoff``
+rebuilds release 1.0.1's databases, checks them against the sums of
+``runs/release_1_0_1.sha256`` (``make release-match``), runs the ECO stage
+and signs off both ECO levels with these checks; ``make signoff-base`` signs
+off release 1.0.1 alone. ``make handoff`` writes the ECO's views,
+``make handoff-base`` those of release 1.0.1.
+
 Status
 ------
 
-The patched sources and their tests are in place. The ECO stage on the
-routed partition (``make eco1-stage``: ``eco1-route``, ``eco1-after``,
-``eco1-check`` and ``eco1-gds``, after ``eco1-synth`` and ``eco1-compare``,
-in ``eco/eco1_flow.mk``) routes clean and meets setup and hold in every mode
-at both corners, the worst setup +0.134 ns (runs/vdec_core_eco1_1.rst). The
-top's ECO variant, the sign-off configurations of both levels and release
-1.1 are not yet made.

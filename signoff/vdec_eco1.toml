@@ -29,4 +29,4 @@ reason = "the ECO changes only the partition, whose abstract is unchanged"
 [power]
 # the ECO partition's workload power, power_mw of vdec_core-eco1 in
 # runs/signoff.csv
-macro_mw.vdec_core = 73.267
+macro_mw.vdec_core = 73.282
