@@ -208,10 +208,13 @@ through from the requirements and the plan alone, with concrete cases.
      - A start that is the final layout itself stops the top's ``[frozen]``
        check, so the top could never pass.
      - serious
-     - The top's ECO database is a variant of its own: T18 read with the ECO
-       partition's views and written again, and streamed with the new
-       partition.
-     - The top's ECO sign-off run (not yet made).
+     - The top's ECO database is a variant of its own: T18 with ``u_core``
+       on a master read from the ECO partition's abstract, reported and
+       streamed with the new partition. A database only read and written
+       again is byte for byte T18's and was refused too.
+     - The top's ECO sign-off run: ``frozen`` 23 of 23 items, every layer
+       kept (runs/vdec_eco1_signoff_1.rst); its DRC and release run are not
+       yet made.
    * - E2
      - Cases that give only sizes let a wrong negative side (a difference of
        -2 still near) or a 12-bit subtractor (2047 against -2048 wrapping to
@@ -240,14 +243,22 @@ through from the requirements and the plan alone, with concrete cases.
      - serious
      - Every net of the database whose function matches a net of the new
        netlist is reused; only logic without a match is added.
-     - The ECO stage's counts against its targets and the slack from each
-       start point (not yet made).
+     - The ECO's targets in ``signoff/vdec_core_eco1.toml``, passed in its
+       sign-off run (79 added, 65 removed, 6 resized, 2 moved, 328 nets
+       rerouted), and ``make eco1-after``'s slack from each of the five
+       start points in every mode and corner, worst +0.160 ns from
+       ``top_list`` (runs/vdec_eco1_signoff_1.rst,
+       runs/vdec_core_eco1_1.rst).
    * - E5
      - Keeping placement conflicts with repair by resizing, since an
        upsized start cell beside a locked neighbor is moved by the
        legalizer and fails the placement check.
      - moderate
-     - Repair with new buffers and sizing of new cells only; any resized
-       start cell is listed under ``except``.
-     - The partition's ``[frozen]`` placement item in the ECO's sign-off run
-       (not yet made).
+     - Repair with new buffers and sizing of new cells only; a start cell
+       that must still be resized and then moves is listed under
+       ``except``. The check refuses a name that matches no change, so the
+       four start cells upsized in place are named in the configuration's
+       comment.
+     - The partition's ``[frozen]`` placement item in the ECO's sign-off
+       run: 67 listed changes (65 removed, 2 moved start cells), no other
+       (runs/vdec_eco1_signoff_1.rst).

@@ -89,6 +89,9 @@ X2     vdec_core, ECO 1 on R15   eco        -0.172      -0.294       +0.045     
 X3     vdec_core, ECO 1 on R15   grt        stopped     --           --         --        --     --           vdec_core_eco1_1.rst
 X4     vdec_core, ECO 1 on R15   eco        cap miss    --           --         --        --     --           vdec_core_eco1_1.rst
 X5     vdec_core, f66bda0, R15   eco        +0.134      0            +0.047     --        0      --           vdec_core_eco1_1.rst
+X5     vdec_core, fac37b5        sign-off   +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_1.rst
+T19    vdec, fac37b5 on X5       sign-off   +0.432      0            +0.016     0         --     --           vdec_eco1_signoff_1.rst
+X5     vdec_core, 5b0873f        release    +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -213,3 +216,9 @@ setup and one fanout limit, X3 stopped in the global-route repair
 (RSZ-0074) and X4 left ``result[17]`` at 0.31 pF against 0.30. X5 is the
 stage of commit f66bda0, closed in every mode at both corners; its DRC
 column is the router's count, and the sign-off of the ECO has not run.
+
+The X5 rows of fac37b5 and 5b0873f are ECO 1's sign-off at the partition
+(runs/vdec_eco1_signoff_1.rst): the recorded run and the release run, both
+SIGNOFF PASS, timed by the sign-off's extraction. T19 is T18 with ``u_core``
+on X5's abstract; its recorded run left DRC out (SIGNOFF PARTIAL, 30
+passed), so its DRC column is empty.

@@ -20,12 +20,35 @@ mutant draw alone. Release 1.0.1 changed no RTL, constraint, flow script or
 database: the top now carries the partition at R15's sign-off power, and
 `make signoff` judges each level by its verdict line.
 
-ECO 1, the first change to the released block (the vertical vector
-threshold of the boundary strength, as an ECO on the routed partition of
-release 1.0.1), is in progress and not part of any release: its patched
-sources and tests pass, and its stage on the routed database routes clean
-and meets timing at +0.134 ns worst setup; its sign-off is not yet run
-(doc/eco1.rst, runs/vdec_core_eco1_1.rst).
+**Release 1.1 (ECO 1) is not yet signed off.** ECO 1 is the first change to
+the released block: the boundary strength's vertical vector threshold falls
+from 4 to 2 quarter samples, since one field row is two frame rows
+(doc/eco1.rst). It is made as an ECO on the routed partition of release
+1.0.1 (R15), whose RTL, scripts and constraints stay frozen: the RTL, model
+and bench changes are patches in `eco/eco1`, the changed registers come from
+comparing two syntheses (`u_mvp.left_far[1:0]` and `u_mvp.top_far[1:0]`, no
+other), and only the 76 gates whose function the database lacked were added.
+Its figures, from the runs named (runs/vdec_eco1_signoff_1.rst):
+
+- `vdec_core-eco1` (X5): **SIGNOFF PASS, 32 passed** in the release run of
+  commit 5b0873f at `-j 4`, nothing else running. Setup +0.185 -> +0.134
+  ns, hold +0.034 -> +0.032 ns, 73.28 mW, DRC and LVS clean, the four planted
+  faults of the threshold caught by the bench.
+- The ECO's targets, from the 76 new gates: cells added 79 (at most 84),
+  removed 65 (76), resized 6 (8), moved 2 (2), nets rerouted 328 (608).
+- The changed cone (`make eco1-after`, stage extraction, func mode, slow
+  corner): worst setup from `result` 1.339 -> 0.353 ns, `final_mv` 1.440 ->
+  0.573, `corner_mv` 1.544 -> 0.384, `left_list` 1.608 -> 0.550, `top_list`
+  1.077 -> 0.160; hold from those points 1.019 -> 1.090 ns at the least
+  (slow), 0.367 -> 0.387 ns (fast). The partition's worst setup path lies
+  outside the cone and lost 62 ps to coupling onto new and rerouted wires.
+- `vdec-eco1` (T19, T18 with `u_core` on the ECO's abstract): 30 checks
+  passed with DRC left out (commit fac37b5, `-j 8`), every item and layer of
+  T18 kept, setup +0.432 ns, hold +0.016 ns, 76.15 mW. Its DRC and its
+  release run at `-j 1` are still to be made, as is a whole `make signoff`
+  with the ECO.
+- The project's checks pass on the ECO's netlists (`make eco1-checks`);
+  `make handoff` writes the ECO's 25 views.
 
 Both levels were built and judged by one `make signoff` of a clean clone of
 commit d42770b, eight threads (runs/vdec_signoff_2.rst): the partition R15
@@ -109,7 +132,7 @@ um2), a core of 3.740 mm2, die 2,797.44 x 1,398.60 um (370 rows), core
 2,757.12 x 1,360.80 um (51.8%), strip 34 rows (128.52 um), partition
 2,757.12 x 1,220.94 um. The supply taps (VDD_DEC at six points on the south
 edge, VDD at four in the strip, VSS at three in each) stand in
-`signoff/vdec.toml` under `[power]`, derived there from the top's grid. The
+`signoff/vdec.common.toml` under `[power]`, derived there from the top's grid. The
 derivation is in `doc/floorplan.rst`. From freeze on, CI also runs the
 coverage check.
 
@@ -128,9 +151,15 @@ beside the partition's synthesis and placement, and a clean-clone rehearsal
 beside the top's release run (runs/vdec_signoff_2.rst). `make bench` runs the eleven
 bench runs alone.
 
-`make signoff` rebuilds both levels to GDS from a clean checkout and runs
-the sign-off of each level, recording its figures in `runs/signoff.csv`,
-and the project's own checks. Its run for R15 and T18 (commit d42770b, eight
+`make signoff` rebuilds release 1.0.1's databases of both levels from a
+clean checkout, checks them against the sums in `runs/release_1_0_1.sha256`
+(`make release-match`), runs ECO 1's stage (`make eco1-partition`) and the
+top's ECO variant, and signs off both ECO levels with the project's checks
+on their netlists (`make eco1-signoff-levels`, steps in `build/eco1/steps`);
+it has not yet run whole. `make signoff-base` is the sign-off of release
+1.0.1 alone, as described next. It rebuilds both levels to GDS from a clean
+checkout and runs the sign-off of each level, recording its figures in
+`runs/signoff.csv`, and the project's own checks. Its run for R15 and T18 (commit d42770b, eight
 threads, runs/vdec_signoff_2.rst) took 2 h 29 min: `make core-finish` takes
 the partition to GDS (43 min), `make core-eco` repairs the routed partition
 as a stage of its own and writes the variant `eco`, the partition of record
@@ -152,14 +181,15 @@ without a verdict). The sign-off runs have fixed thread counts, `-j 4` for
 the partition and `-j 1` for the top, whose mutant proofs run under a fixed
 processor-time limit (that run of R15 and T18 used the command's default).
 `make signoff-levels` alone restarts from the
-repaired partition. The ECO stage runs
+repaired partition of release 1.0.1. The ECO stage runs
 rounds, each on the routed parasitics that the round before left, until
 the partition is clean, a round gains nothing or fails its own check, or
 after three; the last round that passed becomes the variant `eco`. `make
 core-eco-cases` feeds the ECO's check a bad input. `make core-abstract` also
 measures the partition's mean clock insertion, from which the top feeds the
-partition's clock pin. `make handoff` writes the
-views for chip integration into `build/handoff` with a manifest, and checks
+partition's clock pin. `make handoff` writes ECO 1's
+views for chip integration into `build/handoff` with a manifest (`make
+handoff-base` those of release 1.0.1), and checks
 them (doc/integration.rst); `make images` draws the layout pictures. The project's own checks of the built design are `make scan-shift`,
 `make isolation`, `make bist-netlist`, `make flat-timing`, `make
 clock-report` and `make wells-check` (each with a `-cases` target that feeds
@@ -181,6 +211,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tb/` | self-checking testbench `vdec_tb`, the netlist simulations and their make files |
 | `constraints/` | SDC of both levels by mode, UPF of both domains |
 | `flow/` | ORFS configurations and Tcl hooks of both levels, report targets |
+| `eco/` | ECO 1: patches of the RTL, model and bench, planted faults, the stage's make files |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 1.0.1 and ECO 1 with their common settings, the locked limits and the open items |
 | `runs/` | run table and records |
