@@ -218,7 +218,7 @@ The partition's ECO configuration passes: ``SIGNOFF PASS vdec_core-eco1: 32
 passed`` in its release run at ``-j 4`` (commit 5b0873f), with setup +0.134
 ns, hold +0.032 ns, the targets above met (79 added, 65 removed, 6 resized, 2
 moved, 328 nets rerouted) and the four planted faults caught. The top's
-configuration passed every check but DRC in its recorded run (30 passed);
-its DRC and its release run are still to be made, so release 1.1 is not yet
-signed off. The project's checks pass on the ECO's netlists. The figures and
+configuration passed every check but DRC in its recorded run (30 passed),
+and DRC in a run of its own (862 rules, 0 markers); its release run is
+still to be made, so release 1.1 is not yet signed off. The project's checks pass on the ECO's netlists. The figures and
 their runs are in runs/vdec_eco1_signoff_1.rst.

@@ -618,7 +618,7 @@ now writes its views: the top's layout and pins are T18's, and the
 partition's views come from the ECO database X5, whose pins and abstract
 equal R15's. Its partition passed its release run (SIGNOFF PASS, 32 checks
 passed, setup +0.134 ns, hold +0.032 ns, 73.28 mW), and its top T19 passed
-every check but DRC in a recorded run (setup +0.432 ns, hold +0.016 ns at
-``hdr_data[9]``, fast corner); the top's DRC and release run are still to be
+every check in two runs, DRC in one of its own (setup +0.432 ns, hold +0.016
+ns at ``hdr_data[9]``, fast corner); the top's release run is still to be
 made (runs/vdec_eco1_signoff_1.rst). ``make handoff-base`` writes the views
 of release 1.0.1.

@@ -90,7 +90,7 @@ X3     vdec_core, ECO 1 on R15   grt        stopped     --           --         
 X4     vdec_core, ECO 1 on R15   eco        cap miss    --           --         --        --     --           vdec_core_eco1_1.rst
 X5     vdec_core, f66bda0, R15   eco        +0.134      0            +0.047     --        0      --           vdec_core_eco1_1.rst
 X5     vdec_core, fac37b5        sign-off   +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_1.rst
-T19    vdec, fac37b5 on X5       sign-off   +0.432      0            +0.016     0         --     --           vdec_eco1_signoff_1.rst
+T19    vdec, fac37b5 on X5       sign-off   +0.432      0            +0.016     0         0      --           vdec_eco1_signoff_1.rst
 X5     vdec_core, 5b0873f        release    +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
@@ -221,4 +221,4 @@ The X5 rows of fac37b5 and 5b0873f are ECO 1's sign-off at the partition
 (runs/vdec_eco1_signoff_1.rst): the recorded run and the release run, both
 SIGNOFF PASS, timed by the sign-off's extraction. T19 is T18 with ``u_core``
 on X5's abstract; its recorded run left DRC out (SIGNOFF PARTIAL, 30
-passed), so its DRC column is empty.
+passed), and its DRC column is the run of DRC alone on commit 0352dd5.

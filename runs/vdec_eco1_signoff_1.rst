@@ -21,10 +21,16 @@ every check but ``drc``                                   applicable: rebuilt, f
                                                           run: drc
 ``vdec_core_eco1.toml --release``   ``-j 4``, alone       SIGNOFF PASS, 32 passed, not applicable:
                                                           rebuilt, levels
+``vdec_eco1.toml --only drc``       ``-j 8``, beside a    SIGNOFF PARTIAL, drc passed
+                                    CI rehearsal
 ==================================  ====================  ==========================================
 
 The partition's recorded run took 57 minutes, the top's 56. The top's DRC
-was left out so that its run would end within the session. Both runs wrote
+was left out of its recorded run so that it would end within the session,
+and ran alone afterwards (commit 0352dd5, 60 minutes, most of it in the
+latch-up deck on one thread): 862 rules of the main and extra decks, 0
+markers, no shape of the database missing from the GDS. Every check of the
+top's ECO configuration has therefore passed, in two runs. Both runs wrote
 their figures to ``runs/signoff.csv``. The partition's release run (commit
 5b0873f, 11:50 to 12:37 UTC, nothing else of the project running) passed
 every check, its record among them (18 of 18 figures within 2% of the
@@ -92,6 +98,7 @@ Top
 ---
 
 ``frozen`` kept every item and every layer of T18 (23 of 23, no change),
+DRC found no marker,
 ``levels`` read the partition's report as PASS, and ``macros`` found no
 difference between the ECO abstract, its Liberty views and the layout.
 
@@ -103,6 +110,7 @@ Hold, worst            +0.020 ns               +0.016 ns
 Power, workload        76.14 mW                76.15 mW
 IR drop, VDD_DEC       0.58% (7.01 mV)         0.58% (7.01 mV)
 IR drop, VSS           0.45% (5.42 mV)         0.45% (5.43 mV)
+DRC (862 rules)        0                       0
 LVS                    clean                   clean, 90,982 instances
 Mutant draw            26 of 30, 18 of 20      26 of 30, 18 of 20
 =====================  ======================  ======================
@@ -163,6 +171,5 @@ What failed on the way
 Not run
 -------
 
-* The top's DRC on T19's GDS.
 * The top's release run of ECO 1.
 * A whole ``make signoff`` with the ECO.

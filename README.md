@@ -42,10 +42,11 @@ Its figures, from the runs named (runs/vdec_eco1_signoff_1.rst):
   1.077 -> 0.160; hold from those points 1.019 -> 1.090 ns at the least
   (slow), 0.367 -> 0.387 ns (fast). The partition's worst setup path lies
   outside the cone and lost 62 ps to coupling onto new and rerouted wires.
-- `vdec-eco1` (T19, T18 with `u_core` on the ECO's abstract): 30 checks
-  passed with DRC left out (commit fac37b5, `-j 8`), every item and layer of
-  T18 kept, setup +0.432 ns, hold +0.016 ns, 76.15 mW. Its DRC and its
-  release run at `-j 1` are still to be made, as is a whole `make signoff`
+- `vdec-eco1` (T19, T18 with `u_core` on the ECO's abstract): every check
+  passed, in two runs: 30 checks with DRC left out (commit fac37b5, `-j
+  8`), every item and layer of T18 kept, setup +0.432 ns, hold +0.016 ns,
+  76.15 mW; then DRC alone (commit 0352dd5, 862 rules, 0 markers). Its
+  release run at `-j 1` is still to be made, as is a whole `make signoff`
   with the ECO.
 - The project's checks pass on the ECO's netlists (`make eco1-checks`);
   `make handoff` writes the ECO's 25 views.
