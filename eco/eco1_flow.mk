@@ -312,3 +312,9 @@ handoff:
 handoff-base:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(VDEC_ROOT)/build/handoff-1.0.1 \
 		HANDOFF_SCRATCH=$(VDEC_ROOT)/build/handoff-1.0.1_work
+
+# the ECO partition's routed layout, as make images draws R15's
+.PHONY: eco1-images
+eco1-images:
+	@mkdir -p $(IMAGE_DIR)
+	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(ECO1_RESULTS)/6_final.odb --out $(IMAGE_DIR)/vdec_core_eco1_route.png

@@ -90,6 +90,8 @@ X3     vdec_core, ECO 1 on R15   grt        stopped     --           --         
 X4     vdec_core, ECO 1 on R15   eco        cap miss    --           --         --        --     --           vdec_core_eco1_1.rst
 X5     vdec_core, f66bda0, R15   eco        +0.134      0            +0.047     --        0      --           vdec_core_eco1_1.rst
 X5     vdec_core, fac37b5        sign-off   +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_1.rst
+T19    vdec, copy of T18         frozen     refused     --           --         --        --     --           vdec_eco1_signoff_1.rst
+T19    vdec, T18 DEF on X5       report     SPEF names  --           --         --        --     --           vdec_eco1_signoff_1.rst
 T19    vdec, fac37b5 on X5       sign-off   +0.432      0            +0.016     0         0      --           vdec_eco1_signoff_1.rst
 X5     vdec_core, 5b0873f        release    +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
@@ -221,4 +223,9 @@ The X5 rows of fac37b5 and 5b0873f are ECO 1's sign-off at the partition
 (runs/vdec_eco1_signoff_1.rst): the recorded run and the release run, both
 SIGNOFF PASS, timed by the sign-off's extraction. T19 is T18 with ``u_core``
 on X5's abstract; its recorded run left DRC out (SIGNOFF PARTIAL, 30
-passed), and its DRC column is the run of DRC alone on commit 0352dd5.
+passed), and its DRC column is the run of DRC alone on commit 0352dd5. The
+two T19 rows above it are the variants that failed on the way: T18's
+database only read and written again was byte for byte T18's, which the
+``frozen`` check refuses as a start, and a database rebuilt from T18's DEF
+lost the module hierarchy, so that the flow's final report could not find
+2,002 nets and pins of its own SPEF.

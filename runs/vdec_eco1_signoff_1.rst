@@ -94,6 +94,13 @@ ns before and +0.134 ns after. These comparisons were one-off probes with
 ``report_checks`` and short scripts over the DEF and SPEF files, not kept in
 the repository.
 
+.. image:: img/vdec_core_eco1_route.png
+   :alt: X5, the ECO partition, routed (make eco1-images)
+
+The ECO's 79 cells lie between x = 1,382 and 1,813 um and y = 748 and 1,085
+um of the partition's 2,757 by 1,221 um, among the vector predictor's cells;
+at this scale the layout cannot be told from R15's.
+
 Top
 ---
 

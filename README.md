@@ -118,6 +118,11 @@ rounds on routed parasitics.
 | Static IR drop | 2% on each rail at 1.25 x peak | both levels added and scaled to 1.25 times the workload's peak slot: VDD_DEC 1.24%, VSS 1.03%, VDD 0.14% (estimates; derivation in doc/floorplan.rst, section Static IR drop). The sign-off `ir` check, at the workload's average power: partition 0.18% on VDD_DEC and VSS (R15), top 0.58% on VDD_DEC, 0.45% on VSS, 0.09% on VDD, with the partition carried at R15's 73.27 mW (the top's recorded run on T18's databases at commit bdef0ee) | closed | R15, T18 (runs/vdec_signoff_3.rst) | d42770b, bdef0ee |
 | Memory BIST on the final netlist | passes on 14 macros | pass: `make bist-netlist` (15,378 cycles, 2,560 writes and reads a macro), and the bench's `mbist` run on the final netlist (sign-off `gatesim`) | closed | R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
 | BIST power against the workload | below the workload's peak (design review R12) | 0.93 times the peak slot (BIST group 2 94.00 mW against 101.21 mW in message 6; macros 45.17 mW against 34.04 mW), idle macros not toggled (E8's final netlists before the RTL change: 1.01). Estimates at the typical corner | closed | `make bist-power`, R15, T18 (runs/vdec_signoff_2.rst) | d42770b |
+| ECO 1 tests | patched bench passes; the frozen RTL and four planted faults fail it | 11 of 11 runs pass on the patched copy; the frozen RTL fails the threshold case; the four faults each fail the bench in the sign-off's own copies | closed | X5 (runs/vdec_core_eco1_1.rst, runs/vdec_eco1_signoff_1.rst) | 5b0873f |
+| ECO 1 counts | bounded from the 76 new gates | cells added 79 (at most 84), removed 65 (76), resized 6 (8), moved 2 (2), nets rerouted 328 (608) | closed | X5, release run | 5b0873f |
+| ECO 1 partition timing, every mode, slow and fast | clean, slack from each start point reported | setup +0.134 ns, hold +0.032 ns; from `result`, `final_mv`, `corner_mv`, `left_list`, `top_list` at least +0.160 ns setup and +0.387 ns hold | closed | X5, release run | 5b0873f |
+| ECO 1 top | every check of its configuration, layout unchanged | 30 checks in a recorded run (setup +0.432 ns, hold +0.016 ns, frozen 23 of 23), DRC alone (862 rules, 0 markers) | closed in two runs | T19 | fac37b5, 0352dd5 |
+| Release 1.1 | SIGNOFF PASS of both ECO levels in `make signoff` and `--release` | partition's release run SIGNOFF PASS, 32 passed; the top's release run and a whole `make signoff` with the ECO not run | open | X5, T19 | 5b0873f |
 
 ## RTL freeze
 
