@@ -100,19 +100,19 @@ CORE_SIGNOFF_NAME = vdec_core
 TOP_SIGNOFF_NAME = vdec
 TOP_CHAIN = core-abstract top-finish
 
-.PHONY: signoff signoff-base signoff-levels core-signoff top-signoff bist top-chain signoff-core-level signoff-top-level $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS))
-signoff:
-	$(MAKE) --no-print-directory core-finish
-	$(MAKE) --no-print-directory core-eco
-	$(MAKE) --no-print-directory core-eco-gds
+.PHONY: signoff signoff-base base-partition signoff-levels core-signoff top-signoff bist top-chain signoff-core-level signoff-top-level $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS))
+signoff: base-partition
 	$(MAKE) --no-print-directory -j 2 eco1-base-top eco1-partition
 	$(MAKE) --no-print-directory eco1-signoff-levels
 
-signoff-base:
+signoff-base: base-partition
+	$(MAKE) --no-print-directory signoff-levels
+
+# release 1.0.1's partition: GDS, the repair stage and its variant's GDS
+base-partition:
 	$(MAKE) --no-print-directory core-finish
 	$(MAKE) --no-print-directory core-eco
 	$(MAKE) --no-print-directory core-eco-gds
-	$(MAKE) --no-print-directory signoff-levels
 
 # from the repaired partition on: a run restarts here when only the views,
 # the top or the checks changed
