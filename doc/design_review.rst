@@ -213,8 +213,9 @@ through from the requirements and the plan alone, with concrete cases.
        streamed with the new partition. A database only read and written
        again is byte for byte T18's and was refused too.
      - The top's ECO sign-off run: ``frozen`` 23 of 23 items, every layer
-       kept (runs/vdec_eco1_signoff_1.rst); its release run is not yet
-       made.
+       kept (runs/vdec_eco1_signoff_1.rst), and its release run, ``frozen`` 23 of 23 again
+       (runs/vdec_eco1_signoff_2.rst; that run failed on the mutant draw
+       alone).
    * - E2
      - Cases that give only sizes let a wrong negative side (a difference of
        -2 still near) or a 12-bit subtractor (2047 against -2048 wrapping to

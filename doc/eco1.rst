@@ -214,11 +214,19 @@ off release 1.0.1 alone. ``make handoff`` writes the ECO's views,
 Status
 ------
 
-The partition's ECO configuration passes: ``SIGNOFF PASS vdec_core-eco1: 32
-passed`` in its release run at ``-j 4`` (commit 5b0873f), with setup +0.134
+Release 1.1 is not signed off. The partition passed its release run:
+``SIGNOFF PASS vdec_core-eco1: 32 passed`` at ``-j 4`` (commit 5b0873f), with setup +0.134
 ns, hold +0.032 ns, the targets above met (79 added, 65 removed, 6 resized, 2
-moved, 328 nets rerouted) and the four planted faults caught. The top's
-configuration passed every check but DRC in its recorded run (30 passed),
-and DRC in a run of its own (862 rules, 0 markers); its release run is
-still to be made, so release 1.1 is not yet signed off. The project's checks pass on the ECO's netlists. The figures and
-their runs are in runs/vdec_eco1_signoff_1.rst.
+moved, 328 nets rerouted) and the four planted faults caught. The top's release run at ``-j 1`` (commit bd9b7c9) gave ``SIGNOFF
+FAIL vdec-eco1: 31 passed; failed: mutants``: every item and layer of T18
+kept, setup +0.432 ns, hold +0.016 ns, and the draw 25 of 30 against 85%,
+the command's processor limit having stopped its proof of survivor 32, a
+mutant of the deblocking filter that changes no output (the ``tool:`` row
+``vdec-eco1:mutants:all``). ``make signoff`` of a
+clean clone of bd9b7c9 rebuilt release 1.0.1's databases (equal to its sums),
+ran the ECO stage with the same counts and timing, passed the partition's
+sign-off and the project's checks on the ECO's netlists, and stopped at the
+top's sign-off step on a pair of flags that the command refuses; a whole
+``make signoff`` whose top step passes is still to be made. The figures and
+their runs are in runs/vdec_eco1_signoff_1.rst and
+runs/vdec_eco1_signoff_2.rst.

@@ -613,12 +613,16 @@ changes nothing that integration receives. The points that no check
 measures are listed under Not measured above, and the figures that rest on
 estimates under Views.
 
-ECO 1 (release 1.1, doc/eco1.rst) is not yet signed off. ``make handoff``
-now writes its views: the top's layout and pins are T18's, and the
-partition's views come from the ECO database X5, whose pins and abstract
-equal R15's. Its partition passed its release run (SIGNOFF PASS, 32 checks
-passed, setup +0.134 ns, hold +0.032 ns, 73.28 mW), and its top T19 passed
-every check in two runs, DRC in one of its own (setup +0.432 ns, hold +0.016
-ns at ``hdr_data[9]``, fast corner); the top's release run is still to be
-made (runs/vdec_eco1_signoff_1.rst). ``make handoff-base`` writes the views
+ECO 1 (release 1.1, doc/eco1.rst) is not signed off: its top's release run
+failed on the mutant draw alone (a ``tool:`` row), and a whole ``make
+signoff`` whose top step passes is still to be made.
+``make handoff`` writes its views: the top's layout and pins are T18's, and
+the partition's views come from the ECO database X5, whose pins and
+abstract equal R15's. Its partition passed its release run (SIGNOFF PASS, 32
+checks passed, setup +0.134 ns, hold +0.032 ns, 73.28 mW), and its top T19
+passed every check of its own but the mutant draw, which judges the
+testbench and not the views (31 passed, setup +0.432 ns, hold +0.016 ns at
+``hdr_data[9]``, fast corner; runs/vdec_eco1_signoff_2.rst). The views
+that ``make handoff`` wrote in the ``make signoff`` of bd9b7c9 equal those of
+fac37b5 byte for byte but for the SPEF and GDS dates. ``make handoff-base`` writes the views
 of release 1.0.1.

@@ -94,6 +94,9 @@ T19    vdec, copy of T18         frozen     refused     --           --         
 T19    vdec, T18 DEF on X5       report     SPEF names  --           --         --        --     --           vdec_eco1_signoff_1.rst
 T19    vdec, fac37b5 on X5       sign-off   +0.432      0            +0.016     0         0      --           vdec_eco1_signoff_1.rst
 X5     vdec_core, 5b0873f        release    +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_1.rst
+R15    vdec_core, bd9b7c9        rebuild    +0.185      0            +0.042     0         0      --           vdec_eco1_signoff_2.rst
+X5     vdec_core, bd9b7c9        sign-off   +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_2.rst
+T19    vdec, bd9b7c9 on X5       release    +0.432      0            +0.016     0         0      --           vdec_eco1_signoff_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -229,3 +232,15 @@ database only read and written again was byte for byte T18's, which the
 ``frozen`` check refuses as a start, and a database rebuilt from T18's DEF
 lost the module hierarchy, so that the flow's final report could not find
 2,002 nets and pins of its own SPEF.
+
+The rows of bd9b7c9 are one ``make signoff`` of a clean clone
+(runs/vdec_eco1_signoff_2.rst). Its ``rebuild`` row is release 1.0.1's
+partition made again from the committed files, timed by the repair stage's
+own report: its DEF, netlist and abstract, and T18's, equal release 1.0.1's
+byte for byte (``make release-match``). The X5 row of bd9b7c9 is the ECO
+partition's sign-off in that run (SIGNOFF PASS, 30 passed, the figures of
+the recorded run of 5b0873f to the last digit). The T19 row of bd9b7c9 is
+the top's release run on that run's databases (SIGNOFF FAIL on the mutant
+draw alone, 31 passed: the ``tool:`` row ``vdec-eco1:mutants:all``), made after it
+at ``-j 1`` with nothing else running, since that run's own top step
+stopped on a pair of flags that the command refuses.

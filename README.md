@@ -20,7 +20,11 @@ mutant draw alone. Release 1.0.1 changed no RTL, constraint, flow script or
 database: the top now carries the partition at R15's sign-off power, and
 `make signoff` judges each level by its verdict line.
 
-**Release 1.1 (ECO 1) is not yet signed off.** ECO 1 is the first change to
+**Release 1.1 (ECO 1) is not signed off.** The partition passed its release
+run; the top's release run failed on the mutant draw alone, whose proof of
+an equivalent survivor the command stopped at its fixed processor limit (a
+`tool:` row in `signoff/pending`), and a whole `make signoff` whose top step
+passes is still to be made. ECO 1 is the first change to
 the released block: the boundary strength's vertical vector threshold falls
 from 4 to 2 quarter samples, since one field row is two frame rows
 (doc/eco1.rst). It is made as an ECO on the routed partition of release
@@ -28,7 +32,8 @@ from 4 to 2 quarter samples, since one field row is two frame rows
 and bench changes are patches in `eco/eco1`, the changed registers come from
 comparing two syntheses (`u_mvp.left_far[1:0]` and `u_mvp.top_far[1:0]`, no
 other), and only the 76 gates whose function the database lacked were added.
-Its figures, from the runs named (runs/vdec_eco1_signoff_1.rst):
+Its figures, from the runs named (runs/vdec_eco1_signoff_1.rst,
+runs/vdec_eco1_signoff_2.rst):
 
 - `vdec_core-eco1` (X5): **SIGNOFF PASS, 32 passed** in the release run of
   commit 5b0873f at `-j 4`, nothing else running. Setup +0.185 -> +0.134
@@ -42,12 +47,27 @@ Its figures, from the runs named (runs/vdec_eco1_signoff_1.rst):
   1.077 -> 0.160; hold from those points 1.019 -> 1.090 ns at the least
   (slow), 0.367 -> 0.387 ns (fast). The partition's worst setup path lies
   outside the cone and lost 62 ps to coupling onto new and rerouted wires.
-- `vdec-eco1` (T19, T18 with `u_core` on the ECO's abstract): every check
-  passed, in two runs: 30 checks with DRC left out (commit fac37b5, `-j
-  8`), every item and layer of T18 kept, setup +0.432 ns, hold +0.016 ns,
-  76.15 mW; then DRC alone (commit 0352dd5, 862 rules, 0 markers). Its
-  release run at `-j 1` is still to be made, as is a whole `make signoff`
-  with the ECO.
+- `vdec-eco1` (T19, T18 with `u_core` on the ECO's abstract): **SIGNOFF
+  FAIL, 31 passed, failed: mutants** in its release run at `-j 1`, nothing
+  else running (commit bd9b7c9, 17:52 to 20:12 UTC, on the databases of the
+  `make signoff` below). Every other check passed, DRC, `frozen` (every item
+  and layer of T18 kept) and the record (20 of 20) among them: setup +0.432
+  ns, hold +0.016 ns, 76.15 mW. The draw caught 25 of 30 (83.3%, at least
+  85): survivor 32, the deblocking filter's rounding-constant mutant that
+  changes no output (`make mutant-equivalence`) and that the ECO does not
+  touch, was left undecided when the command's `prlimit --cpu=20` stopped
+  its proof; the recorded run of fac37b5 decided it (26 of 30). It stands
+  as the `tool:` row `vdec-eco1:mutants:all`. The recorded run passed 30
+  checks with DRC left out, and DRC alone passed (0352dd5).
+- `make signoff` of a clean clone of bd9b7c9 (runs/vdec_eco1_signoff_2.rst)
+  rebuilt release 1.0.1's databases of both levels, whose DEF, netlists and
+  abstract equal release 1.0.1's byte for byte (`make release-match`, 5
+  files), repeated the ECO stage's counts and timing
+  line for line, and passed every step but the last: `SIGNOFF PASS
+  vdec_core-eco1: 30 passed`, the project's seven checks on the ECO's
+  netlists, and the top's views and variant. Its top sign-off step stopped
+  at once, since that run asked for `--record` and `--release` together,
+  which the command refuses.
 - The project's checks pass on the ECO's netlists (`make eco1-checks`);
   `make handoff` writes the ECO's 25 views.
 
@@ -122,7 +142,7 @@ rounds on routed parasitics.
 | ECO 1 counts | bounded from the 76 new gates | cells added 79 (at most 84), removed 65 (76), resized 6 (8), moved 2 (2), nets rerouted 328 (608) | closed | X5, release run | 5b0873f |
 | ECO 1 partition timing, every mode, slow and fast | clean, slack from each start point reported | setup +0.134 ns, hold +0.032 ns; from `result`, `final_mv`, `corner_mv`, `left_list`, `top_list` at least +0.160 ns setup and +0.387 ns hold | closed | X5, release run | 5b0873f |
 | ECO 1 top | every check of its configuration, layout unchanged | 30 checks in a recorded run (setup +0.432 ns, hold +0.016 ns, frozen 23 of 23), DRC alone (862 rules, 0 markers) | closed in two runs | T19 | fac37b5, 0352dd5 |
-| Release 1.1 | SIGNOFF PASS of both ECO levels in `make signoff` and `--release` | partition's release run SIGNOFF PASS, 32 passed; the top's release run and a whole `make signoff` with the ECO not run | open | X5, T19 | 5b0873f |
+| Release 1.1 | SIGNOFF PASS of both ECO levels in `make signoff` and `--release` | release runs: partition SIGNOFF PASS, 32 passed (5b0873f); top SIGNOFF FAIL, 31 passed, failed: mutants, 25 of 30 with survivor 32's proof stopped by the command's processor limit (`tool:` row, bd9b7c9). `make signoff` of bd9b7c9: partition SIGNOFF PASS, 30 passed, checks pass, base rebuilt bit for bit; its top step stopped on `--record` with `--release` | open: top's mutant draw (`tool:` row), a whole `make signoff` with the top's step | X5, T19 (runs/vdec_eco1_signoff_2.rst) | 5b0873f, bd9b7c9 |
 
 ## RTL freeze
 
@@ -162,7 +182,9 @@ clean checkout, checks them against the sums in `runs/release_1_0_1.sha256`
 (`make release-match`), runs ECO 1's stage (`make eco1-partition`) and the
 top's ECO variant, and signs off both ECO levels with the project's checks
 on their netlists (`make eco1-signoff-levels`, steps in `build/eco1/steps`);
-it has not yet run whole. `make signoff-base` is the sign-off of release
+its run of bd9b7c9 passed every step but the top's sign-off, which stopped
+on a flag of that run (runs/vdec_eco1_signoff_2.rst), in 2 h 32 min up to
+the top's sign-off. `make signoff-base` is the sign-off of release
 1.0.1 alone, as described next. It rebuilds both levels to GDS from a clean
 checkout and runs the sign-off of each level, recording its figures in
 `runs/signoff.csv`, and the project's own checks. Its run for R15 and T18 (commit d42770b, eight
