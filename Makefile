@@ -189,14 +189,8 @@ bist: bist-netlist bist-power
 # layout and checks.
 SIGNOFF_CORE_JOBS = 4
 SIGNOFF_TOP_JOBS = 1
-# the top's sign-off is the last step and runs alone, so a release can make
-# it the top's release run: make signoff SIGNOFF_TOP_FLAGS=--release. The
-# command refuses --record with --release ("CI and releases compare figures
-# with the record; write it in a run of your own"), and the lock is compared
-# only in the project's own checkout.
-SIGNOFF_TOP_FLAGS = --record
 core-signoff:
 	$(SIGNOFF) run signoff/$(CORE_SIGNOFF).toml -j $(SIGNOFF_CORE_JOBS) --record --out build/signoff/$(CORE_SIGNOFF_NAME)
 
 top-signoff:
-	$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_FLAGS) --out build/signoff/$(TOP_SIGNOFF_NAME)
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_TOP_JOBS) --record --out build/signoff/$(TOP_SIGNOFF_NAME)

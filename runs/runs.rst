@@ -97,6 +97,7 @@ X5     vdec_core, 5b0873f        release    +0.134      0            +0.032     
 R15    vdec_core, bd9b7c9        rebuild    +0.185      0            +0.042     0         0      --           vdec_eco1_signoff_2.rst
 X5     vdec_core, bd9b7c9        sign-off   +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_2.rst
 T19    vdec, bd9b7c9 on X5       release    +0.432      0            +0.016     0         0      --           vdec_eco1_signoff_2.rst
+T18    vdec, bd9b7c9 on R15      mutants    --          --           --         --        --     --           vdec_eco1_signoff_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -243,4 +244,7 @@ the recorded run of 5b0873f to the last digit). The T19 row of bd9b7c9 is
 the top's release run on that run's databases (SIGNOFF FAIL on the mutant
 draw alone, 31 passed: the ``tool:`` row ``vdec-eco1:mutants:all``), made after it
 at ``-j 1`` with nothing else running, since that run's own top step
-stopped on a pair of flags that the command refuses.
+stopped on a pair of flags that the command refuses. The T18 ``mutants``
+row of bd9b7c9 is release 1.0.1's top draw alone (``--only mutants``, ``-j
+1``), which decided survivor 32 (26 of 30), a retry of the ``tool:`` row
+``vdec:mutants:all``.

@@ -86,14 +86,18 @@ corner, worst hold +0.013 ns at the fast corner), ``clock-report``
 The top's sign-off step
 -----------------------
 
-The run was started with ``SIGNOFF_TOP_FLAGS="--record --release"``, so
+The run was started with ``SIGNOFF_TOP_FLAGS="--record --release"`` (a
+setting that commit bd9b7c9 added for the top's step), so
 that the top's sign-off, the last step and alone on the machine, would also
 be its release run. The command refuses the pair::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-and ``make signoff`` ended with ``signoff: failed: top-signoff``. The
-Makefile's comment on ``SIGNOFF_TOP_FLAGS`` now says so. A whole ``make
+and ``make signoff`` ended with ``signoff: failed: top-signoff``. The setting
+was taken out of the Makefile again after this run: even alone, a release
+run made inside a clone is not a full one, since ``lock`` has nothing to
+compare there, so the top's sign-off step is a recorded run only, as
+before. A whole ``make
 signoff`` with the top's step passing has therefore not been made.
 
 The top's release run

@@ -141,7 +141,7 @@ rounds on routed parasitics.
 | ECO 1 tests | patched bench passes; the frozen RTL and four planted faults fail it | 11 of 11 runs pass on the patched copy; the frozen RTL fails the threshold case; the four faults each fail the bench in the sign-off's own copies | closed | X5 (runs/vdec_core_eco1_1.rst, runs/vdec_eco1_signoff_1.rst) | 5b0873f |
 | ECO 1 counts | bounded from the 76 new gates | cells added 79 (at most 84), removed 65 (76), resized 6 (8), moved 2 (2), nets rerouted 328 (608) | closed | X5, release run | 5b0873f |
 | ECO 1 partition timing, every mode, slow and fast | clean, slack from each start point reported | setup +0.134 ns, hold +0.032 ns; from `result`, `final_mv`, `corner_mv`, `left_list`, `top_list` at least +0.160 ns setup and +0.387 ns hold | closed | X5, release run | 5b0873f |
-| ECO 1 top | every check of its configuration, layout unchanged | 30 checks in a recorded run (setup +0.432 ns, hold +0.016 ns, frozen 23 of 23), DRC alone (862 rules, 0 markers) | closed in two runs | T19 | fac37b5, 0352dd5 |
+| ECO 1 top | every check of its configuration, layout unchanged | 30 checks in a recorded run (setup +0.432 ns, hold +0.016 ns, frozen 23 of 23), DRC alone (862 rules, 0 markers); release run: 31 passed, failed: mutants (25 of 30, survivor 32's proof stopped by the command's processor limit, `tool:` row `vdec-eco1:mutants:all`) | every check closed in two runs; release open (`tool:` row) | T19 (runs/vdec_eco1_signoff_1.rst, runs/vdec_eco1_signoff_2.rst) | fac37b5, 0352dd5, bd9b7c9 |
 | Release 1.1 | SIGNOFF PASS of both ECO levels in `make signoff` and `--release` | release runs: partition SIGNOFF PASS, 32 passed (5b0873f); top SIGNOFF FAIL, 31 passed, failed: mutants, 25 of 30 with survivor 32's proof stopped by the command's processor limit (`tool:` row, bd9b7c9). `make signoff` of bd9b7c9: partition SIGNOFF PASS, 30 passed, checks pass, base rebuilt bit for bit; its top step stopped on `--record` with `--release` | open: top's mutant draw (`tool:` row), a whole `make signoff` with the top's step | X5, T19 (runs/vdec_eco1_signoff_2.rst) | 5b0873f, bd9b7c9 |
 
 ## RTL freeze
