@@ -191,8 +191,9 @@ Power-down is the reverse:
 ====  ===============================================  ====================================
 Step  Action                                           Then wait for
 ====  ===============================================  ====================================
-1     read ``STATUS`` until bit 0 (idle) = 1, so       nothing
-      that no macroblock is cut off
+1     between fields, after the field-done event of    nothing
+      the last field, so that no macroblock is cut
+      off
 2     write ``CTRL`` = 0x1 (``CORE_RESET`` set)        ``STATUS`` bit 3 = 1
 3     write ``CTRL`` = 0x3 (``ISOLATE`` set)           ``STATUS`` bit 4 = 1
 4     switch VDD_DEC off                               nothing
@@ -229,7 +230,9 @@ is in reset. The bench checks this in every cycle in which a reset acts.
      - First access after it (bench run)
    * - ``rst_n`` low
      - the decoder pipeline, the strip's ``clk`` logic and the ``clk`` side
-       of the crossing
+       of the crossing. It is the reset of the whole decoder clock domain,
+       so the entropy decoder, the fetch unit and the sample sink are reset
+       with it, and the strip completes no open message after it.
      - every register. The core stays held and clamped until the
        synchronized bits follow ``CTRL`` again.
      - In ``decoder_reset``, ``rst_n`` falls in mid-traffic, and no header
@@ -413,7 +416,9 @@ Group  Macros
 
 A run starts when ``mbist_en`` rises and the core is out of reset, which
 ``mbist_en`` itself brings about, since it keeps ``CORE_RESET`` from the
-core reset. The run ends with ``mbist_done`` high, and with ``mbist_fail``
+core reset. A run also starts when the core leaves reset while ``mbist_en``
+is high. The link partners offer no transfer while ``mbist_en`` is high, and
+the block's ready outputs are free then. The run ends with ``mbist_done`` high, and with ``mbist_fail``
 high if any read differed. Both outputs are on ``clk``. ``mbist_fail`` rises
 at the first read that differs and stays high until the next run starts, and
 ``mbist_done`` stays high while ``mbist_en`` is high. Dropping ``mbist_en``

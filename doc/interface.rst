@@ -69,8 +69,11 @@ Port                     Dir    Width  Function
 ``cfg_alpha_offset``     in     5      signed
 ``cfg_beta_offset``      in     5      signed
 ``cfg_filter_off``       in     1      all strengths 0
-``sts_idle``             out    1      no macroblock in the pipeline, all links quiet
-``sts_field_toggle``     out    1      toggles when a field's last message has left
+``sts_idle``             out    1      no macroblock in the pipeline, all links quiet;
+                                       also 1 in a pause between the macroblocks of a
+                                       field, while rows are held for the next row
+``sts_field_toggle``     out    1      toggles on the ``clk`` edge that moves the
+                                       ``pix_last`` beat of a field's last message
 ``sts_mv_latency``       out    4      largest vector-loop count since reset
 ``sts_pix_beats``        out    5      length of the message whose beat is on the
                                        sample link, valid with ``pix_valid``
@@ -128,11 +131,15 @@ Type     Request               Other fields
 0        tile read             45 list, 44 reference index, 43:31 column ``ix`` - 1
                                (13-bit signed), 30:19 row ``iy`` - 1 (12-bit signed), 18:0 zero
 1        vector store          45 list, 44:38 ``x``, 37:32 ``y``, 31 valid, 30 reference
-                               parity, 29:25 distance, 24 zero, 23:12 vector y,
-                               11:0 vector x
+                               parity ``PAR[l][i]``, 29:25 distance ``DIST[l][i]``, 24
+                               zero, 23:12 vector y, 11:0 vector x; 30:0 zero when
+                               not valid
 2        boundary store beat   45:42 beat index, 41:39 zero, 38:32 ``x``, 31:0 four samples
 3        co-located read       45 zero, 44:38 ``x``, 37:32 ``y``, 31:0 zero
 =======  ====================  ============================================================
+
+In a vector store, ``i`` is the reference index that the macroblock uses on
+list ``l``, which is 0 for ``P_SKIP``, ``B_DIRECT`` and ``B_SKIP``.
 
 A boundary store is 16 beats, indices 0 to 15: the luma bottom row (0 to 3),
 the Cb bottom row (4, 5), the Cr bottom row (6, 7), the luma right column top
@@ -170,9 +177,10 @@ output windows in the specification give. ``pix_last`` marks the last beat.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Only word accesses are
-decoded (``ahb_hsize`` is not checked). Unlisted addresses read 0 and ignore
-writes. Every transfer completes with no wait state and an OKAY response.
+Addresses are byte addresses of 32-bit registers. Every transfer acts as a
+word access, whatever ``ahb_hsize``. Unlisted addresses and reserved bits
+read 0 and ignore writes. Every transfer completes with no wait state and an
+OKAY response.
 
 =======  ==============  ======  ============  ======================================================
 Offset   Name            Access  Reset         Fields
@@ -189,7 +197,12 @@ Offset   Name            Access  Reset         Fields
 =======  ==============  ======  ============  ======================================================
 
 ``STATUS`` and ``MV_LATENCY`` are read through the crossing and lag the core
-by up to four ``hclk`` cycles.
+by up to four ``hclk`` cycles. ``STATUS`` idle also reads 1 in a pause
+between the macroblocks of a field, while rows are held for the next row.
+
+The field-done bit of ``IRQ``, and ``irq`` where ``IRQ_ENABLE`` is set,
+follow the ``clk`` edge that moves the ``pix_last`` beat of a field's last
+message within two ``clk`` cycles and four ``hclk`` cycles.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -198,9 +211,14 @@ Where requests meet
   new field-done event leaves the bit set.
 * A read of a register in the cycle after a write to it returns the new
   value.
-* A write to ``FIELD``, ``REFS`` or ``FILTER`` while ``STATUS`` idle is 0 is
-  applied at once, and the outcome for the macroblocks in flight is
+* ``FIELD`` and ``REFS`` may be written only between fields. ``FILTER`` may
+  also be written in a pause within a field, and applies to the macroblocks
+  filtered after the write. A write to any of them while ``STATUS`` idle is 0
+  is applied at once, and the outcome for the macroblocks in flight is
   undefined.
+* The first header beat of a field may be offered two ``clk`` cycles after
+  the ``hclk`` edge that ends the last write of ``FIELD``, ``REFS`` or
+  ``FILTER``.
 
 Resets
 ------
@@ -211,11 +229,15 @@ Reset                  Effect
 ``rst_n`` low          Resets the decoder pipeline, the strip's ``clk`` logic and the decoder
                        side of the crossing; leaves the registers unchanged. Asserts at once and
                        is released through a two-stage synchronizer. Clamps stay on while the
-                       synchronized isolation bit is in reset.
+                       synchronized isolation bit is in reset. ``rst_n`` is the reset of the
+                       whole decoder clock domain, so the entropy decoder, the fetch unit and
+                       the sample sink are reset with it, and the strip completes no open
+                       message after it.
 ``hresetn`` low        Returns every register to its reset value, so the core is clamped and held
                        in reset. ``ahb_hreadyout`` is high throughout.
 ``CORE_RESET`` = 1     Holds the core in reset. The strip first forces the link outputs low for
-                       two cycles, then asserts the core reset.
+                       two cycles, then asserts the core reset. A pulse of one ``hclk`` cycle or
+                       more resets the core and completes the links as a longer one does.
 ``ISOLATE`` = 1        Clamps every core output to 0.
 =====================  ==========================================================================
 
@@ -232,7 +254,9 @@ messages before new traffic:
 * request link: nothing, since every request is one beat.
 
 The strip counts these transfers at the ports, after the gate that forces
-the link outputs low. ``test_mode`` and ``mbist_en`` force the clamps open
+the link outputs low. ``STATUS`` idle does not count them. A field-done
+event that has not reached ``IRQ`` when ``rst_n`` or ``hresetn`` asserts may
+be kept or lost. ``test_mode`` and ``mbist_en`` force the clamps open
 and keep ``CORE_RESET`` from the core reset. In ``test_mode`` every ``clk``
 reset comes from the ``rst_n`` port directly.
 

@@ -64,13 +64,19 @@ Macroblocks arrive in raster order. The position of a macroblock, (``x``,
 of the field, which carries the field-start flag. A macroblock is the last of
 its row when ``x`` = ``W`` - 1 and lies in the last row when ``y`` = ``H`` - 1.
 
+A macroblock with the field-start flag starts a new field at (0, 0), also
+after a field that stopped at a row boundary. The rows held for that field
+are then dropped, and it raises no field-done event.
+
 Luma samples are addressed (row, column) within the macroblock, 0 to 15.
 Chroma samples are addressed 0 to 7. The four luma 8x8 blocks are numbered in
 raster order: 0 top left, 1 top right, 2 bottom left, 3 bottom right.
 
 The field parameters (``W``, ``H``, the current field parity ``pc``, the
-reference distances and parities, the filter offsets) are registers. They may
-be written only while the block is idle.
+reference distances and parities, the filter offsets) are registers.
+``FIELD`` and ``REFS`` may be written only between fields. ``FILTER`` may
+also be written in a pause within a field, and applies to the macroblocks
+filtered after the write.
 
 Macroblock kinds
 ----------------
@@ -87,7 +93,8 @@ Code  Kind          Lists used          Residuals    Vectors
 6, 7  reserved      treated as INTRA
 ====  ============  ==================  ===========  ===================
 
-An intra macroblock arrives already reconstructed on the residual link. Its
+The kinds may be mixed freely within a field. An intra macroblock arrives
+already reconstructed on the residual link. Its
 prediction is 0, so its samples are its residual words clipped to 0 to 255.
 
 Reference fields
@@ -447,8 +454,8 @@ Group  Macros
 3      NV0, NV1, UF0, UF1
 =====  ===========================
 
-The run starts when ``mbist_en`` rises while the core is out of reset, and
-ends with ``mbist_done`` high and ``mbist_fail`` high if any read differed.
+The run starts when ``mbist_en`` rises while the core is out of reset, or
+when the core leaves reset while ``mbist_en`` is high, and ends with ``mbist_done`` high and ``mbist_fail`` high if any read differed.
 Every macro is kept idle for one cycle before and after its ``A_BIST_EN``
 changes.
 
