@@ -10,7 +10,6 @@ include tb/isolation.mk
 include tb/bist.mk
 include flow/reports.mk
 include flow/handoff.mk
-include eco/eco1.mk
 
 .PHONY: ci ci-rtl ci-layout test lint model-selftest function mutants mutant-equivalence mutant-equivalence-cases early early-core early-top design-files
 
@@ -23,7 +22,7 @@ test: ci
 ci:
 	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-layout ci-rtl
 
-ci-rtl: lint model-selftest bench function mutants signoff-summary-cases eco1-bench eco1-model-selftest eco1-bench-unpatched
+ci-rtl: lint model-selftest bench function mutants signoff-summary-cases
 
 # the checks after placement run four at a time, since each takes a thread
 ci-layout: core-place
@@ -72,12 +71,10 @@ early-top: top-netlist
 design-files:
 	python3 scripts/design_files.py
 
-# The whole hand-off from a clean checkout: release 1.0.1's databases of both
-# levels, the partition repaired after routing by its ECO stage, then ECO 1
-# on that partition and the top read with its views, the sign-off of both
-# ECO levels and the project's own checks of the ECO's final netlists.
-# signoff-base signs off release 1.0.1 alone. It takes hours, so it runs
-# outside CI. In each set of levels, the partition's sign-off runs beside the
+# The whole hand-off from a clean checkout: the partition from synthesis to
+# GDS and repaired after routing by its ECO stage, the top built on its
+# views, the sign-off of both levels and the project's own checks of the
+# final netlists. It takes hours, so it runs outside CI. In each set of levels, the partition's sign-off runs beside the
 # top's views, layout and the project's checks of the final netlists; the
 # top's sign-off follows, since it reads the partition's report, which the
 # partition's run empties first. The netlists and cell models that several
@@ -92,23 +89,18 @@ signoff_step = { start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(SIGNO
 	status=$$?; echo $$status > $(SIGNOFF_STEP_DIR)/$(2).rc; \
 	echo "signoff: $(2) ended with status $$status after $$(( ($$(date +%s) - start) / 60 )) min"; }
 
-# the set of levels that signoff-levels signs off, by default release
-# 1.0.1's; eco1-signoff-levels points these and the checks' inputs at ECO 1
+# the configurations that signoff-levels signs off
 CORE_SIGNOFF = vdec_core
 TOP_SIGNOFF = vdec
 CORE_SIGNOFF_NAME = vdec_core
 TOP_SIGNOFF_NAME = vdec
 TOP_CHAIN = core-abstract top-finish
 
-.PHONY: signoff signoff-base base-partition signoff-levels core-signoff top-signoff bist top-chain signoff-core-level signoff-top-level $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS))
+.PHONY: signoff base-partition signoff-levels core-signoff top-signoff bist top-chain signoff-core-level signoff-top-level $(addprefix signoff-step-,$(SIGNOFF_TOP_STEPS))
 signoff: base-partition
-	$(MAKE) --no-print-directory -j 2 eco1-base-top eco1-partition
-	$(MAKE) --no-print-directory eco1-signoff-levels
-
-signoff-base: base-partition
 	$(MAKE) --no-print-directory signoff-levels
 
-# release 1.0.1's partition: GDS, the repair stage and its variant's GDS
+# the partition: GDS, the repair stage and its variant's GDS
 base-partition:
 	$(MAKE) --no-print-directory core-finish
 	$(MAKE) --no-print-directory core-eco

@@ -58,8 +58,10 @@ endef
 
 .PHONY: handoff-views handoff-check handoff-check-cases
 
-# the views of the databases that CORE_FINAL and TOP_RESULTS name; make
-# handoff points them at ECO 1, make handoff-base at release 1.0.1
+# the views of the databases that CORE_FINAL and TOP_RESULTS name
+.PHONY: handoff
+handoff: handoff-views
+
 handoff-views:
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_SCRATCH)/sources.csv
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
