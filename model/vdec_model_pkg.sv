@@ -38,7 +38,6 @@ package vdec_model_pkg;
     bit [1:0] ref_idx;
     int       mv_x [2];
     int       mv_y [2];
-    bit [3:0] cbp;
     int       qp;
   } mb_info_t;
 
@@ -63,21 +62,17 @@ package vdec_model_pkg;
   };
   localparam int CLIP [64] = '{
      0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,
-     0,  0,  0,  0,  0,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,
-     1,  1,  2,  2,  2,  2,  2,  2,  2,  2,  2,  2,  2,  2,  2,  3,
-     3,  3,  3,  3,  3,  3,  3,  3,  3,  3,  4,  4,  4,  5,  5,  6
+     1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  2,  2,
+     2,  2,  2,  2,  2,  2,  3,  3,  3,  3,  3,  3,  3,  4,  4,  4,
+     5,  5,  5,  6,  6,  6,  7,  7,  7,  7,  8,  8,  8,  9,  9,  9
   };
 
-  localparam int LUMA_TAPS [4][4] = '{
-    '{ 0, 8, 0, 0},
-    '{-1, 7, 3, -1},
-    '{-1, 5, 5, -1},
-    '{-1, 3, 7, -1}
+  // luma taps over the samples two before to three after the integer sample
+  localparam int HALF_TAPS [6] = '{0, -1, 5, 5, -1, 0};
+  localparam int QUARTER_TAPS [2][6] = '{
+    '{-1, -2, 96, 42, -7,  0},
+    '{ 0, -7, 42, 96, -2, -1}
   };
-
-  // blocks on the p and q side of each segment
-  localparam int P_BLOCK [8] = '{1, 3, 0, 2, 2, 3, 0, 1};
-  localparam int Q_BLOCK [8] = '{0, 2, 1, 3, 0, 1, 2, 3};
 
   // small arithmetic
 
@@ -128,14 +123,39 @@ package vdec_model_pkg;
     sy = sat12(scale_component(vy + parity_offset(pn, pc), dn, dt) - parity_offset(pt, pc));
   endfunction
 
-  function automatic int median3(int a, int b, int c);
+  // the median of the distances VAB, VBC and VCA picks the candidate opposite it
+  function automatic void median_candidate(int ax, int ay, int bx, int by, int cx, int cy,
+                                           output int mv_x, output int mv_y);
+    int vab;
+    int vbc;
+    int vca;
     int low;
     int high;
-    low = a < b ? a : b;
-    low = c < low ? c : low;
-    high = a > b ? a : b;
-    high = c > high ? c : high;
-    return a + b + c - low - high;
+    int middle;
+    vab = abs_value(ax - bx) + abs_value(ay - by);
+    vbc = abs_value(bx - cx) + abs_value(by - cy);
+    vca = abs_value(cx - ax) + abs_value(cy - ay);
+    low = vab < vbc ? vab : vbc;
+    low = vca < low ? vca : low;
+    high = vab > vbc ? vab : vbc;
+    high = vca > high ? vca : high;
+    middle = vab + vbc + vca - low - high;
+    if (middle == vab) begin
+      mv_x = cx;
+      mv_y = cy;
+    end else if (middle == vbc) begin
+      mv_x = ax;
+      mv_y = ay;
+    end else begin
+      mv_x = bx;
+      mv_y = by;
+    end
+  endfunction
+
+  function automatic int direct_component(int n, int dc, int dt);
+    int magnitude;
+    magnitude = ((16384 / dc) * (1 + abs_value(n) * dt) - 1) >>> 14;
+    return n < 0 ? -magnitude : magnitude;
   endfunction
 
   function automatic void direct_vector(logic [30:0] col, int list, field_cfg_t cfg,
@@ -151,8 +171,8 @@ package vdec_model_pkg;
     dc = int'(col[28:24]);
     nx = sign_extend(int'(col[11:0]), 12);
     ny = sign_extend(int'(col[23:12]), 12) + parity_offset(col[29], cfg.parity);
-    sx = scale_component(nx, dc, cfg.\dist [list][0]);
-    sy = scale_component(ny, dc, cfg.\dist [list][0]);
+    sx = direct_component(nx, dc, cfg.\dist [list][0]);
+    sy = direct_component(ny, dc, cfg.\dist [list][0]);
     if (list == 1) begin
       sx = -sx;
       sy = -sy;
@@ -163,16 +183,43 @@ package vdec_model_pkg;
 
   // interpolation of one sample
 
-  function automatic int luma_interp(int window [4][4], int fx, int fy);
-    int h [4];
+  function automatic int luma_tap(int fraction, int k);
+    case (fraction & 3)
+      1: return QUARTER_TAPS[0][k];
+      3: return QUARTER_TAPS[1][k];
+      default: return HALF_TAPS[k];
+    endcase
+  endfunction
+
+  // window[r][k] is the sample at row offset r - 2 and column offset k - 2
+  function automatic int luma_interp(int window [6][6], int fx, int fy);
+    int h [6];
     int v;
-    for (int r = 0; r < 4; r++) begin
+    bit corner;
+    fx = fx & 3;
+    fy = fy & 3;
+    if (fx == 0 && fy == 0) return window[2][2];
+
+    // one direction
+    if (fy == 0 || fx == 0) begin
+      v = 0;
+      for (int k = 0; k < 6; k++) v += fy == 0 ? luma_tap(fx, k) * window[2][k] : luma_tap(fy, k) * window[k][2];
+      if (fx == 2 || fy == 2) return clip3(0, 255, (v + 4) >>> 3);
+      return clip3(0, 255, (v + 64) >>> 7);
+    end
+
+    // both directions, where the quarter-quarter positions average the half-half sample with the
+    // nearest integer sample
+    corner = fx != 2 && fy != 2;
+    for (int r = 0; r < 6; r++) begin
       h[r] = 0;
-      for (int k = 0; k < 4; k++) h[r] += LUMA_TAPS[fx & 3][k] * window[r][k];
+      for (int k = 0; k < 6; k++) h[r] += (corner ? HALF_TAPS[k] : luma_tap(fx, k)) * window[r][k];
     end
     v = 0;
-    for (int k = 0; k < 4; k++) v += LUMA_TAPS[fy & 3][k] * h[k];
-    return clip3(0, 255, (v + 32) >>> 6);
+    for (int r = 0; r < 6; r++) v += (corner ? HALF_TAPS[r] : luma_tap(fy, r)) * h[r];
+    if (corner) return clip3(0, 255, (v + 64 * window[2 + int'(fy == 3)][2 + int'(fx == 3)] + 64) >>> 7);
+    if (fx == 2 && fy == 2) return clip3(0, 255, (v + 32) >>> 6);
+    return clip3(0, 255, (v + 512) >>> 10);
   endfunction
 
   function automatic int chroma_interp(int c00, int c01, int c10, int c11, int gx, int gy);
@@ -191,14 +238,14 @@ package vdec_model_pkg;
     if (outer && !p_available) return 0;
     if (!outer) p_mb = q_mb;
     if (q_mb.intra || p_mb.intra) return 2;
-    if (p_mb.cbp[P_BLOCK[segment]] || q_mb.cbp[Q_BLOCK[segment]]) return 1;
     if (!outer) return 0;
     for (int l = 0; l < 2; l++) begin
       if (p_mb.use_list[l] != q_mb.use_list[l]) return 1;
       if (q_mb.use_list[l]) begin
         if (p_mb.ref_idx[l] != q_mb.ref_idx[l]) return 1;
         if (abs_value(p_mb.mv_x[l] - q_mb.mv_x[l]) >= 4) return 1;
-        if (abs_value(p_mb.mv_y[l] - q_mb.mv_y[l]) >= 4) return 1;
+        // vertical vectors are in quarter samples of the field, whose row is two frame rows
+        if (abs_value(p_mb.mv_y[l] - q_mb.mv_y[l]) >= 2) return 1;
       end
     end
     return 0;
@@ -230,6 +277,8 @@ package vdec_model_pkg;
     int q2;
     int ap;
     int aq;
+    int s;
+    bit small_step;
     int d;
     int new_p0;
     int new_q0;
@@ -245,27 +294,22 @@ package vdec_model_pkg;
     ap = abs_value(p2 - p0);
     aq = abs_value(q2 - q0);
 
-    if (strength >= 2 && !chroma) begin
-      if (ap < beta && abs_value(p0 - q0) < (alpha >>> 2) + 2) begin
-        result.p0 = 8'((p2 + 2 * p1 + 2 * p0 + 2 * q0 + q1 + 4) >>> 3);
-        result.p1 = 8'((p2 + p1 + p0 + q0 + 2) >>> 2);
-      end else begin
-        result.p0 = 8'((2 * p1 + p0 + q1 + 2) >>> 2);
-      end
-      if (aq < beta && abs_value(p0 - q0) < (alpha >>> 2) + 2) begin
-        result.q0 = 8'((q2 + 2 * q1 + 2 * q0 + 2 * p0 + p1 + 4) >>> 3);
-        result.q1 = 8'((q2 + q1 + q0 + p0 + 2) >>> 2);
-      end else begin
-        result.q0 = 8'((2 * q1 + q0 + p1 + 2) >>> 2);
-      end
-      return result;
-    end
-
+    // strength 2 reads p2 and q2 only for its choice, and chroma keeps p1 and q1
     if (strength >= 2) begin
-      if (ap < beta) result.p0 = 8'((p1 + 2 * p0 + q0 + 2) >>> 2);
-      else result.p0 = 8'((2 * p1 + p0 + q0 + 2) >>> 2);
-      if (aq < beta) result.q0 = 8'((q1 + 2 * q0 + p0 + 2) >>> 2);
-      else result.q0 = 8'((2 * q1 + q0 + p0 + 2) >>> 2);
+      s = p0 + q0 + 2;
+      small_step = abs_value(p0 - q0) < (alpha >>> 2) + 2;
+      if (ap < beta && small_step) begin
+        result.p0 = 8'((p1 + p0 + s) >>> 2);
+        if (!chroma) result.p1 = 8'((2 * p1 + s) >>> 2);
+      end else begin
+        result.p0 = 8'((2 * p1 + s) >>> 2);
+      end
+      if (aq < beta && small_step) begin
+        result.q0 = 8'((q1 + q0 + s) >>> 2);
+        if (!chroma) result.q1 = 8'((2 * q1 + s) >>> 2);
+      end else begin
+        result.q0 = 8'((2 * q1 + s) >>> 2);
+      end
       return result;
     end
 
@@ -276,7 +320,7 @@ package vdec_model_pkg;
     result.q0 = 8'(new_q0);
     if (chroma) return result;
     if (ap < beta) result.p1 = 8'(clip3(0, 255, p1 + clip3(-c, c, (3 * (new_p0 - p1) + p2 - new_q0 + 4) >>> 3)));
-    if (aq < beta) result.q1 = 8'(clip3(0, 255, q1 + clip3(-c, c, (3 * (new_q0 - q1) + q2 - new_p0 + 4) >>> 3)));
+    if (aq < beta) result.q1 = 8'(clip3(0, 255, q1 - clip3(-c, c, (3 * (q1 - new_q0) + new_p0 - q2 + 4) >>> 3)));
     return result;
   endfunction
 
@@ -402,20 +446,20 @@ package vdec_model_pkg;
       if (k == 0) beat[30:0] = colocated(seed, int'(request[44:38]), int'(request[37:32]));
       return beat;
     end
-    if (request[47:46] != 2'd0 || k < 0 || k > 55) return beat;
+    if (request[47:46] != 2'd0 || k < 0 || k > 59) return beat;
 
     list = int'(request[45]);
     ref_idx = int'(request[44]);
     c0 = sign_extend(int'(request[43:31]), 13);
     r0 = sign_extend(int'(request[30:19]), 12);
-    if (k < 38) begin
+    if (k < 42) begin
       comp = 0;
       row = r0 + (k >>> 1);
       column = c0 + 16 * (k & 1);
     end else begin
-      comp = k < 47 ? 1 : 2;
-      row = ((r0 + 1) >>> 1) + (k < 47 ? k - 38 : k - 47);
-      column = (c0 + 1) >>> 1;
+      comp = k < 51 ? 1 : 2;
+      row = ((r0 + 2) >>> 1) + (k < 51 ? k - 42 : k - 51);
+      column = (c0 + 2) >>> 1;
     end
     plane = plane_key(seed, list, ref_idx, comp);
     shift = comp == 0 ? 4 : 3;
@@ -463,7 +507,7 @@ package vdec_model_pkg;
     local byte unsigned luma [32][1920];
     local byte unsigned chroma [2][16][960];
 
-    local int tile_luma [19][32];
+    local int tile_luma [21][32];
     local int tile_chroma [2][9][16];
     local int pred [2][384];
     local int recon [384];
@@ -502,7 +546,6 @@ package vdec_model_pkg;
 
       kind = mb.kind & 7;
       cur.intra = is_intra(kind);
-      cur.cbp = mb.cbp;
       cur.qp = mb.qp & 63;
       cur.use_list = 2'b00;
       cur.ref_idx = 2'b00;
@@ -515,10 +558,10 @@ package vdec_model_pkg;
       case (kind)
         P_INTER, P_SKIP, B_BI: begin
           cur.use_list = kind == B_BI ? 2'b11 : 2'b01;
-          cur.ref_idx = mb.ref_idx & cur.use_list;
+          cur.ref_idx = kind == P_SKIP ? 2'b00 : mb.ref_idx & cur.use_list;
           for (int l = 0; l < 2; l++) begin
             if (cur.use_list[l]) begin
-              predict(l, int'(cur.ref_idx[l]), cur.mv_x[l], cur.mv_y[l]);
+              predict(l, int'(cur.ref_idx[l]), kind == P_SKIP, cur.mv_x[l], cur.mv_y[l]);
               if (kind != P_SKIP) begin
                 cur.mv_x[l] = sat12(cur.mv_x[l] + sign_extend(mb.mvd_x[l], 16));
                 cur.mv_y[l] = sat12(cur.mv_y[l] + sign_extend(mb.mvd_y[l], 16));
@@ -588,11 +631,13 @@ package vdec_model_pkg;
       if (mb_x == field.width - 1 && mb_y == field.height - 1) in_field = 0;
     endfunction
 
-    local function void predict(int list, int ref_idx, output int mv_x, output int mv_y);
+    local function void predict(int list, int ref_idx, bit skip, output int mv_x, output int mv_y);
       mb_info_t neighbor [3];
       bit available [3];
+      bit usable [3];
       int cand_x [3];
       int cand_y [3];
+      int usable_count;
       int up;
       up = (mb_y - 1) & 1;
       available[0] = mb_x > 0;
@@ -607,19 +652,44 @@ package vdec_model_pkg;
         if (available[2]) neighbor[2] = row_info[up][mb_x - 1];
       end
 
+      mv_x = 0;
+      mv_y = 0;
+
+      // skip prediction is zero at the field's left or top edge and beside a still list-0 neighbor
+      if (skip) begin
+        if (!available[0] || !available[1]) return;
+        for (int n = 0; n < 2; n++) begin
+          if (neighbor[n].use_list[0] && neighbor[n].ref_idx[0] == 1'b0 && neighbor[n].mv_x[0] == 0 &&
+              neighbor[n].mv_y[0] == 0) return;
+        end
+      end
+
+      // candidates
+      usable_count = 0;
       for (int n = 0; n < 3; n++) begin
         int nb_ref;
         cand_x[n] = 0;
         cand_y[n] = 0;
-        if (available[n] && !neighbor[n].intra && neighbor[n].use_list[list]) begin
+        usable[n] = available[n] && !neighbor[n].intra && neighbor[n].use_list[list];
+        if (usable[n]) begin
           nb_ref = int'(neighbor[n].ref_idx[list]);
           scale_vector(neighbor[n].mv_x[list], neighbor[n].mv_y[list], field.\dist [list][nb_ref],
                        field.par[list][nb_ref], field.\dist [list][ref_idx], field.par[list][ref_idx], field.parity,
                        cand_x[n], cand_y[n]);
+          usable_count++;
         end
       end
-      mv_x = median3(cand_x[0], cand_x[1], cand_x[2]);
-      mv_y = median3(cand_y[0], cand_y[1], cand_y[2]);
+
+      if (usable_count == 1) begin
+        for (int n = 0; n < 3; n++) begin
+          if (usable[n]) begin
+            mv_x = cand_x[n];
+            mv_y = cand_y[n];
+          end
+        end
+        return;
+      end
+      median_candidate(cand_x[0], cand_y[0], cand_x[1], cand_y[1], cand_x[2], cand_y[2], mv_x, mv_y);
     endfunction
 
     local function void predict_samples(int list, int ref_idx, int mv_x, int mv_y);
@@ -627,26 +697,26 @@ package vdec_model_pkg;
       logic [127:0] beat;
       int ix;
       int iy;
-      int window [4][4];
+      int window [6][6];
 
       ix = 16 * mb_x + (mv_x >>> 2);
       iy = 16 * mb_y + (mv_y >>> 2);
-      request = {2'd0, 1'(list), 1'(ref_idx), 13'(ix - 1), 12'(iy - 1), 19'd0};
+      request = {2'd0, 1'(list), 1'(ref_idx), 13'(ix - 2), 12'(iy - 2), 19'd0};
       tile_reads.push_back(request);
 
-      for (int k = 0; k < 56; k++) begin
+      for (int k = 0; k < 60; k++) begin
         beat = tile_reply_beat(data_seed, request, k, field);
         for (int s = 0; s < 16; s++) begin
-          if (k < 38) tile_luma[k >>> 1][16 * (k & 1) + s] = int'(beat[8 * s +: 8]);
-          else if (k < 47) tile_chroma[0][k - 38][s] = int'(beat[8 * s +: 8]);
-          else tile_chroma[1][k - 47][s] = int'(beat[8 * s +: 8]);
+          if (k < 42) tile_luma[k >>> 1][16 * (k & 1) + s] = int'(beat[8 * s +: 8]);
+          else if (k < 51) tile_chroma[0][k - 42][s] = int'(beat[8 * s +: 8]);
+          else tile_chroma[1][k - 51][s] = int'(beat[8 * s +: 8]);
         end
       end
 
       for (int i = 0; i < 16; i++) begin
         for (int j = 0; j < 16; j++) begin
-          for (int r = 0; r < 4; r++) begin
-            for (int k = 0; k < 4; k++) window[r][k] = tile_luma[i + r][j + k];
+          for (int r = 0; r < 6; r++) begin
+            for (int k = 0; k < 6; k++) window[r][k] = tile_luma[i + r][j + k];
           end
           pred[list][16 * i + j] = luma_interp(window, mv_x & 3, mv_y & 3);
         end
