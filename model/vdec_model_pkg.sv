@@ -67,12 +67,15 @@ package vdec_model_pkg;
      5,  5,  5,  6,  6,  6,  7,  7,  7,  7,  8,  8,  8,  9,  9,  9
   };
 
-  // luma taps over the samples two before to three after the integer sample
-  localparam int HALF_TAPS [6] = '{0, -1, 5, 5, -1, 0};
-  localparam int QUARTER_TAPS [2][6] = '{
+  // luma taps of each fraction over the samples two before to three after the integer sample, and
+  // the shift that takes out their sum
+  localparam int LUMA_TAPS [4][6] = '{
+    '{ 0,  0,  1,  0,  0,  0},
     '{-1, -2, 96, 42, -7,  0},
+    '{ 0, -1,  5,  5, -1,  0},
     '{ 0, -7, 42, 96, -2, -1}
   };
+  localparam int LUMA_SHIFT [4] = '{0, 7, 3, 7};
 
   // small arithmetic
 
@@ -183,43 +186,32 @@ package vdec_model_pkg;
 
   // interpolation of one sample
 
-  function automatic int luma_tap(int fraction, int k);
-    case (fraction & 3)
-      1: return QUARTER_TAPS[0][k];
-      3: return QUARTER_TAPS[1][k];
-      default: return HALF_TAPS[k];
-    endcase
-  endfunction
-
   // window[r][k] is the sample at row offset r - 2 and column offset k - 2
   function automatic int luma_interp(int window [6][6], int fx, int fy);
     int h [6];
     int v;
+    int tap_x;
+    int tap_y;
+    int shift;
     bit corner;
     fx = fx & 3;
     fy = fy & 3;
-    if (fx == 0 && fy == 0) return window[2][2];
 
-    // one direction
-    if (fy == 0 || fx == 0) begin
-      v = 0;
-      for (int k = 0; k < 6; k++) v += fy == 0 ? luma_tap(fx, k) * window[2][k] : luma_tap(fy, k) * window[k][2];
-      if (fx == 2 || fy == 2) return clip3(0, 255, (v + 4) >>> 3);
-      return clip3(0, 255, (v + 64) >>> 7);
-    end
-
-    // both directions, where the quarter-quarter positions average the half-half sample with the
-    // nearest integer sample
-    corner = fx != 2 && fy != 2;
+    // the quarter-quarter positions average the half-half sample with the nearest integer sample
+    corner = (fx & 1) != 0 && (fy & 1) != 0;
+    tap_x = corner ? 2 : fx;
+    tap_y = corner ? 2 : fy;
     for (int r = 0; r < 6; r++) begin
       h[r] = 0;
-      for (int k = 0; k < 6; k++) h[r] += (corner ? HALF_TAPS[k] : luma_tap(fx, k)) * window[r][k];
+      for (int k = 0; k < 6; k++) h[r] += LUMA_TAPS[tap_x][k] * window[r][k];
     end
     v = 0;
-    for (int r = 0; r < 6; r++) v += (corner ? HALF_TAPS[r] : luma_tap(fy, r)) * h[r];
+    for (int r = 0; r < 6; r++) v += LUMA_TAPS[tap_y][r] * h[r];
     if (corner) return clip3(0, 255, (v + 64 * window[2 + int'(fy == 3)][2 + int'(fx == 3)] + 64) >>> 7);
-    if (fx == 2 && fy == 2) return clip3(0, 255, (v + 32) >>> 6);
-    return clip3(0, 255, (v + 512) >>> 10);
+
+    shift = LUMA_SHIFT[fx] + LUMA_SHIFT[fy];
+    if (shift == 0) return v;
+    return clip3(0, 255, (v + (1 <<< (shift - 1))) >>> shift);
   endfunction
 
   function automatic int chroma_interp(int c00, int c01, int c10, int c11, int gx, int gy);
@@ -697,7 +689,6 @@ package vdec_model_pkg;
       logic [127:0] beat;
       int ix;
       int iy;
-      int window [6][6];
 
       ix = 16 * mb_x + (mv_x >>> 2);
       iy = 16 * mb_y + (mv_y >>> 2);
@@ -714,12 +705,7 @@ package vdec_model_pkg;
       end
 
       for (int i = 0; i < 16; i++) begin
-        for (int j = 0; j < 16; j++) begin
-          for (int r = 0; r < 6; r++) begin
-            for (int k = 0; k < 6; k++) window[r][k] = tile_luma[i + r][j + k];
-          end
-          pred[list][16 * i + j] = luma_interp(window, mv_x & 3, mv_y & 3);
-        end
+        for (int j = 0; j < 16; j++) pred[list][16 * i + j] = tile_luma_sample(i, j, mv_x & 3, mv_y & 3);
       end
       for (int comp = 0; comp < 2; comp++) begin
         for (int i = 0; i < 8; i++) begin
@@ -730,6 +716,16 @@ package vdec_model_pkg;
           end
         end
       end
+    endfunction
+
+    // A method is built out of line, where the package function would be inlined 256 times into the
+    // unrolled loop and slow the build of every bench that uses the model.
+    local function int tile_luma_sample(int i, int j, int fx, int fy);
+      int window [6][6];
+      for (int r = 0; r < 6; r++) begin
+        for (int k = 0; k < 6; k++) window[r][k] = tile_luma[i + r][j + k];
+      end
+      return luma_interp(window, fx, fy);
     endfunction
 
     local function void push_boundary_store();
