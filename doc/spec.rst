@@ -253,26 +253,24 @@ on the left or upper side. The edge's quantiser is ``qa`` = (``qp_p`` +
            6  7  7  7  8  8  8  9  9 10 10 11 11 12 13 14
           15 16 17 18 19 20 21 22 23 23 24 24 25 25 26 27
   CLIP  =  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
-           0  0  0  0  0  1  1  1  1  1  1  1  1  1  1  1
-           1  1  2  2  2  2  2  2  2  2  2  2  2  2  2  3
-           3  3  3  3  3  3  3  3  3  3  4  4  4  5  5  6
+           1  1  1  1  1  1  1  1  1  1  1  1  1  1  2  2
+           2  2  2  2  2  2  3  3  3  3  3  3  3  4  4  4
+           5  5  5  6  6  6  7  7  7  7  8  8  8  9  9  9
 
 A line is filtered when its strength is above 0 and \|``p0`` - ``q0``\| <
 ``alpha``, \|``p1`` - ``p0``\| < ``beta`` and \|``q1`` - ``q0``\| < ``beta``.
-With ``ap`` = \|``p2`` - ``p0``\| and ``aq`` = \|``q2`` - ``q0``\|, and all
-inputs taken from the line before it is filtered:
+With ``ap`` = \|``p2`` - ``p0``\|, ``aq`` = \|``q2`` - ``q0``\| and ``s`` =
+``p0`` + ``q0`` + 2, and all inputs taken from the line before it is
+filtered:
 
 Luma, strength 2, ``p`` side (``q`` side alike, with ``p`` and ``q`` swapped):
 
 * if ``ap`` < ``beta`` and \|``p0`` - ``q0``\| < (``alpha`` >> 2) + 2:
-  ``P0`` = (``p2`` + 2 ``p1`` + 2 ``p0`` + 2 ``q0`` + ``q1`` + 4) >> 3 and
-  ``P1`` = (``p2`` + ``p1`` + ``p0`` + ``q0`` + 2) >> 2;
-* otherwise ``P0`` = (2 ``p1`` + ``p0`` + ``q1`` + 2) >> 2.
+  ``P0`` = (``p1`` + ``p0`` + ``s``) >> 2 and ``P1`` = (2 ``p1`` + ``s``) >> 2;
+* otherwise ``P0`` = (2 ``p1`` + ``s``) >> 2.
 
-Chroma, strength 2, ``p`` side:
-
-* if ``ap`` < ``beta``: ``P0`` = (``p1`` + 2 ``p0`` + ``q0`` + 2) >> 2;
-* otherwise ``P0`` = (2 ``p1`` + ``p0`` + ``q0`` + 2) >> 2.
+Chroma, strength 2: ``P0`` and ``Q0`` as for luma, under the same
+conditions.
 
 Strength 1, luma and chroma:
 
@@ -280,8 +278,8 @@ Strength 1, luma and chroma:
   ``P0`` = clip(0, 255, ``p0`` + ``d``), ``Q0`` = clip(0, 255, ``q0`` - ``d``);
 * luma only: if ``ap`` < ``beta``, ``P1`` = clip(0, 255, ``p1`` +
   clip(-``c``, ``c``, (3 (``P0`` - ``p1``) + ``p2`` - ``Q0`` + 4) >> 3)), and
-  if ``aq`` < ``beta``, ``Q1`` = clip(0, 255, ``q1`` + clip(-``c``, ``c``,
-  (3 (``Q0`` - ``q1``) + ``q2`` - ``P0`` + 4) >> 3)).
+  if ``aq`` < ``beta``, ``Q1`` = clip(0, 255, ``q1`` - clip(-``c``, ``c``,
+  (3 (``q1`` - ``Q0``) + ``P0`` - ``q2`` + 4) >> 3)).
 
 Samples not named keep their values. Shifts are arithmetic.
 

@@ -196,7 +196,7 @@ module vdec_dbf (
 
     logic [6:0]  alpha_set [3];
     logic [4:0]  beta_set [3];
-    logic [2:0]  clip_set [3];
+    logic [3:0]  clip_set [3];
 
     logic [2:0]  reserved;
     logic [1:0]  alloc;
@@ -881,7 +881,7 @@ module vdec_dbf (
     logic [5:0] table_qp;
     logic [6:0] table_alpha;
     logic [4:0] table_beta;
-    logic [2:0] table_clip;
+    logic [3:0] table_clip;
 
     assign table_qp = (init_count == 2'd0) ? m_qp_left : (init_count == 2'd1) ? m_qp_top : m_qp;
 
@@ -1083,7 +1083,7 @@ module vdec_dbf (
 
         logic [6:0] alpha;
         logic [4:0] beta;
-        logic [2:0] clip;
+        logic [3:0] clip;
 
         always_ff @(posedge set_clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -1464,7 +1464,7 @@ module vdec_dbf (
     logic       line_luma;
     logic [6:0] line_alpha;
     logic [4:0] line_beta;
-    logic [2:0] line_clip;
+    logic [3:0] line_clip;
 
     assign trigger_next = uf_tag_flight.valid && (uf_tag_flight.trigger != TRIG_NONE);
 

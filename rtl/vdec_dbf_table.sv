@@ -5,7 +5,7 @@ module vdec_dbf_table (
     input  logic [4:0] beta_offset,
     output logic [6:0] alpha,
     output logic [4:0] beta,
-    output logic [2:0] clip
+    output logic [3:0] clip
 );
 
     logic [5:0]        average;
@@ -106,14 +106,16 @@ module vdec_dbf_table (
 
     always_comb begin
         case (alpha_index)
-            6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11, 6'd12, 6'd13, 6'd14, 6'd15,
-            6'd16, 6'd17, 6'd18, 6'd19, 6'd20: clip = 3'd0;
-            6'd21, 6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29, 6'd30, 6'd31, 6'd32, 6'd33: clip = 3'd1;
-            6'd34, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39, 6'd40, 6'd41, 6'd42, 6'd43, 6'd44, 6'd45, 6'd46: clip = 3'd2;
-            6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd53, 6'd54, 6'd55, 6'd56, 6'd57: clip = 3'd3;
-            6'd58, 6'd59, 6'd60: clip = 3'd4;
-            6'd61, 6'd62: clip = 3'd5;
-            default: clip = 3'd6;
+            6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11, 6'd12, 6'd13, 6'd14, 6'd15: clip = 4'd0;
+            6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21, 6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29: clip = 4'd1;
+            6'd30, 6'd31, 6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: clip = 4'd2;
+            6'd38, 6'd39, 6'd40, 6'd41, 6'd42, 6'd43, 6'd44: clip = 4'd3;
+            6'd45, 6'd46, 6'd47: clip = 4'd4;
+            6'd48, 6'd49, 6'd50: clip = 4'd5;
+            6'd51, 6'd52, 6'd53: clip = 4'd6;
+            6'd54, 6'd55, 6'd56, 6'd57: clip = 4'd7;
+            6'd58, 6'd59, 6'd60: clip = 4'd8;
+            default: clip = 4'd9;
         endcase
     end
 
