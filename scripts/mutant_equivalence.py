@@ -4,10 +4,10 @@ rounding constant of the negative clip test replaced.
 
 Synthesis keeps the constant +4 of delta_low as a four-bit signed operand, so
 inverting its bit 3 gives -4. The script evaluates the delta and its negation
-as the RTL forms them, in ten-bit and four-bit two's complement, for every
-difference q0 - p0 and p1 - q1 of eight-bit samples and every clip value, and
-counts the operand sets where the replaced constant changes either output.
-It exits 0 when there are none and 1 otherwise.
+as the RTL forms them, in ten-bit and five-bit two's complement, for every
+difference q0 - p0 and p1 - q1 of eight-bit samples and every value of the
+four-bit clip input, and counts the operand sets where the replaced constant
+changes either output. It exits 0 when there are none and 1 otherwise.
 """
 import argparse
 import sys
@@ -23,10 +23,10 @@ def delta(weighted, clip, low_constant):
     delta_high = signed(weighted - 8 * clip - 4, 10)
     delta_low = signed(weighted + 8 * clip + low_constant, 10)
     if delta_high >= 0:
-        return signed(clip, 4), signed(-clip, 4)
+        return signed(clip, 5), signed(-clip, 5)
     if delta_low < 0:
-        return signed(-clip, 4), signed(clip, 4)
-    return signed(delta_sum >> 3, 4), signed(-(delta_sum >> 3), 4)
+        return signed(-clip, 5), signed(clip, 5)
+    return signed(delta_sum >> 3, 5), signed(-(delta_sum >> 3), 5)
 
 
 def main():
@@ -40,11 +40,11 @@ def main():
     for q0_p0 in range(-255, 256):
         for p1_q1 in range(-255, 256):
             weighted = signed(3 * q0_p0 + p1_q1, 10)
-            for clip in range(8):
+            for clip in range(16):
                 if delta(weighted, clip, 4) != delta(weighted, clip, arguments.constant):
                     differences += 1
                     first = first or (q0_p0, p1_q1, clip)
-    checked = 511 * 511 * 8
+    checked = 511 * 511 * 16
     if differences:
         q0_p0, p1_q1, clip = first
         print(f"mutant-equivalence: constant {arguments.constant}: {differences} of {checked} operand sets differ, "
