@@ -55,7 +55,7 @@ module vdec_interp #(
     // strips of adjacent columns, one lane each, go down the rows; five and seven lanes would
     // take as many strips as four and six, so they build four and six
     localparam int WIDTH = (LANES >= 8) ? 8 : (LANES >= 6) ? 6 : (LANES >= 4) ? 4 : 3;
-    localparam int TAPS = WIDTH + 3;
+    localparam int TAPS = WIDTH + 5;
     localparam int LUMA_STRIPS = (WIDTH == 3) ? 6 : (WIDTH == 4) ? 4 : (WIDTH == 6) ? 3 : 2;
     localparam int CHROMA_STRIPS = (WIDTH == 3) ? 3 : (WIDTH == 8) ? 1 : 2;
     // samples of a word that a strip leaves to the next one
@@ -94,46 +94,98 @@ module vdec_interp #(
         return strip_start(chroma, strip + 3'd1);
     endfunction
 
-    // tap codes, bits for 4, 8, 1, 2 and -1
-    function automatic logic [4:0] recode(logic [3:0] tap);
-        case (tap)
-            4'd1: return 5'b00100;
-            4'd2: return 5'b01000;
-            4'd3: return 5'b10001;
-            4'd4: return 5'b00001;
-            4'd5: return 5'b00101;
-            4'd6: return 5'b01001;
-            4'd7: return 5'b10010;
-            4'd8: return 5'b00010;
-            default: return 5'b00000;
+    // filter codes, in the lane's fields
+    localparam logic [1:0] INTEGER = 2'd0;
+    localparam logic [1:0] HALF = 2'd1;
+    localparam logic [1:0] QUARTER_LEFT = 2'd2;
+    localparam logic [1:0] QUARTER_RIGHT = 2'd3;
+
+    function automatic logic [26:0] luma_code(logic [1:0] kind);
+        logic [26:0] code;
+        code = '0;
+        case (kind)
+            INTEGER: begin
+                code[6] = 1'b1;
+            end
+            HALF: begin
+                code[1] = 1'b1;
+                code[5] = 1'b1;
+                code[12] = 1'b1;
+                code[14] = 1'b1;
+                code[20] = 1'b1;
+                code[22] = 1'b1;
+            end
+            QUARTER_LEFT: begin
+                code[0] = 1'b1;
+                code[2] = 1'b1;
+                code[8] = 1'b1;
+                code[11] = 1'b1;
+                code[15] = 1'b1;
+                code[18] = 1'b1;
+                code[21] = 1'b1;
+                code[24] = 1'b1;
+                code[25] = 1'b1;
+            end
+            default: begin
+                code[3] = 1'b1;
+                code[4] = 1'b1;
+                code[7] = 1'b1;
+                code[10] = 1'b1;
+                code[13] = 1'b1;
+                code[16] = 1'b1;
+                code[19] = 1'b1;
+                code[23] = 1'b1;
+                code[26] = 1'b1;
+            end
         endcase
+        return code;
     endfunction
 
-    // c1 * s1 + c2 * s2 - neg * (s0 + s3) as {constant, neg, c2, c1}, the constant adding one
-    // for each inverted operand in the lane
-    function automatic logic [13:0] taps(logic chroma, logic [2:0] fraction);
-        logic [3:0] c1;
-        logic [3:0] c2;
-        logic       neg;
-        logic [4:0] code1;
-        logic [4:0] code2;
-        if (chroma) begin
-            c1 = 4'd8 - {1'b0, fraction};
-            c2 = {1'b0, fraction};
-            neg = 1'b0;
-        end else begin
-            case (fraction[1:0])
-                2'd0: c1 = 4'd8;
-                2'd1: c1 = 4'd7;
-                2'd2: c1 = 4'd5;
-                default: c1 = 4'd3;
-            endcase
-            c2 = 4'd8 - c1 + {2'b00, fraction[1:0] != 2'd0, 1'b0};
-            neg = (fraction[1:0] != 2'd0);
+    // bilinear weights 8 - g on tap 2 and g on tap 3
+    function automatic logic [26:0] chroma_code(logic [2:0] fraction);
+        logic [3:0]  near;
+        logic [26:0] code;
+        near = 4'd8 - {1'b0, fraction};
+        code = '0;
+        code[5] = (near[3:2] == 2'b01);
+        code[6] = near[3];
+        code[9] = (near[1:0] == 2'b11);
+        code[12] = near[0];
+        code[13] = (near[1:0] == 2'b10);
+        code[14] = fraction[2];
+        code[17] = (fraction[1:0] == 2'b11);
+        code[20] = fraction[0];
+        code[21] = (fraction[1:0] == 2'b10);
+        return code;
+    endfunction
+
+    // A quarter position filters with the quarter taps in its own direction and the integer
+    // taps in the other. Where both fractions are odd, both directions filter with the half
+    // taps and the lane adds 64 times the nearest integer sample.
+    function automatic logic [1:0] luma_kind(logic [1:0] along, logic across_odd);
+        if (along == 2'd0) begin
+            return INTEGER;
+        end else if ((along == 2'd2) || across_odd) begin
+            return HALF;
         end
-        code1 = recode(c1);
-        code2 = recode(c2);
-        return {3'({2'b00, code1[4]} + {2'b00, code2[4]} + {1'b0, neg, 1'b0}), neg, code2, code1};
+        return along[1] ? QUARTER_RIGHT : QUARTER_LEFT;
+    endfunction
+
+    // {nearest sample from column 3, code}
+    function automatic logic [27:0] h_select(logic chroma, logic [2:0] along, logic across_odd);
+        if (chroma) begin
+            return {1'b0, chroma_code(along)};
+        end
+        return {along[1:0] == 2'd3, luma_code(luma_kind(along[1:0], across_odd))};
+    endfunction
+
+    // {nearest sample from row 3, add it and shift by 7, shift by 10, code}
+    function automatic logic [29:0] v_select(logic chroma, logic [2:0] along, logic across_odd);
+        if (chroma) begin
+            return {3'd0, chroma_code(along)};
+        end
+        return {along[1:0] == 2'd3, along[0] & across_odd, along[0] ^ across_odd,
+                luma_code(luma_kind(along[1:0], across_odd))};
     endfunction
 
     // next macroblock
@@ -234,24 +286,24 @@ module vdec_interp #(
     assign chroma = (comp != 2'd0);
     assign first_column = 4'(strip_start(chroma, strip));
     assign end_column = strip_end(chroma, strip);
-    // the last lane reaches column end + 2, which lies in the second word of the row from 14 on
-    assign straddle = ~chroma & (end_column >= 5'd14);
+    // the last lane reaches column end + 4, which lies in the second word of the row from 12 on
+    assign straddle = ~chroma & (end_column >= 5'd12);
     assign last_strip = chroma ? (strip == 3'(CHROMA_STRIPS - 1)) : (strip == 3'(LUMA_STRIPS - 1));
-    assign last_row = chroma ? (row == 5'd9) : (row == 5'd18);
+    assign last_row = chroma ? (row == 5'd10) : (row == 5'd20);
     assign list = straddle ? phase[1] : phase[0];
     assign part = straddle & phase[0];
     assign list_done = ~straddle | phase[0];
     assign row_done = list & list_done;
-    assign out_row = chroma ? (row >= 5'd2) : (row >= 5'd3);
-    // one step past chroma row 8 brings it to the lower tap, without a read
-    assign dummy = chroma & (row == 5'd9);
+    assign out_row = chroma ? (row >= 5'd3) : (row >= 5'd5);
+    // two steps past chroma row 8 bring it to tap 3, without a read
+    assign dummy = chroma & (row >= 5'd9);
 
     // residual words needed by the row this step completes
     always_comb begin
         if (!chroma) begin
-            res_needed = {row - 5'd2, 2'b00};
+            res_needed = {row - 5'd4, 2'b00};
         end else begin
-            res_needed = {2'b10, comp[1], 4'd0} + {1'b0, row, 1'b0} - 7'd2;
+            res_needed = {2'b10, comp[1], 4'd0} + {1'b0, row, 1'b0} - 7'd4;
         end
     end
 
@@ -267,9 +319,9 @@ module vdec_interp #(
         if (!chroma) begin
             word = {row, part};
         end else if (comp[1]) begin
-            word = 6'd47 + {1'b0, row};
+            word = 6'd51 + {1'b0, row};
         end else begin
-            word = 6'd38 + {1'b0, row};
+            word = 6'd42 + {1'b0, row};
         end
     end
 
@@ -338,11 +390,15 @@ module vdec_interp #(
     logic       tk3_chroma;
     logic       tk3_step;
     logic       tk3_out;
+    logic       tk4_list;
+    logic       tk4_chroma;
     logic       tk4_step;
     logic       tk4_out;
     logic       tk5_step;
     logic       tk5_out;
+    logic       tk6_step;
     logic       tk6_out;
+    logic       tk7_out;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -369,14 +425,18 @@ module vdec_interp #(
             tk3_step <= 1'b0;
             tk3_out <= 1'b0;
             tb_release <= 1'b0;
+            tk4_list <= 1'b0;
+            tk4_chroma <= 1'b0;
             tk4_step <= 1'b0;
             tk4_out <= 1'b0;
             tk5_step <= 1'b0;
             tk5_out <= 1'b0;
+            tk6_step <= 1'b0;
             tk6_out <= 1'b0;
+            tk7_out <= 1'b0;
         end else begin
             tk1_read <= tb_rd_en;
-            tk1_base <= chroma ? first_column - 4'd1 : first_column;
+            tk1_base <= chroma ? first_column - 4'd2 : first_column;
             tk1_straddle <= straddle;
             tk1_part <= part;
             tk1_list <= list;
@@ -399,25 +459,34 @@ module vdec_interp #(
             tk3_out <= tk2_out;
             // the bank's last data is in the window by now
             tb_release <= tk2_last;
+            tk4_list <= tk3_list;
+            tk4_chroma <= tk3_chroma;
             tk4_step <= tk3_step;
             tk4_out <= tk3_out;
             tk5_step <= tk4_step;
             tk5_out <= tk4_out;
+            tk6_step <= tk5_step;
             tk6_out <= tk5_out;
+            tk7_out <= tk6_out;
         end
     end
 
-    // taps, a cycle ahead of their stage
-    logic [13:0] h_taps;
-    logic [13:0] v_taps;
+    // filter codes, a cycle ahead of their stage
+    logic [27:0] h_taps;
+    logic [29:0] v_taps;
+    logic [1:0]  pel_shift;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             h_taps <= '0;
             v_taps <= '0;
+            pel_shift <= '0;
         end else begin
-            h_taps <= taps(tk2_chroma, tk2_list ? cur_frac1[2:0] : cur_frac0[2:0]);
-            v_taps <= taps(tk3_chroma, tk3_list ? cur_frac1[5:3] : cur_frac0[5:3]);
+            h_taps <= h_select(tk2_chroma, tk2_list ? cur_frac1[2:0] : cur_frac0[2:0],
+                               tk2_list ? cur_frac1[3] : cur_frac0[3]);
+            v_taps <= v_select(tk4_chroma, tk4_list ? cur_frac1[5:3] : cur_frac0[5:3],
+                               tk4_list ? cur_frac1[0] : cur_frac0[0]);
+            pel_shift <= v_taps[28:27];
         end
     end
 
@@ -457,36 +526,44 @@ module vdec_interp #(
     end
 
     // lanes
+    logic clk_part;
     logic clk_chain;
     logic clk_sum;
     logic clk_pel;
     logic clk_pred;
     logic [7:0] pred [WIDTH];
 
-    vdec_clkgate u_chain_gate (
+    vdec_clkgate u_part_gate (
         .clk         (clk),
         .enable      (tk3_step),
+        .test_enable (scan_en),
+        .gated_clk   (clk_part)
+    );
+
+    vdec_clkgate u_chain_gate (
+        .clk         (clk),
+        .enable      (tk4_step),
         .test_enable (scan_en),
         .gated_clk   (clk_chain)
     );
 
     vdec_clkgate u_sum_gate (
         .clk         (clk),
-        .enable      (tk4_step),
+        .enable      (tk5_step),
         .test_enable (scan_en),
         .gated_clk   (clk_sum)
     );
 
     vdec_clkgate u_pel_gate (
         .clk         (clk),
-        .enable      (tk5_step),
+        .enable      (tk6_step),
         .test_enable (scan_en),
         .gated_clk   (clk_pel)
     );
 
     vdec_clkgate u_pred_gate (
         .clk         (clk),
-        .enable      (tk6_out),
+        .enable      (tk7_out),
         .test_enable (scan_en),
         .gated_clk   (clk_pred)
     );
@@ -494,13 +571,16 @@ module vdec_interp #(
     for (genvar k = 0; k < WIDTH; k++) begin : g_lane
         vdec_interp_lane u_lane (
             .rst_n     (rst_n),
+            .clk_part  (clk_part),
             .clk_chain (clk_chain),
             .clk_sum   (clk_sum),
             .clk_pel   (clk_pel),
             .clk_pred  (clk_pred),
-            .window    ({window[k + 3], window[k + 2], window[k + 1], window[k]}),
+            .window    ({window[k + 5], window[k + 4], window[k + 3],
+                            window[k + 2], window[k + 1], window[k]}),
             .h_code    (h_taps),
             .v_code    (v_taps),
+            .pel_shift (pel_shift),
             .lists     (cur_lists),
             .pred      (pred[k])
         );
@@ -537,7 +617,7 @@ module vdec_interp #(
             out_comp <= '0;
             out_strip <= '0;
             out_row_index <= '0;
-        end else if (tk5_out) begin
+        end else if (tk6_out) begin
             if (!out_last_row) begin
                 out_row_index <= out_row_index + 4'd1;
             end else begin
@@ -553,59 +633,59 @@ module vdec_interp #(
     end
 
     // output row stages
-    logic       o6_valid;
-    logic [1:0] o6_words;
-    logic [6:0] o6_word;
-    logic [1:0] o6_held;
     logic       o7_valid;
     logic [1:0] o7_words;
     logic [6:0] o7_word;
     logic [1:0] o7_held;
-    logic       o8_second;
+    logic       o8_valid;
+    logic [1:0] o8_words;
     logic [6:0] o8_word;
-    logic       o7_second;
-    logic [1:0] o7_word_held;
-    logic       o8_take_held [4];
-    logic [3:0] o8_lane_index [4];
+    logic [1:0] o8_held;
+    logic       o9_second;
+    logic [6:0] o9_word;
+    logic       o8_second;
+    logic [1:0] o8_word_held;
+    logic       o9_take_held [4];
+    logic [3:0] o9_lane_index [4];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            o6_valid <= 1'b0;
-            o6_words <= '0;
-            o6_word <= '0;
-            o6_held <= '0;
             o7_valid <= 1'b0;
             o7_words <= '0;
             o7_word <= '0;
             o7_held <= '0;
-            o8_second <= 1'b0;
+            o8_valid <= 1'b0;
+            o8_words <= '0;
             o8_word <= '0;
+            o8_held <= '0;
+            o9_second <= 1'b0;
+            o9_word <= '0;
             for (int q = 0; q < 4; q++) begin
-                o8_take_held[q] <= 1'b0;
-                o8_lane_index[q] <= 4'(q);
+                o9_take_held[q] <= 1'b0;
+                o9_lane_index[q] <= 4'(q);
             end
         end else begin
-            o6_valid <= tk5_out;
-            o6_words <= out_words;
-            o6_word <= out_word;
-            o6_held <= out_first[1:0];
-            o7_valid <= o6_valid;
-            o7_words <= o6_words;
-            o7_word <= o6_word;
-            o7_held <= o6_held;
-            o8_second <= o7_second;
+            o7_valid <= tk6_out;
+            o7_words <= out_words;
+            o7_word <= out_word;
+            o7_held <= out_first[1:0];
+            o8_valid <= o7_valid;
+            o8_words <= o7_words;
             o8_word <= o7_word;
+            o8_held <= o7_held;
+            o9_second <= o8_second;
+            o9_word <= o8_word;
             for (int q = 0; q < 4; q++) begin
-                o8_take_held[q] <= {1'b0, o7_second, 2'(q)} < {2'b00, o7_word_held};
-                o8_lane_index[q] <= {1'b0, o7_second, 2'(q)} - {2'b00, o7_word_held};
+                o9_take_held[q] <= {1'b0, o8_second, 2'(q)} < {2'b00, o8_word_held};
+                o9_lane_index[q] <= {1'b0, o8_second, 2'(q)} - {2'b00, o8_word_held};
             end
         end
     end
 
     // the source of each sample of the next write is chosen a cycle ahead, which keeps the
     // held-sample count off the residual add
-    assign o7_second = o7_valid & (o7_words == 2'd2);
-    assign o7_word_held = o7_second ? o7_held : o6_held;
+    assign o8_second = o8_valid & (o8_words == 2'd2);
+    assign o8_word_held = o8_second ? o8_held : o7_held;
 
     // residual reads
     logic       res_read_first;
@@ -613,10 +693,10 @@ module vdec_interp #(
     logic       res_read;
     logic [6:0] res_offset;
 
-    assign res_read_first = tk5_out & (out_words != 2'd0) & cur_res;
-    assign res_read_second = o6_valid & (o6_words == 2'd2) & cur_res;
+    assign res_read_first = tk6_out & (out_words != 2'd0) & cur_res;
+    assign res_read_second = o7_valid & (o7_words == 2'd2) & cur_res;
     assign res_read = res_read_first | res_read_second;
-    assign res_offset = res_read_second ? o6_word + 7'd1 : out_word;
+    assign res_offset = res_read_second ? o7_word + 7'd1 : out_word;
 
     // output row: samples left by the previous strip, then the lanes
     logic [7:0] lane_row [16];
@@ -643,7 +723,7 @@ module vdec_interp #(
 
         vdec_clkgate u_spill_gate (
             .clk         (clk),
-            .enable      (o7_valid),
+            .enable      (o8_valid),
             .test_enable (scan_en),
             .gated_clk   (spill_clk)
         );
@@ -656,7 +736,7 @@ module vdec_interp #(
                 end
             end else begin
                 for (int q = 0; q < 2; q++) begin
-                    spill[0][8 * q +: 8] <= row_sample(o7_held, {o7_words, 1'b0, q[0]});
+                    spill[0][8 * q +: 8] <= row_sample(o8_held, {o8_words, 1'b0, q[0]});
                 end
                 for (int i = 1; i < 16; i++) begin
                     spill[i] <= spill[i - 1];
@@ -664,8 +744,8 @@ module vdec_interp #(
             end
         end
 
-        assign held[0] = o7_word[6] ? spill[7][7:0] : spill[15][7:0];
-        assign held[1] = o7_word[6] ? spill[7][15:8] : spill[15][15:8];
+        assign held[0] = o8_word[6] ? spill[7][7:0] : spill[15][7:0];
+        assign held[1] = o8_word[6] ? spill[7][15:8] : spill[15][15:8];
     end else begin : g_no_held
         assign held[0] = 8'd0;
         assign held[1] = 8'd0;
@@ -678,15 +758,15 @@ module vdec_interp #(
     logic [47:0] residual;
     logic [31:0] recon;
 
-    assign second = o8_second;
-    assign write = second | (o7_valid & (o7_words != 2'd0));
+    assign second = o9_second;
+    assign write = second | (o8_valid & (o8_words != 2'd0));
     assign residual = cur_res ? res_dout : 48'd0;
 
     always_comb begin
         for (int q = 0; q < 4; q++) begin
             logic [7:0]  sample;
             logic [12:0] total;
-            sample = o8_take_held[q] ? held[q[0]] : lane_row[o8_lane_index[q]];
+            sample = o9_take_held[q] ? held[q[0]] : lane_row[o9_lane_index[q]];
             total = {5'd0, sample} + {residual[12 * q + 11], residual[12 * q +: 12]};
             if (total[12]) begin
                 recon[8 * q +: 8] = 8'd0;
@@ -706,7 +786,7 @@ module vdec_interp #(
             ufw_done <= 1'b0;
         end else begin
             ufw_en <= write;
-            ufw_addr <= {1'b0, second ? o8_word + 7'd1 : o7_word};
+            ufw_addr <= {1'b0, second ? o9_word + 7'd1 : o8_word};
             ufw_data <= recon;
             ufw_done <= mb_done;
         end

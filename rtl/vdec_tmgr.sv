@@ -108,6 +108,8 @@ module vdec_tmgr (
     logic        tile_issued;
     logic        tile_list;
     logic [24:0] tile_position;
+    logic [12:0] tile_column;
+    logic [11:0] tile_row;
     logic        tile_final;
 
     // reply path
@@ -140,6 +142,10 @@ module vdec_tmgr (
     assign tile_list = (tile_state == TILE_LIST1);
     assign tile_position = tile_list ? tq_pos1 : tq_pos0;
     assign tile_final = tile_list | ~tq_use[1];
+
+    // tq carries (ix - 1, iy - 1), and the tile starts one sample further left and up
+    assign tile_column = tile_position[24:12] - 13'd1;
+    assign tile_row = tile_position[11:0] - 12'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -236,7 +242,7 @@ module vdec_tmgr (
 
     // the grants are one-hot, so the request is an AND-OR of the sources
     assign request_word = ({48{grant_colocated}} & {2'd3, 1'b0, cq_x, cq_y, 32'd0})
-                          | ({48{grant_tile}} & {2'd0, tile_list, tq_ref_idx[tile_list], tile_position, 19'd0})
+                          | ({48{grant_tile}} & {2'd0, tile_list, tq_ref_idx[tile_list], tile_column, tile_row, 19'd0})
                           | ({48{grant_vector}} & vs_data)
                           | ({48{grant_boundary}} & bst_data);
 
