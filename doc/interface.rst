@@ -125,8 +125,8 @@ Every request is one self-contained beat; ``req_data[47:46]`` gives its type.
 =======  ====================  ============================================================
 Type     Request               Other fields
 =======  ====================  ============================================================
-0        tile read             45 list, 44 reference index, 43:31 column ``ix`` - 1
-                               (13-bit signed), 30:19 row ``iy`` - 1 (12-bit signed), 18:0 zero
+0        tile read             45 list, 44 reference index, 43:31 column ``ix`` - 2
+                               (13-bit signed), 30:19 row ``iy`` - 2 (12-bit signed), 18:0 zero
 1        vector store          45 list, 44:38 ``x``, 37:32 ``y``, 31 valid, 30 reference
                                parity, 29:25 distance, 24 zero, 23:12 vector y,
                                11:0 vector x
@@ -148,11 +148,11 @@ co-located read's reply.
 Tile link
 ~~~~~~~~~
 
-A tile read is answered by 56 beats: luma rows 0 to 18 of the tile, two beats
+A tile read is answered by 60 beats: luma rows 0 to 20 of the tile, two beats
 a row (columns 0 to 15, then 16 to 31), then Cb rows 0 to 8 and Cr rows 0 to
 8, columns 0 to 15, one beat a row. Sample ``k`` lies in bits 8 ``k`` + 7 to
-8 ``k``. The chroma part starts at column (``c0`` + 1) >> 1 and row (``r0`` +
-1) >> 1, where (``c0``, ``r0``) is the requested luma corner. The fetch unit
+8 ``k``. The chroma part starts at column (``c0`` + 2) >> 1 and row (``r0`` +
+2) >> 1, where (``c0``, ``r0``) is the requested luma corner. The fetch unit
 replicates the field's edge samples for positions outside it.
 
 A co-located read is answered by one beat: vector x (11:0), vector y (23:12),

@@ -44,7 +44,7 @@ Vector predictor   ``vdec_mvp``           neighbor read, scaling, parity correct
                                           vectors, boundary strengths
 Tile manager       ``vdec_tmgr``          request link, tile writes into the idle     TB0 to TB3
                                           bank, co-located reads
-Interpolator       ``vdec_interp``,       ``LANES`` lanes of four-tap luma and        RES, UF (write)
+Interpolator       ``vdec_interp``,       ``LANES`` lanes of six-tap luma and         RES, UF (write)
                    ``vdec_interp_lane``   bilinear chroma, averaging, residual add,
                                           boundary stores
 Deblocking filter  ``vdec_dbf``           luma and chroma edge filters                UF (read),
@@ -155,27 +155,48 @@ For list ``l`` with final vector ``mv`` the integer position of the
 macroblock's block in the reference field is ``ix`` = 16 ``x`` +
 (``mv.x`` >> 2), ``iy`` = 16 ``y`` + (``mv.y`` >> 2), with arithmetic shifts,
 and the fractions are ``fx`` = ``mv.x`` & 3, ``fy`` = ``mv.y`` & 3. The tile
-requested for the list starts at (``ix`` - 1, ``iy`` - 1). Its luma part
-``T[r][c]`` holds the reference sample at column ``ix`` - 1 + ``c``, row
-``iy`` - 1 + ``r``, for ``r`` 0 to 18 and ``c`` 0 to 31.
+requested for the list starts at (``ix`` - 2, ``iy`` - 2). Its luma part
+``T[r][c]`` holds the reference sample at column ``ix`` - 2 + ``c``, row
+``iy`` - 2 + ``r``, for ``r`` 0 to 20 and ``c`` 0 to 31, of which columns 0
+to 20 are used.
 
-The luma filter taps for a fraction ``f`` are:
+Luma is interpolated with the six-tap filters of the AVS+ standard
+(GB/T 20090.16), which cover the offsets -2 to +3 from the integer sample:
 
-===  ===================
-f    taps (k = 0 to 3)
-===  ===================
-0    0, 8, 0, 0
-1    -1, 7, 3, -1
-2    -1, 5, 5, -1
-3    -1, 3, 7, -1
-===  ===================
+==========  ========================  ===
+Filter      taps (k = 0 to 5)         sum
+==========  ========================  ===
+``HALF``    0, -1, 5, 5, -1, 0        8
+``QL``      -1, -2, 96, 42, -7, 0     128
+``QR``      0, -7, 42, 96, -2, -1     128
+==========  ========================  ===
 
-For the predicted luma sample at row ``i``, column ``j``:
+``TAP(1)`` is ``QL``, ``TAP(2)`` is ``HALF`` and ``TAP(3)`` is ``QR``. For
+the predicted luma sample at row ``i``, column ``j``, the window is
+``W[r][k]`` = ``T[i + r][j + k]`` for ``r`` and ``k`` 0 to 5, and ``h[r]``
+is the sum over k of ``F[k]`` ``W[r][k]`` with the filter ``F`` that each
+case names. Shifts are arithmetic.
 
-* ``h[r]`` = sum over k of ``tap(fx)[k]`` ``T[i + r][j + k]``, for ``r`` 0 to 3
-  (13-bit signed)
-* ``v`` = sum over k of ``tap(fy)[k]`` ``h[k]`` (16-bit signed)
-* ``p`` = clip(0, 255, (``v`` + 32) >> 6)
+* ``fx`` = 0, ``fy`` = 0: ``p`` = ``W[2][2]``.
+* ``fx`` != 0, ``fy`` = 0: ``h`` = sum over k of ``TAP(fx)[k]`` ``W[2][k]``,
+  and ``p`` = clip(0, 255, (``h`` + 4) >> 3) for ``fx`` = 2 or
+  clip(0, 255, (``h`` + 64) >> 7) for ``fx`` = 1 and 3.
+* ``fx`` = 0, ``fy`` != 0: the same down column 2, over ``W[r][2]`` with
+  ``TAP(fy)``.
+* ``fx`` = 2, ``fy`` = 2: ``h[r]`` with ``HALF``, ``v`` = sum over r of
+  ``HALF[r]`` ``h[r]``, ``p`` = clip(0, 255, (``v`` + 32) >> 6).
+* ``fx`` = 2, ``fy`` = 1 or 3: ``h[r]`` with ``HALF``, ``v`` with
+  ``TAP(fy)``, ``p`` = clip(0, 255, (``v`` + 512) >> 10).
+* ``fx`` = 1 or 3, ``fy`` = 2: ``h[r]`` with ``TAP(fx)``, ``v`` with
+  ``HALF``, ``p`` = clip(0, 255, (``v`` + 512) >> 10).
+* ``fx`` and ``fy`` both 1 or 3: ``h[r]`` and ``v`` with ``HALF``, and
+  ``p`` = clip(0, 255, (``v`` + 64 ``W[a][b]`` + 64) >> 7), where ``a`` is 3
+  for ``fy`` = 3 and 2 otherwise, and ``b`` is 3 for ``fx`` = 3 and 2
+  otherwise. ``W[a][b]`` is the integer sample nearest to the position.
+
+Every ``h[r]`` fits 17 bits signed and every ``v`` 20 bits signed. For
+example, vector (1, 0) over the samples 0, 0, 0, 255, 255, 255 from two
+before to three after the integer sample gives ``h`` = 8,925 and ``p`` = 70.
 
 Chroma uses the same vector in eighth samples of the chroma field:
 ``cx`` = 8 ``x`` + (``mv.x`` >> 3), ``cy`` = 8 ``y`` + (``mv.y`` >> 3),
@@ -380,8 +401,8 @@ TB
 
 TB0 and TB1 form bank 0 and TB2 and TB3 bank 1, each a 256-word memory of
 128 bits (TB0 and TB2 the low half). Macroblocks alternate between the
-banks. The list-0 tile occupies words 0 to 55 and the list-1 tile words 64 to
-119, in the order of the tile link: luma rows 0 to 18, two words a row
+banks. The list-0 tile occupies words 0 to 59 and the list-1 tile words 64 to
+123, in the order of the tile link: luma rows 0 to 20, two words a row
 (columns 0 to 15, then 16 to 31), then Cb rows 0 to 8 and Cr rows 0 to 8,
 one word a row.
 

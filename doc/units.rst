@@ -45,9 +45,13 @@ Field           Width  Content
 ==============  =====  =============================================
 ``tq_use``      2      lists used
 ``tq_ref_idx``  2
-``tq_pos0``     25     list-0 corner: column in 24:12, row in 11:0
-``tq_pos1``     25     list-1 corner
+``tq_pos0``     25     list-0 (``ix`` - 1, ``iy`` - 1): column in 24:12,
+                       row in 11:0
+``tq_pos1``     25     list-1 (``ix`` - 1, ``iy`` - 1)
 ==============  =====  =============================================
+
+The tile manager requests each tile one sample further left and up, at
+(``ix`` - 2, ``iy`` - 2).
 
 ``cq`` (co-located read): ``cq_x`` (7), ``cq_y`` (6). The reply comes back on
 ``col`` with ``col_data`` (31), the beat's bits 30:0. ``col`` has no ready.
