@@ -402,9 +402,12 @@ TB
 TB0 and TB1 form bank 0 and TB2 and TB3 bank 1, each a 256-word memory of
 128 bits (TB0 and TB2 the low half). Macroblocks alternate between the
 banks. The list-0 tile occupies words 0 to 59 and the list-1 tile words 64 to
-123, in the order of the tile link: luma rows 0 to 20, two words a row
-(columns 0 to 15, then 16 to 31), then Cb rows 0 to 8 and Cr rows 0 to 8,
-one word a row.
+123, in the order of the tile link: luma rows 0 to 20, two words a row, then
+Cb rows 0 to 8 and Cr rows 0 to 8, one word a row. The first word of a luma
+row holds columns 0 to 15 and the second columns 8 to 23, which the tile
+manager assembles from the upper half of the row's first beat and the lower
+half of its second. With three lanes every strip then finds its six-tap
+window in one word.
 
 RES
 ~~~

@@ -267,8 +267,9 @@ module vdec_interp #(
 
     logic       chroma;
     logic [3:0] first_column;
-    logic [4:0] end_column;
+    logic [4:0] window_end;
     logic       straddle;
+    logic       second_word;
     logic       last_strip;
     logic       last_row;
     logic       list;
@@ -285,13 +286,15 @@ module vdec_interp #(
 
     assign chroma = (comp != 2'd0);
     assign first_column = 4'(strip_start(chroma, strip));
-    assign end_column = strip_end(chroma, strip);
-    // the last lane reaches column end + 4, which lies in the second word of the row from 12 on
-    assign straddle = ~chroma & (end_column >= 5'd12);
+    // The second word of a luma row holds columns 8 to 23, so a window that ends past column 15
+    // reads that word alone where it starts at column 8 or later, and both words otherwise.
+    assign window_end = {1'b0, first_column} + 5'(TAPS - 1);
+    assign straddle = ~chroma & (window_end >= 5'd16) & ~first_column[3];
     assign last_strip = chroma ? (strip == 3'(CHROMA_STRIPS - 1)) : (strip == 3'(LUMA_STRIPS - 1));
     assign last_row = chroma ? (row == 5'd10) : (row == 5'd20);
     assign list = straddle ? phase[1] : phase[0];
     assign part = straddle & phase[0];
+    assign second_word = ~chroma & (window_end >= 5'd16) & (part | ~straddle);
     assign list_done = ~straddle | phase[0];
     assign row_done = list & list_done;
     assign out_row = chroma ? (row >= 5'd3) : (row >= 5'd5);
@@ -317,7 +320,7 @@ module vdec_interp #(
 
     always_comb begin
         if (!chroma) begin
-            word = {row, part};
+            word = {row, second_word};
         end else if (comp[1]) begin
             word = 6'd51 + {1'b0, row};
         end else begin
@@ -368,6 +371,7 @@ module vdec_interp #(
     // step tokens
     logic       tk1_read;
     logic [3:0] tk1_base;
+    logic [3:0] tk1_start;
     logic       tk1_straddle;
     logic       tk1_part;
     logic       tk1_list;
@@ -378,6 +382,7 @@ module vdec_interp #(
 
     logic       tk2_read;
     logic [3:0] tk2_base;
+    logic [3:0] tk2_start;
     logic       tk2_straddle;
     logic       tk2_part;
     logic       tk2_list;
@@ -404,6 +409,7 @@ module vdec_interp #(
         if (!rst_n) begin
             tk1_read <= 1'b0;
             tk1_base <= '0;
+            tk1_start <= '0;
             tk1_straddle <= 1'b0;
             tk1_part <= 1'b0;
             tk1_list <= 1'b0;
@@ -413,6 +419,7 @@ module vdec_interp #(
             tk1_last <= 1'b0;
             tk2_read <= 1'b0;
             tk2_base <= '0;
+            tk2_start <= '0;
             tk2_straddle <= 1'b0;
             tk2_part <= 1'b0;
             tk2_list <= 1'b0;
@@ -436,7 +443,14 @@ module vdec_interp #(
             tk7_out <= 1'b0;
         end else begin
             tk1_read <= tb_rd_en;
-            tk1_base <= chroma ? first_column - 4'd2 : first_column;
+            if (chroma) begin
+                tk1_base <= first_column - 4'd2;
+            end else if (second_word) begin
+                tk1_base <= first_column + 4'd8;
+            end else begin
+                tk1_base <= first_column;
+            end
+            tk1_start <= first_column;
             tk1_straddle <= straddle;
             tk1_part <= part;
             tk1_list <= list;
@@ -446,6 +460,7 @@ module vdec_interp #(
             tk1_last <= issue & row_done & last_row & last_strip & comp[1];
             tk2_read <= tk1_read;
             tk2_base <= tk1_base;
+            tk2_start <= tk1_start;
             tk2_straddle <= tk1_straddle;
             tk2_part <= tk1_part;
             tk2_list <= tk1_list;
@@ -504,7 +519,7 @@ module vdec_interp #(
         logic       sample_clk;
         logic [7:0] sample;
 
-        assign upper = ({1'b0, tk2_base} + 5'(t)) >= 5'd16;
+        assign upper = ({1'b0, tk2_start} + 5'(t)) >= 5'd16;
         assign window_enable[t] = tk2_read & (~tk2_straddle | (tk2_part == upper));
 
         vdec_clkgate u_window_gate (

@@ -124,6 +124,9 @@ module vdec_tmgr (
     logic [7:0]   write_addr;
     logic         write_final;
     logic [127:0] tile_word;
+    logic         shifted_word;
+    logic [63:0]  row_middle;
+    logic [127:0] bank_din;
 
     // macro ports
     logic         bank_men [2];
@@ -321,6 +324,20 @@ module vdec_tmgr (
 
     assign col_data = tile_word[30:0];
 
+    // The second word of each luma row holds columns 8 to 23, the upper half of the row's first
+    // beat and the lower half of its second, so that every three-lane strip of the interpolator
+    // finds its window in one word.
+    assign shifted_word = (write_addr[5:0] < 6'd42) & write_addr[0];
+    assign bank_din = shifted_word ? {tile_word[63:0], row_middle} : tile_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_middle <= '0;
+        end else if ((write_enable != 2'b00) && !shifted_word) begin
+            row_middle <= tile_word[127:64];
+        end
+    end
+
     // bank ownership
     always_comb begin
         bank_busy_next = bank_busy;
@@ -386,7 +403,7 @@ module vdec_tmgr (
         .wen          (bank_wen[0]),
         .ren          (bank_ren[0]),
         .addr         (bank_addr[0]),
-        .din          (tile_word[63:0]),
+        .din          (bank_din[63:0]),
         .bm           ({64{1'b1}}),
         .dout         (macro_dout[0]),
         .bist_group   (bist_group),
@@ -410,7 +427,7 @@ module vdec_tmgr (
         .wen          (bank_wen[0]),
         .ren          (bank_ren[0]),
         .addr         (bank_addr[0]),
-        .din          (tile_word[127:64]),
+        .din          (bank_din[127:64]),
         .bm           ({64{1'b1}}),
         .dout         (macro_dout[1]),
         .bist_group   (bist_group),
@@ -434,7 +451,7 @@ module vdec_tmgr (
         .wen          (bank_wen[1]),
         .ren          (bank_ren[1]),
         .addr         (bank_addr[1]),
-        .din          (tile_word[63:0]),
+        .din          (bank_din[63:0]),
         .bm           ({64{1'b1}}),
         .dout         (macro_dout[2]),
         .bist_group   (bist_group),
@@ -458,7 +475,7 @@ module vdec_tmgr (
         .wen          (bank_wen[1]),
         .ren          (bank_ren[1]),
         .addr         (bank_addr[1]),
-        .din          (tile_word[127:64]),
+        .din          (bank_din[127:64]),
         .bm           ({64{1'b1}}),
         .dout         (macro_dout[3]),
         .bist_group   (bist_group),
