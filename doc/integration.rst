@@ -228,9 +228,9 @@ is in reset. The bench checks this in every cycle in which a reset acts.
      - Leaves
      - First access after it (bench run)
    * - ``rst_n`` low
-     - the decoder pipeline, the strip's ``clk`` logic and the ``clk`` side
-       of the crossing
-     - every register. The core stays held and clamped until the
+     - the decoder pipeline, the strip's ``clk`` logic, the ``clk`` side
+       of the crossing and ``MV_LATENCY``
+     - every other register. The core stays held and clamped until the
        synchronized bits follow ``CTRL`` again.
      - In ``decoder_reset``, ``rst_n`` falls in mid-traffic, and no header
        beat is taken while it is low. A read of ``FIELD`` in the first ``hclk``
@@ -238,10 +238,10 @@ is in reset. The bench checks this in every cycle in which a reset acts.
        ``REFS`` and ``FILTER`` are unchanged, ``irq`` stays low and the next
        field matches the model.
    * - ``hresetn`` low
-     - every register, to its reset value, and the ``hclk`` side of the
-       crossing
-     - the ``clk`` logic, which then clamps the core and holds it in reset,
-       as ``CTRL`` now asks
+     - every register, to its reset value, the ``hclk`` side of the
+       crossing and the ``clk`` side of the ``MV_LATENCY`` handshake
+     - the other ``clk`` logic, which then clamps the core and holds it in
+       reset, as ``CTRL`` now asks
      - In ``fabric_reset``, ``hresetn`` falls in mid-traffic, and ``irq`` is
        low during it. A write to ``FILTER`` in the first ``hclk`` cycle after
        it rises reads back, and the other registers read their reset values.

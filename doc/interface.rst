@@ -209,9 +209,10 @@ Resets
 Reset                  Effect
 =====================  ==========================================================================
 ``rst_n`` low          Resets the decoder pipeline, the strip's ``clk`` logic and the decoder
-                       side of the crossing; leaves the registers unchanged. Asserts at once and
-                       is released through a two-stage synchronizer. Clamps stay on while the
-                       synchronized isolation bit is in reset.
+                       side of the crossing, and returns ``MV_LATENCY`` to 0; leaves the other
+                       registers unchanged. Asserts at once and is released through a two-stage
+                       synchronizer. Clamps stay on while the synchronized isolation bit is in
+                       reset.
 ``hresetn`` low        Returns every register to its reset value, so the core is clamped and held
                        in reset. ``ahb_hreadyout`` is high throughout.
 ``CORE_RESET`` = 1     Holds the core in reset. The strip first forces the link outputs low for

@@ -489,9 +489,9 @@ Resets and power sequence
 
 The interface specification gives what each reset does alone. In short,
 ``rst_n`` resets the decoder pipeline and the strip's ``clk`` logic and keeps
-the registers, ``hresetn`` returns the registers to their reset values,
-which clamp and reset the core, and ``CORE_RESET`` resets the core alone
-behind a link gate. The synchronized isolation and software-reset bits
+the registers other than ``MV_LATENCY``, ``hresetn`` returns the registers to
+their reset values, which clamp and reset the core, and ``CORE_RESET`` resets
+the core alone behind a link gate. The synchronized isolation and software-reset bits
 store the open and run states, so their reset state is clamped and held.
 
 Power-up is: VDD_DEC on, ``ISOLATE`` cleared while ``CORE_RESET`` holds the

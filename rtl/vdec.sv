@@ -157,9 +157,11 @@ module vdec (
 
   vdec_cdc u_cdc (
     .clk               (clk),
+    .rst_n             (rst_n),
     .clk_reset_n       (clk_reset_n),
     .hclk              (hclk),
     .hresetn           (hresetn),
+    .test_mode         (test_mode),
     .ctrl_core_reset   (ctrl_core_reset),
     .ctrl_isolate      (ctrl_isolate),
     .core_run          (core_run),

@@ -1,8 +1,10 @@
 module vdec_cdc (
   input  logic       clk,
+  input  logic       rst_n,
   input  logic       clk_reset_n,
   input  logic       hclk,
   input  logic       hresetn,
+  input  logic       test_mode,
   input  logic       ctrl_core_reset,
   input  logic       ctrl_isolate,
   output logic       core_run,
@@ -34,6 +36,10 @@ module vdec_cdc (
   logic       field_request_last;
   logic       field_ack;
 
+  logic       fabric_reset_sync_n;
+  logic       decoder_reset_sync_n;
+  logic       latency_clk_reset_n;
+  logic       latency_hclk_reset_n;
   logic [3:0] latency_hold;
   logic       latency_toggle;
   logic       latency_toggle_seen;
@@ -74,6 +80,27 @@ module vdec_cdc (
   assign field_launch = (field_event | field_pending) & ~field_request & ~field_ack;
 
   // largest vector-loop count
+  // A reset of either side clears both halves of the handshake, so that a
+  // toggle or count left behind on one side is never taken as new after the
+  // release. Each side takes the other's reset through a reset synchronizer,
+  // which test mode bypasses as it does the strip's own.
+  vdec_sync u_fabric_reset_sync (
+    .clk   (clk),
+    .rst_n (hresetn),
+    .d     (1'b1),
+    .q     (fabric_reset_sync_n)
+  );
+
+  vdec_sync u_decoder_reset_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (decoder_reset_sync_n)
+  );
+
+  assign latency_clk_reset_n  = test_mode ? clk_reset_n : clk_reset_n & fabric_reset_sync_n;
+  assign latency_hclk_reset_n = test_mode ? hresetn : hresetn & decoder_reset_sync_n;
+
   assign latency_load = (latency_toggle == latency_ack) & (sts_mv_latency != latency_hold);
 
   vdec_sync u_field_ack_sync (
@@ -85,7 +112,7 @@ module vdec_cdc (
 
   vdec_sync u_latency_ack_sync (
     .clk   (clk),
-    .rst_n (clk_reset_n),
+    .rst_n (latency_clk_reset_n),
     .d     (latency_toggle_last),
     .q     (latency_ack)
   );
@@ -96,19 +123,23 @@ module vdec_cdc (
       field_toggle_last <= 1'b0;
       field_pending     <= 1'b0;
       field_request     <= 1'b0;
-      latency_hold      <= 4'd0;
-      latency_toggle    <= 1'b0;
       clamp_state       <= 1'b1;
     end else begin
       core_live_last    <= core_live;
       field_toggle_last <= sts_field_toggle;
       field_pending     <= (field_pending | field_event) & ~field_launch;
       field_request     <= field_launch | (field_request & ~field_ack);
-      if (latency_load) begin
-        latency_hold   <= sts_mv_latency;
-        latency_toggle <= ~latency_toggle;
-      end
-      clamp_state <= clamped;
+      clamp_state       <= clamped;
+    end
+  end
+
+  always_ff @(posedge clk or negedge latency_clk_reset_n) begin : decoder_count
+    if (!latency_clk_reset_n) begin
+      latency_hold   <= 4'd0;
+      latency_toggle <= 1'b0;
+    end else if (latency_load) begin
+      latency_hold   <= sts_mv_latency;
+      latency_toggle <= ~latency_toggle;
     end
   end
 
@@ -155,7 +186,7 @@ module vdec_cdc (
 
   vdec_sync u_latency_toggle_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (latency_hclk_reset_n),
     .d     (latency_toggle),
     .q     (latency_toggle_seen)
   );
@@ -164,20 +195,26 @@ module vdec_cdc (
   // seen, since the core holds it steady while done is high.
   always_ff @(posedge hclk or negedge hresetn) begin : fabric_side
     if (!hresetn) begin
-      field_request_last  <= 1'b0;
+      field_request_last <= 1'b0;
+      bist_done_last     <= 1'b0;
+      bist_fail_hold     <= 1'b0;
+    end else begin
+      field_request_last <= field_request_seen;
+      bist_done_last     <= bist_done_seen;
+      if (bist_done_seen & ~bist_done_last) begin
+        bist_fail_hold <= mbist_fail;
+      end
+    end
+  end
+
+  always_ff @(posedge hclk or negedge latency_hclk_reset_n) begin : fabric_count
+    if (!latency_hclk_reset_n) begin
       latency_toggle_last <= 1'b0;
       mv_latency          <= 4'd0;
-      bist_done_last      <= 1'b0;
-      bist_fail_hold      <= 1'b0;
     end else begin
-      field_request_last  <= field_request_seen;
       latency_toggle_last <= latency_toggle_seen;
       if (latency_toggle_seen != latency_toggle_last) begin
         mv_latency <= latency_hold;
-      end
-      bist_done_last <= bist_done_seen;
-      if (bist_done_seen & ~bist_done_last) begin
-        bist_fail_hold <= mbist_fail;
       end
     end
   end
