@@ -145,6 +145,8 @@ module vdec_core #(
 
     // memory BIST bus
     logic [2:0]  bist_group;
+    logic        controller_bist_en;
+    logic        controller_bist_men;
     logic        bist_en;
     logic        bist_men;
     logic        bist_wen;
@@ -167,6 +169,12 @@ module vdec_core #(
 
     // functional macro ports stay off during scan and while the BIST runs
     assign macro_hold = test_mode | bist_hold;
+
+    // The BIST controller's registers shift with the chains, so its enables
+    // are cut while test_mode is high. The cut is made on the bus because the
+    // wrappers' test_mode pin takes macro_hold, which is high during the BIST.
+    assign bist_en  = controller_bist_en & ~test_mode;
+    assign bist_men = controller_bist_men & ~test_mode;
 
     assign scan_out = '0;
 
@@ -489,8 +497,8 @@ module vdec_core #(
         .mbist_fail   (mbist_fail),
         .bist_hold    (bist_hold),
         .bist_group   (bist_group),
-        .bist_en      (bist_en),
-        .bist_men     (bist_men),
+        .bist_en      (controller_bist_en),
+        .bist_men     (controller_bist_men),
         .bist_wen     (bist_wen),
         .bist_ren     (bist_ren),
         .bist_addr    (bist_addr),
