@@ -176,19 +176,51 @@ partition 0.5% (6.0 mV), both at the peak power.
 
 The partition's grid is Metal1 rails, Metal4 straps and Metal5 straps, which
 also cross the SRAMs' Metal4 supply pins. Its Metal5 straps are its supply
-pins. Metal4 straps leave the crossing channels free. The top owns TopMetal1
-(vertical) and TopMetal2 (horizontal): VDD_DEC and VSS over the partition,
-VDD and VSS over the strip, joined to the partition's Metal5 pins.
+pins. Metal4 straps leave the crossing channels free. The top lays VDD and VSS
+over the strip from Metal1 to TopMetal2, and only VDD_DEC and VSS over the
+partition, on TopMetal1 and TopMetal2, with vias down to the partition's Metal5
+pins:
+
+=========  ============  ============  ==========================================
+Layer      Strip         Partition     Straps
+=========  ============  ============  ==========================================
+TopMetal2  VDD, VSS      VDD_DEC, VSS  horizontal, 5.0 um, each net at a pitch of
+                                       40.32 um
+TopMetal1  VDD, VSS      VDD_DEC, VSS  vertical, 5.0 um, each net at a pitch of
+                                       40.32 um
+Metal5     VDD, VSS      VDD_DEC, VSS  horizontal, 1.84 um, pitch 30.24 um
+Metal4     VDD, VSS      VDD_DEC, VSS  vertical, 1.84 um, pitch 50.4 um (strip) and
+                                       100.8 um (partition), the partition's ring
+                                       of 2.0 um
+Metal1     VDD, VSS      VDD_DEC, VSS  0.44 um rails along the cell rows
+=========  ============  ============  ==========================================
+
+Both regions put their top-metal straps on one grid of 20.16 um, which starts
+10.08 um from the core's south-west corner, and VSS takes the same TopMetal1
+tracks in both.
+Each VSS strap on TopMetal1 therefore runs on across the 11.34 um gap between
+the partition and the strip, so VSS is one net within the block, while a
+VDD_DEC strap and the VDD strap on its track stop 1.64 um apart in the gap.
+The grid keeps the chip's taps where they were: the south taps lie on the
+lowest VDD_DEC and VSS straps on TopMetal2 (28.98 and 49.14 um), and the
+strip's taps on the VSS and VDD straps nearest the strip's middle (1,319.22
+and 1,339.38 um).
 
 The north side of the partition is the far end of VDD_DEC. The straps are
 sized from the estimated peak of 55 mW (46 mA at 1.2 V), almost all of it on
-VDD_DEC. TopMetal1 and TopMetal2 carry straps of 5 um at a pitch of 60.48 um,
-VDD_DEC, VSS and VDD in turn, so 46 VDD_DEC straps each carry about 1.0 mA
-over 1,221 um (5.1 ohm at 0.021 ohm a square), and a uniformly loaded strap
-fed from one end drops I R / 2, about 2.6 mV or 0.21% at its far end. This leaves most of the top's 13.2 mV for the TopMetal2
-distribution from the six taps and the vias down to Metal5. These figures are
-estimates from the estimated power. The drop measured on the routed levels
-follows.
+VDD_DEC. The 69 VDD_DEC straps on TopMetal1 each carry about 0.67 mA over
+1,221 um (5.1 ohm at 0.021 ohm a square), and a uniformly loaded strap fed
+from one end drops I R / 2, about 1.7 mV or 0.14% at its far end. This leaves
+most of the top's 13.2 mV for the TopMetal2 distribution from the six taps and
+the vias down to Metal5. These figures are estimates from the estimated power.
+
+OpenROAD's static solver on the placed top, fed at the taps with the partition
+at 73.27 mW and the strip's cells at an activity of 0.2 (2.75 mW), gives a
+worst drop of 3.28 mV (0.27%) on VDD_DEC, 3.13 mV (0.26%) on VSS and 0.54 mV
+(0.04%) on VDD. With the same setup the grid of T18, whose top metals carried
+VDD_DEC, VSS and VDD in turn at a pitch of 60.48 um over the whole core, drops
+5.81 mV, 4.07 mV and 0.56 mV. The sign-off drops below were measured on the
+routed T18.
 
 Static IR drop
 --------------

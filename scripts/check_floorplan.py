@@ -1,6 +1,7 @@
 import argparse
 import re
 import sys
+import tomllib
 
 import odb
 
@@ -41,6 +42,13 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_CHAINS = 8
 SCAN_MASTERS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2"}
 SYNC_MODULE = "vdec_sync"
+
+# top: the nets of each region's straps, layer by layer
+STRIP_NETS = {"VDD", "VSS"}
+PARTITION_NETS = {"VDD_DEC", "VSS"}
+STRIP_LAYERS = ["Metal5", "TopMetal1", "TopMetal2"]
+PARTITION_LAYERS = ["TopMetal1", "TopMetal2"]
+TAP_COUNTS = {("VDD_DEC", "partition"): 6, ("VSS", "partition"): 3, ("VDD", "strip"): 4, ("VSS", "strip"): 3}
 
 
 class Report:
@@ -466,19 +474,125 @@ def check_scan(block, settings, syncs, report):
     report.check("scan: chains, ends and synchronizers", problems)
 
 
+def overlaps(box, area):
+    return box.xMin() < area.xMax() and area.xMin() < box.xMax() and box.yMin() < area.yMax() and area.yMin() < box.yMax()
+
+
+def supply_straps(block, layers):
+    """(net, layer, box) of every supply stripe on the given layers."""
+    straps = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for wire in net.getSWires():
+            for shape in wire.getWires():
+                if not shape.isVia() and shape.getTechLayer().getName() in layers:
+                    straps.append((net.getName(), shape.getTechLayer().getName(), shape))
+    return straps
+
+
+def check_top_grid(block, report):
+    partitions = [inst for inst in block.getInsts() if inst.getMaster().getName() == "vdec_core"]
+    rows = block.getRows()
+    if len(partitions) != 1 or not rows:
+        report.check("top grid: straps of each region", [f"{len(partitions)} instances of vdec_core, {len(rows)} rows"])
+        return None, None
+    partition = partitions[0].getBBox()
+    strip = odb.Rect(min(row.getBBox().xMin() for row in rows), min(row.getBBox().yMin() for row in rows),
+                     max(row.getBBox().xMax() for row in rows), max(row.getBBox().yMax() for row in rows))
+    print(f"    strip {microns(block, strip.yMin()):.2f} to {microns(block, strip.yMax()):.2f} um, "
+          f"u_core {microns(block, partition.yMin()):.2f} to {microns(block, partition.yMax()):.2f} um")
+
+    problems = []
+    straps = supply_straps(block, set(STRIP_LAYERS + PARTITION_LAYERS))
+    for region, area, nets, layers in (("the strip", strip, STRIP_NETS, STRIP_LAYERS),
+                                       ("u_core", partition, PARTITION_NETS, PARTITION_LAYERS)):
+        counts = []
+        for layer in STRIP_LAYERS:
+            tracks = {}
+            for net, strap_layer, shape in straps:
+                if strap_layer == layer and overlaps(shape, area):
+                    upright = shape.yMax() - shape.yMin() > shape.xMax() - shape.xMin()
+                    track = (shape.xMin(), shape.xMax()) if upright else (shape.yMin(), shape.yMax())
+                    tracks.setdefault(net, set()).add(track)
+            found = {net: len(places) for net, places in tracks.items()}
+            for net in sorted(set(found) - nets):
+                problems.append(f"{found[net]} {net} straps on {layer} over {region}")
+            if layer in layers:
+                for net in sorted(nets - set(found)):
+                    problems.append(f"no {net} strap on {layer} over {region}")
+            counts.append(f"{layer} " + ", ".join(f"{net} {count}" for net, count in sorted(found.items())))
+        print(f"    straps over {region}: " + "; ".join(counts))
+
+    # VSS is one net only if every strip strap on TopMetal1 reaches one over u_core
+    columns = {}
+    for net, layer, shape in straps:
+        if net == "VSS" and layer == "TopMetal1":
+            columns.setdefault((shape.xMin(), shape.xMax()), []).append((shape.yMin(), shape.yMax()))
+    joined = 0
+    for (low, high), spans in sorted(columns.items()):
+        spans.sort()
+        reach = None
+        for bottom, top in spans:
+            if reach is None or bottom > reach[1]:
+                reach = [bottom, top]
+            else:
+                reach[1] = max(reach[1], top)
+            if reach[0] < partition.yMax() and reach[1] > strip.yMin():
+                joined += 1
+                break
+    strip_columns = [key for key, spans in columns.items() if any(top > strip.yMin() for _, top in spans)]
+    if not strip_columns or joined != len(strip_columns):
+        problems.append(f"{joined} of {len(strip_columns)} VSS straps on TopMetal1 over the strip reach u_core's")
+    print(f"    VSS: {joined} of {len(strip_columns)} TopMetal1 straps of the strip joined to u_core's")
+    report.check("top grid: straps of each region", problems)
+    return strip, partition
+
+
+def check_taps(block, strip, partition, taps, report):
+    problems = []
+    unit = block.getDbUnitsPerMicron()
+    counts = {}
+    for net, points in sorted(taps.items()):
+        bterm = block.findBTerm(net)
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()] if bterm else []
+        for layer, x, y in points:
+            x, y = round(x * unit), round(y * unit)
+            if not any(box.getTechLayer().getName() == layer and box.xMin() <= x <= box.xMax()
+                       and box.yMin() <= y <= box.yMax() for box in boxes):
+                problems.append(f"tap of {net} at ({x / unit}, {y / unit}) lies on no {layer} pin of {net}")
+            region = "strip" if strip.yMin() <= y <= strip.yMax() else "partition" if partition.yMin() <= y <= partition.yMax() else "gap"
+            counts[(net, region)] = counts.get((net, region), 0) + 1
+    if counts != TAP_COUNTS:
+        problems.append(f"taps {sorted(counts.items())}, planned {sorted(TAP_COUNTS.items())}")
+    report.check("top grid: each tap on a pin of its net", problems)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--config", action="append", required=True)
+    parser.add_argument("--netlist")
+    parser.add_argument("--config", action="append")
+    parser.add_argument("--taps", help="the top's sign-off configuration: check the top's grid and taps")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments.odb)
     block = database.getChip().getBlock()
-    settings = read_settings(arguments.config)
     report = Report()
 
+    if arguments.taps:
+        with open(arguments.taps, "rb") as handle:
+            taps = tomllib.load(handle).get("power", {}).get("sources", {})
+        strip, partition = check_top_grid(block, report)
+        if strip is not None:
+            check_taps(block, strip, partition, taps, report)
+        print(f"{report.passed} passed, {report.failed} failed")
+        sys.exit(1 if report.failed else 0)
+
+    if not arguments.netlist or not arguments.config:
+        parser.error("the partition's checks need --netlist and --config")
+    settings = read_settings(arguments.config)
     placed_rows = check_macros(block, report)
     check_rows_and_channels(block, placed_rows, report)
     check_utilization(block, report)

@@ -50,6 +50,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_keepouts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_pdn_joins.tcl
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
