@@ -146,13 +146,16 @@ if {$mode eq "shift"} {
     # idle, so the crossing is bounded to one clk period; the partition's
     # Liberty adds its own four nanoseconds inside as setup at these pins
     set_max_delay $clk_period -ignore_clock_latency -to [get_pins u_core/cfg_*]
-}
 
-# Hold is meaningless on the static configuration crossing. In shift the
-# hclk chain toggles the configuration registers, but their cone inside the
-# partition ends only at D pins of scan flops, which then take their scan
-# input, so the pins reach no capture in any mode.
-set_false_path -hold -to [get_pins u_core/cfg_*]
+    # No hold check on the configuration crossing while clk and hclk are
+    # asynchronous, where the bound above is its timing. Shift keeps the
+    # check, since both clocks share one waveform there and a capture cycle
+    # that pulses both loads a configuration register and the partition's
+    # flops on one edge; the flow keeps it to repair that hold.
+    if {$mode ne "flow"} {
+        set_false_path -hold -to [get_pins u_core/cfg_*]
+    }
+}
 
 # clock crossings: the registers that the other clock's registers reach,
 # each a vdec_sync first stage or a register loaded after a synchronized
@@ -183,12 +186,17 @@ if {![info exists ::flow_sdc_reread]} {
     }
 
     # a crossing word settles within one mission clk period before its
-    # qualifier is seen, in shift too; the clocks are asynchronous, so latency
-    # does not count
+    # qualifier is seen, in shift too, where the bound is tighter than the
+    # period; latency does not count, since the clocks are asynchronous in
+    # the other modes
     set crossing_bound 7.142
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $clk_to_hclk
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $hclk_to_clk
-    # hold between asynchronous clocks is met by the synchronizers
-    set_false_path -hold -from [get_clocks clk] -to $clk_to_hclk
-    set_false_path -hold -from [get_clocks hclk] -to $hclk_to_clk
+    # Hold between asynchronous clocks is met by the synchronizers. Shift
+    # times it, because both clocks share one waveform there and a capture
+    # cycle that pulses both is synchronous; the flow times it to repair it.
+    if {$mode in {func func_off bist}} {
+        set_false_path -hold -from [get_clocks clk] -to $clk_to_hclk
+        set_false_path -hold -from [get_clocks hclk] -to $hclk_to_clk
+    }
 }

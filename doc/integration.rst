@@ -279,13 +279,17 @@ decoder     clk     140 MHz    7.142 ns     40.0 ns      0.20 ns             0.0
 fabric      hclk    100 MHz    10.0 ns      40.0 ns      0.30 ns             0.05 ns
 ==========  ======  =========  ===========  ===========  ==================  ================
 
-``clk`` and ``hclk`` are asynchronous, and every crossing between them is
-inside the block. A crossing passes a two-stage synchronizer or is a word
-qualified by a synchronized toggle, and is bounded to 7.142 ns in every mode.
-The configuration registers are the exception. Software changes them only
-while the core is idle, and they are bounded to one ``clk`` period. The chip
-needs no phase relation between the two clocks. Every constraint file sets
-5% early and late derates on cells and nets.
+``clk`` and ``hclk`` are asynchronous in mission mode and during memory
+BIST, and every crossing between them is inside the block. A crossing passes
+a two-stage synchronizer or is a word qualified by a synchronized toggle, and
+is bounded to 7.142 ns in every mode. The configuration registers are the
+exception. Software changes them only while the core is idle, and they are
+bounded to one ``clk`` period. Outside scan test the chip needs no phase
+relation between the two clocks. In scan test both clocks run at 40 ns and
+must rise together at the block's pins, since every path between them,
+into the partition's configuration pins as well, is also timed for hold
+there. Every constraint file sets 5% early and late derates on cells and
+nets.
 
 ``clk`` clocks the strip's 54 ``clk`` registers and the partition's 6,519
 registers and 14 SRAMs, and ``hclk`` the strip's 119 registers. The block
@@ -394,7 +398,11 @@ which ``test_mode`` holds open.
 
 No test patterns have been generated and no fault coverage has been
 measured. Capture with ``test_mode`` high is timed at the shift period
-only.
+only. The constraints time hold between ``clk`` and ``hclk`` in shift, into
+the partition's configuration pins and the synchronizers' first stages, and
+the flow repairs it, so a capture cycle may pulse both clocks. T18 and T19
+were built with these paths left out of hold timing, so on their layouts
+``clk`` and ``hclk`` must not capture in the same cycle.
 
 Memory BIST
 -----------

@@ -52,15 +52,16 @@ if {$::env(FLAT_PROPAGATED)} {
 # no endpoints once the partition is linked in (sta warns 1551 for each).
 # The bound of one clk period is set through the pins instead, from the
 # strip's hclk registers to the partition's registers, and hold is left out
-# there in every mode, as the top's constraints do.
+# there where the clocks are asynchronous, as the top's constraints do. Shift
+# times hold through the pins to the partition's flops.
 set cfg_pins [get_pins u_core/cfg_*]
 if {![llength $cfg_pins]} {
     error "flat_timing.tcl: u_core has no cfg_* pins"
 }
 if {$::env(FLAT_MODE) ne "shift"} {
     set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -through $cfg_pins
+    set_false_path -hold -through $cfg_pins
 }
-set_false_path -hold -through $cfg_pins
 
 # slack and tns
 foreach {check side} {setup max hold min} {
