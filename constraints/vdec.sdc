@@ -142,6 +142,15 @@ if {$mode eq "shift"} {
         set_false_path -hold -from [get_ports rst_n]
     }
 
+    # hresetn also clears the clk half of the vector-loop count handshake
+    # through a reset synchronizer in u_cdc, which releases it on clk; as for
+    # rst_n, its assertion into clk is bounded to one clk period and its
+    # release is retimed, so there is no removal check on that side
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+    if {$mode ne "flow"} {
+        set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+    }
+
     # cfg_* leave hclk registers that software writes only while the core is
     # idle, so the crossing is bounded to one clk period; the partition's
     # Liberty adds its own four nanoseconds inside as setup at these pins

@@ -43,8 +43,8 @@ North    ``clk``, ``rst_n``, ``hclk``,          116    Metal2, between 30%
 
 The west and east pins stay within the strip's height, 128.52 um at the top
 of the core. Signals inside the block are routed on Metal1 to Metal5.
-TopMetal1 and TopMetal2 carry only the block's supply straps, over the whole
-core.
+TopMetal1 and TopMetal2 carry only the block's supply straps: VDD and VSS
+over the strip, VDD_DEC and VSS over the partition.
 
 Supplies
 --------
@@ -72,10 +72,11 @@ middle of an equal share of the core's width.
 =============  ==========================  =======================================
 Layer          Nets                        Straps
 =============  ==========================  =======================================
-TopMetal2      VDD_DEC, VSS, VDD in turn   horizontal, 5.0 um, pitch 60.48 um,
-                                           over the whole core
-TopMetal1      VDD_DEC, VSS, VDD in turn   vertical, 5.0 um, pitch 60.48 um, over
-                                           the whole core
+TopMetal2      VDD, VSS (strip),           horizontal, 5.0 um, each net at a
+               VDD_DEC, VSS (partition)    pitch of 40.32 um
+TopMetal1      VDD, VSS (strip),           vertical, 5.0 um, each net at a pitch
+               VDD_DEC, VSS (partition)    of 40.32 um; the VSS straps run on
+                                           across the gap, so VSS is one net
 Metal5         VDD, VSS (strip),           1.84 um, pitch 30.24 um. The
                VDD_DEC, VSS (partition)    partition's straps are its supply pins.
 Metal4         as Metal5                   1.84 um, pitch 50.4 um (strip) and

@@ -158,6 +158,14 @@ core-check:
 core-check-floorplan:
 	$(FLOORPLAN_CHECK) --odb $(CHECK_ODB)
 
+# the top's straps by region, the VSS joins across the gap and the taps of
+# the top's sign-off configuration, on the top's final database
+TOP_GRID_ODB ?= $(TOP_RESULTS)/6_final.odb
+.PHONY: top-check-grid
+top-check-grid:
+	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/check_floorplan.py --odb $(TOP_GRID_ODB) \
+		--taps $(VDEC_ROOT)/signoff/vdec.common.toml
+
 # every check above must reject each bad case; the bad runs keep their logs
 # apart, so the mode logs of the good database stay as they are
 CASE_DIR = $(CHECK_DIR)/cases

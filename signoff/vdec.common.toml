@@ -40,12 +40,10 @@ name = ["hresetn"]
 modes = ["func", "func_off", "bist"]
 input_ns = [0.0, 5.0]
 
-# power at the chip's supply taps, on the TopMetal2 straps of top_pdn.tcl.
-# Each net's straps start 10.08 um (VDD_DEC), 30.24 um (VSS) and 50.40 um
-# (VDD) above the core's south edge and repeat every 60.48 um. The south taps
-# use the lowest VDD_DEC and VSS straps, the strip's taps the VDD and VSS
-# straps nearest its middle, each tap at the middle of an equal share of the
-# core's width.
+# power at the chip's supply taps, each on a TopMetal2 strap of its own net
+# (top_pdn.tcl): the south taps on the lowest VDD_DEC and VSS straps over the
+# partition, the strip's taps on the VSS and VDD straps nearest the strip's
+# middle, each tap at the middle of an equal share of the core's width
 [power]
 sources.VDD_DEC = [["TopMetal2", 249.92, 28.98], ["TopMetal2", 709.44, 28.98], ["TopMetal2", 1168.96, 28.98], ["TopMetal2", 1628.48, 28.98], ["TopMetal2", 2088.00, 28.98], ["TopMetal2", 2547.52, 28.98]]
 sources.VDD = [["TopMetal2", 364.80, 1339.38], ["TopMetal2", 1054.08, 1339.38], ["TopMetal2", 1743.36, 1339.38], ["TopMetal2", 2432.64, 1339.38]]
@@ -86,6 +84,21 @@ from = ["rst_n"]
 to = ["u_linkctl.u_reset_sync.stage"]
 modes = ["bist"]
 reason = "test_mode is held low during the memory test, so rst_n still reaches the clk registers only through the reset synchronizer"
+
+# each side's reset into the other side of the count handshake
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cdc.u_fabric_reset_sync.stage"]
+modes = ["func", "func_off", "bist"]
+reason = "hresetn also clears the clk half of the vector-loop count handshake; it asserts at once and is released on clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cdc.u_decoder_reset_sync.stage"]
+modes = ["func", "func_off", "bist"]
+reason = "rst_n also clears the hclk half of the vector-loop count handshake; it asserts at once and is released on hclk through a two-stage synchronizer"
 
 # software reset and isolation into clk
 [[crossing]]
@@ -171,7 +184,7 @@ reason = "the fail flag passes its clamp gate and is loaded on hclk when the syn
 scheme = "static"
 from = ["u_regs.cfg_width", "u_regs.cfg_height", "u_regs.cfg_parity", "u_regs.cfg_dist", "u_regs.cfg_ref_parity", "u_regs.cfg_alpha_offset", "u_regs.cfg_beta_offset", "u_regs.cfg_filter_off"]
 to = ["u_core.cfg_*"]
-reason = "quasi-static configuration, written only while the core is idle, bounded by set_max_delay of one clk period"
+reason = "quasi-static configuration, written only while no macroblock is in the pipeline (between fields, or FILTER in a pause within a field), bounded by set_max_delay of one clk period"
 
 # mbist_en is timed on clk in shift, and reaches the status synchronizers on
 # hclk only through the clamp enable
