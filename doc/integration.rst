@@ -398,8 +398,11 @@ strip, and none of them inverts its data. Shift runs with ``test_mode`` and
 ``scan_en`` high at 40 ns (25 MHz) on both ``clk`` and ``hclk``, so chain 9
 shifts on ``hclk``. The longest chain needs 815 shift cycles. ``scan_en``
 enables every clock gate, and the SRAMs are not scanned and are held idle
-while ``test_mode`` is high. The partition's chains leave through the clamps,
-which ``test_mode`` holds open.
+while ``test_mode`` is high, the BIST controller's enables included. The
+partition's chains leave through the clamps, which ``test_mode`` holds open.
+``test_mode`` must fall only while ``rst_n`` is low, because shift can leave
+the BIST controller's registers at any value, and they reach the macros'
+BIST ports once ``test_mode`` is low unless the reset has cleared them.
 
 No test patterns have been generated and no fault coverage has been
 measured. Capture with ``test_mode`` high is timed at the shift period
