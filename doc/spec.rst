@@ -202,29 +202,35 @@ Boundary strengths
 The filter works on eight luma edge segments of each macroblock, each 8
 samples long, and on the chroma left and top edges.
 
-==========  =======================  ===================  ==================
-Segment     Edge                     Samples              Blocks (P, Q)
-==========  =======================  ===================  ==================
-0           left, x = 0              rows 0 to 7          left's 1, 0
-1           left, x = 0              rows 8 to 15         left's 3, 2
-2           inner vertical, x = 8    rows 0 to 7          0, 1
-3           inner vertical, x = 8    rows 8 to 15         2, 3
-4           top, y = 0               columns 0 to 7       top's 2, 0
-5           top, y = 0               columns 8 to 15      top's 3, 1
-6           inner horizontal, y = 8  columns 0 to 7       0, 2
-7           inner horizontal, y = 8  columns 8 to 15      1, 3
-==========  =======================  ===================  ==================
+==========  =======================  ===================
+Segment     Edge                     Samples
+==========  =======================  ===================
+0           left, x = 0              rows 0 to 7
+1           left, x = 0              rows 8 to 15
+2           inner vertical, x = 8    rows 0 to 7
+3           inner vertical, x = 8    rows 8 to 15
+4           top, y = 0               columns 0 to 7
+5           top, y = 0               columns 8 to 15
+6           inner horizontal, y = 8  columns 0 to 7
+7           inner horizontal, y = 8  columns 8 to 15
+==========  =======================  ===================
 
 The strength of a segment is:
 
 * 0 where the edge is the field's left or top edge, or the filter is
   disabled by register;
 * 2 where either macroblock is intra;
-* 1 where either block has its coded-block bit set (``cbp``);
 * 1 on a macroblock edge where, for some list, one macroblock uses the list
   and the other does not, or both use it with different reference indices,
-  or the vectors differ by 4 or more in either component;
+  or the vectors differ by 4 or more horizontally or by 2 or more vertically
+  (in quarter samples of the field);
 * 0 otherwise.
+
+The coded-block bits play no part, so every inner edge of an inter
+macroblock has strength 0. The vertical threshold is the one that ECO 1
+introduced. It is kept for field pictures because the text of the standard
+available to the project gives the rule for frame pictures only and does not
+settle field pictures, where one field row spans two frame rows.
 
 Chroma rows 0 to 3 of the left edge take the strength of segment 0 and rows 4
 to 7 that of segment 1. Chroma columns 0 to 3 of the top edge take segment 4,
@@ -371,8 +377,7 @@ Bits     Field
 25       reference index
 31:26    quantiser (NV0), 0 (NV1)
 32       intra (NV0), 0 (NV1)
-36:33    coded-block bits of the luma blocks (NV0), 0 (NV1)
-63:37    0
+63:33    0
 =======  ======================================================
 
 TB

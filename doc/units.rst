@@ -22,7 +22,6 @@ Field                Width  Content
 ===================  =====  ==========================================
 ``mbh_kind``         3      kind, reserved codes already mapped to 5
 ``mbh_qp``           6
-``mbh_cbp``          4
 ``mbh_ref_idx``      2      bit ``l`` for list ``l``
 ``mbh_mvd0``         32     list-0 difference, y in 31:16, x in 15:0
 ``mbh_mvd1``         32     list-1 difference

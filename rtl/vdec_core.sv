@@ -54,7 +54,6 @@ module vdec_core #(
     logic        mbh_ready;
     logic [2:0]  mbh_kind;
     logic [5:0]  mbh_qp;
-    logic [3:0]  mbh_cbp;
     logic [1:0]  mbh_ref_idx;
     logic [31:0] mbh_mvd0;
     logic [31:0] mbh_mvd1;
@@ -247,7 +246,6 @@ module vdec_core #(
         .mbh_ready       (mbh_ready),
         .mbh_kind        (mbh_kind),
         .mbh_qp          (mbh_qp),
-        .mbh_cbp         (mbh_cbp),
         .mbh_ref_idx     (mbh_ref_idx),
         .mbh_mvd0        (mbh_mvd0),
         .mbh_mvd1        (mbh_mvd1),
@@ -273,7 +271,6 @@ module vdec_core #(
         .mbh_ready       (mbh_ready),
         .mbh_kind        (mbh_kind),
         .mbh_qp          (mbh_qp),
-        .mbh_cbp         (mbh_cbp),
         .mbh_ref_idx     (mbh_ref_idx),
         .mbh_mvd0        (mbh_mvd0),
         .mbh_mvd1        (mbh_mvd1),

@@ -13,7 +13,6 @@ module vdec_mbrx #(
     input  logic        mbh_ready,
     output logic [2:0]  mbh_kind,
     output logic [5:0]  mbh_qp,
-    output logic [3:0]  mbh_cbp,
     output logic [1:0]  mbh_ref_idx,
     output logic [31:0] mbh_mvd0,
     output logic [31:0] mbh_mvd1,
@@ -107,7 +106,6 @@ module vdec_mbrx #(
             mbh_valid <= 1'b0;
             mbh_kind <= '0;
             mbh_qp <= '0;
-            mbh_cbp <= '0;
             mbh_ref_idx <= '0;
             mbh_field_start <= 1'b0;
             mbh_mvd0 <= '0;
@@ -117,7 +115,6 @@ module vdec_mbrx #(
             if (header_beat0) begin
                 mbh_kind <= kind_in;
                 mbh_qp <= beat_data[8:3];
-                mbh_cbp <= beat_data[12:9];
                 mbh_ref_idx <= beat_data[14:13];
                 mbh_field_start <= beat_data[15];
             end

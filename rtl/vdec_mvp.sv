@@ -13,7 +13,6 @@ module vdec_mvp (
     output logic        mbh_ready,
     input  logic [2:0]  mbh_kind,
     input  logic [5:0]  mbh_qp,
-    input  logic [3:0]  mbh_cbp,
     input  logic [1:0]  mbh_ref_idx,
     input  logic [31:0] mbh_mvd0,
     input  logic [31:0] mbh_mvd1,
@@ -165,7 +164,6 @@ module vdec_mvp (
     logic [1:0]  target_code [2];
     logic [1:0]  parity_code [4];
     logic [5:0]  qp;
-    logic [3:0]  cbp;
     logic [6:0]  x;
     logic [5:0]  y;
     logic        last_col;
@@ -185,7 +183,6 @@ module vdec_mvp (
             target_code <= '{default: '0};
             parity_code <= '{default: '0};
             qp <= '0;
-            cbp <= '0;
         end else begin
             direct <= (mbh_kind == KIND_B_DIRECT) || (mbh_kind == KIND_B_SKIP);
             intra <= (mbh_kind > KIND_B_SKIP);
@@ -202,7 +199,6 @@ module vdec_mvp (
                 parity_code[index] <= offset_code(cfg_ref_parity[index]);
             end
             qp <= mbh_qp;
-            cbp <= mbh_cbp;
         end
     end
 
@@ -384,7 +380,7 @@ module vdec_mvp (
     assign nv_write[1] = write[1];
     assign nv_addr[0] = (step == STEP_READ0) ? {1'b0, x} + 8'd1 : (step == STEP_AHEAD0) ? 8'd0 : {1'b0, x};
     assign nv_addr[1] = (step == STEP_READ1) ? {1'b0, x} + 8'd1 : (step == STEP_AHEAD1) ? 8'd0 : {1'b0, x};
-    assign nv_din[0] = {27'd0, cbp, intra, qp, ref_idx[0], use_lists[0], nv_result};
+    assign nv_din[0] = {31'd0, intra, qp, ref_idx[0], use_lists[0], nv_result};
     assign nv_din[1] = {38'd0, ref_idx[1], use_lists[1], nv_result};
 
     vdec_sram #(.BITS(64), .GROUP(2)) u_nv0 (
@@ -442,13 +438,11 @@ module vdec_mvp (
     logic [1:0]  top_ref_idx;
     logic [5:0]  top_qp;
     logic        top_intra;
-    logic [1:0]  top_cbp;
     logic [23:0] corner_mv [2];
     logic [1:0]  corner_use;
     logic [1:0]  corner_ref_idx;
     logic [5:0]  corner_qp;
     logic        corner_intra;
-    logic [1:0]  corner_cbp;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -458,13 +452,11 @@ module vdec_mvp (
             top_ref_idx <= '0;
             top_qp <= '0;
             top_intra <= 1'b0;
-            top_cbp <= '0;
             corner_mv <= '{default: '0};
             corner_use <= '0;
             corner_ref_idx <= '0;
             corner_qp <= '0;
             corner_intra <= 1'b0;
-            corner_cbp <= '0;
         end else begin
             for (int list = 0; list < 2; list++) begin
                 read_delay[list] <= {read_delay[list][0], nv_read[list]};
@@ -480,10 +472,8 @@ module vdec_mvp (
             if (read_delay[0][1]) begin
                 corner_qp <= top_qp;
                 corner_intra <= top_intra;
-                corner_cbp <= top_cbp;
                 top_qp <= nv_dout[0][31:26];
                 top_intra <= nv_dout[0][32];
-                top_cbp <= nv_dout[0][36:35];
             end
         end
     end
@@ -494,7 +484,6 @@ module vdec_mvp (
     logic [1:0]  done_use;
     logic [1:0]  done_ref_idx;
     logic [5:0]  done_qp;
-    logic [1:0]  done_cbp;
 
     // candidate A, registered a step ahead of the others: the left neighbor's
     // vector of list 0 at step 1 and of list 1 at step 2, or the co-located
@@ -720,6 +709,14 @@ module vdec_mvp (
                  ((difference[12:2] == 11'h7ff) && (difference[1:0] != 2'b00)));
     endfunction
 
+    // a field row is two frame rows, so the vertical test takes half the distance
+    function automatic logic far_apart_vertical(input logic [11:0] a, input logic [11:0] b);
+        logic [12:0] difference;
+        difference = {a[11], a} - {b[11], b};
+        return !((difference[12:1] == 12'h000) ||
+                 ((difference[12:1] == 12'hfff) && difference[0]));
+    endfunction
+
     logic [1:0] left_far;
     logic [1:0] top_far;
     logic       left_far_now;
@@ -727,9 +724,9 @@ module vdec_mvp (
     logic       compare;
 
     assign left_far_now = far_apart(result[11:0], final_mv[left_list][11:0]) ||
-                          far_apart(result[23:12], final_mv[left_list][23:12]);
+                          far_apart_vertical(result[23:12], final_mv[left_list][23:12]);
     assign top_far_now = far_apart(result[11:0], corner_mv[top_list][11:0]) ||
-                         far_apart(result[23:12], corner_mv[top_list][23:12]);
+                         far_apart_vertical(result[23:12], corner_mv[top_list][23:12]);
     assign compare = busy && (step == STEP_FINAL1 || step == STEP_COMPARE1);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -760,16 +757,13 @@ module vdec_mvp (
         .left_edge    (!left_available),
         .top_edge     (!top_available),
         .intra        (intra),
-        .cbp          (cbp),
         .use_lists    (use_lists),
         .ref_idx      (ref_idx),
         .left_intra   (done_kind > KIND_B_SKIP),
-        .left_cbp     (done_cbp),
         .left_use     (done_use),
         .left_ref_idx (done_ref_idx),
         .left_far     (left_far),
         .top_intra    (corner_intra),
-        .top_cbp      (corner_cbp),
         .top_use      (corner_use),
         .top_ref_idx  (corner_ref_idx),
         .top_far      (top_far),
@@ -782,13 +776,11 @@ module vdec_mvp (
             done_use <= '0;
             done_ref_idx <= '0;
             done_qp <= '0;
-            done_cbp <= '0;
         end else if (finish) begin
             done_kind <= mbh_kind;
             done_use <= use_lists;
             done_ref_idx <= ref_idx;
             done_qp <= qp;
-            done_cbp <= {cbp[3], cbp[1]};
         end
     end
 
