@@ -103,7 +103,7 @@ Bits     Field
 2:0      kind
 8:3      quantiser, 0 to 63
 12:9     coded-block bits of luma blocks 0 to 3, ignored
-13       list-0 reference index
+13       list-0 reference index, ignored for ``P_SKIP``
 14       list-1 reference index
 15       field start
 63:16    0

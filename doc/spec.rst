@@ -108,13 +108,15 @@ uses, with reference index ``i``, the predictor forms four candidates from the
 neighbors: A left (``x`` - 1, ``y``), B top (``x``, ``y`` - 1), C top right
 (``x`` + 1, ``y`` - 1) and D top left (``x`` - 1, ``y`` - 1). A neighbor is
 available when it lies inside the field. C is replaced by D when C is not
-available.
+available. A ``P_SKIP`` macroblock uses reference index 0, whatever the
+header's index bit.
 
-A candidate is the zero vector when its neighbor is not available, is intra,
-or does not use list ``l``. Otherwise it is the neighbor's list-``l`` vector
-``v``, with distance ``dn`` = ``DIST[l][in]`` and parity ``pn`` =
-``PAR[l][in]`` from the neighbor's own reference index ``in``, scaled to the
-target distance ``dt`` = ``DIST[l][i]`` and parity ``pt`` = ``PAR[l][i]``:
+A candidate is usable when its neighbor is available, is not intra and uses
+list ``l``. An unusable candidate is the zero vector. A usable one is the
+neighbor's list-``l`` vector ``v``, with distance ``dn`` = ``DIST[l][in]`` and
+parity ``pn`` = ``PAR[l][in]`` from the neighbor's own reference index
+``in``, scaled to the target distance ``dt`` = ``DIST[l][i]`` and parity
+``pt`` = ``PAR[l][i]``:
 
 1. Parity offset. ``off(p)`` = 2 (``p`` - ``pc``). Normalise ``n.x`` =
    ``v.x``, ``n.y`` = ``v.y`` + ``off(pn)``.
@@ -124,11 +126,21 @@ target distance ``dt`` = ``DIST[l][i]`` and parity ``pt`` = ``PAR[l][i]``:
 3. Parity correction. The candidate is (``sat12(s.x)``,
    ``sat12(s.y - off(pt))``).
 
-The prediction is the component-wise median of the candidates A, B and C,
-where median(``a``, ``b``, ``c``) = ``a`` + ``b`` + ``c`` - min - max. The
-final vector is ``sat12`` of the prediction plus the vector difference from
-the header (16-bit signed, the sum taken at full width). ``P_SKIP`` adds no
-difference.
+The prediction is chosen from the candidates A, B and C in this order:
+
+1. For ``P_SKIP``, it is zero when A or B is not available, or when A or B
+   uses list 0 with reference index 0 and has the final vector (0, 0). This
+   test reads the neighbor's stored vector, before any scaling.
+2. When exactly one of A, B and C is usable, it is that candidate.
+3. Otherwise, with ``VAB`` = \|``A.x`` - ``B.x``\| + \|``A.y`` - ``B.y``\|
+   and ``VBC`` and ``VCA`` formed alike, and ``m`` the median of the three,
+   it is C where ``m`` = ``VAB``, else A where ``m`` = ``VBC``, else B.
+
+For example, A = (16, 0), B = (0, 0) and C = (0, 20) give ``VAB`` = 16,
+``VBC`` = 20 and ``VCA`` = 36, so ``m`` = ``VBC`` and the prediction is A.
+The final vector is ``sat12`` of the prediction plus the vector difference
+from the header (16-bit signed, the sum taken at full width). ``P_SKIP`` adds
+no difference.
 
 ``B_DIRECT`` and ``B_SKIP`` macroblocks take the co-located vector ``col``,
 with its distance ``dc`` and reference parity ``pcol``, from a co-located

@@ -74,6 +74,7 @@ module vdec_mvp (
 );
 
     localparam logic [2:0] KIND_P_INTER = 3'd0;
+    localparam logic [2:0] KIND_P_SKIP = 3'd1;
     localparam logic [2:0] KIND_B_BI = 3'd2;
     localparam logic [2:0] KIND_B_DIRECT = 3'd3;
     localparam logic [2:0] KIND_B_SKIP = 3'd4;
@@ -85,22 +86,24 @@ module vdec_mvp (
     //   1      NV1 read, factor distances of list 1
     //   2, 3   candidates registered, list 0 then list 1
     //   3, 4   scaling products
-    //   4, 5   saturated candidates moved next to the median
-    //   5, 6   median and difference add, final vectors registered
-    //   6, 7   NV0 and NV1 written, vector compares for the strengths
-    //   8      strengths and outputs, header accepted
-    //   9, 10  word 0 read ahead after the last macroblock of a row
-    // The header stays on mbh until step 8. Its fields reach the datapath only
+    //   4, 5   saturated candidates moved next to the select
+    //   5, 6   distances of the candidate pairs, candidates plus difference
+    //   6, 7   prediction select, final vectors registered
+    //   7, 8   vector compares for the strengths, NV0 and NV1 written a
+    //          step later
+    //   9      strengths and outputs, header accepted
+    //   10, 11 word 0 read ahead after the last macroblock of a row
+    // The header stays on mbh until step 9. Its fields reach the datapath only
     // through the registers below, because the parser sits far from this unit.
     localparam logic [3:0] STEP_READ0 = 4'd0;
     localparam logic [3:0] STEP_READ1 = 4'd1;
     localparam logic [3:0] STEP_LOAD0 = 4'd2;
     localparam logic [3:0] STEP_MOVE0 = 4'd4;
-    localparam logic [3:0] STEP_FINAL1 = 4'd6;
-    localparam logic [3:0] STEP_COMPARE1 = 4'd7;
-    localparam logic [3:0] STEP_DONE = 4'd8;
-    localparam logic [3:0] STEP_AHEAD0 = 4'd9;
-    localparam logic [3:0] STEP_AHEAD1 = 4'd10;
+    localparam logic [3:0] STEP_FINAL1 = 4'd7;
+    localparam logic [3:0] STEP_COMPARE1 = 4'd8;
+    localparam logic [3:0] STEP_DONE = 4'd9;
+    localparam logic [3:0] STEP_AHEAD0 = 4'd10;
+    localparam logic [3:0] STEP_AHEAD1 = 4'd11;
 
     function automatic logic [4:0] distance(input logic list, input logic index);
         return cfg_dist[5 * {list, index} +: 5];
@@ -157,6 +160,7 @@ module vdec_mvp (
     // the header is stable from start to step 8, so they are valid from step 0
     // (target_code from step 1)
     logic        direct;
+    logic        skip;
     logic        intra;
     logic [1:0]  use_lists;
     logic [1:0]  adds_difference;
@@ -176,6 +180,7 @@ module vdec_mvp (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             direct <= 1'b0;
+            skip <= 1'b0;
             intra <= 1'b0;
             use_lists <= '0;
             adds_difference <= '0;
@@ -185,13 +190,14 @@ module vdec_mvp (
             qp <= '0;
         end else begin
             direct <= (mbh_kind == KIND_B_DIRECT) || (mbh_kind == KIND_B_SKIP);
+            skip <= (mbh_kind == KIND_P_SKIP);
             intra <= (mbh_kind > KIND_B_SKIP);
             use_lists <= lists_of(mbh_kind);
             adds_difference <= (mbh_kind == KIND_P_INTER) ? 2'b01 : (mbh_kind == KIND_B_BI) ? 2'b11 : 2'b00;
-            if (mbh_kind == KIND_B_DIRECT || mbh_kind == KIND_B_SKIP) begin
-                ref_idx <= 2'b00;
-            end else begin
+            if (mbh_kind == KIND_P_INTER || mbh_kind == KIND_B_BI) begin
                 ref_idx <= mbh_ref_idx & lists_of(mbh_kind);
+            end else begin
+                ref_idx <= 2'b00;
             end
             target_code[0] <= parity_code[{1'b0, ref_idx[0]}];
             target_code[1] <= parity_code[{1'b1, ref_idx[1]}];
@@ -241,28 +247,37 @@ module vdec_mvp (
         end
     end
 
-    // list at the factor, move and compare steps, decoded a cycle ahead because
-    // they steer wide multiplexers; the list follows the data from the move to
-    // the top compare, and the left compare has a copy of its own
+    // list at the factor, load, move and compare steps, decoded a cycle ahead
+    // because they steer wide multiplexers; the list follows the data from the
+    // move to the top compare, and the left compare has a copy of its own
     logic factor_list;
+    logic load_list;
     logic move_list;
-    logic sum_list;
+    logic spread_list;
+    logic select_list;
     logic left_list;
     logic top_list;
+    logic next_list;
+
+    assign next_list = busy && (step == STEP_LOAD0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             factor_list <= 1'b0;
+            load_list <= 1'b0;
             move_list <= 1'b0;
-            sum_list <= 1'b0;
+            spread_list <= 1'b0;
+            select_list <= 1'b0;
             left_list <= 1'b0;
             top_list <= 1'b0;
         end else begin
             factor_list <= loop_start;
+            load_list <= next_list;
             move_list <= busy && (step == STEP_MOVE0);
-            sum_list <= move_list;
+            spread_list <= move_list;
+            select_list <= spread_list;
             left_list <= busy && (step == STEP_FINAL1);
-            top_list <= sum_list;
+            top_list <= select_list;
         end
     end
 
@@ -550,11 +565,8 @@ module vdec_mvp (
     end
 
     // scaling, one unit per candidate
-    logic        next_list;
     logic [11:0] scaled_x [4];
     logic [11:0] scaled_y [4];
-
-    assign next_list = busy && (step == STEP_LOAD0);
 
     for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
         vdec_mvp_scale #(.FIRST(candidate == 0)) u_scale (
@@ -574,14 +586,56 @@ module vdec_mvp (
         );
     end
 
+    // Candidates whose choice does not depend on the vectors are picked at
+    // the load step, beside the scaling, and follow it to the select: A
+    // alone for a direct macroblock, none for a list not used or a P_SKIP
+    // prediction forced to zero, and the only usable one of A, B and C.
+    logic [2:0] usable;
+    logic       skip_zero;
+    logic       fixed_now;
+    logic [2:0] fixed_pick_now;
+    logic       fixed [4];
+    logic [2:0] fixed_pick [4];
+
+    always_comb begin
+        usable[0] = first_valid;
+        usable[1] = source_valid[1][load_list];
+        usable[2] = right_available ? source_valid[2][load_list] : source_valid[3][load_list];
+        skip_zero = !left_available || !top_available ||
+                    (first_valid && !first_ref && first_mv == 24'd0) ||
+                    (top_use[0] && !top_ref_idx[0] && top_mv[0] == 24'd0);
+        if (direct) begin
+            fixed_now = 1'b1;
+            fixed_pick_now = 3'b001;
+        end else if (!use_lists[load_list] || (skip && skip_zero)) begin
+            fixed_now = 1'b1;
+            fixed_pick_now = 3'b000;
+        end else begin
+            fixed_now = (usable == 3'b001) || (usable == 3'b010) || (usable == 3'b100);
+            fixed_pick_now = usable;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fixed <= '{default: 1'b0};
+            fixed_pick <= '{default: '0};
+        end else begin
+            fixed[0] <= fixed_now;
+            fixed_pick[0] <= fixed_pick_now;
+            for (int stage = 1; stage < 4; stage++) begin
+                fixed[stage] <= fixed[stage - 1];
+                fixed_pick[stage] <= fixed_pick[stage - 1];
+            end
+        end
+    end
+
     // saturated candidates A, B and C, with C replaced by D when C is outside
-    // the field, registered next to the median with the list's difference
+    // the field, registered next to the select with the list's difference
     logic [11:0] median_x [3];
     logic [11:0] median_y [3];
     logic [15:0] difference_x;
     logic [15:0] difference_y;
-    logic        sum_use;
-    logic        sum_direct;
     logic [31:0] move_mvd;
 
     assign move_mvd = move_list ? mbh_mvd1 : mbh_mvd0;
@@ -592,8 +646,6 @@ module vdec_mvp (
             median_y <= '{default: '0};
             difference_x <= '0;
             difference_y <= '0;
-            sum_use <= 1'b0;
-            sum_direct <= 1'b0;
         end else begin
             median_x[0] <= scaled_x[0];
             median_y[0] <= scaled_y[0];
@@ -608,17 +660,27 @@ module vdec_mvp (
                 difference_x <= '0;
                 difference_y <= '0;
             end
-            sum_use <= use_lists[move_list];
-            sum_direct <= direct;
         end
     end
 
-    // median and difference add in one step: the three sums are formed beside
-    // the compares and the median's one is kept, which gives the same vector
-    // because the saturating add preserves the order; a direct macroblock
-    // takes A alone and a list not used gives zero. A difference beyond 13
-    // bits saturates the sum whatever the value, so the adder takes its low 13
-    // bits and the check of the high ones runs beside it.
+    // distances |dx| + |dy| of the pairs AB, BC and CA, and each candidate
+    // plus the difference, so that the select step only compares and picks.
+    // A difference beyond 13 bits saturates the sum whatever the value, so
+    // the adder takes its low 13 bits and the check of the high ones runs
+    // beside it.
+    function automatic logic [11:0] magnitude(input logic [11:0] a, input logic [11:0] b);
+        logic [12:0] forward;
+        logic [11:0] backward;
+        forward = {a[11], a} - {b[11], b};
+        backward = b - a;
+        return forward[12] ? backward : forward[11:0];
+    endfunction
+
+    function automatic logic [12:0] spread(input logic [11:0] ax, input logic [11:0] ay,
+                                           input logic [11:0] bx, input logic [11:0] by);
+        return {1'b0, magnitude(ax, bx)} + {1'b0, magnitude(ay, by)};
+    endfunction
+
     function automatic logic [11:0] saturate_sum(input logic [11:0] value, input logic [15:0] difference);
         logic [13:0] sum;
         sum = {{2{value[11]}}, value} + {difference[12], difference[12:0]};
@@ -630,36 +692,62 @@ module vdec_mvp (
         return sum[13] ? 12'h800 : 12'h7ff;
     endfunction
 
-    function automatic logic [11:0] median_sum(
-        input logic [11:0] a,
-        input logic [11:0] b,
-        input logic [11:0] c,
-        input logic [15:0] difference
-    );
-        logic a_above_b;
-        logic b_above_c;
-        logic a_above_c;
-        a_above_b = $signed(a) > $signed(b);
-        b_above_c = $signed(b) > $signed(c);
-        a_above_c = $signed(a) > $signed(c);
-        if (a_above_b == b_above_c) begin
-            return saturate_sum(b, difference);
-        end else if (a_above_b == a_above_c) begin
-            return saturate_sum(c, difference);
+    logic [12:0] pair_distance [3];
+    logic [23:0] candidate_sum [3];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_distance <= '{default: '0};
+            candidate_sum <= '{default: '0};
+        end else begin
+            for (int candidate = 0; candidate < 3; candidate++) begin
+                pair_distance[candidate] <= spread(median_x[candidate], median_y[candidate],
+                                                   median_x[(candidate + 1) % 3], median_y[(candidate + 1) % 3]);
+                candidate_sum[candidate] <= {saturate_sum(median_y[candidate], difference_y),
+                                             saturate_sum(median_x[candidate], difference_x)};
+            end
         end
-        return saturate_sum(a, difference);
-    endfunction
+    end
+
+    // prediction select: with m the median of the distances AB, BC and CA,
+    // C where m is AB, else A where m is BC, else B
+    logic       ab_above_bc;
+    logic       ab_below_bc;
+    logic       ab_above_ca;
+    logic       ab_below_ca;
+    logic       bc_above_ca;
+    logic       bc_below_ca;
+    logic       median_ab;
+    logic       median_bc;
+    logic [2:0] pick;
+
+    always_comb begin
+        ab_above_bc = pair_distance[0] > pair_distance[1];
+        ab_below_bc = pair_distance[0] < pair_distance[1];
+        ab_above_ca = pair_distance[0] > pair_distance[2];
+        ab_below_ca = pair_distance[0] < pair_distance[2];
+        bc_above_ca = pair_distance[1] > pair_distance[2];
+        bc_below_ca = pair_distance[1] < pair_distance[2];
+        median_ab = !((ab_above_bc && ab_above_ca) || (ab_below_bc && ab_below_ca));
+        median_bc = !((ab_below_bc && bc_above_ca) || (ab_above_bc && bc_below_ca));
+        if (fixed[3]) begin
+            pick = fixed_pick[3];
+        end else if (median_ab) begin
+            pick = 3'b100;
+        end else if (median_bc) begin
+            pick = 3'b001;
+        end else begin
+            pick = 3'b010;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result <= '0;
-        end else if (!sum_use) begin
-            result <= '0;
-        end else if (sum_direct) begin
-            result <= {median_y[0], median_x[0]};
         end else begin
-            result <= {median_sum(median_y[0], median_y[1], median_y[2], difference_y),
-                       median_sum(median_x[0], median_x[1], median_x[2], difference_x)};
+            result <= ({24{pick[0]}} & candidate_sum[0]) |
+                      ({24{pick[1]}} & candidate_sum[1]) |
+                      ({24{pick[2]}} & candidate_sum[2]);
         end
     end
 
@@ -700,8 +788,8 @@ module vdec_mvp (
         end
     end
 
-    // vector compares against the left and top neighbors, list 0 at step 6 and
-    // list 1 at step 7; the final vector then replaces the left one
+    // vector compares against the left and top neighbors, list 0 at step 7 and
+    // list 1 at step 8; the final vector then replaces the left one
     function automatic logic far_apart(input logic [11:0] a, input logic [11:0] b);
         logic [12:0] difference;
         difference = {a[11], a} - {b[11], b};
