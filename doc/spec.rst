@@ -145,9 +145,14 @@ no difference.
 ``B_DIRECT`` and ``B_SKIP`` macroblocks take the co-located vector ``col``,
 with its distance ``dc`` and reference parity ``pcol``, from a co-located
 read (interface specification, request link). Both lists use reference index
-0. If the co-located vector is not valid, both vectors are zero. Otherwise,
-with ``n`` normalised from ``col`` with ``off(pcol)`` and ``s0``, ``s1``
-scaled from distance ``dc`` to ``DIST[0][0]`` and ``DIST[1][0]``:
+0. If the co-located vector is not valid, both vectors are zero. Otherwise
+``n`` is normalised from ``col`` with ``off(pcol)`` as for a neighbor, and
+each component is scaled for list ``l`` with ``dt`` = ``DIST[l][0]``:
+
+   ``s`` = sign(``n``) (((16384 / ``dc``) (1 + \|``n``\| ``dt``) - 1) >> 14),
+   with integer division and sign(0) = 0.
+
+With ``s0`` and ``s1`` the results for lists 0 and 1, the vectors are:
 
 * list 0: (``sat12(s0.x)``, ``sat12(s0.y - off(PAR[0][0]))``)
 * list 1: (``sat12(-s1.x)``, ``sat12(-s1.y - off(PAR[1][0]))``)

@@ -329,8 +329,9 @@ module vdec_mvp (
     // distances at step 0 and list 1 at step 1; a direct macroblock uses index 0
     // with the co-located distance, taken from the reply while it waits for it
     logic [4:0]  factor_source [2];
-    logic [13:0] factor [2];
-    logic [15:0] factor3 [2];
+    logic [18:0] factor [2];
+    logic [20:0] factor3 [2];
+    logic [13:0] rounding [2];
 
     always_comb begin
         if (waiting_col) begin
@@ -351,8 +352,10 @@ module vdec_mvp (
             .rst_n           (rst_n),
             .target_distance (distance(factor_list, ref_idx[factor_list])),
             .source_distance (factor_source[index]),
+            .direct          (direct && (index == 0)),
             .factor          (factor[index]),
-            .factor3         (factor3[index])
+            .factor3         (factor3[index]),
+            .rounding        (rounding[index])
         );
     end
 
@@ -580,6 +583,7 @@ module vdec_mvp (
             .target_offset (target_code),
             .factor        (factor),
             .factor3       (factor3),
+            .rounding      (rounding),
             .direct        ({2{direct}}),
             .scaled_x      (scaled_x[candidate]),
             .scaled_y      (scaled_y[candidate])

@@ -4,14 +4,18 @@ module vdec_mvp_factor (
 
     input  logic [4:0]  target_distance,
     input  logic [4:0]  source_distance,
+    input  logic        direct,
 
-    output logic [13:0] factor,
-    output logic [15:0] factor3
+    output logic [18:0] factor,
+    output logic [20:0] factor3,
+    output logic [13:0] rounding
 );
 
-    // factor = target * INV[source] and factor3 three times that, for the
-    // radix-8 recoding in the scale units, registered one cycle after the
-    // distances
+    // factor in units of 2^-14, target * 32 * INV[source] for a neighbor and
+    // target * (16384 / source) for a direct macroblock, and factor3 three
+    // times that for the radix-8 recoding in the scale units; rounding is
+    // added ahead of the shift for a non-negative operand, 16384 / source - 1
+    // for a direct macroblock and half a unit for a neighbor
 
     function automatic logic [9:0] inverse(input logic [4:0] distance);
         case (distance)
@@ -88,34 +92,160 @@ module vdec_mvp_factor (
         endcase
     endfunction
 
-    // distances
-    logic [4:0] target;
-    logic [4:0] source;
+    function automatic logic [14:0] quotient(input logic [4:0] distance);
+        case (distance)
+            5'd1: return 15'd16384;
+            5'd2: return 15'd8192;
+            5'd3: return 15'd5461;
+            5'd4: return 15'd4096;
+            5'd5: return 15'd3276;
+            5'd6: return 15'd2730;
+            5'd7: return 15'd2340;
+            5'd8: return 15'd2048;
+            5'd9: return 15'd1820;
+            5'd10: return 15'd1638;
+            5'd11: return 15'd1489;
+            5'd12: return 15'd1365;
+            5'd13: return 15'd1260;
+            5'd14: return 15'd1170;
+            5'd15: return 15'd1092;
+            5'd16: return 15'd1024;
+            5'd17: return 15'd963;
+            5'd18: return 15'd910;
+            5'd19: return 15'd862;
+            5'd20: return 15'd819;
+            5'd21: return 15'd780;
+            5'd22: return 15'd744;
+            5'd23: return 15'd712;
+            5'd24: return 15'd682;
+            5'd25: return 15'd655;
+            5'd26: return 15'd630;
+            5'd27: return 15'd606;
+            5'd28: return 15'd585;
+            5'd29: return 15'd564;
+            5'd30: return 15'd546;
+            5'd31: return 15'd528;
+            default: return 15'd0;
+        endcase
+    endfunction
+
+    function automatic logic [15:0] quotient3(input logic [4:0] distance);
+        case (distance)
+            5'd1: return 16'd49152;
+            5'd2: return 16'd24576;
+            5'd3: return 16'd16383;
+            5'd4: return 16'd12288;
+            5'd5: return 16'd9828;
+            5'd6: return 16'd8190;
+            5'd7: return 16'd7020;
+            5'd8: return 16'd6144;
+            5'd9: return 16'd5460;
+            5'd10: return 16'd4914;
+            5'd11: return 16'd4467;
+            5'd12: return 16'd4095;
+            5'd13: return 16'd3780;
+            5'd14: return 16'd3510;
+            5'd15: return 16'd3276;
+            5'd16: return 16'd3072;
+            5'd17: return 16'd2889;
+            5'd18: return 16'd2730;
+            5'd19: return 16'd2586;
+            5'd20: return 16'd2457;
+            5'd21: return 16'd2340;
+            5'd22: return 16'd2232;
+            5'd23: return 16'd2136;
+            5'd24: return 16'd2046;
+            5'd25: return 16'd1965;
+            5'd26: return 16'd1890;
+            5'd27: return 16'd1818;
+            5'd28: return 16'd1755;
+            5'd29: return 16'd1692;
+            5'd30: return 16'd1638;
+            5'd31: return 16'd1584;
+            default: return 16'd0;
+        endcase
+    endfunction
+
+    function automatic logic [13:0] quotient_less(input logic [4:0] distance);
+        case (distance)
+            5'd1: return 14'd16383;
+            5'd2: return 14'd8191;
+            5'd3: return 14'd5460;
+            5'd4: return 14'd4095;
+            5'd5: return 14'd3275;
+            5'd6: return 14'd2729;
+            5'd7: return 14'd2339;
+            5'd8: return 14'd2047;
+            5'd9: return 14'd1819;
+            5'd10: return 14'd1637;
+            5'd11: return 14'd1488;
+            5'd12: return 14'd1364;
+            5'd13: return 14'd1259;
+            5'd14: return 14'd1169;
+            5'd15: return 14'd1091;
+            5'd16: return 14'd1023;
+            5'd17: return 14'd962;
+            5'd18: return 14'd909;
+            5'd19: return 14'd861;
+            5'd20: return 14'd818;
+            5'd21: return 14'd779;
+            5'd22: return 14'd743;
+            5'd23: return 14'd711;
+            5'd24: return 14'd681;
+            5'd25: return 14'd654;
+            5'd26: return 14'd629;
+            5'd27: return 14'd605;
+            5'd28: return 14'd584;
+            5'd29: return 14'd563;
+            5'd30: return 14'd545;
+            5'd31: return 14'd527;
+            default: return 14'd0;
+        endcase
+    endfunction
+
+    // distances, and the per-unit values of the source distance looked up
+    // here rather than ahead of the product
+    logic [4:0]  target;
+    logic [4:0]  source;
+    logic        source_direct;
+    logic [14:0] unit;
+    logic [15:0] unit3;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             target <= '0;
             source <= '0;
+            source_direct <= 1'b0;
+            unit <= '0;
+            unit3 <= '0;
         end else begin
             target <= target_distance;
             source <= source_distance;
+            source_direct <= direct;
+            if (direct) begin
+                unit <= quotient(source_distance);
+                unit3 <= quotient3(source_distance);
+            end else begin
+                unit <= {inverse(source_distance), 5'd0};
+                unit3 <= {inverse3(source_distance), 5'd0};
+            end
         end
     end
 
-    // products; the triple comes from a table of 3 * INV, so that it takes no
-    // adder after the product, and the five rows are reduced in carry-save
-    // form before the one add
-    function automatic logic [31:0] compress(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    // products; the triple comes from tables of 3 * INV and 3 * (16384 /
+    // source), so that it takes no adder after the product, and the five
+    // rows are reduced in carry-save form before the one add
+    function automatic logic [41:0] compress(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
         return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
     endfunction
 
-    function automatic logic [15:0] times_target(input logic [4:0] multiplier, input logic [10:0] value);
-        logic [15:0] rows [5];
-        logic [15:0] level1 [2];
-        logic [15:0] level2 [2];
-        logic [15:0] level3 [2];
+    function automatic logic [20:0] times_target(input logic [4:0] multiplier, input logic [15:0] value);
+        logic [20:0] rows [5];
+        logic [20:0] level1 [2];
+        logic [20:0] level2 [2];
+        logic [20:0] level3 [2];
         for (int k = 0; k < 5; k++) begin
-            rows[k] = multiplier[k] ? 16'(value) << k : 16'd0;
+            rows[k] = multiplier[k] ? 21'(value) << k : 21'd0;
         end
         {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
         {level2[1], level2[0]} = compress(level1[0], level1[1], rows[3]);
@@ -127,9 +257,11 @@ module vdec_mvp_factor (
         if (!rst_n) begin
             factor <= '0;
             factor3 <= '0;
+            rounding <= '0;
         end else begin
-            factor <= 14'(times_target(target, {1'b0, inverse(source)}));
-            factor3 <= times_target(target, inverse3(source));
+            factor <= 19'(times_target(target, {1'b0, unit}));
+            factor3 <= times_target(target, unit3);
+            rounding <= source_direct ? quotient_less(source) : 14'd8192;
         end
     end
 

@@ -10,8 +10,9 @@ module vdec_mvp_scale #(
     input  logic        ref_index [2],
     input  logic [1:0]  source_offset [2],
     input  logic [1:0]  target_offset [2],
-    input  logic [13:0] factor [2],
-    input  logic [15:0] factor3 [2],
+    input  logic [18:0] factor [2],
+    input  logic [20:0] factor3 [2],
+    input  logic [13:0] rounding [2],
 
     input  logic [1:0]  direct,
 
@@ -20,21 +21,33 @@ module vdec_mvp_scale #(
 );
 
     // each component is one product plus a constant:
-    //   t = n * factor + 256 - (n < 0) - 512 * off(pt),  n = +-(v + off(pn))
-    //   scaled = sat12(t >>> 9)
-    // with factor = DIST[list][target] * INV[DIST[list][neighbor]]; offsets are
-    // coded 00 for 0, 01 for +2 and 11 for -2 and apply to y only, and a zero
-    // vector takes no target offset
+    //   t = n * f + r - 2^S * off(pt),  n = +-(v + off(pn))
+    //   scaled = sat12(t >>> S)
+    // a neighbor takes f = DIST[list][target] * INV[DIST[list][neighbor]] at
+    // S = 9 with r = 256, or 255 for n < 0; the first unit also scales the
+    // co-located vector, so it works at S = 14 with the factor unit's f and
+    // rounding k (r = k, or 16383 - k for n < 0), which for a neighbor are 32
+    // times the values above; offsets are coded 00 for 0, 01 for +2 and 11
+    // for -2 and apply to y only, and a zero vector takes no target offset
 
-    localparam int WIDTH = 26;
+    localparam int SHIFT = FIRST ? 14 : 9;
+    localparam int FACTOR_BITS = SHIFT + 5;
+    localparam int MULTIPLE_BITS = FACTOR_BITS + 2;
+    localparam int WIDTH = SHIFT + 17;
+    localparam int HALF = WIDTH - 9;
+    localparam int EXTRA = SHIFT - 9;
 
     typedef struct packed {
         logic [3:0][2:0] magnitude;
         logic [3:0]      negative;
         logic            offset_digit;
         logic            offset_negative;
-        logic            rounding;
     } digits_t;
+
+    typedef struct packed {
+        digits_t digits;
+        logic    negative_operand;
+    } recoded_t;
 
     // list of the operands registered at the end of this cycle; next_list and
     // direct arrive twice, so that the x and y halves each keep a copy of their
@@ -85,12 +98,13 @@ module vdec_mvp_scale #(
     // radix-8 recoding of v into four digits, negated with the operand; the
     // source offset +-2 becomes a fifth row of +-2 * factor, and the rounding
     // needs the sign of n itself
-    function automatic digits_t recode(
+    function automatic recoded_t recode(
         input logic [11:0] vector_value,
         input logic [1:0]  offset,
         input logic        negate
     );
         digits_t    digits;
+        logic       operand_negative;
         logic [3:0] bits;
         logic       high_zero;
         logic       high_ones;
@@ -131,17 +145,36 @@ module vdec_mvp_scale #(
                 is_zero = high_zero && !vector_value[0];
             end
         endcase
-        digits.rounding = negate ? (!below_zero && !is_zero) : below_zero;
-        return digits;
+        operand_negative = negate ? (!below_zero && !is_zero) : below_zero;
+        return {digits, operand_negative};
+    endfunction
+
+    // The low part of the constant row holds the rounding constant and, at
+    // bit 9, the +1 of a negative top digit. At S = 14 the two overlap, so
+    // they are added here, beside the recoding, and registered with it.
+    function automatic logic [SHIFT:0] constant_low(
+        input recoded_t         recoded,
+        input logic [SHIFT-1:0] round_value
+    );
+        logic [SHIFT-1:0] round_bits;
+        round_bits = FIRST ? round_value : SHIFT'(256);
+        return {1'b0, round_bits ^ {SHIFT{recoded.negative_operand}}} + ((SHIFT + 1)'(recoded.digits.negative[3]) << 9);
     endfunction
 
     // operand registers: recoded digits, zero for a candidate that is not
-    // valid, target offset and factor
-    digits_t     digits_x;
-    digits_t     digits_y;
-    logic [1:0]  target;
-    logic [13:0] candidate_factor;
-    logic [15:0] candidate_factor3;
+    // valid, target offset, factor and constant
+    digits_t                  digits_x;
+    digits_t                  digits_y;
+    logic [1:0]               target;
+    logic [FACTOR_BITS-1:0]   candidate_factor;
+    logic [MULTIPLE_BITS-1:0] candidate_factor3;
+    logic [SHIFT:0]           low_x;
+    logic [SHIFT:0]           low_y;
+    recoded_t                 next_x;
+    recoded_t                 next_y;
+
+    assign next_x = valid_x ? recode(vector_x, 2'b00, negated[0]) : '0;
+    assign next_y = valid_y ? recode(vector_y, offset_y, negated[1]) : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -150,12 +183,16 @@ module vdec_mvp_scale #(
             target <= '0;
             candidate_factor <= '0;
             candidate_factor3 <= '0;
+            low_x <= '0;
+            low_y <= '0;
         end else begin
-            digits_x <= valid_x ? recode(vector_x, 2'b00, negated[0]) : '0;
-            digits_y <= valid_y ? recode(vector_y, offset_y, negated[1]) : '0;
+            digits_x <= next_x.digits;
+            digits_y <= next_y.digits;
             target <= valid_y ? target_y : 2'b00;
-            candidate_factor <= factor[source_ref];
-            candidate_factor3 <= factor3[source_ref];
+            candidate_factor <= factor[source_ref][18 -: FACTOR_BITS];
+            candidate_factor3 <= factor3[source_ref][20 -: MULTIPLE_BITS];
+            low_x <= constant_low(next_x, rounding[source_ref][SHIFT-1:0]);
+            low_y <= constant_low(next_y, rounding[source_ref][SHIFT-1:0]);
         end
     end
 
@@ -172,56 +209,72 @@ module vdec_mvp_scale #(
     endfunction
 
     // partial product rows: an inverted row reads {~s, m ^ s} and is worth
-    // 2^16 too much, which the constant row takes back together with the
-    // rounding and the target offset (the constant -585 * 2^16 is 439 * 64 in
-    // units of 1024 modulo 2^16); the +1 of each inverted row, and of a
-    // negative offset row, goes into an empty low column of a later row
-    function automatic logic [34:0] multiply(
-        input digits_t     digits,
-        input logic [1:0]  offset,
-        input logic [13:0] factor_value,
-        input logic [15:0] factor3_value
+    // 2^M too much (M the width of m), which the constant row takes back
+    // together with the target offset (the constant -585 * 2^M is 439 * 64
+    // in units of 2^(S+1) modulo 2^16); the +1 of each inverted row but the
+    // top one, and of a negative offset row, goes into an empty low column of
+    // a later row
+    function automatic logic [2*HALF:0] multiply(
+        input digits_t                  digits,
+        input logic [1:0]               offset,
+        input logic [FACTOR_BITS-1:0]   factor_value,
+        input logic [MULTIPLE_BITS-1:0] factor3_value,
+        input logic [SHIFT:0]           low_value
     );
-        logic [15:0]      multiple;
-        logic [13:0]      offset_bits;
-        logic [15:0]      constant_high;
-        logic [WIDTH-1:0] rows [6];
-        logic [WIDTH-1:0] level1 [4];
-        logic [WIDTH-1:0] level2 [2];
-        logic [WIDTH-1:0] sum_row;
-        logic [WIDTH-1:0] carry_row;
-        logic             low_carry;
+        logic [MULTIPLE_BITS-1:0] multiple;
+        logic [FACTOR_BITS-1:0]   offset_bits;
+        logic [15:0]              constant_high;
+        logic [WIDTH-1:0]         rows [6];
+        logic [WIDTH-1:0]         level1 [4];
+        logic [WIDTH-1:0]         level2 [2];
+        logic [WIDTH-1:0]         sum_row;
+        logic [WIDTH-1:0]         carry_row;
+        logic                     low_carry;
         for (int k = 0; k < 4; k++) begin
             case (digits.magnitude[k])
                 3'd1: multiple = {2'b00, factor_value};
                 3'd2: multiple = {1'b0, factor_value, 1'b0};
                 3'd3: multiple = factor3_value;
                 3'd4: multiple = {factor_value, 2'b00};
-                default: multiple = 16'd0;
+                default: multiple = '0;
             endcase
-            rows[k] = WIDTH'({~digits.negative[k], multiple ^ {16{digits.negative[k]}}}) << (3 * k);
+            rows[k] = WIDTH'({~digits.negative[k], multiple ^ {MULTIPLE_BITS{digits.negative[k]}}}) << (3 * k);
         end
         rows[1][0] = digits.negative[0];
         rows[1][1] = digits.offset_negative;
         rows[2][3] = digits.negative[1];
         rows[3][6] = digits.negative[2];
-        offset_bits = (digits.offset_digit ? factor_value : 14'd0) ^ {14{digits.offset_negative}};
-        rows[4] = {{11{digits.offset_negative}}, offset_bits, 1'b0};
+        offset_bits = (digits.offset_digit ? factor_value : '0) ^ {FACTOR_BITS{digits.offset_negative}};
+        rows[4] = {{(WIDTH - FACTOR_BITS - 1){digits.offset_negative}}, offset_bits, 1'b0};
         case (offset)
             2'b01: constant_high = 16'd28095;
             2'b11: constant_high = 16'd28097;
             default: constant_high = 16'd28096;
         endcase
-        rows[5] = {constant_high, digits.negative[3], digits.rounding ? 9'h0ff : 9'h100};
+        rows[5] = {constant_high, low_value};
 
         // carry-save reduction, 6 rows to 2, and the carry out of the nine
-        // bits below t >>> 9
+        // lowest bits
         {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
         {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5]);
         {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
         {carry_row, sum_row} = compress(level2[0], level2[1], level1[3]);
         low_carry = ({1'b0, sum_row[8:0]} + {1'b0, carry_row[8:0]}) > 10'd511;
-        return {carry_row[25:9], sum_row[25:9], low_carry};
+        return {carry_row[WIDTH-1:9], sum_row[WIDTH-1:9], low_carry};
+    endfunction
+
+    // At S = 14 the five bits from 9 up, still in carry-save form, are added
+    // in the move step rather than in the product step, which keeps the
+    // product's carry chain as short as in the other units.
+    function automatic logic [34:0] fold(input logic [2*HALF:0] product);
+        logic [HALF-1:0]  carry_part;
+        logic [HALF-1:0]  sum_part;
+        logic [EXTRA:0]   middle;
+        carry_part = product[2*HALF:HALF+1];
+        sum_part = product[HALF:1];
+        middle = (EXTRA + 1)'((carry_part & HALF'((1 << EXTRA) - 1)) + (sum_part & HALF'((1 << EXTRA) - 1)) +
+                             HALF'(product[0]));
+        return {carry_part[HALF-1:EXTRA], sum_part[HALF-1:EXTRA], middle[EXTRA]};
     endfunction
 
     // final add and saturation, in the step that moves the candidate to the
@@ -241,21 +294,21 @@ module vdec_mvp_scale #(
         return quotient[16] ? 12'h800 : 12'h7ff;
     endfunction
 
-    // product registers: upper halves of the two rows and the carry from below
-    logic [34:0] product_x;
-    logic [34:0] product_y;
+    // product registers: upper parts of the two rows and the carry from below
+    logic [2*HALF:0] product_x;
+    logic [2*HALF:0] product_y;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_x <= '0;
             product_y <= '0;
         end else begin
-            product_x <= multiply(digits_x, 2'b00, candidate_factor, candidate_factor3);
-            product_y <= multiply(digits_y, target, candidate_factor, candidate_factor3);
+            product_x <= multiply(digits_x, 2'b00, candidate_factor, candidate_factor3, low_x);
+            product_y <= multiply(digits_y, target, candidate_factor, candidate_factor3, low_y);
         end
     end
 
-    assign scaled_x = saturate(product_x);
-    assign scaled_y = saturate(product_y);
+    assign scaled_x = saturate(fold(product_x));
+    assign scaled_y = saturate(fold(product_y));
 
 endmodule
