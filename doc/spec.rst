@@ -115,13 +115,15 @@ uses, with reference index ``i``, the predictor forms four candidates from the
 neighbors: A left (``x`` - 1, ``y``), B top (``x``, ``y`` - 1), C top right
 (``x`` + 1, ``y`` - 1) and D top left (``x`` - 1, ``y`` - 1). A neighbor is
 available when it lies inside the field. C is replaced by D when C is not
-available.
+available. A ``P_SKIP`` macroblock uses reference index 0, whatever the
+header's index bit.
 
-A candidate is the zero vector when its neighbor is not available, is intra,
-or does not use list ``l``. Otherwise it is the neighbor's list-``l`` vector
-``v``, with distance ``dn`` = ``DIST[l][in]`` and parity ``pn`` =
-``PAR[l][in]`` from the neighbor's own reference index ``in``, scaled to the
-target distance ``dt`` = ``DIST[l][i]`` and parity ``pt`` = ``PAR[l][i]``:
+A candidate is usable when its neighbor is available, is not intra and uses
+list ``l``. An unusable candidate is the zero vector. A usable one is the
+neighbor's list-``l`` vector ``v``, with distance ``dn`` = ``DIST[l][in]`` and
+parity ``pn`` = ``PAR[l][in]`` from the neighbor's own reference index
+``in``, scaled to the target distance ``dt`` = ``DIST[l][i]`` and parity
+``pt`` = ``PAR[l][i]``:
 
 1. Parity offset. ``off(p)`` = 2 (``p`` - ``pc``). Normalise ``n.x`` =
    ``v.x``, ``n.y`` = ``v.y`` + ``off(pn)``.
@@ -131,18 +133,33 @@ target distance ``dt`` = ``DIST[l][i]`` and parity ``pt`` = ``PAR[l][i]``:
 3. Parity correction. The candidate is (``sat12(s.x)``,
    ``sat12(s.y - off(pt))``).
 
-The prediction is the component-wise median of the candidates A, B and C,
-where median(``a``, ``b``, ``c``) = ``a`` + ``b`` + ``c`` - min - max. The
-final vector is ``sat12`` of the prediction plus the vector difference from
-the header (16-bit signed, the sum taken at full width). ``P_SKIP`` adds no
-difference.
+The prediction is chosen from the candidates A, B and C in this order:
+
+1. For ``P_SKIP``, it is zero when A or B is not available, or when A or B
+   uses list 0 with reference index 0 and has the final vector (0, 0). This
+   test reads the neighbor's stored vector, before any scaling.
+2. When exactly one of A, B and C is usable, it is that candidate.
+3. Otherwise, with ``VAB`` = \|``A.x`` - ``B.x``\| + \|``A.y`` - ``B.y``\|
+   and ``VBC`` and ``VCA`` formed alike, and ``m`` the median of the three,
+   it is C where ``m`` = ``VAB``, else A where ``m`` = ``VBC``, else B.
+
+For example, A = (16, 0), B = (0, 0) and C = (0, 20) give ``VAB`` = 16,
+``VBC`` = 20 and ``VCA`` = 36, so ``m`` = ``VBC`` and the prediction is A.
+The final vector is ``sat12`` of the prediction plus the vector difference
+from the header (16-bit signed, the sum taken at full width). ``P_SKIP`` adds
+no difference.
 
 ``B_DIRECT`` and ``B_SKIP`` macroblocks take the co-located vector ``col``,
 with its distance ``dc`` and reference parity ``pcol``, from a co-located
 read (interface specification, request link). Both lists use reference index
-0. If the co-located vector is not valid, both vectors are zero. Otherwise,
-with ``n`` normalised from ``col`` with ``off(pcol)`` and ``s0``, ``s1``
-scaled from distance ``dc`` to ``DIST[0][0]`` and ``DIST[1][0]``:
+0. If the co-located vector is not valid, both vectors are zero. Otherwise
+``n`` is normalised from ``col`` with ``off(pcol)`` as for a neighbor, and
+each component is scaled for list ``l`` with ``dt`` = ``DIST[l][0]``:
+
+   ``s`` = sign(``n``) (((16384 / ``dc``) (1 + \|``n``\| ``dt``) - 1) >> 14),
+   with integer division and sign(0) = 0.
+
+With ``s0`` and ``s1`` the results for lists 0 and 1, the vectors are:
 
 * list 0: (``sat12(s0.x)``, ``sat12(s0.y - off(PAR[0][0]))``)
 * list 1: (``sat12(-s1.x)``, ``sat12(-s1.y - off(PAR[1][0]))``)
@@ -230,29 +247,35 @@ Boundary strengths
 The filter works on eight luma edge segments of each macroblock, each 8
 samples long, and on the chroma left and top edges.
 
-==========  =======================  ===================  ==================
-Segment     Edge                     Samples              Blocks (P, Q)
-==========  =======================  ===================  ==================
-0           left, x = 0              rows 0 to 7          left's 1, 0
-1           left, x = 0              rows 8 to 15         left's 3, 2
-2           inner vertical, x = 8    rows 0 to 7          0, 1
-3           inner vertical, x = 8    rows 8 to 15         2, 3
-4           top, y = 0               columns 0 to 7       top's 2, 0
-5           top, y = 0               columns 8 to 15      top's 3, 1
-6           inner horizontal, y = 8  columns 0 to 7       0, 2
-7           inner horizontal, y = 8  columns 8 to 15      1, 3
-==========  =======================  ===================  ==================
+==========  =======================  ===================
+Segment     Edge                     Samples
+==========  =======================  ===================
+0           left, x = 0              rows 0 to 7
+1           left, x = 0              rows 8 to 15
+2           inner vertical, x = 8    rows 0 to 7
+3           inner vertical, x = 8    rows 8 to 15
+4           top, y = 0               columns 0 to 7
+5           top, y = 0               columns 8 to 15
+6           inner horizontal, y = 8  columns 0 to 7
+7           inner horizontal, y = 8  columns 8 to 15
+==========  =======================  ===================
 
 The strength of a segment is:
 
 * 0 where the edge is the field's left or top edge, or the filter is
   disabled by register;
 * 2 where either macroblock is intra;
-* 1 where either block has its coded-block bit set (``cbp``);
 * 1 on a macroblock edge where, for some list, one macroblock uses the list
   and the other does not, or both use it with different reference indices,
-  or the vectors differ by 4 or more in either component;
+  or the vectors differ by 4 or more horizontally or by 2 or more vertically
+  (in quarter samples of the field);
 * 0 otherwise.
+
+The coded-block bits play no part, so every inner edge of an inter
+macroblock has strength 0. The vertical threshold is the one that ECO 1
+introduced. It is kept for field pictures because the text of the standard
+available to the project gives the rule for frame pictures only and does not
+settle field pictures, where one field row spans two frame rows.
 
 Chroma rows 0 to 3 of the left edge take the strength of segment 0 and rows 4
 to 7 that of segment 1. Chroma columns 0 to 3 of the top edge take segment 4,
@@ -397,8 +420,7 @@ Bits     Field
 25       reference index
 31:26    quantiser (NV0), 0 (NV1)
 32       intra (NV0), 0 (NV1)
-36:33    coded-block bits of the luma blocks (NV0), 0 (NV1)
-63:37    0
+63:33    0
 =======  ======================================================
 
 TB
