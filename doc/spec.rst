@@ -157,7 +157,8 @@ read (interface specification, request link). Both lists use reference index
 each component is scaled for list ``l`` with ``dt`` = ``DIST[l][0]``:
 
    ``s`` = sign(``n``) (((16384 / ``dc``) (1 + \|``n``\| ``dt``) - 1) >> 14),
-   with integer division and sign(0) = 0.
+   with integer division and sign(0) = 0. A co-located distance ``dc`` of
+   0 lies outside the range of ``DIST`` and gives ``s`` = 0.
 
 With ``s0`` and ``s1`` the results for lists 0 and 1, the vectors are:
 

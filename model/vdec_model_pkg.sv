@@ -157,6 +157,7 @@ package vdec_model_pkg;
 
   function automatic int direct_component(int n, int dc, int dt);
     int magnitude;
+    if (dc == 0) return 0;
     magnitude = ((16384 / dc) * (1 + abs_value(n) * dt) - 1) >>> 14;
     return n < 0 ? -magnitude : magnitude;
   endfunction
