@@ -16,7 +16,7 @@ BENCH_KIT_FILES = \
 BENCH_FILES = model/vdec_model_pkg.sv $(wildcard rtl/*.sv) tb/vdec_tb.sv
 
 BENCH_RUNS = workload backpressure mixed_fields field_end decoder_reset fabric_reset \
-	soft_reset_tile soft_reset_links registers mbist power_sequence
+	soft_reset_tile soft_reset_links registers mbist power_sequence arithmetic
 
 BENCH_BINARY = $(BENCH_DIR)/obj_dir/Vvdec_tb
 

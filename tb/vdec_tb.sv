@@ -149,9 +149,10 @@ module vdec_tb;
   end
 
   // failures and verdict
-  function automatic void fail(string message);
+  // the first failure of a named case is shown even past the first 40
+  function automatic void fail(string message, bit shown = 1'b0);
     errors++;
-    if (errors <= 40) $display("[%0t] ERROR %s: %s", $realtime, test_name, message);
+    if (errors <= 40 || shown) $display("[%0t] ERROR %s: %s", $realtime, test_name, message);
     if (errors == 40) $display("[%0t] further errors are only counted", $realtime);
     if (errors >= 400) $finish;
   endfunction
@@ -357,6 +358,493 @@ module vdec_tb;
 
   stimulus stim;
 
+  // Arithmetic of the rules that the bench works out for itself: the reference content of the fetch
+  // unit, the six-tap and bilinear prediction, the vector prediction and the strength-1 filter. It sits
+  // in a class, so that its functions are not inlined at every call.
+  localparam int PLAN_ROWS = 8;
+  localparam int PLAN_COLUMNS = 120;
+  localparam int SIX_TAP [4][6] = '{'{0, 0, 8, 0, 0, 0}, '{-1, -2, 96, 42, -7, 0}, '{0, -1, 5, 5, -1, 0},
+                                    '{0, -7, 42, 96, -2, -1}};
+
+  typedef struct {
+    logic [31:0] word;
+    string       label;
+  } vector_spot_t;
+
+  // samples worked out by hand from the filter and interpolation rules, each under the name of its case
+  typedef struct {
+    int    message;
+    int    beat;
+    int    sample;
+    int    value;
+    string label;
+  } spot_t;
+
+  class rules;
+    int       data_seed;
+    bit       directed;
+    int       directed_step [int];
+    bit [1:0] plan_uses [PLAN_ROWS][PLAN_COLUMNS];
+    bit [1:0] plan_refs [PLAN_ROWS][PLAN_COLUMNS];
+    int       plan_mv [PLAN_ROWS][PLAN_COLUMNS][2][2];
+    int       branches [string];
+    vector_spot_t vector_spots [int];
+    logic [47:0]  tile_expect [$];
+    spot_t        spots [$];
+    int           case_due [string];
+    int           case_seen [string];
+    int           case_failed [string];
+    int           target_x [int];
+    int           target_y [int];
+    string        problems [$];
+
+    function new(int seed);
+      data_seed = seed;
+      directed = 1'b0;
+    endfunction
+
+    static function int clip_range(int low, int high, int value);
+      return value < low ? low : value > high ? high : value;
+    endfunction
+
+    static function int saturate(int value);
+      return value < -2048 ? -2048 : value > 2047 ? 2047 : value;
+    endfunction
+
+    static function int magnitude(int value);
+      return value < 0 ? -value : value;
+    endfunction
+
+    static function int parity_shift(bit p, bit pc);
+      return 2 * (int'(p) - int'(pc));
+    endfunction
+
+    static function int neighbor_scale(int n, int dn, int dt);
+      int s;
+      s = (magnitude(n) * dt * (512 / dn) + 256) >>> 9;
+      return n < 0 ? -s : s;
+    endfunction
+
+    function void candidate(field_cfg_t c, int list, int column, int row, int target_ref,
+                            output int sx, output int sy);
+      int source;
+      source = int'(plan_refs[row][column][list]);
+      sx = saturate(neighbor_scale(plan_mv[row][column][list][0], c.\dist [list][source], c.\dist [list][target_ref]));
+      sy = saturate(neighbor_scale(plan_mv[row][column][list][1] + parity_shift(c.par[list][source], c.parity),
+                                   c.\dist [list][source], c.\dist [list][target_ref])
+                    - parity_shift(c.par[list][target_ref], c.parity));
+    endfunction
+
+    function void rule_prediction(field_cfg_t c, int list, int x, int y, int target_ref, bit skip,
+                                  output int px, output int py);
+      int column [3];
+      int row [3];
+      bit present [3];
+      bit usable [3];
+      int cx [3];
+      int cy [3];
+      int count;
+      int distance [3];
+      int low;
+      int high;
+      int middle;
+      int pick;
+      column = '{x - 1, x, x + 1};
+      row = '{y, y - 1, y - 1};
+      present = '{x > 0, y > 0, y > 0 && x < c.width - 1};
+      if (!present[2] && y > 0 && x > 0) begin
+        present[2] = 1'b1;
+        column[2] = x - 1;
+      end
+      px = 0;
+      py = 0;
+
+      // P_SKIP zero rules on A and B, unscaled
+      if (skip) begin
+        if (!present[0] || !present[1]) begin
+          branches["P_SKIP zero, A or B outside"]++;
+          return;
+        end
+        for (int n = 0; n < 2; n++) begin
+          if (plan_uses[row[n]][column[n]][0] && plan_refs[row[n]][column[n]][0] == 1'b0
+              && plan_mv[row[n]][column[n]][0][0] == 0 && plan_mv[row[n]][column[n]][0][1] == 0) begin
+            branches["P_SKIP zero, A or B a zero vector"]++;
+            return;
+          end
+        end
+      end
+
+      count = 0;
+      for (int n = 0; n < 3; n++) begin
+        usable[n] = present[n] && plan_uses[row[n]][column[n]][list];
+        cx[n] = 0;
+        cy[n] = 0;
+        if (usable[n]) begin
+          candidate(c, list, column[n], row[n], target_ref, cx[n], cy[n]);
+          count++;
+        end
+      end
+      if (count == 1) begin
+        for (int n = 0; n < 3; n++) begin
+          if (usable[n]) begin
+            px = cx[n];
+            py = cy[n];
+          end
+        end
+        branches["one usable candidate"]++;
+        return;
+      end
+
+      // distances AB, BC, CA and their median
+      for (int n = 0; n < 3; n++) distance[n] = magnitude(cx[n] - cx[(n + 1) % 3]) + magnitude(cy[n] - cy[(n + 1) % 3]);
+      low = distance[0] < distance[1] ? distance[0] : distance[1];
+      low = distance[2] < low ? distance[2] : low;
+      high = distance[0] > distance[1] ? distance[0] : distance[1];
+      high = distance[2] > high ? distance[2] : high;
+      middle = distance[0] + distance[1] + distance[2] - low - high;
+      pick = middle == distance[0] ? 2 : middle == distance[1] ? 0 : 1;
+      px = cx[pick];
+      py = cy[pick];
+      branches[pick == 2 ? "median AB: C" : pick == 0 ? "median BC: A" : "median CA: B"]++;
+    endfunction
+
+    function void rule_direct(logic [30:0] col, int list, field_cfg_t c, output int vx, output int vy);
+      int n [2];
+      int s [2];
+      int dc;
+      vx = 0;
+      vy = 0;
+      if (!col[30]) begin
+        branches["direct, co-located not valid"]++;
+        return;
+      end
+      dc = int'(col[28:24]);
+      n[0] = int'($signed(col[11:0]));
+      n[1] = int'($signed(col[23:12])) + parity_shift(col[29], c.parity);
+      for (int k = 0; k < 2; k++) begin
+        s[k] = n[k] == 0 ? 0 : ((16384 / dc) * (1 + magnitude(n[k]) * c.\dist [list][0]) - 1) >>> 14;
+        if (n[k] < 0) s[k] = -s[k];
+      end
+      if (list == 0) begin
+        vx = saturate(s[0]);
+        vy = saturate(s[1] - parity_shift(c.par[0][0], c.parity));
+      end else begin
+        vx = saturate(-s[0]);
+        vy = saturate(-s[1] - parity_shift(c.par[1][0], c.parity));
+      end
+      branches["direct, scaled"]++;
+    endfunction
+
+    // reference content as the fetch unit returns it: the planes of the model, except in a directed
+    // field, where rows of list 0, reference 0 hold 0 up to their step column and 255 after it
+    function int reference_sample(field_cfg_t c, bit directed_field, int list, int ref_index, int comp, int column,
+                                  int row);
+      int shift;
+      int width;
+      int height;
+      shift = comp == 0 ? 4 : 3;
+      width = c.width << shift;
+      height = c.height << shift;
+      column = column < 0 ? 0 : column >= width ? width - 1 : column;
+      row = row < 0 ? 0 : row >= height ? height - 1 : row;
+      if (directed_field && list == 0 && ref_index == 0 && comp == 0 && directed_step.exists(row)) begin
+        return column > directed_step[row] ? 255 : 0;
+      end
+      return plane_sample(plane_key(data_seed, list, ref_index, comp), width, height, column, row);
+    endfunction
+
+    static function int to_sample(int value);
+      return value < 0 ? 0 : value > 255 ? 255 : value;
+    endfunction
+
+    function int six_tap(int w [6][6], int fx, int fy);
+      int h [6];
+      int v;
+      v = 0;
+      if (fy == 0) begin
+        for (int k = 0; k < 6; k++) v += SIX_TAP[fx][k] * w[2][k];
+        return to_sample(fx == 2 ? (v + 4) >>> 3 : (v + 64) >>> 7);
+      end
+      if (fx == 0) begin
+        for (int r = 0; r < 6; r++) v += SIX_TAP[fy][r] * w[r][2];
+        return to_sample(fy == 2 ? (v + 4) >>> 3 : (v + 64) >>> 7);
+      end
+      for (int r = 0; r < 6; r++) begin
+        h[r] = 0;
+        for (int k = 0; k < 6; k++) h[r] += SIX_TAP[fx != 2 && fy == 2 ? fx : 2][k] * w[r][k];
+      end
+      for (int r = 0; r < 6; r++) v += SIX_TAP[fx == 2 && fy != 2 ? fy : 2][r] * h[r];
+      if (fx == 2 && fy == 2) return to_sample((v + 32) >>> 6);
+      if (fx == 2 || fy == 2) return to_sample((v + 512) >>> 10);
+      return to_sample((v + 64 * w[fy == 3 ? 3 : 2][fx == 3 ? 3 : 2] + 64) >>> 7);
+    endfunction
+
+    function int predicted_sample(field_cfg_t c, int list, int ref_index, int mv_x, int mv_y, int comp,
+                                  int column, int row);
+      int w [6][6];
+      int gx;
+      int gy;
+      int corner [2][2];
+      if (comp == 0) begin
+        if ((mv_x & 3) == 0 && (mv_y & 3) == 0) begin
+          return reference_sample(c, directed, list, ref_index, 0, column + (mv_x >>> 2), row + (mv_y >>> 2));
+        end
+        for (int r = 0; r < 6; r++) begin
+          for (int k = 0; k < 6; k++) begin
+            w[r][k] = reference_sample(c, directed, list, ref_index, 0, column + (mv_x >>> 2) - 2 + k,
+                                       row + (mv_y >>> 2) - 2 + r);
+          end
+        end
+        return six_tap(w, mv_x & 3, mv_y & 3);
+      end
+      gx = mv_x & 7;
+      gy = mv_y & 7;
+      for (int r = 0; r < 2; r++) begin
+        for (int k = 0; k < 2; k++) begin
+          corner[r][k] = reference_sample(c, directed, list, ref_index, comp, column + (mv_x >>> 3) + k,
+                                          row + (mv_y >>> 3) + r);
+        end
+      end
+      return ((8 - gx) * (8 - gy) * corner[0][0] + gx * (8 - gy) * corner[0][1] + (8 - gx) * gy * corner[1][0]
+              + gx * gy * corner[1][1] + 32) >>> 6;
+    endfunction
+
+    // strength-1 filter of one line p2 p1 p0 q0 q1 q2
+    function void strength_one(input int alpha, input int beta, input int c, input bit chroma,
+                               input int line [6], output int result [6]);
+      int d;
+      result = line;
+      if (magnitude(line[2] - line[3]) >= alpha || magnitude(line[1] - line[2]) >= beta
+          || magnitude(line[4] - line[3]) >= beta) return;
+      d = clip_range(-c, c, (3 * (line[3] - line[2]) + line[1] - line[4] + 4) >>> 3);
+      result[2] = to_sample(line[2] + d);
+      result[3] = to_sample(line[3] - d);
+      if (chroma) return;
+      if (magnitude(line[0] - line[2]) < beta) begin
+        result[1] = to_sample(line[1] + clip_range(-c, c, (3 * (result[2] - line[1]) + line[0] - result[3] + 4) >>> 3));
+      end
+      if (magnitude(line[5] - line[3]) < beta) begin
+        result[4] = to_sample(line[4] - clip_range(-c, c, (3 * (line[4] - result[3]) + result[2] - line[5] + 4) >>> 3));
+      end
+    endfunction
+
+    // true for the first failure of a case
+    function bit first_failure(string label);
+      if (case_failed.exists(label)) begin
+        case_failed[label]++;
+        return 1'b0;
+      end
+      case_failed[label] = 1;
+      return 1'b1;
+    endfunction
+
+    function void count_case(string label);
+      if (!case_due.exists(label)) begin
+        case_due[label] = 0;
+        case_seen[label] = 0;
+      end
+      case_due[label]++;
+    endfunction
+
+    static function int vector_key(int list, int x, int y);
+      return (list << 16) | (x << 8) | y;
+    endfunction
+
+    static function string vector_text(logic [31:0] word);
+      if (!word[31]) return $sformatf("not valid (%h)", word);
+      return $sformatf("(%0d, %0d) parity %0d distance %0d", $signed(word[11:0]), $signed(word[23:12]), word[30],
+                       word[29:25]);
+    endfunction
+
+    function void set_target(int n, int list, int vx, int vy);
+      target_x[2 * n + list] = vx;
+      target_y[2 * n + list] = vy;
+    endfunction
+
+    static function logic [31:0] store_word(field_cfg_t c, int list, int ref_index, int vx, int vy);
+      return {1'b1, c.par[list][ref_index], 5'(c.\dist [list][ref_index]), 1'b0, 12'(vy), 12'(vx)};
+    endfunction
+
+    // every vector store and tile read of a field, worked out from the macroblocks as the source sends
+    // them; a macroblock given a target vector gets the vector difference that reaches it
+    function mb_queue_t plan(field_cfg_t c, mb_queue_t mbs);
+      if (c.width > PLAN_COLUMNS || c.height > PLAN_ROWS) begin
+        problems.push_back($sformatf("bench: field of %0d by %0d beyond the vector plan", c.width, c.height));
+        return mbs;
+      end
+      foreach (mbs[n]) begin
+        int       x;
+        int       y;
+        int       kind;
+        bit [1:0] uses;
+        bit [1:0] refs;
+        int       px;
+        int       py;
+        int       vector [2][2];
+        if (n >= c.width * c.height) break;
+        x = n % c.width;
+        y = n / c.width;
+        kind = mbs[n].kind & 7;
+        uses = kind == P_INTER || kind == P_SKIP ? 2'b01 : kind == B_BI || kind == B_DIRECT || kind == B_SKIP ? 2'b11 : 2'b00;
+        refs = kind == P_SKIP || kind == B_DIRECT || kind == B_SKIP ? 2'b00 : mbs[n].ref_idx & uses;
+        for (int l = 0; l < 2; l++) begin
+          vector[l] = '{0, 0};
+          if (!uses[l]) continue;
+          if (kind == B_DIRECT || kind == B_SKIP) begin
+            rule_direct(colocated(data_seed, x, y), l, c, vector[l][0], vector[l][1]);
+            continue;
+          end
+          rule_prediction(c, l, x, y, int'(refs[l]), kind == P_SKIP, px, py);
+          if (target_x.exists(2 * n + l) && kind != P_SKIP) begin
+            mbs[n].mvd_x[l] = target_x[2 * n + l] - px;
+            mbs[n].mvd_y[l] = target_y[2 * n + l] - py;
+            if (magnitude(mbs[n].mvd_x[l]) > 32767 || magnitude(mbs[n].mvd_y[l]) > 32767) begin
+              problems.push_back($sformatf("bench: macroblock (%0d, %0d) cannot reach its list-%0d target", x, y, l));
+            end
+          end
+          if (kind == P_SKIP) begin
+            vector[l] = '{px, py};
+          end else begin
+            vector[l][0] = saturate(px + int'($signed(16'(mbs[n].mvd_x[l]))));
+            vector[l][1] = saturate(py + int'($signed(16'(mbs[n].mvd_y[l]))));
+          end
+        end
+        plan_uses[y][x] = uses;
+        plan_refs[y][x] = refs;
+        plan_mv[y][x] = vector;
+        for (int l = 0; l < 2; l++) begin
+          vector_spots[vector_key(l, x, y)] = '{uses[l] ? store_word(c, l, int'(refs[l]), vector[l][0], vector[l][1]) : 32'd0,
+                                                "vector rules"};
+          count_case("vector rules");
+          if (uses[l]) begin
+            tile_expect.push_back({2'd0, 1'(l), refs[l], 13'(16 * x + (vector[l][0] >>> 2) - 2),
+                                   12'(16 * y + (vector[l][1] >>> 2) - 2), 19'd0});
+            count_case("tile corner");
+          end
+        end
+      end
+      target_x.delete();
+      target_y.delete();
+      return mbs;
+    endfunction
+
+    // kept in message and beat order, because the sink looks only at the head
+    function void add_spots(int message, int beat, int first, int last, int value, string label);
+      spot_t spot;
+      int    place;
+      for (int k = first; k <= last; k++) begin
+        spot = '{message, beat, k, value, label};
+        place = spots.size();
+        while (place > 0 && (spots[place - 1].message > message
+                             || (spots[place - 1].message == message && spots[place - 1].beat > beat))) begin
+          place--;
+        end
+        spots.insert(place, spot);
+        count_case(label);
+      end
+    endfunction
+
+    // a residual that takes the list-0 prediction at the macroblock's vector to the given samples
+    function mb_t set_samples(mb_t mb, field_cfg_t c, int x, int y, int luma [16][16], int chroma [8][8],
+                              int mv_x, int mv_y);
+      int i;
+      int j;
+      int comp;
+      int size;
+      for (int n = 0; n < 384; n++) begin
+        comp = n < 256 ? 0 : n < 320 ? 1 : 2;
+        size = comp == 0 ? 16 : 8;
+        i = comp == 0 ? n / 16 : (n % 64) / 8;
+        j = comp == 0 ? n % 16 : n % 8;
+        mb.res[n] = (comp == 0 ? luma[i][j] : chroma[i][j])
+                    - predicted_sample(c, 0, int'(mb.ref_idx[0]), mv_x, mv_y, comp, size * x + j, size * y + i);
+      end
+      return mb;
+    endfunction
+
+    static function int threshold_label(int top_edge, int list, int parity, int kind);
+      return ((top_edge * 2 + list) * 2 + parity) * 16 + kind;
+    endfunction
+
+    static function string threshold_kind(int kind);
+      if (kind < 8 && THRESHOLD_STEP[kind][1] > 0) return $sformatf("vertical +%0d", THRESHOLD_STEP[kind][1]);
+      if (kind < 8) return $sformatf("vertical %0d", THRESHOLD_STEP[kind][1]);
+      if (kind < 12 && THRESHOLD_STEP[kind][0] > 0) return $sformatf("horizontal +%0d", THRESHOLD_STEP[kind][0]);
+      if (kind < 12) return $sformatf("horizontal %0d", THRESHOLD_STEP[kind][0]);
+      return $sformatf("vertical %0d against %0d", THRESHOLD_EXTREME[kind - 12][1], THRESHOLD_EXTREME[kind - 12][0]);
+    endfunction
+
+    static function string threshold_name(int label);
+      string side;
+      side = "left";
+      if (label >= 64) side = "top";
+      return $sformatf("vector threshold, %0s edge, list %0d, reference parity %0d, %0s", side, (label / 32) % 2,
+                       (label / 16) % 2, threshold_kind(label % 16));
+    endfunction
+
+    // A flat step of 4 at strength 1 and clip 2 (quantiser 36): d = (12 - 4 + 4) >> 3 = 1, so p0 and q0 move
+    // by 1 toward each other. p1 and q1 stay, because 3 (P0 - p1) + p2 - Q0 and 3 (q1 - Q0) + P0 - q2 are
+    // both 0, and (0 + 4) >> 3 = 0 under the Q1 rule as under the P1 rule.
+    static function int threshold_worked(int label, int level, int other, bit inner);
+      if (!THRESHOLD_FAR[label % 16] || inner) return level;
+      return other > level ? level + 1 : level - 1;
+    endfunction
+
+    // a hand-worked vector, held against the rules, the model and, through the request monitor, the design
+    function void expect_vector(vdec_model m, field_cfg_t c, int list, int x, int y, int ref_index, int vx, int vy,
+                                string label);
+      logic [31:0] word;
+      int          key;
+      bit          found;
+      word = store_word(c, list, ref_index, vx, vy);
+      key = vector_key(list, x, y);
+      if (!vector_spots.exists(key)) begin
+        problems.push_back($sformatf("bench: %s: no vector store planned for macroblock (%0d, %0d) list %0d", label, x, y, list));
+        return;
+      end
+      if (vector_spots[key].word !== word) begin
+        problems.push_back($sformatf("bench: %s: macroblock (%0d, %0d) list %0d worked out as %s, the vector rules give %s", label, x, y,
+                       list, vector_text(word), vector_text(vector_spots[key].word)));
+      end
+      found = 1'b0;
+      foreach (m.vector_stores[n]) begin
+        if (int'(m.vector_stores[n][45]) == list && int'(m.vector_stores[n][44:38]) == x
+            && int'(m.vector_stores[n][37:32]) == y) begin
+          found = 1'b1;
+          if (m.vector_stores[n][31:0] !== word) begin
+            problems.push_back($sformatf("model: %s: macroblock (%0d, %0d) list %0d stores %s, worked out as %s", label, x, y, list,
+                           vector_text(m.vector_stores[n][31:0]), vector_text(word)));
+          end
+        end
+      end
+      if (!found) problems.push_back($sformatf("model: %s: no list-%0d vector store for macroblock (%0d, %0d)", label, list, x, y));
+      case_due[vector_spots[key].label]--;
+      vector_spots[key] = '{word, label};
+      count_case(label);
+    endfunction
+
+    function void relabel_vector(int list, int x, int y, string label);
+      int key;
+      key = vector_key(list, x, y);
+      if (!vector_spots.exists(key)) return;
+      case_due[vector_spots[key].label]--;
+      vector_spots[key].label = label;
+      count_case(label);
+    endfunction
+  endclass
+
+  rules rule;
+
+  // problems the rules found in the stimulus or the model, reported as failures
+  function automatic void report_problems();
+    while (rule.problems.size() != 0) fail(rule.problems.pop_front());
+  endfunction
+
+  function automatic void expect_vector(int list, int x, int y, int ref_index, int vx, int vy, string label);
+    rule.expect_vector(model, current, list, x, y, ref_index, vx, vy, label);
+    report_problems();
+  endfunction
+
   // header source
   mb_t         source_queue [$];
   logic [63:0] source_beats [98];
@@ -411,6 +899,7 @@ module vdec_tb;
     logic [47:0] request;
     longint      due;
     field_cfg_t  cfg;
+    bit          directed;
   } fetch_item_t;
 
   fetch_item_t fetch_queue [$];
@@ -429,7 +918,40 @@ module vdec_tb;
   int          request_count [4] = '{0, 0, 0, 0};
 
   function automatic int reply_length(logic [47:0] request);
-    return request[47:46] == 2'd3 ? 1 : 56;
+    return request[47:46] == 2'd3 ? 1 : 60;
+  endfunction
+
+  // tile: luma rows 0 to 20 from the corner, two beats a row, then Cb and Cr rows 0 to 8 from the
+  // chroma corner ((c0 + 2) >> 1, (r0 + 2) >> 1)
+  function automatic logic [127:0] tile_beat(fetch_item_t item, int k);
+    logic [127:0] beat;
+    logic [47:0]  r;
+    int           c0;
+    int           r0;
+    int           comp;
+    int           row;
+    int           column;
+    beat = '0;
+    r = item.request;
+    if (r[47:46] == 2'd3) begin
+      if (k == 0) beat[30:0] = colocated(seed, int'(r[44:38]), int'(r[37:32]));
+      return beat;
+    end
+    c0 = int'($signed(r[43:31]));
+    r0 = int'($signed(r[30:19]));
+    if (k < 42) begin
+      comp = 0;
+      row = r0 + k / 2;
+      column = c0 + 16 * (k % 2);
+    end else begin
+      comp = k < 51 ? 1 : 2;
+      row = ((r0 + 2) >>> 1) + (k < 51 ? k - 42 : k - 51);
+      column = (c0 + 2) >>> 1;
+    end
+    for (int s = 0; s < 16; s++) begin
+      beat[8 * s +: 8] = 8'(rule.reference_sample(item.cfg, item.directed, int'(r[45]), int'(r[44]), comp, column + s, row));
+    end
+    return beat;
   endfunction
 
   function automatic string request_text(logic [47:0] r);
@@ -441,6 +963,33 @@ module vdec_tb;
       2'd2: return $sformatf("boundary store beat %0d x %0d samples %h", r[45:42], r[38:32], r[31:0]);
       default: return $sformatf("co-located read x %0d y %0d", r[44:38], r[37:32]);
     endcase
+  endfunction
+
+  function automatic void check_rules(logic [47:0] r);
+    logic [47:0] expected;
+    int          key;
+    string       got;
+    string       worked;
+    if (r[47:46] == 2'd1) begin
+      key = rules::vector_key(int'(r[45]), int'(r[44:38]), int'(r[37:32]));
+      if (rule.vector_spots.exists(key)) begin
+        if (r[31:0] !== rule.vector_spots[key].word) begin
+          got = rules::vector_text(r[31:0]);
+          worked = rules::vector_text(rule.vector_spots[key].word);
+          fail($sformatf("cycle %0d: %s: macroblock (%0d, %0d) list %0d stores %s, worked out as %s", cycle,
+                         rule.vector_spots[key].label, r[44:38], r[37:32], r[45], got, worked),
+               rule.first_failure(rule.vector_spots[key].label));
+        end
+        rule.case_seen[rule.vector_spots[key].label]++;
+        rule.vector_spots.delete(key);
+      end
+    end else if (r[47:46] == 2'd0 && rule.tile_expect.size() != 0) begin
+      expected = rule.tile_expect.pop_front();
+      if (r !== expected) begin
+        fail($sformatf("cycle %0d: tile corner: %s, worked out as %s", cycle, request_text(r), request_text(expected)));
+      end
+      rule.case_seen["tile corner"]++;
+    end
   endfunction
 
   function automatic void check_request(logic [47:0] r);
@@ -477,6 +1026,7 @@ module vdec_tb;
       fail($sformatf("cycle %0d: %s %0d: expected %s (%h), got %s (%h)", cycle, name,
                      request_count[r[47:46]] - 1, request_text(expected), expected, request_text(r), r));
     end
+    check_rules(r);
 
     if (r[47:46] == 2'd2) begin
       if (int'(r[45:42]) != boundary_index) begin
@@ -496,6 +1046,7 @@ module vdec_tb;
         item.request = req_data;
         item.due = cycle + longint'(fetch_latency) + longint'(stim.range(LINKS, 0, fetch_jitter));
         item.cfg = current;
+        item.directed = rule.directed;
         fetch_queue.push_back(item);
       end
     end
@@ -531,7 +1082,7 @@ module vdec_tb;
       end
       if (fetch_queue.size() != 0 && cycle >= fetch_queue[0].due && !fetch_paused && !link_stalled(TILE_LINK)) begin
         tile_valid <= 1'b1;
-        tile_data <= tile_reply_beat(seed, fetch_queue[0].request, fetch_beat, fetch_queue[0].cfg);
+        tile_data <= tile_beat(fetch_queue[0], fetch_beat);
         tile_last <= fetch_beat == reply_length(fetch_queue[0].request) - 1;
       end else if (fetch_offer_dummy && !rst_n && fetch_queue.size() == 0) begin
         tile_valid <= 1'b1;
@@ -546,7 +1097,34 @@ module vdec_tb;
     req_ready <= !req_paused && !link_stalled(REQ_LINK);
   end
 
+  // edge tables, CLIP as amended
+  localparam int EDGE_ALPHA [64] = '{
+     0,  0,  0,  0,  0,  0,  1,  1,  1,  1,  1,  2,  2,  2,  3,  3,
+     4,  4,  5,  5,  6,  7,  8,  9, 10, 11, 12, 13, 15, 16, 18, 20,
+    22, 24, 26, 28, 30, 33, 33, 35, 35, 36, 37, 37, 39, 39, 42, 44,
+    46, 48, 50, 52, 53, 54, 55, 56, 57, 58, 59, 60, 61, 62, 63, 64
+  };
+  localparam int EDGE_BETA [64] = '{
+     0,  0,  0,  0,  0,  0,  1,  1,  1,  1,  1,  1,  1,  2,  2,  2,
+     2,  2,  3,  3,  3,  3,  4,  4,  4,  4,  5,  5,  5,  5,  6,  6,
+     6,  7,  7,  7,  8,  8,  8,  9,  9, 10, 10, 11, 11, 12, 13, 14,
+    15, 16, 17, 18, 19, 20, 21, 22, 23, 23, 24, 24, 25, 25, 26, 27
+  };
+  localparam int EDGE_CLIP [64] = '{
+     0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,
+     1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  1,  2,  2,
+     2,  2,  2,  2,  2,  2,  3,  3,  3,  3,  3,  3,  3,  4,  4,  4,
+     5,  5,  5,  6,  6,  6,  7,  7,  7,  7,  8,  8,  8,  9,  9,  9
+  };
+
+  function automatic int edge_index(int qp_p, int qp_q, int offset);
+    int index;
+    index = ((qp_p + qp_q + 1) >>> 1) + offset;
+    return index < 0 ? 0 : index > 63 ? 63 : index;
+  endfunction
+
   // sample sink
+  int     spots_checked = 0;
   int     sink_message = 0;
   int     sink_beat = 0;
   int     pad_remaining = 0;
@@ -557,25 +1135,6 @@ module vdec_tb;
   int     field_samples = 0;
   longint message_first_cycle [$];
   longint message_last_cycle [$];
-
-  // samples worked out by hand from the filter rules, in message order
-  typedef struct {
-    int message;
-    int beat;
-    int sample;
-    int value;
-  } spot_t;
-
-  spot_t spots [$];
-  int    spots_checked = 0;
-
-  function automatic void add_spots(int message, int beat, int first, int last, int value);
-    spot_t spot;
-    for (int k = first; k <= last; k++) begin
-      spot = '{message, beat, k, value};
-      spots.push_back(spot);
-    end
-  endfunction
 
   always @(posedge clk) begin
     logic [127:0] expected_data;
@@ -604,14 +1163,17 @@ module vdec_tb;
                            sink_beat, expected_data, expected_last, pix_data, pix_last));
           end
         end
-        while (spots.size() != 0 && spots[0].message == sink_message && spots[0].beat == sink_beat) begin
-          if (int'(pix_data[8 * spots[0].sample +: 8]) != spots[0].value) begin
-            fail($sformatf("cycle %0d: message %0d (x %0d, y %0d) beat %0d sample %0d is %0d, worked out as %0d", cycle,
-                           sink_message, sink_message % current.width, sink_message / current.width, sink_beat,
-                           spots[0].sample, pix_data[8 * spots[0].sample +: 8], spots[0].value));
+        while (rule.spots.size() != 0 && rule.spots[0].message == sink_message && rule.spots[0].beat == sink_beat) begin
+          if (int'(pix_data[8 * rule.spots[0].sample +: 8]) != rule.spots[0].value) begin
+            fail($sformatf("cycle %0d: %s: message %0d (x %0d, y %0d) beat %0d sample %0d is %0d, worked out as %0d",
+                           cycle, rule.spots[0].label, sink_message, sink_message % current.width,
+                           sink_message / current.width, sink_beat, rule.spots[0].sample,
+                           pix_data[8 * rule.spots[0].sample +: 8], rule.spots[0].value),
+                 rule.first_failure(rule.spots[0].label));
           end
+          rule.case_seen[rule.spots[0].label]++;
           spots_checked++;
-          void'(spots.pop_front());
+          void'(rule.spots.pop_front());
         end
         if (pix_last !== (sink_beat == length - 1)) begin
           fail($sformatf("cycle %0d: message %0d beat %0d: pix_last %0d in a message of %0d beats", cycle,
@@ -852,13 +1414,17 @@ module vdec_tb;
     model.boundary_stores.delete();
     model.pix_data.delete();
     model.pix_last.delete();
-    spots.delete();
+    rule.spots.delete();
+    rule.vector_spots.delete();
+    rule.tile_expect.delete();
   endfunction
 
   task automatic start_field(field_cfg_t c, mb_queue_t mbs);
     @(negedge clk);
     forget_expectations();
     current = c;
+    mbs = rule.plan(c, mbs);
+    report_problems();
     model.start_field(c);
     sink_message = 0;
     sink_beat = 0;
@@ -884,6 +1450,10 @@ module vdec_tb;
     while (!field_done() && waited < limit) begin
       @(negedge clk);
       waited++;
+    end
+    if (field_done() && (rule.vector_spots.size() != 0 || rule.tile_expect.size() != 0)) begin
+      fail($sformatf("%s: %0d vector stores and %0d tile reads worked out from the rules not seen", what,
+                     rule.vector_spots.size(), rule.tile_expect.size()));
     end
     if (!field_done()) begin
       fail($sformatf("%s not finished after %0d cycles: %0d macroblocks unsent, source active %0d, %0d replies owed",
@@ -1130,21 +1700,6 @@ module vdec_tb;
     report_mv_latency();
   endtask
 
-  // zero vectors: the prediction is the reference sample itself, so a residual sets the sample
-  function automatic void set_samples(ref mb_t mb, input field_cfg_t c, input int x, input int y,
-                                      input int luma [16][16], input int chroma [8][8]);
-    int i;
-    int j;
-    int comp;
-    for (int n = 0; n < 384; n++) begin
-      comp = n < 256 ? 0 : n < 320 ? 1 : 2;
-      i = comp == 0 ? n / 16 : (n % 64) / 8;
-      j = comp == 0 ? n % 16 : n % 8;
-      mb.res[n] = (comp == 0 ? luma[i][j] : chroma[i][j])
-                  - int'(ref_sample(seed, 0, 0, comp, (comp == 0 ? 16 : 8) * x + j, (comp == 0 ? 16 : 8) * y + i, c));
-    end
-  endfunction
-
   // upper rows p2, p1, p0 at the bottom of a macroblock, flat elsewhere
   function automatic void edge_pattern(input int flat, input int p2_left, input int p2_right, input int p1,
                                        input int p0, output int luma [16][16], output int chroma [8][8]);
@@ -1208,6 +1763,10 @@ module vdec_tb;
   localparam int NEIGHBOR_MVD [8][4] = '{'{0, 0, 0, 0}, '{3, -2, -1, 1}, '{5, -7, -3, 9}, '{10, -12, -6, 14},
                                          '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{-5, 7, 3, -9}, '{0, 0, 0, 0}};
 
+  // list-0 vectors across the top edge of macroblocks 59 to 64, upper row then lower row
+  localparam int EDGE_VECTORS [2][6][2] = '{'{'{0, 0}, '{0, 0}, '{12, 8}, '{0, 0}, '{2, 1}, '{0, 0}},
+                                            '{'{0, 0}, '{0, 0}, '{12, 8}, '{8, 0}, '{6, 1}, '{0, 2}}};
+
   // a vector component v for which |n| f + 256, with n = v + offset, lies within 16 of a multiple
   // of 512, so that the scaling is tried just below and just above a rounding step
   function automatic int rounding_edge(int factor, int offset);
@@ -1220,8 +1779,11 @@ module vdec_tb;
     return n - offset;
   endfunction
 
-  // B field of two rows in which the odd macroblocks of the lower row predict the vector of B or C alone:
-  // the other candidates sit at the two ends of the 12-bit range, so the median is the scaled candidate
+  // B field of two rows in which each odd macroblock of the lower row has one usable candidate, B, C
+  // or D in turn: an upper neighbor of reference index 1 with a vector near a rounding step of the
+  // scaling to index 0. The other neighbors are intra.
+  localparam bit SWEEP_USABLE [16] = '{1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 0, 1, 0};
+
   function automatic mb_queue_t median_sweep(field_cfg_t c);
     mb_queue_t mbs;
     int        factor [2];
@@ -1233,30 +1795,20 @@ module vdec_tb;
     for (int k = 0; k < 2 * c.width; k++) begin
       mb_t mb;
       int  x;
-      bit  exposer;
       x = k % c.width;
-      exposer = k >= c.width && x % 2 == 1;
-      mb = blank_mb(B_BI);
-      mb.qp = stim.range(STIMULUS, 24, 40);
-      mb.cbp = 4'(stim.word(STIMULUS));
-      mb.ref_idx = exposer ? 2'b00 : 2'b11;
-      stim.fill_residual(mb, 4, 1'b0);
-      for (int l = 0; l < 2; l++) begin
+      if (k < c.width ? SWEEP_USABLE[x] : x % 2 == 1) begin
+        mb = blank_mb(B_BI);
+        mb.qp = stim.range(STIMULUS, 24, 40);
+        mb.cbp = 4'(stim.word(STIMULUS));
+        mb.ref_idx = k < c.width ? 2'b11 : 2'b00;
+        stim.fill_residual(mb, 4, 1'b0);
         if (k < c.width) begin
-          // an odd column shows its own vector when the next column is at the top of the range, and the
-          // next column's when it is there itself
-          if ((x % 2 == 1 && stim.range(STIMULUS, 0, 1) == 0)
-              || (x % 2 == 0 && x != 0 && mbs[k - 1].mvd_x[l] != 2047)) begin
-            mb.mvd_x[l] = 2047;
-            mb.mvd_y[l] = 2047;
-          end else begin
-            mb.mvd_x[l] = rounding_edge(factor[l], 0);
-            mb.mvd_y[l] = rounding_edge(factor[l], offset[l]);
-          end
-        end else if (!exposer) begin
-          mb.mvd_x[l] = -32768;
-          mb.mvd_y[l] = -32768;
+          for (int l = 0; l < 2; l++) rule.set_target(k, l, rounding_edge(factor[l], 0), rounding_edge(factor[l], offset[l]));
         end
+      end else begin
+        mb = blank_mb(INTRA);
+        mb.qp = stim.range(STIMULUS, 24, 40);
+        stim.fill_intra(mb);
       end
       mbs.push_back(mb);
     end
@@ -1272,36 +1824,22 @@ module vdec_tb;
     return mb;
   endfunction
 
-  function automatic void expect_vector(int list, int x, int y, int vx, int vy);
-    bit found;
-    found = 1'b0;
-    foreach (model.vector_stores[n]) begin
-      if (int'(model.vector_stores[n][45]) == list && int'(model.vector_stores[n][44:38]) == x
-          && int'(model.vector_stores[n][37:32]) == y) begin
-        found = 1'b1;
-        if (int'($signed(model.vector_stores[n][11:0])) != vx
-            || int'($signed(model.vector_stores[n][23:12])) != vy) begin
-          fail($sformatf("stimulus: macroblock (%0d, %0d) gets list-%0d vector (%0d, %0d), (%0d, %0d) intended", x, y,
-                         list, $signed(model.vector_stores[n][11:0]), $signed(model.vector_stores[n][23:12]), vx, vy));
-        end
-      end
-    end
-    if (!found) fail($sformatf("stimulus: no list-%0d vector store for macroblock (%0d, %0d)", list, x, y));
-  endfunction
-
-  // field of strength-1 lines around the clip limit of the delta
+  // fields of strength-1 lines around the clip limit of the delta, on the macroblock edges of a
+  // checkerboard of vectors 8 quarter samples apart, with a quantiser for each column, so that the
+  // edges' indices reach each step of the CLIP table
   localparam int PLANE_WIDTH = 8;
   localparam int PLANE_HEIGHT = 2;
-  localparam int LUMA_LINES [4] = '{3, 4, 11, 12};
-
-  // quantiser, alpha offset and beta for clip values 1, 2, 3, 4 and 6
-  localparam int LIMIT_QP [5][3] = '{'{30, 0, 6}, '{40, 0, 9}, '{50, 0, 17}, '{48, 12, 15}, '{51, 12, 18}};
-  localparam int LIMIT_CLIP [5] = '{1, 2, 3, 4, 6};
+  localparam int LIMIT_FIELDS = 3;
+  localparam int LIMIT_QP [LIMIT_FIELDS][PLANE_WIDTH] = '{'{15, 16, 29, 30, 37, 38, 44, 45},
+                                                          '{47, 48, 50, 51, 53, 54, 57, 58},
+                                                          '{60, 61, 63, 62, 59, 55, 52, 49}};
 
   int plane_luma [PLANE_HEIGHT * 16][PLANE_WIDTH * 16];
   int plane_chroma [2][PLANE_HEIGHT * 8][PLANE_WIDTH * 8];
   int worked_luma [PLANE_HEIGHT * 16][PLANE_WIDTH * 16];
   int worked_chroma [2][PLANE_HEIGHT * 8][PLANE_WIDTH * 8];
+  int luma_clip [PLANE_HEIGHT * 16][PLANE_WIDTH * 16];
+  int chroma_clip [2][PLANE_HEIGHT * 8][PLANE_WIDTH * 8];
   int limit_lines [4];
 
   // s = 3 (q0 - p0) + p1 - q1 + 4 from 8c - 8 to 8c + 16 and its negatives: p0 moves by c - 1 below 8c and
@@ -1333,15 +1871,36 @@ module vdec_tb;
     moved_q0 = base + step - delta;
   endfunction
 
-  function automatic mb_queue_t limit_field(field_cfg_t c, int qp, int clip, int beta);
+  // a line for the edge between quantisers qp_p and qp_q, filtered by the strength-1 rule; where the
+  // line is filtered, p0 and q0 must also move as the line was built to
+  function automatic void limit_case(input field_cfg_t c, input int kind, input int qp_p, input int qp_q,
+                                     output int line [6], output int result [6], output int clip);
+    int alpha;
+    int beta;
+    int moved [2];
+    alpha = EDGE_ALPHA[edge_index(qp_p, qp_q, c.alpha_offset)];
+    beta = EDGE_BETA[edge_index(qp_p, qp_q, c.beta_offset)];
+    clip = EDGE_CLIP[edge_index(qp_p, qp_q, c.alpha_offset)];
+    limit_line(kind, clip, beta, line, moved[0], moved[1]);
+    rule.strength_one(alpha, beta, clip, kind >= 2, line, result);
+    if (clip > 0 && rules::magnitude(line[2] - line[3]) < alpha && rules::magnitude(line[1] - line[2]) < beta
+        && rules::magnitude(line[4] - line[3]) < beta && (result[2] != moved[0] || result[3] != moved[1])) begin
+      fail($sformatf("bench: line %p at clip %0d gives %0d, %0d by the rule and %0d, %0d as built", line, clip,
+                     result[2], result[3], moved[0], moved[1]));
+    end
+  endfunction
+
+  function automatic mb_queue_t limit_field(field_cfg_t c, int qps [PLANE_WIDTH]);
     mb_queue_t mbs;
     int        line [6];
-    int        moved [2];
+    int        result [6];
+    int        clip;
     int        boundary;
     int        across;
     int        comp;
     int        i;
     int        j;
+    int        vx;
     // loops bounded by the field size, since Verilator unrolls those with small constant bounds
     for (int r = 0; r < 16 * c.height; r++) begin
       for (int k = 0; k < 16 * c.width; k++) begin
@@ -1359,45 +1918,54 @@ module vdec_tb;
     end
     limit_lines = '{0, 0, 0, 0};
 
-    // lines only on luma rows and columns 3, 4, 11, 12 and chroma rows 1 to 6 and columns 2 to 5, which
-    // no edge filtered earlier touches, so that each line keeps the sum it was built with
+    // luma lines on rows and columns 3 to 12 of each macroblock edge and chroma lines on rows 1 to 6 and
+    // columns 2 to 5, which no edge filtered earlier touches, so that each line keeps the sums it was
+    // built with; p1 to q1 are worked out in luma, p0 and q0 in chroma
     for (int y = 0; y < c.height; y++) begin
       for (int x = 0; x < c.width; x++) begin
-        for (int e = x == 0 ? 1 : 0; e < 2; e++) begin
-          boundary = 16 * x + 8 * e;
-          foreach (LUMA_LINES[n]) begin
-            across = 16 * y + LUMA_LINES[n];
-            limit_line(0, clip, beta, line, moved[0], moved[1]);
+        if (x > 0) begin
+          boundary = 16 * x;
+          for (int r = 3; r < 13; r++) begin
+            across = 16 * y + r;
+            limit_case(c, 0, qps[x - 1], qps[x], line, result, clip);
             for (int k = 0; k < 6; k++) plane_luma[across][boundary - 3 + k] = line[k];
-            worked_luma[across][boundary - 1] = moved[0];
-            worked_luma[across][boundary] = moved[1];
+            for (int k = 1; k < 5; k++) begin
+              worked_luma[across][boundary - 3 + k] = result[k];
+              luma_clip[across][boundary - 3 + k] = clip;
+            end
           end
         end
-        for (int e = y == 0 ? 1 : 0; e < 2; e++) begin
-          boundary = 16 * y + 8 * e;
-          foreach (LUMA_LINES[n]) begin
-            across = 16 * x + LUMA_LINES[n];
-            limit_line(1, clip, beta, line, moved[0], moved[1]);
+        if (y > 0) begin
+          boundary = 16 * y;
+          for (int column = 3; column < 13; column++) begin
+            across = 16 * x + column;
+            limit_case(c, 1, qps[x], qps[x], line, result, clip);
             for (int k = 0; k < 6; k++) plane_luma[boundary - 3 + k][across] = line[k];
-            worked_luma[boundary - 1][across] = moved[0];
-            worked_luma[boundary][across] = moved[1];
+            for (int k = 1; k < 5; k++) begin
+              worked_luma[boundary - 3 + k][across] = result[k];
+              luma_clip[boundary - 3 + k][across] = clip;
+            end
           end
         end
         for (int m = 0; m < 2; m++) begin
-          if (x != 0) begin
+          if (x > 0) begin
             for (int r = 1; r < 7; r++) begin
-              limit_line(2, clip, beta, line, moved[0], moved[1]);
+              limit_case(c, 2, qps[x - 1], qps[x], line, result, clip);
               for (int k = 1; k < 5; k++) plane_chroma[m][8 * y + r][8 * x - 3 + k] = line[k];
-              worked_chroma[m][8 * y + r][8 * x - 1] = moved[0];
-              worked_chroma[m][8 * y + r][8 * x] = moved[1];
+              for (int k = 2; k < 4; k++) begin
+                worked_chroma[m][8 * y + r][8 * x - 3 + k] = result[k];
+                chroma_clip[m][8 * y + r][8 * x - 3 + k] = clip;
+              end
             end
           end
-          if (y != 0) begin
+          if (y > 0) begin
             for (int column = 2; column < 6; column++) begin
-              limit_line(3, clip, beta, line, moved[0], moved[1]);
+              limit_case(c, 3, qps[x], qps[x], line, result, clip);
               for (int k = 1; k < 5; k++) plane_chroma[m][8 * y - 3 + k][8 * x + column] = line[k];
-              worked_chroma[m][8 * y - 1][8 * x + column] = moved[0];
-              worked_chroma[m][8 * y][8 * x + column] = moved[1];
+              for (int k = 2; k < 4; k++) begin
+                worked_chroma[m][8 * y - 3 + k][8 * x + column] = result[k];
+                chroma_clip[m][8 * y - 3 + k][8 * x + column] = clip;
+              end
             end
           end
         end
@@ -1407,17 +1975,18 @@ module vdec_tb;
     for (int y = 0; y < c.height; y++) begin
       for (int x = 0; x < c.width; x++) begin
         mb_t mb;
-        mb = zero_vector_mb(qp, 4'b1111);
+        mb = zero_vector_mb(qps[x], 4'b1111);
+        vx = (x + y) % 2 == 1 ? 8 : 0;
+        rule.set_target(c.width * y + x, 0, vx, 0);
         for (int n = 0; n < 384; n++) begin
           comp = n < 256 ? 0 : n < 320 ? 1 : 2;
           i = comp == 0 ? n / 16 : (n % 64) / 8;
           j = comp == 0 ? n % 16 : n % 8;
           if (comp == 0) begin
-            mb.res[n] = plane_luma[16 * y + i][16 * x + j]
-                        - int'(ref_sample(seed, 0, 0, 0, 16 * x + j, 16 * y + i, c));
+            mb.res[n] = plane_luma[16 * y + i][16 * x + j] - rule.predicted_sample(c, 0, 0, vx, 0, 0, 16 * x + j, 16 * y + i);
           end else begin
             mb.res[n] = plane_chroma[comp - 1][8 * y + i][8 * x + j]
-                        - int'(ref_sample(seed, 0, 0, comp, 8 * x + j, 8 * y + i, c));
+                        - rule.predicted_sample(c, 0, 0, vx, 0, comp, 8 * x + j, 8 * y + i);
           end
         end
         mbs.push_back(mb);
@@ -1427,7 +1996,7 @@ module vdec_tb;
     return mbs;
   endfunction
 
-  // p0 and q0 of every built line, in the order of the messages
+  // every worked sample of the built lines, in the order of the messages
   function automatic void limit_spots(field_cfg_t c);
     int beat;
     int rows [$];
@@ -1442,7 +2011,10 @@ module vdec_tb;
       if (y == c.height - 1) for (int r = 14; r < 16; r++) rows.push_back(16 * y + r);
       foreach (rows[r]) begin
         for (int k = 0; k < 16; k++) begin
-          if (worked_luma[rows[r]][16 * x + k] >= 0) add_spots(n, beat, k, k, worked_luma[rows[r]][16 * x + k]);
+          if (worked_luma[rows[r]][16 * x + k] >= 0) begin
+            rule.add_spots(n, beat, k, k, worked_luma[rows[r]][16 * x + k],
+                      $sformatf("strength-1 lines at CLIP %0d", luma_clip[rows[r]][16 * x + k]));
+          end
         end
         beat++;
       end
@@ -1454,7 +2026,8 @@ module vdec_tb;
         foreach (rows[r]) begin
           for (int k = 0; k < 16; k++) begin
             if (worked_chroma[m][rows[r] + k / 8][8 * x + k % 8] >= 0) begin
-              add_spots(n, beat, k, k, worked_chroma[m][rows[r] + k / 8][8 * x + k % 8]);
+              rule.add_spots(n, beat, k, k, worked_chroma[m][rows[r] + k / 8][8 * x + k % 8],
+                        $sformatf("strength-1 lines at CLIP %0d", chroma_clip[m][rows[r] + k / 8][8 * x + k % 8]));
             end
           end
           beat++;
@@ -1472,10 +2045,8 @@ module vdec_tb;
     mb_queue_t  mbs;
     int         luma [16][16];
     int         chroma [8][8];
-    int         vx [6];
-    int         vy [6];
 
-    // P field: alpha 20, beta 20 and clip 1 at quantiser 40
+    // P field: alpha 20, beta 20 and clip 2 at quantiser 40
     p = make_cfg(120, 2, 1'b0);
     p.alpha_offset = -9;
     p.beta_offset = 13;
@@ -1484,7 +2055,7 @@ module vdec_tb;
     fetch_jitter = 8;
     mbs = stim.random_field(p, P_WEIGHTS);
 
-    // strength 1 across the top edge with p2 above and below p0
+    // strength 1 across the top edge from a vector difference of 8, with p2 above and below p0
     foreach (mbs[n]) begin
       int x;
       int y;
@@ -1492,62 +2063,53 @@ module vdec_tb;
       y = n / p.width;
       if ((x >= 30 && x < 34) || x >= 116) begin
         mbs[n] = zero_vector_mb(40, 4'b1111);
+        rule.set_target(n, 0, 8 * y, 0);
         if (y == 0) edge_pattern(100, 110, 90, 100, 100, luma, chroma);
         else top_pattern(104, 104, luma, chroma);
-        set_samples(mbs[n], p, x, y, luma, chroma);
+        mbs[n] = rule.set_samples(mbs[n], p, x, y, luma, chroma, 8 * y, 0);
       end
     end
 
     // equal and different vectors across the top edge, no coded blocks
-    vx = '{0, 0, 12, 0, 2, 0};
-    vy = '{0, 0, 8, 0, 1, 0};
-    for (int k = 0; k < 6; k++) mbs[59 + k] = zero_vector_mb(36, 4'b0000);
-    mbs[61].mvd_x[0] = 12;
-    mbs[61].mvd_y[0] = 8;
-    mbs[63].mvd_x[0] = 2;
-    mbs[63].mvd_y[0] = 1;
-    for (int k = 0; k < 5; k++) mbs[120 + 59 + k] = zero_vector_mb(36, 4'b0000);
-    mbs[120 + 61].mvd_x[0] = 12;
-    mbs[120 + 61].mvd_y[0] = 8;
-    mbs[120 + 62].mvd_x[0] = 6;
-    mbs[120 + 62].mvd_y[0] = -1;
-    mbs[120 + 63].mvd_x[0] = 4;
-    mbs[120 + 63].mvd_y[0] = 1;
+    for (int k = 0; k < 6; k++) begin
+      for (int y = 0; y < 2; y++) begin
+        mbs[120 * y + 59 + k] = zero_vector_mb(36, 4'b0000);
+        rule.set_target(120 * y + 59 + k, 0, EDGE_VECTORS[y][k][0], EDGE_VECTORS[y][k][1]);
+      end
+    end
     mbs[0].field_start = 1'b1;
     start_field(p, mbs);
     for (int x = 30; x < 120; x++) begin
       if (x < 34 || x >= 116) begin
-        expect_vector(0, x, 0, 0, 0);
-        expect_vector(0, x, 1, 0, 0);
+        expect_vector(0, x, 0, 0, 0, 0, "top-edge strength 1 from a vector difference");
+        expect_vector(0, x, 1, 0, 8, 0, "top-edge strength 1 from a vector difference");
       end
     end
-    expect_vector(0, 60, 0, 0, 0);
-    expect_vector(0, 61, 0, 12, 8);
-    expect_vector(0, 62, 0, 0, 0);
-    expect_vector(0, 63, 0, 2, 1);
-    expect_vector(0, 60, 1, 0, 0);
-    expect_vector(0, 61, 1, 12, 8);
-    expect_vector(0, 62, 1, 8, 0);
-    expect_vector(0, 63, 1, 6, 1);
+    for (int k = 0; k < 6; k++) begin
+      for (int y = 0; y < 2; y++) begin
+        expect_vector(0, 59 + k, y, 0, EDGE_VECTORS[y][k][0], EDGE_VECTORS[y][k][1], "vectors across the top edge");
+      end
+    end
 
-    // strength 1, alpha 20, beta 20, clip 1: p1 = p0 = 100, q0 = q1 = q2 = 104, p2 110 or 90
+    // strength 1, alpha 20, beta 20, clip 2: p1 = p0 = 100, q0 = q1 = q2 = 104, p2 110 or 90, so d = 1,
+    // P1 = 100 + ((3 + p2 - 103 + 4) >> 3) and Q1 = 104 - ((3 + 101 - 104 + 4) >> 3) = 104
     for (int x = 30; x < 120; x++) begin
       if (x < 34 || x >= 116) begin
-        add_spots(120 + x, 0, 2, 5, 101);
-        add_spots(120 + x, 0, 10, 13, 99);
-        add_spots(120 + x, 1, 2, 5, 101);
-        add_spots(120 + x, 1, 10, 13, 101);
-        add_spots(120 + x, 2, 2, 5, 103);
-        add_spots(120 + x, 2, 10, 13, 103);
-        add_spots(120 + x, 3, 2, 13, 104);
-        add_spots(120 + x, 18, 9, 14, 101);
-        add_spots(120 + x, 19, 1, 6, 103);
-        add_spots(120 + x, 23, 9, 14, 101);
-        add_spots(120 + x, 24, 1, 6, 103);
+        rule.add_spots(120 + x, 0, 2, 5, 101, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 0, 10, 13, 99, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 1, 2, 5, 101, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 1, 10, 13, 101, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 2, 2, 5, 103, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 2, 10, 13, 103, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 3, 2, 13, 104, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 18, 9, 14, 101, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 19, 1, 6, 103, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 23, 9, 14, 101, "P field top edge, strength 1");
+        rule.add_spots(120 + x, 24, 1, 6, 103, "P field top edge, strength 1");
       end
     end
     wait_field_done(400000, "P field of 120 macroblocks a row");
-    if (spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", spots.size()));
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
 
     // B field: alpha 37, beta 11 at quantiser 43
     b = make_cfg(120, 2, 1'b1);
@@ -1588,7 +2150,10 @@ module vdec_tb;
     mbs[0].field_start = 1'b1;
     start_field(b, mbs);
 
-    // strength 2, alpha 37, beta 11: p1 110, p0 120, q0 124, q1 = q2 = 126
+    // strength 2, alpha 37, beta 11: p1 110, p0 120, q0 124, q1 = q2 = 126, so s = p0 + q0 + 2 = 246 and
+    // |p0 - q0| < (37 >> 2) + 2; where |p2 - p0| < 11, P0 = (p1 + p0 + s) >> 2 = 119 and
+    // P1 = (2 p1 + s) >> 2 = 116, else P0 = (2 p1 + s) >> 2 = 116 with p1 kept; Q0 = (q1 + q0 + s) >> 2 = 124
+    // and Q1 = (2 q1 + s) >> 2 = 124; chroma P0 and Q0 alike
     for (int x = 0; x < 120; x++) begin
       int p2 [2];
       bit below_beta [2];
@@ -1597,29 +2162,25 @@ module vdec_tb;
         p2[1] = x < 50 ? 100 : x < 100 ? 60 : 125;
         for (int side = 0; side < 2; side++) below_beta[side] = p2[side] > 109 && p2[side] < 131;
         for (int side = 0; side < 2; side++) begin
-          add_spots(120 + x, 0, 2 + 8 * side, 5 + 8 * side,
-                    below_beta[side] ? (p2[side] + 110 + 120 + 124 + 2) >> 2 : 110);
+          rule.add_spots(120 + x, 0, 2 + 8 * side, 5 + 8 * side, below_beta[side] ? 116 : 110, "intra top edge, strength 2");
+          rule.add_spots(120 + x, 1, 2 + 8 * side, 5 + 8 * side, below_beta[side] ? 119 : 116, "intra top edge, strength 2");
         end
-        for (int side = 0; side < 2; side++) begin
-          add_spots(120 + x, 1, 2 + 8 * side, 5 + 8 * side,
-                    below_beta[side] ? (p2[side] + 2 * 110 + 2 * 120 + 2 * 124 + 126 + 4) >> 3
-                                     : (2 * 110 + 120 + 126 + 2) >> 2);
-        end
-        add_spots(120 + x, 2, 2, 13, 122);
-        add_spots(120 + x, 3, 2, 13, 124);
+        rule.add_spots(120 + x, 2, 2, 13, 124, "intra top edge, strength 2");
+        rule.add_spots(120 + x, 3, 2, 13, 124, "intra top edge, strength 2");
         for (int beat = 18; beat < 24; beat += 5) begin
           for (int side = 0; side < 2; side++) begin
-            add_spots(120 + x, beat, 9 + 3 * side, 11 + 3 * side, below_beta[side] ? 119 : 116);
+            rule.add_spots(120 + x, beat, 9 + 3 * side, 11 + 3 * side, below_beta[side] ? 119 : 116,
+                      "intra top edge, strength 2");
           end
-          add_spots(120 + x, beat + 1, 1, 6, 124);
+          rule.add_spots(120 + x, beat + 1, 1, 6, 124, "intra top edge, strength 2");
         end
       end
     end
     wait_field_done(400000, "B field of 120 macroblocks a row");
-    if (spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", spots.size()));
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
 
     // B field in which the top-left neighbor D stands in for C in the last column: distances of
-    // powers of two scale a neighbor's vector to itself, so the medians can be set by hand
+    // powers of two scale a neighbor's vector to itself, so the predictions can be worked by hand
     neighbors = make_cfg(4, 2, 1'b0);
     neighbors.\dist [0][0] = 4;
     neighbors.\dist [1][0] = 8;
@@ -1639,21 +2200,38 @@ module vdec_tb;
     end
     mbs[0].field_start = 1'b1;
     start_field(neighbors, mbs);
-    expect_vector(0, 2, 1, 0, 0);
-    expect_vector(1, 2, 1, 0, 0);
-    expect_vector(0, 3, 1, 5, -7);
-    expect_vector(1, 3, 1, -3, 9);
+
+    // upper row: A alone, so (3, -2) + (5, -7) and then (8, -9) + (10, -12); list 1 alike
+    expect_vector(0, 2, 0, 0, 8, -9, "one usable candidate");
+    expect_vector(1, 2, 0, 0, -4, 10, "one usable candidate");
+    expect_vector(0, 3, 0, 0, 18, -21, "one usable candidate");
+    expect_vector(1, 3, 0, 0, -10, 24, "one usable candidate");
+
+    // (2, 1): A intra counts as zero, B (8, -9), C (18, -21): AB 17, BC 22, CA 39, median BC, so A (0, 0)
+    // plus (-5, 7); list 1: AB 14, BC 20, CA 34, so A plus (3, -9)
+    expect_vector(0, 2, 1, 0, -5, 7, "distance median BC: A");
+    expect_vector(1, 2, 1, 0, 3, -9, "distance median BC: A");
+
+    // (3, 1): A (-5, 7), B (18, -21), D (8, -9): AB 51, BC 22, CA 29, median CA, so B; list 1 A (3, -9),
+    // B (-10, 24), D (-4, 10): AB 46, BC 20, CA 26, so B
+    expect_vector(0, 3, 1, 0, 18, -21, "distance median CA: B, with D for C");
+    expect_vector(1, 3, 1, 0, -10, 24, "distance median CA: B, with D for C");
     wait_field_done(100000, "B field with hand-set neighbor vectors");
 
-    // B and C candidates alone through the scaling, near its rounding steps, with new distances each time
+    // one candidate through the scaling, near its rounding steps, with new distances each time
     for (int f = 0; f < 4; f++) begin
       neighbors = make_cfg(16, 2, 1'(f));
       wait_idle("median sweep");
       configure(neighbors);
-      run_field(neighbors, median_sweep(neighbors), 100000, $sformatf("median sweep %0d", f));
+      start_field(neighbors, median_sweep(neighbors));
+      for (int x = 1; x < 16; x += 2) begin
+        for (int l = 0; l < 2; l++) rule.relabel_vector(l, x, 1, "one usable candidate near a scaling step");
+      end
+      wait_field_done(100000, $sformatf("median sweep %0d", f));
     end
 
-    // P field at the rails: alpha 56, beta 22 and clip 3 at quantiser 45
+    // P field at the rails: alpha 56, beta 22 and clip 7 at quantiser 45, strength 1 on the left edges
+    // of the right column, whose vectors are 8 quarter samples to the right
     rail = make_cfg(2, 3, 1'b1);
     rail.alpha_offset = 10;
     rail.beta_offset = 10;
@@ -1663,8 +2241,9 @@ module vdec_tb;
     for (int k = 0; k < 6; k++) begin
       mb_t mb;
       mb = zero_vector_mb(45, 4'b1111);
+      rule.set_target(k, 0, 8 * (k % 2), 0);
       rail_pattern(k % 2, k / 2, k < 2 ? 1 : 0, luma, chroma);
-      set_samples(mb, rail, k % 2, k / 2, luma, chroma);
+      mb = rule.set_samples(mb, rail, k % 2, k / 2, luma, chroma, 8 * (k % 2), 0);
       mbs.push_back(mb);
     end
     mbs[0].field_start = 1'b1;
@@ -1674,51 +2253,697 @@ module vdec_tb;
     // and in chroma p0 clipped at 0 in rows 0 to 3, q0 in rows 4 and 5
     for (int beat = 0; beat < 14; beat++) begin
       if (beat < 6) begin
-        add_spots(0, beat, 13, 13, 254);
-        add_spots(0, beat, 14, 15, 255);
+        rule.add_spots(0, beat, 13, 13, 254, "strength 1 at the rails");
+        rule.add_spots(0, beat, 14, 15, 255, "strength 1 at the rails");
       end else if (beat >= 10) begin
-        add_spots(0, beat, 13, 13, 245);
-        add_spots(0, beat, 14, 14, 247);
-        add_spots(0, beat, 15, 15, 253);
+        rule.add_spots(0, beat, 13, 13, 245, "strength 1 at the rails");
+        rule.add_spots(0, beat, 14, 14, 247, "strength 1 at the rails");
+        rule.add_spots(0, beat, 15, 15, 253, "strength 1 at the rails");
       end
     end
     for (int beat = 14; beat < 20; beat++) begin
-      for (int half = 0; half < 2; half++) add_spots(0, beat, 7 + 8 * half, 7 + 8 * half, beat % 3 == 1 ? 2 : 0);
+      for (int half = 0; half < 2; half++) begin
+        rule.add_spots(0, beat, 7 + 8 * half, 7 + 8 * half, beat % 3 == 1 ? 2 : 0, "strength 1 at the rails");
+      end
     end
     for (int beat = 0; beat < 14; beat++) begin
       if (beat < 6) begin
-        add_spots(1, beat, 0, 0, 253);
-        add_spots(1, beat, 1, 1, 247);
-        add_spots(1, beat, 2, 2, 245);
+        rule.add_spots(1, beat, 0, 0, 253, "strength 1 at the rails");
+        rule.add_spots(1, beat, 1, 1, 247, "strength 1 at the rails");
+        rule.add_spots(1, beat, 2, 2, 245, "strength 1 at the rails");
       end else if (beat >= 10) begin
-        add_spots(1, beat, 0, 1, 255);
-        add_spots(1, beat, 2, 2, 254);
+        rule.add_spots(1, beat, 0, 1, 255, "strength 1 at the rails");
+        rule.add_spots(1, beat, 2, 2, 254, "strength 1 at the rails");
       end
     end
     for (int beat = 14; beat < 20; beat++) begin
-      for (int half = 0; half < 2; half++) add_spots(1, beat, 8 * half, 8 * half, beat % 3 == 1 ? 0 : 2);
+      for (int half = 0; half < 2; half++) begin
+        rule.add_spots(1, beat, 8 * half, 8 * half, beat % 3 == 1 ? 0 : 2, "strength 1 at the rails");
+      end
     end
 
     // the left edge of the lowest row: p1 clipped at 255 in luma rows 0 to 7 and at 0 in rows 8 to 15
-    for (int beat = 2; beat < 18; beat++) add_spots(4, beat, 13, 15, beat < 10 ? 255 : 0);
+    for (int beat = 2; beat < 18; beat++) rule.add_spots(4, beat, 13, 15, beat < 10 ? 255 : 0, "strength 1 at the rails");
     for (int beat = 2; beat < 18; beat++) begin
-      add_spots(5, beat, 0, 0, beat < 10 ? 251 : 5);
-      add_spots(5, beat, 1, 1, beat < 10 ? 242 : 18);
-      add_spots(5, beat, 2, 2, beat < 10 ? 240 : 21);
+      rule.add_spots(5, beat, 0, 0, beat < 10 ? 251 : 5, "strength 1 at the rails");
+      rule.add_spots(5, beat, 1, 1, beat < 10 ? 242 : 18, "strength 1 at the rails");
+      rule.add_spots(5, beat, 2, 2, beat < 10 ? 240 : 21, "strength 1 at the rails");
     end
     wait_field_done(100000, "P field at the rails");
-    if (spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", spots.size()));
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
 
     // strength-1 lines at the clip limit, P fields of eight by two
-    foreach (LIMIT_CLIP[f]) begin
+    for (int f = 0; f < LIMIT_FIELDS; f++) begin
       limit = make_cfg(PLANE_WIDTH, PLANE_HEIGHT, 1'(f));
-      limit.alpha_offset = LIMIT_QP[f][1];
       wait_idle("P field before the clip limit");
       configure(limit);
-      start_field(limit, limit_field(limit, LIMIT_QP[f][0], LIMIT_CLIP[f], LIMIT_QP[f][2]));
+      start_field(limit, limit_field(limit, LIMIT_QP[f]));
       limit_spots(limit);
-      wait_field_done(100000, $sformatf("clip limit field with clip %0d", LIMIT_CLIP[f]));
-      if (spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", spots.size()));
+      wait_field_done(100000, $sformatf("clip limit field %0d", f));
+      if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
+    end
+    $display("[%0t] %s: %0d samples checked against values worked out by hand", $realtime, test_name, spots_checked);
+    report_mv_latency();
+  endtask
+
+  // boundary-strength cases of the vector compare: a case is an edge, list, reference parity and one of
+  // the differences below, numbered ((top edge * 2 + list) * 2 + parity) * 16 + kind
+  localparam int THRESHOLD_STEP [12][2] = '{'{0, 1}, '{0, -1}, '{0, 2}, '{0, -2}, '{0, 3}, '{0, -3}, '{0, 4}, '{0, -4},
+                                            '{3, 0}, '{-3, 0}, '{4, 0}, '{-4, 0}};
+  localparam int THRESHOLD_EXTREME [4][2] = '{'{-2048, 2047}, '{2047, -2048}, '{2045, 2047}, '{2047, 2045}};
+  // strength 1 from 2 apart vertically and 4 apart horizontally
+  localparam bit THRESHOLD_FAR [16] = '{0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1};
+
+  // field of vector-compare cases for the boundary strength, B macroblocks of 72 by 2 with cbp 0 and flat
+  // levels of 100 and 104 in a checkerboard, so that every macroblock edge is a step of 4 that strength 1
+  // moves by 1 on each side and strength 0 leaves as it is
+  localparam int THRESHOLD_WIDTH = 72;
+  localparam int THRESHOLD_GROUP = 18;
+  localparam int THRESHOLD_LEVEL [2] = '{100, 104};
+
+  int threshold_mv [2][2][2][THRESHOLD_WIDTH];
+  int threshold_ref [2][THRESHOLD_WIDTH];
+  int threshold_case [2][2][THRESHOLD_WIDTH];
+
+  // Four groups of 18 columns, one for each list and reference parity. In the upper row the left edges
+  // step through the differences, in pairs that come back to the base vector, then a jump to 2047 and
+  // the extremes. Each lower macroblock is its upper neighbor plus the difference of its top case.
+  function automatic void threshold_layout();
+    int base [2][2];
+    int extreme [5];
+    int first;
+    int list;
+    int kind;
+    base = '{'{6, -5}, '{-9, 7}};
+    extreme = '{2047, -2048, 2047, 2045, 2047};
+    for (int y = 0; y < 2; y++) begin
+      for (int x = 0; x < THRESHOLD_WIDTH; x++) begin
+        threshold_case[0][y][x] = -1;
+        threshold_case[1][y][x] = -1;
+      end
+    end
+
+    for (int group = 0; group < 4; group++) begin
+      list = group % 2;
+      first = THRESHOLD_GROUP * group;
+      for (int x = first; x < first + THRESHOLD_GROUP; x++) begin
+        threshold_ref[0][x] = group / 2;
+        threshold_ref[1][x] = group / 2;
+        for (int l = 0; l < 2; l++) begin
+          for (int component = 0; component < 2; component++) threshold_mv[l][component][0][x] = base[l][component];
+        end
+      end
+
+      // differences of up to 4 in quarter samples
+      for (kind = 0; kind < 12; kind++) begin
+        if (kind % 2 == 0) begin
+          threshold_mv[list][0][0][first + 1 + kind] += THRESHOLD_STEP[kind][0];
+          threshold_mv[list][1][0][first + 1 + kind] += THRESHOLD_STEP[kind][1];
+        end
+        threshold_case[0][0][first + 1 + kind] = rules::threshold_label(0, list, group / 2, kind);
+        threshold_case[1][1][first + kind] = rules::threshold_label(1, list, group / 2, kind);
+      end
+
+      // 12-bit extremes
+      for (int k = 0; k < 5; k++) threshold_mv[list][1][0][first + 13 + k] = extreme[k];
+      for (kind = 12; kind < 16; kind++) begin
+        for (int k = 1; k < 5; k++) begin
+          if (extreme[k - 1] == THRESHOLD_EXTREME[kind - 12][0] && extreme[k] == THRESHOLD_EXTREME[kind - 12][1]) begin
+            threshold_case[0][0][first + 13 + k] = rules::threshold_label(0, list, group / 2, kind);
+          end
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (extreme[k] == THRESHOLD_EXTREME[kind - 12][0] && threshold_case[1][1][first + 13 + k] < 0) begin
+            threshold_case[1][1][first + 13 + k] = rules::threshold_label(1, list, group / 2, kind);
+            break;
+          end
+        end
+      end
+    end
+
+    for (int x = 0; x < THRESHOLD_WIDTH; x++) begin
+      for (int l = 0; l < 2; l++) begin
+        for (int component = 0; component < 2; component++) threshold_mv[l][component][1][x] = threshold_mv[l][component][0][x];
+      end
+      if (threshold_case[1][1][x] >= 0) begin
+        list = (threshold_case[1][1][x] / 32) % 2;
+        kind = threshold_case[1][1][x] % 16;
+        if (kind < 12) begin
+          threshold_mv[list][0][1][x] += THRESHOLD_STEP[kind][0];
+          threshold_mv[list][1][1][x] += THRESHOLD_STEP[kind][1];
+        end else begin
+          threshold_mv[list][1][1][x] = THRESHOLD_EXTREME[kind - 12][1];
+        end
+      end
+    end
+  endfunction
+
+  // residuals that take the bi-predicted samples to the flat level of the macroblock
+  function automatic mb_t threshold_samples(mb_t mb, field_cfg_t c, int x, int y);
+    int i;
+    int j;
+    int comp;
+    int size;
+    int prediction [2];
+    for (int n = 0; n < 384; n++) begin
+      comp = n < 256 ? 0 : n < 320 ? 1 : 2;
+      size = comp == 0 ? 16 : 8;
+      i = comp == 0 ? n / 16 : (n % 64) / 8;
+      j = comp == 0 ? n % 16 : n % 8;
+      for (int l = 0; l < 2; l++) begin
+        prediction[l] = rule.predicted_sample(c, l, threshold_ref[y][x], threshold_mv[l][0][y][x], threshold_mv[l][1][y][x],
+                                         comp, size * x + j, size * y + i);
+      end
+      mb.res[n] = THRESHOLD_LEVEL[(x + y) % 2] - ((prediction[0] + prediction[1] + 1) >>> 1);
+    end
+    return mb;
+  endfunction
+
+  // p1 to q1 of luma lines that no other edge reaches: rows 3 to 12 of the left edges, columns 3 to 12
+  // of the top edges
+  function automatic void threshold_spots(field_cfg_t c);
+    int rows [$];
+    int label;
+    int level;
+    for (int n = 0; n < c.width * c.height; n++) begin
+      int x;
+      int y;
+      x = n % c.width;
+      y = n / c.width;
+      level = THRESHOLD_LEVEL[(x + y) % 2];
+      rows.delete();
+      for (int r = y > 0 ? -2 : 0; r < 14; r++) rows.push_back(r);
+      if (y == c.height - 1) for (int r = 14; r < 16; r++) rows.push_back(r);
+      foreach (rows[beat]) begin
+        if (rows[beat] >= 3 && rows[beat] <= 12) begin
+          label = threshold_case[0][y][x];
+          if (label >= 0) begin
+            rule.add_spots(n, beat, 0, 0, rules::threshold_worked(label, level, 204 - level, 1'b0), rules::threshold_name(label));
+            rule.add_spots(n, beat, 1, 1, rules::threshold_worked(label, level, 204 - level, 1'b1), rules::threshold_name(label));
+          end
+          label = x + 1 < c.width ? threshold_case[0][y][x + 1] : -1;
+          if (label >= 0) begin
+            rule.add_spots(n, beat, 14, 14, rules::threshold_worked(label, level, 204 - level, 1'b1), rules::threshold_name(label));
+            rule.add_spots(n, beat, 15, 15, rules::threshold_worked(label, level, 204 - level, 1'b0), rules::threshold_name(label));
+          end
+        end
+        label = threshold_case[1][y][x];
+        if (label >= 0 && rows[beat] >= -2 && rows[beat] <= 1) begin
+          for (int k = 3; k <= 12; k++) begin
+            rule.add_spots(n, beat, k, k, rules::threshold_worked(label, rows[beat] < 0 ? 204 - level : level,
+                                                      rows[beat] < 0 ? level : 204 - level,
+                                                      rows[beat] == -2 || rows[beat] == 1), rules::threshold_name(label));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Edges whose strength rests on one difference alone, counted from the planned vectors, which the
+  // request link shows to be the final vectors of the design: both lists used with the same parity on
+  // both sides, the other list equal and one component apart.
+  function automatic void threshold_cover(field_cfg_t c, output int covered [128]);
+    int px;
+    int py;
+    int moved;
+    int list;
+    int kind;
+    int difference [2];
+    int p_y;
+    int q_y;
+    bit clean;
+    foreach (covered[n]) covered[n] = 0;
+    for (int y = 0; y < c.height; y++) begin
+      for (int x = 0; x < c.width; x++) begin
+        for (int top_edge = 0; top_edge < 2; top_edge++) begin
+          if ((top_edge == 0 && x == 0) || (top_edge == 1 && y == 0)) continue;
+          px = top_edge == 0 ? x - 1 : x;
+          py = top_edge == 0 ? y : y - 1;
+          clean = 1'b1;
+          moved = 0;
+          list = 0;
+          for (int l = 0; l < 2; l++) begin
+            clean &= rule.plan_uses[y][x][l] && rule.plan_uses[py][px][l]
+                     && c.par[l][rule.plan_refs[y][x][l]] == c.par[l][rule.plan_refs[py][px][l]];
+            if (rule.plan_mv[y][x][l][0] != rule.plan_mv[py][px][l][0] || rule.plan_mv[y][x][l][1] != rule.plan_mv[py][px][l][1]) begin
+              moved++;
+              list = l;
+            end
+          end
+          if (!clean || moved != 1) continue;
+          difference[0] = rule.plan_mv[y][x][list][0] - rule.plan_mv[py][px][list][0];
+          difference[1] = rule.plan_mv[y][x][list][1] - rule.plan_mv[py][px][list][1];
+          p_y = rule.plan_mv[py][px][list][1];
+          q_y = rule.plan_mv[y][x][list][1];
+          kind = -1;
+          for (int k = 0; k < 4; k++) begin
+            if (difference[0] == 0 && p_y == THRESHOLD_EXTREME[k][0] && q_y == THRESHOLD_EXTREME[k][1]) kind = 12 + k;
+          end
+          for (int k = 0; k < 12; k++) begin
+            if (kind < 0 && difference[0] == THRESHOLD_STEP[k][0] && difference[1] == THRESHOLD_STEP[k][1]) kind = k;
+          end
+          if (kind >= 0) covered[rules::threshold_label(top_edge, list, int'(c.par[list][rule.plan_refs[y][x][list]]), kind)]++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic field_cfg_t threshold_cfg();
+    field_cfg_t c;
+    c.width = THRESHOLD_WIDTH;
+    c.height = 2;
+    c.parity = 1'b0;
+    c.\dist [0] = '{4, 8};
+    c.\dist [1] = '{2, 16};
+    c.par = '{'{1'b0, 1'b1}, '{1'b0, 1'b1}};
+    c.alpha_offset = 0;
+    c.beta_offset = 0;
+    c.filter_off = 1'b0;
+    return c;
+  endfunction
+
+  task automatic threshold_field(field_cfg_t c);
+    mb_queue_t  mbs;
+    int         covered [128];
+    string      line;
+    string      side;
+    int         seen;
+    int         groups;
+    int         kinds;
+    threshold_layout();
+    for (int y = 0; y < c.height; y++) begin
+      for (int x = 0; x < c.width; x++) begin
+        mb_t mb;
+        mb = blank_mb(B_BI);
+        mb.qp = 36;
+        mb.ref_idx = threshold_ref[y][x] != 0 ? 2'b11 : 2'b00;
+        for (int l = 0; l < 2; l++) rule.set_target(c.width * y + x, l, threshold_mv[l][0][y][x], threshold_mv[l][1][y][x]);
+        mb = threshold_samples(mb, c, x, y);
+        mbs.push_back(mb);
+      end
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+    threshold_cover(c, covered);
+    threshold_spots(c);
+    wait_field_done(200000, "vector threshold field");
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
+
+    // edges and checked samples of each case
+    groups = 8;
+    for (int group = 0; group < groups; group++) begin
+      side = "left";
+      if (group >= 4) side = "top";
+      line = $sformatf("- vector threshold cover, %0s edges, list %0d, reference parity %0d, edges/samples:", side,
+                       (group / 2) % 2, group % 2);
+      kinds = 16;
+      for (int kind = 0; kind < kinds; kind++) begin
+        seen = rule.case_seen.exists(rules::threshold_name(16 * group + kind)) ? rule.case_seen[rules::threshold_name(16 * group + kind)] : 0;
+        if (kind > 0) line = {line, ","};
+        line = {line, $sformatf(" %s %0d/%0d", rules::threshold_kind(kind), covered[16 * group + kind], seen)};
+        if (covered[16 * group + kind] == 0 || seen != 40) begin
+          fail($sformatf("%s: %0d edges and %0d samples checked, 1 and 40 intended", rules::threshold_name(16 * group + kind),
+                         covered[16 * group + kind], seen));
+        end
+      end
+      $display("%s", line);
+    end
+  endtask
+
+  // luma columns of every row of a message in a field of one row, where beat k holds row k
+  function automatic void add_row_spots(int message, int first, int last, int value, string label);
+    for (int row = 0; row < 16; row++) rule.add_spots(message, row, first, last, value, label);
+  endfunction
+
+  // a chroma column of both components in a field of one row, two rows a beat from beat 16
+  function automatic void add_chroma_spots(int message, int column, int value, string label);
+    for (int beat = 16; beat < 24; beat++) begin
+      rule.add_spots(message, beat, column, column, value, label);
+      rule.add_spots(message, beat, 8 + column, 8 + column, value, label);
+    end
+  endfunction
+
+  function automatic void flat_samples(input int left, input int right, input int chroma_level,
+                                       output int luma [16][16], output int chroma [8][8]);
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) luma[i][j] = j < 8 ? left : right;
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) chroma[i][j] = chroma_level;
+    end
+  endfunction
+
+  // the line 7E 7E 7E | 81 81 81 at quantiser 16 with FILTER 0x00000F00, across the left edge of a
+  // macroblock whose vector is 8 quarter samples from its neighbor's, and across the inner edge of a
+  // P_INTER macroblock with cbp 0xF
+  task automatic clip_case_field(field_cfg_t c);
+    mb_queue_t mbs;
+    int        luma [16][16];
+    int        chroma [8][8];
+    if (filter_word(c) !== 32'h0000_0f00) fail($sformatf("bench: FILTER %h for the CLIP case", filter_word(c)));
+    for (int x = 0; x < 3; x++) begin
+      mb_t mb;
+      mb = zero_vector_mb(16, 4'b1111);
+      rule.set_target(x, 0, x == 2 ? 8 : 0, 0);
+      if (x == 0) flat_samples('h7e, 'h81, 'h80, luma, chroma);
+      else if (x == 1) flat_samples('h7e, 'h7e, 'h7e, luma, chroma);
+      else flat_samples('h81, 'h81, 'h81, luma, chroma);
+      mb = rule.set_samples(mb, c, x, 0, luma, chroma, x == 2 ? 8 : 0, 0);
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    // ia 16, ib 31: alpha 4, beta 6, CLIP 1; d = clip(-1, 1, (9 + 0 + 4) >> 3) = 1, so P0 = 7F and Q0 = 80;
+    // P1 = 7E + ((3 + 7E - 80 + 4) >> 3) = 7E and Q1 = 81 - ((3 + 7F - 81 + 4) >> 3) = 81
+    add_row_spots(1, 13, 14, 'h7e, "CLIP 1 at index 16, strength 1 from vectors");
+    add_row_spots(1, 15, 15, 'h7f, "CLIP 1 at index 16, strength 1 from vectors");
+    add_row_spots(2, 0, 0, 'h80, "CLIP 1 at index 16, strength 1 from vectors");
+    add_row_spots(2, 1, 2, 'h81, "CLIP 1 at index 16, strength 1 from vectors");
+    add_chroma_spots(1, 7, 'h7f, "CLIP 1 at index 16, strength 1 from vectors");
+    add_chroma_spots(2, 0, 'h80, "CLIP 1 at index 16, strength 1 from vectors");
+    add_row_spots(0, 5, 7, 'h7e, "CLIP line on the inner edge of an inter macroblock, strength 0");
+    add_row_spots(0, 8, 10, 'h81, "CLIP line on the inner edge of an inter macroblock, strength 0");
+    add_row_spots(0, 13, 15, 'h81, "equal vectors across a macroblock edge, strength 0");
+    add_row_spots(1, 0, 2, 'h7e, "equal vectors across a macroblock edge, strength 0");
+    wait_field_done(50000, "CLIP case field");
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
+  endtask
+
+  // an intra macroblock at quantiser 40, offsets 0: ia 40, alpha 35, beta 9
+  task automatic intra_field(field_cfg_t c);
+    mb_queue_t mbs;
+    mb_t       mb;
+    int        luma [16][16];
+    int        chroma [8][8];
+    mb = blank_mb(INTRA);
+    mb.qp = 40;
+    mb.field_start = 1'b1;
+    flat_samples('h64, 'h68, 'h66, luma, chroma);
+    intra_samples(mb, luma, chroma);
+    mbs.push_back(mb);
+    start_field(c, mbs);
+
+    // 64 64 64 | 68 68 68 across the inner vertical edge: s = 100 + 104 + 2 = 206, |p0 - q0| = 4 < (35 >> 2) + 2
+    // and ap = aq = 0, so P0 = (100 + 100 + 206) >> 2 = 65, P1 = (200 + 206) >> 2 = 65,
+    // Q0 = (104 + 104 + 206) >> 2 = 67 and Q1 = (208 + 206) >> 2 = 67
+    add_row_spots(0, 5, 5, 'h64, "intra inner edge at quantiser 40, strength 2");
+    add_row_spots(0, 6, 7, 'h65, "intra inner edge at quantiser 40, strength 2");
+    add_row_spots(0, 8, 9, 'h67, "intra inner edge at quantiser 40, strength 2");
+    add_row_spots(0, 10, 10, 'h68, "intra inner edge at quantiser 40, strength 2");
+    wait_field_done(50000, "intra field");
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
+  endtask
+
+  // P_INTER macroblocks at quantiser 40, offsets 0: ia 40, alpha 35, beta 9, CLIP 3
+  task automatic quantiser_40_field(field_cfg_t c);
+    mb_queue_t mbs;
+    int        luma [16][16];
+    int        chroma [8][8];
+    for (int x = 0; x < 4; x++) begin
+      mb_t mb;
+      mb = zero_vector_mb(40, 4'b1111);
+      rule.set_target(x, 0, x == 3 ? 8 : 0, 0);
+      if (x < 2) flat_samples('h80, 'h84, 'h80, luma, chroma);
+      else flat_samples(x == 2 ? 100 : 104, x == 2 ? 100 : 104, x == 2 ? 100 : 104, luma, chroma);
+      if (x == 2) for (int i = 0; i < 16; i++) luma[i][14] = 104;
+      mb = rule.set_samples(mb, c, x, 0, luma, chroma, x == 3 ? 8 : 0, 0);
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    // P_INTER with equal vectors and references, cbp 0xF: the inner edges and the edge between them keep
+    // their samples
+    for (int x = 0; x < 2; x++) begin
+      add_row_spots(x, 5, 7, 'h80, "inner edge of a P_INTER macroblock at quantiser 40, strength 0");
+      add_row_spots(x, 8, 10, 'h84, "inner edge of a P_INTER macroblock at quantiser 40, strength 0");
+    end
+    add_row_spots(0, 13, 15, 'h84, "equal vectors across a macroblock edge, strength 0");
+    add_row_spots(1, 0, 2, 'h80, "equal vectors across a macroblock edge, strength 0");
+    add_row_spots(1, 13, 15, 'h84, "equal vectors across a macroblock edge, strength 0");
+    add_row_spots(2, 0, 2, 100, "equal vectors across a macroblock edge, strength 0");
+
+    // strength 1 from vectors, 100 104 100 | 104 104 104: d = (12 + 0 + 4) >> 3 = 2, P0 = Q0 = 102,
+    // P1 = 104 + ((-6 + 100 - 102 + 4) >> 3) = 103, Q1 = 104 - ((3 (104 - 102) + 102 - 104 + 4) >> 3) = 103
+    // (104 by the former rule); chroma 100 100 | 104 104: d = 1
+    add_row_spots(2, 13, 13, 100, "strength-1 Q1 rounding");
+    add_row_spots(2, 14, 14, 103, "strength-1 Q1 rounding");
+    add_row_spots(2, 15, 15, 102, "strength-1 Q1 rounding");
+    add_row_spots(3, 0, 0, 102, "strength-1 Q1 rounding");
+    add_row_spots(3, 1, 1, 103, "strength-1 Q1 rounding");
+    add_row_spots(3, 2, 2, 104, "strength-1 Q1 rounding");
+    add_chroma_spots(2, 7, 101, "strength-1 Q1 rounding");
+    add_chroma_spots(3, 0, 103, "strength-1 Q1 rounding");
+    wait_field_done(50000, "quantiser 40 field");
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
+  endtask
+
+  // the model's expectation of one luma row of a message in a field of one row, and of the matching
+  // sample of the macroblock's boundary store, for a row whose reference the bench replaced
+  function automatic void replace_row(int message, int row, int values [16]);
+    logic [127:0] beat;
+    logic [47:0]  store;
+    for (int s = 0; s < 16; s++) beat[8 * s +: 8] = 8'(values[s]);
+    model.pix_data[24 * message + row] = beat;
+    store = model.boundary_stores[16 * message + 8 + row / 4];
+    store[8 * (row % 4) +: 8] = 8'(values[15]);
+    model.boundary_stores[16 * message + 8 + row / 4] = store;
+  endfunction
+
+  // vectors (1, 0) and (3, 0) over reference rows that step from 0 to 255, no residual, filter off
+  task automatic interpolation_field(field_cfg_t c);
+    mb_queue_t mbs;
+    int        worked [2][2][16];
+    for (int x = 0; x < 2; x++) begin
+      mb_t mb;
+      mb = zero_vector_mb(32, 4'b0000);
+      rule.set_target(x, 0, x == 0 ? 1 : 3, 0);
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+
+    // row 5 holds 0 up to column 6, row 10 up to column 25
+    rule.directed_step.delete();
+    rule.directed_step[5] = 6;
+    rule.directed_step[10] = 25;
+    rule.directed = 1'b1;
+    start_field(c, mbs);
+
+    // (1, 0): ix = 0, QL (-1, -2, 96, 42, -7, 0) on columns 4 to 9 of row 5, 0 0 0 255 255 255, gives
+    // (35 x 255 + 64) >> 7 = 70 at column 6; one column left only tap 4 meets 255, (-7 x 255 + 64) >> 7 < 0,
+    // one column right taps 2 to 4 do, 131 x 255, above 255; row 10 is 0 throughout
+    // (3, 0): ix = 16, QR (0, -7, 42, 96, -2, -1) on columns 23 to 28 of row 10 gives (93 x 255 + 64) >> 7 = 185
+    // at column 9, 0 left of it, 255 right of it; row 5 is 255 throughout
+    for (int j = 0; j < 16; j++) begin
+      worked[0][0][j] = j < 6 ? 0 : j == 6 ? 70 : 255;
+      worked[0][1][j] = 0;
+      worked[1][0][j] = 255;
+      worked[1][1][j] = j < 9 ? 0 : j == 9 ? 185 : 255;
+    end
+    for (int x = 0; x < 2; x++) begin
+      replace_row(x, 5, worked[x][0]);
+      replace_row(x, 10, worked[x][1]);
+      for (int j = 0; j < 16; j++) begin
+        rule.add_spots(x, 5, j, j, worked[x][0][j], x == 0 ? "six-tap quarter sample, fraction 1" : "six-tap rows beside the step");
+        rule.add_spots(x, 10, j, j, worked[x][1][j], x == 1 ? "six-tap quarter sample, fraction 3" : "six-tap rows beside the step");
+      end
+    end
+    wait_field_done(50000, "interpolation field");
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
+    rule.directed = 1'b0;
+    rule.directed_step.delete();
+  endtask
+
+  // field parity and reference parities 0, distances 1, so candidates keep their vectors
+  task automatic median_field(field_cfg_t c);
+    mb_queue_t mbs;
+    for (int n = 0; n < 6; n++) begin
+      mb_t mb;
+      mb = zero_vector_mb(stim.range(STIMULUS, 24, 40), 4'(stim.word(STIMULUS)));
+      stim.fill_residual(mb, 8, 1'b0);
+      mbs.push_back(mb);
+    end
+    rule.set_target(0, 0, 0, 0);
+    rule.set_target(1, 0, 0, 0);
+    rule.set_target(2, 0, 0, 20);
+    rule.set_target(3, 0, 16, 0);
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    // (1, 1): A (16, 0), B (0, 0), C (0, 20): AB 16, BC 20, CA 36, median BC, so A; no difference
+    expect_vector(0, 1, 1, 0, 16, 0, "distance median BC: A, A (16, 0) B (0, 0) C (0, 20)");
+    // (2, 1): A (16, 0), B (0, 20), D (0, 0) for C: AB 36, BC 20, CA 16, median BC, so A
+    expect_vector(0, 2, 1, 0, 16, 0, "distance median BC: A, with D for C");
+    wait_field_done(50000, "distance median field");
+  endtask
+
+  // P_SKIP in a P field of five by four with distances 1 and 2 and parities 0 and 1 for reference
+  // indices 0 and 1; each P_SKIP carries reference index 1 in its header, which it must ignore.
+  // Layout: kind, reference index, target vector
+  localparam int SKIP_LAYOUT [20][4] = '{'{P_INTER, 0, 8, 4}, '{P_INTER, 0, -6, 10}, '{P_INTER, 0, 0, 0},
+                                         '{P_INTER, 0, -4, 2}, '{P_SKIP, 1, 0, 0},
+                                         '{P_SKIP, 1, 0, 0}, '{P_INTER, 0, 4, -2}, '{P_SKIP, 1, 0, 0},
+                                         '{P_INTER, 0, 4, -2}, '{P_INTER, 0, -4, 2},
+                                         '{P_INTER, 1, 0, 0}, '{P_SKIP, 1, 0, 0}, '{P_INTER, 0, 0, 0},
+                                         '{P_SKIP, 1, 0, 0}, '{P_SKIP, 1, 0, 0},
+                                         '{P_INTER, 0, 1, 0}, '{P_SKIP, 1, 0, 0}, '{INTRA, 0, 0, 0},
+                                         '{P_SKIP, 1, 0, 0}, '{P_INTER, 0, 2, 2}};
+
+  task automatic skip_field(field_cfg_t c);
+    mb_queue_t mbs;
+    foreach (SKIP_LAYOUT[n]) begin
+      mb_t mb;
+      mb = blank_mb(SKIP_LAYOUT[n][0]);
+      mb.qp = stim.range(STIMULUS, 24, 40);
+      mb.cbp = 4'(stim.word(STIMULUS));
+      mb.ref_idx = 2'(SKIP_LAYOUT[n][1]);
+      if (SKIP_LAYOUT[n][0] == INTRA) stim.fill_intra(mb);
+      else stim.fill_residual(mb, 8, 1'b0);
+      if (SKIP_LAYOUT[n][0] == P_INTER) rule.set_target(n, 0, SKIP_LAYOUT[n][2], SKIP_LAYOUT[n][3]);
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    // (4, 0): B outside; A (-4, 2) alone would have given (-4, 2)
+    expect_vector(0, 4, 0, 0, 0, 0, "P_SKIP zero: B outside the field");
+    // (0, 1): A outside; B (8, 4), C (-6, 10): AB 12, BC 20, CA 16 would have given B
+    expect_vector(0, 0, 1, 0, 0, 0, "P_SKIP zero: A outside the field");
+    // (2, 1): B (0, 0) of index 0; A (4, -2), C (-4, 2): AB 6, BC 6, CA 12 would have given C
+    expect_vector(0, 2, 1, 0, 0, 0, "P_SKIP zero: B a reference-0 zero vector");
+    // (3, 2) and (4, 2): A (0, 0) of index 0, the second a P_SKIP itself; B (4, -2), C (-4, 2) and
+    // B (-4, 2), D (4, -2) would have given C and D
+    expect_vector(0, 3, 2, 0, 0, 0, "P_SKIP zero: A a reference-0 zero vector");
+    expect_vector(0, 4, 2, 0, 0, 0, "P_SKIP zero: A a reference-0 zero vector");
+    // (1, 2): A (0, 0) of index 1 is no zero case; scaled from distance 2, parity 1: y = (2 x 256 + 256) >> 9
+    // = 1, so A (0, 1), B (4, -2), C (0, 0): AB 7, BC 6, CA 1, median BC, so A
+    expect_vector(0, 1, 2, 0, 0, 1, "P_SKIP, A a reference-1 zero vector: distance median BC: A");
+    // (1, 3): A (1, 0), B (0, 1), C (0, 0): AB 2, BC 1, CA 1, median BC, so A
+    expect_vector(0, 1, 3, 0, 1, 0, "P_SKIP, no zero neighbor: distance median BC: A");
+    wait_field_done(80000, "P_SKIP field");
+  endtask
+
+  // direct vectors of seed 1's co-located replies: x, y, the reply's low 31 bits, then list 0 and list 1,
+  // for DIST[0][0] 3, DIST[1][0] 5, PAR[0][0] 1, PAR[1][0] 0, field parity 0
+  localparam int DIRECT_CASES [4][7] = '{'{3, 1, 32'h4900_4ff8, -2, -1, 4, -2},
+                                         '{2, 0, 32'h6d60_6f90, -25, 354, 43, -593},
+                                         '{4, 1, 32'h6b80_0800, -558, -559, 930, 929},
+                                         '{1, 0, 32'h2f01_bfe8, 0, 0, 0, 0}};
+
+  task automatic direct_field(field_cfg_t c);
+    mb_queue_t mbs;
+    bit        worked;
+    for (int n = 0; n < 12; n++) mbs.push_back(stim.random_mb(n % 2 == 0 ? B_DIRECT : B_SKIP));
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    // s = sign(n) (((16384 / dc) (1 + |n| dt) - 1) >> 14)
+    // (3, 1): dc 9, n (-8, 4): list 0 dt 3: (1820 x 25 - 1) >> 14 = 2, (1820 x 13 - 1) >> 14 = 1, so (-2, 1 - 2);
+    //   list 1 dt 5: (1820 x 41 - 1) >> 14 = 4, (1820 x 21 - 1) >> 14 = 2, so (4, -2)
+    // (2, 0): dc 13, parity 1, n (-112, 1544): list 0: (1260 x 337 - 1) >> 14 = 25, (1260 x 4633 - 1) >> 14 = 356,
+    //   so (-25, 354); list 1: (1260 x 561 - 1) >> 14 = 43, (1260 x 7721 - 1) >> 14 = 593, so (43, -593)
+    // (4, 1): dc 11, parity 1, n (-2048, -2046): list 0: (1489 x 6145 - 1) >> 14 = 558, (1489 x 6139 - 1) >> 14
+    //   = 557, so (-558, -559); list 1: 930 and 929, so (930, 929)
+    // (1, 0): not valid, so zero vectors
+    worked = 1'b1;
+    foreach (DIRECT_CASES[k]) begin
+      if (colocated(seed, DIRECT_CASES[k][0], DIRECT_CASES[k][1]) !== 31'(DIRECT_CASES[k][2])) worked = 1'b0;
+    end
+    if (worked) begin
+      foreach (DIRECT_CASES[k]) begin
+        for (int l = 0; l < 2; l++) begin
+          expect_vector(l, DIRECT_CASES[k][0], DIRECT_CASES[k][1], 0, DIRECT_CASES[k][3 + 2 * l],
+                        DIRECT_CASES[k][4 + 2 * l], DIRECT_CASES[k][2] & 32'h4000_0000 ? "direct scaling" :
+                        "direct, co-located not valid");
+        end
+      end
+    end else begin
+      $display("- direct cases worked out for seed 1 only, not checked with seed %0d", seed);
+    end
+    wait_field_done(50000, "direct field");
+  endtask
+
+  // each directed field, or with +only=name the named one alone
+  string only_field = "";
+  bit    first_field = 1'b1;
+
+  function automatic bit field_chosen(string name);
+    return only_field == "" || only_field == name;
+  endfunction
+
+  task automatic next_field(field_cfg_t c);
+    if (first_field) begin
+      bring_up(c, '0);
+      fetch_latency = 6;
+      fetch_jitter = 4;
+      first_field = 1'b0;
+    end else begin
+      wait_idle("directed field");
+      configure(c);
+    end
+  endtask
+
+  task automatic run_arithmetic();
+    field_cfg_t c;
+    void'($value$plusargs("only=%s", only_field));
+
+    if (field_chosen("clip")) begin
+      c = make_cfg(3, 1, 1'b0);
+      c.beta_offset = 15;
+      next_field(c);
+      clip_case_field(c);
+    end
+
+    if (field_chosen("intra")) begin
+      c = make_cfg(1, 1, 1'b0);
+      next_field(c);
+      intra_field(c);
+    end
+
+    if (field_chosen("quantiser_40")) begin
+      c = make_cfg(4, 1, 1'b0);
+      next_field(c);
+      quantiser_40_field(c);
+    end
+
+    if (field_chosen("interpolation")) begin
+      c = make_cfg(2, 1, 1'b0);
+      c.filter_off = 1'b1;
+      next_field(c);
+      interpolation_field(c);
+    end
+
+    if (field_chosen("median")) begin
+      c = make_cfg(3, 2, 1'b0);
+      c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+      c.\dist = '{'{1, 1}, '{1, 1}};
+      next_field(c);
+      median_field(c);
+    end
+
+    if (field_chosen("skip")) begin
+      c = make_cfg(5, 4, 1'b0);
+      c.par = '{'{1'b0, 1'b1}, '{1'b0, 1'b0}};
+      c.\dist = '{'{1, 2}, '{1, 1}};
+      next_field(c);
+      skip_field(c);
+    end
+
+    if (field_chosen("direct")) begin
+      c = make_cfg(6, 2, 1'b0);
+      c.par[0][0] = 1'b1;
+      c.par[1][0] = 1'b0;
+      c.\dist [0][0] = 3;
+      c.\dist [1][0] = 5;
+      next_field(c);
+      direct_field(c);
+    end
+
+    if (field_chosen("threshold")) begin
+      c = threshold_cfg();
+      next_field(c);
+      threshold_field(c);
     end
     $display("[%0t] %s: %0d samples checked against values worked out by hand", $realtime, test_name, spots_checked);
     report_mv_latency();
@@ -1834,6 +3059,8 @@ module vdec_tb;
     report_mv_latency();
   endtask
 
+  localparam int LATENCY_HOLDS [4] = '{5, 12, 23, 40};
+
   task automatic run_fabric_reset();
     field_cfg_t  c;
     logic [31:0] value;
@@ -1842,6 +3069,11 @@ module vdec_tb;
     bring_up(c, IRQ_ENABLE);
     fetch_latency = 40;
     fetch_jitter = 12;
+
+    // MV_LATENCY after hresetn for several hold lengths, then the core back up
+    foreach (LATENCY_HOLDS[k]) latency_after_hresetn(make_cfg(2, 1, 1'b0), LATENCY_HOLDS[k]);
+    configure(c);
+    power_up(IRQ_ENABLE);
 
     // field done left pending, so that hresetn has a set IRQ bit to clear
     run_field(c, stim.random_field(c, B_WEIGHTS), 100000, "field before hresetn");
@@ -1888,6 +3120,64 @@ module vdec_tb;
     run_field(c, stim.random_field(c, P_WEIGHTS), 100000, "field after hresetn");
     check_field_end(c, "field after hresetn");
     report_mv_latency();
+  endtask
+
+  // reads of one address in every hclk cycle, the first address phase at once
+  task automatic ahb_read_stream(input logic [11:0] address, output logic [31:0] values [24]);
+    ahb_address(address, 1'b0);
+    for (int n = 0; n < 24; n++) begin
+      ahb_step();
+      if (n == 23) ahb_idle();
+      @(negedge hclk);
+      values[n] = ahb_hrdata;
+    end
+    ahb_step();
+  endtask
+
+  // MV_LATENCY set by P_INTER macroblocks, then hresetn low for a number of hclk cycles and released
+  // with CTRL at its reset value: every read from the first cycle on must be 0
+  task automatic latency_after_hresetn(field_cfg_t c, int hold);
+    logic [31:0] value;
+    logic [31:0] reads [24];
+    string       text;
+    int          tries;
+    mb_queue_t   mbs;
+    configure(c);
+    power_up('0);
+    tries = 0;
+    do begin
+      mbs.delete();
+      for (int n = 0; n < c.width * c.height; n++) mbs.push_back(stim.random_mb(P_INTER));
+      mbs[0].field_start = 1'b1;
+      run_field(c, mbs, 50000, "P_INTER field before hresetn");
+      repeat (6) @(posedge hclk);
+      ahb_read(MV_LATENCY_ADDR, value);
+      tries++;
+    end while (value == 0 && tries < 4);
+    if (value == 0) fail("MV_LATENCY after hresetn: MV_LATENCY still 0 after P_INTER fields");
+    wait_idle("P_INTER field before hresetn");
+
+    @(posedge hclk);
+    #2.7;
+    hresetn = 1'b0;
+    repeat (hold - 1) @(posedge hclk);
+    ahb_step();
+    hresetn = 1'b1;
+    ahb_read_stream(MV_LATENCY_ADDR, reads);
+    isolate_check = 1'b1;
+    link_low_check = 1'b1;
+    text = "";
+    foreach (reads[n]) text = {text, $sformatf(" %0d", reads[n])};
+    rule.count_case("MV_LATENCY after hresetn");
+    rule.case_seen["MV_LATENCY after hresetn"]++;
+    foreach (reads[n]) begin
+      if (reads[n] !== 32'h0) begin
+        fail($sformatf("MV_LATENCY after hresetn: %0d before it, hresetn low %0d hclk cycles, reads from the first cycle after:%s",
+                       value, hold, text), 1'b1);
+        break;
+      end
+    end
+    expect_register(CTRL_ADDR, CTRL_RESET_VALUE, "after hresetn and the MV_LATENCY reads");
   endtask
 
   task automatic run_soft_reset_tile();
@@ -2139,6 +3429,18 @@ module vdec_tb;
     report_mv_latency();
   endtask
 
+  // every case with checks worked out by hand or from the rules must have been reached
+  function automatic void report_cases();
+    string line;
+    foreach (rule.case_due[label]) begin
+      $display("- case %s: %0d of %0d checks made", label, rule.case_seen[label], rule.case_due[label]);
+      if (rule.case_seen[label] == 0) fail($sformatf("case never reached: %s", label), 1'b1);
+    end
+    line = "- vector rule branches:";
+    foreach (rule.branches[branch]) line = {line, $sformatf(" %s %0d,", branch, rule.branches[branch])};
+    $display("%s", line);
+  endfunction
+
   // March C- makes ten accesses a word of 256, for each background and group in turn, on single-port
   // macros, so no whole run can end sooner
   localparam int BIST_MIN_CYCLES = 3 * 2 * 10 * 256;
@@ -2293,6 +3595,7 @@ module vdec_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     stim = new(seed);
     model = new(seed);
+    rule = new(seed);
     current = make_cfg(2, 1, 1'b0);
     $display("%s: seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
 
@@ -2311,8 +3614,10 @@ module vdec_tb;
       "registers": run_registers();
       "mbist": run_mbist();
       "power_sequence": run_power_sequence();
+      "arithmetic": run_arithmetic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    report_cases();
 
     $display("[%0t] %s: %0d cycles, %0d tile reads, %0d co-located reads, %0d vector stores, %0d boundary beats",
              $realtime, test_name, cycle, request_count[0], request_count[3], request_count[1], request_count[2]);
