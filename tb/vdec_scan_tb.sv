@@ -78,6 +78,33 @@ module vdec_scan_tb;
   int value;
   int seed;
 
+`ifdef VDEC_SCAN_MACRO_TAPS
+  // The pins of every macro come from a taps file of the partition netlist. While test_mode is
+  // high, whatever the chains hold, no macro may see its BIST enable, BIST memory or write enable,
+  // or functional memory enable high.
+  `include "bist_taps.vh"
+
+  int macro_high [MACROS];
+  int macro_first [MACROS];
+  int test_cycles = 0;
+
+  always @(negedge clk) begin
+    if (test_mode) begin
+      test_cycles++;
+      for (int m = 0; m < MACROS; m++) begin
+        if (pin_bist_en[m] !== 1'b0 || pin_bist_men[m] !== 1'b0 || pin_bist_wen[m] !== 1'b0 || pin_men[m] !== 1'b0) begin
+          if (macro_high[m] == 0) begin
+            macro_first[m] = test_cycles;
+            $display("macro %0s: A_BIST_EN %b A_BIST_MEN %b A_BIST_WEN %b A_MEN %b in test-mode cycle %0d",
+                     macro_name(m), pin_bist_en[m], pin_bist_men[m], pin_bist_wen[m], pin_men[m], test_cycles);
+          end
+          macro_high[m]++;
+        end
+      end
+    end
+  end
+`endif
+
   initial begin
     // chain lengths from the netlist trace
     longest = 0;
@@ -161,6 +188,16 @@ module vdec_scan_tb;
       end
     end
     $display("longest chain %0d flops, %0d shift cycles", longest, cycles);
+`ifdef VDEC_SCAN_MACRO_TAPS
+    for (int m = 0; m < MACROS; m++) begin
+      if (macro_high[m] != 0) begin
+        failed++;
+        $display("macro %0s: an enable high in %0d of %0d test-mode cycles, first in cycle %0d, FAIL", macro_name(m),
+                 macro_high[m], test_cycles, macro_first[m]);
+      end
+    end
+    $display("macros: %0d watched through %0d test-mode cycles", MACROS, test_cycles);
+`endif
     if (failed == 0) begin
       $display("scan-shift: PASS");
     end else begin
