@@ -146,6 +146,7 @@ module vdec_core #(
     logic [2:0]  bist_group;
     logic        controller_bist_en;
     logic        controller_bist_men;
+    logic        controller_bist_wen;
     logic        bist_en;
     logic        bist_men;
     logic        bist_wen;
@@ -174,6 +175,7 @@ module vdec_core #(
     // wrappers' test_mode pin takes macro_hold, which is high during the BIST.
     assign bist_en  = controller_bist_en & ~test_mode;
     assign bist_men = controller_bist_men & ~test_mode;
+    assign bist_wen = controller_bist_wen & ~test_mode;
 
     assign scan_out = '0;
 
@@ -496,7 +498,7 @@ module vdec_core #(
         .bist_group   (bist_group),
         .bist_en      (controller_bist_en),
         .bist_men     (controller_bist_men),
-        .bist_wen     (bist_wen),
+        .bist_wen     (controller_bist_wen),
         .bist_ren     (bist_ren),
         .bist_addr    (bist_addr),
         .bist_invert  (bist_invert),

@@ -63,7 +63,6 @@ module vdec_bist_test_mode_tb;
   int errors = 0;
   int cycle = 0;
   int high [14];
-  int write_high [14];
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -117,26 +116,23 @@ module vdec_bist_test_mode_tb;
     return WORD_DATA & ((64'd1 << WIDTH[index]) - 64'd1);
   endfunction
 
-  // A_BIST_EN, A_BIST_MEN and A_MEN make an access and must stay low in test mode. A_BIST_WEN alone
-  // makes none and is only counted.
+  // every macro stays idle in test mode
   always @(negedge clk) begin
     if (test_mode) begin
       for (int m = 0; m < MACROS; m++) begin
-        if (pin_bist_en[m] !== 1'b0 || pin_bist_men[m] !== 1'b0 || pin_men[m] !== 1'b0) begin
+        if (pin_bist_en[m] !== 1'b0 || pin_bist_men[m] !== 1'b0 || pin_bist_wen[m] !== 1'b0 || pin_men[m] !== 1'b0) begin
           if (high[m] == 0) begin
             fail($sformatf("cycle %0d in test mode: %0s A_BIST_EN %b A_BIST_MEN %b A_BIST_WEN %b A_MEN %b", cycle,
                            macro_name(m), pin_bist_en[m], pin_bist_men[m], pin_bist_wen[m], pin_men[m]));
           end
           high[m]++;
         end
-        if (pin_bist_wen[m] !== 1'b0) write_high[m]++;
       end
     end
   end
 
   initial begin
     logic [63:0] value;
-    int          wen_macros;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -176,9 +172,6 @@ module vdec_bist_test_mode_tb;
       if (value !== word_of(m)) fail($sformatf("%0s word %h reads %h after the shift, %h before it", macro_name(m),
                                                WORD_ADDR, value, word_of(m)));
     end
-    wen_macros = 0;
-    for (int m = 0; m < MACROS; m++) wen_macros += write_high[m] != 0;
-    $display("sram-test-mode: %0d of %0d macros saw A_BIST_WEN high in test mode", wen_macros, MACROS);
     if (errors == 0) $display("sram-test-mode: PASS");
     else $display("sram-test-mode: FAIL");
     $finish;
