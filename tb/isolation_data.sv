@@ -122,7 +122,7 @@ module vdec_isolation_data;
     col_reads = model.col_reads;
     fd = open_file({name, "_tile.hex"});
     foreach (tile_reads[n]) begin
-      for (int k = 0; k < 56; k++) $fdisplay(fd, "%h", tile_reply_beat(seed, tile_reads[n], k, c));
+      for (int k = 0; k < 60; k++) $fdisplay(fd, "%h", tile_reply_beat(seed, tile_reads[n], k, c));
     end
     $fclose(fd);
     fd = open_file({name, "_col.hex"});

@@ -12,6 +12,7 @@ module vdec_isolation_tb;
   localparam [11:0] MV_LATENCY_ADDR = 12'h01c;
 
   localparam [31:0] ID_VALUE = 32'h5644_4543;
+  localparam integer TILE_BEATS = 60;
   localparam [31:0] CORE_RESET = 32'h1;
   localparam [31:0] ISOLATE = 32'h2;
   localparam [31:0] IRQ_ENABLE = 32'h4;
@@ -133,7 +134,7 @@ module vdec_isolation_tb;
   // stimulus and expected traffic of one field
   string       data_dir;
   reg [64:0]   hdr_mem [0:2047];
-  reg [127:0]  tile_mem [0:56 * 32 - 1];
+  reg [127:0]  tile_mem [0:TILE_BEATS * 32 - 1];
   reg [127:0]  col_mem [0:31];
   reg [47:0]   req_mem [0:3][0:255];
   reg [47:0]   req_load [0:255];
@@ -166,7 +167,7 @@ module vdec_isolation_tb;
       end
       $readmemh({prefix, "_hdr.hex"}, hdr_mem, 0, hdr_count - 1);
       $readmemh({prefix, "_pix.hex"}, pix_mem, 0, pix_count - 1);
-      if (req_count[0] != 0) $readmemh({prefix, "_tile.hex"}, tile_mem, 0, 56 * req_count[0] - 1);
+      if (req_count[0] != 0) $readmemh({prefix, "_tile.hex"}, tile_mem, 0, TILE_BEATS * req_count[0] - 1);
       if (req_count[3] != 0) $readmemh({prefix, "_col.hex"}, col_mem, 0, req_count[3] - 1);
       for (type_index = 0; type_index < 4; type_index = type_index + 1) begin
         if (req_count[type_index] != 0) begin
@@ -296,7 +297,7 @@ module vdec_isolation_tb;
     req_ready <= #1 traffic_on ? !stall[3] : 1'b1;
 
     if (tile_valid && tile_ready_seen) begin
-      length = fetch_type[fetch_head % 64] == 0 ? 56 : 1;
+      length = fetch_type[fetch_head % 64] == 0 ? TILE_BEATS : 1;
       fetch_beat = fetch_beat + 1;
       if (fetch_beat == length) begin
         fetch_head = fetch_head + 1;
@@ -306,9 +307,9 @@ module vdec_isolation_tb;
     send = fetch_head != fetch_tail && cycle >= fetch_due[fetch_head % 64] && !stall[7];
     tile_valid <= #1 send;
     if (send) begin
-      length = fetch_type[fetch_head % 64] == 0 ? 56 : 1;
+      length = fetch_type[fetch_head % 64] == 0 ? TILE_BEATS : 1;
       tile_last <= #1 fetch_beat == length - 1;
-      tile_data <= #1 fetch_type[fetch_head % 64] == 0 ? tile_mem[fetch_item[fetch_head % 64] * 56 + fetch_beat]
+      tile_data <= #1 fetch_type[fetch_head % 64] == 0 ? tile_mem[fetch_item[fetch_head % 64] * TILE_BEATS + fetch_beat]
                                                       : col_mem[fetch_item[fetch_head % 64]];
     end else begin
       tile_last <= #1 1'b0;
