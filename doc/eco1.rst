@@ -214,19 +214,17 @@ off release 1.0.1 alone. ``make handoff`` writes the ECO's views,
 Status
 ------
 
-Release 1.1 is not signed off. The partition passed its release run:
-``SIGNOFF PASS vdec_core-eco1: 32 passed`` at ``-j 4`` (commit 5b0873f), with setup +0.134
-ns, hold +0.032 ns, the targets above met (79 added, 65 removed, 6 resized, 2
-moved, 328 nets rerouted) and the four planted faults caught. The top's release run at ``-j 1`` (commit bd9b7c9) gave ``SIGNOFF
-FAIL vdec-eco1: 31 passed; failed: mutants``: every item and layer of T18
-kept, setup +0.432 ns, hold +0.016 ns, and the draw 25 of 30 against 85%,
-the command's processor limit having stopped its proof of survivor 32, a
-mutant of the deblocking filter that changes no output (the ``tool:`` row
-``vdec-eco1:mutants:all``). ``make signoff`` of a
-clean clone of bd9b7c9 rebuilt release 1.0.1's databases (equal to its sums),
-ran the ECO stage with the same counts and timing, passed the partition's
-sign-off and the project's checks on the ECO's netlists, and stopped at the
-top's sign-off step on a pair of flags that the command refuses; a whole
-``make signoff`` whose top step passes is still to be made. The figures and
-their runs are in runs/vdec_eco1_signoff_1.rst and
+Release 1.1 was not signed off. The partition passed its release run:
+``SIGNOFF PASS vdec_core-eco1: 32 passed`` at ``-j 4`` (commit 5b0873f), with
+setup +0.134 ns, hold +0.032 ns, the targets above met (79 added, 65
+removed, 6 resized, 2 moved, 328 nets rerouted) and the four planted faults
+caught. The top's release run at ``-j 1`` (commit bd9b7c9) gave ``SIGNOFF
+FAIL vdec-eco1: 31 passed; failed: mutants``, the command's processor limit
+having stopped its proof of an equivalent mutant of the deblocking filter.
+The figures and their runs are in runs/vdec_eco1_signoff_1.rst and
 runs/vdec_eco1_signoff_2.rst.
+
+Release 1.2 takes the rule into the RTL, with the rest of the AVS+
+arithmetic, and is laid out anew. The patches in ``eco/eco1`` apply only to
+release 1.1's sources, so ``eco/eco1.mk`` and its targets are left out of the
+build and CI. They run at commit 041d430, where the Makefile includes them.

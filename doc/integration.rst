@@ -10,18 +10,15 @@ switches, and holds the decoding logic and the 14 SRAMs. The block has no
 power switch of its own. Every port lies in the strip and is buffered there
 by an always-on cell, so the chip sees the same pins in every power state.
 
-This is release 1.0, and the block is not signed off at it. The sign-off
-command gave SIGNOFF PASS for the partition and for the top in one ``make
-signoff`` of one commit, and the partition's release run passed; the top's
-release run fails on its mutant draw alone, which stands as an open item of
-the command (section Sign-off status at the end of this manual).
-
-Figures name the run that produced them, as in the project's run table
-(Runs). Both levels of record come from one ``make signoff`` of a clean
-clone of commit d42770b (record "One make signoff of one commit (R15,
-T18)"): the partition R15, repaired by the ECO stage, and the top T18, built
-on R15's views. The whole sign-off run of each level, the netlist
-simulations and the project's other checks of both were made in that run.
+This manual is of release 1.2, which is not signed off. Its RTL, with the
+AVS+ arithmetic, is complete and passes the testbench, and its layout has
+not been made yet. Every figure below that comes from a layout or a netlist
+is of release 1.0.1, the last release signed off, and will change with
+release 1.2's layout. Release 1.0.1's figures name the run that produced
+them, as in the project's run table (Runs). Both of its levels come from one
+``make signoff`` of a clean clone of commit d42770b (record "One make signoff
+of one commit (R15, T18)"): the partition R15, repaired by the ECO stage,
+and the top T18, built on R15's views.
 
 Outline and pins
 ----------------
@@ -595,14 +592,13 @@ Not measured
   command leaves out over 10,000 cells; the top's DRC ran them on the strip
   and took the partition as clean from its own run.
 
-Sign-off status
----------------
+Sign-off of release 1.0.1
+-------------------------
 
-Release 1.0.1 is signed off at both levels. ``make signoff`` of a clean
-clone of commit d42770b built R15 and T18 and ran the sign-off of each
-level, and the release runs (``signoff run --release``) of commit 1b2166b
-judged the same databases with the top carrying the partition at R15's
-power:
+``make signoff`` of a clean clone of commit d42770b built R15 and T18 and
+ran the sign-off of each level, and the release runs (``signoff run
+--release``) of commit 1b2166b judged the same databases with the top
+carrying the partition at R15's power:
 
 =========  ===================  ===========  ==========  ===========  ==============
 Level      Verdict              Setup        Hold        Power        Run
@@ -616,31 +612,9 @@ top        SIGNOFF PASS, 31     +0.472 ns    +0.020 ns   76.14 mW     T18, relea
 The top's worst hold is at ``hdr_data[9]`` into the partition's pin at the
 fast corner, in every mode. Flat timing of both netlists with their own
 parasitics gives +0.343 ns setup and +0.017 ns hold (``make flat-timing``,
-R15 and T18).
+R15 and T18). The points that no check measures are listed under Not
+measured above, and the figures that rest on estimates under Views.
 
-One ``tool:`` row stands in ``signoff/pending``, the top's mutant draw. The
-command proves survivor 32, a rounding constant of the deblocking filter
-whose change alters no output (``make mutant-equivalence``), only when its
-proof ends within a fixed processor limit of 20 s. It did so in the release
-run of 1.0.1, so the draw was 26 of 30 (86.7%, at least 85%), and it did
-not in the release runs of release 1.0, beside other work, where the draw
-was 25 of 30.
-
-The mutant draw judges the testbench, not the netlist, so this item
-changes nothing that integration receives. The points that no check
-measures are listed under Not measured above, and the figures that rest on
-estimates under Views.
-
-ECO 1 (release 1.1, doc/eco1.rst) is not signed off: its top's release run
-failed on the mutant draw alone (a ``tool:`` row), and a whole ``make
-signoff`` whose top step passes is still to be made.
-``make handoff`` writes its views: the top's layout and pins are T18's, and
-the partition's views come from the ECO database X5, whose pins and
-abstract equal R15's. Its partition passed its release run (SIGNOFF PASS, 32
-checks passed, setup +0.134 ns, hold +0.032 ns, 73.28 mW), and its top T19
-passed every check of its own but the mutant draw, which judges the
-testbench and not the views (31 passed, setup +0.432 ns, hold +0.016 ns at
-``hdr_data[9]``, fast corner; runs/vdec_eco1_signoff_2.rst). The views
-that ``make handoff`` wrote in the ``make signoff`` of bd9b7c9 equal those of
-fac37b5 byte for byte but for the SPEF and GDS dates. ``make handoff-base`` writes the views
-of release 1.0.1.
+Release 1.1 (ECO 1, doc/eco1.rst) was not signed off, and release 1.2 takes
+its rule into the RTL. Its stage, patches and planted faults stay in
+``eco/`` outside the build and run at commit 041d430.
