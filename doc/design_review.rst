@@ -263,3 +263,100 @@ through from the requirements and the plan alone, with concrete cases.
      - The partition's ``[frozen]`` placement item in the ECO's sign-off
        run: 67 listed changes (65 removed, 2 moved start cells), no other
        (runs/vdec_eco1_signoff_1.rst).
+
+Findings of the release 1.2 review
+----------------------------------
+
+The plan of release 1.2 (the AVS+ arithmetic, the count handshake after a
+reset and the BIST ports in test mode) was worked through by one reviewer
+from the requirements and the plan alone. The filter, interpolation, vector
+and storage budgets were recomputed and held: two 60-word tiles in a
+124-word half of TB, 120 tile beats in a bi-predicted slot, intermediates of
+the six-tap filters within 20 bits, the direct product within 30 bits, and
+every new filter rule computable from what UR and UF keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - The CLIP case as first stated (7E 7E 7E \| 81 81 81 at ``qa`` 16 across
+       the inner edge of a ``P_INTER`` macroblock with ``cbp`` 0xF) has
+       strength 0 under the new boundary strength, so its expected 7E 7E 7F
+       \| 80 81 81 cannot occur.
+     - serious
+     - The case is put across a macroblock edge whose strength 1 comes from
+       a vector difference; the inner-edge form is kept as a case that must
+       stay unchanged.
+     - Bench run ``arithmetic``: "CLIP 1 at index 16, strength 1 from
+       vectors" and the inner-edge case at strength 0.
+   * - N2
+     - The peak load, bi-predicted macroblocks with every edge filtered,
+       cannot occur, because the inner edges of inter macroblocks are never
+       filtered.
+     - serious
+     - The specification (Pipeline and macroblock slot) defines the peak as
+       every macroblock edge filtered among intra macroblocks, and states that
+       the filter's cycles do not depend on the strengths.
+     - Bench run ``workload`` (``cycles_per_mb``); the workload's power is to
+       be measured on release 1.2's layout.
+   * - N3
+     - Luma strength 1 still needs ``p2`` exactly for ``P1``: at ``qa`` 40,
+       ``p1`` 7C, ``p0`` 7E, ``q0`` 86, ``q1`` 86, ``p2`` 78 gives ``P1`` 7C
+       and ``p2`` 84 gives 7E with the same stored magnitude.
+     - minor
+     - UF keeps the sign of ``p2`` - ``p0`` beside UR's magnitude, as
+       before; the specification says that the filter recovers ``p2``
+       wherever a rule uses it.
+     - Bench run ``mixed_fields``: intra and inter top edges with ``p2`` on
+       both sides of ``p0``.
+   * - N4
+     - The coded-block bits no longer decide anything, so their store in NV
+       and their path from the parser would be logic that serves no
+       function.
+     - minor
+     - The bits are ignored at the header and no longer carried or stored.
+     - Bench run ``arithmetic``: ``P_INTER`` inner edges with ``cbp`` 0xF
+       stay unchanged.
+   * - N5
+     - The top-left candidate D must be the macroblock above and to the left,
+       not the current row's left neighbor: in a 3 x 2 field, (2, 1) with A
+       (0, 0), B (20, 0) and D (30, 0) must predict (30, 0).
+     - minor
+     - D is read from the row above.
+     - Bench run ``arithmetic``: "distance median" at (2, 1) with D in
+       place of C.
+   * - N6
+     - A co-located reply with distance 0 has no value of 16384 / ``dc``.
+     - minor
+     - A distance of 0 gives a scaled vector of 0 (specification, Vector
+       prediction).
+     - Model and RTL agree by construction; no bench case yet.
+   * - N7
+     - Clearing the clk half of the count handshake with ``hresetn`` would
+       release clk registers at any clk phase.
+     - minor
+     - ``hresetn`` reaches the clk half through a reset synchronizer on
+       clk, and ``rst_n`` the hclk half through one on hclk.
+     - Bench run ``fabric_reset`` (``MV_LATENCY`` read in every ``hclk``
+       cycle after ``hresetn``); the sign-off's crossing check.
+   * - N8
+     - With the BIST enables cut by ``test_mode``, a fall of ``test_mode``
+       with the controller's registers left at 1 by shift makes an access on
+       the same edge.
+     - minor
+     - ``test_mode`` falls only while ``rst_n`` is low, which clears the
+       controller (integration manual, Scan).
+     - ``make sram-test-mode`` (no BIST pin high in test mode); the rule
+       itself is a requirement on the chip.
+   * - N9
+     - The requirements name four-tap luma filters, and the plan six taps.
+     - minor
+     - The six-tap quarter filters are the standard's four-tap half-sample
+       and quarter-sample stages composed; the specification says so.
+     - None needed.

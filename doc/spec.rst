@@ -196,6 +196,12 @@ Filter      taps (k = 0 to 5)         sum
 ``QR``      0, -7, 42, 96, -2, -1     128
 ==========  ========================  ===
 
+The standard writes these filters as four-tap stages: the half-sample
+filter -1, 5, 5, -1, and the quarter-sample filter 1, 7, 7, 1 over the half
+sample before the integer sample, the integer sample, the half sample after
+it and the next integer sample (both integer samples scaled by 8). ``QL``
+and ``QR`` are the two stages composed.
+
 ``TAP(1)`` is ``QL``, ``TAP(2)`` is ``HALF`` and ``TAP(3)`` is ``QR``. For
 the predicted luma sample at row ``i``, column ``j``, the window is
 ``W[r][k]`` = ``T[i + r][j + k]`` for ``r`` and ``k`` 0 to 5, and ``h[r]``
@@ -372,7 +378,12 @@ Pipeline and macroblock slot
 ----------------------------
 
 A macroblock slot is the sustained interval between macroblocks: 480 cycles
-at four lanes for bi-predicted macroblocks with every edge filtered. Each
+at four lanes for bi-predicted macroblocks with every edge filtered. Under
+the standard's boundary strengths the inner edges of an inter macroblock are
+never filtered, so the peak load is bi-predicted macroblocks whose every
+macroblock edge is filtered, among intra macroblocks whose edges are all
+filtered. The filter takes the same cycles for every edge whatever its
+strength, so the slot does not depend on the strengths. Each
 macroblock passes four slots:
 
 ====  ==========================================================================
