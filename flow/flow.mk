@@ -94,7 +94,8 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 	$(foreach size,256x64 256x48 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 CHECK_FAILURES = '^Warning:|\[WARNING STA-[0-9]+\] .* not found'
 FLOORPLAN_CHECK = $(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/check_floorplan.py \
-	--netlist $(CORE_RESULTS)/1_2_yosys.v --config $(VDEC_ROOT)/flow/vdec_core/config.mk
+	--netlist $(CORE_RESULTS)/1_2_yosys.v --config $(VDEC_ROOT)/flow/vdec_core/config.mk \
+	--pending $(VDEC_ROOT)/signoff/pending
 
 .PHONY: core-ci core-check core-check-floorplan core-check-cases core-timing core-images
 
@@ -107,6 +108,8 @@ IMAGE_DIR ?= $(VDEC_ROOT)/runs/img
 core-images:
 	@mkdir -p $(CHECK_DIR) $(IMAGE_DIR)
 	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(CHECK_ODB) --out $(IMAGE_DIR)/vdec_core_place.png
+	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(CHECK_ODB) --units \
+		--out $(IMAGE_DIR)/vdec_core_place_units.png
 	CONGESTION_ODB=$(CHECK_ODB) CONGESTION_FASTROUTE=$(VDEC_ROOT)/flow/scripts/fastroute.tcl \
 	CONGESTION_REPORT=$(CHECK_DIR)/congestion.rpt CONGESTION_CSV=$(CHECK_DIR)/congestion.csv \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 QT_QPA_PLATFORM=offscreen \

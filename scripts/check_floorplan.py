@@ -52,11 +52,25 @@ TAP_COUNTS = {("VDD_DEC", "partition"): 6, ("VSS", "partition"): 3, ("VDD", "str
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.passed = 0
         self.failed = 0
+        self.pending = set(pending)
 
     def check(self, name, problems):
+        # a miss listed in signoff/pending under floorplan-<first word> is
+        # reported and not counted; a listed check that passes fails, since
+        # its row must then be removed
+        key = "floorplan-" + name.split(":")[0].split()[0]
+        if key in self.pending and not problems:
+            self.failed += 1
+            print(f"FAIL {name}: passes, but {key} stands in signoff/pending")
+            return
+        if problems and key in self.pending:
+            print(f"FAIL {name} (pending: {key})")
+            for problem in problems[:20]:
+                print(f"    {problem}")
+            return
         if problems:
             self.failed += 1
             print(f"FAIL {name}")
@@ -574,12 +588,17 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--config", action="append")
     parser.add_argument("--taps", help="the top's sign-off configuration: check the top's grid and taps")
+    parser.add_argument("--pending", help="the open items, whose floorplan-* rows are reported and not counted")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments.odb)
     block = database.getChip().getBlock()
-    report = Report()
+    pending = []
+    if arguments.pending:
+        with open(arguments.pending) as handle:
+            pending = [line.split()[0] for line in handle if line.startswith("floorplan-")]
+    report = Report(pending)
 
     if arguments.taps:
         with open(arguments.taps, "rb") as handle:

@@ -61,6 +61,14 @@ HEAT_BANDS = [(50, (225, 240, 225)), (70, (170, 215, 120)), (85, (250, 220, 80))
               (100, (245, 140, 40)), (float("inf"), (180, 0, 0))]
 
 
+# units of the partition, by the first part of the instance name; other
+# cells are grey
+UNIT_COLORS = {
+    "u_mvp": (220, 40, 40), "u_interp": (40, 70, 220), "u_dbf": (30, 160, 30), "u_tmgr": (230, 170, 0),
+    "u_ofmt": (160, 0, 160), "u_mbrx": (0, 170, 170), "u_mbist": (0, 0, 0),
+}
+
+
 def heat_color(value):
     return next(color for bound, color in HEAT_BANDS if value <= bound)
 
@@ -72,6 +80,7 @@ def main():
     parser.add_argument("--heatmap")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--partition", help="database of a hardened block, drawn inside its instance")
+    parser.add_argument("--units", action="store_true", help="colour the cells by the unit that holds them")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -98,9 +107,12 @@ def main():
             master = inst.getMaster()
             if master.isBlock() or not inst.isPlaced():
                 continue
-            color = (30, 90, 200) if master.isSequential() else (120, 170, 230)
-            if re.match(r"sg13g2_(buf|inv|dlygate)", master.getName()):
-                color = (60, 160, 60)
+            if arguments.units:
+                color = UNIT_COLORS.get(inst.getName().split("/")[0], (190, 190, 190))
+            else:
+                color = (30, 90, 200) if master.isSequential() else (120, 170, 230)
+                if re.match(r"sg13g2_(buf|inv|dlygate)", master.getName()):
+                    color = (60, 160, 60)
             box(inst.getBBox(), color, dx=dx, dy=dy)
 
     def macros(macro_block, dx=0, dy=0):
