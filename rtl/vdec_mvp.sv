@@ -669,20 +669,31 @@ module vdec_mvp (
 
     // distances |dx| + |dy| of the pairs AB, BC and CA, and each candidate
     // plus the difference, so that the select step only compares and picks.
-    // A difference beyond 13 bits saturates the sum whatever the value, so
-    // the adder takes its low 13 bits and the check of the high ones runs
-    // beside it.
+    // A distance takes two adds in series, and synthesis maps adders as
+    // ripple chains, so each add is split in halves and its upper half added
+    // for both carries. A difference beyond 13 bits saturates the sum
+    // whatever the value, so that adder takes its low 13 bits and the check
+    // of the high ones runs beside it.
+    function automatic logic [12:0] split_sum(input logic [12:0] a, input logic [12:0] b, input logic carry_in);
+        logic [6:0] lower;
+        logic [6:0] upper [2];
+        lower = {1'b0, a[5:0]} + {1'b0, b[5:0]} + {6'd0, carry_in};
+        upper[0] = a[12:6] + b[12:6];
+        upper[1] = a[12:6] + b[12:6] + 7'd1;
+        return {upper[lower[6]], lower[5:0]};
+    endfunction
+
     function automatic logic [11:0] magnitude(input logic [11:0] a, input logic [11:0] b);
         logic [12:0] forward;
         logic [11:0] backward;
-        forward = {a[11], a} - {b[11], b};
-        backward = b - a;
+        forward = split_sum({a[11], a}, ~{b[11], b}, 1'b1);
+        backward = 12'(split_sum({b[11], b}, ~{a[11], a}, 1'b1));
         return forward[12] ? backward : forward[11:0];
     endfunction
 
     function automatic logic [12:0] spread(input logic [11:0] ax, input logic [11:0] ay,
                                            input logic [11:0] bx, input logic [11:0] by);
-        return {1'b0, magnitude(ax, bx)} + {1'b0, magnitude(ay, by)};
+        return split_sum({1'b0, magnitude(ax, bx)}, {1'b0, magnitude(ay, by)}, 1'b0);
     endfunction
 
     function automatic logic [11:0] saturate_sum(input logic [11:0] value, input logic [15:0] difference);

@@ -239,18 +239,25 @@ module vdec_mvp_factor (
         return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
     endfunction
 
+    // the final add is split in halves, its upper half added for both
+    // carries, because the synthesis maps adders as ripple chains
     function automatic logic [20:0] times_target(input logic [4:0] multiplier, input logic [15:0] value);
         logic [20:0] rows [5];
         logic [20:0] level1 [2];
         logic [20:0] level2 [2];
         logic [20:0] level3 [2];
+        logic [11:0] lower;
+        logic [9:0]  upper [2];
         for (int k = 0; k < 5; k++) begin
             rows[k] = multiplier[k] ? 21'(value) << k : 21'd0;
         end
         {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
         {level2[1], level2[0]} = compress(level1[0], level1[1], rows[3]);
         {level3[1], level3[0]} = compress(level2[0], level2[1], rows[4]);
-        return level3[0] + level3[1];
+        lower = {1'b0, level3[0][10:0]} + {1'b0, level3[1][10:0]};
+        upper[0] = level3[0][20:11] + level3[1][20:11];
+        upper[1] = level3[0][20:11] + level3[1][20:11] + 10'd1;
+        return {upper[lower[11]], lower[10:0]};
     endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
