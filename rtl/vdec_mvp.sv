@@ -157,7 +157,7 @@ module vdec_mvp (
     end
 
     // macroblock in work, decoded from the header into free-running registers;
-    // the header is stable from start to step 8, so they are valid from step 0
+    // the header is stable from start to step 9, so they are valid from step 0
     // (target_code from step 1)
     logic        direct;
     logic        skip;
@@ -369,7 +369,7 @@ module vdec_mvp (
     logic [23:0] nv_result;
 
     // enables decoded ahead, so that flops drive the macro pins; the writes
-    // follow a decode of step 5 through flops rather than decoding step 6,
+    // follow a decode of step 6 through flops rather than decoding step 7,
     // which would merge the list-0 write with left_list
     logic read_ahead [2];
     logic read1;
