@@ -98,6 +98,9 @@ R15    vdec_core, bd9b7c9        rebuild    +0.185      0            +0.042     
 X5     vdec_core, bd9b7c9        sign-off   +0.134      0            +0.032     0         0      2.080        vdec_eco1_signoff_2.rst
 T19    vdec, bd9b7c9 on X5       release    +0.432      0            +0.016     0         0      --           vdec_eco1_signoff_2.rst
 T18    vdec, bd9b7c9 on R15      mutants    --          --           --         --        --     --           vdec_eco1_signoff_2.rst
+Q1     vdec_core, 8877939        place      -0.830      -13.97       not run    not run   --     2.149        vdec_core_r12_1.rst
+Q1     vdec_core, 8877939        grt        failed      --           --         34        --     --           vdec_core_r12_1.rst
+Q2     vdec_core, no buffering   place      +0.113      0            not run    not run   --     2.146        vdec_core_r12_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -248,3 +251,9 @@ stopped on a pair of flags that the command refuses. The T18 ``mutants``
 row of bd9b7c9 is release 1.0.1's top draw alone (``--only mutants``, ``-j
 1``), which decided survivor 32 (26 of 30), a retry of the ``tool:`` row
 ``vdec:mutants:all``.
+
+Q1 and Q2 are the first partitions of release 1.2's RTL (the AVS+
+arithmetic), not yet a layout of record: Q1 with the flow as it stands at
+eight threads, whose global route stopped on 34 overflows, and Q2 through
+placement at four threads with the placement repair's buffer move left
+out.

@@ -1,0 +1,120 @@
+Release 1.2: first partitions of the AVS+ RTL (Q1, Q2)
+======================================================
+
+Release 1.2 replaces the block's arithmetic with the AVS+ standard's and
+grows the partition after the outline was fixed. These runs take the new RTL
+through the partition's flow as it stands, to see what its layout needs.
+Neither is a layout of record, and no sign-off was run on them.
+
+The RTL of both runs is that of commit 8877939 (the vector predictor before
+its adder split of 0dc79f4). Q1 ran ``make core-finish`` at eight threads,
+from synthesis on. Q2 ran ``make core-place`` at four threads with
+``SETUP_MOVE_SEQUENCE=unbuffer,sizeup,swap,clone,split`` in the environment,
+that is the placement repair without its buffer move. The flow and the
+constraints are the committed ones in both.
+
+Synthesis and floorplan
+-----------------------
+
+``scripts/count_cells.py --units`` on Q1's ``1_2_yosys.v`` against release
+1.0.1's synthesis (R7, ``LANES`` = 3):
+
+=====================  ===========  ===========
+Logic cells            R7           Q1
+=====================  ===========  ===========
+vector predictor       13,962       16,830
+interpolator           7,983        13,839
+deblocking filter      11,405       10,914
+tile manager           1,904        2,429
+output formatter       2,019        2,019
+partition              39,062       47,805
+flip-flops             6,519        7,544
+=====================  ===========  ===========
+
+The six-tap luma filters nearly double the interpolator, and the distance
+median and direct scaling add a fifth to the vector predictor. The floor
+plan check (``make core-check-floorplan``) reads::
+
+    utilization 62.1% (cells and macros over the core), 61.2% without buffers and inverters   (Q1, floorplan)
+    utilization 65.1% (cells and macros over the core), 61.2% without buffers and inverters   (Q1, placed)
+    utilization 57.9% ... 60.1% ...   (release 1.1's RTL, floorplan and placed, same flow)
+
+so the partition places 5 points above release 1.1's and 4.1 points over
+the floorplan's 61%. At the top's core this is about 55% before repair
+against the specification's 52% starting utilization, which was met at RTL
+freeze. The outline is locked, so the miss stands in ``signoff/pending`` as
+``floorplan-utilization`` and the floorplan check reports it without
+failing. Every other floorplan check passes, and ``make core-check`` is
+clean in func, shift, bist and the flow mode.
+
+Placement
+---------
+
+Q1's placement repair::
+
+    [INFO RSZ-0094] Found 37 endpoints with setup violations.
+           0* | ... |   -1.497 |  -22.7 | -33.2 | 37 | u_mvp/result\[23\]$_DFF_PN0_/D
+        final | ... |   -0.350 |   -3.6 |  -3.0 | 19 | u_mvp/result\[23\]$_DFF_PN0_/D
+    [INFO RSZ-0040] Inserted 80 buffers.
+
+and ``make core-timing`` with the fitted wire capacitance::
+
+    core-timing: func: worst slack max -0.830, tns max -13.967
+    core-timing: func: target -0.36 ns missed (reported only)
+
+All 20 failing endpoints are ``u_mvp/result``, from ``pair_distance``
+through the median's compare and select. The path's logic is about 3 ns,
+but 47 of the 80 buffers that the repair inserted stand in one chain of
+single-fanout ``sg13g2_buf_1`` (``u_mvp/rebuffer28130`` to
+``rebuffer28169``, 4.2 ns) between an ``a22oi`` and a ``nand3`` that lie
+11 um apart, at the west end of band 2. The repair's buffer move built the
+chain on a net with one load; the clock tree stage then read -2.35 ns on
+the same path, with the skew between the band 2 and band 3 trees added.
+
+Q2 left the buffer move out of the placement repair and placed at
++0.113 ns (``make core-timing``, TNS 0), 65.0% utilization, its worst
+path in the interpolator's lanes before repair (-0.630 ns, 9 endpoints).
+Q2 also ran at four threads, so its global placement differs from Q1's,
+and the two runs show the chain's cost but do not isolate it: the next run
+is Q1's thread count with the buffer move left out.
+
+The picture (``scripts/layout_png.py --units``, runs/img/vdec_core_q1_units.png)
+colours Q1's cells by unit: the interpolator (blue) no longer fits band 1
+and fills the east of bands 2 and 3, the vector predictor (red) holds band 3
+and the west of band 2, and the filter (green) the joined east of bands 2
+and 3.
+
+.. image:: img/vdec_core_q1_units.png
+
+Global route
+------------
+
+Q1's global route stopped after its 30 extra iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          400696        164493           41.05%             0 /  1 /  2
+    Metal3          457814        291014           63.57%             1 /  0 / 25
+    Metal4          482635         76925           15.94%             0 /  1 /  4
+    Metal5          495444        239152           48.27%             1 /  0 /  3
+    Total          1836589        771584           42.01%             2 /  2 / 34
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+29 of the 34 overflows are one net, ``u_mbrx/net27747``, a parser net from
+band 2 to two buffers in band 1. Rows 2 and 3 stand back to back, and the
+net crosses row 2 through the channel beside UF0 (x 1,531 to 1,571 um) and
+row 3 through the one beside UR2 (x 1,719 to 1,759 um); the jog between them
+lies over UF0, where the horizontal capacity is 0. Only the channel at x 894
+to 934 um is open through both rows. The crossings of rows 2 and 3 grew
+because the interpolator's cells in bands 2 and 3 talk to RES and UF in row 2
+and TB in row 1.
+
+What follows
+------------
+
+The layout of release 1.2 needs, in this order: the placement repair
+without the buffer move (or with the chain removed), checked at Q1's thread
+count; band heights derived again from the new units' areas, with band 1
+taller for the interpolator, or the interpolator's lanes made smaller; and a
+global route with no overflow before detailed routing. Until then the
+partition's timing and routing rows of the README stand as not run for
+release 1.2.
