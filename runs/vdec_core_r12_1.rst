@@ -108,6 +108,26 @@ to 934 um is open through both rows. The crossings of rows 2 and 3 grew
 because the interpolator's cells in bands 2 and 3 talk to RES and UF in row 2
 and TB in row 1.
 
+The new tests on release 1.1's RTL
+----------------------------------
+
+The tests of release 1.2 were run on release 1.1's RTL: the ``rtl/`` of
+commit 041d430 with ECO 1's ``eco/eco1/rtl.patch`` applied, built with the
+current model and testbench (one-off, outside the repository). Each fails
+there, and passes on this commit's RTL (``make bench``, 12 of 12, and ``make
+sram-test-mode``)::
+
+    arithmetic: cycle 76: tile corner: tile read list 0 ref 0 column -1 row -1, worked out as ... column -2 row -2
+    arithmetic: CLIP 1 at index 16, strength 1 from vectors: message 1 (x 1, y 0) beat 0 sample 15 is 126, worked out as 127
+    arithmetic: intra inner edge at quantiser 40, strength 2: message 0 (x 0, y 0) beat 0 sample 7 is 102, worked out as 101
+    fabric_reset: MV_LATENCY after hresetn: 7 before it, hresetn low 5 hclk cycles, reads from the first cycle after: 0 0 0 7 7 7 7 0 0 ...
+    sram-test-mode: ERROR RES word 5a reads 0000ffffffffffff after the shift, 0000456789abcdef before it
+
+In that run ``arithmetic`` stops before its later cases. Run one case at a
+time (``+only=``) on release 1.0.1's RTL, the same but for ECO 1's
+threshold, each of the quarter-sample (64 for 70 and 128 for 185), distance
+median, ``P_SKIP`` and direct scaling cases fails with its name.
+
 What follows
 ------------
 
