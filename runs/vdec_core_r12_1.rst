@@ -78,6 +78,15 @@ Q2 also ran at four threads, so its global placement differs from Q1's,
 and the two runs show the chain's cost but do not isolate it: the next run
 is Q1's thread count with the buffer move left out.
 
+Q4 is the placement of the CI rehearsal of commit fef630d (eight threads,
+the committed flow), whose vector predictor splits the pair-distance and
+factor adders in halves (commit 0dc79f4)::
+
+    utilization 64.9% (cells and macros over the core), 61.3% without buffers and inverters
+    core-timing: func: worst slack max 0.129, tns max 0.000
+
+so the new RTL places within the target with the flow as it stands.
+
 The picture (``scripts/layout_png.py --units``, runs/img/vdec_core_q1_units.png)
 colours Q1's cells by unit: the interpolator (blue) no longer fits band 1
 and fills the east of bands 2 and 3, the vector predictor (red) holds band 3

@@ -54,7 +54,7 @@ and run at commit 041d430.
 | Mutants caught | 85% of 30, 70% of 20 | MUTANTS_FIGURE | MUTANTS_STATUS | `signoff run --only mutants` | 26 of 30, 18 of 20 |
 | Cells, both levels | about 32,000 (an estimate of the plan) | 47,805 logic cells in the partition after synthesis (vector predictor 16,830, interpolator 13,839, deblocking filter 10,914), an estimate | estimate | Q1, `scripts/count_cells.py --units` | 39,062 and 1,212 in the strip |
 | Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.1% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q1 | 51.8%, partition 60.1% placed |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.830 ns behind a 47-buffer chain of the placement repair (Q1); +0.113 ns without the repair's buffer move (Q2) | open | Q1, Q2, `make core-timing` | +0.117 ns |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | +0.129 ns on this commit's RTL (Q4); -0.830 ns on the RTL before the vector predictor's adder split, behind a 47-buffer chain of the placement repair (Q1) | met at placement | Q4 (CI rehearsal of fef630d), Q1, `make core-timing` | +0.117 ns |
 | Partition routed | no overflow, clean DRC | global route stopped on 34 overflows (Q1) | open | Q1 | overflow 0, DRC clean |
 | Top routed, setup and hold of both levels in every mode, flat timing | clean | not run | open | -- | clean (T18, R15) |
 | Static IR drop | 2% on each rail at 1.25 x peak | not run; the top's new grid drops 3.28 mV on VDD_DEC on a placed top with the partition at 73.27 mW (OpenROAD's solver, an estimate) | open | flow trial of the grid (doc/floorplan.rst) | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
@@ -87,7 +87,10 @@ mode, and a word written before a shift keeps its value) and `make
 scan-tb-rtl`, takes the partition through global placement and holds it to
 its constraint, floorplan and scan checks, and runs `signoff run --early` on
 each level. The RTL checks run beside the partition's synthesis and
-placement. CI_FIGURE `make bench` runs the twelve bench runs alone.
+placement. A clean-clone rehearsal of commit fef630d (empty HOME, eight
+threads for the flow, beside other builds) took 29 minutes, most of it in
+the compilation of the testbench for the bench, coverage and mutant runs.
+`make bench` runs the twelve bench runs alone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout and runs
 the sign-off of each level, recording its figures in `runs/signoff.csv`,
