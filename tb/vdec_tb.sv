@@ -358,9 +358,7 @@ module vdec_tb;
 
   stimulus stim;
 
-  // Arithmetic of the rules that the bench works out for itself: the reference content of the fetch
-  // unit, the six-tap and bilinear prediction, the vector prediction and the strength-1 filter. It sits
-  // in a class, so that its functions are not inlined at every call.
+  // rules worked out by the bench
   localparam int PLAN_ROWS = 8;
   localparam int PLAN_COLUMNS = 120;
   localparam int SIX_TAP [4][6] = '{'{0, 0, 8, 0, 0, 0}, '{-1, -2, 96, 42, -7, 0}, '{0, -1, 5, 5, -1, 0},
@@ -380,14 +378,17 @@ module vdec_tb;
     string label;
   } spot_t;
 
+  // The reference content of the fetch unit, the six-tap and bilinear prediction, the vector
+  // prediction, the strength-1 filter and the expectations built from them sit in a class, so that
+  // its functions are not inlined at every call.
   class rules;
-    int       data_seed;
-    bit       directed;
-    int       directed_step [int];
-    bit [1:0] plan_uses [PLAN_ROWS][PLAN_COLUMNS];
-    bit [1:0] plan_refs [PLAN_ROWS][PLAN_COLUMNS];
-    int       plan_mv [PLAN_ROWS][PLAN_COLUMNS][2][2];
-    int       branches [string];
+    int           data_seed;
+    bit           directed;
+    int           directed_step [int];
+    bit [1:0]     plan_uses [PLAN_ROWS][PLAN_COLUMNS];
+    bit [1:0]     plan_refs [PLAN_ROWS][PLAN_COLUMNS];
+    int           plan_mv [PLAN_ROWS][PLAN_COLUMNS][2][2];
+    int           branches [string];
     vector_spot_t vector_spots [int];
     logic [47:0]  tile_expect [$];
     spot_t        spots [$];
@@ -496,7 +497,9 @@ module vdec_tb;
       end
 
       // distances AB, BC, CA and their median
-      for (int n = 0; n < 3; n++) distance[n] = magnitude(cx[n] - cx[(n + 1) % 3]) + magnitude(cy[n] - cy[(n + 1) % 3]);
+      for (int n = 0; n < 3; n++) begin
+        distance[n] = magnitude(cx[n] - cx[(n + 1) % 3]) + magnitude(cy[n] - cy[(n + 1) % 3]);
+      end
       low = distance[0] < distance[1] ? distance[0] : distance[1];
       low = distance[2] < low ? distance[2] : low;
       high = distance[0] > distance[1] ? distance[0] : distance[1];
@@ -673,19 +676,21 @@ module vdec_tb;
         return mbs;
       end
       foreach (mbs[n]) begin
-        int       x;
-        int       y;
-        int       kind;
-        bit [1:0] uses;
-        bit [1:0] refs;
-        int       px;
-        int       py;
-        int       vector [2][2];
+        int        x;
+        int        y;
+        int        kind;
+        bit [1:0]  uses;
+        bit [1:0]  refs;
+        int        px;
+        int        py;
+        int        vector [2][2];
+        bit [31:0] word;
         if (n >= c.width * c.height) break;
         x = n % c.width;
         y = n / c.width;
         kind = mbs[n].kind & 7;
-        uses = kind == P_INTER || kind == P_SKIP ? 2'b01 : kind == B_BI || kind == B_DIRECT || kind == B_SKIP ? 2'b11 : 2'b00;
+        uses = kind == P_INTER || kind == P_SKIP ? 2'b01
+               : kind == B_BI || kind == B_DIRECT || kind == B_SKIP ? 2'b11 : 2'b00;
         refs = kind == P_SKIP || kind == B_DIRECT || kind == B_SKIP ? 2'b00 : mbs[n].ref_idx & uses;
         for (int l = 0; l < 2; l++) begin
           vector[l] = '{0, 0};
@@ -713,8 +718,8 @@ module vdec_tb;
         plan_refs[y][x] = refs;
         plan_mv[y][x] = vector;
         for (int l = 0; l < 2; l++) begin
-          vector_spots[vector_key(l, x, y)] = '{uses[l] ? store_word(c, l, int'(refs[l]), vector[l][0], vector[l][1]) : 32'd0,
-                                                "vector rules"};
+          word = uses[l] ? store_word(c, l, int'(refs[l]), vector[l][0], vector[l][1]) : 32'd0;
+          vector_spots[vector_key(l, x, y)] = '{word, "vector rules"};
           count_case("vector rules");
           if (uses[l]) begin
             tile_expect.push_back({2'd0, 1'(l), refs[l], 13'(16 * x + (vector[l][0] >>> 2) - 2),
@@ -799,12 +804,13 @@ module vdec_tb;
       word = store_word(c, list, ref_index, vx, vy);
       key = vector_key(list, x, y);
       if (!vector_spots.exists(key)) begin
-        problems.push_back($sformatf("bench: %s: no vector store planned for macroblock (%0d, %0d) list %0d", label, x, y, list));
+        problems.push_back($sformatf("bench: %s: no vector store planned for macroblock (%0d, %0d) list %0d", label, x,
+                                     y, list));
         return;
       end
       if (vector_spots[key].word !== word) begin
-        problems.push_back($sformatf("bench: %s: macroblock (%0d, %0d) list %0d worked out as %s, the vector rules give %s", label, x, y,
-                       list, vector_text(word), vector_text(vector_spots[key].word)));
+        problems.push_back($sformatf("bench: %s: macroblock (%0d, %0d) list %0d worked out as %s, the rules give %s",
+                                     label, x, y, list, vector_text(word), vector_text(vector_spots[key].word)));
       end
       found = 1'b0;
       foreach (m.vector_stores[n]) begin
@@ -812,12 +818,15 @@ module vdec_tb;
             && int'(m.vector_stores[n][37:32]) == y) begin
           found = 1'b1;
           if (m.vector_stores[n][31:0] !== word) begin
-            problems.push_back($sformatf("model: %s: macroblock (%0d, %0d) list %0d stores %s, worked out as %s", label, x, y, list,
-                           vector_text(m.vector_stores[n][31:0]), vector_text(word)));
+            problems.push_back($sformatf("model: %s: macroblock (%0d, %0d) list %0d stores %s, worked out as %s", label,
+                                         x, y, list, vector_text(m.vector_stores[n][31:0]), vector_text(word)));
           end
         end
       end
-      if (!found) problems.push_back($sformatf("model: %s: no list-%0d vector store for macroblock (%0d, %0d)", label, list, x, y));
+      if (!found) begin
+        problems.push_back($sformatf("model: %s: no list-%0d vector store for macroblock (%0d, %0d)", label, list, x,
+                                     y));
+      end
       case_due[vector_spots[key].label]--;
       vector_spots[key] = '{word, label};
       count_case(label);
@@ -949,7 +958,8 @@ module vdec_tb;
       column = (c0 + 2) >>> 1;
     end
     for (int s = 0; s < 16; s++) begin
-      beat[8 * s +: 8] = 8'(rule.reference_sample(item.cfg, item.directed, int'(r[45]), int'(r[44]), comp, column + s, row));
+      beat[8 * s +: 8] = 8'(rule.reference_sample(item.cfg, item.directed, int'(r[45]), int'(r[44]), comp, column + s,
+                                                  row));
     end
     return beat;
   endfunction
@@ -1803,7 +1813,9 @@ module vdec_tb;
         mb.ref_idx = k < c.width ? 2'b11 : 2'b00;
         stim.fill_residual(mb, 4, 1'b0);
         if (k < c.width) begin
-          for (int l = 0; l < 2; l++) rule.set_target(k, l, rounding_edge(factor[l], 0), rounding_edge(factor[l], offset[l]));
+          for (int l = 0; l < 2; l++) begin
+            rule.set_target(k, l, rounding_edge(factor[l], 0), rounding_edge(factor[l], offset[l]));
+          end
         end
       end else begin
         mb = blank_mb(INTRA);
@@ -1983,7 +1995,8 @@ module vdec_tb;
           i = comp == 0 ? n / 16 : (n % 64) / 8;
           j = comp == 0 ? n % 16 : n % 8;
           if (comp == 0) begin
-            mb.res[n] = plane_luma[16 * y + i][16 * x + j] - rule.predicted_sample(c, 0, 0, vx, 0, 0, 16 * x + j, 16 * y + i);
+            mb.res[n] = plane_luma[16 * y + i][16 * x + j]
+                        - rule.predicted_sample(c, 0, 0, vx, 0, 0, 16 * x + j, 16 * y + i);
           end else begin
             mb.res[n] = plane_chroma[comp - 1][8 * y + i][8 * x + j]
                         - rule.predicted_sample(c, 0, 0, vx, 0, comp, 8 * x + j, 8 * y + i);
@@ -2162,8 +2175,10 @@ module vdec_tb;
         p2[1] = x < 50 ? 100 : x < 100 ? 60 : 125;
         for (int side = 0; side < 2; side++) below_beta[side] = p2[side] > 109 && p2[side] < 131;
         for (int side = 0; side < 2; side++) begin
-          rule.add_spots(120 + x, 0, 2 + 8 * side, 5 + 8 * side, below_beta[side] ? 116 : 110, "intra top edge, strength 2");
-          rule.add_spots(120 + x, 1, 2 + 8 * side, 5 + 8 * side, below_beta[side] ? 119 : 116, "intra top edge, strength 2");
+          rule.add_spots(120 + x, 0, 2 + 8 * side, 5 + 8 * side, below_beta[side] ? 116 : 110,
+                         "intra top edge, strength 2");
+          rule.add_spots(120 + x, 1, 2 + 8 * side, 5 + 8 * side, below_beta[side] ? 119 : 116,
+                         "intra top edge, strength 2");
         end
         rule.add_spots(120 + x, 2, 2, 13, 124, "intra top edge, strength 2");
         rule.add_spots(120 + x, 3, 2, 13, 124, "intra top edge, strength 2");
@@ -2283,7 +2298,9 @@ module vdec_tb;
     end
 
     // the left edge of the lowest row: p1 clipped at 255 in luma rows 0 to 7 and at 0 in rows 8 to 15
-    for (int beat = 2; beat < 18; beat++) rule.add_spots(4, beat, 13, 15, beat < 10 ? 255 : 0, "strength 1 at the rails");
+    for (int beat = 2; beat < 18; beat++) begin
+      rule.add_spots(4, beat, 13, 15, beat < 10 ? 255 : 0, "strength 1 at the rails");
+    end
     for (int beat = 2; beat < 18; beat++) begin
       rule.add_spots(5, beat, 0, 0, beat < 10 ? 251 : 5, "strength 1 at the rails");
       rule.add_spots(5, beat, 1, 1, beat < 10 ? 242 : 18, "strength 1 at the rails");
@@ -2383,7 +2400,9 @@ module vdec_tb;
 
     for (int x = 0; x < THRESHOLD_WIDTH; x++) begin
       for (int l = 0; l < 2; l++) begin
-        for (int component = 0; component < 2; component++) threshold_mv[l][component][1][x] = threshold_mv[l][component][0][x];
+        for (int component = 0; component < 2; component++) begin
+          threshold_mv[l][component][1][x] = threshold_mv[l][component][0][x];
+        end
       end
       if (threshold_case[1][1][x] >= 0) begin
         list = (threshold_case[1][1][x] / 32) % 2;
@@ -2411,8 +2430,8 @@ module vdec_tb;
       i = comp == 0 ? n / 16 : (n % 64) / 8;
       j = comp == 0 ? n % 16 : n % 8;
       for (int l = 0; l < 2; l++) begin
-        prediction[l] = rule.predicted_sample(c, l, threshold_ref[y][x], threshold_mv[l][0][y][x], threshold_mv[l][1][y][x],
-                                         comp, size * x + j, size * y + i);
+        prediction[l] = rule.predicted_sample(c, l, threshold_ref[y][x], threshold_mv[l][0][y][x],
+                                              threshold_mv[l][1][y][x], comp, size * x + j, size * y + i);
       end
       mb.res[n] = THRESHOLD_LEVEL[(x + y) % 2] - ((prediction[0] + prediction[1] + 1) >>> 1);
     end
@@ -2422,9 +2441,10 @@ module vdec_tb;
   // p1 to q1 of luma lines that no other edge reaches: rows 3 to 12 of the left edges, columns 3 to 12
   // of the top edges
   function automatic void threshold_spots(field_cfg_t c);
-    int rows [$];
-    int label;
-    int level;
+    int    rows [$];
+    int    label;
+    int    level;
+    string name;
     for (int n = 0; n < c.width * c.height; n++) begin
       int x;
       int y;
@@ -2438,21 +2458,24 @@ module vdec_tb;
         if (rows[beat] >= 3 && rows[beat] <= 12) begin
           label = threshold_case[0][y][x];
           if (label >= 0) begin
-            rule.add_spots(n, beat, 0, 0, rules::threshold_worked(label, level, 204 - level, 1'b0), rules::threshold_name(label));
-            rule.add_spots(n, beat, 1, 1, rules::threshold_worked(label, level, 204 - level, 1'b1), rules::threshold_name(label));
+            name = rules::threshold_name(label);
+            rule.add_spots(n, beat, 0, 0, rules::threshold_worked(label, level, 204 - level, 1'b0), name);
+            rule.add_spots(n, beat, 1, 1, rules::threshold_worked(label, level, 204 - level, 1'b1), name);
           end
           label = x + 1 < c.width ? threshold_case[0][y][x + 1] : -1;
           if (label >= 0) begin
-            rule.add_spots(n, beat, 14, 14, rules::threshold_worked(label, level, 204 - level, 1'b1), rules::threshold_name(label));
-            rule.add_spots(n, beat, 15, 15, rules::threshold_worked(label, level, 204 - level, 1'b0), rules::threshold_name(label));
+            name = rules::threshold_name(label);
+            rule.add_spots(n, beat, 14, 14, rules::threshold_worked(label, level, 204 - level, 1'b1), name);
+            rule.add_spots(n, beat, 15, 15, rules::threshold_worked(label, level, 204 - level, 1'b0), name);
           end
         end
         label = threshold_case[1][y][x];
         if (label >= 0 && rows[beat] >= -2 && rows[beat] <= 1) begin
           for (int k = 3; k <= 12; k++) begin
             rule.add_spots(n, beat, k, k, rules::threshold_worked(label, rows[beat] < 0 ? 204 - level : level,
-                                                      rows[beat] < 0 ? level : 204 - level,
-                                                      rows[beat] == -2 || rows[beat] == 1), rules::threshold_name(label));
+                                                                  rows[beat] < 0 ? level : 204 - level,
+                                                                  rows[beat] == -2 || rows[beat] == 1),
+                           rules::threshold_name(label));
           end
         end
       end
@@ -2485,7 +2508,8 @@ module vdec_tb;
           for (int l = 0; l < 2; l++) begin
             clean &= rule.plan_uses[y][x][l] && rule.plan_uses[py][px][l]
                      && c.par[l][rule.plan_refs[y][x][l]] == c.par[l][rule.plan_refs[py][px][l]];
-            if (rule.plan_mv[y][x][l][0] != rule.plan_mv[py][px][l][0] || rule.plan_mv[y][x][l][1] != rule.plan_mv[py][px][l][1]) begin
+            if (rule.plan_mv[y][x][l][0] != rule.plan_mv[py][px][l][0]
+                || rule.plan_mv[y][x][l][1] != rule.plan_mv[py][px][l][1]) begin
               moved++;
               list = l;
             end
@@ -2502,7 +2526,9 @@ module vdec_tb;
           for (int k = 0; k < 12; k++) begin
             if (kind < 0 && difference[0] == THRESHOLD_STEP[k][0] && difference[1] == THRESHOLD_STEP[k][1]) kind = k;
           end
-          if (kind >= 0) covered[rules::threshold_label(top_edge, list, int'(c.par[list][rule.plan_refs[y][x][list]]), kind)]++;
+          if (kind >= 0) begin
+            covered[rules::threshold_label(top_edge, list, int'(c.par[list][rule.plan_refs[y][x][list]]), kind)]++;
+          end
         end
       end
     end
@@ -2530,6 +2556,7 @@ module vdec_tb;
     int         seen;
     int         groups;
     int         kinds;
+    string      name;
     threshold_layout();
     for (int y = 0; y < c.height; y++) begin
       for (int x = 0; x < c.width; x++) begin
@@ -2537,7 +2564,9 @@ module vdec_tb;
         mb = blank_mb(B_BI);
         mb.qp = 36;
         mb.ref_idx = threshold_ref[y][x] != 0 ? 2'b11 : 2'b00;
-        for (int l = 0; l < 2; l++) rule.set_target(c.width * y + x, l, threshold_mv[l][0][y][x], threshold_mv[l][1][y][x]);
+        for (int l = 0; l < 2; l++) begin
+          rule.set_target(c.width * y + x, l, threshold_mv[l][0][y][x], threshold_mv[l][1][y][x]);
+        end
         mb = threshold_samples(mb, c, x, y);
         mbs.push_back(mb);
       end
@@ -2558,11 +2587,12 @@ module vdec_tb;
                        (group / 2) % 2, group % 2);
       kinds = 16;
       for (int kind = 0; kind < kinds; kind++) begin
-        seen = rule.case_seen.exists(rules::threshold_name(16 * group + kind)) ? rule.case_seen[rules::threshold_name(16 * group + kind)] : 0;
+        name = rules::threshold_name(16 * group + kind);
+        seen = rule.case_seen.exists(name) ? rule.case_seen[name] : 0;
         if (kind > 0) line = {line, ","};
         line = {line, $sformatf(" %s %0d/%0d", rules::threshold_kind(kind), covered[16 * group + kind], seen)};
         if (covered[16 * group + kind] == 0 || seen != 40) begin
-          fail($sformatf("%s: %0d edges and %0d samples checked, 1 and 40 intended", rules::threshold_name(16 * group + kind),
+          fail($sformatf("%s: %0d edges and %0d samples checked, 1 and 40 intended", name,
                          covered[16 * group + kind], seen));
         end
       end
@@ -2745,8 +2775,10 @@ module vdec_tb;
       replace_row(x, 5, worked[x][0]);
       replace_row(x, 10, worked[x][1]);
       for (int j = 0; j < 16; j++) begin
-        rule.add_spots(x, 5, j, j, worked[x][0][j], x == 0 ? "six-tap quarter sample, fraction 1" : "six-tap rows beside the step");
-        rule.add_spots(x, 10, j, j, worked[x][1][j], x == 1 ? "six-tap quarter sample, fraction 3" : "six-tap rows beside the step");
+        rule.add_spots(x, 5, j, j, worked[x][0][j],
+                       x == 0 ? "six-tap quarter sample, fraction 1" : "six-tap rows beside the step");
+        rule.add_spots(x, 10, j, j, worked[x][1][j],
+                       x == 1 ? "six-tap quarter sample, fraction 3" : "six-tap rows beside the step");
       end
     end
     wait_field_done(50000, "interpolation field");
@@ -2854,7 +2886,7 @@ module vdec_tb;
       foreach (DIRECT_CASES[k]) begin
         for (int l = 0; l < 2; l++) begin
           expect_vector(l, DIRECT_CASES[k][0], DIRECT_CASES[k][1], 0, DIRECT_CASES[k][3 + 2 * l],
-                        DIRECT_CASES[k][4 + 2 * l], DIRECT_CASES[k][2] & 32'h4000_0000 ? "direct scaling" :
+                        DIRECT_CASES[k][4 + 2 * l], DIRECT_CASES[k][2][30] ? "direct scaling" :
                         "direct, co-located not valid");
         end
       end
@@ -3172,8 +3204,8 @@ module vdec_tb;
     rule.case_seen["MV_LATENCY after hresetn"]++;
     foreach (reads[n]) begin
       if (reads[n] !== 32'h0) begin
-        fail($sformatf("MV_LATENCY after hresetn: %0d before it, hresetn low %0d hclk cycles, reads from the first cycle after:%s",
-                       value, hold, text), 1'b1);
+        fail($sformatf("MV_LATENCY after hresetn: %0d before it, hresetn low %0d hclk cycles, then reads:%s", value,
+                       hold, text), 1'b1);
         break;
       end
     end
@@ -3432,10 +3464,14 @@ module vdec_tb;
   // every case with checks worked out by hand or from the rules must have been reached
   function automatic void report_cases();
     string line;
+    int    thresholds;
+    thresholds = 0;
     foreach (rule.case_due[label]) begin
-      $display("- case %s: %0d of %0d checks made", label, rule.case_seen[label], rule.case_due[label]);
+      if (label.substr(0, 16) == "vector threshold,") thresholds++;
+      else $display("- case %s: %0d of %0d checks made", label, rule.case_seen[label], rule.case_due[label]);
       if (rule.case_seen[label] == 0) fail($sformatf("case never reached: %s", label), 1'b1);
     end
+    if (thresholds != 0) $display("- case vector threshold: %0d cases, each in the cover lines above", thresholds);
     line = "- vector rule branches:";
     foreach (rule.branches[branch]) line = {line, $sformatf(" %s %0d,", branch, rule.branches[branch])};
     $display("%s", line);
