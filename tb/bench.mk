@@ -79,7 +79,6 @@ sram-test-mode:
 # The macro pins come from the partition netlist through the BIST taps, so that this needs
 # the netlists; scan-tb-rtl elaborates the same testbench against the RTL's names instead.
 SCAN_MACRO_DIR = $(SCAN_DIR)/macros
-SCAN_MACRO_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_MACRO_MODELS = $(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
