@@ -10,18 +10,15 @@ switches, and holds the decoding logic and the 14 SRAMs. The block has no
 power switch of its own. Every port lies in the strip and is buffered there
 by an always-on cell, so the chip sees the same pins in every power state.
 
-This is release 1.0, and the block is not signed off at it. The sign-off
-command gave SIGNOFF PASS for the partition and for the top in one ``make
-signoff`` of one commit, and the partition's release run passed; the top's
-release run fails on its mutant draw alone, which stands as an open item of
-the command (section Sign-off status at the end of this manual).
-
-Figures name the run that produced them, as in the project's run table
-(Runs). Both levels of record come from one ``make signoff`` of a clean
-clone of commit d42770b (record "One make signoff of one commit (R15,
-T18)"): the partition R15, repaired by the ECO stage, and the top T18, built
-on R15's views. The whole sign-off run of each level, the netlist
-simulations and the project's other checks of both were made in that run.
+This manual is of release 1.2, which is not signed off. Its RTL, with the
+AVS+ arithmetic, is complete and passes the testbench, and its layout has
+not been made yet. Every figure below that comes from a layout or a netlist
+is of release 1.0.1, the last release signed off, and will change with
+release 1.2's layout. Release 1.0.1's figures name the run that produced
+them, as in the project's run table (Runs). Both of its levels come from one
+``make signoff`` of a clean clone of commit d42770b (record "One make signoff
+of one commit (R15, T18)"): the partition R15, repaired by the ECO stage,
+and the top T18, built on R15's views.
 
 Outline and pins
 ----------------
@@ -43,8 +40,8 @@ North    ``clk``, ``rst_n``, ``hclk``,          116    Metal2, between 30%
 
 The west and east pins stay within the strip's height, 128.52 um at the top
 of the core. Signals inside the block are routed on Metal1 to Metal5.
-TopMetal1 and TopMetal2 carry only the block's supply straps, over the whole
-core.
+TopMetal1 and TopMetal2 carry only the block's supply straps: VDD and VSS
+over the strip, VDD_DEC and VSS over the partition.
 
 Supplies
 --------
@@ -72,10 +69,11 @@ middle of an equal share of the core's width.
 =============  ==========================  =======================================
 Layer          Nets                        Straps
 =============  ==========================  =======================================
-TopMetal2      VDD_DEC, VSS, VDD in turn   horizontal, 5.0 um, pitch 60.48 um,
-                                           over the whole core
-TopMetal1      VDD_DEC, VSS, VDD in turn   vertical, 5.0 um, pitch 60.48 um, over
-                                           the whole core
+TopMetal2      VDD, VSS (strip),           horizontal, 5.0 um, each net at a
+               VDD_DEC, VSS (partition)    pitch of 40.32 um
+TopMetal1      VDD, VSS (strip),           vertical, 5.0 um, each net at a pitch
+               VDD_DEC, VSS (partition)    of 40.32 um; the VSS straps run on
+                                           across the gap, so VSS is one net
 Metal5         VDD, VSS (strip),           1.84 um, pitch 30.24 um. The
                VDD_DEC, VSS (partition)    partition's straps are its supply pins.
 Metal4         as Metal5                   1.84 um, pitch 50.4 um (strip) and
@@ -191,8 +189,9 @@ Power-down is the reverse:
 ====  ===============================================  ====================================
 Step  Action                                           Then wait for
 ====  ===============================================  ====================================
-1     read ``STATUS`` until bit 0 (idle) = 1, so       nothing
-      that no macroblock is cut off
+1     between fields, after the field-done event of    nothing
+      the last field, so that no macroblock is cut
+      off
 2     write ``CTRL`` = 0x1 (``CORE_RESET`` set)        ``STATUS`` bit 3 = 1
 3     write ``CTRL`` = 0x3 (``ISOLATE`` set)           ``STATUS`` bit 4 = 1
 4     switch VDD_DEC off                               nothing
@@ -228,9 +227,12 @@ is in reset. The bench checks this in every cycle in which a reset acts.
      - Leaves
      - First access after it (bench run)
    * - ``rst_n`` low
-     - the decoder pipeline, the strip's ``clk`` logic and the ``clk`` side
-       of the crossing
-     - every register. The core stays held and clamped until the
+     - the decoder pipeline, the strip's ``clk`` logic, the ``clk`` side
+       of the crossing and ``MV_LATENCY``. It is the reset of the whole
+       decoder clock domain, so the entropy decoder, the fetch unit and the
+       sample sink are reset with it, and the strip completes no open message
+       after it.
+     - every other register. The core stays held and clamped until the
        synchronized bits follow ``CTRL`` again.
      - In ``decoder_reset``, ``rst_n`` falls in mid-traffic, and no header
        beat is taken while it is low. A read of ``FIELD`` in the first ``hclk``
@@ -238,10 +240,10 @@ is in reset. The bench checks this in every cycle in which a reset acts.
        ``REFS`` and ``FILTER`` are unchanged, ``irq`` stays low and the next
        field matches the model.
    * - ``hresetn`` low
-     - every register, to its reset value, and the ``hclk`` side of the
-       crossing
-     - the ``clk`` logic, which then clamps the core and holds it in reset,
-       as ``CTRL`` now asks
+     - every register, to its reset value, the ``hclk`` side of the
+       crossing and the ``clk`` side of the ``MV_LATENCY`` handshake
+     - the other ``clk`` logic, which then clamps the core and holds it in
+       reset, as ``CTRL`` now asks
      - In ``fabric_reset``, ``hresetn`` falls in mid-traffic, and ``irq`` is
        low during it. A write to ``FILTER`` in the first ``hclk`` cycle after
        it rises reads back, and the other registers read their reset values.
@@ -279,13 +281,17 @@ decoder     clk     140 MHz    7.142 ns     40.0 ns      0.20 ns             0.0
 fabric      hclk    100 MHz    10.0 ns      40.0 ns      0.30 ns             0.05 ns
 ==========  ======  =========  ===========  ===========  ==================  ================
 
-``clk`` and ``hclk`` are asynchronous, and every crossing between them is
-inside the block. A crossing passes a two-stage synchronizer or is a word
-qualified by a synchronized toggle, and is bounded to 7.142 ns in every mode.
-The configuration registers are the exception. Software changes them only
-while the core is idle, and they are bounded to one ``clk`` period. The chip
-needs no phase relation between the two clocks. Every constraint file sets
-5% early and late derates on cells and nets.
+``clk`` and ``hclk`` are asynchronous in mission mode and during memory
+BIST, and every crossing between them is inside the block. A crossing passes
+a two-stage synchronizer or is a word qualified by a synchronized toggle, and
+is bounded to 7.142 ns in every mode. The configuration registers are the
+exception. Software changes them only while the core is idle, and they are
+bounded to one ``clk`` period. Outside scan test the chip needs no phase
+relation between the two clocks. In scan test both clocks run at 40 ns and
+must rise together at the block's pins, since every path between them,
+into the partition's configuration pins as well, is also timed for hold
+there. Every constraint file sets 5% early and late derates on cells and
+nets.
 
 ``clk`` clocks the strip's 54 ``clk`` registers and the partition's 6,519
 registers and 14 SRAMs, and ``hclk`` the strip's 119 registers. The block
@@ -389,12 +395,19 @@ strip, and none of them inverts its data. Shift runs with ``test_mode`` and
 ``scan_en`` high at 40 ns (25 MHz) on both ``clk`` and ``hclk``, so chain 9
 shifts on ``hclk``. The longest chain needs 815 shift cycles. ``scan_en``
 enables every clock gate, and the SRAMs are not scanned and are held idle
-while ``test_mode`` is high. The partition's chains leave through the clamps,
-which ``test_mode`` holds open.
+while ``test_mode`` is high, the BIST controller's enables included. The
+partition's chains leave through the clamps, which ``test_mode`` holds open.
+``test_mode`` must fall only while ``rst_n`` is low, because shift can leave
+the BIST controller's registers at any value, and they reach the macros'
+BIST ports once ``test_mode`` is low unless the reset has cleared them.
 
 No test patterns have been generated and no fault coverage has been
 measured. Capture with ``test_mode`` high is timed at the shift period
-only.
+only. The constraints time hold between ``clk`` and ``hclk`` in shift, into
+the partition's configuration pins and the synchronizers' first stages, and
+the flow repairs it, so a capture cycle may pulse both clocks. T18 and T19
+were built with these paths left out of hold timing, so on their layouts
+``clk`` and ``hclk`` must not capture in the same cycle.
 
 Memory BIST
 -----------
@@ -413,7 +426,9 @@ Group  Macros
 
 A run starts when ``mbist_en`` rises and the core is out of reset, which
 ``mbist_en`` itself brings about, since it keeps ``CORE_RESET`` from the
-core reset. The run ends with ``mbist_done`` high, and with ``mbist_fail``
+core reset. A run also starts when the core leaves reset while ``mbist_en``
+is high. The link partners offer no transfer while ``mbist_en`` is high, and
+the block's ready outputs are free then. The run ends with ``mbist_done`` high, and with ``mbist_fail``
 high if any read differed. Both outputs are on ``clk``. ``mbist_fail`` rises
 at the first read that differs and stays high until the next run starts, and
 ``mbist_done`` stays high while ``mbist_en`` is high. Dropping ``mbist_en``
@@ -577,14 +592,13 @@ Not measured
   command leaves out over 10,000 cells; the top's DRC ran them on the strip
   and took the partition as clean from its own run.
 
-Sign-off status
----------------
+Sign-off of release 1.0.1
+-------------------------
 
-Release 1.0.1 is signed off at both levels. ``make signoff`` of a clean
-clone of commit d42770b built R15 and T18 and ran the sign-off of each
-level, and the release runs (``signoff run --release``) of commit 1b2166b
-judged the same databases with the top carrying the partition at R15's
-power:
+``make signoff`` of a clean clone of commit d42770b built R15 and T18 and
+ran the sign-off of each level, and the release runs (``signoff run
+--release``) of commit 1b2166b judged the same databases with the top
+carrying the partition at R15's power:
 
 =========  ===================  ===========  ==========  ===========  ==============
 Level      Verdict              Setup        Hold        Power        Run
@@ -598,31 +612,9 @@ top        SIGNOFF PASS, 31     +0.472 ns    +0.020 ns   76.14 mW     T18, relea
 The top's worst hold is at ``hdr_data[9]`` into the partition's pin at the
 fast corner, in every mode. Flat timing of both netlists with their own
 parasitics gives +0.343 ns setup and +0.017 ns hold (``make flat-timing``,
-R15 and T18).
+R15 and T18). The points that no check measures are listed under Not
+measured above, and the figures that rest on estimates under Views.
 
-One ``tool:`` row stands in ``signoff/pending``, the top's mutant draw. The
-command proves survivor 32, a rounding constant of the deblocking filter
-whose change alters no output (``make mutant-equivalence``), only when its
-proof ends within a fixed processor limit of 20 s. It did so in the release
-run of 1.0.1, so the draw was 26 of 30 (86.7%, at least 85%), and it did
-not in the release runs of release 1.0, beside other work, where the draw
-was 25 of 30.
-
-The mutant draw judges the testbench, not the netlist, so this item
-changes nothing that integration receives. The points that no check
-measures are listed under Not measured above, and the figures that rest on
-estimates under Views.
-
-ECO 1 (release 1.1, doc/eco1.rst) is not signed off: its top's release run
-failed on the mutant draw alone (a ``tool:`` row), and a whole ``make
-signoff`` whose top step passes is still to be made.
-``make handoff`` writes its views: the top's layout and pins are T18's, and
-the partition's views come from the ECO database X5, whose pins and
-abstract equal R15's. Its partition passed its release run (SIGNOFF PASS, 32
-checks passed, setup +0.134 ns, hold +0.032 ns, 73.28 mW), and its top T19
-passed every check of its own but the mutant draw, which judges the
-testbench and not the views (31 passed, setup +0.432 ns, hold +0.016 ns at
-``hdr_data[9]``, fast corner; runs/vdec_eco1_signoff_2.rst). The views
-that ``make handoff`` wrote in the ``make signoff`` of bd9b7c9 equal those of
-fac37b5 byte for byte but for the SPEF and GDS dates. ``make handoff-base`` writes the views
-of release 1.0.1.
+Release 1.1 (ECO 1, doc/eco1.rst) was not signed off, and release 1.2 takes
+its rule into the RTL. Its stage, patches and planted faults stay in
+``eco/`` outside the build and run at commit 041d430.

@@ -44,7 +44,7 @@ Vector predictor   ``vdec_mvp``           neighbor read, scaling, parity correct
                                           vectors, boundary strengths
 Tile manager       ``vdec_tmgr``          request link, tile writes into the idle     TB0 to TB3
                                           bank, co-located reads
-Interpolator       ``vdec_interp``,       ``LANES`` lanes of four-tap luma and        RES, UF (write)
+Interpolator       ``vdec_interp``,       ``LANES`` lanes of six-tap luma and         RES, UF (write)
                    ``vdec_interp_lane``   bilinear chroma, averaging, residual add,
                                           boundary stores
 Deblocking filter  ``vdec_dbf``           luma and chroma edge filters                UF (read),
@@ -64,13 +64,19 @@ Macroblocks arrive in raster order. The position of a macroblock, (``x``,
 of the field, which carries the field-start flag. A macroblock is the last of
 its row when ``x`` = ``W`` - 1 and lies in the last row when ``y`` = ``H`` - 1.
 
+A macroblock with the field-start flag starts a new field at (0, 0), also
+after a field that stopped at a row boundary. The rows held for that field
+are then dropped, and it raises no field-done event.
+
 Luma samples are addressed (row, column) within the macroblock, 0 to 15.
 Chroma samples are addressed 0 to 7. The four luma 8x8 blocks are numbered in
 raster order: 0 top left, 1 top right, 2 bottom left, 3 bottom right.
 
 The field parameters (``W``, ``H``, the current field parity ``pc``, the
-reference distances and parities, the filter offsets) are registers. They may
-be written only while the block is idle.
+reference distances and parities, the filter offsets) are registers.
+``FIELD`` and ``REFS`` may be written only between fields. ``FILTER`` may
+also be written in a pause within a field, and applies to the macroblocks
+filtered after the write.
 
 Macroblock kinds
 ----------------
@@ -87,7 +93,8 @@ Code  Kind          Lists used          Residuals    Vectors
 6, 7  reserved      treated as INTRA
 ====  ============  ==================  ===========  ===================
 
-An intra macroblock arrives already reconstructed on the residual link. Its
+The kinds may be mixed freely within a field. An intra macroblock arrives
+already reconstructed on the residual link. Its
 prediction is 0, so its samples are its residual words clipped to 0 to 255.
 
 Reference fields
@@ -108,13 +115,15 @@ uses, with reference index ``i``, the predictor forms four candidates from the
 neighbors: A left (``x`` - 1, ``y``), B top (``x``, ``y`` - 1), C top right
 (``x`` + 1, ``y`` - 1) and D top left (``x`` - 1, ``y`` - 1). A neighbor is
 available when it lies inside the field. C is replaced by D when C is not
-available.
+available. A ``P_SKIP`` macroblock uses reference index 0, whatever the
+header's index bit.
 
-A candidate is the zero vector when its neighbor is not available, is intra,
-or does not use list ``l``. Otherwise it is the neighbor's list-``l`` vector
-``v``, with distance ``dn`` = ``DIST[l][in]`` and parity ``pn`` =
-``PAR[l][in]`` from the neighbor's own reference index ``in``, scaled to the
-target distance ``dt`` = ``DIST[l][i]`` and parity ``pt`` = ``PAR[l][i]``:
+A candidate is usable when its neighbor is available, is not intra and uses
+list ``l``. An unusable candidate is the zero vector. A usable one is the
+neighbor's list-``l`` vector ``v``, with distance ``dn`` = ``DIST[l][in]`` and
+parity ``pn`` = ``PAR[l][in]`` from the neighbor's own reference index
+``in``, scaled to the target distance ``dt`` = ``DIST[l][i]`` and parity
+``pt`` = ``PAR[l][i]``:
 
 1. Parity offset. ``off(p)`` = 2 (``p`` - ``pc``). Normalise ``n.x`` =
    ``v.x``, ``n.y`` = ``v.y`` + ``off(pn)``.
@@ -124,18 +133,34 @@ target distance ``dt`` = ``DIST[l][i]`` and parity ``pt`` = ``PAR[l][i]``:
 3. Parity correction. The candidate is (``sat12(s.x)``,
    ``sat12(s.y - off(pt))``).
 
-The prediction is the component-wise median of the candidates A, B and C,
-where median(``a``, ``b``, ``c``) = ``a`` + ``b`` + ``c`` - min - max. The
-final vector is ``sat12`` of the prediction plus the vector difference from
-the header (16-bit signed, the sum taken at full width). ``P_SKIP`` adds no
-difference.
+The prediction is chosen from the candidates A, B and C in this order:
+
+1. For ``P_SKIP``, it is zero when A or B is not available, or when A or B
+   uses list 0 with reference index 0 and has the final vector (0, 0). This
+   test reads the neighbor's stored vector, before any scaling.
+2. When exactly one of A, B and C is usable, it is that candidate.
+3. Otherwise, with ``VAB`` = \|``A.x`` - ``B.x``\| + \|``A.y`` - ``B.y``\|
+   and ``VBC`` and ``VCA`` formed alike, and ``m`` the median of the three,
+   it is C where ``m`` = ``VAB``, else A where ``m`` = ``VBC``, else B.
+
+For example, A = (16, 0), B = (0, 0) and C = (0, 20) give ``VAB`` = 16,
+``VBC`` = 20 and ``VCA`` = 36, so ``m`` = ``VBC`` and the prediction is A.
+The final vector is ``sat12`` of the prediction plus the vector difference
+from the header (16-bit signed, the sum taken at full width). ``P_SKIP`` adds
+no difference.
 
 ``B_DIRECT`` and ``B_SKIP`` macroblocks take the co-located vector ``col``,
 with its distance ``dc`` and reference parity ``pcol``, from a co-located
 read (interface specification, request link). Both lists use reference index
-0. If the co-located vector is not valid, both vectors are zero. Otherwise,
-with ``n`` normalised from ``col`` with ``off(pcol)`` and ``s0``, ``s1``
-scaled from distance ``dc`` to ``DIST[0][0]`` and ``DIST[1][0]``:
+0. If the co-located vector is not valid, both vectors are zero. Otherwise
+``n`` is normalised from ``col`` with ``off(pcol)`` as for a neighbor, and
+each component is scaled for list ``l`` with ``dt`` = ``DIST[l][0]``:
+
+   ``s`` = sign(``n``) (((16384 / ``dc``) (1 + \|``n``\| ``dt``) - 1) >> 14),
+   with integer division and sign(0) = 0. A co-located distance ``dc`` of
+   0 lies outside the range of ``DIST`` and gives ``s`` = 0.
+
+With ``s0`` and ``s1`` the results for lists 0 and 1, the vectors are:
 
 * list 0: (``sat12(s0.x)``, ``sat12(s0.y - off(PAR[0][0]))``)
 * list 1: (``sat12(-s1.x)``, ``sat12(-s1.y - off(PAR[1][0]))``)
@@ -155,27 +180,54 @@ For list ``l`` with final vector ``mv`` the integer position of the
 macroblock's block in the reference field is ``ix`` = 16 ``x`` +
 (``mv.x`` >> 2), ``iy`` = 16 ``y`` + (``mv.y`` >> 2), with arithmetic shifts,
 and the fractions are ``fx`` = ``mv.x`` & 3, ``fy`` = ``mv.y`` & 3. The tile
-requested for the list starts at (``ix`` - 1, ``iy`` - 1). Its luma part
-``T[r][c]`` holds the reference sample at column ``ix`` - 1 + ``c``, row
-``iy`` - 1 + ``r``, for ``r`` 0 to 18 and ``c`` 0 to 31.
+requested for the list starts at (``ix`` - 2, ``iy`` - 2). Its luma part
+``T[r][c]`` holds the reference sample at column ``ix`` - 2 + ``c``, row
+``iy`` - 2 + ``r``, for ``r`` 0 to 20 and ``c`` 0 to 31, of which columns 0
+to 20 are used.
 
-The luma filter taps for a fraction ``f`` are:
+Luma is interpolated with the six-tap filters of the AVS+ standard
+(GB/T 20090.16), which cover the offsets -2 to +3 from the integer sample:
 
-===  ===================
-f    taps (k = 0 to 3)
-===  ===================
-0    0, 8, 0, 0
-1    -1, 7, 3, -1
-2    -1, 5, 5, -1
-3    -1, 3, 7, -1
-===  ===================
+==========  ========================  ===
+Filter      taps (k = 0 to 5)         sum
+==========  ========================  ===
+``HALF``    0, -1, 5, 5, -1, 0        8
+``QL``      -1, -2, 96, 42, -7, 0     128
+``QR``      0, -7, 42, 96, -2, -1     128
+==========  ========================  ===
 
-For the predicted luma sample at row ``i``, column ``j``:
+The standard writes these filters as four-tap stages: the half-sample
+filter -1, 5, 5, -1, and the quarter-sample filter 1, 7, 7, 1 over the half
+sample before the integer sample, the integer sample, the half sample after
+it and the next integer sample (both integer samples scaled by 8). ``QL``
+and ``QR`` are the two stages composed.
 
-* ``h[r]`` = sum over k of ``tap(fx)[k]`` ``T[i + r][j + k]``, for ``r`` 0 to 3
-  (13-bit signed)
-* ``v`` = sum over k of ``tap(fy)[k]`` ``h[k]`` (16-bit signed)
-* ``p`` = clip(0, 255, (``v`` + 32) >> 6)
+``TAP(1)`` is ``QL``, ``TAP(2)`` is ``HALF`` and ``TAP(3)`` is ``QR``. For
+the predicted luma sample at row ``i``, column ``j``, the window is
+``W[r][k]`` = ``T[i + r][j + k]`` for ``r`` and ``k`` 0 to 5, and ``h[r]``
+is the sum over k of ``F[k]`` ``W[r][k]`` with the filter ``F`` that each
+case names. Shifts are arithmetic.
+
+* ``fx`` = 0, ``fy`` = 0: ``p`` = ``W[2][2]``.
+* ``fx`` != 0, ``fy`` = 0: ``h`` = sum over k of ``TAP(fx)[k]`` ``W[2][k]``,
+  and ``p`` = clip(0, 255, (``h`` + 4) >> 3) for ``fx`` = 2 or
+  clip(0, 255, (``h`` + 64) >> 7) for ``fx`` = 1 and 3.
+* ``fx`` = 0, ``fy`` != 0: the same down column 2, over ``W[r][2]`` with
+  ``TAP(fy)``.
+* ``fx`` = 2, ``fy`` = 2: ``h[r]`` with ``HALF``, ``v`` = sum over r of
+  ``HALF[r]`` ``h[r]``, ``p`` = clip(0, 255, (``v`` + 32) >> 6).
+* ``fx`` = 2, ``fy`` = 1 or 3: ``h[r]`` with ``HALF``, ``v`` with
+  ``TAP(fy)``, ``p`` = clip(0, 255, (``v`` + 512) >> 10).
+* ``fx`` = 1 or 3, ``fy`` = 2: ``h[r]`` with ``TAP(fx)``, ``v`` with
+  ``HALF``, ``p`` = clip(0, 255, (``v`` + 512) >> 10).
+* ``fx`` and ``fy`` both 1 or 3: ``h[r]`` and ``v`` with ``HALF``, and
+  ``p`` = clip(0, 255, (``v`` + 64 ``W[a][b]`` + 64) >> 7), where ``a`` is 3
+  for ``fy`` = 3 and 2 otherwise, and ``b`` is 3 for ``fx`` = 3 and 2
+  otherwise. ``W[a][b]`` is the integer sample nearest to the position.
+
+Every ``h[r]`` fits 17 bits signed and every ``v`` 20 bits signed. For
+example, vector (1, 0) over the samples 0, 0, 0, 255, 255, 255 from two
+before to three after the integer sample gives ``h`` = 8,925 and ``p`` = 70.
 
 Chroma uses the same vector in eighth samples of the chroma field:
 ``cx`` = 8 ``x`` + (``mv.x`` >> 3), ``cy`` = 8 ``y`` + (``mv.y`` >> 3),
@@ -202,29 +254,35 @@ Boundary strengths
 The filter works on eight luma edge segments of each macroblock, each 8
 samples long, and on the chroma left and top edges.
 
-==========  =======================  ===================  ==================
-Segment     Edge                     Samples              Blocks (P, Q)
-==========  =======================  ===================  ==================
-0           left, x = 0              rows 0 to 7          left's 1, 0
-1           left, x = 0              rows 8 to 15         left's 3, 2
-2           inner vertical, x = 8    rows 0 to 7          0, 1
-3           inner vertical, x = 8    rows 8 to 15         2, 3
-4           top, y = 0               columns 0 to 7       top's 2, 0
-5           top, y = 0               columns 8 to 15      top's 3, 1
-6           inner horizontal, y = 8  columns 0 to 7       0, 2
-7           inner horizontal, y = 8  columns 8 to 15      1, 3
-==========  =======================  ===================  ==================
+==========  =======================  ===================
+Segment     Edge                     Samples
+==========  =======================  ===================
+0           left, x = 0              rows 0 to 7
+1           left, x = 0              rows 8 to 15
+2           inner vertical, x = 8    rows 0 to 7
+3           inner vertical, x = 8    rows 8 to 15
+4           top, y = 0               columns 0 to 7
+5           top, y = 0               columns 8 to 15
+6           inner horizontal, y = 8  columns 0 to 7
+7           inner horizontal, y = 8  columns 8 to 15
+==========  =======================  ===================
 
 The strength of a segment is:
 
 * 0 where the edge is the field's left or top edge, or the filter is
   disabled by register;
 * 2 where either macroblock is intra;
-* 1 where either block has its coded-block bit set (``cbp``);
 * 1 on a macroblock edge where, for some list, one macroblock uses the list
   and the other does not, or both use it with different reference indices,
-  or the vectors differ by 4 or more in either component;
+  or the vectors differ by 4 or more horizontally or by 2 or more vertically
+  (in quarter samples of the field);
 * 0 otherwise.
+
+The coded-block bits play no part, so every inner edge of an inter
+macroblock has strength 0. The vertical threshold is the one that ECO 1
+introduced. It is kept for field pictures because the text of the standard
+available to the project gives the rule for frame pictures only and does not
+settle field pictures, where one field row spans two frame rows.
 
 Chroma rows 0 to 3 of the left edge take the strength of segment 0 and rows 4
 to 7 that of segment 1. Chroma columns 0 to 3 of the top edge take segment 4,
@@ -253,26 +311,24 @@ on the left or upper side. The edge's quantiser is ``qa`` = (``qp_p`` +
            6  7  7  7  8  8  8  9  9 10 10 11 11 12 13 14
           15 16 17 18 19 20 21 22 23 23 24 24 25 25 26 27
   CLIP  =  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
-           0  0  0  0  0  1  1  1  1  1  1  1  1  1  1  1
-           1  1  2  2  2  2  2  2  2  2  2  2  2  2  2  3
-           3  3  3  3  3  3  3  3  3  3  4  4  4  5  5  6
+           1  1  1  1  1  1  1  1  1  1  1  1  1  1  2  2
+           2  2  2  2  2  2  3  3  3  3  3  3  3  4  4  4
+           5  5  5  6  6  6  7  7  7  7  8  8  8  9  9  9
 
 A line is filtered when its strength is above 0 and \|``p0`` - ``q0``\| <
 ``alpha``, \|``p1`` - ``p0``\| < ``beta`` and \|``q1`` - ``q0``\| < ``beta``.
-With ``ap`` = \|``p2`` - ``p0``\| and ``aq`` = \|``q2`` - ``q0``\|, and all
-inputs taken from the line before it is filtered:
+With ``ap`` = \|``p2`` - ``p0``\|, ``aq`` = \|``q2`` - ``q0``\| and ``s`` =
+``p0`` + ``q0`` + 2, and all inputs taken from the line before it is
+filtered:
 
 Luma, strength 2, ``p`` side (``q`` side alike, with ``p`` and ``q`` swapped):
 
 * if ``ap`` < ``beta`` and \|``p0`` - ``q0``\| < (``alpha`` >> 2) + 2:
-  ``P0`` = (``p2`` + 2 ``p1`` + 2 ``p0`` + 2 ``q0`` + ``q1`` + 4) >> 3 and
-  ``P1`` = (``p2`` + ``p1`` + ``p0`` + ``q0`` + 2) >> 2;
-* otherwise ``P0`` = (2 ``p1`` + ``p0`` + ``q1`` + 2) >> 2.
+  ``P0`` = (``p1`` + ``p0`` + ``s``) >> 2 and ``P1`` = (2 ``p1`` + ``s``) >> 2;
+* otherwise ``P0`` = (2 ``p1`` + ``s``) >> 2.
 
-Chroma, strength 2, ``p`` side:
-
-* if ``ap`` < ``beta``: ``P0`` = (``p1`` + 2 ``p0`` + ``q0`` + 2) >> 2;
-* otherwise ``P0`` = (2 ``p1`` + ``p0`` + ``q0`` + 2) >> 2.
+Chroma, strength 2: ``P0`` and ``Q0`` as for luma, under the same
+conditions.
 
 Strength 1, luma and chroma:
 
@@ -280,8 +336,8 @@ Strength 1, luma and chroma:
   ``P0`` = clip(0, 255, ``p0`` + ``d``), ``Q0`` = clip(0, 255, ``q0`` - ``d``);
 * luma only: if ``ap`` < ``beta``, ``P1`` = clip(0, 255, ``p1`` +
   clip(-``c``, ``c``, (3 (``P0`` - ``p1``) + ``p2`` - ``Q0`` + 4) >> 3)), and
-  if ``aq`` < ``beta``, ``Q1`` = clip(0, 255, ``q1`` + clip(-``c``, ``c``,
-  (3 (``Q0`` - ``q1``) + ``q2`` - ``P0`` + 4) >> 3)).
+  if ``aq`` < ``beta``, ``Q1`` = clip(0, 255, ``q1`` - clip(-``c``, ``c``,
+  (3 (``q1`` - ``Q0``) + ``P0`` - ``q2`` + 4) >> 3)).
 
 Samples not named keep their values. Shifts are arithmetic.
 
@@ -322,7 +378,12 @@ Pipeline and macroblock slot
 ----------------------------
 
 A macroblock slot is the sustained interval between macroblocks: 480 cycles
-at four lanes for bi-predicted macroblocks with every edge filtered. Each
+at four lanes for bi-predicted macroblocks with every edge filtered. Under
+the standard's boundary strengths the inner edges of an inter macroblock are
+never filtered, so the peak load is bi-predicted macroblocks whose every
+macroblock edge is filtered, among intra macroblocks whose edges are all
+filtered. The filter takes the same cycles for every edge whatever its
+strength, so the slot does not depend on the strengths. Each
 macroblock passes four slots:
 
 ====  ==========================================================================
@@ -371,8 +432,7 @@ Bits     Field
 25       reference index
 31:26    quantiser (NV0), 0 (NV1)
 32       intra (NV0), 0 (NV1)
-36:33    coded-block bits of the luma blocks (NV0), 0 (NV1)
-63:37    0
+63:33    0
 =======  ======================================================
 
 TB
@@ -380,10 +440,13 @@ TB
 
 TB0 and TB1 form bank 0 and TB2 and TB3 bank 1, each a 256-word memory of
 128 bits (TB0 and TB2 the low half). Macroblocks alternate between the
-banks. The list-0 tile occupies words 0 to 55 and the list-1 tile words 64 to
-119, in the order of the tile link: luma rows 0 to 18, two words a row
-(columns 0 to 15, then 16 to 31), then Cb rows 0 to 8 and Cr rows 0 to 8,
-one word a row.
+banks. The list-0 tile occupies words 0 to 59 and the list-1 tile words 64 to
+123, in the order of the tile link: luma rows 0 to 20, two words a row, then
+Cb rows 0 to 8 and Cr rows 0 to 8, one word a row. The first word of a luma
+row holds columns 0 to 15 and the second columns 8 to 23, which the tile
+manager assembles from the upper half of the row's first beat and the lower
+half of its second. With three lanes every strip then finds its six-tap
+window in one word.
 
 RES
 ~~~
@@ -447,8 +510,8 @@ Group  Macros
 3      NV0, NV1, UF0, UF1
 =====  ===========================
 
-The run starts when ``mbist_en`` rises while the core is out of reset, and
-ends with ``mbist_done`` high and ``mbist_fail`` high if any read differed.
+The run starts when ``mbist_en`` rises while the core is out of reset, or
+when the core leaves reset while ``mbist_en`` is high, and ends with ``mbist_done`` high and ``mbist_fail`` high if any read differed.
 Every macro is kept idle for one cycle before and after its ``A_BIST_EN``
 changes.
 
@@ -489,9 +552,9 @@ Resets and power sequence
 
 The interface specification gives what each reset does alone. In short,
 ``rst_n`` resets the decoder pipeline and the strip's ``clk`` logic and keeps
-the registers, ``hresetn`` returns the registers to their reset values,
-which clamp and reset the core, and ``CORE_RESET`` resets the core alone
-behind a link gate. The synchronized isolation and software-reset bits
+the registers other than ``MV_LATENCY``, ``hresetn`` returns the registers to
+their reset values, which clamp and reset the core, and ``CORE_RESET`` resets
+the core alone behind a link gate. The synchronized isolation and software-reset bits
 store the open and run states, so their reset state is clamped and held.
 
 Power-up is: VDD_DEC on, ``ISOLATE`` cleared while ``CORE_RESET`` holds the

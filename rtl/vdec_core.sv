@@ -54,7 +54,6 @@ module vdec_core #(
     logic        mbh_ready;
     logic [2:0]  mbh_kind;
     logic [5:0]  mbh_qp;
-    logic [3:0]  mbh_cbp;
     logic [1:0]  mbh_ref_idx;
     logic [31:0] mbh_mvd0;
     logic [31:0] mbh_mvd1;
@@ -145,6 +144,9 @@ module vdec_core #(
 
     // memory BIST bus
     logic [2:0]  bist_group;
+    logic        controller_bist_en;
+    logic        controller_bist_men;
+    logic        controller_bist_wen;
     logic        bist_en;
     logic        bist_men;
     logic        bist_wen;
@@ -167,6 +169,13 @@ module vdec_core #(
 
     // functional macro ports stay off during scan and while the BIST runs
     assign macro_hold = test_mode | bist_hold;
+
+    // The BIST controller's registers shift with the chains, so its enables
+    // are cut while test_mode is high. The cut is made on the bus because the
+    // wrappers' test_mode pin takes macro_hold, which is high during the BIST.
+    assign bist_en  = controller_bist_en & ~test_mode;
+    assign bist_men = controller_bist_men & ~test_mode;
+    assign bist_wen = controller_bist_wen & ~test_mode;
 
     assign scan_out = '0;
 
@@ -247,7 +256,6 @@ module vdec_core #(
         .mbh_ready       (mbh_ready),
         .mbh_kind        (mbh_kind),
         .mbh_qp          (mbh_qp),
-        .mbh_cbp         (mbh_cbp),
         .mbh_ref_idx     (mbh_ref_idx),
         .mbh_mvd0        (mbh_mvd0),
         .mbh_mvd1        (mbh_mvd1),
@@ -273,7 +281,6 @@ module vdec_core #(
         .mbh_ready       (mbh_ready),
         .mbh_kind        (mbh_kind),
         .mbh_qp          (mbh_qp),
-        .mbh_cbp         (mbh_cbp),
         .mbh_ref_idx     (mbh_ref_idx),
         .mbh_mvd0        (mbh_mvd0),
         .mbh_mvd1        (mbh_mvd1),
@@ -489,9 +496,9 @@ module vdec_core #(
         .mbist_fail   (mbist_fail),
         .bist_hold    (bist_hold),
         .bist_group   (bist_group),
-        .bist_en      (bist_en),
-        .bist_men     (bist_men),
-        .bist_wen     (bist_wen),
+        .bist_en      (controller_bist_en),
+        .bist_men     (controller_bist_men),
+        .bist_wen     (controller_bist_wen),
         .bist_ren     (bist_ren),
         .bist_addr    (bist_addr),
         .bist_invert  (bist_invert),

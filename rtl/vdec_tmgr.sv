@@ -108,6 +108,8 @@ module vdec_tmgr (
     logic        tile_issued;
     logic        tile_list;
     logic [24:0] tile_position;
+    logic [12:0] tile_column;
+    logic [11:0] tile_row;
     logic        tile_final;
 
     // reply path
@@ -122,6 +124,9 @@ module vdec_tmgr (
     logic [7:0]   write_addr;
     logic         write_final;
     logic [127:0] tile_word;
+    logic         shifted_word;
+    logic [63:0]  row_middle;
+    logic [127:0] bank_din;
 
     // macro ports
     logic         bank_men [2];
@@ -140,6 +145,10 @@ module vdec_tmgr (
     assign tile_list = (tile_state == TILE_LIST1);
     assign tile_position = tile_list ? tq_pos1 : tq_pos0;
     assign tile_final = tile_list | ~tq_use[1];
+
+    // tq carries (ix - 1, iy - 1), and the tile starts one sample further left and up
+    assign tile_column = tile_position[24:12] - 13'd1;
+    assign tile_row = tile_position[11:0] - 12'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -236,7 +245,7 @@ module vdec_tmgr (
 
     // the grants are one-hot, so the request is an AND-OR of the sources
     assign request_word = ({48{grant_colocated}} & {2'd3, 1'b0, cq_x, cq_y, 32'd0})
-                          | ({48{grant_tile}} & {2'd0, tile_list, tq_ref_idx[tile_list], tile_position, 19'd0})
+                          | ({48{grant_tile}} & {2'd0, tile_list, tq_ref_idx[tile_list], tile_column, tile_row, 19'd0})
                           | ({48{grant_vector}} & vs_data)
                           | ({48{grant_boundary}} & bst_data);
 
@@ -315,6 +324,20 @@ module vdec_tmgr (
 
     assign col_data = tile_word[30:0];
 
+    // The second word of each luma row holds columns 8 to 23, the upper half of the row's first
+    // beat and the lower half of its second, so that every three-lane strip of the interpolator
+    // finds its window in one word.
+    assign shifted_word = (write_addr[5:0] < 6'd42) & write_addr[0];
+    assign bank_din = shifted_word ? {tile_word[63:0], row_middle} : tile_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_middle <= '0;
+        end else if ((write_enable != 2'b00) && !shifted_word) begin
+            row_middle <= tile_word[127:64];
+        end
+    end
+
     // bank ownership
     always_comb begin
         bank_busy_next = bank_busy;
@@ -380,7 +403,7 @@ module vdec_tmgr (
         .wen          (bank_wen[0]),
         .ren          (bank_ren[0]),
         .addr         (bank_addr[0]),
-        .din          (tile_word[63:0]),
+        .din          (bank_din[63:0]),
         .bm           ({64{1'b1}}),
         .dout         (macro_dout[0]),
         .bist_group   (bist_group),
@@ -404,7 +427,7 @@ module vdec_tmgr (
         .wen          (bank_wen[0]),
         .ren          (bank_ren[0]),
         .addr         (bank_addr[0]),
-        .din          (tile_word[127:64]),
+        .din          (bank_din[127:64]),
         .bm           ({64{1'b1}}),
         .dout         (macro_dout[1]),
         .bist_group   (bist_group),
@@ -428,7 +451,7 @@ module vdec_tmgr (
         .wen          (bank_wen[1]),
         .ren          (bank_ren[1]),
         .addr         (bank_addr[1]),
-        .din          (tile_word[63:0]),
+        .din          (bank_din[63:0]),
         .bm           ({64{1'b1}}),
         .dout         (macro_dout[2]),
         .bist_group   (bist_group),
@@ -452,7 +475,7 @@ module vdec_tmgr (
         .wen          (bank_wen[1]),
         .ren          (bank_ren[1]),
         .addr         (bank_addr[1]),
-        .din          (tile_word[127:64]),
+        .din          (bank_din[127:64]),
         .bm           ({64{1'b1}}),
         .dout         (macro_dout[3]),
         .bist_group   (bist_group),
