@@ -1372,6 +1372,13 @@ module vdec_tb;
     if (value[31:4] != '0) fail($sformatf("MV_LATENCY reads %h", value));
   endtask
 
+  task automatic expect_mv_latency_set(string what);
+    logic [31:0] value;
+    repeat (6) @(posedge hclk);
+    ahb_read(MV_LATENCY_ADDR, value);
+    if (value == 32'h0 || value[31:4] != '0) fail($sformatf("%s: MV_LATENCY reads %h after the field", what, value));
+  endtask
+
   // bring-up and fields
   task automatic start_resets();
     repeat (8) @(posedge clk);
@@ -1563,6 +1570,7 @@ module vdec_tb;
     @(negedge clk);
     core_reset_acts();
     repeat (hold_cycles) @(posedge clk);
+    expect_register(MV_LATENCY_ADDR, 32'h0, $sformatf("%s: MV_LATENCY with the core held", what));
     link_low_check = 1'b0;
     ahb_write(CTRL_ADDR, irq_bits);
     wait_recovery(what);
@@ -3300,6 +3308,7 @@ module vdec_tb;
     if (!source_paused) fail("header source never reached beat 40");
     soft_reset(30, '0, "core reset in mid-macroblock");
     run_field(c, stim.random_field(c, B_WEIGHTS), 100000, "field after the header case");
+    expect_mv_latency_set("field after the header case");
 
     // sample link in mid-message
     wait_idle("before the sample case");
@@ -3315,6 +3324,7 @@ module vdec_tb;
     soft_reset(30, '0, "core reset in mid-message");
     if (pad_beats == 0) fail("no padding beats after the core reset");
     run_field(c, stim.random_field(c, B_WEIGHTS), 100000, "field after the sample case");
+    expect_mv_latency_set("field after the sample case");
 
     // request link in mid-boundary-store
     wait_idle("before the request case");
