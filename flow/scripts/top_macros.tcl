@@ -1,16 +1,9 @@
+source [file join [file dirname [info script]] names.tcl]
+
 # u_core fills the core below the strip, at its south-west corner
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set partition {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "vdec_core"} {
-        lappend partition $inst
-    }
-}
-if {[llength $partition] != 1} {
-    utl::error FLW 731 "found [llength $partition] instances of vdec_core"
-}
-set partition [lindex $partition 0]
+set partition [partition_instance $block top_macros]
 place_macro -macro_name [$partition getName] -location [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]]] -orientation R0 -exact
 $partition setPlacementStatus FIRM
 

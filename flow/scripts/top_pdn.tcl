@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] names.tcl]
+
 # supplies: the strip on VDD, u_core on VDD_DEC, one ground
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -10,16 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_DEC
 # top-metal tracks: one grid for both regions, a net on every other track
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set partition {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "vdec_core"} {
-        lappend partition $inst
-    }
-}
-if {[llength $partition] != 1} {
-    utl::error FLW 795 "top_pdn: found [llength $partition] instances of vdec_core"
-}
-set partition_box [[lindex $partition 0] getBBox]
+set partition_box [[partition_instance $block top_pdn] getBBox]
 set top_width 5.0
 set top_pitch 40.32
 set top_spacing [expr {$top_pitch / 2 - $top_width}]

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] names.tcl]
+
 # pdngen pins only a core grid's straps, and it keeps other grids off the
 # instance that has a grid of its own. The partition's top-metal straps
 # become pins here, like the strip's, and each VSS strap on TopMetal1 is
@@ -6,16 +8,7 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-set partition {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "vdec_core"} {
-        lappend partition $inst
-    }
-}
-if {[llength $partition] != 1} {
-    utl::error FLW 790 "top_pdn_joins: found [llength $partition] instances of vdec_core"
-}
-set partition_box [[lindex $partition 0] getBBox]
+set partition_box [[partition_instance $block top_pdn_joins] getBBox]
 
 proc strap_boxes {net layer} {
     set boxes {}
