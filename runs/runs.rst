@@ -101,6 +101,7 @@ T18    vdec, bd9b7c9 on R15      mutants    --          --           --         
 Q1     vdec_core, 8877939        place      -0.830      -13.97       not run    not run   --     2.149        vdec_core_r12_1.rst
 Q1     vdec_core, 8877939        grt        failed      --           --         34        --     --           vdec_core_r12_1.rst
 Q2     vdec_core, no buffering   place      +0.113      0            not run    not run   --     2.146        vdec_core_r12_1.rst
+Q3     vdec_core, 8877939, 8 th  place      -0.586      -7.39        not run    not run   --     --           vdec_core_r12_1.rst
 Q4     vdec_core, fef630d        place      +0.129      0            not run    not run   --     2.143        vdec_core_r12_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
@@ -257,5 +258,5 @@ Q1 and Q2 are the first partitions of release 1.2's RTL (the AVS+
 arithmetic), not yet a layout of record: Q1 with the flow as it stands at
 eight threads, whose global route stopped on 34 overflows, and Q2 through
 placement at four threads with the placement repair's buffer move left
-out, and Q4 the placement of the CI rehearsal of fef630d, whose vector
+out, Q3 as Q2 at Q1's eight threads, and Q4 the placement of the CI rehearsal of fef630d, whose vector
 predictor splits its adders.

@@ -1,10 +1,10 @@
-Release 1.2: first partitions of the AVS+ RTL (Q1, Q2)
-======================================================
+Release 1.2: first partitions of the AVS+ RTL (Q1 to Q4)
+========================================================
 
 Release 1.2 replaces the block's arithmetic with the AVS+ standard's and
 grows the partition after the outline was fixed. These runs take the new RTL
 through the partition's flow as it stands, to see what its layout needs.
-Neither is a layout of record, and no sign-off was run on them.
+None is a layout of record, and no sign-off was run on them.
 
 The RTL of both runs is that of commit 8877939 (the vector predictor before
 its adder split of 0dc79f4). Q1 ran ``make core-finish`` at eight threads,
@@ -63,20 +63,19 @@ and ``make core-timing`` with the fitted wire capacitance::
     core-timing: func: target -0.36 ns missed (reported only)
 
 All 20 failing endpoints are ``u_mvp/result``, from ``pair_distance``
-through the median's compare and select. The path's logic is about 3 ns,
-but 47 of the 80 buffers that the repair inserted stand in one chain of
-single-fanout ``sg13g2_buf_1`` (``u_mvp/rebuffer28130`` to
+through the median's compare and select, which started the repair at
+-1.497 ns. 47 of the 80 buffers that the repair inserted stand in one chain
+of single-fanout ``sg13g2_buf_1`` (``u_mvp/rebuffer28130`` to
 ``rebuffer28169``, 4.2 ns) between an ``a22oi`` and a ``nand3`` that lie
-11 um apart, at the west end of band 2. The repair's buffer move built the
-chain on a net with one load; the clock tree stage then read -2.35 ns on
-the same path, with the skew between the band 2 and band 3 trees added.
+11 um apart, at the west end of band 2. The clock tree stage then read
+-2.35 ns on the same path, with the skew between the band 2 and band 3
+trees added.
 
-Q2 left the buffer move out of the placement repair and placed at
-+0.113 ns (``make core-timing``, TNS 0), 65.0% utilization, its worst
-path in the interpolator's lanes before repair (-0.630 ns, 9 endpoints).
-Q2 also ran at four threads, so its global placement differs from Q1's,
-and the two runs show the chain's cost but do not isolate it: the next run
-is Q1's thread count with the buffer move left out.
+Q3 repeats Q1's placement from the same RTL at the same eight threads, with
+the repair's buffer move left out. It starts from the same -1.497 ns and
+ends at -0.586 ns (``make core-timing``, TNS -7.39), so the chain cost about
+0.24 ns and the rest is the path itself. Q2 did the same at four threads,
+whose global placement differs, and placed at +0.113 ns (TNS 0, 65.0%).
 
 Q4 is the placement of the CI rehearsal of commit fef630d (eight threads,
 the committed flow), whose vector predictor splits the pair-distance and
@@ -85,7 +84,8 @@ factor adders in halves (commit 0dc79f4)::
     utilization 64.9% (cells and macros over the core), 61.3% without buffers and inverters
     core-timing: func: worst slack max 0.129, tns max 0.000
 
-so the new RTL places within the target with the flow as it stands.
+so the RTL of the landing places within the target with the flow as it
+stands; the adder split, not the buffer move, closed the path.
 
 The picture (``scripts/layout_png.py --units``, runs/img/vdec_core_q1_units.png)
 colours Q1's cells by unit: the interpolator (blue) no longer fits band 1
@@ -140,9 +140,7 @@ median, ``P_SKIP`` and direct scaling cases fails with its name.
 What follows
 ------------
 
-The layout of release 1.2 needs, in this order: the placement repair
-without the buffer move (or with the chain removed), checked at Q1's thread
-count; band heights derived again from the new units' areas, with band 1
+The layout of release 1.2 needs, in this order: band heights derived again from the new units' areas, with band 1
 taller for the interpolator, or the interpolator's lanes made smaller; and a
 global route with no overflow before detailed routing. Until then the
 partition's timing and routing rows of the README stand as not run for
