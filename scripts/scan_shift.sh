@@ -59,8 +59,12 @@ python3 "$root/scripts/scan_chains.py" --library "$cells/sg13g2_stdcell.v" \
     || { cat "$out/chains.log"; stop "the chains could not be traced"; }
 sed 's/^/trace: /' "$out/chains.log"
 
+# every macro's enables, watched during shift
+python3 "$root/scripts/bist_taps.py" --core "$partition" --out "$out/bist_taps.vh" > "$out/taps.log" 2>&1 \
+    || { cat "$out/taps.log"; stop "the memories of the partition were not found"; }
+
 # build
-iverilog -g2012 -DFUNCTIONAL -DVDEC_CLOCK_TO_Q=$clock_to_q -s vdec_scan_tb -o "$out/scan.vvp" \
+iverilog -g2012 -DFUNCTIONAL -DVDEC_CLOCK_TO_Q=$clock_to_q -I "$out" -s vdec_scan_tb -o "$out/scan.vvp" \
     "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "${library[@]}" \
     "$cells/sg13g2_udp.v" "$out/sg13g2_stdcell.v" "$partition" "$top" "$root/tb/vdec_scan_tb.sv" \
     > "$out/build.log" 2>&1 \
@@ -71,7 +75,7 @@ built=$(date +%s)
 vvp -n "$out/scan.vvp" +seed=$seed $(cat "$out/chains.f") > "$out/run.log" 2>&1
 status=$?
 finish=$(date +%s)
-grep -E '^(chain|longest|scan-shift)' "$out/run.log"
+grep -E '^(chain|macro|longest|scan-shift)' "$out/run.log"
 echo "scan-shift: build $((built - start)) s, simulation $((finish - built)) s"
 if [ $status -ne 0 ] || grep -q -i -E '^(error|.*: error)' "$out/run.log"; then
     tail -20 "$out/run.log"

@@ -75,41 +75,12 @@ sram-test-mode:
 		grep '^sram-test-mode' $(SRAM_TEST_DIR)/run.log
 	@test "$$(grep '^sram-test-mode' $(SRAM_TEST_DIR)/run.log | tail -n 1)" = "sram-test-mode: PASS"
 
-# The scan-shift simulation of the final netlists with every macro's enables watched in test mode.
-# The macro pins come from the partition netlist through the BIST taps, so that this needs
-# the netlists; scan-tb-rtl elaborates the same testbench against the RTL's names instead.
-SCAN_MACRO_DIR = $(SCAN_DIR)/macros
-SCAN_MACRO_MODELS = $(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-
-.PHONY: scan-shift-macros scan-tb-rtl
-
-scan-shift-macros:
-	@for file in $(NETLIST_DIR)/vdec_core.v $(NETLIST_DIR)/vdec.v; do \
-		test -s $$file || { echo "scan-shift-macros: FAIL, no netlist $$file"; exit 1; }; \
-	done
-	@rm -rf $(SCAN_MACRO_DIR)
-	@mkdir -p $(SCAN_MACRO_DIR)
-	@python3 scripts/bist_taps.py --core $(NETLIST_DIR)/vdec_core.v --out $(SCAN_MACRO_DIR)/bist_taps.vh \
-		|| { echo "scan-shift-macros: FAIL, the memories of the partition were not found"; exit 1; }
-	@sed -E 's/^([[:space:]]*ihp_dff[a-z0-9_]*)[[:space:]]*\(/\1 #(`VDEC_CLOCK_TO_Q) (/' \
-		$(BENCH_CELL_MODELS)/sg13g2_stdcell.v > $(SCAN_MACRO_DIR)/sg13g2_stdcell.v
-	@python3 scripts/scan_chains.py --library $(BENCH_CELL_MODELS)/sg13g2_stdcell.v \
-		$(foreach model,$(SCAN_MACRO_MODELS),--library $(model)) \
-		--netlist $(NETLIST_DIR)/vdec_core.v --netlist $(NETLIST_DIR)/vdec.v --top vdec \
-		--plusargs $(SCAN_MACRO_DIR)/chains.f > $(SCAN_MACRO_DIR)/chains.log 2>&1 \
-		|| { cat $(SCAN_MACRO_DIR)/chains.log; echo "scan-shift-macros: FAIL, the chains could not be traced"; exit 1; }
-	@iverilog -g2012 -DFUNCTIONAL -DVDEC_CLOCK_TO_Q=0.1 -DVDEC_SCAN_MACRO_TAPS -I $(SCAN_MACRO_DIR) -s vdec_scan_tb \
-		-o $(SCAN_MACRO_DIR)/scan.vvp $(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-		$(SCAN_MACRO_MODELS) $(BENCH_CELL_MODELS)/sg13g2_udp.v $(SCAN_MACRO_DIR)/sg13g2_stdcell.v \
-		$(NETLIST_DIR)/vdec_core.v $(NETLIST_DIR)/vdec.v tb/vdec_scan_tb.sv > $(SCAN_MACRO_DIR)/build.log 2>&1 \
-		|| { grep -v 'sorry: ifnone' $(SCAN_MACRO_DIR)/build.log | tail -20; echo "scan-shift-macros: FAIL, iverilog failed"; exit 1; }
-	@vvp -n $(SCAN_MACRO_DIR)/scan.vvp +seed=$(SCAN_SEED) $$(cat $(SCAN_MACRO_DIR)/chains.f) > $(SCAN_MACRO_DIR)/run.log 2>&1; \
-		grep -E '^(chain|macro|longest|scan-shift)' $(SCAN_MACRO_DIR)/run.log | sed 's/^scan-shift/scan-shift-macros/'
-	@test "$$(grep '^scan-shift: ' $(SCAN_MACRO_DIR)/run.log | tail -n 1)" = "scan-shift: PASS"
+# The scan testbench elaborated with the macro pins of the RTL, as scan-shift
+# builds it with those of the partition netlist.
+.PHONY: scan-tb-rtl
 
 scan-tb-rtl:
-	verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL +define+VDEC_SCAN_MACRO_TAPS \
+	verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
 		-Itests/scan_rtl_taps --timescale 1ns/1ps --top-module vdec_scan_tb $(BENCH_KIT_FILES) \
 		$(filter rtl/%,$(BENCH_FILES)) tb/vdec_scan_tb.sv
 	@echo "scan-tb-rtl: the scan testbench elaborates with the macro pins of the RTL"

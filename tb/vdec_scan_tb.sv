@@ -78,7 +78,6 @@ module vdec_scan_tb;
   int value;
   int seed;
 
-`ifdef VDEC_SCAN_MACRO_TAPS
   // The pins of every macro come from a taps file of the partition netlist. While test_mode is
   // high, whatever the chains hold, no macro may see its BIST enable, BIST memory or write enable,
   // or functional memory enable high.
@@ -103,7 +102,6 @@ module vdec_scan_tb;
       end
     end
   end
-`endif
 
   initial begin
     // chain lengths from the netlist trace
@@ -188,7 +186,6 @@ module vdec_scan_tb;
       end
     end
     $display("longest chain %0d flops, %0d shift cycles", longest, cycles);
-`ifdef VDEC_SCAN_MACRO_TAPS
     for (int m = 0; m < MACROS; m++) begin
       if (macro_high[m] != 0) begin
         failed++;
@@ -197,7 +194,6 @@ module vdec_scan_tb;
       end
     end
     $display("macros: %0d watched through %0d test-mode cycles", MACROS, test_cycles);
-`endif
     if (failed == 0) begin
       $display("scan-shift: PASS");
     end else begin
