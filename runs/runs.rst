@@ -103,6 +103,8 @@ Q1     vdec_core, 8877939        grt        failed      --           --         
 Q2     vdec_core, no buffering   place      +0.113      0            not run    not run   --     2.146        vdec_core_r12_1.rst
 Q3     vdec_core, 8877939, 8 th  place      -0.586      -7.39        not run    not run   --     --           vdec_core_r12_1.rst
 Q4     vdec_core, fef630d        place      +0.129      0            not run    not run   --     2.143        vdec_core_r12_1.rst
+T20    vdec, 890cb0d, new grid   cts        -0.095      --           +0.058     not run   --     --           vdec_top_r12_1.rst
+M1     vdec, 9808b6d             mutants    --          --           --         --        --     --           vdec_core_r12_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -259,4 +261,7 @@ arithmetic), not yet a layout of record: Q1 with the flow as it stands at
 eight threads, whose global route stopped on 34 overflows, and Q2 through
 placement at four threads with the placement repair's buffer move left
 out, Q3 as Q2 at Q1's eight threads, and Q4 the placement of the CI rehearsal of fef630d, whose vector
-predictor splits its adders.
+predictor splits its adders. T20 is the top on a placed partition of
+release 1.1's RTL with the new grid and the shift hold timed (hold is shift
+mode at the fast corner on the cfg pins). M1 is the top's mutant draw on
+release 1.2's RTL, 25 of 30.

@@ -137,6 +137,26 @@ time (``+only=``) on release 1.0.1's RTL, the same but for ECO 1's
 threshold, each of the quarter-sample (64 for 70 and 128 for 185), distance
 median, ``P_SKIP`` and direct scaling cases fails with its name.
 
+Mutant draw (M1)
+----------------
+
+``signoff run signoff/vdec.toml --only mutants -j 4`` on commit 9808b6d::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    note: survivor 6 (all): rtl/vdec_interp_bst.sv:94: u_core.u_interp.u_bst.g_right[0].right is never reset
+    note: survivor 11 (all): rtl/vdec_core.sv:558: 'ufr_en & (ufr_sel == m[0])' stuck at 1 ... u_core.u_uf1.men
+    note: survivor 17 (all): rtl/vdec_ofmt.sv:64: bit 4 of the value after 'if (high_half) begin' stuck at 1 ... ring_length
+    note: survivor 27 (all): rtl/vdec_dbf.sv:1866: bit 3 of 'step_length - 5'd1' inverted ... diff_shift
+    note: survivor 32 (all): rtl/vdec_mvp.sv:231: u_core.u_mvp.x is never reset
+
+The control draw caught 18 of 20. The draw before (same RTL but the bench of
+f240ecd) also left survivor 8 (the count handshake's acknowledge stuck at 0),
+which the reads of ``MV_LATENCY`` while the core is held now catch; one
+mutant set aside there was redrawn as 17. 6 and 32 are argued equivalent
+(every entry of the lane's chain is replaced before it is read, and ``x`` is
+forced to 0 by the first start after a reset), not proved. The miss stands
+in ``signoff/pending`` as ``vdec:mutants:all``.
+
 What follows
 ------------
 

@@ -43,23 +43,23 @@ and run at commit 041d430.
 
 ## Targets and results
 
-| Target | Specification | Release 1.2 (this commit) | Status | Run | Release 1.0.1 |
-|---|---|---|---|---|---|
-| Throughput, bi-predicted, every macroblock edge filtered | at most 686 cycles a macroblock | 572 cycles (three lanes) | met in RTL simulation | bench run `workload` | 577 |
-| Header to filtered samples | at most 4 slots | 1,917 cycles, 3.35 slots | met in RTL simulation | bench run `workload` | 1,937 cycles, 3.36 slots |
-| Vector loop | at most 8 cycles | 8 | met in RTL simulation | bench, every run | 7 |
-| Bench runs on RTL | all pass | 12 of 12 (the new run `arithmetic` holds the standard's cases) | met | `make bench`, `signoff run --only bench` | 11 of 11, and on both final netlists |
-| New tests fail on release 1.1's RTL | fail before, pass after | the `arithmetic` cases, the `MV_LATENCY` reads after `hresetn` in `fabric_reset` and `make sram-test-mode` each fail on release 1.1's RTL with the case named | met | release 1.1's RTL (041d430 with ECO 1's patch), runs/vdec_core_r12_1.rst | -- |
-| RTL coverage | 90% of lines and branches | 99.3% of lines (2,871 of 2,890), 98.0% of branches (1,140 of 1,163) | met | `signoff run --only coverage` | 99.3%, 98.1% |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 18 of 20 (90%): survivors 6, 11, 17, 27 and 32 of the new draw, two of them argued equivalent, three without a test yet | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` | 26 of 30, 18 of 20 |
-| Cells, both levels | about 32,000 (an estimate of the plan) | 47,805 logic cells in the partition after synthesis (vector predictor 16,830, interpolator 13,839, deblocking filter 10,914), an estimate | estimate | Q1, `scripts/count_cells.py --units` | 39,062 and 1,212 in the strip |
-| Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.1% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q1 | 51.8%, partition 60.1% placed |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | +0.129 ns on this commit's RTL (Q4); -0.830 ns on the RTL before the vector predictor's adder split (Q1) | met at placement | Q4 (CI rehearsal of fef630d), Q1, `make core-timing` | +0.117 ns |
-| Partition routed | no overflow, clean DRC | global route stopped on 34 overflows (Q1) | open | Q1 | overflow 0, DRC clean |
-| Top routed, setup and hold of both levels in every mode, flat timing | clean | not run | open | -- | clean (T18, R15) |
-| Static IR drop | 2% on each rail at 1.25 x peak | not run; the top's new grid drops 3.28 mV on VDD_DEC on a placed top with the partition at 73.27 mW (OpenROAD's solver, an estimate) | open | flow trial of the grid (doc/floorplan.rst) | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
-| Scan shift, isolation, memory BIST on the final netlists | pass | not run | open | -- | pass |
-| Sign-off of both levels | SIGNOFF PASS | not run | open | -- | SIGNOFF PASS, both levels |
+| Target | Specification | Release 1.2 (this commit) | Status | Run | Commit | Release 1.0.1 |
+|---|---|---|---|---|---|---|
+| Throughput, bi-predicted, every macroblock edge filtered | at most 686 cycles a macroblock | 572 cycles (three lanes) | met in RTL simulation | bench run `workload` | 996e463 (CI rehearsal) | 577 |
+| Header to filtered samples | at most 4 slots | 1,917 cycles, 3.35 slots | met in RTL simulation | bench run `workload` | 996e463 (CI rehearsal) | 1,937 cycles, 3.36 slots |
+| Vector loop | at most 8 cycles | 8 | met in RTL simulation | bench, every run | 996e463 (CI rehearsal) | 7 |
+| Bench runs on RTL | all pass | 12 of 12 (the new run `arithmetic` holds the standard's cases) | met | `make bench`, `signoff run --only bench` | 996e463 (CI rehearsal) | 11 of 11, and on both final netlists |
+| New tests fail on release 1.1's RTL | fail before, pass after | the `arithmetic` cases, the `MV_LATENCY` reads after `hresetn` in `fabric_reset` and `make sram-test-mode` each fail on release 1.1's RTL with the case named | met | release 1.1's RTL (041d430 with ECO 1's patch), runs/vdec_core_r12_1.rst | a74a1b0's tests on 041d430 | -- |
+| RTL coverage | 90% of lines and branches | 99.3% of lines (2,871 of 2,890), 98.0% of branches (1,140 of 1,163) | met | `signoff run --only coverage` | 996e463 (CI rehearsal) | 99.3%, 98.1% |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 18 of 20 (90%): survivors 6, 11, 17, 27 and 32 of the new draw, two of them argued equivalent, three without a test yet | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` | 9808b6d, 996e463 (CI rehearsal) | 26 of 30, 18 of 20 |
+| Cells, both levels | about 32,000 (an estimate of the plan) | 47,805 logic cells in the partition after synthesis (vector predictor 16,830, interpolator 13,839, deblocking filter 10,914), an estimate | estimate | Q1, `scripts/count_cells.py --units` | 8877939 | 39,062 and 1,212 in the strip |
+| Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.1% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q1 | 8877939 | 51.8%, partition 60.1% placed |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | +0.129 ns on this commit's RTL (Q4); -0.830 ns on the RTL before the vector predictor's adder split (Q1) | met at placement | Q4 (CI rehearsal of fef630d), Q1, `make core-timing` | fef630d, 8877939 | +0.117 ns |
+| Partition routed | no overflow, clean DRC | global route stopped on 34 overflows (Q1) | open | Q1 | 8877939 | overflow 0, DRC clean |
+| Top routed, setup and hold of both levels in every mode, flat timing | clean | not run | open | -- | -- | clean (T18, R15) |
+| Static IR drop | 2% on each rail at 1.25 x peak | not run; the top's new grid drops 3.28 mV on VDD_DEC on a placed top with the partition at 73.27 mW (OpenROAD's solver, an estimate) | open | flow trial of the grid (runs/vdec_top_r12_1.rst) | 890cb0d | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
+| Scan shift, isolation, memory BIST on the final netlists | pass | not run | open | -- | -- | pass |
+| Sign-off of both levels | SIGNOFF PASS | not run | open | -- | -- | SIGNOFF PASS, both levels |
 
 ## Outline
 
