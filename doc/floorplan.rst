@@ -103,9 +103,13 @@ Bands 1 and 3 share the rest about as 220 to 180.
 
 Macros keep a 40 um channel between neighbors in a row and a 100 um channel at
 the west edge. Row 1 takes 100 + 3 x 784.48 + 2 x 40 = 2,533 um of the 2,738 um
-width, and row 2 takes 2,434 um. A gap of less than 200 um at the east end of
-a row is kept free of cells like a channel. The 204 um east of rows 1 and 3 is
-wider, so it takes cells. Rows 4 and 5 end at 1,709 um, 62% of the width, so
+width. A wire can cross back-to-back rows only where both leave a channel, so
+a macro of row 2 never starts west of the macro in the same place of row 3:
+RES starts at UR1 and UF0 at UR2, which leaves 228 um between RES and UF0 and
+opens a second straight crossing of rows 2 and 3 at x 1,719 to 1,759 um. Row 2
+then takes 2,623 um. A gap of less than 200 um at the east end of a row is
+kept free of cells like a channel, as east of row 2. The 204 um east of rows 1
+and 3 is wider, so it takes cells. Rows 4 and 5 end at 1,709 um, 62% of the width, so
 bands 2 and 3 join in the east half.
 
 Signals cross a macro row only through the channels, on Metal2 and Metal4,
@@ -308,11 +312,11 @@ give. A macro with no such net within 300 um is fed from up to 1,200 um away
 through a second buffer at the source.
 
 The macro rows block Metal1 to Metal4, and rows 2 and 3 stand back to back,
-so a wire can cross them only in the channel at x 894 to 935 um or at the
-core's ends. The partition's clock therefore enters three trees, one for
+so a wire can cross them only in the channels at x 894 to 935 um and 1,719 to
+1,759 um or at the core's ends. The partition's clock therefore enters three trees, one for
 each band between the rows (band 2 with the area east of rows 4 and 5,
 which opens onto it). A trunk of ``buf_16`` cells runs from the clock pin
-down that channel to the roots of bands 1 and 2, and band 3's root sits
+down the western channel to the roots of bands 1 and 2, and band 3's root sits
 beside the pin. No branch of a band's tree crosses a row. A band whose
 registers arrive early gets buffers in series at its root, so that the
 bands' mean arrivals agree within half a buffer.

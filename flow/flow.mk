@@ -177,7 +177,7 @@ CASE_CHECK = $(MAKE) --no-print-directory -f $(VDEC_ROOT)/flow/flow.mk core-chec
 core-check-cases:
 	@rm -rf $(CASE_DIR)
 	@mkdir -p $(CASE_DIR)
-	@for case in overlapping_macro open_supply broken_chain; do \
+	@for case in overlapping_macro unaligned_channel open_supply broken_chain; do \
 		CASE_INPUT=$(CHECK_ODB) CASE_OUTPUT=$(CASE_DIR)/$$case.odb \
 			$(OPENROAD) -no_init -exit $(VDEC_ROOT)/tests/cases/$$case.tcl > $(CASE_DIR)/$${case}_make.log 2>&1 \
 			|| { echo "core-check-cases: could not write $$case.odb"; exit 1; }; \
@@ -198,6 +198,11 @@ core-check-cases:
 		echo "core-check-cases: core-check passed an open supply pin"; exit 1; fi
 	@grep 'supply pin .* is unconnected' $(CASE_DIR)/open_supply_check.log \
 		|| { echo "core-check-cases: core-check did not name the open supply pin"; exit 1; }
+
+	@if $(FLOORPLAN_CHECK) --odb $(CASE_DIR)/unaligned_channel.odb > $(CASE_DIR)/unaligned_channel_floorplan.log 2>&1; then \
+		echo "core-check-cases: check_floorplan.py passed unaligned channels of rows 2 and 3"; exit 1; fi
+	@grep 'channel at x .* meets a macro of row 2' $(CASE_DIR)/unaligned_channel_floorplan.log \
+		|| { echo "core-check-cases: check_floorplan.py did not name the unaligned channel"; exit 1; }
 
 	@if $(FLOORPLAN_CHECK) --odb $(CASE_DIR)/broken_chain.odb > $(CASE_DIR)/broken_chain_floorplan.log 2>&1; then \
 		echo "core-check-cases: check_floorplan.py passed a broken scan chain"; exit 1; fi

@@ -219,6 +219,7 @@ def check_rows_and_channels(block, placed_rows, report):
     problems = []
     spans = []
     channels = []
+    row_channels = {}
     for index, row in enumerate(placed_rows, start=1):
         if not row:
             spans.append(None)
@@ -234,12 +235,13 @@ def check_rows_and_channels(block, placed_rows, report):
         if west < WEST_CHANNEL - 0.01:
             problems.append(f"row {index}: west channel {west:.2f} um, planned {WEST_CHANNEL}")
         ordered = sorted(boxes, key=lambda box: box.xMin())
-        channels.append((core.xMin(), ordered[0].xMin(), ordered[0].yMin(), ordered[0].yMax()))
+        row_channels[index] = [(core.xMin(), ordered[0].xMin())]
         for left, right in zip(ordered, ordered[1:]):
             gap = microns(block, right.xMin() - left.xMax())
             if gap < ROW_CHANNEL - 0.01:
                 problems.append(f"row {index}: channel of {gap:.2f} um, planned {ROW_CHANNEL}")
-            channels.append((left.xMax(), right.xMin(), left.yMin(), left.yMax()))
+            row_channels[index].append((left.xMax(), right.xMin()))
+        channels.extend((low, high, ordered[0].yMin(), ordered[0].yMax()) for low, high in row_channels[index])
         if index in (4, 5):
             east = microns(block, max(box.xMax() for box in boxes) - core.xMin())
             if east > MIDDLE_LIMIT * width:
@@ -251,6 +253,16 @@ def check_rows_and_channels(block, placed_rows, report):
             gap = microns(block, spans[upper][0] - spans[lower][1])
             if abs(gap - STACK_GAP) > 0.005:
                 problems.append(f"rows {lower + 1} and {upper + 1} stand {gap:.2f} um apart, not back to back with a {STACK_GAP} um gap")
+        # a net crosses back-to-back rows only where both leave a channel,
+        # so each channel of the row with fewer macros lies within one of
+        # its partner's
+        for lower, upper in ((2, 3), (4, 5)):
+            if len(row_channels[lower]) < len(row_channels[upper]):
+                lower, upper = upper, lower
+            for low, high in row_channels[upper]:
+                if not any(other_low <= low and high <= other_high for other_low, other_high in row_channels[lower]):
+                    problems.append(f"row {upper}: channel at x {microns(block, low):.1f} to {microns(block, high):.1f} "
+                                    f"meets a macro of row {lower}")
         bands = {
             1: microns(block, spans[1][0] - spans[0][1]),
             2: microns(block, spans[3][0] - spans[2][1]),

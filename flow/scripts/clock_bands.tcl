@@ -1,6 +1,6 @@
 # The tree builder's H-tree crosses the macro rows wherever its regions
 # split, but rows 2 and 3 stand back to back and leave aligned channels only
-# at x 894 to 935 and at the core's ends. Branches that cross elsewhere are
+# at x 894 to 935 and 1,719 to 1,759 um and at the core's ends. Branches that cross elsewhere are
 # routed around the rows: R7's tree had 45 clock nets with detours of 100 um
 # to 1.3 mm, and clknet_7_66__leaf_clk_regs came to 0.67 pF at global route
 # against 0.19 pF estimated, 1.9 ns of skew into the interpolator. Each band
@@ -16,7 +16,7 @@ set ::trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 source [file join [file dirname [info script]] clock_rows.tcl]
 
 # the channel that runs through every row away from the core's edges: the
-# widest x range that no macro of any row covers
+# widest x range that no macro of any row covers, the western one of equals
 set core [$block getCoreArea]
 set cuts [list [$core xMin] [$core xMax]]
 foreach box $boxes {

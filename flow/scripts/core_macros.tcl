@@ -48,26 +48,58 @@ proc find_macro {key} {
     return [lindex $found 0]
 }
 
+# Back-to-back rows only let a wire through where both rows leave a channel.
+# A macro therefore starts no further west than the macro of the same place
+# in its partner row, so that each channel of the row of narrower macros
+# takes in the partner's channel: a crossing net otherwise jogged over UF0
+# between unaligned channels, where the row leaves no horizontal track.
+set partners {2 3 3 2 4 5 5 4}
+
+proc row_starts {keys x0 channel grid_x grid_step partner_starts} {
+    set starts {}
+    set x $x0
+    set index 0
+    foreach key $keys {
+        if {$index < [llength $partner_starts]} {
+            set x [expr {max($x, [lindex $partner_starts $index])}]
+        }
+        lappend starts $x
+        set width [ord::dbu_to_microns [[[find_macro $key] getMaster] getWidth]]
+        set x [snap_up [expr {$x + $width + $channel}] $grid_x $grid_step]
+        incr index
+    }
+    return $starts
+}
+
+set west_x [snap_up [expr {$core_x + $west_channel}] $core_x $site_width]
+set free_starts {}
+foreach row $macro_rows {
+    lappend free_starts [row_starts [lindex $row 1] $west_x $row_channel $core_x $site_width {}]
+}
+
 set placed {}
 set y $core_y
 set row_index 0
 foreach row $macro_rows {
     lassign $row orientation keys
     incr row_index
+    set partner_starts {}
+    if {[dict exists $partners $row_index]} {
+        set partner_starts [lindex $free_starts [expr {[dict get $partners $row_index] - 1}]]
+    }
+    set starts [row_starts $keys $west_x $row_channel $core_x $site_width $partner_starts]
     if {[dict exists $band_heights [expr {$row_index - 1}]]} {
         set y [snap_up [expr {$y + [dict get $band_heights [expr {$row_index - 1}]]}] $core_y $row_height]
     } elseif {$row_index > 1} {
         set y [expr {$y + $stack_gap}]
     }
-    set x [snap_up [expr {$core_x + $west_channel}] $core_x $site_width]
     set height 0.0
-    foreach key $keys {
+    foreach key $keys x $starts {
         set inst [find_macro $key]
         set master [$inst getMaster]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         lappend placed $inst
-        set x [snap_up [expr {$x + [ord::dbu_to_microns [$master getWidth]] + $row_channel}] $core_x $site_width]
         set height [expr {max($height, [ord::dbu_to_microns [$master getHeight]])}]
     }
     set y [expr {$y + $height}]
