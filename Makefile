@@ -11,7 +11,8 @@ include tb/bist.mk
 include flow/reports.mk
 include flow/handoff.mk
 
-.PHONY: ci ci-rtl ci-layout test lint model-selftest function mutants mutant-equivalence mutant-equivalence-cases early early-core early-top design-files
+.PHONY: ci ci-rtl ci-layout test lint model-selftest function mutants mutant-equivalence mutant-equivalence-cases \
+	ofmt-length-proof ofmt-length-proof-cases early early-core early-top design-files
 
 test: ci
 
@@ -46,7 +47,7 @@ model-selftest:
 function:
 	$(SIGNOFF) run signoff/vdec.toml --only lock,design,bench,coverage --out build/signoff/ci-function
 
-mutants: mutant-equivalence mutant-equivalence-cases
+mutants: mutant-equivalence mutant-equivalence-cases ofmt-length-proof ofmt-length-proof-cases
 	$(SIGNOFF) run signoff/vdec.toml --only mutants --out build/signoff/ci-mutants
 
 # the filter mutant that the sign-off proof leaves undecided, compared over
@@ -58,6 +59,21 @@ mutant-equivalence-cases:
 	@if python3 scripts/mutant_equivalence.py --constant 12; then \
 		echo "mutant-equivalence-cases: a changed rounding constant passed"; exit 1; fi
 	@echo "mutant-equivalence-cases: the changed constant was caught"
+
+# survivor 17 of release 1.2's draw, which no test can catch, proved to change
+# no output of vdec_ofmt for the filter's message lengths; the bad case lets
+# fs_beats take any value
+ofmt-length-proof:
+	python3 scripts/ofmt_length_proof.py
+
+ofmt-length-proof-cases:
+	@mkdir -p build
+	@python3 scripts/ofmt_length_proof.py --free-beats > build/ofmt-length-cases.log 2>&1; \
+		status=$$?; cat build/ofmt-length-cases.log; \
+		if [ $$status -eq 0 ]; then echo "ofmt-length-proof-cases: free message lengths passed"; exit 1; fi; \
+		if [ "$$(grep -c 'FAIL: assert (beats\[0\] == beats\[1\])' build/ofmt-length-cases.log)" != 3 ]; then \
+			echo "ofmt-length-proof-cases: the proofs did not fail on sts_pix_beats"; exit 1; fi
+	@echo "ofmt-length-proof-cases: free message lengths change sts_pix_beats"
 
 early: early-core early-top
 

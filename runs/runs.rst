@@ -105,6 +105,7 @@ Q3     vdec_core, 8877939, 8 th  place      -0.586      -7.39        not run    
 Q4     vdec_core, fef630d        place      +0.129      0            not run    not run   --     2.143        vdec_core_r12_1.rst
 T20    vdec, 890cb0d, new grid   cts        -0.095      --           +0.058     not run   --     --           vdec_top_r12_1.rst
 M1     vdec, 9808b6d             mutants    --          --           --         --        --     --           vdec_core_r12_1.rst
+M2     vdec, 4461547             mutants    --          --           --         --        --     --           mutants_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -264,4 +265,5 @@ out, Q3 as Q2 at Q1's eight threads, and Q4 the placement of the CI rehearsal of
 predictor splits its adders. T20 is the top on a placed partition of
 release 1.1's RTL with the new grid and the shift hold timed (hold is shift
 mode at the fast corner on the cfg pins). M1 is the top's mutant draw on
-release 1.2's RTL, 25 of 30.
+release 1.2's RTL, 25 of 30, and M2 the same draw after the study of its
+survivors, none of which a test can catch.

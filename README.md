@@ -51,7 +51,7 @@ and run at commit 041d430.
 | Bench runs on RTL | all pass | 12 of 12 (the new run `arithmetic` holds the standard's cases) | met | `make bench`, `signoff run --only bench` | 996e463 (CI rehearsal) | 11 of 11, and on both final netlists |
 | New tests fail on release 1.1's RTL | fail before, pass after | the `arithmetic` cases, the `MV_LATENCY` reads after `hresetn` in `fabric_reset` and `make sram-test-mode` each fail on release 1.1's RTL with the case named | met | release 1.1's RTL (041d430 with ECO 1's patch), runs/vdec_core_r12_1.rst | a74a1b0's tests on 041d430 | -- |
 | RTL coverage | 90% of lines and branches | 99.3% of lines (2,871 of 2,890), 98.0% of branches (1,140 of 1,163) | met | `signoff run --only coverage` | 996e463 (CI rehearsal) | 99.3%, 98.1% |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 18 of 20 (90%): survivors 6, 11, 17, 27 and 32 of the new draw, two of them argued equivalent, three without a test yet | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` | 9808b6d, 996e463 (CI rehearsal) | 26 of 30, 18 of 20 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 18 of 20 (90%): survivors 6, 11, 17, 27 and 32 of the new draw, none of which changes a port for the specification's inputs (runs/mutants_2.rst; 17 proved so by `make ofmt-length-proof`), so no test can catch them | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` (M1, M2) | 9808b6d, 996e463 (CI rehearsal), 4461547 | 26 of 30, 18 of 20 |
 | Cells, both levels | about 32,000 (an estimate of the plan) | 47,805 logic cells in the partition after synthesis (vector predictor 16,830, interpolator 13,839, deblocking filter 10,914), an estimate | estimate | Q1, `scripts/count_cells.py --units` | 8877939 | 39,062 and 1,212 in the strip |
 | Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.1% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q1 | 8877939 | 51.8%, partition 60.1% placed |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | +0.129 ns on this commit's RTL (Q4); -0.830 ns on the RTL before the vector predictor's adder split (Q1) | met at placement | Q4 (CI rehearsal of fef630d), Q1, `make core-timing` | fef630d, 8877939 | +0.117 ns |
