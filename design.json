@@ -75,7 +75,8 @@
       "+test=soft_reset_links",
       "+test=registers",
       "+test=mbist",
-      "+test=power_sequence"
+      "+test=power_sequence",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/spec.rst",

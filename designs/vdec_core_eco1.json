@@ -64,7 +64,8 @@
       "+test=soft_reset_links",
       "+test=registers",
       "+test=mbist",
-      "+test=power_sequence"
+      "+test=power_sequence",
+      "+test=arithmetic"
     ],
     "instance": "dut.u_core"
   },

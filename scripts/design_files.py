@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the file lists of design.json and designs/vdec_core.json from rtl/.
+"""Writes the file lists of design.json and designs/vdec_core.json from rtl/,
+and their bench runs from tb/bench.mk.
 
 The lists follow the module hierarchy: leaf wrappers first, then the units,
 the partition, the strip and the top. Run after adding or removing an RTL file.
@@ -23,6 +24,13 @@ if missing:
     sys.exit(f"design_files.py: missing {missing}")
 
 bench_files = ["model/vdec_model_pkg.sv", "tb/vdec_tb.sv"]
+
+# the sign-off bench runs what make bench runs
+bench_make = (root / "tb/bench.mk").read_text().replace("\\\n", " ")
+runs = next((line.split("=", 1)[1].split() for line in bench_make.splitlines()
+             if line.startswith("BENCH_RUNS =")), None)
+if not runs:
+    sys.exit("design_files.py: no BENCH_RUNS line in tb/bench.mk")
 layouts = (
     (root / "design.json", core_files + strip_files, bench_files),
     (root / "designs/vdec_core.json", core_files, strip_files + bench_files),
@@ -31,6 +39,7 @@ for path, files, bench in layouts:
     design = json.loads(path.read_text())
     design["files"] = files
     design["bench"]["files"] = bench
+    design["bench"]["plusargs"] = [f"+test={run}" for run in runs]
     path.write_text(json.dumps(design, indent=2) + "\n")
     print(f"{path.relative_to(root)}: {len(files)} design files, {len(bench)} bench files")
 
