@@ -19,10 +19,8 @@ estimate_parasitics -global_routing
 
 # the design repair undoes some of the setup repair's sizing (R9: -0.379 ns
 # after the setup repair, -0.702 ns after the design repair), so setup is
-# repaired once more. This round takes the worst tenth of the failing
-# endpoints only: on 1,461 endpoints the stock round before it took 45
-# minutes (Q5), and the repair on the routed database finishes the rest.
-repair_timing_helper -setup -repair_tns 10
+# repaired once more
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt

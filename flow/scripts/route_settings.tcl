@@ -17,19 +17,3 @@ set_global_routing_layer_adjustment Metal5 0.15
 # setup repair. The routed database keeps those hold misses until an ECO
 # repairs them.
 set ::env(HOLD_SLACK_MARGIN) -1.0
-
-# The repairs at global route end in incremental routes without extra
-# iterations, which stop the flow on any overflow that the repairs leave
-# (Q5: four edges over by one track in band 2, after 40 minutes of setup
-# repair). Every incremental route of this stage accepts such edges, which
-# the detailed router clears; the full route keeps its 30 extra iterations
-# and its stop on overflow.
-if {[info commands ::stock_global_route] eq ""} {
-    rename ::global_route ::stock_global_route
-    proc ::global_route {args} {
-        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-            lappend args -allow_congestion
-        }
-        uplevel 1 [list ::stock_global_route {*}$args]
-    }
-}
