@@ -106,6 +106,14 @@ Q4     vdec_core, fef630d        place      +0.129      0            not run    
 T20    vdec, 890cb0d, new grid   cts        -0.095      --           +0.058     not run   --     --           vdec_top_r12_1.rst
 M1     vdec, 9808b6d             mutants    --          --           --         --        --     --           vdec_core_r12_1.rst
 M2     vdec, 4461547             mutants    --          --           --         --        --     --           mutants_2.rst
+Q5     vdec_core, 2000fcd        place      -0.053      -0.087       not run    4,600     --     2.145        vdec_core_r12_2.rst
+Q5     vdec_core, 2000fcd        cts        +0.096      0            +0.050     --        --     2.220        vdec_core_r12_2.rst
+Q5     vdec_core, 2000fcd        grt        -1.398      -42.6        --         stopped   --     --           vdec_core_r12_2.rst
+Q5b    vdec_core, repairs moved  grt        failed      --           --         --        --     --           vdec_core_r12_2.rst
+Q5c    vdec_core, c3e7546        grt        -1.397      -105.2       --         failed    --     --           vdec_core_r12_2.rst
+Q5d    vdec_core, stock order    grt        failed      --           --         --        --     --           vdec_core_r12_2.rst
+T21    vdec, 2000fcd on Q5 cts   route      --          --           --         0         --     --           vdec_core_r12_2.rst
+M3     vdec, 5953b63             mutants    --          --           --         --        --     --           vdec_core_r12_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -266,4 +274,11 @@ predictor splits its adders. T20 is the top on a placed partition of
 release 1.1's RTL with the new grid and the shift hold timed (hold is shift
 mode at the fast corner on the cfg pins). M1 is the top's mutant draw on
 release 1.2's RTL, 25 of 30, and M2 the same draw after the study of its
-survivors, none of which a test can catch.
+survivors, none of which a test can catch. Q5 is release 1.2's partition with rows 2 and 3
+aligned, through global routing: its CTS row gives the repair's slack with
+its 0.1 ns margin, and its grt row the setup repair's end before the
+incremental route stopped the flow on four overflowing edges. Q5b to Q5d
+took the same tree through the global route stage in three other ways, none
+of which reached detailed routing. T21 is the top built on views of Q5's
+tree stage, a check that the top's flow runs, not a timing figure. M3 is
+the draw again with ``arithmetic`` among the bench runs of design.json.

@@ -27,12 +27,18 @@ specification (doc/spec.rst), the interface specification, the reference
 model, the RTL and the testbench change together; the plan's review is in
 doc/design_review.rst (N1 to N9).
 
-What has been run on release 1.2 is the RTL's: the testbench, coverage,
-the mutant draw, the model's self-test, the SRAM test-mode check and a first
-build of the partition (runs Q1 and Q2, runs/vdec_core_r12_1.rst), whose
-placement misses the floorplan's utilization (listed in `signoff/pending`)
-and whose global route stopped on 34 overflows. The layout of both levels,
-their sign-off and the project's netlist checks are the next work.
+What has been run on release 1.2 is the RTL's (the testbench, coverage,
+the mutant draw, the model's self-test and the SRAM test-mode check) and
+the partition up to global routing. Its placement (run Q5,
+runs/vdec_core_r12_2.rst) is within the placed-timing target but misses the
+floorplan's utilization (listed in `signoff/pending`). Its global route
+ends without overflow, but with the worst slack at -3.5 ns, because the
+interpolator and the vector predictor spread over two or three bands and
+their nets detour through the macro rows' channels. The setup repair there
+reaches -1.4 ns and then stops the flow on four overflowing edges, so no
+routed partition exists. Detailed routing, the top on a routed partition,
+the sign-off of both levels and the project's netlist checks are the next
+work.
 
 Release 1.0.1 (commit d42770b, release runs of 1b2166b) is the last release
 signed off, at both levels, with the arithmetic that release 1.2 replaces;
@@ -48,15 +54,15 @@ and run at commit 041d430.
 | Throughput, bi-predicted, every macroblock edge filtered | at most 686 cycles a macroblock | 572 cycles (three lanes) | met in RTL simulation | bench run `workload` | 996e463 (CI rehearsal) | 577 |
 | Header to filtered samples | at most 4 slots | 1,917 cycles, 3.35 slots | met in RTL simulation | bench run `workload` | 996e463 (CI rehearsal) | 1,937 cycles, 3.36 slots |
 | Vector loop | at most 8 cycles | 8 | met in RTL simulation | bench, every run | 996e463 (CI rehearsal) | 7 |
-| Bench runs on RTL | all pass | 12 of 12 (the new run `arithmetic` holds the standard's cases) | met | `make bench`, `signoff run --only bench` | 996e463 (CI rehearsal) | 11 of 11, and on both final netlists |
+| Bench runs on RTL | all pass | 12 of 12 (the new run `arithmetic` holds the standard's cases); the sign-off's bench runs the same twelve since design.json takes them from `tb/bench.mk` (16 of 16 items) | met | `make bench`, `signoff run --only bench,mutants` (M3) | 996e463 (CI rehearsal), 5953b63 | 11 of 11, and on both final netlists |
 | New tests fail on release 1.1's RTL | fail before, pass after | the `arithmetic` cases, the `MV_LATENCY` reads after `hresetn` in `fabric_reset` and `make sram-test-mode` each fail on release 1.1's RTL with the case named | met | release 1.1's RTL (041d430 with ECO 1's patch), runs/vdec_core_r12_1.rst | a74a1b0's tests on 041d430 | -- |
 | RTL coverage | 90% of lines and branches | 99.3% of lines (2,871 of 2,890), 98.0% of branches (1,140 of 1,163) | met | `signoff run --only coverage` | 996e463 (CI rehearsal) | 99.3%, 98.1% |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 18 of 20 (90%): survivors 6, 11, 17, 27 and 32 of the new draw, none of which changes a port for the specification's inputs (runs/mutants_2.rst; 17 proved so by `make ofmt-length-proof`), so no test can catch them | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` (M1, M2) | 9808b6d, 996e463 (CI rehearsal), 4461547 | 26 of 30, 18 of 20 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 18 of 20 (90%): survivors 6, 11, 17, 27 and 32 of the new draw, none of which changes a port for the specification's inputs (runs/mutants_2.rst; 17 proved so by `make ofmt-length-proof`), so no test can catch them | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` (M1, M2; M3 with `arithmetic` in the draw's runs, the same survivors) | 9808b6d, 996e463 (CI rehearsal), 4461547, 5953b63 | 26 of 30, 18 of 20 |
 | Cells, both levels | about 32,000 (an estimate of the plan) | 47,805 logic cells in the partition after synthesis (vector predictor 16,830, interpolator 13,839, deblocking filter 10,914), an estimate | estimate | Q1, `scripts/count_cells.py --units` | 8877939 | 39,062 and 1,212 in the strip |
-| Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.1% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q1 | 8877939 | 51.8%, partition 60.1% placed |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | +0.129 ns on this commit's RTL (Q4); -0.830 ns on the RTL before the vector predictor's adder split (Q1) | met at placement | Q4 (CI rehearsal of fef630d), Q1, `make core-timing` | fef630d, 8877939 | +0.117 ns |
-| Partition routed | no overflow, clean DRC | global route stopped on 34 overflows (Q1) | open | Q1 | 8877939 | overflow 0, DRC clean |
-| Top routed, setup and hold of both levels in every mode, flat timing | clean | not run | open | -- | -- | clean (T18, R15) |
+| Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.0% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q5, `make core-check-floorplan` | 2000fcd | 51.8%, partition 60.1% placed |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.053 ns with the rows 2 and 3 aligned (Q5); +0.129 ns before (Q4) | met at placement | Q5, `make core-timing`; Q4 (CI rehearsal of fef630d) | 2000fcd, fef630d | +0.117 ns |
+| Partition routed | no overflow, clean DRC | global route without overflow, then -3.502 ns on its parasitics, repaired to -1.398 ns, after which the incremental route stopped on four overflowing edges; not routed | open | Q5 to Q5d (runs/vdec_core_r12_2.rst) | 2000fcd, c3e7546 | overflow 0, DRC clean |
+| Top routed, setup and hold of both levels in every mode, flat timing | clean | not run on a routed partition; the top's flow builds and routes on views of Q5's clock-tree stage (T21, no timing figure) | open | T21 | 2000fcd | clean (T18, R15) |
 | Static IR drop | 2% on each rail at 1.25 x peak | not run; the top's new grid drops 3.28 mV on VDD_DEC on a placed top with the partition at 73.27 mW (OpenROAD's solver, an estimate) | open | flow trial of the grid (runs/vdec_top_r12_1.rst) | 890cb0d | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
 | Scan shift, isolation, memory BIST on the final netlists | pass | not run | open | -- | -- | pass |
 | Sign-off of both levels | SIGNOFF PASS | not run | open | -- | -- | SIGNOFF PASS, both levels |
@@ -72,7 +78,7 @@ SRAMs 1,194,813 um2), die 2,797.44 x 1,398.60 um (370 rows), core 2,757.12 x
 at four in the strip, VSS at three in each) stand in
 `signoff/vdec.common.toml` under `[power]`, and the derivation is in
 `doc/floorplan.rst`. The outline is locked, so release 1.2's larger RTL
-places at a higher utilization in the same outline (run Q1).
+places at a higher utilization in the same outline (runs Q1 and Q5).
 
 ## Running
 
@@ -87,8 +93,8 @@ mode, and a word written before a shift keeps its value) and `make
 scan-tb-rtl`, takes the partition through global placement and holds it to
 its constraint, floorplan and scan checks, and runs `signoff run --early` on
 each level. The RTL checks run beside the partition's synthesis and
-placement. A clean-clone rehearsal of commit fef630d (empty HOME, eight
-threads for the flow, beside other builds) took 29 minutes, most of it in
+placement. A clean-clone rehearsal of commit c3e7546 (empty HOME, eight
+threads for the flow, beside other builds) took 26 minutes, most of it in
 the compilation of the testbench for the bench, coverage and mutant runs.
 `make bench` runs the twelve bench runs alone.
 
