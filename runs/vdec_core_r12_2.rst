@@ -140,6 +140,15 @@ to 2 ns apart. ``report_clock_skew`` crashed on the global route's
 parasitics (a stack trace in ``sta::ClkSkews::reportClkSkew``), so the
 spread was read from the paths.
 
+Routing the clock nets on Metal4 and Metal5 only (``set_routing_layers
+-clock Metal4-Metal5``, the same session otherwise) was tried, since Metal4
+carried 15% of its capacity, and made both worse::
+
+    global route, propagated clocks          worst -7.809 ns, TNS -4,140.9 ns
+    global route, ideal clocks               worst -7.750 ns, TNS -1,408.3 ns
+
+It is not in the flow.
+
 Mutant draw with the arithmetic run (M3)
 ----------------------------------------
 
