@@ -112,6 +112,7 @@ Q5     vdec_core, 2000fcd        grt        -1.398      -42.6        --         
 Q5b    vdec_core, repairs moved  grt        failed      --           --         --        --     --           vdec_core_r12_2.rst
 Q5c    vdec_core, c3e7546        grt        -1.397      -105.2       --         failed    --     --           vdec_core_r12_2.rst
 Q5d    vdec_core, stock order    grt        failed      --           --         --        --     --           vdec_core_r12_2.rst
+Q5e    vdec_core, full fallback  grt        -1.397      -105.2       --         failed    --     --           vdec_core_r12_2.rst
 T21    vdec, 2000fcd on Q5 cts   route      --          --           --         0         --     --           vdec_core_r12_2.rst
 M3     vdec, 5953b63             mutants    --          --           --         --        --     --           vdec_core_r12_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
@@ -277,8 +278,8 @@ release 1.2's RTL, 25 of 30, and M2 the same draw after the study of its
 survivors, none of which a test can catch. Q5 is release 1.2's partition with rows 2 and 3
 aligned, through global routing: its CTS row gives the repair's slack with
 its 0.1 ns margin, and its grt row the setup repair's end before the
-incremental route stopped the flow on four overflowing edges. Q5b to Q5d
-took the same tree through the global route stage in three other ways, none
+incremental route stopped the flow on four overflowing edges. Q5b to Q5e
+took the same tree through the global route stage in four other ways, none
 of which reached detailed routing. T21 is the top built on views of Q5's
 tree stage, a check that the top's flow runs, not a timing figure. M3 is
 the draw again with ``arithmetic`` among the bench runs of design.json.

@@ -113,6 +113,17 @@ Q5d    stock repairs skipped, ``grt_repair.tcl`` in     EST-0104 in its first de
        the worst tenth of the failing endpoints
 =====  ===============================================  =================================================
 
+A fifth run, Q5e, kept the stock repairs and gave every incremental route
+``-allow_congestion`` with a full route as fallback wherever no route was
+left to estimate from. The stock setup repair again ended at -1.397 ns
+(TNS -105.2 ns, 1,718 s), and each incremental route after it left routes
+to estimate from, so the fallback never ran. The antenna repair then
+inserted 126 and 4 diodes through its own incremental routes, and the
+estimate after it stopped the stage with EST-0005 as in Q5c. The loss of
+the route therefore comes from the antenna repair's reroute on a congested
+partition, which no hook of the stage reaches. The wrapper is not in the
+flow.
+
 The stage is back to the flow of 2000fcd (commit 365f7ea). EST-0104 comes
 from the resizer's first design repair after the stage's incremental routes
 whichever way the repairs are ordered, and EST-0005 from the estimate after

@@ -61,7 +61,7 @@ and run at commit 041d430.
 | Cells, both levels | about 32,000 (an estimate of the plan) | 47,805 logic cells in the partition after synthesis (vector predictor 16,830, interpolator 13,839, deblocking filter 10,914), an estimate | estimate | Q1, `scripts/count_cells.py --units` | 8877939 | 39,062 and 1,212 in the strip |
 | Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.0% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q5, `make core-check-floorplan` | 2000fcd | 51.8%, partition 60.1% placed |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.053 ns with the rows 2 and 3 aligned (Q5); +0.129 ns before (Q4) | met at placement | Q5, `make core-timing`; Q4 (CI rehearsal of fef630d) | 2000fcd, fef630d | +0.117 ns |
-| Partition routed | no overflow, clean DRC | global route without overflow, then -3.502 ns on its parasitics, repaired to -1.398 ns, after which the incremental route stopped on four overflowing edges; not routed | open | Q5 to Q5d (runs/vdec_core_r12_2.rst) | 2000fcd, c3e7546 | overflow 0, DRC clean |
+| Partition routed | no overflow, clean DRC | global route without overflow, then -3.502 ns on its parasitics, repaired to -1.398 ns, after which the incremental route stopped on four overflowing edges; not routed | open | Q5 to Q5e (runs/vdec_core_r12_2.rst) | 2000fcd, c3e7546 | overflow 0, DRC clean |
 | Top routed, setup and hold of both levels in every mode, flat timing | clean | not run on a routed partition; the top's flow builds and routes on views of Q5's clock-tree stage (T21, no timing figure) | open | T21 | 2000fcd | clean (T18, R15) |
 | Static IR drop | 2% on each rail at 1.25 x peak | not run; the top's new grid drops 3.28 mV on VDD_DEC on a placed top with the partition at 73.27 mW (OpenROAD's solver, an estimate) | open | flow trial of the grid (runs/vdec_top_r12_1.rst) | 890cb0d | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
 | Scan shift, isolation, memory BIST on the final netlists | pass | not run | open | -- | -- | pass |
