@@ -12,7 +12,7 @@ include flow/reports.mk
 include flow/handoff.mk
 
 .PHONY: ci ci-rtl ci-layout test lint model-selftest function mutants mutant-equivalence mutant-equivalence-cases \
-	ofmt-length-proof ofmt-length-proof-cases early early-core early-top design-files
+	ofmt-length-proof ofmt-length-proof-cases early early-core early-top design-files design-files-check design-files-cases
 
 test: ci
 
@@ -23,7 +23,7 @@ test: ci
 ci:
 	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-layout ci-rtl
 
-ci-rtl: lint model-selftest bench function mutants signoff-summary-cases sram-test-mode scan-tb-rtl
+ci-rtl: lint design-files-check design-files-cases model-selftest bench function mutants signoff-summary-cases sram-test-mode scan-tb-rtl
 
 # the checks after placement run four at a time, since each takes a thread
 ci-layout: core-place
@@ -86,6 +86,21 @@ early-top: top-netlist
 
 design-files:
 	python3 scripts/design_files.py
+
+# design.json must list what rtl/ and make bench hold; the bad case is a copy
+# whose bench.mk has one run more
+DESIGN_CASE_DIR = build/design-files-cases
+design-files-check:
+	python3 scripts/design_files.py --check
+
+design-files-cases:
+	@rm -rf $(DESIGN_CASE_DIR) && mkdir -p $(DESIGN_CASE_DIR)/tb
+	@cp -r scripts rtl designs design.json $(DESIGN_CASE_DIR)/
+	@sed 's/^BENCH_RUNS = /BENCH_RUNS = extra_run /' tb/bench.mk > $(DESIGN_CASE_DIR)/tb/bench.mk
+	@if python3 $(DESIGN_CASE_DIR)/scripts/design_files.py --check > $(DESIGN_CASE_DIR)/check.log 2>&1; then \
+		echo "design-files-cases: a bench run missing from design.json passed"; exit 1; fi
+	@grep 'design.json.*differ' $(DESIGN_CASE_DIR)/check.log \
+		|| { cat $(DESIGN_CASE_DIR)/check.log; echo "design-files-cases: the check did not name design.json"; exit 1; }
 
 # The whole hand-off from a clean checkout: the partition from synthesis to
 # GDS and repaired after routing by its ECO stage, the top built on its

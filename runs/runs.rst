@@ -113,6 +113,8 @@ Q5b    vdec_core, repairs moved  grt        failed      --           --         
 Q5c    vdec_core, c3e7546        grt        -1.397      -105.2       --         failed    --     --           vdec_core_r12_2.rst
 Q5d    vdec_core, stock order    grt        failed      --           --         --        --     --           vdec_core_r12_2.rst
 Q5e    vdec_core, full fallback  grt        -1.397      -105.2       --         failed    --     --           vdec_core_r12_2.rst
+X1     vdec_core, Q5 tree        grt        -7.920      -2,494.9     --         0         --     --           vdec_core_r12_2.rst
+X2     vdec_core, clock M4-M5    grt        -7.809      -4,140.9     --         --        --     --           vdec_core_r12_2.rst
 T21    vdec, 2000fcd on Q5 cts   route      --          --           --         0         --     --           vdec_core_r12_2.rst
 M3     vdec, 5953b63             mutants    --          --           --         --        --     --           vdec_core_r12_2.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
@@ -280,6 +282,6 @@ aligned, through global routing: its CTS row gives the repair's slack with
 its 0.1 ns margin, and its grt row the setup repair's end before the
 incremental route stopped the flow on four overflowing edges. Q5b to Q5e
 took the same tree through the global route stage in four other ways, none
-of which reached detailed routing. T21 is the top built on views of Q5's
+of which reached detailed routing. X1 and X2 are single global routes of Q5's tree without repair, which split the slack between clock and data (X2 with the clock nets on Metal4 and Metal5 only). T21 is the top built on views of Q5's
 tree stage, a check that the top's flow runs, not a timing figure. M3 is
 the draw again with ``arithmetic`` among the bench runs of design.json.

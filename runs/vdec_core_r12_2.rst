@@ -124,6 +124,9 @@ the route therefore comes from the antenna repair's reroute on a congested
 partition, which no hook of the stage reaches. The wrapper is not in the
 flow.
 
+Q5c ran the committed flow of c3e7546. Q5b, Q5d and Q5e ran edits of
+``grt_repair.tcl``, ``route_settings.tcl`` and ``config.mk`` in the working
+tree that were never committed; each is described above as it was run.
 The stage is back to the flow of 2000fcd (commit 365f7ea). EST-0104 comes
 from the resizer's first design repair after the stage's incremental routes
 whichever way the repairs are ordered, and EST-0005 from the estimate after
@@ -134,7 +137,7 @@ Clock and data on the global route
 ----------------------------------
 
 The share of the clock in the global route's slack was measured on Q5's
-tree in a session of its own (the flow's constraints and layer settings,
+tree in sessions of their own (X1, and X2 below; the flow's constraints and layer settings,
 slow corner, one global route with its extra iterations, no repair), with
 the clocks propagated and then ideal::
 

@@ -3,7 +3,8 @@
 and their bench runs from tb/bench.mk.
 
 The lists follow the module hierarchy: leaf wrappers first, then the units,
-the partition, the strip and the top. Run after adding or removing an RTL file.
+the partition, the strip and the top. Run after adding or removing an RTL file
+or a bench run; --check only compares.
 Each level also gets an ECO 1 design (designs/vdec_eco1.json and
 designs/vdec_core_eco1.json) that reads the same files from the patched copy
 in build/eco1/src.
@@ -35,12 +36,14 @@ layouts = (
     (root / "design.json", core_files + strip_files, bench_files),
     (root / "designs/vdec_core.json", core_files, strip_files + bench_files),
 )
+check = "--check" in sys.argv[1:]
+written = {}
 for path, files, bench in layouts:
     design = json.loads(path.read_text())
     design["files"] = files
     design["bench"]["files"] = bench
     design["bench"]["plusargs"] = [f"+test={run}" for run in runs]
-    path.write_text(json.dumps(design, indent=2) + "\n")
+    written[path] = design
     print(f"{path.relative_to(root)}: {len(files)} design files, {len(bench)} bench files")
 
 eco_source = "build/eco1/src/"
@@ -49,9 +52,21 @@ eco_layouts = (
     (root / "designs/vdec_core.json", root / "designs/vdec_core_eco1.json"),
 )
 for base, path in eco_layouts:
-    design = json.loads(base.read_text())
+    design = json.loads(json.dumps(written[base]))
     design["files"] = [eco_source + name for name in design["files"]]
     design["bench"]["files"] = [eco_source + name for name in design["bench"]["files"]]
     design["model"] = eco_source + design["model"]
-    path.write_text(json.dumps(design, indent=2) + "\n")
+    written[path] = design
     print(f"{path.relative_to(root)}: {len(design['files'])} design files from {eco_source}")
+
+# --check compares instead of writing, so a stale file fails the landing
+stale = []
+for path, design in written.items():
+    text = json.dumps(design, indent=2) + "\n"
+    if check:
+        if path.read_text() != text:
+            stale.append(str(path.relative_to(root)))
+    else:
+        path.write_text(text)
+if stale:
+    sys.exit(f"design_files.py: {', '.join(stale)} differ from rtl/ and tb/bench.mk; run make design-files")

@@ -86,7 +86,8 @@ The test command, which CI runs, is
 
     make test
 
-It checks the RTL with Verilator lint, the model self-test and the bench, runs
+It checks the RTL with Verilator lint, holds design.json to `rtl/` and to the
+bench runs of `tb/bench.mk` (`make design-files-check`), runs the model self-test and the bench, runs
 `signoff run --only lock,design,bench,coverage` and the mutants on the top,
 `make sram-test-mode` (no SRAM's BIST or functional enable rises in test
 mode, and a word written before a shift keeps its value) and `make
