@@ -485,11 +485,12 @@ module vdec_tb;
           count++;
         end
       end
+      // a lone usable candidate is the neighbor's vector as stored, without scaling or parity step
       if (count == 1) begin
         for (int n = 0; n < 3; n++) begin
           if (usable[n]) begin
-            px = cx[n];
-            py = cy[n];
+            px = plan_mv[row[n]][column[n]][list][0];
+            py = plan_mv[row[n]][column[n]][list][1];
           end
         end
         branches["one usable candidate"]++;
@@ -2241,7 +2242,8 @@ module vdec_tb;
     expect_vector(1, 3, 1, 0, -10, 24, "distance median CA: B, with D for C");
     wait_field_done(100000, "B field with hand-set neighbor vectors");
 
-    // one candidate through the scaling, near its rounding steps, with new distances each time
+    // one candidate of reference index 1 near a rounding step of the scaling to index 0, with new distances
+    // each time; it is taken as stored, which its scaled vector is not wherever the two distances differ
     for (int f = 0; f < 4; f++) begin
       neighbors = make_cfg(16, 2, 1'(f));
       wait_idle("median sweep");
@@ -2904,6 +2906,24 @@ module vdec_tb;
     wait_field_done(50000, "direct field");
   endtask
 
+  // list-0 index 1 at distance 2 beside index 0 at distance 1, all parities 0
+  task automatic lone_candidate_field(field_cfg_t c);
+    mb_queue_t mbs;
+    for (int x = 0; x < 3; x++) mbs.push_back(zero_vector_mb(32, 4'b0000));
+    mbs[0].ref_idx = 2'b01;
+    mbs[0].mvd_x[0] = 16;
+    mbs[0].mvd_y[0] = 8;
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    // (1, 0): A alone, so its stored (16, 8) and not the scaled ((16 x 256 + 256) >> 9, (8 x 256 + 256) >> 9)
+    // = (8, 4); (2, 0): A alone again, of its own index
+    expect_vector(0, 0, 0, 1, 16, 8, "lone_candidate: no neighbor, the difference alone");
+    expect_vector(0, 1, 0, 0, 16, 8, "lone_candidate: A of index 1 alone, taken as stored");
+    expect_vector(0, 2, 0, 0, 16, 8, "lone_candidate: A of index 0 alone");
+    wait_field_done(50000, "lone candidate field");
+  endtask
+
   // each directed field, or with +only=name the named one alone
   string only_field = "";
   bit    first_field = 1'b1;
@@ -2984,6 +3004,14 @@ module vdec_tb;
       c = threshold_cfg();
       next_field(c);
       threshold_field(c);
+    end
+
+    if (field_chosen("lone_candidate")) begin
+      c = make_cfg(3, 1, 1'b0);
+      c.\dist = '{'{1, 2}, '{1, 2}};
+      c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+      next_field(c);
+      lone_candidate_field(c);
     end
     $display("[%0t] %s: %0d samples checked against values worked out by hand", $realtime, test_name, spots_checked);
     report_mv_latency();
