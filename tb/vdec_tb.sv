@@ -516,12 +516,6 @@ module vdec_tb;
       int n [2];
       int s [2];
       int dc;
-      vx = 0;
-      vy = 0;
-      if (!col[30]) begin
-        branches["direct, co-located not valid"]++;
-        return;
-      end
       dc = int'(col[28:24]);
       n[0] = int'($signed(col[11:0]));
       n[1] = int'($signed(col[23:12])) + parity_shift(col[29], c.parity);
@@ -686,6 +680,9 @@ module vdec_tb;
         int        py;
         int        vector [2][2];
         bit [31:0] word;
+        bit        direct;
+        bit        difference;
+        bit [30:0] reply;
         if (n >= c.width * c.height) break;
         x = n % c.width;
         y = n / c.width;
@@ -693,22 +690,29 @@ module vdec_tb;
         uses = kind == P_INTER || kind == P_SKIP ? 2'b01
                : kind == B_BI || kind == B_DIRECT || kind == B_SKIP ? 2'b11 : 2'b00;
         refs = kind == P_SKIP || kind == B_DIRECT || kind == B_SKIP ? 2'b00 : mbs[n].ref_idx & uses;
+        direct = kind == B_DIRECT || kind == B_SKIP;
+        difference = kind == P_INTER || kind == B_BI;
+        reply = colocated(data_seed, x, y);
         for (int l = 0; l < 2; l++) begin
           vector[l] = '{0, 0};
           if (!uses[l]) continue;
-          if (kind == B_DIRECT || kind == B_SKIP) begin
-            rule_direct(colocated(data_seed, x, y), l, c, vector[l][0], vector[l][1]);
+          if (direct && reply[30]) begin
+            rule_direct(reply, l, c, vector[l][0], vector[l][1]);
             continue;
           end
+
+          // a co-located reply that is not valid leaves a direct macroblock to its neighbors, with
+          // reference index 0 and no difference
+          if (direct) branches["direct, co-located not valid"]++;
           rule_prediction(c, l, x, y, int'(refs[l]), kind == P_SKIP, px, py);
-          if (target_x.exists(2 * n + l) && kind != P_SKIP) begin
+          if (target_x.exists(2 * n + l) && difference) begin
             mbs[n].mvd_x[l] = target_x[2 * n + l] - px;
             mbs[n].mvd_y[l] = target_y[2 * n + l] - py;
             if (magnitude(mbs[n].mvd_x[l]) > 32767 || magnitude(mbs[n].mvd_y[l]) > 32767) begin
               problems.push_back($sformatf("bench: macroblock (%0d, %0d) cannot reach its list-%0d target", x, y, l));
             end
           end
-          if (kind == P_SKIP) begin
+          if (!difference) begin
             vector[l] = '{px, py};
           end else begin
             vector[l][0] = saturate(px + int'($signed(16'(mbs[n].mvd_x[l]))));
@@ -944,7 +948,7 @@ module vdec_tb;
     beat = '0;
     r = item.request;
     if (r[47:46] == 2'd3) begin
-      if (k == 0) beat[30:0] = colocated(seed, int'(r[44:38]), int'(r[37:32]));
+      if (k == 0) beat[30:0] = colocated(rule.data_seed, int'(r[44:38]), int'(r[37:32]));
       return beat;
     end
     c0 = int'($signed(r[43:31]));
@@ -2868,10 +2872,11 @@ module vdec_tb;
 
   // direct vectors of seed 1's co-located replies: x, y, the reply's low 31 bits, then list 0 and list 1,
   // for DIST[0][0] 3, DIST[1][0] 5, PAR[0][0] 1, PAR[1][0] 0, field parity 0
-  localparam int DIRECT_CASES [4][7] = '{'{3, 1, 32'h4900_4ff8, -2, -1, 4, -2},
+  localparam int DIRECT_CASES [5][7] = '{'{3, 1, 32'h4900_4ff8, -2, -1, 4, -2},
                                          '{2, 0, 32'h6d60_6f90, -25, 354, 43, -593},
                                          '{4, 1, 32'h6b80_0800, -558, -559, 930, 929},
-                                         '{1, 0, 32'h2f01_bfe8, 0, 0, 0, 0}};
+                                         '{0, 0, 32'h50ff_5026, 7, -4, -11, 3},
+                                         '{1, 0, 32'h2f01_bfe8, 7, -4, -11, 3}};
 
   task automatic direct_field(field_cfg_t c);
     mb_queue_t mbs;
@@ -2887,7 +2892,9 @@ module vdec_tb;
     //   so (-25, 354); list 1: (1260 x 561 - 1) >> 14 = 43, (1260 x 7721 - 1) >> 14 = 593, so (43, -593)
     // (4, 1): dc 11, parity 1, n (-2048, -2046): list 0: (1489 x 6145 - 1) >> 14 = 558, (1489 x 6139 - 1) >> 14
     //   = 557, so (-558, -559); list 1: 930 and 929, so (930, 929)
-    // (1, 0): not valid, so zero vectors
+    // (0, 0): dc 16, n (38, -11): list 0: (1024 x 115 - 1) >> 14 = 7, (1024 x 34 - 1) >> 14 = 2, so (7, -2 - 2);
+    //   list 1: (1024 x 191 - 1) >> 14 = 11, (1024 x 56 - 1) >> 14 = 3, so (-11, 3)
+    // (1, 0): not valid, so each list takes A alone, the stored vectors of (0, 0)
     worked = 1'b1;
     foreach (DIRECT_CASES[k]) begin
       if (colocated(seed, DIRECT_CASES[k][0], DIRECT_CASES[k][1]) !== 31'(DIRECT_CASES[k][2])) worked = 1'b0;
@@ -2897,7 +2904,7 @@ module vdec_tb;
         for (int l = 0; l < 2; l++) begin
           expect_vector(l, DIRECT_CASES[k][0], DIRECT_CASES[k][1], 0, DIRECT_CASES[k][3 + 2 * l],
                         DIRECT_CASES[k][4 + 2 * l], DIRECT_CASES[k][2][30] ? "direct scaling" :
-                        "direct, co-located not valid");
+                        "direct, co-located not valid: A alone");
         end
       end
     end else begin
@@ -2922,6 +2929,60 @@ module vdec_tb;
     expect_vector(0, 1, 0, 0, 16, 8, "lone_candidate: A of index 1 alone, taken as stored");
     expect_vector(0, 2, 0, 0, 16, 8, "lone_candidate: A of index 0 alone");
     wait_field_done(50000, "lone candidate field");
+  endtask
+
+  // the fetch unit and the model draw the reference planes and co-located replies from one data seed
+  function automatic void use_data_seed(int data_seed);
+    model = new(data_seed);
+    rule.data_seed = data_seed;
+  endfunction
+
+  // B_BI macroblocks with final vectors (20, 8), (-12, 4) and (18, 10), (-10, 2), then a B_DIRECT
+  // macroblock whose co-located reply is not valid, then a row of intra macroblocks
+  localparam int DIRECT_INTRA_MV [2][2][2] = '{'{'{20, 8}, '{-12, 4}}, '{'{18, 10}, '{-10, 2}}};
+
+  task automatic direct_intra_field(field_cfg_t c);
+    mb_queue_t   mbs;
+    int          data_seed;
+    logic [30:0] reply;
+    logic [31:0] latency;
+
+    // the first data seed from the run's own whose reply for (2, 0) is not valid
+    data_seed = seed;
+    reply = colocated(data_seed, 2, 0);
+    while (reply[30] && data_seed < seed + 1000) begin
+      data_seed++;
+      reply = colocated(data_seed, 2, 0);
+    end
+    if (reply[30]) begin
+      fail("direct_intra: no data seed gives a co-located reply that is not valid", 1'b1);
+      return;
+    end
+    use_data_seed(data_seed);
+
+    for (int n = 0; n < 6; n++) begin
+      mb_t mb;
+      mb = blank_mb(n < 2 ? B_BI : n == 2 ? B_DIRECT : INTRA);
+      if (n < 2) begin
+        for (int l = 0; l < 2; l++) rule.set_target(n, l, DIRECT_INTRA_MV[n][l][0], DIRECT_INTRA_MV[n][l][1]);
+      end
+      if (n > 2) stim.fill_intra(mb);
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    // (2, 0): B and C lie outside the field, so each list takes A alone with reference index 0, the stored
+    // vectors of (1, 0)
+    expect_vector(0, 2, 0, 0, 18, 10, "direct_intra: co-located not valid, A alone");
+    expect_vector(1, 2, 0, 0, -10, 2, "direct_intra: co-located not valid, A alone");
+    wait_field_done(50000, "direct field with a co-located reply that is not valid");
+    use_data_seed(seed);
+
+    // the largest vector-loop count since reset, this field's included
+    repeat (6) @(posedge hclk);
+    ahb_read(MV_LATENCY_ADDR, latency);
+    if (latency > 8) fail($sformatf("direct_intra: MV_LATENCY reads %0d, above 8 cycles", latency), 1'b1);
   endtask
 
   // each directed field, or with +only=name the named one alone
@@ -3012,6 +3073,14 @@ module vdec_tb;
       c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
       next_field(c);
       lone_candidate_field(c);
+    end
+
+    if (field_chosen("direct_intra")) begin
+      c = make_cfg(3, 2, 1'b0);
+      c.\dist = '{'{1, 2}, '{1, 2}};
+      c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+      next_field(c);
+      direct_intra_field(c);
     end
     $display("[%0t] %s: %0d samples checked against values worked out by hand", $realtime, test_name, spots_checked);
     report_mv_latency();
