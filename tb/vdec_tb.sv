@@ -1138,6 +1138,14 @@ module vdec_tb;
     return index < 0 ? 0 : index > 63 ? 63 : index;
   endfunction
 
+  // chroma quantisers of the luma quantisers 43 to 63, below which the two are equal
+  localparam int CHROMA_QP_HIGH [21] = '{42, 43, 43, 44, 44, 45, 45, 46, 46, 47, 47, 48, 48, 48, 49, 49, 49, 50, 50, 50,
+                                         51};
+
+  function automatic int chroma_qp(int qp);
+    return qp < 43 ? qp : CHROMA_QP_HIGH[qp - 43];
+  endfunction
+
   // sample sink
   int     spots_checked = 0;
   int     sink_message = 0;
@@ -1896,13 +1904,17 @@ module vdec_tb;
     moved_q0 = base + step - delta;
   endfunction
 
-  // a line for the edge between quantisers qp_p and qp_q, filtered by the strength-1 rule; where the
-  // line is filtered, p0 and q0 must also move as the line was built to
+  // a line for the edge between quantisers qp_p and qp_q, filtered by the strength-1 rule, chroma lines
+  // on the chroma quantisers; where the line is filtered, p0 and q0 must also move as the line was built to
   function automatic void limit_case(input field_cfg_t c, input int kind, input int qp_p, input int qp_q,
                                      output int line [6], output int result [6], output int clip);
     int alpha;
     int beta;
     int moved [2];
+    if (kind >= 2) begin
+      qp_p = chroma_qp(qp_p);
+      qp_q = chroma_qp(qp_q);
+    end
     alpha = EDGE_ALPHA[edge_index(qp_p, qp_q, c.alpha_offset)];
     beta = EDGE_BETA[edge_index(qp_p, qp_q, c.beta_offset)];
     clip = EDGE_CLIP[edge_index(qp_p, qp_q, c.alpha_offset)];
@@ -2137,7 +2149,7 @@ module vdec_tb;
     wait_field_done(400000, "P field of 120 macroblocks a row");
     if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
 
-    // B field: alpha 37, beta 11 at quantiser 43
+    // B field: alpha 37, beta 11 at quantiser 43, and alpha 37, beta 10 at its chroma quantiser 42
     b = make_cfg(120, 2, 1'b1);
     wait_idle("P field");
     configure(b);
@@ -2179,7 +2191,8 @@ module vdec_tb;
     // strength 2, alpha 37, beta 11: p1 110, p0 120, q0 124, q1 = q2 = 126, so s = p0 + q0 + 2 = 246 and
     // |p0 - q0| < (37 >> 2) + 2; where |p2 - p0| < 11, P0 = (p1 + p0 + s) >> 2 = 119 and
     // P1 = (2 p1 + s) >> 2 = 116, else P0 = (2 p1 + s) >> 2 = 116 with p1 kept; Q0 = (q1 + q0 + s) >> 2 = 124
-    // and Q1 = (2 q1 + s) >> 2 = 124; chroma P0 and Q0 alike
+    // and Q1 = (2 q1 + s) >> 2 = 124; chroma lines keep their samples, because |p1 - p0| = 10 is not below
+    // the chroma beta of 10
     for (int x = 0; x < 120; x++) begin
       int p2 [2];
       bit below_beta [2];
@@ -2196,11 +2209,8 @@ module vdec_tb;
         rule.add_spots(120 + x, 2, 2, 13, 124, "intra top edge, strength 2");
         rule.add_spots(120 + x, 3, 2, 13, 124, "intra top edge, strength 2");
         for (int beat = 18; beat < 24; beat += 5) begin
-          for (int side = 0; side < 2; side++) begin
-            rule.add_spots(120 + x, beat, 9 + 3 * side, 11 + 3 * side, below_beta[side] ? 119 : 116,
-                      "intra top edge, strength 2");
-          end
-          rule.add_spots(120 + x, beat + 1, 1, 6, 124, "intra top edge, strength 2");
+          rule.add_spots(120 + x, beat, 9, 14, 120, "intra top edge, strength 2, chroma beta 10");
+          rule.add_spots(120 + x, beat + 1, 1, 6, 124, "intra top edge, strength 2, chroma beta 10");
         end
       end
     end
@@ -2259,8 +2269,8 @@ module vdec_tb;
       wait_field_done(100000, $sformatf("median sweep %0d", f));
     end
 
-    // P field at the rails: alpha 56, beta 22 and clip 7 at quantiser 45, strength 1 on the left edges
-    // of the right column, whose vectors are 8 quarter samples to the right
+    // P field at the rails: alpha 56, beta 22 and clip 7 at quantiser 45 (chroma 54, 20 and 6 at index 53),
+    // strength 1 on the left edges of the right column, whose vectors are 8 quarter samples to the right
     rail = make_cfg(2, 3, 1'b1);
     rail.alpha_offset = 10;
     rail.beta_offset = 10;
@@ -2931,6 +2941,38 @@ module vdec_tb;
     wait_field_done(50000, "lone candidate field");
   endtask
 
+  // Two P_INTER macroblocks at quantiser 46 with reference indices 0 and 1, so strength 1 on their edge.
+  // The residuals take the reference planes to 80 throughout and to A4 in the chroma of the right one,
+  // the samples that tiles of 80 and chroma residuals of 36 give.
+  task automatic chroma_qp_field(field_cfg_t c);
+    mb_queue_t mbs;
+    int        luma [16][16];
+    int        chroma [8][8];
+    for (int x = 0; x < 2; x++) begin
+      mb_t mb;
+      mb = zero_vector_mb(46, 4'b0000);
+      mb.ref_idx = 2'(x);
+      flat_samples('h80, 'h80, x == 0 ? 'h80 : 'ha4, luma, chroma);
+      mb = rule.set_samples(mb, c, x, 0, luma, chroma, 0, 0);
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    // chroma index (QPc[46] + QPc[46] + 1) >> 1 = 44: alpha 39, beta 11, CLIP 3, and 80 80 | A4 A4 gives
+    // d = clip(-3, 3, (108 + 0 + 4) >> 3) = 3, so P0 = 83 and Q0 = A1; the luma index 46 would give CLIP 4,
+    // 84 and A0
+    expect_vector(0, 1, 0, 1, 0, 0, "chroma_qp: A alone");
+    add_chroma_spots(0, 6, 'h80, "chroma_qp: chroma edge at index 44 for quantisers 46");
+    add_chroma_spots(0, 7, 'h83, "chroma_qp: chroma edge at index 44 for quantisers 46");
+    add_chroma_spots(1, 0, 'ha1, "chroma_qp: chroma edge at index 44 for quantisers 46");
+    add_chroma_spots(1, 1, 'ha4, "chroma_qp: chroma edge at index 44 for quantisers 46");
+    add_row_spots(0, 13, 15, 'h80, "chroma_qp: flat luma edge");
+    add_row_spots(1, 0, 2, 'h80, "chroma_qp: flat luma edge");
+    wait_field_done(50000, "chroma quantiser field");
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
+  endtask
+
   // the fetch unit and the model draw the reference planes and co-located replies from one data seed
   function automatic void use_data_seed(int data_seed);
     model = new(data_seed);
@@ -3073,6 +3115,14 @@ module vdec_tb;
       c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
       next_field(c);
       lone_candidate_field(c);
+    end
+
+    if (field_chosen("chroma_qp")) begin
+      c = make_cfg(2, 1, 1'b0);
+      c.\dist = '{'{1, 1}, '{1, 1}};
+      c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+      next_field(c);
+      chroma_qp_field(c);
     end
 
     if (field_chosen("direct_intra")) begin
