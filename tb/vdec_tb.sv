@@ -2352,8 +2352,8 @@ module vdec_tb;
   localparam int THRESHOLD_STEP [12][2] = '{'{0, 1}, '{0, -1}, '{0, 2}, '{0, -2}, '{0, 3}, '{0, -3}, '{0, 4}, '{0, -4},
                                             '{3, 0}, '{-3, 0}, '{4, 0}, '{-4, 0}};
   localparam int THRESHOLD_EXTREME [4][2] = '{'{-2048, 2047}, '{2047, -2048}, '{2045, 2047}, '{2047, 2045}};
-  // strength 1 from 2 apart vertically and 4 apart horizontally
-  localparam bit THRESHOLD_FAR [16] = '{0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1};
+  // strength 1 from 4 apart in either component
+  localparam bit THRESHOLD_FAR [16] = '{0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 1, 1, 1, 1, 0, 0};
 
   // field of vector-compare cases for the boundary strength, B macroblocks of 72 by 2 with cbp 0 and flat
   // levels of 100 and 104 in a checkerboard, so that every macroblock edge is a step of 4 that strength 1
@@ -2973,6 +2973,34 @@ module vdec_tb;
     if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
   endtask
 
+  // P_INTER macroblocks at quantiser 40 with vectors (0, 0) and (0, 2), samples 80 and 84 as tiles of 80
+  // and residuals of 0 and 4 give
+  task automatic vertical_threshold_field(field_cfg_t c);
+    mb_queue_t mbs;
+    int        luma [16][16];
+    int        chroma [8][8];
+    for (int x = 0; x < 2; x++) begin
+      mb_t mb;
+      mb = zero_vector_mb(40, 4'b0000);
+      mb.mvd_y[0] = 2 * x;
+      flat_samples('h80 + 4 * x, 'h80 + 4 * x, 'h80 + 4 * x, luma, chroma);
+      mb = rule.set_samples(mb, c, x, 0, luma, chroma, 0, 2 * x);
+      mbs.push_back(mb);
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    // vectors 2 apart vertically give strength 0, so 80 80 | 84 84 stays; strength 1 at index 40 (CLIP 3)
+    // would give d = (12 - 4 + 4) >> 3 = 1 and 80 81 | 83 84
+    expect_vector(0, 1, 0, 0, 0, 2, "vertical_threshold: A alone plus (0, 2)");
+    add_row_spots(0, 13, 15, 'h80, "vertical_threshold: vectors 2 apart vertically, strength 0");
+    add_row_spots(1, 0, 2, 'h84, "vertical_threshold: vectors 2 apart vertically, strength 0");
+    add_chroma_spots(0, 7, 'h80, "vertical_threshold: vectors 2 apart vertically, strength 0");
+    add_chroma_spots(1, 0, 'h84, "vertical_threshold: vectors 2 apart vertically, strength 0");
+    wait_field_done(50000, "vertical threshold field");
+    if (rule.spots.size() != 0) fail($sformatf("%0d worked-out samples not seen", rule.spots.size()));
+  endtask
+
   // the fetch unit and the model draw the reference planes and co-located replies from one data seed
   function automatic void use_data_seed(int data_seed);
     model = new(data_seed);
@@ -3131,6 +3159,14 @@ module vdec_tb;
       c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
       next_field(c);
       direct_intra_field(c);
+    end
+
+    if (field_chosen("vertical_threshold")) begin
+      c = make_cfg(2, 1, 1'b0);
+      c.\dist = '{'{1, 1}, '{1, 1}};
+      c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+      next_field(c);
+      vertical_threshold_field(c);
     end
     $display("[%0t] %s: %0d samples checked against values worked out by hand", $realtime, test_name, spots_checked);
     report_mv_latency();
