@@ -3131,12 +3131,6 @@ module vdec_tb;
       direct_field(c);
     end
 
-    if (field_chosen("threshold")) begin
-      c = threshold_cfg();
-      next_field(c);
-      threshold_field(c);
-    end
-
     if (field_chosen("lone_candidate")) begin
       c = make_cfg(3, 1, 1'b0);
       c.\dist = '{'{1, 2}, '{1, 2}};
@@ -3167,6 +3161,12 @@ module vdec_tb;
       c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
       next_field(c);
       vertical_threshold_field(c);
+    end
+
+    if (field_chosen("threshold")) begin
+      c = threshold_cfg();
+      next_field(c);
+      threshold_field(c);
     end
     $display("[%0t] %s: %0d samples checked against values worked out by hand", $realtime, test_name, spots_checked);
     report_mv_latency();
