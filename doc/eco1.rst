@@ -224,7 +224,7 @@ having stopped its proof of an equivalent mutant of the deblocking filter.
 The figures and their runs are in runs/vdec_eco1_signoff_1.rst and
 runs/vdec_eco1_signoff_2.rst.
 
-Release 1.2 takes the rule into the RTL, with the rest of the AVS+
-arithmetic, and is laid out anew. The patches in ``eco/eco1`` apply only to
-release 1.1's sources, so ``eco/eco1.mk`` and its targets are left out of the
-build and CI. They run at commit 041d430, where the Makefile includes them.
+Release 1.2 uses the standard's threshold of 4 quarter samples in both
+components, with the rest of the AVS+ arithmetic, and is laid out anew. The
+patches in ``eco/eco1`` apply only to release 1.1's sources, so
+``eco/eco1.mk`` and its targets are left out of the build and CI. They run at commit 041d430, where the Makefile includes them.

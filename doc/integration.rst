@@ -615,6 +615,7 @@ parasitics gives +0.343 ns setup and +0.017 ns hold (``make flat-timing``,
 R15 and T18). The points that no check measures are listed under Not
 measured above, and the figures that rest on estimates under Views.
 
-Release 1.1 (ECO 1, doc/eco1.rst) was not signed off, and release 1.2 takes
-its rule into the RTL. Its stage, patches and planted faults stay in
-``eco/`` outside the build and run at commit 041d430.
+Release 1.1 (ECO 1, doc/eco1.rst) was not signed off. Its stage, patches and
+planted faults stay in ``eco/`` outside the build and run at commit 041d430.
+Release 1.2 uses the standard's threshold of 4 quarter samples in both
+components.

@@ -274,15 +274,12 @@ The strength of a segment is:
 * 2 where either macroblock is intra;
 * 1 on a macroblock edge where, for some list, one macroblock uses the list
   and the other does not, or both use it with different reference indices,
-  or the vectors differ by 4 or more horizontally or by 2 or more vertically
-  (in quarter samples of the field);
+  or the vectors differ by 4 or more in either component (in quarter samples
+  of the field);
 * 0 otherwise.
 
 The coded-block bits play no part, so every inner edge of an inter
-macroblock has strength 0. The vertical threshold is the one that ECO 1
-introduced. It is kept for field pictures because the text of the standard
-available to the project gives the rule for frame pictures only and does not
-settle field pictures, where one field row spans two frame rows.
+macroblock has strength 0.
 
 Chroma rows 0 to 3 of the left edge take the strength of segment 0 and rows 4
 to 7 that of segment 1. Chroma columns 0 to 3 of the top edge take segment 4,

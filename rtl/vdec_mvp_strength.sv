@@ -20,8 +20,7 @@ module vdec_mvp_strength (
     output logic [15:0] strength
 );
 
-    // far: the list's vectors differ by 4 or more horizontally or 2 or more
-    // vertically
+    // far: the list's vectors differ by 4 or more in either component
     function automatic logic motion(
         input logic [1:0] use_p,
         input logic [1:0] use_q,

@@ -15,7 +15,7 @@ made.** It replaces the block's arithmetic with the AVS+ standard's
 (GB/T 20090.16, which takes the loop filter, the luma interpolation and the
 vector prediction from GB/T 20090.2): the clipping table, the strength-2
 filters and the rounding of the strength-1 `Q1`, boundary strengths without
-coded-block bits (ECO 1's vertical threshold kept for field pictures),
+coded-block bits (a threshold of 4 quarter samples in both components),
 six-tap luma interpolation with the tile at (`ix` - 2, `iy` - 2), 21 rows and
 60 beats, vector prediction by the median of the candidates' distances with
 the standard's single-candidate and `P_SKIP` rules, and direct scaling by
