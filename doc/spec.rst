@@ -294,10 +294,17 @@ Deblocking
 ----------
 
 Each edge line is six samples ``p2 p1 p0 q0 q1 q2`` across the edge, ``p``
-on the left or upper side. The edge's quantiser is ``qa`` = (``qp_p`` +
-``qp_q`` + 1) >> 1, with indices ``ia`` = clip(0, 63, ``qa`` +
-``ALPHA_OFFSET``) and ``ib`` = clip(0, 63, ``qa`` + ``BETA_OFFSET``). Then
-``alpha`` = ``ALPHA[ia]``, ``beta`` = ``BETA[ib]`` and ``c`` = ``CLIP[ia]``::
+on the left or upper side, whose macroblocks have the quantisers ``qp_p``
+and ``qp_q``. The edge's quantiser is ``qa`` = (``qp_p`` + ``qp_q`` + 1) >> 1
+on a luma edge and ``qa`` = (``QPC[qp_p]`` + ``QPC[qp_q]`` + 1) >> 1 on a
+chroma edge, where ``QPC[q]`` = ``q`` for ``q`` up to 42 and, for ``q`` from
+43 to 63::
+
+  QPC = 42 43 43 44 44 45 45 46 46 47 47 48 48 48 49 49 49 50 50 50 51
+
+The indices are ``ia`` = clip(0, 63, ``qa`` + ``ALPHA_OFFSET``) and ``ib`` =
+clip(0, 63, ``qa`` + ``BETA_OFFSET``). Then ``alpha`` = ``ALPHA[ia]``,
+``beta`` = ``BETA[ib]`` and ``c`` = ``CLIP[ia]``::
 
   ALPHA =  0  0  0  0  0  0  1  1  1  1  1  2  2  2  3  3
            4  4  5  5  6  7  8  9 10 11 12 13 15 16 18 20

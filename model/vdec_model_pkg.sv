@@ -67,6 +67,11 @@ package vdec_model_pkg;
      5,  5,  5,  6,  6,  6,  7,  7,  7,  7,  8,  8,  8,  9,  9,  9
   };
 
+  // chroma quantisers of the quantisers 43 to 63, below which the two are equal
+  localparam int CHROMA_QP [21] = '{
+    42, 43, 43, 44, 44, 45, 45, 46, 46, 47, 47, 48, 48, 48, 49, 49, 49, 50, 50, 50, 51
+  };
+
   // luma taps of each fraction over the samples two before to three after the integer sample, and
   // the shift that takes out their sum
   localparam int LUMA_TAPS [4][6] = '{
@@ -244,6 +249,10 @@ package vdec_model_pkg;
   endfunction
 
   // edge filter
+
+  function automatic int chroma_qp(int qp);
+    return qp <= 42 ? qp : CHROMA_QP[qp - 43];
+  endfunction
 
   function automatic void edge_params(int qp_p, int qp_q, int alpha_offset, int beta_offset,
                                       output int alpha, output int beta, output int c);
@@ -777,6 +786,9 @@ package vdec_model_pkg;
       int alpha [3];
       int beta [3];
       int c [3];
+      int chroma_alpha [2];
+      int chroma_beta [2];
+      int chroma_c [2];
       int luma_row;
       int luma_column;
       int chroma_row;
@@ -787,6 +799,10 @@ package vdec_model_pkg;
       edge_params(qp_left, qp, field.alpha_offset, field.beta_offset, alpha[0], beta[0], c[0]);
       edge_params(qp, qp, field.alpha_offset, field.beta_offset, alpha[1], beta[1], c[1]);
       edge_params(qp_top, qp, field.alpha_offset, field.beta_offset, alpha[2], beta[2], c[2]);
+      edge_params(chroma_qp(qp_left), chroma_qp(qp), field.alpha_offset, field.beta_offset, chroma_alpha[0],
+                  chroma_beta[0], chroma_c[0]);
+      edge_params(chroma_qp(qp_top), chroma_qp(qp), field.alpha_offset, field.beta_offset, chroma_alpha[1],
+                  chroma_beta[1], chroma_c[1]);
       luma_row = 16 * mb_y;
       luma_column = 16 * mb_x;
       chroma_row = 8 * mb_y;
@@ -825,13 +841,15 @@ package vdec_model_pkg;
         for (int i = 0; i < 8; i++) begin
           s = i < 4 ? 0 : 1;
           if (strength[s] > 0) begin
-            filter_chroma_line(comp, chroma_row + i, chroma_column - 3, 0, 1, strength[s], alpha[0], beta[0], c[0]);
+            filter_chroma_line(comp, chroma_row + i, chroma_column - 3, 0, 1, strength[s], chroma_alpha[0],
+                               chroma_beta[0], chroma_c[0]);
           end
         end
         for (int j = 0; j < 8; j++) begin
           s = j < 4 ? 4 : 5;
           if (strength[s] > 0) begin
-            filter_chroma_line(comp, chroma_row - 3, chroma_column + j, 1, 0, strength[s], alpha[2], beta[2], c[2]);
+            filter_chroma_line(comp, chroma_row - 3, chroma_column + j, 1, 0, strength[s], chroma_alpha[1],
+                               chroma_beta[1], chroma_c[1]);
           end
         end
       end

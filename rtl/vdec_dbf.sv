@@ -166,7 +166,7 @@ module vdec_dbf (
     logic       comp;
     logic [3:0] job;
     logic [4:0] cycle;
-    logic [1:0] init_count;
+    logic [2:0] init_count;
     logic       init_busy;
 
     logic [15:0] m_strength;
@@ -194,9 +194,9 @@ module vdec_dbf (
     logic [6:0]  pend_x;
     logic        n_load;
 
-    logic [6:0]  alpha_set [3];
-    logic [4:0]  beta_set [3];
-    logic [3:0]  clip_set [3];
+    logic [6:0]  alpha_set [5];
+    logic [4:0]  beta_set [5];
+    logic [3:0]  clip_set [5];
 
     logic [2:0]  reserved;
     logic [1:0]  alloc;
@@ -877,13 +877,16 @@ module vdec_dbf (
         endcase
     end
 
-    // parameter sets of the three edge kinds
+    // parameter sets: luma left, top and inner, then chroma left and top
+    logic       table_chroma;
     logic [5:0] table_qp;
     logic [6:0] table_alpha;
     logic [4:0] table_beta;
     logic [3:0] table_clip;
 
-    assign table_qp = (init_count == 2'd0) ? m_qp_left : (init_count == 2'd1) ? m_qp_top : m_qp;
+    assign table_chroma = (init_count >= 3'd3);
+    assign table_qp = (init_count == 3'd0 || init_count == 3'd3) ? m_qp_left :
+                      (init_count == 3'd1 || init_count == 3'd4) ? m_qp_top : m_qp;
 
     // the offsets change only while the block is idle, so a registered copy is one cycle late at no cost
     logic [4:0] alpha_offset;
@@ -900,6 +903,7 @@ module vdec_dbf (
     end
 
     vdec_dbf_table u_table (
+        .chroma       (table_chroma),
         .qp_p         (table_qp),
         .qp_q         (m_qp),
         .alpha_offset (alpha_offset),
@@ -931,8 +935,8 @@ module vdec_dbf (
             pend_x <= '0;
         end else begin
             if (init_busy) begin
-                init_count <= init_count + 2'd1;
-                if (init_count == 2'd2) begin
+                init_count <= init_count + 3'd1;
+                if (init_count == 3'd4) begin
                     init_busy <= 1'b0;
                 end
             end
@@ -957,7 +961,7 @@ module vdec_dbf (
                         comp <= 1'b0;
                         job <= '0;
                         cycle <= '0;
-                        init_count <= 2'd0;
+                        init_count <= 3'd0;
                         init_busy <= 1'b1;
                         last_sel <= m_sel;
                     end
@@ -1071,12 +1075,12 @@ module vdec_dbf (
         end
     end
 
-    for (genvar index = 0; index < 3; index++) begin : g_edge_set
+    for (genvar index = 0; index < 5; index++) begin : g_edge_set
         logic set_clk;
 
         vdec_clkgate u_gate (
             .clk         (clk),
-            .enable      (init_busy && (init_count == 2'(index))),
+            .enable      (init_busy && (init_count == 3'(index))),
             .test_enable (scan_en),
             .gated_clk   (set_clk)
         );
@@ -1465,8 +1469,17 @@ module vdec_dbf (
     logic [6:0] line_alpha;
     logic [4:0] line_beta;
     logic [3:0] line_clip;
+    logic [2:0] line_set;
 
     assign trigger_next = uf_tag_flight.valid && (uf_tag_flight.trigger != TRIG_NONE);
+
+    always_comb begin
+        if (uf_tag_flight.luma) begin
+            line_set = {1'b0, uf_tag_flight.edge_type};
+        end else begin
+            line_set = (uf_tag_flight.edge_type == EDGE_TOP) ? 3'd4 : 3'd3;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1487,9 +1500,9 @@ module vdec_dbf (
             if (trigger_next) begin
                 line_strength <= m_strength[2 * uf_tag_flight.segment +: 2];
                 line_luma <= uf_tag_flight.luma;
-                line_alpha <= alpha_set[uf_tag_flight.edge_type];
-                line_beta <= beta_set[uf_tag_flight.edge_type];
-                line_clip <= clip_set[uf_tag_flight.edge_type];
+                line_alpha <= alpha_set[line_set];
+                line_beta <= beta_set[line_set];
+                line_clip <= clip_set[line_set];
             end
         end
     end

@@ -1,4 +1,5 @@
 module vdec_dbf_table (
+    input  logic       chroma,
     input  logic [5:0] qp_p,
     input  logic [5:0] qp_q,
     input  logic [4:0] alpha_offset,
@@ -8,13 +9,33 @@ module vdec_dbf_table (
     output logic [3:0] clip
 );
 
+    function automatic logic [5:0] chroma_qp(input logic [5:0] qp);
+        case (qp)
+            6'd43: return 6'd42;
+            6'd44, 6'd45: return 6'd43;
+            6'd46, 6'd47: return 6'd44;
+            6'd48, 6'd49: return 6'd45;
+            6'd50, 6'd51: return 6'd46;
+            6'd52, 6'd53: return 6'd47;
+            6'd54, 6'd55, 6'd56: return 6'd48;
+            6'd57, 6'd58, 6'd59: return 6'd49;
+            6'd60, 6'd61, 6'd62: return 6'd50;
+            6'd63: return 6'd51;
+            default: return qp;
+        endcase
+    endfunction
+
+    logic [5:0]        side_p;
+    logic [5:0]        side_q;
     logic [5:0]        average;
     logic signed [7:0] alpha_sum;
     logic signed [7:0] beta_sum;
     logic [5:0]        alpha_index;
     logic [5:0]        beta_index;
 
-    assign average = 6'((7'(qp_p) + 7'(qp_q) + 7'd1) >> 1);
+    assign side_p = chroma ? chroma_qp(qp_p) : qp_p;
+    assign side_q = chroma ? chroma_qp(qp_q) : qp_q;
+    assign average = 6'((7'(side_p) + 7'(side_q) + 7'd1) >> 1);
     assign alpha_sum = $signed({2'b00, average}) + 8'($signed(alpha_offset));
     assign beta_sum = $signed({2'b00, average}) + 8'($signed(beta_offset));
     assign alpha_index = (alpha_sum < 0) ? 6'd0 : (alpha_sum > 8'sd63) ? 6'd63 : alpha_sum[5:0];

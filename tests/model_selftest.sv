@@ -166,6 +166,16 @@ module vdec_model_selftest;
     '{45, 44,   0,   1, 39, 13, 4}
   };
 
+  // chroma edges at quantisers p and q and offsets: QPC 44 and 44 give index 44, where the luma average is 46;
+  // QPC 42 and 51 give 47, where the luma average is 53
+  localparam int CHROMA_PARAM_CASES [5][7] = '{
+    '{46, 46, 0, 0, 39, 11, 3},
+    '{42, 63, 0, 0, 44, 14, 4},
+    '{63, 63, 0, 0, 52, 18, 6},
+    '{43, 40, 0, 0, 36, 10, 3},
+    '{30, 33, 0, 0, 22,  6, 2}
+  };
+
   // the first and last index of each CLIP value
   localparam int CLIP_STEPS [19][2] = '{
     '{ 0, 0}, '{15, 0}, '{16, 1}, '{29, 1}, '{30, 2}, '{37, 2}, '{38, 3}, '{44, 3}, '{45, 4}, '{47, 4},
@@ -542,6 +552,14 @@ module vdec_model_selftest;
       check($sformatf("params %0d c", n), c, PARAM_CASES[n][6]);
     end
 
+    foreach (CHROMA_PARAM_CASES[n]) begin
+      edge_params(chroma_qp(CHROMA_PARAM_CASES[n][0]), chroma_qp(CHROMA_PARAM_CASES[n][1]), CHROMA_PARAM_CASES[n][2],
+                  CHROMA_PARAM_CASES[n][3], alpha, beta, c);
+      check($sformatf("chroma params %0d alpha", n), alpha, CHROMA_PARAM_CASES[n][4]);
+      check($sformatf("chroma params %0d beta", n), beta, CHROMA_PARAM_CASES[n][5]);
+      check($sformatf("chroma params %0d c", n), c, CHROMA_PARAM_CASES[n][6]);
+    end
+
     foreach (CLIP_STEPS[n]) check($sformatf("clip %0d", CLIP_STEPS[n][0]), CLIP[CLIP_STEPS[n][0]], CLIP_STEPS[n][1]);
 
     for (int r = 0; r < 4; r++) begin
@@ -677,6 +695,31 @@ module vdec_model_selftest;
                  {{6{8'h68}}, 8'h67, 8'h67, 8'h65, 8'h65, {6{8'h64}}});
     end
     check_bits("inner edge chroma", model.pix_data[16], {16{8'd50}});
+  endtask
+
+  // Intra edges at quantiser 46: luma takes index 46 (alpha 42), chroma index 44 (alpha 39), so Cb 60 | 100 stays
+  // and Cr 60 | 98 takes P0 (120 + 160) >> 2 = 70 and Q0 (196 + 160) >> 2 = 89.
+  task automatic chroma_edges();
+    vdec_model model;
+    mb_t mb;
+    model = new(9);
+    model.start_field(default_cfg(2, 1));
+    mb = flat_intra(100, 60, 60);
+    mb.qp = 46;
+    mb.field_start = 1;
+    model.push_mb(mb);
+    mb = flat_intra(104, 100, 98);
+    mb.qp = 46;
+    model.push_mb(mb);
+    check("chroma edge beats", model.pix_data.size(), 48);
+    check_bits("chroma edge luma p", model.pix_data[0], {{2{8'd101}}, {14{8'd100}}});
+    check_bits("chroma edge luma q", model.pix_data[24], {{14{8'd104}}, {2{8'd103}}});
+    for (int b = 0; b < 4; b++) begin
+      check_bits($sformatf("chroma edge cb p %0d", b), model.pix_data[16 + b], {16{8'd60}});
+      check_bits($sformatf("chroma edge cb q %0d", b), model.pix_data[40 + b], {16{8'd100}});
+      check_bits($sformatf("chroma edge cr p %0d", b), model.pix_data[20 + b], {2{8'd70, {7{8'd60}}}});
+      check_bits($sformatf("chroma edge cr q %0d", b), model.pix_data[44 + b], {2{{7{8'd98}}, 8'd89}});
+    end
   endtask
 
   task automatic corner_order();
@@ -1113,6 +1156,7 @@ module vdec_model_selftest;
     arithmetic_cases();
     flat_field();
     intra_edges();
+    chroma_edges();
     corner_order();
     skip_prediction();
     bi_prediction();
