@@ -138,7 +138,10 @@ The prediction is chosen from the candidates A, B and C in this order:
 1. For ``P_SKIP``, it is zero when A or B is not available, or when A or B
    uses list 0 with reference index 0 and has the final vector (0, 0). This
    test reads the neighbor's stored vector, before any scaling.
-2. When exactly one of A, B and C is usable, it is that candidate.
+2. When exactly one of A, B and C is usable, it is that neighbor's
+   list-``l`` vector ``v`` as stored, without the parity offsets and the
+   scaling. For example, a left neighbor alone usable with ``v`` = (16, 8)
+   and ``DIST[l][in]`` = 2 predicts (16, 8) for ``DIST[l][i]`` = 1.
 3. Otherwise, with ``VAB`` = \|``A.x`` - ``B.x``\| + \|``A.y`` - ``B.y``\|
    and ``VBC`` and ``VCA`` formed alike, and ``m`` the median of the three,
    it is C where ``m`` = ``VAB``, else A where ``m`` = ``VBC``, else B.

@@ -681,11 +681,12 @@ package vdec_model_pkg;
         end
       end
 
+      // a lone usable candidate is the neighbor's vector as stored
       if (usable_count == 1) begin
         for (int n = 0; n < 3; n++) begin
           if (usable[n]) begin
-            mv_x = cand_x[n];
-            mv_y = cand_y[n];
+            mv_x = neighbor[n].mv_x[list];
+            mv_y = neighbor[n].mv_y[list];
           end
         end
         return;

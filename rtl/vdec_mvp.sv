@@ -567,9 +567,20 @@ module vdec_mvp (
         end
     end
 
-    // scaling, one unit per candidate
+    // Scaling, one unit per candidate. A lone usable candidate is taken as
+    // stored, so every unit then scales by 1 without parity offsets.
     logic [11:0] scaled_x [4];
     logic [11:0] scaled_y [4];
+    logic [2:0]  usable;
+    logic        unscaled;
+
+    always_comb begin
+        usable[0] = first_valid;
+        usable[1] = source_valid[1][load_list];
+        usable[2] = right_available ? source_valid[2][load_list] : source_valid[3][load_list];
+    end
+
+    assign unscaled = !direct && ((usable == 3'b001) || (usable == 3'b010) || (usable == 3'b100));
 
     for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
         vdec_mvp_scale #(.FIRST(candidate == 0)) u_scale (
@@ -585,6 +596,7 @@ module vdec_mvp (
             .factor3       (factor3),
             .rounding      (rounding),
             .direct        ({2{direct}}),
+            .unscaled      (unscaled),
             .scaled_x      (scaled_x[candidate]),
             .scaled_y      (scaled_y[candidate])
         );
@@ -594,7 +606,6 @@ module vdec_mvp (
     // the load step, beside the scaling, and follow it to the select: A
     // alone for a direct macroblock, none for a list not used or a P_SKIP
     // prediction forced to zero, and the only usable one of A, B and C.
-    logic [2:0] usable;
     logic       skip_zero;
     logic       fixed_now;
     logic [2:0] fixed_pick_now;
@@ -602,9 +613,6 @@ module vdec_mvp (
     logic [2:0] fixed_pick [4];
 
     always_comb begin
-        usable[0] = first_valid;
-        usable[1] = source_valid[1][load_list];
-        usable[2] = right_available ? source_valid[2][load_list] : source_valid[3][load_list];
         skip_zero = !left_available || !top_available ||
                     (first_valid && !first_ref && first_mv == 24'd0) ||
                     (top_use[0] && !top_ref_idx[0] && top_mv[0] == 24'd0);
@@ -615,7 +623,7 @@ module vdec_mvp (
             fixed_now = 1'b1;
             fixed_pick_now = 3'b000;
         end else begin
-            fixed_now = (usable == 3'b001) || (usable == 3'b010) || (usable == 3'b100);
+            fixed_now = unscaled;
             fixed_pick_now = usable;
         end
     end

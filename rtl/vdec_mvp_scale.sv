@@ -15,6 +15,7 @@ module vdec_mvp_scale #(
     input  logic [13:0] rounding [2],
 
     input  logic [1:0]  direct,
+    input  logic        unscaled,
 
     output logic [11:0] scaled_x,
     output logic [11:0] scaled_y
@@ -28,7 +29,8 @@ module vdec_mvp_scale #(
     // co-located vector, so it works at S = 14 with the factor unit's f and
     // rounding k (r = k, or 16383 - k for n < 0), which for a neighbor are 32
     // times the values above; offsets are coded 00 for 0, 01 for +2 and 11
-    // for -2 and apply to y only, and a zero vector takes no target offset
+    // for -2 and apply to y only, and a zero vector takes no target offset;
+    // unscaled takes f = 1 and no offsets, which keeps the vector
 
     localparam int SHIFT = FIRST ? 14 : 9;
     localparam int FACTOR_BITS = SHIFT + 5;
@@ -174,7 +176,7 @@ module vdec_mvp_scale #(
     recoded_t                 next_y;
 
     assign next_x = valid_x ? recode(vector_x, 2'b00, negated[0]) : '0;
-    assign next_y = valid_y ? recode(vector_y, offset_y, negated[1]) : '0;
+    assign next_y = valid_y ? recode(vector_y, unscaled ? 2'b00 : offset_y, negated[1]) : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -188,9 +190,14 @@ module vdec_mvp_scale #(
         end else begin
             digits_x <= next_x.digits;
             digits_y <= next_y.digits;
-            target <= valid_y ? target_y : 2'b00;
-            candidate_factor <= factor[source_ref][18 -: FACTOR_BITS];
-            candidate_factor3 <= factor3[source_ref][20 -: MULTIPLE_BITS];
+            target <= (valid_y && !unscaled) ? target_y : 2'b00;
+            if (unscaled) begin
+                candidate_factor <= FACTOR_BITS'(1 << SHIFT);
+                candidate_factor3 <= MULTIPLE_BITS'(3 << SHIFT);
+            end else begin
+                candidate_factor <= factor[source_ref][18 -: FACTOR_BITS];
+                candidate_factor3 <= factor3[source_ref][20 -: MULTIPLE_BITS];
+            end
             low_x <= constant_low(next_x, rounding[source_ref][SHIFT-1:0]);
             low_y <= constant_low(next_y, rounding[source_ref][SHIFT-1:0]);
         end

@@ -305,7 +305,7 @@ module vdec_model_selftest;
   localparam int SKIP_FIELDS [5][4][4] = '{
     '{'{P_INTER, 0,   8, 0}, '{P_INTER, 0,  4, 4}, '{P_SKIP,  1,  0,  0}, '{P_SKIP, 0, 0, 0}},
     '{'{P_INTER, 0,   0, 0}, '{P_INTER, 0, 12, 4}, '{P_INTER, 0,  4,  4}, '{P_SKIP, 0, 0, 0}},
-    '{'{P_INTER, 0,   8, 0}, '{P_INTER, 0,  2, 2}, '{P_INTER, 1, -16, 0}, '{P_SKIP, 1, 0, 0}},
+    '{'{P_INTER, 0,   8, 0}, '{P_INTER, 0,  2, 2}, '{P_INTER, 1,  -8, 0}, '{P_SKIP, 1, 0, 0}},
     '{'{P_INTER, 0,   8, 0}, '{P_INTER, 0, 12, 0}, '{P_INTER, 0, -4, -4}, '{P_SKIP, 0, 0, 0}},
     '{'{INTRA,   0,   0, 0}, '{INTRA,   0,  0, 0}, '{P_INTER, 0,  6,  2}, '{P_SKIP, 0, 0, 0}}
   };
@@ -314,7 +314,8 @@ module vdec_model_selftest;
     '{'{1,  8, 0, 1}, '{1, 12, 4, 1}, '{1, 0,  0, 1}, '{1, 0,  0, 1}},
     // B (0, 0) with reference 0: zero, where the median would give C (12, 4)
     '{'{1,  0, 0, 1}, '{1, 12, 4, 1}, '{1, 4,  4, 1}, '{1, 0,  0, 1}},
-    // A (0, 0) with reference 1 does not count: VAB 8, VBC 4, VCA 12, so C
+    // C (8, 0) alone is taken as stored for reference 1, and A (0, 0) with reference 1 does not count: VAB 8,
+    // VBC 4, VCA 12, so C
     '{'{1,  8, 0, 1}, '{1, 10, 2, 1}, '{1, 0,  0, 2}, '{1, 10, 2, 1}},
     // VAB 8, VBC 12, VCA 20, so A
     '{'{1,  8, 0, 1}, '{1, 20, 0, 1}, '{1, 4, -4, 1}, '{1, 4, -4, 1}},
@@ -1049,6 +1050,29 @@ module vdec_model_selftest;
     end
   endtask
 
+  // A lone usable candidate is taken as stored: (16, 8) for distance 2, or of the opposite parity, stays (16, 8)
+  // where scaling to distance 1 would give (8, 4), or (8, 5) with the parity step.
+  task automatic lone_field();
+    vdec_model model;
+    field_cfg_t cfg;
+    mb_t mb;
+    cfg = unit_cfg(3, 1);
+    cfg.\dist [0][1] = 2;
+    for (int parity = 0; parity < 2; parity++) begin
+      cfg.par[0][1] = 1'(parity);
+      model = new(10);
+      model.start_field(cfg);
+      mb = blank_mb(P_INTER, 30);
+      mb.field_start = 1;
+      mb.ref_idx = 2'b01;
+      mb.mvd_x[0] = 16;
+      mb.mvd_y[0] = 8;
+      model.push_mb(mb);
+      model.push_mb(blank_mb(P_INTER, 30));
+      check_vector($sformatf("lone parity %0d", parity), model.vector_stores[2], 1, 16, 8, 1);
+    end
+  endtask
+
   task automatic skip_rules();
     vdec_model model;
     field_cfg_t cfg;
@@ -1164,6 +1188,7 @@ module vdec_model_selftest;
     inter_edges();
     vector_field();
     median_field();
+    lone_field();
     skip_rules();
     mixed_field();
     $display("%0d passed, %0d failed", checks - failures, failures);
