@@ -155,9 +155,11 @@ no difference.
 ``B_DIRECT`` and ``B_SKIP`` macroblocks take the co-located vector ``col``,
 with its distance ``dc`` and reference parity ``pcol``, from a co-located
 read (interface specification, request link). Both lists use reference index
-0. If the co-located vector is not valid, both vectors are zero. Otherwise
-``n`` is normalised from ``col`` with ``off(pcol)`` as for a neighbor, and
-each component is scaled for list ``l`` with ``dt`` = ``DIST[l][0]``:
+0. If the co-located vector is not valid (the co-located block is intra),
+each list is predicted from the neighbors as for a ``B_BI`` macroblock, with
+no vector difference. Otherwise ``n`` is normalised from ``col`` with
+``off(pcol)`` as for a neighbor, and each component is scaled for list ``l``
+with ``dt`` = ``DIST[l][0]``:
 
    ``s`` = sign(``n``) (((16384 / ``dc``) (1 + \|``n``\| ``dt``) - 1) >> 14),
    with integer division and sign(0) = 0. A co-located distance ``dc`` of
@@ -169,9 +171,9 @@ With ``s0`` and ``s1`` the results for lists 0 and 1, the vectors are:
 * list 1: (``sat12(-s1.x)``, ``sat12(-s1.y - off(PAR[1][0]))``)
 
 The vector predictor must produce each final vector within 8 cycles of the
-neighbor read that starts it (for direct vectors, of the co-located beat's
-arrival). It keeps the largest such count since its reset as
-``sts_mv_latency``, read as the register ``MV_LATENCY``.
+neighbor read that starts it (for ``B_DIRECT`` and ``B_SKIP``, of the
+co-located beat's arrival). It keeps the largest such count since its reset
+as ``sts_mv_latency``, read as the register ``MV_LATENCY``.
 
 Every macroblock leaves one vector store for each list on the request link,
 with the final vector, or not valid for a list that it does not use.

@@ -574,7 +574,10 @@ package vdec_model_pkg;
           cur.use_list = 2'b11;
           col_reads.push_back({2'd3, 1'b0, 7'(mb_x), 6'(mb_y), 32'd0});
           col_beat = tile_reply_beat(data_seed, col_reads[$], 0, field);
-          for (int l = 0; l < 2; l++) direct_vector(col_beat[30:0], l, field, cur.mv_x[l], cur.mv_y[l]);
+          for (int l = 0; l < 2; l++) begin
+            if (col_beat[30]) direct_vector(col_beat[30:0], l, field, cur.mv_x[l], cur.mv_y[l]);
+            else predict(l, 0, 1'b0, cur.mv_x[l], cur.mv_y[l]);
+          end
         end
         default: ;
       endcase

@@ -303,13 +303,19 @@ module vdec_mvp (
         end
     end
 
-    // co-located read and reply
+    // co-located read and reply; a direct macroblock whose reply is not valid
+    // is predicted from its neighbors like an inter macroblock
     logic [4:0] col_distance;
+    logic       col_ok;
+    logic       colocated;
+
+    assign colocated = direct && (waiting_col ? col_data[30] : col_ok);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cq_valid <= 1'b0;
             col_distance <= '0;
+            col_ok <= 1'b0;
         end else begin
             if (start && (mbh_kind == KIND_B_DIRECT || mbh_kind == KIND_B_SKIP)) begin
                 cq_valid <= 1'b1;
@@ -318,6 +324,7 @@ module vdec_mvp (
             end
             if (col_capture) begin
                 col_distance <= col_data[28:24];
+                col_ok <= col_data[30];
             end
         end
     end
@@ -326,18 +333,16 @@ module vdec_mvp (
     assign cq_y = y;
 
     // factors of the list in flight for neighbor index 0 and 1, list 0 from the
-    // distances at step 0 and list 1 at step 1; a direct macroblock uses index 0
-    // with the co-located distance, taken from the reply while it waits for it
+    // distances at step 0 and list 1 at step 1; a valid co-located vector takes
+    // index 0 with its distance, taken from the reply while it waits for it
     logic [4:0]  factor_source [2];
     logic [18:0] factor [2];
     logic [20:0] factor3 [2];
     logic [13:0] rounding [2];
 
     always_comb begin
-        if (waiting_col) begin
-            factor_source[0] = col_data[28:24];
-        end else if (direct) begin
-            factor_source[0] = col_distance;
+        if (colocated) begin
+            factor_source[0] = waiting_col ? col_data[28:24] : col_distance;
         end else begin
             factor_source[0] = distance(factor_list, 1'b0);
         end
@@ -352,7 +357,7 @@ module vdec_mvp (
             .rst_n           (rst_n),
             .target_distance (distance(factor_list, ref_idx[factor_list])),
             .source_distance (factor_source[index]),
-            .direct          (direct && (index == 0)),
+            .direct          (colocated && (index == 0)),
             .factor          (factor[index]),
             .factor3         (factor3[index]),
             .rounding        (rounding[index])
@@ -449,7 +454,12 @@ module vdec_mvp (
         .bist_fail    (bist_fail[1])
     );
 
-    // top and top-left window: every read enters it two cycles later, list by list
+    // top and top-left window: every read enters it two cycles later, list by
+    // list. A direct macroblock reads NV0 before its co-located beat arrives,
+    // so while a macroblock is in work list 0 enters at the load step instead,
+    // from the read data that the memory still holds.
+    logic        first_list;
+    logic        window_load [2];
     logic [1:0]  read_delay [2];
     logic [23:0] top_mv [2];
     logic [1:0]  top_use;
@@ -478,7 +488,7 @@ module vdec_mvp (
         end else begin
             for (int list = 0; list < 2; list++) begin
                 read_delay[list] <= {read_delay[list][0], nv_read[list]};
-                if (read_delay[list][1]) begin
+                if (window_load[list]) begin
                     corner_mv[list] <= top_mv[list];
                     corner_use[list] <= top_use[list];
                     corner_ref_idx[list] <= top_ref_idx[list];
@@ -487,7 +497,7 @@ module vdec_mvp (
                     top_ref_idx[list] <= nv_dout[list][25];
                 end
             end
-            if (read_delay[0][1]) begin
+            if (window_load[0]) begin
                 corner_qp <= top_qp;
                 corner_intra <= top_intra;
                 top_qp <= nv_dout[0][31:26];
@@ -503,10 +513,12 @@ module vdec_mvp (
     logic [1:0]  done_ref_idx;
     logic [5:0]  done_qp;
 
+    assign window_load[0] = busy ? first_list : read_delay[0][1];
+    assign window_load[1] = read_delay[1][1];
+
     // candidate A, registered a step ahead of the others: the left neighbor's
-    // vector of list 0 at step 1 and of list 1 at step 2, or the co-located
-    // vector of a direct macroblock, taken from the reply while it waits for it
-    logic        first_list;
+    // vector of list 0 at step 1 and of list 1 at step 2, or a valid co-located
+    // vector, taken from the reply while the macroblock waits for it
     logic [23:0] first_mv;
     logic        first_valid;
     logic        first_ref;
@@ -521,12 +533,14 @@ module vdec_mvp (
             first_code <= '0;
         end else begin
             first_list <= busy && (step == STEP_READ1);
-            if (waiting_col) begin
-                first_mv <= col_data[23:0];
-                first_valid <= col_data[30];
-                first_ref <= 1'b0;
-                first_code <= offset_code(col_data[29]);
-            end else if (!direct) begin
+            if (colocated) begin
+                if (waiting_col) begin
+                    first_mv <= col_data[23:0];
+                    first_valid <= 1'b1;
+                    first_ref <= 1'b0;
+                    first_code <= offset_code(col_data[29]);
+                end
+            end else begin
                 first_mv <= final_mv[first_list];
                 first_valid <= left_available && done_use[first_list];
                 first_ref <= done_ref_idx[first_list];
@@ -580,7 +594,7 @@ module vdec_mvp (
         usable[2] = right_available ? source_valid[2][load_list] : source_valid[3][load_list];
     end
 
-    assign unscaled = !direct && ((usable == 3'b001) || (usable == 3'b010) || (usable == 3'b100));
+    assign unscaled = !(direct && col_ok) && ((usable == 3'b001) || (usable == 3'b010) || (usable == 3'b100));
 
     for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
         vdec_mvp_scale #(.FIRST(candidate == 0)) u_scale (
@@ -595,7 +609,7 @@ module vdec_mvp (
             .factor        (factor),
             .factor3       (factor3),
             .rounding      (rounding),
-            .direct        ({2{direct}}),
+            .direct        ({2{direct && col_ok}}),
             .unscaled      (unscaled),
             .scaled_x      (scaled_x[candidate]),
             .scaled_y      (scaled_y[candidate])
@@ -604,8 +618,8 @@ module vdec_mvp (
 
     // Candidates whose choice does not depend on the vectors are picked at
     // the load step, beside the scaling, and follow it to the select: A
-    // alone for a direct macroblock, none for a list not used or a P_SKIP
-    // prediction forced to zero, and the only usable one of A, B and C.
+    // alone for a valid co-located vector, none for a list not used or a
+    // P_SKIP prediction forced to zero, and the only usable one of A, B and C.
     logic       skip_zero;
     logic       fixed_now;
     logic [2:0] fixed_pick_now;
@@ -616,7 +630,7 @@ module vdec_mvp (
         skip_zero = !left_available || !top_available ||
                     (first_valid && !first_ref && first_mv == 24'd0) ||
                     (top_use[0] && !top_ref_idx[0] && top_mv[0] == 24'd0);
-        if (direct) begin
+        if (direct && col_ok) begin
             fixed_now = 1'b1;
             fixed_pick_now = 3'b001;
         end else if (!use_lists[load_list] || (skip && skip_zero)) begin

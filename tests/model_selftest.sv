@@ -1073,6 +1073,37 @@ module vdec_model_selftest;
     end
   endtask
 
+  // A direct macroblock whose co-located reply is not valid predicts each list from its neighbors with reference
+  // 0 and no difference: at (2, 0) A alone gives (18, 10) and (-10, 2).
+  task automatic intra_colocated();
+    vdec_model model;
+    field_cfg_t cfg;
+    mb_t mb;
+    int seed;
+    seed = 1;
+    while (colocated(seed, 2, 0) >> 30 != 0) seed++;
+    cfg = unit_cfg(3, 2);
+    cfg.\dist [0][1] = 2;
+    cfg.\dist [1][1] = 2;
+    for (int kind = B_DIRECT; kind <= B_SKIP; kind++) begin
+      model = new(seed);
+      model.start_field(cfg);
+      mb = blank_mb(B_BI, 30);
+      mb.field_start = 1;
+      mb.mvd_x = '{20, -12};
+      mb.mvd_y = '{8, 4};
+      model.push_mb(mb);
+      mb = blank_mb(B_BI, 30);
+      mb.mvd_x = '{-2, 2};
+      mb.mvd_y = '{2, -2};
+      model.push_mb(mb);
+      model.push_mb(blank_mb(kind, 30));
+      check($sformatf("intra co-located %0d reads", kind), model.col_reads.size(), 1);
+      check_vector($sformatf("intra co-located %0d list 0", kind), model.vector_stores[4], 1, 18, 10, 1);
+      check_vector($sformatf("intra co-located %0d list 1", kind), model.vector_stores[5], 1, -10, 2, 1);
+    end
+  endtask
+
   task automatic skip_rules();
     vdec_model model;
     field_cfg_t cfg;
@@ -1189,6 +1220,7 @@ module vdec_model_selftest;
     vector_field();
     median_field();
     lone_field();
+    intra_colocated();
     skip_rules();
     mixed_field();
     $display("%0d passed, %0d failed", checks - failures, failures);
