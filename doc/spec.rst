@@ -138,7 +138,10 @@ The prediction is chosen from the candidates A, B and C in this order:
 1. For ``P_SKIP``, it is zero when A or B is not available, or when A or B
    uses list 0 with reference index 0 and has the final vector (0, 0). This
    test reads the neighbor's stored vector, before any scaling.
-2. When exactly one of A, B and C is usable, it is that candidate.
+2. When exactly one of A, B and C is usable, it is that neighbor's
+   list-``l`` vector ``v`` as stored, without the parity offsets and the
+   scaling. For example, a left neighbor alone usable with ``v`` = (16, 8)
+   and ``DIST[l][in]`` = 2 predicts (16, 8) for ``DIST[l][i]`` = 1.
 3. Otherwise, with ``VAB`` = \|``A.x`` - ``B.x``\| + \|``A.y`` - ``B.y``\|
    and ``VBC`` and ``VCA`` formed alike, and ``m`` the median of the three,
    it is C where ``m`` = ``VAB``, else A where ``m`` = ``VBC``, else B.
@@ -152,9 +155,11 @@ no difference.
 ``B_DIRECT`` and ``B_SKIP`` macroblocks take the co-located vector ``col``,
 with its distance ``dc`` and reference parity ``pcol``, from a co-located
 read (interface specification, request link). Both lists use reference index
-0. If the co-located vector is not valid, both vectors are zero. Otherwise
-``n`` is normalised from ``col`` with ``off(pcol)`` as for a neighbor, and
-each component is scaled for list ``l`` with ``dt`` = ``DIST[l][0]``:
+0. If the co-located vector is not valid (the co-located block is intra),
+each list is predicted from the neighbors as for a ``B_BI`` macroblock, with
+no vector difference. Otherwise ``n`` is normalised from ``col`` with
+``off(pcol)`` as for a neighbor, and each component is scaled for list ``l``
+with ``dt`` = ``DIST[l][0]``:
 
    ``s`` = sign(``n``) (((16384 / ``dc``) (1 + \|``n``\| ``dt``) - 1) >> 14),
    with integer division and sign(0) = 0. A co-located distance ``dc`` of
@@ -166,9 +171,9 @@ With ``s0`` and ``s1`` the results for lists 0 and 1, the vectors are:
 * list 1: (``sat12(-s1.x)``, ``sat12(-s1.y - off(PAR[1][0]))``)
 
 The vector predictor must produce each final vector within 8 cycles of the
-neighbor read that starts it (for direct vectors, of the co-located beat's
-arrival). It keeps the largest such count since its reset as
-``sts_mv_latency``, read as the register ``MV_LATENCY``.
+neighbor read that starts it (for ``B_DIRECT`` and ``B_SKIP``, of the
+co-located beat's arrival). It keeps the largest such count since its reset
+as ``sts_mv_latency``, read as the register ``MV_LATENCY``.
 
 Every macroblock leaves one vector store for each list on the request link,
 with the final vector, or not valid for a list that it does not use.
@@ -274,15 +279,12 @@ The strength of a segment is:
 * 2 where either macroblock is intra;
 * 1 on a macroblock edge where, for some list, one macroblock uses the list
   and the other does not, or both use it with different reference indices,
-  or the vectors differ by 4 or more horizontally or by 2 or more vertically
-  (in quarter samples of the field);
+  or the vectors differ by 4 or more in either component (in quarter samples
+  of the field);
 * 0 otherwise.
 
 The coded-block bits play no part, so every inner edge of an inter
-macroblock has strength 0. The vertical threshold is the one that ECO 1
-introduced. It is kept for field pictures because the text of the standard
-available to the project gives the rule for frame pictures only and does not
-settle field pictures, where one field row spans two frame rows.
+macroblock has strength 0.
 
 Chroma rows 0 to 3 of the left edge take the strength of segment 0 and rows 4
 to 7 that of segment 1. Chroma columns 0 to 3 of the top edge take segment 4,
@@ -297,10 +299,17 @@ Deblocking
 ----------
 
 Each edge line is six samples ``p2 p1 p0 q0 q1 q2`` across the edge, ``p``
-on the left or upper side. The edge's quantiser is ``qa`` = (``qp_p`` +
-``qp_q`` + 1) >> 1, with indices ``ia`` = clip(0, 63, ``qa`` +
-``ALPHA_OFFSET``) and ``ib`` = clip(0, 63, ``qa`` + ``BETA_OFFSET``). Then
-``alpha`` = ``ALPHA[ia]``, ``beta`` = ``BETA[ib]`` and ``c`` = ``CLIP[ia]``::
+on the left or upper side, whose macroblocks have the quantisers ``qp_p``
+and ``qp_q``. The edge's quantiser is ``qa`` = (``qp_p`` + ``qp_q`` + 1) >> 1
+on a luma edge and ``qa`` = (``QPC[qp_p]`` + ``QPC[qp_q]`` + 1) >> 1 on a
+chroma edge, where ``QPC[q]`` = ``q`` for ``q`` up to 42 and, for ``q`` from
+43 to 63::
+
+  QPC = 42 43 43 44 44 45 45 46 46 47 47 48 48 48 49 49 49 50 50 50 51
+
+The indices are ``ia`` = clip(0, 63, ``qa`` + ``ALPHA_OFFSET``) and ``ib`` =
+clip(0, 63, ``qa`` + ``BETA_OFFSET``). Then ``alpha`` = ``ALPHA[ia]``,
+``beta`` = ``BETA[ib]`` and ``c`` = ``CLIP[ia]``::
 
   ALPHA =  0  0  0  0  0  0  1  1  1  1  1  2  2  2  3  3
            4  4  5  5  6  7  8  9 10 11 12 13 15 16 18 20

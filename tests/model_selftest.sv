@@ -166,6 +166,16 @@ module vdec_model_selftest;
     '{45, 44,   0,   1, 39, 13, 4}
   };
 
+  // chroma edges at quantisers p and q and offsets: QPC 44 and 44 give index 44, where the luma average is 46;
+  // QPC 42 and 51 give 47, where the luma average is 53
+  localparam int CHROMA_PARAM_CASES [5][7] = '{
+    '{46, 46, 0, 0, 39, 11, 3},
+    '{42, 63, 0, 0, 44, 14, 4},
+    '{63, 63, 0, 0, 52, 18, 6},
+    '{43, 40, 0, 0, 36, 10, 3},
+    '{30, 33, 0, 0, 22,  6, 2}
+  };
+
   // the first and last index of each CLIP value
   localparam int CLIP_STEPS [19][2] = '{
     '{ 0, 0}, '{15, 0}, '{16, 1}, '{29, 1}, '{30, 2}, '{37, 2}, '{38, 3}, '{44, 3}, '{45, 4}, '{47, 4},
@@ -229,7 +239,7 @@ module vdec_model_selftest;
   };
 
   // segment, p available, filter off, then intra, lists, reference indices and vectors of q and p
-  localparam int STRENGTH_CASES [26][18] = '{
+  localparam int STRENGTH_CASES [27][18] = '{
     '{0, 1, 0, 1, 0, 0,  0,    0, 0,  0, 0, 1, 0,  0,    0, 0, 0, 2},
     '{0, 0, 0, 0, 1, 0,  0,    0, 0,  0, 1, 0, 0,  0,    0, 0, 0, 0},
     '{0, 1, 1, 1, 0, 0,  0,    0, 0,  0, 1, 0, 0,  0,    0, 0, 0, 0},
@@ -241,8 +251,8 @@ module vdec_model_selftest;
     '{1, 0, 0, 1, 0, 0,  0,    0, 0,  0, 1, 0, 0,  0,    0, 0, 0, 0},
     '{4, 1, 0, 0, 1, 0,  0,    0, 0,  0, 1, 0, 0,  0,    0, 0, 0, 2},
     '{6, 1, 1, 1, 0, 0,  0,    0, 0,  0, 1, 0, 0,  0,    0, 0, 0, 0},
-    // |dx| 3 stays below 4 and |dy| 3 reaches 2
-    '{0, 1, 0, 0, 1, 0,  3,   -3, 0,  0, 0, 1, 0,  0,    0, 0, 0, 1},
+    // |dx| 3 and |dy| 3 stay below 4
+    '{0, 1, 0, 0, 1, 0,  3,   -3, 0,  0, 0, 1, 0,  0,    0, 0, 0, 0},
     '{0, 1, 0, 0, 1, 0,  4,    0, 0,  0, 0, 1, 0,  0,    0, 0, 0, 1},
     '{4, 1, 0, 0, 1, 0,  0,   -4, 0,  0, 0, 1, 0,  0,    0, 0, 0, 1},
     '{0, 1, 0, 0, 1, 0,  0,    0, 0,  0, 0, 3, 0,  0,    0, 0, 0, 1},
@@ -252,12 +262,13 @@ module vdec_model_selftest;
     '{5, 1, 0, 0, 3, 0,  0,    0, 5,  0, 0, 3, 0,  0,    0, 0, 0, 1},
     // list 1 used by neither side
     '{1, 1, 0, 0, 1, 2,  2,    1, 9,  9, 0, 1, 0,  0,    0, 0, 0, 0},
-    '{0, 1, 0, 0, 1, 0,  0,    2, 0,  0, 0, 1, 0,  0,    0, 0, 0, 1},
+    '{0, 1, 0, 0, 1, 0,  0,    2, 0,  0, 0, 1, 0,  0,    0, 0, 0, 0},
     '{0, 1, 0, 0, 1, 0,  3,   -1, 0,  0, 0, 1, 0,  0,    0, 0, 0, 0},
-    '{4, 1, 0, 0, 3, 0,  0,    0, 0, -2, 0, 3, 0,  0,    0, 0, 0, 1},
+    '{4, 1, 0, 0, 3, 0,  0,    0, 0, -4, 0, 3, 0,  0,    0, 0, 0, 1},
     '{1, 1, 0, 0, 3, 0,  0,    0, 3,  1, 0, 3, 0,  0,    0, 0, 0, 0},
-    // 2047 - 2045
-    '{5, 1, 0, 0, 1, 0,  0, 2047, 0,  0, 0, 1, 0,  0, 2045, 0, 0, 1},
+    // 2047 - 2045, then 2047 - 2043
+    '{5, 1, 0, 0, 1, 0,  0, 2047, 0,  0, 0, 1, 0,  0, 2045, 0, 0, 0},
+    '{5, 1, 0, 0, 1, 0,  0, 2047, 0,  0, 0, 1, 0,  0, 2043, 0, 0, 1},
     '{4, 1, 0, 0, 2, 2,  0,    0, 0,  0, 0, 2, 0,  0,    0, 0, 0, 1},
     '{0, 1, 0, 0, 1, 0,  0,    0, 0,  0, 0, 1, 0, -3,    1, 0, 0, 0}
   };
@@ -294,7 +305,7 @@ module vdec_model_selftest;
   localparam int SKIP_FIELDS [5][4][4] = '{
     '{'{P_INTER, 0,   8, 0}, '{P_INTER, 0,  4, 4}, '{P_SKIP,  1,  0,  0}, '{P_SKIP, 0, 0, 0}},
     '{'{P_INTER, 0,   0, 0}, '{P_INTER, 0, 12, 4}, '{P_INTER, 0,  4,  4}, '{P_SKIP, 0, 0, 0}},
-    '{'{P_INTER, 0,   8, 0}, '{P_INTER, 0,  2, 2}, '{P_INTER, 1, -16, 0}, '{P_SKIP, 1, 0, 0}},
+    '{'{P_INTER, 0,   8, 0}, '{P_INTER, 0,  2, 2}, '{P_INTER, 1,  -8, 0}, '{P_SKIP, 1, 0, 0}},
     '{'{P_INTER, 0,   8, 0}, '{P_INTER, 0, 12, 0}, '{P_INTER, 0, -4, -4}, '{P_SKIP, 0, 0, 0}},
     '{'{INTRA,   0,   0, 0}, '{INTRA,   0,  0, 0}, '{P_INTER, 0,  6,  2}, '{P_SKIP, 0, 0, 0}}
   };
@@ -303,7 +314,8 @@ module vdec_model_selftest;
     '{'{1,  8, 0, 1}, '{1, 12, 4, 1}, '{1, 0,  0, 1}, '{1, 0,  0, 1}},
     // B (0, 0) with reference 0: zero, where the median would give C (12, 4)
     '{'{1,  0, 0, 1}, '{1, 12, 4, 1}, '{1, 4,  4, 1}, '{1, 0,  0, 1}},
-    // A (0, 0) with reference 1 does not count: VAB 8, VBC 4, VCA 12, so C
+    // C (8, 0) alone is taken as stored for reference 1, and A (0, 0) with reference 1 does not count: VAB 8,
+    // VBC 4, VCA 12, so C
     '{'{1,  8, 0, 1}, '{1, 10, 2, 1}, '{1, 0,  0, 2}, '{1, 10, 2, 1}},
     // VAB 8, VBC 12, VCA 20, so A
     '{'{1,  8, 0, 1}, '{1, 20, 0, 1}, '{1, 4, -4, 1}, '{1, 4, -4, 1}},
@@ -541,6 +553,14 @@ module vdec_model_selftest;
       check($sformatf("params %0d c", n), c, PARAM_CASES[n][6]);
     end
 
+    foreach (CHROMA_PARAM_CASES[n]) begin
+      edge_params(chroma_qp(CHROMA_PARAM_CASES[n][0]), chroma_qp(CHROMA_PARAM_CASES[n][1]), CHROMA_PARAM_CASES[n][2],
+                  CHROMA_PARAM_CASES[n][3], alpha, beta, c);
+      check($sformatf("chroma params %0d alpha", n), alpha, CHROMA_PARAM_CASES[n][4]);
+      check($sformatf("chroma params %0d beta", n), beta, CHROMA_PARAM_CASES[n][5]);
+      check($sformatf("chroma params %0d c", n), c, CHROMA_PARAM_CASES[n][6]);
+    end
+
     foreach (CLIP_STEPS[n]) check($sformatf("clip %0d", CLIP_STEPS[n][0]), CLIP[CLIP_STEPS[n][0]], CLIP_STEPS[n][1]);
 
     for (int r = 0; r < 4; r++) begin
@@ -676,6 +696,31 @@ module vdec_model_selftest;
                  {{6{8'h68}}, 8'h67, 8'h67, 8'h65, 8'h65, {6{8'h64}}});
     end
     check_bits("inner edge chroma", model.pix_data[16], {16{8'd50}});
+  endtask
+
+  // Intra edges at quantiser 46: luma takes index 46 (alpha 42), chroma index 44 (alpha 39), so Cb 60 | 100 stays
+  // and Cr 60 | 98 takes P0 (120 + 160) >> 2 = 70 and Q0 (196 + 160) >> 2 = 89.
+  task automatic chroma_edges();
+    vdec_model model;
+    mb_t mb;
+    model = new(9);
+    model.start_field(default_cfg(2, 1));
+    mb = flat_intra(100, 60, 60);
+    mb.qp = 46;
+    mb.field_start = 1;
+    model.push_mb(mb);
+    mb = flat_intra(104, 100, 98);
+    mb.qp = 46;
+    model.push_mb(mb);
+    check("chroma edge beats", model.pix_data.size(), 48);
+    check_bits("chroma edge luma p", model.pix_data[0], {{2{8'd101}}, {14{8'd100}}});
+    check_bits("chroma edge luma q", model.pix_data[24], {{14{8'd104}}, {2{8'd103}}});
+    for (int b = 0; b < 4; b++) begin
+      check_bits($sformatf("chroma edge cb p %0d", b), model.pix_data[16 + b], {16{8'd60}});
+      check_bits($sformatf("chroma edge cb q %0d", b), model.pix_data[40 + b], {16{8'd100}});
+      check_bits($sformatf("chroma edge cr p %0d", b), model.pix_data[20 + b], {2{8'd70, {7{8'd60}}}});
+      check_bits($sformatf("chroma edge cr q %0d", b), model.pix_data[44 + b], {2{{7{8'd98}}, 8'd89}});
+    end
   endtask
 
   task automatic corner_order();
@@ -1005,6 +1050,60 @@ module vdec_model_selftest;
     end
   endtask
 
+  // A lone usable candidate is taken as stored: (16, 8) for distance 2, or of the opposite parity, stays (16, 8)
+  // where scaling to distance 1 would give (8, 4), or (8, 5) with the parity step.
+  task automatic lone_field();
+    vdec_model model;
+    field_cfg_t cfg;
+    mb_t mb;
+    cfg = unit_cfg(3, 1);
+    cfg.\dist [0][1] = 2;
+    for (int parity = 0; parity < 2; parity++) begin
+      cfg.par[0][1] = 1'(parity);
+      model = new(10);
+      model.start_field(cfg);
+      mb = blank_mb(P_INTER, 30);
+      mb.field_start = 1;
+      mb.ref_idx = 2'b01;
+      mb.mvd_x[0] = 16;
+      mb.mvd_y[0] = 8;
+      model.push_mb(mb);
+      model.push_mb(blank_mb(P_INTER, 30));
+      check_vector($sformatf("lone parity %0d", parity), model.vector_stores[2], 1, 16, 8, 1);
+    end
+  endtask
+
+  // A direct macroblock whose co-located reply is not valid predicts each list from its neighbors with reference
+  // 0 and no difference: at (2, 0) A alone gives (18, 10) and (-10, 2).
+  task automatic intra_colocated();
+    vdec_model model;
+    field_cfg_t cfg;
+    mb_t mb;
+    int seed;
+    seed = 1;
+    while (colocated(seed, 2, 0) >> 30 != 0) seed++;
+    cfg = unit_cfg(3, 2);
+    cfg.\dist [0][1] = 2;
+    cfg.\dist [1][1] = 2;
+    for (int kind = B_DIRECT; kind <= B_SKIP; kind++) begin
+      model = new(seed);
+      model.start_field(cfg);
+      mb = blank_mb(B_BI, 30);
+      mb.field_start = 1;
+      mb.mvd_x = '{20, -12};
+      mb.mvd_y = '{8, 4};
+      model.push_mb(mb);
+      mb = blank_mb(B_BI, 30);
+      mb.mvd_x = '{-2, 2};
+      mb.mvd_y = '{2, -2};
+      model.push_mb(mb);
+      model.push_mb(blank_mb(kind, 30));
+      check($sformatf("intra co-located %0d reads", kind), model.col_reads.size(), 1);
+      check_vector($sformatf("intra co-located %0d list 0", kind), model.vector_stores[4], 1, 18, 10, 1);
+      check_vector($sformatf("intra co-located %0d list 1", kind), model.vector_stores[5], 1, -10, 2, 1);
+    end
+  endtask
+
   task automatic skip_rules();
     vdec_model model;
     field_cfg_t cfg;
@@ -1112,6 +1211,7 @@ module vdec_model_selftest;
     arithmetic_cases();
     flat_field();
     intra_edges();
+    chroma_edges();
     corner_order();
     skip_prediction();
     bi_prediction();
@@ -1119,6 +1219,8 @@ module vdec_model_selftest;
     inter_edges();
     vector_field();
     median_field();
+    lone_field();
+    intra_colocated();
     skip_rules();
     mixed_field();
     $display("%0d passed, %0d failed", checks - failures, failures);
