@@ -313,13 +313,16 @@ through a second buffer at the source.
 
 The macro rows block Metal1 to Metal4, and rows 2 and 3 stand back to back,
 so a wire can cross them only in the channels at x 894 to 935 um and 1,719 to
-1,759 um or at the core's ends. The partition's clock therefore enters three trees, one for
-each band between the rows (band 2 with the area east of rows 4 and 5,
-which opens onto it). A trunk of ``buf_16`` cells runs from the clock pin
-down the western channel to the roots of bands 1 and 2, and band 3's root sits
-beside the pin. No branch of a band's tree crosses a row. A band whose
-registers arrive early gets buffers in series at its root, so that the
-bands' mean arrivals agree within half a buffer.
+1,759 um or at the core's ends. The partition's clock therefore enters four
+trees, one for each band between the rows and one for the area east of rows
+4 and 5 (band 4), which joins bands 2 and 3 without a row between them. A
+trunk of ``buf_16`` cells runs from the clock pin, down the open area east
+of rows 4 and 5, to a junction at its foot that feeds the roots of bands 2
+and 4, and from there through the channel of rows 2 and 3 nearest the pin
+to the root of band 1. Band 3's root sits beside the pin. The trunk thus
+crosses a macro row with one straight net, and no branch of a band's tree
+crosses a row. A band whose registers arrive early gets buffers in series
+at its root, so that the bands' mean arrivals agree within half a buffer.
 
 The vector loop has at most eight registered stages, with one multiplier per
 candidate and component, each in two stages. Each interpolator lane is

@@ -45,7 +45,7 @@ proc band_mean {pins} {
 }
 
 set bands {}
-foreach band {1 2 3} {
+foreach band {1 2 3 4} {
     set root [$block findInst clock_band_$band]
     if {$root eq "NULL"} {
         continue

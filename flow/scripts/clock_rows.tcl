@@ -25,16 +25,18 @@ set ::row45_bottom [lindex $rows 2 0]
 set ::row45_top [lindex $rows 2 1]
 set ::row45_east [tcl::mathfunc::max {*}[lmap span [lindex $rows 2 2] {lindex $span 1}]]
 
-# a sink belongs to the band it sits in; band 2 also takes the area east of
-# rows 4 and 5, which opens onto it, and a sink in a channel goes to the
-# nearer band
+# a sink belongs to the band it sits in; the area east of rows 4 and 5 is
+# band 4, and a sink in a channel goes to the nearer band
 proc band_of {x y} {
     global row23_bottom row23_top row45_bottom row45_top row45_east
+    set upper [expr {$x > $row45_east ? 4 : 2}]
     if {$y < $row23_bottom} {
         return 1
     } elseif {$y < $row23_top} {
-        return [expr {$y - $row23_bottom < $row23_top - $y ? 1 : 2}]
-    } elseif {$y < $row45_bottom || $x > $row45_east} {
+        return [expr {$y - $row23_bottom < $row23_top - $y ? 1 : $upper}]
+    } elseif {$x > $row45_east} {
+        return 4
+    } elseif {$y < $row45_bottom} {
         return 2
     } elseif {$y < $row45_top} {
         return [expr {$y - $row45_bottom < $row45_top - $y ? 2 : 3}]
