@@ -74,9 +74,6 @@ foreach x $channels {
         set channel_x $x
     }
 }
-if {$channel_x <= $::row45_east} {
-    utl::error FLW 794 "clock_bands: the channel nearest the clock pin lies under rows 4 and 5"
-}
 
 # trunk: a buffer at the pin, the junction, a buffer at the channel's upper
 # mouth, and the root of each band's tree; band 3's root sits beside the pin
@@ -85,13 +82,14 @@ proc trunk_buffer {name x y input {loads {}}} {
 }
 set pin_net [trunk_buffer clock_trunk_pin $pin_x $pin_y $clock_net]
 set junction_y [expr {$::row45_bottom - 10 * $dbu}]
-set junction_net [trunk_buffer clock_trunk_junction $channel_x $junction_y $pin_net]
+set junction_x [expr {$::row45_east + 30 * $dbu}]
+set junction_net [trunk_buffer clock_trunk_junction $junction_x $junction_y $pin_net]
 set crossing_net [trunk_buffer clock_trunk_crossing $channel_x [expr {$::row23_top + 10 * $dbu}] $junction_net]
 set roots [dict create \
     1 [list $channel_x [expr {$::row23_bottom - 20 * $dbu}] $crossing_net] \
     2 [list [expr {$::row45_east - 20 * $dbu}] $junction_y $junction_net] \
     3 [list [expr {$pin_x + 20 * $dbu}] $pin_y $pin_net] \
-    4 [list [expr {$channel_x + 20 * $dbu}] $junction_y $junction_net]]
+    4 [list [expr {$junction_x + 20 * $dbu}] $junction_y $junction_net]]
 set band_nets {}
 set ::clock_band_sites {}
 dict for {band root} $roots {

@@ -12,7 +12,13 @@ set macro_rows {
 # takes what is left under the north edge
 set band_heights [list 1 $::env(BAND1_HEIGHT) 3 $::env(BAND2_HEIGHT)]
 set west_channel 100.0
-set row_channel 40.0
+# Rows 4 and 5 are crossed only at the west channel and between their two
+# macros, and the vector predictor, which spans bands 2 and 3, sends about
+# 500 nets across them. With a 40 um channel the global route took such nets
+# round the rows (Q6: u_mvp/difference_x[14], 285 um placed, routed through
+# band 1 and the channel at x 1,719 um, 3.7 ns of wire delay), so these rows
+# keep a wider channel between their macros.
+set row_channels [list 40.0 40.0 40.0 $::env(ROWS45_CHANNEL) $::env(ROWS45_CHANNEL)]
 
 # Back-to-back rows keep a small gap, since the supply pins of different
 # macros do not line up: at x = 302 um the 256x48 macro's Metal4 VDD! pin
@@ -73,8 +79,8 @@ proc row_starts {keys x0 channel grid_x grid_step partner_starts} {
 
 set west_x [snap_up [expr {$core_x + $west_channel}] $core_x $site_width]
 set free_starts {}
-foreach row $macro_rows {
-    lappend free_starts [row_starts [lindex $row 1] $west_x $row_channel $core_x $site_width {}]
+foreach row $macro_rows channel $row_channels {
+    lappend free_starts [row_starts [lindex $row 1] $west_x $channel $core_x $site_width {}]
 }
 
 set placed {}
@@ -87,7 +93,8 @@ foreach row $macro_rows {
     if {[dict exists $partners $row_index]} {
         set partner_starts [lindex $free_starts [expr {[dict get $partners $row_index] - 1}]]
     }
-    set starts [row_starts $keys $west_x $row_channel $core_x $site_width $partner_starts]
+    set starts [row_starts $keys $west_x [lindex $row_channels [expr {$row_index - 1}]] $core_x $site_width \
+        $partner_starts]
     if {[dict exists $band_heights [expr {$row_index - 1}]]} {
         set y [snap_up [expr {$y + [dict get $band_heights [expr {$row_index - 1}]]}] $core_y $row_height]
     } elseif {$row_index > 1} {

@@ -52,6 +52,7 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/core_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/core_macros.tcl
 export BAND1_HEIGHT = 236
 export BAND2_HEIGHT = 176
+export ROWS45_CHANNEL = 160
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/core_keepouts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/core_pdn.tcl
@@ -108,6 +109,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+# antennas are repaired after the detailed route, since the repair's own
+# reroute at global route lost the route on a crowded partition (Q5e)
+export SKIP_ANTENNA_REPAIR = 1
 # limit misses after the design repair at global route, as in the ECO
 export LIMIT_BUFFER = sg13g2_buf_4
 export LIMIT_MARGIN = 0.05
