@@ -17,3 +17,19 @@ set_global_routing_layer_adjustment Metal5 0.15
 # setup repair. The routed database keeps those hold misses until an ECO
 # repairs them.
 set ::env(HOLD_SLACK_MARGIN) -1.0
+
+# The repairs at global route end in incremental routes without extra
+# iterations, which stop the flow on any overflow that the repairs leave
+# (Q5: four edges over by one track in band 2, after 40 minutes of setup
+# repair). Every incremental route of this stage accepts such edges, and
+# grt_repair.tcl routes the partition again in full at the end, with the
+# extra iterations and the stop on overflow.
+if {[info commands ::stock_global_route] eq ""} {
+    rename ::global_route ::stock_global_route
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        uplevel 1 [list ::stock_global_route {*}$args]
+    }
+}
