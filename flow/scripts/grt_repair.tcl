@@ -13,31 +13,33 @@ repair_design_helper
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] limit_buffers.tcl]
 
-# the new buffers stand on their drivers until legalized, and the router's
-# pin access stops on one that it cannot reach (DRT-0073 in R12)
-global_route -start_incremental
+# The new buffers stand on their drivers until legalized, and the router's
+# pin access stops on one that it cannot reach (DRT-0073 in R12). The
+# buffers of limit_buffers.tcl are made in odb, unknown to an incremental
+# route, and legalizing them inside one crashed it (Q7, GlobalRouter::
+# addDirtyNet), so the partition is routed again in full after each repair.
+proc route_in_full {report} {
+    ::stock_global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/$report
+    estimate_parasitics -global_routing
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_design.rpt
+route_in_full congestion_post_grt_design.rpt
 
 # the design repair undoes some of the setup repair's sizing (R9: -0.379 ns
 # after the setup repair, -0.702 ns after the design repair), so setup is
 # repaired once more
-estimate_parasitics -global_routing
 repair_timing_helper -setup
-global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 
-# The incremental routes accept overflow, so the partition is routed again
-# in full, with the extra iterations and the stop on overflow, and the
-# guides are written from that route. The antenna repair waits for the
+# The stock repairs' incremental routes accept overflow, so the last route
+# is a full one, with the extra iterations and the stop on overflow, and
+# the guides are written from it. The antenna repair waits for the
 # detailed route: its reroute at this stage lost the global route on Q5
 # (EST-0005).
-::stock_global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+route_in_full congestion_final.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
