@@ -22,8 +22,7 @@ set ::env(HOLD_SLACK_MARGIN) -1.0
 # iterations, which stop the flow on any overflow that the repairs leave
 # (Q5: four edges over by one track in band 2, after 40 minutes of setup
 # repair). Every incremental route of this stage accepts such edges, and
-# grt_repair.tcl routes the partition again in full at the end, with the
-# extra iterations and the stop on overflow.
+# grt_repair.tcl then routes the partition again in full.
 if {[info commands ::stock_global_route] eq ""} {
     rename ::global_route ::stock_global_route
     proc ::global_route {args} {
