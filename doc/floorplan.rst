@@ -109,7 +109,8 @@ RES starts at UR1 and UF0 at UR2, which leaves 228 um between RES and UF0 and
 opens a second straight crossing of rows 2 and 3 at x 1,719 to 1,759 um. Row 2
 then takes 2,623 um. A gap of less than 200 um at the east end of a row is
 kept free of cells like a channel, as east of row 2. The 204 um east of rows 1
-and 3 is wider, so it takes cells. Rows 4 and 5 end at 1,709 um, 62% of the width, so
+and 3 is wider, so it takes cells. Rows 4 and 5 keep 160 um between their
+two macros (``ROWS45_CHANNEL``) and end at 1,839 um, 67% of the width, so
 bands 2 and 3 join in the east half.
 
 Signals cross a macro row only through the channels, on Metal2 and Metal4,
@@ -119,6 +120,13 @@ residual words and the vectors of each macroblock, about 250 nets. The east
 crossings carry the 32-bit unfiltered read from UF to the filter, the
 strengths queue and the 64-bit filtered stream to the output formatter. The
 BIST bus, the configuration and the scan nets use the remaining tracks.
+
+The vector predictor fills band 3 and the west of band 2, so about 540 nets
+cross rows 4 and 5, against about 580 for rows 2 and 3, which have three
+channels. The middle channel of rows 4 and 5 is therefore 160 um wide, 333
+tracks on each of Metal2 and Metal4. With 40 um, its crossing nets were
+routed round the rows, and the worst of them took 3.7 ns of wire delay
+(runs/vdec_core_r14_1.rst).
 
 Spare cells
 -----------
