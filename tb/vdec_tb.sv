@@ -2941,6 +2941,102 @@ module vdec_tb;
     wait_field_done(50000, "lone candidate field");
   endtask
 
+  // B fields in which each odd macroblock of an odd row takes reference index 0 and its neighbors A, B
+  // and C index 1, at another distance, so all three are scaled before the median. Every neighbor serves
+  // one such macroblock alone, so its vector is drawn for it: three in four times until the median
+  // picks C, and in one draw of three C's y lies near a rounding step of the scaling.
+  localparam int SCALED_WIDTH = 17;
+  localparam int SCALED_HEIGHT = 8;
+  localparam int SCALED_FIELDS = 6;
+  localparam string SCALED_PICK [3] = '{"A", "B", "C"};
+
+  // a vector component of 1 to 11 bits, kept mostly below saturation after the scaling
+  function automatic int scaled_component(int dn, int dt);
+    int limit;
+    limit = 1 << stim.range(STIMULUS, 1, 11);
+    if (limit > 2047 * dn / dt) limit = 2047 * dn / dt + 1;
+    return stim.range(STIMULUS, 1 - limit, limit - 1);
+  endfunction
+
+  // the median's pick (0 A, 1 B, 2 C) among neighbors of reference index 1 for target index 0
+  function automatic int scaled_pick(field_cfg_t c, int list, int v [3][2]);
+    int s [3][2];
+    int distance [3];
+    int low;
+    int high;
+    int middle;
+    for (int n = 0; n < 3; n++) begin
+      s[n][0] = rules::saturate(rules::neighbor_scale(v[n][0], c.\dist [list][1], c.\dist [list][0]));
+      s[n][1] = rules::saturate(rules::neighbor_scale(v[n][1] + rules::parity_shift(c.par[list][1], c.parity),
+                                                      c.\dist [list][1], c.\dist [list][0])
+                                - rules::parity_shift(c.par[list][0], c.parity));
+    end
+    for (int n = 0; n < 3; n++) begin
+      distance[n] = rules::magnitude(s[n][0] - s[(n + 1) % 3][0]) + rules::magnitude(s[n][1] - s[(n + 1) % 3][1]);
+    end
+    low = distance[0] < distance[1] ? distance[0] : distance[1];
+    low = distance[2] < low ? distance[2] : low;
+    high = distance[0] > distance[1] ? distance[0] : distance[1];
+    high = distance[2] > high ? distance[2] : high;
+    middle = distance[0] + distance[1] + distance[2] - low - high;
+    return middle == distance[0] ? 2 : middle == distance[1] ? 0 : 1;
+  endfunction
+
+  task automatic scaled_median_field(field_cfg_t c, int field, ref int picks [3]);
+    mb_queue_t mbs;
+    int        pick [SCALED_HEIGHT][SCALED_WIDTH][2];
+    int        factor;
+    int        offset;
+    int        v [3][2];
+    int        column [3];
+    int        row [3];
+    for (int n = 0; n < SCALED_WIDTH * SCALED_HEIGHT; n++) begin
+      mb_t mb;
+      int  x;
+      int  y;
+      x = n % SCALED_WIDTH;
+      y = n / SCALED_WIDTH;
+      mb = blank_mb(B_BI);
+      mb.qp = stim.range(STIMULUS, 24, 40);
+      mb.ref_idx = y % 2 == 1 && x % 2 == 1 ? 2'b00 : 2'b11;
+      mbs.push_back(mb);
+    end
+
+    // neighbor vectors of each odd macroblock of the odd rows
+    for (int y = 1; y < SCALED_HEIGHT; y += 2) begin
+      for (int x = 1; x < SCALED_WIDTH - 1; x += 2) begin
+        column = '{x - 1, x, x + 1};
+        row = '{y, y - 1, y - 1};
+        for (int l = 0; l < 2; l++) begin
+          factor = c.\dist [l][0] * (512 / c.\dist [l][1]);
+          offset = 2 * (int'(c.par[l][1]) - int'(c.parity));
+          for (int tries = 0; tries < 60; tries++) begin
+            for (int n = 0; n < 3; n++) begin
+              for (int k = 0; k < 2; k++) v[n][k] = scaled_component(c.\dist [l][1], c.\dist [l][0]);
+            end
+            if (tries % 3 == 0) v[2][1] = rounding_edge(factor, offset);
+            pick[y][x][l] = scaled_pick(c, l, v);
+            if (pick[y][x][l] == 2 || (x + y + l) % 4 == 0) break;
+          end
+          for (int n = 0; n < 3; n++) rule.set_target(row[n] * SCALED_WIDTH + column[n], l, v[n][0], v[n][1]);
+        end
+      end
+    end
+    mbs[0].field_start = 1'b1;
+    start_field(c, mbs);
+
+    for (int y = 1; y < SCALED_HEIGHT; y += 2) begin
+      for (int x = 1; x < SCALED_WIDTH - 1; x += 2) begin
+        for (int l = 0; l < 2; l++) begin
+          rule.relabel_vector(l, x, y, $sformatf("scaled_median: A, B and C scaled, the median picks %s",
+                                                 SCALED_PICK[pick[y][x][l]]));
+          picks[pick[y][x][l]]++;
+        end
+      end
+    end
+    wait_field_done(300000, $sformatf("scaled median field %0d", field));
+  endtask
+
   // Two P_INTER macroblocks at quantiser 46 with reference indices 0 and 1, so strength 1 on their edge.
   // The residuals take the reference planes to 80 throughout and to A4 in the chroma of the right one,
   // the samples that tiles of 80 and chroma residuals of 36 give.
@@ -3137,6 +3233,20 @@ module vdec_tb;
       c.par = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
       next_field(c);
       lone_candidate_field(c);
+    end
+
+    if (field_chosen("scaled_median")) begin
+      int picks [3];
+      picks = '{0, 0, 0};
+      for (int f = 0; f < SCALED_FIELDS; f++) begin
+        c = make_cfg(SCALED_WIDTH, SCALED_HEIGHT, 1'(stim.word(STIMULUS)));
+        for (int l = 0; l < 2; l++) begin
+          while (c.\dist [l][1] == c.\dist [l][0]) c.\dist [l][1] = stim.range(STIMULUS, 1, 31);
+        end
+        next_field(c);
+        scaled_median_field(c, f, picks);
+      end
+      $display("- scaled_median: the median picks A %0d, B %0d and C %0d times", picks[0], picks[1], picks[2]);
     end
 
     if (field_chosen("chroma_qp")) begin
