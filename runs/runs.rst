@@ -117,6 +117,13 @@ X1     vdec_core, Q5 tree        grt        -7.920      -2,494.9     --         
 X2     vdec_core, clock M4-M5    grt        -7.809      -4,140.9     --         --        --     --           vdec_core_r12_2.rst
 T21    vdec, 2000fcd on Q5 cts   route      --          --           --         0         --     --           vdec_core_r12_2.rst
 M3     vdec, 5953b63             mutants    --          --           --         --        --     --           vdec_core_r12_2.rst
+Q6     vdec_core, d0a4b41        cts        +0.091      0            +0.050     --        --     2.223        vdec_core_r14_1.rst
+Q6     vdec_core, d0a4b41        grt        stopped     --           --         0         --     --           vdec_core_r14_1.rst
+Q7     vdec_core, 1fd44d6        place      +0.076      0            not run    not run   --     --           vdec_core_r14_1.rst
+Q7     vdec_core, 1fd44d6        grt        -2.008      -17.7        --         0         --     --           vdec_core_r14_1.rst
+Q8     vdec_core, 2337a6f        place      -0.005      -0.005       not run    not run   --     --           vdec_core_r14_1.rst
+Q8     vdec_core, 2337a6f        cts        +0.088      0            +0.050     --        --     2.228        vdec_core_r14_1.rst
+Q8     vdec_core, 2337a6f        grt        -0.301      -8.0         --         0         --     2.252        vdec_core_r14_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -285,3 +292,12 @@ took the same tree through the global route stage in four other ways, none
 of which reached detailed routing. X1 and X2 are single global routes of Q5's tree without repair, which split the slack between clock and data (X2 with the clock nets on Metal4 and Metal5 only). T21 is the top built on views of Q5's
 tree stage, a check that the top's flow runs, not a timing figure. M3 is
 the draw again with ``arithmetic`` among the bench runs of design.json.
+
+Q6 and Q7 take Q5's synthesis through the partition's flow again: Q6 with
+four band trees and the trunk through the channel of rows 2 and 3 nearest
+the clock pin, from Q5's placement, stopped in the setup repair at global
+route, and Q7 also with the 160 um channel of rows 4 and 5, from the
+floorplan on; Q7's grt row is the last of its hook's full routes, which the
+stage no longer runs. Q8 is release 1.2's RTL with the four further mends
+of the standard's arithmetic, from synthesis with the flow of Q7 and the
+stage's final hook; its grt row is the stage's end.

@@ -10,35 +10,40 @@ partition `vdec_core` on the switched supply VDD_DEC.
 
 ![Release 1.0.1's layout (T18 on R15): the strip at the north, the partition below with its 14 SRAMs](runs/img/vdec_route.png)
 
-**Release 1.2 (this commit) is not signed off, and its layout has not been
-made.** It replaces the block's arithmetic with the AVS+ standard's
-(GB/T 20090.16, which takes the loop filter, the luma interpolation and the
-vector prediction from GB/T 20090.2): the clipping table, the strength-2
-filters and the rounding of the strength-1 `Q1`, boundary strengths without
-coded-block bits (a threshold of 4 quarter samples in both components),
-six-tap luma interpolation with the tile at (`ix` - 2, `iy` - 2), 21 rows and
-60 beats, vector prediction by the median of the candidates' distances with
-the standard's single-candidate and `P_SKIP` rules, and direct scaling by
-16384 / `dc`. It also restarts the `MV_LATENCY` handshake after a reset of
-either side, holds every SRAM's BIST port idle in test mode, times hold
-between `clk` and `hclk` in scan capture, and lays the top's TopMetal grid
-by region (VDD over the strip, VDD_DEC over the partition). The
-specification (doc/spec.rst), the interface specification, the reference
-model, the RTL and the testbench change together; the plan's review is in
+**Release 1.2 (this commit) is not signed off, and its partition has not
+been taken past detailed routing.** It replaces the block's arithmetic with
+the AVS+ standard's (GB/T 20090.16, which takes the loop filter, the luma
+interpolation and the vector prediction from GB/T 20090.2): the clipping
+table, the strength-2 filters and the rounding of the strength-1 `Q1`,
+chroma edges indexed by the average of the chroma quantisers, boundary
+strengths without coded-block bits and with a threshold of 4 quarter
+samples in both components, six-tap luma interpolation with the tile at
+(`ix` - 2, `iy` - 2), 21 rows and 60 beats, vector prediction by the median
+of the candidates' distances, a lone usable candidate taken as stored,
+the standard's `P_SKIP` rules, direct scaling by 16384 / `dc`, and neighbor
+prediction for a direct macroblock whose co-located block is intra. It also
+restarts the `MV_LATENCY` handshake after a reset of either side, holds
+every SRAM's BIST port idle in test mode, times hold between `clk` and
+`hclk` in scan capture, and lays the top's TopMetal grid by region (VDD
+over the strip, VDD_DEC over the partition). The specification
+(doc/spec.rst), the interface specification, the reference model, the RTL
+and the testbench change together; the plan's review is in
 doc/design_review.rst (N1 to N9).
 
 What has been run on release 1.2 is the RTL's (the testbench, coverage,
 the mutant draw, the model's self-test and the SRAM test-mode check) and
-the partition up to global routing. Its placement (run Q5,
-runs/vdec_core_r12_2.rst) is within the placed-timing target but misses the
-floorplan's utilization (listed in `signoff/pending`). Its global route
-ends without overflow, but with the worst slack at -3.5 ns, because the
-interpolator and the vector predictor spread over two or three bands and
-their nets detour through the macro rows' channels. The setup repair there
-reaches -1.4 ns and then stops the flow on four overflowing edges, so no
-routed partition exists. Detailed routing, the top on a routed partition,
-the sign-off of both levels and the project's netlist checks are the next
-work.
+the partition up to detailed routing (run Q8, runs/vdec_core_r14_1.rst).
+The partition places within the placed-timing target but misses the
+floorplan's utilization (listed in `signoff/pending`). Its clock now
+enters four band trees from a trunk that crosses one macro row with one
+net, and rows 4 and 5 keep a 160 um channel for the vector predictor's
+crossings; with these the global route stage ends at -0.301 ns (TNS
+-8.0 ns) without overflow, where release 1.2's earlier runs stopped at
+-1.4 ns or failed. Its detailed route reached 0 violations in four
+iterations (51 minutes, eight threads). The antenna repair after it, the
+ECO stage on the routed partition, the top on the routed partition, the top
+on a routed partition, the sign-off of both levels and the project's
+netlist checks are the next work.
 
 Release 1.0.1 (commit d42770b, release runs of 1b2166b) is the last release
 signed off, at both levels, with the arithmetic that release 1.2 replaces;
@@ -51,18 +56,18 @@ and run at commit 041d430.
 
 | Target | Specification | Release 1.2 (this commit) | Status | Run | Commit | Release 1.0.1 |
 |---|---|---|---|---|---|---|
-| Throughput, bi-predicted, every macroblock edge filtered | at most 686 cycles a macroblock | 572 cycles (three lanes) | met in RTL simulation | bench run `workload` | 996e463 (CI rehearsal) | 577 |
-| Header to filtered samples | at most 4 slots | 1,917 cycles, 3.35 slots | met in RTL simulation | bench run `workload` | 996e463 (CI rehearsal) | 1,937 cycles, 3.36 slots |
-| Vector loop | at most 8 cycles | 8 | met in RTL simulation | bench, every run | 996e463 (CI rehearsal) | 7 |
-| Bench runs on RTL | all pass | 12 of 12 (the new run `arithmetic` holds the standard's cases); the sign-off's bench runs the same twelve since design.json takes them from `tb/bench.mk` (16 of 16 items) | met | `make bench`, `signoff run --only bench,mutants` (M3) | 996e463 (CI rehearsal), 5953b63 | 11 of 11, and on both final netlists |
-| New tests fail on release 1.1's RTL | fail before, pass after | the `arithmetic` cases, the `MV_LATENCY` reads after `hresetn` in `fabric_reset` and `make sram-test-mode` each fail on release 1.1's RTL with the case named | met | release 1.1's RTL (041d430 with ECO 1's patch), runs/vdec_core_r12_1.rst | a74a1b0's tests on 041d430 | -- |
-| RTL coverage | 90% of lines and branches | 99.3% of lines (2,871 of 2,890), 98.0% of branches (1,140 of 1,163) | met | `signoff run --only coverage` | 996e463 (CI rehearsal) | 99.3%, 98.1% |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 18 of 20 (90%): survivors 6, 11, 17, 27 and 32 of the new draw, none of which changes a port for the specification's inputs (runs/mutants_2.rst; 17 proved so by `make ofmt-length-proof`), so no test can catch them | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` (M1, M2; M3 with `arithmetic` in the draw's runs, the same survivors) | 9808b6d, 996e463 (CI rehearsal), 4461547, 5953b63 | 26 of 30, 18 of 20 |
-| Cells, both levels | about 32,000 (an estimate of the plan) | 47,805 logic cells in the partition after synthesis (vector predictor 16,830, interpolator 13,839, deblocking filter 10,914), an estimate | estimate | Q1, `scripts/count_cells.py --units` | 8877939 | 39,062 and 1,212 in the strip |
-| Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.0% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q5, `make core-check-floorplan` | 2000fcd | 51.8%, partition 60.1% placed |
-| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.053 ns with the rows 2 and 3 aligned (Q5); +0.129 ns before (Q4) | met at placement | Q5, `make core-timing`; Q4 (CI rehearsal of fef630d) | 2000fcd, fef630d | +0.117 ns |
-| Partition routed | no overflow, clean DRC | global route without overflow, then -3.502 ns on its parasitics, repaired to -1.398 ns, after which the incremental route stopped on four overflowing edges; not routed | open | Q5 to Q5e (runs/vdec_core_r12_2.rst) | 2000fcd, c3e7546 | overflow 0, DRC clean |
-| Top routed, setup and hold of both levels in every mode, flat timing | clean | not run on a routed partition; the top's flow builds and routes on views of Q5's clock-tree stage (T21, no timing figure) | open | T21 | 2000fcd | clean (T18, R15) |
+| Throughput, bi-predicted, every macroblock edge filtered | at most 686 cycles a macroblock | 572 cycles (three lanes) | met in RTL simulation | bench run `workload` | 2337a6f | 577 |
+| Header to filtered samples | at most 4 slots | 1,917 cycles, 3.35 slots | met in RTL simulation | bench run `workload` | 2337a6f | 1,937 cycles, 3.36 slots |
+| Vector loop | at most 8 cycles | 8, also for a direct macroblock whose co-located block is intra (counted from the co-located beat) | met in RTL simulation | bench, every run | 2337a6f | 7 |
+| Bench runs on RTL | all pass | 12 of 12 (`arithmetic` holds the standard's cases); the sign-off's bench runs the same twelve (16 of 16 items) | met | `make bench`, `signoff run --only lock,design,bench,coverage` | 2337a6f | 11 of 11, and on both final netlists |
+| New tests fail before their mends, pass after | fail before, pass after | the `arithmetic` cases, the `MV_LATENCY` reads after `hresetn` in `fabric_reset` and `make sram-test-mode` each fail on release 1.1's RTL; the cases `lone_candidate`, `chroma_qp`, `direct_intra` and `vertical_threshold` each fail on the RTL of b4ff75e with the case named | met | release 1.1's RTL (041d430 with ECO 1's patch), runs/vdec_core_r12_1.rst; b4ff75e, runs/vdec_core_r14_1.rst | a74a1b0's tests on 041d430, 5cb8399's on b4ff75e | -- |
+| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | met | `signoff run --only coverage` | 2337a6f | 99.3%, 98.1% |
+| Mutants caught | 85% of 30, 70% of 20 | 24 of 30 (80%) and 19 of 20 on 2337a6f: survivors 6, 11, 17, 27 and 32 (none changes a port for the specification's inputs, runs/mutants_2.rst; 17 proved so by `make ofmt-length-proof`) and 28 (candidate C's vertical scaling), for which the case `scaled_median` was added; the draw has not been run since | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` in the CI rehearsal of 2337a6f (runs/vdec_core_r14_1.rst) | 2337a6f, b3a23ec | 26 of 30, 18 of 20 |
+| Cells, both levels | about 32,000 (an estimate of the plan) | 48,388 logic cells in the partition after synthesis (vector predictor 17,174, interpolator 13,856, deblocking filter 11,139), an estimate | estimate | Q8, `scripts/count_cells.py --units` | 2337a6f | 39,062 and 1,212 in the strip |
+| Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.1% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q8, `make core-check-floorplan` | 2337a6f | 51.8%, partition 60.1% placed |
+| Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.005 ns | met at placement | Q8, `make core-timing` | 2337a6f | +0.117 ns |
+| Partition routed | no overflow, clean DRC | global route without overflow at -0.301 ns (TNS -8.0 ns) after its repairs; detailed route with 0 violations before the antenna repair; no timing extracted | open | Q8 (runs/vdec_core_r14_1.rst) | 2337a6f | overflow 0, DRC clean |
+| Top routed, setup and hold of both levels in every mode, flat timing | clean | not run on a routed partition of this RTL | open | -- | -- | clean (T18, R15) |
 | Static IR drop | 2% on each rail at 1.25 x peak | not run; the top's new grid drops 3.28 mV on VDD_DEC on a placed top with the partition at 73.27 mW (OpenROAD's solver, an estimate) | open | flow trial of the grid (runs/vdec_top_r12_1.rst) | 890cb0d | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
 | Scan shift, isolation, memory BIST on the final netlists | pass | not run | open | -- | -- | pass |
 | Sign-off of both levels | SIGNOFF PASS | not run | open | -- | -- | SIGNOFF PASS, both levels |
@@ -94,10 +99,10 @@ mode, and a word written before a shift keeps its value) and `make
 scan-tb-rtl`, takes the partition through global placement and holds it to
 its constraint, floorplan and scan checks, and runs `signoff run --early` on
 each level. The RTL checks run beside the partition's synthesis and
-placement. A clean-clone rehearsal of commit c3e7546 (empty HOME, eight
-threads for the flow, beside other builds) took 26 minutes, most of it in
-the compilation of the testbench for the bench, coverage and mutant runs.
-`make bench` runs the twelve bench runs alone.
+placement. A clean-clone rehearsal of commit 2337a6f (empty HOME, eight
+threads for the flow, beside a detailed route of eight threads) took 32
+minutes, most of it in the compilation of the testbench for the bench,
+coverage and mutant runs. `make bench` runs the twelve bench runs alone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout and runs
 the sign-off of each level, recording its figures in `runs/signoff.csv`,
