@@ -2944,7 +2944,7 @@ module vdec_tb;
   // B fields in which each odd macroblock of an odd row takes reference index 0 and its neighbors A, B
   // and C index 1, at another distance, so all three are scaled before the median. Every neighbor serves
   // one such macroblock alone, so its vector is drawn for it: three in four times until the median
-  // picks C, and in one draw of three C's y lies near a rounding step of the scaling.
+  // picks C, and in two draws of three C's y lies near a rounding step of the scaling.
   localparam int SCALED_WIDTH = 17;
   localparam int SCALED_HEIGHT = 8;
   localparam int SCALED_FIELDS = 6;
@@ -3014,7 +3014,7 @@ module vdec_tb;
             for (int n = 0; n < 3; n++) begin
               for (int k = 0; k < 2; k++) v[n][k] = scaled_component(c.\dist [l][1], c.\dist [l][0]);
             end
-            if (tries % 3 == 0) v[2][1] = rounding_edge(factor, offset);
+            if (tries % 3 != 2) v[2][1] = rounding_edge(factor, offset);
             pick[y][x][l] = scaled_pick(c, l, v);
             if (pick[y][x][l] == 2 || (x + y + l) % 4 == 0) break;
           end
@@ -3242,6 +3242,20 @@ module vdec_tb;
         c = make_cfg(SCALED_WIDTH, SCALED_HEIGHT, 1'(stim.word(STIMULUS)));
         for (int l = 0; l < 2; l++) begin
           while (c.\dist [l][1] == c.\dist [l][0]) c.\dist [l][1] = stim.range(STIMULUS, 1, 31);
+        end
+
+        // In the first four fields the neighbors' parity offset is nonzero, and bit 1 of the factor
+        // differs from the sign of that offset. The carry-save row of the offset then meets the
+        // negative rounding constant at bit 2, where the low columns decide the rounding.
+        if (f < 4) begin
+          for (int l = 0; l < 2; l++) begin
+            c.par[l][1] = !c.parity;
+            while (c.\dist [l][1] == c.\dist [l][0]
+                   || (((c.\dist [l][0] * (512 / c.\dist [l][1])) >> 1) & 1) == int'(c.parity)) begin
+              c.\dist [l][0] = stim.range(STIMULUS, 1, 31);
+              c.\dist [l][1] = stim.range(STIMULUS, 1, 31);
+            end
+          end
         end
         next_field(c);
         scaled_median_field(c, f, picks);
@@ -3953,7 +3967,10 @@ module vdec_tb;
       "registers": run_registers();
       "mbist": run_mbist();
       "power_sequence": run_power_sequence();
-      "arithmetic": run_arithmetic();
+      "arithmetic": begin
+        watchdog_ns = 8.0e6;
+        run_arithmetic();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_cases();
