@@ -147,10 +147,17 @@ its fourth iteration without violations, 51 minutes in::
     [INFO GRT-0012] Found 239 antenna violations.
     [INFO GRT-0015] Inserted 484 diodes.
 
-The antenna repair's second detailed route was still running when these
-records were written, so no extracted timing, DRC count or GDS of Q8 is
-claimed. The ECO stage, the top on Q8's views, the sign-off of both levels
-and the project's netlist checks were not run.
+Three more antenna rounds inserted 21, 5 and 1 diodes, each followed by a
+detailed route, and the stage ended clean, 1 h 52 min after it started::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    Design area 2254923 um^2 68% utilization.
+
+Fill followed (``5_route.odb``). No parasitics were extracted and no GDS
+was written, so no routed timing figure of Q8 is claimed. The ECO stage,
+the top on Q8's views, the sign-off of both levels and the project's
+netlist checks were not run.
 
 Tests of the four mends
 -----------------------

@@ -39,9 +39,9 @@ enters four band trees from a trunk that crosses one macro row with one
 net, and rows 4 and 5 keep a 160 um channel for the vector predictor's
 crossings; with these the global route stage ends at -0.301 ns (TNS
 -8.0 ns) without overflow, where release 1.2's earlier runs stopped at
--1.4 ns or failed. Its detailed route reached 0 violations in four
-iterations (51 minutes, eight threads). The antenna repair after it, the
-ECO stage on the routed partition, the top on the routed partition, the top
+-1.4 ns or failed. Its detailed route ends with no violations and no antenna violations
+after four antenna rounds (511 diodes, 1 h 52 min at eight threads); no
+timing was extracted from it. The ECO stage on the routed partition, the top on the routed partition, the top
 on a routed partition, the sign-off of both levels and the project's
 netlist checks are the next work.
 
@@ -66,7 +66,7 @@ and run at commit 041d430.
 | Cells, both levels | about 32,000 (an estimate of the plan) | 48,388 logic cells in the partition after synthesis (vector predictor 17,174, interpolator 13,856, deblocking filter 11,139), an estimate | estimate | Q8, `scripts/count_cells.py --units` | 2337a6f | 39,062 and 1,212 in the strip |
 | Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.1% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q8, `make core-check-floorplan` | 2337a6f | 51.8%, partition 60.1% placed |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.005 ns | met at placement | Q8, `make core-timing` | 2337a6f | +0.117 ns |
-| Partition routed | no overflow, clean DRC | global route without overflow at -0.301 ns (TNS -8.0 ns) after its repairs; detailed route with 0 violations before the antenna repair; no timing extracted | open | Q8 (runs/vdec_core_r14_1.rst) | 2337a6f | overflow 0, DRC clean |
+| Partition routed | no overflow, clean DRC | global route without overflow at -0.301 ns (TNS -8.0 ns) after its repairs; detailed route with 0 violations and 0 antenna violations, 2.255 mm2; no timing extracted | open | Q8 (runs/vdec_core_r14_1.rst) | 2337a6f | overflow 0, DRC clean |
 | Top routed, setup and hold of both levels in every mode, flat timing | clean | not run on a routed partition of this RTL | open | -- | -- | clean (T18, R15) |
 | Static IR drop | 2% on each rail at 1.25 x peak | not run; the top's new grid drops 3.28 mV on VDD_DEC on a placed top with the partition at 73.27 mW (OpenROAD's solver, an estimate) | open | flow trial of the grid (runs/vdec_top_r12_1.rst) | 890cb0d | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
 | Scan shift, isolation, memory BIST on the final netlists | pass | not run | open | -- | -- | pass |
