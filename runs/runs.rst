@@ -124,6 +124,7 @@ Q7     vdec_core, 1fd44d6        grt        -2.008      -17.7        --         
 Q8     vdec_core, 2337a6f        place      -0.005      -0.005       not run    not run   --     --           vdec_core_r14_1.rst
 Q8     vdec_core, 2337a6f        cts        +0.088      0            +0.050     --        --     2.228        vdec_core_r14_1.rst
 Q8     vdec_core, 2337a6f        grt        -0.301      -8.0         --         0         --     2.252        vdec_core_r14_1.rst
+Q8     vdec_core, 2337a6f        route      not run     --           --         0         0      2.255        vdec_core_r14_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -300,4 +301,5 @@ route, and Q7 also with the 160 um channel of rows 4 and 5, from the
 floorplan on; Q7's grt row is the last of its hook's full routes, which the
 stage no longer runs. Q8 is release 1.2's RTL with the four further mends
 of the standard's arithmetic, from synthesis with the flow of Q7 and the
-stage's final hook; its grt row is the stage's end.
+stage's final hook; its grt row is the stage's end, and its route row the detailed route
+after four antenna rounds, from which no timing was extracted.
