@@ -179,4 +179,4 @@ survivors of M3 and 28, a flipped carry bit in candidate C's vertical
 scaling product (``rtl/vdec_mvp_scale.sv:214``), which the bench reached
 only through lone candidates before they were taken unscaled. The case
 ``scaled_median`` (commit b3a23ec) adds six B fields whose candidates are
-all scaled before the median, with C the pick in 306 of 384 predictions and its y near a rounding step in two draws of three; it fails on the mutation applied by hand to candidate C's vertical product (each of the four carry-save steps tried).
+all scaled before the median, with C the pick in 306 of 384 predictions and its y near a rounding step in two draws of three; it fails on the mutation applied by hand to candidate C's vertical product (each of the four carry-save steps tried). The draw of the CI rehearsal of d3049de caught 25 of 30 and 19 of 20 control mutants, with M3's five survivors.
