@@ -117,14 +117,21 @@ X1     vdec_core, Q5 tree        grt        -7.920      -2,494.9     --         
 X2     vdec_core, clock M4-M5    grt        -7.809      -4,140.9     --         --        --     --           vdec_core_r12_2.rst
 T21    vdec, 2000fcd on Q5 cts   route      --          --           --         0         --     --           vdec_core_r12_2.rst
 M3     vdec, 5953b63             mutants    --          --           --         --        --     --           vdec_core_r12_2.rst
+X6     vdec_core, Q5 tree        grt        -7.689      --           --         0         --     --           vdec_core_r14_1.rst
 Q6     vdec_core, d0a4b41        cts        +0.091      0            +0.050     --        --     2.223        vdec_core_r14_1.rst
 Q6     vdec_core, d0a4b41        grt        stopped     --           --         0         --     --           vdec_core_r14_1.rst
+X7     vdec_core, Q6 tree        grt        -7.853      -1,968.4     --         0         --     --           vdec_core_r14_1.rst
+X8     vdec_core, Q6 tree        grt        -3.215      -476.9       --         0         --     --           vdec_core_r14_1.rst
 Q7     vdec_core, 1fd44d6        place      +0.076      0            not run    not run   --     --           vdec_core_r14_1.rst
-Q7     vdec_core, 1fd44d6        grt        -2.008      -17.7        --         0         --     --           vdec_core_r14_1.rst
+X9     vdec_core, Q7 tree        grt        -1.203      -45.0        --         0         --     --           vdec_core_r14_1.rst
+Q7     vdec_core, bfcc5a0        grt        crashed     --           --         0         --     --           vdec_core_r14_1.rst
+Q7     vdec_core, dd4e136        grt        -2.008      -17.7        --         0         --     --           vdec_core_r14_1.rst
 Q8     vdec_core, 2337a6f        place      -0.005      -0.005       not run    not run   --     --           vdec_core_r14_1.rst
 Q8     vdec_core, 2337a6f        cts        +0.088      0            +0.050     --        --     2.228        vdec_core_r14_1.rst
 Q8     vdec_core, 2337a6f        grt        -0.301      -8.0         --         0         --     2.252        vdec_core_r14_1.rst
 Q8     vdec_core, 2337a6f        route      not run     --           --         0         0      2.255        vdec_core_r14_1.rst
+M4     vdec, 2337a6f             mutants    --          --           --         --        --     --           vdec_core_r14_1.rst
+M5     vdec, d3049de             mutants    --          --           --         --        --     --           vdec_core_r14_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -302,4 +309,12 @@ floorplan on; Q7's grt row is the last of its hook's full routes, which the
 stage no longer runs. Q8 is release 1.2's RTL with the four further mends
 of the standard's arithmetic, from synthesis with the flow of Q7 and the
 stage's final hook; its grt row is the stage's end, and its route row the detailed route
-after four antenna rounds, from which no timing was extracted.
+after four antenna rounds, from which no timing was extracted. X6 to X9
+are single global routes in sessions of their own, on the slow corner and
+without the stage's repairs: X6 and X7 measure each register's clock shift
+(Q5's and Q6's trees), X8 and X9 add one design repair (Q6's and Q7's
+trees). Q7's first grt row is the hook that repaired inside incremental
+routes, which crashed the router; its second is the hook that routed in
+full after each repair. M4 and M5 are the mutant draws of the CI
+rehearsals of 2337a6f (24 of 30) and d3049de (25 of 30), each of which
+passed, in 32 and 30 minutes.

@@ -14,8 +14,9 @@ Clock trunk
 -----------
 
 The bands' trees were balanced on the placement estimate. A session on
-Q5's tree (one global route, no repair, slow corner) measured each
-register's clock arrival before and after the global route::
+Q5's tree (X6: one global route, no repair, slow corner, worst slack
+-0.551 ns on the placement estimate and -7.689 ns on the route) measured
+each register's clock arrival before and after the global route::
 
     band 1: +0.87 to +1.82 ns      band 2: median +1.54 ns      band 3: -0.16 to -0.12 ns
 
@@ -33,7 +34,8 @@ From commit d0a4b41 the area east of rows 4 and 5 is a band of its own
 (band 4), and the trunk runs from the pin down that open area to a junction
 that feeds bands 2 and 4, and through the channel of rows 2 and 3 nearest
 the pin (x 1,719 to 1,759 um) to band 1. On Q6 (Q5's placement, new tree)
-the same measurement reads::
+the same measurement (X7: -7.853 ns, TNS -1,968.4 ns before any repair)
+reads::
 
     band 1: -0.26 to +0.35 ns   band 2: +0.14 to +0.23 ns   band 3: -0.16 to -0.12 ns   band 4: -0.14 to +0.04 ns
     Net clock_trunk_crossing_net global route wire length: 381.60um
@@ -66,7 +68,7 @@ Q5's synthesis, slow corner            Q6 (40 um)       Q7 (160 um)
 placed WNS (``make core-timing``)      -0.053 ns (Q5)   +0.076 ns
 utilization, placed                    65.0%            64.9%
 global route, overflow and time        0, 338 s         0, 214 s
-after the design repair (own session)  -3.215 ns,       -1.203 ns,
+after the design repair (X8, X9)       -3.215 ns,       -1.203 ns,
                                        TNS -476.9 ns    TNS -45.0 ns
 stock setup repair at global route     stopped at       -0.372 ns,
                                        -1.028 ns        TNS -7.2 ns, 330 s
@@ -154,10 +156,12 @@ detailed route, and the stage ended clean, 1 h 52 min after it started::
     [INFO ANT-0001] Found 0 pin violations.
     Design area 2254923 um^2 68% utilization.
 
-Fill followed (``5_route.odb``). No parasitics were extracted and no GDS
-was written, so no routed timing figure of Q8 is claimed. The ECO stage,
+Fill followed (``5_route.odb``, drawn below by ``scripts/layout_png.py``).
+No parasitics were extracted and no GDS was written, so no routed timing figure of Q8 is claimed. The ECO stage,
 the top on Q8's views, the sign-off of both levels and the project's
 netlist checks were not run.
+
+.. image:: img/vdec_core_q8_route.png
 
 Tests of the four mends
 -----------------------
@@ -180,3 +184,6 @@ scaling product (``rtl/vdec_mvp_scale.sv:214``), which the bench reached
 only through lone candidates before they were taken unscaled. The case
 ``scaled_median`` (commit b3a23ec) adds six B fields whose candidates are
 all scaled before the median, with C the pick in 306 of 384 predictions and its y near a rounding step in two draws of three; it fails on the mutation applied by hand to candidate C's vertical product (each of the four carry-save steps tried). The draw of the CI rehearsal of d3049de caught 25 of 30 and 19 of 20 control mutants, with M3's five survivors.
+
+Both CI rehearsals (clean clone, empty HOME, beside Q8's detailed route)
+passed: 2337a6f in 1,935 s and d3049de in 1,807 s.

@@ -41,7 +41,8 @@ crossings; with these the global route stage ends at -0.301 ns (TNS
 -8.0 ns) without overflow, where release 1.2's earlier runs stopped at
 -1.4 ns or failed. Its detailed route ends with no violations and no antenna violations
 after four antenna rounds (511 diodes, 1 h 52 min at eight threads); no
-timing was extracted from it. The ECO stage on the routed partition, the top on the routed partition, the top
+timing was extracted from it. Its placement and routed cells are drawn in
+runs/img/vdec_core_q8_units.png and runs/img/vdec_core_q8_route.png. The ECO stage on the routed partition, the top on the routed partition, the top
 on a routed partition, the sign-off of both levels and the project's
 netlist checks are the next work.
 
