@@ -416,6 +416,23 @@ module vdec_tb;
       return value < 0 ? -value : value;
     endfunction
 
+    // the candidate opposite the median of the distances AB, BC and CA: 0 A, 1 B, 2 C
+    static function int median_pick(int x [3], int y [3]);
+      int distance [3];
+      int low;
+      int high;
+      int middle;
+      for (int n = 0; n < 3; n++) begin
+        distance[n] = magnitude(x[n] - x[(n + 1) % 3]) + magnitude(y[n] - y[(n + 1) % 3]);
+      end
+      low = distance[0] < distance[1] ? distance[0] : distance[1];
+      low = distance[2] < low ? distance[2] : low;
+      high = distance[0] > distance[1] ? distance[0] : distance[1];
+      high = distance[2] > high ? distance[2] : high;
+      middle = distance[0] + distance[1] + distance[2] - low - high;
+      return middle == distance[0] ? 2 : middle == distance[1] ? 0 : 1;
+    endfunction
+
     static function int parity_shift(bit p, bit pc);
       return 2 * (int'(p) - int'(pc));
     endfunction
@@ -445,10 +462,6 @@ module vdec_tb;
       int cx [3];
       int cy [3];
       int count;
-      int distance [3];
-      int low;
-      int high;
-      int middle;
       int pick;
       column = '{x - 1, x, x + 1};
       row = '{y, y - 1, y - 1};
@@ -497,16 +510,7 @@ module vdec_tb;
         return;
       end
 
-      // distances AB, BC, CA and their median
-      for (int n = 0; n < 3; n++) begin
-        distance[n] = magnitude(cx[n] - cx[(n + 1) % 3]) + magnitude(cy[n] - cy[(n + 1) % 3]);
-      end
-      low = distance[0] < distance[1] ? distance[0] : distance[1];
-      low = distance[2] < low ? distance[2] : low;
-      high = distance[0] > distance[1] ? distance[0] : distance[1];
-      high = distance[2] > high ? distance[2] : high;
-      middle = distance[0] + distance[1] + distance[2] - low - high;
-      pick = middle == distance[0] ? 2 : middle == distance[1] ? 0 : 1;
+      pick = median_pick(cx, cy);
       px = cx[pick];
       py = cy[pick];
       branches[pick == 2 ? "median AB: C" : pick == 0 ? "median BC: A" : "median CA: B"]++;
@@ -2960,26 +2964,15 @@ module vdec_tb;
 
   // the median's pick (0 A, 1 B, 2 C) among neighbors of reference index 1 for target index 0
   function automatic int scaled_pick(field_cfg_t c, int list, int v [3][2]);
-    int s [3][2];
-    int distance [3];
-    int low;
-    int high;
-    int middle;
+    int sx [3];
+    int sy [3];
     for (int n = 0; n < 3; n++) begin
-      s[n][0] = rules::saturate(rules::neighbor_scale(v[n][0], c.\dist [list][1], c.\dist [list][0]));
-      s[n][1] = rules::saturate(rules::neighbor_scale(v[n][1] + rules::parity_shift(c.par[list][1], c.parity),
-                                                      c.\dist [list][1], c.\dist [list][0])
-                                - rules::parity_shift(c.par[list][0], c.parity));
+      sx[n] = rules::saturate(rules::neighbor_scale(v[n][0], c.\dist [list][1], c.\dist [list][0]));
+      sy[n] = rules::saturate(rules::neighbor_scale(v[n][1] + rules::parity_shift(c.par[list][1], c.parity),
+                                                    c.\dist [list][1], c.\dist [list][0])
+                              - rules::parity_shift(c.par[list][0], c.parity));
     end
-    for (int n = 0; n < 3; n++) begin
-      distance[n] = rules::magnitude(s[n][0] - s[(n + 1) % 3][0]) + rules::magnitude(s[n][1] - s[(n + 1) % 3][1]);
-    end
-    low = distance[0] < distance[1] ? distance[0] : distance[1];
-    low = distance[2] < low ? distance[2] : low;
-    high = distance[0] > distance[1] ? distance[0] : distance[1];
-    high = distance[2] > high ? distance[2] : high;
-    middle = distance[0] + distance[1] + distance[2] - low - high;
-    return middle == distance[0] ? 2 : middle == distance[1] ? 0 : 1;
+    return rules::median_pick(sx, sy);
   endfunction
 
   task automatic scaled_median_field(field_cfg_t c, int field, ref int picks [3]);
