@@ -186,4 +186,6 @@ only through lone candidates before they were taken unscaled. The case
 all scaled before the median, with C the pick in 306 of 384 predictions and its y near a rounding step in two draws of three; it fails on the mutation applied by hand to candidate C's vertical product (each of the four carry-save steps tried). The draw of the CI rehearsal of d3049de caught 25 of 30 and 19 of 20 control mutants, with M3's five survivors.
 
 Both CI rehearsals (clean clone, empty HOME, beside Q8's detailed route)
-passed: 2337a6f in 1,935 s and d3049de in 1,807 s.
+passed: 2337a6f in 1,935 s and d3049de in 1,807 s. The rehearsal of
+9ec7da2, whose scaled_median stimulus calls the rules class's median, passed
+in 1,307 s on a quiet machine, with the same draw (25 of 30, 19 of 20).
