@@ -252,9 +252,13 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end
 detailed_route {*}$route_args
 step detailed_route
 
-# antennas, as the flow repairs them after detailed routing
+# antennas, as the flow repairs them after detailed routing. The repair's
+# own incremental route may overflow where the ECO's cells went; without
+# -allow_congestion it then marks the guides congested and the detailed
+# router refuses them (DRT-0352, seen on Q8's first ECO round after 13
+# diodes), while the router itself clears such local overflow.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 20
+    repair_antennas -ratio_margin 20 -allow_congestion
     detailed_route {*}$route_args
     step "antenna round $round"
 }
