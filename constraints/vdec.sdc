@@ -22,6 +22,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 0.30 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+if {$mode eq "flow"} {
+    # The partition's fast Liberty view gives the hold at its cfg_* pins up
+    # to 0.075 ns short of both levels timed flat (Q8's view: 0.680 ns at
+    # cfg_dist[19], where the flat netlist needs 0.755 ns), so the flow
+    # repairs hold from hclk into clk with 0.1 ns more; sign-off's modes keep
+    # 0.05 ns, and flat-timing judges the result.
+    set_clock_uncertainty -hold 0.15 -from [get_clocks hclk] -to [get_clocks clk]
+}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

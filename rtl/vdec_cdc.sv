@@ -83,10 +83,12 @@ module vdec_cdc (
   // A reset of either side clears both halves of the handshake, so that a
   // toggle or count left behind on one side is never taken as new after the
   // release. Each side takes the other's reset through a reset synchronizer,
-  // which test mode bypasses as it does the strip's own.
+  // which test mode bypasses as it does the strip's own. In test mode the
+  // clk synchronizer's own flops also take clk's reset, so that every clk
+  // register's reset comes from rst_n and no reset crosses into clk.
   vdec_sync u_fabric_reset_sync (
     .clk   (clk),
-    .rst_n (hresetn),
+    .rst_n (test_mode ? clk_reset_n : hresetn),
     .d     (1'b1),
     .q     (fabric_reset_sync_n)
   );

@@ -71,19 +71,31 @@ iverilog -g2012 -DFUNCTIONAL -DVDEC_CLOCK_TO_Q=$clock_to_q -I "$out" -s vdec_sca
     || { grep -v 'sorry: ifnone' "$out/build.log" | tail -20; stop "iverilog failed"; }
 built=$(date +%s)
 
-# shift
-vvp -n "$out/scan.vvp" +seed=$seed $(cat "$out/chains.f") > "$out/run.log" 2>&1
-status=$?
-finish=$(date +%s)
-grep -E '^(chain|macro|longest|scan-shift)' "$out/run.log"
-echo "scan-shift: build $((built - start)) s, simulation $((finish - built)) s"
-if [ $status -ne 0 ] || grep -q -i -E '^(error|.*: error)' "$out/run.log"; then
-    tail -20 "$out/run.log"
-    stop "vvp failed"
-fi
-case "$(grep '^scan-shift: ' "$out/run.log" | tail -n 1)" in
-    "scan-shift: PASS") exit 0 ;;
-    "scan-shift: FAIL") exit 1 ;;
+# Two shifts: one with both resets high, one with hresetn asserted, in which
+# the clk chains must shift as before (in test mode every clk register takes
+# its reset from rst_n alone). Each must end with PASS.
+verdicts=""
+for run in reset_high hresetn_low; do
+    args=""
+    [ $run = hresetn_low ] && args=+hresetn_low
+    vvp -n "$out/scan.vvp" +seed=$seed $args $(cat "$out/chains.f") > "$out/$run.log" 2>&1
+    status=$?
+    finish=$(date +%s)
+    grep -E '^(chain|macro|longest|scan-shift)' "$out/$run.log" | sed "s/^/$run: /"
+    echo "scan-shift: $run: simulation $((finish - built)) s"
+    built=$finish
+    if [ $status -ne 0 ] || grep -q -i -E '^(error|.*: error)' "$out/$run.log"; then
+        tail -20 "$out/$run.log"
+        stop "vvp failed in the run $run"
+    fi
+    case "$(grep '^scan-shift: ' "$out/$run.log" | tail -n 1)" in
+        "scan-shift: PASS") verdicts="$verdicts pass" ;;
+        "scan-shift: FAIL") verdicts="$verdicts fail" ;;
+        *) tail -5 "$out/$run.log"; stop "the run $run ended without a verdict" ;;
+    esac
+done
+echo "scan-shift: build and both runs $((finish - start)) s"
+case "$verdicts" in
+    " pass pass") echo "scan-shift: PASS"; exit 0 ;;
+    *) echo "scan-shift: FAIL"; exit 1 ;;
 esac
-tail -5 "$out/run.log"
-stop "the simulation ended without a verdict"

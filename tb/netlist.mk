@@ -10,7 +10,8 @@ SCAN_SHIFT = PDK_ROOT=$(PDK_ROOT) SCAN_SEED=$(SCAN_SEED) scripts/scan_shift.sh
 $(SCAN_NETLISTS) &:
 	$(MAKE) --no-print-directory netlists
 
-# random data through all ten chains at once in test mode
+# random data through all ten chains at once in test mode, once with both
+# resets high and once with hresetn asserted (the clk chains must pass)
 scan-shift: $(SCAN_NETLISTS)
 	@$(SCAN_SHIFT) $(NETLIST_DIR)/vdec_core.v $(NETLIST_DIR)/vdec.v $(SCAN_DIR)/shift
 
@@ -29,8 +30,8 @@ scan-shift-cases: $(SCAN_NETLISTS)
 		status=$$?; cat $(SCAN_CASE_DIR)/shift.log; \
 		if [ $$status -ne 1 ]; then \
 			echo "scan-shift-cases: the simulation passed the broken chains or could not run"; exit 1; fi
-	@test "$$(grep -E '^chain [0-9]+: .*FAIL' $(SCAN_CASE_DIR)/shift.log | cut -d: -f1 | tr '\n' ' ')" = "chain 2 chain 5 chain 6 " \
+	@test "$$(sed -n 's/^reset_high: //p' $(SCAN_CASE_DIR)/shift.log | grep -E '^chain [0-9]+: .*FAIL' | cut -d: -f1 | tr '\n' ' ')" = "chain 2 chain 5 chain 6 " \
 		|| { echo "scan-shift-cases: the failing chains are not exactly 2, 5 and 6"; exit 1; }
-	@grep -q -E '^chain 5: .*FAIL: ([0-9]+) wrong \(\1 unknown\)' $(SCAN_CASE_DIR)/shift.log \
+	@grep -q -E '^reset_high: chain 5: .*FAIL: ([0-9]+) wrong \(\1 unknown\)' $(SCAN_CASE_DIR)/shift.log \
 		|| { echo "scan-shift-cases: the open input of chain 5 did not show as unknown bits"; exit 1; }
 	@echo "scan-shift-cases: the broken chains were named"

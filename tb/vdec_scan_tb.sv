@@ -6,6 +6,8 @@ module vdec_scan_tb;
   localparam int MAX_CYCLES = 8192;
   localparam int EXTRA      = 200;
   localparam real PERIOD_NS = 40.0;
+  // the one chain of hclk registers; every other chain holds clk registers
+  localparam int HCLK_CHAIN = 9;
 
   logic       clk = 1'b0;
   logic       hclk = 1'b0;
@@ -77,6 +79,10 @@ module vdec_scan_tb;
   int failed;
   int value;
   int seed;
+  // +hresetn_low: hresetn is asserted through the shift. In test mode every
+  // clk register takes its reset from rst_n alone, so the clk chains must
+  // shift as before; the hclk chain is held in reset and not judged.
+  bit hresetn_low;
 
   // The pins of every macro come from a taps file of the partition netlist. While test_mode is
   // high, whatever the chains hold, no macro may see its BIST enable, BIST memory or write enable,
@@ -137,6 +143,7 @@ module vdec_scan_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    hresetn_low = $test$plusargs("hresetn_low");
 
     // power-on reset
     repeat (4) @(negedge clk);
@@ -149,6 +156,10 @@ module vdec_scan_tb;
     repeat (2) @(negedge clk);
     scan_en = 1'b1;
     repeat (2) @(negedge clk);
+    if (hresetn_low) begin
+      hresetn = 1'b0;
+      repeat (2) @(negedge clk);
+    end
 
     // Each output is sampled at the falling edge, before the next bit is
     // driven, so the bit sent in cycle n is due in cycle n + length.
@@ -176,7 +187,9 @@ module vdec_scan_tb;
 
     // results
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (wrong[chain] == 0 && checked[chain] > 0) begin
+      if (hresetn_low && chain == HCLK_CHAIN) begin
+        $display("chain %0d: %0d flops, not judged: hclk registers, held in reset by hresetn", chain, lengths[chain]);
+      end else if (wrong[chain] == 0 && checked[chain] > 0) begin
         $display("chain %0d: %0d flops, %0d bits checked, pass", chain, lengths[chain], checked[chain]);
       end else begin
         failed++;
