@@ -112,6 +112,11 @@ if {$mode eq "shift"} {
     # shift enable and test mode reach the registers of both clocks
     set_input_delay {*}$hclk_outside -max [expr {0.25 * $hclk_period}] -add_delay [get_ports {test_mode scan_en}]
     set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+    # hresetn reaches clk registers only at the reset synchronizer of the
+    # count handshake in u_cdc, through a mux that takes clk_reset_n (rst_n)
+    # while test_mode is high, so no removal from hresetn into clk applies in
+    # scan; make scan-shift shifts every clk chain with hresetn asserted
+    set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 } else {
     # links on clk
     port_budget $clk_outside [get_ports {hdr_valid hdr_last hdr_data*}] [get_ports hdr_ready] 2.9
