@@ -100,6 +100,21 @@ to = ["u_cdc.u_decoder_reset_sync.stage"]
 modes = ["func", "func_off", "bist"]
 reason = "rst_n also clears the hclk half of the vector-loop count handshake; it asserts at once and is released on hclk through a two-stage synchronizer"
 
+# the same two synchronizers in shift, where test_mode is timed, not held
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cdc.u_fabric_reset_sync.stage"]
+modes = ["shift"]
+reason = "in test mode the synchronizer's reset mux takes clk_reset_n (rst_n), so hresetn reaches it only on the mission input of that mux; make scan-shift shifts every clk chain with hresetn asserted"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cdc.u_decoder_reset_sync.stage"]
+modes = ["shift"]
+reason = "rst_n clears the hclk half of the vector-loop count handshake in every mode; it asserts at once and is released on hclk through a two-stage synchronizer, whose output test mode bypasses with hresetn"
+
 # software reset and isolation into clk
 [[crossing]]
 scheme = "synchroniser"
