@@ -132,6 +132,13 @@ Q8     vdec_core, 2337a6f        grt        -0.301      -8.0         --         
 Q8     vdec_core, 2337a6f        route      not run     --           --         0         0      2.255        vdec_core_r14_1.rst
 M4     vdec, 2337a6f             mutants    --          --           --         --        --     --           vdec_core_r14_1.rst
 M5     vdec, d3049de             mutants    --          --           --         --        --     --           vdec_core_r14_1.rst
+Q8     vdec_core, 2337a6f        finish     +0.150      0            -0.161     --        0      2.255        vdec_r15_1.rst
+E13    vdec_core, Q8 + ECO       eco        +0.041      0            +0.049     --        0      --           vdec_r15_1.rst
+E14    vdec_core, E13 + ECO      eco        +0.102      0            +0.049     --        0      --           vdec_r15_1.rst
+T22    vdec, a706654 on E14      flat       +0.278      0            -1.923     0         --     --           vdec_r15_1.rst
+T23    vdec, a915635 on E14      flat       +0.423      0            +0.001     0         --     --           vdec_r15_1.rst
+E14    vdec_core, a706654        sign-off   +0.102      0            +0.051     0         0      2.255        vdec_r15_1.rst
+T23    vdec, a915635 on E14      sign-off   not ended   --           --         --        --     --           vdec_r15_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -318,3 +325,13 @@ routes, which crashed the router; its second is the hook that routed in
 full after each repair. M4 and M5 are the mutant draws of the CI
 rehearsals of 2337a6f (24 of 30) and d3049de (25 of 30), each of which
 passed, in 32 and 30 minutes.
+
+Q8's finish row is the stock final report of the routed base variant, both
+corners in one session. E13 and E14 are the two rounds of the ECO stage on
+it, each row the stage's report after the round on sign-off's extraction
+(worst setup at the slow corner, worst hold at the fast one, func mode).
+T22 and T23 are the top built on E14's views; their rows are flat timing of
+both levels linked (worst setup, func, slow; worst hold over every mode and
+corner), T22's hold the removal miss in shift that commits 039e166 and
+a915635 mend. E14's sign-off row is the partition's SIGNOFF PASS; T23's
+sign-off was stopped unfinished after failing crossings (runs/vdec_r15_1.rst).

@@ -35,22 +35,22 @@ vdec-eco1,setup_slack_ns,0.43226
 vdec-eco1,synth_cells,1315
 vdec-eco1,timed_endpoints,3976
 vdec-eco1,wire_length_um,257837
-vdec_core,bench_cycles_per_mb,577
-vdec_core,bench_mb_latency_cycles,1937
-vdec_core,bench_mv_latency_cycles,7
-vdec_core,cell_area_um2,885019
+vdec_core,bench_cycles_per_mb,572
+vdec_core,bench_mb_latency_cycles,1917
+vdec_core,bench_mv_latency_cycles,8
+vdec_core,cell_area_um2,1.06509e+06
 vdec_core,core_area_um2,3.30144e+06
 vdec_core,die_area_um2,3.36628e+06
-vdec_core,excepted_endpoints,352
+vdec_core,excepted_endpoints,644
 vdec_core,exceptions,8
-vdec_core,hold_slack_ns,0.034279
+vdec_core,hold_slack_ns,0.051327
 vdec_core,max_delays_ns,7.142
 vdec_core,period_ns,7.142
-vdec_core,power_mw,73.2673
-vdec_core,setup_slack_ns,0.184968
-vdec_core,synth_cells,41731
-vdec_core,timed_endpoints,72816
-vdec_core,wire_length_um,4.7554e+06
+vdec_core,power_mw,87.1809
+vdec_core,setup_slack_ns,0.101618
+vdec_core,synth_cells,51677
+vdec_core,timed_endpoints,83448
+vdec_core,wire_length_um,5.22055e+06
 vdec_core-eco1,bench_cycles_per_mb,577
 vdec_core-eco1,bench_mb_latency_cycles,1937
 vdec_core-eco1,bench_mv_latency_cycles,7

@@ -8,10 +8,9 @@ single-port SRAMs, in two levels: an always-on strip (`vdec`, supply VDD) with t
 AHB-Lite registers, the clock-domain crossing and the clamps, and the hardened
 partition `vdec_core` on the switched supply VDD_DEC.
 
-![Release 1.0.1's layout (T18 on R15): the strip at the north, the partition below with its 14 SRAMs](runs/img/vdec_route.png)
+![Release 1.2's layout (T23 on E14): the strip at the north, the partition below with its 14 SRAMs](runs/img/vdec_route.png)
 
-**Release 1.2 (this commit) is not signed off, and its partition has not
-been taken past detailed routing.** It replaces the block's arithmetic with
+**Release 1.2 (this commit) is not signed off.** Its partition's sign-off gives SIGNOFF PASS; the top's sign-off was started on the top built on it (T23) but had not ended when this commit was made, and its mutant draw leaves the top open in any case (25 of 30 caught, `signoff/pending`). It replaces the block's arithmetic with
 the AVS+ standard's (GB/T 20090.16, which takes the loop filter, the luma
 interpolation and the vector prediction from GB/T 20090.2): the clipping
 table, the strength-2 filters and the rounding of the strength-1 `Q1`,
@@ -30,21 +29,7 @@ over the strip, VDD_DEC over the partition). The specification
 and the testbench change together; the plan's review is in
 doc/design_review.rst (N1 to N9).
 
-What has been run on release 1.2 is the RTL's (the testbench, coverage,
-the mutant draw, the model's self-test and the SRAM test-mode check) and
-the partition up to detailed routing (run Q8, runs/vdec_core_r14_1.rst).
-The partition places within the placed-timing target but misses the
-floorplan's utilization (listed in `signoff/pending`). Its clock now
-enters four band trees from a trunk that crosses one macro row with one
-net, and rows 4 and 5 keep a 160 um channel for the vector predictor's
-crossings; with these the global route stage ends at -0.301 ns (TNS
--8.0 ns) without overflow, where release 1.2's earlier runs stopped at
--1.4 ns or failed. Its detailed route ends with no violations and no antenna violations
-after four antenna rounds (511 diodes, 1 h 52 min at eight threads); no
-timing was extracted from it. Its placement and routed cells are drawn in
-runs/img/vdec_core_q8_units.png and runs/img/vdec_core_q8_route.png. The ECO stage on the routed partition, the top on the routed partition, the top
-on a routed partition, the sign-off of both levels and the project's
-netlist checks are the next work.
+Release 1.2's partition is Q8 (the RTL of 2337a6f, runs/vdec_core_r14_1.rst): placed within the placed-timing target, routed without overflow, and with no violations and no antenna violations after detailed routing. The ECO stage repaired it in two rounds (E13, E14) to +0.102 ns setup and +0.049 ns hold on sign-off's extraction with no limit missed and a clean route, and the top T23 was built on its views (runs/vdec_r15_1.rst). The partition's sign-off gives SIGNOFF PASS (setup +0.102 ns, hold +0.051 ns, 87.2 mW). The top's sign-off (`make top-signoff` at four jobs, on T23 with commit a915635) had passed lock, size, structure, design, placement, equiv, antenna and grid, and failed crossings (the count handshake's two reset synchronizers unlisted in shift), when it was stopped unfinished for this commit; with both listed (commit b49b764), `signoff run --only crossings` on T23 passes 28 of 28. The project's checks of both final netlists pass: flat timing of both levels in every mode and corner (worst setup +0.423 ns, worst hold +0.001 ns in shift), scan shift through all ten chains, also with `hresetn` asserted, isolation, memory BIST, the clock report, the UPF, the top's grid and the wells. Flat timing of the first top (T22) found that the `clk` side of the count handshake's reset synchronizer took `hresetn` in test mode, against the interface specification's rule that every `clk` register then takes its reset from `rst_n`; the strip now gives it `rst_n` there (commit 039e166), and `make scan-shift` also shifts with `hresetn` asserted, which fails on T22's netlists. The partition misses the floorplan's utilization and the mutant draw its score (both listed in `signoff/pending`). These steps ran one at a time from the committed make targets on Q8's routed database, not as one `make signoff` from a clean checkout. The partition's placement is drawn in runs/img/vdec_core_q8_units.png, its routed cells in runs/img/vdec_core_route.png.
 
 Release 1.0.1 (commit d42770b, release runs of 1b2166b) is the last release
 signed off, at both levels, with the arithmetic that release 1.2 replaces;
@@ -61,17 +46,17 @@ and run at commit 041d430.
 | Header to filtered samples | at most 4 slots | 1,917 cycles, 3.35 slots | met in RTL simulation | bench run `workload` | 2337a6f | 1,937 cycles, 3.36 slots |
 | Vector loop | at most 8 cycles | 8, also for a direct macroblock whose co-located block is intra (counted from the co-located beat) | met in RTL simulation | bench, every run | 2337a6f | 7 |
 | Bench runs on RTL | all pass | 12 of 12 (`arithmetic` holds the standard's cases); the sign-off's bench runs the same twelve (16 of 16 items) | met | `make bench`, `signoff run --only lock,design,bench,coverage` | 2337a6f | 11 of 11, and on both final netlists |
-| New tests fail before their mends, pass after | fail before, pass after | the `arithmetic` cases, the `MV_LATENCY` reads after `hresetn` in `fabric_reset` and `make sram-test-mode` each fail on release 1.1's RTL; the cases `lone_candidate`, `chroma_qp`, `direct_intra` and `vertical_threshold` each fail on the RTL of b4ff75e with the case named | met | release 1.1's RTL (041d430 with ECO 1's patch), runs/vdec_core_r12_1.rst; b4ff75e, runs/vdec_core_r14_1.rst | a74a1b0's tests on 041d430, 5cb8399's on b4ff75e | -- |
+| New tests fail before their mends, pass after | fail before, pass after | the `arithmetic` cases, the `MV_LATENCY` reads after `hresetn` in `fabric_reset` and `make sram-test-mode` each fail on release 1.1's RTL; the cases `lone_candidate`, `chroma_qp`, `direct_intra` and `vertical_threshold` each fail on the RTL of b4ff75e with the case named; `make scan-shift` with `hresetn` asserted fails on chain 8 of T22's netlists (039e166's test before its mend) | met | release 1.1's RTL (041d430 with ECO 1's patch), runs/vdec_core_r12_1.rst; b4ff75e, runs/vdec_core_r14_1.rst | a74a1b0's tests on 041d430, 5cb8399's on b4ff75e | -- |
 | RTL coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | met | `signoff run --only coverage` | 2337a6f | 99.3%, 98.1% |
 | Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 19 of 20 (95%): survivors 6, 11, 17, 27 and 32, none of which changes a port for the specification's inputs (runs/mutants_2.rst; 17 proved so by `make ofmt-length-proof`); 28 (candidate C's vertical scaling), which survived on 2337a6f, is caught by the case `scaled_median` | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` in the CI rehearsals of 2337a6f, d3049de and 9ec7da2 (runs/vdec_core_r14_1.rst) | d3049de, 9ec7da2 | 26 of 30, 18 of 20 |
 | Cells, both levels | about 32,000 (an estimate of the plan) | 48,388 logic cells in the partition after synthesis (vector predictor 17,174, interpolator 13,856, deblocking filter 11,139), an estimate | estimate | Q8, `scripts/count_cells.py --units` | 2337a6f | 39,062 and 1,212 in the strip |
 | Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.1% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q8, `make core-check-floorplan` | 2337a6f | 51.8%, partition 60.1% placed |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.005 ns | met at placement | Q8, `make core-timing` | 2337a6f | +0.117 ns |
-| Partition routed | no overflow, clean DRC | global route without overflow at -0.301 ns (TNS -8.0 ns) after its repairs; detailed route with 0 violations and 0 antenna violations, 2.255 mm2; no timing extracted | open | Q8 (runs/vdec_core_r14_1.rst) | 2337a6f | overflow 0, DRC clean |
-| Top routed, setup and hold of both levels in every mode, flat timing | clean | not run on a routed partition of this RTL | open | -- | -- | clean (T18, R15) |
-| Static IR drop | 2% on each rail at 1.25 x peak | not run; the top's new grid drops 3.28 mV on VDD_DEC on a placed top with the partition at 73.27 mW (OpenROAD's solver, an estimate) | open | flow trial of the grid (runs/vdec_top_r12_1.rst) | 890cb0d | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
-| Scan shift, isolation, memory BIST on the final netlists | pass | not run | open | -- | -- | pass |
-| Sign-off of both levels | SIGNOFF PASS | not run | open | -- | -- | SIGNOFF PASS, both levels |
+| Partition routed and repaired | no overflow, clean DRC | global route without overflow; detailed route with 0 violations and 0 antenna violations; the ECO stage's two rounds end at +0.102 ns setup and +0.049 ns hold (fast) with no limit missed and 0 violations; the partition's sign-off passes drc, lvs, antenna and routing | met | Q8, E13, E14 (runs/vdec_r15_1.rst) | 2337a6f's RTL, a706654's ECO stage | overflow 0, DRC clean |
+| Top routed, setup and hold of both levels in every mode, flat timing | clean | T23: flat timing of both levels in func, func_off, shift and bist at both corners: worst setup +0.423 ns (func, slow), worst hold +0.001 ns (shift, fast, `mbist_en` into the strip's link control; +0.058 ns on the views); the top's sign-off did not reach its slack item | met in flat timing | T23, `make flat-timing` | a915635 | clean (T18, R15) |
+| Static IR drop | 2% on each rail at 1.25 x peak | the partition's drop with ideal supplies at its pins: 2.26 mV (0.19%); the top's drop with its real taps not measured (its sign-off did not reach ir) | open | `make core-signoff` (E14) | a706654 | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
+| Scan shift, isolation, memory BIST on the final netlists | pass | scan shift: ten chains, longest 950 flops, 1,150 cycles, with both resets high and with `hresetn` asserted; isolation: 608 checks, 0 errors; BIST: every macro 2,560 writes and reads, done 15,378 cycles after `mbist_en` | met | T23 on E14, `make scan-shift`, `make isolation`, `make bist` | 039e166 | pass |
+| Sign-off of both levels | SIGNOFF PASS | `vdec_core`: SIGNOFF PASS (28 passed); `vdec`: started on T23, 8 checks passed and crossings failed (two reset synchronizers unlisted in shift, since listed: `--only crossings` 28 of 28), stopped before the rest; the mutant draw leaves it open (25 of 30) | open | `make core-signoff` (E14), `make top-signoff` (T23) | a706654 (partition), a915635 (top) | SIGNOFF PASS, both levels |
 
 ## Outline
 
@@ -100,13 +85,13 @@ mode, and a word written before a shift keeps its value) and `make
 scan-tb-rtl`, takes the partition through global placement and holds it to
 its constraint, floorplan and scan checks, and runs `signoff run --early` on
 each level. The RTL checks run beside the partition's synthesis and
-placement. A clean-clone rehearsal of commit 9ec7da2 (empty HOME, eight
-threads for the flow, nothing else running) took 22 minutes, most of it in
+placement. A clean-clone rehearsal of commit a915635 (empty HOME, eight
+threads for the flow, beside the partition's sign-off) took 27 minutes (9ec7da2's, with nothing else running, 22), most of it in
 the compilation of the testbench for the bench, coverage and mutant runs. `make bench` runs the twelve bench runs alone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout and runs
 the sign-off of each level, recording its figures in `runs/signoff.csv`,
-and the project's own checks. It has not yet been run on release 1.2. Its
+and the project's own checks. It has not been run whole on release 1.2: this commit's figures come from its steps run one at a time (runs/vdec_r15_1.rst), where the ECO stage took 52 minutes and the partition's sign-off 2 h 13 min. Its
 run for release 1.0.1 (R15 and T18, commit d42770b, eight threads,
 runs/vdec_signoff_2.rst) took 2 h 29 min: `make core-finish` takes
 the partition to GDS (43 min), `make core-eco` repairs the routed partition
