@@ -133,12 +133,14 @@ Q8     vdec_core, 2337a6f        route      not run     --           --         
 M4     vdec, 2337a6f             mutants    --          --           --         --        --     --           vdec_core_r14_1.rst
 M5     vdec, d3049de             mutants    --          --           --         --        --     --           vdec_core_r14_1.rst
 Q8     vdec_core, 2337a6f        finish     +0.150      0            -0.161     --        0      2.255        vdec_r15_1.rst
+E13    vdec_core, 85758d4        eco        failed      --           --         --        --     --           vdec_r15_1.rst
 E13    vdec_core, Q8 + ECO       eco        +0.041      0            +0.049     --        0      --           vdec_r15_1.rst
 E14    vdec_core, E13 + ECO      eco        +0.102      0            +0.049     --        0      --           vdec_r15_1.rst
 T22    vdec, a706654 on E14      flat       +0.278      0            -1.923     0         --     --           vdec_r15_1.rst
 T23    vdec, a915635 on E14      flat       +0.423      0            +0.001     0         --     --           vdec_r15_1.rst
 E14    vdec_core, a706654        sign-off   +0.102      0            +0.051     0         0      2.255        vdec_r15_1.rst
 T23    vdec, a915635 on E14      sign-off   not ended   --           --         --        --     --           vdec_r15_1.rst
+M6     vdec, a915635             mutants    --          --           --         --        --     --           vdec_r15_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -333,5 +335,7 @@ it, each row the stage's report after the round on sign-off's extraction
 T22 and T23 are the top built on E14's views; their rows are flat timing of
 both levels linked (worst setup, func, slow; worst hold over every mode and
 corner), T22's hold the removal miss in shift that commits 039e166 and
-a915635 mend. E14's sign-off row is the partition's SIGNOFF PASS; T23's
-sign-off was stopped unfinished after failing crossings (runs/vdec_r15_1.rst).
+a915635 mend. E13's failed row is the stage's first try, which stopped in an antenna round
+(DRT-0352). E14's sign-off row is the partition's SIGNOFF PASS; T23's
+sign-off was stopped unfinished after failing crossings. M6 is the mutant
+draw of the CI rehearsal of a915635 (25 of 30) (runs/vdec_r15_1.rst).

@@ -186,3 +186,8 @@ mutant draw caught 25 of 30 (3 others proved equivalent), the survivors of
 ``signoff/pending``. Commit b49b764 changes only the top's sign-off
 configuration; ``signoff run --early`` of the top on that rehearsal's
 netlist passed its three items with it.
+
+``make scan-shift-cases`` on T23's netlists, with the bad partition netlist
+(chains 2 and 6 swapped at their inputs, chain 5 open) and the new second
+run, still names exactly chains 2, 5 and 6 in the run with both resets high
+(chain 5 with 205 unknown bits) and passes (368 s for both runs).

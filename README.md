@@ -48,7 +48,7 @@ and run at commit 041d430.
 | Bench runs on RTL | all pass | 12 of 12 (`arithmetic` holds the standard's cases); the sign-off's bench runs the same twelve (16 of 16 items) | met | `make bench`, `signoff run --only lock,design,bench,coverage` | 2337a6f | 11 of 11, and on both final netlists |
 | New tests fail before their mends, pass after | fail before, pass after | the `arithmetic` cases, the `MV_LATENCY` reads after `hresetn` in `fabric_reset` and `make sram-test-mode` each fail on release 1.1's RTL; the cases `lone_candidate`, `chroma_qp`, `direct_intra` and `vertical_threshold` each fail on the RTL of b4ff75e with the case named; `make scan-shift` with `hresetn` asserted fails on chain 8 of T22's netlists (039e166's test before its mend) | met | release 1.1's RTL (041d430 with ECO 1's patch), runs/vdec_core_r12_1.rst; b4ff75e, runs/vdec_core_r14_1.rst | a74a1b0's tests on 041d430, 5cb8399's on b4ff75e | -- |
 | RTL coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | met | `signoff run --only coverage` | 2337a6f | 99.3%, 98.1% |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 19 of 20 (95%): survivors 6, 11, 17, 27 and 32, none of which changes a port for the specification's inputs (runs/mutants_2.rst; 17 proved so by `make ofmt-length-proof`); 28 (candidate C's vertical scaling), which survived on 2337a6f, is caught by the case `scaled_median` | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` in the CI rehearsals of 2337a6f, d3049de and 9ec7da2 (runs/vdec_core_r14_1.rst) | d3049de, 9ec7da2 | 26 of 30, 18 of 20 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83.3%) and 19 of 20 (95%): survivors 6, 11, 17, 27 and 32, none of which changes a port for the specification's inputs (runs/mutants_2.rst; 17 proved so by `make ofmt-length-proof`); 28 (candidate C's vertical scaling), which survived on 2337a6f, is caught by the case `scaled_median` | missed (`signoff/pending`, `vdec:mutants:all`) | `signoff run --only mutants` in the CI rehearsals of 2337a6f, d3049de, 9ec7da2 (runs/vdec_core_r14_1.rst) and a915635 (runs/vdec_r15_1.rst) | d3049de, 9ec7da2, a915635 | 26 of 30, 18 of 20 |
 | Cells, both levels | about 32,000 (an estimate of the plan) | 48,388 logic cells in the partition after synthesis (vector predictor 17,174, interpolator 13,856, deblocking filter 11,139), an estimate | estimate | Q8, `scripts/count_cells.py --units` | 2337a6f | 39,062 and 1,212 in the strip |
 | Outline and starting utilization | 2:1, 52% at RTL freeze; die area locked | outline unchanged (2,797.44 x 1,398.60 um); the partition places at 65.1% of its core against the floorplan's 61%, about 55% of the top's core before repair | missed (`signoff/pending`, `floorplan-utilization`) | Q8, `make core-check-floorplan` | 2337a6f | 51.8%, partition 60.1% placed |
 | Placed timing of `vdec_core`, slow corner | worst slack no worse than -0.36 ns | -0.005 ns | met at placement | Q8, `make core-timing` | 2337a6f | +0.117 ns |
