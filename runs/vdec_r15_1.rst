@@ -186,6 +186,9 @@ mutant draw caught 25 of 30 (3 others proved equivalent), the survivors of
 ``signoff/pending``. Commit b49b764 changes only the top's sign-off
 configuration; ``signoff run --early`` of the top on that rehearsal's
 netlist passed its three items with it.
+A clean clone of commit 2395532 (with b49b764) then ran ``bash .ci/run``
+the same way in 2,074 s (35 minutes, partly beside ``make
+scan-shift-cases``) and passed, its mutant draw again 25 of 30.
 
 ``make scan-shift-cases`` on T23's netlists, with the bad partition netlist
 (chains 2 and 6 swapped at their inputs, chain 5 open) and the new second
