@@ -23,11 +23,11 @@ test: ci
 ci:
 	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-layout ci-rtl
 
-ci-rtl: lint design-files-check design-files-cases model-selftest bench function mutants signoff-summary-cases sram-test-mode scan-tb-rtl
+ci-rtl: lint design-files-check design-files-cases model-selftest bench function mutants signoff-summary-cases sram-test-mode scan-tb-rtl antenna-strict-cases
 
 # the checks after placement run four at a time, since each takes a thread
 ci-layout: core-place
-	$(MAKE) --no-print-directory -j 4 --output-sync=target core-check core-check-floorplan core-check-cases core-timing early
+	$(MAKE) --no-print-directory -j 4 --output-sync=target core-check core-check-floorplan core-check-cases block-diodes-cases core-timing early
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN +define+FUNCTIONAL --timescale 1ns/1ps \

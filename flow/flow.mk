@@ -169,6 +169,33 @@ top-check-grid:
 	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/check_floorplan.py --odb $(TOP_GRID_ODB) \
 		--taps $(VDEC_ROOT)/signoff/vdec.common.toml
 
+# an antenna diode beside each gate at a hardened edge (block_diodes.tcl),
+# on the final database of each level
+BLOCK_DIODES = $(OPENROAD) -no_init -exit $(VDEC_ROOT)/flow/scripts/block_diodes_check.tcl
+.PHONY: block-diodes block-diodes-cases
+block-diodes:
+	BLOCK_DIODE_ODB=$(CORE_FINAL)/6_final.odb $(BLOCK_DIODES)
+	BLOCK_DIODE_ODB=$(TOP_RESULTS)/6_final.odb BLOCK_DIODE_DRIVERS=vdec_core $(BLOCK_DIODES)
+
+# the placed partition has no such diodes yet, since the flow adds them
+# after the clock tree: the check must name the bare gates there, pass once
+# the same procedure has added and legalized them, and, read as a final
+# database, fail on the clock port whose tree is not built
+block-diodes-cases:
+	@mkdir -p $(CASE_DIR)
+	@if BLOCK_DIODE_ODB=$(CHECK_ODB) BLOCK_DIODE_BEFORE_CTS=1 $(BLOCK_DIODES) > $(CASE_DIR)/block_diodes_bare.log 2>&1; then \
+		cat $(CASE_DIR)/block_diodes_bare.log; echo "block-diodes-cases: the placed partition passed without diodes"; exit 1; fi
+	@grep '^block-diodes: FAIL, [0-9]* of [0-9]* gates without a diode within 50.0 um$$' $(CASE_DIR)/block_diodes_bare.log \
+		|| { cat $(CASE_DIR)/block_diodes_bare.log; echo "block-diodes-cases: no count of bare gates"; exit 1; }
+	@BLOCK_DIODE_ODB=$(CHECK_ODB) BLOCK_DIODE_BEFORE_CTS=1 BLOCK_DIODE_INSERT=1 $(BLOCK_DIODES) > $(CASE_DIR)/block_diodes_added.log 2>&1 \
+		|| { tail -5 $(CASE_DIR)/block_diodes_added.log; echo "block-diodes-cases: the diodes added to the placed partition failed the check"; exit 1; }
+	@if BLOCK_DIODE_ODB=$(CHECK_ODB) BLOCK_DIODE_INSERT=1 $(BLOCK_DIODES) > $(CASE_DIR)/block_diodes_unbuilt.log 2>&1; then \
+		cat $(CASE_DIR)/block_diodes_unbuilt.log; echo "block-diodes-cases: a clock without its tree passed as final"; exit 1; fi
+	@grep '^block-diodes: FAIL, clock ports without a tree: clk$$' $(CASE_DIR)/block_diodes_unbuilt.log \
+		|| { cat $(CASE_DIR)/block_diodes_unbuilt.log; echo "block-diodes-cases: the clock without its tree was not named"; exit 1; }
+	@grep -h '^block-diodes: \(FAIL\|PASS\|pin to diode\)' $(CASE_DIR)/block_diodes_bare.log $(CASE_DIR)/block_diodes_added.log
+	@echo "block-diodes-cases: the bare partition and the clock without its tree were rejected, the partition with diodes added passed"
+
 # every check above must reject each bad case; the bad runs keep their logs
 # apart, so the mode logs of the good database stay as they are
 CASE_DIR = $(CHECK_DIR)/cases
@@ -384,6 +411,8 @@ core-eco-round:
 	@grep -qx 'router violations 0' $(ECO_DIR)/route.txt && grep -qx 'antenna violations 0' $(ECO_DIR)/route.txt \
 		&& grep -qx 'design routed 1' $(ECO_DIR)/route.txt \
 		|| { echo "core-eco: FAIL: the ECO did not route clean"; exit 1; }
+	@grep -qx 'block diodes missing 0' $(ECO_DIR)/route.txt \
+		|| { echo "core-eco: FAIL: gates at hardened edges without an antenna diode (block_diodes.tcl)"; exit 1; }
 	@echo "core-eco: $(ECO_RESULTS)/6_1_fill.odb passed"
 
 # final report and GDS of the ECO's variant, once core-eco has passed

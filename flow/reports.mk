@@ -192,3 +192,46 @@ wells-check-cases:
 
 	@rm -f $(WELLS_CASE_DIR)/*.gds
 	@echo "wells-check-cases: the pair 1.0 um apart was rejected, the pairs 2.5 um apart and tied passed"
+
+# IHP's antenna rules on the top's final layout, partition and SRAM contents
+# included, read so that a diode or driver guards a gate only from the layer
+# that joins it (scripts/antenna_strict.py); the kit's deck and signoff's
+# antenna check give every net its diode wherever a higher metal joins one
+ANTENNA_DIR ?= $(REPORT_DIR)/antenna
+ANTENNA_GDS ?= $(TOP_RESULTS)/6_final.gds
+ANTENNA_TOP ?= vdec
+ANTENNA_THREADS ?= 4
+ANTENNA_STRICT = python3 $(VDEC_ROOT)/scripts/antenna_strict.py --threads $(ANTENNA_THREADS) \
+	--deck-dir $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict antenna-strict-cases
+antenna-strict:
+	$(ANTENNA_STRICT) --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(ANTENNA_DIR)
+
+# one gate on a long Metal2 wire, written by the klayout module: bare, and
+# with a diode joined only through Metal3, it must fail; with the diode
+# joined on Metal1 it must pass
+ANTENNA_GATE = $(PYTHON_EXE) $(VDEC_ROOT)/tests/cases/antenna_gate.py
+ANTENNA_CASE_DIR = $(CASE_REPORT_DIR)/antenna
+
+antenna-strict-cases:
+	@rm -rf $(ANTENNA_CASE_DIR)
+	@mkdir -p $(ANTENNA_CASE_DIR)
+	@for diode in none metal3 metal1; do \
+		$(ANTENNA_GATE) --diode $$diode --out $(ANTENNA_CASE_DIR)/$$diode.gds >> $(ANTENNA_CASE_DIR)/gates.log 2>&1 \
+			|| { cat $(ANTENNA_CASE_DIR)/gates.log; echo "antenna-strict-cases: could not write the $$diode case"; exit 1; }; \
+	done
+	@for diode in none metal3; do \
+		if $(ANTENNA_STRICT) --gds $(ANTENNA_CASE_DIR)/$$diode.gds --top antenna_gate --out $(ANTENNA_CASE_DIR)/$$diode \
+			> $(ANTENNA_CASE_DIR)/$$diode.log 2>&1; then \
+			cat $(ANTENNA_CASE_DIR)/$$diode.log; echo "antenna-strict-cases: the gate with diode $$diode passed"; exit 1; fi; \
+		grep '^antenna-strict: FAIL Ant.b_Metal2 1, worst ratio 346.8$$' $(ANTENNA_CASE_DIR)/$$diode.log \
+			|| { cat $(ANTENNA_CASE_DIR)/$$diode.log; echo "antenna-strict-cases: the $$diode case did not name Ant.b_Metal2"; exit 1; }; \
+	done
+	@$(ANTENNA_STRICT) --gds $(ANTENNA_CASE_DIR)/metal1.gds --top antenna_gate --out $(ANTENNA_CASE_DIR)/metal1 \
+		> $(ANTENNA_CASE_DIR)/metal1.log 2>&1 \
+		|| { cat $(ANTENNA_CASE_DIR)/metal1.log; echo "antenna-strict-cases: the gate with a diode on Metal1 failed"; exit 1; }
+	@grep '^antenna-strict: PASS' $(ANTENNA_CASE_DIR)/metal1.log \
+		|| { echo "antenna-strict-cases: no PASS line for the diode on Metal1"; exit 1; }
+	@rm -f $(ANTENNA_CASE_DIR)/*.gds
+	@echo "antenna-strict-cases: the bare gate and the diode joined on Metal3 were rejected, the diode on Metal1 passed"

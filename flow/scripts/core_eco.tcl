@@ -205,6 +205,12 @@ utl::info FLW 752 "hold: [llength $pins] endpoints below the margin, $inserted d
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The repairs split some nets at hardened edges: each gate there that has
+# no antenna diode beside it now gets one (block_diodes.tcl)
+source [file join [file dirname [info script]] block_diodes.tcl]
+place_block_diodes $block
+step block_diodes
+
 # Only new and resized cells are legalized: every other cell is locked
 # around the placer, so that its wiring stays valid.
 set locked {}
@@ -299,6 +305,7 @@ puts $file "cells resized $resized"
 puts $file "nets rerouted $rerouted"
 puts $file "router violations $violations"
 puts $file "antenna violations [check_antennas]"
+puts $file "block diodes missing [llength [block_diodes_missing $block]]"
 puts $file "design routed [design_is_routed -verbose]"
 close $file
 puts [exec cat $::env(ECO_FIGURES)]

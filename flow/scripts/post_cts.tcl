@@ -30,6 +30,15 @@ if {[env_var_equals CLOCK_BANDS 1]} {
 repair_timing_helper -setup
 source [file join [file dirname [info script]] sram_clock_lead.tcl]
 repair_timing_helper
+
+# antenna diodes beside the gates at hardened edges, legalized with the
+# repairs' cells
+source [file join [file dirname [info script]] block_diodes.tcl]
+place_block_diodes [ord::get_db_block]
 detailed_placement
+# a diode that the legalizer moved out of reach gets another beside it
+if {[place_block_diodes [ord::get_db_block]] > 0} {
+    detailed_placement
+}
 check_placement -verbose
 global_connect

@@ -82,6 +82,9 @@ export PARTITION_CLOCK_LEAD = 1
 export CORE_CLOCK_INSERTION = $(shell cat $(CORE_RESULTS)/vdec_core_clock.txt 2>/dev/null)
 export CLOCK_SINK_REACH = 100
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# post_cts.tcl puts an antenna diode beside each input of the partition and
+# beside each gate that the partition drives (block_diodes.tcl)
+export BLOCK_DIODE_DRIVERS = vdec_core
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing
