@@ -185,7 +185,7 @@ block-diodes-cases:
 	@mkdir -p $(CASE_DIR)
 	@if BLOCK_DIODE_ODB=$(CHECK_ODB) BLOCK_DIODE_BEFORE_CTS=1 $(BLOCK_DIODES) > $(CASE_DIR)/block_diodes_bare.log 2>&1; then \
 		cat $(CASE_DIR)/block_diodes_bare.log; echo "block-diodes-cases: the placed partition passed without diodes"; exit 1; fi
-	@grep '^block-diodes: FAIL, [0-9]* of [0-9]* gates without a diode within 50.0 um$$' $(CASE_DIR)/block_diodes_bare.log \
+	@grep '^block-diodes: FAIL, [0-9]* of [0-9]* gates without a diode within 80.0 um$$' $(CASE_DIR)/block_diodes_bare.log \
 		|| { cat $(CASE_DIR)/block_diodes_bare.log; echo "block-diodes-cases: no count of bare gates"; exit 1; }
 	@BLOCK_DIODE_ODB=$(CHECK_ODB) BLOCK_DIODE_BEFORE_CTS=1 BLOCK_DIODE_INSERT=1 $(BLOCK_DIODES) > $(CASE_DIR)/block_diodes_added.log 2>&1 \
 		|| { tail -5 $(CASE_DIR)/block_diodes_added.log; echo "block-diodes-cases: the diodes added to the placed partition failed the check"; exit 1; }

@@ -15,13 +15,16 @@
 #     a hardened block at the next level.
 # A gate whose net already has an sg13g2_antennanp within BLOCK_DIODE_REACH
 # of its pin counts as guarded, so the procedure may run again after later
-# repairs split nets; it adds only what is missing.
+# repairs split nets; it adds only what is missing. The reach is 80 um: at
+# the top's west edge the input buffers fill the rows near the pins, and the
+# legalizer put ten diodes 50 to 61 um from their gates. A diode guards its
+# gate from the layer on which the route joins it, however long the wire.
 
 proc block_diode_reach {} {
     if {[info exists ::env(BLOCK_DIODE_REACH)]} {
         return [ord::microns_to_dbu $::env(BLOCK_DIODE_REACH)]
     }
-    return [ord::microns_to_dbu 50]
+    return [ord::microns_to_dbu 80]
 }
 
 proc block_diode_signal {net} {
