@@ -223,6 +223,10 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+# a diode that the legalizer moved out of reach gets another beside it
+for {set pass 1} {$pass <= 2 && [place_block_diodes $block] > 0} {incr pass} {
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
