@@ -84,6 +84,7 @@ PATTERNS = {
     "sram_alone": re.compile(rf"^sram (\S+) {NUMBER} none$"),
     "block_clock": re.compile(rf"^block_clock (\S+) {NUMBER}$"),
     "fanout": re.compile(r"^fanout (\S+) (\d+)$"),
+    "diodes": re.compile(r"^diodes (\S+) (\d+)$"),
     "macro": re.compile(rf"^macro (\S+) (\S+) {NUMBER}$"),
     "cells": re.compile(rf"^cells {NUMBER}$"),
     "core": re.compile(rf"^core {NUMBER}$"),
@@ -167,6 +168,8 @@ lines += ["", f"Clock nets: {len(nets)}, largest fanout {nets[0][0]} on {nets[0]
 lines += [f"  over {args.fanout_limit}: {net} ({level}) {count}" for count, level, net in over[:20]]
 if len(over) > 20:
     lines.append(f"  and {len(over) - 20} more")
+diodes = [(int(count), level, net) for level, found in levels.items() for net, count in found["diodes"]]
+lines += [f"Antenna diodes on clock nets, not counted in their fanout: {sum(d[0] for d in diodes)} on {len(diodes)} nets"]
 
 # utilization: the partition's cells from its own database, in place of the
 # u_core footprint

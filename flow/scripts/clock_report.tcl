@@ -93,13 +93,23 @@ foreach name $blocks {
     }
 }
 
-# fanout of every clock net
+# fanout of every clock net, antenna diodes aside as the sign-off counts
+# fanout; the diodes at SRAM clock pins are counted apart
 foreach db_net [sta::find_all_clk_nets] {
     set loads 0
+    set diodes 0
     foreach iterm [$db_net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr diodes
+        } else {
             incr loads
         }
+    }
+    if {$diodes > 0} {
+        puts "diodes [$db_net getName] $diodes"
     }
     foreach bterm [$db_net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
