@@ -113,7 +113,7 @@ design-files-cases:
 # its log in $(SIGNOFF_STEP_DIR), and the target fails at the end if any of
 # them failed.
 SIGNOFF_STEP_DIR = $(VDEC_ROOT)/build/signoff/steps
-SIGNOFF_TOP_STEPS = scan-shift isolation bist flat-timing clock-report upf-check wells-check top-check-grid
+SIGNOFF_TOP_STEPS = scan-shift isolation bist flat-timing clock-report upf-check wells-check top-check-grid block-diodes antenna-strict
 SIGNOFF_STEPS = core-signoff top-chain $(SIGNOFF_TOP_STEPS) top-signoff
 SIGNOFF_SHARED = $(SCAN_NETLISTS) $(BIST_CELLS) $(ISOLATION_DIR)/sg13g2_stdcell.v $(ISOLATION_DATA) $(ISOLATION_GENERATOR)
 signoff_step = { start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(SIGNOFF_STEP_DIR)/$(2).log 2>&1; \

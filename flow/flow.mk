@@ -126,6 +126,8 @@ images:
 	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(CORE_FINAL)/6_final.odb --out $(IMAGE_DIR)/vdec_core_route.png
 	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(TOP_RESULTS)/6_final.odb \
 		--partition $(CORE_FINAL)/6_final.odb --out $(IMAGE_DIR)/vdec_route.png
+	$(OPENROAD) -python -exit $(VDEC_ROOT)/scripts/layout_png.py --odb $(TOP_RESULTS)/6_final.odb \
+		--partition $(CORE_FINAL)/6_final.odb --diodes --width 2400 --out $(IMAGE_DIR)/vdec_diodes.png
 
 # slow-corner timing after placement, in every mode. The target on clk is
 # printed beside the slack and not enforced, because timing is repaired only

@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--partition", help="database of a hardened block, drawn inside its instance")
     parser.add_argument("--units", action="store_true", help="colour the cells by the unit that holds them")
+    parser.add_argument("--diodes", action="store_true", help="mark each antenna diode in red over the cells")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -102,11 +103,16 @@ def main():
         canvas.rect(x_of(shape.xMin() + dx), y_of(shape.yMax() + dy), x_of(shape.xMax() + dx), y_of(shape.yMin() + dy),
                     color, fill)
 
+    diodes = []
+
     def cells(cell_block, dx=0, dy=0):
         for inst in cell_block.getInsts():
             master = inst.getMaster()
             if master.isBlock() or not inst.isPlaced():
                 continue
+            if arguments.diodes and master.getName() == "sg13g2_antennanp":
+                bounds = inst.getBBox()
+                diodes.append((x_of((bounds.xMin() + bounds.xMax()) / 2 + dx), y_of((bounds.yMin() + bounds.yMax()) / 2 + dy)))
             if arguments.units:
                 color = UNIT_COLORS.get(inst.getName().split("/")[0], (190, 190, 190))
             else:
@@ -156,6 +162,8 @@ def main():
 
     core = block.getCoreArea()
     box(core, (0, 0, 0), fill=False)
+    for x, y in diodes:
+        canvas.rect(x - 1, y - 1, x + 1, y + 1, (220, 0, 0))
     if inner:
         macros(inner, inner_x, inner_y)
         box(holder.getBBox(), (0, 0, 0), fill=False)
