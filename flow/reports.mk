@@ -208,6 +208,34 @@ ANTENNA_STRICT = python3 $(VDEC_ROOT)/scripts/antenna_strict.py --threads $(ANTE
 antenna-strict:
 	$(ANTENNA_STRICT) --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(ANTENNA_DIR)
 
+# the same rules on a copy of the top's layout without the diodes that
+# block_diodes.tcl placed at either level (tests/cases/strip_block_diodes.*),
+# which must fail: the faults that those diodes mend, on the real layout. It
+# takes as long as antenna-strict itself.
+ANTENNA_BARE_DIR ?= $(REPORT_DIR)/antenna_bare
+.PHONY: antenna-strict-bare
+antenna-strict-bare:
+	@rm -rf $(ANTENNA_BARE_DIR)
+	@mkdir -p $(ANTENNA_BARE_DIR)
+	@CASE_INPUT=$(CORE_FINAL)/6_final.odb CASE_OUTPUT=$(ANTENNA_BARE_DIR)/vdec_core.diodes \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/tests/cases/strip_block_diodes.tcl > $(ANTENNA_BARE_DIR)/list.log 2>&1 \
+		&& CASE_INPUT=$(TOP_RESULTS)/6_final.odb CASE_OUTPUT=$(ANTENNA_BARE_DIR)/vdec.diodes \
+		$(OPENROAD) -no_init -exit $(VDEC_ROOT)/tests/cases/strip_block_diodes.tcl >> $(ANTENNA_BARE_DIR)/list.log 2>&1 \
+		&& $(PYTHON_EXE) $(VDEC_ROOT)/tests/cases/strip_block_diodes.py --gds $(ANTENNA_GDS) \
+		--list $(ANTENNA_BARE_DIR)/vdec_core.diodes $(ANTENNA_BARE_DIR)/vdec.diodes --out $(ANTENNA_BARE_DIR)/vdec_bare.gds \
+		>> $(ANTENNA_BARE_DIR)/list.log 2>&1 \
+		|| { cat $(ANTENNA_BARE_DIR)/list.log; echo "antenna-strict-bare: could not write the layout without block diodes"; exit 1; }
+	@grep '^strip_block_diodes:' $(ANTENNA_BARE_DIR)/list.log
+	@if $(ANTENNA_STRICT) --gds $(ANTENNA_BARE_DIR)/vdec_bare.gds --top $(ANTENNA_TOP) --out $(ANTENNA_BARE_DIR) \
+		> $(ANTENNA_BARE_DIR)/antenna.log 2>&1; then \
+		grep -v '^antenna-strict:   ' $(ANTENNA_BARE_DIR)/antenna.log; \
+		echo "antenna-strict-bare: the layout without its block diodes passed"; exit 1; fi
+	@grep '^antenna-strict: FAIL, [0-9]* failing' $(ANTENNA_BARE_DIR)/antenna.log \
+		|| { tail -5 $(ANTENNA_BARE_DIR)/antenna.log; echo "antenna-strict-bare: the check did not run to its verdict"; exit 1; }
+	@head -n 60 $(ANTENNA_BARE_DIR)/antenna.log
+	@rm -f $(ANTENNA_BARE_DIR)/vdec_bare.gds
+	@echo "antenna-strict-bare: the layout without its block diodes was rejected"
+
 # one gate on a long Metal2 wire, written by the klayout module: bare, and
 # with a diode joined only through Metal3, it must fail; with the diode
 # joined on Metal1 it must pass

@@ -145,6 +145,7 @@ failed = []
 accepted = []
 for item in items.findall("item"):
     category = (item.findtext("category") or "").strip().replace("'", "")
+    cell = (item.findtext("cell") or "").strip()
     values = [(value.text or "").strip() for value in item.findall("./values/value")]
     polygon = next((v for v in values if v.startswith("polygon: ")), None)
     where = "?"
@@ -162,6 +163,8 @@ for item in items.findall("item"):
                 ratio = float(found.group(1))
         if ratio is None:
             fail(f"an item of {category} at {where} has no value {key}")
+    # the gate's place in the coordinates of the cell that holds it
+    where = f"{where} in {cell}"
     entry = (category, ratio, where)
     if category.startswith("Ant.b_") and ratio <= args.accept:
         accepted.append(entry)
