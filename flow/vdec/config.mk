@@ -65,6 +65,12 @@ export SCAN_CLOCKS = clk hclk
 export TNS_END_PERCENT = 100
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/wire_rc.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# Capacitance and slew are repaired to 80% of their limits, as in the
+# partition: on T24 the routed wire from u_linkctl/hdr_drop to the clamps,
+# 1 mm west, loaded its flop with 304 fF against 300 at sign-off's slow
+# corner, where the flow's estimate had passed it.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 # input buffers move to their pins before the setup repair, as in the
 # partition's ECO: tile_valid reached its buffer through 0.13 pF
 export PLACE_PORT_BUFFERS = 1
