@@ -16,10 +16,9 @@ import collections
 import os
 import re
 import shutil
-import signal
-import subprocess
 import sys
-import xml.etree.ElementTree as ElementTree
+
+from klayout_deck import read_report, report_items, require_shapes, run_deck
 
 # the deck's cumulative ratio of each category
 METALS = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
@@ -88,24 +87,7 @@ for stale in (report, deck_log):
         os.remove(stale)
 options = {"input": os.path.abspath(args.gds), "report": os.path.abspath(report), "topcell": args.top,
            "log": os.path.abspath(deck_log), "threads": args.threads, "run_mode": "deep"}
-command = [args.klayout, "-b", "-r", strict]
-for name, value in options.items():
-    command += ["-rd", f"{name}={value}"]
-
-# klayout runs in a session of its own, so that a time-out ends it and
-# whatever it started
-with open(console_log, "w") as console:
-    process = subprocess.Popen(command, stdout=console, stderr=subprocess.STDOUT, start_new_session=True)
-    try:
-        code = process.wait(timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGKILL)
-        process.wait()
-        fail(f"timed out after {args.timeout} s, see {console_log}")
-if code != 0:
-    for line in open(console_log, errors="replace").read().splitlines()[-10:]:
-        print(f"antenna-strict: | {line}")
-    fail(f"klayout exit code {code}, see {console_log}")
+run_deck(args.klayout, strict, options, console_log, args.timeout, fail, "antenna-strict")
 
 # deck log: every rule ran, on a layout with gates
 if not os.path.isfile(deck_log):
@@ -115,35 +97,17 @@ executed = set(re.findall(r": Executing (?:rule )?(\S+)$", log_text, re.M))
 for rule in RULES:
     if rule not in executed:
         fail(f"rule {rule} was not executed, see {deck_log}")
-for layer in ("gatpoly_drw", "activ_drw"):
-    found = re.search(rf": {layer} has (\d+) polygons$", log_text, re.M)
-    if not found:
-        fail(f"no {layer} count in {deck_log}")
-    if int(found.group(1)) == 0:
-        fail(f"no {layer} shapes in {args.top} of {args.gds}")
+gates = require_shapes(log_text, "gatpoly_drw", deck_log, f"{args.top} of {args.gds}", fail)
+require_shapes(log_text, "activ_drw", deck_log, f"{args.top} of {args.gds}", fail)
 
 # report
-if not os.path.isfile(report) or os.path.getsize(report) == 0:
-    fail(f"missing or empty report: {report}")
-try:
-    root = ElementTree.parse(report).getroot()
-except ElementTree.ParseError as error:
-    fail(f"unparsable report {report}: {error}")
-if root.tag != "report-database":
-    fail(f"{report} is no KLayout report database")
-if (root.findtext("top-cell") or "").strip() != args.top:
-    fail(f"{report} is of cell {root.findtext('top-cell')!r}, not {args.top}")
+root = read_report(report, args.top, fail)
 categories = [(c.findtext("name") or "").strip().replace("'", "") for c in root.findall("./categories/category")]
-for rule in RULES:
-    if rule not in categories:
-        fail(f"no category {rule} in {report}")
-items = root.find("items")
-if items is None:
-    fail(f"no items section in {report}")
+items = report_items(root, categories, RULES, report, fail)
 
 failed = []
 accepted = []
-for item in items.findall("item"):
+for item in items:
     category = (item.findtext("category") or "").strip().replace("'", "")
     cell = (item.findtext("cell") or "").strip()
     values = [(value.text or "").strip() for value in item.findall("./values/value")]
@@ -188,7 +152,6 @@ def listing(entries, verdict):
 
 listing(accepted, "accepted")
 listing(failed, "FAIL")
-gates = re.search(r": gatpoly_drw has (\d+) polygons$", log_text, re.M).group(1)
 summary = f"{len(failed)} failing, {len(accepted)} accepted up to {args.accept:g}, on {args.top} ({gates} poly shapes)"
 if failed:
     print(f"antenna-strict: FAIL, {summary}")

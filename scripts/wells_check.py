@@ -5,10 +5,9 @@ import collections
 import os
 import re
 import shutil
-import signal
-import subprocess
 import sys
-import xml.etree.ElementTree as ElementTree
+
+from klayout_deck import read_report, report_items, require_shapes, run_deck
 
 RULES = ["NW.b", "NW.b1", "NW.f1", "NW.f1.digibnd", "NBL.b", "NBL.c", "NBL.d", "NBL.e", "NBL.f"]
 
@@ -50,24 +49,7 @@ options = {
     "no_recommended": "false", "no_feol": "true", "no_beol": "true", "no_offgrid": "true",
     "no_angle": "true", "no_pin": "true", "no_forbidden": "true",
 }
-command = [args.klayout, "-b", "-r", args.deck]
-for name, value in options.items():
-    command += ["-rd", f"{name}={value}"]
-
-# klayout runs in a session of its own, so that a time-out ends it and
-# whatever it started
-with open(console_log, "w") as console:
-    process = subprocess.Popen(command, stdout=console, stderr=subprocess.STDOUT, start_new_session=True)
-    try:
-        code = process.wait(timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGKILL)
-        process.wait()
-        fail(f"timed out after {args.timeout} s, see {console_log}")
-if code != 0:
-    for line in open(console_log, errors="replace").read().splitlines()[-10:]:
-        print(f"wells-check: | {line}")
-    fail(f"klayout exit code {code}, see {console_log}")
+run_deck(args.klayout, args.deck, options, console_log, args.timeout, fail, "wells-check")
 
 # deck log
 if not os.path.isfile(deck_log):
@@ -81,23 +63,10 @@ if not re.search(r": KLayout DRC run for tables 'nwell nbulay' completed in ", l
     fail(f"no completion line in {deck_log}")
 
 # a layout without NWell passes every rule, so it is rejected as the wrong input
-nwell = re.search(r": nwell_drw has (\d+) polygons$", log_text, re.M)
-if not nwell:
-    fail(f"no NWell count in {deck_log}")
-if int(nwell.group(1)) == 0:
-    fail(f"no NWell shapes in {args.top} of {args.gds}")
+require_shapes(log_text, "nwell_drw", deck_log, f"{args.top} of {args.gds}", fail)
 
 # report
-if not os.path.isfile(report) or os.path.getsize(report) == 0:
-    fail(f"missing or empty report: {report}")
-try:
-    root = ElementTree.parse(report).getroot()
-except ElementTree.ParseError as error:
-    fail(f"unparsable report {report}: {error}")
-if root.tag != "report-database":
-    fail(f"{report} is no KLayout report database")
-if (root.findtext("top-cell") or "").strip() != args.top:
-    fail(f"{report} is of cell {root.findtext('top-cell')!r}, not {args.top}")
+root = read_report(report, args.top, fail)
 
 
 def category_names(element, prefix=""):
@@ -109,14 +78,9 @@ def category_names(element, prefix=""):
 
 
 categories = category_names(root)
-for rule in RULES:
-    if rule not in categories:
-        fail(f"no category {rule} in {report}")
-items = root.find("items")
-if items is None:
-    fail(f"no items section in {report}")
+items = report_items(root, categories, RULES, report, fail)
 markers = collections.Counter()
-for item in items.findall("item"):
+for item in items:
     name = (item.findtext("category") or "").strip().replace("'", "")
     if not name:
         fail(f"item without category in {report}")

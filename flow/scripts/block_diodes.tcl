@@ -35,6 +35,24 @@ proc block_diode_is_diode {inst} {
     expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"}
 }
 
+# the cell inputs on a net, each pin once, added to the caller's targets as
+# {net iterm kind}; macro pins count as macro inputs, diodes not at all
+proc block_diode_cell_loads {net kind seen_name targets_name} {
+    upvar 1 $seen_name seen $targets_name targets
+    foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {[$load getIoType] ne "INPUT" || [[$cell getMaster] getType] eq "BLOCK"
+            || [block_diode_is_diode $cell]} {
+            continue
+        }
+        set key [$cell getName]/[[$load getMTerm] getName]
+        if {![dict exists $seen $key]} {
+            dict set seen $key 1
+            lappend targets [list $net $load $kind]
+        }
+    }
+}
+
 # the gates to guard: a list of {net iterm kind}, each pin once
 proc block_diode_targets {block} {
     set drivers {}
@@ -60,18 +78,7 @@ proc block_diode_targets {block} {
                     lappend targets [list $net $iterm macro_input]
                 }
             } elseif {[$iterm getIoType] eq "OUTPUT" && [$master getName] in $drivers} {
-                foreach load [$net getITerms] {
-                    set cell [$load getInst]
-                    if {[$load getIoType] ne "INPUT" || [[$cell getMaster] getType] eq "BLOCK"
-                        || [block_diode_is_diode $cell]} {
-                        continue
-                    }
-                    set key [$cell getName]/[[$load getMTerm] getName]
-                    if {![dict exists $seen $key]} {
-                        dict set seen $key 1
-                        lappend targets [list $net $load block_load]
-                    }
-                }
+                block_diode_cell_loads $net block_load seen targets
             }
         }
     }
@@ -87,18 +94,7 @@ proc block_diode_targets {block} {
             lappend ::block_diode_unbuilt [$bterm getName]
             continue
         }
-        foreach load [$net getITerms] {
-            set cell [$load getInst]
-            if {[$load getIoType] ne "INPUT" || [[$cell getMaster] getType] eq "BLOCK"
-                || [block_diode_is_diode $cell]} {
-                continue
-            }
-            set key [$cell getName]/[[$load getMTerm] getName]
-            if {![dict exists $seen $key]} {
-                dict set seen $key 1
-                lappend targets [list $net $load port_load]
-            }
-        }
+        block_diode_cell_loads $net port_load seen targets
     }
     return $targets
 }
