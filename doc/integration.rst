@@ -43,6 +43,37 @@ of the core. Signals inside the block are routed on Metal1 to Metal5.
 TopMetal1 and TopMetal2 carry only the block's supply straps: VDD and VSS
 over the strip, VDD_DEC and VSS over the partition.
 
+Antennas
+--------
+
+The LEF views carry no antenna figures, so the chip's antenna check cannot
+see the gates behind ``vdec``'s pins. The block therefore guards them
+itself: each cell input that an input port of ``vdec`` drives has an antenna
+diode (``sg13g2_antennanp``) beside it, joined to the net on Metal1, so the
+chip's wire into any input pin is guarded from the lowest metal on,
+whatever layers it takes. Inside the block the same holds at every hardened
+edge: beside each input pin of the partition and each cell input that the
+partition drives, at the top, and beside each gate behind an input port of
+the partition and each input pin of its 14 SRAMs, whose LEFs count only
+part of the wire inside them. The flow adds these diodes after the clock
+tree (``flow/scripts/block_diodes.tcl``) and ``make block-diodes`` checks
+both final databases. The chip should put a diode beside each of its own
+gates that a ``vdec`` output drives, for the same reason at its level.
+
+The block's layout is checked against the kit's antenna rules with the
+partition's and the SRAMs' contents merged in, read so that a diode or a
+driver guards a gate only from the metal layer that joins it (``make
+antenna-strict``); the kit's own antenna deck and the sign-off's antenna
+check give a net its diode wherever any higher layer joins one.
+Release 1.2's layout (the partition E17 and the top T25, record "Release
+1.2 with antenna diodes at every hardened edge") passes that reading with
+no failing gate; two gates of one input of a scan flop inside the partition
+(``u_mvp/g_factor[1].u_factor/factor3[1]``) read a ratio of 200.7 against
+200 in every metal layer from Metal2 up, which the check lists and accepts
+up to 220. The first top on the same partition, T24, with the block diodes
+of both levels removed fails it on 24 gates, at ratios up to 699 (``make
+antenna-strict-bare``).
+
 Supplies
 --------
 

@@ -141,6 +141,15 @@ T23    vdec, a915635 on E14      flat       +0.423      0            +0.001     
 E14    vdec_core, a706654        sign-off   +0.102      0            +0.051     0         0      2.255        vdec_r15_1.rst
 T23    vdec, a915635 on E14      sign-off   not ended   --           --         --        --     --           vdec_r15_1.rst
 M6     vdec, a915635             mutants    --          --           --         --        --     --           vdec_r15_1.rst
+Q9     vdec_core, 2337a6f        cts        +0.096      0            +0.050     --        --     2.228        vdec_r16_1.rst
+Q9     vdec_core, 2337a6f        grt        -2.836      -62.5        --         0         --     2.275        vdec_r16_1.rst
+Q9     vdec_core, 2337a6f        finish     -1.910      -16.04       -0.13      --        0      2.278        vdec_r16_1.rst
+E15    vdec_core, Q9 + ECO       eco        -1.242      -4.733       +0.048     --        0      --           vdec_r16_1.rst
+E16    vdec_core, E15 + ECO      eco        +0.101      0            +0.049     --        0      --           vdec_r16_1.rst
+E17    vdec_core, E16 + ECO      eco        +0.101      0            +0.047     --        0      2.284        vdec_r16_1.rst
+T24    vdec, 69c9dad on E17      flat       +0.359      0            +0.019     0         --     --           vdec_r16_1.rst
+M7     vdec, a8a7612             mutants    --          --           --         --        --     --           vdec_r16_1.rst
+E17    vdec_core, 7c359c9        sign-off   +0.101      0            +0.049     0         0      2.284        vdec_r16_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -339,3 +348,14 @@ a915635 mend. E13's failed row is the stage's first try, which stopped in an ant
 (DRT-0352). E14's sign-off row is the partition's SIGNOFF PASS; T23's
 sign-off was stopped unfinished after failing crossings. M6 is the mutant
 draw of the CI rehearsal of a915635 (25 of 30) (runs/vdec_r15_1.rst).
+
+Q9 is Q8's placement (the same synthesis and flow up to the clock tree)
+with an antenna diode beside each gate at a hardened edge from the clock
+tree on; its cts row is the flow's estimate after the post-tree repairs and
+before the diodes were legalized, its grt row the stage's end after its
+full route, its finish row the stock final report. E15 to E17 are the three
+rounds of the ECO stage on it (sign-off's extraction, as for E13), E17 the
+variant of record. T24 is the top built on E17's views; its row is flat
+timing of both levels (worst setup func slow, worst hold over every mode and
+corner). M7 is the mutant draw of the CI rehearsal of a8a7612 (25 of 30),
+and E17's sign-off row the partition's SIGNOFF PASS (runs/vdec_r16_1.rst).

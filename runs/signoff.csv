@@ -38,19 +38,19 @@ vdec-eco1,wire_length_um,257837
 vdec_core,bench_cycles_per_mb,572
 vdec_core,bench_mb_latency_cycles,1917
 vdec_core,bench_mv_latency_cycles,8
-vdec_core,cell_area_um2,1.06509e+06
+vdec_core,cell_area_um2,1.08953e+06
 vdec_core,core_area_um2,3.30144e+06
 vdec_core,die_area_um2,3.36628e+06
-vdec_core,excepted_endpoints,644
+vdec_core,excepted_endpoints,892
 vdec_core,exceptions,8
-vdec_core,hold_slack_ns,0.051327
+vdec_core,hold_slack_ns,0.049417
 vdec_core,max_delays_ns,7.142
 vdec_core,period_ns,7.142
-vdec_core,power_mw,87.1809
-vdec_core,setup_slack_ns,0.101618
+vdec_core,power_mw,87.3934
+vdec_core,setup_slack_ns,0.100854
 vdec_core,synth_cells,51677
-vdec_core,timed_endpoints,83448
-vdec_core,wire_length_um,5.22055e+06
+vdec_core,timed_endpoints,83572
+vdec_core,wire_length_um,5.27832e+06
 vdec_core-eco1,bench_cycles_per_mb,577
 vdec_core-eco1,bench_mb_latency_cycles,1937
 vdec_core-eco1,bench_mv_latency_cycles,7
