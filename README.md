@@ -144,7 +144,7 @@ ECO stage adds the ones its repairs leave missing
 checks of the final netlists.
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-in `/opt/orfs/flow`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13,
+in `/opt/orfs/flow`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its Python module,
 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Contents
