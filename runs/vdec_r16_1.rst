@@ -220,9 +220,11 @@ without its report where the item does not read it:
 - once the partition's report was there: power (4 of 4), ir (3 of 3;
   static drop 0.41% on VDD_DEC, 0.35% on VSS and 0.09% on VDD at the
   configuration's supply points, the partition's power taken from its
-  views, an estimate) and lvs (10 of 10) passed; drc, levels and goals
-  (one run, from 18:00 UTC) and gatesim, bench and coverage (another) had
-  not ended when this record was written.
+  views, an estimate) and lvs (10 of 10) passed; in a run of their own,
+  bench (16 of 16), coverage and gatesim (24 of 24) passed after 56
+  minutes; drc, levels and goals (one run, from 18:00 UTC, the latch-up
+  deck on one thread most of it) had not ended when this record was
+  written.
 
 The mutant draw of the CI rehearsals of a8a7612 (M7) and e7ca3d9 caught 25 of
 30, as before, so the top's sign-off stays open on ``vdec:mutants:all``

@@ -10,7 +10,7 @@ partition `vdec_core` on the switched supply VDD_DEC.
 
 ![Release 1.2's layout (T25 on E17): the strip at the north, the partition below with its 14 SRAMs](runs/img/vdec_route.png)
 
-**Release 1.2 (this commit) is not signed off.** Its layout was rebuilt with an antenna diode beside every gate at a hardened edge (the partition Q9, repaired to E17, and the top T25; runs/vdec_r16_1.rst). Its partition's sign-off on E17 gives SIGNOFF PASS (setup +0.101 ns, hold +0.049 ns). The top's sign-off was not run whole on T25: each of its items was run there on its own (`signoff run --only`), and the 23 items run to their end passed, among them slack, electrical, clocks, crossings, antenna, equiv, grid, power, ir and lvs; drc, the gate-level simulation, the bench and coverage had not ended when this commit was made, and the mutants were not run there (25 of 30 in the CI rehearsals). The top's mutant draw leaves it open in any case (25 of 30 caught, `signoff/pending`). It replaces the block's arithmetic with
+**Release 1.2 (this commit) is not signed off.** Its layout was rebuilt with an antenna diode beside every gate at a hardened edge (the partition Q9, repaired to E17, and the top T25; runs/vdec_r16_1.rst). Its partition's sign-off on E17 gives SIGNOFF PASS (setup +0.101 ns, hold +0.049 ns). The top's sign-off was not run whole on T25: each of its items was run there on its own (`signoff run --only`), and the 26 items run to their end passed, among them slack, electrical, clocks, crossings, antenna, equiv, grid, power, ir, lvs, the bench, coverage and the gate-level simulation; drc had not ended when this commit was made, and the mutants were not run there (25 of 30 in the CI rehearsals). The top's mutant draw leaves it open in any case (25 of 30 caught, `signoff/pending`). It replaces the block's arithmetic with
 the AVS+ standard's (GB/T 20090.16, which takes the loop filter, the luma
 interpolation and the vector prediction from GB/T 20090.2): the clipping
 table, the strength-2 filters and the rounding of the strength-1 `Q1`,
@@ -57,7 +57,7 @@ and run at commit 041d430.
 | Antenna rules on the full layout, macro contents included | the technology's ratios (no waiver) | T25 with E17: no failing gate, 2 gates at 200.7 accepted (up to 220) and listed; T24, the first top on E17, without its block diodes fails (118 items on 24 gates, worst ratio 699.0) | met within the check's acceptance (2 gates at 200.7 against 200, listed) | T24, T25, `make antenna-strict`, `make antenna-strict-bare` | f86134d | not checked |
 | Static IR drop | 2% on each rail at 1.25 x peak | the partition's drop with ideal supplies at its pins: 2.22 mV (0.19%) on VDD_DEC, 0.16% on VSS; the top's drop with its real taps, from the sign-off's ir item run on its own on T25: 0.41% on VDD_DEC, 0.35% on VSS, 0.09% on VDD, with the partition as the power that its views state (an estimate) | met (estimate) | `make core-signoff` (E17), `signoff run --only power,ir` (T25) | 7c359c9, e7ca3d9 | 1.24% VDD_DEC, 1.03% VSS, 0.14% VDD |
 | Scan shift, isolation, memory BIST on the final netlists | pass | scan shift: ten chains, longest 950 flops, 1,150 cycles, with both resets high and with `hresetn` asserted; isolation: 608 checks, 0 errors; BIST: every macro 2,560 writes and reads, done 15,408 cycles after `mbist_en` | met | T25 on E17, `make scan-shift`, `make isolation`, `make bist` | e7ca3d9 | pass |
-| Sign-off of both levels | SIGNOFF PASS | `vdec_core`: SIGNOFF PASS on E17 (28 passed; setup +0.101 ns, hold +0.049 ns, 87.4 mW); `vdec`: not run whole on T25, whose items run one at a time pass where they ended (23, slack at +0.041 ns setup and +0.069 ns hold; drc, gatesim, bench and coverage not ended); the mutant draw leaves the top open (25 of 30) | open | `make core-signoff` (E17), `signoff run --only` (T24, T25) | 7c359c9 (partition), e7ca3d9 (top) | SIGNOFF PASS, both levels |
+| Sign-off of both levels | SIGNOFF PASS | `vdec_core`: SIGNOFF PASS on E17 (28 passed; setup +0.101 ns, hold +0.049 ns, 87.4 mW); `vdec`: not run whole on T25, whose items run one at a time pass where they ended (26, slack at +0.041 ns setup and +0.069 ns hold, gatesim 24 of 24; drc not ended); the mutant draw leaves the top open (25 of 30) | open | `make core-signoff` (E17), `signoff run --only` (T24, T25) | 7c359c9 (partition), e7ca3d9 (top) | SIGNOFF PASS, both levels |
 
 ## Outline
 
