@@ -178,3 +178,20 @@ proc place_block_diodes {block} {
         hardened outputs, [dict get $counts port_load] at loads of input ports)"
     return $added
 }
+
+# adds the missing diodes and legalizes them with whatever else the caller
+# left to the legalizer; a diode that the legalizer moved out of reach gets
+# another beside it, in up to two more passes. Returns the diodes added.
+proc place_and_legalize_block_diodes {block} {
+    set added [place_block_diodes $block]
+    detailed_placement
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set more [place_block_diodes $block]
+        if {$more == 0} {
+            break
+        }
+        incr added $more
+        detailed_placement
+    }
+    return $added
+}

@@ -8,8 +8,7 @@ source [file join [file dirname [info script]] block_diodes.tcl]
 read_db $::env(BLOCK_DIODE_ODB)
 set block [ord::get_db_block]
 if {[info exists ::env(BLOCK_DIODE_INSERT)] && $::env(BLOCK_DIODE_INSERT) eq "1"} {
-    place_block_diodes $block
-    detailed_placement
+    place_and_legalize_block_diodes $block
     check_placement
 }
 set before_cts [expr {[info exists ::env(BLOCK_DIODE_BEFORE_CTS)] && $::env(BLOCK_DIODE_BEFORE_CTS) eq "1"}]

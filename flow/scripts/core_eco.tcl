@@ -205,12 +205,6 @@ utl::info FLW 752 "hold: [llength $pins] endpoints below the margin, $inserted d
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# The repairs split some nets at hardened edges: each gate there that has
-# no antenna diode beside it now gets one (block_diodes.tcl)
-source [file join [file dirname [info script]] block_diodes.tcl]
-place_block_diodes $block
-step block_diodes
-
 # Only new and resized cells are legalized: every other cell is locked
 # around the placer, so that its wiring stays valid.
 set locked {}
@@ -222,11 +216,11 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
-# a diode that the legalizer moved out of reach gets another beside it
-for {set pass 1} {$pass <= 2 && [place_block_diodes $block] > 0} {incr pass} {
-    detailed_placement
-}
+# The repairs split some nets at hardened edges: each gate there that has
+# no antenna diode beside it gets one (block_diodes.tcl), legalized with
+# the new and resized cells
+source [file join [file dirname [info script]] block_diodes.tcl]
+place_and_legalize_block_diodes $block
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

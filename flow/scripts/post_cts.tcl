@@ -34,11 +34,6 @@ repair_timing_helper
 # antenna diodes beside the gates at hardened edges, legalized with the
 # repairs' cells
 source [file join [file dirname [info script]] block_diodes.tcl]
-place_block_diodes [ord::get_db_block]
-detailed_placement
-# a diode that the legalizer moved out of reach gets another beside it
-if {[place_block_diodes [ord::get_db_block]] > 0} {
-    detailed_placement
-}
+place_and_legalize_block_diodes [ord::get_db_block]
 check_placement -verbose
 global_connect

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # A copy of a final layout without the antenna diodes that block_diodes.tcl
-# placed: each sg13g2_antennanp instance whose cell, origin and orientation
-# match a line of --list (written by strip_block_diodes.tcl from the final
+# placed: each sg13g2_antennanp instance whose cell, placement origin and
+# orientation match a line of --list (written by strip_block_diodes.tcl from the final
 # databases) is deleted; the flow's own repair diodes stay.
 import argparse
 import sys
@@ -30,8 +30,6 @@ if layout.dbu != 0.001:
 diode = layout.cell("sg13g2_antennanp")
 if diode is None:
     sys.exit("strip_block_diodes: no sg13g2_antennanp cell in the layout")
-width = round(1.44 / layout.dbu)
-height = round(3.78 / layout.dbu)
 removed = 0
 for name, places in wanted.items():
     cell = layout.cell(name)
@@ -40,10 +38,9 @@ for name, places in wanted.items():
     for inst in list(cell.each_inst()):
         if inst.cell_index != diode.cell_index():
             continue
-        # the instance's lower-left corner of its outline, as the DEF gives it
-        box = db.Box(0, 0, width, height).transformed(inst.trans)
+        origin = inst.trans.disp
         for orient, code in ORIENT.items():
-            if inst.trans.rot == code and (box.left, box.bottom, orient) in places:
+            if inst.trans.rot == code and (origin.x, origin.y, orient) in places:
                 inst.delete()
                 removed += 1
                 break

@@ -1,5 +1,6 @@
-# the origin and orientation of each antenna diode that block_diodes.tcl
-# placed (block_diode_*), one line each, for strip_block_diodes.py
+# the placement origin (where the master's own 0,0 lands, as in the GDS)
+# and orientation of each antenna diode that block_diodes.tcl placed
+# (block_diode_*), one line each, for strip_block_diodes.py
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 set file [open $::env(CASE_OUTPUT) w]
@@ -8,7 +9,7 @@ foreach inst [$block getInsts] {
     if {![string match block_diode_* [$inst getName]]} {
         continue
     }
-    lassign [$inst getLocation] x y
+    lassign [$inst getOrigin] x y
     puts $file "[$block getName] $x $y [$inst getOrient]"
     incr count
 }
