@@ -150,6 +150,16 @@ E17    vdec_core, E16 + ECO      eco        +0.101      0            +0.047     
 T24    vdec, 69c9dad on E17      flat       +0.359      0            +0.019     0         --     --           vdec_r16_1.rst
 M7     vdec, a8a7612             mutants    --          --           --         --        --     --           vdec_r16_1.rst
 E17    vdec_core, 7c359c9        sign-off   +0.101      0            +0.049     0         0      2.284        vdec_r16_1.rst
+X10    vdec_core, Q9 grt         grt        -1.262      --           --         --        --     --           vdec_r16_1.rst
+X11    vdec_core, Q9 grt, bare   grt        -1.791      --           --         --        --     --           vdec_r16_1.rst
+TQ9    vdec, a8a7612 on Q9 cts   cts        --          --           --         --        --     --           vdec_r16_1.rst
+A1     vdec_core, Q9 base GDS    antenna    --          --           --         --        0      --           vdec_r16_1.rst
+T24    vdec, 69c9dad on E17      sign-off   +0.288      0            +0.064     --        --     --           vdec_r16_1.rst
+A2     vdec, T24 GDS             antenna    --          --           --         --        0      --           vdec_r16_1.rst
+A3     vdec, T24 without diodes  antenna    --          --           --         --        118    --           vdec_r16_1.rst
+T25    vdec, e7ca3d9 on E17      flat       +0.333      0            +0.027     0         --     --           vdec_r16_1.rst
+T25    vdec, e7ca3d9 on E17      sign-off   +0.041      0            +0.069     --        --     --           vdec_r16_1.rst
+A4     vdec, T25 GDS             antenna    --          --           --         --        0      --           vdec_r16_1.rst
 =====  ========================  =========  ==========  ===========  =========  ========  =====  ===========  ==============================
 
 Area is cell and macro area of the placed level, or the chip area after
@@ -358,4 +368,14 @@ rounds of the ECO stage on it (sign-off's extraction, as for E13), E17 the
 variant of record. T24 is the top built on E17's views; its row is flat
 timing of both levels (worst setup func slow, worst hold over every mode and
 corner). M7 is the mutant draw of the CI rehearsal of a8a7612 (25 of 30),
-and E17's sign-off row the partition's SIGNOFF PASS (runs/vdec_r16_1.rst).
+and E17's sign-off row the partition's SIGNOFF PASS. X10 and X11 are full
+global routes of Q9's global-route database in sessions of their own, with
+and without the block diodes. TQ9 is a trial top on views of Q9's tree,
+which left ten diodes 50 to 61 um from their gates and set the reach of
+80 um. A1 to A4 are ``make antenna-strict`` (A3 ``make
+antenna-strict-bare``); their DRC column counts failing items, 0 where
+every item passed or was accepted up to 220. T24's sign-off row is its
+items run one at a time, which failed electrical (304 fF against 300 at
+``u_linkctl/hdr_drop``); T25 is the top again with the repair to 80% of the
+limits, its sign-off row its items run one at a time, of which drc had not
+ended (runs/vdec_r16_1.rst).

@@ -19,6 +19,17 @@ partition's clock tree (Q9's cts) ran with commit a8a7612, where a diode
 counted as beside its gate within 50 um; the later steps ran with the reach
 of 80 um of commit 5104ad9 and the ECO stage of commit 7c359c9.
 
+A trial top (TQ9) on views of Q9's tree (``make core-abstract
+ABSTRACT_SOURCE=4_cts ABSTRACT_VARIANT=base``, then the top to its clock
+tree at four threads in a scratch folder, with the partition's clock
+insertion given as 2.3 ns by hand) placed 717 diodes at the partition's edge
+and left ten of them, behind input buffers at the crowded west edge, 50 to
+61 um from their gates after two passes; the reach became 80 um (commit
+5104ad9). Commit acba5d8, after these runs, writes the placement and
+legalization of the diodes once for the tree, the ECO stage and the check
+(``place_and_legalize_block_diodes``): the same steps, with up to two
+retries after the tree where Q9's ran one.
+
 Partition Q9
 ------------
 
