@@ -136,7 +136,8 @@ contents included, in a run-time copy of the kit's deck in which a diode or a
 driver guards a gate only from the metal layer that joins it; the deck as
 installed, like the sign-off's antenna check, gives a net its diode wherever
 any layer joins one. It lists and accepts an item up to a ratio of 220
-against the technology's 200 and fails every other. `make block-diodes`
+against the technology's 200 and fails every other. `make antenna-strict-bare` runs it on a copy of the top's layout with
+the diodes of `flow/scripts/block_diodes.tcl` removed, which must fail. `make block-diodes`
 checks that each gate at a hardened edge of either level has an antenna
 diode within 80 um, as the flow places them after the clock tree and the
 ECO stage adds the ones its repairs leave missing
