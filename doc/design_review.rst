@@ -303,8 +303,11 @@ every new filter rule computable from what UR and UF keep.
      - The specification (Pipeline and macroblock slot) defines the peak as
        every macroblock edge filtered among intra macroblocks, and states that
        the filter's cycles do not depend on the strengths.
-     - Bench run ``workload`` (``cycles_per_mb``); the workload's power is to
-       be measured on release 1.2's layout.
+     - Bench run ``workload`` (``cycles_per_mb``). On release 1.2's layout
+       (record "Release 1.2 with antenna diodes at every hardened edge") the
+       partition's sign-off on E17 gives the workload 87.39 mW, and ``make
+       bist`` on T25 and E17 puts its peak slot at 118.86 mW against
+       98.79 mW for BIST group 2 (typical corner, an estimate).
    * - N3
      - Luma strength 1 still needs ``p2`` exactly for ``P1``: at ``qa`` 40,
        ``p1`` 7C, ``p0`` 7E, ``q0`` 86, ``q1`` 86, ``p2`` 78 gives ``P1`` 7C

@@ -10,15 +10,16 @@ switches, and holds the decoding logic and the 14 SRAMs. The block has no
 power switch of its own. Every port lies in the strip and is buffered there
 by an always-on cell, so the chip sees the same pins in every power state.
 
-This manual is of release 1.2, which is not signed off. Its RTL, with the
-AVS+ arithmetic, is complete and passes the testbench, and its layout has
-not been made yet. Every figure below that comes from a layout or a netlist
-is of release 1.0.1, the last release signed off, and will change with
-release 1.2's layout. Release 1.0.1's figures name the run that produced
-them, as in the project's run table (Runs). Both of its levels come from one
-``make signoff`` of a clean clone of commit d42770b (record "One make signoff
-of one commit (R15, T18)"): the partition R15, repaired by the ECO stage,
-and the top T18, built on R15's views.
+This manual is of release 1.2, which is not signed off. Its layout is the
+partition E17 and the top T25 (record "Release 1.2 with antenna diodes at
+every hardened edge"); the partition's sign-off passes on E17, and the
+top's sign-off has not been run whole on T25. The section Antennas gives
+figures of that layout. Every other figure below that comes from a layout
+or a netlist is of release 1.0.1, the last release signed off, and names
+its run, as in the project's run table (Runs). Both of release 1.0.1's
+levels come from one ``make signoff`` of a clean clone of commit d42770b
+(record "One make signoff of one commit (R15, T18)"): the partition R15,
+repaired by the ECO stage, and the top T18, built on R15's views.
 
 Outline and pins
 ----------------
