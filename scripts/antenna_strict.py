@@ -140,7 +140,8 @@ def listing(entries, verdict):
     by_rule = collections.defaultdict(list)
     for entry in entries:
         by_rule[entry[0]].append(entry)
-    for rule in RULES:
+    # the deck's rules in order, then any category that they do not name
+    for rule in RULES + sorted(set(by_rule) - set(RULES)):
         if rule not in by_rule:
             continue
         group = sorted(by_rule[rule], key=lambda e: -(e[1] or 0))
