@@ -247,6 +247,7 @@ CI rehearsals
 ``bash .ci/run`` on a clean clone with an empty HOME, at low priority
 beside the runs above: a8a7612 passed in 1,135 s, e7ca3d9 in 1,225 s and
 da2689f in 1,134 s, and acba5d8, at normal priority beside the top's
-drc run, in 1,238 s, each with ``antenna-strict-cases`` and
-``block-diodes-cases`` passing and the mutant draw at 25 of 30 (M7 is
-a8a7612's).
+drc run, in 1,238 s, and d4bfcf3 (documents and the check's listing of
+items of a category outside its rule list), with nothing else running, in
+1,102 s, each with ``antenna-strict-cases`` and ``block-diodes-cases``
+passing and the mutant draw at 25 of 30 (M7 is a8a7612's).

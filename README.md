@@ -87,8 +87,8 @@ scan-tb-rtl` and `make antenna-strict-cases`, takes the partition through
 global placement and holds it to its constraint, floorplan and scan checks
 and to `make block-diodes-cases`, and runs `signoff run --early` on
 each level. The RTL checks run beside the partition's synthesis and
-placement. A clean-clone rehearsal of commit acba5d8 (empty HOME, eight
-threads for the flow, beside the top's drc run) took 21 minutes (9ec7da2's, with nothing else running, 22), most of it in
+placement. A clean-clone rehearsal of commit d4bfcf3 (empty HOME, eight
+threads for the flow, with nothing else running) took 18 minutes (acba5d8's, beside the top's drc run, 21), most of it in
 the compilation of the testbench for the bench, coverage and mutant runs. `make bench` runs the twelve bench runs alone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout and runs
